@@ -1,0 +1,373 @@
+.. ===========================================================================
+.. engine.rst : programming model of the solver engine
+.. ===========================================================================
+
+=============================================
+Logone-NSV Solver Engine: Programming Model
+=============================================
+
+1. Overview
+===========
+
+The engine executes a static schedule that the host compiler writes for one
+circuit. The schedule holds every operation of the elimination and of the
+solve for the fill-in superset of all topologies. What changes at run time is
+only the state of the switching devices. The event unit turns that state into
+a node map (the representative of each node, and which rows are cleared), and
+the lanes predicate their folds and clears on it, so the pattern of the
+matrix never changes.
+
+This document defines the machine state, the schedule word, every operation
+class, the timing that the host compiler schedules against, the event unit's
+algorithms and the order of a step. The reference model implements exactly
+this, and the RTL and the testbench are checked against it.
+
+2. Machine state
+================
+
+The state visible to the schedule is listed in the table below. ``L`` is the
+lane count (parameter ``LANES``, 3 to 5), ``N`` the node count, ``B`` the
+output branch count and ``D`` the device count, all set by configuration
+registers.
+
+.. table:: Machine state
+
+   =================  ===========  ======================================================
+   Name               Size         Contents
+   =================  ===========  ======================================================
+   BANK[l][e]         L x 64 x 64  Entry e of lane l: stamp S (bits 63:32), factor F (31:0)
+   INDEX[l][e]        L x 64 x 10  Row r (bits 4:0) and column c (bits 9:5) of the entry
+   P[l][k]            L x 12 x 32  Partial-sum registers of lane l
+   W[n]               24 x 32      Working vector: folded right-hand side, then voltages
+   INJ[n]             24 x 32      Injection copy, written by the source port
+   BR[k]              32 x 32      Branch buffer: output currents
+   XR[n]              24 x 32      Row exchange, indexed by column; residual scratch
+   XC[n]              24 x 32      Column exchange, indexed by row
+   BG[k]              32 x 32      Branch conductances, written by the load port
+   R                  32           Last pivot reciprocal
+   rep[n]             24 x 5       Representative of node n (0 to 23, or 31 for ground)
+   MERGED[n]          24           rep[n] differs from n
+   CLEARED[n]         24           Row n is replaced by an identity row
+   =================  ===========  ======================================================
+
+The vector regions W, INJ, BR, XR, XC and BG together form the vector space V.
+An operation names a region by a 3-bit code and an element by an index.
+
+.. table:: Vector region codes
+
+   ====  ======  ========  ==========================================
+   Code  Region  Elements  Notes
+   ====  ======  ========  ==========================================
+   0     W       24        Node indexed
+   1     INJ     24        Node indexed, read only to the lanes
+   2     BR      32        Branch indexed
+   3     XR      24        Node indexed
+   4     XC      24        Node indexed
+   5     BG      32        Branch indexed, read only to the lanes
+   6, 7  none    0         Read as +0, writes are ignored
+   ====  ======  ========  ==========================================
+
+An index beyond a region's size reads as +0, and a write to it is ignored.
+When several lanes write one element in the same cycle, the lowest lane wins.
+The host compiler never relies on either rule.
+
+3. Arithmetic
+=============
+
+Every lane operation is one fused multiply-add ``result = C + s x A x B``
+with ``s`` of +1 or -1, computed exactly and rounded once. The rules are
+those of IEEE binary32 with round to nearest even, with the exceptions below.
+
+- A subnormal operand is read as a zero of the same sign.
+- The result is rounded to 24 significant bits with an unbounded exponent.
+  A rounded magnitude of 2^128 or more gives an infinity, and one below
+  2^-126 gives a zero of the sign of the rounded value.
+- An exact zero sum of two non-zero terms is +0. When the product and C are
+  both zeros, the result is -0 only when both are -0.
+- Any NaN operand, infinity times zero, and the sum of infinities of opposite
+  sign give the quiet NaN 0x7fc00000.
+
+A move is performed as ``x x 1.0 + (-0)``, and a plain product as
+``A x B + (-0)``. Both are exact for every finite normal value, keep the sign
+of a zero, flush a subnormal and turn every NaN into 0x7fc00000.
+
+The reciprocal is ``round(1/d)`` under the same rules. A pivot is singular
+when d is zero after the input flush, infinite or NaN, or when its reciprocal
+flushes to zero. 1/(+-0) is +-infinity and 1/(+-infinity) is +-0.
+
+4. Schedule word
+================
+
+The schedule space holds 512 words of 64 bits, words 0 to 255 in the low
+schedule RAM and 256 to 511 in the high one. Each word carries a header that
+applies to every lane and one 10-bit slot per lane, for five lanes. Lanes
+beyond ``LANES`` ignore their slots.
+
+.. table:: Schedule word
+
+   =======  =====  =================================================
+   Bits     Field  Meaning
+   =======  =====  =================================================
+   63:59    class  Operation class (section 5)
+   58:54    mod    Node index or wait count, by class
+   53:50    aux    Region code (bits 2:0) and negate (bit 3), by class
+   49:40    slot4  Lane 4
+   39:30    slot3  Lane 3
+   29:20    slot2  Lane 2
+   19:10    slot1  Lane 1
+   9:0      slot0  Lane 0
+   =======  =====  =================================================
+
+.. table:: Slot
+
+   =====  =====  ===============================================
+   Bits   Field  Meaning
+   =====  =====  ===============================================
+   9:4    a      Bank entry, or vector index, or partial sum (3:0)
+   3:0    b      Partial-sum register 0 to 11; 15 leaves the lane idle
+   =====  =====  ===============================================
+
+A slot with ``b`` of 12 to 14 is idle too. Classes that use no partial-sum
+register still need a ``b`` below 12 to be active.
+
+5. Operation classes
+====================
+
+In the table below F and S are the factor and stamp of bank entry ``a`` of
+the lane, r and c its row and column from the index table, and Pb is
+``P[b]``. ``V(x)`` is element x of the region that ``aux`` names, negated
+when ``aux[3]`` is set. A predicated operation whose condition is false
+writes nothing.
+
+.. table:: Operation classes
+
+   =====  =======  ==========================================================  ============
+   Class  Name     Effect                                                      Writes
+   =====  =======  ==========================================================  ============
+   0      NOP      No operation; the sequencer then idles {aux, mod} cycles    none
+   1      RESTORE  F := S                                                      bank
+   2      CLEAR    if CLEARED[r]: F := 1.0 when r = c, else +0                 bank
+   3      PUBROW   XR[c] := F                                                  vector
+   4      PUBCOL   XC[r] := F                                                  vector
+   5      FOLDROW  if rep[mod] = r: F := F + XR[c]                             bank
+   6      FOLDCOL  if rep[mod] = c: F := F + XC[r]                             bank
+   7      PIVOT    R := 1/F, singular test                                     R
+   8      SETR     F := R                                                      bank
+   9      SCALE    F := F x R, and XC[r] := the same value                     bank, vector
+   10     UPDATE   F := F - XC[r] x XR[c]                                      bank
+   11     PROD     Pb := F x XR[r]                                             partial sum
+   12     PUPD     F := F - Pb x R                                             bank
+   13     MACF     Pb := Pb - F x W[c]                                         partial sum
+   14     MACS     Pb := Pb + S x W[c]                                         partial sum
+   15     FIN      W[r] := Pb x F                                              vector
+   16     VLD      Pb := V(a)                                                  partial sum
+   17     VLDREP   Pb := V(rep[a]), +0 when rep[a] is ground                   partial sum
+   18     VADD     Pb := Pb + V(a)                                             partial sum
+   19     VADDR    if rep[a] = mod: Pb := Pb + V(a)                            partial sum
+   20     VMUL     Pb := Pb x V(a)                                             partial sum
+   21     VST      V(a) := Pb (aux[3] ignored)                                 vector
+   22     VSTC     V(a) := +0 when CLEARED[a], else Pb (aux[3] ignored)        vector
+   23     PADD     Pb := Pb + P[a(3:0)], negated when aux[3] is set            partial sum
+   24-31  -        Reserved, executed as NOP with no wait                      none
+   =====  =======  ==========================================================  ============
+
+At most one slot of a PIVOT word may be active, and a PIVOT may not issue
+while the reciprocal of an earlier one is still in flight. In a FOLDROW or
+FOLDCOL word ``mod`` is the node being folded, and in a VADDR word it is the
+node that receives. FIN, SCALE and the exchange writes use the entry's own
+row or column as the vector index.
+
+6. Timing
+=========
+
+A word issues in one cycle to every lane (cycle t, the address stage). The
+lane pipeline is shown below. Every operation, moves included, passes through
+all of it.
+
+.. table:: Lane pipeline
+
+   =======  =========  ==================================================
+   Stage    Cycle      Work
+   =======  =========  ==================================================
+   1        t          Bank read address and index table lookup
+   2        t+1        Bank data, vector, partial-sum and R operands read
+   3 to 5   t+2..t+4   Multiply
+   6, 7     t+5, t+6   Add
+   8, 9     t+7, t+8   Normalize
+   10       t+9        Round
+   11       t+10       Bank factor written (write mask on bits 31:0)
+   =======  =========  ==================================================
+
+The host compiler schedules against the visibility rules below. A value is
+visible to an operation when that operation issues at or after the cycle
+given. An earlier operation reads the old value.
+
+.. table:: Dependency distances
+
+   ==================================  =============================  ========
+   Producer issued at t                Visible to operations issued   Distance
+   ==================================  =============================  ========
+   Bank factor (write stage)           t+11                           11
+   Partial sum P                       t+9                            9
+   Vector element (W, XR, XC, BR)      t+10                           10
+   R after a PIVOT                     t+8                            R+1
+   ==================================  =============================  ========
+
+The lane latency, from the bank read address to the factor write, is 11
+cycles, and the reciprocal latency R is 7 cycles from the edge that samples
+the pivot to the edge that writes R. These distances are parameters of the
+reference model (``LANE_LATENCY``, ``REGISTER_DISTANCE``, ``VECTOR_DISTANCE``
+and ``RECIPROCAL_LATENCY``) and fixed in the RTL.
+
+The sequencer issues one word a cycle. A NOP word holds the issue for
+``{aux, mod}`` further cycles. A word whose active slots read INJ (classes
+16 to 20 with region 1) waits until every injection it reads has arrived.
+A section of the schedule, ``[start, end)``, ends when its last word has
+issued and every lane has written its last result, which is 11 cycles after
+that issue.
+
+7. Node map
+===========
+
+7.1 Devices and islands
+-----------------------
+
+A device is a switch, a diode, or a switch with an anti-parallel diode,
+joining node ``a`` to node ``b`` (either may be ground). The node table RAM
+holds one word per device and one per node.
+
+.. table:: Node table word for device k (address k, 0 to 31)
+
+   =======  ==============  ===========================================
+   Bits     Field           Meaning
+   =======  ==============  ===========================================
+   4:0      node_a          First node (0 to 23)
+   5        a_ground        First node is ground
+   10:6     node_b          Second node
+   11       b_ground        Second node is ground
+   17:12    gate_index      Gate bit that closes the switch
+   18       gate_enable     The device has a switch
+   19       diode           The device has a diode
+   20       anode_b         The diode's anode is node b (else node a)
+   25:21    output_slot     BR element that receives the device current
+   26       output_enable   The device current is an output
+   63:27    -               Zero
+   =======  ==============  ===========================================
+
+.. table:: Node table word for node n (address 32 + n)
+
+   =======  ======  =======================================================
+   Bits     Field   Meaning
+   =======  ======  =======================================================
+   4:0      island  Island of the node; 31 for a node tied to ground by
+                    conductance
+   63:5     -       Zero
+   =======  ======  =======================================================
+
+An island is a set of nodes joined by conductances alone. The host computes
+the islands once from the circuit and numbers them 0 to 30, and gives
+island 31 to every node that reaches ground through conductance. Unused node
+words (n of N or more) must hold island 31.
+
+Device k is closed when ``(gate_enable and gate[gate_index]) or (diode and
+diode_on[k])``.
+
+7.2 Map update
+--------------
+
+On every map update the event unit processes devices 0 to D-1 in order, one
+a cycle, with two label sets. ``rep[n]`` starts as n and ``label[n]`` as the
+island of n. Ground is label 31 in both sets. For each closed device with
+endpoints a and b:
+
+1. Let ``x`` and ``y`` be the representatives of a and b (ground is 31). When
+   they differ, the device joins the tree: ground wins, otherwise the smaller
+   index wins, and every node whose representative is the loser takes the
+   winner. When they are equal, the device closes a loop or lies in parallel,
+   and it carries no current.
+2. The labels of a and b are joined the same way, ground winning.
+
+After the last device:
+
+- ``MERGED[n] = (rep[n] != n)``.
+- A node whose label is not 31 belongs to a floating group. The lowest node
+  of each floating group gets an identity row at 0 V (``FLOAT[n]``).
+- ``CLEARED[n] = MERGED[n] or FLOAT[n]``.
+
+The closed-device vector used by this update is kept as the factored state.
+
+7.3 Peeling order
+-----------------
+
+The tree devices of the update form a spanning forest of every merged group,
+rooted at its representative (ground where it is one). The event unit
+records a peeling order once per map update: repeatedly take the lowest node
+n that is not its own representative and has exactly one remaining tree
+device, append (device, n, other endpoint), and remove that device. It stops
+when no tree device remains.
+
+8. Step sequence
+================
+
+8.1 Normal operation
+--------------------
+
+1. The gate beat is accepted. The source port then accepts the injection
+   beats, writing INJ and setting each node's arrival flag.
+2. Event check: the closed vector is computed from the new gate bits and
+   the present diode states. A map update follows when it differs from the
+   factored state, when ``factors_valid`` is clear, or when the node table
+   has been written since the last update.
+3. After a map update the sequencer runs the elimination section
+   ``[ELIM_START, ELIM_END)``. ``factors_valid`` is set at its end when no
+   pivot was singular.
+4. The sequencer runs the solve section ``[SOLVE_START, SOLVE_END)``. The
+   host compiler writes into it the fold words, forward and backward
+   substitution, the propagation of representatives' voltages into W for
+   every node, the residual of every device endpoint into XR
+   (``XR[n] = sum of S(n, j) x W[j] - INJ[n]``), and the listed branch
+   currents into BR.
+5. Device currents: the event unit sets ``Q[n] = XR[n]`` and processes the
+   peeling order. For each entry (k, n, m) the current of device k flowing
+   into n's side is ``Q[n]``, and when m is not ground
+   ``Q[m] := Q[m] + Q[n]``, one rounding each, in order. The current of
+   device k is reported from node a to node b: ``Q[n]`` when n is b, and
+   ``-Q[n]`` when n is a. Open devices and closed devices outside the tree
+   carry +0. Each device with ``output_enable`` writes its current into
+   ``BR[output_slot]``.
+6. Diode test, devices 0 to D-1 in order: for a closed device t is its
+   current in the diode's forward direction, and for an open one t is
+   ``W[anode] - W[cathode]`` (ground reads +0), rounded once. A conducting
+   diode turns off when t is negative and non-zero. A blocking diode turns
+   on when t is positive and non-zero. A NaN leaves the state unchanged.
+7. When the new diode states change the closed vector against the factored
+   state, a map update, elimination and solve follow (steps 3 to 6) once. A
+   change after that second solve sets the step's overrun mark, and the new
+   states take effect in the next step.
+8. The output beats are sent: W[0] to W[N-1] two to a beat (the lower node in
+   bits 31:0), then BR[0] to BR[B-1] likewise, with the high half +0 when a
+   count is odd. ``solution_tuser`` is {overrun, singular} on every beat, and
+   ``solution_tlast`` marks the last. With N and B both zero one beat of
+   zeros is sent. The beats are also written to the solution store.
+
+The step ends when the last solution beat is accepted. Only then is the next
+gate beat accepted.
+
+8.2 factors_valid and the singular mark
+---------------------------------------
+
+``factors_valid`` is cleared by a core reset, by every accepted load beat, by
+a ring write to a configuration register and by a singular pivot. It is set
+when an elimination section ends with no singular pivot. The singular mark
+of the solution stream is set by a singular pivot and stays set on every
+step until an elimination section ends with none.
+
+8.3 Arrival flags
+-----------------
+
+All arrival flags are cleared when a gate beat is accepted. Beat k of the
+source packet writes INJ[2k] from bits 31:0 and INJ[2k+1] from bits 63:32 and
+sets their flags. A packet shorter than ``ceil(N/2)`` beats sets the missing
+injections to +0, sets their flags and sets the ``source_short`` status bit.
+Beats after the first ``ceil(N/2)`` and before ``source_tlast`` are accepted
+and ignored.

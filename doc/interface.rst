@@ -1,0 +1,284 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules of nsv
+.. ===========================================================================
+
+======================================
+Logone-NSV Solver Engine: Interface
+======================================
+
+1. Ports
+========
+
+Every stream port is an AXI4-Stream port of 64 data bits on ``clk``. A beat
+transfers on a rising edge of ``clk`` at which both ``tvalid`` and ``tready``
+are high. Every port is registered next to its pin. The ports are listed
+below by interface.
+
+.. table:: Ports
+
+   ========================  =====  =========  ========  =====================================
+   Port                      Dir    Width      Clock     Function
+   ========================  =====  =========  ========  =====================================
+   clk                       in     1          -         Core clock, 960 MHz
+   rst_n                     in     1          -         Core reset, active low
+   ring_clk                  in     1          -         Ring clock, 100 MHz, asynchronous
+   ring_rst_n                in     1          -         Ring reset, active low
+   gate_tdata                in     64         clk       Gate bits of one step
+   gate_tvalid               in     1          clk
+   gate_tready               out    1          clk
+   source_tdata              in     64         clk       Two injections a beat
+   source_tvalid             in     1          clk
+   source_tlast              in     1          clk       Last injection beat of a step
+   source_tready             out    1          clk
+   solution_tdata            out    64         clk       Two voltages or currents a beat
+   solution_tvalid           out    1          clk
+   solution_tlast            out    1          clk       Last beat of a step
+   solution_tuser            out    2          clk       {overrun, singular}
+   solution_tready           in     1          clk
+   load_tdata                in     64         clk       Load packets
+   load_tvalid               in     1          clk
+   load_tlast                in     1          clk       Last beat of a packet
+   load_tuser                in     2          clk       Bit 0 marks the header beat
+   load_tready               out    1          clk
+   ring_in_valid             in     1          ring_clk  Ring flit valid
+   ring_in_data              in     32         ring_clk  Ring flit
+   ring_out_valid            out    1          ring_clk
+   ring_out_data             out    32         ring_clk
+   scan_en                   in     1          -         Scan shift enable; test enable of
+                                                         every clock gate
+   scan_in                   in     SC         -         Scan chain inputs
+   scan_out                  out    SC         -         Scan chain outputs
+   ========================  =====  =========  ========  =====================================
+
+``SC`` is the number of scan chains, 32. The scan ports have no function in
+the RTL (scan_out is held low) and are connected when the chains are
+stitched. ``scan_en`` must be low in functional mode.
+
+2. Step protocol
+================
+
+2.1 Normal operation
+--------------------
+
+A step starts when a gate beat is accepted and ends when the last solution
+beat is accepted. While a step is in flight the gate and load ports hold
+``tready`` low. The source port accepts beats from the cycle after the gate
+beat until ``source_tlast``. The engine presents the solution beats of the
+step in order and holds each one until it is accepted. The engine takes the
+order of operations in a step from the engine programming model (Logone-NSV
+Solver Engine: Programming Model, section 8).
+
+2.2 Arbitration when idle
+-------------------------
+
+When the engine is idle, both ``gate_tready`` and ``load_tready`` are low
+until a request is seen. The engine grants one port at a time, the load port
+first: in a cycle in which ``load_tvalid`` is high, the load port is granted
+and ``load_tready`` rises in the next cycle; otherwise a high
+``gate_tvalid`` grants the gate port in the same way. A granted load port
+stays granted until the beat with ``load_tlast`` is accepted. A granted gate
+port accepts exactly one beat. A gate beat and a load beat can therefore
+never transfer in the same cycle, and a step never starts on a half-written
+load.
+
+2.3 Orders that are free
+------------------------
+
+The table below lists the requests that can meet on one resource, and the
+outcome.
+
+.. table:: Concurrent requests
+
+   ======================================  ================================================
+   Requests                                Outcome
+   ======================================  ================================================
+   load_tvalid and gate_tvalid when idle   Load granted first; the gate beat waits
+   Load request during a step              Waits until the step ends
+   Source beats before the gate beat       Wait; ``source_tready`` is low when idle
+   Gate beat while solution beats wait     Waits until the last solution beat is accepted
+   ``solution_tready`` low                 The step holds; no input beat is lost
+   Ring write to configuration in a step   Refused; ``write_dropped`` is set
+   Ring access during a core reset         Answered at once with status IN_RESET
+   Ring access while a handshake is open   Answered at once with status BUSY
+   Core reset in mid-packet                The packet ends (section 5)
+   ======================================  ================================================
+
+3. Load packets
+===============
+
+A load packet is a header beat (``load_tuser[0]`` high) followed by data
+beats, the last with ``load_tlast``. Data beats write consecutive addresses
+from the header's start address. Every accepted load beat clears
+``factors_valid``.
+
+.. table:: Header beat
+
+   =======  ============  =============================================
+   Bits     Field         Meaning
+   =======  ============  =============================================
+   63:60    target        Memory or register file written (below)
+   59:56    lane          Lane for targets 0 and 1
+   55:9     -             Zero
+   8:0      address       Start address
+   =======  ============  =============================================
+
+.. table:: Load targets
+
+   ======  ==================  =========  ============================================
+   Target  Written             Addresses  Data beat
+   ======  ==================  =========  ============================================
+   0       Lane bank           0 to 63    Stamp (63:32) and factor (31:0)
+   1       Lane index table    0 to 63    Row (4:0) and column (9:5)
+   2       Schedule space      0 to 511   Schedule word
+   3       Node table RAM      0 to 127   Node table word
+   4       Configuration       0 to 6     Register value in bits 31:0
+   5       Branch conductance  0 to 31    Conductance in bits 31:0
+   ======  ==================  =========  ============================================
+
+A packet with another target, a lane of ``LANES`` or more, a data beat past
+the last address, or a data beat with ``load_tuser[0]`` high is accepted to
+its end without effect beyond the point of the fault, and sets
+``load_error``. ``load_tuser[1]`` is reserved and ignored.
+
+4. Registers
+============
+
+The configuration registers are written by load packets (target 4) or by the
+ring, and read by the ring. Ring addresses of the status registers start at
+16.
+
+.. table:: Configuration registers
+
+   =======  ===========  ====  ===================================================
+   Address  Name         Bits  Meaning
+   =======  ===========  ====  ===================================================
+   0        NODES        5     N, 0 to 24
+   1        BRANCHES     6     B, 0 to 32
+   2        DEVICES      6     D, 0 to 32
+   3        ELIM_START   9     First word of the elimination section
+   4        ELIM_END     9     Word after the elimination section
+   5        SOLVE_START  9     First word of the solve section
+   6        SOLVE_END    9     Word after the solve section
+   =======  ===========  ====  ===================================================
+
+.. table:: Status registers (ring only)
+
+   =======  ==============  ====  ================================================
+   Address  Name            Bits  Meaning
+   =======  ==============  ====  ================================================
+   16       STATUS          7     Bit 0 idle, 1 factors_valid, 2 singular mark,
+                                  3 overrun (sticky), 4 load_error (sticky),
+                                  5 source_short (sticky), 6 write_dropped
+                                  (sticky)
+   17       STEP_COUNT      32    Steps completed since the core reset
+   18       OVERRUN_COUNT   32    Steps that ended with the overrun mark
+   19       DIODE_STATE     32    Conducting diodes, bit k for device k
+   20       CLEAR           7     Write: ones clear the sticky STATUS bits 3 to 6
+   24       SOLUTION_ADDR   7     Word of the solution store to read
+   25       SOLUTION_LOW    32    Bits 31:0 of that word
+   26       SOLUTION_HIGH   32    Bits 63:32 of that word
+   =======  ==============  ====  ================================================
+
+A write to addresses 0 to 6 while the engine is not idle has no effect and
+sets ``write_dropped``. A write to a read-only register, or to an address
+not listed, has no effect.
+
+The solution store keeps the output beats of the last two steps. Step s
+writes its beats from word ``64 x (s mod 2)``, where s counts from 0 after
+the core reset.
+
+5. Register ring
+================
+
+5.1 Flits and packets
+---------------------
+
+The ring carries one 32-bit flit a ``ring_clk`` cycle. A packet is two
+flits in consecutive cycles, a header and a data flit. The node passes every
+flit to ``ring_out`` one cycle later, changed only as described here.
+
+.. table:: Ring header flit
+
+   =======  =========  ===================================================
+   Bits     Field      Meaning
+   =======  =========  ===================================================
+   31:28    kind       1 enumerate, 2 read, 3 write; other kinds pass
+   27:22    node       Node address
+   21:14    register   Register address
+   13:10    status     Written by the addressed node (below)
+   9:0      -          Zero
+   =======  =========  ===================================================
+
+An unaddressed node takes the ``node`` field of an enumerate packet as its
+address and passes the packet on with ``node`` increased by one. An
+addressed node passes enumerate packets unchanged. After a ring reset the
+node is unaddressed. A read or write packet whose ``node`` equals the
+node's address is answered in place: the node writes the status field and,
+for a completed read, the data flit.
+
+.. table:: Ring status codes
+
+   ====  ========  ==================================================
+   Code  Name      Meaning
+   ====  ========  ==================================================
+   0     NONE      Not answered (no node had that address)
+   1     DONE      Read data in the data flit
+   2     ACCEPTED  Write handed to the core
+   3     PENDING   Read handed to the core; read again for the data
+   4     BUSY      A handshake is open; nothing was done
+   5     IN_RESET  The core is in reset; nothing was done
+   ====  ========  ==================================================
+
+5.2 Handshake with the core
+---------------------------
+
+The node hands each access to the core by a four-phase request and
+acknowledge pair, each through a two-stage synchronizer, with the register
+address and write data held in the ring domain while the request is high.
+The core's reset state is synchronized into the ring domain.
+
+- A write that finds no open handshake and the core out of reset starts a
+  handshake and is answered ACCEPTED.
+- A read of register x that finds no open handshake starts one and is
+  answered PENDING. The core's value is held in the node when the handshake
+  closes. The next read of x is answered DONE with that value and empties
+  the hold, so a later read starts again. A read of another register while
+  a value is held discards it and starts a new handshake.
+- A handshake takes at most 12 ``ring_clk`` cycles. An access inside that
+  window is answered BUSY, so the host spaces accesses to one node at least
+  12 ring cycles apart or polls.
+- A core reset aborts an open handshake; accesses are answered IN_RESET
+  until the ring domain sees the core out of reset.
+
+6. Resets
+=========
+
+Each domain has its own reset input, synchronized by two stages and used as
+a synchronous reset. While a domain is in reset every port of that domain
+holds its ``tvalid`` and ``tready`` low, and every clock gate of the domain
+is open.
+
+.. table:: Minimum reset lengths
+
+   ==========  ====================================  ====================================
+   Reset       Minimum length                        Covers
+   ==========  ====================================  ====================================
+   rst_n       64 clk cycles and 4 ring_clk cycles   Synchronizer, the 11-stage lanes, the
+                                                     ring's view of the core reset
+   ring_rst_n  4 ring_clk cycles and 8 clk cycles    Synchronizer, the handshake's view in
+                                                     the core
+   ==========  ====================================  ====================================
+
+A core reset returns the core to idle with every configuration and status
+register at zero, ``factors_valid`` clear, every diode blocking and the
+node table copy marked stale. It ends every open packet on every stream
+port: the stream masters must be restarted with the reset and begin again
+at a first beat (a gate beat, a source packet's first beat, a load header).
+The memories and the index tables are not cleared, but the host reloads
+them with the configuration before the next step. The first beat
+may be offered in the first cycle after ``rst_n`` rises; it is accepted once
+the synchronized reset has ended.
+
+A ring reset alone leaves the core running. The node becomes unaddressed,
+``ring_out_valid`` is low during the reset, and any open handshake is
+closed on the core side when it sees the request fall.

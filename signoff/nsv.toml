@@ -1,0 +1,57 @@
+# ============================================================================
+# nsv.toml : sign-off configuration of the nsv block
+# ============================================================================
+
+include = "signoff/nsv.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/nsv.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/nsv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/nsv_shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset input is asynchronous to both clocks and enters through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request*", "u_ring.acknowledge*", "u_ring.core_in_reset*"]
+reason = "four-phase request and acknowledge of the ring handshake, and the core reset state seen by the ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held*", "u_ring.core_read*"]
+reason = "access address, write data and read data are held while the request or acknowledge is high"
+
+# Scan added in layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; functional mode holds scan_en low"
