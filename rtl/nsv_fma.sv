@@ -1,0 +1,537 @@
+// ==== nsv_fma.sv: pipelined FP32 fused multiply-add ========================
+
+module nsv_fma (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic [31:0] operand_a,
+  input  logic [31:0] operand_b,
+  input  logic [31:0] operand_c,
+  input  logic        negate,
+  output logic [31:0] result
+);
+
+  // The Booth rows are summed as unsigned numbers, so the carry-save pair
+  // exceeds the product by a constant, removed with PRODUCT_OFFSET_NEGATED.
+  localparam int ROWS = 13;
+  localparam int PRODUCT_WIDTH = 49;
+  localparam int WINDOW_WIDTH = 75;
+  localparam int SHIFT_LIMIT = 73;
+  localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_OFFSET_NEGATED = 49'h1_5555_5600_0000;
+  localparam logic [31:0] QUIET_NAN = 32'h7fc0_0000;
+
+  typedef struct packed {
+    logic nan;
+    logic infinity;
+    logic infinity_sign;
+    logic zero_sign;
+  } outcome_t;
+
+  function automatic logic [PRODUCT_WIDTH-1:0] carry_save_sum(
+    input logic [PRODUCT_WIDTH-1:0] x,
+    input logic [PRODUCT_WIDTH-1:0] y,
+    input logic [PRODUCT_WIDTH-1:0] z
+  );
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [PRODUCT_WIDTH-1:0] carry_save_carry(
+    input logic [PRODUCT_WIDTH-1:0] x,
+    input logic [PRODUCT_WIDTH-1:0] y,
+    input logic [PRODUCT_WIDTH-1:0] z
+  );
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [6:0] leading_one(input logic [WINDOW_WIDTH-1:0] value);
+    logic [6:0] position;
+    position = '0;
+    for (int index = 0; index < WINDOW_WIDTH; index++) begin
+      if (value[index]) begin
+        position = index[6:0];
+      end
+    end
+    return position;
+  endfunction
+
+  // ---- Operand registers --------------------------------------------------
+
+  // Two copies of the multiplicand fraction, one for Booth rows 0 to 6 and
+  // one for rows 7 to 12, to keep each register under 24 loads. The keep
+  // attribute stops synthesis from joining the equal registers again.
+  (* keep *) logic [22:0] multiplicand_low_rows;
+  (* keep *) logic [22:0] multiplicand_high_rows;
+  logic [7:0]  multiplicand_exponent;
+  logic        multiplicand_sign;
+  logic [31:0] multiplier;
+  logic [31:0] addend;
+  logic        negate_product;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      multiplicand_low_rows <= operand_a[22:0];
+      multiplicand_high_rows <= operand_a[22:0];
+      multiplicand_exponent <= operand_a[30:23];
+      multiplicand_sign <= operand_a[31];
+      multiplier <= operand_b;
+      addend <= operand_c;
+      negate_product <= negate;
+    end
+  end
+
+  // ---- Multiply 1: operand classes ----------------------------------------
+
+  logic a_exponent_zero;
+  logic a_exponent_full;
+  logic a_fraction_zero;
+  logic b_exponent_zero;
+  logic b_exponent_full;
+  logic c_exponent_zero;
+  logic c_exponent_full;
+  logic a_nan;
+  logic b_nan;
+  logic c_nan;
+  logic a_infinite;
+  logic b_infinite;
+  logic c_infinite;
+  logic product_infinite;
+  logic product_zero;
+  logic product_sign;
+  logic addend_sign;
+  outcome_t multiply1_outcome;
+
+  assign a_exponent_zero = multiplicand_exponent == 8'd0;
+  assign a_exponent_full = multiplicand_exponent == 8'd255;
+  assign a_fraction_zero = multiplicand_low_rows == 23'd0;
+  assign b_exponent_zero = multiplier[30:23] == 8'd0;
+  assign b_exponent_full = multiplier[30:23] == 8'd255;
+  assign c_exponent_zero = addend[30:23] == 8'd0;
+  assign c_exponent_full = addend[30:23] == 8'd255;
+
+  assign a_nan = a_exponent_full & ~a_fraction_zero;
+  assign b_nan = b_exponent_full & (multiplier[22:0] != 23'd0);
+  assign c_nan = c_exponent_full & (addend[22:0] != 23'd0);
+  assign a_infinite = a_exponent_full & a_fraction_zero;
+  assign b_infinite = b_exponent_full & (multiplier[22:0] == 23'd0);
+  assign c_infinite = c_exponent_full & (addend[22:0] == 23'd0);
+  assign product_infinite = a_infinite | b_infinite;
+  assign product_zero = a_exponent_zero | b_exponent_zero;
+
+  // Signs and special results
+  assign product_sign = multiplicand_sign ^ multiplier[31] ^ negate_product;
+  assign addend_sign = addend[31];
+
+  assign multiply1_outcome.nan = a_nan | b_nan | c_nan
+                               | (product_infinite & product_zero)
+                               | (product_infinite & c_infinite & (product_sign ^ addend_sign));
+  assign multiply1_outcome.infinity = product_infinite | c_infinite;
+  assign multiply1_outcome.infinity_sign = product_infinite ? product_sign : addend_sign;
+  assign multiply1_outcome.zero_sign = product_sign & addend_sign;
+
+  // ---- Multiply 1: exponents and alignment --------------------------------
+
+  // The addend starts with its lowest bit at window bit 49 and is shifted
+  // right by the distance. A negative distance leaves the whole product
+  // below a quarter of the addend's last place, so the result is the addend
+  // and the product is dropped.
+  logic [9:0] exponent_sum;
+  logic [9:0] alignment_distance;
+  logic       distance_negative;
+  logic       distance_beyond;
+  logic       addend_dominates;
+  logic [6:0] alignment_shift;
+  logic [9:0] exponent_base;
+
+  assign exponent_sum = {2'b00, multiplicand_exponent} + {2'b00, multiplier[30:23]};
+  assign alignment_distance = exponent_sum - {2'b00, addend[30:23]} - 10'd101;
+  assign distance_negative = alignment_distance[9];
+  assign distance_beyond = ~distance_negative & (alignment_distance[8:0] > 9'(SHIFT_LIMIT));
+  assign addend_dominates = ~c_exponent_zero & (product_zero | distance_negative);
+
+  always_comb begin
+    if (addend_dominates | distance_negative) begin
+      alignment_shift = 7'd0;
+    end else if (distance_beyond) begin
+      alignment_shift = 7'(SHIFT_LIMIT);
+    end else begin
+      alignment_shift = alignment_distance[6:0];
+    end
+  end
+
+  assign exponent_base = addend_dominates ? {2'b00, addend[30:23]} + 10'd1 : exponent_sum - 10'd100;
+
+  // ---- Multiply 1: Booth rows ---------------------------------------------
+
+  logic [26:0] booth_bits;
+  logic [24:0] row_selected [ROWS];
+  logic [ROWS-1:0] row_negative;
+  logic [PRODUCT_WIDTH-1:0] partial_product [ROWS];
+
+  // Multiplier with its hidden one, a zero below and two above
+  assign booth_bits = {2'b00, 1'b1, multiplier[22:0], 1'b0};
+
+  for (genvar row = 0; row < ROWS; row++) begin : booth
+    logic [2:0]  triplet;
+    logic        select_one;
+    logic        select_two;
+    logic [23:0] multiplicand;
+
+    assign triplet = booth_bits[2*row+2 -: 3];
+    assign select_one = triplet[1] ^ triplet[0];
+    assign select_two = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+    assign row_negative[row] = triplet[2] & ~(triplet[1] & triplet[0]);
+
+    if (row < 7) begin : low_copy
+      assign multiplicand = {1'b1, multiplicand_low_rows};
+    end else begin : high_copy
+      assign multiplicand = {1'b1, multiplicand_high_rows};
+    end
+
+    assign row_selected[row] = (({25{select_one}} & {1'b0, multiplicand})
+                              | ({25{select_two}} & {multiplicand, 1'b0}))
+                              ^ {25{row_negative[row]}};
+  end
+
+  // Each row carries the negation bit of the row below it, and its own sign
+  // as an inverted bit above it. The top row is never negative.
+  assign partial_product[0] = PRODUCT_WIDTH'({~row_negative[0], row_selected[0]});
+
+  for (genvar row = 1; row < ROWS - 1; row++) begin : row_place
+    assign partial_product[row] = PRODUCT_WIDTH'({~row_negative[row], row_selected[row], 1'b0, row_negative[row-1]}) << (2 * row - 2);
+  end
+
+  assign partial_product[ROWS-1] = PRODUCT_WIDTH'({row_selected[ROWS-1][23:0], 1'b0, row_negative[ROWS-2]}) << 22;
+
+  // ---- Multiply 1: partial product tree -----------------------------------
+
+  logic [PRODUCT_WIDTH-1:0] level1 [8];
+  logic [PRODUCT_WIDTH-1:0] level2 [6];
+  logic [PRODUCT_WIDTH-1:0] level3 [4];
+  logic [PRODUCT_WIDTH-1:0] level4 [2];
+  logic [PRODUCT_WIDTH-1:0] tree_sum;
+  logic [PRODUCT_WIDTH-1:0] tree_carry;
+
+  for (genvar group = 0; group < 4; group++) begin : tree_level1
+    assign level1[2*group] = carry_save_sum(partial_product[3*group], partial_product[3*group+1], partial_product[3*group+2]);
+    assign level1[2*group+1] = carry_save_carry(partial_product[3*group], partial_product[3*group+1], partial_product[3*group+2]);
+  end
+
+  assign level2[0] = carry_save_sum(level1[0], level1[1], level1[2]);
+  assign level2[1] = carry_save_carry(level1[0], level1[1], level1[2]);
+  assign level2[2] = carry_save_sum(level1[3], level1[4], level1[5]);
+  assign level2[3] = carry_save_carry(level1[3], level1[4], level1[5]);
+  assign level2[4] = carry_save_sum(level1[6], level1[7], partial_product[12]);
+  assign level2[5] = carry_save_carry(level1[6], level1[7], partial_product[12]);
+
+  assign level3[0] = carry_save_sum(level2[0], level2[1], level2[2]);
+  assign level3[1] = carry_save_carry(level2[0], level2[1], level2[2]);
+  assign level3[2] = carry_save_sum(level2[3], level2[4], level2[5]);
+  assign level3[3] = carry_save_carry(level2[3], level2[4], level2[5]);
+
+  assign level4[0] = carry_save_sum(level3[0], level3[1], level3[2]);
+  assign level4[1] = carry_save_carry(level3[0], level3[1], level3[2]);
+
+  assign tree_sum = carry_save_sum(level4[0], level4[1], level3[3]);
+  assign tree_carry = carry_save_carry(level4[0], level4[1], level3[3]);
+
+  // ---- Multiply 1 registers -----------------------------------------------
+
+  // Bit 6 of the carry is always zero, so a half adder on column 5 moves the
+  // lone carry bit up and leaves the carry vector without gaps.
+  logic [PRODUCT_WIDTH-1:0] multiply1_sum;
+  logic [PRODUCT_WIDTH-1:6] multiply1_carry;
+  logic [23:0] multiply1_addend;
+  logic [6:0]  multiply1_shift;
+  logic [9:0]  multiply1_exponent;
+  logic        multiply1_kill;
+  logic        multiply1_subtract;
+  logic        multiply1_product_sign;
+  outcome_t    multiply1_flags;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      multiply1_sum <= {tree_sum[PRODUCT_WIDTH-1:6], tree_sum[5] ^ tree_carry[5], tree_sum[4:0]};
+      multiply1_carry <= {tree_carry[PRODUCT_WIDTH-1:7], tree_sum[5] & tree_carry[5]};
+      multiply1_addend <= {~c_exponent_zero, addend[22:0] & {23{~c_exponent_zero}}};
+      multiply1_shift <= alignment_shift;
+      multiply1_exponent <= exponent_base;
+      multiply1_kill <= product_zero | addend_dominates;
+      multiply1_subtract <= product_sign ^ addend_sign;
+      multiply1_product_sign <= product_sign;
+      multiply1_flags <= multiply1_outcome;
+    end
+  end
+
+  // ---- Multiply 2: product offset removed ---------------------------------
+
+  // Above bit 48 the merged sum is all ones and the merged carry is zero.
+  logic [PRODUCT_WIDTH-1:0] offset_sum;
+  logic [PRODUCT_WIDTH-1:0] offset_carry;
+
+  assign offset_sum = multiply1_sum ^ {multiply1_carry, 6'd0} ^ PRODUCT_OFFSET_NEGATED;
+  assign offset_carry = (multiply1_sum & {multiply1_carry, 6'd0})
+                      | (multiply1_sum & PRODUCT_OFFSET_NEGATED)
+                      | ({multiply1_carry, 6'd0} & PRODUCT_OFFSET_NEGATED);
+
+  logic [PRODUCT_WIDTH-1:0] multiply2_sum;
+  logic [PRODUCT_WIDTH:7]   multiply2_carry;
+  logic [23:0] multiply2_addend;
+  logic [6:0]  multiply2_shift;
+  logic [9:0]  multiply2_exponent;
+  logic        multiply2_kill;
+  logic        multiply2_subtract;
+  logic        multiply2_product_sign;
+  outcome_t    multiply2_flags;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      multiply2_sum <= offset_sum;
+      multiply2_carry <= offset_carry[PRODUCT_WIDTH-1:6];
+      multiply2_addend <= multiply1_addend;
+      multiply2_shift <= multiply1_shift;
+      multiply2_exponent <= multiply1_exponent;
+      multiply2_kill <= multiply1_kill;
+      multiply2_subtract <= multiply1_subtract;
+      multiply2_product_sign <= multiply1_product_sign;
+      multiply2_flags <= multiply1_flags;
+    end
+  end
+
+  // ---- Multiply 3: addend alignment ---------------------------------------
+
+  // Bits shifted below the window only set the sticky bit. For a subtraction
+  // the addend is inverted and the carry-in is left out when sticky is set,
+  // which rounds the exact difference down by less than one window place.
+  logic [WINDOW_WIDTH+23:0] addend_shifted;
+  logic [72:0] addend_window;
+  logic        addend_sticky;
+  logic [72:0] addend_term;
+  logic        addend_carry_in;
+
+  assign addend_shifted = {2'b00, multiply2_addend, 73'd0} >> multiply2_shift;
+  assign addend_window = addend_shifted[96:24];
+  assign addend_sticky = addend_shifted[23:0] != 24'd0;
+  assign addend_term = addend_window ^ {73{multiply2_subtract}};
+  assign addend_carry_in = multiply2_subtract & ~addend_sticky;
+
+  logic [PRODUCT_WIDTH-1:0] multiply3_sum;
+  logic [PRODUCT_WIDTH:7]   multiply3_carry;
+  logic        multiply3_product_live;
+  logic [72:0] multiply3_addend;
+  logic        multiply3_carry_in;
+  logic        multiply3_sticky;
+  logic [9:0]  multiply3_exponent;
+  logic        multiply3_subtract;
+  logic        multiply3_product_sign;
+  outcome_t    multiply3_flags;
+
+  // A dropped product is cleared here, together with its constant ones
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      multiply3_sum <= multiply2_sum & {PRODUCT_WIDTH{~multiply2_kill}};
+      multiply3_carry <= multiply2_carry & {(PRODUCT_WIDTH-6){~multiply2_kill}};
+      multiply3_product_live <= ~multiply2_kill;
+      multiply3_addend <= addend_term;
+      multiply3_carry_in <= addend_carry_in;
+      multiply3_sticky <= addend_sticky;
+      multiply3_exponent <= multiply2_exponent;
+      multiply3_subtract <= multiply2_subtract;
+      multiply3_product_sign <= multiply2_product_sign;
+      multiply3_flags <= multiply2_flags;
+    end
+  end
+
+  // ---- Add 1: merge, carry-propagate add, leading one anticipation --------
+
+  logic [WINDOW_WIDTH-1:0] product_sum_word;
+  logic [WINDOW_WIDTH-1:0] product_carry_word;
+  logic [WINDOW_WIDTH-1:0] addend_word;
+  logic [WINDOW_WIDTH-1:0] merged_sum;
+  logic [WINDOW_WIDTH-1:0] merged_carry;
+  logic [WINDOW_WIDTH-1:0] raw_sum;
+
+  // 3:2 merge with the addend
+  assign product_sum_word = {{(WINDOW_WIDTH-PRODUCT_WIDTH){multiply3_product_live}}, multiply3_sum};
+  assign product_carry_word = WINDOW_WIDTH'({multiply3_carry, 7'd0});
+  assign addend_word = {{2{multiply3_subtract}}, multiply3_addend};
+
+  assign merged_sum = product_sum_word ^ product_carry_word ^ addend_word;
+  assign merged_carry = {((product_sum_word[WINDOW_WIDTH-2:0] & product_carry_word[WINDOW_WIDTH-2:0])
+                        | (product_sum_word[WINDOW_WIDTH-2:0] & addend_word[WINDOW_WIDTH-2:0])
+                        | (product_carry_word[WINDOW_WIDTH-2:0] & addend_word[WINDOW_WIDTH-2:0])),
+                         multiply3_carry_in};
+
+  // Carry-propagate add
+  assign raw_sum = merged_sum + merged_carry;
+
+  // The indicator marks the first digit that differs from the sign. The true
+  // leading one of the magnitude is within one place of it either way.
+  logic [WINDOW_WIDTH-1:0] digit_propagate;
+  logic [WINDOW_WIDTH-1:0] digit_generate;
+  logic [WINDOW_WIDTH-1:0] digit_kill;
+  logic [WINDOW_WIDTH-1:0] propagate_above;
+  logic [WINDOW_WIDTH-1:0] generate_below;
+  logic [WINDOW_WIDTH-1:0] kill_below;
+  logic [WINDOW_WIDTH-1:0] leading_indicator;
+
+  assign digit_propagate = merged_sum ^ merged_carry;
+  assign digit_generate = merged_sum & merged_carry;
+  assign digit_kill = ~(merged_sum | merged_carry);
+  assign propagate_above = {1'b0, digit_propagate[WINDOW_WIDTH-1:1]};
+  assign generate_below = {digit_generate[WINDOW_WIDTH-2:0], 1'b0};
+  assign kill_below = {digit_kill[WINDOW_WIDTH-2:0], 1'b1};
+  assign leading_indicator = (propagate_above & ((digit_generate & ~kill_below) | (digit_kill & ~generate_below)))
+                           | (~propagate_above & ((digit_kill & ~kill_below) | (digit_generate & ~generate_below)));
+
+  logic [WINDOW_WIDTH-1:0] add1_sum;
+  logic [6:0]  add1_leading;
+  logic        add1_sticky;
+  logic [9:0]  add1_exponent;
+  logic        add1_product_sign;
+  outcome_t    add1_flags;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      add1_sum <= raw_sum;
+      add1_leading <= leading_one(leading_indicator);
+      add1_sticky <= multiply3_sticky;
+      add1_exponent <= multiply3_exponent;
+      add1_product_sign <= multiply3_product_sign;
+      add1_flags <= multiply3_flags;
+    end
+  end
+
+  // ---- Add 2: magnitude and shift count -----------------------------------
+
+  logic sum_negative;
+  logic [WINDOW_WIDTH-1:0] sum_magnitude;
+
+  assign sum_negative = add1_sum[WINDOW_WIDTH-1];
+  assign sum_magnitude = (add1_sum ^ {WINDOW_WIDTH{sum_negative}}) + WINDOW_WIDTH'(sum_negative);
+
+  logic [WINDOW_WIDTH-2:0] add2_magnitude;
+  logic [6:0]  add2_shift;
+  logic        add2_zero;
+  logic        add2_sign;
+  logic        add2_sticky;
+  logic [9:0]  add2_exponent;
+  outcome_t    add2_flags;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      add2_magnitude <= sum_magnitude[WINDOW_WIDTH-2:0];
+      add2_shift <= 7'd74 - add1_leading;
+      add2_zero <= add1_sum == '0;
+      add2_sign <= add1_product_sign ^ sum_negative;
+      add2_sticky <= add1_sticky;
+      add2_exponent <= add1_exponent - 10'd74 + {3'b000, add1_leading};
+      add2_flags <= add1_flags;
+    end
+  end
+
+  // ---- Normalize 1: shift -------------------------------------------------
+
+  logic [WINDOW_WIDTH:0] normalize1_value;
+  logic        normalize1_zero;
+  logic        normalize1_sign;
+  logic        normalize1_sticky;
+  logic [9:0]  normalize1_exponent;
+  outcome_t    normalize1_flags;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      normalize1_value <= {2'b00, add2_magnitude} << add2_shift;
+      normalize1_zero <= add2_zero;
+      normalize1_sign <= add2_sign;
+      normalize1_sticky <= add2_sticky;
+      normalize1_exponent <= add2_exponent;
+      normalize1_flags <= add2_flags;
+    end
+  end
+
+  // ---- Normalize 2: leading one correction and sticky ---------------------
+
+  logic [23:0] corrected_significand;
+  logic        corrected_guard;
+  logic        corrected_sticky;
+  logic [9:0]  corrected_exponent;
+
+  always_comb begin
+    if (normalize1_value[75]) begin
+      corrected_significand = normalize1_value[75:52];
+      corrected_guard = normalize1_value[51];
+      corrected_sticky = normalize1_value[50:0] != '0;
+      corrected_exponent = normalize1_exponent + 10'd2;
+    end else if (normalize1_value[74]) begin
+      corrected_significand = normalize1_value[74:51];
+      corrected_guard = normalize1_value[50];
+      corrected_sticky = normalize1_value[49:0] != '0;
+      corrected_exponent = normalize1_exponent + 10'd1;
+    end else begin
+      corrected_significand = normalize1_value[73:50];
+      corrected_guard = normalize1_value[49];
+      corrected_sticky = normalize1_value[48:0] != '0;
+      corrected_exponent = normalize1_exponent;
+    end
+  end
+
+  logic [23:0] normalize2_significand;
+  logic        normalize2_guard;
+  logic        normalize2_sticky;
+  logic [9:0]  normalize2_exponent;
+  logic        normalize2_zero;
+  logic        normalize2_sign;
+  outcome_t    normalize2_flags;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      normalize2_significand <= corrected_significand;
+      normalize2_guard <= corrected_guard;
+      normalize2_sticky <= corrected_sticky | normalize1_sticky;
+      normalize2_exponent <= corrected_exponent;
+      normalize2_zero <= normalize1_zero;
+      normalize2_sign <= normalize1_sign;
+      normalize2_flags <= normalize1_flags;
+    end
+  end
+
+  // ---- Round --------------------------------------------------------------
+
+  logic        round_up;
+  logic [24:0] rounded_significand;
+  logic [9:0]  rounded_exponent;
+  logic        exponent_overflow;
+  logic        exponent_underflow;
+  logic [31:0] rounded_result;
+
+  assign round_up = normalize2_guard & (normalize2_sticky | normalize2_significand[0]);
+  assign rounded_significand = {1'b0, normalize2_significand} + 25'(round_up);
+  assign rounded_exponent = normalize2_exponent + 10'(rounded_significand[24]);
+  assign exponent_overflow = ~rounded_exponent[9] & (rounded_exponent[8:0] >= 9'd255);
+  assign exponent_underflow = rounded_exponent[9] | (rounded_exponent == 10'd0);
+
+  // Special results first, then overflow and flush
+  always_comb begin
+    if (normalize2_flags.nan) begin
+      rounded_result = QUIET_NAN;
+    end else if (normalize2_flags.infinity) begin
+      rounded_result = {normalize2_flags.infinity_sign, 8'hff, 23'd0};
+    end else if (normalize2_zero) begin
+      rounded_result = {normalize2_flags.zero_sign, 31'd0};
+    end else if (exponent_overflow) begin
+      rounded_result = {normalize2_sign, 8'hff, 23'd0};
+    end else if (exponent_underflow) begin
+      rounded_result = {normalize2_sign, 31'd0};
+    end else if (rounded_significand[24]) begin
+      rounded_result = {normalize2_sign, rounded_exponent[7:0], 23'd0};
+    end else begin
+      rounded_result = {normalize2_sign, rounded_exponent[7:0], rounded_significand[22:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      result <= rounded_result;
+    end
+  end
+
+endmodule
