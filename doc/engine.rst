@@ -168,8 +168,40 @@ writes nothing.
    21     VST      V(a) := Pb (aux[3] ignored)                                 vector
    22     VSTC     V(a) := +0 when CLEARED[a], else Pb (aux[3] ignored)        vector
    23     PADD     Pb := Pb + P[a(3:0)], negated when aux[3] is set            partial sum
-   24-31  -        Reserved, executed as NOP with no wait                      none
+   24     ELIM     One elimination operation a slot, chosen by b (below)       by operation
+   25-31  -        Reserved, executed as NOP with no wait                      none
    =====  =======  ==========================================================  ============
+
+In an ELIM word each slot names its own operation in ``b``, so that the
+operations of elimination, none of which uses a partial sum, share a word.
+``mod`` serves the FOLDROW and FOLDCOL slots of the word.
+
+.. table:: Operations of an ELIM slot
+
+   ==  ========  ==========================================================
+   b   Name      Effect
+   ==  ========  ==========================================================
+   0   UPDATE    As class 10
+   1   SCALE     As class 9
+   2   PUBROW    As class 3
+   3   PUBCOL    As class 4
+   4   SETR      As class 8
+   5   CLEAR     As class 2
+   6   FOLDROW   As class 5
+   7   FOLDCOL   As class 6
+   8   PIVOT     As class 7
+   9   PUBSCALE  XR[c] := F x 1.0 + (-0), and F := F x R
+   10  RESTORE   As class 1
+   15  -         Idle (11 to 14 are idle too)
+   ==  ========  ==========================================================
+
+MACF and MACS with ``aux[0]`` set also write their result into W[r], so the
+last term of a row sum can end a level of substitution without a FIN or VST.
+
+Each lane keeps a restored bit for each entry. Every bit is cleared when an
+elimination section starts, and the write of an entry's factor sets it. A read
+of F whose bit is clear returns S instead. A factor is therefore restored from
+its stamp when the elimination first touches it, with no RESTORE operation.
 
 At most one slot of a PIVOT word may be active, and a PIVOT may not issue
 while the reciprocal of an earlier one is still in flight. In a FOLDROW or
