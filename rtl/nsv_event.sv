@@ -1,0 +1,1002 @@
+// ============================================================================
+// nsv_event.sv : event check, node map, device currents and diodes
+// ============================================================================
+
+module nsv_event
+  import nsv_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  // Node table writes from the load port
+  input  logic          table_write,
+  input  logic [6:0]    table_address,
+  input  logic [63:0]   table_data,
+  input  logic [5:0]    device_count,
+
+  // Gate bits of the step, held by the gate port
+  input  logic [63:0]   gate_bits,
+
+  // Step control
+  output logic          ready,
+  output logic          changed,
+  input  logic          map_start,
+  output logic          map_done,
+  input  logic          device_start,
+  output logic          device_done,
+  output logic          device_changed,
+
+  // Node map
+  output logic [119:0]  node_rep,
+  output logic [23:0]   node_merged,
+  output logic [23:0]   node_cleared,
+
+  // Vector port
+  output logic [2:0]    read_region,
+  output logic [4:0]    read_index,
+  input  logic [31:0]   read_data,
+  output logic          write_enable,
+  output logic [4:0]    write_index,
+  output logic [31:0]   write_data,
+
+  output logic [31:0]   diode_state
+);
+
+  localparam int          DEVICES     = 32;
+  localparam int          INDEXES     = 32;
+  localparam logic [4:0]  GROUND      = 5'd31;
+  localparam int          PEEL_LENGTH = NODE_COUNT;
+  localparam logic [31:0] QUIET_NAN   = 32'h7fc00000;
+
+  // Adder latency, from the cycle the operands are presented to the cycle
+  // the sum is on its output
+  localparam int ADD_LATENCY = 4;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  logic event_clk;
+  logic active;
+
+  nsv_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rst | table_write | map_start | device_start | active),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  // ==========================================================================
+  // Device table copy
+  // ==========================================================================
+
+  logic        stale;
+  logic        copy_active;
+  logic        copy_issue;
+  logic [5:0]  copy_address;
+  logic        copy_read_valid;
+  logic [5:0]  copy_read_address;
+  logic [63:0] table_read_data;
+  logic [31:0] island_seen;
+  logic        table_changed;
+
+  assign copy_issue = copy_active & ~table_write;
+  assign ready      = ~stale & ~copy_active & ~copy_read_valid;
+
+  nsv_table_ram u_node_table (
+    .clk        (event_clk),
+    .enable     (table_write | copy_issue),
+    .write      (table_write),
+    .address    (table_write ? table_address : {1'b0, copy_address}),
+    .write_data (table_data),
+    .read_data  (table_read_data)
+  );
+
+  // A write during the copy starts it again once the writes stop
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      stale           <= 1'b1;
+      copy_active     <= 1'b0;
+      copy_read_valid <= 1'b0;
+    end else begin
+      copy_read_valid <= copy_issue;
+      if (table_write) begin
+        stale       <= 1'b1;
+        copy_active <= 1'b0;
+      end else if (stale) begin
+        stale        <= 1'b0;
+        copy_active  <= 1'b1;
+        copy_address <= 6'd0;
+      end else if (copy_active) begin
+        copy_address <= copy_address + 6'd1;
+        if (copy_address == 6'(DEVICES + NODE_COUNT - 1)) begin
+          copy_active <= 1'b0;
+        end
+      end
+    end
+    copy_read_address <= copy_address;
+  end
+
+  // Device words and node islands
+  logic [26:0] device_word     [DEVICES];
+  logic [4:0]  island          [NODE_COUNT];
+  logic        first_of_island [NODE_COUNT];
+  logic [4:0]  copy_node;
+
+  // Node words follow the 32 device words
+  assign copy_node = copy_read_address[4:0];
+
+  always_ff @(posedge event_clk) begin
+    if (stale) begin
+      island_seen <= 32'd0;
+    end
+    if (copy_read_valid) begin
+      if (copy_read_address < 6'(DEVICES)) begin
+        device_word[copy_read_address[4:0]] <= table_read_data[26:0];
+      end else begin
+        island[copy_node]                 <= table_read_data[4:0];
+        first_of_island[copy_node]        <= ~island_seen[table_read_data[4:0]];
+        island_seen[table_read_data[4:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // Device fields
+  logic [4:0] node_a        [DEVICES];
+  logic [4:0] node_b        [DEVICES];
+  logic       a_ground      [DEVICES];
+  logic       b_ground      [DEVICES];
+  logic [5:0] gate_index    [DEVICES];
+  logic       gate_enable   [DEVICES];
+  logic       diode         [DEVICES];
+  logic       anode_b       [DEVICES];
+  logic [4:0] output_slot   [DEVICES];
+  logic       output_enable [DEVICES];
+
+  // An endpoint beyond the last node is taken as ground
+  for (genvar k = 0; k < DEVICES; k++) begin : g_device
+    assign node_a[k]        = device_word[k][4:0];
+    assign a_ground[k]      = device_word[k][5] | (device_word[k][4:0] >= 5'(NODE_COUNT));
+    assign node_b[k]        = device_word[k][10:6];
+    assign b_ground[k]      = device_word[k][11] | (device_word[k][10:6] >= 5'(NODE_COUNT));
+    assign gate_index[k]    = device_word[k][17:12];
+    assign gate_enable[k]   = device_word[k][18];
+    assign diode[k]         = device_word[k][19];
+    assign anode_b[k]       = device_word[k][20];
+    assign output_slot[k]   = device_word[k][25:21];
+    assign output_enable[k] = device_word[k][26];
+  end
+
+  // One read port on the device words, shared by the map update, the
+  // peeling search and the device pass, which never run together
+  logic [4:0] device_select;
+  logic [4:0] selected_a;
+  logic [4:0] selected_b;
+  logic       selected_a_ground;
+  logic       selected_b_ground;
+  logic       selected_diode;
+  logic       selected_anode_b;
+  logic [4:0] selected_slot;
+  logic       selected_output;
+  logic       selected_closed;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      table_changed <= 1'b1;
+    end else if (table_write) begin
+      table_changed <= 1'b1;
+    end else if (map_start) begin
+      table_changed <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Closed vector and event check
+  // ==========================================================================
+
+  logic [DEVICES-1:0] diode_on;
+  logic [DEVICES-1:0] closed_next;
+  logic [DEVICES-1:0] factored_closed;
+
+  always_comb begin
+    for (int k = 0; k < DEVICES; k++) begin
+      closed_next[k] = (6'(k) < device_count)
+                     & ((gate_enable[k] & gate_bits[gate_index[k]]) | (diode[k] & diode_on[k]));
+    end
+  end
+
+  assign changed = (closed_next != factored_closed) | table_changed;
+
+  assign diode_state = diode_on;
+
+  // ==========================================================================
+  // Map update, one device a cycle
+  // ==========================================================================
+
+  // Stage F reads the device, stage L looks up both endpoints with a bypass
+  // from stage U, and stage U relabels every node of the losing set.
+  logic [4:0]         rep    [NODE_COUNT];
+  logic [4:0]         label  [NODE_COUNT];
+  logic               lowest [NODE_COUNT];
+  logic [4:0]         degree [NODE_COUNT];
+  logic [DEVICES-1:0] tree;
+
+  // Views over every 5-bit node index, ground beyond the last node, so that
+  // no lookup reads past the end of an array
+  logic [4:0] rep_view   [INDEXES];
+  logic [4:0] label_view [INDEXES];
+
+  for (genvar n = 0; n < INDEXES; n++) begin : g_node_view
+    if (n < NODE_COUNT) begin : g_node
+      assign rep_view[n]   = rep[n];
+      assign label_view[n] = label[n];
+    end else begin : g_ground
+      assign rep_view[n]   = GROUND;
+      assign label_view[n] = GROUND;
+    end
+  end
+
+  logic       map_busy;
+  logic       map_active;
+  logic [5:0] map_index;
+  logic       map_final;
+
+  // Stage F
+  logic       f_valid;
+  logic [4:0] f_device;
+  logic       f_closed;
+  logic [4:0] f_a;
+  logic [4:0] f_b;
+  logic       f_a_ground;
+  logic       f_b_ground;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      map_active <= 1'b0;
+      f_valid    <= 1'b0;
+    end else begin
+      f_valid <= 1'b0;
+      if (map_start) begin
+        map_active <= 1'b1;
+        map_index  <= 6'd0;
+      end else if (map_active) begin
+        if (map_index < device_count) begin
+          f_valid   <= 1'b1;
+          map_index <= map_index + 6'd1;
+        end else begin
+          map_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    f_device   <= map_index[4:0];
+    f_closed   <= selected_closed;
+    f_a        <= selected_a;
+    f_b        <= selected_b;
+    f_a_ground <= selected_a_ground;
+    f_b_ground <= selected_b_ground;
+  end
+
+  // Stage L, into the stage U registers
+  logic       u_valid;
+  logic [4:0] u_device;
+  logic [4:0] u_a;
+  logic [4:0] u_b;
+  logic       u_a_ground;
+  logic       u_b_ground;
+  logic       u_rep_join;
+  logic [4:0] u_rep_winner;
+  logic [4:0] u_rep_loser;
+  logic       u_label_join;
+  logic [4:0] u_label_winner;
+  logic [4:0] u_label_loser;
+
+  function automatic logic [4:0] bypass(input logic [4:0] value, input logic joined,
+                                        input logic [4:0] loser, input logic [4:0] winner);
+    return (joined & (value == loser)) ? winner : value;
+  endfunction
+
+  function automatic logic [4:0] winner_of(input logic [4:0] x, input logic [4:0] y);
+    return ((x == GROUND) | (y == GROUND)) ? GROUND : ((x < y) ? x : y);
+  endfunction
+
+  logic [4:0] rep_x;
+  logic [4:0] rep_y;
+  logic [4:0] label_x;
+  logic [4:0] label_y;
+  logic [4:0] rep_winner;
+  logic [4:0] label_winner;
+
+  assign rep_x        = f_a_ground ? GROUND : bypass(rep_view[f_a], u_rep_join, u_rep_loser, u_rep_winner);
+  assign rep_y        = f_b_ground ? GROUND : bypass(rep_view[f_b], u_rep_join, u_rep_loser, u_rep_winner);
+  assign label_x      = f_a_ground ? GROUND : bypass(label_view[f_a], u_label_join, u_label_loser, u_label_winner);
+  assign label_y      = f_b_ground ? GROUND : bypass(label_view[f_b], u_label_join, u_label_loser, u_label_winner);
+  assign rep_winner   = winner_of(rep_x, rep_y);
+  assign label_winner = winner_of(label_x, label_y);
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      u_valid      <= 1'b0;
+      u_rep_join   <= 1'b0;
+      u_label_join <= 1'b0;
+    end else begin
+      u_valid      <= f_valid;
+      u_rep_join   <= f_valid & f_closed & (rep_x != rep_y);
+      u_label_join <= f_valid & f_closed & (label_x != label_y);
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    u_device       <= f_device;
+    u_a            <= f_a;
+    u_b            <= f_b;
+    u_a_ground     <= f_a_ground;
+    u_b_ground     <= f_b_ground;
+    u_rep_winner   <= rep_winner;
+    u_rep_loser    <= (rep_winner == rep_x) ? rep_y : rep_x;
+    u_label_winner <= label_winner;
+    u_label_loser  <= (label_winner == label_x) ? label_y : label_x;
+  end
+
+  // Stage U: the union of the two label sets keeps only its lowest node
+  // as the candidate for a floating identity row.
+  logic [NODE_COUNT-1:0] label_union;
+  logic [NODE_COUNT-1:0] union_below;
+
+  always_comb begin
+    for (int n = 0; n < NODE_COUNT; n++) begin
+      label_union[n] = (label[n] == u_label_loser) | (label[n] == u_label_winner);
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int n = 0; n < NODE_COUNT; n++) begin
+      union_below[n] = seen;
+      seen           = seen | label_union[n];
+    end
+  end
+
+  // Map finish, once the last device has left stage U
+  assign map_final = map_busy & ~map_active & ~f_valid & ~u_valid;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      map_busy <= 1'b0;
+      map_done <= 1'b0;
+    end else begin
+      map_done <= map_final;
+      if (map_start) begin
+        map_busy <= 1'b1;
+      end else if (map_final) begin
+        map_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Node map arrays
+  logic       peel_remove;
+  logic [4:0] peel_node;
+  logic [4:0] peel_other;
+  logic       peel_other_ground;
+
+  always_ff @(posedge event_clk) begin
+    if (map_start) begin
+      factored_closed <= closed_next;
+      tree            <= '0;
+      for (int n = 0; n < NODE_COUNT; n++) begin
+        rep[n]    <= 5'(n);
+        label[n]  <= island[n];
+        lowest[n] <= first_of_island[n];
+        degree[n] <= 5'd0;
+      end
+    end else begin
+      if (u_valid) begin
+        tree[u_device] <= u_rep_join;
+      end
+      for (int n = 0; n < NODE_COUNT; n++) begin
+        if (u_rep_join & (rep[n] == u_rep_loser)) begin
+          rep[n] <= u_rep_winner;
+        end
+        if (u_label_join & (label[n] == u_label_loser)) begin
+          label[n] <= u_label_winner;
+        end
+        if (u_label_join & label_union[n]) begin
+          lowest[n] <= ~union_below[n];
+        end
+        if (u_rep_join & ((~u_a_ground & (u_a == 5'(n))) | (~u_b_ground & (u_b == 5'(n))))) begin
+          degree[n] <= degree[n] + 5'd1;
+        end
+        if (peel_remove & ((peel_node == 5'(n)) | (~peel_other_ground & (peel_other == 5'(n))))) begin
+          degree[n] <= degree[n] - 5'd1;
+        end
+      end
+    end
+  end
+
+  // Map outputs
+  always_ff @(posedge event_clk) begin
+    if (map_final) begin
+      for (int n = 0; n < NODE_COUNT; n++) begin
+        node_merged[n]  <= (rep[n] != 5'(n));
+        node_cleared[n] <= (rep[n] != 5'(n)) | (lowest[n] & (label[n] != GROUND));
+      end
+    end
+  end
+
+  for (genvar n = 0; n < NODE_COUNT; n++) begin : g_rep
+    assign node_rep[5*n +: 5] = rep[n];
+  end
+
+  // ==========================================================================
+  // Peeling order
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    PEEL_IDLE,
+    PEEL_NODE,
+    PEEL_MATCH,
+    PEEL_DEVICE,
+    PEEL_REMOVE
+  } peel_state_t;
+
+  peel_state_t        peel_state;
+  logic [DEVICES-1:0] tree_left;
+  logic [DEVICES-1:0] match_a;
+  logic [DEVICES-1:0] match_b;
+  logic [4:0]         peel_device;
+  logic               peel_n_is_b;
+  logic [4:0]         peel_count;
+  logic [4:0]         peel_list_device [PEEL_LENGTH];
+  logic               peel_list_n_is_b [PEEL_LENGTH];
+  logic [4:0]         peel_device_view [INDEXES];
+  logic               peel_n_is_b_view [INDEXES];
+
+  for (genvar e = 0; e < INDEXES; e++) begin : g_peel_view
+    if (e < PEEL_LENGTH) begin : g_entry
+      assign peel_device_view[e] = peel_list_device[e];
+      assign peel_n_is_b_view[e] = peel_list_n_is_b[e];
+    end else begin : g_none
+      assign peel_device_view[e] = 5'd0;
+      assign peel_n_is_b_view[e] = 1'b0;
+    end
+  end
+
+  // Lowest merged node with one tree device left
+  logic [NODE_COUNT-1:0] leaf;
+  logic                  leaf_found;
+  logic [4:0]            leaf_node;
+
+  always_comb begin
+    for (int n = 0; n < NODE_COUNT; n++) begin
+      leaf[n] = node_merged[n] & (degree[n] == 5'd1);
+    end
+    leaf_found = |leaf;
+    leaf_node  = 5'd0;
+    for (int n = NODE_COUNT - 1; n >= 0; n--) begin
+      if (leaf[n]) begin
+        leaf_node = 5'(n);
+      end
+    end
+  end
+
+  // Lowest remaining tree device at that node
+  logic       device_found;
+  logic [4:0] device_lowest;
+
+  always_comb begin
+    device_found  = |(match_a | match_b);
+    device_lowest = 5'd0;
+    for (int k = DEVICES - 1; k >= 0; k--) begin
+      if (match_a[k] | match_b[k]) begin
+        device_lowest = 5'(k);
+      end
+    end
+  end
+
+  assign peel_remove = (peel_state == PEEL_REMOVE);
+
+  always_ff @(posedge event_clk) begin
+    if (rst | map_start) begin
+      peel_state <= PEEL_IDLE;
+      peel_count <= 5'd0;
+    end else begin
+      case (peel_state)
+        PEEL_IDLE: begin
+          if (map_final) begin
+            peel_state <= PEEL_NODE;
+          end
+        end
+
+        PEEL_NODE: begin
+          peel_node  <= leaf_node;
+          peel_state <= leaf_found ? PEEL_MATCH : PEEL_IDLE;
+        end
+
+        PEEL_MATCH: begin
+          for (int k = 0; k < DEVICES; k++) begin
+            match_a[k] <= tree_left[k] & ~a_ground[k] & (node_a[k] == peel_node);
+            match_b[k] <= tree_left[k] & ~b_ground[k] & (node_b[k] == peel_node);
+          end
+          peel_state <= PEEL_DEVICE;
+        end
+
+        PEEL_DEVICE: begin
+          peel_device       <= device_lowest;
+          peel_n_is_b       <= ~match_a[device_lowest];
+          peel_other        <= match_a[device_lowest] ? selected_b : selected_a;
+          peel_other_ground <= match_a[device_lowest] ? selected_b_ground : selected_a_ground;
+          peel_state        <= device_found ? PEEL_REMOVE : PEEL_IDLE;
+        end
+
+        default: begin
+          peel_list_device[peel_count] <= peel_device;
+          peel_list_n_is_b[peel_count] <= peel_n_is_b;
+          peel_count                   <= peel_count + 5'd1;
+          peel_state                   <= PEEL_NODE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    if (map_final) begin
+      tree_left <= tree;
+    end else if (peel_remove) begin
+      tree_left[peel_device] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Device currents and diode test
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    DEVICE_IDLE,
+    DEVICE_WAIT,
+    DEVICE_PEEL,
+    DEVICE_SCAN,
+    DEVICE_DRAIN
+  } device_state_t;
+
+  // Vector reads of the pass, each with its use in the next stage
+  typedef enum logic [1:0] {
+    READ_NODE,
+    READ_OTHER,
+    READ_ANODE,
+    READ_CATHODE
+  } read_kind_t;
+
+  device_state_t device_state;
+
+  logic [31:0]           q_value [NODE_COUNT];
+  logic [NODE_COUNT-1:0] q_loaded;
+  logic [NODE_COUNT-1:0] q_pending;
+  logic [31:0]           q_value_view [INDEXES];
+  logic [INDEXES-1:0]    q_loaded_view;
+  logic [INDEXES-1:0]    q_pending_view;
+
+  assign q_loaded_view  = {{(INDEXES - NODE_COUNT){1'b0}}, q_loaded};
+  assign q_pending_view = {{(INDEXES - NODE_COUNT){1'b0}}, q_pending};
+
+  for (genvar n = 0; n < INDEXES; n++) begin : g_sum_view
+    if (n < NODE_COUNT) begin : g_node
+      assign q_value_view[n] = q_value[n];
+    end else begin : g_ground
+      assign q_value_view[n] = FLOAT_POSITIVE_ZERO;
+    end
+  end
+  logic [4:0]            entry;
+  logic [DEVICES-1:0]    work_left;
+
+  // Devices outside the tree that need a +0 output or an open diode test
+  logic [DEVICES-1:0] work_next;
+
+  always_comb begin
+    for (int k = 0; k < DEVICES; k++) begin
+      work_next[k] = (6'(k) < device_count) & ~(factored_closed[k] & tree[k])
+                   & (output_enable[k] | (diode[k] & ~factored_closed[k]));
+    end
+  end
+
+  logic [4:0] work_lowest;
+
+  always_comb begin
+    work_lowest = 5'd0;
+    for (int k = DEVICES - 1; k >= 0; k--) begin
+      if (work_left[k]) begin
+        work_lowest = 5'(k);
+      end
+    end
+  end
+
+  // Read stage: its registers address the vector port
+  logic       request_valid;
+  read_kind_t request_kind;
+  logic [2:0] request_region;
+  logic [4:0] request_index;
+  logic [4:0] request_device;
+  logic       request_n_is_b;
+  logic       request_output;
+  logic [4:0] request_slot;
+  logic       request_diode;
+  logic       request_anode_b;
+
+  // Second read of the same device, next in line
+  logic       second_pending;
+  read_kind_t second_kind;
+  logic [2:0] second_region;
+  logic [4:0] second_index;
+
+  // Adder and its tags, the last one at the adder output
+  logic        add_launch;
+  logic        add_to_q;
+  logic [31:0] add_a;
+  logic [31:0] add_b;
+  logic [31:0] add_result;
+
+  logic        tag_valid [ADD_LATENCY];
+  logic        tag_to_q  [ADD_LATENCY];
+  logic [4:0]  tag_index [ADD_LATENCY];
+  logic        tags_busy;
+  logic        tests_busy;
+  logic        sum_ready;
+
+  assign sum_ready = tag_valid[ADD_LATENCY-1];
+
+  // Diode test of a peeled device
+  logic        test_valid;
+  logic [4:0]  test_device;
+  logic        test_anode_b;
+
+  // Use stage, with the value read
+  logic        reply_valid;
+  read_kind_t  reply_kind;
+  logic [4:0]  reply_index;
+  logic [4:0]  reply_device;
+  logic        reply_n_is_b;
+  logic        reply_output;
+  logic [4:0]  reply_slot;
+  logic        reply_diode;
+  logic        reply_anode_b;
+  logic [31:0] reply_read;
+  logic [31:0] node_value;
+  logic [31:0] anode_value;
+
+  assign read_region = request_valid ? request_region : REGION_NONE;
+  assign read_index  = request_index;
+
+  // A node sum still in the adder holds the use stage. It is loaded by
+  // the time the hold ends, so the value read before is not needed then.
+  logic        use_node;
+  logic        use_sum;
+  logic        use_done;
+  logic        read_advance;
+  logic        generate_peel;
+  logic        generate_scan;
+  logic        generate_read;
+  logic        pipe_empty;
+  logic [31:0] use_value;
+
+  assign use_node      = reply_valid & ((reply_kind == READ_NODE) | (reply_kind == READ_OTHER));
+  assign use_sum       = sum_ready & tag_to_q[ADD_LATENCY-1] & (tag_index[ADD_LATENCY-1] == reply_index);
+  assign use_done      = reply_valid & ~(use_node & q_pending_view[reply_index] & ~use_sum);
+  assign read_advance  = request_valid & (~reply_valid | use_done);
+  assign generate_read = ~request_valid | read_advance;
+  assign generate_peel = (device_state == DEVICE_PEEL) & generate_read
+                       & (second_pending | (entry != peel_count));
+  assign generate_scan = (device_state == DEVICE_SCAN) & generate_read
+                       & (second_pending | (work_left != '0));
+  assign pipe_empty    = ~request_valid & ~reply_valid & ~second_pending;
+  assign use_value     = use_sum ? add_result
+                       : q_loaded_view[reply_index] ? q_value_view[reply_index] : reply_read;
+
+  // Diode decision: a non-zero, non-NaN t sets the state to its sign
+  function automatic logic decides(input logic [30:0] magnitude);
+    return (magnitude[30:23] != 8'd0) & ~((magnitude[30:23] == 8'hff) & (magnitude[22:0] != 23'd0));
+  endfunction
+
+  // Adder operands
+
+  assign add_to_q   = (reply_kind == READ_OTHER);
+  assign add_launch = use_done & ((reply_kind == READ_OTHER) | (reply_kind == READ_CATHODE));
+  assign add_a      = add_to_q ? use_value : anode_value;
+  assign add_b      = add_to_q ? node_value : {~reply_read[31], reply_read[30:0]};
+
+  nsv_fadd u_fadd (
+    .clk       (event_clk),
+    .enable    (1'b1),
+    .operand_a (add_a),
+    .operand_b (add_b),
+    .result    (add_result)
+  );
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      for (int stage = 0; stage < ADD_LATENCY; stage++) begin
+        tag_valid[stage] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= add_launch;
+      for (int stage = 1; stage < ADD_LATENCY; stage++) begin
+        tag_valid[stage] <= tag_valid[stage-1];
+      end
+    end
+    tag_to_q[0]  <= add_to_q;
+    tag_index[0] <= add_to_q ? reply_index : reply_device;
+    for (int stage = 1; stage < ADD_LATENCY; stage++) begin
+      tag_to_q[stage]  <= tag_to_q[stage-1];
+      tag_index[stage] <= tag_index[stage-1];
+    end
+  end
+
+  always_comb begin
+    tags_busy  = 1'b0;
+    tests_busy = 1'b0;
+    for (int stage = 0; stage < ADD_LATENCY; stage++) begin
+      tags_busy  = tags_busy | tag_valid[stage];
+      tests_busy = tests_busy | (tag_valid[stage] & ~tag_to_q[stage]);
+    end
+  end
+
+  // Current of the peeled device from a to b; a negated NaN stays the quiet NaN
+  logic        use_nan;
+  logic [31:0] device_current;
+
+  assign use_nan = (use_value[30:23] == 8'hff) & (use_value[22:0] != 23'd0);
+
+  always_comb begin
+    device_current = use_value;
+    if (~reply_n_is_b) begin
+      device_current = use_nan ? QUIET_NAN : {~use_value[31], use_value[30:0]};
+    end
+  end
+
+  // Pass control
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      device_state <= DEVICE_IDLE;
+      device_done  <= 1'b0;
+    end else begin
+      device_done <= 1'b0;
+      case (device_state)
+        // The peeling order of the last map update must be complete
+        DEVICE_IDLE,
+        DEVICE_WAIT: begin
+          if ((device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE)) begin
+            device_state <= DEVICE_SCAN;
+          end else if (device_start) begin
+            device_state <= DEVICE_WAIT;
+          end
+        end
+
+        // Open diodes first, so their tests leave the adder while the
+        // peeled devices are processed
+        DEVICE_SCAN: begin
+          if ((work_left == '0) & ~second_pending & generate_read) begin
+            device_state <= DEVICE_PEEL;
+          end
+        end
+
+        DEVICE_PEEL: begin
+          if ((entry == peel_count) & pipe_empty) begin
+            device_state <= DEVICE_DRAIN;
+          end
+        end
+
+        // Sums still in the adder have no reader left
+        default: begin
+          if (~tests_busy & ~test_valid) begin
+            device_done  <= 1'b1;
+            device_state <= DEVICE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Read stage and the second read
+  logic scan_device_read;
+  logic anode_ground;
+  logic cathode_ground;
+
+  assign scan_device_read = selected_diode & ~selected_closed;
+  assign anode_ground     = selected_anode_b ? selected_b_ground : selected_a_ground;
+  assign cathode_ground   = selected_anode_b ? selected_a_ground : selected_b_ground;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      request_valid  <= 1'b0;
+      second_pending <= 1'b0;
+    end else begin
+      if (generate_peel | generate_scan) begin
+        if (second_pending) begin
+          request_valid  <= 1'b1;
+          second_pending <= 1'b0;
+        end else if (generate_peel) begin
+          request_valid  <= 1'b1;
+          second_pending <= peel_n_is_b_view[entry] ? ~selected_a_ground : ~selected_b_ground;
+        end else begin
+          request_valid  <= scan_device_read;
+          second_pending <= scan_device_read;
+        end
+      end else if (read_advance) begin
+        request_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    if ((device_state == DEVICE_IDLE) | (device_state == DEVICE_WAIT)) begin
+      entry     <= 5'd0;
+      work_left <= work_next;
+    end
+    if ((generate_peel | generate_scan) & second_pending) begin
+      request_kind   <= second_kind;
+      request_region <= second_region;
+      request_index  <= second_index;
+    end else if (generate_peel) begin
+      entry           <= entry + 5'd1;
+      request_kind    <= READ_NODE;
+      request_region  <= REGION_XR;
+      request_index   <= peel_n_is_b_view[entry] ? selected_b : selected_a;
+      request_device  <= peel_device_view[entry];
+      request_n_is_b  <= peel_n_is_b_view[entry];
+      request_output  <= selected_output;
+      request_slot    <= selected_slot;
+      request_diode   <= selected_diode;
+      request_anode_b <= selected_anode_b;
+      second_kind     <= READ_OTHER;
+      second_region   <= REGION_XR;
+      second_index    <= peel_n_is_b_view[entry] ? selected_a : selected_b;
+    end else if (generate_scan) begin
+      work_left[work_lowest] <= 1'b0;
+      request_kind           <= READ_ANODE;
+      request_region         <= anode_ground ? REGION_NONE : REGION_W;
+      request_index          <= selected_anode_b ? selected_b : selected_a;
+      request_device         <= work_lowest;
+      second_kind            <= READ_CATHODE;
+      second_region          <= cathode_ground ? REGION_NONE : REGION_W;
+      second_index           <= selected_anode_b ? selected_a : selected_b;
+    end
+  end
+
+  // Use stage
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      reply_valid <= 1'b0;
+    end else if (read_advance) begin
+      reply_valid <= 1'b1;
+    end else if (use_done) begin
+      reply_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    if (read_advance) begin
+      reply_kind    <= request_kind;
+      reply_index   <= request_index;
+      reply_device  <= request_device;
+      reply_n_is_b  <= request_n_is_b;
+      reply_output  <= request_output;
+      reply_slot    <= request_slot;
+      reply_diode   <= request_diode;
+      reply_anode_b <= request_anode_b;
+      reply_read    <= read_data;
+    end
+    if (use_done & (reply_kind == READ_NODE)) begin
+      node_value <= use_value;
+    end
+    if (use_done & (reply_kind == READ_ANODE)) begin
+      anode_value <= reply_read;
+    end
+  end
+
+  // Branch buffer writes: device currents, and +0 outside the tree
+  logic current_write;
+  logic zero_write;
+
+  assign current_write = use_done & (reply_kind == READ_NODE);
+  assign zero_write    = generate_scan & ~second_pending & selected_output;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= (current_write & reply_output) | zero_write;
+    end
+    if (current_write) begin
+      write_index <= reply_slot;
+      write_data  <= device_current;
+    end else begin
+      write_index <= selected_slot;
+      write_data  <= FLOAT_POSITIVE_ZERO;
+    end
+  end
+
+  // Node sums, read from XR on first use
+  always_ff @(posedge event_clk) begin
+    if (device_state == DEVICE_IDLE) begin
+      q_loaded  <= '0;
+      q_pending <= '0;
+    end else begin
+      if (sum_ready & tag_to_q[ADD_LATENCY-1]) begin
+        q_value[tag_index[ADD_LATENCY-1]]   <= add_result;
+        q_loaded[tag_index[ADD_LATENCY-1]]  <= 1'b1;
+        q_pending[tag_index[ADD_LATENCY-1]] <= 1'b0;
+      end
+
+      // A sum taken at the adder output may start the next one at once
+      if (add_launch & add_to_q) begin
+        q_pending[reply_index] <= 1'b1;
+      end
+    end
+  end
+
+  // Diode test of a peeled device, one cycle later on its registered current
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      test_valid <= 1'b0;
+    end else begin
+      test_valid <= current_write & reply_diode;
+    end
+    if (current_write) begin
+      test_device  <= reply_device;
+      test_anode_b <= reply_anode_b;
+    end
+  end
+
+  // Diode states
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      diode_on <= '0;
+    end else begin
+      if (test_valid & decides(write_data[30:0])) begin
+        diode_on[test_device] <= ~(write_data[31] ^ test_anode_b);
+      end
+      if (sum_ready & ~tag_to_q[ADD_LATENCY-1] & decides(add_result[30:0])) begin
+        diode_on[tag_index[ADD_LATENCY-1]] <= ~add_result[31];
+      end
+    end
+  end
+
+  assign device_changed = (closed_next != factored_closed);
+
+  // ==========================================================================
+  // Device word read port
+  // ==========================================================================
+
+  always_comb begin
+    device_select = work_lowest;
+    if (map_active) begin
+      device_select = map_index[4:0];
+    end else if (peel_state == PEEL_DEVICE) begin
+      device_select = device_lowest;
+    end else if (device_state == DEVICE_PEEL) begin
+      device_select = peel_device_view[entry];
+    end
+  end
+
+  assign selected_a        = node_a[device_select];
+  assign selected_b        = node_b[device_select];
+  assign selected_a_ground = a_ground[device_select];
+  assign selected_b_ground = b_ground[device_select];
+  assign selected_diode    = diode[device_select];
+  assign selected_anode_b  = anode_b[device_select];
+  assign selected_slot     = output_slot[device_select];
+  assign selected_output   = output_enable[device_select];
+  assign selected_closed   = factored_closed[device_select];
+
+  // ==========================================================================
+  // Activity
+  // ==========================================================================
+
+  assign active = stale | copy_active | copy_read_valid | map_busy | map_done
+                | (peel_state != PEEL_IDLE) | (device_state != DEVICE_IDLE) | device_done
+                | write_enable | test_valid | tags_busy;
+
+endmodule

@@ -1,0 +1,712 @@
+// ============================================================================
+// nsv_sequencer.sv : step state machine and schedule issue
+// ============================================================================
+
+module nsv_sequencer
+  import nsv_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // Step start and end
+  input  logic             gate_valid,
+  input  logic             engine_idle,
+  output logic             step_done,
+
+  // Injection beats
+  input  logic             source_valid,
+  input  logic [63:0]      source_data,
+  input  logic             source_last,
+  output logic             inject_write,
+  output logic [3:0]       inject_pair,
+  output logic [63:0]      inject_data,
+  output logic             inject_fill_zero,
+  input  logic [23:0]      arrived,
+
+  // Event unit
+  input  logic             event_ready,
+  input  logic             event_changed,
+  output logic             map_start,
+  input  logic             map_done,
+  output logic             device_start,
+  input  logic             device_done,
+  input  logic             device_changed,
+  input  logic [119:0]     node_rep,
+  input  logic [31:0]      diode_state,
+
+  // Lanes and reciprocal
+  output logic                issue_valid,
+  output logic [4:0]          issue_class,
+  output logic [4:0]          issue_mod,
+  output logic [3:0]          issue_aux,
+  output logic [10*LANES-1:0] issue_slots,
+  output logic             elimination_start,
+  input  logic             recip_busy,
+  input  logic             recip_done,
+  input  logic             recip_singular,
+
+  // Solution stream
+  output logic             output_start,
+  output logic             output_overrun,
+  output logic             output_singular,
+  input  logic             output_done,
+
+  // Load port
+  input  logic             load_beat,
+  input  logic             load_error,
+  input  logic             schedule_write,
+  input  logic             config_write,
+  input  logic [8:0]       load_address,
+  input  logic [63:0]      load_data,
+
+  // Register access from the ring
+  input  logic             register_write,
+  input  logic [7:0]       register_address,
+  input  logic [8:0]       register_write_data,
+  output logic [31:0]      register_read_data,
+
+  // Configuration
+  output logic [4:0]       node_count,
+  output logic [5:0]       branch_count,
+  output logic [5:0]       device_count
+);
+
+  // Register addresses
+  localparam logic [7:0] ADDRESS_STATUS        = 8'd16;
+  localparam logic [7:0] ADDRESS_STEP_COUNT    = 8'd17;
+  localparam logic [7:0] ADDRESS_OVERRUN_COUNT = 8'd18;
+  localparam logic [7:0] ADDRESS_DIODE_STATE   = 8'd19;
+  localparam logic [7:0] ADDRESS_CLEAR         = 8'd20;
+
+  // Fetch queue depth, enough for one word a cycle with registered credit
+  localparam int QUEUE_DEPTH = 3;
+
+  // ==========================================================================
+  // Configuration and status
+  // ==========================================================================
+
+  logic [8:0]  elim_start;
+  logic [8:0]  elim_end;
+  logic [8:0]  solve_start;
+  logic [8:0]  solve_end;
+  logic        factors_valid;
+  logic        singular_mark;
+  logic        overrun_sticky;
+  logic        load_error_sticky;
+  logic        source_short_sticky;
+  logic        write_dropped_sticky;
+  logic [31:0] step_count;
+  logic [31:0] overrun_count;
+  logic        idle;
+
+  // Configuration writes, from a load packet or the ring
+  logic        ring_config;
+  logic        ring_config_accepted;
+  logic        ring_clear;
+  logic        set_write;
+  logic [2:0]  set_address;
+  logic [8:0]  set_data;
+
+  assign ring_config          = register_write & (register_address <= 8'd6);
+  assign ring_config_accepted = ring_config & idle;
+  assign ring_clear           = register_write & (register_address == ADDRESS_CLEAR);
+  assign set_write            = config_write | ring_config_accepted;
+  assign set_address          = config_write ? load_address[2:0] : register_address[2:0];
+  assign set_data             = config_write ? load_data[8:0] : register_write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_count   <= 5'd0;
+      branch_count <= 6'd0;
+      device_count <= 6'd0;
+      elim_start   <= 9'd0;
+      elim_end     <= 9'd0;
+      solve_start  <= 9'd0;
+      solve_end    <= 9'd0;
+    end else if (set_write) begin
+      case (set_address)
+        3'd0:    node_count   <= set_data[4:0];
+        3'd1:    branch_count <= set_data[5:0];
+        3'd2:    device_count <= set_data[5:0];
+        3'd3:    elim_start   <= set_data[8:0];
+        3'd4:    elim_end     <= set_data[8:0];
+        3'd5:    solve_start  <= set_data[8:0];
+        default: solve_end    <= set_data[8:0];
+      endcase
+    end
+  end
+
+  // Register reads
+  always_comb begin
+    register_read_data = 32'd0;
+    case (register_address)
+      8'd0:                  register_read_data = {27'd0, node_count};
+      8'd1:                  register_read_data = {26'd0, branch_count};
+      8'd2:                  register_read_data = {26'd0, device_count};
+      8'd3:                  register_read_data = {23'd0, elim_start};
+      8'd4:                  register_read_data = {23'd0, elim_end};
+      8'd5:                  register_read_data = {23'd0, solve_start};
+      8'd6:                  register_read_data = {23'd0, solve_end};
+      ADDRESS_STATUS:        register_read_data = {25'd0, write_dropped_sticky, source_short_sticky,
+                                                   load_error_sticky, overrun_sticky, singular_mark,
+                                                   factors_valid, idle};
+      ADDRESS_STEP_COUNT:    register_read_data = step_count;
+      ADDRESS_OVERRUN_COUNT: register_read_data = overrun_count;
+      ADDRESS_DIODE_STATE:   register_read_data = diode_state;
+      default:               register_read_data = 32'd0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Injection beats
+  // ==========================================================================
+
+  logic       source_open;
+  logic [3:0] source_pair;
+  logic [4:0] source_pairs_needed;
+  logic       fill_pending;
+  logic       source_short;
+
+  assign source_pairs_needed = 5'((6'(node_count) + 6'd1) >> 1);
+  assign source_short        = source_valid & source_last
+                             & (5'(source_pair) + 5'd1 < source_pairs_needed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_open      <= 1'b0;
+      inject_write     <= 1'b0;
+      inject_fill_zero <= 1'b0;
+      fill_pending     <= 1'b0;
+    end else begin
+      inject_write     <= source_valid & (5'(source_pair) < source_pairs_needed);
+      inject_fill_zero <= fill_pending;
+      fill_pending     <= source_short;
+      if (gate_valid) begin
+        source_open <= 1'b1;
+      end else if (source_valid & source_last) begin
+        source_open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gate_valid) begin
+      source_pair <= 4'd0;
+    end else if (source_valid & (source_pair != 4'd15)) begin
+      source_pair <= source_pair + 4'd1;
+    end
+    if (source_valid) begin
+      inject_data <= source_data;
+      inject_pair <= source_pair;
+    end
+    if (fill_pending) begin
+      inject_pair <= inject_pair + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Schedule fetch
+  // ==========================================================================
+
+  // The fetch side runs ahead of the issue side, so the next section is
+  // read while the lanes drain the current one, and the solve section is
+  // read while the engine waits for a step. A flush empties the queue.
+  logic       fetch_flush;
+  logic       fetch_begin;
+  logic [8:0] fetch_first;
+  logic [8:0] fetch_last;
+
+  logic       fetch_active;
+  logic [8:0] fetch_address;
+  logic [8:0] fetch_end;
+  logic       read_issue;
+  logic       read_valid;
+  logic       read_high;
+
+  logic [1:0] queue_count;
+  logic       queue_pop;
+
+  assign read_issue = fetch_active & ~schedule_write
+                    & (3'(queue_count) + 3'(read_valid) < 3'(QUEUE_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_active <= 1'b0;
+      read_valid   <= 1'b0;
+    end else begin
+      read_valid <= read_issue & ~fetch_flush;
+      if (fetch_flush & ~fetch_begin) begin
+        fetch_active <= 1'b0;
+      end else if (fetch_begin) begin
+        fetch_active <= (fetch_first < fetch_last);
+      end else if (read_issue & (fetch_address + 9'd1 == fetch_end)) begin
+        fetch_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_begin) begin
+      fetch_address <= fetch_first;
+      fetch_end     <= fetch_last;
+    end else if (read_issue) begin
+      fetch_address <= fetch_address + 9'd1;
+    end
+    read_high <= fetch_address[8];
+  end
+
+  // Schedule RAMs, written by the load port while the engine is idle
+  logic [63:0] low_data;
+  logic [63:0] high_data;
+  logic [7:0]  schedule_address;
+
+  assign schedule_address = schedule_write ? load_address[7:0] : fetch_address[7:0];
+
+  nsv_schedule_ram u_schedule_low (
+    .clk        (clk),
+    .enable     ((read_issue & ~fetch_address[8]) | (schedule_write & ~load_address[8])),
+    .write      (schedule_write),
+    .address    (schedule_address),
+    .write_data (load_data),
+    .read_data  (low_data)
+  );
+
+  nsv_schedule_ram u_schedule_high (
+    .clk        (clk),
+    .enable     ((read_issue & fetch_address[8]) | (schedule_write & load_address[8])),
+    .write      (schedule_write),
+    .address    (schedule_address),
+    .write_data (load_data),
+    .read_data  (high_data)
+  );
+
+  // Fetch queue, holding the header and the slots of the lanes present.
+  // Entries shift toward entry 0 on a pop, so the decode reads a fixed
+  // entry and the pointer mux stays off the injection check.
+  logic [13:0]         queue_header [QUEUE_DEPTH];
+  logic [10*LANES-1:0] queue_slots  [QUEUE_DEPTH];
+  logic [63:0]         read_word;
+  logic [1:0]          queue_write;
+
+  assign read_word   = read_high ? high_data : low_data;
+  assign queue_write = queue_count - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst | fetch_flush) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(read_valid) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (read_valid & (queue_write == 2'(entry))) begin
+        queue_header[entry] <= read_word[63:50];
+        queue_slots[entry]  <= read_word[10*LANES-1:0];
+      end else if (queue_pop & (entry < QUEUE_DEPTH - 1)) begin
+        queue_header[entry] <= queue_header[(entry + 1) % QUEUE_DEPTH];
+        queue_slots[entry]  <= queue_slots[(entry + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decode: injection reads
+  // ==========================================================================
+
+  // Node map as an array, for a balanced lookup
+  logic [4:0] rep_of [NODE_COUNT];
+
+  for (genvar n = 0; n < NODE_COUNT; n++) begin : g_rep
+    assign rep_of[n] = node_rep[5*n +: 5];
+  end
+
+  logic [13:0]         head_header;
+  logic [10*LANES-1:0] head_slots;
+  logic [4:0]          head_class;
+  logic                head_injection;
+  logic [23:0]         head_needed;
+
+  assign head_header = queue_header[0];
+  assign head_slots  = queue_slots[0];
+  assign head_class  = head_header[13:9];
+
+  // A word that reads INJ waits for every element it reads
+  always_comb begin
+    head_injection = (head_header[2:0] == REGION_INJ)
+                   & (head_class >= CLASS_VLD) & (head_class <= CLASS_VMUL);
+    head_needed    = 24'd0;
+    for (int l = 0; l < LANES; l++) begin
+      logic [5:0] slot_a;
+      logic [3:0] slot_b;
+      logic [5:0] element;
+      slot_a  = head_slots[10*l+4 +: 6];
+      slot_b  = head_slots[10*l +: 4];
+      element = slot_a;
+      if (head_class == CLASS_VLDREP) begin
+        element = (slot_a < 6'(NODE_COUNT)) ? {1'b0, rep_of[slot_a[4:0]]} : 6'd31;
+      end
+      for (int n = 0; n < NODE_COUNT; n++) begin
+        if (head_injection & (slot_b < 4'(PARTIAL_COUNT)) & (element == 6'(n))) begin
+          head_needed[n] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic                decode_valid;
+  logic [13:0]         decode_header;
+  logic [10*LANES-1:0] decode_slots;
+  logic [23:0]         decode_needed;
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  // Words left in the section on the issue side; a word of the next
+  // section waits in the decode register until its section begins.
+  logic       issue_begin;
+  logic [9:0] issue_length;
+  logic [9:0] issue_remaining;
+  logic [8:0] wait_count;
+  logic [3:0] drain_count;
+  logic       advance;
+  logic       issue_done;
+
+  assign advance   = decode_valid & (issue_remaining != 10'd0) & (wait_count == 9'd0)
+                   & ~|(decode_needed & ~arrived);
+  assign queue_pop = (queue_count != 2'd0) & (~decode_valid | advance);
+
+  // The next section may issue 11 cycles after the last word, when every
+  // result of this one is visible, and never with a reciprocal in flight.
+  assign issue_done = (issue_remaining == 10'd0) & (wait_count == 9'd0) & (drain_count <= 4'd2)
+                    & ~recip_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst | fetch_flush) begin
+      decode_valid <= 1'b0;
+    end else if (queue_pop) begin
+      decode_valid <= 1'b1;
+    end else if (advance) begin
+      decode_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      decode_header <= head_header;
+      decode_slots  <= head_slots;
+      decode_needed <= head_needed;
+    end
+  end
+
+  // NOP wait and lane drain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid     <= 1'b0;
+      issue_remaining <= 10'd0;
+      wait_count      <= 9'd0;
+      drain_count     <= 4'd0;
+    end else begin
+      issue_valid <= advance;
+      if (issue_begin) begin
+        issue_remaining <= issue_length;
+      end else if (advance) begin
+        issue_remaining <= issue_remaining - 10'd1;
+      end
+      if (advance & (decode_header[13:9] == CLASS_NOP)) begin
+        wait_count <= {decode_header[3:0], decode_header[8:4]};
+      end else if (wait_count != 9'd0) begin
+        wait_count <= wait_count - 9'd1;
+      end
+      if (advance) begin
+        drain_count <= 4'(LANE_LATENCY);
+      end else if (drain_count != 4'd0) begin
+        drain_count <= drain_count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      issue_class <= decode_header[13:9];
+      issue_mod   <= decode_header[8:4];
+      issue_aux   <= decode_header[3:0];
+      issue_slots <= decode_slots;
+    end
+  end
+
+  // ==========================================================================
+  // Step state machine
+  // ==========================================================================
+
+  typedef enum logic [3:0] {
+    STEP_IDLE,
+    STEP_CHECK_WAIT,
+    STEP_MAP,
+    STEP_ELIMINATE,
+    STEP_SOLVE,
+    STEP_DEVICES,
+    STEP_OUTPUT,
+    STEP_FINISH
+  } step_state_t;
+
+  step_state_t state;
+  step_state_t state_next;
+  logic        resolve;
+  logic        overrun_mark;
+  logic        solve_fetched;
+  logic        prefetched;
+  logic        schedule_changed;
+  logic        section_singular;
+  logic        singular_event;
+  logic        elimination_end;
+
+  // Section lengths
+  logic [9:0] elim_length;
+  logic [9:0] solve_length;
+
+  assign elim_length  = (elim_end > elim_start) ? 10'(elim_end - elim_start) : 10'd0;
+  assign solve_length = (solve_end > solve_start) ? 10'(solve_end - solve_start) : 10'd0;
+
+  assign idle            = engine_idle & (state == STEP_IDLE);
+  assign singular_event  = recip_done & recip_singular & (state == STEP_ELIMINATE);
+  assign elimination_end = (state == STEP_ELIMINATE) & issue_done;
+
+  // Next state, with the fetch and issue starts it makes
+  logic decide;
+  logic update;
+  logic map_start_next;
+  logic device_start_next;
+  logic output_start_next;
+  logic step_done_next;
+
+  // The check is taken from registers one cycle after the gate beat, which
+  // keeps the gate bit selection of every device off the issue path.
+  logic ready_seen;
+  logic changed_seen;
+
+  always_ff @(posedge clk) begin
+    ready_seen   <= event_ready;
+    changed_seen <= event_changed;
+  end
+
+  assign decide = (state == STEP_CHECK_WAIT) & ready_seen;
+  assign update = changed_seen | ~factors_valid;
+
+  // A load or a configuration write may change what was read ahead
+  assign schedule_changed = load_beat | schedule_write | config_write | ring_config_accepted;
+
+  always_comb begin
+    state_next        = state;
+    fetch_flush       = schedule_changed;
+    fetch_begin       = 1'b0;
+    fetch_first       = solve_start;
+    fetch_last        = solve_end;
+    issue_begin       = 1'b0;
+    issue_length      = solve_length;
+    map_start_next    = 1'b0;
+    device_start_next = 1'b0;
+    output_start_next = 1'b0;
+    step_done_next    = 1'b0;
+
+    // The device table copy must be complete before the check
+    if (decide) begin
+      if (update) begin
+        fetch_flush    = 1'b1;
+        fetch_begin    = 1'b1;
+        fetch_first    = elim_start;
+        fetch_last     = elim_end;
+        map_start_next = 1'b1;
+        state_next     = STEP_MAP;
+      end else begin
+        fetch_flush = ~prefetched;
+        fetch_begin = ~prefetched;
+        issue_begin = 1'b1;
+        state_next  = STEP_SOLVE;
+      end
+    end else begin
+      case (state)
+        STEP_IDLE: begin
+          fetch_begin = ~prefetched & ~schedule_changed;
+          if (gate_valid) begin
+            state_next = STEP_CHECK_WAIT;
+          end
+        end
+
+        STEP_MAP: begin
+          if (map_done) begin
+            issue_begin  = 1'b1;
+            issue_length = elim_length;
+            state_next   = STEP_ELIMINATE;
+          end
+        end
+
+        STEP_ELIMINATE: begin
+          fetch_begin = ~solve_fetched & ~fetch_active;
+          if (issue_done) begin
+            issue_begin = 1'b1;
+            state_next  = STEP_SOLVE;
+          end
+        end
+
+        STEP_SOLVE: begin
+          if (issue_done) begin
+            device_start_next = 1'b1;
+            state_next        = STEP_DEVICES;
+          end
+        end
+
+        // One re-solve after a diode change, an overrun after a second
+        STEP_DEVICES: begin
+          if (device_done) begin
+            if (device_changed & ~resolve) begin
+              fetch_begin    = 1'b1;
+              fetch_first    = elim_start;
+              fetch_last     = elim_end;
+              map_start_next = 1'b1;
+              state_next     = STEP_MAP;
+            end else begin
+              output_start_next = 1'b1;
+              state_next        = STEP_OUTPUT;
+            end
+          end
+        end
+
+        STEP_OUTPUT: begin
+          if (output_done) begin
+            state_next = STEP_FINISH;
+          end
+        end
+
+        // The step ends once its source packet has ended as well
+        STEP_FINISH: begin
+          if (~source_open) begin
+            step_done_next = 1'b1;
+            state_next     = STEP_IDLE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The lanes clear their restored bits on the pulse, in the cycle before the
+  // first word of the elimination section can reach the issue register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elimination_start <= 1'b0;
+    end else begin
+      elimination_start <= issue_begin & (state == STEP_MAP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= STEP_IDLE;
+      map_start     <= 1'b0;
+      device_start  <= 1'b0;
+      output_start  <= 1'b0;
+      step_done     <= 1'b0;
+      resolve       <= 1'b0;
+      overrun_mark  <= 1'b0;
+      solve_fetched <= 1'b0;
+      prefetched    <= 1'b0;
+    end else begin
+      state        <= state_next;
+      map_start    <= map_start_next;
+      device_start <= device_start_next;
+      output_start <= output_start_next;
+      step_done    <= step_done_next;
+      if ((state == STEP_IDLE) & gate_valid) begin
+        resolve      <= 1'b0;
+        overrun_mark <= 1'b0;
+      end
+      if (map_start_next) begin
+        solve_fetched <= 1'b0;
+      end else if ((state == STEP_ELIMINATE) & fetch_begin) begin
+        solve_fetched <= 1'b1;
+      end
+      if (decide | schedule_changed) begin
+        prefetched <= 1'b0;
+      end else if ((state == STEP_IDLE) & fetch_begin) begin
+        prefetched <= 1'b1;
+      end
+      if ((state == STEP_DEVICES) & device_done & device_changed) begin
+        resolve      <= 1'b1;
+        overrun_mark <= resolve;
+      end
+    end
+  end
+
+  assign output_overrun  = overrun_mark;
+  assign output_singular = singular_mark;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      factors_valid        <= 1'b0;
+      singular_mark        <= 1'b0;
+      section_singular     <= 1'b0;
+      overrun_sticky       <= 1'b0;
+      load_error_sticky    <= 1'b0;
+      source_short_sticky  <= 1'b0;
+      write_dropped_sticky <= 1'b0;
+      step_count           <= 32'd0;
+      overrun_count        <= 32'd0;
+    end else begin
+      // Elimination outcome
+      if ((state == STEP_MAP) & map_done) begin
+        section_singular <= 1'b0;
+      end
+      if (elimination_end & ~section_singular) begin
+        factors_valid <= 1'b1;
+        singular_mark <= 1'b0;
+      end
+      if (singular_event) begin
+        section_singular <= 1'b1;
+        singular_mark    <= 1'b1;
+      end
+      if (singular_event | load_beat | ring_config_accepted) begin
+        factors_valid <= 1'b0;
+      end
+
+      // Step counts
+      if (output_done) begin
+        step_count <= step_count + 32'd1;
+        if (overrun_mark) begin
+          overrun_count <= overrun_count + 32'd1;
+        end
+      end
+
+      // Sticky bits, set winning over a clear in the same cycle
+      if (ring_clear) begin
+        overrun_sticky       <= overrun_sticky & ~register_write_data[3];
+        load_error_sticky    <= load_error_sticky & ~register_write_data[4];
+        source_short_sticky  <= source_short_sticky & ~register_write_data[5];
+        write_dropped_sticky <= write_dropped_sticky & ~register_write_data[6];
+      end
+      if ((state == STEP_DEVICES) & device_done & device_changed & resolve) begin
+        overrun_sticky <= 1'b1;
+      end
+      if (load_error) begin
+        load_error_sticky <= 1'b1;
+      end
+      if (source_short) begin
+        source_short_sticky <= 1'b1;
+      end
+      if (ring_config & ~idle) begin
+        write_dropped_sticky <= 1'b1;
+      end
+    end
+  end
+
+endmodule

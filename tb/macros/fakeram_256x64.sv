@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the 256x64 single-port RAM
+// ============================================================================
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // Registered read, old data on a write
+  // A write replaces the word. The output holds while ce_in is low, which
+  // the design never relies on.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
