@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+# ==== cases.py: testbench case files from the reference model ===============
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import circuits
+import compiler
+from compiler import RESTORE, PUBROW, FOLDROW, PIVOT, SETR, load_packets, packet, nop_word, encode_word
+from engine import Engine
+from fp32 import from_float, to_float
+
+KIND_INFO, KIND_LOAD, KIND_GATE, KIND_SOURCE, KIND_EXPECTED, KIND_MARKER, KIND_END = range(7)
+
+
+# ---- Trace records ------------------------------------------------------------
+
+@dataclass
+class StepTrace:
+    case: str
+    circuit: object
+    program: object
+    step: int
+    gate: int
+    injections: list
+    result: object
+
+
+@dataclass
+class CaseRun:
+    name: str
+    lanes: int
+    records: list = field(default_factory=list)
+    steps: list = field(default_factory=list)
+    programs: list = field(default_factory=list)
+    latency: int = 0
+
+
+def record(kind, data, tuser=0, tlast=0):
+    return kind << 76 | (tuser & 3) << 74 | (tlast & 1) << 73 | (data & 0xFFFFFFFFFFFFFFFF)
+
+
+# ---- Runner -------------------------------------------------------------------
+
+class Runner:
+    def __init__(self, name, lanes=4, corrupt=False):
+        self.run = CaseRun(name, lanes)
+        self.engine = Engine(lanes=lanes)
+        self.corrupt = corrupt
+        self.corrupted = False
+
+    def load(self, beats, program):
+        for tuser, tlast, data in beats:
+            self.run.records.append(record(KIND_LOAD, data, tuser, tlast))
+        self.engine.load(beats)
+        if program not in self.run.programs:
+            self.run.programs.append(program)
+        if self.corrupt and not self.corrupted:
+            lane = program.analysis.lane_of[(0, 0)]
+            address = program.analysis.address_of[(0, 0)]
+            stamp, factor = self.engine.banks[lane][address]
+            self.engine.banks[lane][address] = [stamp + (1 << 23), factor + (1 << 23)]
+            self.corrupted = True
+
+    def step(self, circuit, program, step, gate, injections):
+        result = self.engine.step(gate, injections)
+        records = self.run.records
+        marker = result.kind | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48
+        records.append(record(KIND_MARKER, marker))
+        records.append(record(KIND_GATE, gate))
+        beats = max(1, (circuit.node_count + 1) // 2)
+        for index in range(beats):
+            low = injections[2 * index] if 2 * index < len(injections) else 0
+            high = injections[2 * index + 1] if 2 * index + 1 < len(injections) else 0
+            records.append(record(KIND_SOURCE, low | high << 32, 0, int(index == beats - 1)))
+        for tuser, tlast, data in result.beats:
+            records.append(record(KIND_EXPECTED, data, tuser, tlast))
+        self.run.steps.append(StepTrace(self.run.name, circuit, program, step, gate, injections, result))
+        return result
+
+    def transient(self, circuit, program, steps, transient=None, first=0):
+        transient = transient or circuits.Transient(circuit)
+        for step in range(first, first + steps):
+            injections = [from_float(value) for value in transient.injections(step)]
+            result = self.step(circuit, program, step, circuit.gate_bits(step), injections)
+            transient.advance([to_float(value) for value in result.voltages])
+        return transient
+
+    def finish(self):
+        self.run.records.append(record(KIND_END, 0))
+        info = self.run.lanes | len(self.run.steps) << 16
+        self.run.records.insert(0, record(KIND_INFO, info))
+        return self.run
+
+
+_programs = {}
+
+
+def compiled(circuit, lanes=4):
+    key = (circuit.name, lanes, id(circuit))
+    if key not in _programs:
+        _programs[key] = compiler.compile_circuit(circuit, lanes=lanes)
+    return _programs[key]
+
+
+# ---- Converter cases ----------------------------------------------------------
+
+def converter_case(name, circuit, lanes=4, corrupt=False):
+    runner = Runner(name, lanes, corrupt)
+    program = compiled(circuit, lanes)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+def case_workload(corrupt=False):
+    return converter_case("workload", circuits.inverter(steps=200), corrupt=corrupt)
+
+
+def case_rectifier(corrupt=False):
+    return converter_case("rectifier", circuits.rectifier(steps=120), corrupt=corrupt)
+
+
+def case_buck(corrupt=False):
+    return converter_case("buck", circuits.buck(steps=60), corrupt=corrupt)
+
+
+def case_folds(corrupt=False):
+    return converter_case("folds", circuits.folds(steps=64), corrupt=corrupt)
+
+
+def case_overrun(corrupt=False):
+    return converter_case("overrun", circuits.overrun(steps=40), corrupt=corrupt)
+
+
+def case_hub(corrupt=False):
+    return converter_case("hub", circuits.hub(steps=24), corrupt=corrupt)
+
+
+def case_sep7(corrupt=False):
+    return converter_case("sep7", circuits.sep7(steps=24), corrupt=corrupt)
+
+
+def case_sep8(corrupt=False):
+    return converter_case("sep8", circuits.sep8(steps=24), corrupt=corrupt)
+
+
+def case_lanes3(corrupt=False):
+    return converter_case("lanes3_192", circuits.lanes3(steps=24), lanes=3, corrupt=corrupt)
+
+
+# ---- Arithmetic corner cases --------------------------------------------------
+
+def raw_bits(value):
+    if isinstance(value, float):
+        return from_float(value)
+    return value & 0xFFFFFFFF
+
+
+def case_arith(corrupt=False):
+    circuit = circuits.arithmetic()
+    runner = Runner("arith", 4, corrupt)
+    program = compiled(circuit)
+    runner.load(load_packets(program), program)
+    for step in range(circuit.steps):
+        injections = [raw_bits(circuit.raw_injections[node][step]) for node in range(circuit.node_count)]
+        runner.step(circuit, program, step, circuit.gate_bits(step), injections)
+    return runner.finish()
+
+
+# ---- Lane latency -------------------------------------------------------------
+
+# The elimination below is written by hand. Each FOLDROW adds XR[0] into the
+# diagonal; the last one issues 10 cycles after its producer, so with an
+# 11-cycle lane it reads the value from before the previous fold.
+def latency_elimination(program, lanes):
+    lane = program.analysis.lane_of[(0, 0)]
+    address = program.analysis.address_of[(0, 0)]
+    chain = [(0, RESTORE, 0), (11, PUBROW, 0), (21, FOLDROW, 0), (32, FOLDROW, 0), (42, FOLDROW, 0),
+             (53, PIVOT, 0), (61, SETR, 0)]
+    words, cycle = [], 0
+    for issue, cls, mod in chain:
+        if issue > cycle:
+            words.append(nop_word(issue - cycle - 1))
+        words.append(encode_word(cls, mod, 0, {lane: address << 4}, lanes))
+        cycle = issue + 1
+    return words
+
+
+def case_latency(corrupt=False):
+    circuit = circuits.single_node(2.0, steps=4)
+    lanes = 4
+    program = compiled(circuit, lanes)
+    elimination = latency_elimination(program, lanes)
+    solve = program.solve.words
+    schedule = elimination + solve
+    config = list(program.config)
+    config[3:7] = [0, len(elimination), len(elimination), len(schedule)]
+    runner = Runner("latency", lanes, corrupt)
+    runner.run.latency = program.timing.lane_latency
+    beats = packet(4, config) + packet(3, program.node_table)
+    for lane, bank in enumerate(program.banks):
+        beats += packet(0, [stamp << 32 | factor for stamp, factor in bank], lane)
+    for lane, index in enumerate(program.indexes):
+        beats += packet(1, index, lane)
+    beats += packet(5, program.conductances) + packet(2, schedule)
+    runner.load(beats, program)
+    for step in range(circuit.steps):
+        injections = [from_float(12.0 + step)]
+        runner.step(circuit, program, step, 0, injections)
+    return runner.finish()
+
+
+# ---- Loads mid-run ------------------------------------------------------------
+
+def case_load(corrupt=False):
+    runner = Runner("load", 4, corrupt)
+    first = circuits.buck(steps=12)
+    program = compiled(first)
+    runner.load(load_packets(program), program)
+    transient = runner.transient(first, program, 12)
+
+    # stamp change: a heavier load on the same pattern
+    changed = circuits.buck(steps=12)
+    for branch in changed.branches:
+        if branch.kind == "G" and branch.output:
+            branch.value = 1.0
+    changed_program = compiled(changed)
+    if changed_program.schedule != program.schedule:
+        raise RuntimeError("stamp change altered the schedule")
+    beats = []
+    for lane, bank in enumerate(changed_program.banks):
+        beats += packet(0, [stamp << 32 | factor for stamp, factor in bank], lane)
+    beats += packet(5, changed_program.conductances)
+    runner.load(beats, changed_program)
+    transient.circuit = changed
+    runner.transient(changed, changed_program, 12, transient, first=12)
+
+    # node table rewritten alone, same contents
+    runner.load(packet(3, changed_program.node_table), changed_program)
+    runner.transient(changed, changed_program, 4, transient, first=24)
+
+    # a different circuit
+    other = circuits.rectifier(steps=16)
+    other_program = compiled(other)
+    runner.load(load_packets(other_program), other_program)
+    runner.transient(other, other_program, 16)
+    return runner.finish()
+
+
+CASES = {
+    "workload": case_workload,
+    "rectifier": case_rectifier,
+    "buck": case_buck,
+    "folds": case_folds,
+    "overrun": case_overrun,
+    "hub": case_hub,
+    "sep7": case_sep7,
+    "sep8": case_sep8,
+    "lanes3_192": case_lanes3,
+    "arith": case_arith,
+    "latency": case_latency,
+    "load": case_load,
+}
+
+
+# ---- Files --------------------------------------------------------------------
+
+README = """\
+.. ===========================================================================
+.. README.rst : generated testbench case files
+.. ===========================================================================
+
+Testbench case files
+====================
+
+The ``.hex`` files in this folder are generated by ``model/cases.py`` from the
+reference model and must not be edited by hand. Rebuild them with
+``make cases``, which runs ``python3 model/cases.py --out tests/cases``. The
+record format is given in Logone-NSV Solver Engine: Testbench, section 1.
+
+.. table:: Cases
+
+{table}
+"""
+
+
+def write_case(run, folder):
+    path = os.path.join(folder, run.name + ".hex")
+    with open(path, "w") as handle:
+        for value in run.records:
+            handle.write(f"{value:020x}\n")
+    return path
+
+
+def case_table(runs):
+    rows = [("File", "Lanes", "Steps", "Records")]
+    for run in runs:
+        rows.append((run.name + ".hex", str(run.lanes), str(len(run.steps)), str(len(run.records))))
+    widths = [max(len(row[column]) for row in rows) for column in range(4)]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    lines = [rule]
+    lines.append("   " + "  ".join(rows[0][c].ljust(widths[c]) for c in range(4)).rstrip())
+    lines.append(rule)
+    for row in rows[1:]:
+        lines.append("   " + "  ".join(row[c].ljust(widths[c]) for c in range(4)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+# ---- Replay -------------------------------------------------------------------
+
+def fields(value):
+    return value >> 76 & 0xF, value >> 74 & 3, value >> 73 & 1, value & 0xFFFFFFFFFFFFFFFF
+
+
+# Replays a case file on a fresh engine and compares every expected beat and
+# step marker, so that the file alone reproduces the model's results.
+def replay(path):
+    with open(path) as handle:
+        records = [fields(int(line, 16)) for line in handle if line.strip()]
+    if not records or records[0][0] != KIND_INFO:
+        return [f"{path}: first record is not kind 0"]
+    engine = Engine(lanes=records[0][3] & 0xF)
+    problems = []
+    load, sources, expected, marker, gate = [], [], [], None, None
+
+    def finish_step():
+        nonlocal load, sources, expected, marker, gate
+        if marker is None:
+            return
+        if load:
+            engine.load(load)
+            load = []
+        values = []
+        for data in sources:
+            values += [data & 0xFFFFFFFF, data >> 32]
+        result = engine.step(gate, values)
+        if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF):
+            problems.append(f"{path}: step marker {marker:#x} against kind {result.kind} cycles {result.cycles}")
+        if [(t, l, d) for t, l, d in result.beats] != expected:
+            problems.append(f"{path}: solution beats differ at marker {marker:#x}")
+        sources, expected, marker, gate = [], [], None, None
+
+    for kind, tuser, tlast, data in records[1:]:
+        if kind == KIND_LOAD:
+            if marker is not None:
+                finish_step()
+            load.append((tuser, tlast, data))
+        elif kind == KIND_MARKER:
+            finish_step()
+            if load:
+                engine.load(load)
+                load = []
+            marker = data
+        elif kind == KIND_GATE:
+            gate = data
+        elif kind == KIND_SOURCE:
+            sources.append(data)
+        elif kind == KIND_EXPECTED:
+            expected.append((tuser, tlast, data))
+        elif kind == KIND_END:
+            finish_step()
+    return problems
+
+
+def verify(folder):
+    failed = 0
+    names = sorted(name for name in os.listdir(folder) if name.endswith(".hex"))
+    for name in names:
+        problems = replay(os.path.join(folder, name))
+        failed += bool(problems)
+        print(f"{name:18s} " + ("ok" if not problems else "; ".join(problems[:3])))
+    print(f"{len(names) - failed} passed, {failed} failed")
+    return 1 if failed or not names else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--verify", metavar="FOLDER")
+    arguments = parser.parse_args()
+    if arguments.verify:
+        return verify(arguments.verify)
+    os.makedirs(arguments.out, exist_ok=True)
+    runs = []
+    for name, make in CASES.items():
+        if arguments.only and name not in arguments.only:
+            continue
+        run = make()
+        write_case(run, arguments.out)
+        runs.append(run)
+        print(f"{name:12s} {len(run.steps):4d} steps {len(run.records):6d} records")
+    if not arguments.only:
+        with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
+            handle.write(README.format(table=case_table(runs)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

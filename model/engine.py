@@ -1,0 +1,617 @@
+# ==== engine.py: cycle-level model of the solver engine =====================
+
+import heapq
+from dataclasses import dataclass, field
+
+from compiler import (Timing, decode, NOP, RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT,
+                      SETR, SCALE, UPDATE, PROD, PUPD, MACF, MACS, FIN, VLD, VLDREP, VADD, VADDR,
+                      VMUL, VST, VSTC, PADD, ELIM, PUBSCALE, ELIM_OPERATIONS, W, INJ, BR, XR, XC, BG,
+                      NEGATE, WRITE_W, PARTIAL_COUNT)
+from fp32 import fma, recip, ONE, QUIET_NAN, NEGATIVE_ZERO, is_nan, is_zero, sign_of
+
+NODE_SLOTS = 24
+BRANCH_SLOTS = 32
+GROUND_REP = 31
+REGION_SIZE = {W: 24, INJ: 24, BR: 32, XR: 24, XC: 24, BG: 32}
+WRITABLE = {W, BR, XR, XC}
+INJECTION_CLASSES = {VLD, VLDREP, VADD, VADDR, VMUL}
+BANK_CLASSES = {RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT, SETR, SCALE, UPDATE,
+                PROD, PUPD, MACF, MACS, FIN, PUBSCALE}
+EXCHANGE_CLASSES = {PUBROW, PUBCOL, FOLDROW, FOLDCOL, SCALE, UPDATE, PROD, PUBSCALE}
+RECIPROCAL_CLASSES = {PIVOT, SETR, SCALE, PUPD, PUBSCALE}
+
+# Fixed costs of the control, in cycles
+CONTROL = {
+    "event_check": 2,
+    "map_update_base": 3,
+    "sequencer_start": 2,
+    "current_start": 1,
+    "event_add_latency": 3,
+    "diode_test_base": 4,
+    "output_start": 1,
+}
+
+
+class ScheduleFault(Exception):
+    pass
+
+
+def negate(value):
+    if is_nan(value):
+        return QUIET_NAN
+    return value ^ 0x80000000
+
+
+def move(value):
+    return fma(value, ONE, NEGATIVE_ZERO)
+
+
+def product(a, b):
+    return fma(a, b, NEGATIVE_ZERO)
+
+
+def add(a, b):
+    return fma(a, ONE, b)
+
+
+def subtract(a, b):
+    return fma(b, ONE, a, negate=True)
+
+
+def is_negative(value):
+    return sign_of(value) == 1 and not is_zero(value) and not is_nan(value)
+
+
+def is_positive(value):
+    return sign_of(value) == 0 and not is_zero(value) and not is_nan(value)
+
+
+@dataclass
+class StepResult:
+    beats: list
+    kind: int
+    cycles: int
+    eliminations: int
+    overrun: bool
+    singular: bool
+    closed: list
+    diode_on: list
+    currents: list
+    voltages: list
+    branches: list
+    phases: dict = field(default_factory=dict)
+
+
+class Engine:
+    def __init__(self, lanes=4, timing=None, control=None):
+        self.lanes = lanes
+        self.timing = timing or Timing(lanes=lanes)
+        self.control = dict(CONTROL, **(control or {}))
+        self.banks = [[[0, 0] for _ in range(64)] for _ in range(lanes)]
+        self.restored = [[True] * 64 for _ in range(lanes)]
+        self.indexes = [[0] * 64 for _ in range(lanes)]
+        self.schedule = [0] * 512
+        self.node_table = [0] * 128
+        self.config = [0] * 7
+        self.vectors = {W: [0] * 24, INJ: [0] * 24, BR: [0] * 32, XR: [0] * 24, XC: [0] * 24, BG: [0] * 32}
+        self.partials = [[0] * PARTIAL_COUNT for _ in range(lanes)]
+        self.exchange = [{XR: [0] * 24, XC: [0] * 24} for _ in range(self.timing.exchange_banks)]
+        self.exchange[0] = self.vectors
+        self.reciprocals = [0] * self.timing.reciprocal_registers
+        self.rep = list(range(NODE_SLOTS))
+        self.cleared = [False] * NODE_SLOTS
+        self.diode_on = [False] * 32
+        self.factored = None
+        self.factors_valid = False
+        self.table_stale = True
+        self.singular_mark = False
+        self.load_error = False
+        self.tree = []
+        self.peel = []
+        self.step_count = 0
+        self.arrival = [0] * NODE_SLOTS
+
+    # ---- Load port ---------------------------------------------------------
+
+    def load(self, beats):
+        packet = None
+        for tuser, tlast, data in beats:
+            self.factors_valid = False
+            if packet is None:
+                if not tuser & 1:
+                    self.load_error = True
+                    packet = {"fault": True}
+                else:
+                    packet = {"target": data >> 60 & 0xF, "lane": data >> 56 & 0xF,
+                              "address": data & 0x1FF, "fault": False}
+                    if packet["target"] > 5 or (packet["target"] in (0, 1) and packet["lane"] >= self.lanes):
+                        packet["fault"] = True
+                        self.load_error = True
+            else:
+                if tuser & 1:
+                    packet["fault"] = True
+                    self.load_error = True
+                if not packet["fault"]:
+                    if not self.write_memory(packet["target"], packet["lane"], packet["address"], data):
+                        packet["fault"] = True
+                        self.load_error = True
+                    packet["address"] += 1
+            if tlast:
+                packet = None
+
+    def write_memory(self, target, lane, address, data):
+        limits = {0: 64, 1: 64, 2: 512, 3: 128, 4: 7, 5: 32}
+        if address >= limits[target]:
+            return False
+        if target == 0:
+            self.banks[lane][address] = [data >> 32 & 0xFFFFFFFF, data & 0xFFFFFFFF]
+            self.restored[lane][address] = True
+        elif target == 1:
+            self.indexes[lane][address] = data & 0x3FF
+        elif target == 2:
+            self.schedule[address] = data
+        elif target == 3:
+            self.node_table[address] = data
+            self.table_stale = True
+        elif target == 4:
+            widths = [5, 6, 6, 9, 9, 9, 9]
+            self.config[address] = data & ((1 << widths[address]) - 1)
+        else:
+            self.vectors[BG][address] = data & 0xFFFFFFFF
+        return True
+
+    # Writes a compiled image straight into the memories. The schedule may be
+    # longer than 512 words here, which only the cycle report uses.
+    def install(self, program):
+        self.load([])
+        for lane, bank in enumerate(program.banks):
+            self.banks[lane] = [list(pair) for pair in bank]
+            self.restored[lane] = [True] * 64
+            self.indexes[lane] = list(program.indexes[lane])
+        self.schedule = list(program.schedule) + [0] * max(0, 512 - len(program.schedule))
+        self.node_table = list(program.node_table) + [0] * (128 - len(program.node_table))
+        self.config = list(program.config)
+        self.vectors[BG] = list(program.conductances)
+        self.factors_valid = False
+        self.table_stale = True
+
+    # ---- Configuration -----------------------------------------------------
+
+    @property
+    def nodes(self):
+        return self.config[0]
+
+    @property
+    def branch_count(self):
+        return self.config[1]
+
+    @property
+    def device_count(self):
+        return self.config[2]
+
+    def device(self, index):
+        word = self.node_table[index]
+        return {
+            "a": GROUND_REP if word >> 5 & 1 else word & 0x1F,
+            "b": GROUND_REP if word >> 11 & 1 else word >> 6 & 0x1F,
+            "gate_index": word >> 12 & 0x3F,
+            "gate_enable": bool(word >> 18 & 1),
+            "diode": bool(word >> 19 & 1),
+            "anode_b": bool(word >> 20 & 1),
+            "slot": word >> 21 & 0x1F,
+            "output": bool(word >> 26 & 1),
+        }
+
+    def closed_vector(self, gate):
+        closed = []
+        for index in range(self.device_count):
+            device = self.device(index)
+            by_gate = device["gate_enable"] and bool(gate >> device["gate_index"] & 1)
+            by_diode = device["diode"] and self.diode_on[index]
+            closed.append(by_gate or by_diode)
+        return closed
+
+    # ---- Node map ----------------------------------------------------------
+
+    def map_update(self, closed):
+        rep = list(range(NODE_SLOTS))
+        label = [self.node_table[32 + n] & 0x1F for n in range(NODE_SLOTS)]
+        tree = []
+
+        def representative(node):
+            return GROUND_REP if node == GROUND_REP else rep[node]
+
+        def labelled(node):
+            return GROUND_REP if node == GROUND_REP else label[node]
+
+        for index in range(self.device_count):
+            if not closed[index]:
+                continue
+            device = self.device(index)
+            a, b = device["a"], device["b"]
+            x, y = representative(a), representative(b)
+            if x != y:
+                winner = GROUND_REP if GROUND_REP in (x, y) else min(x, y)
+                loser = y if winner == x else x
+                rep = [winner if value == loser else value for value in rep]
+                tree.append(index)
+            first, second = labelled(a), labelled(b)
+            if first != second:
+                winner = GROUND_REP if GROUND_REP in (first, second) else min(first, second)
+                loser = second if winner == first else first
+                label = [winner if value == loser else value for value in label]
+
+        merged = [rep[n] != n for n in range(NODE_SLOTS)]
+        floating = [False] * NODE_SLOTS
+        seen = set()
+        for node in range(NODE_SLOTS):
+            if label[node] != GROUND_REP and label[node] not in seen:
+                seen.add(label[node])
+                floating[node] = True
+        self.rep = rep
+        self.merged = merged
+        self.floating = floating
+        self.cleared = [merged[n] or floating[n] for n in range(NODE_SLOTS)]
+        self.tree = tree
+        self.peel = self.peeling_order(tree, rep)
+
+    def peeling_order(self, tree, rep):
+        remaining = list(tree)
+        order = []
+        while remaining:
+            chosen = None
+            for node in range(NODE_SLOTS):
+                if rep[node] == node:
+                    continue
+                touching = [k for k in remaining if node in (self.device(k)["a"], self.device(k)["b"])]
+                if len(touching) == 1:
+                    chosen = (touching[0], node)
+                    break
+            if chosen is None:
+                raise ScheduleFault("spanning forest cannot be peeled")
+            index, node = chosen
+            device = self.device(index)
+            other = device["b"] if device["a"] == node else device["a"]
+            order.append((index, node, other))
+            remaining.remove(index)
+        return order
+
+    # ---- Lanes -------------------------------------------------------------
+
+    def vector_read(self, region, index, bank=0):
+        size = REGION_SIZE.get(region, 0)
+        if index >= size:
+            return 0
+        if region in (XR, XC):
+            return self.exchange[bank][region][index]
+        return self.vectors[region][index]
+
+    def operand(self, region, index, aux):
+        value = self.vector_read(region, index)
+        return value ^ 0x80000000 if aux & NEGATE else value
+
+    # Factors and partial sums keep the writes of the running section with
+    # their issue cycles, so that a read sees exactly the writes that are
+    # visible at its own issue. A factor that the section has not written
+    # reads as the stamp until its restored bit is set.
+    def factor(self, lane, address, cycle, distance):
+        for issue, value in reversed(self.bank_writes.get((lane, address), ())):
+            if issue + distance <= cycle:
+                return value
+        stamp, factor = self.banks[lane][address]
+        return factor if self.restored[lane][address] else stamp
+
+    def partial(self, lane, register, cycle, distance):
+        for issue, value in reversed(self.partial_writes.get((lane, register), ())):
+            if issue + distance <= cycle:
+                return value
+        return self.partials[lane][register]
+
+    def execute(self, lane, cls, mod, aux, a, b, issue):
+        timing = self.timing
+        vector_at = issue + timing.vector_distance
+        bank_writes, partial_writes, writes = [], [], []
+        region = aux & 7
+        bank = aux & 1 if timing.exchange_banks > 1 else 0
+        slot = (aux >> 1) % timing.reciprocal_registers
+        reciprocal = self.reciprocals[slot]
+        latency = timing.lane_latency
+
+        def exchange(region, index):
+            return self.vector_read(region, index, bank)
+
+        def partial(register, addend=True):
+            distance = timing.addend_distance if addend else timing.register_distance
+            return self.partial(lane, register, issue, distance)
+
+        if cls in BANK_CLASSES:
+            stamp = self.banks[lane][a][0]
+            factor = self.factor(lane, a, issue, latency)
+            index = self.indexes[lane][a]
+            row, column = index & 0x1F, index >> 5 & 0x1F
+
+        if cls == RESTORE:
+            bank_writes.append(move(stamp))
+        elif cls == CLEAR:
+            if row < NODE_SLOTS and self.cleared[row]:
+                bank_writes.append(ONE if row == column else 0)
+        elif cls == PUBROW:
+            writes.append((vector_at, ("V", XR, column, bank), move(factor)))
+        elif cls == PUBCOL:
+            writes.append((vector_at, ("V", XC, row, bank), move(factor)))
+        elif cls == FOLDROW:
+            if mod < NODE_SLOTS and self.rep[mod] == row:
+                bank_writes.append(add(exchange(XR, column), factor))
+        elif cls == FOLDCOL:
+            if mod < NODE_SLOTS and self.rep[mod] == column:
+                bank_writes.append(add(exchange(XC, row), factor))
+        elif cls == PIVOT:
+            value, singular = recip(factor)
+            writes.append((issue + timing.reciprocal_distance, ("R", slot), value))
+            if singular:
+                self.section_singular = True
+        elif cls == SETR:
+            bank_writes.append(move(reciprocal))
+        elif cls == SCALE:
+            value = product(factor, reciprocal)
+            bank_writes.append(value)
+            writes.append((vector_at, ("V", XC, row, bank), value))
+        elif cls == PUBSCALE:
+            writes.append((vector_at, ("V", XR, column, bank), move(factor)))
+            bank_writes.append(product(factor, reciprocal))
+        elif cls == UPDATE:
+            bank_writes.append(fma(exchange(XC, row), exchange(XR, column), factor, negate=True))
+        elif cls == PROD:
+            partial_writes.append(product(factor, exchange(XR, row)))
+        elif cls == PUPD:
+            bank_writes.append(fma(partial(b, addend=False), reciprocal, factor, negate=True))
+        elif cls == MACF:
+            value = fma(factor, self.vector_read(W, column), partial(b), negate=True)
+            partial_writes.append(value)
+            if aux & WRITE_W:
+                writes.append((vector_at, ("V", W, row, 0), value))
+        elif cls == MACS:
+            value = fma(stamp, self.vector_read(W, column), partial(b))
+            partial_writes.append(value)
+            if aux & WRITE_W:
+                writes.append((vector_at, ("V", W, row, 0), value))
+        elif cls == FIN:
+            writes.append((vector_at, ("V", W, row, 0), product(partial(b, addend=False), factor)))
+        elif cls == VLD:
+            partial_writes.append(move(self.operand(region, a, aux)))
+        elif cls == VLDREP:
+            target = self.rep[a] if a < NODE_SLOTS else a
+            value = 0 if target == GROUND_REP else self.vector_read(region, target)
+            value = value ^ 0x80000000 if aux & NEGATE else value
+            partial_writes.append(move(value))
+        elif cls == VADD:
+            partial_writes.append(add(self.operand(region, a, aux), partial(b)))
+        elif cls == VADDR:
+            if a < NODE_SLOTS and self.rep[a] == mod:
+                partial_writes.append(add(self.operand(region, a, aux), partial(b)))
+        elif cls == VMUL:
+            partial_writes.append(product(partial(b, addend=False), self.operand(region, a, aux)))
+        elif cls == VST:
+            writes.append((vector_at, ("V", region, a, 0), move(partial(b, addend=False))))
+        elif cls == VSTC:
+            cleared = a < NODE_SLOTS and self.cleared[a]
+            writes.append((vector_at, ("V", region, a, 0), 0 if cleared else move(partial(b, addend=False))))
+        elif cls == PADD:
+            source = partial(a & 0xF, addend=False) if (a & 0xF) < PARTIAL_COUNT else 0
+            partial_writes.append(fma(source, ONE, partial(b), negate=bool(aux & NEGATE)))
+
+        for value in bank_writes:
+            self.bank_writes.setdefault((lane, a), []).append((issue, value))
+        for value in partial_writes:
+            self.partial_writes.setdefault((lane, b), []).append((issue, value))
+        return writes
+
+    def commit(self, target, value):
+        if target[0] == "R":
+            self.reciprocals[target[1]] = value
+            return
+        _, region, index, bank = target
+        if region in WRITABLE and index < REGION_SIZE[region]:
+            if region in (XR, XC):
+                self.exchange[bank][region][index] = value
+            else:
+                self.vectors[region][index] = value
+
+    def injection_ready(self, cls, aux, slots):
+        if cls not in INJECTION_CLASSES or aux & 7 != INJ:
+            return 0
+        ready = 0
+        for a, b in slots:
+            index = a
+            if cls == VLDREP:
+                index = self.rep[a] if a < NODE_SLOTS else a
+                if index == GROUND_REP:
+                    continue
+            if index < NODE_SLOTS:
+                if self.arrival[index] is None:
+                    raise ScheduleFault(f"injection {index} never arrives")
+                ready = max(ready, self.arrival[index])
+        return ready
+
+    def slot_operations(self, cls, slots):
+        operations = []
+        for lane in range(self.lanes):
+            a, b = slots[lane]
+            if cls == ELIM:
+                if b in ELIM_OPERATIONS:
+                    operations.append((lane, ELIM_OPERATIONS[b], a, b))
+            elif b < PARTIAL_COUNT:
+                operations.append((lane, cls, a, b))
+        return operations
+
+    def run_section(self, start, end, begin, elimination=False):
+        pending = []
+        order = 0
+        cycle = begin
+        last_issue = None
+        pivot_free = begin
+        self.section_singular = False
+        self.bank_writes = {}
+        self.partial_writes = {}
+        if elimination:
+            self.restored = [[False] * 64 for _ in range(self.lanes)]
+        for address in range(start, end):
+            cls, mod, aux, slots = decode(self.schedule[address])
+            if cls == NOP or cls > ELIM:
+                wait = (aux << 5 | mod) if cls == NOP else 0
+                cycle += 1 + wait
+                continue
+            active = self.slot_operations(cls, slots)
+            cycle = max(cycle, self.injection_ready(cls, aux, [(a, b) for _, _, a, b in active]))
+            pivots = [operation for operation in active if operation[1] == PIVOT]
+            if len(pivots) > 1:
+                raise ScheduleFault(f"word {address}: {len(pivots)} PIVOT slots")
+            if pivots:
+                if cycle < pivot_free:
+                    raise ScheduleFault(f"word {address}: PIVOT while the reciprocal is busy")
+                pivot_free = cycle + self.timing.pivot_interval
+            while pending and pending[0][0] <= cycle:
+                _, _, _, target, value = heapq.heappop(pending)
+                self.commit(target, value)
+            for lane, operation, a, b in active:
+                for visible, target, value in self.execute(lane, operation, mod, aux, a, b, cycle):
+                    heapq.heappush(pending, (visible, -lane, order, target, value))
+                    order += 1
+            if active:
+                last_issue = cycle
+            cycle += 1
+        while pending:
+            _, _, _, target, value = heapq.heappop(pending)
+            self.commit(target, value)
+        for (lane, address), writes in self.bank_writes.items():
+            self.banks[lane][address][1] = writes[-1][1]
+            self.restored[lane][address] = True
+        for (lane, register), writes in self.partial_writes.items():
+            self.partials[lane][register] = writes[-1][1]
+        if last_issue is None:
+            return max(begin, cycle)
+        return max(last_issue + self.timing.lane_latency, cycle)
+
+    # ---- Event unit --------------------------------------------------------
+
+    def device_currents(self, begin):
+        charge = list(self.vectors[XR][:NODE_SLOTS])
+        currents = [0] * self.device_count
+        ready = {node: begin for node in range(NODE_SLOTS)}
+        cycle = begin
+        latency = self.control["event_add_latency"]
+        finish = begin
+        for index, node, other in self.peel:
+            issue = max(cycle, ready[node])
+            value = charge[node]
+            if other != GROUND_REP:
+                charge[other] = add(charge[other], value)
+                ready[other] = max(ready[other], issue + latency)
+            device = self.device(index)
+            currents[index] = value if node == device["b"] else negate(value)
+            cycle = issue + 1
+            finish = max(finish, issue + 1)
+        for index in range(self.device_count):
+            device = self.device(index)
+            if device["output"]:
+                slot = device["slot"]
+                if slot < BRANCH_SLOTS:
+                    self.vectors[BR][slot] = currents[index]
+        return currents, finish
+
+    def diode_test(self, closed, currents):
+        voltages = self.vectors[W]
+        for index in range(self.device_count):
+            device = self.device(index)
+            if not device["diode"]:
+                continue
+            anode, cathode = (device["b"], device["a"]) if device["anode_b"] else (device["a"], device["b"])
+            if closed[index]:
+                forward = currents[index] if not device["anode_b"] else negate(currents[index])
+            else:
+                high = 0 if anode == GROUND_REP else voltages[anode]
+                low = 0 if cathode == GROUND_REP else voltages[cathode]
+                forward = subtract(high, low)
+            if self.diode_on[index] and is_negative(forward):
+                self.diode_on[index] = False
+            elif not self.diode_on[index] and is_positive(forward):
+                self.diode_on[index] = True
+
+    # ---- Step --------------------------------------------------------------
+
+    def source(self, injections):
+        count = self.nodes
+        beats = (count + 1) // 2
+        self.arrival = [None] * NODE_SLOTS
+        for node in range(2 * beats):
+            value = injections[node] if node < len(injections) else 0
+            if node < NODE_SLOTS:
+                self.vectors[INJ][node] = value & 0xFFFFFFFF
+                self.arrival[node] = 2 + node // 2
+
+    def step(self, gate, injections):
+        control = self.control
+        phases = {}
+
+        def spend(name, start, end):
+            phases.setdefault(name, []).append(end - start)
+            return end
+
+        self.source(injections)
+        cycle = spend("event_check", 0, control["event_check"])
+        closed = self.closed_vector(gate)
+        eliminations = 0
+        solves = 0
+        overrun = False
+        while True:
+            if self.table_stale or not self.factors_valid or closed != self.factored:
+                cycle = spend("map_update", cycle, cycle + control["map_update_base"] + self.device_count)
+                self.map_update(closed)
+                self.factored = list(closed)
+                self.table_stale = False
+                begin = cycle + control["sequencer_start"]
+                end = self.run_section(self.config[3], self.config[4], begin, elimination=True)
+                cycle = spend("elimination", cycle, end)
+                eliminations += 1
+                self.factors_valid = not self.section_singular
+                self.singular_mark = self.section_singular
+            begin = cycle + control["sequencer_start"]
+            cycle = spend("solve", cycle, self.run_section(self.config[5], self.config[6], begin))
+            solves += 1
+            currents, finish = self.device_currents(cycle + control["current_start"])
+            cycle = spend("currents", cycle, finish)
+            self.diode_test(self.factored, currents)
+            cycle = spend("diode_test", cycle, cycle + control["diode_test_base"] + self.device_count)
+            updated = self.closed_vector(gate)
+            if updated != self.factored:
+                if solves == 1:
+                    closed = updated
+                    continue
+                overrun = True
+            break
+
+        beats = self.solution_beats(overrun)
+        cycle = spend("output", cycle, cycle + control["output_start"] + len(beats))
+        kind = 3 if overrun else eliminations
+        self.step_count += 1
+        count = self.nodes
+        return StepResult(beats, kind, cycle, eliminations, overrun, self.singular_mark,
+                          list(self.factored), list(self.diode_on[:self.device_count]), currents,
+                          list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases)
+
+    def solution_beats(self, overrun):
+        values = list(self.vectors[W][:self.nodes])
+        if len(values) % 2:
+            values.append(0)
+        currents = list(self.vectors[BR][:self.branch_count])
+        if len(currents) % 2:
+            currents.append(0)
+        values += currents
+        tuser = (2 if overrun else 0) | (1 if self.singular_mark else 0)
+        beats = []
+        for index in range(0, len(values), 2):
+            beats.append([tuser, 0, values[index] | values[index + 1] << 32])
+        if not beats:
+            beats.append([tuser, 0, 0])
+        beats[-1][1] = 1
+        return [tuple(beat) for beat in beats]
