@@ -1,0 +1,1903 @@
+// =============================================================================
+// nsv_tb.sv : self-checking top-level testbench of nsv
+// =============================================================================
+
+module nsv_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int     RECORD_LIMIT     = 65536;
+  localparam int     STEP_LIMIT       = 4096;
+  localparam int     HANDSHAKE_CYCLES = 12;
+  localparam int     CORE_RESET_MIN   = 64;
+  localparam int     RING_RESET_MIN   = 4;
+  localparam int     CORE_GRACE       = 4;
+  localparam int     RING_GRACE       = 3;
+  localparam int     ERROR_PRINTS     = 40;
+  localparam int     ERROR_STOP       = 400;
+  localparam longint CYCLE_CAP        = 4000000;
+
+  // record kinds
+  localparam logic [3:0] RECORD_IGNORED = 4'd0;
+  localparam logic [3:0] RECORD_LOAD    = 4'd1;
+  localparam logic [3:0] RECORD_GATE    = 4'd2;
+  localparam logic [3:0] RECORD_SOURCE  = 4'd3;
+  localparam logic [3:0] RECORD_EXPECT  = 4'd4;
+  localparam logic [3:0] RECORD_MARKER  = 4'd5;
+  localparam logic [3:0] RECORD_END     = 4'd6;
+
+  // ring packet kinds and answers
+  localparam logic [3:0] RING_ENUMERATE = 4'd1;
+  localparam logic [3:0] RING_READ      = 4'd2;
+  localparam logic [3:0] RING_WRITE     = 4'd3;
+
+  localparam logic [3:0] ANSWER_NONE     = 4'd0;
+  localparam logic [3:0] ANSWER_DONE     = 4'd1;
+  localparam logic [3:0] ANSWER_ACCEPTED = 4'd2;
+  localparam logic [3:0] ANSWER_PENDING  = 4'd3;
+  localparam logic [3:0] ANSWER_BUSY     = 4'd4;
+  localparam logic [3:0] ANSWER_IN_RESET = 4'd5;
+
+  // register addresses
+  localparam logic [7:0] REGISTER_NODES         = 8'd0;
+  localparam logic [7:0] REGISTER_BRANCHES      = 8'd1;
+  localparam logic [7:0] REGISTER_DEVICES       = 8'd2;
+  localparam logic [7:0] REGISTER_STATUS        = 8'd16;
+  localparam logic [7:0] REGISTER_STEP_COUNT    = 8'd17;
+  localparam logic [7:0] REGISTER_OVERRUN_COUNT = 8'd18;
+  localparam logic [7:0] REGISTER_DIODE_STATE   = 8'd19;
+  localparam logic [7:0] REGISTER_CLEAR         = 8'd20;
+  localparam logic [7:0] REGISTER_SOLUTION_ADDR = 8'd24;
+  localparam logic [7:0] REGISTER_SOLUTION_LOW  = 8'd25;
+  localparam logic [7:0] REGISTER_SOLUTION_HIGH = 8'd26;
+
+  // load modes
+  localparam int LOAD_PLAIN    = 0;
+  localparam int LOAD_EARLY    = 1;
+  localparam int LOAD_TOGETHER = 2;
+  localparam int LOAD_QUEUED   = 3;
+
+  // random streams
+  localparam int RANDOM_GATE     = 0;
+  localparam int RANDOM_SOURCE   = 1;
+  localparam int RANDOM_LOAD     = 2;
+  localparam int RANDOM_SOLUTION = 3;
+  localparam int RANDOM_TEST     = 4;
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic        clk             = 1'b0;
+  logic        ring_clk        = 1'b0;
+  logic        rst_n           = 1'b0;
+  logic        ring_rst_n      = 1'b0;
+  logic [63:0] gate_tdata      = '0;
+  logic        gate_tvalid     = 1'b0;
+  wire         gate_tready;
+  logic [63:0] source_tdata    = '0;
+  logic        source_tvalid   = 1'b0;
+  logic        source_tlast    = 1'b0;
+  wire         source_tready;
+  wire  [63:0] solution_tdata;
+  wire         solution_tvalid;
+  wire         solution_tlast;
+  wire  [1:0]  solution_tuser;
+  logic        solution_tready = 1'b0;
+  logic [63:0] load_tdata      = '0;
+  logic        load_tvalid     = 1'b0;
+  logic        load_tlast      = 1'b0;
+  logic [1:0]  load_tuser      = '0;
+  wire         load_tready;
+  logic        ring_in_valid   = 1'b0;
+  logic [31:0] ring_in_data    = '0;
+  wire         ring_out_valid;
+  wire  [31:0] ring_out_data;
+  logic        scan_en         = 1'b0;
+  logic [31:0] scan_in         = '0;
+  wire  [31:0] scan_out;
+
+  nsv dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .gate_tdata      (gate_tdata),
+    .gate_tvalid     (gate_tvalid),
+    .gate_tready     (gate_tready),
+    .source_tdata    (source_tdata),
+    .source_tvalid   (source_tvalid),
+    .source_tlast    (source_tlast),
+    .source_tready   (source_tready),
+    .solution_tdata  (solution_tdata),
+    .solution_tvalid (solution_tvalid),
+    .solution_tlast  (solution_tlast),
+    .solution_tuser  (solution_tuser),
+    .solution_tready (solution_tready),
+    .load_tdata      (load_tdata),
+    .load_tvalid     (load_tvalid),
+    .load_tlast      (load_tlast),
+    .load_tuser      (load_tuser),
+    .load_tready     (load_tready),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings
+  // ===========================================================================
+
+  string       test_name     = "workload";
+  string       case_folder   = "tests/cases";
+  string       case_override = "";
+  int unsigned seed          = 0;
+  real         clk_period    = 1.0416;
+  real         clk_half      = 0.521;
+  real         ring_period   = 10.0;
+  real         ring_phase    = 3.001;
+
+  // stream profile
+  int gate_gap_limit    = 6;
+  int load_gap_limit    = 2;
+  int source_gap_limit  = 4;
+  int ready_low_percent = 30;
+  int stall_share       = 4;
+  bit stall_events      = 1'b0;
+  bit long_holds        = 1'b0;
+  bit alternate_loads   = 1'b0;
+
+  logic [31:0] random_state [5];
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int draw(input int stream, input int range);
+    random_state[stream] = xorshift(random_state[stream]);
+    if (range <= 1) return 0;
+    return int'(random_state[stream] % 32'(range));
+  endfunction
+
+  function automatic int unsigned name_seed(input string name);
+    int unsigned hash;
+    hash = 32'd2166136261;
+    for (int i = 0; i < name.len(); i++) hash = (hash ^ 32'(name[i])) * 32'd16777619;
+    return hash;
+  endfunction
+
+  task automatic read_settings();
+    real period;
+    string text;
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("cases=%s", text)) case_folder = text;
+    if ($value$plusargs("case=%s", text)) case_override = text;
+    if ($value$plusargs("period_ns=%f", period)) clk_period = period;
+    if (!$value$plusargs("seed=%d", seed)) seed = name_seed(test_name) % 100000;
+    for (int i = 0; i < 5; i++) random_state[i] = xorshift(32'(seed) * 32'd2654435761 + 32'(i) * 32'd40503 + 32'd1);
+
+    // A ring phase in odd picoseconds keeps ring edges off the clk edges,
+    // which fall on whole multiples of an even half period.
+    clk_half   = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    ring_phase = 1.001 + 0.002 * real'(draw(RANDOM_TEST, 4000));
+
+    case (test_name)
+      "backpressure": begin
+        gate_gap_limit    = 12;
+        load_gap_limit    = 8;
+        source_gap_limit  = 12;
+        ready_low_percent = 70;
+        stall_share       = 1;
+        stall_events      = 1'b1;
+        long_holds        = 1'b1;
+      end
+      "load": alternate_loads = 1'b1;
+      default: ;
+    endcase
+    $display("RUN test=%s seed=%0d clk_period=%0.4f ns ring_phase=%0.3f ns", test_name, seed, 2.0 * clk_half, ring_phase);
+  endtask
+
+  // ===========================================================================
+  // Errors and watchdog
+  // ===========================================================================
+
+  int     error_count   = 0;
+  longint cycle         = 0;
+  longint budget        = 30000;
+  int     silence       = 0;
+  int     silence_limit = 6000;
+  string  activity      = "starting";
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_PRINTS) $display("ERROR cycle %0d %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void spend(input longint cycles);
+    budget = budget + cycles;
+    if (budget > CYCLE_CAP) budget = CYCLE_CAP;
+  endfunction
+
+  // ===========================================================================
+  // Beat queues and step state
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  user;
+    logic        last;
+    logic [15:0] gap;
+    logic [15:0] step;
+    logic [15:0] beat;
+  } beat_t;
+
+  beat_t  gate_queue   [$];
+  beat_t  source_queue [$];
+  beat_t  load_queue   [$];
+  beat_t  expect_queue [$];
+
+  longint step_gate_cycle [STEP_LIMIT];
+  bit     step_stall      [STEP_LIMIT];
+  bit     step_disturbed  [STEP_LIMIT];
+  bit     step_excluded   [STEP_LIMIT];
+  bit     step_done       [STEP_LIMIT];
+
+  bit     replay_abort       = 1'b0;
+  bit     ready_hold         = 1'b0;
+  bit     force_event_next   = 1'b0;
+  int     force_source_gap   = 0;
+  int     load_beats_taken   = 0;
+  int     source_beats_taken = 0;
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+
+  logic [79:0] records           [RECORD_LIMIT];
+  int          load_index        [RECORD_LIMIT];
+  int          source_index      [RECORD_LIMIT];
+  int          expect_index      [RECORD_LIMIT];
+  int          step_marker       [STEP_LIMIT];
+  int          step_gate         [STEP_LIMIT];
+  int          step_source_begin [STEP_LIMIT];
+  int          step_source_end   [STEP_LIMIT];
+  int          step_expect_begin [STEP_LIMIT];
+  int          step_expect_end   [STEP_LIMIT];
+  int          step_load_begin   [STEP_LIMIT + 1];
+  int          step_load_end     [STEP_LIMIT + 1];
+  string       case_name         = "";
+  int          step_total        = 0;
+  int          case_errors       = 0;
+  int          case_longest      = 0;
+
+  function automatic int step_kind(input int step);
+    return int'(records[step_marker[step]][1:0]);
+  endfunction
+
+  function automatic int step_model_cycles(input int step);
+    return int'(records[step_marker[step]][47:32]);
+  endfunction
+
+  function automatic int step_latency(input int step);
+    return int'(records[step_marker[step]][55:48]);
+  endfunction
+
+  function automatic void case_fault(input int index, input string message);
+    fail($sformatf("case %s record %0d: %s", case_name, index, message));
+  endfunction
+
+  task automatic read_case(input string name);
+    string path;
+    int    handle;
+    int    loads;
+    int    sources;
+    int    expects;
+    int    phase;
+    bit    ended;
+
+    path = {case_folder, "/", name, ".hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      finish_run();
+    end
+    $fclose(handle);
+    for (int i = 0; i < RECORD_LIMIT; i++) records[i] = '0;
+    $readmemh(path, records);
+
+    // split into load groups and steps (phase 1 marker, 2 gate, 3 source, 4 solution)
+    case_name       = name;
+    step_total      = 0;
+    loads           = 0;
+    sources         = 0;
+    expects         = 0;
+    phase           = 0;
+    ended           = 1'b0;
+    step_load_begin[0] = 0;
+    for (int i = 0; i < RECORD_LIMIT && !ended; i++) begin
+      logic [3:0] kind;
+      kind = records[i][79:76];
+      case (kind)
+        RECORD_IGNORED: ;
+        RECORD_LOAD: begin
+          if (phase != 0 && phase != 4) case_fault(i, "load record inside a step");
+          load_index[loads] = i;
+          loads++;
+        end
+        RECORD_MARKER: begin
+          if (phase != 0 && phase != 4) case_fault(i, "step marker inside a step");
+          if (step_total == STEP_LIMIT) begin
+            case_fault(i, "too many steps");
+            finish_run();
+          end
+          step_load_end[step_total]     = loads;
+          step_marker[step_total]       = i;
+          step_gate[step_total]         = -1;
+          step_source_begin[step_total] = sources;
+          step_source_end[step_total]   = sources;
+          step_expect_begin[step_total] = expects;
+          step_expect_end[step_total]   = expects;
+          step_total++;
+          step_load_begin[step_total]   = loads;
+          phase = 1;
+        end
+        RECORD_GATE: begin
+          if (phase != 1) case_fault(i, "gate record out of place");
+          step_gate[step_total - 1] = i;
+          phase = 2;
+        end
+        RECORD_SOURCE: begin
+          if (phase != 2 && phase != 3) case_fault(i, "source record out of place");
+          source_index[sources] = i;
+          sources++;
+          step_source_end[step_total - 1] = sources;
+          phase = 3;
+        end
+        RECORD_EXPECT: begin
+          if (phase != 3 && phase != 4) case_fault(i, "solution record out of place");
+          expect_index[expects] = i;
+          expects++;
+          step_expect_end[step_total - 1] = expects;
+          phase = 4;
+        end
+        RECORD_END: ended = 1'b1;
+        default: case_fault(i, $sformatf("unknown record kind %0d", kind));
+      endcase
+    end
+    step_load_end[step_total] = loads;
+    if (!ended) case_fault(RECORD_LIMIT, "no end record");
+    if (phase != 4) case_fault(RECORD_LIMIT, "last step incomplete");
+
+    // step state and packet ends
+    case_longest = 0;
+    for (int s = 0; s < step_total; s++) begin
+      step_gate_cycle[s] = -1;
+      step_done[s]       = 1'b0;
+      for (int i = step_source_begin[s]; i < step_source_end[s]; i++)
+        if (records[source_index[i]][73] != (i == step_source_end[s] - 1))
+          case_fault(source_index[i], "source tlast misplaced");
+      for (int i = step_expect_begin[s]; i < step_expect_end[s]; i++)
+        if (records[expect_index[i]][73] != (i == step_expect_end[s] - 1))
+          case_fault(expect_index[i], "solution tlast misplaced");
+      if (step_model_cycles(s) > case_longest) case_longest = step_model_cycles(s);
+    end
+    silence_limit = 6000 + 4 * case_longest;
+    if (error_count != 0) finish_run();
+    $display("CASE %s: %0d steps, %0d load beats, %0d solution beats", name, step_total, loads, expects);
+  endtask
+
+  // ===========================================================================
+  // Engine register model
+  // ===========================================================================
+
+  logic [31:0] model_config [7];
+  logic [63:0] model_store  [128];
+  bit          model_factors_valid;
+  bit          model_singular;
+  bit          model_overrun;
+  bit          model_load_error;
+  bit          model_source_short;
+  bit          model_write_dropped;
+  int          model_step_count;
+  int          model_overrun_count;
+  logic [6:0]  model_solution_address;
+
+  function automatic logic [31:0] config_mask(input int address);
+    case (address)
+      0:       return 32'h1f;
+      1, 2:    return 32'h3f;
+      default: return 32'h1ff;
+    endcase
+  endfunction
+
+  function automatic void model_reset();
+    for (int i = 0; i < 7; i++) model_config[i] = '0;
+    model_factors_valid    = 1'b0;
+    model_singular         = 1'b0;
+    model_overrun          = 1'b0;
+    model_load_error       = 1'b0;
+    model_source_short     = 1'b0;
+    model_write_dropped    = 1'b0;
+    model_step_count       = 0;
+    model_overrun_count    = 0;
+    model_solution_address = '0;
+  endfunction
+
+  function automatic logic [31:0] model_status(input bit idle);
+    return {25'b0, model_write_dropped, model_source_short, model_load_error, model_overrun,
+            model_singular, model_factors_valid, idle};
+  endfunction
+
+  // ===========================================================================
+  // Ring agent state
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [31:0] data;
+    logic        header;
+    logic        exempt;
+    longint      not_before;
+    logic [7:0]  slot;
+  } flit_t;
+
+  flit_t       ring_queue [$];
+  int          ring_results     = 0;
+  int          driven_early     = -1;
+  int          driven_late      = -1;
+  longint      ring_cycle       = 0;
+  int          ring_low_edges   = 0;
+  int          ring_high_edges  = 0;
+  logic        ring_sent_valid  = 1'b0;
+  bit          ring_sent_exempt = 1'b0;
+  bit          presented_exempt = 1'b0;
+  bit          ring_addressed   = 1'b0;
+  logic [5:0]  ring_address     = '0;
+  longint      ring_next_free   = 0;
+  int          ring_held        = -1;
+  logic [31:0] burst_flit  [8];
+  logic [31:0] burst_back  [8];
+  logic        burst_seen  [8];
+  longint      burst_cycle [4];
+
+  // ===========================================================================
+  // Figures
+  // ===========================================================================
+
+  int    steps_checked     = 0;
+  int    beats_checked     = 0;
+  int    quiet_longest     = 0;
+  int    quiet_model       = 0;
+  int    quiet_counted     = 0;
+  string quiet_where       = "none";
+  int    event_longest     = 0;
+  int    event_model       = 0;
+  int    event_counted     = 0;
+  string event_where       = "none";
+  int    latency_figure    = 0;
+  bit    latency_ran       = 1'b0;
+  int    together_loads    = 0;
+
+  // ===========================================================================
+  // Port accounting
+  // ===========================================================================
+
+  int         core_low_edges  = 0;
+  int         core_high_edges = 0;
+  bit         step_open       = 1'b0;
+  bit         source_open     = 1'b0;
+  bit         load_open       = 1'b0;
+  int         open_step       = 0;
+  int         gate_idle       = 0;
+  int         source_idle     = 0;
+  int         load_idle       = 0;
+  logic [3:0] load_target     = '0;
+  logic [8:0] load_start      = '0;
+  int         load_offset     = 0;
+  bit         load_fault      = 1'b0;
+  int         hold_left       = 0;
+  int         hold_step       = -1;
+
+  function automatic void check_ports_quiet(input string when);
+    if ((gate_tready !== 1'b0) || (source_tready !== 1'b0) || (load_tready !== 1'b0) || (solution_tvalid !== 1'b0))
+      fail($sformatf("a port is ready or valid %s (gate_tready %b source_tready %b load_tready %b solution_tvalid %b)",
+                     when, gate_tready, source_tready, load_tready, solution_tvalid));
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({gate_tready, source_tready, load_tready, solution_tvalid}))
+      fail("a stream handshake output is unknown");
+    else if (solution_tvalid && $isunknown({solution_tdata, solution_tuser, solution_tlast}))
+      fail("solution beat holds unknown bits");
+  endfunction
+
+  function automatic void end_step(input int step);
+    int         cycles;
+    int         kind;
+    logic [1:0] user;
+    int         beats;
+    int         base;
+
+    cycles = int'(cycle - step_gate_cycle[step]);
+    kind   = step_kind(step);
+    step_done[step] = 1'b1;
+    steps_checked++;
+
+    // Steps in which the testbench held back a source beat or the solution
+    // ready are left out, so the figures measure the engine alone.
+    if (!step_disturbed[step] && !step_excluded[step]) begin
+      if (kind == 0) begin
+        quiet_counted++;
+        if (cycles > quiet_longest) begin
+          quiet_longest = cycles;
+          quiet_model   = step_model_cycles(step);
+          quiet_where   = $sformatf("%s step %0d", case_name, step);
+        end
+      end else if (kind == 1 || kind == 2) begin
+        event_counted++;
+        if (cycles > event_longest) begin
+          event_longest = cycles;
+          event_model   = step_model_cycles(step);
+          event_where   = $sformatf("%s step %0d", case_name, step);
+        end
+      end
+    end
+
+    // register model
+    user  = records[expect_index[step_expect_end[step] - 1]][75:74];
+    beats = step_expect_end[step] - step_expect_begin[step];
+    base  = 64 * (model_step_count % 2);
+    model_singular      = user[0];
+    model_factors_valid = !user[0];
+    if (user[1]) begin
+      model_overrun = 1'b1;
+      model_overrun_count++;
+    end
+    if (step_source_end[step] - step_source_begin[step] < (int'(model_config[0]) + 1) / 2)
+      model_source_short = 1'b1;
+    for (int j = 0; j < beats && j < 64; j++)
+      model_store[base + j] = records[expect_index[step_expect_begin[step] + j]][63:0];
+    model_step_count++;
+  endfunction
+
+  function automatic void take_load_beat();
+    int address;
+    int limit;
+    model_factors_valid = 1'b0;
+    load_beats_taken++;
+    if (!load_open) begin
+      load_target = load_tdata[63:60];
+      load_start  = load_tdata[8:0];
+      load_offset = 0;
+      load_fault  = (load_target > 4'd5) || !load_tuser[0];
+    end else begin
+      address = int'(load_start) + load_offset;
+      case (load_target)
+        4'd0, 4'd1: limit = 63;
+        4'd2:       limit = 511;
+        4'd3:       limit = 127;
+        4'd4:       limit = 6;
+        default:    limit = 31;
+      endcase
+      if (load_tuser[0] || address > limit) load_fault = 1'b1;
+      if (!load_fault && load_target == 4'd4) model_config[address] = load_tdata[31:0] & config_mask(address);
+      load_offset++;
+    end
+    if (load_fault) model_load_error = 1'b1;
+  endfunction
+
+  function automatic void check_solution_beat();
+    beat_t expected;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("case %s: solution beat %h user %b last %b with no beat expected",
+                     case_name, solution_tdata, solution_tuser, solution_tlast));
+      return;
+    end
+    expected = expect_queue.pop_front();
+    beats_checked++;
+    if ({solution_tdata, solution_tuser, solution_tlast} !== {expected.data, expected.user, expected.last}) begin
+      case_errors++;
+      fail($sformatf("case %s step %0d beat %0d: expected data %h user %b last %b, got data %h user %b last %b",
+                     case_name, expected.step, expected.beat, expected.data, expected.user, expected.last,
+                     solution_tdata, solution_tuser, solution_tlast));
+    end
+    if (expected.last) end_step(int'(expected.step));
+  endfunction
+
+  always @(posedge clk) begin
+    bit    gate_taken;
+    bit    source_taken;
+    bit    load_taken;
+    bit    solution_taken;
+    bit    was_step;
+    bit    was_source;
+    bit    was_load;
+    beat_t beat;
+
+    cycle <= cycle + 1;
+    gate_taken     = gate_tvalid && (gate_tready === 1'b1);
+    source_taken   = source_tvalid && (source_tready === 1'b1);
+    load_taken     = load_tvalid && (load_tready === 1'b1);
+    solution_taken = (solution_tvalid === 1'b1) && solution_tready;
+
+    if (!rst_n) begin
+
+      // core reset: the masters restart, nothing may be accepted
+      core_high_edges = 0;
+      core_low_edges++;
+      if (core_low_edges > CORE_GRACE) check_ports_quiet("in reset");
+      step_open   = 1'b0;
+      source_open = 1'b0;
+      load_open   = 1'b0;
+      gate_idle   = 0;
+      source_idle = 0;
+      load_idle   = 0;
+      hold_left   = 0;
+      gate_tvalid   <= 1'b0;
+      source_tvalid <= 1'b0;
+      load_tvalid   <= 1'b0;
+      silence = 0;
+
+    end else begin
+
+      core_low_edges = 0;
+      core_high_edges++;
+      if (core_high_edges <= 2) check_ports_quiet("while the reset is synchronized");
+      check_known();
+      was_step   = step_open;
+      was_source = source_open;
+      was_load   = load_open;
+
+      // ordering rules
+      if (gate_taken && load_taken) fail("gate beat and load beat transferred in the same cycle");
+      if (gate_taken && was_step) fail($sformatf("gate beat accepted while step %0d is in flight", open_step));
+      if (gate_taken && was_load) fail("gate beat accepted inside an open load packet");
+      if (gate_taken && load_queue.size() != 0) fail("gate beat accepted ahead of an offered load");
+      if (load_taken && was_step) fail($sformatf("load beat accepted while step %0d is in flight", open_step));
+      if (source_taken && !was_source) fail("source beat accepted outside a source packet");
+      if (solution_taken && !was_step) fail("solution beat sent outside a step");
+
+      // beats withheld by the testbench inside a step
+      if (was_step && ((was_source && source_tready === 1'b1 && !source_tvalid) ||
+                       (solution_tvalid === 1'b1 && !solution_tready)))
+        step_disturbed[open_step] = 1'b1;
+
+      // source
+      if (source_taken) begin
+        if (source_queue.size() != 0) void'(source_queue.pop_front());
+        source_beats_taken++;
+        source_idle = 0;
+        if (source_tlast) source_open = 1'b0;
+      end
+
+      // solution
+      if (solution_taken) begin
+        check_solution_beat();
+        if (solution_tlast) step_open = 1'b0;
+      end
+
+      // load
+      if (load_taken) begin
+        if (load_queue.size() != 0) void'(load_queue.pop_front());
+        take_load_beat();
+        load_open = !load_tlast;
+        load_idle = 0;
+      end
+
+      // gate
+      if (gate_taken) begin
+        if (gate_queue.size() != 0) begin
+          beat = gate_queue.pop_front();
+          open_step = int'(beat.step);
+          step_gate_cycle[open_step] = cycle;
+        end
+        step_open          = 1'b1;
+        source_open        = 1'b1;
+        source_beats_taken = 0;
+        gate_idle          = 0;
+      end
+
+      // gate master
+      if (!(gate_tvalid && !gate_taken)) begin
+        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap)) begin
+          gate_tvalid <= 1'b1;
+          gate_tdata  <= gate_queue[0].data;
+        end else begin
+          gate_tvalid <= 1'b0;
+          if (gate_queue.size() != 0) gate_idle++;
+        end
+      end
+
+      // source master
+      if (!(source_tvalid && !source_taken)) begin
+        if (source_queue.size() != 0 && source_idle >= int'(source_queue[0].gap)) begin
+          source_tvalid <= 1'b1;
+          source_tdata  <= source_queue[0].data;
+          source_tlast  <= source_queue[0].last;
+        end else begin
+          source_tvalid <= 1'b0;
+          if (source_queue.size() != 0) source_idle++;
+        end
+      end
+
+      // load master
+      if (!(load_tvalid && !load_taken)) begin
+        if (load_queue.size() != 0 && load_idle >= int'(load_queue[0].gap)) begin
+          load_tvalid <= 1'b1;
+          load_tdata  <= load_queue[0].data;
+          load_tuser  <= load_queue[0].user;
+          load_tlast  <= load_queue[0].last;
+        end else begin
+          load_tvalid <= 1'b0;
+          if (load_queue.size() != 0) load_idle++;
+        end
+      end
+
+      // progress
+      if (gate_taken || source_taken || load_taken || solution_taken || ready_hold ||
+          (gate_queue.size() == 0 && source_queue.size() == 0 && load_queue.size() == 0 &&
+           expect_queue.size() == 0 && !step_open))
+        silence = 0;
+      else
+        silence++;
+
+    end
+
+    // solution slave
+    if (ready_hold)
+      solution_tready <= 1'b0;
+    else if (expect_queue.size() != 0 && !step_stall[int'(expect_queue[0].step)])
+      solution_tready <= 1'b1;
+    else if (hold_left > 0) begin
+      hold_left--;
+      solution_tready <= 1'b0;
+    end else if (long_holds && expect_queue.size() != 0 && expect_queue[0].last &&
+                 hold_step != int'(expect_queue[0].step) && draw(RANDOM_SOLUTION, 3) == 0) begin
+      hold_step = int'(expect_queue[0].step);
+      hold_left = 20 + draw(RANDOM_SOLUTION, 41);
+      solution_tready <= 1'b0;
+    end else
+      solution_tready <= draw(RANDOM_SOLUTION, 100) >= ready_low_percent;
+  end
+
+  // AXI4-Stream rules
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   solution_tvalid && !solution_tready |=> solution_tvalid)
+    else fail("solution_tvalid dropped before the beat was accepted");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   solution_tvalid && !solution_tready |=> $stable({solution_tdata, solution_tuser, solution_tlast}))
+    else fail("solution beat changed while stalled");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   gate_tvalid && !gate_tready |=> gate_tvalid && $stable(gate_tdata))
+    else fail("gate master broke the stream rules");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   source_tvalid && !source_tready |=> source_tvalid && $stable({source_tdata, source_tlast}))
+    else fail("source master broke the stream rules");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   load_tvalid && !load_tready |=> load_tvalid && $stable({load_tdata, load_tuser, load_tlast}))
+    else fail("load master broke the stream rules");
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > budget || silence > silence_limit) begin
+      fail($sformatf("watchdog: %s after %0d cycles (limit %0d, %0d cycles without a transfer)",
+                     activity, cycle, budget, silence));
+      finish_run();
+    end
+    if (error_count >= ERROR_STOP) finish_run();
+  end
+
+  // ===========================================================================
+  // Replay
+  // ===========================================================================
+
+  task automatic wait_cycles(input int count);
+    spend(longint'(count));
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_load_done();
+    activity = "waiting for the load port";
+    while (!replay_abort && (load_queue.size() != 0 || load_open)) @(negedge clk);
+  endtask
+
+  task automatic wait_inputs(input int step);
+    activity = $sformatf("waiting for the inputs of %s step %0d", case_name, step);
+    while (!replay_abort && (gate_queue.size() != 0 || source_queue.size() != 0)) @(negedge clk);
+  endtask
+
+  task automatic wait_drained();
+    activity = $sformatf("waiting for the solution of %s", case_name);
+    while (!replay_abort && (gate_queue.size() != 0 || source_queue.size() != 0 || load_queue.size() != 0 ||
+                             expect_queue.size() != 0 || step_open || load_open))
+      @(negedge clk);
+  endtask
+
+  task automatic queue_load(input int first, input int last, input bit tight);
+    beat_t beat;
+    for (int i = first; i < last; i++) begin
+      logic [79:0] record;
+      record    = records[load_index[i]];
+      beat.data = record[63:0];
+      beat.user = record[75:74];
+      beat.last = record[73];
+      beat.gap  = (tight && (i == first || record[74])) ? '0 : 16'(draw(RANDOM_LOAD, load_gap_limit + 1));
+      beat.step = '0;
+      beat.beat = 16'(i - first);
+      load_queue.push_back(beat);
+    end
+    spend(longint'(16 * last - 16 * first + 500));
+  endtask
+
+  task automatic queue_step(input int step, input bit gate_now);
+    beat_t beat;
+    bit    stall;
+    int    sources;
+
+    if (replay_abort) return;
+    stall = (stall_share == 1) ? (stall_events || step_kind(step) == 0)
+                               : (step_kind(step) == 0 && draw(RANDOM_TEST, stall_share) == 0);
+    step_stall[step]      = stall;
+    step_disturbed[step]  = 1'b0;
+    step_excluded[step]   = force_event_next;
+    step_done[step]       = 1'b0;
+    step_gate_cycle[step] = -1;
+    force_event_next      = 1'b0;
+
+    beat.data = records[step_gate[step]][63:0];
+    beat.user = '0;
+    beat.last = 1'b1;
+    beat.gap  = gate_now ? '0 : 16'(draw(RANDOM_GATE, gate_gap_limit + 1));
+    beat.step = 16'(step);
+    beat.beat = '0;
+    gate_queue.push_back(beat);
+
+    // source beats, with a gap of at least two cycles inside a stalled packet
+    sources = step_source_end[step] - step_source_begin[step];
+    for (int i = 0; i < sources; i++) begin
+      logic [79:0] record;
+      record    = records[source_index[step_source_begin[step] + i]];
+      beat.data = record[63:0];
+      beat.user = record[75:74];
+      beat.last = record[73];
+      beat.gap  = stall ? 16'(draw(RANDOM_SOURCE, source_gap_limit + 1)) : '0;
+      if (stall && i == 1 && beat.gap < 2) beat.gap = 16'd2;
+      if (i == 1 && force_source_gap > 0) beat.gap = 16'(force_source_gap);
+      beat.beat = 16'(i);
+      source_queue.push_back(beat);
+    end
+    force_source_gap = 0;
+
+    for (int i = step_expect_begin[step]; i < step_expect_end[step]; i++) begin
+      logic [79:0] record;
+      record    = records[expect_index[i]];
+      beat.data = record[63:0];
+      beat.user = record[75:74];
+      beat.last = record[73];
+      beat.gap  = '0;
+      beat.beat = 16'(i - step_expect_begin[step]);
+      expect_queue.push_back(beat);
+    end
+    spend(4 * step_model_cycles(step) + 2000);
+  endtask
+
+  int mid_loads = 0;
+
+  function automatic int mid_load_mode();
+    if (!alternate_loads) return LOAD_EARLY;
+    mid_loads++;
+    return (mid_loads % 2 == 1) ? LOAD_TOGETHER : LOAD_EARLY;
+  endfunction
+
+  // Replays steps [first, last) of the case read last. The loads before a
+  // step are offered as the mode says. The gate beat of the next step is
+  // offered as soon as the inputs of the previous one are taken.
+  task automatic replay_now(input int first, input int last, input int first_mode);
+    for (int step = first; step < last && !replay_abort; step++) begin
+      int mode;
+      bit loads;
+      loads = step_load_end[step] > step_load_begin[step];
+      mode  = (step == first) ? first_mode : (loads ? mid_load_mode() : LOAD_EARLY);
+      if (loads || mode == LOAD_QUEUED) begin
+        case (mode)
+          LOAD_TOGETHER: begin
+            wait_drained();
+            wait_cycles(2);
+            if (replay_abort) break;
+            together_loads++;
+            queue_load(step_load_begin[step], step_load_end[step], 1'b1);
+            queue_step(step, 1'b1);
+          end
+          LOAD_EARLY: begin
+            queue_load(step_load_begin[step], step_load_end[step], 1'b0);
+            wait_load_done();
+            queue_step(step, 1'b0);
+          end
+          LOAD_QUEUED: begin
+            wait_load_done();
+            queue_step(step, 1'b0);
+          end
+          default: begin
+            wait_drained();
+            if (replay_abort) break;
+            queue_load(step_load_begin[step], step_load_end[step], 1'b0);
+            wait_load_done();
+            queue_step(step, 1'b0);
+          end
+        endcase
+      end else
+        queue_step(step, 1'b0);
+      wait_inputs(step);
+    end
+    wait_drained();
+    if (!replay_abort && last == step_total && step_load_end[step_total] > step_load_begin[step_total]) begin
+      queue_load(step_load_begin[step_total], step_load_end[step_total], 1'b0);
+      wait_load_done();
+    end
+  endtask
+
+  // Replays run in one worker process, so their code is built once.
+  bit replay_busy  = 1'b0;
+  int replay_first = 0;
+  int replay_last  = 0;
+  int replay_mode  = 0;
+
+  task automatic replay(input int first, input int last, input int first_mode);
+    replay_first = first;
+    replay_last  = last;
+    replay_mode  = first_mode;
+    replay_busy  = 1'b1;
+    while (replay_busy) @(negedge clk);
+  endtask
+
+  initial begin
+    forever begin
+      while (!replay_busy) @(negedge clk);
+      replay_now(replay_first, replay_last, replay_mode);
+      replay_busy = 1'b0;
+    end
+  end
+
+  task automatic run_case(input string name, input int first_mode);
+    read_case(name);
+    case_errors = 0;
+    replay(0, step_total, first_mode);
+    finish_case();
+  endtask
+
+  function automatic void finish_case();
+    int latency;
+    bit complete;
+    latency  = 0;
+    complete = 1'b1;
+    for (int s = 0; s < step_total; s++) begin
+      if (step_latency(s) > latency) latency = step_latency(s);
+      if (!step_done[s]) complete = 1'b0;
+    end
+    if (latency > 0 && complete && case_errors == 0) begin
+      latency_ran = 1'b1;
+      if (latency > latency_figure) latency_figure = latency;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  function automatic bit near_edge(input real now, input real phase, input real half);
+    real offset;
+    offset = now - phase;
+    offset = offset - half * $floor(offset / half);
+    return offset < 0.01 || offset > half - 0.01;
+  endfunction
+
+  function automatic bit near_clock_edge(input real now);
+    return near_edge(now, 0.0, clk_half) || near_edge(now, ring_phase, ring_period / 2.0);
+  endfunction
+
+  // Reset edges are placed at least 10 ps from every clock edge, so that no
+  // sampling order between the testbench and the synchronizers is assumed.
+  task automatic clear_of_edges();
+    while (near_clock_edge($realtime)) #0.003;
+  endtask
+
+  task automatic random_phase();
+    #(0.001 * real'(draw(RANDOM_TEST, 10000)));
+    clear_of_edges();
+  endtask
+
+  function automatic void flush_streams();
+    gate_queue.delete();
+    source_queue.delete();
+    load_queue.delete();
+    expect_queue.delete();
+    replay_abort       = 1'b1;
+    ready_hold         = 1'b0;
+    force_source_gap   = 0;
+    force_event_next   = 1'b0;
+    load_beats_taken   = 0;
+    source_beats_taken = 0;
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    flush_streams();
+    model_reset();
+    ring_held = -2;
+    spend(2000);
+  endtask
+
+  // With reload set the load of the case is offered in the first clk cycle
+  // after rst_n rises.
+  task automatic core_reset_release(input bit reload);
+    clear_of_edges();
+    replay_abort = 1'b0;
+    if (reload) queue_load(step_load_begin[0], step_load_end[0], 1'b1);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_now(input int cycles, input bit reload);
+    clear_of_edges();
+    core_reset_assert();
+    #(real'(cycles) * 2.0 * clk_half);
+    core_reset_release(reload);
+    spend(longint'(cycles));
+  endtask
+
+  task automatic core_reset(input int cycles, input bit reload);
+    random_phase();
+    core_reset_now(cycles, reload);
+  endtask
+
+  task automatic ring_reset_assert();
+    ring_rst_n     = 1'b0;
+    ring_addressed = 1'b0;
+    ring_held      = -1;
+  endtask
+
+  task automatic ring_reset_release();
+    clear_of_edges();
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic bring_up();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    model_reset();
+    #(8.0 * ring_period + ring_phase + 0.5);
+    ring_reset_release();
+    #(100.0 * 2.0 * clk_half);
+    core_reset_release(1'b0);
+    wait_cycles(4);
+  endtask
+
+  // ===========================================================================
+  // Ring agent
+  // ===========================================================================
+
+  // Ring driver and monitor. Flits go out in queue order, a header no
+  // earlier than its not_before cycle, and the flit that comes back one ring
+  // cycle after each is kept in its slot.
+  always @(posedge ring_clk) begin
+    flit_t flit;
+
+    // output of the flit driven two edges ago
+    if (driven_early >= 0) begin
+      burst_back[driven_early] = ring_out_data;
+      burst_seen[driven_early] = ring_out_valid;
+      ring_results++;
+    end
+    driven_early = driven_late;
+    driven_late  = -1;
+
+    // reset and pass-through
+    if (!ring_rst_n) begin
+      ring_high_edges = 0;
+      ring_low_edges++;
+      if (ring_low_edges > RING_GRACE && ring_out_valid !== 1'b0) fail("ring_out_valid high in ring reset");
+    end else begin
+      ring_low_edges = 0;
+      ring_high_edges++;
+      if (ring_high_edges > 1 && !ring_sent_exempt && ring_out_valid !== ring_sent_valid) begin
+        if (ring_sent_valid) fail("ring flit missing one ring cycle after its input");
+        else fail("ring flit appeared with no input one ring cycle before");
+      end
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) fail("ring flit holds unknown bits");
+    end
+    ring_sent_valid  = ring_in_valid;
+    ring_sent_exempt = presented_exempt;
+    presented_exempt = 1'b0;
+
+    // next flit
+    if (ring_rst_n && ring_queue.size() != 0 && (!ring_queue[0].header || ring_cycle + 1 >= ring_queue[0].not_before)) begin
+      flit = ring_queue.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= flit.data;
+      driven_late = int'(flit.slot);
+      presented_exempt = flit.exempt;
+      if (flit.header) burst_cycle[flit.slot / 2] = ring_cycle + 1;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= '0;
+    end
+    ring_cycle++;
+  end
+
+  function automatic logic [31:0] ring_header(input logic [3:0] kind, input logic [5:0] node,
+                                              input logic [7:0] register);
+    return {kind, node, register, 4'd0, 10'd0};
+  endfunction
+
+  function automatic string answer_name(input logic [3:0] answer);
+    case (answer)
+      ANSWER_NONE:     return "NONE";
+      ANSWER_DONE:     return "DONE";
+      ANSWER_ACCEPTED: return "ACCEPTED";
+      ANSWER_PENDING:  return "PENDING";
+      ANSWER_BUSY:     return "BUSY";
+      ANSWER_IN_RESET: return "IN_RESET";
+      default:         return $sformatf("code %0d", answer);
+    endcase
+  endfunction
+
+  // Sends the packets in burst_flit back to back, the first header sampled
+  // no earlier than ring_next_free, and waits for what comes back.
+  task automatic ring_burst_now(input int packets);
+    flit_t flit;
+    ring_results = 0;
+    for (int i = 0; i < 2 * packets; i++) begin
+      flit.data       = burst_flit[i];
+      flit.header     = (i % 2 == 0);
+      flit.exempt     = 1'b0;
+      flit.not_before = (i == 0) ? ring_next_free : 0;
+      flit.slot       = 8'(i);
+      burst_seen[i]   = 1'b0;
+      ring_queue.push_back(flit);
+    end
+    activity = "waiting for ring packets";
+    while (ring_results < 2 * packets) @(negedge ring_clk);
+    spend(longint'(2 * packets + 4) * 10);
+  endtask
+
+  // Checks packet p of the last burst for the fields that the node never
+  // changes, and returns its answer.
+  function automatic logic [3:0] burst_answer(input int packet, input string what);
+    logic [31:0] sent;
+    logic [31:0] back;
+    sent = burst_flit[2 * packet];
+    back = burst_back[2 * packet];
+    if (burst_seen[2 * packet] !== 1'b1 || burst_seen[2 * packet + 1] !== 1'b1) begin
+      fail($sformatf("%s: ring packet %h %h did not come back whole", what, sent, burst_flit[2 * packet + 1]));
+      return 4'hf;
+    end
+    if (back[31:28] !== sent[31:28] || back[21:14] !== sent[21:14] || back[9:0] !== sent[9:0])
+      fail($sformatf("%s: ring header %h came back as %h", what, sent, back));
+    if (sent[31:28] != RING_ENUMERATE && back[27:22] !== sent[27:22])
+      fail($sformatf("%s: ring header %h came back as %h", what, sent, back));
+    return back[13:10];
+  endfunction
+
+  function automatic void expect_unchanged(input int packet, input string what);
+    if (burst_seen[2 * packet] === 1'b1 && burst_seen[2 * packet + 1] === 1'b1 &&
+        (burst_back[2 * packet] !== burst_flit[2 * packet] || burst_back[2 * packet + 1] !== burst_flit[2 * packet + 1]))
+      fail($sformatf("%s: ring packet %h %h came back as %h %h", what, burst_flit[2 * packet],
+                     burst_flit[2 * packet + 1], burst_back[2 * packet], burst_back[2 * packet + 1]));
+  endfunction
+
+  function automatic void expect_answer(input logic [3:0] answer, input logic [3:0] expected, input string what);
+    if (answer !== expected)
+      fail($sformatf("%s: ring answer %s, expected %s", what, answer_name(answer), answer_name(expected)));
+  endfunction
+
+  task automatic ring_single_now(input logic [3:0] kind, input logic [5:0] node, input logic [7:0] register,
+                             input logic [31:0] data, input string what, output logic [3:0] answer);
+    burst_flit[0] = ring_header(kind, node, register);
+    burst_flit[1] = data;
+    ring_burst_now(1);
+    answer = burst_answer(0, what);
+  endtask
+
+  task automatic ring_enumerate_now(input logic [5:0] node);
+    logic [3:0] answer;
+    ring_single_now(RING_ENUMERATE, node, 8'd0, 32'(draw(RANDOM_TEST, 1 << 30)), "enumerate", answer);
+    if (!ring_addressed) begin
+      if (burst_back[0][27:22] !== node + 6'd1)
+        fail($sformatf("enumerate: unaddressed node passed node field %0d, expected %0d", burst_back[0][27:22], node + 6'd1));
+      ring_addressed = 1'b1;
+      ring_address   = node;
+    end else
+      expect_unchanged(0, "enumerate of an addressed node");
+    expect_unchanged_data(0, "enumerate");
+  endtask
+
+  function automatic void expect_unchanged_data(input int packet, input string what);
+    if (burst_seen[2 * packet + 1] === 1'b1 && burst_back[2 * packet + 1] !== burst_flit[2 * packet + 1])
+      fail($sformatf("%s: ring data flit %h came back as %h", what, burst_flit[2 * packet + 1], burst_back[2 * packet + 1]));
+  endfunction
+
+  // Full read: PENDING, then DONE with the value one handshake later.
+  task automatic ring_read_now(input logic [7:0] register, output logic [31:0] value);
+    logic [3:0] answer;
+    string      what;
+    what = $sformatf("read of register %0d", register);
+    value = 'x;
+    ring_single_now(RING_READ, ring_address, register, 32'(draw(RANDOM_TEST, 1 << 30)), what, answer);
+    if (answer === ANSWER_DONE && (ring_held == int'(register) || ring_held == -2)) begin
+      value     = burst_back[1];
+      ring_held = -1;
+      return;
+    end
+    expect_answer(answer, ANSWER_PENDING, what);
+    expect_unchanged_data(0, what);
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    ring_held = int'(register);
+    ring_single_now(RING_READ, ring_address, register, 32'(draw(RANDOM_TEST, 1 << 30)), what, answer);
+    expect_answer(answer, ANSWER_DONE, what);
+    value = burst_back[1];
+    ring_held = -1;
+  endtask
+
+  task automatic ring_check_now(input logic [7:0] register, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    ring_read_now(register, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %0d reads %h, expected %h (mask %h)", what, register, value, expected, mask));
+  endtask
+
+  task automatic ring_write_now(input logic [7:0] register, input logic [31:0] value, input string what);
+    logic [3:0] answer;
+    ring_single_now(RING_WRITE, ring_address, register, value, what, answer);
+    expect_answer(answer, ANSWER_ACCEPTED, what);
+    expect_unchanged_data(0, what);
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+  endtask
+
+  // Ring accesses run in one worker process, so their code is built once.
+  localparam int OP_BURST     = 1;
+  localparam int OP_SINGLE    = 2;
+  localparam int OP_READ      = 3;
+  localparam int OP_CHECK     = 4;
+  localparam int OP_WRITE     = 5;
+  localparam int OP_ENUMERATE = 6;
+
+  int          ring_op          = 0;
+  logic [3:0]  ring_op_kind     = '0;
+  logic [5:0]  ring_op_node     = '0;
+  logic [7:0]  ring_op_register = '0;
+  logic [31:0] ring_op_value    = '0;
+  logic [31:0] ring_op_mask     = '0;
+  string       ring_op_what     = "";
+  logic [31:0] ring_op_result   = '0;
+  logic [3:0]  ring_op_answer   = '0;
+
+  task automatic ring_do(input int op);
+    ring_op = op;
+    while (ring_op != 0) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_burst(input int packets);
+    ring_op_value = 32'(packets);
+    ring_do(OP_BURST);
+  endtask
+
+  task automatic ring_single(input logic [3:0] kind, input logic [5:0] node, input logic [7:0] register,
+                             input logic [31:0] data, input string what, output logic [3:0] answer);
+    ring_op_kind     = kind;
+    ring_op_node     = node;
+    ring_op_register = register;
+    ring_op_value    = data;
+    ring_op_what     = what;
+    ring_do(OP_SINGLE);
+    answer = ring_op_answer;
+  endtask
+
+  task automatic ring_read(input logic [7:0] register, output logic [31:0] value);
+    ring_op_register = register;
+    ring_do(OP_READ);
+    value = ring_op_result;
+  endtask
+
+  task automatic ring_check(input logic [7:0] register, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    ring_op_register = register;
+    ring_op_value    = expected;
+    ring_op_mask     = mask;
+    ring_op_what     = what;
+    ring_do(OP_CHECK);
+  endtask
+
+  task automatic ring_write(input logic [7:0] register, input logic [31:0] value, input string what);
+    ring_op_register = register;
+    ring_op_value    = value;
+    ring_op_what     = what;
+    ring_do(OP_WRITE);
+  endtask
+
+  task automatic ring_enumerate(input logic [5:0] node);
+    ring_op_node = node;
+    ring_do(OP_ENUMERATE);
+  endtask
+
+  initial begin
+    forever begin
+      while (ring_op == 0) @(negedge ring_clk);
+      case (ring_op)
+        OP_BURST:     ring_burst_now(int'(ring_op_value));
+        OP_SINGLE:    ring_single_now(ring_op_kind, ring_op_node, ring_op_register, ring_op_value, ring_op_what, ring_op_answer);
+        OP_READ:      ring_read_now(ring_op_register, ring_op_result);
+        OP_CHECK:     ring_check_now(ring_op_register, ring_op_value, ring_op_mask, ring_op_what);
+        OP_WRITE:     ring_write_now(ring_op_register, ring_op_value, ring_op_what);
+        OP_ENUMERATE: ring_enumerate_now(ring_op_node);
+        default:      fail($sformatf("unknown ring operation %0d", ring_op));
+      endcase
+      ring_op = 0;
+    end
+  end
+
+  task automatic ring_wait(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+    spend(longint'(cycles) * 10);
+  endtask
+
+  // Registers that every run reads at its end.
+  task automatic ring_closing_check();
+    if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status at the end of the run");
+    ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, "STEP_COUNT at the end of the run");
+    ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, "OVERRUN_COUNT at the end of the run");
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  function automatic string default_cases(input string name);
+    case (name)
+      "workload":     return "workload";
+      "rectifier":    return "rectifier buck";
+      "folds":        return "folds";
+      "overrun":      return "overrun";
+      "patterns":     return "hub sep7 sep8";
+      "backpressure": return "rectifier";
+      "load":         return "load";
+      "arith":        return "arith latency";
+      default:        return "buck";
+    endcase
+  endfunction
+
+  string case_list [$];
+
+  function automatic void split_cases(input string text);
+    string word;
+    case_list.delete();
+    word = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " " || text[i] == ",") begin
+        if (word.len() != 0) case_list.push_back(word);
+        word = "";
+      end else
+        word = {word, text.substr(i, i)};
+    end
+  endfunction
+
+  // Every case starts from a core reset, because a load leaves the diode
+  // states of the previous case in place.
+  task automatic test_cases();
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      run_case(case_list[i], LOAD_PLAIN);
+    end
+    ring_closing_check();
+  endtask
+
+  // Loads between steps, alone and together with a gate beat, and a faulty
+  // packet whose only effect is load_error.
+  task automatic test_load();
+    int split;
+    beat_t beat;
+    read_case(case_list[0]);
+    case_errors = 0;
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    split = (step_total > 4) ? step_total / 2 : step_total;
+    replay(0, split, LOAD_TOGETHER);
+
+    // target 9 is not a memory, so the packet is taken without effect
+    wait_drained();
+    beat = '0;
+    beat.data = {4'd9, 51'd0, 9'd0};
+    beat.user = 2'b01;
+    load_queue.push_back(beat);
+    for (int i = 0; i < 3; i++) begin
+      beat.data = 64'(draw(RANDOM_LOAD, 1 << 30));
+      beat.user = 2'b00;
+      beat.last = (i == 2);
+      beat.gap  = 16'(draw(RANDOM_LOAD, 3));
+      load_queue.push_back(beat);
+    end
+    wait_load_done();
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after a faulty load packet");
+    if (!model_load_error) fail("testbench model missed the faulty packet");
+    ring_write(REGISTER_CLEAR, 32'h10, "CLEAR of load_error");
+    model_load_error = 1'b0;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after CLEAR");
+    force_event_next = 1'b1;
+
+    replay(split, step_total, mid_load_mode());
+    finish_case();
+    $display("NOTE %0d loads offered together with a gate beat", together_loads);
+    ring_closing_check();
+  endtask
+
+  task automatic test_ring();
+    logic [3:0]  answer;
+    logic [31:0] value;
+    logic [31:0] saved;
+    logic [5:0]  node;
+    int          step;
+    int          word;
+
+    read_case(case_list[0]);
+    case_errors = 0;
+
+    // enumeration and traffic for other nodes
+    node = 6'(1 + draw(RANDOM_TEST, 40));
+    ring_single(RING_READ, node, REGISTER_STATUS, 32'h1234_5678, "read before enumeration", answer);
+    expect_unchanged(0, "read before enumeration");
+    ring_enumerate(node);
+    ring_enumerate(6'd50);
+    ring_single(RING_READ, node + 6'd1, REGISTER_STATUS, 32'h0bad_f00d, "read of the next node", answer);
+    expect_unchanged(0, "read of the next node");
+    ring_single(4'd7, node, REGISTER_STATUS, 32'h0055_aa00, "packet of an unknown kind", answer);
+    expect_unchanged(0, "packet of an unknown kind");
+
+    // read handshake: PENDING, BUSY back to back, DONE one window later
+    burst_flit[0] = ring_header(RING_READ, node, REGISTER_STATUS);
+    burst_flit[1] = 32'h1111_2222;
+    burst_flit[2] = ring_header(RING_READ, node, REGISTER_STATUS);
+    burst_flit[3] = 32'h3333_4444;
+    burst_flit[4] = ring_header(RING_READ, node + 6'd2, REGISTER_STATUS);
+    burst_flit[5] = 32'h5555_6666;
+    ring_burst(3);
+    expect_answer(burst_answer(0, "first read"), ANSWER_PENDING, "first read");
+    expect_unchanged_data(0, "first read");
+    expect_answer(burst_answer(1, "read inside the window"), ANSWER_BUSY, "read inside the window");
+    expect_unchanged_data(1, "read inside the window");
+    expect_unchanged(2, "read of another node inside the window");
+    ring_held      = int'(REGISTER_STATUS);
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    ring_single(RING_READ, node, REGISTER_STATUS, 32'h7777_8888, "read one window later", answer);
+    expect_answer(answer, ANSWER_DONE, "read one window later");
+    if (burst_back[1] !== model_status(1'b1))
+      fail($sformatf("status after reset reads %h, expected %h", burst_back[1], model_status(1'b1)));
+    ring_held = -1;
+    ring_single(RING_READ, node, REGISTER_STATUS, 32'h9999_aaaa, "read after DONE", answer);
+    expect_answer(answer, ANSWER_PENDING, "read after DONE");
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    ring_held = int'(REGISTER_STATUS);
+    ring_check(REGISTER_STATUS, model_status(1'b1), '1, "second status read");
+
+    // writes: ACCEPTED, and BUSY with no effect inside the window
+    burst_flit[0] = ring_header(RING_WRITE, node, REGISTER_NODES);
+    burst_flit[1] = 32'd17;
+    burst_flit[2] = ring_header(RING_WRITE, node, REGISTER_BRANCHES);
+    burst_flit[3] = 32'd9;
+    ring_burst(2);
+    expect_answer(burst_answer(0, "write"), ANSWER_ACCEPTED, "write");
+    expect_answer(burst_answer(1, "write inside the window"), ANSWER_BUSY, "write inside the window");
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    model_config[0] = 32'd17;
+    ring_check(REGISTER_NODES, 32'd17, '1, "NODES after a ring write");
+    ring_check(REGISTER_BRANCHES, 32'd0, '1, "BRANCHES after a refused write");
+
+    // a held value is dropped by a read of another register
+    ring_single(RING_READ, node, REGISTER_DEVICES, '0, "read of DEVICES", answer);
+    expect_answer(answer, ANSWER_PENDING, "read of DEVICES");
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    ring_single(RING_READ, node, REGISTER_BRANCHES, '0, "read of BRANCHES over a held value", answer);
+    expect_answer(answer, ANSWER_PENDING, "read of BRANCHES over a held value");
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    ring_single(RING_READ, node, REGISTER_DEVICES, '0, "read of DEVICES after the drop", answer);
+    expect_answer(answer, ANSWER_PENDING, "read of DEVICES after the drop");
+    ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+    ring_held = int'(REGISTER_DEVICES);
+    ring_check(REGISTER_DEVICES, 32'd0, '1, "DEVICES");
+
+    // read-only registers ignore writes
+    ring_write(REGISTER_STEP_COUNT, 32'd55, "write to STEP_COUNT");
+    ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a write");
+
+    // load and step, then the status registers
+    step = (step_total > 6) ? 5 : step_total - 1;
+    replay(0, step, LOAD_PLAIN);
+    for (int address = 0; address < 7; address++)
+      ring_check(8'(address), model_config[address], '1, "configuration after the load");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after steps");
+    ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, "STEP_COUNT after steps");
+    ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, "OVERRUN_COUNT after steps");
+    ring_read(REGISTER_DIODE_STATE, value);
+
+    // solution store of the last two steps
+    for (int back = 1; back <= 2 && back <= model_step_count; back++) begin
+      int beats;
+      beats = step_expect_end[step - back] - step_expect_begin[step - back];
+      word  = 64 * ((model_step_count - back) % 2) + draw(RANDOM_TEST, beats);
+      ring_write(REGISTER_SOLUTION_ADDR, 32'(word), "write of SOLUTION_ADDR");
+      model_solution_address = 7'(word);
+      ring_check(REGISTER_SOLUTION_ADDR, 32'(word), '1, "SOLUTION_ADDR");
+      ring_check(REGISTER_SOLUTION_LOW, model_store[word][31:0], '1, "SOLUTION_LOW");
+      ring_check(REGISTER_SOLUTION_HIGH, model_store[word][63:32], '1, "SOLUTION_HIGH");
+    end
+
+    // configuration write refused during a step
+    saved = model_config[0];
+    ready_hold = 1'b1;
+    queue_step(step, 1'b0);
+    activity = "waiting for the gate beat of the held step";
+    while (step_gate_cycle[step] < 0) @(negedge clk);
+    ring_write(REGISTER_NODES, saved ^ 32'h1, "configuration write during a step");
+    ring_read(REGISTER_STATUS, value);
+    if (value[0] !== 1'b0 || value[6] !== 1'b1)
+      fail($sformatf("status during a step with a refused write reads %h, expected idle 0 and write_dropped 1", value));
+    ready_hold = 1'b0;
+    model_write_dropped = 1'b1;
+    wait_inputs(step);
+    wait_drained();
+    ring_check(REGISTER_NODES, saved, '1, "NODES after the refused write");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after the refused write");
+
+    // CLEAR of every sticky bit
+    ring_write(REGISTER_CLEAR, 32'h78, "CLEAR");
+    model_overrun       = 1'b0;
+    model_load_error    = 1'b0;
+    model_source_short  = 1'b0;
+    model_write_dropped = 1'b0;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after CLEAR");
+
+    // configuration write while idle clears factors_valid
+    saved = model_config[2];
+    ring_write(REGISTER_DEVICES, saved ^ 32'h5, "configuration write while idle");
+    model_config[2] = (saved ^ 32'h5) & config_mask(2);
+    model_factors_valid = 1'b0;
+    ring_check(REGISTER_DEVICES, model_config[2], '1, "DEVICES after a write");
+    ring_write(REGISTER_DEVICES, saved, "DEVICES restored");
+    model_config[2] = saved;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after configuration writes");
+    force_event_next = 1'b1;
+
+    replay(step + 1, step_total, LOAD_EARLY);
+    finish_case();
+    ring_closing_check();
+  endtask
+
+  // Answers from the ring while the core is held in reset.
+  task automatic ring_in_reset_checks(input string what);
+    logic [3:0] answer;
+    ring_wait(RING_RESET_MIN + 1);
+    burst_flit[0] = ring_header(RING_READ, ring_address, REGISTER_STATUS);
+    burst_flit[1] = 32'h0102_0304;
+    burst_flit[2] = ring_header(RING_WRITE, ring_address, REGISTER_NODES);
+    burst_flit[3] = 32'd3;
+    ring_next_free = 0;
+    ring_burst(2);
+    expect_answer(burst_answer(0, what), ANSWER_IN_RESET, {what, ", read"});
+    expect_answer(burst_answer(1, what), ANSWER_IN_RESET, {what, ", write back to back"});
+    expect_unchanged_data(0, what);
+    ring_single(RING_READ, ring_address, REGISTER_STEP_COUNT, '0, what, answer);
+    expect_answer(answer, ANSWER_IN_RESET, {what, ", second read"});
+  endtask
+
+  // An access in the first ring cycle after the core reset ends may still
+  // see the reset. When it is taken, its value must be the reset state.
+  task automatic ring_after_core_reset(input string what);
+    logic [3:0]  answer;
+    logic [31:0] value;
+    while (!rst_n) @(negedge clk);
+    ring_next_free = 0;
+    ring_single(RING_READ, ring_address, REGISTER_STATUS, '0, what, answer);
+    if (answer === ANSWER_PENDING) begin
+      ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
+      ring_single(RING_READ, ring_address, REGISTER_STATUS, '0, what, answer);
+      expect_answer(answer, ANSWER_DONE, {what, ", second read"});
+      if ((burst_back[1] & 32'h7e) !== 32'h0)
+        fail($sformatf("%s: status reads %h, expected the reset state", what, burst_back[1]));
+      ring_held = -1;
+    end else begin
+      expect_answer(answer, ANSWER_IN_RESET, what);
+      ring_wait(20);
+      ring_read(REGISTER_STATUS, value);
+      if ((value & 32'h7e) !== 32'h0)
+        fail($sformatf("%s: status reads %h, expected the reset state", what, value));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int step;
+    int beats;
+    int header;
+    int delay;
+
+    read_case(case_list[0]);
+    case_errors = 0;
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+
+    // reset in mid-elimination of the first step after the load
+    fork
+      replay(0, 1, LOAD_PLAIN);
+      begin
+        activity = "waiting for the first gate beat";
+        while (step_gate_cycle[0] < 0 || step_done[0]) @(negedge clk);
+        delay = step_model_cycles(0) / 4 + draw(RANDOM_TEST, step_model_cycles(0) / 4 + 1);
+        if (delay < 40) delay = 40;
+        wait_cycles(delay);
+        if (!step_open) fail($sformatf("step 0 of %s ended before the reset at cycle %0d of the step", case_name, delay));
+        random_phase();
+        core_reset_assert();
+        fork
+          ring_in_reset_checks("access during a core reset in mid-elimination");
+          #(real'(300) * 2.0 * clk_half);
+        join
+        core_reset_release(1'b1);
+      end
+    join
+    ring_after_core_reset("access in the first ring cycle after a core reset");
+    ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset");
+    replay(0, 2, LOAD_QUEUED);
+    ring_check(REGISTER_STEP_COUNT, 32'd2, '1, "STEP_COUNT after the reload");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after the reload");
+
+    // reset in mid-packet on the source port
+    step = 2 % step_total;
+    if (step_source_end[step] - step_source_begin[step] < 2)
+      $display("NOTE %s step %0d has one source beat, no mid-packet source reset", case_name, step);
+    else begin
+      step_gate_cycle[step] = -1;
+      force_source_gap = 6;
+      fork
+        replay(step, step + 1, LOAD_EARLY);
+        begin
+          activity = "waiting for the first source beat";
+          while (!(step_gate_cycle[step] >= 0 && source_beats_taken >= 1) && !step_done[step]) @(negedge clk);
+          if (!source_open) fail("source packet closed before the mid-packet reset");
+          core_reset_now(CORE_RESET_MIN, 1'b0);
+        end
+      join
+      ring_after_core_reset("access after a core reset in mid-packet");
+      for (int address = 0; address < 7; address++)
+        ring_check(8'(address), 32'd0, '1, "configuration after a core reset");
+      ring_check(REGISTER_STATUS, 32'h1, 32'h7f, "status after a core reset");
+      ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset");
+    end
+
+    // reset in mid-packet on the load port, reloaded in the first cycle
+    beats  = 0;
+    header = step_load_begin[0];
+    for (int i = step_load_begin[0]; i < step_load_end[0]; i++) begin
+      if (records[load_index[i]][74]) header = i;
+      if (records[load_index[i]][73] && i - header >= 16 && beats == 0) beats = header + 8 - step_load_begin[0];
+    end
+    if (beats == 0) beats = (step_load_end[0] - step_load_begin[0]) / 2;
+    core_reset(CORE_RESET_MIN, 1'b1);
+    activity = "waiting for load beats before the mid-packet reset";
+    while (load_beats_taken < beats) @(negedge clk);
+    if (!load_open) fail("load packet closed before the mid-packet reset");
+    core_reset_now(CORE_RESET_MIN, 1'b1);
+    replay(0, 3, LOAD_QUEUED);
+
+    // core reset in each ring cycle of a handshake
+    for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+      logic [3:0] answer;
+      ring_single(RING_READ, ring_address, REGISTER_STEP_COUNT, '0, "read before a core reset", answer);
+      expect_answer(answer, ANSWER_PENDING, "read before a core reset");
+      repeat (offset) @(negedge ring_clk);
+      #(0.001 * real'(draw(RANDOM_TEST, 9000)));
+      core_reset_now(CORE_RESET_MIN, 1'b0);
+      ring_after_core_reset($sformatf("access after a core reset %0d ring cycles into a handshake", offset));
+    end
+
+    // recovery
+    core_reset(CORE_RESET_MIN, 1'b1);
+    replay(0, step_total < 6 ? step_total : 6, LOAD_QUEUED);
+    finish_case();
+    ring_closing_check();
+  endtask
+
+  // A packet queued during a ring reset goes out in the first ring cycle
+  // after it. It may be dropped whole or passed unchanged.
+  function automatic void queue_first_packet(input logic [5:0] old_address);
+    flit_t flit;
+    burst_flit[0] = ring_header(RING_READ, old_address, REGISTER_STATUS);
+    burst_flit[1] = 32'h00c0_ffee;
+    ring_results  = 0;
+    for (int i = 0; i < 2; i++) begin
+      flit.data       = burst_flit[i];
+      flit.header     = (i == 0);
+      flit.exempt     = 1'b1;
+      flit.not_before = 0;
+      flit.slot       = 8'(i);
+      burst_seen[i]   = 1'b0;
+      ring_queue.push_back(flit);
+    end
+  endfunction
+
+  // Then the old address, which nothing answers, and a new enumeration.
+  task automatic check_first_packet(input logic [5:0] old_address, input string what);
+    logic [3:0] answer;
+    while (ring_results < 2) @(negedge ring_clk);
+    if (burst_seen[0] === 1'b1 && burst_seen[1] !== 1'b1)
+      fail($sformatf("%s: packet sent in the first ring cycle after the reset lost its data flit, header %h passed alone",
+                     what, burst_back[0]));
+    if (burst_seen[0] !== 1'b1 && burst_seen[1] === 1'b1)
+      fail($sformatf("%s: packet sent in the first ring cycle after the reset lost its header, data flit %h passed alone",
+                     what, burst_back[1]));
+    expect_unchanged(0, {what, ", packet in the first ring cycle"});
+
+    ring_next_free = 0;
+    ring_single(RING_READ, old_address, REGISTER_STATUS, 32'h00de_cade, what, answer);
+    expect_unchanged(0, {what, ", read of the old address"});
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+  endtask
+
+  task automatic ring_reset_cycle(input int cycles, input string what);
+    logic [5:0] old_address;
+    old_address = ring_address;
+    random_phase();
+    ring_reset_assert();
+    #(real'(cycles) * ring_period);
+    queue_first_packet(old_address);
+    ring_reset_release();
+    check_first_packet(old_address, what);
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] value;
+    logic [3:0]  answer;
+    read_case(case_list[0]);
+    case_errors = 0;
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    replay(0, 1, LOAD_PLAIN);
+    fork
+      replay(1, step_total, LOAD_EARLY);
+      begin
+        ring_read(REGISTER_STEP_COUNT, value);
+
+        // mid-traffic reset inside a write handshake
+        ring_write(REGISTER_SOLUTION_ADDR, 32'd3, "write before a ring reset");
+        ring_wait(3);
+        ring_reset_cycle(10, "ring reset in mid-traffic");
+        ring_read(REGISTER_STEP_COUNT, value);
+
+        // minimum length in each ring cycle of a handshake
+        for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+          if (offset % 2 == 0) begin
+            ring_single(RING_READ, ring_address, REGISTER_STEP_COUNT, '0, "read before a ring reset", answer);
+            expect_answer(answer, ANSWER_PENDING, "read before a ring reset");
+          end else
+            ring_write(REGISTER_SOLUTION_ADDR, 32'(offset), "write before a ring reset");
+          repeat (offset) @(negedge ring_clk);
+          ring_reset_cycle(RING_RESET_MIN, $sformatf("ring reset %0d ring cycles into a handshake", offset));
+          ring_read(REGISTER_STEP_COUNT, value);
+        end
+      end
+    join
+    if (!step_done[step_total - 1]) fail("the core stopped stepping during the ring resets");
+    finish_case();
+    ring_closing_check();
+  endtask
+
+  // Both resets fall together and last their minimum lengths. They start
+  // from a random point of a reload or of steps, in each ring cycle of a
+  // handshake.
+  task automatic test_reset_both();
+    int steps;
+    int more;
+    int window;
+    read_case(case_list[0]);
+    case_errors = 0;
+    steps = (step_total < 4) ? 1 : 2;
+    more  = (step_total - steps < 2) ? step_total - steps : 2;
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    replay(0, steps, LOAD_PLAIN);
+    window = 2 * (step_load_end[0] - step_load_begin[0]) + 400;
+    for (int s = steps; s < steps + more; s++) window += 2 * step_model_cycles(s);
+
+    for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+      fork
+        begin
+          if (offset % 2 == 1) begin
+            queue_load(step_load_begin[0], step_load_end[0], 1'b0);
+            force_event_next = 1'b1;
+            replay(steps, steps + more, LOAD_QUEUED);
+          end else
+            replay(steps, steps + more, LOAD_EARLY);
+        end
+        begin
+          logic [3:0] answer;
+          logic [5:0] old_address;
+          wait_cycles(draw(RANDOM_TEST, window));
+          ring_single(RING_READ, ring_address, REGISTER_STEP_COUNT, '0, "read before both resets", answer);
+          repeat (offset) @(negedge ring_clk);
+          random_phase();
+          old_address = ring_address;
+          core_reset_assert();
+          ring_reset_assert();
+          #(real'(RING_RESET_MIN) * ring_period);
+          queue_first_packet(old_address);
+          ring_reset_release();
+          fork
+            begin
+              #(real'(CORE_RESET_MIN) * 2.0 * clk_half - real'(RING_RESET_MIN) * ring_period);
+              core_reset_release(1'b1);
+            end
+            check_first_packet(old_address, $sformatf("both resets %0d ring cycles into a handshake", offset));
+          join
+        end
+      join
+      replay(0, steps, LOAD_QUEUED);
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, $sformatf("status after both resets, offset %0d", offset));
+      ring_check(REGISTER_STEP_COUNT, 32'(steps), '1, $sformatf("STEP_COUNT after both resets, offset %0d", offset));
+    end
+    ring_closing_check();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  task automatic finish_run();
+    $display("RESULT %0d steps and %0d solution beats checked, %0d errors", steps_checked, beats_checked, error_count);
+    $display("RESULT quiet steps counted %0d, longest %0d cycles at %s (model %0d)",
+             quiet_counted, quiet_longest, quiet_where, quiet_model);
+    $display("RESULT event steps counted %0d, longest %0d cycles at %s (model %0d)",
+             event_counted, event_longest, event_where, event_model);
+    $display("FIGURE quiet_step_cycles %0d", quiet_longest);
+    $display("FIGURE event_step_cycles %0d", event_longest);
+    if (latency_ran) $display("FIGURE lane_latency_cycles %0d", latency_figure);
+    if (error_count == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $fatal(1, "testbench found errors");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    read_settings();
+    fork
+      forever #(clk_half) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    split_cases(case_override.len() != 0 ? case_override : default_cases(test_name));
+    bring_up();
+    case (test_name)
+      "load":       test_load();
+      "ring":       test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      "workload", "rectifier", "folds", "overrun", "patterns", "backpressure", "arith": test_cases();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    ring_wait(4);
+    finish_run();
+  end
+
+endmodule
