@@ -68,6 +68,10 @@ An operation names a region by a 3-bit code and an element by an index.
    ====  ======  ========  ==========================================
 
 An index beyond a region's size reads as +0, and a write to it is ignored.
+In one cycle every lane that reads the vector through its general port reads
+the same region, because the class and ``aux`` of the word fix it (in an ELIM
+word that region is XR). The vector unit selects the region once for all
+lanes.
 When several lanes write one element in the same cycle, the lowest lane wins.
 The host compiler never relies on either rule.
 
@@ -161,7 +165,7 @@ writes nothing.
    14     MACS     Pb := Pb + S x W[c]                                         partial sum
    15     FIN      W[r] := Pb x F                                              vector
    16     VLD      Pb := V(a)                                                  partial sum
-   17     VLDREP   Pb := V(rep[a]), +0 when rep[a] is ground                   partial sum
+   17     VLDREP   Pb := V(rep[a]); ground reads +0 before any negation        partial sum
    18     VADD     Pb := Pb + V(a)                                             partial sum
    19     VADDR    if rep[a] = mod: Pb := Pb + V(a)                            partial sum
    20     VMUL     Pb := Pb x V(a)                                             partial sum

@@ -229,11 +229,11 @@ module nsv_lane
   // Slot activity
   logic entry_active;
   logic class_in_range;
-  logic partial_in_range;
+  logic slot_in_use;
 
-  assign class_in_range   = (operation != CLASS_NOP) & (elimination_slot | (entry_class <= CLASS_PADD));
-  assign partial_in_range = elimination_slot | (entry_b < 4'(PARTIAL_COUNT));
-  assign entry_active     = entry_valid & partial_in_range & class_in_range;
+  assign class_in_range = (entry_class != CLASS_NOP) & (entry_class <= CLASS_PADD);
+  assign slot_in_use    = elimination_slot ? (entry_b <= ELIM_RESTORE) : (class_in_range & (entry_b < 4'(PARTIAL_COUNT)));
+  assign entry_active   = entry_valid & slot_in_use;
 
   // Class decode
   logic        decode_bank_read;
@@ -255,7 +255,7 @@ module nsv_lane
   logic [2:0]  decode_early_b;
   logic [2:0]  decode_select_c;
   logic        decode_early_c_partial;
-  logic        decode_raw_factor;
+  logic        decode_raw_write;
 
   logic        a_in_region;
 
@@ -281,7 +281,7 @@ module nsv_lane
     decode_early_b             = 3'b0;
     decode_select_c            = 3'b0;
     decode_early_c_partial     = 1'b0;
-    decode_raw_factor          = 1'b0;
+    decode_raw_write           = 1'b0;
 
     decode_select_a[A_FACTOR]     = 1'b1;
     decode_select_b[B_EARLY]      = 1'b1;
@@ -364,7 +364,7 @@ module nsv_lane
         if (operation_pubscale) begin
           decode_vector_write_region = REGION_XR;
           decode_vector_write_index  = entry_column;
-          decode_raw_factor          = 1'b1;
+          decode_raw_write           = 1'b1;
         end else begin
           decode_vector_write_region = REGION_XC;
         end
@@ -411,10 +411,10 @@ module nsv_lane
         decode_vector_write        = entry_aux[0];
         decode_vector_write_region = REGION_W;
         decode_read_region         = REGION_W;
-        decode_negate             = 1'b1;
-        decode_select_b           = 2'b0;
-        decode_select_b[B_VECTOR] = 1'b1;
-        decode_early_c_partial    = 1'b1;
+        decode_negate              = 1'b1;
+        decode_select_b            = 2'b0;
+        decode_select_b[B_VECTOR]  = 1'b1;
+        decode_early_c_partial     = 1'b1;
       end
 
       CLASS_MACS: begin
@@ -423,11 +423,11 @@ module nsv_lane
         decode_vector_write        = entry_aux[0];
         decode_vector_write_region = REGION_W;
         decode_read_region         = REGION_W;
-        decode_select_a           = 5'b0;
-        decode_select_a[A_STAMP]  = 1'b1;
-        decode_select_b           = 2'b0;
-        decode_select_b[B_VECTOR] = 1'b1;
-        decode_early_c_partial    = 1'b1;
+        decode_select_a            = 5'b0;
+        decode_select_a[A_STAMP]   = 1'b1;
+        decode_select_b            = 2'b0;
+        decode_select_b[B_VECTOR]  = 1'b1;
+        decode_early_c_partial     = 1'b1;
       end
 
       CLASS_FIN: begin
@@ -558,7 +558,7 @@ module nsv_lane
   logic [11:2] stage_bank_write;
   logic [11:2] stage_partial_write;
   logic [11:2] stage_vector_write;
-  logic [11:2] stage_raw_factor;
+  logic [11:2] stage_raw_write;
   logic [5:0]  stage_entry          [2:11];
   logic [3:0]  stage_partial_index  [2:11];
   logic [2:0]  stage_vector_region  [2:11];
@@ -656,7 +656,7 @@ module nsv_lane
     stage_partial_index[2] <= entry_b;
     stage_vector_region[2] <= decode_vector_write_region;
     stage_vector_index[2]  <= decode_vector_write_index;
-    stage_raw_factor[2]    <= decode_raw_factor;
+    stage_raw_write[2]    <= decode_raw_write;
   end
 
   // Partial sums
@@ -799,7 +799,7 @@ module nsv_lane
       stage_partial_index[stage] <= stage_partial_index[stage-1];
       stage_vector_region[stage] <= stage_vector_region[stage-1];
       stage_vector_index[stage]  <= stage_vector_index[stage-1];
-      stage_raw_factor[stage]    <= stage_raw_factor[stage-1];
+      stage_raw_write[stage]    <= stage_raw_write[stage-1];
     end
   end
 
@@ -847,7 +847,7 @@ module nsv_lane
   assign vector_write_enable = stage_vector_write[11];
   assign vector_write_region = stage_vector_region[11];
   assign vector_write_index  = stage_vector_index[11];
-  assign vector_write_data   = stage_raw_factor[11] ? raw_factor[11] : fma_result;
+  assign vector_write_data   = stage_raw_write[11] ? raw_factor[11] : fma_result;
 
   // Restored bits, cleared as an elimination section starts
   always_ff @(posedge lane_clk) begin

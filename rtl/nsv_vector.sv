@@ -98,6 +98,25 @@ module nsv_vector
   endfunction
 
   // Lane ports
+  // Every lane decodes the same word, whose class and aux fix the region, so
+  // in a cycle the lanes read one region or none (codes 6 and 7). The region
+  // is selected once, as the AND of the lanes' codes, and each lane picks its
+  // element from those 32. A lane that presents another region in the same
+  // cycle reads wrong data.
+  logic [2:0]  shared_region;
+  logic [31:0] region_row [BRANCH_COUNT];
+
+  always_comb begin
+    shared_region = 3'b111;
+    for (int lane = 0; lane < LANES; lane++) begin
+      shared_region = shared_region & vector_read_region[3*lane +: 3];
+    end
+  end
+
+  for (genvar e = 0; e < BRANCH_COUNT; e++) begin : g_region_row
+    assign region_row[e] = read_element(shared_region, 5'(e), working, injection, branch, row_exchange, column_exchange, branch_conductance);
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_read
     logic [2:0] region;
     logic [4:0] index;
@@ -107,7 +126,7 @@ module nsv_vector
     assign index          = vector_read_index[5*lane +: 5];
     assign exchange_index = exchange_read_index[5*lane +: 5];
 
-    assign vector_read_data[32*lane +: 32]   = read_element(region, index, working, injection, branch, row_exchange, column_exchange, branch_conductance);
+    assign vector_read_data[32*lane +: 32]   = (region > REGION_BG) ? 32'h0 : region_row[index];
     assign exchange_read_data[32*lane +: 32] = node_element(column_exchange, exchange_index);
   end
 
@@ -126,50 +145,65 @@ module nsv_vector
 
   // ---- Writes -------------------------------------------------------------
 
-  // Lane write decode
-  logic [LANES-1:0] lane_enable;
-  logic [2:0]       lane_region [LANES];
-  logic [4:0]       lane_index  [LANES];
-  logic [31:0]      lane_data   [LANES];
+  // Each element takes the lowest lane that writes it, else keeps its value.
+  // The select is resolved once for each element and shared by its 32 bits.
+  function automatic logic [LANES:0] element_select(
+    input logic [2:0]         region,
+    input logic [4:0]         element,
+    input logic [LANES-1:0]   enables,
+    input logic [3*LANES-1:0] regions,
+    input logic [5*LANES-1:0] indices
+  );
+    logic [LANES:0] select;
+    logic           taken;
+    taken = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      select[lane] = enables[lane]
+                   & (regions[3*lane +: 3] == region)
+                   & (indices[5*lane +: 5] == element)
+                   & ~taken;
+      taken = taken | select[lane];
+    end
+    select[LANES] = ~taken;
+    return select;
+  endfunction
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_write
-    assign lane_enable[lane] = vector_write_enable[lane];
-    assign lane_region[lane] = vector_write_region[3*lane +: 3];
-    assign lane_index[lane]  = vector_write_index[5*lane +: 5];
-    assign lane_data[lane]   = vector_write_data[32*lane +: 32];
-  end
+  function automatic logic [31:0] element_next(input logic [LANES:0] select, input logic [32*LANES-1:0] data, input logic [31:0] held);
+    logic [31:0] value;
+    value = {32{select[LANES]}} & held;
+    for (int lane = 0; lane < LANES; lane++) begin
+      value = value | ({32{select[lane]}} & data[32*lane +: 32]);
+    end
+    return value;
+  endfunction
 
-  // Lanes are applied from the highest down, so the lowest lane wins a
-  // collision on one element.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < NODE_COUNT; e++) begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lane_enable[lane] && (lane_index[lane] == 5'(e))) begin
-          if (lane_region[lane] == REGION_W) begin
-            working[e] <= lane_data[lane];
-          end
-          if (lane_region[lane] == REGION_XR) begin
-            row_exchange[e] <= lane_data[lane];
-          end
-          if (lane_region[lane] == REGION_XC) begin
-            column_exchange[e] <= lane_data[lane];
-          end
-        end
-      end
+  // Node-indexed regions
+  for (genvar e = 0; e < NODE_COUNT; e++) begin : g_node_write
+    logic [LANES:0] working_select;
+    logic [LANES:0] row_select;
+    logic [LANES:0] column_select;
+
+    assign working_select = element_select(REGION_W, 5'(e), vector_write_enable, vector_write_region, vector_write_index);
+    assign row_select     = element_select(REGION_XR, 5'(e), vector_write_enable, vector_write_region, vector_write_index);
+    assign column_select  = element_select(REGION_XC, 5'(e), vector_write_enable, vector_write_region, vector_write_index);
+
+    always_ff @(posedge clk) begin
+      working[e]         <= element_next(working_select, vector_write_data, working[e]);
+      row_exchange[e]    <= element_next(row_select, vector_write_data, row_exchange[e]);
+      column_exchange[e] <= element_next(column_select, vector_write_data, column_exchange[e]);
     end
   end
 
   // Branch buffer, lane writes over event writes
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < BRANCH_COUNT; e++) begin
-      if (event_write && (event_write_index == 5'(e))) begin
-        branch[e] <= event_write_data;
-      end
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lane_enable[lane] && (lane_region[lane] == REGION_BR) && (lane_index[lane] == 5'(e))) begin
-          branch[e] <= lane_data[lane];
-        end
-      end
+  for (genvar e = 0; e < BRANCH_COUNT; e++) begin : g_branch_write
+    logic [LANES:0] branch_select;
+    logic [31:0]    branch_held;
+
+    assign branch_select = element_select(REGION_BR, 5'(e), vector_write_enable, vector_write_region, vector_write_index);
+    assign branch_held   = (event_write && (event_write_index == 5'(e))) ? event_write_data : branch[e];
+
+    always_ff @(posedge clk) begin
+      branch[e] <= element_next(branch_select, vector_write_data, branch_held);
     end
   end
 

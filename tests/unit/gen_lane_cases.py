@@ -343,6 +343,9 @@ class Case:
                 handle.write(f"load {cycle} {address} {value:016x}\n")
             for cycle, word_class, mod, aux, a, b in self.words:
                 handle.write(f"word {cycle} {word_class} {mod} {aux} {a} {b}\n")
+            for cycle, word_class, _, _, _, b in self.words:
+                if slot_operation(word_class, b) is not None:
+                    handle.write(f"active {cycle}\n")
             for cycle, kind, target, value in sorted(lane.writes):
                 handle.write(f"write {cycle} {kind} {target} {value:08x}\n")
             for cycle, factor, value in lane.pivots:
@@ -466,6 +469,7 @@ def directed_case(generator):
     case.word(PUBCOL, a=24)
     case.wait(BANK_DISTANCE)
     case.start()
+    case.wait(3)
     case.word(PUBROW, a=16)
     case.word(PUBCOL, a=17)
     case.wait(BANK_DISTANCE)
@@ -658,6 +662,7 @@ def random_case(generator, count):
             case.wait(BANK_DISTANCE)
             if generator.random() < 0.5:
                 case.start()
+                case.wait(generator.randrange(4))
             for _ in range(generator.randrange(1, 4)):
                 case.load(generator.randrange(64), (random_value(generator) << 32) | random_value(generator))
     case.wait(BANK_DISTANCE)

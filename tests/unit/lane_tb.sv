@@ -191,6 +191,7 @@ module lane_tb;
   write_t      partial_writes[$];
   write_t      vector_writes[$];
   pivot_t      pivots[$];
+  logic        busy_expected[int];
   int          last_active;
 
   task automatic read_case(input string path);
@@ -266,6 +267,12 @@ module lane_tb;
             1:       partial_writes.push_back(write);
             default: vector_writes.push_back(write);
           endcase
+        end
+        "active": begin
+          count = $fscanf(file, "%d", first);
+          for (int stage = 0; stage < 11; stage++) begin
+            busy_expected[first + stage] = 1'b1;
+          end
         end
         "pivot": begin
           count = $fscanf(file, "%d %h %h", pivot.cycle, pivot.factor, pivot.reciprocal);
@@ -436,6 +443,7 @@ module lane_tb;
       end
 
       check_writes(ending);
+      check($sformatf("busy at %0d", ending), {63'h0, busy}, {63'h0, busy_expected.exists(ending)});
 
       if (busy) begin
         last_busy = ending;
@@ -654,9 +662,23 @@ module lane_tb;
       check($sformatf("partial %0d", register), {32'h0, u_lane.partial_sum[register]}, {32'h0, expect_partial[register]});
     end
     check("restored bits", u_lane.restored, expect_restored);
+
+    // The lane reads no region after a NOP, which frees the shared region
+    // select for the bench port
+    issue_word(CLASS_NOP, 4'd0, 6'd0, 4'd0);
+    repeat (2) @(negedge clk);
+    check("lane read region after NOP", {61'h0, lane_read_region}, {61'h0, REGION_NONE});
     check_vector("final");
 
     vector_port_tests();
+
+    // A core reset clears the restored bits
+    check("restored bits before reset", {63'h0, |u_lane.restored}, {63'h0, |expect_restored});
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    check("restored bits after reset", u_lane.restored, 64'h0);
 
     $display("RESULT %s words=%0d pivots=%0d checks=%0d errors=%0d", path, words.size(), pivots.size(), checks, errors);
     if (errors != 0) begin

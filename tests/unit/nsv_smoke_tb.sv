@@ -252,16 +252,6 @@ module nsv_smoke_tb #(
     $finish;
   end
 
-  // Control trace
-  always @(posedge clk) begin
-    if ($test$plusargs("debug") && rst_n && (cycle < 2000)) begin
-      $display("%0d gate v%b r%b load v%b r%b idle%b act%b pend%b seq%0d evready%b src r%b sol v%b",
-               cycle, gate_tvalid, gate_tready, load_tvalid, load_tready, dut.u_load.engine_idle,
-               dut.u_load.step_active, dut.u_load.gate_pending, dut.u_sequencer.state,
-               dut.u_event.ready, source_tready, solution_tvalid);
-    end
-  end
-
   // Phase trace
   logic [3:0] last_state;
 
