@@ -19,6 +19,34 @@ sdc  = ["flow/constraints/nsv_func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/nsv_shift.sdc"]
 
+# Ports that the locked budgets leave out
+# Scan ports carry the output stream's budget in functional mode.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.52]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.52]
+load_ff   = 5
+
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# Shift mode runs every port at 100 MHz, with the ring's budget.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 # Macros with the project's own simulation models
 [[macro]]
 name  = "fakeregfile_64x64"
@@ -41,12 +69,12 @@ reason = "each reset input is asynchronous to both clocks and enters through its
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.request*", "u_ring.acknowledge*", "u_ring.core_in_reset*"]
+from   = ["u_ring.request*", "u_ring.acknowledge*", "u_ring.reset_state*"]
 reason = "four-phase request and acknowledge of the ring handshake, and the core reset state seen by the ring"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.held*", "u_ring.core_read*"]
+from   = ["u_ring.held*", "u_ring.register_value_core*"]
 reason = "access address, write data and read data are held while the request or acknowledge is high"
 
 # Scan added in layout

@@ -1,0 +1,137 @@
+# ============================================================================
+# nsv_shift.sdc : scan shift mode constraints of the nsv block
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 31  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold  8   [get_clocks ring_clk]
+
+# ============================================================================
+# Variation
+# ============================================================================
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM views are typical only, so their delays carry 10% each way.
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# ============================================================================
+# Test mode
+# ============================================================================
+# scan_en is held high in shift mode, so every flop loads its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+set_max_fanout 24 [current_design]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+# Chain 0 holds the ring_clk flops and every other chain the clk flops, so
+# each chain is timed against its own clock.
+source /opt/signoff/sdc.tcl
+set outside      [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+set chain_count [llength [get_ports {scan_in[*]}]]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$outside      -max 4000 [get_ports $core_scan_in]
+set_input_delay  {*}$outside      -min 0    [get_ports $core_scan_in]
+set_output_delay {*}$outside      -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$outside      -min 0    [get_ports $core_scan_out]
+set_input_delay  {*}$ring_outside -max 4000 [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[0]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[0]}]
+
+# ============================================================================
+# Functional ports
+# ============================================================================
+# No data crosses these ports while shifting. They keep a budget of 4 ns
+# against their own clock so that every path stays timed.
+set core_in [get_ports {gate_tdata[*] gate_tvalid source_tdata[*] source_tvalid source_tlast
+                        solution_tready load_tdata[*] load_tvalid load_tlast load_tuser[*]}]
+set_input_delay  {*}$outside -max 4000 $core_in
+set_input_delay  {*}$outside -min 0    $core_in
+set core_out [get_ports {gate_tready source_tready solution_tdata[*] solution_tvalid solution_tlast
+                         solution_tuser[*] load_tready}]
+set_output_delay {*}$outside -max 4000 $core_out
+set_output_delay {*}$outside -min 0    $core_out
+
+set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay  {*}$ring_outside -max 4000 $ring_in
+set_input_delay  {*}$ring_outside -min 0    $ring_in
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -max 4000 $ring_out
+set_output_delay {*}$ring_outside -min 0    $ring_out
+
+# ============================================================================
+# Reset inputs
+# ============================================================================
+# rst_n is asynchronous to clk and only its two-stage synchronizer reads it.
+# The wire to the first stage keeps the functional bound of one core period
+# (1041.6 ps), with no hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_max_delay 1041.6 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n is asynchronous to ring_clk and only its two-stage synchronizer
+# reads it. The same bound holds, with no hold check.
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay 1041.6 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ============================================================================
+# Crossings between clk and ring_clk
+# ============================================================================
+# Ring request into the core: its only reader is a two-stage synchronizer.
+# The wire is bounded to the functional core period, and has no hold check.
+set request_sync [get_pins {u_ring.u_request_sync.stage1*/D}]
+set_max_delay 1041.6 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
+
+# Held write flag, register address and write data are stable while the
+# request is high and are loaded only after its synchronizer, so the
+# functional core period bounds their skew.
+set ring_held [get_cells {u_ring.held_*}]
+set_max_delay 1041.6 -ignore_clock_latency -from $ring_held -to [get_clocks clk]
+set_false_path -hold -from $ring_held -to [get_clocks clk]
+
+# Core acknowledge into the ring: its only reader is a two-stage synchronizer.
+set acknowledge_sync [get_pins {u_ring.u_acknowledge_sync.stage1*/D}]
+set_max_delay 1041.6 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
+
+# Core reset state into the ring: its only reader is a two-stage synchronizer.
+set reset_state_sync [get_pins {u_ring.u_core_reset_sync.stage1*/D}]
+set_max_delay 1041.6 -ignore_clock_latency -from [get_clocks clk] -to $reset_state_sync
+set_false_path -hold -from [get_clocks clk] -to $reset_state_sync
+
+# The read value is held while the acknowledge is high and is loaded only
+# after its synchronizer, so the functional core period bounds its skew.
+set core_held [get_cells {u_ring.register_value_core*}]
+set_max_delay 1041.6 -ignore_clock_latency -from $core_held -to [get_clocks ring_clk]
+set_false_path -hold -from $core_held -to [get_clocks ring_clk]

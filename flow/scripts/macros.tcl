@@ -1,0 +1,131 @@
+# ============================================================================
+# macros.tcl : SRAM placement by region of the floorplan
+# ============================================================================
+
+source flow/scripts/flow_procs.tcl
+load_stage 2_scan_swap
+
+# ============================================================================
+# Procedures
+# ============================================================================
+# Places one macro with its lower left corner at x y (um), snapped to the
+# site grid of the core, and fixes it there.
+proc put_macro {inst x y orientation} {
+    set core [[block] getCoreArea]
+    set site [[lindex [[block] getRows] 0] getSite]
+    set step_x [$site getWidth]
+    set step_y [$site getHeight]
+    set x [expr {[$core xMin] + round(([to_dbu $x] - [$core xMin]) / double($step_x)) * $step_x}]
+    set y [expr {[$core yMin] + round(([to_dbu $y] - [$core yMin]) / double($step_y)) * $step_y}]
+    set master [$inst getMaster]
+    while {$x + [$master getWidth] > [$core xMax]} {
+        set x [expr {$x - $step_x}]
+    }
+    while {$y + [$master getHeight] > [$core yMax]} {
+        set y [expr {$y - $step_y}]
+    }
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "%-44s %-18s %-3s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+              $orientation [to_microns [$box xMin]] [to_microns [$box yMin]]]
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [list [to_microns [$master getWidth]] [to_microns [$master getHeight]]]
+}
+
+# ============================================================================
+# Core geometry
+# ============================================================================
+set core [[block] getCoreArea]
+set core_x1 [to_microns [$core xMin]]
+set core_y1 [to_microns [$core yMin]]
+set core_x2 [to_microns [$core xMax]]
+set core_y2 [to_microns [$core yMax]]
+set center_x [expr {($core_x1 + $core_x2) / 2.0}]
+set center_y [expr {($core_y1 + $core_y2) / 2.0}]
+
+lassign [master_size fakeram_256x64]    schedule_width schedule_height
+lassign [master_size fakeregfile_64x64] bank_width bank_height
+lassign [master_size fakeram7_128x64]   table_width table_height
+
+# Every macro has its pins on the west edge in R0, so MY turns them east.
+
+# ============================================================================
+# Schedule RAMs, south center
+# ============================================================================
+# The two halves stand on the core's south edge with their pins facing each
+# other across a channel that holds the sequencer's read path.
+set schedule_low  [find_macro fakeram_256x64 {u_sequencer[./]u_schedule_low[./]u_macro$}]
+set schedule_high [find_macro fakeram_256x64 {u_sequencer[./]u_schedule_high[./]u_macro$}]
+set schedule_west_x [expr {$center_x - $schedule_channel / 2.0 - $schedule_width}]
+set schedule_east_x [expr {$center_x + $schedule_channel / 2.0}]
+put_macro $schedule_low  $schedule_west_x $core_y1 MY
+put_macro $schedule_high $schedule_east_x $core_y1 R0
+
+# ============================================================================
+# Lane banks, inner corner of each quadrant
+# ============================================================================
+# Lane 0 northwest, 1 southwest, 2 northeast, 3 southeast. The banks stand
+# clear of the schedule RAMs by two halos and face the center, west banks
+# mirrored. The keep-out covers the outer corner of lane 2, so every bank
+# sits at the inner corner of its quadrant, as far from it as the quadrant
+# allows.
+set bank_offset_x [expr {$schedule_channel / 2.0 + $schedule_width + 2.0 * $macro_halo}]
+set quadrants {0 {west north} 1 {west south} 2 {east north} 3 {east south}}
+set banks 0
+foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    if {![regexp {u_lane([0-9]+)[./]} [$inst getName] -> lane]} {
+        flow_fail "macros: bank [$inst getName] belongs to no lane"
+    }
+    if {![dict exists $quadrants $lane]} {
+        flow_fail "macros: the floorplan has no quadrant for lane $lane"
+    }
+    lassign [dict get $quadrants $lane] side half
+    if {$side eq "west"} {
+        set x [expr {$center_x - $bank_offset_x - $bank_width}]
+        set orientation MY
+    } else {
+        set x [expr {$center_x + $bank_offset_x}]
+        set orientation R0
+    }
+    if {$half eq "north"} {
+        set y [expr {$center_y + $bank_gap_y}]
+    } else {
+        set y [expr {$center_y - $bank_gap_y - $bank_height}]
+    }
+    put_macro $inst $x $y $orientation
+    incr banks
+}
+if {$banks < 3} {
+    flow_fail "macros: found $banks lane banks, the plan needs 3 to 5"
+}
+
+# ============================================================================
+# Node table west, solution store east
+# ============================================================================
+# Both stand on the core's edge at mid height, pins facing the logic inside.
+set node_table [find_macro fakeram7_128x64 {u_event[./]u_node_table[./]u_macro$}]
+set solution_store [find_macro fakeram7_128x64 {u_solution_out[./]u_solution_store[./]u_macro$}]
+set table_y [expr {$center_y - $table_height / 2.0}]
+put_macro $node_table     $core_x1 $table_y MY
+put_macro $solution_store [expr {$core_x2 - $table_width}] $table_y R0
+
+# ============================================================================
+# Checks
+# ============================================================================
+check_macros macros
+
+lassign [keepout_box] keepout_x1 keepout_y1
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[$box xMax] + [to_dbu $macro_halo] > $keepout_x1 && [$box yMax] + [to_dbu $macro_halo] > $keepout_y1} {
+        flow_fail "macros: [$inst getName] or its halo reaches into the keep-out"
+    }
+}
+
+save_stage 3_macros

@@ -1,0 +1,117 @@
+# ============================================================================
+# settings.tcl : layout settings of the nsv block by stage
+# ============================================================================
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+set design_top        nsv
+set flow_home         [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir      $flow_home/platforms/asap7
+set library_dir       $platform_dir/lib/NLDM
+set thread_count      8
+
+set synth_dir         [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
+set flow_dir          [expr {[info exists ::env(FLOW_DIR)]  ? $::env(FLOW_DIR)  : "build/flow"}]
+set synth_netlist     $synth_dir/nsv.v
+set func_sdc          [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/constraints/nsv_func.sdc"}]
+set shift_sdc         flow/constraints/nsv_shift.sdc
+
+set tech_lef          $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs         [list \
+                        $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters     {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64}
+
+# Slow corner only: SS at 0.63 V and 100 C, stdcells first for their units
+set slow_libraries    {}
+foreach flavour {RVT LVT SLVT} {
+    lappend slow_libraries \
+        $library_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib \
+        $library_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+        $library_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+    lappend slow_libraries $library_dir/$master.lib
+}
+
+# Cells never placed by the layout steps
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set site_name         asap7sc7p5t
+set core_utilization  0.54
+set die_aspect        1.5
+set core_margin_rows  8
+set keepout_size      20.0
+set keepout_layers    {M1 M2 M3 M4}
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ============================================================================
+# Macros
+# ============================================================================
+set macro_halo        5.0
+set schedule_channel  24.0
+set bank_gap_y        5.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+set pin_layer_edge_h  M4
+set pin_layer_edge_v  M5
+set pin_spacing       2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set rail_width        0.018
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          5.4
+set m5_offset         0.300
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.4
+set m6_offset         0.513
+set m7_width          0.544
+set m7_spacing        0.544
+set m7_pitch          10.8
+set m7_offset         2.0
+set m8_width          1.6
+set m8_spacing        1.6
+set m8_pitch          21.6
+set m8_offset         4.0
+set m9_width          1.6
+set m9_spacing        1.6
+set m9_pitch          21.6
+set m9_offset         4.0
+set v6_cut_pitch      0.078
+set v8_cut_pitch      0.114
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# ============================================================================
+# Taps
+# ============================================================================
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chain_limit  1000
+set scan_clock_order  {ring_clk clk}
+set sync_first_stage  {*_sync.stage1*}
+
+# ============================================================================
+# Placement and repair
+# ============================================================================
+set place_density     0.62
+set place_seed        1
+set setup_margin      25.0
