@@ -244,16 +244,30 @@ given. An earlier operation reads the old value.
    Producer issued at t                Visible to operations issued   Distance
    ==================================  =============================  ========
    Bank factor (write stage)           t+11                           11
+   Bank factor as the addend           t+6                            6
    Partial sum P                       t+9                            9
-   Vector element (W, XR, XC, BR)      t+10                           10
+   Partial sum as the addend           t+6                            6
+   Vector element (W, XR, XC, BR)      t+9                            9
    R after a PIVOT                     t+8                            R+1
    ==================================  =============================  ========
+
+The addend rows describe the accumulation forward path. An operation whose
+addend C is a partial sum (MACF, MACS, VADD, VADDR, PADD) or the factor of its
+own entry (FOLDROW, FOLDCOL, UPDATE, PUPD) takes that addend in stage 5,
+where the product's alignment starts, and sees every write to it by an
+earlier operation of the same lane issued 6 or more cycles before. A chain of
+dependent additions into one partial sum or one entry therefore runs at one
+operation every 6 cycles. A multiplicand keeps the distances of its source.
+
+A vector write is seen by every lane 9 cycles after its producer issued: the
+vector unit forwards a write in its write cycle to a read of the same
+element in that cycle.
 
 The lane latency, from the bank read address to the factor write, is 11
 cycles, and the reciprocal latency R is 7 cycles from the edge that samples
 the pivot to the edge that writes R. These distances are parameters of the
-reference model (``LANE_LATENCY``, ``REGISTER_DISTANCE``, ``VECTOR_DISTANCE``
-and ``RECIPROCAL_LATENCY``) and fixed in the RTL.
+reference model (``LANE_LATENCY``, ``REGISTER_DISTANCE``, ``VECTOR_DISTANCE``,
+``ACCUMULATE_DISTANCE`` and ``RECIPROCAL_LATENCY``) and fixed in the RTL.
 
 The sequencer issues one word a cycle. A NOP word holds the issue for
 ``{aux, mod}`` further cycles. A word whose active slots read INJ (classes

@@ -179,6 +179,9 @@ ring, and read by the ring. Ring addresses of the status registers start at
    26       SOLUTION_HIGH   32    Bits 63:32 of that word
    =======  ==============  ====  ================================================
 
+The end registers hold 9 bits, so a section ends at word 511 at the latest
+and a program uses at most 511 of the 512 words.
+
 A write to addresses 0 to 6 while the engine is not idle has no effect and
 sets ``write_dropped``. A write to a read-only register, or to an address
 not listed, has no effect.
