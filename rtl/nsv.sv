@@ -5,7 +5,7 @@
 module nsv
   import nsv_pkg::*;
 #(
-  parameter  int LANES       = 4,
+  parameter  int LANES       = 3,
   localparam int SCAN_CHAINS = 32
 ) (
   // Clocks and resets

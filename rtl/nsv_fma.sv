@@ -63,7 +63,6 @@ module nsv_fma (
   logic [7:0]  multiplicand_exponent;
   logic        multiplicand_sign;
   logic [31:0] multiplier;
-  logic [31:0] addend;
   logic        negate_product;
 
   always_ff @(posedge clk) begin
@@ -73,91 +72,42 @@ module nsv_fma (
       multiplicand_exponent <= operand_a[30:23];
       multiplicand_sign <= operand_a[31];
       multiplier <= operand_b;
-      addend <= operand_c;
       negate_product <= negate;
     end
   end
 
-  // ---- Multiply 1: operand classes ----------------------------------------
+  // ---- Multiply 1: product class and exponent -----------------------------
 
   logic a_exponent_zero;
   logic a_exponent_full;
   logic a_fraction_zero;
   logic b_exponent_zero;
   logic b_exponent_full;
-  logic c_exponent_zero;
-  logic c_exponent_full;
   logic a_nan;
   logic b_nan;
-  logic c_nan;
   logic a_infinite;
   logic b_infinite;
-  logic c_infinite;
   logic product_infinite;
   logic product_zero;
+  logic product_invalid;
   logic product_sign;
-  logic addend_sign;
-  outcome_t multiply1_outcome;
+  logic [9:0] exponent_sum;
 
   assign a_exponent_zero = multiplicand_exponent == 8'd0;
   assign a_exponent_full = multiplicand_exponent == 8'd255;
   assign a_fraction_zero = multiplicand_low_rows == 23'd0;
   assign b_exponent_zero = multiplier[30:23] == 8'd0;
   assign b_exponent_full = multiplier[30:23] == 8'd255;
-  assign c_exponent_zero = addend[30:23] == 8'd0;
-  assign c_exponent_full = addend[30:23] == 8'd255;
 
   assign a_nan = a_exponent_full & ~a_fraction_zero;
   assign b_nan = b_exponent_full & (multiplier[22:0] != 23'd0);
-  assign c_nan = c_exponent_full & (addend[22:0] != 23'd0);
   assign a_infinite = a_exponent_full & a_fraction_zero;
   assign b_infinite = b_exponent_full & (multiplier[22:0] == 23'd0);
-  assign c_infinite = c_exponent_full & (addend[22:0] == 23'd0);
   assign product_infinite = a_infinite | b_infinite;
   assign product_zero = a_exponent_zero | b_exponent_zero;
-
-  // Signs and special results
+  assign product_invalid = a_nan | b_nan | (product_infinite & product_zero);
   assign product_sign = multiplicand_sign ^ multiplier[31] ^ negate_product;
-  assign addend_sign = addend[31];
-
-  assign multiply1_outcome.nan = a_nan | b_nan | c_nan
-                               | (product_infinite & product_zero)
-                               | (product_infinite & c_infinite & (product_sign ^ addend_sign));
-  assign multiply1_outcome.infinity = product_infinite | c_infinite;
-  assign multiply1_outcome.infinity_sign = product_infinite ? product_sign : addend_sign;
-  assign multiply1_outcome.zero_sign = product_sign & addend_sign;
-
-  // ---- Multiply 1: exponents and alignment --------------------------------
-
-  // The addend starts with its lowest bit at window bit 49 and is shifted
-  // right by the distance. A negative distance leaves the whole product
-  // below a quarter of the addend's last place, so the result is the addend
-  // and the product is dropped.
-  logic [9:0] exponent_sum;
-  logic [9:0] alignment_distance;
-  logic       distance_negative;
-  logic       distance_beyond;
-  logic       addend_dominates;
-  logic [6:0] alignment_shift;
-  logic [9:0] exponent_base;
-
   assign exponent_sum = {2'b00, multiplicand_exponent} + {2'b00, multiplier[30:23]};
-  assign alignment_distance = exponent_sum - {2'b00, addend[30:23]} - 10'd101;
-  assign distance_negative = alignment_distance[9];
-  assign distance_beyond = ~distance_negative & (alignment_distance[8:0] > 9'(SHIFT_LIMIT));
-  assign addend_dominates = ~c_exponent_zero & (product_zero | distance_negative);
-
-  always_comb begin
-    if (addend_dominates | distance_negative) begin
-      alignment_shift = 7'd0;
-    end else if (distance_beyond) begin
-      alignment_shift = 7'(SHIFT_LIMIT);
-    end else begin
-      alignment_shift = alignment_distance[6:0];
-    end
-  end
-
-  assign exponent_base = addend_dominates ? {2'b00, addend[30:23]} + 10'd1 : exponent_sum - 10'd100;
 
   // ---- Multiply 1: Booth rows ---------------------------------------------
 
@@ -208,7 +158,9 @@ module nsv_fma (
   logic [PRODUCT_WIDTH-1:0] level3 [4];
   logic [PRODUCT_WIDTH-1:0] level4 [2];
   logic [PRODUCT_WIDTH-1:0] tree_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PRODUCT_WIDTH-1:0] tree_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar group = 0; group < 4; group++) begin : tree_level1
     assign level1[2*group] = carry_save_sum(partial_product[3*group], partial_product[3*group+1], partial_product[3*group+2]);
@@ -239,25 +191,21 @@ module nsv_fma (
   // lone carry bit up and leaves the carry vector without gaps.
   logic [PRODUCT_WIDTH-1:0] multiply1_sum;
   logic [PRODUCT_WIDTH-1:6] multiply1_carry;
-  logic [23:0] multiply1_addend;
-  logic [6:0]  multiply1_shift;
-  logic [9:0]  multiply1_exponent;
-  logic        multiply1_kill;
-  logic        multiply1_subtract;
+  logic [9:0]  multiply1_exponent_sum;
+  logic        multiply1_product_zero;
+  logic        multiply1_product_infinite;
+  logic        multiply1_product_invalid;
   logic        multiply1_product_sign;
-  outcome_t    multiply1_flags;
 
   always_ff @(posedge clk) begin
     if (enable) begin
       multiply1_sum <= {tree_sum[PRODUCT_WIDTH-1:6], tree_sum[5] ^ tree_carry[5], tree_sum[4:0]};
       multiply1_carry <= {tree_carry[PRODUCT_WIDTH-1:7], tree_sum[5] & tree_carry[5]};
-      multiply1_addend <= {~c_exponent_zero, addend[22:0] & {23{~c_exponent_zero}}};
-      multiply1_shift <= alignment_shift;
-      multiply1_exponent <= exponent_base;
-      multiply1_kill <= product_zero | addend_dominates;
-      multiply1_subtract <= product_sign ^ addend_sign;
+      multiply1_exponent_sum <= exponent_sum;
+      multiply1_product_zero <= product_zero;
+      multiply1_product_infinite <= product_infinite;
+      multiply1_product_invalid <= product_invalid;
       multiply1_product_sign <= product_sign;
-      multiply1_flags <= multiply1_outcome;
     end
   end
 
@@ -265,7 +213,9 @@ module nsv_fma (
 
   // Above bit 48 the merged sum is all ones and the merged carry is zero.
   logic [PRODUCT_WIDTH-1:0] offset_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PRODUCT_WIDTH-1:0] offset_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign offset_sum = multiply1_sum ^ {multiply1_carry, 6'd0} ^ PRODUCT_OFFSET_NEGATED;
   assign offset_carry = (multiply1_sum & {multiply1_carry, 6'd0})
@@ -274,69 +224,148 @@ module nsv_fma (
 
   logic [PRODUCT_WIDTH-1:0] multiply2_sum;
   logic [PRODUCT_WIDTH:7]   multiply2_carry;
-  logic [23:0] multiply2_addend;
-  logic [6:0]  multiply2_shift;
-  logic [9:0]  multiply2_exponent;
-  logic        multiply2_kill;
-  logic        multiply2_subtract;
+  logic [9:0]  multiply2_exponent_sum;
+  logic        multiply2_product_zero;
+  logic        multiply2_product_infinite;
+  logic        multiply2_product_invalid;
   logic        multiply2_product_sign;
-  outcome_t    multiply2_flags;
 
   always_ff @(posedge clk) begin
     if (enable) begin
       multiply2_sum <= offset_sum;
       multiply2_carry <= offset_carry[PRODUCT_WIDTH-1:6];
-      multiply2_addend <= multiply1_addend;
-      multiply2_shift <= multiply1_shift;
-      multiply2_exponent <= multiply1_exponent;
-      multiply2_kill <= multiply1_kill;
-      multiply2_subtract <= multiply1_subtract;
+      multiply2_exponent_sum <= multiply1_exponent_sum;
+      multiply2_product_zero <= multiply1_product_zero;
+      multiply2_product_infinite <= multiply1_product_infinite;
+      multiply2_product_invalid <= multiply1_product_invalid;
       multiply2_product_sign <= multiply1_product_sign;
-      multiply2_flags <= multiply1_flags;
     end
   end
 
-  // ---- Multiply 3: addend alignment ---------------------------------------
+  // ---- Multiply 3: addend sampled -----------------------------------------
+
+  // The addend is sampled three edges after the multiplicands, so that the
+  // lane can forward a result into it. The exponent offsets of the
+  // alignment are prepared here, off the alignment path.
+  logic [31:0] addend;
+  logic [PRODUCT_WIDTH-1:0] multiply3_sum;
+  logic [PRODUCT_WIDTH:7]   multiply3_carry;
+  logic [9:0]  multiply3_distance_base;
+  logic [9:0]  multiply3_exponent_base;
+  logic        multiply3_product_zero;
+  logic        multiply3_product_infinite;
+  logic        multiply3_product_invalid;
+  logic        multiply3_product_sign;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      addend <= operand_c;
+      multiply3_sum <= multiply2_sum;
+      multiply3_carry <= multiply2_carry;
+      multiply3_distance_base <= multiply2_exponent_sum - 10'd101;
+      multiply3_exponent_base <= multiply2_exponent_sum - 10'd100;
+      multiply3_product_zero <= multiply2_product_zero;
+      multiply3_product_infinite <= multiply2_product_infinite;
+      multiply3_product_invalid <= multiply2_product_invalid;
+      multiply3_product_sign <= multiply2_product_sign;
+    end
+  end
+
+  // ---- Align: addend class and special results ----------------------------
+
+  logic c_exponent_zero;
+  logic c_exponent_full;
+  logic c_nan;
+  logic c_infinite;
+  logic addend_sign;
+  logic subtract;
+  outcome_t align_outcome;
+
+  assign c_exponent_zero = addend[30:23] == 8'd0;
+  assign c_exponent_full = addend[30:23] == 8'd255;
+  assign c_nan = c_exponent_full & (addend[22:0] != 23'd0);
+  assign c_infinite = c_exponent_full & (addend[22:0] == 23'd0);
+  assign addend_sign = addend[31];
+  assign subtract = multiply3_product_sign ^ addend_sign;
+
+  assign align_outcome.nan = multiply3_product_invalid | c_nan
+                           | (multiply3_product_infinite & c_infinite & subtract);
+  assign align_outcome.infinity = multiply3_product_infinite | c_infinite;
+  assign align_outcome.infinity_sign = multiply3_product_infinite ? multiply3_product_sign : addend_sign;
+  assign align_outcome.zero_sign = multiply3_product_sign & addend_sign;
+
+  // ---- Align: addend shift ------------------------------------------------
+
+  // The addend starts with its lowest bit at window bit 49 and is shifted
+  // right by the distance. A negative distance leaves the whole product
+  // below a quarter of the addend's last place, so the result is the addend
+  // and the product is dropped.
+  logic [9:0] alignment_distance;
+  logic       distance_negative;
+  logic       distance_beyond;
+  logic       addend_dominates;
+  logic       product_kill;
+  logic [6:0] alignment_shift;
+  logic [23:0] addend_significand;
+
+  assign alignment_distance = multiply3_distance_base - {2'b00, addend[30:23]};
+  assign distance_negative = alignment_distance[9];
+  assign distance_beyond = ~distance_negative & (alignment_distance[8:0] > 9'(SHIFT_LIMIT));
+  assign addend_dominates = ~c_exponent_zero & (multiply3_product_zero | distance_negative);
+  assign product_kill = multiply3_product_zero | addend_dominates;
+  assign addend_significand = {~c_exponent_zero, addend[22:0] & {23{~c_exponent_zero}}};
+
+  always_comb begin
+    if (addend_dominates | distance_negative) begin
+      alignment_shift = 7'd0;
+    end else if (distance_beyond) begin
+      alignment_shift = 7'(SHIFT_LIMIT);
+    end else begin
+      alignment_shift = alignment_distance[6:0];
+    end
+  end
 
   // Bits shifted below the window only set the sticky bit. For a subtraction
   // the addend is inverted and the carry-in is left out when sticky is set,
   // which rounds the exact difference down by less than one window place.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [WINDOW_WIDTH+23:0] addend_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [72:0] addend_window;
   logic        addend_sticky;
   logic [72:0] addend_term;
   logic        addend_carry_in;
 
-  assign addend_shifted = {2'b00, multiply2_addend, 73'd0} >> multiply2_shift;
+  assign addend_shifted = {2'b00, addend_significand, 73'd0} >> alignment_shift;
   assign addend_window = addend_shifted[96:24];
   assign addend_sticky = addend_shifted[23:0] != 24'd0;
-  assign addend_term = addend_window ^ {73{multiply2_subtract}};
-  assign addend_carry_in = multiply2_subtract & ~addend_sticky;
+  assign addend_term = addend_window ^ {73{subtract}};
+  assign addend_carry_in = subtract & ~addend_sticky;
 
-  logic [PRODUCT_WIDTH-1:0] multiply3_sum;
-  logic [PRODUCT_WIDTH:7]   multiply3_carry;
-  logic        multiply3_product_live;
-  logic [72:0] multiply3_addend;
-  logic        multiply3_carry_in;
-  logic        multiply3_sticky;
-  logic [9:0]  multiply3_exponent;
-  logic        multiply3_subtract;
-  logic        multiply3_product_sign;
-  outcome_t    multiply3_flags;
+  logic [PRODUCT_WIDTH-1:0] align_sum;
+  logic [PRODUCT_WIDTH:7]   align_carry;
+  logic        align_product_live;
+  logic [72:0] align_addend;
+  logic        align_carry_in;
+  logic        align_sticky;
+  logic [9:0]  align_exponent;
+  logic        align_subtract;
+  logic        align_product_sign;
+  outcome_t    align_flags;
 
   // A dropped product is cleared here, together with its constant ones
   always_ff @(posedge clk) begin
     if (enable) begin
-      multiply3_sum <= multiply2_sum & {PRODUCT_WIDTH{~multiply2_kill}};
-      multiply3_carry <= multiply2_carry & {(PRODUCT_WIDTH-6){~multiply2_kill}};
-      multiply3_product_live <= ~multiply2_kill;
-      multiply3_addend <= addend_term;
-      multiply3_carry_in <= addend_carry_in;
-      multiply3_sticky <= addend_sticky;
-      multiply3_exponent <= multiply2_exponent;
-      multiply3_subtract <= multiply2_subtract;
-      multiply3_product_sign <= multiply2_product_sign;
-      multiply3_flags <= multiply2_flags;
+      align_sum <= multiply3_sum & {PRODUCT_WIDTH{~product_kill}};
+      align_carry <= multiply3_carry & {(PRODUCT_WIDTH-6){~product_kill}};
+      align_product_live <= ~product_kill;
+      align_addend <= addend_term;
+      align_carry_in <= addend_carry_in;
+      align_sticky <= addend_sticky;
+      align_exponent <= addend_dominates ? {2'b00, addend[30:23]} + 10'd1 : multiply3_exponent_base;
+      align_subtract <= subtract;
+      align_product_sign <= multiply3_product_sign;
+      align_flags <= align_outcome;
     end
   end
 
@@ -350,22 +379,24 @@ module nsv_fma (
   logic [WINDOW_WIDTH-1:0] raw_sum;
 
   // 3:2 merge with the addend
-  assign product_sum_word = {{(WINDOW_WIDTH-PRODUCT_WIDTH){multiply3_product_live}}, multiply3_sum};
-  assign product_carry_word = WINDOW_WIDTH'({multiply3_carry, 7'd0});
-  assign addend_word = {{2{multiply3_subtract}}, multiply3_addend};
+  assign product_sum_word = {{(WINDOW_WIDTH-PRODUCT_WIDTH){align_product_live}}, align_sum};
+  assign product_carry_word = WINDOW_WIDTH'({align_carry, 7'd0});
+  assign addend_word = {{2{align_subtract}}, align_addend};
 
   assign merged_sum = product_sum_word ^ product_carry_word ^ addend_word;
   assign merged_carry = {((product_sum_word[WINDOW_WIDTH-2:0] & product_carry_word[WINDOW_WIDTH-2:0])
                         | (product_sum_word[WINDOW_WIDTH-2:0] & addend_word[WINDOW_WIDTH-2:0])
                         | (product_carry_word[WINDOW_WIDTH-2:0] & addend_word[WINDOW_WIDTH-2:0])),
-                         multiply3_carry_in};
+                         align_carry_in};
 
   // Carry-propagate add
   assign raw_sum = merged_sum + merged_carry;
 
   // The indicator marks the first digit that differs from the sign. The true
   // leading one of the magnitude is within one place of it either way.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [WINDOW_WIDTH-1:0] digit_propagate;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WINDOW_WIDTH-1:0] digit_generate;
   logic [WINDOW_WIDTH-1:0] digit_kill;
   logic [WINDOW_WIDTH-1:0] propagate_above;
@@ -393,17 +424,19 @@ module nsv_fma (
     if (enable) begin
       add1_sum <= raw_sum;
       add1_leading <= leading_one(leading_indicator);
-      add1_sticky <= multiply3_sticky;
-      add1_exponent <= multiply3_exponent;
-      add1_product_sign <= multiply3_product_sign;
-      add1_flags <= multiply3_flags;
+      add1_sticky <= align_sticky;
+      add1_exponent <= align_exponent;
+      add1_product_sign <= align_product_sign;
+      add1_flags <= align_flags;
     end
   end
 
   // ---- Add 2: magnitude and shift count -----------------------------------
 
   logic sum_negative;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [WINDOW_WIDTH-1:0] sum_magnitude;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign sum_negative = add1_sum[WINDOW_WIDTH-1];
   assign sum_magnitude = (add1_sum ^ {WINDOW_WIDTH{sum_negative}}) + WINDOW_WIDTH'(sum_negative);
@@ -448,8 +481,9 @@ module nsv_fma (
     end
   end
 
-  // ---- Normalize 2: leading one correction and sticky ---------------------
+  // ---- Normalize 2 and round ----------------------------------------------
 
+  // Leading one correction and sticky
   logic [23:0] corrected_significand;
   logic        corrected_guard;
   logic        corrected_sticky;
@@ -474,57 +508,38 @@ module nsv_fma (
     end
   end
 
-  logic [23:0] normalize2_significand;
-  logic        normalize2_guard;
-  logic        normalize2_sticky;
-  logic [9:0]  normalize2_exponent;
-  logic        normalize2_zero;
-  logic        normalize2_sign;
-  outcome_t    normalize2_flags;
-
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      normalize2_significand <= corrected_significand;
-      normalize2_guard <= corrected_guard;
-      normalize2_sticky <= corrected_sticky | normalize1_sticky;
-      normalize2_exponent <= corrected_exponent;
-      normalize2_zero <= normalize1_zero;
-      normalize2_sign <= normalize1_sign;
-      normalize2_flags <= normalize1_flags;
-    end
-  end
-
-  // ---- Round --------------------------------------------------------------
-
+  // Round
   logic        round_up;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] rounded_significand;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]  rounded_exponent;
   logic        exponent_overflow;
   logic        exponent_underflow;
   logic [31:0] rounded_result;
 
-  assign round_up = normalize2_guard & (normalize2_sticky | normalize2_significand[0]);
-  assign rounded_significand = {1'b0, normalize2_significand} + 25'(round_up);
-  assign rounded_exponent = normalize2_exponent + 10'(rounded_significand[24]);
+  assign round_up = corrected_guard & (corrected_sticky | normalize1_sticky | corrected_significand[0]);
+  assign rounded_significand = {1'b0, corrected_significand} + 25'(round_up);
+  assign rounded_exponent = corrected_exponent + 10'(rounded_significand[24]);
   assign exponent_overflow = ~rounded_exponent[9] & (rounded_exponent[8:0] >= 9'd255);
   assign exponent_underflow = rounded_exponent[9] | (rounded_exponent == 10'd0);
 
   // Special results first, then overflow and flush
   always_comb begin
-    if (normalize2_flags.nan) begin
+    if (normalize1_flags.nan) begin
       rounded_result = QUIET_NAN;
-    end else if (normalize2_flags.infinity) begin
-      rounded_result = {normalize2_flags.infinity_sign, 8'hff, 23'd0};
-    end else if (normalize2_zero) begin
-      rounded_result = {normalize2_flags.zero_sign, 31'd0};
+    end else if (normalize1_flags.infinity) begin
+      rounded_result = {normalize1_flags.infinity_sign, 8'hff, 23'd0};
+    end else if (normalize1_zero) begin
+      rounded_result = {normalize1_flags.zero_sign, 31'd0};
     end else if (exponent_overflow) begin
-      rounded_result = {normalize2_sign, 8'hff, 23'd0};
+      rounded_result = {normalize1_sign, 8'hff, 23'd0};
     end else if (exponent_underflow) begin
-      rounded_result = {normalize2_sign, 31'd0};
+      rounded_result = {normalize1_sign, 31'd0};
     end else if (rounded_significand[24]) begin
-      rounded_result = {normalize2_sign, rounded_exponent[7:0], 23'd0};
+      rounded_result = {normalize1_sign, rounded_exponent[7:0], 23'd0};
     end else begin
-      rounded_result = {normalize2_sign, rounded_exponent[7:0], rounded_significand[22:0]};
+      rounded_result = {normalize1_sign, rounded_exponent[7:0], rounded_significand[22:0]};
     end
   end
 

@@ -79,10 +79,15 @@ module nsv_lane
   localparam int EARLY_B_RECIPROCAL = 1;
   localparam int EARLY_B_PARTIAL    = 2;
 
-  // Addend C, one-hot
-  localparam int C_FACTOR = 0;
-  localparam int C_STAMP  = 1;
-  localparam int C_EARLY  = 2;
+  // Own factor line in stage 2, one-hot
+  localparam int LINE_FACTOR   = 0;
+  localparam int LINE_STAMP    = 1;
+  localparam int LINE_RESULT   = 2;
+  localparam int LINE_PREVIOUS = 3;
+
+  // Addend C in stage 5, one-hot after the partial sums
+  localparam int ADDEND_RESULT = PARTIAL_COUNT;
+  localparam int ADDEND_FACTOR = PARTIAL_COUNT + 1;
 
   // Write predicates checked in stage 2, one-hot
   localparam int CHECK_FOLD_ROW    = 0;
@@ -253,8 +258,8 @@ module nsv_lane
   logic [2:0]  decode_check;
   logic [1:0]  decode_select_b;
   logic [2:0]  decode_early_b;
-  logic [2:0]  decode_select_c;
-  logic        decode_early_c_partial;
+  logic        decode_addend_factor;
+  logic        decode_addend_partial;
   logic        decode_raw_write;
 
   logic        a_in_region;
@@ -279,14 +284,13 @@ module nsv_lane
     decode_check               = 3'b0;
     decode_select_b            = 2'b0;
     decode_early_b             = 3'b0;
-    decode_select_c            = 3'b0;
-    decode_early_c_partial     = 1'b0;
+    decode_addend_factor       = 1'b0;
+    decode_addend_partial      = 1'b0;
     decode_raw_write           = 1'b0;
 
     decode_select_a[A_FACTOR]     = 1'b1;
     decode_select_b[B_EARLY]      = 1'b1;
     decode_early_b[EARLY_B_ONE]   = 1'b1;
-    decode_select_c[C_EARLY]      = 1'b1;
 
     case (operation)
       CLASS_RESTORE: begin
@@ -325,8 +329,7 @@ module nsv_lane
         decode_read_region           = REGION_XR;
         decode_select_a              = 5'b0;
         decode_select_a[A_VECTOR]    = 1'b1;
-        decode_select_c              = 3'b0;
-        decode_select_c[C_FACTOR]    = 1'b1;
+        decode_addend_factor         = 1'b1;
       end
 
       CLASS_FOLDCOL: begin
@@ -335,8 +338,7 @@ module nsv_lane
         decode_check[CHECK_FOLD_COLUMN] = 1'b1;
         decode_select_a                 = 5'b0;
         decode_select_a[A_EXCHANGE]     = 1'b1;
-        decode_select_c                 = 3'b0;
-        decode_select_c[C_FACTOR]       = 1'b1;
+        decode_addend_factor            = 1'b1;
       end
 
       CLASS_PIVOT: begin
@@ -379,8 +381,7 @@ module nsv_lane
         decode_select_a[A_EXCHANGE] = 1'b1;
         decode_select_b             = 2'b0;
         decode_select_b[B_VECTOR]   = 1'b1;
-        decode_select_c             = 3'b0;
-        decode_select_c[C_FACTOR]   = 1'b1;
+        decode_addend_factor        = 1'b1;
       end
 
       CLASS_PROD: begin
@@ -401,8 +402,7 @@ module nsv_lane
         decode_early_a[EARLY_A_PARTIAL]    = 1'b1;
         decode_early_b                     = 3'b0;
         decode_early_b[EARLY_B_RECIPROCAL] = 1'b1;
-        decode_select_c                    = 3'b0;
-        decode_select_c[C_FACTOR]          = 1'b1;
+        decode_addend_factor               = 1'b1;
       end
 
       CLASS_MACF: begin
@@ -414,7 +414,7 @@ module nsv_lane
         decode_negate              = 1'b1;
         decode_select_b            = 2'b0;
         decode_select_b[B_VECTOR]  = 1'b1;
-        decode_early_c_partial     = 1'b1;
+        decode_addend_partial      = 1'b1;
       end
 
       CLASS_MACS: begin
@@ -427,7 +427,7 @@ module nsv_lane
         decode_select_a[A_STAMP]   = 1'b1;
         decode_select_b            = 2'b0;
         decode_select_b[B_VECTOR]  = 1'b1;
-        decode_early_c_partial     = 1'b1;
+        decode_addend_partial      = 1'b1;
       end
 
       CLASS_FIN: begin
@@ -447,7 +447,7 @@ module nsv_lane
         decode_negate             = entry_aux[3];
         decode_select_a           = 5'b0;
         decode_select_a[A_VECTOR] = 1'b1;
-        decode_early_c_partial    = (operation != CLASS_VLD);
+        decode_addend_partial     = (operation != CLASS_VLD);
       end
 
       CLASS_VLDREP: begin
@@ -490,7 +490,7 @@ module nsv_lane
         decode_select_a                = 5'b0;
         decode_select_a[A_EARLY]       = 1'b1;
         decode_early_a[EARLY_A_SOURCE] = 1'b1;
-        decode_early_c_partial         = 1'b1;
+        decode_addend_partial          = 1'b1;
       end
 
       default: begin
@@ -501,8 +501,6 @@ module nsv_lane
     if (!entry_restored) begin
       decode_select_a[A_STAMP]  = decode_select_a[A_STAMP] | decode_select_a[A_FACTOR];
       decode_select_a[A_FACTOR] = 1'b0;
-      decode_select_c[C_STAMP]  = decode_select_c[C_FACTOR];
-      decode_select_c[C_FACTOR] = 1'b0;
     end
   end
 
@@ -532,11 +530,10 @@ module nsv_lane
   (* keep *) logic [4:0] read_select_a_high;
   (* keep *) logic [1:0] read_select_b_low;
   (* keep *) logic [1:0] read_select_b_high;
-  (* keep *) logic [2:0] read_select_c_low;
-  (* keep *) logic [2:0] read_select_c_high;
+  (* keep *) logic [3:0] read_line_low;
+  (* keep *) logic [3:0] read_line_high;
   logic [2:0]  read_early_a;
   logic [2:0]  read_early_b;
-  logic        read_early_c_partial;
   logic        read_constant_one;
   logic        read_constant_diagonal;
   logic        read_negate;
@@ -559,6 +556,8 @@ module nsv_lane
   logic [11:2] stage_partial_write;
   logic [11:2] stage_vector_write;
   logic [11:2] stage_raw_write;
+  logic [4:2]  stage_addend_factor;
+  logic [4:2]  stage_addend_partial;
   logic [5:0]  stage_entry          [2:11];
   logic [3:0]  stage_partial_index  [2:11];
   logic [2:0]  stage_vector_region  [2:11];
@@ -590,24 +589,40 @@ module nsv_lane
   assign partial_select_next = partial_select(entry_b, bypass_partial);
   assign source_select_next  = partial_select(entry_a[3:0], bypass_source);
 
+  // The own factor of an addend is read from the bank in stage 2, but the
+  // results of the two ops now in stages 10 and 11 reach the bank too late
+  // for that read. They are taken from the FMA result register in stage 2,
+  // and from its copy of one cycle before.
+  logic       line_from_result;
+  logic       line_from_previous;
+  logic [3:0] line_select_next;
+
+  assign line_from_result   = decode_addend_factor & stage_bank_write[10] & (stage_entry[10] == entry_a);
+  assign line_from_previous = decode_addend_factor & stage_bank_write[11] & (stage_entry[11] == entry_a);
+
+  always_comb begin
+    line_select_next = '0;
+    if (line_from_result) begin
+      line_select_next[LINE_RESULT] = 1'b1;
+    end else if (line_from_previous) begin
+      line_select_next[LINE_PREVIOUS] = 1'b1;
+    end else if (entry_restored) begin
+      line_select_next[LINE_FACTOR] = 1'b1;
+    end else begin
+      line_select_next[LINE_STAMP] = 1'b1;
+    end
+  end
+
   // Control flags
   logic pivot_factor;
   logic pivot_stamp;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
-      stage_active[2]        <= 1'b0;
-      stage_bank_write[2]    <= 1'b0;
-      stage_partial_write[2] <= 1'b0;
-      stage_vector_write[2]  <= 1'b0;
       pivot_valid            <= 1'b0;
       pivot_factor           <= 1'b0;
       pivot_stamp            <= 1'b0;
     end else begin
-      stage_active[2]        <= entry_active;
-      stage_bank_write[2]    <= entry_active & decode_bank_write;
-      stage_partial_write[2] <= entry_active & decode_partial_write;
-      stage_vector_write[2]  <= entry_active & decode_vector_write;
       pivot_valid            <= entry_active & decode_pivot;
       pivot_factor           <= entry_active & decode_pivot & entry_restored;
       pivot_stamp            <= entry_active & decode_pivot & ~entry_restored;
@@ -620,11 +635,10 @@ module nsv_lane
     read_select_a_high   <= decode_select_a;
     read_select_b_low    <= decode_select_b;
     read_select_b_high   <= decode_select_b;
-    read_select_c_low    <= decode_select_c;
-    read_select_c_high   <= decode_select_c;
+    read_line_low        <= line_select_next;
+    read_line_high       <= line_select_next;
     read_early_a         <= decode_early_a;
     read_early_b         <= decode_early_b;
-    read_early_c_partial <= decode_early_c_partial;
     read_constant_one      <= decode_constant_one;
     read_constant_diagonal <= decode_constant_diagonal;
     read_partial_low     <= partial_select_next;
@@ -648,15 +662,6 @@ module nsv_lane
     vector_read_region  <= decode_read_region;
     vector_read_index   <= decode_read_index;
     exchange_read_index <= entry_row;
-  end
-
-  // Write tags
-  always_ff @(posedge lane_clk) begin
-    stage_entry[2]         <= entry_a;
-    stage_partial_index[2] <= entry_b;
-    stage_vector_region[2] <= decode_vector_write_region;
-    stage_vector_index[2]  <= decode_vector_write_index;
-    stage_raw_write[2]    <= decode_raw_write;
   end
 
   // Partial sums
@@ -698,7 +703,6 @@ module nsv_lane
   // Early operands, from registers only
   logic [31:0] early_a;
   logic [31:0] early_b;
-  logic [31:0] early_c;
 
   assign early_a = ({32{read_early_a[EARLY_A_PARTIAL]}} & partial_value)
                  | ({32{read_early_a[EARLY_A_SOURCE]}} & source_value)
@@ -708,8 +712,6 @@ module nsv_lane
                  | ({32{read_early_b[EARLY_B_RECIPROCAL]}} & recip_value)
                  | ({32{read_early_b[EARLY_B_PARTIAL]}} & partial_value);
 
-  assign early_c = read_early_c_partial ? partial_value : FLOAT_NEGATIVE_ZERO;
-
   // Late operands
   // Bank and vector data arrive late in this cycle, so each of them passes
   // one AND-OR level to the operand registers of the FMA.
@@ -717,7 +719,6 @@ module nsv_lane
   logic [31:0] bank_stamp;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic [31:0] operand_c;
 
   assign bank_factor = bank_read_data[31:0];
   assign bank_stamp  = bank_read_data[63:32];
@@ -740,17 +741,106 @@ module nsv_lane
   assign operand_b[31:16] = ({16{read_select_b_high[B_VECTOR]}} & vector_read_data[31:16])
                           | ({16{read_select_b_high[B_EARLY]}} & early_b[31:16]);
 
-  assign operand_c[15:0] = ({16{read_select_c_low[C_FACTOR]}} & bank_factor[15:0])
-                         | ({16{read_select_c_low[C_STAMP]}} & bank_stamp[15:0])
-                         | ({16{read_select_c_low[C_EARLY]}} & early_c[15:0]);
-
-  assign operand_c[31:16] = ({16{read_select_c_high[C_FACTOR]}} & bank_factor[31:16])
-                          | ({16{read_select_c_high[C_STAMP]}} & bank_stamp[31:16])
-                          | ({16{read_select_c_high[C_EARLY]}} & early_c[31:16]);
-
   // Pivot to the reciprocal, +0 while no pivot is read
   assign pivot_value = ({32{pivot_factor}} & bank_factor)
                      | ({32{pivot_stamp}} & bank_stamp);
+
+  // Result register of one cycle before
+  logic [31:0] previous_result;
+
+  always_ff @(posedge lane_clk) begin
+    previous_result <= fma_result;
+  end
+
+  // ---- Stages 2 to 5: factor line and addend ------------------------------
+
+  // An op that writes the entry six to eight cycles before its consumer has
+  // its result in the result register while the consumer's factor line is
+  // in stages 3 to 5. The line takes that result in the stage after the
+  // writer's stage-10 match.
+  logic [4:2] line_forward_next;
+  (* keep *) logic [4:3] line_forward_low;
+  (* keep *) logic [4:3] line_forward_high;
+
+  for (genvar stage = 2; stage <= 4; stage++) begin : g_line_forward
+    assign line_forward_next[stage] = stage_addend_factor[stage] & stage_bank_write[10] & (stage_entry[10] == stage_entry[stage]);
+  end
+
+  always_ff @(posedge lane_clk) begin
+    line_forward_low  <= line_forward_next[3:2];
+    line_forward_high <= line_forward_next[3:2];
+  end
+
+  // PUBSCALE writes the factor as read to XR as a move, while the FMA forms
+  // F x R, so the line cleans it up at its end.
+  function automatic logic [31:0] moved(input logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    if (value[30:23] == 8'h00) begin
+      result = {value[31], 31'h0};
+    end
+    if ((value[30:23] == 8'hff) && (value[22:0] != 23'h0)) begin
+      result = FLOAT_QUIET_NAN;
+    end
+    return result;
+  endfunction
+
+  // The own factor as read, or a result that the bank read missed, enters
+  // the line in stage 2
+  logic [31:0] factor_line [3:11];
+
+  always_ff @(posedge lane_clk) begin
+    factor_line[3][15:0]  <= ({16{read_line_low[LINE_FACTOR]}} & bank_factor[15:0])
+                           | ({16{read_line_low[LINE_STAMP]}} & bank_stamp[15:0])
+                           | ({16{read_line_low[LINE_RESULT]}} & fma_result[15:0])
+                           | ({16{read_line_low[LINE_PREVIOUS]}} & previous_result[15:0]);
+    factor_line[3][31:16] <= ({16{read_line_high[LINE_FACTOR]}} & bank_factor[31:16])
+                           | ({16{read_line_high[LINE_STAMP]}} & bank_stamp[31:16])
+                           | ({16{read_line_high[LINE_RESULT]}} & fma_result[31:16])
+                           | ({16{read_line_high[LINE_PREVIOUS]}} & previous_result[31:16]);
+    for (int stage = 4; stage <= 5; stage++) begin
+      factor_line[stage][15:0]  <= line_forward_low[stage-1] ? fma_result[15:0] : factor_line[stage-1][15:0];
+      factor_line[stage][31:16] <= line_forward_high[stage-1] ? fma_result[31:16] : factor_line[stage-1][31:16];
+    end
+    for (int stage = 6; stage <= 10; stage++) begin
+      factor_line[stage] <= factor_line[stage-1];
+    end
+    factor_line[11] <= moved(factor_line[10]);
+  end
+
+  // The addend is read in stage 5, a partial sum from P or from the result
+  // register of the op that writes P at the end of that cycle
+  logic                     addend_bypass;
+  logic [PARTIAL_COUNT+1:0] addend_select_next;
+  (* keep *) logic [PARTIAL_COUNT+1:0] addend_select_low;
+  (* keep *) logic [PARTIAL_COUNT+1:0] addend_select_high;
+  logic                     addend_negative_zero;
+  logic [31:0]              addend_value;
+
+  assign addend_bypass = stage_partial_write[10] & (stage_partial_index[10] == stage_partial_index[4]);
+
+  always_comb begin
+    addend_select_next = '0;
+    if (stage_addend_partial[4]) begin
+      addend_select_next[PARTIAL_COUNT:0] = partial_select(stage_partial_index[4], addend_bypass);
+    end
+    if (stage_addend_factor[4]) begin
+      addend_select_next[ADDEND_RESULT] = line_forward_next[4];
+      addend_select_next[ADDEND_FACTOR] = ~line_forward_next[4];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    addend_select_low    <= addend_select_next;
+    addend_select_high   <= addend_select_next;
+    addend_negative_zero <= ~stage_addend_partial[4] & ~stage_addend_factor[4];
+  end
+
+  assign addend_value[15:0]  = partial_read(addend_select_low[PARTIAL_COUNT:0], partial_low_half, fma_result[15:0])
+                             | ({16{addend_select_low[ADDEND_FACTOR]}} & factor_line[5][15:0]);
+  assign addend_value[31:16] = partial_read(addend_select_high[PARTIAL_COUNT:0], partial_high_half, fma_result[31:16])
+                             | ({16{addend_select_high[ADDEND_FACTOR]}} & factor_line[5][31:16])
+                             | ({16{addend_negative_zero}} & FLOAT_NEGATIVE_ZERO[31:16]);
 
   // ---- Stages 3 to 10: FMA and tag pipeline -------------------------------
 
@@ -759,7 +849,7 @@ module nsv_lane
     .enable    (1'b1),
     .operand_a (operand_a),
     .operand_b (operand_b),
-    .operand_c (operand_c),
+    .operand_c (addend_value),
     .negate    (read_negate),
     .result    (fma_result)
   );
@@ -778,13 +868,18 @@ module nsv_lane
                         & ~(read_check[CHECK_FOLD_COLUMN] & ~column_matches)
                         & ~(read_check[CHECK_CLEARED_ROW] & ~row_cleared);
 
+  // Tags enter in stage 2, each register written in one block
   always_ff @(posedge lane_clk) begin
     if (rst) begin
-      stage_active[11:3]        <= '0;
-      stage_bank_write[11:3]    <= '0;
-      stage_partial_write[11:3] <= '0;
-      stage_vector_write[11:3]  <= '0;
+      stage_active              <= '0;
+      stage_bank_write          <= '0;
+      stage_partial_write       <= '0;
+      stage_vector_write        <= '0;
     end else begin
+      stage_active[2]           <= entry_active;
+      stage_bank_write[2]       <= entry_active & decode_bank_write;
+      stage_partial_write[2]    <= entry_active & decode_partial_write;
+      stage_vector_write[2]     <= entry_active & decode_vector_write;
       stage_active[11:3]        <= stage_active[10:2];
       stage_bank_write[3]       <= stage_bank_write[2] & write_allowed;
       stage_bank_write[11:4]    <= stage_bank_write[10:3];
@@ -794,37 +889,22 @@ module nsv_lane
   end
 
   always_ff @(posedge lane_clk) begin
+    stage_entry[2]          <= entry_a;
+    stage_partial_index[2]  <= entry_b;
+    stage_vector_region[2]  <= decode_vector_write_region;
+    stage_vector_index[2]   <= decode_vector_write_index;
+    stage_raw_write[2]      <= decode_raw_write;
+    stage_addend_factor[2]  <= entry_active & decode_addend_factor;
+    stage_addend_partial[2] <= entry_active & decode_addend_partial;
     for (int stage = 3; stage <= 11; stage++) begin
       stage_entry[stage]         <= stage_entry[stage-1];
       stage_partial_index[stage] <= stage_partial_index[stage-1];
       stage_vector_region[stage] <= stage_vector_region[stage-1];
       stage_vector_index[stage]  <= stage_vector_index[stage-1];
-      stage_raw_write[stage]    <= stage_raw_write[stage-1];
+      stage_raw_write[stage]     <= stage_raw_write[stage-1];
     end
-  end
-
-  // The factor as read travels beside the FMA for PUBSCALE, which writes it
-  // to XR as a move while the FMA forms F x R.
-  function automatic logic [31:0] moved(input logic [31:0] value);
-    logic [31:0] result;
-    result = value;
-    if (value[30:23] == 8'h00) begin
-      result = {value[31], 31'h0};
-    end
-    if ((value[30:23] == 8'hff) && (value[22:0] != 23'h0)) begin
-      result = FLOAT_QUIET_NAN;
-    end
-    return result;
-  endfunction
-
-  logic [31:0] raw_factor [3:11];
-
-  always_ff @(posedge lane_clk) begin
-    raw_factor[3] <= operand_a;
-    for (int stage = 4; stage <= 10; stage++) begin
-      raw_factor[stage] <= raw_factor[stage-1];
-    end
-    raw_factor[11] <= moved(raw_factor[10]);
+    stage_addend_factor[4:3]  <= stage_addend_factor[3:2];
+    stage_addend_partial[4:3] <= stage_addend_partial[3:2];
   end
 
   // ---- Stage 11: write ----------------------------------------------------
@@ -847,7 +927,7 @@ module nsv_lane
   assign vector_write_enable = stage_vector_write[11];
   assign vector_write_region = stage_vector_region[11];
   assign vector_write_index  = stage_vector_index[11];
-  assign vector_write_data   = stage_raw_write[11] ? raw_factor[11] : fma_result;
+  assign vector_write_data   = stage_raw_write[11] ? factor_line[11] : fma_result;
 
   // Restored bits, cleared as an elimination section starts
   always_ff @(posedge lane_clk) begin

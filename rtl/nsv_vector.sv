@@ -117,6 +117,45 @@ module nsv_vector
     assign region_row[e] = read_element(shared_region, 5'(e), working, injection, branch, row_exchange, column_exchange, branch_conductance);
   end
 
+  // A lane write is forwarded to a read of its element in its own write
+  // cycle, the lowest lane first. The match runs beside the element
+  // multiplexer, so only the last select is added to the read path.
+  logic [LANES-1:0] write_effective;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_write_effective
+    logic [2:0] region;
+    logic [4:0] index;
+
+    assign region = vector_write_region[3*lane +: 3];
+    assign index  = vector_write_index[5*lane +: 5];
+
+    assign write_effective[lane] = vector_write_enable[lane]
+                                 & ((region == REGION_BR)
+                                 | (((region == REGION_W) | (region == REGION_XR) | (region == REGION_XC)) & (index < 5'(NODE_COUNT))));
+  end
+
+  function automatic logic [31:0] forwarded(
+    input logic [2:0]          region,
+    input logic [4:0]          index,
+    input logic [31:0]         stored,
+    input logic [LANES-1:0]    effective,
+    input logic [3*LANES-1:0]  regions,
+    input logic [5*LANES-1:0]  indices,
+    input logic [32*LANES-1:0] data
+  );
+    logic [31:0] value;
+    logic        taken;
+    logic        hit;
+    value = 32'h0;
+    taken = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      hit   = effective[lane] & (regions[3*lane +: 3] == region) & (indices[5*lane +: 5] == index) & ~taken;
+      value = value | ({32{hit}} & data[32*lane +: 32]);
+      taken = taken | hit;
+    end
+    return taken ? value : stored;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_read
     logic [2:0] region;
     logic [4:0] index;
@@ -126,8 +165,10 @@ module nsv_vector
     assign index          = vector_read_index[5*lane +: 5];
     assign exchange_index = exchange_read_index[5*lane +: 5];
 
-    assign vector_read_data[32*lane +: 32]   = (region > REGION_BG) ? 32'h0 : region_row[index];
-    assign exchange_read_data[32*lane +: 32] = node_element(column_exchange, exchange_index);
+    assign vector_read_data[32*lane +: 32]   = (region > REGION_BG) ? 32'h0
+                                             : forwarded(region, index, region_row[index], write_effective, vector_write_region, vector_write_index, vector_write_data);
+    assign exchange_read_data[32*lane +: 32] = forwarded(REGION_XC, exchange_index, node_element(column_exchange, exchange_index),
+                                                         write_effective, vector_write_region, vector_write_index, vector_write_data);
   end
 
   // Event unit port

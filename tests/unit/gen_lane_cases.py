@@ -20,7 +20,8 @@ GROUND = 31
 
 BANK_DISTANCE = 11
 PARTIAL_DISTANCE = 9
-VECTOR_DISTANCE = 10
+ADDEND_DISTANCE = 6
+VECTOR_DISTANCE = 9
 RECIPROCAL_DISTANCE = 8
 
 # Operation classes
@@ -76,12 +77,21 @@ class Lane:
         self.partial = [0] * PARTIALS
         self.restored = [0] * 64
         self.reciprocal = 0
+        self.bank_writes = {}
+        self.partial_writes = {}
         self.pending = []
         self.sequence = 0
         self.pivots = []
         self.writes = []
+        self.issued = 0
 
-    # Writes become visible to words issued at or after their cycle
+    # Factor and partial-sum writes keep their issue cycle, because a read
+    # sees them at a distance that depends on its use. Vector and R writes
+    # are seen by every use at one distance.
+    def record(self, history, target, kind, value):
+        history.setdefault(target, []).append((self.issued, value))
+        self.writes.append((self.issued + WRITE_STAGE, WRITE_KINDS[kind], target, value))
+
     def schedule(self, cycle, kind, target, value):
         self.pending.append((cycle, self.sequence, kind, target, value))
         self.sequence += 1
@@ -92,25 +102,47 @@ class Lane:
         ready = sorted(entry for entry in self.pending if entry[0] <= cycle)
         self.pending = [entry for entry in self.pending if entry[0] > cycle]
         for _, _, kind, target, value in ready:
-            if kind == "factor":
-                stamp = self.bank[target] >> 32
-                self.bank[target] = (stamp << 32) | value
-                self.restored[target] = 1
-            elif kind == "partial":
-                self.partial[target] = value
-            elif kind == "vector":
+            if kind == "vector":
                 self.vector[target // 32][target % 32] = value
             elif kind == "reciprocal":
                 self.reciprocal = value
 
+    # With the lane idle every write has landed
+    def drain(self):
+        self.settle(1 << 30)
+        for address, history in self.bank_writes.items():
+            stamp = self.bank[address] >> 32
+            self.bank[address] = (stamp << 32) | history[-1][1]
+            self.restored[address] = 1
+        for register, history in self.partial_writes.items():
+            self.partial[register] = history[-1][1]
+        self.bank_writes = {}
+        self.partial_writes = {}
+
+    def factor(self, address, cycle, distance):
+        for issue, value in reversed(self.bank_writes.get(address, ())):
+            if issue + distance <= cycle:
+                return value
+        if self.restored[address]:
+            return self.bank[address] & 0xFFFFFFFF
+        return self.bank[address] >> 32
+
+    def partial_sum(self, register, cycle, distance):
+        if register >= PARTIALS:
+            return 0
+        for issue, value in reversed(self.partial_writes.get(register, ())):
+            if issue + distance <= cycle:
+                return value
+        return self.partial[register]
+
     # An elimination section starts with every restored bit clear, and a
     # load rewrites both halves of an entry without touching its bit.
     def start(self, cycle):
-        self.settle(cycle)
+        self.drain()
         self.restored = [0] * 64
 
     def load(self, cycle, address, value):
-        self.settle(cycle)
+        self.drain()
         self.bank[address] = value
 
     def read_vector(self, region, element):
@@ -133,19 +165,21 @@ class Lane:
             return
         word_class = operation
         stamp = self.bank[a] >> 32
-        factor = self.bank[a] & 0xFFFFFFFF if self.restored[a] else stamp
+        factor = self.factor(a, cycle, BANK_DISTANCE)
+        addend_factor = self.factor(a, cycle, ADDEND_DISTANCE)
         row = self.index[a] & 31
         column = (self.index[a] >> 5) & 31
         region = aux & 7
         negate = SIGN if aux & 8 else 0
-        partial = self.partial[b]
+        partial = self.partial_sum(b, cycle, PARTIAL_DISTANCE)
+        addend = self.partial_sum(b, cycle, ADDEND_DISTANCE)
         reciprocal = self.reciprocal
 
         def factor_write(value):
-            self.schedule(cycle + BANK_DISTANCE, "factor", a, value)
+            self.record(self.bank_writes, a, "factor", value)
 
         def partial_write(value):
-            self.schedule(cycle + PARTIAL_DISTANCE, "partial", b, value)
+            self.record(self.partial_writes, b, "partial", value)
 
         def operand():
             return self.read_vector(region, a) ^ negate
@@ -161,10 +195,10 @@ class Lane:
             self.write_vector(cycle, XC, row, move(factor))
         elif word_class == FOLDROW:
             if mod < NODES and self.rep[mod] == row:
-                factor_write(fma(factor, ONE, self.read_vector(XR, column)))
+                factor_write(fma(self.read_vector(XR, column), ONE, addend_factor))
         elif word_class == FOLDCOL:
             if mod < NODES and self.rep[mod] == column:
-                factor_write(fma(factor, ONE, self.read_vector(XC, row)))
+                factor_write(fma(self.read_vector(XC, row), ONE, addend_factor))
         elif word_class == PIVOT:
             value, _ = recip(factor)
             self.pivots.append((cycle, factor, value))
@@ -179,22 +213,21 @@ class Lane:
             factor_write(fma(factor, reciprocal, NEGATIVE_ZERO))
             self.write_vector(cycle, XR, column, move(factor))
         elif word_class == UPDATE:
-            product = fma(self.read_vector(XC, row), self.read_vector(XR, column), factor, True)
-            factor_write(product)
+            factor_write(fma(self.read_vector(XC, row), self.read_vector(XR, column), addend_factor, True))
         elif word_class == PROD:
             partial_write(fma(factor, self.read_vector(XR, row), NEGATIVE_ZERO))
         elif word_class == PUPD:
-            factor_write(fma(partial, reciprocal, factor, True))
+            factor_write(fma(partial, reciprocal, addend_factor, True))
         elif word_class in (MACF, MACS):
             if word_class == MACF:
-                value = fma(factor, self.read_vector(W, column), partial, True)
+                value = fma(factor, self.read_vector(W, column), addend, True)
             else:
-                value = fma(stamp, self.read_vector(W, column), partial)
+                value = fma(stamp, self.read_vector(W, column), addend)
             partial_write(value)
             if aux & WRITE_THROUGH:
                 self.write_vector(cycle, W, row, value)
         elif word_class == FIN:
-            self.write_vector(cycle, W, row, fma(partial, factor, NEGATIVE_ZERO))
+            self.write_vector(cycle, W, row, fma(factor, partial, NEGATIVE_ZERO))
         elif word_class == VLD:
             partial_write(move(operand()))
         elif word_class == VLDREP:
@@ -202,12 +235,12 @@ class Lane:
             value = 0 if node == GROUND else self.read_vector(region, node)
             partial_write(move(value ^ negate))
         elif word_class == VADD:
-            partial_write(fma(partial, ONE, operand()))
+            partial_write(fma(operand(), ONE, addend))
         elif word_class == VADDR:
             if a < NODES and self.rep[a] == mod:
-                partial_write(fma(partial, ONE, operand()))
+                partial_write(fma(operand(), ONE, addend))
         elif word_class == VMUL:
-            partial_write(fma(partial, operand(), NEGATIVE_ZERO))
+            partial_write(fma(operand(), partial, NEGATIVE_ZERO))
         elif word_class == VST:
             if a < 32:
                 self.write_vector(cycle, region, a, move(partial))
@@ -216,8 +249,8 @@ class Lane:
                 value = 0 if self.is_cleared(a) else move(partial)
                 self.write_vector(cycle, region, a, value)
         elif word_class == PADD:
-            source = self.partial[a & 15] if (a & 15) < PARTIALS else 0
-            partial_write(fma(partial, ONE, source ^ negate))
+            source = self.partial_sum(a & 15, cycle, PARTIAL_DISTANCE)
+            partial_write(fma(source, ONE, addend, bool(aux & 8)))
 
 
 # ---- Values ---------------------------------------------------------------------
@@ -237,17 +270,18 @@ def random_value(generator, special_rate=0.05):
 # ---- Case file ------------------------------------------------------------------
 
 class Case:
-    def __init__(self, generator):
+    def __init__(self, generator, special_rate=0.05):
         self.generator = generator
-        self.bank = [(random_value(generator) << 32) | random_value(generator) for _ in range(64)]
+        self.special_rate = special_rate
+        self.bank = [(self.value() << 32) | self.value() for _ in range(64)]
         self.index = []
         for _ in range(64):
             row = generator.randrange(NODES) if generator.random() < 0.95 else generator.randrange(32)
             column = generator.randrange(NODES) if generator.random() < 0.95 else generator.randrange(32)
             self.index.append((column << 5) | row)
-        self.injection = [random_value(generator) for _ in range(NODES)]
-        self.branch = [random_value(generator) for _ in range(BRANCHES)]
-        self.conductance = [random_value(generator) for _ in range(BRANCHES)]
+        self.injection = [self.value() for _ in range(NODES)]
+        self.branch = [self.value() for _ in range(BRANCHES)]
+        self.conductance = [self.value() for _ in range(BRANCHES)]
         self.rep = []
         for node in range(NODES):
             pick = generator.random()
@@ -262,6 +296,9 @@ class Case:
         self.starts = []
         self.loads = []
         self.cycle = 0
+
+    def value(self):
+        return random_value(self.generator, self.special_rate)
 
     def word(self, word_class, a=0, b=0, mod=0, aux=0, gap=1):
         if self.words and self.cycle <= self.words[-1][0]:
@@ -311,7 +348,7 @@ class Case:
                 lane.load(cycle, *fields)
             else:
                 lane.issue(cycle, *fields)
-        lane.settle(1 << 30)
+        lane.drain()
         return lane
 
     def write(self, path):
@@ -368,6 +405,7 @@ class Case:
 def directed_case(generator):
     case = Case(generator)
     case.rep[3] = GROUND
+    prepare_forward_entries(case)
     row = case.index[13] & 31
     for entry in (14, 15):
         case.index[entry] = (case.index[entry] & ~31) | row
@@ -553,6 +591,8 @@ def directed_case(generator):
             case.word(word_class, a=a, b=b, mod=mod, aux=aux, gap=gap)
         case.wait(RECIPROCAL_DISTANCE)
 
+    forward_tests(case, generator)
+
     # Back to back words with no gap
     for step in range(40):
         word_class = generator.choice([MACF, MACS, FIN, VADD, VMUL, PADD, SCALE, UPDATE])
@@ -562,9 +602,166 @@ def directed_case(generator):
     return case
 
 
+# ---- Directed case: forward paths at distances 5 to 11 --------------------------
+
+# Entries 50 to 52 share a row and 53 to 55 a column
+SHARED_ROW = (50, 51, 52)
+SHARED_COLUMN = (53, 54, 55)
+ADDEND_ENTRY = 56
+
+
+def prepare_forward_entries(case):
+    case.index[ADDEND_ENTRY] = (9 << 5) | 4
+    for entry in SHARED_ROW:
+        case.index[entry] = (6 << 5) | 5
+    for entry in SHARED_COLUMN:
+        case.index[entry] = (7 << 5) | 8
+    for node in (4, 5, 6, 7, 8, 9):
+        case.rep[node] = node
+
+
+def forward_tests(case, generator):
+    # Partial sum as the addend, producer 5 to 9 cycles ahead
+    for word_class in ADDEND_READERS:
+        for distance in range(ADDEND_DISTANCE - 1, PARTIAL_DISTANCE + 1):
+            case.word(VLD, a=generator.randrange(NODES), b=6, aux=INJ | (generator.getrandbits(1) << 3))
+            case.wait(distance - 1)
+            a = generator.randrange(NODES) if word_class != PADD else 7
+            mod = case.rep[a] if word_class == VADDR else 0
+            aux = generator.choice([W, INJ, XR, BR | 8]) if word_class != PADD else generator.choice([0, 8])
+            if word_class in (MACF, MACS):
+                a = generator.randrange(64)
+                aux = generator.choice([0, WRITE_THROUGH])
+            case.word(word_class, a=a, b=6, mod=mod, aux=aux)
+            case.wait(PARTIAL_DISTANCE)
+
+    # Two writes of one partial sum around the consumer's distance
+    for first in range(ADDEND_DISTANCE - 2, PARTIAL_DISTANCE + 1):
+        case.word(VLD, a=generator.randrange(NODES), b=6, aux=INJ)
+        case.word(VLD, a=generator.randrange(NODES), b=6, aux=W, gap=first - 1)
+        case.word(VADD, a=generator.randrange(NODES), b=6, aux=XR)
+        case.wait(PARTIAL_DISTANCE)
+
+    # Factor as the addend, producer 5 to 11 cycles ahead, plain and ELIM
+    producers = [SETR, RESTORE, SCALE, UPDATE, PUPD, FOLDROW]
+    for operation in FACTOR_ADDEND_READERS:
+        for distance in range(ADDEND_DISTANCE - 1, BANK_DISTANCE + 1):
+            producer = generator.choice(producers)
+            mod = fold_node(generator, case, producer, ADDEND_ENTRY, 0)
+            case.word(producer, a=ADDEND_ENTRY, b=1, mod=mod)
+            case.wait(distance - 1)
+            word_class, b = (ELIM, elim_code(operation)) if operation != PUPD and generator.random() < 0.5 else (operation, 1)
+            mod = fold_node(generator, case, operation, ADDEND_ENTRY, 0)
+            case.word(word_class, a=ADDEND_ENTRY, b=b, mod=mod)
+            case.wait(BANK_DISTANCE)
+
+    # A write in every cycle before the consumer, which takes the one six back
+    for gap in range(ADDEND_DISTANCE - 1, BANK_DISTANCE + 1):
+        for _ in range(7):
+            producer = generator.choice(producers)
+            case.word(producer, a=ADDEND_ENTRY, b=1, mod=fold_node(generator, case, producer, ADDEND_ENTRY, 0))
+        case.wait(gap - 1)
+        operation = generator.choice(FACTOR_ADDEND_READERS)
+        case.word(operation, a=ADDEND_ENTRY, b=1, mod=fold_node(generator, case, operation, ADDEND_ENTRY, 0))
+        case.wait(BANK_DISTANCE)
+
+    # PUBSCALE reads its factor at the bank distance, past the forward path
+    for distance in range(ADDEND_DISTANCE - 1, BANK_DISTANCE + 1):
+        producer = generator.choice(producers)
+        case.word(producer, a=ADDEND_ENTRY, b=1, mod=fold_node(generator, case, producer, ADDEND_ENTRY, 0))
+        case.wait(distance - 1)
+        case.word(ELIM, a=ADDEND_ENTRY, b=elim_code(PUBSCALE))
+        case.wait(BANK_DISTANCE)
+
+    # A suppressed fold is no producer
+    for distance in range(ADDEND_DISTANCE, BANK_DISTANCE):
+        others = [n for n in range(NODES) if case.rep[n] != case.index[ADDEND_ENTRY] & 31]
+        case.word(FOLDROW, a=ADDEND_ENTRY, mod=others[0])
+        case.wait(distance - 1)
+        case.word(UPDATE, a=ADDEND_ENTRY)
+        case.wait(BANK_DISTANCE)
+
+    # After a section start the forwarded factor wins over the stamp
+    case.start()
+    for distance in range(ADDEND_DISTANCE - 1, BANK_DISTANCE + 1):
+        entry = 57 + distance % 7
+        case.word(SETR, a=entry)
+        case.wait(distance - 1)
+        case.word(ELIM, a=entry, b=elim_code(UPDATE))
+        case.word(PUBROW, a=entry)
+        case.wait(BANK_DISTANCE)
+
+    # Partial sum as a multiplicand, producer 8 to 10 cycles ahead
+    for word_class in PARTIAL_READERS:
+        for distance in range(PARTIAL_DISTANCE - 1, PARTIAL_DISTANCE + 2):
+            case.word(VLD, a=generator.randrange(NODES), b=4, aux=XC)
+            case.wait(distance - 1)
+            if word_class == PADD:
+                case.word(PADD, a=4, b=5, aux=generator.choice([0, 8]))
+            elif word_class in (VST, VSTC):
+                case.word(word_class, a=generator.randrange(NODES), b=4, aux=BR)
+            else:
+                case.word(word_class, a=generator.randrange(64), b=4, aux=generator.choice([W, XR, BR]))
+            case.wait(PARTIAL_DISTANCE)
+    case.wait(VECTOR_DISTANCE)
+
+    # Vector elements, producer 8 to 10 cycles ahead, through both read ports
+    row = case.index[SHARED_ROW[0]] & 31
+    column = (case.index[SHARED_COLUMN[0]] >> 5) & 31
+    for distance in range(VECTOR_DISTANCE - 1, VECTOR_DISTANCE + 2):
+        readers = [
+            (PUBCOL, SHARED_ROW[0], UPDATE, SHARED_ROW[1], 0),
+            (SCALE, SHARED_ROW[0], FOLDCOL, SHARED_ROW[2], 0),
+            (PUBROW, SHARED_COLUMN[0], UPDATE, SHARED_COLUMN[1], 0),
+            (PUBSCALE, SHARED_COLUMN[0], FOLDROW, SHARED_COLUMN[2], 0),
+            (PUBROW, SHARED_COLUMN[0], VLD, column, XR | 8),
+            (PUBCOL, SHARED_ROW[0], VADD, row, XC),
+            (VST, 11, VMUL, 11, W),
+            (VST, 30, VLD, 30, BR),
+            (MACS, SHARED_ROW[1], VLD, case.index[SHARED_ROW[1]] & 31, W),
+            (FIN, SHARED_ROW[2], VADD, case.index[SHARED_ROW[2]] & 31, W),
+        ]
+        for producer, producer_a, reader, reader_a, reader_aux in readers:
+            producer_class, producer_b = encode(generator, producer, 2)
+            producer_aux = W if producer == VST and reader_a == 11 else BR if producer == VST else WRITE_THROUGH
+            case.word(producer_class, a=producer_a, b=producer_b, aux=producer_aux)
+            case.wait(distance - 1)
+            reader_class, reader_b = encode(generator, reader, 3)
+            mod = fold_node(generator, case, reader, reader_a, 0) if reader in (FOLDROW, FOLDCOL) else 0
+            case.word(reader_class, a=reader_a, b=reader_b, mod=mod, aux=reader_aux)
+            case.wait(BANK_DISTANCE)
+
+    # Dependent additions at one every six cycles
+    case.word(VLD, a=2, b=8, aux=INJ)
+    case.word(VLD, a=3, b=9, aux=INJ)
+    case.word(VLD, a=4, b=10, aux=INJ)
+    case.wait(PARTIAL_DISTANCE)
+    chains = [
+        (VADD, lambda: dict(a=generator.randrange(NODES), b=8, aux=generator.choice([INJ, W, XR | 8]))),
+        (MACF, lambda: dict(a=generator.randrange(64), b=9, aux=generator.choice([0, WRITE_THROUGH]))),
+        (MACS, lambda: dict(a=generator.randrange(64), b=9, aux=generator.choice([0, WRITE_THROUGH]))),
+        (PADD, lambda: dict(a=generator.choice([8, 9]), b=10, aux=generator.choice([0, 8]))),
+        (VADDR, lambda: dict(a=5, b=8, mod=case.rep[5], aux=INJ)),
+    ]
+    for word_class, fields in chains:
+        for _ in range(12):
+            case.word(word_class, gap=ADDEND_DISTANCE, **fields())
+        case.wait(PARTIAL_DISTANCE)
+    for _ in range(24):
+        operation = generator.choice(FACTOR_ADDEND_READERS)
+        word_class, b = encode(generator, operation, 2) if operation != PUPD else (PUPD, 8)
+        mod = fold_node(generator, case, operation, ADDEND_ENTRY, 0)
+        case.word(word_class, a=ADDEND_ENTRY, b=b, mod=mod, gap=ADDEND_DISTANCE)
+    case.wait(BANK_DISTANCE)
+    case.word(PUBROW, a=ADDEND_ENTRY)
+    case.wait(VECTOR_DISTANCE)
+
+
 # ---- Random case ----------------------------------------------------------------
 
-PARTIAL_READERS = [PUPD, MACF, MACS, FIN, VADD, VMUL, VST, PADD]
+PARTIAL_READERS = [PUPD, FIN, VMUL, VST, VSTC, PADD]
+ADDEND_READERS = [MACF, MACS, VADD, VADDR, PADD]
+FACTOR_ADDEND_READERS = [UPDATE, FOLDROW, FOLDCOL, PUPD]
 PARTIAL_WRITERS = (PROD, MACF, MACS, VLD, VLDREP, VADD, VADDR, VMUL, PADD)
 BANK_READERS = [RESTORE, PUBROW, PUBCOL, FOLDROW, FOLDCOL, SCALE, UPDATE, PROD, MACF, FIN, PUBSCALE, PIVOT]
 BANK_WRITERS = (RESTORE, SETR, SCALE, UPDATE, PUPD, PUBSCALE, CLEAR, FOLDROW, FOLDCOL)
@@ -586,6 +783,34 @@ def vector_target(case, operation, a, aux):
     return None
 
 
+# Node that makes a fold's predicate true for entry a, when there is one
+def fold_node(generator, case, operation, a, mod):
+    node = (case.index[a] >> (5 if operation == FOLDCOL else 0)) & 31
+    candidates = [n for n in range(NODES) if case.rep[n] == node]
+    return generator.choice(candidates) if candidates else mod
+
+
+# A reader of a vector element, through the general port or the exchange port
+def vector_consumer(generator, case, target, b, mod, aux):
+    region, element = target
+    entries = []
+    if region == XC:
+        entries = [(operation, a) for a in range(64) if case.index[a] & 31 == element
+                   for operation in (UPDATE, FOLDCOL)]
+    elif region == XR:
+        entries = [(operation, a) for a in range(64) if (case.index[a] >> 5) & 31 == element
+                   for operation in (UPDATE, FOLDROW)]
+        entries += [(PROD, a) for a in range(64) if case.index[a] & 31 == element]
+    if entries and generator.random() < 0.5:
+        operation, a = generator.choice(entries)
+        word_class, b = encode(generator, operation, b)
+        if operation in (FOLDROW, FOLDCOL):
+            mod = fold_node(generator, case, operation, a, mod)
+        return word_class, a, b, mod, aux
+    word_class = generator.choice([VLD, VADD, VMUL])
+    return word_class, element, b, mod, region | (generator.getrandbits(1) << 3)
+
+
 # Class and b of a word for an operation, ELIM words for half of the
 # elimination operations
 def encode(generator, operation, b):
@@ -594,14 +819,22 @@ def encode(generator, operation, b):
     return operation, b
 
 
-def random_case(generator, count):
-    case = Case(generator)
+# Special values spread as NaN through chains of dependent words, which
+# then hide a wrong operand. Half of the random cases have none, and no
+# CLEAR, whose zeros make infinite pivots.
+def random_case(generator, count, special_rate=0.05):
+    case = Case(generator, special_rate)
+    classes = list(range(1, 25)) * 4 + list(range(32))
+    elimination = list(range(len(ELIM_OPERATIONS)))
+    if special_rate == 0:
+        classes = [word_class for word_class in classes if word_class != CLEAR]
+        elimination.remove(elim_code(CLEAR))
     case.start()
     case.prologue()
     last_pivot = -100
     producers = []
     for _ in range(count):
-        word_class = generator.choice(list(range(1, 25)) * 4 + list(range(32)))
+        word_class = generator.choice(classes)
 
         # Few registers and entries, so that words often depend on each other
         pick = generator.random()
@@ -612,7 +845,7 @@ def random_case(generator, count):
         else:
             b = generator.randrange(16)
         if word_class == ELIM:
-            b = generator.randrange(len(ELIM_OPERATIONS)) if generator.random() < 0.9 else generator.randrange(16)
+            b = generator.choice(elimination) if generator.random() < 0.9 else generator.randrange(11, 16)
         if word_class == PADD and generator.random() < 0.7:
             a = generator.randrange(3)
         elif generator.random() < 0.3:
@@ -623,26 +856,38 @@ def random_case(generator, count):
         aux = generator.randrange(16)
         gap = generator.choice([1, 1, 1, 1, 2, 3, 5, 8, 9, 10, 11, 12])
 
-        # A consumer placed one cycle before, at or after the visibility distance
+        # A consumer placed around the distance of the path it reads through
         if producers and generator.random() < 0.3:
             producer_cycle, producer_operation, producer_a, producer_b, producer_aux = generator.choice(producers[-6:])
             target = vector_target(case, producer_operation, producer_a, producer_aux)
-            if target is not None and generator.random() < 0.5:
+            pick = generator.random()
+            if target is not None and pick < 0.4:
                 distance = generator.choice([VECTOR_DISTANCE - 1, VECTOR_DISTANCE, VECTOR_DISTANCE + 1])
-                word_class = generator.choice([VLD, VADD, VMUL])
-                a = target[1]
-                aux = target[0] | (generator.getrandbits(1) << 3)
-            elif producer_operation in PARTIAL_WRITERS:
+                word_class, a, b, mod, aux = vector_consumer(generator, case, target, b, mod, aux)
+            elif producer_operation in PARTIAL_WRITERS and pick < 0.7:
                 distance = generator.choice([PARTIAL_DISTANCE - 1, PARTIAL_DISTANCE, PARTIAL_DISTANCE + 1])
                 word_class = generator.choice(PARTIAL_READERS)
                 if word_class == PADD and generator.random() < 0.5:
                     a = producer_b
                 else:
                     b = producer_b
-            else:
+            elif producer_operation in PARTIAL_WRITERS:
+                distance = generator.randrange(ADDEND_DISTANCE - 1, PARTIAL_DISTANCE + 1)
+                word_class = generator.choice(ADDEND_READERS)
+                b = producer_b
+                if word_class == VADDR and generator.random() < 0.7:
+                    mod = case.rep[a] if a < NODES else GROUND
+            elif pick < 0.6:
                 distance = generator.choice([BANK_DISTANCE - 1, BANK_DISTANCE, BANK_DISTANCE + 1])
                 word_class, b = encode(generator, generator.choice(BANK_READERS), b)
                 a = producer_a
+            else:
+                distance = generator.randrange(ADDEND_DISTANCE - 1, BANK_DISTANCE + 2)
+                operation = generator.choice(FACTOR_ADDEND_READERS + [PUBSCALE])
+                word_class, b = encode(generator, operation, b)
+                a = producer_a
+                if operation in (FOLDROW, FOLDCOL) and generator.random() < 0.7:
+                    mod = fold_node(generator, case, operation, a, mod)
             if producer_cycle + distance >= case.cycle:
                 case.cycle = producer_cycle + distance
                 gap = 1
@@ -664,7 +909,7 @@ def random_case(generator, count):
                 case.start()
                 case.wait(generator.randrange(4))
             for _ in range(generator.randrange(1, 4)):
-                case.load(generator.randrange(64), (random_value(generator) << 32) | random_value(generator))
+                case.load(generator.randrange(64), (case.value() << 32) | case.value())
     case.wait(BANK_DISTANCE)
     return case
 
@@ -678,7 +923,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     directed_case(random.Random(1)).write(os.path.join(arguments.out, "directed.txt"))
     for seed in range(arguments.random):
-        case = random_case(random.Random(100 + seed), arguments.words)
+        case = random_case(random.Random(100 + seed), arguments.words, 0.05 if seed % 2 else 0.0)
         case.write(os.path.join(arguments.out, f"random_{seed}.txt"))
 
 

@@ -512,6 +512,23 @@ module lane_tb;
     issue_b = 4'd15;
   endtask
 
+  // A bench write that the vector must ignore, read in its own cycle
+  task automatic ignored_write(input logic [2:0] region, input logic [4:0] index);
+    bench_write_enable = 1'b1;
+    bench_write_region = region;
+    bench_write_index = index;
+    bench_write_data = 32'hdeadbeef;
+    bench_read_region = region;
+    bench_read_index = index;
+    bench_exchange_index = index;
+    #1;
+    check($sformatf("ignored write read %0d[%0d]", region, index), {32'h0, vector_read_data[31:0]}, {32'h0, expected_element(int'(region), int'(index))});
+    check($sformatf("ignored write exchange [%0d]", index), {32'h0, exchange_read_data[31:0]}, {32'h0, expected_element(4, int'(index))});
+    @(negedge clk);
+    bench_write_enable = 1'b0;
+    bench_read_region = REGION_NONE;
+  endtask
+
   // Vector port rules that need a second writer
   task automatic vector_port_tests();
     logic [31:0] stored;
@@ -554,25 +571,62 @@ module lane_tb;
     expect_vector[3][7] = stored;
     expect_vector[3][8] = 32'h3c003c00;
 
-    // Read-only regions, codes 6 and 7, and indices beyond a region ignore lane writes
-    bench_write_enable = 1'b1;
-    bench_write_region = REGION_INJ;
-    bench_write_index = 5'd0;
-    bench_write_data = 32'hdeadbeef;
-    @(negedge clk);
-    bench_write_region = REGION_BG;
-    @(negedge clk);
-    bench_write_region = 3'd6;
-    @(negedge clk);
-    bench_write_region = REGION_W;
-    bench_write_index = 5'd24;
-    @(negedge clk);
-    bench_write_region = REGION_XC;
-    bench_write_index = 5'd31;
-    @(negedge clk);
-    bench_write_enable = 1'b0;
+    // Read-only regions, codes 6 and 7, and indices beyond a region ignore
+    // lane writes, and a read in the same cycle is not forwarded
+    ignored_write(REGION_INJ, 5'd0);
+    ignored_write(REGION_BG, 5'd0);
+    ignored_write(3'd6, 5'd0);
+    ignored_write(REGION_W, 5'd24);
+    ignored_write(REGION_XC, 5'd31);
     repeat (12) @(negedge clk);
     check_vector("ports");
+
+    // In its write cycle a lane write reaches the bench's read and exchange
+    // ports, and a bench write with the lane's on XC[10] wins there
+    issue_word(CLASS_VST, {1'b0, REGION_BR}, 6'd9, 4'd0);
+    repeat (10) @(negedge clk);
+    bench_read_region = REGION_BR;
+    bench_read_index = 5'd9;
+    #1;
+    check("forward lane write", {63'h0, lane_write_enable}, 64'h1);
+    check("forward to the read port", {32'h0, vector_read_data[31:0]}, {32'h0, stored});
+    @(negedge clk);
+    bench_read_region = REGION_NONE;
+    expect_vector[2][9] = stored;
+    issue_word(CLASS_VST, {1'b0, REGION_XC}, 6'd10, 4'd0);
+    repeat (10) @(negedge clk);
+    bench_exchange_index = 5'd10;
+    #1;
+    check("forward to the exchange port", {32'h0, exchange_read_data[31:0]}, {32'h0, stored});
+    bench_write_enable = 1'b1;
+    bench_write_region = REGION_XC;
+    bench_write_index = 5'd10;
+    bench_write_data = 32'h40a00000;
+    #1;
+    check("forward lowest port to the exchange port", {32'h0, exchange_read_data[31:0]}, 64'h40a00000);
+    @(negedge clk);
+    bench_write_enable = 1'b0;
+    expect_vector[4][10] = 32'h40a00000;
+
+    // The lane reads XR[12] in the cycle in which the bench and the lane
+    // itself write it, and takes the bench's value
+    issue_word(CLASS_VST, {1'b0, REGION_XR}, 6'd12, 4'd0);
+    repeat (8) @(negedge clk);
+    issue_word(CLASS_VLD, {1'b0, REGION_XR}, 6'd12, 4'd1);
+    @(negedge clk);
+    check("lane write with the forwarded read", {63'h0, lane_write_enable}, 64'h1);
+    bench_write_enable = 1'b1;
+    bench_write_region = REGION_XR;
+    bench_write_index = 5'd12;
+    bench_write_data = 32'hc1230000;
+    @(negedge clk);
+    bench_write_enable = 1'b0;
+    repeat (8) @(negedge clk);
+    issue_word(CLASS_VST, {1'b0, REGION_BR}, 6'd13, 4'd1);
+    repeat (12) @(negedge clk);
+    expect_vector[3][12] = 32'hc1230000;
+    expect_vector[2][13] = 32'hc1230000;
+    check_vector("forward");
 
     // Arrival flags and the zero fill of a short packet
     arrival_clear = 1'b1;

@@ -64,8 +64,12 @@ module tb_nsv_fma;
 
   // ---- Stimulus and check -------------------------------------------------
 
-  // Each enabled edge moves one entry along the expected pipeline. With the
-  // enable low the result must hold, and the inputs carry noise.
+  // Each enabled edge moves one entry along the expected pipeline. The
+  // addend of an entry is presented three enabled edges after its
+  // multiplicands. With the enable low the result must hold, and the inputs
+  // carry noise.
+  localparam int ADDEND_DELAY = 3;
+
   int          expected_index [$];
   int          checked;
   int          mismatches;
@@ -107,10 +111,18 @@ module tb_nsv_fma;
       @(negedge clk);
       held_result = result;
       enable = ($urandom_range(99) < 85);
+
+      // Addend of the entry three enabled edges back
+      index = -1;
+      if (enable && expected_index.size() >= ADDEND_DELAY) begin
+        index = expected_index[expected_index.size() - ADDEND_DELAY];
+      end
+      operand_c = (index >= 0) ? vector_c[index] : $urandom();
+
+      // Multiplicands of the next entry
       if (enable && issued < vector_a.size()) begin
         operand_a = vector_a[issued];
         operand_b = vector_b[issued];
-        operand_c = vector_c[issued];
         negate = vector_negate[issued];
         expected_index.push_back(issued);
         issued++;
@@ -118,7 +130,6 @@ module tb_nsv_fma;
       end else begin
         operand_a = $urandom();
         operand_b = $urandom();
-        operand_c = $urandom();
         negate = 1'($urandom_range(1));
         if (enable) begin
           expected_index.push_back(-1);
