@@ -67,11 +67,11 @@ An operation names a region by a 3-bit code and an element by an index.
    6, 7  none    0         Read as +0, writes are ignored
    ====  ======  ========  ==========================================
 
-An index beyond a region's size reads as +0, and a write to it is ignored.
-In one cycle every lane that reads the vector through its general port reads
-the same region, because the class and ``aux`` of the word fix it (in an ELIM
-word that region is XR). The vector unit selects the region once for all
-lanes.
+An index beyond a region's size reads as +0. A lane write to such an index,
+or into INJ, BG or regions 6 and 7, is ignored. In one cycle every lane that
+reads the vector through its general port reads the same region, because the
+class and ``aux`` of the word fix it (in an ELIM word that region is XR). The
+vector unit selects the region once for all lanes.
 When several lanes write one element in the same cycle, the lowest lane wins.
 The host compiler never relies on either rule.
 
@@ -178,7 +178,8 @@ writes nothing.
 
 In an ELIM word each slot names its own operation in ``b``, so that the
 operations of elimination, none of which uses a partial sum, share a word.
-``mod`` serves the FOLDROW and FOLDCOL slots of the word.
+``mod`` serves the FOLDROW and FOLDCOL slots of the word, and ``aux`` is
+ignored.
 
 .. table:: Operations of an ELIM slot
 
@@ -199,19 +200,33 @@ operations of elimination, none of which uses a partial sum, share a word.
    15  -         Idle (11 to 14 are idle too)
    ==  ========  ==========================================================
 
-MACF and MACS with ``aux[0]`` set also write their result into W[r], so the
-last term of a row sum can end a level of substitution without a FIN or VST.
+PUBSCALE reads F once and takes both of its results from that value.
+
+MACF and MACS with ``aux[0]`` set also write their result into W[r] at the
+vector distance (section 6), so the last term of a row sum can end a level
+of substitution without a FIN or VST. Each slot of such a word writes the
+row of its own entry. Both classes ignore the other ``aux`` bits.
 
 Each lane keeps a restored bit for each entry. Every bit is cleared when an
-elimination section starts, and the write of an entry's factor sets it. A read
-of F whose bit is clear returns S instead. A factor is therefore restored from
-its stamp when the elimination first touches it, with no RESTORE operation.
+elimination section starts, and the write of an entry's factor sets it when
+the write takes effect, 11 cycles after the issue. A read of F returns the
+newest write of the running section that is visible to it at its distance
+(section 6). When there is none, it returns F if the bit is set and S if it is
+clear. A factor is therefore restored from its stamp when the elimination
+first touches it, with no RESTORE operation. FOLDROW, FOLDCOL and CLEAR with a
+false condition write nothing and leave the bit clear. A bank load beat writes
+the factor and sets the bit, but the load clears ``factors_valid``, so the
+next step eliminates again and no read can observe the loaded factor. The host
+can therefore load any factor value.
 
-At most one slot of a PIVOT word may be active, and a PIVOT may not issue
-while the reciprocal of an earlier one is still in flight. In a FOLDROW or
-FOLDCOL word ``mod`` is the node being folded, and in a VADDR word it is the
-node that receives. FIN, SCALE and the exchange writes use the entry's own
-row or column as the vector index.
+A word carries at most one PIVOT, either as the one active slot of a PIVOT
+word or as one slot of an ELIM word whose other slots hold other elimination
+operations. A PIVOT issues at least 8 cycles (R + 1) after the previous PIVOT,
+so that no reciprocal is in flight when it issues. The engine's behavior is
+undefined for a schedule that breaks either rule, and the reference model
+rejects it. In a FOLDROW or FOLDCOL word ``mod`` is the node being folded, and
+in a VADDR word it is the node that receives. FIN, SCALE and the exchange
+writes use the entry's own row or column as the vector index.
 
 6. Timing
 =========
@@ -271,10 +286,17 @@ reference model (``LANE_LATENCY``, ``REGISTER_DISTANCE``, ``VECTOR_DISTANCE``,
 
 The sequencer issues one word a cycle. A NOP word holds the issue for
 ``{aux, mod}`` further cycles. A word whose active slots read INJ (classes
-16 to 20 with region 1) waits until every injection it reads has arrived.
-A section of the schedule, ``[start, end)``, ends when its last word has
-issued and every lane has written its last result, which is 11 cycles after
-that issue.
+16 to 20 with region 1) waits until every injection it reads has arrived
+(section 8.3). The wait covers INJ[a] of every active slot, a VADDR slot
+whatever its condition, and INJ[rep[a]] of a VLDREP slot unless rep[a] is
+ground. An index of 24 or more never waits. A read of an injection that the
+source packet does not write would wait for ever, so a schedule must not
+contain one.
+
+A section of the schedule, ``[start, end)``, ends when its last word with an
+active slot has issued and every lane has written its last result, which is
+11 cycles after that issue. A NOP word after that word extends the section by
+its own length.
 
 7. Node map
 ===========
@@ -318,6 +340,8 @@ An island is a set of nodes joined by conductances alone. The host computes
 the islands once from the circuit and numbers them 0 to 30, and gives
 island 31 to every node that reaches ground through conductance. Unused node
 words (n of N or more) must hold island 31.
+
+The node field of a ground endpoint holds 0.
 
 Device k is closed when ``(gate_enable and gate[gate_index]) or (diode and
 diode_on[k])``.
@@ -376,20 +400,24 @@ when no tree device remains.
    substitution, the propagation of representatives' voltages into W for
    every node, the residual of every device endpoint into XR
    (``XR[n] = sum of S(n, j) x W[j] - INJ[n]``), and the listed branch
-   currents into BR.
+   currents into BR. Step 5 reads the residual of a node only while the node
+   is merged.
 5. Device currents: the event unit sets ``Q[n] = XR[n]`` and processes the
    peeling order. For each entry (k, n, m) the current of device k flowing
    into n's side is ``Q[n]``, and when m is not ground
-   ``Q[m] := Q[m] + Q[n]``, one rounding each, in order. The current of
-   device k is reported from node a to node b: ``Q[n]`` when n is b, and
-   ``-Q[n]`` when n is a. Open devices and closed devices outside the tree
-   carry +0. Each device with ``output_enable`` writes its current into
+   ``Q[m] := Q[m] + Q[n]``, in order. Each addition is one FMA with 1.0 and
+   one rounding under the rules of section 3. The current of device k is
+   reported from node a to node b: ``Q[n]`` when n is b, and ``-Q[n]`` when
+   n is a. The negation flips the sign bit, except that a NaN gives
+   0x7fc00000. Open devices and closed devices outside the tree carry +0.
+   Each device with ``output_enable`` writes its current into
    ``BR[output_slot]``.
 6. Diode test, devices 0 to D-1 in order: for a closed device t is its
    current in the diode's forward direction, and for an open one t is
-   ``W[anode] - W[cathode]`` (ground reads +0), rounded once. A conducting
-   diode turns off when t is negative and non-zero. A blocking diode turns
-   on when t is positive and non-zero. A NaN leaves the state unchanged.
+   ``W[anode] - W[cathode]`` (ground reads +0), formed as one FMA. A
+   conducting diode turns off when t is negative and non-zero. A blocking
+   diode turns on when t is positive and non-zero. A NaN leaves the state
+   unchanged.
 7. When the new diode states change the closed vector against the factored
    state, a map update, elimination and solve follow (steps 3 to 6) once. A
    change after that second solve sets the step's overrun mark, and the new
@@ -417,7 +445,35 @@ step until an elimination section ends with none.
 
 All arrival flags are cleared when a gate beat is accepted. Beat k of the
 source packet writes INJ[2k] from bits 31:0 and INJ[2k+1] from bits 63:32 and
-sets their flags. A packet shorter than ``ceil(N/2)`` beats sets the missing
-injections to +0, sets their flags and sets the ``source_short`` status bit.
-Beats after the first ``ceil(N/2)`` and before ``source_tlast`` are accepted
-and ignored.
+sets their flags. When the beats follow the gate beat without gaps, beat k
+is accepted in cycle 1 + k of the step (the gate beat is cycle 0), and a
+word that reads INJ[2k] or INJ[2k+1] can issue from cycle 2 + k. A packet
+shorter than ``ceil(N/2)`` beats sets the missing injections to +0, sets
+their flags and sets the ``source_short`` status bit. Beats after the first
+``ceil(N/2)`` and before ``source_tlast`` are accepted and ignored.
+
+8.4 Step timing
+---------------
+
+The cycles of a step are counted from the gate beat (cycle 0) to the cycle
+in which the last solution beat is accepted, with the source beats following
+without gaps and ``solution_tready`` high. The phases outside the sections
+take the cycles below, D being the device count.
+
+.. table:: Control phases of a step
+
+   ===================  ==========================================================
+   Phase                Cycles
+   ===================  ==========================================================
+   Event check          2
+   Map update           3 + D, one device a cycle
+   Sequencer start      2 before each section
+   Section              Issue cycles, NOP waits and injection waits included, + 11
+   Device currents      1, then one peel entry a cycle. An entry whose Q[n] has
+                        received an addition issues 3 cycles after it or later
+   Diode test           4 + D
+   Output               1 + the number of beats
+   ===================  ==========================================================
+
+The peeling order is recorded while the elimination runs and costs no
+cycles of its own.

@@ -10,9 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import circuits
 import compiler
-from compiler import RESTORE, PUBROW, FOLDROW, PIVOT, SETR, load_packets, packet, nop_word, encode_word
+from compiler import LANES, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT, SETR, load_packets, packet, nop_word, encode_word
 from engine import Engine
-from fp32 import from_float, to_float
+from fp32 import from_float, to_float, QUIET_NAN
 
 KIND_INFO, KIND_LOAD, KIND_GATE, KIND_SOURCE, KIND_EXPECTED, KIND_MARKER, KIND_END = range(7)
 
@@ -47,7 +47,7 @@ def record(kind, data, tuser=0, tlast=0):
 # ---- Runner -------------------------------------------------------------------
 
 class Runner:
-    def __init__(self, name, lanes=4, corrupt=False):
+    def __init__(self, name, lanes=LANES, corrupt=False):
         self.run = CaseRun(name, lanes)
         self.engine = Engine(lanes=lanes)
         self.corrupt = corrupt
@@ -100,7 +100,7 @@ class Runner:
 _programs = {}
 
 
-def compiled(circuit, lanes=4):
+def compiled(circuit, lanes=LANES):
     key = (circuit.name, lanes, id(circuit))
     if key not in _programs:
         _programs[key] = compiler.compile_circuit(circuit, lanes=lanes)
@@ -109,7 +109,7 @@ def compiled(circuit, lanes=4):
 
 # ---- Converter cases ----------------------------------------------------------
 
-def converter_case(name, circuit, lanes=4, corrupt=False):
+def converter_case(name, circuit, lanes=LANES, corrupt=False):
     runner = Runner(name, lanes, corrupt)
     program = compiled(circuit, lanes)
     runner.load(load_packets(program), program)
@@ -150,7 +150,7 @@ def case_sep8(corrupt=False):
 
 
 def case_lanes3(corrupt=False):
-    return converter_case("lanes3_192", circuits.lanes3(steps=24), lanes=3, corrupt=corrupt)
+    return converter_case("lanes3_192", circuits.lanes3(steps=24), corrupt=corrupt)
 
 
 # ---- Arithmetic corner cases --------------------------------------------------
@@ -163,7 +163,7 @@ def raw_bits(value):
 
 def case_arith(corrupt=False):
     circuit = circuits.arithmetic()
-    runner = Runner("arith", 4, corrupt)
+    runner = Runner("arith", corrupt=corrupt)
     program = compiled(circuit)
     runner.load(load_packets(program), program)
     for step in range(circuit.steps):
@@ -174,26 +174,30 @@ def case_arith(corrupt=False):
 
 # ---- Lane latency -------------------------------------------------------------
 
-# The elimination below is written by hand. Each FOLDROW adds XR[0] into the
-# diagonal; the last one issues 10 cycles after its producer, so with an
-# 11-cycle lane it reads the value from before the previous fold.
+# The elimination below is written by hand around the diagonal (stamp 2.0),
+# with every dependency at its distance or one cycle short of it. FOLDROW and
+# FOLDCOL take the factor as the addend 6 cycles after its write, PUBROW,
+# PUBCOL and PIVOT read it from the bank 11 cycles after, and the exchange
+# writes are seen 9 cycles after their issue. The pivot must read 20. A lane
+# that sees a write one cycle early or late gives another pivot, and so
+# another voltage.
 def latency_elimination(program, lanes):
     lane = program.analysis.lane_of[(0, 0)]
     address = program.analysis.address_of[(0, 0)]
-    chain = [(0, RESTORE, 0), (11, PUBROW, 0), (21, FOLDROW, 0), (32, FOLDROW, 0), (42, FOLDROW, 0),
-             (53, PIVOT, 0), (61, SETR, 0)]
+    chain = [(0, PUBROW), (9, FOLDROW), (15, FOLDROW), (20, PUBCOL), (29, FOLDCOL), (34, FOLDROW),
+             (44, PUBROW), (52, FOLDROW), (58, FOLDROW), (69, PIVOT), (77, SETR)]
     words, cycle = [], 0
-    for issue, cls, mod in chain:
+    for issue, cls in chain:
         if issue > cycle:
             words.append(nop_word(issue - cycle - 1))
-        words.append(encode_word(cls, mod, 0, {lane: address << 4}, lanes))
+        words.append(encode_word(cls, 0, 0, {lane: address << 4}, lanes))
         cycle = issue + 1
     return words
 
 
 def case_latency(corrupt=False):
     circuit = circuits.single_node(2.0, steps=4)
-    lanes = 4
+    lanes = LANES
     program = compiled(circuit, lanes)
     elimination = latency_elimination(program, lanes)
     solve = program.solve.words
@@ -218,10 +222,10 @@ def case_latency(corrupt=False):
 # ---- Loads mid-run ------------------------------------------------------------
 
 def case_load(corrupt=False):
-    runner = Runner("load", 4, corrupt)
+    runner = Runner("load", corrupt=corrupt)
     first = circuits.buck(steps=12)
     program = compiled(first)
-    runner.load(load_packets(program), program)
+    runner.load(load_packets(program, factor=QUIET_NAN), program)
     transient = runner.transient(first, program, 12)
 
     # stamp change: a heavier load on the same pattern
@@ -252,6 +256,25 @@ def case_load(corrupt=False):
     return runner.finish()
 
 
+# ---- Standalone classes and restores -----------------------------------------
+
+# The compiler writes the elimination in ELIM words and relies on the restored
+# bits. This case runs one circuit with the single-operation classes and one
+# with ELIM words, both restoring every factor, so that these forms are
+# covered too.
+def case_classes(corrupt=False):
+    runner = Runner("classes", corrupt=corrupt)
+    first = circuits.buck(steps=16)
+    program = compiler.compile_circuit(first, standalone=True, restoring=True)
+    runner.load(load_packets(program), program)
+    runner.transient(first, program, 16)
+    second = circuits.rectifier(steps=24)
+    program = compiler.compile_circuit(second, restoring=True)
+    runner.load(load_packets(program), program)
+    runner.transient(second, program, 24)
+    return runner.finish()
+
+
 CASES = {
     "workload": case_workload,
     "rectifier": case_rectifier,
@@ -265,7 +288,9 @@ CASES = {
     "arith": case_arith,
     "latency": case_latency,
     "load": case_load,
+    "classes": case_classes,
 }
+CASES.update(__import__("cases_extra").extra_cases(Runner, compiled, writing=__name__ == "__main__"))
 
 
 # ---- Files --------------------------------------------------------------------
@@ -279,9 +304,9 @@ Testbench case files
 ====================
 
 The ``.hex`` files in this folder are generated by ``model/cases.py`` from the
-reference model and must not be edited by hand. Rebuild them with
-``make cases``, which runs ``python3 model/cases.py --out tests/cases``. The
-record format is given in Logone-NSV Solver Engine: Testbench, section 1.
+reference model for three lanes and must not be edited by hand. Rebuild them
+with ``python3 model/cases.py --out tests/cases``. The record format is given
+in Logone-NSV Solver Engine: Testbench, section 1.
 
 .. table:: Cases
 

@@ -195,7 +195,7 @@ def diode_states(circuit, result, voltages, currents, voltage_scale, limit):
 # ---- Main ---------------------------------------------------------------------
 
 SKIPPED = {"arith": "arithmetic corner cases, checked bit by bit only",
-           "latency": "hand-written elimination that reads a stale factor on purpose"}
+           "latency": "hand-written elimination that folds the diagonal into a pivot of its own"}
 
 
 def main():

@@ -258,7 +258,7 @@ def folds(steps=64, seed=5):
     patterns = [0x000, 0x009, 0x006, 0x031, 0x071, 0x0F1, 0x1B1, 0x3B1, 0x001, 0x100, 0x2C9, 0x3FF]
     patterns += [int(value) for value in rng.integers(0, 1 << 10, steps // 4)]
     circuit.gates = lambda step: patterns[(step // 3) % len(patterns)]
-    circuit.order = [series, tail, loop, middle, left, right, supply]
+    circuit.order = [middle, right, series, loop, left, tail, supply]
     circuit.steps = steps
     return circuit
 
@@ -281,7 +281,7 @@ def overrun(steps=40):
 
 # ---- Worst legal patterns -----------------------------------------------------
 
-def separator(name, leaf_count, separator_count, degrees, excluded=0, seed=1, steps=24):
+def separator(name, leaf_count, separator_count, degrees, excluded=0, seed=1, steps=24, diode_phase=0.0):
     circuit = Circuit(name, leaf_count + separator_count)
     rng = np.random.default_rng(seed)
     first = leaf_count
@@ -301,8 +301,12 @@ def separator(name, leaf_count, separator_count, degrees, excluded=0, seed=1, st
     circuit.switch(0, GROUND, 0, name="leaf_short")
     circuit.switch(1, GROUND, 1, name="leaf_short2")
     circuit.diode(GROUND, 2, name="clamp")
-    circuit.current_source(2, GROUND, lambda step: -12.0 * math.sin(step / 2.0))
+    circuit.current_source(2, GROUND, lambda step: -12.0 * math.sin(step / 2.0 + diode_phase))
     circuit.gates = lambda step: (step // 5) % 4
+
+    # leaves with devices go last among the leaves, so that the first pivot
+    # does not wait for the identity rows
+    circuit.order = list(range(3, leaf_count)) + [0, 1, 2] + separators
     circuit.steps = steps
     return circuit
 
@@ -312,24 +316,26 @@ def spread_degrees(leaves, total):
     return [base + 1] * extra + [base] * (leaves - extra)
 
 
-# The full patterns (256 and 192 entries) need more than the 512 schedule
-# words; the case files carry the largest leaf degree sums that fit.
+# Three lanes hold 192 entries. The separator blocks are dense, so the leaf
+# degree sum sets the size: 24 diagonals, the separator's off-diagonal
+# entries and two entries a leaf edge. The full degrees give the 256 entries
+# of a four-lane engine, which only the cycle report runs.
 FULL_DEGREES = {"sep7": 95, "sep8": 88, "lanes3_192": 69}
-FITTING_DEGREES = {"sep7": 56, "sep8": 48, "lanes3_192": 54}
+THREE_LANE_DEGREES = {"sep7": 63, "sep8": 56, "lanes3_192": 69}
 
 
 def sep7(steps=24, full=False):
-    total = (FULL_DEGREES if full else FITTING_DEGREES)["sep7"]
+    total = (FULL_DEGREES if full else THREE_LANE_DEGREES)["sep7"]
     return separator("sep7", 17, 7, spread_degrees(17, total), seed=7, steps=steps)
 
 
 def sep8(steps=24, full=False):
-    total = (FULL_DEGREES if full else FITTING_DEGREES)["sep8"]
-    return separator("sep8", 16, 8, spread_degrees(16, total), excluded=1, seed=8, steps=steps)
+    total = (FULL_DEGREES if full else THREE_LANE_DEGREES)["sep8"]
+    return separator("sep8", 16, 8, spread_degrees(16, total), excluded=1, seed=8, steps=steps, diode_phase=1.0)
 
 
 def lanes3(steps=24, full=False):
-    total = (FULL_DEGREES if full else FITTING_DEGREES)["lanes3_192"]
+    total = (FULL_DEGREES if full else THREE_LANE_DEGREES)["lanes3_192"]
     return separator("lanes3_192", 18, 6, spread_degrees(18, total), seed=3, steps=steps)
 
 
@@ -347,6 +353,7 @@ def hub(steps=24, seed=23):
     circuit.diode(GROUND, center, name="clamp")
     circuit.current_source(center, GROUND, lambda step: -30.0 * math.sin(step / 3.0))
     circuit.gates = lambda step: (step // 4) % 2
+    circuit.order = list(range(1, center)) + [0, center]
     circuit.steps = steps
     return circuit
 

@@ -7,12 +7,17 @@ from dataclasses import dataclass, field
 from circuits import GROUND
 from fp32 import from_float
 
+LANES = 3
 BANK_DEPTH = 64
 PARTIAL_COUNT = 12
 NODE_LIMIT = 24
 BRANCH_LIMIT = 32
 DEVICE_LIMIT = 32
 SCHEDULE_WORDS = 512
+
+# ELIM_END and SOLVE_END are 9 bits wide, so no section can end at word 512
+# and a program holds at most 511 words.
+PROGRAM_WORDS = SCHEDULE_WORDS - 1
 QUIET_BUDGET = 240
 EVENT_BUDGET = 960
 ISLAND_GROUNDED = 31
@@ -50,15 +55,16 @@ WRITE_W = 1
 # candidate hardware changes that the cycle report can evaluate.
 @dataclass
 class Timing:
-    lanes: int = 4
+    lanes: int = LANES
     lane_latency: int = 11
     register_distance: int = 9
-    vector_distance: int = 10
+    vector_distance: int = 9
     reciprocal_latency: int = 7
     exchange_banks: int = 1
     reciprocal_registers: int = 1
     pivot_spacing: int = 0
-    accumulate_distance: int = 0
+    accumulate_distance: int = 6
+    factor_forward: bool = True
 
     @property
     def reciprocal_distance(self):
@@ -71,6 +77,14 @@ class Timing:
     @property
     def addend_distance(self):
         return self.accumulate_distance or self.register_distance
+
+    # The accumulation path can also feed a factor back to the next
+    # operation on the same entry.
+    @property
+    def factor_addend_distance(self):
+        if self.factor_forward and self.accumulate_distance:
+            return self.accumulate_distance
+        return self.lane_latency
 
 
 # ---- Circuit analysis ---------------------------------------------------------
@@ -319,6 +333,18 @@ def entry_weights(analysis):
     return weight
 
 
+# Bank addresses follow the elimination order in every lane.
+def number_entries(analysis, lane_of):
+    address_of = {}
+    next_address = [0] * analysis.timing.lanes
+    for entry in sorted(analysis.pattern, key=lambda e: (analysis.position[e[0]], analysis.position[e[1]])):
+        lane = lane_of[entry]
+        address_of[entry] = next_address[lane]
+        next_address[lane] += 1
+    analysis.lane_of = lane_of
+    analysis.address_of = address_of
+
+
 # Rows are kept whole where they fit, so that row sums need no exchange
 # between lanes and the pivot product and its update share a lane.
 def assign_lanes(analysis):
@@ -349,14 +375,7 @@ def assign_lanes(analysis):
             lane_of[entry] = lane
             used[lane] += 1
             load[lane] += weight[entry]
-    address_of = {}
-    next_address = [0] * lanes
-    for entry in sorted(analysis.pattern, key=lambda e: (analysis.position[e[0]], analysis.position[e[1]])):
-        lane = lane_of[entry]
-        address_of[entry] = next_address[lane]
-        next_address[lane] += 1
-    analysis.lane_of = lane_of
-    analysis.address_of = address_of
+    number_entries(analysis, lane_of)
     return used
 
 
@@ -406,14 +425,42 @@ def assign_lanes_balanced(analysis, affinity=0.0):
         total[lane] += len(groups[entry])
         for group in groups[entry]:
             group_load[group][lane] += 1
-    address_of = {}
-    next_address = [0] * lanes
-    for entry in sorted(analysis.pattern, key=lambda e: (analysis.position[e[0]], analysis.position[e[1]])):
-        lane = lane_of[entry]
-        address_of[entry] = next_address[lane]
-        next_address[lane] += 1
-    analysis.lane_of = lane_of
-    analysis.address_of = address_of
+    number_entries(analysis, lane_of)
+    return used
+
+
+# Whole rows, each placed where the operation groups of its entries are
+# lightest. A row that fits no lane is placed entry by entry.
+def assign_lanes_spread_rows(analysis):
+    lanes = analysis.timing.lanes
+    if len(analysis.pattern) > lanes * BANK_DEPTH:
+        raise ValueError(f"{len(analysis.pattern)} entries exceed {lanes} lanes")
+    groups = operation_groups(analysis)
+    units = defaultdict(list)
+    for entry in analysis.pattern:
+        units[entry[0]].append(entry)
+    group_load = defaultdict(lambda: [0] * lanes)
+    used = [0] * lanes
+    total = [0] * lanes
+    lane_of = {}
+    for key in sorted(units, key=lambda k: (-sum(len(groups[e]) for e in units[k]), k)):
+        entries = units[key]
+        fitting = [lane for lane in range(lanes) if used[lane] + len(entries) <= BANK_DEPTH]
+        pieces = [entries] if fitting else [[entry] for entry in entries]
+        for piece in pieces:
+            fitting = [lane for lane in range(lanes) if used[lane] + len(piece) <= BANK_DEPTH]
+
+            def cost(lane):
+                spread = sum(group_load[g][lane] for e in piece for g in groups[e])
+                return (spread, total[lane], lane)
+            lane = min(fitting, key=cost)
+            for entry in piece:
+                lane_of[entry] = lane
+                for group in groups[entry]:
+                    group_load[group][lane] += 1
+            used[lane] += len(piece)
+            total[lane] += sum(len(groups[e]) for e in piece)
+    number_entries(analysis, lane_of)
     return used
 
 
@@ -425,7 +472,7 @@ FOLDS = (FOLDROW, FOLDCOL)
 class Operation:
     __slots__ = ("seq", "cls", "lane", "a", "vreg", "source", "mod", "aux", "mask", "reads", "writes",
                  "scratch", "addend", "release", "successors", "soft", "waiting", "earliest", "issue", "priority",
-                 "tag")
+                 "tag", "standalone", "deadline")
 
     def __init__(self, cls, lane, a=0, vreg=None, source=None, mod=0, aux=0, mask=0xF, reads=(), writes=(),
                  scratch=(), addend=(), release=0, tag=None):
@@ -437,11 +484,13 @@ class Operation:
         self.successors, self.waiting, self.earliest, self.issue, self.priority = [], 0, 0, None, 0
         self.soft = []
         self.seq = 0
+        self.standalone = False
+        self.deadline = None
 
     # Word header that the operation needs: class, mod (None when free) and
     # the aux bits under the mask.
     def header(self):
-        if self.cls in ELIM_CODES:
+        if self.cls in ELIM_CODES and not self.standalone:
             return (ELIM, self.mod if self.cls in FOLDS else None, self.aux & self.mask, self.mask)
         return (self.cls, self.mod, self.aux & self.mask, self.mask)
 
@@ -471,6 +520,7 @@ class Builder:
         self.chain_limit = CHAIN_LIMIT
         self.bank_select = 0
         self.slot_select = 0
+        self.standalone = False
 
     def new_vreg(self, lane):
         self.vreg_lane.append(lane)
@@ -481,6 +531,7 @@ class Builder:
 
     def emit(self, cls, lane, **fields):
         operation = Operation(cls, lane, **fields)
+        operation.standalone = self.standalone and cls in ELIM_CODES
         self.operations.append(operation)
         return operation
 
@@ -513,9 +564,14 @@ class Builder:
 
     def elim_op(self, cls, entry, reads=(), writes=(), exchange=False, reciprocal=False, mod=0, tag=None):
         aux, mask = self.elim_aux(exchange, reciprocal)
-        return self.entry_op(cls, entry, reads=reads, writes=writes, mod=mod, aux=aux, mask=mask, tag=tag)
+        addend = [self.bank(entry)] if cls in (UPDATE, FOLDROW, FOLDCOL) else []
+        return self.entry_op(cls, entry, reads=reads, writes=writes, mod=mod, aux=aux, mask=mask, addend=addend,
+                             tag=tag)
 
     # elimination operations
+    def restore(self, entry):
+        return self.elim_op(RESTORE, entry, writes=[(self.bank(entry), self.timing.lane_latency)])
+
     def clear(self, entry):
         return self.elim_op(CLEAR, entry, writes=[(self.bank(entry), self.timing.lane_latency)])
 
@@ -569,7 +625,7 @@ class Builder:
     def pupd(self, entry, vreg):
         aux, _ = self.elim_aux(False, True)
         return self.entry_op(PUPD, entry, vreg=vreg, aux=aux, reads=[self.bank(entry), ("P", vreg), self.reciprocal()],
-                             writes=[(self.bank(entry), self.timing.lane_latency)])
+                             writes=[(self.bank(entry), self.timing.lane_latency)], addend=[self.bank(entry)])
 
     # solve operations
 
@@ -668,8 +724,12 @@ def deferred_diagonals(analysis):
 # The factors are kept in LDU form. SCALE leaves the unit lower column in the
 # bank and in XC, PUBSCALE puts the raw row into XR for the updates and
 # leaves the unit upper row in the bank, and SETR keeps 1/d on the diagonal.
-def build_elimination(analysis, use_product, defer=False, prescale=False):
+# The standalone form uses the single-operation classes instead of ELIM
+# words, and the restoring form restores every written factor first. Both
+# exist to exercise those classes and give the same factors.
+def build_elimination(analysis, use_product, defer=False, prescale=False, standalone=False, restoring=False):
     builder = Builder(analysis)
+    builder.standalone = standalone
     timing = builder.timing
     deferred = deferred_diagonals(analysis) if defer else {}
     prescaled = prescaled_nodes(analysis) if prescale else set()
@@ -739,6 +799,9 @@ def build_elimination(analysis, use_product, defer=False, prescale=False):
         for column in upper:
             if product and column == following:
                 builder.scale((node, column))
+            elif standalone:
+                builder.pubrow((node, column))
+                builder.scale((node, column))
             else:
                 builder.pubscale((node, column))
         for row in lower:
@@ -751,6 +814,13 @@ def build_elimination(analysis, use_product, defer=False, prescale=False):
                 builder.update((row, column))
         if product:
             builder.pupd((following, following), vreg)
+
+    if restoring:
+        body = builder.operations
+        builder.operations = []
+        for entry in sorted(analysis.pattern, key=lambda e: (analysis.position[e[0]], analysis.position[e[1]])):
+            builder.restore(entry)
+        builder.operations += body
     return builder
 
 
@@ -815,9 +885,9 @@ def apply_term(builder, term, vreg):
 # Terms are taken in the order they become ready. A term that finds every
 # chain busy opens another chain, and idle chains are merged while there is
 # time, so a burst costs a few dependent steps instead of one per term.
-def plan_sum(builder, lane, accumulator, accumulator_ready, terms):
-    step = builder.timing.addend_distance
-    chains = [[accumulator_ready, accumulator, True]]
+def plan_chains(timing, accumulator_ready, terms, limit):
+    step = timing.addend_distance
+    chains = [[accumulator_ready, 0, True]]
     actions = []
 
     def merge(first, second):
@@ -827,6 +897,7 @@ def plan_sum(builder, lane, accumulator, accumulator_ready, terms):
         target[0] = time + step
         chains.remove(source)
 
+    opened = 0
     for term in sorted(terms, key=lambda t: t.ready):
         while True:
             idle = sorted((c for c in chains if max(c[0], 0) + step <= term.ready), key=lambda c: c[0])
@@ -834,13 +905,14 @@ def plan_sum(builder, lane, accumulator, accumulator_ready, terms):
                 break
             merge(idle[0], idle[1])
         free = [c for c in chains if c[0] <= term.ready]
+        start = max(float(timing.register_distance), term.ready)
         if free:
             chain = min(free, key=lambda c: (not c[2], c[0]))
-        elif len(chains) < builder.chain_limit:
-            vreg = builder.new_vreg(lane)
-            builder.zero(lane, vreg)
-            chain = [float(builder.timing.register_distance), vreg, False]
+        elif len(chains) < limit and min(c[0] for c in chains) > start:
+            opened += 1
+            chain = [float(timing.register_distance), opened, False]
             chains.append(chain)
+            actions.append((0.0, "open", opened, None))
         else:
             chain = min(chains, key=lambda c: c[0])
         time = max(chain[0], term.ready)
@@ -849,45 +921,56 @@ def plan_sum(builder, lane, accumulator, accumulator_ready, terms):
     while len(chains) > 1:
         chains.sort(key=lambda c: c[0])
         merge(chains[0], chains[1])
+    return actions, chains[0][0]
 
-    for time, kind, target, payload in sorted(actions, key=lambda a: a[0]):
-        if kind == "term":
-            apply_term(builder, payload, target)
+
+# Each chain holds a partial-sum register, so a sum opens no more chains than
+# it needs to be done by its deadline (the time its result is waited for).
+def plan_sum(builder, lane, accumulator, accumulator_ready, terms, deadline=None):
+    timing = builder.timing
+    plans = [plan_chains(timing, accumulator_ready, terms, limit) for limit in range(1, builder.chain_limit + 1)]
+    best = min(max(finish, deadline or 0) for _, finish in plans)
+    actions, finish = next(plan for plan in plans if max(plan[1], deadline or 0) <= best)
+
+    vregs = {0: accumulator}
+    for _, kind, target, payload in sorted(actions, key=lambda a: a[0]):
+        if kind == "open":
+            vregs[target] = builder.new_vreg(lane)
+            builder.zero(lane, vregs[target])
+        elif kind == "term":
+            apply_term(builder, payload, vregs[target])
         else:
-            builder.padd(lane, target, payload)
-    return chains[0][0]
+            builder.padd(lane, vregs[target], vregs[payload])
+    return finish
 
 
 # Terms in other lanes are summed there, stored in XC and added by VADD.
-def row_sum(builder, home, accumulator, accumulator_ready, terms):
+def row_sum(builder, home, accumulator, accumulator_ready, terms, deadline=None):
     by_lane = defaultdict(list)
     for term in terms:
         by_lane[term.lane].append(term)
     local = list(by_lane.get(home, []))
+    exchange = builder.timing.register_distance + builder.timing.vector_distance
     for lane in sorted(by_lane):
         if lane == home:
             continue
         partial = builder.new_vreg(lane)
         builder.zero(lane, partial)
-        finish = plan_sum(builder, lane, partial, 0.0, by_lane[lane])
+        finish = plan_sum(builder, lane, partial, 0.0, by_lane[lane], deadline and deadline - exchange)
         index = builder.scratch()
         builder.store(VST, lane, XC, index, partial)
         local.append(Term("vadd", finish + builder.timing.vector_distance, home, index=index, region=XC))
-    return plan_sum(builder, home, accumulator, accumulator_ready, local)
+    return plan_sum(builder, home, accumulator, accumulator_ready, local, deadline)
 
 
-# The last term of a substitution row is the MACF of the term that becomes
-# ready last, in that term's lane, and it writes W itself. Returns that term,
-# or None when another term comes later.
-def closing_term(terms, start_ready):
+# The last term of a substitution row is the MACF of the product that becomes
+# ready last, in that product's lane, and it writes W itself. Even when
+# another term comes later this is no slower than a VST at the end.
+def closing_term(terms):
     products = [t for t in terms if t.kind == "macf"]
     if not products:
         return None
-    last = max(products, key=lambda t: t.ready)
-    others = [t.ready for t in terms if t is not last]
-    if last.ready < max(others + [start_ready]):
-        return None
-    return last
+    return max(products, key=lambda t: t.ready)
 
 
 # ---- Solve section ------------------------------------------------------------
@@ -973,7 +1056,7 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
             for held in waiting.pop(node, []):
                 finish_node(*held)
             continue
-        closing = None if floating else closing_term(lower + folds, start_ready)
+        closing = None if floating else closing_term(lower)
         lane = closing.lane if closing else analysis.home(node)
         for term in folds:
             term.lane = lane
@@ -983,7 +1066,7 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
         else:
             builder.vector_op(VLD, lane, INJ, node, vreg, release=injection_release(node))
         rest = [t for t in lower + folds if t is not closing]
-        done = row_sum(builder, lane, vreg, start_ready, rest)
+        done = row_sum(builder, lane, vreg, start_ready, rest, closing and closing.ready)
         late = timing.register_distance - timing.addend_distance
         if closing:
             issue = max(done, closing.ready)
@@ -1014,19 +1097,20 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
         if not upper:
             backward[node] = scaled[node]
             continue
-        start_ready = scaled[node] + timing.register_distance
-        closing = closing_term(upper, start_ready)
-        lane = closing.lane if closing else analysis.home(node)
-        vreg = builder.new_vreg(lane)
-        builder.vector_op(VLD, lane, W, node, vreg)
+        closing = closing_term(upper)
+        lane = closing.lane
         rest = [t for t in upper if t is not closing]
-        done = row_sum(builder, lane, vreg, start_ready, rest)
-        if closing:
-            builder.macf(closing.entry, vreg, write=True, tag=("backward", node))
-            backward[node] = known("backward", node, max(done, closing.ready) + distance)
+        vreg = builder.new_vreg(lane)
+        if rest and scaled[node] > min(t.ready for t in rest):
+            builder.zero(lane, vreg)
+            start_ready = float(timing.register_distance)
+            rest.append(Term("vadd", scaled[node], lane, index=node, region=W))
         else:
-            builder.store(VST, lane, W, node, vreg, tag=("backward", node))
-            backward[node] = known("backward", node, done + distance)
+            builder.vector_op(VLD, lane, W, node, vreg)
+            start_ready = scaled[node] + timing.register_distance
+        done = row_sum(builder, lane, vreg, start_ready, rest, closing.ready)
+        builder.macf(closing.entry, vreg, write=True, tag=("backward", node))
+        backward[node] = known("backward", node, max(done, closing.ready) + distance)
 
     # representatives into merged nodes
     load = [0] * timing.lanes
@@ -1043,12 +1127,19 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
         final[node] = known("final", node, ready + timing.register_distance + distance)
 
     # residuals of device endpoints
+    # The event unit reads XR[n] only while n is merged, so a node that never
+    # merges gets no residual. One that merges only into ground then holds
+    # +0 or -0, and its own term is left out so that the residual need not
+    # wait for the node's last level.
     for node in device_endpoints(circuit):
+        if not analysis.mergeable(node):
+            continue
+        grounded = not analysis.candidates[node]
         lane = analysis.home(node)
         vreg = builder.new_vreg(lane)
         builder.vector_op(VLD, lane, INJ, node, vreg, negate=True, release=injection_release(node))
         terms = [Term("macs", final[c], analysis.lane_of[(node, c)], entry=(node, c))
-                 for c in analysis.row(node) if analysis.stamped((node, c))]
+                 for c in analysis.row(node) if analysis.stamped((node, c)) and not (grounded and c == node)]
         row_sum(builder, lane, vreg, injection_release(node) + timing.register_distance, terms)
         builder.store(VST, lane, XR, node, vreg)
 
@@ -1085,12 +1176,12 @@ def prescaled_row(builder, node, lower, folds, start_ready, forward, scaled, kno
     done = row_sum(builder, home, start, start_ready, folds)
     builder.fin((node, node), start, tag=("start", node))
     ready = known("start", node, done + timing.register_distance - timing.addend_distance + timing.vector_distance)
-    closing = closing_term(lower, ready + timing.register_distance)
+    closing = closing_term(lower)
     lane = closing.lane if closing else home
     vreg = builder.new_vreg(lane)
     builder.vector_op(VLD, lane, W, node, vreg)
     rest = [t for t in lower if t is not closing]
-    done = row_sum(builder, lane, vreg, ready + timing.register_distance, rest)
+    done = row_sum(builder, lane, vreg, ready + timing.register_distance, rest, closing and closing.ready)
     if closing:
         builder.macf(closing.entry, vreg, write=True, tag=("forward", node))
         finish = known("forward", node, max(done, closing.ready) + timing.vector_distance)
@@ -1119,6 +1210,7 @@ def link(operations, timing, hardened=frozenset()):
         operation.waiting = 0
         operation.earliest = 0
         operation.issue = None
+        operation.deadline = None
     edges = {}
 
     def edge(source, target, latency):
@@ -1135,8 +1227,10 @@ def link(operations, timing, hardened=frozenset()):
         target.waiting += 1
 
     def seen_after(resource, reader, distance):
-        if resource[0] == "P" and resource in reader.addend:
-            return min(distance, timing.addend_distance)
+        if resource in reader.addend:
+            if resource[0] == "P":
+                return min(distance, timing.addend_distance)
+            return min(distance, timing.factor_addend_distance)
         return distance
 
     def after_readers(resource, operation, distance):
@@ -1180,12 +1274,17 @@ def link(operations, timing, hardened=frozenset()):
             previous_pivot = operation
 
 
+# A reader that a later write must not overtake gets at least the priority
+# that the write leaves it.
 def prioritise(operations, tail):
+    floor = {}
     for operation in reversed(operations):
-        best = tail
+        best = max(tail, floor.get(operation.seq, 0))
         for successor, latency in operation.successors:
             best = max(best, latency + successor.priority)
         operation.priority = best
+        for reader, distance in operation.soft:
+            floor[reader.seq] = max(floor.get(reader.seq, 0), best + 1 - distance)
 
 
 # ---- List scheduler -----------------------------------------------------------
@@ -1215,26 +1314,41 @@ def list_schedule(builder, timing, packing=False):
     return words, physical
 
 
-def soft_ready(operation, cycle):
+# A write goes only when every read that it must not overtake can still
+# issue in time, one a cycle in its lane besides the reads that already
+# wait on a deadline there.
+def soft_ready(operation, cycle, urgent):
+    readers = defaultdict(int)
+    window = None
     for reader, distance in operation.soft:
         if reader.issue is not None:
             continue
         if reader.waiting or max(reader.earliest, reader.release) > cycle + distance - 1:
             return False
-    return True
+        if reader.deadline is None:
+            readers[reader.lane] += 1
+        window = distance if window is None else min(window, distance)
+    return all(count + urgent[lane] <= window for lane, count in readers.items())
+
+
+# A read that an issued write must not overtake has a deadline, and the
+# nearest deadline goes first.
+def rank(operation):
+    urgent = operation.deadline is not None
+    return (urgent, -operation.deadline if urgent else 0, operation.priority, -operation.seq)
 
 
 # Each header that has a ready operation seeds one word. The word then takes,
-# highest priority first, every ready operation whose header it can join,
-# one a lane and at most one PIVOT.
+# most urgent first, every ready operation whose header it can join, one a
+# lane and at most one PIVOT.
 def best_word(eligible, packing):
     best_per = {}
     for operation in eligible:
         key = (operation.header(), operation.lane, operation.cls == PIVOT)
         current = best_per.get(key)
-        if current is None or (operation.priority, -operation.seq) > (current.priority, -current.seq):
+        if current is None or rank(operation) > rank(current):
             best_per[key] = operation
-    candidates = sorted(best_per.values(), key=lambda op: (-op.priority, op.seq))
+    candidates = sorted(best_per.values(), key=rank, reverse=True)
     seeds = {}
     for operation in candidates:
         seeds.setdefault(operation.header(), operation)
@@ -1259,10 +1373,12 @@ def best_word(eligible, packing):
 
 def word_score(word, packing):
     priorities = [op.priority for op in word.values()]
+    deadlines = [op.deadline for op in word.values() if op.deadline is not None]
+    urgency = -min(deadlines) if deadlines else float("-inf")
     pivot = any(op.cls == PIVOT for op in word.values())
     if packing:
-        return (len(priorities) + 8 * pivot, max(priorities))
-    return (max(priorities), sum(priorities))
+        return (urgency, len(priorities) + 8 * pivot, max(priorities))
+    return (urgency, max(priorities), sum(priorities))
 
 
 def list_attempt(builder, timing, packing, hardened):
@@ -1287,6 +1403,7 @@ def list_attempt(builder, timing, packing, hardened):
     owners = defaultdict(list)
 
     ready = [op for op in operations if op.waiting == 0]
+    urgent = [0] * lanes
     remaining = len(operations)
     cycle = 0
     words = []
@@ -1301,7 +1418,7 @@ def list_attempt(builder, timing, packing, hardened):
 
         eligible = [op for op in ready
                     if op.earliest <= cycle and op.release <= cycle
-                    and (not op.soft or soft_ready(op, cycle))
+                    and (not op.soft or soft_ready(op, cycle, urgent))
                     and allocatable(op, physical, free, unallocated, builder)]
         if not eligible:
             cycle += 1
@@ -1321,6 +1438,14 @@ def list_attempt(builder, timing, packing, hardened):
                     physical[vreg] = free[lane].pop(0)
                     owners[(lane, physical[vreg])].append(vreg)
             operation.issue = cycle
+            if operation.deadline is not None:
+                urgent[operation.lane] -= 1
+            for reader, distance in operation.soft:
+                if reader.issue is None:
+                    limit = cycle + distance - 1
+                    if reader.deadline is None:
+                        urgent[reader.lane] += 1
+                    reader.deadline = limit if reader.deadline is None else min(reader.deadline, limit)
             ready.remove(operation)
             remaining -= 1
             for vreg in (operation.vreg, operation.source):
@@ -1390,10 +1515,16 @@ def compact(words, last_cycle):
         high = min([last_cycle] + [s.issue - latency for s, latency in op.successors])
         return low, high
 
+    # A word removed between two others leaves a gap, which costs a NOP word,
+    # so words next to a gap go first.
+    def gain(issue):
+        return 1 + (issue - 1 not in by_cycle and issue + 1 not in by_cycle) \
+            - (issue - 1 in by_cycle and issue + 1 in by_cycle)
+
     changed = True
     while changed:
         changed = False
-        for issue in sorted(by_cycle, key=lambda c: len(by_cycle[c])):
+        for issue in sorted(by_cycle, key=lambda c: (-gain(c), len(by_cycle[c]))):
             slots = by_cycle.get(issue)
             if not slots or any(op.cls == PIVOT for op in slots.values()):
                 continue
@@ -1452,7 +1583,7 @@ def allocatable(operation, physical, free, unallocated, builder):
 
 def slot_value(operation, physical):
     if operation.cls in ELIM_CODES:
-        return (operation.a & 0x3F) << 4 | ELIM_CODES[operation.cls]
+        return (operation.a & 0x3F) << 4 | (0 if operation.standalone else ELIM_CODES[operation.cls])
     if operation.cls == PADD:
         a = physical[operation.source]
     else:
@@ -1581,7 +1712,7 @@ def node_table_words(circuit, islands, device_slot):
     return table
 
 
-def schedule_program(analysis, timing, product, passes):
+def schedule_program(analysis, timing, product, passes, forms=(False, False)):
     pairs = []
     prescaling = [False, True] if prescaled_nodes(analysis) else [False]
     for prescale in prescaling:
@@ -1592,7 +1723,7 @@ def schedule_program(analysis, timing, product, passes):
                     continue
                 for packing in (False, True):
                     try:
-                        builder = build_elimination(analysis, choice, defer, prescale)
+                        builder = build_elimination(analysis, choice, defer, prescale, *forms)
                         eliminations.append(schedule_section(builder, timing, packing))
                     except ScheduleError:
                         continue
@@ -1625,7 +1756,8 @@ def pair_rank(pair):
     words = words_of(pair)
     quiet = solve.cycles + QUIET_OVERHEAD
     event = 2 * (elimination.cycles + solve.cycles) + EVENT_OVERHEAD
-    return (words > SCHEDULE_WORDS, max(quiet / QUIET_BUDGET, event / EVENT_BUDGET), event, words)
+    misses = (quiet > QUIET_BUDGET) + (event > EVENT_BUDGET)
+    return (words > PROGRAM_WORDS, misses, max(quiet / QUIET_BUDGET, event / EVENT_BUDGET), event, words)
 
 
 def words_of(pair):
@@ -1637,16 +1769,18 @@ ASSIGNMENTS = {
     "balanced": assign_lanes_balanced,
     "affinity2": lambda analysis: assign_lanes_balanced(analysis, 2.0),
     "affinity6": lambda analysis: assign_lanes_balanced(analysis, 6.0),
+    "spread_rows": assign_lanes_spread_rows,
 }
 
 
-def compile_circuit(circuit, lanes=4, timing=None, product=None, passes=3, assignment=None, strict=True):
+def compile_circuit(circuit, lanes=LANES, timing=None, product=None, passes=3, assignment=None, strict=True,
+                    standalone=False, restoring=False):
     timing = timing or Timing(lanes=lanes)
     best = None
     for name in ([assignment] if assignment else list(ASSIGNMENTS)):
         analysis = analyse(circuit, timing)
         lane_use = ASSIGNMENTS[name](analysis)
-        elimination, solve = schedule_program(analysis, timing, product, passes)
+        elimination, solve = schedule_program(analysis, timing, product, passes, (standalone, restoring))
         rank = pair_rank((elimination, solve))
         if best is None or rank < best[0]:
             best = (rank, name, analysis, lane_use, elimination, solve)
@@ -1657,7 +1791,7 @@ def compile_circuit(circuit, lanes=4, timing=None, product=None, passes=3, assig
 def build_program(circuit, analysis, timing, lane_use, elimination, solve, assignment, strict):
     lanes = timing.lanes
     schedule = elimination.words + solve.words
-    if len(schedule) > SCHEDULE_WORDS and strict:
+    if len(schedule) > PROGRAM_WORDS and strict:
         raise ScheduleError(f"{circuit.name}: {len(schedule)} words exceed the schedule space")
     branch_slot, device_slot = output_slots(circuit)
 
@@ -1692,12 +1826,15 @@ def packet(target, values, lane=0, address=0):
     return beats
 
 
-def load_packets(program):
+# The factor half of a bank beat is free, because the elimination reads the
+# stamp until it writes a factor. A case can load another value there.
+def load_packets(program, factor=None):
     beats = []
     beats += packet(4, program.config)
     beats += packet(3, program.node_table)
     for lane, bank in enumerate(program.banks):
-        beats += packet(0, [stamp << 32 | factor for stamp, factor in bank], lane)
+        values = [stamp << 32 | (loaded if factor is None else factor) for stamp, loaded in bank]
+        beats += packet(0, values, lane)
     for lane, index in enumerate(program.indexes):
         beats += packet(1, index, lane)
     beats += packet(5, program.conductances)

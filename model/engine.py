@@ -3,7 +3,7 @@
 import heapq
 from dataclasses import dataclass, field
 
-from compiler import (Timing, decode, NOP, RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT,
+from compiler import (LANES, Timing, decode, NOP, RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT,
                       SETR, SCALE, UPDATE, PROD, PUPD, MACF, MACS, FIN, VLD, VLDREP, VADD, VADDR,
                       VMUL, VST, VSTC, PADD, ELIM, PUBSCALE, ELIM_OPERATIONS, W, INJ, BR, XR, XC, BG,
                       NEGATE, WRITE_W, PARTIAL_COUNT)
@@ -17,8 +17,7 @@ WRITABLE = {W, BR, XR, XC}
 INJECTION_CLASSES = {VLD, VLDREP, VADD, VADDR, VMUL}
 BANK_CLASSES = {RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT, SETR, SCALE, UPDATE,
                 PROD, PUPD, MACF, MACS, FIN, PUBSCALE}
-EXCHANGE_CLASSES = {PUBROW, PUBCOL, FOLDROW, FOLDCOL, SCALE, UPDATE, PROD, PUBSCALE}
-RECIPROCAL_CLASSES = {PIVOT, SETR, SCALE, PUPD, PUBSCALE}
+FACTOR_ADDEND_CLASSES = {UPDATE, FOLDROW, FOLDCOL, PUPD}
 
 # Fixed costs of the control, in cycles
 CONTROL = {
@@ -83,7 +82,7 @@ class StepResult:
 
 
 class Engine:
-    def __init__(self, lanes=4, timing=None, control=None):
+    def __init__(self, lanes=LANES, timing=None, control=None):
         self.lanes = lanes
         self.timing = timing or Timing(lanes=lanes)
         self.control = dict(CONTROL, **(control or {}))
@@ -326,7 +325,8 @@ class Engine:
 
         if cls in BANK_CLASSES:
             stamp = self.banks[lane][a][0]
-            factor = self.factor(lane, a, issue, latency)
+            distance = timing.factor_addend_distance if cls in FACTOR_ADDEND_CLASSES else latency
+            factor = self.factor(lane, a, issue, distance)
             index = self.indexes[lane][a]
             row, column = index & 0x1F, index >> 5 & 0x1F
 

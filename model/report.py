@@ -18,7 +18,7 @@ QUIET_BUDGET = 240
 EVENT_BUDGET = 960
 FIELDS = ["case", "lanes", "entries", "depth", "steps", "quiet_steps", "event_steps", "overrun_steps",
           "quiet_cycles", "event_cycles", "elimination_words", "solve_words", "total_words",
-          "quiet_within_budget", "event_within_budget", "loadable"]
+          "quiet_within_budget", "event_within_budget", "loadable", "physics_failures"]
 
 
 # ---- Cycle summary ------------------------------------------------------------
@@ -36,7 +36,7 @@ def worst_phases(steps, kinds):
     return step.result.phases
 
 
-def summary(name, lanes, steps, program, loadable=True):
+def summary(name, lanes, steps, program):
     quiet = longest(steps, {0})
     event = longest(steps, {1, 2})
     return {
@@ -55,27 +55,82 @@ def summary(name, lanes, steps, program, loadable=True):
         "total_words": program.words,
         "quiet_within_budget": "" if quiet is None else ("yes" if quiet <= QUIET_BUDGET else "no"),
         "event_within_budget": "" if event is None else ("yes" if event <= EVENT_BUDGET else "no"),
-        "loadable": "yes" if loadable and program.words <= compiler.SCHEDULE_WORDS else "no",
+        "loadable": "yes" if program.words <= compiler.PROGRAM_WORDS else "no",
         "quiet_phases": worst_phases(steps, {0}),
         "event_phases": worst_phases(steps, {1, 2}),
     }
 
 
-# ---- Full-size patterns -------------------------------------------------------
+# ---- Runs outside the case files ---------------------------------------------
 
-def full_pattern_run(name, make, lanes, steps=12):
-    circuit = make(steps=steps, full=True)
-    program = compiler.compile_circuit(circuit, lanes=lanes, strict=False)
-    engine = Engine(lanes=lanes)
+# Runs a circuit on a program image larger than the schedule space if need
+# be, and checks every step against the float64 solution.
+def image_run(name, circuit, lanes, timing=None):
+    import check
+    timing = timing or compiler.Timing(lanes=lanes)
+    program = compiler.compile_circuit(circuit, lanes=lanes, timing=timing, strict=False)
+    engine = Engine(lanes=lanes, timing=timing)
     engine.install(program)
     transient = circuits.Transient(circuit)
     traces = []
-    for step in range(steps):
+    for step in range(circuit.steps):
         injections = [from_float(v) for v in transient.injections(step)]
         result = engine.step(circuit.gate_bits(step), injections)
         transient.advance([to_float(v) for v in result.voltages])
         traces.append(cases.StepTrace(name, circuit, program, step, 0, injections, result))
-    return summary(name + "_full", lanes, traces, program, loadable=False)
+    row = summary(name, lanes, traces, program)
+    row["physics_failures"] = sum(1 for trace in traces if check.check_step(trace))
+    return row
+
+
+def full_pattern_run(name, make, lanes, steps=24):
+    return image_run(name + "_full", make(steps=steps, full=True), lanes)
+
+
+# ---- Candidate hardware changes ----------------------------------------------
+
+# Each entry changes the lane timing of the engine as specified. The
+# previous engine is the one before the vector distance of 9 and the
+# accumulation forward path, and the others were not adopted.
+CANDIDATES = {
+    "specified": {},
+    "previous": {"vector_distance": 10, "accumulate_distance": 0, "factor_forward": False},
+    "b_two_exchange_banks": {"exchange_banks": 2},
+    "c1_pivot_spacing_1": {"pivot_spacing": 1},
+    "c2_pivot_spacing_1_four_r": {"pivot_spacing": 1, "reciprocal_registers": 4},
+    "b_c2": {"exchange_banks": 2, "pivot_spacing": 1, "reciprocal_registers": 4},
+    "four_lanes": {"lanes": 4},
+}
+
+CANDIDATE_CASES = {
+    "workload": lambda: circuits.inverter(steps=60),
+    "folds": lambda: circuits.folds(steps=64),
+    "hub": lambda: circuits.hub(steps=24),
+    "sep7": lambda: circuits.sep7(steps=24),
+    "sep8": lambda: circuits.sep8(steps=24),
+    "lanes3_192": lambda: circuits.lanes3(steps=24),
+}
+
+
+def candidate_run(job):
+    name, change = job
+    settings = dict(CANDIDATES[change])
+    lanes = settings.pop("lanes", compiler.LANES)
+    row = image_run(name, CANDIDATE_CASES[name](), lanes, compiler.Timing(lanes=lanes, **settings))
+    row["change"] = change
+    return row
+
+
+def candidate_table(workers, changes=None):
+    from multiprocessing import Pool
+    jobs = [(name, change) for change in (changes or CANDIDATES) for name in CANDIDATE_CASES]
+    with Pool(workers) as pool:
+        rows = pool.map(candidate_run, jobs)
+    print(f"{'change':27s} {'case':16s} {'quiet':>6s} {'event':>6s} {'words':>6s} {'physics':>8s}")
+    for row in rows:
+        print(f"{row['change']:27s} {row['case']:16s} {str(row['quiet_cycles']):>6s} {str(row['event_cycles']):>6s} "
+              f"{row['total_words']:6d} {'ok' if not row['physics_failures'] else 'FAILED':>8s}")
+    return rows
 
 
 # ---- Output -------------------------------------------------------------------
@@ -95,7 +150,9 @@ def print_table(rows):
         if row["event_within_budget"] == "no":
             status.append("event over budget")
         if row["loadable"] == "no":
-            status.append("over 512 words")
+            status.append("over 511 words")
+        if row.get("physics_failures"):
+            status.append(f"{row['physics_failures']} steps fail the physics check")
         print(f"{row['case']:16s} {row['lanes']:5d} {row['entries']:7d} {row['depth']:5d} "
               f"{str(row['quiet_cycles']):>6s} {str(row['event_cycles']):>6s} {row['elimination_words']:6d} "
               f"{row['solve_words']:7d} {row['total_words']:7d}  {', '.join(status) or 'ok'}")
@@ -111,22 +168,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--csv", default=os.path.join("runs", "model_cycles.csv"))
     parser.add_argument("--no-full", action="store_true")
+    parser.add_argument("--candidates", metavar="CSV", help="evaluate the candidate hardware changes instead")
+    parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--changes", nargs="*", help="candidate changes to evaluate, all when omitted")
     arguments = parser.parse_args()
+    if arguments.candidates:
+        rows = candidate_table(arguments.workers, arguments.changes)
+        with open(arguments.candidates, "w", newline="") as handle:
+            fields = ["change", "case", "lanes", "quiet_cycles", "event_cycles", "elimination_words", "solve_words",
+                      "total_words", "physics_failures"]
+            writer = csv.DictWriter(handle, fieldnames=fields, extrasaction="ignore")
+            writer.writeheader()
+            writer.writerows(rows)
+        return 1 if any(row["physics_failures"] for row in rows) else 0
     rows = []
     for name, make in cases.CASES.items():
         run = make()
         rows.append(summary(name, run.lanes, run.steps, run.programs[0]))
+    # The 256-entry separator patterns need four lanes and are run for
+    # reference only.
     if not arguments.no_full:
         rows.append(full_pattern_run("sep7", circuits.sep7, 4))
         rows.append(full_pattern_run("sep8", circuits.sep8, 4))
-        rows.append(full_pattern_run("lanes3_192", circuits.lanes3, 3))
     print_table(rows)
     os.makedirs(os.path.dirname(arguments.csv) or ".", exist_ok=True)
     with open(arguments.csv, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS, extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
-    return 0
+    return 1 if any(row.get("physics_failures") for row in rows) else 0
 
 
 if __name__ == "__main__":

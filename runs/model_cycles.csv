@@ -1,16 +1,17 @@
-case,lanes,entries,depth,steps,quiet_steps,event_steps,overrun_steps,quiet_cycles,event_cycles,elimination_words,solve_words,total_words,quiet_within_budget,event_within_budget,loadable
-workload,4,25,3,200,175,25,0,190,745,100,68,168,yes,yes,yes
-rectifier,4,16,4,120,110,8,2,231,628,67,63,130,yes,yes,yes
-buck,4,9,3,60,54,6,0,159,518,42,49,91,yes,yes,yes
-folds,4,37,6,64,42,22,0,330,587,154,119,273,no,yes,yes
-overrun,4,16,4,40,30,6,4,229,615,57,60,117,yes,yes,yes
-hub,4,70,2,24,16,8,0,213,993,216,129,345,yes,no,yes
-sep7,4,178,8,24,17,7,0,371,1594,332,177,509,no,no,yes
-sep8,4,176,8,24,15,9,0,367,1149,336,168,504,no,no,yes
-lanes3_192,3,162,7,24,17,7,0,336,1538,328,158,486,no,no,yes
-arith,4,9,2,12,7,5,0,111,202,32,24,56,yes,yes,yes
-latency,4,1,1,4,3,1,0,31,108,5,3,8,yes,yes,yes
-load,4,9,3,44,36,7,1,231,518,42,49,91,yes,yes,yes
-sep7_full,4,256,8,12,8,4,0,386,1952,502,189,691,no,no,no
-sep8_full,4,256,8,12,7,5,0,386,1354,495,190,685,no,no,no
-lanes3_192_full,3,192,7,12,7,5,0,352,1202,399,179,578,no,no,no
+case,lanes,entries,depth,steps,quiet_steps,event_steps,overrun_steps,quiet_cycles,event_cycles,elimination_words,solve_words,total_words,quiet_within_budget,event_within_budget,loadable,physics_failures
+workload,3,25,3,200,175,25,0,145,609,81,56,137,yes,yes,yes,
+rectifier,3,16,4,120,110,8,2,164,478,66,48,114,yes,yes,yes,
+buck,3,9,3,60,54,6,0,118,408,26,36,62,yes,yes,yes,
+folds,3,37,5,64,42,22,0,219,428,111,98,209,yes,yes,yes,
+overrun,3,16,4,40,30,6,4,167,478,47,56,103,yes,yes,yes,
+hub,3,70,2,24,16,8,0,188,819,128,125,253,yes,yes,yes,
+sep7,3,192,8,24,17,7,0,233,1188,265,155,420,yes,no,yes,
+sep8,3,192,8,24,16,8,0,234,1174,258,166,424,yes,no,yes,
+lanes3_192,3,192,7,24,15,9,0,220,786,266,159,425,yes,yes,yes,
+arith,3,9,2,12,7,5,0,70,160,26,22,48,yes,yes,yes,
+latency,3,1,1,4,3,1,0,31,124,3,3,6,yes,yes,yes,
+load,3,9,3,44,36,7,1,164,408,26,36,62,yes,yes,yes,
+classes,3,9,3,40,35,4,1,164,659,42,36,78,yes,yes,yes,
+wide,3,60,18,24,0,24,0,,839,133,166,299,,yes,yes,
+sep7_full,4,256,8,24,17,7,0,240,1356,337,170,507,yes,no,yes,0
+sep8_full,4,256,8,24,16,8,0,236,1348,331,173,504,yes,no,yes,0

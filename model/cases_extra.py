@@ -1,0 +1,159 @@
+# ==== cases_extra.py: node map edge cases and lane special values ==========
+
+import math
+import random
+
+from circuits import Circuit, GROUND
+from compiler import LANES, VLD, VMUL, VADD, VST, W, INJ, NEGATE, encode_word, nop_word, packet, load_packets
+from fp32 import from_float
+
+
+# ---- Wide node map ------------------------------------------------------------
+
+# Node 17 and the pair 18, 19 form islands that only a switch grounds, so
+# 17 and 18 are each the lowest node of a floating group while that switch
+# is open. Device 19, the last of 20, grounds node 20, which is then a leaf
+# of the peel with one tree device. Every device ends at ground, so the last
+# label join of an update is always one with ground.
+def wide(steps=24):
+    circuit = Circuit("wide", 22)
+    for node in range(17):
+        circuit.resistor(node, GROUND, 2.0 + 0.5 * (node % 4))
+        if node:
+            circuit.resistor(node - 1, node, 1.0 + 0.25 * (node % 3))
+        circuit.current_source(node, GROUND, lambda step, node=node: 2.0 * math.sin(step / 3.0 + node))
+    circuit.resistor(17, 21, 4.0)
+    circuit.current_source(17, GROUND, lambda step: 0.8 * math.sin(step / 2.0) - 0.4)
+    circuit.current_source(21, GROUND, lambda step: 1.5 + math.cos(step))
+    circuit.resistor(18, 19, 5.0)
+    circuit.current_source(18, GROUND, lambda step: 0.7 - 0.1 * step)
+    circuit.current_source(19, GROUND, lambda step: 0.3 * step - 1.0)
+    circuit.resistor(16, 20, 3.0)
+    circuit.resistor(20, GROUND, 6.0)
+    circuit.current_source(20, GROUND, lambda step: 4.0 * math.sin(step / 2.0) + 0.5)
+
+    for node in range(17):
+        circuit.switch(node, GROUND, node, name=f"short{node}")
+    circuit.switch(17, GROUND, 17, name="ground_single")
+    circuit.switch(19, GROUND, 18, name="ground_pair")
+    circuit.switch(20, GROUND, 19, name="ground_leaf")
+
+    # The island switches change at every step, so that a floating group
+    # follows an update that grounded it.
+    rng = random.Random(19)
+    ladder = [rng.getrandbits(17) & rng.getrandbits(17) for _ in range(steps)]
+    islands = [0b011, 0b100, 0b111, 0b000, 0b101, 0b010, 0b110, 0b001]
+
+    def gates(step):
+        bits = ladder[step] | islands[step % len(islands)] << 17
+        return bits | (step & 1)
+
+    circuit.gates = gates
+    circuit.steps = steps
+    return circuit
+
+
+def case_wide(runner_class, compiled, corrupt=False):
+    circuit = wide()
+    runner = runner_class("wide", LANES, corrupt)
+    program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+# ---- Special operands in every lane -------------------------------------------
+
+# Lane l works on INJ[6l] to INJ[6l + 5]. Operation j loads P[j] from
+# INJ[6l + j] and then combines it with INJ[6l + (j + 1) mod 6], so the
+# injection is operand A of the lane's multiply-add. The results go to
+# W[6l + j].
+SPECIAL_OPERATIONS = [(VMUL, 0), (VMUL, NEGATE), (VADD, 0), (VADD, NEGATE), (VMUL, 0), (VADD, 0)]
+
+SPECIAL_VALUES = [
+    0x7F800000, 0xFF800000, 0x7FC00000, 0x7F800001, 0xFFC00123,
+    from_float(0.5), from_float(-0.75), 0x00000000, 0x80000000, 0x00400000, 0x80000001,
+    0x00800000, 0x7F000000, 0x7F7FFFFF, from_float(1.0), from_float(-3.0), from_float(1e-30),
+]
+
+INFINITE = (0x7F800000, 0xFF800000)
+
+
+def special_schedule():
+    words, cycle = [], 0
+
+    def issue(at, word):
+        nonlocal cycle
+        if at > cycle:
+            words.append(nop_word(at - cycle - 1))
+        words.append(word)
+        cycle = at + 1
+
+    for j in range(6):
+        slots = {lane: (6 * lane + j) << 4 | j for lane in range(LANES)}
+        issue(cycle, encode_word(VLD, 0, INJ, slots, LANES))
+    start = cycle + 9
+    for j, (cls, negate) in enumerate(SPECIAL_OPERATIONS):
+        slots = {lane: (6 * lane + (j + 1) % 6) << 4 | j for lane in range(LANES)}
+        issue(max(cycle, start), encode_word(cls, 0, INJ | negate, slots, LANES))
+    start = cycle + 9
+    for j in range(6):
+        slots = {lane: (6 * lane + j) << 4 | j for lane in range(LANES)}
+        issue(max(cycle, start), encode_word(VST, 0, W, slots, LANES))
+    return words
+
+
+# Infinities are drawn more often than the other values, so that they meet
+# every kind of partner in a few steps.
+def special_value(rng):
+    return rng.choice(INFINITE) if rng.random() < 0.3 else rng.choice(SPECIAL_VALUES)
+
+
+def special_injections(steps, seed=29):
+    rng = random.Random(seed)
+    return [[special_value(rng) for _ in range(24)] for _ in range(steps)]
+
+
+# An infinite A with a B below one, a zero B, or an infinite C of the other
+# sign must each reach every lane at least once.
+def special_coverage(injections):
+    seen = {(lane, kind) for lane in range(LANES) for kind in ("small", "zero", "cancel")}
+    for values in injections:
+        for lane in range(LANES):
+            for j, (cls, negate) in enumerate(SPECIAL_OPERATIONS):
+                b = values[6 * lane + j]
+                a = values[6 * lane + (j + 1) % 6] ^ (0x80000000 if negate else 0)
+                if a not in INFINITE:
+                    continue
+                if cls == VMUL and b & 0x7F800000 == 0:
+                    seen.discard((lane, "zero"))
+                elif cls == VMUL and b & 0x7FFFFFFF < 0x3F800000:
+                    seen.discard((lane, "small"))
+                elif cls == VADD and b == (a ^ 0x80000000):
+                    seen.discard((lane, "cancel"))
+    return seen
+
+
+def case_specials(runner_class, steps=16):
+    circuit = Circuit("specials", 24)
+    injections = special_injections(steps)
+    missing = special_coverage(injections)
+    if missing:
+        raise RuntimeError(f"specials: operand pairs not covered: {sorted(missing)}")
+    schedule = special_schedule()
+    config = [24, 0, 0, 0, 0, 0, len(schedule)]
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("specials", LANES)
+    runner.load(packet(4, config) + packet(3, node_table) + packet(2, schedule), None)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, injections[step])
+    return runner.finish()
+
+
+# The specials have no circuit for the float64 physics check, so they are
+# offered only when cases.py itself runs to write the case files.
+def extra_cases(runner_class, compiled, writing=False):
+    cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt)}
+    if writing:
+        cases["specials"] = lambda corrupt=False: case_specials(runner_class)
+    return cases
