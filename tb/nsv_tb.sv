@@ -18,6 +18,7 @@ module nsv_tb;
   localparam int     RING_RESET_MIN   = 4;
   localparam int     CORE_GRACE       = 4;
   localparam int     RING_GRACE       = 3;
+  localparam int     STEP_SLACK       = 24;
   localparam int     ERROR_PRINTS     = 40;
   localparam int     ERROR_STOP       = 400;
   localparam longint CYCLE_CAP        = 4000000;
@@ -486,6 +487,8 @@ module nsv_tb;
   int    event_counted     = 0;
   string event_where       = "none";
   int    latency_figure    = 0;
+  int    excess_largest    = -1000000;
+  string excess_where      = "none";
   bit    latency_ran       = 1'b0;
   int    together_loads    = 0;
 
@@ -538,6 +541,16 @@ module nsv_tb;
     // ready are left out, so the figures measure the engine alone.
     if (!step_disturbed[step] && !step_excluded[step]) begin
       if (kind == 0) begin
+        // A quiet step runs the solve alone. One far longer than the model's
+        // ran a map update or an elimination that the model did not.
+        if (cycles - step_model_cycles(step) > excess_largest) begin
+          excess_largest = cycles - step_model_cycles(step);
+          excess_where   = $sformatf("%s step %0d", case_name, step);
+        end
+        if (cycles > step_model_cycles(step) + STEP_SLACK)
+          fail($sformatf("case %s step %0d is quiet in the model but took %0d cycles, the model %0d",
+                         case_name, step, cycles, step_model_cycles(step)));
+
         quiet_counted++;
         if (cycles > quiet_longest) begin
           quiet_longest = cycles;
@@ -1367,12 +1380,12 @@ module nsv_tb;
     case (name)
       "workload":     return "workload";
       "rectifier":    return "rectifier buck";
-      "folds":        return "folds";
+      "folds":        return "folds wide";
       "overrun":      return "overrun";
       "patterns":     return "hub sep7 sep8";
       "backpressure": return "rectifier";
       "load":         return "load";
-      "arith":        return "arith latency";
+      "arith":        return "arith latency specials";
       default:        return "buck";
     endcase
   endfunction
@@ -1399,6 +1412,32 @@ module nsv_tb;
       if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
       run_case(case_list[i], LOAD_PLAIN);
     end
+    ring_closing_check();
+  endtask
+
+  // The sticky overrun bit and OVERRUN_COUNT are read after every overrun
+  // step, and the bit is cleared before the next steps.
+  task automatic test_overrun();
+    int first;
+    read_case(case_list[0]);
+    case_errors = 0;
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    first = 0;
+    for (int step = 0; step < step_total; step++) begin
+      string where;
+      if (step_kind(step) != 3) continue;
+      where = $sformatf("after %s step %0d", case_name, step);
+      replay(first, step + 1, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, {"status ", where});
+      ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, {"OVERRUN_COUNT ", where});
+      ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit");
+      model_overrun = 1'b0;
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, {"status after CLEAR ", where});
+      first = step + 1;
+    end
+    if (first == 0) fail($sformatf("case %s has no overrun step", case_name));
+    replay(first, step_total, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
+    finish_case();
     ring_closing_check();
   endtask
 
@@ -1861,6 +1900,8 @@ module nsv_tb;
              quiet_counted, quiet_longest, quiet_where, quiet_model);
     $display("RESULT event steps counted %0d, longest %0d cycles at %s (model %0d)",
              event_counted, event_longest, event_where, event_model);
+    if (quiet_counted != 0)
+      $display("RESULT quiet steps exceed the model by at most %0d cycles, at %s", excess_largest, excess_where);
     $display("FIGURE quiet_step_cycles %0d", quiet_longest);
     $display("FIGURE event_step_cycles %0d", event_longest);
     if (latency_ran) $display("FIGURE lane_latency_cycles %0d", latency_figure);
@@ -1886,11 +1927,12 @@ module nsv_tb;
     bring_up();
     case (test_name)
       "load":       test_load();
+      "overrun":    test_overrun();
       "ring":       test_ring();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
-      "workload", "rectifier", "folds", "overrun", "patterns", "backpressure", "arith": test_cases();
+      "workload", "rectifier", "folds", "patterns", "backpressure", "arith": test_cases();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
