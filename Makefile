@@ -14,7 +14,7 @@ RTL_INCLUDES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place picture check-floorplan early ci-flow ci signoff-function model-check unit-tests equivalence FORCE
+.PHONY: synth floorplan place cts route eco picture check-floorplan early ci-flow ci check-fanout signoff-function model-check unit-tests equivalence FORCE
 
 # ============================================================================
 # Content stamps
@@ -46,14 +46,20 @@ $(SYNTH_DIR)/nsv.v: $(SYNTH_DIR)/synth.sha256
 # name : stage before it
 STAGES = 1_floorplan:netlist 2_scan_swap:1_floorplan 3_macros:2_scan_swap 4_pins:3_macros \
          5_taps:4_pins 6_pdn:5_taps 7_global_place:6_pdn 8_scan_stitch:7_global_place \
-         9_repair:8_scan_stitch 10_detail_place:9_repair
+         9_repair:8_scan_stitch 10_detail_place:9_repair 11_cts:10_detail_place \
+         12_global_route:11_cts 13_detail_route:12_global_route 14_fill:13_detail_route \
+         15_eco:14_fill
 
 stage_input = $(if $(filter netlist,$(1)),$(SYNTH_DIR)/nsv.v,$(FLOW_DIR)/$(1).odb)
 stage_script = flow/scripts/$(shell echo $(1) | sed 's/^[0-9]*_//').tcl
 
+# Scripts that a stage sources beside its own
+stage_extra_11_cts   = scripts/clock_report.tcl
+stage_extra_15_eco   = scripts/clock_report.tcl
+
 define stage_rules
 $(FLOW_DIR)/$(1).sha256: $(call stage_input,$(2)) FORCE
-	$$(call stamp,$(call stage_input,$(2)) $(call stage_script,$(1)) $(FLOW_COMMON))
+	$$(call stamp,$(call stage_input,$(2)) $(call stage_script,$(1)) $(stage_extra_$(1)) $(FLOW_COMMON))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	$$(call run_stage,$(basename $(notdir $(call stage_script,$(1)))))
@@ -62,26 +68,109 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage
 
 floorplan: $(FLOW_DIR)/6_pdn.odb
 place: $(FLOW_DIR)/10_detail_place.odb
+cts: $(FLOW_DIR)/11_cts.odb
+route: $(FLOW_DIR)/14_fill.odb
+eco: $(FLOW_DIR)/15_eco.odb
 
 $(FLOW_DIR)/8_scan_stitch.def $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/8_scan_stitch.odb
 $(FLOW_DIR)/10_detail_place.def: $(FLOW_DIR)/10_detail_place.odb
 
+$(FLOW_DIR)/netlist.sha256: $(FLOW_DIR)/10_detail_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/10_detail_place.odb flow/scripts/write_netlist.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/10_detail_place.v: $(FLOW_DIR)/netlist.sha256
+	$(call run_stage,write_netlist)
+
 # ============================================================================
-# Picture
+# Pictures
 # ============================================================================
-picture: doc/images/nsv_placed.png
+picture: doc/images/nsv_placed.png doc/images/nsv_routed.png
 
 $(FLOW_DIR)/picture.sha256: $(FLOW_DIR)/10_detail_place.def FORCE
 	$(call stamp,$(FLOW_DIR)/10_detail_place.def flow/scripts/picture.tcl flow/settings.tcl)
 
 doc/images/nsv_placed.png: $(FLOW_DIR)/picture.sha256
-	$(run_picture)
+	$(call run_picture,picture,nsv_placed)
+
+$(FLOW_DIR)/picture_routed.sha256: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,$(FLOW_DIR)/final.def flow/scripts/picture_routed.tcl flow/settings.tcl)
+
+doc/images/nsv_routed.png: $(FLOW_DIR)/picture_routed.sha256
+	$(call run_picture,picture_routed,nsv_routed)
+
+# ============================================================================
+# Final views
+# ============================================================================
+# Database, DEF and netlist of the last stage, and the GDS streamed by
+# KLayout from the DEF with the kit's cell layouts. The SRAM macros have no
+# layout in the kit and stay empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SETTING         = $(shell FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) tclsh scripts/setting.tcl $(1))
+
+.PHONY: final handoff
+
+final: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/15_eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/15_eco.odb flow/scripts/final.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
+	$(call run_stage,final)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py flow/settings.tcl
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top nsv \
+	    --tech $(call SETTING,klayout_tech) \
+	    $(foreach lef,$(call SETTING,tech_lef cell_lefs macro_lefs),--lef $(lef)) \
+	    $(foreach gds,$(call SETTING,gds_files),--gds $(gds)) \
+	    --allow-empty '$(call SETTING,gds_allow_empty)' --out $@ > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
+	    || { rm -f $@; tail -5 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Liberty at each corner comes from a session with that corner alone, and
+# from the functional constraints without their driving cells, since the
+# model would count the driver into every arc. Each session also extracts
+# the corner's parasitics and writes the constraints as the timer read them.
+HANDOFF_DIR ?= build/handoff
+export HANDOFF_DIR
+
+handoff: $(HANDOFF_DIR)/nsv.gds $(HANDOFF_DIR)/nsv.lef $(HANDOFF_DIR)/nsv.v \
+         $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib
+
+$(HANDOFF_DIR)/nsv.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/nsv.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/nsv.lef: $(FLOW_DIR)/final.odb flow/scripts/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call run_script,abstract,abstract)
+
+$(HANDOFF_DIR)/model.sdc: flow/constraints/nsv_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/nsv_ss.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/scripts/timing_model.tcl
+	$(call run_script,timing_model,timing_model_ss,MODEL_CORNER=slow MODEL_NAME=ss)
+
+$(HANDOFF_DIR)/nsv_ff.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/scripts/timing_model.tcl
+	$(call run_script,timing_model,timing_model_ff,MODEL_CORNER=fast MODEL_NAME=ff)
 
 # ============================================================================
 # Checks
 # ============================================================================
 CHECK_DEF ?= $(FLOW_DIR)/10_detail_place.def
 EARLY_DEF ?= $(FLOW_DIR)/10_detail_place.def
+
+EQ_NETLIST ?= $(FLOW_DIR)/10_detail_place.v
+EQ_DIR     ?= build/eq
 
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan_chains.tsv
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(FLOW_DIR)/scan_chains.tsv \
@@ -103,11 +192,18 @@ ci-flow: $(FLOW_DIR)/10_detail_place.def
 	bash tests/flow/check_floorplan_faults.sh $(FLOW_DIR)/10_detail_place.def
 	$(MAKE) early
 
+# The last netlist that CI lays out against the RTL, then a damaged copy of
+# it that must fail
+equivalence: $(EQ_NETLIST)
+	$(call run_equivalence,$(EQ_NETLIST),$(EQ_DIR)/placed)
+	EQUIVALENCE="$(EQUIVALENCE)" DESIGN_JSON=$(DESIGN_JSON) EQ_DIR=$(EQ_DIR) \
+	    bash tests/flow/equivalence_fault.sh $(EQ_NETLIST)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Each check runs even when an earlier one failed; the last line counts them.
-CI_CHECKS = signoff-function model-check unit-tests ci-flow equivalence
+CI_CHECKS = signoff-function model-check unit-tests ci-flow check-fanout reset-xcheck equivalence
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -121,7 +217,7 @@ ci:
 	test $$failed -eq 0
 
 signoff-function:
-	signoff run signoff/nsv.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/nsv.toml --only lock,design,bench,mutants,goals --out build/signoff/function
 
 model-check:
 	$(PYTHON) model/check.py
@@ -130,3 +226,49 @@ model-check:
 unit-tests:
 	bash tests/unit/run.sh
 	bash tests/unit/run_lane.sh
+
+# ============================================================================
+# Reset check
+# ============================================================================
+# Four-state simulation from all-X through both resets at their minimum
+# lengths, followed by the two faults that the check must find.
+.PHONY: reset-xcheck
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
+
+check-fanout: $(FLOW_DIR)/10_detail_place.def
+	$(PYTHON) scripts/check_fanout.py --def $(FLOW_DIR)/10_detail_place.def
+	bash tests/flow/check_fanout_fault.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Synthesis and every layout stage from empty build folders, through the ECO
+# and the GDS, then the sign-off command and the project's own checks. The
+# checks all run, and the last line counts them. The sign-off reads the
+# files that signoff/nsv.toml names, so a build in another folder is judged
+# through a copy of it. It runs outside CI, alone on the machine.
+SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_CONFIG  = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
+OWN_CHECKS      = check-floorplan check-fanout reset-xcheck $(if $(wildcard scripts/scan_shift*),scan-shift)
+
+.PHONY: signoff
+
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	$(MAKE) final picture handoff
+	@mkdir -p $(FLOW_DIR)/signoff
+	sed -e 's#build/synth/#$(SYNTH_DIR)/#; s#build/flow/#$(FLOW_DIR)/#g' signoff/nsv.toml > $(FLOW_DIR)/signoff/nsv.toml
+	@passed=0; failed=0; missed=""; \
+	echo "==== signoff run $(SIGNOFF_CONFIG)"; \
+	if nice signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); then passed=$$((passed+1)); \
+	else failed=$$((failed+1)); missed="$$missed signoff"; fi; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); missed="$$missed $$check"; fi; \
+	done; \
+	test -z "$$missed" || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -23,6 +23,7 @@ set cell_lefs         [list \
                         $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                         $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters     {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64}
+set macro_lefs        [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
 
 # Slow corner only: SS at 0.63 V and 100 C, stdcells first for their units
 set slow_libraries    {}
@@ -37,6 +38,22 @@ foreach flavour {RVT LVT SLVT} {
 foreach master $macro_masters {
     lappend slow_libraries $library_dir/$master.lib
 }
+
+# Fast corner for hold: FF at 0.77 V and 0 C. The SRAMs have their typical
+# view at both corners.
+set fast_libraries    {}
+foreach flavour {RVT LVT SLVT} {
+    lappend fast_libraries \
+        $library_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib \
+        $library_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+        $library_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+        $library_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz
+}
+foreach master $macro_masters {
+    lappend fast_libraries $library_dir/$master.lib
+}
+set rc_rules          $platform_dir/rcx_patterns.rules
 
 # Cells never placed by the layout steps
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
@@ -115,3 +132,59 @@ set sync_first_stage  {*_sync.stage1*}
 set place_density     0.62
 set place_seed        1
 set setup_margin      25.0
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The kit has no two-input mux, so AO22x1 stands in for it. Every second
+# group also holds a flop.
+set spare_prefix      spare_
+set spare_columns     8
+set spare_rows        6
+set spare_group       {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                       INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R AO22x1_ASAP7_75t_R}
+set spare_flop        DFFHQNx1_ASAP7_75t_R
+set spare_flop_every  2
+
+# ============================================================================
+# Clock tree and repair on it
+# ============================================================================
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    30.0
+set clock_max_slew    50.0
+set clock_max_fanout  24
+set clock_ndr_scale   2
+set hold_margin       10.0
+set post_cts_margin   15.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_adjustments {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
+set route_threads     8
+set route_seed        0
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Gaps take cells of their neighbours' threshold flavour, so every flavour
+# has its own decaps and fillers.
+set decap_cells       {}
+set filler_cells      {}
+foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# ============================================================================
+# Final views
+# ============================================================================
+set gds_files         [list $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+                            $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                            $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty   {fake.*}
+set klayout_tech      $platform_dir/KLayout/asap7.lyt

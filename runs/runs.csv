@@ -3,3 +3,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 002_repair_margin,detailed placement,15.1,0.0,-4.3,0.099,,20390
 003_early_signoff,early sign-off,,,,,,
 004_ci_flow,detailed placement,17.2,0.0,-5.6,0.099,,20024
+005_equivalence,equivalence,,,,,,

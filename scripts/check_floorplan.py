@@ -313,6 +313,14 @@ def check_pins(design, findings):
             findings.miss(f"pins: {port} is on {pin['layer']}, the {want} edge uses {PIN_LAYERS[want]}")
 
 
+def rtl_lanes(path="rtl/nsv.sv"):
+    text = open(path).read()
+    found = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", text)
+    if not found:
+        raise SystemExit(f"check_floorplan: no LANES parameter in {path}")
+    return int(found.group(1))
+
+
 def check_macros(design, sizes, settings, findings):
     units = design["units"]
     margin = round(int(settings["core_margin_rows"]) * sizes["__site__"][1] * units)
@@ -322,8 +330,9 @@ def check_macros(design, sizes, settings, findings):
     halo = round(float(settings["macro_halo"]) * units)
     quadrants = {0: ("west", "north"), 1: ("west", "south"), 2: ("east", "north"), 3: ("east", "south")}
     macros = [name for name, (master, _) in design["components"].items() if master in settings["macro_masters"]]
-    if len(macros) != 8:
-        findings.miss(f"macros: found {len(macros)}, the plan has 8")
+    lanes = rtl_lanes()
+    if len(macros) != lanes + 4:
+        findings.miss(f"macros: found {len(macros)}, the plan has {lanes + 4} ({lanes} lanes)")
     for name in macros:
         master, (x, y, orientation) = design["components"][name]
         box = component_box(design, sizes, name)
@@ -450,9 +459,13 @@ def check_chains(design, outputs, chains, settings, findings):
     def scan_out_driven_by(port, source):
         return source_of(pin_net.get(("PIN", port))) == source
 
+    # Spare flops are for metal-only changes and belong to no chain.
     first_stages = settings["sync_first_stage"]
-    scan_flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDF")}
-    plain = [name for name, (master, _) in design["components"].items()
+    spare_prefix = settings.get("spare_prefix", "spare_")
+    components = {name: entry for name, entry in design["components"].items()
+                  if not name.startswith(spare_prefix)}
+    scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
+    plain = [name for name, (master, _) in components.items()
              if re.match(r"(DFF|DHL|DLL)", master)]
     for name in plain[:10]:
         findings.miss(f"scan: {name} is a plain flop, not a scan flop")

@@ -33,10 +33,11 @@ report_checks -path_delay max -path_group clk -group_path_count 10 -endpoint_pat
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} \
     > $flow_dir/reports/detail_place_paths.rpt
 
-# Threshold flavours of the standard cells
+# Threshold flavours of the standard cells, spares left out
 set flavours [dict create R 0 L 0 SL 0]
 set cells 0
 foreach inst [[block] getInsts] {
+    if {[is_spare $inst]} continue
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
         dict incr flavours $flavour
         incr cells

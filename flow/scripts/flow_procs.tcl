@@ -20,7 +20,11 @@ proc stage_report {stage} {
 # ============================================================================
 # Libraries and design
 # ============================================================================
-proc read_libraries {} {
+# With more than one corner, each corner's libraries are read under its name.
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     read_lef $::tech_lef
     foreach lef $::cell_lefs {
         read_lef $lef
@@ -28,18 +32,33 @@ proc read_libraries {} {
     foreach master $::macro_masters {
         read_lef $::platform_dir/lef/$master.lef
     }
-    foreach library $::slow_libraries {
-        read_liberty $library
+    foreach corner $corners {
+        foreach library [set ::${corner}_libraries] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $library
+            } else {
+                read_liberty $library
+            }
+        }
     }
 }
 
 # Any warning while the constraints are read stops the stage, because an SDC
 # line that matches nothing drops its constraint silently.
 proc read_constraints {} {
+    # A second read in the same session would first oust the ring_clk delay
+    # that layout adds on scan_en below, with a warning, so it goes first.
+    if {[info exists ::constraints_read]} {
+        unset_input_delay -clock ring_clk [get_ports scan_en]
+    }
+    set ::constraints_read 1
+
     utl::teeStringBegin
     read_sdc $::func_sdc
     set text [utl::teeStringEnd]
-    set warnings [regexp -all -line -inline {^\[WARNING [A-Z]+-[0-9]+\].*$} $text]
+    # The FF libraries lack a few XNOR and XOR arcs (STA-1122), which the
+    # timer reports when it first links the cells, often inside read_sdc.
+    set warnings [regexp -all -line -inline {^\[WARNING (?!STA-1122)[A-Z]+-[0-9]+\].*$} $text]
     if {[llength $warnings] > 0} {
         flow_fail "the constraints left [llength $warnings] warnings:\n[join $warnings \n]"
     }
@@ -56,10 +75,18 @@ proc read_constraints {} {
 
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
+
+    # Once the tree is built, clocks are propagated and the clock wires are
+    # estimated on their own layer.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
 }
 
-proc load_stage {stage} {
-    read_libraries
+proc load_stage {stage {corners slow}} {
+    file mkdir $::flow_dir/reports
+    read_libraries $corners
     read_db $::flow_dir/$stage.odb
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -114,6 +141,10 @@ proc find_macro {master path_pattern} {
     return [lindex $found 0]
 }
 
+proc is_spare {inst} {
+    return [string match $::spare_prefix* [$inst getName]]
+}
+
 proc keepout_box {} {
     set die [[block] getDieArea]
     set size [to_dbu $::keepout_size]
@@ -139,8 +170,16 @@ proc check_macros {stage} {
     set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
     set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
     set macros [macro_instances]
-    if {[llength $macros] != 8} {
-        flow_fail "$stage: expected 8 macros, found [llength $macros]"
+    # One bank a lane (3 to 5) and four single-port RAMs
+    set banks 0
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+            incr banks
+        }
+    }
+    set others [expr {[llength $macros] - $banks}]
+    if {$banks < 3 || $banks > 5 || $others != 4} {
+        flow_fail "$stage: expected 3 to 5 banks and 4 other macros, found $banks and $others"
     }
     foreach inst $macros {
         set name [$inst getName]
@@ -195,5 +234,37 @@ proc check_supplies {stage {placed 1}} {
     }
     if {$open > 0} {
         flow_fail "$stage: $open supply pins are not on a supply net"
+    }
+}
+
+# Signal wires and vias on the keep-out's layers must stay out of it. Only
+# nets whose wiring reaches the corner are walked shape by shape.
+proc check_keepout_wires {stage} {
+    lassign [keepout_box] x1 y1 x2 y2
+    set found {}
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set box [$wire getBBox]
+        if {[$box xMax] <= $x1 || [$box yMax] <= $y1} continue
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set layer [[$shape getTechVia] getBottomLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getName] ni $::keepout_layers} continue
+            if {[$shape xMax] > $x1 && [$shape yMax] > $y1 && [$shape xMin] < $x2 && [$shape yMin] < $y2} {
+                lappend found "[$net getName] on [$layer getName]"
+                break
+            }
+        }
+    }
+    if {[llength $found] > 0} {
+        flow_fail "$stage: [llength $found] nets route through the keep-out: [join [lrange $found 0 9] {, }]"
     }
 }

@@ -24,12 +24,37 @@ proc put_macro {inst x y orientation} {
     while {$y + [$master getHeight] > [$core yMax]} {
         set y [expr {$y - $step_y}]
     }
+
+    # The pins are on a horizontal layer along the west edge, and the router
+    # reaches them only if they lie on its tracks. The macro moves up row by
+    # row until they do.
+    lassign [pin_track_offset $master] pin_y track_offset track_pitch
+    for {set rows 0} {($y + $pin_y - $track_offset) % $track_pitch != 0} {incr rows} {
+        if {$rows > 64} {
+            flow_fail "macros: no row puts the pins of [$inst getName] on their tracks"
+        }
+        set y [expr {$y + ($y + $step_y + [$master getHeight] > [$core yMax] ? -$step_y : $step_y)}]
+    }
     $inst setOrient $orientation
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "%-44s %-18s %-3s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
               $orientation [to_microns [$box xMin]] [to_microns [$box yMin]]]
+}
+
+# Center of the first signal pin above the macro's origin, and the offset
+# and pitch of its layer's tracks, all in database units
+proc pin_track_offset {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set grid [[block] findTrackGrid [$shape getTechLayer]]
+        set tracks [$grid getGridY]
+        return [list $pin_y [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+    }
+    flow_fail "macros: [$master getName] has no signal pin"
 }
 
 proc master_size {name} {

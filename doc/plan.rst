@@ -1,0 +1,261 @@
+.. ===========================================================================
+.. plan.rst : specification of the nsv block, floorplan and clocking
+.. ===========================================================================
+
+=========================================
+Logone-NSV Solver Engine: Block Plan
+=========================================
+
+1. Design
+=========
+
+``nsv`` is the nodal solver engine of a power-electronics hardware-in-the-loop
+processor, built as one flat ASAP7 hard macro. The processor carries eight of
+these engines, and each one solves one converter subsystem. Every 1 us
+simulation step is 960 cycles of the 960 MHz core clock. In a step the engine
+takes 64 gate bits and the node injections, updates the node map when a
+switch or diode changes state, refactors the nodal matrix when the map
+changed, solves it by forward and backward substitution, tests every diode,
+and streams the node voltages and branch currents out.
+
+Switches are ideal opens and shorts. Host software computes a static schedule
+on the fill-in superset of every topology, so a merge of nodes only folds and
+clears rows, and the pattern of the matrix never changes at run time. The
+engine holds no pivot search and no symbolic step. Its programming model is
+given in Logone-NSV Solver Engine: Programming Model, and its ports and
+registers in Logone-NSV Solver Engine: Interface.
+
+The main figures of the block are listed below.
+
+.. table:: Main figures
+
+   ===============================  ===========================================
+   Figure                           Value
+   ===============================  ===========================================
+   Core clock                       960 MHz (1.0416 ns), SS 0.63 V 100 C
+   Ring clock                       100 MHz, asynchronous to the core
+   Lanes (``LANES``)                3
+   Matrix                           up to 24 nodes and 192 entries (64 a lane)
+   Devices                          up to 32 (switch, diode, or both)
+   Output branches                  up to 32
+   Step budget, no event            240 cycles
+   Step budget, event and re-solve  960 cycles
+   Lane latency                     11 cycles
+   SRAM macros                      7 (3 banks, 2 schedule, 2 tables)
+   ===============================  ===========================================
+
+2. Units
+========
+
+The block contains the units below, one module per file. The floorplan
+scripts find objects by the instance names given here.
+
+.. table:: Units
+
+   =======================  ============================  ==============  ========
+   Unit                     Module                        Instance        Clock
+   =======================  ============================  ==============  ========
+   Event unit               ``nsv_event``                 u_event         clk
+   Schedule sequencer       ``nsv_sequencer``             u_sequencer     clk
+   FMA lane                 ``nsv_lane`` with ``nsv_fma``  u_lane0 to 2    clk
+   Pivot reciprocal         ``nsv_reciprocal``            u_reciprocal    clk
+   Working vector           ``nsv_vector``                u_vector        clk
+   Gate and source inputs   ``nsv_stream_in``             u_gate_in,      clk
+                                                          u_source_in
+   Solution output          ``nsv_stream_out``            u_solution_out  clk
+   Load port                ``nsv_load``                  u_load          clk
+   Register ring node       ``nsv_ring``                  u_ring          ring_clk
+   =======================  ============================  ==============  ========
+
+SRAMs, clock gates and synchronizers appear only inside the wrappers
+``nsv_bank_ram``, ``nsv_schedule_ram``, ``nsv_table_ram``,
+``nsv_clock_gate`` and ``nsv_sync``.
+
+3. Arithmetic and pipeline
+==========================
+
+Arithmetic is IEEE binary32 with round to nearest even, one rounding per
+fused multiply-add and a correctly rounded reciprocal, with subnormals
+flushed to zero on input and after rounding. The reference model
+(``model/fp32.py``) defines every result bit.
+
+Each lane is an 11-stage pipeline from the bank read address to the factor
+write. The stage split is shown below.
+
+.. table:: Lane stages
+
+   =======  ======  ==================================================
+   Stage    Cycles  Work
+   =======  ======  ==================================================
+   Address  1       Bank read address, index table lookup
+   Read     1       Bank data and register operands into the FMA
+   Multiply 3       Booth recoding and partial products, offset
+                    removal, addend alignment
+   Add      2       3:2 merge, carry-propagate add, leading-zero
+                    anticipation
+   Normal   2       Normalization shift and sticky
+   Round    1       Rounding, exponent adjust, flush and specials
+   Write    1       Factor half of the bank word, partial sum or vector
+   =======  ======  ==================================================
+
+The reciprocal is a radix-4 digit recurrence, three digits a cycle, whose
+final remainder sign gives the rounding. Its latency R is 7 cycles.
+
+A Booth multiplicand bit feeds 26 selectors, so the multiplicand register
+is kept as two copies (rows 0 to 6 and 7 to 12) to hold register fanout at
+24. Every such copy is entered in the clone record (``doc/clones.rst``).
+
+4. Memories
+===========
+
+All SRAMs are kit macros. Their Liberty views are typical only, so every
+timing figure on a macro path is an estimate and carries a 10% derate.
+
+.. table:: Memories
+
+   =================  ===================  =====  ============  ===================================
+   Memory             Macro                Count  Size (um)     Contents
+   =================  ===================  =====  ============  ===================================
+   Lane bank          fakeregfile_64x64    3      8.36 x 28.0   Stamp (63:32) and factor (31:0)
+   Schedule, low      fakeram_256x64       1      16.72 x 42.0  Words 0 to 255
+   Schedule, high     fakeram_256x64       1      16.72 x 42.0  Words 256 to 511
+   Node table         fakeram7_128x64      1      16.72 x 21.6  Devices and islands
+   Solution store     fakeram7_128x64      1      16.72 x 21.6  Output beats of the last two steps
+   =================  ===================  =====  ============  ===================================
+
+The single-port SRAMs serve the sequencer, the event unit and the output
+port. The lanes use only their own two-port banks, so no SRAM port limits
+the lane loop.
+
+5. Cycle budgets
+================
+
+The step budgets are 240 cycles for a step with no event and 960 for a step
+with one refactorization and one diode re-solve. They hold for every
+pattern of up to 24 nodes, 192 entries and 8 elimination levels. The
+model's list scheduler reports the cycles of every case, and the testbench
+measures them on the RTL (Logone-NSV Solver Engine: Testbench, section 1).
+
+The budget rests on four rules of the programming model. Row sums are split
+over partial sums and accumulated as terms become ready. A dependent
+addition into a partial sum or into its own entry follows its producer by
+6 cycles through the accumulation forward path. A level of substitution
+ends with a multiply-accumulate that writes the working vector, visible 9
+cycles later. Elimination operations of different kinds share a schedule
+word.
+
+6. Clocks, resets and modes
+===========================
+
+The block has two clocks and two modes. Clock names are the port names.
+
+.. table:: Clocks
+
+   ========  ========  ===========  ============  ======================
+   Clock     Port      Func period  Shift period  Uncertainty setup/hold
+   ========  ========  ===========  ============  ======================
+   Core      clk       1.0416 ns    10 ns         31 ps / 8 ps
+   Ring      ring_clk  10 ns        10 ns         300 ps / 8 ps
+   ========  ========  ===========  ============  ======================
+
+The clocks are asynchronous. Their only crossings are the ring's four-phase
+request and acknowledge, each through a two-stage synchronizer, the address
+and data held while they are high, the core's reset state into the ring
+domain, and the two reset inputs. Each domain's reset enters through its
+own synchronizer and acts synchronously, since the ASAP7 scan flops have no
+asynchronous reset. Every clock gate is open while its domain is in reset.
+
+In shift mode both clocks run at 100 MHz and ``scan_en`` is high. Every flop
+is a scan flop on one of 32 chains: chain 0 holds the ring domain and
+chains 1 to 31 the core domain. No chain mixes clocks, none ends on a
+synchronizer's first stage, and none exceeds 1,000 flops. Clock gates are
+ICG cells whose test enable is ``scan_en``.
+
+7. Floorplan
+============
+
+The outline is a 1.5:1 rectangle sized for 54% starting utilization from
+the synthesized area. The 20 x 20 um northeast corner is a placement
+blockage and a routing blockage on M1 to M4 for the chip's process and
+thermal monitor. The regions follow the data flow from west to east, with
+the pivot loop in the middle.
+
+.. table:: Regions
+
+   ======================  ==================================================
+   Region                  Placed there
+   ======================  ==================================================
+   Center                  Reciprocal, working vector, sequencer
+   Inner quadrant corners  Lane banks: lane 0 northwest, 1 southwest, 2
+                           northeast; west banks mirrored (MY), east banks R0,
+                           pins toward the center, 5 um halo
+   South center            Both schedule RAMs, pins facing each other
+   West                    Gate and source inputs, event unit, node table
+   East                    Solution store and output
+   Southeast               Ring domain, beside the ring pins
+   ======================  ==================================================
+
+The macro pins of every ASAP7 fakeram lie on its west edge, so each macro is
+turned to face the logic that uses it. The keep-out stands over the outer
+corner of the northeast quadrant, which is why lane 2's bank sits at the
+inner corner. Pins are placed by interface edge: gate and source inputs on
+the west, the solution output on the east, and the load port, ring, clocks,
+resets and scan ports on the south.
+
+8. Power grid
+=============
+
+M1 and M2 carry the rails. M5 and M6 carry straps that also cover every
+macro, whose supply pins are on M4. M7 carries vertical straps. M8 and M9
+carry only power as a mesh, and the M9 straps are the block's supply pins.
+Signals route on M1 to M7. Static IR drop is at most 2.5% per rail, with the
+macros at 3.0 mW (256x64), 1.8 mW (128x64) and 1.5 mW (64x64 two-port).
+
+9. Timing budgets
+=================
+
+At the slow corner with 5% OCV and 31 ps of setup uncertainty, a
+register-to-register path has about 920 ps of cell and wire delay. Port
+budgets leave less, so every port is registered at its pin. The budget
+inside the block for each interface is derived below, with the external
+delay counted from the mean clock arrival.
+
+.. table:: Port budgets
+
+   ==================  ========  ===============  =====================
+   Interface           Edge      External delay   Inside the block
+   ==================  ========  ===============  =====================
+   Gate, source in     West      470 ps           about 480 ps
+   Solution out        East      520 ps           about 460 ps
+   Load port           South     570 ps           about 390 ps
+   Ring                South     4.0 ns           about 5.2 ns
+   ==================  ========  ===============  =====================
+
+A bank read leaves about 700 ps after the macro's 240 ps clock to output.
+Placed timing at the slow corner, with scan flops, clock gates, OCV and
+uncertainty, must be within 5% of the period (52 ps) before the RTL is
+considered timing-ready. SLVT cells are at most 28% of cells.
+
+10. Sizing
+==========
+
+``LANES`` was set once from the first synthesis at the slow corner with the
+real settings, at the value whose cell count is nearest 50,000. The counts
+are listed below.
+
+.. table:: Cell count by lane count
+
+   =====  =======  =========  ===============
+   LANES  Cells    Registers  Area (um2)
+   =====  =======  =========  ===============
+   3      97,827   17,969     16,212
+   4      114,714  20,716     18,841
+   5      133,862  23,463     21,574
+   =====  =======  =========  ===============
+
+Three lanes are nearest 50,000, so ``LANES`` is 3, and the supported pattern
+is 192 entries. The count is still about twice the planned 50,000. Each lane
+costs about 17,000 cells, of which about 6,000 are its read and write ports
+into the working vector. The working vector (160 words of flops) and the
+event unit's tables are the other large items. No function was added or
+removed to approach the figure.
