@@ -6,6 +6,7 @@
 SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := laypnr
 VIEW_TOOL   := openroad -threads 2
+EQUIVALENCE := bash tools/equivalence.sh
 
 # Synthesis: gatesyn runs tools/synth.tcl with the output folder, the include
 # folders and the RTL files as its words.
@@ -27,10 +28,30 @@ define run_stage
 	@cat $(FLOW_DIR)/logs/$(1).time
 endef
 
-# Picture of a placed DEF: openroad draws it headless at 2000 pixels, where
-# it still draws every cell, and ImageMagick scales it to 800.
+# Equivalence of netlist $(1) with the RTL: eqcheck runs in folder $(2) on
+# the thread count of flow/settings.tcl, guided by the synthesis stages. A
+# proof still open after five minutes fails.
+define run_equivalence
+	DESIGN_JSON=$(DESIGN_JSON) EQUIVALENCE_BUDGET=300 $(EQUIVALENCE) $(1) $(2)
+endef
+
+# One layout script $(1) under the log name $(2), with the environment
+# words $(3), for a script that runs more than once in a build.
+define run_script
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "script $(1) as $(2)"
+	@/usr/bin/time -f "$(2): %e s, %M KB" -o $(FLOW_DIR)/logs/$(2).time \
+	  env $(3) $(LAYOUT_TOOL) -exit flow/scripts/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+	  || { grep -E 'FLOW ERROR|ERROR|Error' $(FLOW_DIR)/logs/$(2).log | tail -20; exit 1; }
+	@cat $(FLOW_DIR)/logs/$(2).time
+endef
+
+# Picture of a DEF: openroad runs flow/scripts/$(1).tcl headless at 2000
+# pixels, where it still draws every cell, and ImageMagick scales the image
+# $(2) to 800.
 define run_picture
-	QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit flow/scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
-	convert $(FLOW_DIR)/nsv_placed_large.png -resize 800x -colors 32 PNG8:doc/images/nsv_placed.png
+	@mkdir -p $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit flow/scripts/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	convert $(FLOW_DIR)/$(2)_large.png -resize 800x -colors 32 PNG8:doc/images/$(2).png
 endef

@@ -47,7 +47,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # ============================================================================
 # Synthesis
 # ============================================================================
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it
+# is. A folder left by an earlier run is cleared first.
+file delete -force $output_dir/stages
+synthesize -stages $output_dir/stages
 report_results
 report_results > $output_dir/results.rpt
 report_cell_usage -flat > $output_dir/cells.rpt
