@@ -4,3 +4,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 003_early_signoff,early sign-off,,,,,,
 004_ci_flow,detailed placement,17.2,0.0,-5.6,0.099,,20024
 005_equivalence,equivalence,,,,,,
+009_three_lanes,detailed placement,29.2,0.0,20.8,,,17691
