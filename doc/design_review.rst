@@ -51,7 +51,7 @@ model runs by their command.
           operands                                                         event unit on the spanning tree; conductances in BG     physics check
    DR-16  Forward words read stale injections; next-step beats   Medium    Arrival flags stall INJ reads; one step in flight;      Bench runs backpressure and load
           overwrote a held solution; a load split across steps             load arbitration
-   DR-17  Flush-to-zero order was open; a huge pivot's          Low       Flush after rounding; a reciprocal that flushes to      Bench run arith; unit vectors of the FMA
+   DR-17  Flush-to-zero order was open; a huge pivot's           Low       Flush after rounding; a reciprocal that flushes to      Bench run arith; unit vectors of the FMA
           reciprocal flushed unnoticed                                     zero is singular                                        and the reciprocal
    DR-18  One node-table word per switch and diode overflowed    Low       One word per device (switch, diode or both) and one     Model writes the largest node table
           128 words                                                        per node: 56 of 128 words
@@ -73,10 +73,13 @@ specification and given a test.
                                                                  device that closes a loop carries zero current
    SR-2   A floating group of two or more nodes is singular or   Islands from the host; the lowest node of every group with no   Model physics check; bench run folds
           takes an arbitrary potential                           path to ground gets an identity row at 0 V
-   SR-3   Dense row sums need several dependent additions        Row sums are budgeted by their reduction depth in the model's   ``model/report.py`` on sep7
-                                                                 scheduler
-   SR-4   Folds were missing from the elimination budget         Every possible fold is in the elimination section and in the    ``model/report.py`` on sep7
-                                                                 model's cycle count
+   SR-3   Dense row sums need several dependent additions        Row sums are budgeted by their reduction depth in the model's   ``model/report.py`` on sep7;
+                                                                 scheduler, with the accumulation forward path (one addition     bench run patterns
+                                                                 every 6 cycles) and MACs that write W; every quiet step is
+                                                                 within 240, the separator event steps are not (open)
+   SR-4   Folds were missing from the elimination budget         Every possible fold is in the elimination section and in the    ``model/report.py`` on sep7;
+                                                                 model's cycle count; the separator event steps stay over 960    bench run patterns
+                                                                 (open)
    SR-5   A gate beat and a load beat accepted in one cycle      When idle only one port is granted, the load port first, and    Bench run load
                                                                  its ready rises after the grant
    SR-6   A core reset inside an input packet shifts later       A core reset ends every open packet; the masters restart at a   Bench run reset_core

@@ -52,20 +52,20 @@ scripts find objects by the instance names given here.
 
 .. table:: Units
 
-   =======================  ============================  ==============  ========
-   Unit                     Module                        Instance        Clock
-   =======================  ============================  ==============  ========
-   Event unit               ``nsv_event``                 u_event         clk
-   Schedule sequencer       ``nsv_sequencer``             u_sequencer     clk
-   FMA lane                 ``nsv_lane`` with ``nsv_fma``  u_lane0 to 2    clk
-   Pivot reciprocal         ``nsv_reciprocal``            u_reciprocal    clk
-   Working vector           ``nsv_vector``                u_vector        clk
-   Gate and source inputs   ``nsv_stream_in``             u_gate_in,      clk
-                                                          u_source_in
-   Solution output          ``nsv_stream_out``            u_solution_out  clk
-   Load port                ``nsv_load``                  u_load          clk
-   Register ring node       ``nsv_ring``                  u_ring          ring_clk
-   =======================  ============================  ==============  ========
+   =======================  ================================  ==============  ========
+   Unit                     Module                            Instance        Clock
+   =======================  ================================  ==============  ========
+   Event unit               ``nsv_event``                     u_event         clk
+   Schedule sequencer       ``nsv_sequencer``                 u_sequencer     clk
+   FMA lane                 ``nsv_lane`` with ``nsv_fma``     u_lane0 to 2    clk
+   Pivot reciprocal         ``nsv_reciprocal``                u_reciprocal    clk
+   Working vector           ``nsv_vector``                    u_vector        clk
+   Gate and source inputs   ``nsv_stream_in``                 u_gate_in,      clk
+                                                              u_source_in
+   Solution output          ``nsv_stream_out``                u_solution_out  clk
+   Load port                ``nsv_load``                      u_load          clk
+   Register ring node       ``nsv_ring``                      u_ring          ring_clk
+   =======================  ================================  ==============  ========
 
 SRAMs, clock gates and synchronizers appear only inside the wrappers
 ``nsv_bank_ram``, ``nsv_schedule_ram``, ``nsv_table_ram``,
@@ -84,19 +84,19 @@ write. The stage split is shown below.
 
 .. table:: Lane stages
 
-   =======  ======  ==================================================
-   Stage    Cycles  Work
-   =======  ======  ==================================================
-   Address  1       Bank read address, index table lookup
-   Read     1       Bank data and register operands into the FMA
-   Multiply 3       Booth recoding and partial products, offset
-                    removal, addend alignment
-   Add      2       3:2 merge, carry-propagate add, leading-zero
-                    anticipation
-   Normal   2       Normalization shift and sticky
-   Round    1       Rounding, exponent adjust, flush and specials
-   Write    1       Factor half of the bank word, partial sum or vector
-   =======  ======  ==================================================
+   =========  ======  ==================================================
+   Stage      Cycles  Work
+   =========  ======  ==================================================
+   Address    1       Bank read address, index table lookup
+   Read       1       Bank data and register operands into the FMA
+   Multiply   3       Booth recoding and partial product tree, offset
+                      removal, then the addend taken and aligned
+   Add        2       3:2 merge, carry-propagate add, leading-zero
+                      anticipation
+   Normalize  3       Normalization shift and sticky, rounding, exponent
+                      adjust, flush and specials
+   Write      1       Factor half of the bank word, partial sum or vector
+   =========  ======  ==================================================
 
 The reciprocal is a radix-4 digit recurrence, three digits a cycle, whose
 final remainder sign gives the rounding. Its latency R is 7 cycles.
