@@ -203,7 +203,7 @@ equivalence: $(EQ_NETLIST)
 # Continuous integration
 # ============================================================================
 # Each check runs even when an earlier one failed; the last line counts them.
-CI_CHECKS = signoff-function model-check unit-tests ci-flow check-fanout reset-xcheck equivalence
+CI_CHECKS = signoff-function model-check unit-tests ci-flow check-fanout scan-shift reset-xcheck equivalence
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -262,7 +262,7 @@ signoff:
 	sed -e 's#build/synth/#$(SYNTH_DIR)/#; s#build/flow/#$(FLOW_DIR)/#g' signoff/nsv.toml > $(FLOW_DIR)/signoff/nsv.toml
 	@passed=0; failed=0; missed=""; \
 	echo "==== signoff run $(SIGNOFF_CONFIG)"; \
-	if nice signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); then passed=$$((passed+1)); \
+	if nice signoff run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); then passed=$$((passed+1)); \
 	else failed=$$((failed+1)); missed="$$missed signoff"; fi; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
@@ -272,3 +272,20 @@ signoff:
 	test -z "$$missed" || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+# Every chain of the placed netlist in shift mode, then the faults that the
+# check must find
+.PHONY: scan-shift
+SCAN_SIM ?= bash tools/scan_sim.sh
+SCAN_DIR ?= build/scan
+
+scan-shift: $(FLOW_DIR)/10_detail_place.v $(FLOW_DIR)/scan_chains.tsv
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/10_detail_place.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --simulator "$(SCAN_SIM)" --build $(SCAN_DIR) 2>&1 | tee $(SCAN_DIR)/scan_shift.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	SCAN_SIM="$(SCAN_SIM)" SCAN_DIR=$(SCAN_DIR) bash tests/scan/scan_shift_fault.sh \
+	    $(FLOW_DIR)/10_detail_place.v $(FLOW_DIR)/scan_chains.tsv
