@@ -217,7 +217,7 @@ ci:
 	test $$failed -eq 0
 
 signoff-function:
-	signoff run signoff/nsv.toml --only lock,design,bench,mutants,goals --out build/signoff/function
+	signoff run signoff/nsv.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 model-check:
 	$(PYTHON) model/check.py

@@ -27,6 +27,8 @@ Figures come from commit `cae140c` (placement, LANES = 3) and `71a4482`
 | SLVT share | at most 28% | 4.9% of placed cells | `make check-fanout` |
 | Register fanout | at most 24 | 21 | `make check-fanout` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Coverage of the RTL | 90% lines and branches | 97.2% lines, 96.1% branches | `signoff --only coverage` |
+| Scan chains | at most 1,000 flops | 32 chains, longest 583, all shift | `make scan-shift` (run 010) |
 | Equivalence, placed netlist to RTL | proved | proved in 37 s | `make equivalence` (run 005) |
 | Routing, IR drop, DRC, LVS, power | see the limits | not run to sign-off | |
 
@@ -56,10 +58,11 @@ OpenROAD, Verilator, KLayout and Python 3 with NumPy. The test command is
     make ci
 
 which runs the function sign-off (`signoff run signoff/nsv.toml --only
-lock,design,bench,mutants,goals`), the model's physics check, the unit
-benches, the flow through detailed placement with the floorplan and scan
-checks and `signoff --early`, the fanout check, the reset check and the
-equivalence check, and ends with a line `N passed, N failed`. Other
+lock,design,bench,coverage,mutants,goals`), the model's physics check, the
+unit benches, the flow through detailed placement with the floorplan checks
+and `signoff --early`, the fanout check, the scan shift through every chain,
+the four-state reset check and the equivalence check, and ends with a line
+`N passed, N failed`. Other
 targets: `make synth`, `place`, `route`, `picture`, `signoff`, `handoff`.
 
 ## Documents
