@@ -5,7 +5,7 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 004_ci_flow,detailed placement,17.2,0.0,-5.6,0.099,,20024
 005_equivalence,equivalence,,,,,,
 009_three_lanes,detailed placement,29.2,0.0,20.8,,,17691
-010_scan_shift,scan shift,,,,,,
+008_scan_shift,scan shift,,,,,,
 007_clock_tree,clock tree,32.8,0.0,9.7,,,20805
 010_macro_pin_access,detailed route (stopped),,,,0,,20973
 011_first_route,ECO (routed),26.3,0.0,7.4,0,0,20990

@@ -1,8 +1,8 @@
 .. ============================================================================
-.. 010_scan_shift.rst : scan shift simulation through every chain
+.. 008_scan_shift.rst : scan shift simulation through every chain
 .. ============================================================================
 
-Run 010: scan shift simulation through every chain
+Run 008: scan shift simulation through every chain
 ==================================================
 
 1 Run

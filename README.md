@@ -28,7 +28,7 @@ Figures come from commit `cae140c` (placement, LANES = 3) and `71a4482`
 | Register fanout | at most 24 | 21 | `make check-fanout` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage of the RTL | 90% lines and branches | 97.2% lines, 96.1% branches | `signoff --only coverage` |
-| Scan chains | at most 1,000 flops | 32 chains, longest 583, all shift | `make scan-shift` (run 010) |
+| Scan chains | at most 1,000 flops | 32 chains, longest 583, all shift | `make scan-shift` (run 008) |
 | Equivalence, placed netlist to RTL | proved | proved in 37 s | `make equivalence` (run 005) |
 | Routing, IR drop, DRC, LVS, power | see the limits | not run to sign-off | |
 
