@@ -162,7 +162,10 @@ set post_cts_margin   15.0
 # ============================================================================
 # Routing
 # ============================================================================
-set route_adjustments {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
+# A quarter of every layer is held back. The congestion is horizontal only,
+# in two columns at the center, and more held back on M2 to M4 left three
+# times the edges over capacity for the same routed result.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_threads     8
 set route_seed        0
 

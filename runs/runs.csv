@@ -10,3 +10,5 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010_macro_pin_access,detailed route (stopped),,,,0,,20973
 011_first_route,ECO (routed),26.3,0.0,7.4,0,0,20990
 012_three_lanes_routed,ECO (routed),26.5,0.0,8.8,0,0,18089
+013_eco_round,ECO (scratch copy),-361.2,-482109.1,6.2,0,0,18140
+014_full_signoff,sign-off (FAIL: structure crossings gatesim record),34.3,0.0,6.8,0,0,18089

@@ -10,7 +10,7 @@ load_stage 10_detail_place {slow fast}
 # ============================================================================
 # The tree builder would put every SRAM on a macro tree of its own, clocked
 # well ahead of the registers that it talks to. Their clock pins are taken
-# off before the tree and joined to a leaf of the register tree after it.
+# off before the tree and joined to the register tree after it.
 set sram_clock_pins {}
 foreach inst [macro_instances] {
     foreach iterm [$inst getITerms] {
@@ -41,10 +41,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # spacing. Leaf nets keep the default rule to save tracks near the registers.
 create_ndr -name clock_trunk -width *$clock_ndr_scale -spacing *$clock_ndr_scale
 
-proc is_tree_cell {inst} {
-    return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
 set trunk_nets 0
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -53,8 +49,7 @@ foreach net [[block] getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         incr loads
-        set inst [$iterm getInst]
-        if {![is_tree_cell $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
             set trunk 0
             break
         }

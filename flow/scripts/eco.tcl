@@ -20,23 +20,18 @@ proc extract_routed {name} {
     }
 }
 
-proc count_violations {} {
-    set misses 0
-    foreach side {max min} {
-        if {[worst_slack -$side] < 0} {
-            incr misses
-        }
-    }
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [utl::teeStringEnd]
-    incr misses [regexp -all -line {\(VIOLATED\)} $text]
-    return $misses
-}
-
+# Setup and hold count once each, slew and capacitance once a pin.
 extract_routed 14_fill
-set misses [count_violations]
-puts "eco: $misses setup, hold, slew and capacitance misses on the routed block"
+set misses 0
+foreach side {max min} {
+    if {[worst_slack -$side] < 0} {
+        incr misses
+    }
+}
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+incr misses [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
+puts "eco: $misses failing checks on the routed block"
 
 # ============================================================================
 # Repair
@@ -127,7 +122,7 @@ if {$misses > 0} {
 }
 set report [stage_report eco]
 set output [open $report w]
-puts $output [format "%-22s %8d" "misses before" $misses]
+puts $output [format "%-22s %8d" "failing checks before" $misses]
 foreach corner {slow fast} {
     puts $output [format "%-22s %8.1f ps" "setup WNS $corner" [worst_slack -max -corner $corner]]
     puts $output [format "%-22s %8.1f ps" "setup TNS $corner" [total_negative_slack -max -corner $corner]]

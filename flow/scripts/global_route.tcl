@@ -19,8 +19,11 @@ foreach {layer adjustment} $route_adjustments {
 # Routes
 # ============================================================================
 # Overflow ends the stage with an error, since no -allow_congestion is given.
+utl::teeStringBegin
 global_route -congestion_iterations 100 \
     -congestion_report_file $flow_dir/reports/global_route_congestion.rpt
+set route_text [utl::teeStringEnd]
+set overflow_lines [regexp -all -line -inline {^.*(?:GRT-9010|GRT-9038|Overflow).*$} $route_text]
 
 # ============================================================================
 # Repair on the routes
@@ -43,7 +46,10 @@ global_route -end_incremental
 utl::teeStringBegin
 check_antennas
 set antenna_text [utl::teeStringEnd]
-if {[regexp {violating nets:\s*([0-9]+)} $antenna_text -> antenna_nets] && $antenna_nets > 0} {
+if {![regexp {Found ([0-9]+) net violations} $antenna_text -> antenna_nets]} {
+    flow_fail "global_route: the antenna check printed no count"
+}
+if {$antenna_nets > 0} {
     flow_fail "global_route: $antenna_nets nets break the antenna rules"
 }
 
@@ -57,7 +63,10 @@ save_stage 12_global_route
 # ============================================================================
 estimate_parasitics -global_routing
 set report [stage_report global_route]
-report_worst_slack -max -digits 1 > $report
+set output [open $report w]
+puts $output "first global route: [lindex $overflow_lines end]"
+close $output
+report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
