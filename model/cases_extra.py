@@ -135,13 +135,16 @@ def special_coverage(injections):
 
 
 def case_specials(runner_class, steps=16):
-    circuit = Circuit("specials", 24)
-    injections = special_injections(steps)
+    # Only the nodes that the lanes write are outputs, since W is not
+    # cleared by reset.
+    nodes = 6 * LANES
+    circuit = Circuit("specials", nodes)
+    injections = [values[:nodes] for values in special_injections(steps)]
     missing = special_coverage(injections)
     if missing:
         raise RuntimeError(f"specials: operand pairs not covered: {sorted(missing)}")
     schedule = special_schedule()
-    config = [24, 0, 0, 0, 0, 0, len(schedule)]
+    config = [nodes, 0, 0, 0, 0, 0, len(schedule)]
     node_table = [0] * 32 + [31] * 24
     runner = runner_class("specials", LANES)
     runner.load(packet(4, config) + packet(3, node_table) + packet(2, schedule), None)

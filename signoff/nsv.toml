@@ -69,13 +69,19 @@ reason = "each reset input is asynchronous to both clocks and enters through its
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.request*", "u_ring.acknowledge*", "u_ring.reset_state*"]
+from   = ["u_ring.request*", "u_ring.acknowledge*", "u_ring.core_in_reset*"]
 reason = "four-phase request and acknowledge of the ring handshake, and the core reset state seen by the ring"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.held*", "u_ring.register_value_core*"]
 reason = "access address, write data and read data are held while the request or acknowledge is high"
+
+# Reserved input
+[[allow]]
+what   = "unread_input"
+names  = ["load_tuser[1]"]
+reason = "reserved by the interface and ignored; the port stays so that the load stream keeps its two user bits"
 
 # Scan added in layout
 [[inserted]]
