@@ -12,3 +12,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012_three_lanes_routed,ECO (routed),26.5,0.0,8.8,0,0,18089
 013_eco_round,ECO (scratch copy),-361.2,-482109.1,6.2,0,0,18140
 014_full_signoff,sign-off (FAIL: structure crossings gatesim record),34.3,0.0,6.8,0,0,18089
+015_signoff_open,whole sign-off (OPEN),34.3,0.0,6.8,0,0,15147
