@@ -259,3 +259,13 @@ costs about 17,000 cells, of which about 6,000 are its read and write ports
 into the working vector. The working vector (160 words of flops) and the
 event unit's tables are the other large items. No function was added or
 removed to approach the figure.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit ``98f0de2``. It passed the whole sign-off of run
+015 in every check but the event-step goal, which stays open. From here on a
+change of the RTL needs a reason from a report, a review finding or a
+failing test, named in its commit message. The open event-step budget of
+the 192-entry separator patterns is such a reason, and a fix for it will
+carry its model run and its sign-off figures.
