@@ -163,7 +163,7 @@ writes nothing.
    12     PUPD     F := F - Pb x R                                             bank
    13     MACF     Pb := Pb - F x W[c]                                         partial sum
    14     MACS     Pb := Pb + S x W[c]                                         partial sum
-   15     FIN      W[r] := Pb x F                                              vector
+   15     FIN      W[r] := Pb x F, or Pb x R when aux[0] is set                vector
    16     VLD      Pb := V(a)                                                  partial sum
    17     VLDREP   Pb := V(rep[a]); ground reads +0 before any negation        partial sum
    18     VADD     Pb := Pb + V(a)                                             partial sum
@@ -197,15 +197,28 @@ ignored.
    8   PIVOT     As class 7
    9   PUBSCALE  XR[c] := F x 1.0 + (-0), and F := F x R
    10  RESTORE   As class 1
-   15  -         Idle (11 to 14 are idle too)
+   11  UPDPUB    As UPDATE, and XR[c] := the result
+   15  -         Idle (12 to 14 are idle too)
    ==  ========  ==========================================================
 
 PUBSCALE reads F once and takes both of its results from that value.
+
+UPDPUB writes the updated factor into the bank and into XR[c], the vector
+element at the vector distance and the factor at the lane latency (section
+6). The row of the next pivot can so reach XR as it is updated, and the
+product of the next pivot's diagonal update (PROD) can start one exchange
+write earlier than after a PUBROW.
 
 MACF and MACS with ``aux[0]`` set also write their result into W[r] at the
 vector distance (section 6), so the last term of a row sum can end a level
 of substitution without a FIN or VST. Each slot of such a word writes the
 row of its own entry. Both classes ignore the other ``aux`` bits.
+
+FIN with ``aux[0]`` set multiplies Pb by R instead of by the factor, and
+reads no bank entry. It serves the last pivot of an elimination section that
+also holds the forward substitution (section 8.1): its z can be formed from
+R as soon as R is written, without waiting for its SETR. FIN ignores the
+other ``aux`` bits.
 
 Each lane keeps a restored bit for each entry. Every bit is cleared when an
 elimination section starts, and the write of an entry's factor sets it when
@@ -395,13 +408,21 @@ when no tree device remains.
 3. After a map update the sequencer runs the elimination section
    ``[ELIM_START, ELIM_END)``. ``factors_valid`` is set at its end when no
    pivot was singular.
-4. The sequencer runs the solve section ``[SOLVE_START, SOLVE_END)``. The
+4. The sequencer runs the solve section ``[SOLVE_START, SOLVE_END)``, or
+   ``[EVENT_SOLVE, SOLVE_END)`` when an elimination ran in this pass. The
    host compiler writes into it the fold words, forward and backward
    substitution, the propagation of representatives' voltages into W for
    every node, the residual of every device endpoint into XR
    (``XR[n] = sum of S(n, j) x W[j] - INJ[n]``), and the listed branch
    currents into BR. Step 5 reads the residual of a node only while the node
-   is merged.
+   is merged. The compiler may also place the fold words and the forward
+   substitution, up to z in W for every node, inside the elimination
+   section, where they fill the cycles that the pivot chain leaves free,
+   and point ``EVENT_SOLVE`` at the first word of the backward part of the
+   solve section. Words before ``EVENT_SOLVE`` then end with the same state
+   as the elimination section: z in W for every node and no partial sum
+   still read. With ``EVENT_SOLVE`` equal to ``SOLVE_START`` both passes run
+   the whole solve section.
 5. Device currents: the event unit sets ``Q[n] = XR[n]`` and processes the
    peeling order. For each entry (k, n, m) the current of device k flowing
    into n's side is ``Q[n]``, and when m is not ground

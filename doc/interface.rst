@@ -131,7 +131,7 @@ from the header's start address. Every accepted load beat clears
    1       Lane index table    0 to 63    Row (4:0) and column (9:5)
    2       Schedule space      0 to 511   Schedule word
    3       Node table RAM      0 to 127   Node table word
-   4       Configuration       0 to 6     Register value in bits 31:0
+   4       Configuration       0 to 7     Register value in bits 31:0
    5       Branch conductance  0 to 31    Conductance in bits 31:0
    ======  ==================  =========  ============================================
 
@@ -159,6 +159,7 @@ ring, and read by the ring. Ring addresses of the status registers start at
    4        ELIM_END     9     Word after the elimination section
    5        SOLVE_START  9     First word of the solve section
    6        SOLVE_END    9     Word after the solve section
+   7        EVENT_SOLVE  9     First word of the solve after an elimination
    =======  ===========  ====  ===================================================
 
 .. table:: Status registers (ring only)
@@ -182,7 +183,7 @@ ring, and read by the ring. Ring addresses of the status registers start at
 The end registers hold 9 bits, so a section ends at word 511 at the latest
 and a program uses at most 511 of the 512 words.
 
-A write to addresses 0 to 6 while the engine is not idle has no effect and
+A write to addresses 0 to 7 while the engine is not idle has no effect and
 sets ``write_dropped``. A write to a read-only register, or to an address
 not listed, has no effect.
 

@@ -100,10 +100,10 @@ class Runner:
 _programs = {}
 
 
-def compiled(circuit, lanes=LANES):
-    key = (circuit.name, lanes, id(circuit))
+def compiled(circuit, lanes=LANES, fuse=None):
+    key = (circuit.name, lanes, id(circuit), fuse)
     if key not in _programs:
-        _programs[key] = compiler.compile_circuit(circuit, lanes=lanes)
+        _programs[key] = compiler.compile_circuit(circuit, lanes=lanes, fuse=fuse)
     return _programs[key]
 
 
@@ -198,12 +198,13 @@ def latency_elimination(program, lanes):
 def case_latency(corrupt=False):
     circuit = circuits.single_node(2.0, steps=4)
     lanes = LANES
-    program = compiled(circuit, lanes)
+    # The hand-made elimination holds no forward substitution.
+    program = compiled(circuit, lanes, fuse=False)
     elimination = latency_elimination(program, lanes)
     solve = program.solve.words
     schedule = elimination + solve
     config = list(program.config)
-    config[3:7] = [0, len(elimination), len(elimination), len(schedule)]
+    config[3:8] = [0, len(elimination), len(elimination), len(schedule), len(elimination)]
     runner = Runner("latency", lanes, corrupt)
     runner.run.latency = program.timing.lane_latency
     beats = packet(4, config) + packet(3, program.node_table)

@@ -34,6 +34,8 @@ ELIM = 24
 # PUBSCALE exists only as an operation of an ELIM slot, so it gets a number
 # outside the class field.
 PUBSCALE = 32
+# UPDPUB, an UPDATE that also writes its result into XR, is one too.
+UPDPUB = 33
 
 CLASS_NAMES = ["NOP", "RESTORE", "CLEAR", "PUBROW", "PUBCOL", "FOLDROW", "FOLDCOL", "PIVOT",
                "SETR", "SCALE", "UPDATE", "PROD", "PUPD", "MACF", "MACS", "FIN",
@@ -41,7 +43,7 @@ CLASS_NAMES = ["NOP", "RESTORE", "CLEAR", "PUBROW", "PUBCOL", "FOLDROW", "FOLDCO
 
 # ELIM slot operation codes (slot field b)
 ELIM_CODES = {UPDATE: 0, SCALE: 1, PUBROW: 2, PUBCOL: 3, SETR: 4, CLEAR: 5, FOLDROW: 6, FOLDCOL: 7,
-              PIVOT: 8, PUBSCALE: 9, RESTORE: 10}
+              PIVOT: 8, PUBSCALE: 9, RESTORE: 10, UPDPUB: 11}
 ELIM_OPERATIONS = {code: cls for cls, code in ELIM_CODES.items()}
 
 # ---- Vector regions -----------------------------------------------------------
@@ -49,6 +51,7 @@ ELIM_OPERATIONS = {code: cls for cls, code in ELIM_CODES.items()}
 W, INJ, BR, XR, XC, BG, NONE = range(7)
 NEGATE = 8
 WRITE_W = 1
+FIN_RECIPROCAL = 1
 
 
 # The defaults are the engine as specified. The other values describe
@@ -65,6 +68,8 @@ class Timing:
     pivot_spacing: int = 0
     accumulate_distance: int = 6
     factor_forward: bool = True
+    update_publish: bool = True
+    fin_reciprocal: bool = True
 
     @property
     def reciprocal_distance(self):
@@ -521,6 +526,15 @@ class Builder:
         self.bank_select = 0
         self.slot_select = 0
         self.standalone = False
+        # Operations from this index on form the backward part of a solve
+        # section, which issues after every earlier operation when
+        # use_barrier is set.
+        self.barrier = None
+        self.use_barrier = False
+        # Operations from this index on are the forward substitution of an
+        # elimination section, which keeps forward_reserve registers free.
+        self.forward_from = None
+        self.forward_reserve = RESERVE
 
     def new_vreg(self, lane):
         self.vreg_lane.append(lane)
@@ -564,7 +578,7 @@ class Builder:
 
     def elim_op(self, cls, entry, reads=(), writes=(), exchange=False, reciprocal=False, mod=0, tag=None):
         aux, mask = self.elim_aux(exchange, reciprocal)
-        addend = [self.bank(entry)] if cls in (UPDATE, FOLDROW, FOLDCOL) else []
+        addend = [self.bank(entry)] if cls in (UPDATE, UPDPUB, FOLDROW, FOLDCOL) else []
         return self.entry_op(cls, entry, reads=reads, writes=writes, mod=mod, aux=aux, mask=mask, addend=addend,
                              tag=tag)
 
@@ -617,6 +631,12 @@ class Builder:
                             reads=[self.bank(entry), self.exchange(XC, entry[0]), self.exchange(XR, entry[1])],
                             writes=[(self.bank(entry), self.timing.lane_latency)])
 
+    def update_publish(self, entry):
+        return self.elim_op(UPDPUB, entry, exchange=True,
+                            reads=[self.bank(entry), self.exchange(XC, entry[0]), self.exchange(XR, entry[1])],
+                            writes=[(self.bank(entry), self.timing.lane_latency),
+                                    (self.exchange(XR, entry[1]), self.timing.vector_distance)])
+
     def prod(self, entry, vreg):
         aux, _ = self.elim_aux(True, False)
         return self.entry_op(PROD, entry, vreg=vreg, aux=aux, reads=[self.bank(entry), self.exchange(XR, entry[0])],
@@ -646,8 +666,14 @@ class Builder:
         return self.entry_op(MACS, entry, vreg=vreg, reads=[("V", W, entry[1]), ("P", vreg)],
                              writes=[(("P", vreg), self.timing.register_distance)], addend=[("P", vreg)])
 
-    def fin(self, entry, vreg, tag=None):
-        return self.entry_op(FIN, entry, vreg=vreg, reads=[self.bank(entry), ("P", vreg)],
+    # With aux[0] set, FIN multiplies by R instead of the factor, which serves
+    # the last pivot of an elimination section before its SETR is written.
+    def fin(self, entry, vreg, tag=None, reciprocal=False):
+        if reciprocal:
+            return self.entry_op(FIN, entry, vreg=vreg, aux=FIN_RECIPROCAL, mask=FIN_RECIPROCAL,
+                                 reads=[self.reciprocal(), ("P", vreg)],
+                                 writes=[(("V", W, entry[0]), self.timing.vector_distance)], tag=tag)
+        return self.entry_op(FIN, entry, vreg=vreg, mask=FIN_RECIPROCAL, reads=[self.bank(entry), ("P", vreg)],
                              writes=[(("V", W, entry[0]), self.timing.vector_distance)], tag=tag)
 
     def vector_op(self, cls, lane, region, index, vreg, negate=False, mod=0, release=0, extra_reads=(), tag=None):
@@ -771,6 +797,26 @@ def build_elimination(analysis, use_product, defer=False, prescale=False, standa
                 builder.clear(entry)
                 written.add(entry)
 
+    # The row entry of the next pivot's product is published by its update at
+    # the pivot before, which is its last update, instead of by a PUBROW once
+    # that update has been written.
+    def takes_product(index):
+        node = analysis.order[index]
+        following = analysis.order[index + 1] if index + 1 < analysis.count else None
+        return (use_product and following is not None and following in analysis.column(node)
+                and following in analysis.row(node) and following not in deferred
+                and analysis.lane_of[(following, node)] == analysis.lane_of[(following, following)])
+
+    published = set()
+    if timing.update_publish and timing.exchange_banks == 1:
+        order = analysis.order
+        for index in range(1, analysis.count - 1):
+            node, following, previous = order[index], order[index + 1], order[index - 1]
+            if not takes_product(index):
+                continue
+            if (node, previous) in analysis.pattern and (previous, following) in analysis.pattern:
+                published.add((node, following))
+
     # pivots
     for index, node in enumerate(analysis.order):
         builder.select(index % timing.exchange_banks, index % timing.reciprocal_registers)
@@ -778,14 +824,13 @@ def build_elimination(analysis, use_product, defer=False, prescale=False, standa
         lower = [r for r in analysis.column(node) if analysis.before(node, r)]
         upper = [c for c in analysis.row(node) if analysis.before(node, c)]
         following = analysis.order[index + 1] if index + 1 < analysis.count else None
-        product = (use_product and following is not None and following in lower and following in upper
-                   and following not in deferred
-                   and analysis.lane_of[(following, node)] == analysis.lane_of[(following, following)])
+        product = takes_product(index)
         if node in deferred:
             finish_deferred(builder, node, chains[node])
         vreg = None
         if product:
-            builder.pubrow((node, following))
+            if (node, following) not in published:
+                builder.pubrow((node, following))
             vreg = builder.new_vreg(analysis.lane_of[(following, node)])
             builder.prod((following, node), vreg)
         builder.pivot(diagonal)
@@ -804,6 +849,7 @@ def build_elimination(analysis, use_product, defer=False, prescale=False, standa
                 builder.scale((node, column))
             else:
                 builder.pubscale((node, column))
+        publishing = []
         for row in lower:
             for column in upper:
                 if product and row == following and column == following:
@@ -811,7 +857,13 @@ def build_elimination(analysis, use_product, defer=False, prescale=False, standa
                 if row == column and row in deferred:
                     accumulate_deferred(builder, (row, node), chains[row])
                     continue
-                builder.update((row, column))
+                if (row, column) in published and index + 1 < analysis.count and row == analysis.order[index + 1]:
+                    publishing.append((row, column))
+                else:
+                    builder.update((row, column))
+        # after every other reader of the column's XR element
+        for entry in publishing:
+            builder.update_publish(entry)
         if product:
             builder.pupd((following, following), vreg)
 
@@ -1004,10 +1056,18 @@ def device_endpoints(circuit):
 # Forward substitution with the unit lower factor leaves y in W, and FIN
 # turns it into z = y / d once every later row has read y. The backward
 # substitution starts from z and ends each row with a MACF that writes W.
-def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False):
+# The part "forward" appends the folds, the forward substitution and z to a
+# builder (the elimination's, when the forward substitution runs inside the
+# elimination section). The part "all" builds the whole solve section, and
+# its operations from builder.barrier on, the backward part, issue after
+# every forward word, so that the event path can start the solve there.
+def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False, part="all", builder=None):
+    # Inside an elimination section R still holds the last pivot's
+    # reciprocal, so that pivot's z needs no SETR.
+    last_pivot = analysis.order[-1] if builder is not None and builder.timing.fin_reciprocal else None
     measured = measured or {}
     prescaled = prescaled_nodes(analysis) if prescale else set()
-    builder = Builder(analysis)
+    builder = builder or Builder(analysis)
     builder.chain_limit = chain_limit
     circuit = analysis.circuit
     order = analysis.order
@@ -1036,7 +1096,7 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
             vreg = builder.new_vreg(home)
             builder.vector_op(VLD, home, W, node, vreg)
             ready = forward[node] + timing.register_distance
-        builder.fin(diagonal, vreg, tag=("scaled", node))
+        builder.fin(diagonal, vreg, tag=("scaled", node), reciprocal=node == last_pivot)
         scaled[node] = known("scaled", node, ready + distance)
 
     # folded right-hand side and forward substitution
@@ -1089,6 +1149,10 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
             finish_node(node, lane, vreg, ready)
         for held in waiting.pop(node, []):
             finish_node(*held)
+
+    if part == "forward":
+        return builder
+    builder.barrier = len(builder.operations)
 
     # backward substitution
     for node in reversed(order):
@@ -1384,6 +1448,12 @@ def word_score(word, packing):
 def list_attempt(builder, timing, packing, hardened):
     operations = builder.operations
     link(operations, timing, hardened)
+    if builder.use_barrier and builder.barrier is not None:
+        head, tail = operations[:builder.barrier], operations[builder.barrier:]
+        for operation in head:
+            for follower in tail:
+                operation.successors.append((follower, 1))
+                follower.waiting += 1
     prioritise(operations, timing.lane_latency)
     lanes = timing.lanes
 
@@ -1574,7 +1644,12 @@ def allocatable(operation, physical, free, unallocated, builder):
         if not free[lane]:
             return False
         oldest = unallocated[lane][0][1] if unallocated[lane] else None
-        if len(free[lane]) <= RESERVE and vreg != oldest:
+        # In an elimination section that holds the forward substitution, the
+        # row sums leave registers for the pivot products.
+        reserve = RESERVE
+        if builder.forward_from is not None and operation.seq >= builder.forward_from:
+            reserve = builder.forward_reserve
+        if len(free[lane]) <= reserve and vreg != oldest:
             return False
     return True
 
@@ -1639,6 +1714,17 @@ class Section:
     cycles: int
     operations: int
     schedule: list
+    # An elimination section that also holds the forward substitution
+    fused: bool = False
+    # Word and cycle at which the backward part starts (solve sections with a
+    # barrier), else the section's length in words and cycles
+    resume_word: int = 0
+    resume_cycle: int = 0
+
+    # Cycles of the section when it starts at its resume word
+    @property
+    def tail_cycles(self):
+        return self.cycles - self.resume_cycle
 
 
 @dataclass
@@ -1669,7 +1755,22 @@ def schedule_section(builder, timing, packing=False):
     last = words[-1][0] if words else -1
     words = compact(words, last)
     encoded = encode(words, physical, timing.lanes)
-    return Section(encoded, last + timing.lane_latency, len(builder.operations), words)
+    section = Section(encoded, last + timing.lane_latency, len(builder.operations), words)
+    section.resume_word, section.resume_cycle = len(encoded), section.cycles
+    if builder.use_barrier and builder.barrier is not None and builder.barrier < len(builder.operations):
+        first = min(op.issue for op in builder.operations[builder.barrier:])
+        head = [word for word in words if word[0] < first]
+        if any(op.issue < first for op in builder.operations[builder.barrier:]) or \
+                any(op.issue >= first for op in builder.operations[:builder.barrier]):
+            raise ScheduleError("backward part mixed with the forward part")
+        # the NOP words of the gap belong to the forward part
+        section.resume_word = len(encode(head, physical, timing.lanes))
+        gap = first - (head[-1][0] + 1 if head else 0)
+        while gap > 0:
+            gap -= min(gap - 1, NOP_WAIT_MAX) + 1
+            section.resume_word += 1
+        section.resume_cycle = first
+    return section
 
 
 def measured_times(section, timing):
@@ -1712,35 +1813,56 @@ def node_table_words(circuit, islands, device_slot):
     return table
 
 
-def schedule_program(analysis, timing, product, passes, forms=(False, False)):
+def schedule_program(analysis, timing, product, passes, forms=(False, False), fuse=None):
     pairs = []
     prescaling = [False, True] if prescaled_nodes(analysis) else [False]
+    fusing = [False, True] if fuse is None else [fuse]
     for prescale in prescaling:
-        eliminations = []
+        eliminations, fused = [], []
         for choice in ([True, False] if product is None else [product]):
             for defer in (False, True):
                 if defer and not deferred_diagonals(analysis):
                     continue
                 for packing in (False, True):
-                    try:
-                        builder = build_elimination(analysis, choice, defer, prescale, *forms)
-                        eliminations.append(schedule_section(builder, timing, packing))
-                    except ScheduleError:
+                    if False in fusing:
+                        try:
+                            builder = build_elimination(analysis, choice, defer, prescale, *forms)
+                            eliminations.append(schedule_section(builder, timing, packing))
+                        except ScheduleError:
+                            pass
+                    if True not in fusing:
                         continue
+                    # the forward substitution inside the elimination section,
+                    # rebuilt from measured ready times
+                    measured = None
+                    for _ in range(passes):
+                        try:
+                            builder = build_elimination(analysis, choice, defer, prescale, *forms)
+                            build_solve(analysis, measured, prescale=prescale, part="forward", builder=builder)
+                            candidate = schedule_section(builder, timing, packing)
+                        except ScheduleError:
+                            break
+                        candidate.fused = True
+                        fused.append(candidate)
+                        measured = measured_times(candidate, timing)
 
-        # solve, rebuilt from measured ready times
-        solves = []
-        for packing, chain_limit in ((False, CHAIN_LIMIT), (True, CHAIN_LIMIT), (False, 2 * CHAIN_LIMIT)):
-            measured = None
-            for _ in range(passes):
-                try:
-                    builder = build_solve(analysis, measured, chain_limit, prescale)
-                    candidate = schedule_section(builder, timing, packing)
-                except ScheduleError:
-                    break
-                solves.append(candidate)
-                measured = measured_times(candidate, timing)
-        pairs += [(e, s) for e in eliminations for s in solves]
+        # solve, rebuilt from measured ready times; with a barrier between the
+        # forward and the backward part for the fused eliminations
+        for barrier in sorted({fuse_form for fuse_form in fusing}):
+            solves = []
+            for packing, chain_limit in ((False, CHAIN_LIMIT), (True, CHAIN_LIMIT), (False, 2 * CHAIN_LIMIT)):
+                measured = None
+                for _ in range(passes):
+                    try:
+                        builder = build_solve(analysis, measured, chain_limit, prescale)
+                        builder.use_barrier = barrier
+                        candidate = schedule_section(builder, timing, packing)
+                    except ScheduleError:
+                        break
+                    solves.append(candidate)
+                    measured = measured_times(candidate, timing)
+            firsts = fused if barrier else eliminations
+            pairs += [(e, s) for e in firsts for s in solves]
     if not pairs:
         raise ScheduleError(f"{analysis.circuit.name}: no schedule")
     return min(pairs, key=pair_rank)
@@ -1755,9 +1877,15 @@ def pair_rank(pair):
     elimination, solve = pair
     words = words_of(pair)
     quiet = solve.cycles + QUIET_OVERHEAD
-    event = 2 * (elimination.cycles + solve.cycles) + EVENT_OVERHEAD
+    event = 2 * (elimination.cycles + event_solve_cycles(pair)) + EVENT_OVERHEAD
     misses = (quiet > QUIET_BUDGET) + (event > EVENT_BUDGET)
     return (words > PROGRAM_WORDS, misses, max(quiet / QUIET_BUDGET, event / EVENT_BUDGET), event, words)
+
+
+# Cycles of the solve that follows an elimination
+def event_solve_cycles(pair):
+    elimination, solve = pair
+    return solve.tail_cycles if elimination.fused else solve.cycles
 
 
 def words_of(pair):
@@ -1774,13 +1902,13 @@ ASSIGNMENTS = {
 
 
 def compile_circuit(circuit, lanes=LANES, timing=None, product=None, passes=3, assignment=None, strict=True,
-                    standalone=False, restoring=False):
+                    standalone=False, restoring=False, fuse=None):
     timing = timing or Timing(lanes=lanes)
     best = None
     for name in ([assignment] if assignment else list(ASSIGNMENTS)):
         analysis = analyse(circuit, timing)
         lane_use = ASSIGNMENTS[name](analysis)
-        elimination, solve = schedule_program(analysis, timing, product, passes, (standalone, restoring))
+        elimination, solve = schedule_program(analysis, timing, product, passes, (standalone, restoring), fuse)
         rank = pair_rank((elimination, solve))
         if best is None or rank < best[0]:
             best = (rank, name, analysis, lane_use, elimination, solve)
@@ -1806,8 +1934,9 @@ def build_program(circuit, analysis, timing, lane_use, elimination, solve, assig
     for index, slot in branch_slot.items():
         conductances[slot] = from_float(circuit.branches[index].conductance())
     elimination_end = len(elimination.words)
+    event_solve = elimination_end + (solve.resume_word if elimination.fused else 0)
     config = [circuit.node_count, len(branch_slot) + len(device_slot), len(circuit.devices),
-              0, elimination_end, elimination_end, len(schedule)]
+              0, elimination_end, elimination_end, len(schedule), event_solve]
     return Program(circuit, analysis, timing, elimination, solve, banks, indexes,
                    node_table_words(circuit, analysis.islands, device_slot), config, conductances,
                    schedule, branch_slot, device_slot, lane_use, assignment)

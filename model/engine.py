@@ -5,8 +5,8 @@ from dataclasses import dataclass, field
 
 from compiler import (LANES, Timing, decode, NOP, RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT,
                       SETR, SCALE, UPDATE, PROD, PUPD, MACF, MACS, FIN, VLD, VLDREP, VADD, VADDR,
-                      VMUL, VST, VSTC, PADD, ELIM, PUBSCALE, ELIM_OPERATIONS, W, INJ, BR, XR, XC, BG,
-                      NEGATE, WRITE_W, PARTIAL_COUNT)
+                      VMUL, VST, VSTC, PADD, ELIM, PUBSCALE, UPDPUB, ELIM_OPERATIONS, W, INJ, BR, XR, XC, BG,
+                      NEGATE, WRITE_W, FIN_RECIPROCAL, PARTIAL_COUNT)
 from fp32 import fma, recip, ONE, QUIET_NAN, NEGATIVE_ZERO, is_nan, is_zero, sign_of
 
 NODE_SLOTS = 24
@@ -16,8 +16,8 @@ REGION_SIZE = {W: 24, INJ: 24, BR: 32, XR: 24, XC: 24, BG: 32}
 WRITABLE = {W, BR, XR, XC}
 INJECTION_CLASSES = {VLD, VLDREP, VADD, VADDR, VMUL}
 BANK_CLASSES = {RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT, SETR, SCALE, UPDATE,
-                PROD, PUPD, MACF, MACS, FIN, PUBSCALE}
-FACTOR_ADDEND_CLASSES = {UPDATE, FOLDROW, FOLDCOL, PUPD}
+                PROD, PUPD, MACF, MACS, FIN, PUBSCALE, UPDPUB}
+FACTOR_ADDEND_CLASSES = {UPDATE, UPDPUB, FOLDROW, FOLDCOL, PUPD}
 
 # Fixed costs of the control, in cycles
 CONTROL = {
@@ -91,7 +91,7 @@ class Engine:
         self.indexes = [[0] * 64 for _ in range(lanes)]
         self.schedule = [0] * 512
         self.node_table = [0] * 128
-        self.config = [0] * 7
+        self.config = [0] * 8
         self.vectors = {W: [0] * 24, INJ: [0] * 24, BR: [0] * 32, XR: [0] * 24, XC: [0] * 24, BG: [0] * 32}
         self.partials = [[0] * PARTIAL_COUNT for _ in range(lanes)]
         self.exchange = [{XR: [0] * 24, XC: [0] * 24} for _ in range(self.timing.exchange_banks)]
@@ -139,7 +139,7 @@ class Engine:
                 packet = None
 
     def write_memory(self, target, lane, address, data):
-        limits = {0: 64, 1: 64, 2: 512, 3: 128, 4: 7, 5: 32}
+        limits = {0: 64, 1: 64, 2: 512, 3: 128, 4: 8, 5: 32}
         if address >= limits[target]:
             return False
         if target == 0:
@@ -153,7 +153,7 @@ class Engine:
             self.node_table[address] = data
             self.table_stale = True
         elif target == 4:
-            widths = [5, 6, 6, 9, 9, 9, 9]
+            widths = [5, 6, 6, 9, 9, 9, 9, 9]
             self.config[address] = data & ((1 << widths[address]) - 1)
         else:
             self.vectors[BG][address] = data & 0xFFFFFFFF
@@ -361,6 +361,10 @@ class Engine:
             bank_writes.append(product(factor, reciprocal))
         elif cls == UPDATE:
             bank_writes.append(fma(exchange(XC, row), exchange(XR, column), factor, negate=True))
+        elif cls == UPDPUB:
+            value = fma(exchange(XC, row), exchange(XR, column), factor, negate=True)
+            bank_writes.append(value)
+            writes.append((vector_at, ("V", XR, column, bank), value))
         elif cls == PROD:
             partial_writes.append(product(factor, exchange(XR, row)))
         elif cls == PUPD:
@@ -376,7 +380,8 @@ class Engine:
             if aux & WRITE_W:
                 writes.append((vector_at, ("V", W, row, 0), value))
         elif cls == FIN:
-            writes.append((vector_at, ("V", W, row, 0), product(partial(b, addend=False), factor)))
+            scale = reciprocal if aux & FIN_RECIPROCAL else factor
+            writes.append((vector_at, ("V", W, row, 0), product(partial(b, addend=False), scale)))
         elif cls == VLD:
             partial_writes.append(move(self.operand(region, a, aux)))
         elif cls == VLDREP:
@@ -564,7 +569,9 @@ class Engine:
         solves = 0
         overrun = False
         while True:
+            eliminated = False
             if self.table_stale or not self.factors_valid or closed != self.factored:
+                eliminated = True
                 cycle = spend("map_update", cycle, cycle + control["map_update_base"] + self.device_count)
                 self.map_update(closed)
                 self.factored = list(closed)
@@ -575,8 +582,11 @@ class Engine:
                 eliminations += 1
                 self.factors_valid = not self.section_singular
                 self.singular_mark = self.section_singular
+            # After an elimination the solve starts at EVENT_SOLVE, since the
+            # elimination section may hold the forward substitution.
             begin = cycle + control["sequencer_start"]
-            cycle = spend("solve", cycle, self.run_section(self.config[5], self.config[6], begin))
+            start = self.config[7] if eliminated else self.config[5]
+            cycle = spend("solve", cycle, self.run_section(start, self.config[6], begin))
             solves += 1
             currents, finish = self.device_currents(cycle + control["current_start"])
             cycle = spend("currents", cycle, finish)
