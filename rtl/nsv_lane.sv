@@ -204,12 +204,14 @@ module nsv_lane
   logic       elimination_slot;
   logic [4:0] operation;
   logic       operation_pubscale;
+  logic       operation_publish;
 
   assign elimination_slot = (entry_class == CLASS_ELIM);
 
   always_comb begin
     operation          = entry_class;
     operation_pubscale = 1'b0;
+    operation_publish  = 1'b0;
     if (elimination_slot) begin
       case (entry_b)
         ELIM_UPDATE:   operation = CLASS_UPDATE;
@@ -226,6 +228,10 @@ module nsv_lane
           operation          = CLASS_SCALE;
           operation_pubscale = 1'b1;
         end
+        ELIM_UPDPUB: begin
+          operation         = CLASS_UPDATE;
+          operation_publish = 1'b1;
+        end
         default:       operation = CLASS_NOP;
       endcase
     end
@@ -237,7 +243,7 @@ module nsv_lane
   logic slot_in_use;
 
   assign class_in_range = (entry_class != CLASS_NOP) & (entry_class <= CLASS_PADD);
-  assign slot_in_use    = elimination_slot ? (entry_b <= ELIM_RESTORE) : (class_in_range & (entry_b < 4'(PARTIAL_COUNT)));
+  assign slot_in_use    = elimination_slot ? (entry_b <= ELIM_UPDPUB) : (class_in_range & (entry_b < 4'(PARTIAL_COUNT)));
   assign entry_active   = entry_valid & slot_in_use;
 
   // Class decode
@@ -372,9 +378,13 @@ module nsv_lane
         end
       end
 
+      // UPDPUB also writes its result into XR at the column
       CLASS_UPDATE: begin
         decode_bank_read            = 1'b1;
         decode_bank_write           = 1'b1;
+        decode_vector_write         = operation_publish;
+        decode_vector_write_region  = operation_publish ? REGION_XR : REGION_NONE;
+        decode_vector_write_index   = entry_column;
         decode_read_region          = REGION_XR;
         decode_negate               = 1'b1;
         decode_select_a             = 5'b0;
@@ -430,12 +440,20 @@ module nsv_lane
         decode_addend_partial      = 1'b1;
       end
 
+      // With aux[0] set FIN multiplies by R instead of the factor
       CLASS_FIN: begin
-        decode_bank_read                = 1'b1;
-        decode_vector_write             = 1'b1;
-        decode_vector_write_region      = REGION_W;
-        decode_early_b                  = 3'b0;
-        decode_early_b[EARLY_B_PARTIAL] = 1'b1;
+        decode_vector_write        = 1'b1;
+        decode_vector_write_region = REGION_W;
+        decode_early_b             = 3'b0;
+        if (entry_aux[0]) begin
+          decode_select_a                    = 5'b0;
+          decode_select_a[A_EARLY]           = 1'b1;
+          decode_early_a[EARLY_A_PARTIAL]    = 1'b1;
+          decode_early_b[EARLY_B_RECIPROCAL] = 1'b1;
+        end else begin
+          decode_bank_read                = 1'b1;
+          decode_early_b[EARLY_B_PARTIAL] = 1'b1;
+        end
       end
 
       CLASS_VLD,

@@ -41,6 +41,7 @@ package nsv_pkg;
   localparam logic [3:0] ELIM_PIVOT    = 4'd8;
   localparam logic [3:0] ELIM_PUBSCALE = 4'd9;
   localparam logic [3:0] ELIM_RESTORE  = 4'd10;
+  localparam logic [3:0] ELIM_UPDPUB   = 4'd11;
 
   // Vector regions
   localparam logic [2:0] REGION_W    = 3'd0;

@@ -91,6 +91,7 @@ module nsv_sequencer
   logic [8:0]  elim_end;
   logic [8:0]  solve_start;
   logic [8:0]  solve_end;
+  logic [8:0]  event_solve;
   logic        factors_valid;
   logic        singular_mark;
   logic        overrun_sticky;
@@ -109,7 +110,7 @@ module nsv_sequencer
   logic [2:0]  set_address;
   logic [8:0]  set_data;
 
-  assign ring_config          = register_write & (register_address <= 8'd6);
+  assign ring_config          = register_write & (register_address <= 8'd7);
   assign ring_config_accepted = ring_config & idle;
   assign ring_clear           = register_write & (register_address == ADDRESS_CLEAR);
   assign set_write            = config_write | ring_config_accepted;
@@ -125,6 +126,7 @@ module nsv_sequencer
       elim_end     <= 9'd0;
       solve_start  <= 9'd0;
       solve_end    <= 9'd0;
+      event_solve  <= 9'd0;
     end else if (set_write) begin
       case (set_address)
         3'd0:    node_count   <= set_data[4:0];
@@ -133,7 +135,8 @@ module nsv_sequencer
         3'd3:    elim_start   <= set_data[8:0];
         3'd4:    elim_end     <= set_data[8:0];
         3'd5:    solve_start  <= set_data[8:0];
-        default: solve_end    <= set_data[8:0];
+        3'd6:    solve_end    <= set_data[8:0];
+        default: event_solve  <= set_data[8:0];
       endcase
     end
   end
@@ -149,6 +152,7 @@ module nsv_sequencer
       8'd4:                  register_read_data = {23'd0, elim_end};
       8'd5:                  register_read_data = {23'd0, solve_start};
       8'd6:                  register_read_data = {23'd0, solve_end};
+      8'd7:                  register_read_data = {23'd0, event_solve};
       ADDRESS_STATUS:        register_read_data = {25'd0, write_dropped_sticky, source_short_sticky,
                                                    load_error_sticky, overrun_sticky, singular_mark,
                                                    factors_valid, idle};
@@ -468,9 +472,11 @@ module nsv_sequencer
   // Section lengths
   logic [9:0] elim_length;
   logic [9:0] solve_length;
+  logic [9:0] event_solve_length;
 
   assign elim_length  = (elim_end > elim_start) ? 10'(elim_end - elim_start) : 10'd0;
   assign solve_length = (solve_end > solve_start) ? 10'(solve_end - solve_start) : 10'd0;
+  assign event_solve_length = (solve_end > event_solve) ? 10'(solve_end - event_solve) : 10'd0;
 
   assign idle            = engine_idle & (state == STEP_IDLE);
   assign singular_event  = recip_done & recip_singular & (state == STEP_ELIMINATE);
@@ -545,11 +551,15 @@ module nsv_sequencer
           end
         end
 
+        // After an elimination the solve starts at EVENT_SOLVE, since the
+        // elimination section may hold the forward substitution
         STEP_ELIMINATE: begin
           fetch_begin = ~solve_fetched & ~fetch_active;
+          fetch_first = event_solve;
           if (issue_done) begin
-            issue_begin = 1'b1;
-            state_next  = STEP_SOLVE;
+            issue_begin  = 1'b1;
+            issue_length = event_solve_length;
+            state_next   = STEP_SOLVE;
           end
         end
 

@@ -403,7 +403,7 @@ module nsv_tb;
   // Engine register model
   // ===========================================================================
 
-  logic [31:0] model_config [7];
+  logic [31:0] model_config [8];
   logic [63:0] model_store  [128];
   bit          model_factors_valid;
   bit          model_singular;
@@ -424,7 +424,7 @@ module nsv_tb;
   endfunction
 
   function automatic void model_reset();
-    for (int i = 0; i < 7; i++) model_config[i] = '0;
+    for (int i = 0; i < 8; i++) model_config[i] = '0;
     model_factors_valid    = 1'b0;
     model_singular         = 1'b0;
     model_overrun          = 1'b0;
@@ -600,7 +600,7 @@ module nsv_tb;
         4'd0, 4'd1: limit = 63;
         4'd2:       limit = 511;
         4'd3:       limit = 127;
-        4'd4:       limit = 6;
+        4'd4:       limit = 7;
         default:    limit = 31;
       endcase
       if (load_tuser[0] || address > limit) load_fault = 1'b1;
@@ -1560,7 +1560,7 @@ module nsv_tb;
     // load and step, then the status registers
     step = (step_total > 6) ? 5 : step_total - 1;
     replay(0, step, LOAD_PLAIN);
-    for (int address = 0; address < 7; address++)
+    for (int address = 0; address < 8; address++)
       ring_check(8'(address), model_config[address], '1, "configuration after the load");
     ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after steps");
     ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, "STEP_COUNT after steps");
@@ -1713,7 +1713,7 @@ module nsv_tb;
         end
       join
       ring_after_core_reset("access after a core reset in mid-packet");
-      for (int address = 0; address < 7; address++)
+      for (int address = 0; address < 8; address++)
         ring_check(8'(address), 32'd0, '1, "configuration after a core reset");
       ring_check(REGISTER_STATUS, 32'h1, 32'h7f, "status after a core reset");
       ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset");

@@ -30,9 +30,11 @@ SETR, SCALE, UPDATE, PROD, PUPD, MACF, MACS, FIN = range(8, 16)
 VLD, VLDREP, VADD, VADDR, VMUL, VST, VSTC, PADD = range(16, 24)
 ELIM = 24
 
-# Operations of an ELIM slot by b; PUBSCALE has no class of its own
+# Operations of an ELIM slot by b; PUBSCALE and UPDPUB have no class of
+# their own
 PUBSCALE = 32
-ELIM_OPERATIONS = [UPDATE, SCALE, PUBROW, PUBCOL, SETR, CLEAR, FOLDROW, FOLDCOL, PIVOT, PUBSCALE, RESTORE]
+UPDPUB = 33
+ELIM_OPERATIONS = [UPDATE, SCALE, PUBROW, PUBCOL, SETR, CLEAR, FOLDROW, FOLDCOL, PIVOT, PUBSCALE, RESTORE, UPDPUB]
 
 
 def elim_code(operation):
@@ -46,6 +48,8 @@ LANE_WRITABLE = (W, BR, XR, XC)
 
 # MACF and MACS write W[r] as well when aux bit 0 is set
 WRITE_THROUGH = 1
+# FIN multiplies by R instead of the factor when aux bit 0 is set
+FIN_RECIPROCAL = 1
 
 # Write trace: kind codes and the cycle of the write stage after issue
 WRITE_STAGE = 10
@@ -214,6 +218,10 @@ class Lane:
             self.write_vector(cycle, XR, column, move(factor))
         elif word_class == UPDATE:
             factor_write(fma(self.read_vector(XC, row), self.read_vector(XR, column), addend_factor, True))
+        elif word_class == UPDPUB:
+            value = fma(self.read_vector(XC, row), self.read_vector(XR, column), addend_factor, True)
+            factor_write(value)
+            self.write_vector(cycle, XR, column, value)
         elif word_class == PROD:
             partial_write(fma(factor, self.read_vector(XR, row), NEGATIVE_ZERO))
         elif word_class == PUPD:
@@ -227,7 +235,10 @@ class Lane:
             if aux & WRITE_THROUGH:
                 self.write_vector(cycle, W, row, value)
         elif word_class == FIN:
-            self.write_vector(cycle, W, row, fma(factor, partial, NEGATIVE_ZERO))
+            if aux & FIN_RECIPROCAL:
+                self.write_vector(cycle, W, row, fma(partial, reciprocal, NEGATIVE_ZERO))
+            else:
+                self.write_vector(cycle, W, row, fma(factor, partial, NEGATIVE_ZERO))
         elif word_class == VLD:
             partial_write(move(operand()))
         elif word_class == VLDREP:
@@ -470,6 +481,24 @@ def directed_case(generator):
     case.word(PUPD, a=12, b=0)
     case.wait(BANK_DISTANCE)
 
+    # FIN with aux[0] takes R at distance 8 and leaves the factor unread
+    case.word(VLD, a=6, b=2, aux=INJ)
+    case.wait(PARTIAL_DISTANCE)
+    case.word(PIVOT, a=13, b=0)
+    case.wait(RECIPROCAL_DISTANCE - 2)
+    case.word(FIN, a=19, b=2, aux=FIN_RECIPROCAL)
+    case.word(FIN, a=20, b=2, aux=FIN_RECIPROCAL)
+    case.word(FIN, a=21, b=2)
+    case.wait(VECTOR_DISTANCE)
+
+    # UPDPUB: XR[c] gets the updated value at distance 9, the factor at 11
+    case.word(ELIM, a=14, b=elim_code(UPDPUB))
+    case.wait(VECTOR_DISTANCE - 2)
+    case.word(PROD, a=15, b=3)
+    case.word(UPDATE, a=14)
+    case.word(PROD, a=15, b=4)
+    case.wait(BANK_DISTANCE)
+
     # Restored bits: a factor read returns the stamp until the entry is written
     # after the start, and the bit follows the factor write at distance 11
     case.start()
@@ -650,7 +679,7 @@ def forward_tests(case, generator):
             mod = fold_node(generator, case, producer, ADDEND_ENTRY, 0)
             case.word(producer, a=ADDEND_ENTRY, b=1, mod=mod)
             case.wait(distance - 1)
-            word_class, b = (ELIM, elim_code(operation)) if operation != PUPD and generator.random() < 0.5 else (operation, 1)
+            word_class, b = (ELIM, elim_code(operation)) if operation == UPDPUB or (operation != PUPD and generator.random() < 0.5) else (operation, 1)
             mod = fold_node(generator, case, operation, ADDEND_ENTRY, 0)
             case.word(word_class, a=ADDEND_ENTRY, b=b, mod=mod)
             case.wait(BANK_DISTANCE)
@@ -662,7 +691,8 @@ def forward_tests(case, generator):
             case.word(producer, a=ADDEND_ENTRY, b=1, mod=fold_node(generator, case, producer, ADDEND_ENTRY, 0))
         case.wait(gap - 1)
         operation = generator.choice(FACTOR_ADDEND_READERS)
-        case.word(operation, a=ADDEND_ENTRY, b=1, mod=fold_node(generator, case, operation, ADDEND_ENTRY, 0))
+        word_class, b = (ELIM, elim_code(operation)) if operation == UPDPUB else (operation, 1)
+        case.word(word_class, a=ADDEND_ENTRY, b=b, mod=fold_node(generator, case, operation, ADDEND_ENTRY, 0))
         case.wait(BANK_DISTANCE)
 
     # PUBSCALE reads its factor at the bank distance, past the forward path
@@ -761,18 +791,18 @@ def forward_tests(case, generator):
 
 PARTIAL_READERS = [PUPD, FIN, VMUL, VST, VSTC, PADD]
 ADDEND_READERS = [MACF, MACS, VADD, VADDR, PADD]
-FACTOR_ADDEND_READERS = [UPDATE, FOLDROW, FOLDCOL, PUPD]
+FACTOR_ADDEND_READERS = [UPDATE, FOLDROW, FOLDCOL, PUPD, UPDPUB]
 PARTIAL_WRITERS = (PROD, MACF, MACS, VLD, VLDREP, VADD, VADDR, VMUL, PADD)
-BANK_READERS = [RESTORE, PUBROW, PUBCOL, FOLDROW, FOLDCOL, SCALE, UPDATE, PROD, MACF, FIN, PUBSCALE, PIVOT]
-BANK_WRITERS = (RESTORE, SETR, SCALE, UPDATE, PUPD, PUBSCALE, CLEAR, FOLDROW, FOLDCOL)
-VECTOR_WRITERS = (PUBROW, PUBCOL, SCALE, FIN, VST, PUBSCALE, MACF, MACS)
+BANK_READERS = [RESTORE, PUBROW, PUBCOL, FOLDROW, FOLDCOL, SCALE, UPDATE, PROD, MACF, FIN, PUBSCALE, PIVOT, UPDPUB]
+BANK_WRITERS = (RESTORE, SETR, SCALE, UPDATE, PUPD, PUBSCALE, CLEAR, FOLDROW, FOLDCOL, UPDPUB)
+VECTOR_WRITERS = (PUBROW, PUBCOL, SCALE, FIN, VST, PUBSCALE, MACF, MACS, UPDPUB)
 
 
 # Region and element that a vector writer stores to, when it is readable back
 def vector_target(case, operation, a, aux):
     row = case.index[a] & 31
     column = (case.index[a] >> 5) & 31
-    if operation in (PUBROW, PUBSCALE):
+    if operation in (PUBROW, PUBSCALE, UPDPUB):
         return (XR, column)
     if operation in (PUBCOL, SCALE):
         return (XC, row)
@@ -814,7 +844,7 @@ def vector_consumer(generator, case, target, b, mod, aux):
 # Class and b of a word for an operation, ELIM words for half of the
 # elimination operations
 def encode(generator, operation, b):
-    if operation == PUBSCALE or (operation in ELIM_OPERATIONS and generator.random() < 0.5):
+    if operation in (PUBSCALE, UPDPUB) or (operation in ELIM_OPERATIONS and generator.random() < 0.5):
         return ELIM, elim_code(operation)
     return operation, b
 
@@ -845,7 +875,7 @@ def random_case(generator, count, special_rate=0.05):
         else:
             b = generator.randrange(16)
         if word_class == ELIM:
-            b = generator.choice(elimination) if generator.random() < 0.9 else generator.randrange(11, 16)
+            b = generator.choice(elimination) if generator.random() < 0.9 else generator.randrange(12, 16)
         if word_class == PADD and generator.random() < 0.7:
             a = generator.randrange(3)
         elif generator.random() < 0.3:
@@ -884,6 +914,8 @@ def random_case(generator, count, special_rate=0.05):
             else:
                 distance = generator.randrange(ADDEND_DISTANCE - 1, BANK_DISTANCE + 2)
                 operation = generator.choice(FACTOR_ADDEND_READERS + [PUBSCALE])
+                if operation == UPDPUB and generator.random() < 0.5:
+                    operation = UPDATE
                 word_class, b = encode(generator, operation, b)
                 a = producer_a
                 if operation in (FOLDROW, FOLDCOL) and generator.random() < 0.7:
