@@ -14,7 +14,7 @@ RTL_INCLUDES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route eco picture check-floorplan early ci-flow ci check-fanout signoff-function model-check unit-tests equivalence FORCE
+.PHONY: synth floorplan place cts route eco picture check-floorplan check-handoff early ci-flow ci check-fanout signoff-function model-check unit-tests equivalence FORCE
 
 # ============================================================================
 # Content stamps
@@ -163,6 +163,33 @@ $(HANDOFF_DIR)/nsv_ss.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/s
 $(HANDOFF_DIR)/nsv_ff.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/scripts/timing_model.tcl
 	$(call run_script,timing_model,timing_model_ff,MODEL_CORNER=fast MODEL_NAME=ff)
 
+# The views of the two corners, held against each other: the same pins and
+# arcs, every port timed, and the fast clock-to-output and insertion times
+# below the slow ones. Untimed inputs: load_tuser[1] is reserved and unread,
+# scan_en is held low by case analysis in the functional views, and the two
+# resets reach only their synchronizers, bounded by set_max_delay with no
+# hold check.
+HANDOFF_UNTIMED = load_tuser[1] scan_en rst_n ring_rst_n
+
+# Each view is then read back at a top level of one instance, in a session
+# of its own with the hand-off abstract, and must link and time every port.
+HANDOFF_TOP_DIR ?= build/handoff_top
+
+check-handoff: $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib $(HANDOFF_DIR)/nsv.lef $(HANDOFF_DIR)/nsv.v
+	$(PYTHON) scripts/check_handoff.py --slow $(HANDOFF_DIR)/nsv_ss.lib --fast $(HANDOFF_DIR)/nsv_ff.lib \
+	    --untimed $(HANDOFF_UNTIMED)
+	@mkdir -p $(HANDOFF_TOP_DIR)
+	@for corner in ss ff; do \
+	  MODEL_NAME=$$corner HANDOFF_DIR=$(HANDOFF_DIR) TOP_DIR=$(HANDOFF_TOP_DIR) \
+	    $(VIEW_TOOL) -no_init -exit flow/scripts/handoff_top.tcl > $(HANDOFF_TOP_DIR)/top_$$corner.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(HANDOFF_TOP_DIR)/top_$$corner.log; exit 1; }; \
+	  grep 'HANDOFF TOP' $(HANDOFF_TOP_DIR)/top_$$corner.log || exit 1; \
+	  if grep -qi 'unconstrained' $(HANDOFF_TOP_DIR)/top_$$corner.log; then \
+	    grep -i 'unconstrained' $(HANDOFF_TOP_DIR)/top_$$corner.log; exit 1; fi; \
+	done
+	VIEW_TOOL="$(VIEW_TOOL)" HANDOFF_DIR=$(HANDOFF_DIR) bash tests/flow/check_handoff_fault.sh \
+	    $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib --untimed $(HANDOFF_UNTIMED)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -251,7 +278,7 @@ check-fanout: $(FLOW_DIR)/10_detail_place.def
 # through a copy of it. It runs outside CI, alone on the machine.
 SIGNOFF_OUT    ?= build/signoff/full
 SIGNOFF_CONFIG  = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
-OWN_CHECKS      = check-floorplan check-fanout reset-xcheck $(if $(wildcard scripts/scan_shift*),scan-shift)
+OWN_CHECKS      = check-floorplan check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
 
 .PHONY: signoff
 
