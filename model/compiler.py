@@ -70,6 +70,9 @@ class Timing:
     factor_forward: bool = True
     update_publish: bool = True
     fin_reciprocal: bool = True
+    # The EVENT_SOLVE register, which lets the elimination section hold the
+    # forward substitution
+    event_solve: bool = True
 
     @property
     def reciprocal_distance(self):
@@ -670,7 +673,8 @@ class Builder:
     # the last pivot of an elimination section before its SETR is written.
     def fin(self, entry, vreg, tag=None, reciprocal=False):
         if reciprocal:
-            return self.entry_op(FIN, entry, vreg=vreg, aux=FIN_RECIPROCAL, mask=FIN_RECIPROCAL,
+            aux, mask = self.elim_aux(False, True)
+            return self.entry_op(FIN, entry, vreg=vreg, aux=aux | FIN_RECIPROCAL, mask=mask | FIN_RECIPROCAL,
                                  reads=[self.reciprocal(), ("P", vreg)],
                                  writes=[(("V", W, entry[0]), self.timing.vector_distance)], tag=tag)
         return self.entry_op(FIN, entry, vreg=vreg, mask=FIN_RECIPROCAL, reads=[self.bank(entry), ("P", vreg)],
@@ -1816,7 +1820,7 @@ def node_table_words(circuit, islands, device_slot):
 def schedule_program(analysis, timing, product, passes, forms=(False, False), fuse=None):
     pairs = []
     prescaling = [False, True] if prescaled_nodes(analysis) else [False]
-    fusing = [False, True] if fuse is None else [fuse]
+    fusing = ([False, True] if timing.event_solve else [False]) if fuse is None else [fuse]
     for prescale in prescaling:
         eliminations, fused = [], []
         for choice in ([True, False] if product is None else [product]):

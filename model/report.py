@@ -94,7 +94,12 @@ def full_pattern_run(name, make, lanes, steps=24):
 # accumulation forward path, and the others were not adopted.
 CANDIDATES = {
     "specified": {},
-    "previous": {"vector_distance": 10, "accumulate_distance": 0, "factor_forward": False},
+    "previous": {"vector_distance": 10, "accumulate_distance": 0, "factor_forward": False,
+                 "update_publish": False, "fin_reciprocal": False, "event_solve": False},
+    "run_015": {"update_publish": False, "fin_reciprocal": False, "event_solve": False},
+    "without_event_solve": {"event_solve": False},
+    "without_updpub": {"update_publish": False},
+    "without_fin_by_r": {"fin_reciprocal": False},
     "b_two_exchange_banks": {"exchange_banks": 2},
     "c1_pivot_spacing_1": {"pivot_spacing": 1},
     "c2_pivot_spacing_1_four_r": {"pivot_spacing": 1, "reciprocal_registers": 4},
