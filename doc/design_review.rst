@@ -75,11 +75,14 @@ specification and given a test.
           takes an arbitrary potential                           path to ground gets an identity row at 0 V
    SR-3   Dense row sums need several dependent additions        Row sums are budgeted by their reduction depth in the model's   ``model/report.py`` on sep7;
                                                                  scheduler, with the accumulation forward path (one addition     bench run patterns
-                                                                 every 6 cycles) and MACs that write W; every quiet step is
-                                                                 within 240, the separator event steps are not (open)
+                                                                 every 6 cycles) and MACs that write W; the forward
+                                                                 substitution runs inside the elimination section and the
+                                                                 solve after it starts at EVENT_SOLVE; every step is within
+                                                                 its budget
    SR-4   Folds were missing from the elimination budget         Every possible fold is in the elimination section and in the    ``model/report.py`` on sep7;
-                                                                 model's cycle count; the separator event steps stay over 960    bench run patterns
-                                                                 (open)
+                                                                 model's cycle count; with the forward substitution inside the   bench run patterns
+                                                                 elimination, UPDPUB and FIN by R every event step is within
+                                                                 960
    SR-5   A gate beat and a load beat accepted in one cycle      When idle only one port is granted, the load port first, and    Bench run load
                                                                  its ready rises after the grant
    SR-6   A core reset inside an input packet shifts later       A core reset ends every open packet; the masters restart at a   Bench run reset_core

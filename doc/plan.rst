@@ -296,4 +296,5 @@ The event-step goal was such a reason. Its fix changes three files of the
 RTL and nothing else: the sequencer (register ``EVENT_SOLVE`` and the solve
 start after an elimination), the load port (target 4 takes address 7) and
 the lane decode (UPDPUB in an ELIM slot, FIN with ``aux[0]``). Its model run
-is run 016, and the freeze moves to the commit that carries it.
+is run 016 and its sign-off runs 017 and 018. The RTL is frozen again at
+commit ``48cc249``, under the same rule.

@@ -13,3 +13,6 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 013_eco_round,ECO (scratch copy),-361.2,-482109.1,6.2,0,0,18140
 014_full_signoff,sign-off (FAIL: structure crossings gatesim record),34.3,0.0,6.8,0,0,18089
 015_signoff_open,whole sign-off (OPEN),34.3,0.0,6.8,0,0,15147
+016_event_budget,model (event step 954 sep8 / 936 sep7),,,,,,
+017_signoff_event_fix,whole sign-off (FAIL: record),37.7,0.0,9.6,0,0,15229
+018_signoff_pass,whole sign-off (PASS),37.7,0.0,9.6,0,0,15229

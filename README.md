@@ -4,36 +4,37 @@
 processor: one flat ASAP7 hard macro at 960 MHz (SS, 0.63 V, 100 C) that
 refactors and solves a sparse nodal matrix of up to 24 nodes every 1 us step,
 with ideal switches and diodes, three FP32 fused multiply-add lanes and a host
-schedule. It is **not signed off**: the whole sign-off run gives SIGNOFF OPEN,
-with every check passed but the event-step budget of the separator patterns.
+schedule. The whole sign-off run 018 gives **SIGNOFF PASS**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
 ## Targets and results
 
-The layout figures come from the whole sign-off run 015 (RTL of commit
-`98f0de2`, flow of `2962422`, configuration of `707e3a3`); the testbench
-figures from the same run.
+The layout figures come from the whole sign-off runs 017 and 018 on the RTL
+of commit `48cc249` (layout built by `make signoff`, configuration and
+records of the commit that carries run 018); the testbench figures from the
+same runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 960 MHz, slack >= 0 | +34.3 ps (SS) | sign-off 015 |
-| Hold, every mode and corner | slack >= 0 | +6.8 ps (FF) | sign-off 015 |
-| Quiet step | at most 240 cycles | 238 (longest of all runs) | bench `+test=patterns` |
-| Event step | at most 960 cycles | **1,191** (sep7, two eliminations); 828 on every other case | bench `+test=patterns` |
+| Core clock, setup, every mode and corner | 960 MHz, slack >= 0 | +37.7 ps (func, SS) | sign-off 018 |
+| Hold, every mode and corner | slack >= 0 | +9.6 ps (FF) | sign-off 018 |
+| Quiet step | at most 240 cycles | 235 (sep7, longest of all runs) | bench `+test=patterns` |
+| Event step | at most 960 cycles | 955 (sep8, two eliminations) | bench `+test=patterns` |
 | Lane latency | at most 11 cycles | 11 | bench `+test=arith` |
-| Cells | about 50,000 | 93,225 after synthesis (LANES = 3) | sign-off 015 |
-| Outline | 1.5:1, 54% | 214.8 x 143.1 um, 54.0% | run 009 |
-| Static IR drop | at most 2.5% a rail | 1.81% VDD, 1.71% VSS | sign-off 014, 015 |
-| Power, workload | estimate | 58.6 mW | sign-off 015 |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | sign-off 015 |
-| Clock skew, insertion delay (clk, SS) | bounded | 27.9 ps, 220 to 252 ps | run 014 |
-| SLVT share | at most 28% | 5.2% of placed cells | run 012 |
-| Register fanout | at most 24 | 21 | `make check-fanout` |
-| Coverage of the RTL | 90% lines and branches | 97.2% lines, 96.1% branches | sign-off 015 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off 015 |
-| Scan chains | at most 1,000 flops | 32 chains, longest 583, all shift | `make scan-shift` (run 008) |
-| Equivalence, placed netlist to RTL | proved | proved in 29 s | `make equivalence` (run 005) |
+| Cells | about 50,000 | 93,482 after synthesis (LANES = 3) | sign-off 018 |
+| Outline | 1.5:1, 54% | 214.97 x 143.37 um, 54.0% | sign-off 018 |
+| Static IR drop | at most 2.5% a rail | 1.78% | sign-off 018 |
+| Power, workload | estimate | 59.8 mW | sign-off 018 |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | sign-off 018 |
+| Clock skew, insertion delay (clk, SS) | bounded | 20.2 ps, 237 ps mean | sign-off 018 |
+| SLVT share | at most 28% | 4.7% of placed cells | `make check-fanout` (run 017) |
+| Register fanout | at most 24 | 23 | `make check-fanout` (run 017) |
+| Coverage of the RTL | 90% lines and branches | 97.2% lines, 96.2% branches | sign-off 018 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off 018 |
+| Scan chains | at most 1,000 flops | 32 chains, longest 583, all shift | `make scan-shift` (run 017) |
+| Equivalence, netlists to RTL | proved | proved | sign-off 018 |
+| Hand-off views, SS against FF | fast below slow | clock-to-output ratio at most 0.68 | `make check-handoff` (run 017) |
 
 Figures on SRAM paths rest on typical-only SRAM views and are estimates.
 
@@ -43,18 +44,22 @@ Closed: the specification (`doc/`), the bit-exact reference model and host
 compiler (`model/`), the RTL of every unit with three lanes, the testbench
 (12 runs, all passing), the constraints by mode, the flow from synthesis to
 GDS with clock trees, routing, ECO stage, spare cells and hand-off views,
-and the project's own checks (floorplan, fanout, scan shift, four-state
-reset, equivalence). RTL freeze is declared at commit `98f0de2`
-(`doc/plan.rst`, section 11).
+the project's own checks (floorplan, fanout, scan shift, four-state reset,
+hand-off views), and both step budgets on every case. The event step of the
+separator patterns was brought within 960 cycles by running the forward
+substitution inside the elimination section (run 016). The RTL is frozen at
+commit `48cc249` (`doc/plan.rst`, section 11).
 
 Open:
-- The event step of the 192-entry separator patterns with a diode re-solve
-  takes 1,191 cycles (sep7) and 1,174 in the model (sep8) against 960,
-  listed in `signoff/pending`. The cause is in `model/NOTES.txt`,
-  section 4.
+- The step budgets hold with small margins on the separator patterns: 5
+  cycles on each budget on the bench.
+- The control phases of the RTL take up to 13 cycles more per step than the
+  programming model's table, which the model follows, so the bench runs
+  above the model (`doc/testbench.rst`, section 7).
 - The cell count is about twice the planned 50,000 (`doc/plan.rst`,
   section 10).
-- The hand-off Liberty views have not been read back into a top-level run.
+- The clock report (`scripts/clock_report.tcl`) is a report of skew and
+  insertion delay with no limit of its own, and is not a check.
 
 ## Using it
 
@@ -73,7 +78,8 @@ the four-state reset check and the equivalence check, and ends with a line
 `N passed, N failed`. `make signoff` rebuilds every stage to GDS from empty
 build folders and runs the whole sign-off and the project's checks (about
 50 minutes on 4 cores); `make handoff` writes the GDS, LEF, Liberty at SS
-and FF, netlist, SPEF and SDC.
+and FF, netlist, SPEF and SDC, and `make check-handoff` holds the two
+Liberty views against each other and reads each back at a top level.
 
 ## Documents
 
