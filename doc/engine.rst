@@ -306,10 +306,10 @@ ground. An index of 24 or more never waits. A read of an injection that the
 source packet does not write would wait for ever, so a schedule must not
 contain one.
 
-A section of the schedule, ``[start, end)``, ends when its last word with an
-active slot has issued and every lane has written its last result, which is
-11 cycles after that issue. A NOP word after that word extends the section by
-its own length.
+A section of the schedule, ``[start, end)``, ends once every lane has written
+the result of its last word, 11 cycles after the issue of the section's last
+word of any class. A final NOP word ends the section after its wait + 2
+cycles when that is longer (section 8.4).
 
 7. Node map
 ===========
@@ -466,35 +466,58 @@ step until an elimination section ends with none.
 
 All arrival flags are cleared when a gate beat is accepted. Beat k of the
 source packet writes INJ[2k] from bits 31:0 and INJ[2k+1] from bits 63:32 and
-sets their flags. When the beats follow the gate beat without gaps, beat k
-is accepted in cycle 1 + k of the step (the gate beat is cycle 0), and a
-word that reads INJ[2k] or INJ[2k+1] can issue from cycle 2 + k. A packet
-shorter than ``ceil(N/2)`` beats sets the missing injections to +0, sets
-their flags and sets the ``source_short`` status bit. Beats after the first
-``ceil(N/2)`` and before ``source_tlast`` are accepted and ignored.
+sets their flags. When the beats follow the gate beat without gaps, beat k is
+accepted in cycle 1 + k of the step (the gate beat is cycle 0). Its flags are
+set two cycles later, and a word that reads INJ[2k] or INJ[2k+1] can issue
+from cycle 4 + k. A packet shorter than ``ceil(N/2)`` beats sets the missing
+injections to +0, sets their flags and sets the ``source_short`` status bit.
+Beats after the first ``ceil(N/2)`` and before ``source_tlast`` are accepted
+and ignored.
 
 8.4 Step timing
 ---------------
 
 The cycles of a step are counted from the gate beat (cycle 0) to the cycle
 in which the last solution beat is accepted, with the source beats following
-without gaps and ``solution_tready`` high. The phases outside the sections
-take the cycles below, D being the device count.
+without gaps and ``solution_tready`` high. The phases follow one another
+and take the cycles below, D being the device count.
 
 .. table:: Control phases of a step
 
-   ===================  ==========================================================
-   Phase                Cycles
-   ===================  ==========================================================
-   Event check          2
-   Map update           3 + D, one device a cycle
-   Sequencer start      2 before each section
-   Section              Issue cycles, NOP waits and injection waits included, + 11
-   Device currents      1, then one peel entry a cycle. An entry whose Q[n] has
-                        received an addition issues 3 cycles after it or later
-   Diode test           4 + D
-   Output               1 + the number of beats
-   ===================  ==========================================================
+   ===============  ==============================================================
+   Phase            Cycles
+   ===============  ==============================================================
+   Event check      2
+   Map update       5 + D, one device a cycle, or 4 when D is 0
+   Section start    1 after the event check or a map update. 0 for the solve
+                    after an elimination, or 3 when the elimination section is
+                    empty
+   Section          Issue cycles, NOP waits and injection waits included, then
+                    11 after the last word of any class. A final NOP word takes
+                    its wait + 2 when that is longer. An empty section takes 1
+   Device pass      Scan, peel reads and drain (described below), then 2
+   Output           2 + the number of beats
+   ===============  ==============================================================
 
-The peeling order is recorded while the elimination runs and costs no
-cycles of its own.
+The first word of a quiet step can therefore issue in cycle 3.
+
+The device pass forms the device currents and the diode test of section 8.1
+in one pass. It starts when the solve section ends, or once the peeling order
+is complete if that is later. The event unit records that order from the
+first cycle of the elimination section, at 4 cycles an entry. The scan comes
+first. It takes 2 cycles for each open diode (the reads of its anode and
+cathode voltages), 1 for each other device outside the tree that has
+``output_enable``, and 1 cycle more. The peel entries then start one read a
+cycle, Q[n] of each entry followed by Q[m] when m is not ground. A read is
+used 2 cycles after it starts, and the use of the Q[m] read launches the
+addition into Q[m]. A read of a Q whose addition was launched fewer than 4
+cycles before waits until the sum is out, and the reads behind it wait as
+well, so repeated additions into one Q are at least 4 cycles apart. The drain
+ends 2 cycles after the last read is used, but not before 1 cycle after the
+scan or 5 cycles after the cathode read of the last open diode is used. The
+next phase starts 2 cycles after the drain.
+
+A write to the node table makes the event unit copy it again once the load
+beats stop. The event check then ends no earlier than 62 cycles after the
+last node table beat was accepted. The counts above assume that the gate
+beat is accepted later than that.

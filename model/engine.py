@@ -22,12 +22,18 @@ FACTOR_ADDEND_CLASSES = {UPDATE, UPDPUB, FOLDROW, FOLDCOL, PUPD}
 # Fixed costs of the control, in cycles
 CONTROL = {
     "event_check": 2,
-    "map_update_base": 3,
-    "sequencer_start": 2,
-    "current_start": 1,
-    "event_add_latency": 3,
-    "diode_test_base": 4,
-    "output_start": 1,
+    "map_update_base": 5,
+    "map_update_empty": 4,
+    "section_start": 1,
+    "solve_fetch": 4,
+    "injection_arrival": 4,
+    "peel_entry": 4,
+    "read_use": 2,
+    "event_add_latency": 4,
+    "read_drain": 2,
+    "test_drain": 5,
+    "pass_end": 2,
+    "output_start": 2,
 }
 
 
@@ -464,6 +470,7 @@ class Engine:
             cls, mod, aux, slots = decode(self.schedule[address])
             if cls == NOP or cls > ELIM:
                 wait = (aux << 5 | mod) if cls == NOP else 0
+                last_issue = cycle
                 cycle += 1 + wait
                 continue
             active = self.slot_operations(cls, slots)
@@ -482,8 +489,7 @@ class Engine:
                 for visible, target, value in self.execute(lane, operation, mod, aux, a, b, cycle):
                     heapq.heappush(pending, (visible, -lane, order, target, value))
                     order += 1
-            if active:
-                last_issue = cycle
+            last_issue = cycle
             cycle += 1
         while pending:
             _, _, _, target, value = heapq.heappop(pending)
@@ -493,36 +499,30 @@ class Engine:
             self.restored[lane][address] = True
         for (lane, register), writes in self.partial_writes.items():
             self.partials[lane][register] = writes[-1][1]
+        # The end check takes a cycle after the last NOP wait, and the whole
+        # of an empty section
         if last_issue is None:
-            return max(begin, cycle)
-        return max(last_issue + self.timing.lane_latency, cycle)
+            return cycle + 1
+        return max(last_issue + self.timing.lane_latency, cycle + 1)
 
     # ---- Event unit --------------------------------------------------------
 
-    def device_currents(self, begin):
+    def device_currents(self):
         charge = list(self.vectors[XR][:NODE_SLOTS])
         currents = [0] * self.device_count
-        ready = {node: begin for node in range(NODE_SLOTS)}
-        cycle = begin
-        latency = self.control["event_add_latency"]
-        finish = begin
         for index, node, other in self.peel:
-            issue = max(cycle, ready[node])
             value = charge[node]
             if other != GROUND_REP:
                 charge[other] = add(charge[other], value)
-                ready[other] = max(ready[other], issue + latency)
             device = self.device(index)
             currents[index] = value if node == device["b"] else negate(value)
-            cycle = issue + 1
-            finish = max(finish, issue + 1)
         for index in range(self.device_count):
             device = self.device(index)
             if device["output"]:
                 slot = device["slot"]
                 if slot < BRANCH_SLOTS:
                     self.vectors[BR][slot] = currents[index]
-        return currents, finish
+        return currents
 
     def diode_test(self, closed, currents):
         voltages = self.vectors[W]
@@ -542,6 +542,51 @@ class Engine:
             elif not self.diode_on[index] and is_positive(forward):
                 self.diode_on[index] = True
 
+    # Cycle at which the device pass hands back to the sequencer. A read of
+    # a Q whose addition is still in the adder holds every read behind it.
+    def device_pass(self, begin, closed):
+        control = self.control
+        delay = control["read_use"]
+        tree = set(self.tree)
+
+        # Scan of the devices outside the tree
+        slot = 0
+        last_use = last_test = None
+        for index in range(self.device_count):
+            device = self.device(index)
+            if closed[index] and index in tree:
+                continue
+            if device["diode"] and not closed[index]:
+                last_use = last_test = begin + slot + 1 + delay
+                slot += 2
+            elif device["output"]:
+                slot += 1
+
+        # Peel reads, Q[n] and then Q[m]
+        peel_start = begin + slot + 1
+        launched = {}
+        position = 0
+        for _, node, other in self.peel:
+            reads = [(node, False)] + ([(other, True)] if other != GROUND_REP else [])
+            for target, adds in reads:
+                use = peel_start + position + delay
+                if last_use is not None:
+                    use = max(use, last_use + 1)
+                if target in launched:
+                    use = max(use, launched[target] + control["event_add_latency"])
+                if adds:
+                    launched[target] = use
+                last_use = use
+                position += 1
+
+        # Drain
+        drained = peel_start + 1
+        if last_use is not None:
+            drained = max(drained, last_use + control["read_drain"])
+        if last_test is not None:
+            drained = max(drained, last_test + control["test_drain"])
+        return drained + control["pass_end"]
+
     # ---- Step --------------------------------------------------------------
 
     def source(self, injections):
@@ -552,7 +597,7 @@ class Engine:
             value = injections[node] if node < len(injections) else 0
             if node < NODE_SLOTS:
                 self.vectors[INJ][node] = value & 0xFFFFFFFF
-                self.arrival[node] = 2 + node // 2
+                self.arrival[node] = self.control["injection_arrival"] + node // 2
 
     def step(self, gate, injections):
         control = self.control
@@ -568,30 +613,40 @@ class Engine:
         eliminations = 0
         solves = 0
         overrun = False
+        peel_ready = 0
         while True:
             eliminated = False
             if self.table_stale or not self.factors_valid or closed != self.factored:
                 eliminated = True
-                cycle = spend("map_update", cycle, cycle + control["map_update_base"] + self.device_count)
+                length = control["map_update_base"] + self.device_count if self.device_count \
+                    else control["map_update_empty"]
+                cycle = spend("map_update", cycle, cycle + length)
                 self.map_update(closed)
                 self.factored = list(closed)
                 self.table_stale = False
-                begin = cycle + control["sequencer_start"]
-                end = self.run_section(self.config[3], self.config[4], begin, elimination=True)
+                elimination_begin = cycle + control["section_start"]
+
+                # The peeling order is recorded while the elimination runs
+                peel_ready = elimination_begin + control["peel_entry"] * len(self.peel)
+                end = self.run_section(self.config[3], self.config[4], elimination_begin, elimination=True)
                 cycle = spend("elimination", cycle, end)
                 eliminations += 1
                 self.factors_valid = not self.section_singular
                 self.singular_mark = self.section_singular
             # After an elimination the solve starts at EVENT_SOLVE, since the
-            # elimination section may hold the forward substitution.
-            begin = cycle + control["sequencer_start"]
+            # elimination section may hold the forward substitution. Its words
+            # are fetched from the start of the elimination, which only an
+            # empty elimination section does not cover.
+            if eliminated:
+                begin = max(cycle, elimination_begin + control["solve_fetch"])
+            else:
+                begin = cycle + control["section_start"]
             start = self.config[7] if eliminated else self.config[5]
             cycle = spend("solve", cycle, self.run_section(start, self.config[6], begin))
             solves += 1
-            currents, finish = self.device_currents(cycle + control["current_start"])
-            cycle = spend("currents", cycle, finish)
+            currents = self.device_currents()
             self.diode_test(self.factored, currents)
-            cycle = spend("diode_test", cycle, cycle + control["diode_test_base"] + self.device_count)
+            cycle = spend("device_pass", cycle, self.device_pass(max(cycle, peel_ready), self.factored))
             updated = self.closed_vector(gate)
             if updated != self.factored:
                 if solves == 1:
