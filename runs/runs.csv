@@ -16,3 +16,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016_event_budget,model (event step 954 sep8 / 936 sep7),,,,,,
 017_signoff_event_fix,whole sign-off (FAIL: record),37.7,0.0,9.6,0,0,15229
 018_signoff_pass,whole sign-off (PASS),37.7,0.0,9.6,0,0,15229
+019_control_timing,model (control costs of the RTL; bench equal),,,,,,

@@ -53,9 +53,10 @@ commit `48cc249` (`doc/plan.rst`, section 11).
 Open:
 - The step budgets hold with small margins on the separator patterns: 5
   cycles on each budget on the bench.
-- The control phases of the RTL take up to 13 cycles more per step than the
-  programming model's table, which the model follows, so the bench runs
-  above the model (`doc/testbench.rst`, section 7).
+- The model gives the RTL's cycle count on every counted bench step but two,
+  whose gate beat comes while a node table just loaded is still being
+  copied (`doc/testbench.rst`, section 7). The bench reports the count
+  against the model and does not fail on a difference.
 - The cell count is about twice the planned 50,000 (`doc/plan.rst`,
   section 10).
 - The clock report (`scripts/clock_report.tcl`) is a report of skew and
