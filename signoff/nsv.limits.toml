@@ -1,7 +1,7 @@
 # Logone-NSV nodal solver engine: limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 100000                 # ceiling: twice the first planned 50,000 cells
 
 [limits]
 ir_drop_pct = 2.5
@@ -99,6 +99,12 @@ max = 960
 [[goal]]
 figure = "bench_max_lane_latency_cycles"
 max = 11
+
+# Outline, fixed at RTL freeze: 1.5:1 at 54% starting utilization
+# (214.97 x 143.37 um = 30,821 um2 from the frozen synthesis)
+[[goal]]
+figure = "die_area_um2"
+max = 30900
 
 [routing]
 top_layer = "M7"
