@@ -230,21 +230,25 @@ equivalence: $(EQ_NETLIST)
 # Continuous integration
 # ============================================================================
 # Each check runs even when an earlier one failed; the last line counts them.
-CI_CHECKS = signoff-function model-check unit-tests ci-flow check-fanout scan-shift reset-xcheck equivalence
+CI_CHECKS = model-check unit-tests ci-flow signoff-function check-fanout scan-shift reset-xcheck equivalence
 
 ci:
 	@passed=0; failed=0; missed=""; \
 	for check in $(CI_CHECKS); do \
 	  echo "==== $$check"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); missed="$$missed $$check"; fi; \
+	  echo "==== $$check: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	test -z "$$missed" || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-function:
-	signoff run signoff/nsv.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+# The goals include the die area, which the placed DEF of the CI flow gives.
+signoff-function: build/flow/10_detail_place.def
+	signoff run signoff/nsv.toml -D layout=10_detail_place --only lock,design,bench,coverage,mutants,placement,goals \
+	    --out build/signoff/function
 
 model-check:
 	$(PYTHON) model/check.py

@@ -5,9 +5,13 @@
 include = "signoff/nsv.limits.toml"
 design  = "design.json"
 
+# CI judges the placed DEF with -D layout=10_detail_place
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/nsv.v"
-def   = "build/flow/final.def"
+def   = "build/flow/$layout.def"
 gds   = "build/flow/final.gds"
 
 # Modes
