@@ -455,12 +455,98 @@ class Engine:
                 operations.append((lane, cls, a, b))
         return operations
 
+    # Elements that an operation reads, each with the distance at which it
+    # sees a write, and elements that it writes. Conditional writes count
+    # as writes.
+    def accesses(self, lane, cls, aux, a, b):
+        timing = self.timing
+        factor = ("F", lane, a)
+        own = ("P", lane, b)
+        reciprocal = ("R", (aux >> 1) % timing.reciprocal_registers)
+        bank = aux & 1 if timing.exchange_banks > 1 else 0
+        index = self.indexes[lane][a] if cls in BANK_CLASSES else 0
+        row, column = index & 0x1F, index >> 5 & 0x1F
+        bank_read = (factor, timing.lane_latency)
+        addend_read = (factor, timing.factor_addend_distance)
+        sum_read = (own, timing.register_distance)
+        sum_addend = (own, timing.addend_distance)
+        recip_read = (reciprocal, timing.reciprocal_distance)
+
+        def element(region, number, exchange=0):
+            if region not in WRITABLE or number >= REGION_SIZE[region]:
+                return None
+            return ("V", region, number, exchange if region in (XR, XC) else 0)
+
+        def seen(region, number, exchange=0):
+            target = element(region, number, exchange)
+            return [] if target is None else [(target, timing.vector_distance)]
+
+        region = aux & 7
+        table = {
+            RESTORE: ([], [factor]),
+            CLEAR: ([], [factor]),
+            PUBROW: ([bank_read], [element(XR, column, bank)]),
+            PUBCOL: ([bank_read], [element(XC, row, bank)]),
+            FOLDROW: ([addend_read] + seen(XR, column, bank), [factor]),
+            FOLDCOL: ([addend_read] + seen(XC, row, bank), [factor]),
+            PIVOT: ([bank_read], [reciprocal]),
+            SETR: ([recip_read], [factor]),
+            SCALE: ([bank_read, recip_read], [factor, element(XC, row, bank)]),
+            PUBSCALE: ([bank_read, recip_read], [factor, element(XR, column, bank)]),
+            UPDATE: ([addend_read] + seen(XC, row, bank) + seen(XR, column, bank), [factor]),
+            UPDPUB: ([addend_read] + seen(XC, row, bank) + seen(XR, column, bank),
+                     [factor, element(XR, column, bank)]),
+            PROD: ([bank_read] + seen(XR, row, bank), [own]),
+            PUPD: ([addend_read, sum_read, recip_read], [factor]),
+            MACF: ([bank_read, sum_addend] + seen(W, column), [own] + ([element(W, row)] if aux & WRITE_W else [])),
+            MACS: ([sum_addend] + seen(W, column), [own] + ([element(W, row)] if aux & WRITE_W else [])),
+            FIN: ([sum_read, recip_read if aux & FIN_RECIPROCAL else bank_read], [element(W, row)]),
+            VLD: (seen(region, a), [own]),
+            VADD: ([sum_addend] + seen(region, a), [own]),
+            VADDR: ([sum_addend] + seen(region, a), [own]),
+            VMUL: ([sum_read] + seen(region, a), [own]),
+            VST: ([sum_read], [element(region, a)]),
+            VSTC: ([sum_read], [element(region, a)]),
+        }
+        if cls == VLDREP:
+            target = self.rep[a] if a < NODE_SLOTS else a
+            return ([] if target == GROUND_REP else seen(region, target)), [own]
+        if cls == PADD:
+            reads = [sum_addend]
+            if (a & 0xF) < PARTIAL_COUNT:
+                reads.append((("P", lane, a & 0xF), timing.register_distance))
+            return reads, [own]
+        reads, writes = table[cls]
+        return reads, [target for target in writes if target is not None]
+
+    # A word that reads INJ can wait, which delays every later issue but no
+    # write already in flight. So every read issued at or after such a word
+    # must already see every write issued before it, or a wait could make the
+    # read see a write that it must not. The check runs on the issue cycles
+    # without injection waits, which holds for every arrival of the source.
+    def check_injection_rule(self, address, aux, operations, injection, nominal, history):
+        for lane, operation, a, b in operations:
+            reads, _ = self.accesses(lane, operation, aux, a, b)
+            for target, distance in reads if injection is not None else ():
+                for issue in reversed(history.get(target, ())):
+                    if issue < injection[0]:
+                        if issue + distance > nominal:
+                            raise ScheduleFault(f"word {address}: a read after the injection read of word "
+                                                f"{injection[1]} can see a write issued before that word")
+                        break
+        for lane, operation, a, b in operations:
+            for target in self.accesses(lane, operation, aux, a, b)[1]:
+                history.setdefault(target, []).append(nominal)
+
     def run_section(self, start, end, begin, elimination=False):
         pending = []
         order = 0
         cycle = begin
         last_issue = None
         pivot_free = begin
+        nominal = begin
+        injection = None
+        history = {}
         self.section_singular = False
         self.bank_writes = {}
         self.partial_writes = {}
@@ -472,8 +558,12 @@ class Engine:
                 wait = (aux << 5 | mod) if cls == NOP else 0
                 last_issue = cycle
                 cycle += 1 + wait
+                nominal += 1 + wait
                 continue
             active = self.slot_operations(cls, slots)
+            if active and cls in INJECTION_CLASSES and aux & 7 == INJ:
+                injection = (nominal, address)
+            self.check_injection_rule(address, aux, active, injection, nominal, history)
             cycle = max(cycle, self.injection_ready(cls, aux, [(a, b) for _, _, a, b in active]))
             pivots = [operation for operation in active if operation[1] == PIVOT]
             if len(pivots) > 1:
@@ -491,6 +581,7 @@ class Engine:
                     order += 1
             last_issue = cycle
             cycle += 1
+            nominal += 1
         while pending:
             _, _, _, target, value = heapq.heappop(pending)
             self.commit(target, value)
@@ -589,17 +680,24 @@ class Engine:
 
     # ---- Step --------------------------------------------------------------
 
-    def source(self, injections):
+    # Beat k is accepted one cycle after beat k - 1 (the gate beat for beat
+    # 0) plus the idle cycles before it, and its pair of injections can be
+    # read from injection_arrival - 1 cycles after that.
+    def source(self, injections, gaps=None):
         count = self.nodes
         beats = (count + 1) // 2
+        gaps = list(gaps or [])
         self.arrival = [None] * NODE_SLOTS
-        for node in range(2 * beats):
-            value = injections[node] if node < len(injections) else 0
-            if node < NODE_SLOTS:
-                self.vectors[INJ][node] = value & 0xFFFFFFFF
-                self.arrival[node] = self.control["injection_arrival"] + node // 2
+        accepted = 0
+        for beat in range(beats):
+            accepted += 1 + (gaps[beat] if beat < len(gaps) else 0)
+            for node in (2 * beat, 2 * beat + 1):
+                value = injections[node] if node < len(injections) else 0
+                if node < NODE_SLOTS:
+                    self.vectors[INJ][node] = value & 0xFFFFFFFF
+                    self.arrival[node] = accepted + self.control["injection_arrival"] - 1
 
-    def step(self, gate, injections):
+    def step(self, gate, injections, gaps=None):
         control = self.control
         phases = {}
 
@@ -607,7 +705,7 @@ class Engine:
             phases.setdefault(name, []).append(end - start)
             return end
 
-        self.source(injections)
+        self.source(injections, gaps)
         cycle = spend("event_check", 0, control["event_check"])
         closed = self.closed_vector(gate)
         eliminations = 0
