@@ -1,5 +1,6 @@
 # ==== compiler.py: host schedule compiler of the solver engine ==============
 
+import bisect
 import heapq
 from collections import defaultdict
 from dataclasses import dataclass, field
@@ -518,6 +519,13 @@ def vector(region, index, bank=0):
     return ("V", region, index) if bank == 0 else ("V", region, index, bank)
 
 
+INJECTION_CLASSES = (VLD, VLDREP, VADD, VADDR, VMUL)
+
+
+def reads_injection(operation):
+    return operation.cls in INJECTION_CLASSES and operation.aux & 7 == INJ
+
+
 class Builder:
     def __init__(self, analysis):
         self.analysis = analysis
@@ -1031,11 +1039,14 @@ def closing_term(terms):
 
 # ---- Solve section ------------------------------------------------------------
 
-SOLVE_OFFSET = 4
+# The first word of a quiet step issues in cycle 3, and injection pair k can
+# be read from cycle 4 + k (Programming Model, sections 8.3 and 8.4).
+SOLVE_OFFSET = 3
+INJECTION_ARRIVAL = 4
 
 
 def injection_release(node):
-    return max(0, 2 + node // 2 - SOLVE_OFFSET)
+    return max(0, INJECTION_ARRIVAL + node // 2 - SOLVE_OFFSET)
 
 
 def output_slots(circuit):
@@ -1364,8 +1375,8 @@ class ScheduleError(Exception):
 RESERVE = 2
 
 
-def list_schedule(builder, timing, packing=False):
-    hardened = set()
+def list_schedule(builder, timing, packing=False, hardened=None):
+    hardened = set(hardened or ())
     for _ in range(40):
         words, physical, owners = list_attempt(builder, timing, packing, hardened)
         violated = {(reader.seq, op.seq) for op in builder.operations for reader, distance in op.soft
@@ -1476,6 +1487,12 @@ def list_attempt(builder, timing, packing, hardened):
     releases = []
     owners = defaultdict(list)
 
+    # A word that reads INJ can wait for its injections, and the wait must
+    # not reach a write that an earlier read is timed against, so such a
+    # word goes only while no timed pair is open.
+    timed_writers = defaultdict(int)
+    open_pairs = 0
+
     ready = [op for op in operations if op.waiting == 0]
     urgent = [0] * lanes
     remaining = len(operations)
@@ -1493,6 +1510,7 @@ def list_attempt(builder, timing, packing, hardened):
         eligible = [op for op in ready
                     if op.earliest <= cycle and op.release <= cycle
                     and (not op.soft or soft_ready(op, cycle, urgent))
+                    and (open_pairs == 0 or not reads_injection(op))
                     and allocatable(op, physical, free, unallocated, builder)]
         if not eligible:
             cycle += 1
@@ -1516,10 +1534,14 @@ def list_attempt(builder, timing, packing, hardened):
                 urgent[operation.lane] -= 1
             for reader, distance in operation.soft:
                 if reader.issue is None:
+                    timed_writers[reader.seq] += 1
+                    open_pairs += 1
                     limit = cycle + distance - 1
                     if reader.deadline is None:
                         urgent[reader.lane] += 1
                     reader.deadline = limit if reader.deadline is None else min(reader.deadline, limit)
+            open_pairs -= timed_writers[operation.seq]
+            timed_writers[operation.seq] = 0
             ready.remove(operation)
             remaining -= 1
             for vreg in (operation.vreg, operation.source):
@@ -1550,6 +1572,25 @@ def reuse_edges(operations, owners):
             first = min(uses[current], key=lambda op: op.issue)
             for operation in uses[previous]:
                 operation.successors.append((first, 1))
+
+
+# ---- Injection reads ----------------------------------------------------------
+
+# Timed pairs (writer, reader) whose writer issues before a word that reads
+# INJ and whose reader issues at or after it
+def straddling_pairs(operations):
+    cycles = sorted({op.issue for op in operations if reads_injection(op)})
+    found = set()
+    for writer in operations:
+        for reader, _ in writer.soft:
+            if writer.issue < reader.issue and straddles(cycles, writer.issue, reader.issue):
+                found.add((reader.seq, writer.seq))
+    return found
+
+
+def straddles(cycles, first, last):
+    position = bisect.bisect_right(cycles, first)
+    return position < len(cycles) and cycles[position] <= last
 
 
 # ---- Word compaction ----------------------------------------------------------
@@ -1583,6 +1624,22 @@ def compact(words, last_cycle):
             for successor, latency in op.successors:
                 predecessors[id(successor)].append((op, latency))
     cycles = sorted(by_cycle)
+    timed = defaultdict(list)
+    for issue, operations in words:
+        for op in operations:
+            for reader, _ in op.soft:
+                timed[id(op)].append((op, reader))
+                timed[id(reader)].append((op, reader))
+    every_pair = [pair for issue, operations in words for op in operations for pair in timed[id(op)]
+                  if pair[0] is op]
+
+    # A move must not put a word that reads INJ between a timed pair
+    def straddled(moves):
+        injections = sorted(c for c, slots in by_cycle.items() if any(reads_injection(op) for op in slots.values()))
+        pairs = every_pair if any(reads_injection(op) for op, _ in moves) else \
+            [pair for op, _ in moves for pair in timed[id(op)]]
+        return any(writer.issue < reader.issue and straddles(injections, writer.issue, reader.issue)
+                   for writer, reader in pairs)
 
     def window(op):
         low = max([op.release] + [p.issue + latency for p, latency in predecessors[id(op)]])
@@ -1619,7 +1676,10 @@ def compact(words, last_cycle):
             for op, target in moves:
                 op.issue = target
                 by_cycle[target][op.lane] = op
-            if not valid_moves(moves, predecessors):
+            emptied = by_cycle.pop(issue)
+            rejected = not valid_moves(moves, predecessors) or straddled(moves)
+            by_cycle[issue] = emptied
+            if rejected:
                 for op, target in moves:
                     del by_cycle[target][op.lane]
                     op.issue = issue
@@ -1755,9 +1815,17 @@ class Program:
 
 
 def schedule_section(builder, timing, packing=False):
-    words, physical = list_schedule(builder, timing, packing)
-    last = words[-1][0] if words else -1
-    words = compact(words, last)
+    hardened = set()
+    for _ in range(20):
+        words, physical = list_schedule(builder, timing, packing, hardened)
+        last = words[-1][0] if words else -1
+        words = compact(words, last)
+        straddled = straddling_pairs(builder.operations)
+        if not straddled:
+            break
+        hardened |= straddled
+    else:
+        raise ScheduleError("timed pairs around injection reads do not settle")
     encoded = encode(words, physical, timing.lanes)
     section = Section(encoded, last + timing.lane_latency, len(builder.operations), words)
     section.resume_word, section.resume_cycle = len(encoded), section.cycles
