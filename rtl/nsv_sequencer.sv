@@ -473,10 +473,24 @@ module nsv_sequencer
   logic [9:0] elim_length;
   logic [9:0] solve_length;
   logic [9:0] event_solve_length;
+  logic [8:0] event_first;
 
   assign elim_length  = (elim_end > elim_start) ? 10'(elim_end - elim_start) : 10'd0;
   assign solve_length = (solve_end > solve_start) ? 10'(solve_end - solve_start) : 10'd0;
-  assign event_solve_length = (solve_end > event_solve) ? 10'(solve_end - event_solve) : 10'd0;
+  assign event_solve_length = (solve_end > event_first) ? 10'(solve_end - event_first) : 10'd0;
+
+  // An EVENT_SOLVE outside [SOLVE_START, SOLVE_END] runs the whole solve
+  // section after an elimination. The register is taken one cycle late,
+  // which no step can see, since it reads it only after a map update.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_first <= 9'd0;
+    end else if ((event_solve < solve_start) | (event_solve > solve_end)) begin
+      event_first <= solve_start;
+    end else begin
+      event_first <= event_solve;
+    end
+  end
 
   assign idle            = engine_idle & (state == STEP_IDLE);
   assign singular_event  = recip_done & recip_singular & (state == STEP_ELIMINATE);
@@ -555,7 +569,7 @@ module nsv_sequencer
         // elimination section may hold the forward substitution
         STEP_ELIMINATE: begin
           fetch_begin = ~solve_fetched & ~fetch_active;
-          fetch_first = event_solve;
+          fetch_first = event_first;
           if (issue_done) begin
             issue_begin  = 1'b1;
             issue_length = event_solve_length;
