@@ -235,9 +235,9 @@ can therefore load any factor value.
 A word carries at most one PIVOT, either as the one active slot of a PIVOT
 word or as one slot of an ELIM word whose other slots hold other elimination
 operations. A PIVOT issues at least 8 cycles (R + 1) after the previous PIVOT,
-so that no reciprocal is in flight when it issues. The engine's behavior is
-undefined for a schedule that breaks either rule, and the reference model
-rejects it. In a FOLDROW or FOLDCOL word ``mod`` is the node being folded, and
+so that no reciprocal is in flight when it issues. Words that read INJ follow
+the rule of section 6. The engine's behavior is undefined for a schedule that
+breaks any of these rules, and the reference model rejects it. In a FOLDROW or FOLDCOL word ``mod`` is the node being folded, and
 in a VADDR word it is the node that receives. FIN, SCALE and the exchange
 writes use the entry's own row or column as the vector index.
 
@@ -305,6 +305,20 @@ whatever its condition, and INJ[rep[a]] of a VLDREP slot unless rep[a] is
 ground. An index of 24 or more never waits. A read of an injection that the
 source packet does not write would wait for ever, so a schedule must not
 contain one.
+
+The wait holds the issue alone. Operations already issued, the reciprocal
+and the vector writes in flight run on, so a wait moves every later read
+against the writes issued before the word. A schedule must therefore keep
+the following rule. For every word that reads INJ, issued in cycle c, each
+read by an operation issued in a cycle t >= c must already see, at t, every
+write issued before c to what it reads (bank factor, partial sum, vector
+element or R), at the distances of the table above. A read may not be timed
+to issue before such a write becomes visible. The rule is checked on the
+issue cycles without injection waits, and it then holds for every arrival
+of the source beats, because a wait only delays the word and every word
+after it. A word counts as reading INJ when it has an active slot of
+classes 16 to 20 with region 1, whatever its indexes and conditions, and
+conditional writes count as writes.
 
 A section of the schedule, ``[start, end)``, ends once every lane has written
 the result of its last word, 11 cycles after the issue of the section's last
@@ -422,7 +436,10 @@ when no tree device remains.
    solve section. Words before ``EVENT_SOLVE`` then end with the same state
    as the elimination section: z in W for every node and no partial sum
    still read. With ``EVENT_SOLVE`` equal to ``SOLVE_START`` both passes run
-   the whole solve section.
+   the whole solve section. When ``EVENT_SOLVE`` lies outside
+   ``[SOLVE_START, SOLVE_END]`` the whole solve section runs after an
+   elimination as well. ``EVENT_SOLVE`` is 0 after a core reset, so a host
+   that does not write it gets the whole solve section on every pass.
 5. Device currents: the event unit sets ``Q[n] = XR[n]`` and processes the
    peeling order. For each entry (k, n, m) the current of device k flowing
    into n's side is ``Q[n]``, and when m is not ground
@@ -466,10 +483,13 @@ step until an elimination section ends with none.
 
 All arrival flags are cleared when a gate beat is accepted. Beat k of the
 source packet writes INJ[2k] from bits 31:0 and INJ[2k+1] from bits 63:32 and
-sets their flags. When the beats follow the gate beat without gaps, beat k is
-accepted in cycle 1 + k of the step (the gate beat is cycle 0). Its flags are
-set two cycles later, and a word that reads INJ[2k] or INJ[2k+1] can issue
-from cycle 4 + k. A packet shorter than ``ceil(N/2)`` beats sets the missing
+sets their flags. Beat k is accepted one cycle after beat k - 1 (the gate
+beat, cycle 0 of the step, for beat 0) plus the idle cycles before it. Its
+flags are set two cycles later, and a word that reads INJ[2k] or INJ[2k+1]
+can issue from the cycle after that. Without gaps beat k is accepted in
+cycle 1 + k, and its injections can be read from cycle 4 + k. With 10 idle
+cycles before each of beats 1 to 4, beat 4 is accepted in cycle 45 and
+INJ[8] can be read from cycle 48. A packet shorter than ``ceil(N/2)`` beats sets the missing
 injections to +0, sets their flags and sets the ``source_short`` status bit.
 Beats after the first ``ceil(N/2)`` and before ``source_tlast`` are accepted
 and ignored.
