@@ -3,7 +3,7 @@
 import math
 import random
 
-from circuits import Circuit, GROUND
+from circuits import Circuit, GROUND, buck
 from compiler import LANES, VLD, VMUL, VADD, VST, W, INJ, NEGATE, encode_word, nop_word, packet, load_packets
 from fp32 import from_float
 
@@ -153,10 +153,33 @@ def case_specials(runner_class, steps=16):
     return runner.finish()
 
 
+# ---- EVENT_SOLVE outside the solve section ------------------------------------
+
+# The buck program runs with EVENT_SOLVE below SOLVE_START (0, as a host
+# that never writes register 7 leaves it) and then above SOLVE_END. Each
+# write clears factors_valid, so each part starts with an elimination, and
+# the whole solve section must follow it.
+def case_event_solve(runner_class, compiled, corrupt=False):
+    circuit = buck(steps=16)
+    program = compiled(circuit, LANES)
+    if program.config[7] == program.config[5]:
+        raise RuntimeError("event_solve: the buck program holds no forward substitution in its elimination")
+    runner = runner_class("event_solve", LANES, corrupt)
+    runner.load(load_packets(program), program)
+    transient = None
+    for part, event_solve in enumerate((0, 511)):
+        config = list(program.config)
+        config[7] = event_solve
+        runner.load(packet(4, config), program)
+        transient = runner.transient(circuit, program, 8, transient, first=8 * part)
+    return runner.finish()
+
+
 # The specials have no circuit for the float64 physics check, so they are
 # offered only when cases.py itself runs to write the case files.
 def extra_cases(runner_class, compiled, writing=False):
-    cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt)}
+    cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt),
+             "event_solve": lambda corrupt=False: case_event_solve(runner_class, compiled, corrupt)}
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
     return cases

@@ -732,14 +732,15 @@ class Engine:
                 self.factors_valid = not self.section_singular
                 self.singular_mark = self.section_singular
             # After an elimination the solve starts at EVENT_SOLVE, since the
-            # elimination section may hold the forward substitution. Its words
-            # are fetched from the start of the elimination, which only an
-            # empty elimination section does not cover.
+            # elimination section may hold the forward substitution, or at
+            # SOLVE_START when EVENT_SOLVE lies outside the solve section.
             if eliminated:
                 begin = max(cycle, elimination_begin + control["solve_fetch"])
             else:
                 begin = cycle + control["section_start"]
-            start = self.config[7] if eliminated else self.config[5]
+            start = self.config[5]
+            if eliminated and self.config[5] <= self.config[7] <= self.config[6]:
+                start = self.config[7]
             cycle = spend("solve", cycle, self.run_section(start, self.config[6], begin))
             solves += 1
             currents = self.device_currents()
