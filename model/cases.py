@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import circuits
 import compiler
 from compiler import LANES, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT, SETR, load_packets, packet, nop_word, encode_word
-from engine import Engine
+from engine import Engine, ScheduleFault
 from fp32 import from_float, to_float, QUIET_NAN
 
 KIND_INFO, KIND_LOAD, KIND_GATE, KIND_SOURCE, KIND_EXPECTED, KIND_MARKER, KIND_END = range(7)
@@ -38,18 +38,26 @@ class CaseRun:
     steps: list = field(default_factory=list)
     programs: list = field(default_factory=list)
     latency: int = 0
+    # Steps whose results changed with the source gaps
+    gap_faults: list = field(default_factory=list)
 
 
-def record(kind, data, tuser=0, tlast=0):
-    return kind << 76 | (tuser & 3) << 74 | (tlast & 1) << 73 | (data & 0xFFFFFFFFFFFFFFFF)
+def record(kind, data, tuser=0, tlast=0, gap=0):
+    return kind << 76 | (tuser & 3) << 74 | (tlast & 1) << 73 | (gap & 0x1FF) << 64 | (data & 0xFFFFFFFFFFFFFFFF)
 
 
 # ---- Runner -------------------------------------------------------------------
 
+# With gaps, the steps run with those idle cycles before their source beats
+# and are run again without them on a second engine. The file expects the
+# beats of the run without gaps, since the results must not depend on the
+# source timing, and the step markers carry the count with the gaps.
 class Runner:
-    def __init__(self, name, lanes=LANES, corrupt=False):
+    def __init__(self, name, lanes=LANES, corrupt=False, gaps=None):
         self.run = CaseRun(name, lanes)
         self.engine = Engine(lanes=lanes)
+        self.gaps = gaps
+        self.plain = Engine(lanes=lanes) if gaps else None
         self.corrupt = corrupt
         self.corrupted = False
 
@@ -57,6 +65,8 @@ class Runner:
         for tuser, tlast, data in beats:
             self.run.records.append(record(KIND_LOAD, data, tuser, tlast))
         self.engine.load(beats)
+        if self.plain:
+            self.plain.load(beats)
         if program not in self.run.programs:
             self.run.programs.append(program)
         if self.corrupt and not self.corrupted:
@@ -67,17 +77,24 @@ class Runner:
             self.corrupted = True
 
     def step(self, circuit, program, step, gate, injections):
-        result = self.engine.step(gate, injections)
+        result = self.engine.step(gate, injections, self.gaps)
+        expected = result
+        if self.plain:
+            expected = self.plain.step(gate, injections)
+            if expected.beats != result.beats or expected.kind != result.kind:
+                self.run.gap_faults.append(step)
         records = self.run.records
-        marker = result.kind | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48
+        marker = expected.kind | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48
         records.append(record(KIND_MARKER, marker))
         records.append(record(KIND_GATE, gate))
         beats = max(1, (circuit.node_count + 1) // 2)
+        gaps = self.gaps or []
         for index in range(beats):
             low = injections[2 * index] if 2 * index < len(injections) else 0
             high = injections[2 * index + 1] if 2 * index + 1 < len(injections) else 0
-            records.append(record(KIND_SOURCE, low | high << 32, 0, int(index == beats - 1)))
-        for tuser, tlast, data in result.beats:
+            gap = gaps[index] if index < len(gaps) else 0
+            records.append(record(KIND_SOURCE, low | high << 32, 0, int(index == beats - 1), gap))
+        for tuser, tlast, data in expected.beats:
             records.append(record(KIND_EXPECTED, data, tuser, tlast))
         self.run.steps.append(StepTrace(self.run.name, circuit, program, step, gate, injections, result))
         return result
@@ -109,8 +126,8 @@ def compiled(circuit, lanes=LANES, fuse=None):
 
 # ---- Converter cases ----------------------------------------------------------
 
-def converter_case(name, circuit, lanes=LANES, corrupt=False):
-    runner = Runner(name, lanes, corrupt)
+def converter_case(name, circuit, lanes=LANES, corrupt=False, gaps=None):
+    runner = Runner(name, lanes, corrupt, gaps)
     program = compiled(circuit, lanes)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
@@ -151,6 +168,25 @@ def case_sep8(corrupt=False):
 
 def case_lanes3(corrupt=False):
     return converter_case("lanes3_192", circuits.lanes3(steps=24), corrupt=corrupt)
+
+
+# ---- Source gaps --------------------------------------------------------------
+
+# Ten idle cycles before source beats 1 to 4 of every step hold the words
+# that read INJ[2] to INJ[9] far past their usual arrival.
+DIRECTED_GAPS = [0, 10, 10, 10, 10]
+
+
+def case_workload_gaps(corrupt=False):
+    return converter_case("workload_gaps", circuits.inverter(steps=24), corrupt=corrupt, gaps=DIRECTED_GAPS)
+
+
+def case_sep7_gaps(corrupt=False):
+    return converter_case("sep7_gaps", circuits.sep7(steps=24), corrupt=corrupt, gaps=DIRECTED_GAPS)
+
+
+def case_sep8_gaps(corrupt=False):
+    return converter_case("sep8_gaps", circuits.sep8(steps=24), corrupt=corrupt, gaps=DIRECTED_GAPS)
 
 
 # ---- Arithmetic corner cases --------------------------------------------------
@@ -286,6 +322,9 @@ CASES = {
     "sep7": case_sep7,
     "sep8": case_sep8,
     "lanes3_192": case_lanes3,
+    "workload_gaps": case_workload_gaps,
+    "sep7_gaps": case_sep7_gaps,
+    "sep8_gaps": case_sep8_gaps,
     "arith": case_arith,
     "latency": case_latency,
     "load": case_load,
@@ -341,7 +380,7 @@ def case_table(runs):
 # ---- Replay -------------------------------------------------------------------
 
 def fields(value):
-    return value >> 76 & 0xF, value >> 74 & 3, value >> 73 & 1, value & 0xFFFFFFFFFFFFFFFF
+    return value >> 76 & 0xF, value >> 74 & 3, value >> 73 & 1, value & 0xFFFFFFFFFFFFFFFF, value >> 64 & 0x1FF
 
 
 # Replays a case file on a fresh engine and compares every expected beat and
@@ -353,10 +392,10 @@ def replay(path):
         return [f"{path}: first record is not kind 0"]
     engine = Engine(lanes=records[0][3] & 0xF)
     problems = []
-    load, sources, expected, marker, gate = [], [], [], None, None
+    load, sources, gaps, expected, marker, gate = [], [], [], [], None, None
 
     def finish_step():
-        nonlocal load, sources, expected, marker, gate
+        nonlocal load, sources, gaps, expected, marker, gate
         if marker is None:
             return
         if load:
@@ -365,14 +404,19 @@ def replay(path):
         values = []
         for data in sources:
             values += [data & 0xFFFFFFFF, data >> 32]
-        result = engine.step(gate, values)
+        try:
+            result = engine.step(gate, values, gaps)
+        except ScheduleFault as fault:
+            problems.append(f"{path}: schedule refused at marker {marker:#x}: {fault}")
+            sources, gaps, expected, marker, gate = [], [], [], None, None
+            return
         if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF):
             problems.append(f"{path}: step marker {marker:#x} against kind {result.kind} cycles {result.cycles}")
         if [(t, l, d) for t, l, d in result.beats] != expected:
             problems.append(f"{path}: solution beats differ at marker {marker:#x}")
-        sources, expected, marker, gate = [], [], None, None
+        sources, gaps, expected, marker, gate = [], [], [], None, None
 
-    for kind, tuser, tlast, data in records[1:]:
+    for kind, tuser, tlast, data, gap in records[1:]:
         if kind == KIND_LOAD:
             if marker is not None:
                 finish_step()
@@ -387,6 +431,7 @@ def replay(path):
             gate = data
         elif kind == KIND_SOURCE:
             sources.append(data)
+            gaps.append(gap)
         elif kind == KIND_EXPECTED:
             expected.append((tuser, tlast, data))
         elif kind == KIND_END:
@@ -425,7 +470,10 @@ def main():
     if not arguments.only:
         with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
             handle.write(README.format(table=case_table(runs)))
-    return 0
+    faults = [(run.name, run.gap_faults) for run in runs if run.gap_faults]
+    for name, steps in faults:
+        print(f"{name}: the source gaps change the results of steps {', '.join(map(str, steps))}")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
