@@ -156,6 +156,7 @@ module nsv_tb;
   bit stall_events      = 1'b0;
   bit long_holds        = 1'b0;
   bit alternate_loads   = 1'b0;
+  bit case_directed     = 1'b0;
 
   logic [31:0] random_state [5];
 
@@ -253,6 +254,7 @@ module nsv_tb;
   bit     step_stall      [STEP_LIMIT];
   bit     step_disturbed  [STEP_LIMIT];
   bit     step_excluded   [STEP_LIMIT];
+  bit     step_directed   [STEP_LIMIT];
   bit     step_done       [STEP_LIMIT];
 
   bit     replay_abort       = 1'b0;
@@ -382,7 +384,10 @@ module nsv_tb;
     if (phase != 4) case_fault(RECORD_LIMIT, "last step incomplete");
 
     // step state and packet ends
-    case_longest = 0;
+    case_longest  = 0;
+    case_directed = 1'b0;
+    for (int i = 0; i < sources; i++)
+      if (records[source_index[i]][72:64] != '0) case_directed = 1'b1;
     for (int s = 0; s < step_total; s++) begin
       step_gate_cycle[s] = -1;
       step_done[s]       = 1'b0;
@@ -491,6 +496,9 @@ module nsv_tb;
   string excess_where      = "none";
   bit    latency_ran       = 1'b0;
   int    together_loads    = 0;
+  int    directed_counted  = 0;
+  int    directed_longest  = 0;
+  string directed_where    = "none";
 
   // ===========================================================================
   // Port accounting
@@ -536,6 +544,18 @@ module nsv_tb;
     kind   = step_kind(step);
     step_done[step] = 1'b1;
     steps_checked++;
+
+    // The model gives the count of a step played with its case file's gaps
+    if (step_directed[step] && !step_excluded[step]) begin
+      directed_counted++;
+      if (cycles > directed_longest) begin
+        directed_longest = cycles;
+        directed_where   = $sformatf("%s step %0d", case_name, step);
+      end
+      if (cycles != step_model_cycles(step))
+        fail($sformatf("case %s step %0d with source gaps took %0d cycles, the model %0d",
+                       case_name, step, cycles, step_model_cycles(step)));
+    end
 
     // Steps in which the testbench held back a source beat or the solution
     // ready are left out, so the figures measure the engine alone.
@@ -861,7 +881,9 @@ module nsv_tb;
     if (replay_abort) return;
     stall = (stall_share == 1) ? (stall_events || step_kind(step) == 0)
                                : (step_kind(step) == 0 && draw(RANDOM_TEST, stall_share) == 0);
+    if (case_directed) stall = 1'b0;
     step_stall[step]      = stall;
+    step_directed[step]   = case_directed;
     step_disturbed[step]  = 1'b0;
     step_excluded[step]   = force_event_next;
     step_done[step]       = 1'b0;
@@ -884,7 +906,7 @@ module nsv_tb;
       beat.data = record[63:0];
       beat.user = record[75:74];
       beat.last = record[73];
-      beat.gap  = stall ? 16'(draw(RANDOM_SOURCE, source_gap_limit + 1)) : '0;
+      beat.gap  = stall ? 16'(draw(RANDOM_SOURCE, source_gap_limit + 1)) : 16'(record[72:64]);
       if (stall && i == 1 && beat.gap < 2) beat.gap = 16'd2;
       if (i == 1 && force_source_gap > 0) beat.gap = 16'(force_source_gap);
       beat.beat = 16'(i);
@@ -1379,11 +1401,11 @@ module nsv_tb;
   function automatic string default_cases(input string name);
     case (name)
       "workload":     return "workload";
-      "rectifier":    return "rectifier buck";
+      "rectifier":    return "rectifier buck event_solve";
       "folds":        return "folds wide";
       "overrun":      return "overrun";
       "patterns":     return "hub sep7 sep8";
-      "backpressure": return "rectifier";
+      "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
       "load":         return "load";
       "arith":        return "arith latency specials";
       default:        return "buck";
@@ -1902,6 +1924,9 @@ module nsv_tb;
              event_counted, event_longest, event_where, event_model);
     if (quiet_counted != 0)
       $display("RESULT quiet steps exceed the model by at most %0d cycles, at %s", excess_largest, excess_where);
+    if (directed_counted != 0)
+      $display("RESULT steps with the case file's source gaps counted %0d, longest %0d cycles at %s",
+               directed_counted, directed_longest, directed_where);
     $display("FIGURE quiet_step_cycles %0d", quiet_longest);
     $display("FIGURE event_step_cycles %0d", event_longest);
     if (latency_ran) $display("FIGURE lane_latency_cycles %0d", latency_figure);
