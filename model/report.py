@@ -187,7 +187,11 @@ def main():
             writer.writerows(rows)
         return 1 if any(row["physics_failures"] for row in rows) else 0
     rows = []
+    # The budgets hold for source beats without gaps, so the cases with gaps
+    # stay out of the table.
     for name, make in cases.CASES.items():
+        if name.endswith("_gaps"):
+            continue
         run = make()
         rows.append(summary(name, run.lanes, run.steps, run.programs[0]))
     # The 256-entry separator patterns need four lanes and are run for
