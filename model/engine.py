@@ -18,6 +18,7 @@ INJECTION_CLASSES = {VLD, VLDREP, VADD, VADDR, VMUL}
 BANK_CLASSES = {RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT, SETR, SCALE, UPDATE,
                 PROD, PUPD, MACF, MACS, FIN, PUBSCALE, UPDPUB}
 FACTOR_ADDEND_CLASSES = {UPDATE, UPDPUB, FOLDROW, FOLDCOL, PUPD}
+RECIPROCAL_CLASSES = {SETR, SCALE, PUBSCALE, PUPD}
 
 # Fixed costs of the control, in cycles
 CONTROL = {
@@ -39,6 +40,22 @@ CONTROL = {
 
 class ScheduleFault(Exception):
     pass
+
+
+# A core reset and a load leave W, BR, XR, XC, the partial sums and R as they
+# are, so the model fills them with this marker. It reads as the quiet NaN,
+# and a program that reads it before writing the element is rejected.
+class Undefined(int):
+    pass
+
+
+UNDEFINED = Undefined(QUIET_NAN)
+
+
+def defined(value, what):
+    if isinstance(value, Undefined):
+        raise ScheduleFault(f"{what} read before it was written since the core reset or load")
+    return value
 
 
 def negate(value):
@@ -93,11 +110,9 @@ class Engine:
         self.timing = timing or Timing(lanes=lanes)
         self.control = dict(CONTROL, **(control or {}))
         self.banks = [[[0, 0] for _ in range(64)] for _ in range(lanes)]
-        self.restored = [[True] * 64 for _ in range(lanes)]
         self.indexes = [[0] * 64 for _ in range(lanes)]
         self.schedule = [0] * 512
         self.node_table = [0] * 128
-        self.config = [0] * 8
         self.vectors = {W: [0] * 24, INJ: [0] * 24, BR: [0] * 32, XR: [0] * 24, XC: [0] * 24, BG: [0] * 32}
         self.partials = [[0] * PARTIAL_COUNT for _ in range(lanes)]
         self.exchange = [{XR: [0] * 24, XC: [0] * 24} for _ in range(self.timing.exchange_banks)]
@@ -105,21 +120,40 @@ class Engine:
         self.reciprocals = [0] * self.timing.reciprocal_registers
         self.rep = list(range(NODE_SLOTS))
         self.cleared = [False] * NODE_SLOTS
+        self.tree = []
+        self.peel = []
+        self.arrival = [0] * NODE_SLOTS
+        self.reset()
+
+    # ---- Core reset --------------------------------------------------------
+
+    def reset(self):
+        self.config = [0] * 8
         self.diode_on = [False] * 32
         self.factored = None
         self.factors_valid = False
         self.table_stale = True
         self.singular_mark = False
         self.load_error = False
-        self.tree = []
-        self.peel = []
         self.step_count = 0
-        self.arrival = [0] * NODE_SLOTS
+        self.restored = [[False] * 64 for _ in range(self.lanes)]
+        self.undefine()
+
+    def undefine(self):
+        for region in (W, BR, XR, XC):
+            self.vectors[region] = [UNDEFINED] * REGION_SIZE[region]
+        for bank in self.exchange[1:]:
+            bank[XR] = [UNDEFINED] * REGION_SIZE[XR]
+            bank[XC] = [UNDEFINED] * REGION_SIZE[XC]
+        self.partials = [[UNDEFINED] * PARTIAL_COUNT for _ in range(self.lanes)]
+        self.reciprocals = [UNDEFINED] * self.timing.reciprocal_registers
 
     # ---- Load port ---------------------------------------------------------
 
     def load(self, beats):
         packet = None
+        if beats:
+            self.undefine()
         for tuser, tlast, data in beats:
             self.factors_valid = False
             if packet is None:
@@ -169,6 +203,7 @@ class Engine:
     # longer than 512 words here, which only the cycle report uses.
     def install(self, program):
         self.load([])
+        self.undefine()
         for lane, bank in enumerate(program.banks):
             self.banks[lane] = [list(pair) for pair in bank]
             self.restored[lane] = [True] * 64
@@ -288,8 +323,10 @@ class Engine:
         if index >= size:
             return 0
         if region in (XR, XC):
-            return self.exchange[bank][region][index]
-        return self.vectors[region][index]
+            value = self.exchange[bank][region][index]
+        else:
+            value = self.vectors[region][index]
+        return defined(value, f"vector region {region} element {index}")
 
     def operand(self, region, index, aux):
         value = self.vector_read(region, index)
@@ -310,7 +347,7 @@ class Engine:
         for issue, value in reversed(self.partial_writes.get((lane, register), ())):
             if issue + distance <= cycle:
                 return value
-        return self.partials[lane][register]
+        return defined(self.partials[lane][register], f"lane {lane} P[{register}]")
 
     def execute(self, lane, cls, mod, aux, a, b, issue):
         timing = self.timing
@@ -328,6 +365,9 @@ class Engine:
         def partial(register, addend=True):
             distance = timing.addend_distance if addend else timing.register_distance
             return self.partial(lane, register, issue, distance)
+
+        if cls in RECIPROCAL_CLASSES or (cls == FIN and aux & FIN_RECIPROCAL):
+            defined(reciprocal, "R")
 
         if cls in BANK_CLASSES:
             stamp = self.banks[lane][a][0]
@@ -510,6 +550,8 @@ class Engine:
     def device_currents(self):
         charge = list(self.vectors[XR][:NODE_SLOTS])
         currents = [0] * self.device_count
+        for _, node, _ in self.peel:
+            defined(charge[node], f"XR[{node}] of a merged node")
         for index, node, other in self.peel:
             value = charge[node]
             if other != GROUND_REP:
@@ -534,8 +576,8 @@ class Engine:
             if closed[index]:
                 forward = currents[index] if not device["anode_b"] else negate(currents[index])
             else:
-                high = 0 if anode == GROUND_REP else voltages[anode]
-                low = 0 if cathode == GROUND_REP else voltages[cathode]
+                high = 0 if anode == GROUND_REP else defined(voltages[anode], f"W[{anode}] of a diode")
+                low = 0 if cathode == GROUND_REP else defined(voltages[cathode], f"W[{cathode}] of a diode")
                 forward = subtract(high, low)
             if self.diode_on[index] and is_negative(forward):
                 self.diode_on[index] = False
@@ -672,6 +714,8 @@ class Engine:
         if len(currents) % 2:
             currents.append(0)
         values += currents
+        for value in values:
+            defined(value, "an output element")
         tuser = (2 if overrun else 0) | (1 if self.singular_mark else 0)
         beats = []
         for index in range(0, len(values), 2):
