@@ -1,10 +1,11 @@
-# ==== cases_extra.py: node map edge cases and lane special values ==========
+# ==== cases_extra.py: node map edges, special values, state fill ==========
 
 import math
 import random
 
 from circuits import Circuit, GROUND
-from compiler import LANES, VLD, VMUL, VADD, VST, W, INJ, NEGATE, encode_word, nop_word, packet, load_packets
+from compiler import (LANES, PARTIAL_COUNT, VLD, VMUL, VADD, VST, W, INJ, BR, XR, XC, NEGATE, encode_word,
+                      nop_word, packet, load_packets)
 from fp32 import from_float
 
 
@@ -153,10 +154,50 @@ def case_specials(runner_class, steps=16):
     return runner.finish()
 
 
-# The specials have no circuit for the float64 physics check, so they are
-# offered only when cases.py itself runs to write the case files.
+# ---- State fill ---------------------------------------------------------------
+
+# A core reset leaves W, BR, XR, XC and the partial sums as they are. This
+# program loads every partial sum of every lane from the injections, which
+# are random bit patterns, and stores them into every element of those
+# regions, so that the case that follows a reset starts from random state.
+def fill_schedule():
+    words = []
+    for register in range(PARTIAL_COUNT):
+        slots = {lane: (register + 8 * lane) % 24 << 4 | register for lane in range(LANES)}
+        words.append(encode_word(VLD, 0, INJ | (NEGATE if register % 2 else 0), slots, LANES))
+    words.append(nop_word(8))
+    regions = [(W, 24, 0), (XR, 24, 4), (XC, 24, 8), (BR, 32, 2)]
+    for region, size, offset in regions:
+        per_lane = (size + LANES - 1) // LANES
+        for word in range(per_lane):
+            slots = {}
+            for lane in range(LANES):
+                element = per_lane * lane + word
+                if element < size:
+                    slots[lane] = element << 4 | (word + offset) % PARTIAL_COUNT
+            words.append(encode_word(VST, 0, region, slots, LANES))
+    return words
+
+
+def case_fill(runner_class, steps=8, seed=41):
+    nodes, branches = 24, 32
+    circuit = Circuit("fill", nodes)
+    rng = random.Random(seed)
+    schedule = fill_schedule()
+    config = [nodes, branches, 0, 0, 0, 0, len(schedule), 0]
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("fill", LANES)
+    runner.load(packet(4, config) + packet(3, node_table) + packet(2, schedule), None)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, [rng.getrandbits(32) for _ in range(nodes)])
+    return runner.finish()
+
+
+# The specials and the fill have no circuit for the float64 physics check, so
+# they are offered only when cases.py itself runs to write the case files.
 def extra_cases(runner_class, compiled, writing=False):
     cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt)}
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
+        cases["fill"] = lambda corrupt=False: case_fill(runner_class)
     return cases

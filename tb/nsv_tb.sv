@@ -1386,6 +1386,7 @@ module nsv_tb;
       "backpressure": return "rectifier";
       "load":         return "load";
       "arith":        return "arith latency specials";
+      "reset_core":   return "buck fill rectifier folds wide sep8";
       default:        return "buck";
     endcase
   endfunction
@@ -1749,7 +1750,41 @@ module nsv_tb;
     core_reset(CORE_RESET_MIN, 1'b1);
     replay(0, step_total < 6 ? step_total : 6, LOAD_QUEUED);
     finish_case();
+
+    // other cases after the fill case
+    for (int i = 2; i < case_list.size(); i++) reset_between_cases(case_list[1], case_list[i]);
     ring_closing_check();
+  endtask
+
+  // The first case leaves W, BR, XR, XC and every partial sum at its own
+  // values. A core reset of minimum length falls at a random point of one
+  // of its steps, and the second case is loaded from the first cycle after
+  // it. Its beats come from a model that starts the case afresh.
+  task automatic reset_between_cases(input string first, input string second);
+    int steps;
+    read_case(first);
+    case_errors = 0;
+    steps = 1 + draw(RANDOM_TEST, step_total - 1);
+    core_reset(CORE_RESET_MIN, 1'b1);
+    replay(0, steps, LOAD_QUEUED);
+    fork
+      replay(steps, steps + 1, LOAD_EARLY);
+      begin
+        activity = $sformatf("waiting for %s step %0d", case_name, steps);
+        while (step_gate_cycle[steps] < 0) @(negedge clk);
+        wait_cycles(draw(RANDOM_TEST, step_model_cycles(steps) + 8));
+        random_phase();
+        core_reset_assert();
+        #(real'(CORE_RESET_MIN) * 2.0 * clk_half);
+        while (replay_busy) @(negedge clk);
+        read_case(second);
+        case_errors = 0;
+        core_reset_release(1'b1);
+        spend(longint'(CORE_RESET_MIN));
+      end
+    join
+    replay(0, step_total < 8 ? step_total : 8, LOAD_QUEUED);
+    finish_case();
   endtask
 
   // A packet queued during a ring reset goes out in the first ring cycle
