@@ -66,10 +66,10 @@ class Runner:
             self.engine.banks[lane][address] = [stamp + (1 << 23), factor + (1 << 23)]
             self.corrupted = True
 
-    def step(self, circuit, program, step, gate, injections):
-        result = self.engine.step(gate, injections)
+    def step(self, circuit, program, step, gate, injections, table_gap=None):
+        result = self.engine.step(gate, injections, table_gap)
         records = self.run.records
-        marker = result.kind | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48
+        marker = result.kind | (table_gap or 0) << 16 | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48
         records.append(record(KIND_MARKER, marker))
         records.append(record(KIND_GATE, gate))
         beats = max(1, (circuit.node_count + 1) // 2)
@@ -257,6 +257,25 @@ def case_load(corrupt=False):
     return runner.finish()
 
 
+# sep8 step 5 runs two eliminations. Its gate beat comes a few cycles after a
+# rewrite of the node table, while the event unit still copies it.
+TABLE_LOAD_GAP = 3
+
+
+def case_sep8_table(corrupt=False, gap=TABLE_LOAD_GAP):
+    circuit = circuits.sep8(steps=24)
+    runner = Runner("sep8_table", corrupt=corrupt)
+    program = compiled(circuit)
+    runner.load(load_packets(program), program)
+    transient = runner.transient(circuit, program, 5)
+    runner.load(packet(3, program.node_table), program)
+    injections = [from_float(value) for value in transient.injections(5)]
+    result = runner.step(circuit, program, 5, circuit.gate_bits(5), injections, table_gap=gap)
+    transient.advance([to_float(value) for value in result.voltages])
+    runner.transient(circuit, program, 3, transient, first=6)
+    return runner.finish()
+
+
 # ---- Standalone classes and restores -----------------------------------------
 
 # The compiler writes the elimination in ELIM words and relies on the restored
@@ -289,6 +308,7 @@ CASES = {
     "arith": case_arith,
     "latency": case_latency,
     "load": case_load,
+    "sep8_table": case_sep8_table,
     "classes": case_classes,
 }
 CASES.update(__import__("cases_extra").extra_cases(Runner, compiled, writing=__name__ == "__main__"))
@@ -365,7 +385,7 @@ def replay(path):
         values = []
         for data in sources:
             values += [data & 0xFFFFFFFF, data >> 32]
-        result = engine.step(gate, values)
+        result = engine.step(gate, values, marker >> 16 & 0xFFFF or None)
         if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF):
             problems.append(f"{path}: step marker {marker:#x} against kind {result.kind} cycles {result.cycles}")
         if [(t, l, d) for t, l, d in result.beats] != expected:

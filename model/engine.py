@@ -23,6 +23,7 @@ RECIPROCAL_CLASSES = {SETR, SCALE, PUBSCALE, PUPD}
 # Fixed costs of the control, in cycles
 CONTROL = {
     "event_check": 2,
+    "table_copy": 62,
     "map_update_base": 5,
     "map_update_empty": 4,
     "section_start": 1,
@@ -133,6 +134,7 @@ class Engine:
         self.factored = None
         self.factors_valid = False
         self.table_stale = True
+        self.table_copying = False
         self.singular_mark = False
         self.load_error = False
         self.step_count = 0
@@ -192,6 +194,7 @@ class Engine:
         elif target == 3:
             self.node_table[address] = data
             self.table_stale = True
+            self.table_copying = True
         elif target == 4:
             widths = [5, 6, 6, 9, 9, 9, 9, 9]
             self.config[address] = data & ((1 << widths[address]) - 1)
@@ -641,7 +644,10 @@ class Engine:
                 self.vectors[INJ][node] = value & 0xFFFFFFFF
                 self.arrival[node] = self.control["injection_arrival"] + node // 2
 
-    def step(self, gate, injections):
+    # table_gap is the number of cycles from the last node table beat to the
+    # gate beat. Without it the host is taken to have kept the gap that the
+    # copy of the node table needs.
+    def step(self, gate, injections, table_gap=None):
         control = self.control
         phases = {}
 
@@ -650,7 +656,11 @@ class Engine:
             return end
 
         self.source(injections)
-        cycle = spend("event_check", 0, control["event_check"])
+        check_end = control["event_check"]
+        if self.table_copying and table_gap is not None:
+            check_end = max(check_end, control["table_copy"] - table_gap)
+        self.table_copying = False
+        cycle = spend("event_check", 0, check_end)
         closed = self.closed_vector(gate)
         eliminations = 0
         solves = 0

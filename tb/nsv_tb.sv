@@ -18,7 +18,8 @@ module nsv_tb;
   localparam int     RING_RESET_MIN   = 4;
   localparam int     CORE_GRACE       = 4;
   localparam int     RING_GRACE       = 3;
-  localparam int     STEP_SLACK       = 24;
+  localparam int     TABLE_GAP        = 60;
+  localparam int     GATE_LEAD        = 2;
   localparam int     ERROR_PRINTS     = 40;
   localparam int     ERROR_STOP       = 400;
   localparam longint CYCLE_CAP        = 4000000;
@@ -295,6 +296,10 @@ module nsv_tb;
     return int'(records[step_marker[step]][55:48]);
   endfunction
 
+  function automatic int step_table_gap(input int step);
+    return int'(records[step_marker[step]][31:16]);
+  endfunction
+
   function automatic void case_fault(input int index, input string message);
     fail($sformatf("case %s record %0d: %s", case_name, index, message));
   endfunction
@@ -487,8 +492,8 @@ module nsv_tb;
   int    event_counted     = 0;
   string event_where       = "none";
   int    latency_figure    = 0;
-  int    excess_largest    = -1000000;
-  string excess_where      = "none";
+  int    steps_compared    = 0;
+  int    table_gap_steps   = 0;
   bit    latency_ran       = 1'b0;
   int    together_loads    = 0;
 
@@ -511,6 +516,7 @@ module nsv_tb;
   bit         load_fault      = 1'b0;
   int         hold_left       = 0;
   int         hold_step       = -1;
+  longint     table_beat_cycle = -1000000;
 
   function automatic void check_ports_quiet(input string when);
     if ((gate_tready !== 1'b0) || (source_tready !== 1'b0) || (load_tready !== 1'b0) || (solution_tvalid !== 1'b0))
@@ -538,19 +544,19 @@ module nsv_tb;
     steps_checked++;
 
     // Steps in which the testbench held back a source beat or the solution
-    // ready are left out, so the figures measure the engine alone.
+    // ready are left out, so the figures measure the engine alone. A step
+    // that follows a node table load closer than the host's minimum gap is
+    // compared but not counted.
     if (!step_disturbed[step] && !step_excluded[step]) begin
-      if (kind == 0) begin
-        // A quiet step runs the solve alone. One far longer than the model's
-        // ran a map update or an elimination that the model did not.
-        if (cycles - step_model_cycles(step) > excess_largest) begin
-          excess_largest = cycles - step_model_cycles(step);
-          excess_where   = $sformatf("%s step %0d", case_name, step);
-        end
-        if (cycles > step_model_cycles(step) + STEP_SLACK)
-          fail($sformatf("case %s step %0d is quiet in the model but took %0d cycles, the model %0d",
-                         case_name, step, cycles, step_model_cycles(step)));
-
+      steps_compared++;
+      if (cycles != step_model_cycles(step))
+        fail($sformatf("case %s step %0d took %0d cycles, the model %0d",
+                       case_name, step, cycles, step_model_cycles(step)));
+      if (step_table_gap(step) != 0) begin
+        table_gap_steps++;
+        $display("RESULT %s step %0d, gate beat %0d cycles after the last node table beat: %0d cycles (model %0d)",
+                 case_name, step, step_table_gap(step), cycles, step_model_cycles(step));
+      end else if (kind == 0) begin
         quiet_counted++;
         if (cycles > quiet_longest) begin
           quiet_longest = cycles;
@@ -608,6 +614,7 @@ module nsv_tb;
       load_offset++;
     end
     if (load_fault) model_load_error = 1'b1;
+    else if (load_open && load_target == 4'd3) table_beat_cycle = cycle;
   endfunction
 
   function automatic void check_solution_beat();
@@ -626,6 +633,27 @@ module nsv_tb;
                      solution_tdata, solution_tuser, solution_tlast));
     end
     if (expected.last) end_step(int'(expected.step));
+  endfunction
+
+  // The gate beat waits for the host's gap after a node table beat. A step
+  // whose marker gives a shorter gap gets its gate beat exactly that many
+  // cycles after the last node table beat.
+  function automatic bit gate_may_start(input int step);
+    int gap;
+    gap = step_table_gap(step);
+    if (gap == 0) gap = TABLE_GAP;
+    return cycle - table_beat_cycle >= longint'(gap - GATE_LEAD);
+  endfunction
+
+  function automatic void check_table_gap(input int step);
+    longint gap;
+    gap = cycle - table_beat_cycle;
+    if (step_table_gap(step) != 0 && gap != longint'(step_table_gap(step)))
+      fail($sformatf("case %s step %0d: gate beat taken %0d cycles after the last node table beat, the case gives %0d",
+                     case_name, step, gap, step_table_gap(step)));
+    if (step_table_gap(step) == 0 && gap < longint'(TABLE_GAP))
+      fail($sformatf("case %s step %0d: gate beat taken %0d cycles after the last node table beat",
+                     case_name, step, gap));
   endfunction
 
   always @(posedge clk) begin
@@ -657,6 +685,7 @@ module nsv_tb;
       source_idle = 0;
       load_idle   = 0;
       hold_left   = 0;
+      table_beat_cycle = cycle;
       gate_tvalid   <= 1'b0;
       source_tvalid <= 1'b0;
       load_tvalid   <= 1'b0;
@@ -714,6 +743,7 @@ module nsv_tb;
           beat = gate_queue.pop_front();
           open_step = int'(beat.step);
           step_gate_cycle[open_step] = cycle;
+          check_table_gap(open_step);
         end
         step_open          = 1'b1;
         source_open        = 1'b1;
@@ -723,7 +753,7 @@ module nsv_tb;
 
       // gate master
       if (!(gate_tvalid && !gate_taken)) begin
-        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap)) begin
+        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap) && gate_may_start(int'(gate_queue[0].step))) begin
           gate_tvalid <= 1'b1;
           gate_tdata  <= gate_queue[0].data;
         end else begin
@@ -871,7 +901,7 @@ module nsv_tb;
     beat.data = records[step_gate[step]][63:0];
     beat.user = '0;
     beat.last = 1'b1;
-    beat.gap  = gate_now ? '0 : 16'(draw(RANDOM_GATE, gate_gap_limit + 1));
+    beat.gap  = (gate_now || step_table_gap(step) != 0) ? '0 : 16'(draw(RANDOM_GATE, gate_gap_limit + 1));
     beat.step = 16'(step);
     beat.beat = '0;
     gate_queue.push_back(beat);
@@ -913,6 +943,23 @@ module nsv_tb;
     return (mid_loads % 2 == 1) ? LOAD_TOGETHER : LOAD_EARLY;
   endfunction
 
+  // A gate beat offered with a load is taken right after it, so a load
+  // whose node table beats end near its end is offered before the gate beat.
+  function automatic int beats_after_table(input int first, input int last);
+    logic [3:0] target;
+    int         after;
+    target = '0;
+    after  = RECORD_LIMIT;
+    for (int i = first; i < last; i++) begin
+      logic [79:0] record;
+      record = records[load_index[i]];
+      after++;
+      if (record[74]) target = record[63:60];
+      else if (target == 4'd3) after = 0;
+    end
+    return after;
+  endfunction
+
   // Replays steps [first, last) of the case read last. The loads before a
   // step are offered as the mode says. The gate beat of the next step is
   // offered as soon as the inputs of the previous one are taken.
@@ -922,6 +969,8 @@ module nsv_tb;
       bit loads;
       loads = step_load_end[step] > step_load_begin[step];
       mode  = (step == first) ? first_mode : (loads ? mid_load_mode() : LOAD_EARLY);
+      if (mode == LOAD_TOGETHER && beats_after_table(step_load_begin[step], step_load_end[step]) < TABLE_GAP)
+        mode = LOAD_EARLY;
       if (loads || mode == LOAD_QUEUED) begin
         case (mode)
           LOAD_TOGETHER: begin
@@ -1382,7 +1431,7 @@ module nsv_tb;
       "rectifier":    return "rectifier buck";
       "folds":        return "folds wide";
       "overrun":      return "overrun";
-      "patterns":     return "hub sep7 sep8";
+      "patterns":     return "hub sep7 sep8 sep8_table";
       "backpressure": return "rectifier";
       "load":         return "load";
       "arith":        return "arith latency specials";
@@ -1935,8 +1984,8 @@ module nsv_tb;
              quiet_counted, quiet_longest, quiet_where, quiet_model);
     $display("RESULT event steps counted %0d, longest %0d cycles at %s (model %0d)",
              event_counted, event_longest, event_where, event_model);
-    if (quiet_counted != 0)
-      $display("RESULT quiet steps exceed the model by at most %0d cycles, at %s", excess_largest, excess_where);
+    $display("RESULT %0d steps compared with the model's cycle count, %0d of them after a node table load",
+             steps_compared, table_gap_steps);
     $display("FIGURE quiet_step_cycles %0d", quiet_longest);
     $display("FIGURE event_step_cycles %0d", event_longest);
     if (latency_ran) $display("FIGURE lane_latency_cycles %0d", latency_figure);
