@@ -518,6 +518,43 @@ scan or 5 cycles after the cathode read of the last open diode is used. The
 next phase starts 2 cycles after the drain.
 
 A write to the node table makes the event unit copy it again once the load
-beats stop. The event check then ends no earlier than 62 cycles after the
-last node table beat was accepted. The counts above assume that the gate
-beat is accepted later than that.
+beats stop, and a core reset starts the same copy. The event check ends no
+earlier than 62 cycles after the last node table beat was accepted, so a
+gate beat accepted g cycles after that beat ends its event check in cycle
+max(2, 62 - g). The counts above hold when the host keeps the gap of the
+interface specification (Logone-NSV Solver Engine: Interface, section 2.4).
+A shorter gap gives a correct step that is longer by the difference.
+
+8.5 State after a core reset or a load
+--------------------------------------
+
+The state after a core reset and after a load beat is given in the table
+below. A program must write an element of W, BR, XR or XC, a partial-sum register
+or R before it reads that element, counting from the last core reset or
+accepted load beat, whichever came later. The reads that count are those of
+the lanes, the device pass (XR of every merged node, W of both ends of an
+open diode) and the output (W[0] to W[N-1] and BR[0] to BR[B-1]). The
+reference model gives these elements an undefined value at a core reset and
+at every load, and rejects a program that reads one before writing it.
+
+.. table:: State after a core reset and after a load
+
+   ====================================  ==========================  ==========================
+   State                                 Core reset                  Load beat
+   ====================================  ==========================  ==========================
+   Configuration and status registers    Zero                        Configuration by target 4
+   ``factors_valid``                     Clear                       Clear
+   Singular mark, step counts            Clear                       Kept
+   Diode states                          Every diode blocking        Kept
+   Node table copy                       Stale, copied again         Stale after a target 3 beat
+   Arrival flags                         Clear                       Kept
+   Restored bits                         Clear                       Set by a target 0 beat
+   Banks, index tables, schedule,        Kept, reloaded by the       Written by their targets
+   node table, BG                        host before the next step
+   INJ                                   Kept                        Kept
+   W, BR, XR, XC, P, R                   Kept, undefined             Kept, undefined
+   ====================================  ==========================  ==========================
+
+The factors are not read before the first elimination after a core reset or
+a load, because ``factors_valid`` is clear (section 8.2). INJ is written by
+every source packet (section 8.3).

@@ -101,7 +101,24 @@ outcome.
    Ring access during a core reset         Answered at once with status IN_RESET
    Ring access while a handshake is open   Answered at once with status BUSY
    Core reset in mid-packet                The packet ends (section 5)
+   Gate beat soon after a node table beat  Accepted; the step waits for the table copy
+                                           (section 2.4)
    ======================================  ================================================
+
+2.4 Gap after a node table load
+-------------------------------
+
+A load beat to the node table (target 3) makes the event unit copy the
+table again once the load beats stop, and the event check of the next step
+waits for that copy. The host must accept no gate beat earlier than 60 clk
+cycles after the last node table beat, counted between the clk edges at
+which the two beats transfer. The step counts of the programming model
+(Logone-NSV Solver Engine: Programming Model, section 8.4) hold only with
+that gap. A shorter gap g is not an error: the step runs correctly and takes
+60 - g cycles more. A full load in the order of the reference model
+(configuration, node table, banks, index tables, conductances, schedule)
+keeps the gap without a wait, because far more than 60 beats follow the
+node table.
 
 3. Load packets
 ===============
@@ -275,7 +292,9 @@ is open.
 
 A core reset returns the core to idle with every configuration and status
 register at zero, ``factors_valid`` clear, every diode blocking and the
-node table copy marked stale. It ends every open packet on every stream
+node table copy marked stale. The state that it keeps, and which of it a
+program may read, is given in Logone-NSV Solver Engine: Programming Model,
+section 8.5. It ends every open packet on every stream
 port: the stream masters must be restarted with the reset and begin again
 at a first beat (a gate beat, a source packet's first beat, a load header).
 The memories and the index tables are not cleared, but the host reloads
