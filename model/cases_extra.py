@@ -3,6 +3,7 @@
 import math
 import random
 
+import circuits
 from circuits import Circuit, GROUND
 from compiler import LANES, VLD, VMUL, VADD, VST, W, INJ, NEGATE, encode_word, nop_word, packet, load_packets
 from fp32 import from_float
@@ -56,6 +57,42 @@ def wide(steps=24):
 def case_wide(runner_class, compiled, corrupt=False):
     circuit = wide()
     runner = runner_class("wide", LANES, corrupt)
+    program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+# ---- Full device table --------------------------------------------------------
+
+# The separator patterns with all 32 devices and 32 outputs. Fifteen
+# switches lie in parallel with leaf_short, each on a gate bit of its own
+# that closes with it, and fourteen diodes lie across the same node in both
+# directions. leaf_short is held closed, so node 0 stays at ground, the
+# diodes see a zero drop and stay open, and every step tests all of them.
+# The pattern and the program are those of the plain separator.
+EXTRA_SWITCHES = 15
+EXTRA_DIODES = 14
+
+
+def full_devices(circuit):
+    circuit.name += "_devices"
+    for index in range(EXTRA_SWITCHES):
+        circuit.switch(0, GROUND, 2 + index, name=f"parallel{index}")
+    for index in range(EXTRA_DIODES):
+        if index % 2:
+            circuit.diode(0, GROUND, name=f"blocking{index}")
+        else:
+            circuit.diode(GROUND, 0, name=f"blocking{index}")
+    base = circuit.gates
+    extra = ((1 << EXTRA_SWITCHES) - 1) << 2
+    circuit.gates = lambda step: base(step) | 1 | extra
+    return circuit
+
+
+def case_devices(runner_class, compiled, pattern, corrupt=False):
+    circuit = full_devices(getattr(circuits, pattern)())
+    runner = runner_class(circuit.name, LANES, corrupt)
     program = compiled(circuit, LANES)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
@@ -156,7 +193,9 @@ def case_specials(runner_class, steps=16):
 # The specials have no circuit for the float64 physics check, so they are
 # offered only when cases.py itself runs to write the case files.
 def extra_cases(runner_class, compiled, writing=False):
-    cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt)}
+    cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt),
+             "sep7_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep7", corrupt),
+             "sep8_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep8", corrupt)}
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
     return cases

@@ -488,6 +488,7 @@ module nsv_tb;
   string event_where       = "none";
   int    latency_figure    = 0;
   int    excess_largest    = -1000000;
+  int    model_differences = 0;
   string excess_where      = "none";
   bit    latency_ran       = 1'b0;
   int    together_loads    = 0;
@@ -540,6 +541,10 @@ module nsv_tb;
     // Steps in which the testbench held back a source beat or the solution
     // ready are left out, so the figures measure the engine alone.
     if (!step_disturbed[step] && !step_excluded[step]) begin
+      if (cycles != step_model_cycles(step)) begin
+        model_differences++;
+        $display("NOTE %s step %0d took %0d cycles, the model %0d", case_name, step, cycles, step_model_cycles(step));
+      end
       if (kind == 0) begin
         // A quiet step runs the solve alone. One far longer than the model's
         // ran a map update or an elimination that the model did not.
@@ -1382,7 +1387,7 @@ module nsv_tb;
       "rectifier":    return "rectifier buck";
       "folds":        return "folds wide";
       "overrun":      return "overrun";
-      "patterns":     return "hub sep7 sep8";
+      "patterns":     return "hub sep7 sep8 sep7_devices sep8_devices";
       "backpressure": return "rectifier";
       "load":         return "load";
       "arith":        return "arith latency specials";
@@ -1902,6 +1907,7 @@ module nsv_tb;
              event_counted, event_longest, event_where, event_model);
     if (quiet_counted != 0)
       $display("RESULT quiet steps exceed the model by at most %0d cycles, at %s", excess_largest, excess_where);
+    $display("RESULT %0d counted steps differ from the model's cycle count", model_differences);
     $display("FIGURE quiet_step_cycles %0d", quiet_longest);
     $display("FIGURE event_step_cycles %0d", event_longest);
     if (latency_ran) $display("FIGURE lane_latency_cycles %0d", latency_figure);
