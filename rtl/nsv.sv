@@ -135,6 +135,11 @@ module nsv
   logic         event_write;
   logic [4:0]   event_write_index;
   logic [31:0]  event_write_data;
+  logic [2:0]   event_second_region;
+  logic [4:0]   event_second_index;
+  logic [31:0]  event_second_data;
+  logic         event_zero;
+  logic [31:0]  event_zero_mask;
 
   // Issue
   logic        issue_valid;
@@ -331,6 +336,11 @@ module nsv
     .write_enable   (event_write),
     .write_index    (event_write_index),
     .write_data     (event_write_data),
+    .cathode_region (event_second_region),
+    .cathode_index  (event_second_index),
+    .cathode_data   (event_second_data),
+    .zero_enable    (event_zero),
+    .zero_mask      (event_zero_mask),
     .diode_state    (diode_state)
   );
 
@@ -594,6 +604,11 @@ module nsv
     .event_write         (event_write),
     .event_write_index   (event_write_index),
     .event_write_data    (event_write_data),
+    .event_second_region (event_second_region),
+    .event_second_index  (event_second_index),
+    .event_second_data   (event_second_data),
+    .event_zero          (event_zero),
+    .event_zero_mask     (event_zero_mask),
     .output_read_region  (output_read_region),
     .output_read_pair    (output_read_pair),
     .output_read_data    (output_read_data),

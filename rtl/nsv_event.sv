@@ -39,6 +39,11 @@ module nsv_event
   output logic          write_enable,
   output logic [4:0]    write_index,
   output logic [31:0]   write_data,
+  output logic [2:0]    cathode_region,
+  output logic [4:0]    cathode_index,
+  input  logic [31:0]   cathode_data,
+  output logic          zero_enable,
+  output logic [31:0]   zero_mask,
 
   output logic [31:0]   diode_state
 );
@@ -168,8 +173,8 @@ module nsv_event
     assign output_enable[k] = device_word[k][26];
   end
 
-  // One read port on the device words, shared by the map update, the
-  // peeling search and the device pass, which never run together
+  // One read port on the device words, shared by the peeling search and
+  // the device pass, which never run together
   logic [4:0] device_select;
   logic [4:0] selected_a;
   logic [4:0] selected_b;
@@ -179,7 +184,6 @@ module nsv_event
   logic       selected_anode_b;
   logic [4:0] selected_slot;
   logic       selected_output;
-  logic       selected_closed;
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
@@ -211,11 +215,15 @@ module nsv_event
   assign diode_state = diode_on;
 
   // ==========================================================================
-  // Map update, one device a cycle
+  // Map update, two devices a cycle
   // ==========================================================================
 
-  // Stage F reads the device, stage L looks up both endpoints with a bypass
-  // from stage U, and stage U relabels every node of the losing set.
+  // Stage F reads a group of devices, stage L looks up their endpoints with
+  // a bypass from stage U and joins them in device order, and stage U
+  // relabels every node of each losing set.
+  localparam int MAP_WIDTH = 2;
+  localparam int MAP_SHIFT = $clog2(MAP_WIDTH);
+
   logic [4:0]         rep    [NODE_COUNT];
   logic [4:0]         label  [NODE_COUNT];
   logic               lowest [NODE_COUNT];
@@ -243,27 +251,29 @@ module nsv_event
   logic       map_final;
 
   // Stage F
-  logic       f_valid;
-  logic [4:0] f_device;
-  logic       f_closed;
-  logic [4:0] f_a;
-  logic [4:0] f_b;
-  logic       f_a_ground;
-  logic       f_b_ground;
+  logic [MAP_WIDTH-1:0]   f_valid;
+  logic [4-MAP_SHIFT:0]   f_group;
+  logic [MAP_WIDTH-1:0]   f_closed;
+  logic [MAP_WIDTH-1:0]   f_a_ground;
+  logic [MAP_WIDTH-1:0]   f_b_ground;
+  logic [4:0]             f_a [MAP_WIDTH];
+  logic [4:0]             f_b [MAP_WIDTH];
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
       map_active <= 1'b0;
-      f_valid    <= 1'b0;
+      f_valid    <= '0;
     end else begin
-      f_valid <= 1'b0;
+      f_valid <= '0;
       if (map_start) begin
         map_active <= 1'b1;
         map_index  <= 6'd0;
       end else if (map_active) begin
         if (map_index < device_count) begin
-          f_valid   <= 1'b1;
-          map_index <= map_index + 6'd1;
+          for (int j = 0; j < MAP_WIDTH; j++) begin
+            f_valid[j] <= (map_index + 6'(j)) < device_count;
+          end
+          map_index <= map_index + 6'(MAP_WIDTH);
         end else begin
           map_active <= 1'b0;
         end
@@ -272,27 +282,29 @@ module nsv_event
   end
 
   always_ff @(posedge event_clk) begin
-    f_device   <= map_index[4:0];
-    f_closed   <= selected_closed;
-    f_a        <= selected_a;
-    f_b        <= selected_b;
-    f_a_ground <= selected_a_ground;
-    f_b_ground <= selected_b_ground;
+    f_group <= map_index[4:MAP_SHIFT];
+    for (int j = 0; j < MAP_WIDTH; j++) begin
+      f_closed[j]   <= factored_closed[{map_index[4:MAP_SHIFT], MAP_SHIFT'(j)}];
+      f_a[j]        <= node_a[{map_index[4:MAP_SHIFT], MAP_SHIFT'(j)}];
+      f_b[j]        <= node_b[{map_index[4:MAP_SHIFT], MAP_SHIFT'(j)}];
+      f_a_ground[j] <= a_ground[{map_index[4:MAP_SHIFT], MAP_SHIFT'(j)}];
+      f_b_ground[j] <= b_ground[{map_index[4:MAP_SHIFT], MAP_SHIFT'(j)}];
+    end
   end
 
   // Stage L, into the stage U registers
-  logic       u_valid;
-  logic [4:0] u_device;
-  logic [4:0] u_a;
-  logic [4:0] u_b;
-  logic       u_a_ground;
-  logic       u_b_ground;
-  logic       u_rep_join;
-  logic [4:0] u_rep_winner;
-  logic [4:0] u_rep_loser;
-  logic       u_label_join;
-  logic [4:0] u_label_winner;
-  logic [4:0] u_label_loser;
+  logic [MAP_WIDTH-1:0] u_valid;
+  logic [4-MAP_SHIFT:0] u_group;
+  logic [MAP_WIDTH-1:0] u_a_ground;
+  logic [MAP_WIDTH-1:0] u_b_ground;
+  logic [4:0]           u_a            [MAP_WIDTH];
+  logic [4:0]           u_b            [MAP_WIDTH];
+  logic [MAP_WIDTH-1:0] u_rep_join;
+  logic [4:0]           u_rep_winner   [MAP_WIDTH];
+  logic [4:0]           u_rep_loser    [MAP_WIDTH];
+  logic [MAP_WIDTH-1:0] u_label_join;
+  logic [4:0]           u_label_winner [MAP_WIDTH];
+  logic [4:0]           u_label_loser  [MAP_WIDTH];
 
   function automatic logic [4:0] bypass(input logic [4:0] value, input logic joined,
                                         input logic [4:0] loser, input logic [4:0] winner);
@@ -303,66 +315,143 @@ module nsv_event
     return ((x == GROUND) | (y == GROUND)) ? GROUND : ((x < y) ? x : y);
   endfunction
 
-  logic [4:0] rep_x;
-  logic [4:0] rep_y;
-  logic [4:0] label_x;
-  logic [4:0] label_y;
-  logic [4:0] rep_winner;
-  logic [4:0] label_winner;
+  // The losers of stage U's joins are all different, so each is taken
+  // straight to the winner that it has after the later joins of its group.
+  // This keeps the bypass to one compare a join on the lookup path.
+  logic [4:0] u_rep_final   [MAP_WIDTH];
+  logic [4:0] u_label_final [MAP_WIDTH];
 
-  assign rep_x        = f_a_ground ? GROUND : bypass(rep_view[f_a], u_rep_join, u_rep_loser, u_rep_winner);
-  assign rep_y        = f_b_ground ? GROUND : bypass(rep_view[f_b], u_rep_join, u_rep_loser, u_rep_winner);
-  assign label_x      = f_a_ground ? GROUND : bypass(label_view[f_a], u_label_join, u_label_loser, u_label_winner);
-  assign label_y      = f_b_ground ? GROUND : bypass(label_view[f_b], u_label_join, u_label_loser, u_label_winner);
-  assign rep_winner   = winner_of(rep_x, rep_y);
-  assign label_winner = winner_of(label_x, label_y);
+  always_comb begin
+    for (int i = 0; i < MAP_WIDTH; i++) begin
+      u_rep_final[i]   = u_rep_winner[i];
+      u_label_final[i] = u_label_winner[i];
+      for (int later = i + 1; later < MAP_WIDTH; later++) begin
+        u_rep_final[i]   = bypass(u_rep_final[i], u_rep_join[later], u_rep_loser[later], u_rep_winner[later]);
+        u_label_final[i] = bypass(u_label_final[i], u_label_join[later], u_label_loser[later], u_label_winner[later]);
+      end
+    end
+  end
+
+  logic [MAP_WIDTH-1:0] rep_join;
+  logic [MAP_WIDTH-1:0] label_join;
+  logic [4:0]           rep_winner   [MAP_WIDTH];
+  logic [4:0]           rep_loser    [MAP_WIDTH];
+  logic [4:0]           label_winner [MAP_WIDTH];
+  logic [4:0]           label_loser  [MAP_WIDTH];
+
+  always_comb begin
+    for (int j = 0; j < MAP_WIDTH; j++) begin
+      logic [4:0] rep_x;
+      logic [4:0] rep_y;
+      logic [4:0] label_x;
+      logic [4:0] label_y;
+
+      rep_x   = rep_view[f_a[j]];
+      rep_y   = rep_view[f_b[j]];
+      label_x = label_view[f_a[j]];
+      label_y = label_view[f_b[j]];
+      for (int i = 0; i < MAP_WIDTH; i++) begin
+        if (u_rep_join[i] & (rep_view[f_a[j]] == u_rep_loser[i])) begin
+          rep_x = u_rep_final[i];
+        end
+        if (u_rep_join[i] & (rep_view[f_b[j]] == u_rep_loser[i])) begin
+          rep_y = u_rep_final[i];
+        end
+        if (u_label_join[i] & (label_view[f_a[j]] == u_label_loser[i])) begin
+          label_x = u_label_final[i];
+        end
+        if (u_label_join[i] & (label_view[f_b[j]] == u_label_loser[i])) begin
+          label_y = u_label_final[i];
+        end
+      end
+
+      // Earlier devices of the same group
+      for (int i = 0; i < j; i++) begin
+        rep_x   = bypass(rep_x, rep_join[i], rep_loser[i], rep_winner[i]);
+        rep_y   = bypass(rep_y, rep_join[i], rep_loser[i], rep_winner[i]);
+        label_x = bypass(label_x, label_join[i], label_loser[i], label_winner[i]);
+        label_y = bypass(label_y, label_join[i], label_loser[i], label_winner[i]);
+      end
+
+      if (f_a_ground[j]) begin
+        rep_x   = GROUND;
+        label_x = GROUND;
+      end
+      if (f_b_ground[j]) begin
+        rep_y   = GROUND;
+        label_y = GROUND;
+      end
+
+      rep_join[j]     = f_valid[j] & f_closed[j] & (rep_x != rep_y);
+      rep_winner[j]   = winner_of(rep_x, rep_y);
+      rep_loser[j]    = (rep_winner[j] == rep_x) ? rep_y : rep_x;
+      label_join[j]   = f_valid[j] & f_closed[j] & (label_x != label_y);
+      label_winner[j] = winner_of(label_x, label_y);
+      label_loser[j]  = (label_winner[j] == label_x) ? label_y : label_x;
+    end
+  end
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
-      u_valid      <= 1'b0;
-      u_rep_join   <= 1'b0;
-      u_label_join <= 1'b0;
+      u_valid      <= '0;
+      u_rep_join   <= '0;
+      u_label_join <= '0;
     end else begin
       u_valid      <= f_valid;
-      u_rep_join   <= f_valid & f_closed & (rep_x != rep_y);
-      u_label_join <= f_valid & f_closed & (label_x != label_y);
+      u_rep_join   <= rep_join;
+      u_label_join <= label_join;
     end
   end
 
   always_ff @(posedge event_clk) begin
-    u_device       <= f_device;
-    u_a            <= f_a;
-    u_b            <= f_b;
-    u_a_ground     <= f_a_ground;
-    u_b_ground     <= f_b_ground;
-    u_rep_winner   <= rep_winner;
-    u_rep_loser    <= (rep_winner == rep_x) ? rep_y : rep_x;
-    u_label_winner <= label_winner;
-    u_label_loser  <= (label_winner == label_x) ? label_y : label_x;
-  end
-
-  // Stage U: the union of the two label sets keeps only its lowest node
-  // as the candidate for a floating identity row.
-  logic [NODE_COUNT-1:0] label_union;
-  logic [NODE_COUNT-1:0] union_below;
-
-  always_comb begin
-    for (int n = 0; n < NODE_COUNT; n++) begin
-      label_union[n] = (label[n] == u_label_loser) | (label[n] == u_label_winner);
+    u_group    <= f_group;
+    u_a_ground <= f_a_ground;
+    u_b_ground <= f_b_ground;
+    for (int j = 0; j < MAP_WIDTH; j++) begin
+      u_a[j]            <= f_a[j];
+      u_b[j]            <= f_b[j];
+      u_rep_winner[j]   <= rep_winner[j];
+      u_rep_loser[j]    <= rep_loser[j];
+      u_label_winner[j] <= label_winner[j];
+      u_label_loser[j]  <= label_loser[j];
     end
   end
 
+  // Stage U: the joins of the group in order. The union of two label sets
+  // keeps only its lowest node as the candidate for a floating identity row.
+  logic [4:0] rep_next    [NODE_COUNT];
+  logic [4:0] label_next  [NODE_COUNT];
+  logic       lowest_next [NODE_COUNT];
+  logic [2:0] degree_add  [NODE_COUNT];
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     for (int n = 0; n < NODE_COUNT; n++) begin
-      union_below[n] = seen;
-      seen           = seen | label_union[n];
+      rep_next[n]    = rep[n];
+      label_next[n]  = label[n];
+      lowest_next[n] = lowest[n];
+      degree_add[n]  = 3'd0;
+    end
+    for (int j = 0; j < MAP_WIDTH; j++) begin
+      logic seen;
+      logic in_union;
+      seen = 1'b0;
+      for (int n = 0; n < NODE_COUNT; n++) begin
+        rep_next[n] = bypass(rep_next[n], u_rep_join[j], u_rep_loser[j], u_rep_winner[j]);
+        in_union    = u_label_join[j] & ((label_next[n] == u_label_loser[j]) | (label_next[n] == u_label_winner[j]));
+        if (in_union) begin
+          lowest_next[n] = ~seen;
+        end
+        seen          = seen | in_union;
+        label_next[n] = bypass(label_next[n], u_label_join[j], u_label_loser[j], u_label_winner[j]);
+        if (u_rep_join[j] & ((~u_a_ground[j] & (u_a[j] == 5'(n))) | (~u_b_ground[j] & (u_b[j] == 5'(n))))) begin
+          degree_add[n] = degree_add[n] + 3'd1;
+        end
+      end
     end
   end
 
-  // Map finish, once the last device has left stage U
-  assign map_final = map_busy & ~map_active & ~f_valid & ~u_valid;
+  // Map finish, once the last group has left stage U
+  assign map_final = map_busy & ~map_active & ~(|f_valid) & ~(|u_valid);
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
@@ -395,21 +484,17 @@ module nsv_event
         degree[n] <= 5'd0;
       end
     end else begin
-      if (u_valid) begin
-        tree[u_device] <= u_rep_join;
+      for (int j = 0; j < MAP_WIDTH; j++) begin
+        if (u_valid[j]) begin
+          tree[{u_group, MAP_SHIFT'(j)}] <= u_rep_join[j];
+        end
       end
       for (int n = 0; n < NODE_COUNT; n++) begin
-        if (u_rep_join & (rep[n] == u_rep_loser)) begin
-          rep[n] <= u_rep_winner;
-        end
-        if (u_label_join & (label[n] == u_label_loser)) begin
-          label[n] <= u_label_winner;
-        end
-        if (u_label_join & label_union[n]) begin
-          lowest[n] <= ~union_below[n];
-        end
-        if (u_rep_join & ((~u_a_ground & (u_a == 5'(n))) | (~u_b_ground & (u_b == 5'(n))))) begin
-          degree[n] <= degree[n] + 5'd1;
+        rep[n]    <= rep_next[n];
+        label[n]  <= label_next[n];
+        lowest[n] <= lowest_next[n];
+        if (|u_rep_join) begin
+          degree[n] <= degree[n] + 5'(degree_add[n]);
         end
         if (peel_remove & ((peel_node == 5'(n)) | (~peel_other_ground & (peel_other == 5'(n))))) begin
           degree[n] <= degree[n] - 5'd1;
@@ -567,8 +652,7 @@ module nsv_event
   typedef enum logic [1:0] {
     READ_NODE,
     READ_OTHER,
-    READ_ANODE,
-    READ_CATHODE
+    READ_DIODE
   } read_kind_t;
 
   device_state_t device_state;
@@ -593,13 +677,17 @@ module nsv_event
   logic [4:0]            entry;
   logic [DEVICES-1:0]    work_left;
 
-  // Devices outside the tree that need a +0 output or an open diode test
+  // Open diodes to test, and the +0 outputs of every device outside the tree
   logic [DEVICES-1:0] work_next;
+  logic [31:0]        zero_next;
 
   always_comb begin
+    zero_next = '0;
     for (int k = 0; k < DEVICES; k++) begin
-      work_next[k] = (6'(k) < device_count) & ~(factored_closed[k] & tree[k])
-                   & (output_enable[k] | (diode[k] & ~factored_closed[k]));
+      work_next[k] = (6'(k) < device_count) & diode[k] & ~factored_closed[k];
+      if ((6'(k) < device_count) & output_enable[k] & ~(factored_closed[k] & tree[k])) begin
+        zero_next[output_slot[k]] = 1'b1;
+      end
     end
   end
 
@@ -625,6 +713,8 @@ module nsv_event
   logic [4:0] request_slot;
   logic       request_diode;
   logic       request_anode_b;
+  logic [2:0] request_cathode_region;
+  logic [4:0] request_cathode_index;
 
   // Second read of the same device, next in line
   logic       second_pending;
@@ -664,11 +754,14 @@ module nsv_event
   logic        reply_diode;
   logic        reply_anode_b;
   logic [31:0] reply_read;
+  logic [31:0] reply_cathode;
   logic [31:0] node_value;
-  logic [31:0] anode_value;
 
   assign read_region = request_valid ? request_region : REGION_NONE;
   assign read_index  = request_index;
+
+  assign cathode_region = (request_valid & (request_kind == READ_DIODE)) ? request_cathode_region : REGION_NONE;
+  assign cathode_index  = request_cathode_index;
 
   // A node sum still in the adder holds the use stage. It is loaded by
   // the time the hold ends, so the value read before is not needed then.
@@ -689,8 +782,7 @@ module nsv_event
   assign generate_read = ~request_valid | read_advance;
   assign generate_peel = (device_state == DEVICE_PEEL) & generate_read
                        & (second_pending | (entry != peel_count));
-  assign generate_scan = (device_state == DEVICE_SCAN) & generate_read
-                       & (second_pending | (work_left != '0));
+  assign generate_scan = (device_state == DEVICE_SCAN) & generate_read & (work_left != '0);
   assign pipe_empty    = ~request_valid & ~reply_valid & ~second_pending;
   assign use_value     = use_sum ? add_result
                        : q_loaded_view[reply_index] ? q_value_view[reply_index] : reply_read;
@@ -703,9 +795,9 @@ module nsv_event
   // Adder operands
 
   assign add_to_q   = (reply_kind == READ_OTHER);
-  assign add_launch = use_done & ((reply_kind == READ_OTHER) | (reply_kind == READ_CATHODE));
-  assign add_a      = add_to_q ? use_value : anode_value;
-  assign add_b      = add_to_q ? node_value : {~reply_read[31], reply_read[30:0]};
+  assign add_launch = use_done & ((reply_kind == READ_OTHER) | (reply_kind == READ_DIODE));
+  assign add_a      = add_to_q ? use_value : reply_read;
+  assign add_b      = add_to_q ? node_value : {~reply_cathode[31], reply_cathode[30:0]};
 
   nsv_fadd u_fadd (
     .clk       (event_clk),
@@ -757,6 +849,11 @@ module nsv_event
   end
 
   // Pass control
+  logic pass_begin;
+
+  assign pass_begin = ((device_state == DEVICE_IDLE) | (device_state == DEVICE_WAIT))
+                    & (device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE);
+
   always_ff @(posedge event_clk) begin
     if (rst) begin
       device_state <= DEVICE_IDLE;
@@ -767,7 +864,7 @@ module nsv_event
         // The peeling order of the last map update must be complete
         DEVICE_IDLE,
         DEVICE_WAIT: begin
-          if ((device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE)) begin
+          if (pass_begin) begin
             device_state <= DEVICE_SCAN;
           end else if (device_start) begin
             device_state <= DEVICE_WAIT;
@@ -800,11 +897,9 @@ module nsv_event
   end
 
   // Read stage and the second read
-  logic scan_device_read;
   logic anode_ground;
   logic cathode_ground;
 
-  assign scan_device_read = selected_diode & ~selected_closed;
   assign anode_ground     = selected_anode_b ? selected_b_ground : selected_a_ground;
   assign cathode_ground   = selected_anode_b ? selected_a_ground : selected_b_ground;
 
@@ -821,8 +916,7 @@ module nsv_event
           request_valid  <= 1'b1;
           second_pending <= peel_n_is_b_view[entry] ? ~selected_a_ground : ~selected_b_ground;
         end else begin
-          request_valid  <= scan_device_read;
-          second_pending <= scan_device_read;
+          request_valid <= 1'b1;
         end
       end else if (read_advance) begin
         request_valid <= 1'b0;
@@ -855,13 +949,12 @@ module nsv_event
       second_index    <= peel_n_is_b_view[entry] ? selected_a : selected_b;
     end else if (generate_scan) begin
       work_left[work_lowest] <= 1'b0;
-      request_kind           <= READ_ANODE;
+      request_kind           <= READ_DIODE;
       request_region         <= anode_ground ? REGION_NONE : REGION_W;
       request_index          <= selected_anode_b ? selected_b : selected_a;
       request_device         <= work_lowest;
-      second_kind            <= READ_CATHODE;
-      second_region          <= cathode_ground ? REGION_NONE : REGION_W;
-      second_index           <= selected_anode_b ? selected_a : selected_b;
+      request_cathode_region <= cathode_ground ? REGION_NONE : REGION_W;
+      request_cathode_index  <= selected_anode_b ? selected_a : selected_b;
     end
   end
 
@@ -887,34 +980,33 @@ module nsv_event
       reply_diode   <= request_diode;
       reply_anode_b <= request_anode_b;
       reply_read    <= read_data;
+      reply_cathode <= cathode_data;
     end
     if (use_done & (reply_kind == READ_NODE)) begin
       node_value <= use_value;
     end
-    if (use_done & (reply_kind == READ_ANODE)) begin
-      anode_value <= reply_read;
-    end
   end
 
-  // Branch buffer writes: device currents, and +0 outside the tree
+  // Branch buffer writes: +0 into every slot of a device outside the tree
+  // at once as the pass begins, then the currents of the peeled devices
   logic current_write;
-  logic zero_write;
 
   assign current_write = use_done & (reply_kind == READ_NODE);
-  assign zero_write    = generate_scan & ~second_pending & selected_output;
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
       write_enable <= 1'b0;
+      zero_enable  <= 1'b0;
     end else begin
-      write_enable <= (current_write & reply_output) | zero_write;
+      write_enable <= current_write & reply_output;
+      zero_enable  <= pass_begin;
+    end
+    if (pass_begin) begin
+      zero_mask <= zero_next;
     end
     if (current_write) begin
       write_index <= reply_slot;
       write_data  <= device_current;
-    end else begin
-      write_index <= selected_slot;
-      write_data  <= FLOAT_POSITIVE_ZERO;
     end
   end
 
@@ -972,9 +1064,7 @@ module nsv_event
 
   always_comb begin
     device_select = work_lowest;
-    if (map_active) begin
-      device_select = map_index[4:0];
-    end else if (peel_state == PEEL_DEVICE) begin
+    if (peel_state == PEEL_DEVICE) begin
       device_select = device_lowest;
     end else if (device_state == DEVICE_PEEL) begin
       device_select = peel_device_view[entry];
@@ -989,7 +1079,6 @@ module nsv_event
   assign selected_anode_b  = anode_b[device_select];
   assign selected_slot     = output_slot[device_select];
   assign selected_output   = output_enable[device_select];
-  assign selected_closed   = factored_closed[device_select];
 
   // ==========================================================================
   // Activity
@@ -997,6 +1086,6 @@ module nsv_event
 
   assign active = stale | copy_active | copy_read_valid | map_busy | map_done
                 | (peel_state != PEEL_IDLE) | (device_state != DEVICE_IDLE) | device_done
-                | write_enable | test_valid | tags_busy;
+                | write_enable | zero_enable | test_valid | tags_busy;
 
 endmodule

@@ -36,6 +36,11 @@ module nsv_vector
   input  logic                  event_write,
   input  logic [4:0]            event_write_index,
   input  logic [31:0]           event_write_data,
+  input  logic [2:0]            event_second_region,
+  input  logic [4:0]            event_second_index,
+  output logic [31:0]           event_second_data,
+  input  logic                  event_zero,
+  input  logic [BRANCH_COUNT-1:0] event_zero_mask,
 
   // Output
   input  logic [2:0]            output_read_region,
@@ -171,8 +176,9 @@ module nsv_vector
                                                          write_effective, vector_write_region, vector_write_index, vector_write_data);
   end
 
-  // Event unit port
-  assign event_read_data = read_element(event_read_region, event_read_index, working, injection, branch, row_exchange, column_exchange, branch_conductance);
+  // Event unit ports
+  assign event_read_data   = read_element(event_read_region, event_read_index, working, injection, branch, row_exchange, column_exchange, branch_conductance);
+  assign event_second_data = (event_second_region == REGION_W) ? node_element(working, event_second_index) : FLOAT_POSITIVE_ZERO;
 
   // Output port, two elements a pair
   // Only W and BR are streamed out, so the other regions read +0 here to
@@ -241,7 +247,8 @@ module nsv_vector
     logic [31:0]    branch_held;
 
     assign branch_select = element_select(REGION_BR, 5'(e), vector_write_enable, vector_write_region, vector_write_index);
-    assign branch_held   = (event_write && (event_write_index == 5'(e))) ? event_write_data : branch[e];
+    assign branch_held   = (event_write && (event_write_index == 5'(e))) ? event_write_data
+                         : (event_zero && event_zero_mask[e]) ? FLOAT_POSITIVE_ZERO : branch[e];
 
     always_ff @(posedge clk) begin
       branch[e] <= element_next(branch_select, vector_write_data, branch_held);
