@@ -24,6 +24,7 @@ CONTROL = {
     "event_check": 2,
     "map_update_base": 5,
     "map_update_empty": 4,
+    "map_update_width": 2,
     "section_start": 1,
     "solve_fetch": 4,
     "injection_arrival": 4,
@@ -547,19 +548,14 @@ class Engine:
     def device_pass(self, begin, closed):
         control = self.control
         delay = control["read_use"]
-        tree = set(self.tree)
 
-        # Scan of the devices outside the tree
+        # Scan of the open diodes, both voltages in one read. The +0 outputs
+        # of the devices outside the tree take no scan cycle.
         slot = 0
         last_use = last_test = None
         for index in range(self.device_count):
-            device = self.device(index)
-            if closed[index] and index in tree:
-                continue
-            if device["diode"] and not closed[index]:
-                last_use = last_test = begin + slot + 1 + delay
-                slot += 2
-            elif device["output"]:
+            if self.device(index)["diode"] and not closed[index]:
+                last_use = last_test = begin + slot + delay
                 slot += 1
 
         # Peel reads, Q[n] and then Q[m]
@@ -618,7 +614,8 @@ class Engine:
             eliminated = False
             if self.table_stale or not self.factors_valid or closed != self.factored:
                 eliminated = True
-                length = control["map_update_base"] + self.device_count if self.device_count \
+                groups = -(-self.device_count // control["map_update_width"])
+                length = control["map_update_base"] + groups if self.device_count \
                     else control["map_update_empty"]
                 cycle = spend("map_update", cycle, cycle + length)
                 self.map_update(closed)
