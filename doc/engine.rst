@@ -362,8 +362,8 @@ diode_on[k])``.
 7.2 Map update
 --------------
 
-On every map update the event unit processes devices 0 to D-1 in order, one
-a cycle, with two label sets. ``rep[n]`` starts as n and ``label[n]`` as the
+On every map update the event unit processes devices 0 to D-1 in order, two
+a cycle, with two label sets. The result is that of one device at a time. ``rep[n]`` starts as n and ``label[n]`` as the
 island of n. Ground is label 31 in both sets. For each closed device with
 endpoints a and b:
 
@@ -488,7 +488,7 @@ and take the cycles below, D being the device count.
    Phase            Cycles
    ===============  ==============================================================
    Event check      2
-   Map update       5 + D, one device a cycle, or 4 when D is 0
+   Map update       5 + ceil(D/2), two devices a cycle, or 4 when D is 0
    Section start    1 after the event check or a map update. 0 for the solve
                     after an elimination, or 3 when the elimination section is
                     empty
@@ -504,17 +504,18 @@ The first word of a quiet step can therefore issue in cycle 3.
 The device pass forms the device currents and the diode test of section 8.1
 in one pass. It starts when the solve section ends, or once the peeling order
 is complete if that is later. The event unit records that order from the
-first cycle of the elimination section, at 4 cycles an entry. The scan comes
-first. It takes 2 cycles for each open diode (the reads of its anode and
-cathode voltages), 1 for each other device outside the tree that has
-``output_enable``, and 1 cycle more. The peel entries then start one read a
+first cycle of the elimination section, at 4 cycles an entry. As the pass
+starts, +0 is written into the BR slot of every device outside the tree
+that has ``output_enable``, all in one cycle. The scan comes first. It takes
+1 cycle for each open diode, whose anode and cathode voltages are read
+together, and 1 cycle more. The peel entries then start one read a
 cycle, Q[n] of each entry followed by Q[m] when m is not ground. A read is
 used 2 cycles after it starts, and the use of the Q[m] read launches the
 addition into Q[m]. A read of a Q whose addition was launched fewer than 4
 cycles before waits until the sum is out, and the reads behind it wait as
 well, so repeated additions into one Q are at least 4 cycles apart. The drain
 ends 2 cycles after the last read is used, but not before 1 cycle after the
-scan or 5 cycles after the cathode read of the last open diode is used. The
+scan or 5 cycles after the read of the last open diode is used. The
 next phase starts 2 cycles after the drain.
 
 A write to the node table makes the event unit copy it again once the load

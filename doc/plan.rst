@@ -132,7 +132,9 @@ the lane loop.
 
 The step budgets are 240 cycles for a step with no event and 960 for a step
 with one refactorization and one diode re-solve. They hold for every
-pattern of up to 24 nodes, 192 entries and 8 elimination levels. The
+pattern of up to 24 nodes, 192 entries and 8 elimination levels with the
+device and output counts of the listed cases, and are missed with 32
+devices and 32 outputs, as derived at the end of this section. The
 model's list scheduler reports the cycles of every case, and the testbench
 measures them on the RTL (Logone-NSV Solver Engine: Testbench, section 1).
 
@@ -167,6 +169,62 @@ Together they take sep7 from 1,188 to 936 cycles and sep8 from 1,174 to
 954 in the model (run 016), with the quiet steps at most 231 cycles and
 every program within 511 words. The three are small changes of the
 sequencer and the lane decode (section 11).
+
+The budgets were first shown with three devices and three outputs, but
+three control phases grow with the device count D and the output count B
+(Logone-NSV Solver Engine: Programming Model, section 8.4). The map update
+grows with D and runs twice in an event step with a re-solve, the scan of
+the device pass grows with the open diodes, and the output takes
+ceil(N/2) + ceil(B/2) beats. The worst step at D = 32 and B = 32 is taken
+on sep7 for the quiet step and on sep8 for the event step, each with 29
+devices added that keep the pattern and the program. Fifteen switches lie
+in parallel with leaf_short on gate bits of their own, and fourteen diodes
+lie across node 0 in both directions. leaf_short is held closed, so the
+diodes see no drop, stay open and are tested in every pass. Every device is
+an output, and N is 24. These are the cases sep7_devices and sep8_devices.
+
+The event unit of the RTL freeze took one device a cycle in the map update,
+one scan cycle for each device outside the tree with an output and two for
+each open diode. It now joins two devices a cycle, writes the +0 outputs of
+all devices outside the tree in one cycle through a slot mask, and reads
+both voltages of an open diode in one cycle. The table below gives the
+phases of the longest event step of sep8 and sep8_devices (step 0, with a
+re-solve) and of the longest quiet step of sep7_devices, in the model. The
+testbench measures the same totals.
+
+.. table:: Worst steps at D = 32 and B = 32, in cycles
+
+   ===============  ===========  ==================  ==================  ==================
+   Phase            sep8 event,  sep8_devices        sep8_devices        sep7_devices
+                    D = B = 3    event, frozen unit  event, present      quiet, present
+   ===============  ===========  ==================  ==================  ==================
+   Event check      2            2                   2                   2
+   Map updates      16           74                  42                  0
+   Eliminations     734          734                 734                 0
+   Solves           166          166                 166                 205
+   Device passes    21           106                 45                  23
+   Output           16           30                  30                  30
+   Step             955          1,112               1,019               260
+   ===============  ===========  ==================  ==================  ==================
+
+The quiet step of sep7_devices took 291 cycles with the frozen unit. Both
+budgets are therefore still missed at D = 32 and B = 32, by 20 cycles on
+the quiet step and 59 on the event step. The separator cases with three
+devices gained 3 cycles on the quiet step (232) and 6 on the event step
+(949).
+
+The remaining excess cannot be won in the event unit alone. With N = 24
+and B = 32 the output takes 14 cycles more than with three outputs, so the
+quiet step of sep7, 232 cycles with its three devices as outputs, would
+take at least 246 with 32 outputs and no device added. Each open diode adds one
+cycle to every pass. Four devices a
+cycle in the map update were also synthesized, and the chain of four label
+joins missed the clock by 570 ps, so the map update stays at two. Closing
+both budgets at D = 32 and B = 32 needs the output to overlap the device
+pass of the last pass, which the final overrun mark on every beat allows
+only once every diode test of that pass has decided, or shorter sections
+from the compiler. Until then the budgets hold only for the device and
+output counts of the listed cases.
 
 6. Clocks, resets and modes
 ===========================
