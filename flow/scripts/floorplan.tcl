@@ -16,9 +16,8 @@ check_constraints floorplan
 # ============================================================================
 # Outline
 # ============================================================================
-# The synthesized area (cells and macros, before scan) sets the core at the
-# starting utilization. The die is 1.5 times as wide as it is tall, and both
-# core and die lie on the site grid.
+# The die is fixed in the settings and the core lies the margin inside it.
+# The synthesized area (cells and macros, before scan) is only reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -30,7 +29,6 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $site_name]
@@ -40,17 +38,16 @@ set site_width [to_microns [$site getWidth]]
 set row_height [to_microns [$site getHeight]]
 set margin [expr {$core_margin_rows * $row_height}]
 
-# (aspect * h - 2m) (h - 2m) = core area, solved for the die height h
-set a $die_aspect
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows  [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
-set core_sites [expr {round(($die_aspect * $die_height - 2.0 * $margin) / $site_width)}]
-set core_width  [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+# Off-grid sizes
+foreach {name size step} [list width $die_width $site_width height $die_height $row_height] {
+    set steps [expr {$size / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        flow_fail "die $name $size um is not a whole number of $step um steps"
+    }
+}
+set core_width  [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+set core_rows   [expr {round($core_height / $row_height)}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -92,6 +89,8 @@ puts $report [format "%-22s %10.1f um2" "standard cell area" $cell_area]
 puts $report [format "%-22s %10.1f um2" "macro area" $macro_area]
 puts $report [format "%-22s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-22s %10.3f x %.3f um" "core" $core_width $core_height]
+puts $report [format "%-22s %10.3f um" "core margin" $margin]
+puts $report [format "%-22s %10d" "core rows" $core_rows]
 puts $report [format "%-22s %10.4f" "die aspect" [expr {$die_width / $die_height}]]
 puts $report [format "%-22s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
