@@ -202,10 +202,10 @@ def covers(outer, inner):
 # Checks
 # ============================================================================
 def check_settings(settings, findings):
-    if abs(float(settings["core_utilization"]) - UTILIZATION) > 1e-9:
-        findings.miss(f"settings: core_utilization {settings['core_utilization']}, target {UTILIZATION}")
-    if abs(float(settings["die_aspect"]) - ASPECT) > 1e-9:
-        findings.miss(f"settings: die_aspect {settings['die_aspect']}, target {ASPECT}")
+    aspect = float(settings["die_width"]) / float(settings["die_height"])
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
+        findings.miss(f"settings: die {settings['die_width']} x {settings['die_height']} um is {aspect:.3f}:1, "
+                      f"target {ASPECT}:1")
     if abs(float(settings["keepout_size"]) - KEEPOUT_UM) > 1e-9:
         findings.miss(f"settings: keepout_size {settings['keepout_size']}, target {KEEPOUT_UM}")
     if not set(KEEPOUT_LAYERS) <= set(settings["keepout_layers"]):
@@ -235,8 +235,17 @@ def check_outline(design, sizes, settings, synthesized_area, findings):
     x1, y1, x2, y2 = design["die"]
     width, height = (x2 - x1) / units, (y2 - y1) / units
     aspect = width / height
+    fixed = (round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units))
+    if (x2 - x1, y2 - y1) != fixed:
+        findings.miss(f"outline: die {width:.3f} x {height:.3f} um, the settings fix "
+                      f"{settings['die_width']} x {settings['die_height']} um")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         findings.miss(f"outline: die {width:.3f} x {height:.3f} um is {aspect:.3f}:1, target {ASPECT}:1")
+    site_width, row_height = (round(size * units) for size in sizes["__site__"])
+    if (x2 - x1) % site_width or (y2 - y1) % row_height:
+        findings.miss(f"outline: die {width:.3f} x {height:.3f} um is off the site grid")
+
+    # Starting utilization from the synthesized area and the fixed core
     margin = int(settings["core_margin_rows"]) * sizes["__site__"][1]
     core_area = (width - 2 * margin) * (height - 2 * margin)
     start = synthesized_area / core_area
@@ -246,8 +255,9 @@ def check_outline(design, sizes, settings, synthesized_area, findings):
     for master, location in design["components"].values():
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
             placed += sizes[master][0] * sizes[master][1]
+    rows = round((height - 2 * margin) / sizes["__site__"][1])
     print(f"die {width:.3f} x {height:.3f} um ({aspect:.3f}:1), core {width - 2 * margin:.3f} x "
-          f"{height - 2 * margin:.3f} um")
+          f"{height - 2 * margin:.3f} um, margin {margin:.3f} um, {rows} rows")
     print(f"utilization: {100 * start:.1f}% at the floorplan, {100 * placed / core_area:.1f}% placed")
 
 

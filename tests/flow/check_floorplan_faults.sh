@@ -14,7 +14,7 @@ mkdir -p "$work"
 
 check() {
     python3 scripts/check_floorplan.py --def "$1" --chains "$2" \
-        --netlist "$synth_dir/nsv.v" --settings flow/settings.tcl > "$3" 2>&1
+        --netlist "${4:-$synth_dir/nsv.v}" --settings flow/settings.tcl > "$3" 2>&1
 }
 
 # Damaged copies
@@ -36,6 +36,10 @@ pin = re.search(r"- gate_tdata\[0\] .*?\+ PLACED \( (\d+) (\d+) \)", text, re.S)
 moved = text[:pin.start(1)] + f"{die[2] // 3} 0" + text[pin.end(2):]
 open(f"{work}/pin_side.def", "w").write(moved)
 
+# A die 10 nm narrower than the fixed outline, off the site grid
+narrow = re.sub(r"(DIEAREA \( \d+ \d+ \) \( )(\d+)", lambda found: found.group(1) + str(die[2] - 10), text, count=1)
+open(f"{work}/die_narrow.def", "w").write(narrow)
+
 # A west bank turned to face the die edge
 bank = re.search(r"(- \S*u_lane0\S*u_bank\S*u_macro fakeregfile_64x64 \+ \w+ \( \d+ \d+ \) )FN", text)
 turned = text[:bank.start()] + bank.group(1) + "N" + text[bank.end():]
@@ -48,11 +52,14 @@ lines = ["\t".join(line) for line in lines]
 open(f"{work}/chain_order.tsv", "w").write("\n".join(lines) + "\n")
 PYTHON
 
+# A synthesized netlist about 12% larger than the one the outline was fixed for
+python3 tests/faults/damage.py grown-netlist "$synth_dir/nsv.v" "$work/grown.v" > /dev/null
+
 passed=0
 failed=0
 expect() {
-    local name=$1 should=$2 def=$3 chain=$4 pattern=$5
-    check "$def" "$chain" "$work/$name.log"
+    local name=$1 should=$2 def=$3 chain=$4 pattern=$5 netlist=${6:-}
+    check "$def" "$chain" "$work/$name.log" $netlist
     local status=$?
     if [ "$should" = pass ] && [ $status -eq 0 ]; then
         echo "ok   $name: clean copy passes"; passed=$((passed + 1))
@@ -68,6 +75,9 @@ expect keepout     fail "$work/keepout.def"       "$flow_dir/scan_chains.tsv" "M
 expect pin_side    fail "$work/pin_side.def"      "$flow_dir/scan_chains.tsv" "MISS pins: gate_tdata"
 expect orientation fail "$work/orientation.def"   "$flow_dir/scan_chains.tsv" "MISS macros"
 expect chain_order fail "$def_file"               "$work/chain_order.tsv"     "MISS scan"
+expect die_narrow  fail "$work/die_narrow.def"    "$flow_dir/scan_chains.tsv" "MISS outline: die"
+expect area_grown  fail "$def_file"               "$flow_dir/scan_chains.tsv" "MISS outline: starting utilization" \
+    "$work/grown.v"
 expect missing_def fail "$work/none.def"          "$flow_dir/scan_chains.tsv" "is missing"
 
 echo "$passed passed, $failed failed"
