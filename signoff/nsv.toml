@@ -89,3 +89,84 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; functional mode holds scan_en low"
+
+# ============================================================================
+# Planted faults of the project's own checks
+# ============================================================================
+# Each own check reads its built inputs as they are (make -o), so that a
+# copy of the project needs only the files listed under needs. Every fault
+# but the reset ones damages the layout and is planted at a release.
+
+# Floorplan check
+[[fault]]
+name    = "floorplan_macro_in_keepout"
+build   = "python3 tests/faults/damage.py macro-in-keepout build/flow/10_detail_place.def build/flow/10_detail_place.def"
+command = "make -o build/flow/10_detail_place.def -o build/flow/scan_chains.tsv check-floorplan"
+says    = "lies in the northeast corner"
+needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
+release = true
+
+[[fault]]
+name    = "floorplan_pin_on_south_edge"
+build   = "python3 tests/faults/damage.py pin-on-south build/flow/10_detail_place.def build/flow/10_detail_place.def"
+command = "make -o build/flow/10_detail_place.def -o build/flow/scan_chains.tsv check-floorplan"
+says    = "gate_tdata[0] is on the south edge"
+needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
+release = true
+
+# The synthesized area grows by about 12% against the fixed outline.
+[[fault]]
+name    = "floorplan_area_grown"
+build   = "python3 tests/faults/damage.py grown-netlist build/synth/nsv.v build/synth/nsv.v"
+command = "make -o build/flow/10_detail_place.def -o build/flow/scan_chains.tsv check-floorplan"
+says    = "MISS outline: starting utilization"
+needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
+release = true
+
+# Scan shift
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/damage.py cut-chain build/flow/10_detail_place.v build/flow/10_detail_place.v --chains build/flow/scan_chains.tsv"
+command = "make -o build/flow/10_detail_place.v -o build/flow/scan_chains.tsv scan-shift"
+says    = "comes from"
+needs   = ["build/flow/10_detail_place.v", "build/flow/scan_chains.tsv"]
+release = true
+
+[[fault]]
+name    = "scan_chain_reordered"
+build   = "python3 tests/faults/damage.py reordered-record build/flow/scan_chains.tsv build/flow/scan_chains.tsv"
+command = "make -o build/flow/10_detail_place.v -o build/flow/scan_chains.tsv scan-shift"
+says    = "comes from"
+needs   = ["build/flow/10_detail_place.v", "build/flow/scan_chains.tsv"]
+release = true
+
+# Four-state reset check
+[[fault]]
+patch   = "tests/faults/unreset_next_valid.patch"
+command = "make reset-xcheck"
+says    = "solution sideband unknown"
+
+# The simulator takes the unknown state as no match, so this one is seen
+# through the missing solution beats and not as an unknown output.
+[[fault]]
+patch   = "tests/faults/unreset_step_state.patch"
+command = "make reset-xcheck"
+says    = "step sent 0 solution beats"
+
+# Register fanout
+[[fault]]
+name    = "fanout_merged_registers"
+build   = "python3 tests/faults/damage.py merged-registers build/flow/10_detail_place.def build/flow/10_detail_place.def"
+command = "make -o build/flow/10_detail_place.def check-fanout"
+says    = "registers drive more than 24 loads"
+needs   = ["build/flow/10_detail_place.def"]
+release = true
+
+# Hand-off views
+[[fault]]
+name    = "handoff_slow_as_fast"
+build   = "cp build/handoff/nsv_ss.lib build/handoff/nsv_ff.lib"
+command = "make -o build/handoff/nsv_ss.lib -o build/handoff/nsv_ff.lib -o build/handoff/nsv.lef -o build/handoff/nsv.v check-handoff"
+says    = "HANDOFF VIEWS FAIL"
+needs   = ["build/handoff/nsv_ss.lib", "build/handoff/nsv_ff.lib", "build/handoff/nsv.lef", "build/handoff/nsv.v"]
+release = true
