@@ -1,6 +1,7 @@
 # ============================================================================
 # clock_report.tcl : insertion delay and skew of each clock tree
 # ============================================================================
+# This is a report with no limit of its own, and no figure in it stops a stage.
 
 # Latency of each rising-edge clock pin, midway between its early and late
 # arrival, for every clock at every corner. Registers and SRAM pins are
