@@ -198,8 +198,10 @@ ICG cells whose test enable is ``scan_en``.
 7. Floorplan
 ============
 
-The outline is a 1.5:1 rectangle sized for 54% starting utilization from
-the synthesized area. The 20 x 20 um northeast corner is a placement
+The outline is fixed at the size that the frozen synthesis gives at 1.5:1
+and 54% starting utilization. The die is 214.974 x 143.370 um (30,821 um2),
+and the core of 210.654 x 139.050 um lies eight rows (2.16 um) inside it,
+with 515 rows of 3,901 sites. The 20 x 20 um northeast corner is a placement
 blockage and a routing blockage on M1 to M4 for the chip's process and
 thermal monitor. The regions follow the data flow from west to east, with
 the pivot loop in the middle.
