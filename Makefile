@@ -316,3 +316,45 @@ scan-shift: $(FLOW_DIR)/10_detail_place.v $(FLOW_DIR)/scan_chains.tsv
 	    test $${PIPESTATUS[0]} -eq 0
 	SCAN_SIM="$(SCAN_SIM)" SCAN_DIR=$(SCAN_DIR) bash tests/scan/scan_shift_fault.sh \
 	    $(FLOW_DIR)/10_detail_place.v $(FLOW_DIR)/scan_chains.tsv
+
+# ============================================================================
+# Records of the routed block
+# ============================================================================
+# Timing sessions on the routed DEF with the sign-off parasitics, which write
+# their tables into RECORD_DIR and never into FLOW_DIR. They use the timer's
+# own Tcl commands, which the layout tool lacks, so the viewer runs them. The
+# layout files are checked for, not made, so that a finished build is read
+# as it stands.
+RECORD_DIR     ?= build/records
+PARASITICS_DIR ?= $(SIGNOFF_OUT)/parasitics
+RECORD_SOURCE  ?= the routed block in $(FLOW_DIR)
+
+.PHONY: clone-record hold-record picture-units
+
+define run_record
+	@mkdir -p $(RECORD_DIR)
+	@for file in $(2); do test -s $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+	env FLOW_DIR=$(FLOW_DIR) RECORD_DIR=$(RECORD_DIR) $(3) $(VIEW_TOOL) -no_init -exit flow/scripts/$(1).tcl \
+	    > $(RECORD_DIR)/$(1).log 2>&1 || { grep -E 'Error|ERROR' $(RECORD_DIR)/$(1).log | tail -20; exit 1; }
+	@tail -3 $(RECORD_DIR)/$(1).log
+endef
+
+clone-record:
+	$(call run_record,clone_record,$(FLOW_DIR)/final.def $(PARASITICS_DIR)/SS.spef,CLONE_SPEF=$(PARASITICS_DIR)/SS.spef)
+	$(PYTHON) scripts/clone_record.py --timing $(RECORD_DIR)/clone_timing.tsv --flops $(RECORD_DIR)/flops.tsv \
+	    --synth $(SYNTH_DIR)/nsv.v --rtl $(RTL_FILES) --source "$(RECORD_SOURCE)" --out doc/clones.rst
+
+hold-record:
+	$(call run_record,hold_buffers,$(FLOW_DIR)/final.def $(PARASITICS_DIR)/FF.spef,HOLD_SPEF=$(PARASITICS_DIR)/FF.spef)
+	$(PYTHON) scripts/hold_record.py --endpoints $(RECORD_DIR)/hold_endpoints.tsv \
+	    --buffers $(RECORD_DIR)/hold_buffers.tsv --out $(RECORD_DIR)/hold_breakdown.rst
+
+# Placed cells coloured by unit, drawn at 800 pixels. KLayout draws it, since the viewer colours
+# instances only in an interactive session.
+picture-units:
+	@mkdir -p $(RECORD_DIR)
+	@test -s $(FLOW_DIR)/10_detail_place.def || { echo "picture-units: $(FLOW_DIR)/10_detail_place.def is missing"; exit 1; }
+	$(KLAYOUT_PYTHON) flow/scripts/picture_units.py --def $(FLOW_DIR)/10_detail_place.def \
+	    $(foreach lef,$(call SETTING,tech_lef cell_lefs macro_lefs),--lef $(lef)) \
+	    --out $(RECORD_DIR)/nsv_units_large.png --counts $(RECORD_DIR)/unit_cells.tsv
+	convert $(RECORD_DIR)/nsv_units_large.png +dither -colors 32 PNG8:doc/images/nsv_units.png
