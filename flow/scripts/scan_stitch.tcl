@@ -118,6 +118,50 @@ proc snake_order {flops band_height} {
     return $ordered
 }
 
+# First clock gate above a clock pin, or empty for a free branch
+proc clock_gate {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The flops of each clock gate are chained together. A hop from one gate's
+# branch to another sees the skew and the derated clock paths of both
+# branches, and took most of the hold buffers of run 018.
+proc gate_order {flops band_height} {
+    set by_gate [dict create]
+    foreach inst $flops {
+        dict lappend by_gate [clock_gate [$inst findITerm CLK]] $inst
+    }
+    set ordered {}
+    foreach gate [lsort [dict keys $by_gate]] {
+        lappend ordered {*}[snake_order [dict get $by_gate $gate] $band_height]
+    }
+    return $ordered
+}
+
 proc is_first_stage {inst} {
     foreach pattern $::sync_first_stage {
         if {[string match $pattern [$inst getName]]} {
@@ -175,7 +219,7 @@ puts $record "chain\tclock\tposition\tinstance"
 set chain 0
 set removed_ties 0
 foreach clock $scan_clock_order {
-    set ordered [pair_synchronizers [snake_order [dict get $flops_by_clock $clock] $band_height]]
+    set ordered [pair_synchronizers [gate_order [dict get $flops_by_clock $clock] $band_height]]
     set count [dict get $chains_by_clock $clock]
     set total [llength $ordered]
     set first 0
