@@ -210,7 +210,7 @@ def main():
         "routed tree of one bit. Each lane column gives the loads in that lane, the distance in um from the "
         "register to its farthest load there, and the worst setup slack in ps from the register into the "
         "lane. A load belongs to the lane whose registers it feeds. Loads outside the lanes are counted "
-        "apart.")
+        "apart. A slack into a bank's pins rests on the typical-only SRAM views and is an estimate.")
     header = ["Register", "Bits", "Fanout", "Buffers", "Routed (um)"] + \
              [f"Lane {lane}" for lane in lanes] + ["Other"]
     lines += rst_table("Broadcast registers at SS", header, broadcast_rows)
