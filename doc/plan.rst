@@ -239,16 +239,15 @@ drive.
    :alt: placed nsv, cells coloured by unit
 
 The lanes do not sit by their banks. Each lane's index table (640 flops) is
-placed in the south, beside the load port that writes it. Lane 0's
-multiply-add pipeline lies in the north between banks 0 and 2, and lane 1's
-in a column west of banks 0 and 1. Lane 2's pipeline runs along the south
-edge to the southeast corner, and the centre of its flops lies 77 um from
-its bank's read pins, while the working vector fills the east half around
-that bank. The pivot loop was
-measured on the routed block of run 018 (``make clone-record``) with the
-sign-off parasitics at SS, as the distance from the bank's read pins to the
-reciprocal's divisor register and from the result register to its farthest
-load in each lane.
+placed in the south, beside the load port that writes it. Lane 0's multiply-
+add pipeline lies in the north between banks 0 and 2, and lane 1's in a
+column west of banks 0 and 1. Lane 2's pipeline runs along the south edge to
+the southeast corner, and the centre of its flops lies 77 um from its bank's
+read pins, while the working vector fills the east half around that bank.
+The pivot loop was measured on the routed block of run 018 (``make clone-
+record``) with the sign-off parasitics at SS, as the distance from the
+bank's read pins to the reciprocal's divisor register and from the result
+register to its farthest load in each lane.
 
 .. table:: Pivot loop wires, run 018
 
@@ -260,17 +259,16 @@ load in each lane.
    2     64 um             +391.2 ps     87 um             +581.6 ps
    ====  ================  ============  ================  ============
 
-The bank figures rest on the typical-only SRAM views and are estimates.
-With about 390 ps to spare on every leg, the loop is set by the
-reciprocal's latency and the lane latency, not by its wires, so nothing is
-moved for it. The longest wires into a lane are its own bank read address
-from the entry register through the index table, 152 um with five buffers
-in lane 2 (+163.7 ps) and +101.6 ps in lane 1, the worst broadcast slack of
-the clone record. If these wires need to shrink, placement regions should
-hold lane 2's pipeline in the northeast quadrant around its bank and each
-index table next to its lane's entry register. The load port writes the
-index tables only while a program is loaded, so their write wires can be
-long.
+The bank figures rest on the typical-only SRAM views and are estimates. With
+at least 388 ps to spare on every leg, the loop is set by the reciprocal's
+latency and the lane latency, not by its wires, so nothing is moved for it.
+The longest wires into a lane are its own bank read address from the entry
+register through the index table, 152 um with five buffers in lane 2 (+163.7
+ps) and +101.6 ps in lane 1, the worst broadcast slack of the clone record.
+If these wires need to shrink, placement regions should hold lane 2's
+pipeline in the northeast quadrant around its bank and each index table next
+to its lane's entry register. The load port writes the index tables only
+while a program is loaded, so their write wires can be long.
 
 8. Power grid
 =============
