@@ -239,15 +239,15 @@ drive.
    :alt: placed nsv, cells coloured by unit
 
 The lanes do not sit by their banks. Each lane's index table (640 flops) is
-placed in the south, beside the load port that writes it. Lane 0's multiply-
-add pipeline lies in the north between banks 0 and 2, and lane 1's in a
-column west of banks 0 and 1. Lane 2's pipeline runs along the south edge to
-the southeast corner, and the centre of its flops lies 77 um from its bank's
-read pins, while the working vector fills the east half around that bank.
-The pivot loop was measured on the routed block of run 018 (``make clone-
-record``) with the sign-off parasitics at SS, as the distance from the
-bank's read pins to the reciprocal's divisor register and from the result
-register to its farthest load in each lane.
+placed in the south, beside the load port that writes it. Lane 0's
+multiply-add pipeline lies in the north between banks 0 and 2, and lane 1's
+in a column west of banks 0 and 1. Lane 2's pipeline runs along the south
+edge to the southeast corner, and the centre of its flops lies 77 um from
+its bank's read pins, while the working vector fills the east half around
+that bank. The pivot loop was measured on the routed block of run 018
+(``make clone-record``) with the sign-off parasitics at SS, as the distance
+from the bank's read pins to the reciprocal's divisor register and from the
+result register to its farthest load in each lane.
 
 .. table:: Pivot loop wires, run 018
 
