@@ -92,7 +92,7 @@ def heading(text, number=None):
 
 
 def paragraph(text):
-    return textwrap.wrap(text, width=76) + [""]
+    return textwrap.wrap(text, width=76, break_on_hyphens=False) + [""]
 
 
 def slack_text(value):
