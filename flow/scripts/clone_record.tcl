@@ -6,6 +6,7 @@ source flow/settings.tcl
 set spef       $::env(CLONE_SPEF)
 set record_dir $::env(RECORD_DIR)
 file mkdir $record_dir
+set_thread_count 2
 
 # ============================================================================
 # Design at the slow corner

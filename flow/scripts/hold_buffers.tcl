@@ -7,6 +7,7 @@ set spef       $::env(HOLD_SPEF)
 set record_dir $::env(RECORD_DIR)
 set hold_prefix hold
 file mkdir $record_dir
+set_thread_count 2
 
 # ============================================================================
 # Design at the fast corner
