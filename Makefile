@@ -131,15 +131,26 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py flow/settings.
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Liberty at each corner comes from a session with that corner alone, and
-# from the functional constraints without their driving cells, since the
-# model would count the driver into every arc. Each session also extracts
-# the corner's parasitics and writes the constraints as the timer read them.
+# Every view comes from the final database. Liberty and parasitics of each
+# corner come from a session with that corner alone, since with both loaded
+# the fast model takes the slow clock-to-output times. The Liberty is
+# written from the functional constraints without their driving cells,
+# since the model would count the driver into every arc. The constraints of
+# each mode are written at each corner, because the port delays count from
+# a reference pin that the corner's clock arrivals choose.
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR
 
-handoff: $(HANDOFF_DIR)/nsv.gds $(HANDOFF_DIR)/nsv.lef $(HANDOFF_DIR)/nsv.v \
-         $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib
+HANDOFF_CORNERS = ss ff
+HANDOFF_MODES   = func shift
+library_corner_ss = slow
+library_corner_ff = fast
+
+HANDOFF_VIEWS = nsv.gds nsv.lef nsv.v \
+                $(foreach corner,$(HANDOFF_CORNERS),nsv_$(corner).lib nsv_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),nsv_$(mode)_$(corner).sdc))
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 $(HANDOFF_DIR)/nsv.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(dir $@)
@@ -157,11 +168,20 @@ $(HANDOFF_DIR)/model.sdc: flow/constraints/nsv_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/nsv_ss.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/scripts/timing_model.tcl
-	$(call run_script,timing_model,timing_model_ss,MODEL_CORNER=slow MODEL_NAME=ss)
+# Corner $(1): Liberty and parasitics from one session
+define handoff_corner
+$(HANDOFF_DIR)/nsv_$(1).lib $(HANDOFF_DIR)/nsv_$(1).spef &: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/scripts/timing_model.tcl
+	$$(call run_script,timing_model,timing_model_$(1),MODEL_CORNER=$(library_corner_$(1)) MODEL_NAME=$(1))
+endef
 
-$(HANDOFF_DIR)/nsv_ff.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/model.sdc flow/scripts/timing_model.tcl
-	$(call run_script,timing_model,timing_model_ff,MODEL_CORNER=fast MODEL_NAME=ff)
+# Mode $(1) at corner $(2), over that corner's parasitics
+define handoff_mode
+$(HANDOFF_DIR)/nsv_$(1)_$(2).sdc: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/nsv_$(2).spef flow/constraints/nsv_$(1).sdc flow/scripts/mode_sdc.tcl
+	$$(call run_script,mode_sdc,mode_sdc_$(1)_$(2),MODE=$(1) MODEL_CORNER=$(library_corner_$(2)) MODEL_NAME=$(2))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode,$(mode),$(corner)))))
 
 # The views of the two corners, held against each other: the same pins and
 # arcs, every port timed, and the fast clock-to-output and insertion times

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_model.tcl : Liberty model, parasitics and SDC of one corner
+# timing_model.tcl : Liberty model and parasitics of one corner
 # ============================================================================
 
 source flow/scripts/flow_procs.tcl
@@ -29,6 +29,5 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 write_timing_model -library_name nsv_$model_name -cell_name nsv $handoff_dir/nsv_$model_name.lib
-write_sdc $handoff_dir/nsv_$model_name.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
