@@ -193,9 +193,18 @@ HANDOFF_UNTIMED = load_tuser[1] scan_en rst_n ring_rst_n
 
 # Each view is then read back at a top level of one instance, in a session
 # of its own with the hand-off abstract, and must link and time every port.
-HANDOFF_TOP_DIR ?= build/handoff_top
+# The netlist is timed flat with each corner's parasitics and each mode's
+# constraints. In shift mode the timer passes no edge through a clock gate
+# whose test enable is held high, so the registers behind the gates are
+# counted there, not failed. The port table then sets the slow view against
+# the functional budgets. The port delays count from the mean clock arrival,
+# which HANDOFF_ARRIVALS can name as a sign-off report of the same layout;
+# otherwise the table takes it from the view.
+HANDOFF_TOP_DIR    ?= build/handoff_top
+HANDOFF_ARRIVALS   ?=
+HANDOFF_OPEN_GATES  = shift
 
-check-handoff: $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib $(HANDOFF_DIR)/nsv.lef $(HANDOFF_DIR)/nsv.v
+check-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	$(PYTHON) scripts/check_handoff.py --slow $(HANDOFF_DIR)/nsv_ss.lib --fast $(HANDOFF_DIR)/nsv_ff.lib \
 	    --untimed $(HANDOFF_UNTIMED)
 	@mkdir -p $(HANDOFF_TOP_DIR)
@@ -207,6 +216,16 @@ check-handoff: $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib $(HANDOFF_DIR
 	  if grep -qi 'unconstrained' $(HANDOFF_TOP_DIR)/top_$$corner.log; then \
 	    grep -i 'unconstrained' $(HANDOFF_TOP_DIR)/top_$$corner.log; exit 1; fi; \
 	done
+	@for mode in $(HANDOFF_MODES); do for pair in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(library_corner_$(corner))); do \
+	  corner=$${pair%%:*}; log=$(HANDOFF_TOP_DIR)/flat_$${mode}_$$corner.log; \
+	  GATES_OPEN=$$(case " $(HANDOFF_OPEN_GATES) " in *" $$mode "*) echo 1;; *) echo 0;; esac) \
+	  MODE=$$mode MODEL_CORNER=$${pair##*:} MODEL_NAME=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(VIEW_TOOL) -no_init -exit flow/scripts/handoff_flat.tcl > $$log 2>&1 \
+	    || { grep -E 'FLOW ERROR|ERROR|Error' $$log | head -20; exit 1; }; \
+	  grep 'HANDOFF FLAT' $$log || exit 1; \
+	done; done
+	$(PYTHON) scripts/port_table.py --liberty $(HANDOFF_DIR)/nsv_ss.lib --sdc $(HANDOFF_DIR)/nsv_func_ss.sdc \
+	    --untimed $(HANDOFF_UNTIMED) $(if $(HANDOFF_ARRIVALS),--signoff $(HANDOFF_ARRIVALS))
 	VIEW_TOOL="$(VIEW_TOOL)" HANDOFF_DIR=$(HANDOFF_DIR) bash tests/flow/check_handoff_fault.sh \
 	    $(HANDOFF_DIR)/nsv_ss.lib $(HANDOFF_DIR)/nsv_ff.lib --untimed $(HANDOFF_UNTIMED)
 
