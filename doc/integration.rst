@@ -1,0 +1,526 @@
+.. ===========================================================================
+.. integration.rst : placing and connecting nsv in the processor
+.. ===========================================================================
+
+=============================================
+Logone-NSV Solver Engine: Integration Notes
+=============================================
+
+1. Design
+=========
+
+``nsv`` is the nodal solver engine of the hardware-in-the-loop processor. It
+is delivered as one flat ASAP7 hard macro, and the processor places eight of
+them, each solving one converter subsystem. Every engine has its own core
+clock ``clk`` at 960 MHz, a register ring node on ``ring_clk`` at 100 MHz,
+four AXI4-Stream ports of 64 bits on ``clk``, 32 scan chains and the two
+supplies ``VDD`` and ``VSS``. It contains no clock generation, no pads and no
+power switch.
+
+The main figures of one engine are listed below. Every figure of this
+document names the run that produced it, so that it can be renewed after
+the next sign-off. Run 018 is the whole sign-off of the RTL of commit
+``48cc249``, and "hand-off of run 018" is ``make handoff check-handoff`` on
+that same routed database (section 8).
+
+.. table:: Main figures
+
+   ===============================  ===============================  ==================
+   Figure                           Value                            Run
+   ===============================  ===============================  ==================
+   Die (width x height)             214.974 x 143.37 um, 30,821 um2  018
+   Core                             210.654 x 139.05 um              018
+   Cells after synthesis            93,482                           018
+   SRAM macros                      7                                018
+   Core clock, setup slack          +37.7 ps at 960 MHz (func, SS)   018
+   Hold slack, every mode           +9.6 ps (FF)                     018
+   Power, workload at TT            59.8 mW (estimate)               018
+   Static IR drop, worst rail       1.78% (VDD, TT)                  018
+   ===============================  ===============================  ==================
+
+Every figure on a path through an SRAM rests on the typical-only SRAM
+views of the kit and is an estimate.
+
+2. Physical view
+================
+
+2.1 Outline and layers
+----------------------
+
+The outline was fixed at RTL freeze and is placed unrotated (R0), with the
+origin at its southwest corner. The core is inset by 2.16 um on every side.
+Signals are routed on M1 to M7 inside the block. M8 and M9 carry only the
+power mesh, and the M9 straps are the block's supply pins. The abstract
+obstructs M1 to M9 over the whole die except the keep-out (section 2.4), so
+the chip routes no wire across the block.
+
+2.2 Signal pins
+---------------
+
+Every signal pin lies on the die edge, on M4 on the west and east edges and
+on M5 on the south edge, as a 0.024 x 0.084 um shape. Within a group the
+pins stand 0.096 um apart, which is two routing tracks. The north edge has
+no pins, and the east edge has none within 25 um of the northeast corner.
+The groups are listed below, with their span along the edge measured from
+the southwest corner (y on the west and east edges, x on the south edge).
+
+.. table:: Pin groups (LEF of the hand-off of run 018)
+
+   =====================================  =====  =====  ============  ====
+   Group                                  Edge   Layer  Span (um)     Pins
+   =====================================  =====  =====  ============  ====
+   gate_tvalid, gate_tready               West   M4     8.0 to 9.0    2
+   gate_tdata                             West   M4     14.6 to 20.6  64
+   source_tlast, source_tready, tvalid    West   M4     44.4 to 46.6  3
+   source_tdata                           West   M4     51.5 to 57.6  64
+   solution_tuser                         East   M4     8.4 to 9.2    2
+   solution_tvalid, tready, tlast, tdata  East   M4     49.1 to 57.6  67
+   load_tuser[1], load_tuser[0]           South  M5     0.7, 67.3     2
+   load_tdata, tvalid, tlast, tready      South  M5     67.4 to 73.7  67
+   rst_n, scan_out, scan_in, scan_en      South  M5     100.6 to      66
+                                                        113.6
+   clk, ring_clk, ring_rst_n              South  M5     114.3 to      3
+                                                        114.5
+   ring_in_data, ring_out_data, valids    South  M5     146.5 to      66
+                                                        152.7
+   =====================================  =====  =====  ============  ====
+
+The reserved input ``load_tuser[1]`` is unread and stands apart at the
+southwest corner. The exact positions are those of the hand-off LEF, which
+is the reference for the chip's floorplan.
+
+2.3 Supply pins and grid
+------------------------
+
+``VDD`` and ``VSS`` are each ten vertical M9 straps, 1.6 um wide, from
+y = 2.151 to 141.219 um. The straps of each net repeat every 21.6 um, with
+the left edges of ``VSS`` at x = 5.36 + 21.6 k um and those of ``VDD`` at
+x = 8.56 + 21.6 k um (k = 0 to 9). The chip connects its grid to these
+straps along their length and at that pitch. Below M9 the block carries a
+horizontal M8 mesh at the same pitch, vertical M7 straps every 10.8 um, M6
+and M5 straps every 5.4 um over the whole core and every macro, and the
+cell rails on M1 and M2.
+
+2.4 Northeast keep-out
+----------------------
+
+The 20 x 20 um corner at x = 194.974 to 214.974 um and y = 123.37 to
+143.37 um is kept out for the chip's process and thermal monitor. The
+block places no cell and no row there and has no signal or supply wire on
+M1 to M4 in it. Its M5 to M9 supply straps and some M5 to M7 signal wires
+cross the corner, as listed below.
+
+.. table:: Shapes of the block in the keep-out (routed database of run 018)
+
+   ==============  ==========================================
+   Layers          Contents
+   ==============  ==========================================
+   Implants        None
+   M1 to M4        None
+   M5 to M7        Supply straps and signal wires
+   M8, M9          Supply straps
+   ==============  ==========================================
+
+The hand-off abstract obstructs the implant layers and M1 to M4 everywhere
+but in this corner, so the monitor can be placed there with its wiring on
+M1 to M4. Note that the block surrounds the corner on its south and west
+sides, so the monitor's wires leave it across the north or east die edge.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their only crossings are
+inside the ring node, through two-stage synchronizers. The periods and
+uncertainties that the block was closed with are listed below.
+
+.. table:: Clocks
+
+   ========  =========  ==========  ===========  =================
+   Clock     Func mode  Shift mode  Uncertainty  Insertion, mean
+                                    setup/hold   SS / TT / FF
+   ========  =========  ==========  ===========  =================
+   clk       1041.6 ps  10 ns       31 / 8 ps    237 / 175 / 141 ps
+   ring_clk  10 ns      10 ns       300 / 8 ps   89 / 65 / 52 ps
+   ========  =========  ==========  ===========  =================
+
+The insertion is the mean arrival of the clock at the block's registers,
+from its pin, measured by sign-off 018. The skew at SS is 20.2 ps on
+``clk`` (run 018). Each engine's ``clk`` pin must be driven by the chip's
+tree so that the engine's registers and the chip registers that exchange
+data with it are clocked together. The port budgets of section 3.2 assume
+exactly that.
+
+3.2 Port timing
+---------------
+
+The specification gives each interface an external delay, which is the
+chip's share of the cycle. It counts from the mean clock arrival at the
+block's registers. The chip must deliver an input at the block's pin no
+later than the external delay after that arrival, and the block delivers
+an output the external delay before the next arrival. The minimum external
+delay is 0 on every interface, and hold at the chip is closed with the FF
+view. The budgets are listed below, with the block's own share as the plan
+derives it.
+
+.. table:: Port budgets
+
+   ================  ======  ========  ==============  ====================
+   Interface         Edge    Clock     External delay  Inside the block
+   ================  ======  ========  ==============  ====================
+   Gate, source in   West    clk       470 ps          about 480 ps
+   Solution out      East    clk       520 ps          about 460 ps
+   Load port         South   clk       570 ps          about 390 ps
+   Ring              South   ring_clk  4.0 ns          about 5.2 ns
+   Scan chains 1-31  South   clk       520 ps          -
+   Scan chain 0      South   ring_clk  4.0 ns          -
+   ================  ======  ========  ==============  ====================
+
+The Liberty views give the same interface from the block's pins. The table
+below sets the slow view against the functional SDC of the hand-off set. It
+is printed by ``scripts/port_table.py``, which ``make check-handoff`` runs,
+and was made with ``HANDOFF_ARRIVALS`` naming the report of sign-off 018,
+which gives the mean clock arrivals. The view's tables
+are read at a 20 ps transition and the SDC's 5 fF output load. An input's
+margin is the period less the setup uncertainty, the external delay, the
+insertion and the view's setup time. An output's margin is the period less
+the uncertainty, the external delay and the view's clock-to-output time,
+plus the insertion.
+
+.. table:: Liberty SS view against the port budgets (hand-off of run 018)
+
+   =========  =========  =====  ========  ========  ===============  =====  ======
+   Interface  Direction  Ports  Clock     External  View arc         Value  Margin
+   =========  =========  =====  ========  ========  ===============  =====  ======
+   gate       input      65     clk       470.0     setup            170.6  133.4
+   gate       output     1      clk       470.0     clock-to-output  448.8  328.4
+   source     input      66     clk       470.0     setup            128.6  175.5
+   source     output     1      clk       470.0     clock-to-output  393.4  383.7
+   solution   input      1      clk       520.0     setup            202.0  52.1
+   solution   output     68     clk       520.0     clock-to-output  549.2  177.9
+   load       input      67     clk       570.0     setup            113.9  90.2
+   load       output     1      clk       570.0     clock-to-output  477.4  199.7
+   ring       input      33     ring_clk  4000.0    setup            762.4  4848.7
+   ring       output     33     ring_clk  4000.0    clock-to-output  244.5  5544.3
+   scan       input      31     clk       520.0     setup            108.2  145.9
+   scan       input      1      ring_clk  4000.0    setup            42.1   5569.1
+   scan       output     31     clk       520.0     clock-to-output  562.5  164.6
+   scan       output     1      ring_clk  4000.0    clock-to-output  313.4  5475.4
+   =========  =========  =====  ========  ========  ===============  =====  ======
+
+Times are in ps. Note that the views hold neither the clock uncertainty nor
+the 5% OCV derate, which the chip's own timing adds, so the margins above
+are taken before derating. The flat timing of section 8 times the same
+ports with derates. The untimed inputs are ``load_tuser[1]`` (reserved and
+unread), ``scan_en`` (held by case analysis) and the two resets.
+
+3.3 Resets
+----------
+
+Each clock domain has its own active-low reset. The block synchronizes it
+by two stages and uses it as a synchronous reset, so a reset input may
+change at any time against either clock. The block bounds the wire from
+each reset pin to its first synchronizer stage to one core period. Both
+clocks must run while a reset is held, for the minimum lengths listed
+below.
+
+.. table:: Resets
+
+   ==========  ===============================  ===========================
+   Reset       Minimum length                   Synchronized to
+   ==========  ===============================  ===========================
+   rst_n       64 clk cycles and 4 ring_clk     clk
+               cycles
+   ring_rst_n  4 ring_clk cycles and 8 clk      ring_clk
+               cycles
+   ==========  ===============================  ===========================
+
+The two resets are independent, and either can be asserted alone. At power
+up both are asserted together, with both clocks running, for the longer of
+the two lengths. What each reset alone does is specified in Logone-NSV
+Solver Engine: Interface, section 6. In short, a core reset returns the
+core to idle with every register at zero, ends every open stream packet and
+makes the ring node answer IN_RESET, but leaves the memories as they are,
+so the host reloads them before the next step. A ring reset alone leaves
+the core running and makes the node unaddressed. While a domain is in
+reset, every port of that domain holds ``tvalid`` and ``tready`` low. The
+first beat can be offered in the cycle after ``rst_n`` rises and is
+accepted once the synchronized reset has ended.
+
+4. Operation
+============
+
+4.1 Streams
+-----------
+
+Every stream port transfers one beat of 64 bits per ``clk`` cycle while
+``tvalid`` and ``tready`` are both high, and is registered next to its
+pin. In each 1 us simulation step the host sends one gate beat and the
+source packet, and the engine returns the solution packet. The stream
+protocol and the load packets are specified in Logone-NSV Solver Engine:
+Interface, sections 2 and 3.
+
+4.2 Host obligations
+--------------------
+
+The engine runs a static schedule that the host compiler writes for one
+circuit, and it relies on the host for the rules below. Apart from the
+address checks of the load port (``load_error``), the engine does not check
+them.
+
+.. table:: Host obligations
+
+   ======================================  ==============================================
+   Rule                                    Reason
+   ======================================  ==============================================
+   Load configuration, banks, index        The memories are not cleared by a reset, and
+   tables, schedule, node table and        a step runs on what was loaded
+   branch conductances before the first
+   step, and again after every core reset
+   Leave a gap between the last node       The engine copies the node table after the
+   table beat and the next gate beat       load. The gap and its effect on the step's
+                                           cycle count are given in Logone-NSV Solver
+                                           Engine: Interface
+   Schedule against the 11-cycle lane      The lane pipeline is fixed. An extra stage
+   latency and the other distances of      would break every compiled program
+   Logone-NSV Solver Engine: Programming
+   Model, section 6
+   At most 24 nodes and 192 matrix         64 bank entries in each of the three lanes
+   entries
+   At most 8 elimination levels in the     The step budgets of 240 and 960 cycles hold
+   host's ordering                         up to this depth
+   Schedule within 512 words, sections     The end registers hold 9 bits
+   ending at word 511 at the latest
+   No write to configuration registers     Such a write is dropped and sets
+   by the ring while a step runs           ``write_dropped``
+   ======================================  ==============================================
+
+The longest steps measured on the bench within these limits are 235
+cycles for a quiet step and 955 for an event step (run 018).
+
+4.3 Register ring
+-----------------
+
+The ring nodes of the eight engines are connected in series, ``ring_out``
+of one engine to ``ring_in`` of the next, and the last back to the host.
+Each node passes every flit to its output one ``ring_clk`` cycle later, so
+a flit goes round eight engines in eight cycles plus the chip's own
+registers.
+
+After a ring reset every node is unaddressed. The host then sends one
+enumerate packet with ``node`` = 0. Each node takes the ``node`` field as
+its address and passes the packet on with the field increased by one, so
+the engines are numbered 0 to 7 in ring order and the packet returns with
+8, which confirms the count. An addressed node passes later enumerate
+packets unchanged and does not count them, so an engine whose ring domain
+was reset alone would take a number that another engine already holds. The
+chip therefore drives ``ring_rst_n`` of the eight engines from one reset
+and enumerates the ring after it.
+
+A read or write packet is answered by the node whose address it carries.
+The answers that the host must expect besides DONE, ACCEPTED and PENDING
+are listed below.
+
+.. table:: Ring answers that ask the host to retry
+
+   ========  ====  ==========================================  ==========================
+   Status    Code  Cause                                       Host action
+   ========  ====  ==========================================  ==========================
+   BUSY      4     A handshake with the core is still open     Access the node again at
+                   (at most 12 ring_clk cycles)                least 12 cycles later
+   IN_RESET  5     The core of that engine is in reset         Retry after the reset
+   NONE      0     No node has that address                    Enumerate the ring again
+   ========  ====  ==========================================  ==========================
+
+5. Scan
+=======
+
+Every flop is a scan flop on one of 32 chains, and every clock gate opens
+when ``scan_en`` is high. In shift mode ``scan_en`` is high and both clocks
+run at 100 MHz. Chain 0 holds the ring domain and is clocked by
+``ring_clk``, and chains 1 to 31 hold the core domain on ``clk``, so no
+chain mixes clocks. ``scan_in[k]`` and ``scan_out[k]`` are the ends of
+chain k. The chains are listed below.
+
+.. table:: Scan chains (``make scan-shift`` on the layout of runs 017 and 018)
+
+   ========  ========  ==============  ===========================
+   Chains    Clock     Length (flops)  scan_out against scan_in
+   ========  ========  ==============  ===========================
+   0         ring_clk  143             Inverted
+   1 to 31   clk       582 or 583      Inverted on the 583 chains,
+                                       true on the 582 chains
+                                       (1, 8, 16 and 24)
+   ========  ========  ==============  ===========================
+
+The chip connects each pair to its test controller, or joins chains of the
+same clock in series. A chain must not join chain 0 to a core chain,
+because their clocks are asynchronous in functional mode. The scan shift
+check passes every chain of the placed netlist without delays, and the
+shift timing is signed off in the shift mode at SS and FF (run 018). The
+order of flops in each chain is kept in ``scan_chains.tsv`` of the layout
+build.
+
+``scan_en`` must be low in functional mode. Capture cycles have not been
+simulated, and no test patterns are delivered.
+
+6. Power and IR drop
+====================
+
+Power was measured at TT on the activity of the bench's workload run
+(``+test=workload``, 43.9 us). It is an estimate, because the SRAMs have
+only a typical view and their power is what that view gives plus the
+specification's estimate added to each instance, and because the activity
+comes from a simulation without cell delays, which leaves glitch power out.
+The parts of the total are listed below.
+
+.. table:: Power of one engine (sign-off 018, TT, workload)
+
+   ========================  =========
+   Part                      Power
+   ========================  =========
+   Total                     59.8 mW
+   SRAM macros               34.7 mW
+   Sequential cells          15.6 mW
+   Clock network             7.0 mW
+   Combinational cells       2.5 mW
+   Leakage (in the total)    1.0 mW
+   ========================  =========
+
+The static IR drop was computed on the routed grid with every M9 strap
+held at the supply along its whole length, at the power above. It is 1.78%
+(12.4 mV) on ``VDD`` and 1.66% (11.6 mV) on ``VSS`` at 0.7 V, both at a
+lane bank (run 018). The limit is 2.5% a rail.
+
+Because the drop of the chip's grid up to the M9 straps adds to the block's
+own, the chip's grid must keep the sum within the limit. With the figures
+above, the chip's share at each engine's straps is 0.72% (5.0 mV) on
+``VDD`` and 0.84% (5.9 mV) on ``VSS`` at the same workload, with eight
+engines drawing about 480 mW together. No power figure has been taken at
+the slow corner, where leakage is higher.
+
+7. Views
+========
+
+The views below are written by ``make handoff`` from the final database of
+the layout, the one after the ECO stage, in one build, so they belong
+together. ``HANDOFF_DIR`` names the output folder (``build/handoff`` by
+default). The set described here is that of the layout of run 018.
+
+.. table:: Hand-off views
+
+   ==============  ========================  ===================================================
+   View            Files                     Source and caveats
+   ==============  ========================  ===================================================
+   Layout          nsv.gds                   The final DEF merged with the kit's cell layouts.
+                                             The SRAMs have no layout in the kit and are empty
+                                             cells
+   Abstract        nsv.lef                   Pins, supply straps and obstructions of the final
+                                             database (section 2)
+   Netlist         nsv.v                     The final netlist with the scan chains, without
+                                             taps, decaps and fillers
+   Timing model    nsv_ss.lib, nsv_ff.lib    One session per corner, from the functional SDC
+                                             without driving cells and the corner's own
+                                             extraction
+   Parasitics      nsv_ss.spef, nsv_ff.spef  Extracted in the session of each corner. The kit
+                                             has one set of RC rules, so the two carry the same
+                                             parasitics
+   Constraints     nsv_func_ss.sdc,          Each mode's SDC as read over the corner's SPEF,
+                   nsv_func_ff.sdc,          with port delays fixed to that corner's reference
+                   nsv_shift_ss.sdc,         pin
+                   nsv_shift_ff.sdc
+   Clone record    Logone-NSV Solver         The registers cloned in the RTL and the
+                   Engine: Clone Record      broadcast registers
+   ==============  ========================  ===================================================
+
+The following caveats apply to the set as a whole.
+
+- Every timing figure on an SRAM path rests on the typical-only SRAM views,
+  which carry a 10% derate each way, and is an estimate.
+- The timing models are extracted models of the interface. They hold
+  neither the clock uncertainty nor the OCV derate, and they leave out the
+  path exceptions given with ``-through`` or ``-to``, which can make them
+  tighter than the block.
+- The parasitics and the timing models come from the layout tool's own
+  extraction, which gives 8 ps less setup slack at SS than sign-off's
+  (29.6 against 37.7 ps in the flat timing of section 8).
+- In the shift-mode SDC every clock gate is open through its test enable.
+  An open-source timer then passes no clock edge through the kit's clock
+  gate cell and leaves the registers behind the gates untimed (22,888
+  endpoints at SS). Sign-off times them.
+- LVS traced the GDS's metal and vias to every cell pin, with the SRAMs as
+  black boxes taken at their LEF pins. The kit has no LVS deck, and no
+  device was extracted.
+- DRC ran the flow's deck on 66 of the die's 330 windows of 10 um, as the
+  sign-off command samples them, and found no marker beyond those that
+  stock blocks show (run 018).
+
+8. Hand-off check
+=================
+
+``make check-handoff`` holds the views to each other and reads them back
+as a chip team would. It sets the two Liberty views against each other,
+links each of them at a top level of one instance with the abstract, times
+the netlist flat with each corner's SPEF and each mode's SDC, and prints the
+port table of section 3.2. Its results on the database of run 018 are
+listed below.
+
+.. table:: Hand-off check (hand-off of run 018)
+
+   =================================  =============================  ===================
+   Check                              Result                         Sign-off 018
+   =================================  =============================  ===================
+   Liberty views, SS against FF       406 pins and 810 arcs each,    -
+                                      fast at most 0.68 of slow
+   Top level, SS view                 Setup +646.8, hold +48.1 ps    -
+   Top level, FF view                 Setup +823.3, hold +23.2 ps    -
+   Flat, func SS                      Setup +29.6, hold +23.3 ps     +37.7, +23.5 ps
+   Flat, func FF                      Setup +247.1, hold +9.9 ps     +249.2, +9.6 ps
+   Flat, shift SS                     Setup +781.3, hold +37.1 ps,   +785.5, +23.5 ps
+                                      22,888 endpoints untimed
+   Flat, shift FF                     Setup +919.1, hold +12.2 ps,   +919.9, +9.6 ps
+                                      22,791 endpoints untimed
+   Port table                         Every margin positive          -
+   =================================  =============================  ===================
+
+The top-level slacks come from ideal port delays at the clock edges and are
+recorded only, since the chip sets its own budgets. The shift-mode hold
+slacks lie above sign-off's because the registers behind the clock gates
+are untimed there.
+
+To build the set from a copied database, put ``final.odb``, ``final.def``,
+``final.v`` and ``final.gds`` into a layout folder and mark the database and
+the GDS as up to date, so that make does not rebuild the layout::
+
+    make -o build/flow_full/final.odb -o build/flow_full/final.gds handoff check-handoff \
+        FLOW_DIR=build/flow_full HANDOFF_DIR=build/handoff
+
+9. Known limits and open items
+==============================
+
+The block meets every target of the specification at sign-off 018, with the
+limits below.
+
+- Both step budgets hold with 5 cycles to spare on the separator patterns.
+- The model's cycle count differs from the RTL's on two bench steps whose
+  gate beat comes while a node table just loaded is still being copied
+  (Logone-NSV Solver Engine: Testbench, section 7).
+- The cell count is about twice the planned 50,000.
+- Power, IR drop and every SRAM-path figure are estimates on the
+  typical-only SRAM views.
+- The GDS holds the SRAMs as empty cells, and DRC and LVS treat them as
+  black boxes.
+- Capture cycles of scan have not been simulated, and no test patterns
+  exist.
+- The chip's share of the IR drop limit (section 6) rests on the block's
+  figure at TT and on the workload run.
+- The reference pin of each hand-off SDC is chosen on the layout tool's
+  extraction and can differ from the pin that sign-off chooses. Both lie at
+  the mean clock arrival of their own extraction.
+- The port table of section 3.2 takes its margins before derating, and
+  without a sign-off report it takes the insertion from the view, which
+  read 9 ps above the sign-off mean on ``clk`` at SS.
+- Every figure of this document will be renewed by the release sign-off
+  after the last RTL change.
