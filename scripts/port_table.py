@@ -1,26 +1,16 @@
 #!/usr/bin/env python3
 # ==== port_table.py: Liberty port constraints against the SDC budgets ========
 #
-# Reads the block's Liberty view and the constraints of one mode at the same
-# corner, both from the hand-off set, and prints one row per interface and
-# direction: the external delay of the SDC, the worst setup time or
-# clock-to-output time of the view, the clock insertion, and the margin that
-# is left. The view's tables are read at one pin transition (--transition)
-# and at each output's load from the SDC.
+# The view holds neither the clock uncertainty nor the OCV derate, so the
+# margin is taken before derating:
 #
 #   input margin  = period - uncertainty - external delay - insertion - setup
 #   output margin = period - uncertainty - external delay + insertion
 #                   - clock-to-output
 #
-# The view holds neither the clock uncertainty nor the OCV derate, so the
-# margin is taken before derating. The port delays count from the mean clock
-# arrival at the registers. That arrival is taken from a sign-off report
-# (--signoff) where one is given, and otherwise from the midpoint of the
-# view's shortest and longest clock tree path. Inputs with no setup arc (the
-# resets, which a set_max_delay bounds, inputs under case analysis and those
-# given as --untimed) are listed as untimed. A file or figure that cannot be
-# read, an interface with no port, any other port with a delay but no arc,
-# or a negative margin fails the run.
+# The port delays count from the mean clock arrival at the registers, taken
+# from a sign-off report where one is given and otherwise from the midpoint
+# of the view's shortest and longest clock tree path.
 
 import argparse
 import json

@@ -1,11 +1,6 @@
 # ============================================================================
 # handoff_flat.tcl : hand-off netlist, parasitics and constraints timed
 # ============================================================================
-# The hand-off netlist of the block is linked at one corner, annotated with
-# that corner's parasitics and timed with one mode's constraints, as a chip
-# team would read them. A warning while the constraints are read, a loaded
-# net left without parasitics, an unconstrained endpoint or a slack that is
-# not finite stops the run.
 
 source flow/settings.tcl
 set mode        $::env(MODE)
