@@ -320,6 +320,7 @@ check-fanout: $(FLOW_DIR)/10_detail_place.def
 # files that signoff/nsv.toml names, so a build in another folder is judged
 # through a copy of it. It runs outside CI, alone on the machine.
 SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG  = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
 OWN_CHECKS      = check-floorplan check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
 
@@ -332,7 +333,7 @@ signoff:
 	sed -e 's#build/synth/#$(SYNTH_DIR)/#; s#build/flow/#$(FLOW_DIR)/#g' signoff/nsv.toml > $(FLOW_DIR)/signoff/nsv.toml
 	@passed=0; failed=0; missed=""; \
 	echo "==== signoff run $(SIGNOFF_CONFIG)"; \
-	if nice signoff run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); then passed=$$((passed+1)); \
+	if nice signoff run -j 4 $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); then passed=$$((passed+1)); \
 	else failed=$$((failed+1)); missed="$$missed signoff"; fi; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \

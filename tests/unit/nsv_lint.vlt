@@ -16,3 +16,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/nsv.sv" -match "*'scan_in'*"
 // RAM words wider than their contents
 lint_off -rule UNUSEDSIGNAL -file "*rtl/nsv_event.sv" -match "*'table_read_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/nsv_sequencer.sv" -match "*'read_word'*"
+
+// The two joins of a map update cycle: device j reads the join of every
+// device i < j, written earlier in the same loop
+lint_off -rule ALWCOMBORDER -file "*rtl/nsv_event.sv" -match "*'rep_*'*"
+lint_off -rule ALWCOMBORDER -file "*rtl/nsv_event.sv" -match "*'label_*'*"
