@@ -256,10 +256,17 @@ ICG cells whose test enable is ``scan_en``.
 7. Floorplan
 ============
 
-The outline is fixed at the size that the frozen synthesis gives at 1.5:1
-and 54% starting utilization. The die is 214.974 x 143.370 um (30,821 um2),
-and the core of 210.654 x 139.050 um lies eight rows (2.16 um) inside it,
-with 515 rows of 3,901 sites. The 20 x 20 um northeast corner is a placement
+The outline is fixed at the size that the synthesis of the final RTL gives
+at 1.5:1 and 54% starting utilization. The die is 217.836 x 145.260 um
+(31,643 um2), and the core of 213.516 x 140.940 um lies eight rows (2.16 um)
+inside it, with 522 rows of 3,954 sites. The outline was first fixed at
+214.974 x 143.370 um (30,821 um2) on the synthesis of the RTL of run 018.
+The event unit's two joins a map update cycle and the second read port on W
+then added 2.8% of cell area, which took the starting utilization to 55.5%,
+beyond the check's one point, so the outline was derived once more from that
+synthesis (run 021). The new die exceeds the outline goal of 30,900 um2 by
+2.4%, which stands open in the sign-off's pending list.
+The 20 x 20 um northeast corner is a placement
 blockage and a routing blockage on M1 to M4 for the chip's process and
 thermal monitor. The regions follow the data flow from west to east, with
 the pivot loop in the middle.

@@ -61,11 +61,11 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* D
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is fixed at the frozen synthesis, 1.5:1 at 54% starting
-# utilization. Die width and height are whole sites and rows.
+# The outline is fixed at the synthesis of the final RTL, 1.5:1 at 54%
+# starting utilization. Die width and height are whole sites and rows.
 set site_name         asap7sc7p5t
-set die_width         214.974
-set die_height        143.370
+set die_width         217.836
+set die_height        145.260
 set core_margin_rows  8
 set keepout_size      20.0
 set keepout_layers    {M1 M2 M3 M4}
