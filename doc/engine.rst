@@ -228,9 +228,10 @@ newest write of the running section that is visible to it at its distance
 clear. A factor is therefore restored from its stamp when the elimination
 first touches it, with no RESTORE operation. FOLDROW, FOLDCOL and CLEAR with a
 false condition write nothing and leave the bit clear. A bank load beat writes
-the factor and sets the bit, but the load clears ``factors_valid``, so the
-next step eliminates again and no read can observe the loaded factor. The host
-can therefore load any factor value.
+the factor, and the state of the entry's bit after it is not specified. The
+load clears ``factors_valid``, so the next step eliminates again, every bit
+is cleared as that elimination section starts, and no read can observe the
+loaded factor or the bit. The host can therefore load any factor value.
 
 A word carries at most one PIVOT, either as the one active slot of a PIVOT
 word or as one slot of an ELIM word whose other slots hold other elimination
