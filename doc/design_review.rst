@@ -88,3 +88,50 @@ specification and given a test.
    SR-6   A core reset inside an input packet shifts later       A core reset ends every open packet; the masters restart at a   Bench run reset_core
           injections                                             first beat
    =====  =====================================================  ==============================================================  ===========================================
+
+3. Findings of the review of the event-step change
+==================================================
+
+The forward substitution inside the elimination section, ``EVENT_SOLVE``,
+UPDPUB and FIN by R changed the architecture after the first review, so the
+requirements and the specification were read again against it. A reading of
+the landed design added the later rows. The table gives each case, its
+severity, its resolution and the test or run that covers it, with the state
+of each at run 021.
+
+.. table:: Third review
+
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   ID     Case                                                   Severity  Resolution                                                      Covered by
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   TR-1   A word that reads INJ waits with only the issue held,  High      Fixed. No timed write-after-read pair is open across a word     Bench run backpressure (workload_gaps,
+          so a read timed to come before a write can see it                that reads INJ (Programming Model, section 6). The compiler     sep7_gaps and sep8_gaps with 10 idle cycles
+          after a source gap. The workload and rectifier                   schedules so, and the model refuses a schedule that breaks it   before source beats 1 to 4, exact cycle
+          programs broke it: with 10 idle cycles before source             and takes the idle cycles before each source beat               counts; sep7 and sep8 with random gaps);
+          beats 1 to 4, workload event step 0 gave W[0] =                                                                                  model/check.py; run 021
+          199.7507 for 199.2531 and the next quiet steps reused
+          the factors. sep7 and sep8 kept the rule
+   TR-2   32 devices and 32 outputs on the separator patterns    High      Open. The event unit joins two devices a map update cycle,      Bench run patterns (sep7_devices,
+          exceed both step budgets: 291 and 1,112 cycles                   writes the +0 currents by a slot mask and reads both voltages   sep8_devices); run 021; the sign-off's
+                                                                           of an open diode in one cycle: 260 and 1,019. Four devices a    pending list
+                                                                           cycle missed the clock by 570 ps. The 32 outputs alone add 14
+                                                                           beats to the quiet step
+   TR-3   EVENT_SOLVE outside the solve section had no stated    Low       Fixed. The whole solve section then runs after an elimination   Bench run rectifier (event_solve case,
+          outcome, and a host that never wrote it re-ran the               (Programming Model, section 8.1)                                which failed on the earlier sequencer)
+          elimination as the solve
+   TR-4   A gate beat soon after a node-table load waits for     Medium    Fixed in the specification. The host keeps 60 cycles from the   Bench run patterns (sep8_table, 1,011
+          the table copy: sep8 step 5 takes 1,011 cycles at a              last node-table beat to the next gate beat (Interface, section  cycles as the model); every counted step
+          gap of 3                                                         2.4). The model counts the wait, and the bench fails on any     equals the model
+                                                                           cycle difference from the model
+   TR-5   Wrong beats reported across a core reset, with W not   Low       Already handled. Not reproduced with W, BR, XR, XC and every    Bench run reset_core (fill, then four cases
+          cleared by the reset                                             partial sum at random values. The model marks that state        after a reset of minimum length)
+                                                                           undefined after a core reset or a load and refuses a read
+                                                                           before a write (Programming Model, section 8.5)
+   TR-6   The hand-off abstract blocked every layer over the     High      Fixed. The abstract leaves the corner open on the implant       make check-handoff (top-level read-back)
+          northeast keep-out, so the chip could not place its              layers and M1 to M4
+          monitor there
+   TR-7   An engine whose ring reset is pulsed alone takes a     Low       Open. The chip drives the eight ring resets from one source     None
+          ring address that another engine already holds                   and enumerates after it (Integration Notes)
+   TR-8   Scan chains crossed clock-gate branches and took       Low       Fixed. The chains follow the clock gates                        Runs 020 and 021; make scan-shift
+          1,536 of 2,456 hold buffers
+   =====  =====================================================  ========  ==============================================================  ===========================================

@@ -167,7 +167,9 @@ pivot chain, with the lanes mostly idle along the separator levels.
 
 Together they take sep7 from 1,188 to 936 cycles and sep8 from 1,174 to
 954 in the model (run 016), with the quiet steps at most 231 cycles and
-every program within 511 words. The three are small changes of the
+every program within 511 words. With the injection-read rule and the event
+unit below, the bench of run 021 measures 232 cycles on the quiet step of
+sep7 and 949 on the event step of sep8, as the model gives. The three are small changes of the
 sequencer and the lane decode (section 11).
 
 The budgets were first shown with three devices and three outputs, but
@@ -196,7 +198,8 @@ testbench measures the same totals.
 
    ===============  ===========  ==================  ==================  ==================
    Phase            sep8 event,  sep8_devices        sep8_devices        sep7_devices
-                    D = B = 3    event, frozen unit  event, present      quiet, present
+                    D = B = 3,   event, frozen unit  event, present      quiet, present
+                    frozen unit
    ===============  ===========  ==================  ==================  ==================
    Event check      2            2                   2                   2
    Map updates      16           74                  42                  0
@@ -216,10 +219,10 @@ devices gained 3 cycles on the quiet step (232) and 6 on the event step
 The remaining excess cannot be won in the event unit alone. With N = 24
 and B = 32 the output takes 14 cycles more than with three outputs, so the
 quiet step of sep7, 232 cycles with its three devices as outputs, would
-take at least 246 with 32 outputs and no device added. Each open diode adds one
-cycle to every pass. Four devices a
-cycle in the map update were also synthesized, and the chain of four label
-joins missed the clock by 570 ps, so the map update stays at two. Closing
+take at least 246 with 32 outputs and no device added. Each open diode adds
+one cycle to every pass. Four devices a cycle in the map update were also
+synthesized, and the chain of four label joins missed the clock by 570 ps,
+so the map update stays at two. Closing
 both budgets at D = 32 and B = 32 needs the output to overlap the device
 pass of the last pass, which the final overrun mark on every beat allows
 only once every diode test of that pass has decided, or shorter sections
@@ -409,3 +412,12 @@ start after an elimination), the load port (target 4 takes address 7) and
 the lane decode (UPDPUB in an ELIM slot, FIN with ``aux[0]``). Its model run
 is run 016 and its sign-off runs 017 and 018. The RTL is frozen again at
 commit ``48cc249``, under the same rule.
+
+The third review (Logone-NSV Solver Engine: Design Review, section 3) gave
+two more such reasons. An ``EVENT_SOLVE`` outside the solve section now runs
+the whole solve section (the sequencer, commit ``05334ce``), and the event
+unit joins two devices a map update cycle, writes the +0 outputs by a slot
+mask and reads both voltages of an open diode through a second read port of
+the working vector (the event unit, the vector unit and the top, commit
+``9cf88e2``). Their sign-off is run 021 on commit ``16710b4``, and the RTL
+is frozen again there, under the same rule.
