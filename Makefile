@@ -290,8 +290,8 @@ signoff-function: build/flow/10_detail_place.def
 	    --out build/signoff/function
 
 model-check:
-	$(PYTHON) model/check.py
-	$(PYTHON) model/cases.py --verify tests/cases
+	$(PYTHON) model/check.py --workers 8
+	$(PYTHON) model/cases.py --verify tests/cases --workers 8
 
 unit-tests:
 	bash tests/unit/run.sh

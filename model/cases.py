@@ -2,6 +2,7 @@
 # ==== cases.py: testbench case files from the reference model ===============
 
 import argparse
+import multiprocessing
 import os
 import sys
 from dataclasses import dataclass, field
@@ -459,11 +460,13 @@ def replay(path):
     return problems
 
 
-def verify(folder):
+def verify(folder, workers=1):
     failed = 0
     names = sorted(name for name in os.listdir(folder) if name.endswith(".hex"))
-    for name in names:
-        problems = replay(os.path.join(folder, name))
+    paths = [os.path.join(folder, name) for name in names]
+    with multiprocessing.Pool(workers) as pool:
+        results = pool.map(replay, paths, chunksize=1)
+    for name, problems in zip(names, results):
         failed += bool(problems)
         print(f"{name:18s} " + ("ok" if not problems else "; ".join(problems[:3])))
     print(f"{len(names) - failed} passed, {failed} failed")
@@ -475,9 +478,10 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--verify", metavar="FOLDER")
+    parser.add_argument("--workers", type=int, default=1)
     arguments = parser.parse_args()
     if arguments.verify:
-        return verify(arguments.verify)
+        return verify(arguments.verify, arguments.workers)
     os.makedirs(arguments.out, exist_ok=True)
     runs = []
     for name, make in CASES.items():

@@ -2,6 +2,7 @@
 # ==== check.py: float64 physics check of the engine model ===================
 
 import argparse
+import multiprocessing
 import math
 import os
 import sys
@@ -198,31 +199,40 @@ SKIPPED = {"arith": "arithmetic corner cases, checked bit by bit only",
            "latency": "hand-written elimination that folds the diagonal into a pivot of its own"}
 
 
+def check_case(job):
+    name, corrupt = job
+    run = cases.CASES[name](corrupt=corrupt)
+    if name in SKIPPED:
+        return [f"{name:12s} skipped: {SKIPPED[name]}"], 0, 0
+    lines = []
+    case_failures = 0
+    for trace in run.steps:
+        failures = check_step(trace)
+        if failures:
+            case_failures += 1
+            if case_failures <= 3:
+                lines.append(f"{name} step {trace.step}: " + "; ".join(failures[:4]))
+    status = "ok" if case_failures == 0 else f"{case_failures} steps FAILED"
+    lines.append(f"{name:12s} {len(run.steps):4d} steps {status}")
+    return lines, len(run.steps), case_failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--corrupt-stamp", action="store_true")
+    parser.add_argument("--workers", type=int, default=1)
     arguments = parser.parse_args()
+    jobs = [(name, arguments.corrupt_stamp) for name in cases.CASES
+            if not arguments.only or name in arguments.only]
+    with multiprocessing.Pool(arguments.workers) as pool:
+        results = pool.map(check_case, jobs, chunksize=1)
     failed = 0
     checked = 0
-    for name, make in cases.CASES.items():
-        if arguments.only and name not in arguments.only:
-            continue
-        run = make(corrupt=arguments.corrupt_stamp)
-        if name in SKIPPED:
-            print(f"{name:12s} skipped: {SKIPPED[name]}")
-            continue
-        case_failures = 0
-        for trace in run.steps:
-            failures = check_step(trace)
-            checked += 1
-            if failures:
-                case_failures += 1
-                if case_failures <= 3:
-                    print(f"{name} step {trace.step}: " + "; ".join(failures[:4]))
+    for lines, steps, case_failures in results:
+        print("\n".join(lines))
+        checked += steps
         failed += case_failures
-        status = "ok" if case_failures == 0 else f"{case_failures} steps FAILED"
-        print(f"{name:12s} {len(run.steps):4d} steps {status}")
     print(f"{checked - failed} passed, {failed} failed")
     return 1 if failed or checked == 0 else 0
 
