@@ -113,14 +113,14 @@ of each at run 021.
           the factors. sep7 and sep8 kept the rule
    TR-2   32 devices and 32 outputs on the separator patterns    High      Open. The event unit joins two devices a map update cycle,      Bench run patterns (sep7_devices,
           exceed both step budgets: 291 and 1,112 cycles                   writes the +0 currents by a slot mask and reads both voltages   sep8_devices); run 021; the sign-off's
-                                                                           of an open diode in one cycle: 260 and 1,019. Four devices a    pending list
+                                                                           of an open diode in one cycle: 260 and 1,017. Four devices a    pending list
                                                                            cycle missed the clock by 570 ps. The 32 outputs alone add 14
                                                                            beats to the quiet step
    TR-3   EVENT_SOLVE outside the solve section had no stated    Low       Fixed. The whole solve section then runs after an elimination   Bench run rectifier (event_solve case,
           outcome, and a host that never wrote it re-ran the               (Programming Model, section 8.1)                                which failed on the earlier sequencer)
           elimination as the solve
-   TR-4   A gate beat soon after a node-table load waits for     Medium    Fixed in the specification. The host keeps 60 cycles from the   Bench run patterns (sep8_table, 1,011
-          the table copy: sep8 step 5 takes 1,011 cycles at a              last node-table beat to the next gate beat (Interface, section  cycles as the model); every counted step
+   TR-4   A gate beat soon after a node-table load waits for     Medium    Fixed in the specification. The host keeps 60 cycles from the   Bench run patterns (sep8_table, 1,004
+          the table copy: sep8 step 5 takes 1,004 cycles at a              last node-table beat to the next gate beat (Interface, section  cycles as the model); every counted step
           gap of 3                                                         2.4). The model counts the wait, and the bench fails on any     equals the model
                                                                            cycle difference from the model
    TR-5   Wrong beats reported across a core reset, with W not   Low       Already handled. Not reproduced with W, BR, XR, XC and every    Bench run reset_core (fill, then four cases

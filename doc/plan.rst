@@ -167,10 +167,11 @@ pivot chain, with the lanes mostly idle along the separator levels.
 
 Together they take sep7 from 1,188 to 936 cycles and sep8 from 1,174 to
 954 in the model (run 016), with the quiet steps at most 231 cycles and
-every program within 511 words. With the injection-read rule and the event
-unit below, the bench of run 021 measures 232 cycles on the quiet step of
-sep7 and 949 on the event step of sep8, as the model gives. The three are small changes of the
-sequencer and the lane decode (section 11).
+every program within 511 words. The three are small changes of the
+sequencer and the lane decode (section 11). With the injection-read rule
+(Logone-NSV Solver Engine: Programming Model, section 6) and the event unit
+below, the bench of run 021 measures 232 cycles on the quiet step of sep7
+and 947 on the event step of sep8, as the model gives.
 
 The budgets were first shown with three devices and three outputs, but
 three control phases grow with the device count D and the output count B
@@ -203,18 +204,18 @@ testbench measures the same totals.
    ===============  ===========  ==================  ==================  ==================
    Event check      2            2                   2                   2
    Map updates      16           74                  42                  0
-   Eliminations     734          734                 734                 0
+   Eliminations     734          734                 732                 0
    Solves           166          166                 166                 205
    Device passes    21           106                 45                  23
    Output           16           30                  30                  30
-   Step             955          1,112               1,019               260
+   Step             955          1,112               1,017               260
    ===============  ===========  ==================  ==================  ==================
 
 The quiet step of sep7_devices took 291 cycles with the frozen unit. Both
 budgets are therefore still missed at D = 32 and B = 32, by 20 cycles on
-the quiet step and 59 on the event step. The separator cases with three
-devices gained 3 cycles on the quiet step (232) and 6 on the event step
-(949).
+the quiet step and 57 on the event step (run 021). The separator cases
+with three devices gained 3 cycles on the quiet step (232) and 8 on the
+event step (947), 2 of them from the compiler's injection-read rule.
 
 The remaining excess cannot be won in the event unit alone. With N = 24
 and B = 32 the output takes 14 cycles more than with three outputs, so the
