@@ -17,3 +17,5 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017_signoff_event_fix,whole sign-off (FAIL: record),37.7,0.0,9.6,0,0,15229
 018_signoff_pass,whole sign-off (PASS),37.7,0.0,9.6,0,0,15229
 019_control_timing,model (control costs of the RTL; bench equal),,,,,,
+020_hold_buffers,ECO (routed; scan order by clock gate),32.3,0.0,7.9,0,0,15069
+021_review_cases_signoff,whole sign-off (OPEN: three goals),38.0,0.0,8.5,0,0,15578
