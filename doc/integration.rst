@@ -18,24 +18,24 @@ supplies ``VDD`` and ``VSS``. It contains no clock generation, no pads and no
 power switch.
 
 The main figures of one engine are listed below. Every figure of this
-document names the run that produced it, so that it can be renewed after
-the next sign-off. Run 018 is the whole sign-off of the RTL of commit
-``48cc249``, and "hand-off of run 018" is ``make handoff check-handoff`` on
-that same routed database (section 8).
+document names the run that produced it. Run 021 is the whole sign-off of
+the final RTL on commit ``16710b4``, and "hand-off of run 021" is ``make
+handoff check-handoff`` on that same routed database (section 8).
 
 .. table:: Main figures
 
    ===============================  ===============================  ==================
    Figure                           Value                            Run
    ===============================  ===============================  ==================
-   Die (width x height)             214.974 x 143.37 um, 30,821 um2  018
-   Core                             210.654 x 139.05 um              018
-   Cells after synthesis            93,482                           018
-   SRAM macros                      7                                018
-   Core clock, setup slack          +37.7 ps at 960 MHz (func, SS)   018
-   Hold slack, every mode           +9.6 ps (FF)                     018
-   Power, workload at TT            59.8 mW (estimate)               018
-   Static IR drop, worst rail       1.78% (VDD, TT)                  018
+   Die (width x height)             217.836 x 145.26 um, 31,643 um2  021
+   Core                             213.516 x 140.94 um              021
+   Cells after synthesis            97,084                           021
+   Flops                            18,309                           021
+   SRAM macros                      7                                021
+   Core clock, setup slack          +38.0 ps at 960 MHz (func, SS)   021
+   Hold slack, every mode           +8.5 ps (FF)                     021
+   Power, workload at TT            59.4 mW (estimate)               021
+   Static IR drop, worst rail       2.23% (VSS, TT)                  021
    ===============================  ===============================  ==================
 
 Every figure on a path through an SRAM rests on the typical-only SRAM
@@ -47,7 +47,9 @@ views of the kit and is an estimate.
 2.1 Outline and layers
 ----------------------
 
-The outline was fixed at RTL freeze and is placed unrotated (R0), with the
+The outline was derived again from the synthesis of the final RTL at a
+starting utilization of 54%, which made the die 2.9 um wider and 1.9 um
+taller than the outline of run 018. It is placed unrotated (R0), with the
 origin at its southwest corner. The core is inset by 2.16 um on every side.
 Signals are routed on M1 to M7 inside the block. M8 and M9 carry only the
 power mesh, and the M9 straps are the block's supply pins. The abstract
@@ -58,32 +60,37 @@ the chip routes no wire across the block.
 ---------------
 
 Every signal pin lies on the die edge, on M4 on the west and east edges and
-on M5 on the south edge, as a 0.024 x 0.084 um shape. Within a group the
-pins stand 0.096 um apart, which is two routing tracks. The north edge has
+on M5 on the south edge, as a shape 0.024 um wide and 0.084 um deep.
+Within a group the pins stand 0.096 um apart, which is two routing tracks. The north edge has
 no pins, and the east edge has none within 25 um of the northeast corner.
 The groups are listed below, with their span along the edge measured from
 the southwest corner (y on the west and east edges, x on the south edge).
 
-.. table:: Pin groups (LEF of the hand-off of run 018)
+.. table:: Pin groups (LEF of the hand-off of run 021)
 
    =====================================  =====  =====  ============  ====
    Group                                  Edge   Layer  Span (um)     Pins
    =====================================  =====  =====  ============  ====
-   gate_tvalid, gate_tready               West   M4     8.0 to 9.0    2
-   gate_tdata                             West   M4     14.6 to 20.6  64
-   source_tlast, source_tready, tvalid    West   M4     44.4 to 46.6  3
-   source_tdata                           West   M4     51.5 to 57.6  64
-   solution_tuser                         East   M4     8.4 to 9.2    2
-   solution_tvalid, tready, tlast, tdata  East   M4     49.1 to 57.6  67
-   load_tuser[1], load_tuser[0]           South  M5     0.7, 67.3     2
-   load_tdata, tvalid, tlast, tready      South  M5     67.4 to 73.7  67
-   rst_n, scan_out, scan_in, scan_en      South  M5     100.6 to      66
-                                                        113.6
-   clk, ring_clk, ring_rst_n              South  M5     114.3 to      3
-                                                        114.5
-   ring_in_data, ring_out_data, valids    South  M5     146.5 to      66
-                                                        152.7
+   gate_tdata                             West   M4     5.6 to 11.7   64
+   gate_tready, gate_tvalid               West   M4     38.7 to 39.2  2
+   source_tvalid, tready, tlast           West   M4     50.1 to 51.9  3
+   source_tdata                           West   M4     89.2 to 95.3  64
+   solution_tuser                         East   M4     43.5 to 44.7  2
+   solution_tlast, tvalid, tready         East   M4     45.0 to 45.2  3
+   solution_tdata                         East   M4     89.2 to 95.3  64
+   load_tuser[1]                          South  M5     0.7           1
+   load_tuser[0]                          South  M5     63.7          1
+   load_tvalid, tready, tlast, tdata      South  M5     68.8 to 75.1  67
+   rst_n, scan_out, scan_in, scan_en      South  M5     101.9 to      66
+                                                        114.3
+   clk, ring_rst_n, ring_clk              South  M5     111.8 to      3
+                                                        115.8
+   ring_in_data, ring_out_data, valids    South  M5     142.7 to      66
+                                                        149.0
    =====================================  =====  =====  ============  ====
+
+The pins ``scan_en``, ``clk`` and ``ring_rst_n`` lie within the span of
+``scan_in``, at x = 106.9, 111.8 and 113.7 um.
 
 The reserved input ``load_tuser[1]`` is unread and stands apart at the
 southwest corner. The exact positions are those of the hand-off LEF, which
@@ -93,7 +100,7 @@ is the reference for the chip's floorplan.
 ------------------------
 
 ``VDD`` and ``VSS`` are each ten vertical M9 straps, 1.6 um wide, from
-y = 2.151 to 141.219 um. The straps of each net repeat every 21.6 um, with
+y = 2.151 to 143.109 um. The straps of each net repeat every 21.6 um, with
 the left edges of ``VSS`` at x = 5.36 + 21.6 k um and those of ``VDD`` at
 x = 8.56 + 21.6 k um (k = 0 to 9). The chip connects its grid to these
 straps along their length and at that pitch. Below M9 the block carries a
@@ -104,11 +111,15 @@ cell rails on M1 and M2.
 2.4 Northeast keep-out
 ----------------------
 
-The 20 x 20 um corner at x = 194.974 to 214.974 um and y = 123.37 to
-143.37 um is kept out for the chip's process and thermal monitor. The
+The 20 x 20 um corner at x = 197.836 to 217.836 um and y = 125.26 to
+145.26 um is kept out for the chip's process and thermal monitor. The
 block places no cell and no row there and has no signal or supply wire on
 M1 to M4 in it. Its M5 to M9 supply straps and some M5 to M7 signal wires
-cross the corner, as listed below.
+cross the corner, as listed below. The table was taken on the routed
+database of run 018 and not again. On the final DEF of run 021 the
+floorplan check finds no cell, row or supply wire in the corner and the
+placement and M1 to M4 blockages over it, and the abstract of run 021
+opens the implants and M1 to M4 there.
 
 .. table:: Shapes of the block in the keep-out (routed database of run 018)
 
@@ -142,15 +153,16 @@ uncertainties that the block was closed with are listed below.
    Clock     Func mode  Shift mode  Uncertainty  Insertion, mean
                                     setup/hold   SS / TT / FF
    ========  =========  ==========  ===========  =================
-   clk       1041.6 ps  10 ns       31 / 8 ps    237 / 175 / 141 ps
-   ring_clk  10 ns      10 ns       300 / 8 ps   89 / 65 / 52 ps
+   clk       1041.6 ps  10 ns       31 / 8 ps    249 / 182 / 146 ps
+   ring_clk  10 ns      10 ns       300 / 8 ps   75 / 55 / 43 ps
    ========  =========  ==========  ===========  =================
 
 The insertion is the mean arrival of the clock at the block's registers,
-from its pin, measured by sign-off 018. The skew at SS is 20.2 ps on
-``clk`` (run 018). Each engine's ``clk`` pin must be driven by the chip's
-tree so that the engine's registers and the chip registers that exchange
-data with it are clocked together. The port budgets of section 3.2 assume
+from its pin, measured by sign-off 021. At SS the clock skew of the block
+is 43.7 ps, and the port registers on ``clk`` lie within 28.9 ps of the
+mean arrival (run 021). Each engine's ``clk`` pin must be driven by the
+chip's tree so that the engine's registers and the chip registers that
+exchange data with it are clocked together. The port budgets of section 3.2 assume
 exactly that.
 
 3.2 Port timing
@@ -181,7 +193,7 @@ derives it.
 The Liberty views give the same interface from the block's pins. The table
 below sets the slow view against the functional SDC of the hand-off set. It
 is printed by ``scripts/port_table.py``, which ``make check-handoff`` runs,
-and was made with ``HANDOFF_ARRIVALS`` naming the report of sign-off 018,
+and was made with ``HANDOFF_ARRIVALS`` naming the report of sign-off 021,
 which gives the mean clock arrivals. The view's tables
 are read at a 20 ps transition and the SDC's 5 fF output load. An input's
 margin is the period less the setup uncertainty, the external delay, the
@@ -189,25 +201,25 @@ insertion and the view's setup time. An output's margin is the period less
 the uncertainty, the external delay and the view's clock-to-output time,
 plus the insertion.
 
-.. table:: Liberty SS view against the port budgets (hand-off of run 018)
+.. table:: Liberty SS view against the port budgets (hand-off of run 021)
 
    =========  =========  =====  ========  ========  ===============  =====  ======
    Interface  Direction  Ports  Clock     External  View arc         Value  Margin
    =========  =========  =====  ========  ========  ===============  =====  ======
-   gate       input      65     clk       470.0     setup            170.6  133.4
-   gate       output     1      clk       470.0     clock-to-output  448.8  328.4
-   source     input      66     clk       470.0     setup            128.6  175.5
-   source     output     1      clk       470.0     clock-to-output  393.4  383.7
-   solution   input      1      clk       520.0     setup            202.0  52.1
-   solution   output     68     clk       520.0     clock-to-output  549.2  177.9
-   load       input      67     clk       570.0     setup            113.9  90.2
-   load       output     1      clk       570.0     clock-to-output  477.4  199.7
-   ring       input      33     ring_clk  4000.0    setup            762.4  4848.7
-   ring       output     33     ring_clk  4000.0    clock-to-output  244.5  5544.3
-   scan       input      31     clk       520.0     setup            108.2  145.9
-   scan       input      1      ring_clk  4000.0    setup            42.1   5569.1
-   scan       output     31     clk       520.0     clock-to-output  562.5  164.6
-   scan       output     1      ring_clk  4000.0    clock-to-output  313.4  5475.4
+   gate       input      65     clk       470.0     setup            200.0  91.4
+   gate       output     1      clk       470.0     clock-to-output  450.2  339.6
+   source     input      66     clk       470.0     setup            206.1  85.3
+   source     output     1      clk       470.0     clock-to-output  453.2  336.6
+   solution   input      1      clk       520.0     setup            207.2  34.1
+   solution   output     68     clk       520.0     clock-to-output  582.6  157.2
+   load       input      67     clk       570.0     setup            144.9  46.5
+   load       output     1      clk       570.0     clock-to-output  444.2  245.6
+   ring       input      33     ring_clk  4000.0    setup            709.1  4915.4
+   ring       output     33     ring_clk  4000.0    clock-to-output  240.6  5534.9
+   scan       input      31     clk       520.0     setup            96.5   144.8
+   scan       input      1      ring_clk  4000.0    setup            62.7   5561.8
+   scan       output     31     clk       520.0     clock-to-output  571.1  168.8
+   scan       output     1      ring_clk  4000.0    clock-to-output  302.9  5472.6
    =========  =========  =====  ========  ========  ===============  =====  ======
 
 Times are in ps. Note that the views hold neither the clock uncertainty nor
@@ -279,10 +291,10 @@ them.
    tables, schedule, node table and        a step runs on what was loaded
    branch conductances before the first
    step, and again after every core reset
-   Leave a gap between the last node       The engine copies the node table after the
-   table beat and the next gate beat       load. The gap and its effect on the step's
-                                           cycle count are given in Logone-NSV Solver
-                                           Engine: Interface
+   Send no gate beat earlier than 60 clk   The engine copies the node table after the
+   cycles after the last node table beat   load. A shorter gap g is no error but makes
+                                           the step 60 - g cycles longer (Logone-NSV
+                                           Solver Engine: Interface, section 2.4)
    Schedule against the 11-cycle lane      The lane pipeline is fixed. An extra stage
    latency and the other distances of      would break every compiled program
    Logone-NSV Solver Engine: Programming
@@ -297,8 +309,11 @@ them.
    by the ring while a step runs           ``write_dropped``
    ======================================  ==============================================
 
-The longest steps measured on the bench within these limits are 235
-cycles for a quiet step and 955 for an event step (run 018).
+The longest steps measured on the bench within these limits are 232
+cycles for a quiet step (sep7) and 947 for an event step (sep8), both in
+run 021. With 32 devices and 32 outputs the same patterns take 260 and
+1,017 cycles (sep7_devices and sep8_devices, run 021), above both budgets
+(section 9).
 
 4.3 Register ring
 -----------------
@@ -344,22 +359,22 @@ run at 100 MHz. Chain 0 holds the ring domain and is clocked by
 chain mixes clocks. ``scan_in[k]`` and ``scan_out[k]`` are the ends of
 chain k. The chains are listed below.
 
-.. table:: Scan chains (``make scan-shift`` on the layout of runs 017 and 018)
+.. table:: Scan chains (``make scan-shift`` on the layout of run 021)
 
-   ========  ========  ==============  ===========================
+   ========  ========  ==============  ========================
    Chains    Clock     Length (flops)  scan_out against scan_in
-   ========  ========  ==============  ===========================
+   ========  ========  ==============  ========================
    0         ring_clk  143             Inverted
-   1 to 31   clk       582 or 583      Inverted on the 583 chains,
-                                       true on the 582 chains
-                                       (1, 8, 16 and 24)
-   ========  ========  ==============  ===========================
+   1 to 31   clk       586             True
+   ========  ========  ==============  ========================
+
+The 32 chains hold 18,309 flops, and the longest takes 586 shift cycles.
 
 The chip connects each pair to its test controller, or joins chains of the
 same clock in series. A chain must not join chain 0 to a core chain,
 because their clocks are asynchronous in functional mode. The scan shift
 check passes every chain of the placed netlist without delays, and the
-shift timing is signed off in the shift mode at SS and FF (run 018). The
+shift timing is signed off in the shift mode at SS and FF (run 021). The
 order of flops in each chain is kept in ``scan_chains.tsv`` of the layout
 build.
 
@@ -370,36 +385,37 @@ simulated, and no test patterns are delivered.
 ====================
 
 Power was measured at TT on the activity of the bench's workload run
-(``+test=workload``, 43.9 us). It is an estimate, because the SRAMs have
+(``+test=workload``, 42.8 us). It is an estimate, because the SRAMs have
 only a typical view and their power is what that view gives plus the
 specification's estimate added to each instance, and because the activity
 comes from a simulation without cell delays, which leaves glitch power out.
 The parts of the total are listed below.
 
-.. table:: Power of one engine (sign-off 018, TT, workload)
+.. table:: Power of one engine (sign-off 021, TT, workload)
 
    ========================  =========
    Part                      Power
    ========================  =========
-   Total                     59.8 mW
-   SRAM macros               34.7 mW
-   Sequential cells          15.6 mW
-   Clock network             7.0 mW
+   Total                     59.4 mW
+   SRAM macros               34.9 mW
+   Sequential cells          15.7 mW
+   Clock network             6.3 mW
    Combinational cells       2.5 mW
    Leakage (in the total)    1.0 mW
    ========================  =========
 
 The static IR drop was computed on the routed grid with every M9 strap
-held at the supply along its whole length, at the power above. It is 1.78%
-(12.4 mV) on ``VDD`` and 1.66% (11.6 mV) on ``VSS`` at 0.7 V, both at a
-lane bank (run 018). The limit is 2.5% a rail.
+held at the supply along its whole length, at the power above. It is 1.77%
+(12.4 mV) on ``VDD`` and 2.23% (15.6 mV) on ``VSS`` at 0.7 V, both at lane
+0's bank at (66.0, 91.7) um (run 021). The limit is 2.5% a rail.
 
 Because the drop of the chip's grid up to the M9 straps adds to the block's
 own, the chip's grid must keep the sum within the limit. With the figures
-above, the chip's share at each engine's straps is 0.72% (5.0 mV) on
-``VDD`` and 0.84% (5.9 mV) on ``VSS`` at the same workload, with eight
-engines drawing about 480 mW together. No power figure has been taken at
-the slow corner, where leakage is higher.
+above, the chip's share at each engine's straps is 0.73% (5.1 mV) on
+``VDD`` and 0.27% (1.9 mV) on ``VSS`` at the same workload, with eight
+engines drawing about 475 mW together. The ``VSS`` share is small, so the
+chip's ground grid over the engines needs care. No power figure has been
+taken at the slow corner, where leakage is higher.
 
 7. Views
 ========
@@ -407,7 +423,7 @@ the slow corner, where leakage is higher.
 The views below are written by ``make handoff`` from the final database of
 the layout, the one after the ECO stage, in one build, so they belong
 together. ``HANDOFF_DIR`` names the output folder (``build/handoff`` by
-default). The set described here is that of the layout of run 018.
+default). The set described here is that of the layout of run 021.
 
 .. table:: Hand-off views
 
@@ -444,18 +460,19 @@ The following caveats apply to the set as a whole.
   path exceptions given with ``-through`` or ``-to``, which can make them
   tighter than the block.
 - The parasitics and the timing models come from the layout tool's own
-  extraction, which gives 8 ps less setup slack at SS than sign-off's
-  (29.6 against 37.7 ps in the flat timing of section 8).
+  extraction, which gives 6.4 ps less setup slack at SS than sign-off's
+  (31.6 against 38.0 ps in the flat timing of section 8, run 021).
 - In the shift-mode SDC every clock gate is open through its test enable.
   An open-source timer then passes no clock edge through the kit's clock
   gate cell and leaves the registers behind the gates untimed (22,888
-  endpoints at SS). Sign-off times them.
+  endpoints at SS on the hand-off of run 018, not counted again on run
+  021). Sign-off times them.
 - LVS traced the GDS's metal and vias to every cell pin, with the SRAMs as
   black boxes taken at their LEF pins. The kit has no LVS deck, and no
   device was extracted.
 - DRC ran the flow's deck on 66 of the die's 330 windows of 10 um, as the
   sign-off command samples them, and found no marker beyond those that
-  stock blocks show (run 018).
+  stock blocks show (run 021).
 
 8. Hand-off check
 =================
@@ -464,31 +481,31 @@ The following caveats apply to the set as a whole.
 as a chip team would. It sets the two Liberty views against each other,
 links each of them at a top level of one instance with the abstract, times
 the netlist flat with each corner's SPEF and each mode's SDC, and prints the
-port table of section 3.2. Its results on the database of run 018 are
+port table of section 3.2. Its results on the database of run 021 are
 listed below.
 
-.. table:: Hand-off check (hand-off of run 018)
+.. table:: Hand-off check (hand-off of run 021)
 
    =================================  =============================  ===================
-   Check                              Result                         Sign-off 018
+   Check                              Result                         Sign-off 021
    =================================  =============================  ===================
    Liberty views, SS against FF       406 pins and 810 arcs each,    -
-                                      fast at most 0.68 of slow
-   Top level, SS view                 Setup +646.8, hold +48.1 ps    -
-   Top level, FF view                 Setup +823.3, hold +23.2 ps    -
-   Flat, func SS                      Setup +29.6, hold +23.3 ps     +37.7, +23.5 ps
-   Flat, func FF                      Setup +247.1, hold +9.9 ps     +249.2, +9.6 ps
-   Flat, shift SS                     Setup +781.3, hold +37.1 ps,   +785.5, +23.5 ps
-                                      22,888 endpoints untimed
-   Flat, shift FF                     Setup +919.1, hold +12.2 ps,   +919.9, +9.6 ps
-                                      22,791 endpoints untimed
+                                      fast at most 0.69 of slow
+   Top level, SS view                 Setup +640.2, hold +47.4 ps    -
+   Top level, FF view                 Setup +814.5, hold +22.3 ps    -
+   Flat, func SS                      Setup +31.6, hold +23.9 ps     +38.0, +23.8 ps
+   Flat, func FF                      Setup +238.6, hold +8.6 ps     +240.1, +8.5 ps
+   Flat, shift SS                     Setup +808.9, hold +31.8 ps    +810.7, +23.8 ps
+   Flat, shift FF                     Setup +931.0, hold +11.2 ps    +931.9, +8.5 ps
    Port table                         Every margin positive          -
    =================================  =============================  ===================
 
 The top-level slacks come from ideal port delays at the clock edges and are
 recorded only, since the chip sets its own budgets. The shift-mode hold
 slacks lie above sign-off's because the registers behind the clock gates
-are untimed there.
+are untimed there. The port table of the check itself takes the insertion
+from the view (263.6 ps on ``clk``), 14 ps above the sign-off mean, so its
+margins on ``clk`` lie 14 ps below those of section 3.2.
 
 To build the set from a copied database, put ``final.odb``, ``final.def``,
 ``final.v`` and ``final.gds`` into a layout folder and mark the database and
@@ -500,14 +517,29 @@ the GDS as up to date, so that make does not rebuild the layout::
 9. Known limits and open items
 ==============================
 
-The block meets every target of the specification at sign-off 018, with the
-limits below.
+Sign-off 021 passes every check that applies except the goals. Three goals
+of the specification remain open. They are listed first, followed by the
+other limits.
 
-- Both step budgets hold with 5 cycles to spare on the separator patterns.
-- The model's cycle count differs from the RTL's on two bench steps whose
-  gate beat comes while a node table just loaded is still being copied
-  (Logone-NSV Solver Engine: Testbench, section 7).
-- The cell count is about twice the planned 50,000.
+- The quiet step of sep7_devices (sep7 with 32 devices and 32 outputs)
+  takes 260 cycles against the budget of 240 (run 021). The 32 outputs
+  alone add 14 output beats to the 232 cycles of sep7, and every open diode
+  one scan cycle. Closing it needs shorter solve sections from the host
+  compiler.
+- The event step of sep8_devices takes 1,017 cycles against the budget of
+  960 (run 021). Without any open-diode cost it would still take about 975,
+  since two map updates of 32 devices, two device passes and 28 output beats
+  follow two eliminations.
+- The die is 31,643 um2 against 30,900 um2 (run 021). The outline was
+  derived again at 54% after the final RTL added 2.8% of cell area.
+- Within the pattern sizes of sep7 and sep8 the step budgets hold with 8
+  cycles (quiet, 232) and 13 cycles (event, 947) to spare (run 021).
+- A gate beat sooner than 60 cycles after the last node table beat
+  lengthens the step (section 4.2).
+- The cell count is about twice the planned 50,000 (97,084 after synthesis,
+  run 021).
+- The static IR drop on ``VSS`` is 2.23%, which leaves the chip 0.27% of
+  the limit at each engine (section 6).
 - Power, IR drop and every SRAM-path figure are estimates on the
   typical-only SRAM views.
 - The GDS holds the SRAMs as empty cells, and DRC and LVS treat them as
@@ -521,6 +553,4 @@ limits below.
   the mean clock arrival of their own extraction.
 - The port table of section 3.2 takes its margins before derating, and
   without a sign-off report it takes the insertion from the view, which
-  read 9 ps above the sign-off mean on ``clk`` at SS.
-- Every figure of this document will be renewed by the release sign-off
-  after the last RTL change.
+  read 14 ps above the sign-off mean on ``clk`` at SS (run 021).
