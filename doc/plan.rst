@@ -300,7 +300,7 @@ resets and scan ports on the south.
 Placement by unit
 -----------------
 
-The placement of run 018 is shown below with each unit in its own colour
+The placement of run 021 is shown below with each unit in its own colour
 and the macros outlined (``make picture-units``). Cells that synthesis left
 without a unit name are given the unit of the nearest named cell that they
 drive.
@@ -309,37 +309,40 @@ drive.
    :width: 800
    :alt: placed nsv, cells coloured by unit
 
-The lanes do not sit by their banks. Each lane's index table (640 flops) is
-placed in the south, beside the load port that writes it. Lane 0's
-multiply-add pipeline lies in the north between banks 0 and 2, and lane 1's
-in a column west of banks 0 and 1. Lane 2's pipeline runs along the south
-edge to the southeast corner, and the centre of its flops lies 77 um from
-its bank's read pins, while the working vector fills the east half around
-that bank. The pivot loop was measured on the routed block of run 018
-(``make clone-record``) with the sign-off parasitics at SS, as the distance
-from the bank's read pins to the reciprocal's divisor register and from the
-result register to its farthest load in each lane.
+The lanes do not sit by their banks. The three multiply-add pipelines share
+the north edge with the reciprocal, which lies between lanes 0 and 1. Lane
+0 fills the northwest corner above banks 0 and 1, and lane 1 the north
+centre with a column west of those banks. Lane 2 takes the northeast corner
+above bank 2 and a second strip along the west edge. The working vector
+fills the centre between the banks, and the event unit the southwest and
+the southeast. The centres of the lanes' flops lie 62, 90 and 49 um
+(Manhattan) from their banks' read pins. The pivot loop was measured on
+the routed block of run 021 (``make clone-record``) with the sign-off
+parasitics at SS, as the distance from the bank's read pins to the
+reciprocal's divisor register and from the result register to its farthest
+load in each lane.
 
-.. table:: Pivot loop wires, run 018
+.. table:: Pivot loop wires, run 021
 
    ====  ================  ============  ================  ============
    Lane  Bank to divisor   Setup slack   Result to lane    Setup slack
    ====  ================  ============  ================  ============
-   0     20 um             +543.7 ps     46 um             +621.4 ps
-   1     53 um             +388.7 ps     37 um             +638.8 ps
-   2     64 um             +391.2 ps     87 um             +581.6 ps
+   0     80 um             +380.8 ps     42 um             +650.9 ps
+   1     117 um            +428.1 ps     36 um             +618.2 ps
+   2     84 um             +357.0 ps     86 um             +567.8 ps
    ====  ================  ============  ================  ============
 
 The bank figures rest on the typical-only SRAM views and are estimates. With
-at least 388 ps to spare on every leg, the loop is set by the reciprocal's
+at least 357 ps to spare on every leg, the loop is set by the reciprocal's
 latency and the lane latency, not by its wires, so nothing is moved for it.
 The longest wires into a lane are its own bank read address from the entry
-register through the index table, 152 um with five buffers in lane 2 (+163.7
-ps) and +101.6 ps in lane 1, the worst broadcast slack of the clone record.
-If these wires need to shrink, placement regions should hold lane 2's
-pipeline in the northeast quadrant around its bank and each index table next
-to its lane's entry register. The load port writes the index tables only
-while a program is loaded, so their write wires can be long.
+register through the index table, 142 um with six buffers in lane 2
+(+120.3 ps, the worst broadcast slack of the clone record) and 80 um in
+lanes 0 and 1 (+132.7 and +160.9 ps). If these wires need to shrink,
+placement regions should hold each lane's pipeline around its bank and each
+index table next to its lane's entry register. The load port writes the
+index tables only while a program is loaded, so their write wires can be
+long.
 
 8. Power grid
 =============
