@@ -113,3 +113,33 @@ own extraction) is not known. Figures on SRAM paths rest on the typical-only
 SRAM views and are estimates. The shift-mode constraints were not timed on
 either layout, so the 269 um hop, where one gate's flops hand over to the
 next in a chain, was checked by the scan shift simulation alone.
+
+5 Run 021
+---------
+
+The release layout of run 021 (final RTL, whole sign-off on commit
+``16710b4``) keeps the chains ordered by clock gate. Its routed block was
+timed at FF with the sign-off parasitics (``make hold-record`` with
+``FLOW_DIR`` and ``PARASITICS_DIR`` on the run 021 build). It holds 1,609
+hold buffers on 18,309 flops, and only 6 scan hops cross a clock gate, one
+of them buffered. The breakdown is listed below.
+
+.. table:: Hold buffers of run 021 by endpoint class
+
+   =================  =======  ==================  =========
+   Endpoint class     Buffers  Endpoints buffered  Endpoints
+   =================  =======  ==================  =========
+   Scan input         215      204                 18,309
+   SRAM pin           747      288                 624
+   Port register      625      276                 377
+   Functional data    22       9                   17,924
+   All                1,609    781                 37,376
+   =================  =======  ==================  =========
+
+The scan class stays small, and the SRAM pins and port registers now take
+85% of the buffers. The solution store alone takes 462 and the two schedule
+macros 327, since their pins are clocked 53 to 92 ps after the registers
+that write them. On the ports, ``gate_tdata`` takes 321 and ``load_tdata``
+300. The worst hold slack is +8.5 ps at FF, on a scan input in lane 2's
+multiplier. The figures on SRAM pins rest on the typical-only SRAM views
+and are estimates.
