@@ -166,11 +166,12 @@ says    = "registers drive more than 24 loads"
 needs   = ["build/flow/10_detail_place.def"]
 release = true
 
-# Hand-off views
+# Hand-off views. Every view is marked old, since a view that make remade
+# from the database would replace the planted one.
 [[fault]]
 name    = "handoff_slow_as_fast"
 build   = "cp build/handoff/nsv_ss.lib build/handoff/nsv_ff.lib"
-command = "make -o build/handoff/nsv_ss.lib -o build/handoff/nsv_ff.lib -o build/handoff/nsv.lef -o build/handoff/nsv.v check-handoff"
+command = "make -o build/handoff/nsv.gds -o build/handoff/nsv.lef -o build/handoff/nsv.v -o build/handoff/nsv_ss.lib -o build/handoff/nsv_ss.spef -o build/handoff/nsv_ff.lib -o build/handoff/nsv_ff.spef -o build/handoff/nsv_func_ss.sdc -o build/handoff/nsv_func_ff.sdc -o build/handoff/nsv_shift_ss.sdc -o build/handoff/nsv_shift_ff.sdc check-handoff"
 says    = "HANDOFF VIEWS FAIL"
-needs   = ["build/handoff/nsv_ss.lib", "build/handoff/nsv_ff.lib", "build/handoff/nsv.lef", "build/handoff/nsv.v"]
+needs   = ["build/handoff/nsv.gds", "build/handoff/nsv.lef", "build/handoff/nsv.v", "build/handoff/nsv_ss.lib", "build/handoff/nsv_ss.spef", "build/handoff/nsv_ff.lib", "build/handoff/nsv_ff.spef", "build/handoff/nsv_func_ss.sdc", "build/handoff/nsv_func_ff.sdc", "build/handoff/nsv_shift_ss.sdc", "build/handoff/nsv_shift_ff.sdc"]
 release = true
