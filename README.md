@@ -43,7 +43,22 @@ are estimates.
 
 ## Release 1.0
 
-RELEASE_PLACEHOLDER
+Release 1.0 is the design of commit `16710b4`, laid out and checked in
+runs 021 and 022 (`runs/`). It is handed off from that routed build
+(`make handoff`: GDS, LEF, netlist, Liberty at SS and FF, SPEF at SS and FF,
+SDC of each mode and corner) with the clone record and the integration
+notes. The block is **not signed off**:
+
+- `make signoff` from a clean checkout (run 021) gives SIGNOFF OPEN. Every
+  check passes but the goals, whose three misses stand in
+  `signoff/pending`, and the project's own checks pass, 6 of 6.
+- `signoff run signoff/nsv.toml --release` (run 022, on commit `e5bcd9e`,
+  which adds only the recorded figures) gives SIGNOFF FAIL: the three open
+  goals, and one planted fault (the slow view given as the fast one) that
+  the copy of the project remade away. That fault entry is mended and was
+  caught in a faults-only run; the release run was not repeated.
+
+The repository keeps no tags.
 
 ## What is closed and what is open
 
