@@ -100,11 +100,14 @@ max = 960
 figure = "bench_max_lane_latency_cycles"
 max = 11
 
-# Outline, fixed at RTL freeze: 1.5:1 at 54% starting utilization
-# (214.97 x 143.37 um = 30,821 um2 from the frozen synthesis)
+# Outline, fixed at RTL freeze: 1.5:1 at 54% starting utilization.
+# First fixed at 214.97 x 143.37 um (30,821 um2). The event unit change of
+# the third review grew the netlist, and the outline derived again at 54%
+# from the synthesis of the new freeze, 217.836 x 145.260 um (31,643 um2),
+# is the one handed to the chip with release 1.0 and held from then on.
 [[goal]]
 figure = "die_area_um2"
-max = 30900
+max = 31650
 
 [routing]
 top_layer = "M7"
