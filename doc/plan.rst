@@ -338,11 +338,12 @@ latency and the lane latency, not by its wires, so nothing is moved for it.
 The longest wires into a lane are its own bank read address from the entry
 register through the index table, 142 um with six buffers in lane 2
 (+120.3 ps, the worst broadcast slack of the clone record) and 80 um in
-lanes 0 and 1 (+132.7 and +160.9 ps). If these wires need to shrink,
-placement regions should hold each lane's pipeline around its bank and each
-index table next to its lane's entry register. The load port writes the
-index tables only while a program is loaded, so their write wires can be
-long.
+lanes 0 and 1 (+132.7 and +160.9 ps). Regions that held each lane around
+its bank were tried on run 023 and not kept. The placer keeps every other
+cell out of a region, so the working vector, the reciprocal and the event
+unit lost their places, the wire grew by 45% and the block no longer
+routed. The load port writes the index tables only while a program is
+loaded, so their write wires can be long.
 
 8. Power grid
 =============
