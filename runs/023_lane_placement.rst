@@ -24,7 +24,7 @@ The wires to the banks do not set the lanes' slack. The worst path of every
 lane stays inside its multiply-add, from the addend alignment to the
 leading-zero count, for example::
 
-u_lane2.u_fma.align_addend[2]/QN -> u_lane2.u_fma.add1_leading[0]/D +50.2 ps
+    u_lane2.u_fma.align_addend[2]/QN  u_lane2.u_fma.add1_leading[0]/D  +50.2 ps
 
 Every path into or out of a bank has at least +221 ps at
 ``10_detail_place``. Counted by the units that each net joins, the nets
@@ -59,9 +59,9 @@ all other cells out of it, whether the region is inclusive or suggested, and
 a group without a region changes nothing. In run 023a the lanes' logic,
 which has no unit name, was therefore pushed out of the boxes and left the
 registers spread thin inside them. The legalizer also moves out of a box
-every cell that repair put there without a region. On a first version of run
-023b, without the step that adds these cells, the worst slack fell from
-+43.0 ps after repair to -195.8 ps at legal placement. A short probe that
+every cell that repair put there without a region. On an earlier version of
+run 023b, without that step and without the rule for shared cells, the worst
+slack fell from +43.0 ps after repair to -195.8 ps at legal placement. A short probe that
 weighted the bank nets and the entry address nets by 4 and by 16 in global
 placement alone added 7% and 14% of wire, and took lane 0's entry address to
 192 um at weight 4, so it was not carried on.
@@ -133,8 +133,8 @@ figures are listed below.
    ==============================  ===========================  ===========================
    Setup and hold WNS after tree   +18.9 ps, +9.9 ps            +18.3 ps, +9.9 ps
    Slew violations after tree      0                            1
-   First global route              54 gcell edges over by 56    stops with congestion
-                                   tracks, all with free tracks
+   First global route              54 gcell edges over, by 56   stops with congestion
+                                   tracks, with free tracks
    Die area over capacity          not reported                 27%, up to 204%
    Gcell edges short of tracks     not reported                 3,549
    Setup WNS after route repair    +28.3 ps                     not reached
@@ -162,7 +162,6 @@ unit as well, or banks that stand where the lanes already lie.
 
 Run 023c and run 023a were not taken through the clock tree or routing.
 Each trial was placed once, with seed 1, so the spread between draws of the
-placer was not measured. The trial scripts and the
-timing session that measured the lanes are not part of the flow. The bank
-figures rest on the typical-only SRAM views and are estimates, and no
-trial was signed off.
+placer was not measured. The trial scripts and the timing session that
+measured the lanes are not part of the flow. The bank figures rest on the
+typical-only SRAM views and are estimates, and no trial was signed off.
