@@ -19,5 +19,5 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 019_control_timing,model (control costs of the RTL; bench equal),,,,,,
 020_hold_buffers,ECO (routed; scan order by clock gate),32.3,0.0,7.9,0,0,15069
 021_review_cases_signoff,whole sign-off (OPEN: three goals),38.0,0.0,8.5,0,0,15578
-022_release,release sign-off (FAIL: goals open, one fault not planted),38.0,0.0,8.5,0,0,15578
+022_release,"release sign-off (FAIL: goals open, one fault not planted)",38.0,0.0,8.5,0,0,15578
 023_lane_placement,clock tree (global route FAIL: congestion; regions not kept),18.3,0.0,9.9,,,18708
