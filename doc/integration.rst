@@ -325,14 +325,14 @@ a flit goes round eight engines in eight cycles plus the chip's own
 registers.
 
 After a ring reset every node is unaddressed. The host then sends one
-enumerate packet with ``node`` = 0. Each node takes the ``node`` field as
-its address and passes the packet on with the field increased by one, so
-the engines are numbered 0 to 7 in ring order and the packet returns with
-8, which confirms the count. An addressed node passes later enumerate
-packets unchanged and does not count them, so an engine whose ring domain
-was reset alone would take a number that another engine already holds. The
-chip therefore drives ``ring_rst_n`` of the eight engines from one reset
-and enumerates the ring after it.
+enumerate packet with ``node`` = 0. Every node passes the packet on with the
+field increased by one, and an unaddressed node takes the field as its
+address, so the engines are numbered 0 to 7 in ring order and the packet
+returns with 8, which confirms the count. An engine whose ring domain is
+reset alone is unaddressed until the host's next enumerate packet, which
+gives it its ring position again and changes no other address. The chip
+may therefore reset the ring domains together or one at a time, and the
+host enumerates the ring after every ring reset.
 
 A read or write packet is answered by the node whose address it carries.
 The answers that the host must expect besides DONE, ACCEPTED and PENDING

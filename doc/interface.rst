@@ -230,10 +230,12 @@ flit to ``ring_out`` one cycle later, changed only as described here.
    9:0      -          Zero
    =======  =========  ===================================================
 
-An unaddressed node takes the ``node`` field of an enumerate packet as its
-address and passes the packet on with ``node`` increased by one. An
-addressed node passes enumerate packets unchanged. After a ring reset the
-node is unaddressed. A read or write packet whose ``node`` equals the
+Every node passes an enumerate packet on with ``node`` increased by one,
+modulo 64. An unaddressed node also takes the field, as it arrives, as its
+address. An addressed node keeps the address it has. After a ring reset the
+node is unaddressed. An enumerate packet sent with ``node`` = 0 therefore
+returns with the number of nodes in the ring, and gives each unaddressed
+node its position in ring order (0 for the first node after the host). A read or write packet whose ``node`` equals the
 node's address is answered in place: the node writes the status field and,
 for a completed read, the data flit.
 
@@ -304,4 +306,11 @@ the synchronized reset has ended.
 
 A ring reset alone leaves the core running. The node becomes unaddressed,
 ``ring_out_valid`` is low during the reset, and any open handshake is
-closed on the core side when it sees the request fall.
+closed on the core side when it sees the request fall. Flits that reach the
+node during the reset are lost, so a packet that was in the ring then must
+be sent again. An unaddressed node answers no read or write, so the host
+must send one enumerate packet with ``node`` = 0 after a ring reset alone,
+before its next access to the node. The packet gives the node its position
+in ring order again, changes no other address, and returns with the number
+of nodes. An access to the node can follow in the first ``ring_clk`` cycle
+after the enumerate packet has passed the node.

@@ -161,7 +161,7 @@ module nsv_ring (
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= ring_in_data;
-    if (header_flit & (flit_kind == KIND_ENUMERATE) & ~addressed) begin
+    if (header_flit & (flit_kind == KIND_ENUMERATE)) begin
       ring_out_data[27:22] <= flit_node + 6'd1;
     end
     if (read_access | write_access) begin
