@@ -1295,13 +1295,14 @@ module nsv_tb;
   task automatic ring_enumerate_now(input logic [5:0] node);
     logic [3:0] answer;
     ring_single_now(RING_ENUMERATE, node, 8'd0, 32'(draw(RANDOM_TEST, 1 << 30)), "enumerate", answer);
+    if (burst_back[0][27:22] !== node + 6'd1)
+      fail($sformatf("enumerate from %0d: node field came back as %0d, expected %0d", node, burst_back[0][27:22],
+                     node + 6'd1));
+    expect_answer(answer, ANSWER_NONE, "enumerate");
     if (!ring_addressed) begin
-      if (burst_back[0][27:22] !== node + 6'd1)
-        fail($sformatf("enumerate: unaddressed node passed node field %0d, expected %0d", burst_back[0][27:22], node + 6'd1));
       ring_addressed = 1'b1;
       ring_address   = node;
-    end else
-      expect_unchanged(0, "enumerate of an addressed node");
+    end
     expect_unchanged_data(0, "enumerate");
   endtask
 
@@ -1568,6 +1569,8 @@ module nsv_tb;
     expect_unchanged(0, "read before enumeration");
     ring_enumerate(node);
     ring_enumerate(6'd50);
+    ring_single(RING_READ, 6'd50, REGISTER_STATUS, 32'h0050_0050, "read after a second enumeration", answer);
+    expect_unchanged(0, "read after a second enumeration");
     ring_single(RING_READ, node + 6'd1, REGISTER_STATUS, 32'h0bad_f00d, "read of the next node", answer);
     expect_unchanged(0, "read of the next node");
     ring_single(4'd7, node, REGISTER_STATUS, 32'h0055_aa00, "packet of an unknown kind", answer);

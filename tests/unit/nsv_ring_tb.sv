@@ -226,7 +226,9 @@ module nsv_ring_tb;
     check("enumerate node out", 32'(header[27:22]), 32'd6);
     check("enumerate data", data, 32'h1234_5678);
     ring_access(ENUMERATE, 6'd9, 8'd0, 32'h0, header, data);
-    check("second enumerate passes", 32'(header[27:22]), 32'd9);
+    check("second enumerate counts", 32'(header[27:22]), 32'd10);
+    ring_access(READ, 6'd9, 8'd16, 32'h0, header, data);
+    check("address kept after a second enumerate", 32'(header[13:10]), 32'(NONE));
 
     // Other nodes and kinds pass unanswered
     ring_access(READ, 6'd7, 8'd16, 32'h5555_aaaa, header, data);
