@@ -18,6 +18,8 @@ module nsv_tb;
   localparam int     RING_RESET_MIN   = 4;
   localparam int     CORE_GRACE       = 4;
   localparam int     RING_GRACE       = 3;
+  localparam int     RING_NODES       = 8;
+  localparam int     BURST_PACKETS    = 16;
   localparam int     TABLE_GAP        = 60;
   localparam int     GATE_LEAD        = 2;
   localparam int     ERROR_PRINTS     = 40;
@@ -98,6 +100,8 @@ module nsv_tb;
   wire         load_tready;
   logic        ring_in_valid   = 1'b0;
   logic [31:0] ring_in_data    = '0;
+  wire         dut_ring_in_valid;
+  wire  [31:0] dut_ring_in_data;
   wire         ring_out_valid;
   wire  [31:0] ring_out_data;
   logic        scan_en         = 1'b0;
@@ -126,14 +130,60 @@ module nsv_tb;
     .load_tlast      (load_tlast),
     .load_tuser      (load_tuser),
     .load_tready     (load_tready),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (dut_ring_in_valid),
+    .ring_in_data    (dut_ring_in_data),
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  // ===========================================================================
+  // Ring of eight nodes
+  // ===========================================================================
+
+  // The reset_ring run places dut at dut_position among seven behavioural
+  // nodes. Every other run, and reset_ring outside that part, has dut alone.
+  bit          long_ring     = 1'b0;
+  int          dut_position  = 0;
+  int          ring_hops     = 1;
+  logic        others_rst_n  = 1'b0;
+  wire         link_valid    [RING_NODES + 1];
+  wire  [31:0] link_data     [RING_NODES + 1];
+  wire         model_valid   [RING_NODES - 1];
+  wire  [31:0] model_data    [RING_NODES - 1];
+  wire         model_clash   [RING_NODES - 1];
+  wire         ring_back_valid;
+  wire  [31:0] ring_back_data;
+
+  assign link_valid[0]     = long_ring & ring_in_valid;
+  assign link_data[0]      = ring_in_data;
+  assign dut_ring_in_valid = long_ring ? link_valid[dut_position] : ring_in_valid;
+  assign dut_ring_in_data  = long_ring ? link_data[dut_position] : ring_in_data;
+  assign ring_back_valid   = long_ring ? link_valid[RING_NODES] : ring_out_valid;
+  assign ring_back_data    = long_ring ? link_data[RING_NODES] : ring_out_data;
+
+  for (genvar node = 0; node < RING_NODES - 1; node++) begin : other_node
+    ring_node_model #(.IDENTITY(node)) model (
+      .ring_clk   (ring_clk),
+      .ring_rst_n (others_rst_n),
+      .in_valid   (link_valid[node < dut_position ? node : node + 1]),
+      .in_data    (link_data[node < dut_position ? node : node + 1]),
+      .out_valid  (model_valid[node]),
+      .out_data   (model_data[node]),
+      .clash      (model_clash[node])
+    );
+  end
+
+  for (genvar position = 0; position < RING_NODES; position++) begin : ring_position
+    localparam int BEFORE = position;
+    localparam int AFTER  = (position > 0) ? position - 1 : 0;
+    assign link_valid[position + 1] = (position == dut_position) ? long_ring & ring_out_valid
+                                    : model_valid[position < dut_position ? BEFORE : AFTER];
+    assign link_data[position + 1]  = (position == dut_position) ? ring_out_data
+                                    : model_data[position < dut_position ? BEFORE : AFTER];
+  end
 
   // ===========================================================================
   // Run settings
@@ -465,22 +515,24 @@ module nsv_tb;
 
   flit_t       ring_queue [$];
   int          ring_results     = 0;
-  int          driven_early     = -1;
-  int          driven_late      = -1;
   longint      ring_cycle       = 0;
   int          ring_low_edges   = 0;
   int          ring_high_edges  = 0;
-  logic        ring_sent_valid  = 1'b0;
-  bit          ring_sent_exempt = 1'b0;
   bit          presented_exempt = 1'b0;
+  int          presented_slot   = -1;
   bit          ring_addressed   = 1'b0;
   logic [5:0]  ring_address     = '0;
   longint      ring_next_free   = 0;
   int          ring_held        = -1;
-  logic [31:0] burst_flit  [8];
-  logic [31:0] burst_back  [8];
-  logic        burst_seen  [8];
-  longint      burst_cycle [4];
+  logic [31:0] burst_flit  [2 * BURST_PACKETS];
+  logic [31:0] burst_back  [2 * BURST_PACKETS];
+  logic        burst_seen  [2 * BURST_PACKETS];
+  longint      burst_cycle [BURST_PACKETS];
+
+  // flits presented in the last RING_NODES ring cycles, newest first
+  logic        sent_valid  [RING_NODES] = '{default: 1'b0};
+  bit          sent_exempt [RING_NODES] = '{default: 1'b0};
+  int          sent_slot   [RING_NODES] = '{default: -1};
 
   // ===========================================================================
   // Figures
@@ -1152,7 +1204,8 @@ module nsv_tb;
 
   task automatic ring_reset_release();
     clear_of_edges();
-    ring_rst_n = 1'b1;
+    ring_rst_n   = 1'b1;
+    others_rst_n = 1'b1;
   endtask
 
   task automatic bring_up();
@@ -1171,21 +1224,21 @@ module nsv_tb;
   // ===========================================================================
 
   // Ring driver and monitor. Flits go out in queue order, a header no
-  // earlier than its not_before cycle, and the flit that comes back one ring
-  // cycle after each is kept in its slot.
+  // earlier than its not_before cycle, and the flit that comes back
+  // ring_hops ring cycles after each is kept in its slot.
   always @(posedge ring_clk) begin
     flit_t flit;
+    int    oldest;
 
-    // output of the flit driven two edges ago
-    if (driven_early >= 0) begin
-      burst_back[driven_early] = ring_out_data;
-      burst_seen[driven_early] = ring_out_valid;
+    oldest = ring_hops - 1;
+    if (sent_slot[oldest] >= 0) begin
+      burst_back[sent_slot[oldest]] = ring_back_data;
+      burst_seen[sent_slot[oldest]] = ring_back_valid;
       ring_results++;
     end
-    driven_early = driven_late;
-    driven_late  = -1;
 
-    // reset and pass-through
+    // reset and pass-through; a ring of eight is checked at the host once
+    // every flit in it has passed dut out of reset
     if (!ring_rst_n) begin
       ring_high_edges = 0;
       ring_low_edges++;
@@ -1193,22 +1246,34 @@ module nsv_tb;
     end else begin
       ring_low_edges = 0;
       ring_high_edges++;
-      if (ring_high_edges > 1 && !ring_sent_exempt && ring_out_valid !== ring_sent_valid) begin
-        if (ring_sent_valid) fail("ring flit missing one ring cycle after its input");
-        else fail("ring flit appeared with no input one ring cycle before");
+      if (ring_high_edges > (long_ring ? ring_hops + RING_GRACE : 1) && (!long_ring || others_rst_n) &&
+          !sent_exempt[oldest] && ring_back_valid !== sent_valid[oldest]) begin
+        if (sent_valid[oldest]) fail($sformatf("ring flit missing %0d ring cycles after its input", ring_hops));
+        else fail($sformatf("ring flit appeared with no input %0d ring cycles before", ring_hops));
       end
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) fail("ring flit holds unknown bits");
     end
-    ring_sent_valid  = ring_in_valid;
-    ring_sent_exempt = presented_exempt;
+    for (int i = 0; i < RING_NODES - 1; i++)
+      if (model_clash[i] === 1'b1) fail($sformatf("ring node model %0d answered a packet that another node answered", i));
+    for (int i = RING_NODES - 1; i > 0; i--) begin
+      sent_valid[i]  = sent_valid[i - 1];
+      sent_exempt[i] = sent_exempt[i - 1];
+      sent_slot[i]   = sent_slot[i - 1];
+    end
+    sent_valid[0]    = ring_in_valid;
+    sent_exempt[0]   = presented_exempt;
+    sent_slot[0]     = presented_slot;
     presented_exempt = 1'b0;
+    presented_slot   = -1;
 
-    // next flit
-    if (ring_rst_n && ring_queue.size() != 0 && (!ring_queue[0].header || ring_cycle + 1 >= ring_queue[0].not_before)) begin
+    // next flit; the host of a ring of eight keeps sending while dut alone
+    // is in reset
+    if ((ring_rst_n || (long_ring && others_rst_n)) && ring_queue.size() != 0 &&
+        (!ring_queue[0].header || ring_cycle + 1 >= ring_queue[0].not_before)) begin
       flit = ring_queue.pop_front();
       ring_in_valid <= 1'b1;
       ring_in_data  <= flit.data;
-      driven_late = int'(flit.slot);
+      presented_slot   = int'(flit.slot);
       presented_exempt = flit.exempt;
       if (flit.header) burst_cycle[flit.slot / 2] = ring_cycle + 1;
     end else begin
@@ -1251,7 +1316,7 @@ module nsv_tb;
     end
     activity = "waiting for ring packets";
     while (ring_results < 2 * packets) @(negedge ring_clk);
-    spend(longint'(2 * packets + 4) * 10);
+    spend(longint'(2 * packets + 4 + ring_hops) * 10);
   endtask
 
   // Checks packet p of the last burst for the fields that the node never
@@ -1295,13 +1360,13 @@ module nsv_tb;
   task automatic ring_enumerate_now(input logic [5:0] node);
     logic [3:0] answer;
     ring_single_now(RING_ENUMERATE, node, 8'd0, 32'(draw(RANDOM_TEST, 1 << 30)), "enumerate", answer);
-    if (burst_back[0][27:22] !== node + 6'd1)
+    if (burst_back[0][27:22] !== node + 6'(ring_hops))
       fail($sformatf("enumerate from %0d: node field came back as %0d, expected %0d", node, burst_back[0][27:22],
-                     node + 6'd1));
+                     node + 6'(ring_hops)));
     expect_answer(answer, ANSWER_NONE, "enumerate");
     if (!ring_addressed) begin
       ring_addressed = 1'b1;
-      ring_address   = node;
+      ring_address   = node + 6'(long_ring ? dut_position : 0);
     end
     expect_unchanged_data(0, "enumerate");
   endtask
@@ -1908,16 +1973,187 @@ module nsv_tb;
     check_first_packet(old_address, what);
   endtask
 
+  // ===========================================================================
+  // Ring of eight nodes
+  // ===========================================================================
+
+  logic [31:0] model_register [RING_NODES - 1];
+
+  function automatic int model_at(input int position);
+    return (position < dut_position) ? position : position - 1;
+  endfunction
+
+  function automatic logic [31:0] model_reset_value(input int model, input int index);
+    return {16'h0d0e, 4'(model), 4'd0, 8'(index)};
+  endfunction
+
+  task automatic wait_ring_idle();
+    while (ring_queue.size() != 0) @(negedge ring_clk);
+    ring_wait(RING_NODES + 2);
+  endtask
+
+  task automatic use_ring_of_eight(input bit on);
+    wait_ring_idle();
+    long_ring = on;
+    ring_hops = on ? RING_NODES : 1;
+    ring_wait(2);
+  endtask
+
+  // Enumeration from node 0, then a read of dut in the first ring cycle
+  // after the enumerate packet has passed it.
+  task automatic enumerate_eight(input string what);
+    burst_flit[0] = ring_header(RING_ENUMERATE, 6'd0, 8'd0);
+    burst_flit[1] = 32'(draw(RANDOM_TEST, 1 << 30));
+    burst_flit[2] = ring_header(RING_READ, 6'(dut_position), REGISTER_NODES);
+    burst_flit[3] = 32'(draw(RANDOM_TEST, 1 << 30));
+    ring_next_free = 0;
+    ring_burst(2);
+    expect_answer(burst_answer(0, {what, ", enumerate"}), ANSWER_NONE, {what, ", enumerate"});
+    if (burst_back[0][27:22] !== 6'(RING_NODES))
+      fail($sformatf("%s: enumerate from 0 returned the count %0d, expected %0d", what, burst_back[0][27:22], RING_NODES));
+    expect_unchanged_data(0, {what, ", enumerate"});
+    expect_answer(burst_answer(1, {what, ", read right behind the enumerate"}), ANSWER_PENDING,
+                  {what, ", read of dut right behind the enumerate"});
+    expect_unchanged_data(1, {what, ", read right behind the enumerate"});
+    ring_addressed = 1'b1;
+    ring_address   = 6'(dut_position);
+    ring_held      = int'(REGISTER_NODES);
+    ring_next_free = burst_cycle[1] + longint'(HANDSHAKE_CYCLES);
+  endtask
+
+  // One read of every ring address: register 1 of each model, and the NODES
+  // value that dut holds.
+  task automatic check_eight_addresses(input string what);
+    for (int position = 0; position < RING_NODES; position++) begin
+      burst_flit[2 * position]     = ring_header(RING_READ, 6'(position),
+                                                 position == dut_position ? REGISTER_NODES : 8'd1);
+      burst_flit[2 * position + 1] = 32'(draw(RANDOM_TEST, 1 << 30));
+    end
+    ring_burst(RING_NODES);
+    for (int position = 0; position < RING_NODES; position++) begin
+      string       where;
+      logic [31:0] expected;
+      where    = $sformatf("%s, read of address %0d", what, position);
+      expected = (position == dut_position) ? model_config[0] : model_register[model_at(position)];
+      expect_answer(burst_answer(position, where), ANSWER_DONE, where);
+      if (burst_seen[2 * position + 1] === 1'b1 && burst_back[2 * position + 1] !== expected)
+        fail($sformatf("%s: data %h, expected %h from the node at position %0d", where, burst_back[2 * position + 1],
+                       expected, position));
+    end
+    ring_held = -1;
+  endtask
+
+  // A count on a ring whose nodes are all addressed, with a write to each
+  // model behind it.
+  task automatic write_eight(input string what);
+    burst_flit[0] = ring_header(RING_ENUMERATE, 6'd0, 8'd0);
+    burst_flit[1] = 32'(draw(RANDOM_TEST, 1 << 30));
+    for (int model = 0; model < RING_NODES - 1; model++) begin
+      int position;
+      position = (model < dut_position) ? model : model + 1;
+      model_register[model]      = 32'h5eed_0000 | 32'(draw(RANDOM_TEST, 1 << 16));
+      burst_flit[2 * model + 2] = ring_header(RING_WRITE, 6'(position), 8'd1);
+      burst_flit[2 * model + 3] = model_register[model];
+    end
+    ring_burst(RING_NODES);
+    expect_answer(burst_answer(0, {what, ", enumerate"}), ANSWER_NONE, {what, ", enumerate"});
+    if (burst_back[0][27:22] !== 6'(RING_NODES))
+      fail($sformatf("%s: enumerate from 0 returned the count %0d, expected %0d", what, burst_back[0][27:22], RING_NODES));
+    for (int packet = 1; packet < RING_NODES; packet++) begin
+      expect_answer(burst_answer(packet, {what, ", write"}), ANSWER_ACCEPTED, {what, ", write"});
+      expect_unchanged_data(packet, {what, ", write"});
+    end
+  endtask
+
+  task automatic reset_all_eight();
+    wait_ring_idle();
+    random_phase();
+    ring_reset_assert();
+    others_rst_n = 1'b0;
+    #(real'(RING_RESET_MIN) * ring_period);
+    ring_reset_release();
+    for (int model = 0; model < RING_NODES - 1; model++) model_register[model] = model_reset_value(model, 1);
+    ring_wait(RING_GRACE);
+  endtask
+
+  task automatic ring_of_eight_first();
+    use_ring_of_eight(1'b1);
+    for (int model = 0; model < RING_NODES - 1; model++) model_register[model] = model_reset_value(model, 1);
+    $display("NOTE ring of %0d nodes, dut at position %0d", RING_NODES, dut_position);
+    enumerate_eight("first enumeration of the ring of eight");
+    check_eight_addresses("ring of eight after the first enumeration");
+    write_eight("ring of eight, every node addressed");
+  endtask
+
+  // Ring reset of dut alone while a read is open at dut, the core is in a
+  // step and the reads of the other nodes are in flight, then the host's
+  // enumeration, every address, and all eight reset together.
+  task automatic ring_of_eight_resets();
+    int offset;
+    int lost;
+    activity = "waiting for a step before the ring reset of dut alone";
+    while (!step_open) @(negedge clk);
+    burst_flit[0] = ring_header(RING_READ, 6'(dut_position), REGISTER_STEP_COUNT);
+    burst_flit[1] = 32'(draw(RANDOM_TEST, 1 << 30));
+    for (int model = 0; model < RING_NODES - 1; model++) begin
+      burst_flit[2 * model + 2] = ring_header(RING_READ, 6'((model < dut_position) ? model : model + 1), 8'd1);
+      burst_flit[2 * model + 3] = 32'(draw(RANDOM_TEST, 1 << 30));
+    end
+    offset = draw(RANDOM_TEST, 3);
+    fork
+      ring_burst(RING_NODES);
+      begin
+        activity = "waiting for the first flit before the ring reset of dut alone";
+        while (presented_slot != 0) @(negedge ring_clk);
+        repeat (dut_position + 3 + offset) @(posedge ring_clk);
+        random_phase();
+        while (!step_open) @(negedge clk);
+        clear_of_edges();
+        ring_reset_assert();
+        #(real'(RING_RESET_MIN) * ring_period);
+        ring_reset_release();
+      end
+    join
+    expect_answer(burst_answer(0, "read open at the ring reset of dut alone"), ANSWER_PENDING,
+                  "read open at the ring reset of dut alone");
+    lost = 0;
+    for (int packet = 1; packet < RING_NODES; packet++) begin
+      if (burst_seen[2 * packet] !== 1'b1 || burst_seen[2 * packet + 1] !== 1'b1) lost++;
+      else begin
+        int model;
+        model = packet - 1;
+        expect_answer(burst_answer(packet, "read in flight at the ring reset"), ANSWER_DONE,
+                      "read in flight at the ring reset");
+        if (burst_back[2 * packet + 1] !== model_register[model])
+          fail($sformatf("read in flight at the ring reset: model %0d gave %h, expected %h", model,
+                         burst_back[2 * packet + 1], model_register[model]));
+      end
+    end
+    if (lost == 0) fail("the ring reset of dut alone met no flit in flight");
+    $display("NOTE ring reset of dut alone: %0d of %0d reads in flight lost", lost, RING_NODES - 1);
+
+    ring_wait(RING_GRACE);
+    enumerate_eight("ring reset of dut alone");
+    check_eight_addresses("ring reset of dut alone");
+
+    reset_all_eight();
+    enumerate_eight("ring reset of all eight");
+    check_eight_addresses("ring reset of all eight");
+    use_ring_of_eight(1'b0);
+  endtask
+
   task automatic test_reset_ring();
     logic [31:0] value;
     logic [3:0]  answer;
     read_case(case_list[0]);
     case_errors = 0;
-    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    dut_position = 1 + draw(RANDOM_TEST, RING_NODES - 1);
+    ring_of_eight_first();
     replay(0, 1, LOAD_PLAIN);
     fork
       replay(1, step_total, LOAD_EARLY);
       begin
+        ring_of_eight_resets();
         ring_read(REGISTER_STEP_COUNT, value);
 
         // mid-traffic reset inside a write handshake
@@ -2052,6 +2288,86 @@ module nsv_tb;
     endcase
     ring_wait(4);
     finish_run();
+  end
+
+endmodule
+
+// =============================================================================
+// Behavioural ring node
+// =============================================================================
+
+module ring_node_model #(
+  parameter int IDENTITY = 0
+) (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        in_valid,
+  input  logic [31:0] in_data,
+  output logic        out_valid,
+  output logic [31:0] out_data,
+  output logic        clash
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic        addressed;
+  logic [5:0]  address;
+  logic        data_next;
+  logic        answer_read;
+  logic        answer_write;
+  logic [7:0]  register_address;
+  logic [31:0] registers [4];
+
+  function automatic logic [31:0] reset_value(input int index);
+    return {16'h0d0e, 4'(IDENTITY), 4'd0, 8'(index)};
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic [3:0] kind;
+    logic [5:0] node;
+    kind  = in_data[31:28];
+    node  = in_data[27:22];
+    clash <= 1'b0;
+    if (!ring_rst_n) begin
+      out_valid    <= 1'b0;
+      out_data     <= '0;
+      addressed    <= 1'b0;
+      address      <= '0;
+      data_next    <= 1'b0;
+      answer_read  <= 1'b0;
+      answer_write <= 1'b0;
+      for (int i = 0; i < 4; i++) registers[i] <= reset_value(i);
+    end else begin
+      out_valid    <= in_valid;
+      out_data     <= in_data;
+      answer_read  <= 1'b0;
+      answer_write <= 1'b0;
+      data_next    <= in_valid && !data_next;
+
+      // header
+      if (in_valid && !data_next) begin
+        if (kind == 4'd1) begin
+          out_data[27:22] <= node + 6'd1;
+          if (!addressed) begin
+            addressed <= 1'b1;
+            address   <= node;
+          end
+        end else if ((kind == 4'd2 || kind == 4'd3) && addressed && node == address) begin
+          if (in_data[13:10] != 4'd0) clash <= 1'b1;
+          out_data[13:10]  <= (kind == 4'd2) ? 4'd1 : 4'd2;
+          answer_read      <= (kind == 4'd2);
+          answer_write     <= (kind == 4'd3);
+          register_address <= in_data[21:14];
+        end
+      end
+
+      // data flit of an answered packet
+      if (in_valid && data_next) begin
+        if (answer_read) out_data <= (register_address < 8'd4) ? registers[register_address[1:0]] : '0;
+        if (answer_write && register_address < 8'd4) registers[register_address[1:0]] <= in_data;
+      end
+    end
   end
 
 endmodule
