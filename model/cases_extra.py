@@ -64,6 +64,43 @@ def case_wide(runner_class, compiled, corrupt=False):
     return runner.finish()
 
 
+# ---- Floating pairs -----------------------------------------------------------
+
+# Every even node from 2 to 22 leads a pair that only its switch grounds.
+# A pair is grounded in one update and floats in a later one, so each of
+# these nodes becomes the lowest node of a floating group after an update in
+# which node 0 led its group.
+def islands(steps=24, seed=29):
+    circuit = Circuit("islands", 24)
+    circuit.resistor(0, GROUND, 2.0)
+    circuit.resistor(0, 1, 1.5)
+    circuit.resistor(1, GROUND, 3.0)
+    circuit.current_source(0, GROUND, lambda step: math.sin(step / 2.0))
+    circuit.current_source(1, GROUND, lambda step: 0.5 - 0.05 * step)
+    leaders = list(range(2, 24, 2))
+    for leader in leaders:
+        circuit.resistor(leader, leader + 1, 1.0 + 0.25 * (leader % 5))
+        circuit.current_source(leader, GROUND, lambda step, node=leader: math.sin(step / 3.0 + node))
+        circuit.current_source(leader + 1, GROUND, lambda step, node=leader: 0.5 * math.cos(step / 2.0 + node))
+    for index, leader in enumerate(leaders):
+        circuit.switch(leader + 1, GROUND, index, name=f"ground{leader}")
+
+    rng = random.Random(seed)
+    pattern = [rng.getrandbits(len(leaders)) for _ in range(steps)]
+    circuit.gates = lambda step: pattern[step]
+    circuit.steps = steps
+    return circuit
+
+
+def case_islands(runner_class, compiled, corrupt=False):
+    circuit = islands()
+    runner = runner_class("islands", LANES, corrupt)
+    program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
 # ---- Full device table --------------------------------------------------------
 
 # The separator patterns with all 32 devices and 32 outputs. Fifteen
@@ -256,6 +293,7 @@ def case_fill(runner_class, steps=8, seed=41):
 # they are offered only when cases.py itself runs to write the case files.
 def extra_cases(runner_class, compiled, writing=False):
     cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt),
+             "islands": lambda corrupt=False: case_islands(runner_class, compiled, corrupt),
              "event_solve": lambda corrupt=False: case_event_solve(runner_class, compiled, corrupt),
              "sep7_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep7", corrupt),
              "sep8_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep8", corrupt)}

@@ -1517,7 +1517,7 @@ module nsv_tb;
     case (name)
       "workload":     return "workload";
       "rectifier":    return "rectifier buck event_solve";
-      "folds":        return "folds wide";
+      "folds":        return "folds wide islands";
       "overrun":      return "overrun";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
