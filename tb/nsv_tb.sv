@@ -662,16 +662,20 @@ module nsv_tb;
     model_step_count++;
   endfunction
 
+  // load_error is set by the beat at the point of the fault, and by no beat
+  // of the packet after it.
   function automatic void take_load_beat();
     int address;
     int limit;
+    bit faulted;
     model_factors_valid = 1'b0;
     load_beats_taken++;
+    faulted = load_open && load_fault;
     if (!load_open) begin
       load_target = load_tdata[63:60];
       load_start  = load_tdata[8:0];
       load_offset = 0;
-      load_fault  = (load_target > 4'd5) || !load_tuser[0];
+      load_fault  = (load_target > 4'd5) || (load_target <= 4'd1 && load_tdata[59:56] >= 4'd3) || !load_tuser[0];
     end else begin
       address = int'(load_start) + load_offset;
       case (load_target)
@@ -685,8 +689,8 @@ module nsv_tb;
       if (!load_fault && load_target == 4'd4) model_config[address] = load_tdata[31:0] & config_mask(address);
       load_offset++;
     end
-    if (load_fault) model_load_error = 1'b1;
-    else if (load_open && load_target == 4'd3) table_beat_cycle = cycle;
+    if (load_fault && !faulted) model_load_error = 1'b1;
+    else if (!load_fault && load_open && load_target == 4'd3) table_beat_cycle = cycle;
   endfunction
 
   function automatic void check_solution_beat();
@@ -1609,6 +1613,38 @@ module nsv_tb;
     ring_write(REGISTER_CLEAR, 32'h10, "CLEAR of load_error");
     model_load_error = 1'b0;
     ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after CLEAR");
+
+    // data past the last configuration register, with load_error cleared
+    // while the packet is held open after the fault
+    beat.data = {4'd4, 51'd0, 9'd7};
+    beat.user = 2'b01;
+    beat.last = 1'b0;
+    beat.gap  = '0;
+    load_queue.push_back(beat);
+    beat.user = 2'b00;
+    beat.data = 64'(model_config[7]);
+    load_queue.push_back(beat);
+    beat.data = 64'(draw(RANDOM_LOAD, 1 << 30));
+    load_queue.push_back(beat);
+    activity = "waiting for the faulty data beat";
+    while (load_queue.size() != 0) @(negedge clk);
+    if (!load_open) fail("faulty configuration packet closed early");
+    // idle is not specified inside a load packet
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7e, "status after a data beat past the last address");
+    if (!model_load_error) fail("testbench model missed the data beat past the last address");
+    ring_write(REGISTER_CLEAR, 32'h10, "CLEAR of load_error inside a faulty packet");
+    model_load_error = 1'b0;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7e, "status after CLEAR inside a faulty packet");
+    for (int i = 0; i < 3; i++) begin
+      beat.data = 64'(draw(RANDOM_LOAD, 1 << 30));
+      beat.user = (i == 1) ? 2'b01 : 2'b00;
+      beat.last = (i == 2);
+      beat.gap  = 16'(draw(RANDOM_LOAD, 3));
+      load_queue.push_back(beat);
+    end
+    wait_load_done();
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status at the end of a faulty packet");
+    ring_check(8'd7, model_config[7], '1, "EVENT_SOLVE after a faulty packet");
     force_event_next = 1'b1;
 
     replay(split, step_total, mid_load_mode());
