@@ -130,8 +130,10 @@ of each at run 021.
    TR-6   The hand-off abstract blocked every layer over the     High      Fixed. The abstract leaves the corner open on the implant       make check-handoff (top-level read-back)
           northeast keep-out, so the chip could not place its              layers and M1 to M4
           monitor there
-   TR-7   An engine whose ring reset is pulsed alone takes a     Low       Open. The chip drives the eight ring resets from one source     None
-          ring address that another engine already holds                   and enumerates after it (Integration Notes)
+   TR-7   An engine whose ring reset is pulsed alone takes a     Low       Fixed. Every node adds one to the ``node`` field of an          Bench run reset_ring (a ring of eight, the
+          ring address that another engine already holds                   enumerate packet, and only an unaddressed node takes it         engine's ring reset alone mid-traffic, the
+                                                                           (Interface, section 5.1), so the host's next enumeration gives  enumeration, every address and the count,
+                                                                           the reset node its ring position again                          then all eight reset together)
    TR-8   Scan chains crossed clock-gate branches and took       Low       Fixed. The chains follow the clock gates                        Runs 020 and 021; make scan-shift
           1,536 of 2,456 hold buffers
    =====  =====================================================  ========  ==============================================================  ===========================================
