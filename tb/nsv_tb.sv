@@ -577,6 +577,13 @@ module nsv_tb;
   int         hold_left       = 0;
   int         hold_step       = -1;
   longint     table_beat_cycle = -1000000;
+  longint     step_end_cycle   = -1000000;
+  longint     load_last_cycle  = -1000000;
+
+  // sideband of the step in flight
+  int         sideband_beats    = 0;
+  logic       sideband_singular = 1'b0;
+  int         stream_overruns   = 0;
 
   function automatic void check_ports_quiet(input string when);
     if ((gate_tready !== 1'b0) || (source_tready !== 1'b0) || (load_tready !== 1'b0) || (solution_tvalid !== 1'b0))
@@ -693,6 +700,21 @@ module nsv_tb;
     else if (!load_fault && load_open && load_target == 4'd3) table_beat_cycle = cycle;
   endfunction
 
+  // The overrun mark stands only on the tlast beat, and the singular mark is
+  // the same on every beat of a step. Both are checked on the beats as taken,
+  // whatever the case file expects.
+  function automatic void check_sideband();
+    if (solution_tuser[1] === 1'b1 && solution_tlast !== 1'b1)
+      fail($sformatf("case %s step %0d beat %0d: overrun mark on a beat without tlast",
+                     case_name, open_step, sideband_beats));
+    if (sideband_beats == 0) sideband_singular = solution_tuser[0];
+    else if (solution_tuser[0] !== sideband_singular)
+      fail($sformatf("case %s step %0d beat %0d: singular mark %b, beat 0 of the step had %b",
+                     case_name, open_step, sideband_beats, solution_tuser[0], sideband_singular));
+    if (solution_tlast && solution_tuser[1] === 1'b1) stream_overruns++;
+    sideband_beats = solution_tlast ? 0 : sideband_beats + 1;
+  endfunction
+
   function automatic void check_solution_beat();
     beat_t expected;
     if (expect_queue.size() == 0) begin
@@ -761,6 +783,10 @@ module nsv_tb;
       source_idle = 0;
       load_idle   = 0;
       hold_left   = 0;
+      sideband_beats  = 0;
+      stream_overruns = 0;
+      step_end_cycle  = -1000000;
+      load_last_cycle = -1000000;
       table_beat_cycle = cycle;
       gate_tvalid   <= 1'b0;
       source_tvalid <= 1'b0;
@@ -783,6 +809,12 @@ module nsv_tb;
       if (gate_taken && was_load) fail("gate beat accepted inside an open load packet");
       if (gate_taken && load_queue.size() != 0) fail("gate beat accepted ahead of an offered load");
       if (load_taken && was_step) fail($sformatf("load beat accepted while step %0d is in flight", open_step));
+      if ((gate_taken || (load_taken && !was_load)) && cycle < step_end_cycle + 2)
+        fail($sformatf("%s beat accepted %0d cycles after the end of step %0d, 2 at the earliest",
+                       gate_taken ? "gate" : "load", cycle - step_end_cycle, open_step));
+      if (gate_taken && cycle < load_last_cycle + 2)
+        fail($sformatf("gate beat accepted %0d cycles after the last beat of a load packet, 2 at the earliest",
+                       cycle - load_last_cycle));
       if (source_taken && !was_source) fail("source beat accepted outside a source packet");
       if (solution_taken && !was_step) fail("solution beat sent outside a step");
 
@@ -801,13 +833,18 @@ module nsv_tb;
 
       // solution
       if (solution_taken) begin
+        check_sideband();
         check_solution_beat();
-        if (solution_tlast) step_open = 1'b0;
+        if (solution_tlast) begin
+          step_open      = 1'b0;
+          step_end_cycle = cycle;
+        end
       end
 
       // load
       if (load_taken) begin
         if (load_queue.size() != 0) void'(load_queue.pop_front());
+        if (load_tlast) load_last_cycle = cycle;
         take_load_beat();
         load_open = !load_tlast;
         load_idle = 0;
