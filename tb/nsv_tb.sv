@@ -1560,7 +1560,7 @@ module nsv_tb;
       "rectifier":    return "rectifier buck event_solve";
       "folds":        return "folds wide islands";
       "overrun":      return "overrun";
-      "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices";
+      "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
       "load":         return "load";
       "arith":        return "arith latency specials";
