@@ -585,6 +585,12 @@ module nsv_tb;
   logic       sideband_singular = 1'b0;
   int         stream_overruns   = 0;
 
+  // directed offers at a step end
+  int         release_step     = -1;
+  longint     release_cycle    = -1;
+  int         hold_last_step   = -1;
+  longint     load_first_cycle = -1;
+
   function automatic void check_ports_quiet(input string when);
     if ((gate_tready !== 1'b0) || (source_tready !== 1'b0) || (load_tready !== 1'b0) || (solution_tvalid !== 1'b0))
       fail($sformatf("a port is ready or valid %s (gate_tready %b source_tready %b load_tready %b solution_tvalid %b)",
@@ -609,6 +615,7 @@ module nsv_tb;
     kind   = step_kind(step);
     step_done[step] = 1'b1;
     steps_checked++;
+    if (step == release_step) release_cycle = cycle;
 
     // The model gives the count of a step played with its case file's gaps
     if (step_directed[step] && !step_excluded[step]) begin
@@ -754,6 +761,12 @@ module nsv_tb;
                      case_name, step, gap));
   endfunction
 
+  // A directed part holds the gate and load masters until release_step has
+  // ended, so that they offer their beats in the first cycle after it.
+  function automatic bit held_for_step_end();
+    return release_step >= 0 && !step_done[release_step];
+  endfunction
+
   always @(posedge clk) begin
     bit    gate_taken;
     bit    source_taken;
@@ -845,6 +858,7 @@ module nsv_tb;
       if (load_taken) begin
         if (load_queue.size() != 0) void'(load_queue.pop_front());
         if (load_tlast) load_last_cycle = cycle;
+        if (!was_load) load_first_cycle = cycle;
         take_load_beat();
         load_open = !load_tlast;
         load_idle = 0;
@@ -866,7 +880,8 @@ module nsv_tb;
 
       // gate master
       if (!(gate_tvalid && !gate_taken)) begin
-        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap) && gate_may_start(int'(gate_queue[0].step))) begin
+        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap) && gate_may_start(int'(gate_queue[0].step)) &&
+            !held_for_step_end()) begin
           gate_tvalid <= 1'b1;
           gate_tdata  <= gate_queue[0].data;
         end else begin
@@ -889,7 +904,7 @@ module nsv_tb;
 
       // load master
       if (!(load_tvalid && !load_taken)) begin
-        if (load_queue.size() != 0 && load_idle >= int'(load_queue[0].gap)) begin
+        if (load_queue.size() != 0 && load_idle >= int'(load_queue[0].gap) && !held_for_step_end()) begin
           load_tvalid <= 1'b1;
           load_tdata  <= load_queue[0].data;
           load_tuser  <= load_queue[0].user;
@@ -911,7 +926,7 @@ module nsv_tb;
     end
 
     // solution slave
-    if (ready_hold)
+    if (ready_hold || (expect_queue.size() != 0 && expect_queue[0].last && int'(expect_queue[0].step) == hold_last_step))
       solution_tready <= 1'b0;
     else if (expect_queue.size() != 0 && !step_stall[int'(expect_queue[0].step)])
       solution_tready <= 1'b1;
@@ -1559,7 +1574,7 @@ module nsv_tb;
       "workload":     return "workload";
       "rectifier":    return "rectifier buck event_solve";
       "folds":        return "folds wide islands";
-      "overrun":      return "overrun";
+      "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
       "load":         return "load";
@@ -1596,11 +1611,10 @@ module nsv_tb;
 
   // The sticky overrun bit and OVERRUN_COUNT are read after every overrun
   // step, and the bit is cleared before the next steps.
-  task automatic test_overrun();
+  task automatic overrun_sticky_part(input string name);
     int first;
-    read_case(case_list[0]);
+    read_case(name);
     case_errors = 0;
-    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
     first = 0;
     for (int step = 0; step < step_total; step++) begin
       string where;
@@ -1617,6 +1631,120 @@ module nsv_tb;
     if (first == 0) fail($sformatf("case %s has no overrun step", case_name));
     replay(first, step_total, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
     finish_case();
+  endtask
+
+  task automatic check_overrun_count(input string where);
+    if (stream_overruns != model_overrun_count)
+      fail($sformatf("%s: %0d overrun marks on the stream, the case file gives %0d", where, stream_overruns,
+                     model_overrun_count));
+    ring_check(REGISTER_OVERRUN_COUNT, 32'(stream_overruns), '1, {"OVERRUN_COUNT against the stream ", where});
+  endtask
+
+  // Step s is an overrun step, played with solution_tready high. The gate
+  // beat of step s + 1, and with with_load a configuration packet that
+  // rewrites EVENT_SOLVE, are offered in the first cycle after step s ends,
+  // and the port checks hold them to the earliest cycles that the
+  // arbitration allows.
+  task automatic offer_at_step_end(input int step, input bit with_load);
+    string where;
+    beat_t beat;
+    where = $sformatf("after overrun step %0d of %s", step, case_name);
+    release_cycle = -1;
+    queue_step(step, 1'b0);
+    wait_inputs(step);
+    release_step = step;
+    if (with_load) begin
+      beat = '0;
+      beat.data = {4'd4, 51'd0, 9'd7};
+      beat.user = 2'b01;
+      load_queue.push_back(beat);
+      beat.data = 64'(model_config[7]);
+      beat.user = 2'b00;
+      beat.last = 1'b1;
+      load_queue.push_back(beat);
+      spend(500);
+    end
+    queue_step(step + 1, 1'b1);
+    wait_inputs(step + 1);
+    wait_drained();
+    release_step = -1;
+    if (replay_abort) return;
+
+    if (step_disturbed[step] || step_excluded[step] || step_disturbed[step + 1])
+      fail($sformatf("%s: a step was not compared with the model", where));
+    if (with_load)
+      $display("NOTE %s: load packet taken from %0d cycles after the step end, gate beat %0d cycles after the packet",
+               where, load_first_cycle - release_cycle, step_gate_cycle[step + 1] - load_last_cycle);
+    else
+      $display("NOTE %s: gate beat taken %0d cycles after the step end", where, step_gate_cycle[step + 1] - release_cycle);
+    check_overrun_count(where);
+  endtask
+
+  // The tlast beat of overrun step s is held. Until it is taken the step has
+  // not ended, so STATUS reads not idle and both counts keep their values.
+  task automatic hold_step_end(input int step);
+    string where;
+    where = $sformatf("with the last beat of overrun step %0d of %s held", step, case_name);
+    hold_last_step = step;
+    fork
+      replay(step, step + 1, LOAD_EARLY);
+      begin
+        activity = $sformatf("waiting for the last beat of %s step %0d", case_name, step);
+        while (!(solution_tvalid === 1'b1 && solution_tlast === 1'b1 && step_open && open_step == step) &&
+               !replay_abort)
+          @(negedge clk);
+        ring_check(REGISTER_STATUS, 32'h0, 32'h01, {"STATUS ", where});
+        ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, {"STEP_COUNT ", where});
+        ring_check(REGISTER_OVERRUN_COUNT, 32'(stream_overruns), '1, {"OVERRUN_COUNT ", where});
+        if (!step_open || solution_tvalid !== 1'b1) fail($sformatf("%s: the step ended", where));
+        hold_last_step = -1;
+      end
+    join
+    check_overrun_count($sformatf("after overrun step %0d of %s", step, case_name));
+  endtask
+
+  // After an overrun step the next event check must read the diode states
+  // of the second pass. The first three overrun steps that have a step after
+  // them get, in turn, the gate beat alone at the step end, a load packet and
+  // the gate beat at the step end, and a held tlast beat.
+  task automatic step_end_part(input string name);
+    int overruns [$];
+    int first;
+    read_case(name);
+    case_errors = 0;
+    for (int step = 1; step + 1 < step_total; step++)
+      if (step_kind(step) == 3 && step_load_end[step] == step_load_begin[step] &&
+          step_load_end[step + 1] == step_load_begin[step + 1] && (overruns.size() == 0 || step > overruns[$] + 1))
+        overruns.push_back(step);
+    if (overruns.size() < 3) begin
+      fail($sformatf("case %s has %0d overrun steps with a step after them, 3 are needed", case_name, overruns.size()));
+      return;
+    end
+    first = 0;
+    for (int part = 0; part < 3; part++) begin
+      replay(first, overruns[part], first == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      if (part < 2) begin
+        offer_at_step_end(overruns[part], part == 1);
+        first = overruns[part] + 2;
+      end else begin
+        hold_step_end(overruns[part]);
+        first = overruns[part] + 1;
+      end
+    end
+    replay(first, step_total, LOAD_EARLY);
+    finish_case();
+    check_overrun_count({"at the end of ", case_name});
+  endtask
+
+  // The first case gets the sticky bit checks, every later one the step end
+  // checks.
+  task automatic test_overrun();
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      if (i == 0) overrun_sticky_part(case_list[i]);
+      else step_end_part(case_list[i]);
+    end
     ring_closing_check();
   endtask
 
