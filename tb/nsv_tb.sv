@@ -208,6 +208,7 @@ module nsv_tb;
   bit long_holds        = 1'b0;
   bit alternate_loads   = 1'b0;
   bit case_directed     = 1'b0;
+  bit case_unstalled    = 1'b0;
 
   logic [31:0] random_state [5];
 
@@ -1019,7 +1020,7 @@ module nsv_tb;
     if (replay_abort) return;
     stall = (stall_share == 1) ? (stall_events || step_kind(step) == 0)
                                : (step_kind(step) == 0 && draw(RANDOM_TEST, stall_share) == 0);
-    if (case_directed) stall = 1'b0;
+    if (case_directed || case_unstalled) stall = 1'b0;
     step_stall[step]      = stall;
     step_directed[step]   = case_directed;
     step_disturbed[step]  = 1'b0;
@@ -1572,7 +1573,7 @@ module nsv_tb;
   function automatic string default_cases(input string name);
     case (name)
       "workload":     return "workload";
-      "rectifier":    return "rectifier buck event_solve";
+      "rectifier":    return "rectifier buck event_solve peel_pair";
       "folds":        return "folds wide islands";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open";
@@ -1605,6 +1606,33 @@ module nsv_tb;
     foreach (case_list[i]) begin
       if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
       run_case(case_list[i], LOAD_PLAIN);
+    end
+    ring_closing_check();
+  endtask
+
+  // In peel_pair the entry (k0, 1, 3) adds into Q[3] before (k1, 3, ground)
+  // reads it, with XR[1] and XR[3] of opposite signs. No step is stalled, so
+  // every count is compared. Diode k1 (device 1) conducts from the re-solve
+  // of step 0 on.
+  task automatic peel_pair_part(input string name);
+    read_case(name);
+    case_errors = 0;
+    case_unstalled = 1'b1;
+    replay(0, step_total, LOAD_PLAIN);
+    case_unstalled = 1'b0;
+    finish_case();
+    for (int step = 0; step < step_total; step++)
+      if (step_disturbed[step] || step_excluded[step] || !step_done[step])
+        fail($sformatf("case %s step %0d was not compared with the model", case_name, step));
+    if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    ring_check(REGISTER_DIODE_STATE, 32'h2, '1, {"DIODE_STATE at the end of ", case_name});
+  endtask
+
+  task automatic test_rectifier();
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      if (case_list[i] == "peel_pair") peel_pair_part(case_list[i]);
+      else run_case(case_list[i], LOAD_PLAIN);
     end
     ring_closing_check();
   endtask
@@ -2481,7 +2509,8 @@ module nsv_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
-      "workload", "rectifier", "folds", "patterns", "backpressure", "arith": test_cases();
+      "rectifier":  test_rectifier();
+      "workload", "folds", "patterns", "backpressure", "arith": test_cases();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
