@@ -579,7 +579,10 @@ module nsv_tb;
   int         hold_step       = -1;
   longint     table_beat_cycle = -1000000;
   longint     step_end_cycle   = -1000000;
+  bit         step_end_waits   = 1'b0;
   longint     load_last_cycle  = -1000000;
+  longint     idle_cycle       = -1000000;
+  int         idle_request     = 0;
 
   // sideband of the step in flight
   int         sideband_beats    = 0;
@@ -800,7 +803,10 @@ module nsv_tb;
       sideband_beats  = 0;
       stream_overruns = 0;
       step_end_cycle  = -1000000;
+      step_end_waits  = 1'b0;
       load_last_cycle = -1000000;
+      idle_cycle      = -1000000;
+      idle_request    = 0;
       table_beat_cycle = cycle;
       gate_tvalid   <= 1'b0;
       source_tvalid <= 1'b0;
@@ -823,12 +829,20 @@ module nsv_tb;
       if (gate_taken && was_load) fail("gate beat accepted inside an open load packet");
       if (gate_taken && load_queue.size() != 0) fail("gate beat accepted ahead of an offered load");
       if (load_taken && was_step) fail($sformatf("load beat accepted while step %0d is in flight", open_step));
-      if ((gate_taken || (load_taken && !was_load)) && cycle < step_end_cycle + 2)
-        fail($sformatf("%s beat accepted %0d cycles after the end of step %0d, 2 at the earliest",
+
+      // grants after a step end F, which is idle from F + 4, and after a load
+      // packet, idle from the cycle after its last beat
+      if ((gate_taken || (load_taken && !was_load)) && (step_end_waits || cycle < step_end_cycle + 5))
+        fail($sformatf("%s beat accepted %0d cycles after the end of step %0d, 5 at the earliest",
                        gate_taken ? "gate" : "load", cycle - step_end_cycle, open_step));
       if (gate_taken && cycle < load_last_cycle + 2)
         fail($sformatf("gate beat accepted %0d cycles after the last beat of a load packet, 2 at the earliest",
                        cycle - load_last_cycle));
+      if (cycle == idle_cycle + 1 && idle_request == 2 && !load_taken)
+        fail("load beat offered in the first idle cycle not accepted in the next");
+      if (cycle == idle_cycle + 1 && idle_request == 1 && !gate_taken)
+        fail("gate beat offered in the first idle cycle not accepted in the next");
+      if (cycle == idle_cycle) idle_request = load_tvalid ? 2 : (gate_tvalid ? 1 : 0);
       if (source_taken && !was_source) fail("source beat accepted outside a source packet");
       if (solution_taken && !was_step) fail("solution beat sent outside a step");
 
@@ -843,22 +857,35 @@ module nsv_tb;
         source_beats_taken++;
         source_idle = 0;
         if (source_tlast) source_open = 1'b0;
+        if (source_tlast && step_end_waits) begin
+          step_end_waits = 1'b0;
+          step_end_cycle = cycle;
+          idle_cycle     = cycle + 4;
+        end
       end
 
       // solution
       if (solution_taken) begin
         check_sideband();
         check_solution_beat();
+        // the step ends with the later of its tlast beat and source_tlast
         if (solution_tlast) begin
           step_open      = 1'b0;
-          step_end_cycle = cycle;
+          step_end_waits = source_open;
+          if (!source_open) begin
+            step_end_cycle = cycle;
+            idle_cycle     = cycle + 4;
+          end
         end
       end
 
       // load
       if (load_taken) begin
         if (load_queue.size() != 0) void'(load_queue.pop_front());
-        if (load_tlast) load_last_cycle = cycle;
+        if (load_tlast) begin
+          load_last_cycle = cycle;
+          idle_cycle      = cycle + 1;
+        end
         if (!was_load) load_first_cycle = cycle;
         take_load_beat();
         load_open = !load_tlast;
@@ -1700,19 +1727,28 @@ module nsv_tb;
 
     if (step_disturbed[step] || step_excluded[step] || step_disturbed[step + 1])
       fail($sformatf("%s: a step was not compared with the model", where));
-    if (with_load)
+    if (with_load) begin
       $display("NOTE %s: load packet taken from %0d cycles after the step end, gate beat %0d cycles after the packet",
                where, load_first_cycle - release_cycle, step_gate_cycle[step + 1] - load_last_cycle);
-    else
+      if (load_first_cycle != release_cycle + 5 || step_gate_cycle[step + 1] != load_last_cycle + 2)
+        fail($sformatf("%s: load packet offered from the step end not taken from 5 cycles after it, or the gate beat not 2 cycles after the packet",
+                       where));
+    end else begin
       $display("NOTE %s: gate beat taken %0d cycles after the step end", where, step_gate_cycle[step + 1] - release_cycle);
+      if (step_gate_cycle[step + 1] != release_cycle + 5)
+        fail($sformatf("%s: gate beat offered from the step end not taken 5 cycles after it", where));
+    end
     check_overrun_count(where);
   endtask
 
   // The tlast beat of overrun step s is held. Until it is taken the step has
-  // not ended, so STATUS reads not idle and both counts keep their values.
+  // not ended, so STATUS reads not idle and both counts keep their values,
+  // while the sticky overrun bit, cleared before the step, is already set.
   task automatic hold_step_end(input int step);
     string where;
     where = $sformatf("with the last beat of overrun step %0d of %s held", step, case_name);
+    ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit");
+    model_overrun = 1'b0;
     hold_last_step = step;
     fork
       replay(step, step + 1, LOAD_EARLY);
@@ -1721,7 +1757,7 @@ module nsv_tb;
         while (!(solution_tvalid === 1'b1 && solution_tlast === 1'b1 && step_open && open_step == step) &&
                !replay_abort)
           @(negedge clk);
-        ring_check(REGISTER_STATUS, 32'h0, 32'h01, {"STATUS ", where});
+        ring_check(REGISTER_STATUS, 32'h08, 32'h09, {"STATUS ", where});
         ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, {"STEP_COUNT ", where});
         ring_check(REGISTER_OVERRUN_COUNT, 32'(stream_overruns), '1, {"OVERRUN_COUNT ", where});
         if (!step_open || solution_tvalid !== 1'b1) fail($sformatf("%s: the step ended", where));
