@@ -125,6 +125,7 @@ module nsv
   logic         device_start;
   logic         device_done;
   logic         device_changed;
+  logic         currents_done;
   logic [119:0] node_rep;
   logic [23:0]  node_merged;
   logic [23:0]  node_cleared;
@@ -170,9 +171,14 @@ module nsv
 
   // Solution stream
   logic        output_start;
+  logic        output_release;
+  logic        output_last_release;
   logic        output_overrun;
   logic        output_singular;
   logic        output_done;
+  logic [23:0] final_w;
+  logic [23:0] final_xr;
+  logic        final_br;
   logic [2:0]  output_read_region;
   logic [3:0]  output_read_pair;
   logic [63:0] output_read_data;
@@ -293,9 +299,14 @@ module nsv
     .recip_done          (recip_done),
     .recip_singular      (recip_singular),
     .output_start        (output_start),
+    .output_release      (output_release),
+    .output_last_release (output_last_release),
     .output_overrun      (output_overrun),
     .output_singular     (output_singular),
     .output_done         (output_done),
+    .final_w             (final_w),
+    .final_xr            (final_xr),
+    .final_br            (final_br),
     .load_beat           (load_beat),
     .load_error          (load_error),
     .schedule_write      (schedule_write),
@@ -327,6 +338,9 @@ module nsv
     .device_start   (device_start),
     .device_done    (device_done),
     .device_changed (device_changed),
+    .currents_done  (currents_done),
+    .final_w        (final_w),
+    .final_xr       (final_xr),
     .node_rep       (node_rep),
     .node_merged    (node_merged),
     .node_cleared   (node_cleared),
@@ -630,11 +644,16 @@ module nsv
     .tuser              (solution_tuser),
     .tready             (solution_tready),
     .start              (output_start),
+    .beats_release      (output_release),
+    .last_release       (output_last_release),
     .node_count         (node_count),
     .branch_count       (branch_count),
     .overrun            (output_overrun),
     .singular           (output_singular),
     .done               (output_done),
+    .final_w            (final_w),
+    .final_br           (final_br),
+    .currents_done      (currents_done),
     .read_region        (output_read_region),
     .read_pair          (output_read_pair),
     .read_data          (output_read_data),

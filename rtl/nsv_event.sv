@@ -26,6 +26,11 @@ module nsv_event
   input  logic          device_start,
   output logic          device_done,
   output logic          device_changed,
+  output logic          currents_done,
+
+  // Final elements of the solve section
+  input  logic [23:0]   final_w,
+  input  logic [23:0]   final_xr,
 
   // Node map
   output logic [119:0]  node_rep,
@@ -778,7 +783,7 @@ module nsv_event
   assign use_node      = reply_valid & ((reply_kind == READ_NODE) | (reply_kind == READ_OTHER));
   assign use_sum       = sum_ready & tag_to_q[ADD_LATENCY-1] & (tag_index[ADD_LATENCY-1] == reply_index);
   assign use_done      = reply_valid & ~(use_node & q_pending_view[reply_index] & ~use_sum);
-  assign read_advance  = request_valid & (~reply_valid | use_done);
+  assign read_advance  = request_valid & request_final & (~reply_valid | use_done);
   assign generate_read = ~request_valid | read_advance;
   assign generate_peel = (device_state == DEVICE_PEEL) & generate_read
                        & (second_pending | (entry != peel_count));
@@ -894,6 +899,55 @@ module nsv_event
         end
       endcase
     end
+  end
+
+  // Pass result, taken with the last diode state written
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      device_changed <= 1'b0;
+    end else if ((device_state == DEVICE_DRAIN) & ~tests_busy & ~test_valid) begin
+      device_changed <= (closed_next != factored_closed);
+    end
+  end
+
+  // Branch currents are all in BR two cycles after the zero writes, or once
+  // the last peel read has been used
+  logic pass_started;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      pass_started  <= 1'b0;
+      currents_done <= 1'b0;
+    end else begin
+      pass_started <= pass_begin;
+      if (device_start) begin
+        currents_done <= 1'b0;
+      end else if ((pass_started & (peel_count == 5'd0))
+                 | ((device_state == DEVICE_PEEL) & (entry == peel_count) & pipe_empty)) begin
+        currents_done <= 1'b1;
+      end
+    end
+  end
+
+  // A read waits in the read stage until what it reads is final: both ends
+  // of an open diode, XR[n] of a peel entry, and XR[m] while m is merged.
+  // The element of a representative m is not used, so it needs no flag.
+  logic [INDEXES-1:0] final_w_view;
+  logic [INDEXES-1:0] final_xr_view;
+  logic [INDEXES-1:0] merged_view;
+  logic               request_final;
+
+  assign final_w_view  = {{(INDEXES - NODE_COUNT){1'b1}}, final_w};
+  assign final_xr_view = {{(INDEXES - NODE_COUNT){1'b1}}, final_xr};
+  assign merged_view   = {{(INDEXES - NODE_COUNT){1'b0}}, node_merged};
+
+  always_comb begin
+    case (request_kind)
+      READ_DIODE: request_final = ((request_region == REGION_NONE) | final_w_view[request_index])
+                                & ((request_cathode_region == REGION_NONE) | final_w_view[request_cathode_index]);
+      READ_NODE:  request_final = final_xr_view[request_index];
+      default:    request_final = ~merged_view[request_index] | final_xr_view[request_index];
+    endcase
   end
 
   // Read stage and the second read
@@ -1056,7 +1110,6 @@ module nsv_event
     end
   end
 
-  assign device_changed = (closed_next != factored_closed);
 
   // ==========================================================================
   // Device word read port

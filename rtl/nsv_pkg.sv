@@ -28,6 +28,7 @@ package nsv_pkg;
   localparam logic [4:0] CLASS_VSTC    = 5'd22;
   localparam logic [4:0] CLASS_PADD    = 5'd23;
   localparam logic [4:0] CLASS_ELIM    = 5'd24;
+  localparam logic [4:0] CLASS_MARK    = 5'd25;
 
   // Operations of an ELIM slot, in its b field
   localparam logic [3:0] ELIM_UPDATE   = 4'd0;
@@ -61,6 +62,11 @@ package nsv_pkg;
 
   // Pipeline depth from the address stage to the write stage
   localparam int LANE_LATENCY = 11;
+
+  // MARK word fields: W flags, XR flags, BR flag
+  localparam int MARK_BITS = 49;
+  localparam int MARK_XR   = 24;
+  localparam int MARK_BR   = 48;
 
   // Constants in binary32
   localparam logic [31:0] FLOAT_ONE           = 32'h3f800000;

@@ -49,9 +49,16 @@ module nsv_sequencer
 
   // Solution stream
   output logic             output_start,
+  output logic             output_release,
+  output logic             output_last_release,
   output logic             output_overrun,
   output logic             output_singular,
   input  logic             output_done,
+
+  // Final elements of the solve section
+  output logic [23:0]      final_w,
+  output logic [23:0]      final_xr,
+  output logic             final_br,
 
   // Load port
   input  logic             load_beat,
@@ -82,6 +89,11 @@ module nsv_sequencer
 
   // Fetch queue depth, enough for one word a cycle with registered credit
   localparam int QUEUE_DEPTH = 3;
+
+  // The queue keeps the slots of the lanes present, and at least the mark
+  // fields of a MARK word
+  localparam int SLOT_BITS  = 10 * LANES;
+  localparam int QUEUE_BITS = (SLOT_BITS > MARK_BITS) ? SLOT_BITS : MARK_BITS;
 
   // ==========================================================================
   // Configuration and status
@@ -289,10 +301,10 @@ module nsv_sequencer
   // Fetch queue, holding the header and the slots of the lanes present.
   // Entries shift toward entry 0 on a pop, so the decode reads a fixed
   // entry and the pointer mux stays off the injection check.
-  logic [13:0]         queue_header [QUEUE_DEPTH];
-  logic [10*LANES-1:0] queue_slots  [QUEUE_DEPTH];
-  logic [63:0]         read_word;
-  logic [1:0]          queue_write;
+  logic [13:0]           queue_header [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_slots  [QUEUE_DEPTH];
+  logic [63:0]           read_word;
+  logic [1:0]            queue_write;
 
   assign read_word   = read_high ? high_data : low_data;
   assign queue_write = queue_count - 2'(queue_pop);
@@ -309,7 +321,7 @@ module nsv_sequencer
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (read_valid & (queue_write == 2'(entry))) begin
         queue_header[entry] <= read_word[63:50];
-        queue_slots[entry]  <= read_word[10*LANES-1:0];
+        queue_slots[entry]  <= read_word[QUEUE_BITS-1:0];
       end else if (queue_pop & (entry < QUEUE_DEPTH - 1)) begin
         queue_header[entry] <= queue_header[(entry + 1) % QUEUE_DEPTH];
         queue_slots[entry]  <= queue_slots[(entry + 1) % QUEUE_DEPTH];
@@ -328,11 +340,11 @@ module nsv_sequencer
     assign rep_of[n] = node_rep[5*n +: 5];
   end
 
-  logic [13:0]         head_header;
-  logic [10*LANES-1:0] head_slots;
-  logic [4:0]          head_class;
-  logic                head_injection;
-  logic [23:0]         head_needed;
+  logic [13:0]           head_header;
+  logic [QUEUE_BITS-1:0] head_slots;
+  logic [4:0]            head_class;
+  logic                  head_injection;
+  logic [23:0]           head_needed;
 
   assign head_header = queue_header[0];
   assign head_slots  = queue_slots[0];
@@ -361,10 +373,10 @@ module nsv_sequencer
     end
   end
 
-  logic                decode_valid;
-  logic [13:0]         decode_header;
-  logic [10*LANES-1:0] decode_slots;
-  logic [23:0]         decode_needed;
+  logic                  decode_valid;
+  logic [13:0]           decode_header;
+  logic [QUEUE_BITS-1:0] decode_slots;
+  logic [23:0]           decode_needed;
 
   // ==========================================================================
   // Issue
@@ -421,7 +433,7 @@ module nsv_sequencer
       end else if (advance) begin
         issue_remaining <= issue_remaining - 10'd1;
       end
-      if (advance & (decode_header[13:9] == CLASS_NOP)) begin
+      if (advance & ((decode_header[13:9] == CLASS_NOP) | (decode_header[13:9] == CLASS_MARK))) begin
         wait_count <= {decode_header[3:0], decode_header[8:4]};
       end else if (wait_count != 9'd0) begin
         wait_count <= wait_count - 9'd1;
@@ -439,7 +451,7 @@ module nsv_sequencer
       issue_class <= decode_header[13:9];
       issue_mod   <= decode_header[8:4];
       issue_aux   <= decode_header[3:0];
-      issue_slots <= decode_slots;
+      issue_slots <= decode_slots[SLOT_BITS-1:0];
     end
   end
 
@@ -500,9 +512,21 @@ module nsv_sequencer
   logic decide;
   logic update;
   logic map_start_next;
-  logic device_start_next;
-  logic output_start_next;
   logic step_done_next;
+
+  // The solve section begins once its first word may issue, whether or not
+  // that word then waits for an injection. The device pass and the output
+  // start with it.
+  logic solve_first;
+  logic section_begin;
+  logic solve_ended;
+  logic ended_seen;
+  logic pass_decided;
+  logic decided;
+  logic second_pass;
+
+  assign section_begin = solve_first & ((issue_remaining == 10'd0) | decode_valid);
+  assign decided       = device_done | pass_decided;
 
   // The check is taken from registers one cycle after the gate beat, which
   // keeps the gate bit selection of every device off the issue path.
@@ -529,8 +553,6 @@ module nsv_sequencer
     issue_begin       = 1'b0;
     issue_length      = solve_length;
     map_start_next    = 1'b0;
-    device_start_next = 1'b0;
-    output_start_next = 1'b0;
     step_done_next    = 1'b0;
 
     // The device table copy must be complete before the check
@@ -578,15 +600,15 @@ module nsv_sequencer
         end
 
         STEP_SOLVE: begin
-          if (issue_done) begin
-            device_start_next = 1'b1;
-            state_next        = STEP_DEVICES;
+          if (issue_done & ~solve_first) begin
+            state_next = STEP_DEVICES;
           end
         end
 
-        // One re-solve after a diode change, an overrun after a second
+        // One re-solve after a diode change, an overrun after a second. The
+        // pass may have decided before the section ended.
         STEP_DEVICES: begin
-          if (device_done) begin
+          if (decided) begin
             if (device_changed & ~resolve) begin
               fetch_begin    = 1'b1;
               fetch_first    = elim_start;
@@ -594,8 +616,7 @@ module nsv_sequencer
               map_start_next = 1'b1;
               state_next     = STEP_MAP;
             end else begin
-              output_start_next = 1'b1;
-              state_next        = STEP_OUTPUT;
+              state_next = STEP_OUTPUT;
             end
           end
         end
@@ -634,8 +655,6 @@ module nsv_sequencer
     if (rst) begin
       state         <= STEP_IDLE;
       map_start     <= 1'b0;
-      device_start  <= 1'b0;
-      output_start  <= 1'b0;
       step_done     <= 1'b0;
       resolve       <= 1'b0;
       overrun_mark  <= 1'b0;
@@ -644,8 +663,6 @@ module nsv_sequencer
     end else begin
       state        <= state_next;
       map_start    <= map_start_next;
-      device_start <= device_start_next;
-      output_start <= output_start_next;
       step_done    <= step_done_next;
       if ((state == STEP_IDLE) & gate_valid) begin
         resolve      <= 1'b0;
@@ -661,15 +678,101 @@ module nsv_sequencer
       end else if ((state == STEP_IDLE) & fetch_begin) begin
         prefetched <= 1'b1;
       end
-      if ((state == STEP_DEVICES) & device_done & device_changed) begin
+      if ((state == STEP_DEVICES) & decided & device_changed) begin
         resolve      <= 1'b1;
         overrun_mark <= resolve;
       end
     end
   end
 
-  assign output_overrun  = overrun_mark;
-  assign output_singular = singular_mark;
+  // ==========================================================================
+  // Pass and output control
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solve_first  <= 1'b0;
+      solve_ended  <= 1'b0;
+      ended_seen   <= 1'b0;
+      pass_decided <= 1'b0;
+      second_pass  <= 1'b0;
+    end else begin
+      ended_seen <= solve_ended & ~section_begin;
+      if (issue_begin & (state_next == STEP_SOLVE)) begin
+        solve_first <= 1'b1;
+      end else if (section_begin) begin
+        solve_first <= 1'b0;
+      end
+      if (section_begin | map_start_next) begin
+        solve_ended <= 1'b0;
+      end else if ((state == STEP_SOLVE) & issue_done & ~solve_first) begin
+        solve_ended <= 1'b1;
+      end
+      if (section_begin) begin
+        pass_decided <= 1'b0;
+        second_pass  <= resolve;
+      end else if (device_done) begin
+        pass_decided <= 1'b1;
+      end
+      if ((state == STEP_IDLE) & gate_valid) begin
+        second_pass <= 1'b0;
+      end
+    end
+  end
+
+  assign device_start = section_begin;
+  assign output_start = section_begin;
+
+  // Beats go out once the last solve of the step is known, the tlast beat
+  // once its pass has decided and the section has ended
+  assign output_release      = second_pass | (decided & ~device_changed & ~resolve);
+  assign output_last_release = decided & solve_ended;
+  assign output_overrun      = resolve & device_changed;
+  assign output_singular     = singular_mark;
+
+  // Final flags, cleared as the solve section begins. A MARK sets its own
+  // flags in the cycle after its issue, and every flag is set two cycles
+  // after the section ends, once the last lane write is in the vector.
+  logic                 mark_valid;
+  logic [MARK_BITS-1:0] mark_fields;
+
+  if (SLOT_BITS >= MARK_BITS) begin : g_mark_in_slots
+    assign mark_fields = issue_slots[MARK_BITS-1:0];
+  end else begin : g_mark_upper
+    logic [MARK_BITS-1:SLOT_BITS] mark_upper;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        mark_upper <= decode_slots[MARK_BITS-1:SLOT_BITS];
+      end
+    end
+
+    assign mark_fields = {mark_upper, issue_slots};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= 1'b0;
+      final_w    <= '0;
+      final_xr   <= '0;
+      final_br   <= 1'b0;
+    end else begin
+      mark_valid <= advance & (decode_header[13:9] == CLASS_MARK);
+      if (section_begin) begin
+        final_w  <= '0;
+        final_xr <= '0;
+        final_br <= 1'b0;
+      end else if (ended_seen) begin
+        final_w  <= '1;
+        final_xr <= '1;
+        final_br <= 1'b1;
+      end else if (mark_valid) begin
+        final_w  <= final_w | mark_fields[23:0];
+        final_xr <= final_xr | mark_fields[MARK_XR +: 24];
+        final_br <= final_br | mark_fields[MARK_BR];
+      end
+    end
+  end
 
   // ==========================================================================
   // Status
@@ -718,7 +821,7 @@ module nsv_sequencer
         source_short_sticky  <= source_short_sticky & ~register_write_data[5];
         write_dropped_sticky <= write_dropped_sticky & ~register_write_data[6];
       end
-      if ((state == STEP_DEVICES) & device_done & device_changed & resolve) begin
+      if ((state == STEP_DEVICES) & decided & device_changed & resolve) begin
         overrun_sticky <= 1'b1;
       end
       if (load_error) begin

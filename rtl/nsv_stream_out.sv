@@ -17,11 +17,18 @@ module nsv_stream_out
 
   // Step control
   input  logic        start,
+  input  logic        beats_release,
+  input  logic        last_release,
   input  logic [4:0]  node_count,
   input  logic [5:0]  branch_count,
   input  logic        overrun,
   input  logic        singular,
   output logic        done,
+
+  // Final elements
+  input  logic [23:0] final_w,
+  input  logic        final_br,
+  input  logic        currents_done,
 
   // Vector output port
   output logic [2:0]  read_region,
@@ -63,6 +70,7 @@ module nsv_stream_out
   logic        next_valid;
   logic [63:0] next_data;
   logic        next_last;
+  logic [1:0]  next_user;
 
   // Output register at the pins, loaded straight from the fetch when the
   // next beat register is empty
@@ -72,8 +80,10 @@ module nsv_stream_out
   logic fetch_to_next;
   logic fetch_take;
 
+  logic beat_final;
+
   assign consume       = ~tvalid | tready;
-  assign fetch_more    = (fetch_state != FETCH_IDLE);
+  assign fetch_more    = (fetch_state != FETCH_IDLE) & beat_final;
   assign fetch_direct  = fetch_more & ~next_valid & consume;
   assign fetch_to_next = fetch_more & (next_valid == consume);
   assign fetch_take    = fetch_direct | fetch_to_next;
@@ -114,6 +124,27 @@ module nsv_stream_out
   assign read_pair  = fetch_pair[3:0];
   assign fetch_data = {read_data[63:32] & {32{~fetch_mask_high}}, read_data[31:0]};
 
+  // A beat is fetched once its elements are final: both voltages of a pair
+  // (the +0 high half of an odd count needs nothing), or every current. The
+  // tlast beat also waits for the decision of the last pass.
+  logic [11:0] pair_final;
+  logic        elements_final;
+
+  for (genvar p = 0; p < 12; p++) begin : g_pair_final
+    assign pair_final[p] = final_w[2*p] & final_w[2*p+1];
+  end
+
+  always_comb begin
+    case (fetch_state)
+      FETCH_VOLTAGE: elements_final = pair_final[fetch_pair[3:0]]
+                                    | (fetch_mask_high & final_w[{fetch_pair[3:0], 1'b0}]);
+      FETCH_CURRENT: elements_final = final_br & currents_done;
+      default:       elements_final = 1'b1;
+    endcase
+  end
+
+  assign beat_final = beats_release & elements_final & (~fetch_final | last_release);
+
   // Fetch state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,8 +178,11 @@ module nsv_stream_out
   // ==========================================================================
 
   logic [63:0] fetch_beat;
+  logic [1:0]  fetch_user;
+  logic        step_singular;
 
   assign fetch_beat = (fetch_state == FETCH_ZERO) ? 64'd0 : fetch_data;
+  assign fetch_user = {fetch_final & overrun, step_singular};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,23 +202,28 @@ module nsv_stream_out
     if (fetch_to_next) begin
       next_data <= fetch_beat;
       next_last <= fetch_final;
+      next_user <= fetch_user;
     end
     if (consume) begin
       tdata <= next_valid ? next_data : fetch_beat;
     end
   end
 
-  // Sideband, known from reset on
+  // Sideband, known from reset on. The singular mark is final once the last
+  // elimination has ended, before the output starts, and goes on every beat.
+  // The overrun mark goes on the tlast beat only.
   always_ff @(posedge clk) begin
     if (rst) begin
-      tlast <= 1'b0;
-      tuser <= 2'd0;
+      tlast         <= 1'b0;
+      tuser         <= 2'd0;
+      step_singular <= 1'b0;
     end else begin
       if (consume) begin
         tlast <= next_valid ? next_last : fetch_final;
+        tuser <= next_valid ? next_user : fetch_user;
       end
       if (start) begin
-        tuser <= {overrun, singular};
+        step_singular <= singular;
       end
     end
   end
