@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# ==== unit_synth.sh: slow-corner gatesyn runs of the FP32 units =============
+# ==== unit_synth.sh: slow-corner gatesyn runs of single units ==============
 
 set -euo pipefail
 
@@ -40,17 +40,36 @@ dont_use=(--dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' -
 # ---- Synthesis, reciprocal first -------------------------------------------
 
 # Each unit is built once at the clock, and once for speed to show the
-# shortest period that its deepest stage reaches.
+# shortest period that its deepest stage reaches. The FP32 units run when
+# no unit is named.
 missed=0
-for top in nsv_reciprocal nsv_fma nsv_fadd; do
-  gatesyn --top "$top" "${libs[@]}" --threads 4 "${dont_use[@]}" \
+for top in ${@:-nsv_reciprocal nsv_fma nsv_fadd}; do
+  sources=("$root/rtl/$top.sv")
+  extra=()
+  case "$top" in
+    nsv_event)
+      sources=("$root/rtl/nsv_pkg.sv" "$root/rtl/nsv_event.sv" "$root/rtl/nsv_fadd.sv"
+               "$root/rtl/nsv_table_ram.sv" "$root/rtl/nsv_clock_gate.sv")
+      extra=(--lib "$nldm/fakeram7_128x64.lib")
+      ;;
+    nsv_sequencer)
+      sources=("$root/rtl/nsv_pkg.sv" "$root/rtl/nsv_sequencer.sv" "$root/rtl/nsv_schedule_ram.sv")
+      extra=(--lib "$nldm/fakeram_256x64.lib")
+      ;;
+    nsv_stream_out)
+      sources=("$root/rtl/nsv_pkg.sv" "$root/rtl/nsv_stream_out.sv" "$root/rtl/nsv_table_ram.sv")
+      extra=(--lib "$nldm/fakeram7_128x64.lib")
+      ;;
+  esac
+
+  gatesyn --top "$top" "${libs[@]}" "${extra[@]}" --threads 4 "${dont_use[@]}" \
     --sdc "$out/unit.sdc" --same-polarity --registers keep \
     --stat "$out/$top.stat" --removed "$out/$top.removed" \
-    -o "$out/$top.v" "$root/rtl/$top.sv" > "$out/$top.log" 2>&1
+    -o "$out/$top.v" "${sources[@]}" > "$out/$top.log" 2>&1
 
-  gatesyn --top "$top" "${libs[@]}" --threads 4 "${dont_use[@]}" \
+  gatesyn --top "$top" "${libs[@]}" "${extra[@]}" --threads 4 "${dont_use[@]}" \
     --sdc "$out/unit.sdc" --same-polarity --registers keep --goal speed \
-    -o "$out/${top}_speed.v" "$root/rtl/$top.sv" > "$out/${top}_speed.log" 2>&1
+    -o "$out/${top}_speed.v" "${sources[@]}" > "$out/${top}_speed.log" 2>&1
 
   summary=$(grep "\[FLOW-040\]" "$out/$top.log")
   speed=$(grep "\[FLOW-040\]" "$out/${top}_speed.log")
