@@ -951,11 +951,18 @@ module nsv_event
   end
 
   // Read stage and the second read
-  logic anode_ground;
-  logic cathode_ground;
+  // An open diode reads each end at its representative, which holds the same
+  // voltage once the solve has copied it, so it need not wait for the copy.
+  // An end merged into ground reads +0.
+  logic       anode_ground;
+  logic       cathode_ground;
+  logic [4:0] anode_rep;
+  logic [4:0] cathode_rep;
 
-  assign anode_ground     = selected_anode_b ? selected_b_ground : selected_a_ground;
-  assign cathode_ground   = selected_anode_b ? selected_a_ground : selected_b_ground;
+  assign anode_rep      = rep_view[selected_anode_b ? selected_b : selected_a];
+  assign cathode_rep    = rep_view[selected_anode_b ? selected_a : selected_b];
+  assign anode_ground   = (selected_anode_b ? selected_b_ground : selected_a_ground) | (anode_rep == GROUND);
+  assign cathode_ground = (selected_anode_b ? selected_a_ground : selected_b_ground) | (cathode_rep == GROUND);
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
@@ -1005,10 +1012,10 @@ module nsv_event
       work_left[work_lowest] <= 1'b0;
       request_kind           <= READ_DIODE;
       request_region         <= anode_ground ? REGION_NONE : REGION_W;
-      request_index          <= selected_anode_b ? selected_b : selected_a;
+      request_index          <= anode_rep;
       request_device         <= work_lowest;
       request_cathode_region <= cathode_ground ? REGION_NONE : REGION_W;
-      request_cathode_index  <= selected_anode_b ? selected_a : selected_b;
+      request_cathode_index  <= cathode_rep;
     end
   end
 
