@@ -264,15 +264,25 @@ module nsv_event
   logic [4:0]             f_a [MAP_WIDTH];
   logic [4:0]             f_b [MAP_WIDTH];
 
+  // Once the map is final the devices pass stages F and L once more, with no
+  // join, to find the open diodes whose ends both read +0
+  logic sweep_active;
+  logic f_sweep;
+  logic sweep_busy;
+
   always_ff @(posedge event_clk) begin
     if (rst) begin
-      map_active <= 1'b0;
-      f_valid    <= '0;
+      map_active   <= 1'b0;
+      sweep_active <= 1'b0;
+      f_valid      <= '0;
+      f_sweep      <= 1'b0;
     end else begin
       f_valid <= '0;
+      f_sweep <= 1'b0;
       if (map_start) begin
-        map_active <= 1'b1;
-        map_index  <= 6'd0;
+        map_active   <= 1'b1;
+        sweep_active <= 1'b0;
+        map_index    <= 6'd0;
       end else if (map_active) begin
         if (map_index < device_count) begin
           for (int j = 0; j < MAP_WIDTH; j++) begin
@@ -282,6 +292,31 @@ module nsv_event
         end else begin
           map_active <= 1'b0;
         end
+      end else if (map_final) begin
+        sweep_active <= 1'b1;
+        map_index    <= 6'd0;
+      end else if (sweep_active) begin
+        if (map_index < device_count) begin
+          f_sweep   <= 1'b1;
+          map_index <= map_index + 6'(MAP_WIDTH);
+        end else begin
+          sweep_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign sweep_busy = sweep_active | f_sweep;
+
+  logic [DEVICES-1:0] ends_at_ground;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      ends_at_ground <= '0;
+    end else if (f_sweep) begin
+      for (int j = 0; j < MAP_WIDTH; j++) begin
+        ends_at_ground[{f_group, MAP_SHIFT'(j)}] <= (f_a_ground[j] | (rep_view[f_a[j]] == GROUND))
+                                                  & (f_b_ground[j] | (rep_view[f_b[j]] == GROUND));
       end
     end
   end
@@ -689,7 +724,7 @@ module nsv_event
   always_comb begin
     zero_next = '0;
     for (int k = 0; k < DEVICES; k++) begin
-      work_next[k] = (6'(k) < device_count) & diode[k] & ~factored_closed[k];
+      work_next[k] = (6'(k) < device_count) & diode[k] & ~factored_closed[k] & ~ends_at_ground[k];
       if ((6'(k) < device_count) & output_enable[k] & ~(factored_closed[k] & tree[k])) begin
         zero_next[output_slot[k]] = 1'b1;
       end
@@ -857,7 +892,7 @@ module nsv_event
   logic pass_begin;
 
   assign pass_begin = ((device_state == DEVICE_IDLE) | (device_state == DEVICE_WAIT))
-                    & (device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE);
+                    & (device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE) & ~sweep_busy;
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
@@ -866,7 +901,8 @@ module nsv_event
     end else begin
       device_done <= 1'b0;
       case (device_state)
-        // The peeling order of the last map update must be complete
+        // The peeling order and the sweep of the last map update must be
+        // complete
         DEVICE_IDLE,
         DEVICE_WAIT: begin
           if (pass_begin) begin
@@ -1144,7 +1180,7 @@ module nsv_event
   // Activity
   // ==========================================================================
 
-  assign active = stale | copy_active | copy_read_valid | map_busy | map_done
+  assign active = stale | copy_active | copy_read_valid | map_busy | map_done | sweep_busy
                 | (peel_state != PEEL_IDLE) | (device_state != DEVICE_IDLE) | device_done
                 | write_enable | zero_enable | test_valid | tags_busy;
 
