@@ -473,6 +473,24 @@ def verify(folder, workers=1):
     return 1 if failed or not names else 0
 
 
+# Runs one case in a worker and writes its file. The runs hold circuits
+# with closures, so only a summary comes back.
+@dataclass
+class Written:
+    name: str
+    lanes: int
+    steps: list
+    records: list
+    gap_faults: list
+
+
+def make_case(job):
+    name, folder = job
+    run = CASES[name]()
+    write_case(run, folder)
+    return Written(run.name, run.lanes, [step.step for step in run.steps], [0] * len(run.records), run.gap_faults)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
@@ -483,14 +501,11 @@ def main():
     if arguments.verify:
         return verify(arguments.verify, arguments.workers)
     os.makedirs(arguments.out, exist_ok=True)
-    runs = []
-    for name, make in CASES.items():
-        if arguments.only and name not in arguments.only:
-            continue
-        run = make()
-        write_case(run, arguments.out)
-        runs.append(run)
-        print(f"{name:12s} {len(run.steps):4d} steps {len(run.records):6d} records")
+    names = [name for name in CASES if not arguments.only or name in arguments.only]
+    with multiprocessing.Pool(arguments.workers) as pool:
+        runs = pool.map(make_case, [(name, arguments.out) for name in names], chunksize=1)
+    for run in runs:
+        print(f"{run.name:12s} {len(run.steps):4d} steps {len(run.records):6d} records")
     if not arguments.only:
         with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
             handle.write(README.format(table=case_table(runs)))

@@ -217,12 +217,40 @@ def check_case(job):
     return lines, len(run.steps), case_failures
 
 
+# The first MARK of the buck solve names every element of W and XR, most of
+# them written fewer than 11 cycles before it, which the model must refuse.
+def bad_mark():
+    import circuits
+    import compiler
+    from engine import Engine, ScheduleFault
+    from fp32 import from_float
+    circuit = circuits.buck(steps=4)
+    program = compiler.compile_circuit(circuit)
+    marks = [address for address, word in enumerate(program.schedule)
+             if address >= program.config[5] and compiler.decode(word)[0] == compiler.MARK]
+    engine = Engine()
+    engine.install(program)
+    engine.schedule[marks[0]] |= (1 << 48) - 1
+    transient = circuits.Transient(circuit)
+    try:
+        for step in range(circuit.steps):
+            engine.step(circuit.gate_bits(step), [from_float(v) for v in transient.injections(step)])
+    except ScheduleFault as fault:
+        print(f"bad mark refused: {fault}")
+        return 1
+    print("bad mark accepted")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--corrupt-stamp", action="store_true")
+    parser.add_argument("--bad-mark", action="store_true", help="run buck with a MARK that breaks the rule")
     parser.add_argument("--workers", type=int, default=1)
     arguments = parser.parse_args()
+    if arguments.bad_mark:
+        return bad_mark()
     jobs = [(name, arguments.corrupt_stamp) for name in cases.CASES
             if not arguments.only or name in arguments.only]
     with multiprocessing.Pool(arguments.workers) as pool:

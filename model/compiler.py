@@ -31,6 +31,7 @@ NOP, RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT = range(8)
 SETR, SCALE, UPDATE, PROD, PUPD, MACF, MACS, FIN = range(8, 16)
 VLD, VLDREP, VADD, VADDR, VMUL, VST, VSTC, PADD = range(16, 24)
 ELIM = 24
+MARK = 25
 
 # PUBSCALE exists only as an operation of an ELIM slot, so it gets a number
 # outside the class field.
@@ -40,7 +41,7 @@ UPDPUB = 33
 
 CLASS_NAMES = ["NOP", "RESTORE", "CLEAR", "PUBROW", "PUBCOL", "FOLDROW", "FOLDCOL", "PIVOT",
                "SETR", "SCALE", "UPDATE", "PROD", "PUPD", "MACF", "MACS", "FIN",
-               "VLD", "VLDREP", "VADD", "VADDR", "VMUL", "VST", "VSTC", "PADD", "ELIM"]
+               "VLD", "VLDREP", "VADD", "VADDR", "VMUL", "VST", "VSTC", "PADD", "ELIM", "MARK"]
 
 # ELIM slot operation codes (slot field b)
 ELIM_CODES = {UPDATE: 0, SCALE: 1, PUBROW: 2, PUBCOL: 3, SETR: 4, CLEAR: 5, FOLDROW: 6, FOLDCOL: 7,
@@ -481,7 +482,7 @@ FOLDS = (FOLDROW, FOLDCOL)
 class Operation:
     __slots__ = ("seq", "cls", "lane", "a", "vreg", "source", "mod", "aux", "mask", "reads", "writes",
                  "scratch", "addend", "release", "successors", "soft", "waiting", "earliest", "issue", "priority",
-                 "tag", "standalone", "deadline")
+                 "tag", "standalone", "deadline", "boost")
 
     def __init__(self, cls, lane, a=0, vreg=None, source=None, mod=0, aux=0, mask=0xF, reads=(), writes=(),
                  scratch=(), addend=(), release=0, tag=None):
@@ -495,6 +496,7 @@ class Operation:
         self.seq = 0
         self.standalone = False
         self.deadline = None
+        self.boost = 0
 
     # Word header that the operation needs: class, mod (None when free) and
     # the aux bits under the mask.
@@ -546,6 +548,8 @@ class Builder:
         # elimination section, which keeps forward_reserve registers free.
         self.forward_from = None
         self.forward_reserve = RESERVE
+        # Elements that MARK words name in the gaps of the section
+        self.marks = ()
 
     def new_vreg(self, lane):
         self.vreg_lane.append(lane)
@@ -1168,6 +1172,9 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
     if part == "forward":
         return builder
     builder.barrier = len(builder.operations)
+    builder.marks = [(W, node) for node in range(analysis.count)]
+    builder.marks += [(XR, node) for node in device_endpoints(circuit) if analysis.mergeable(node)]
+    builder.marks.append((BR, None))
 
     # backward substitution
     for node in reversed(order):
@@ -1205,12 +1212,15 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
         ready = max([backward[node]] + [backward[o] for o in analysis.candidates[node]])
         final[node] = known("final", node, ready + timing.register_distance + distance)
 
-    # residuals of device endpoints
+    # residuals of device endpoints, those that a diode current can read
+    # first
     # The event unit reads XR[n] only while n is merged, so a node that never
     # merges gets no residual. One that merges only into ground then holds
     # +0 or -0, and its own term is left out so that the residual need not
     # wait for the node's last level.
-    for node in device_endpoints(circuit):
+    diode_nodes = diode_groups(circuit)
+    endpoints = sorted(device_endpoints(circuit), key=lambda n: (n not in diode_nodes, n))
+    for node in endpoints:
         if not analysis.mergeable(node):
             continue
         grounded = not analysis.candidates[node]
@@ -1220,7 +1230,9 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
         terms = [Term("macs", final[c], analysis.lane_of[(node, c)], entry=(node, c))
                  for c in analysis.row(node) if analysis.stamped((node, c)) and not (grounded and c == node)]
         row_sum(builder, lane, vreg, injection_release(node) + timing.register_distance, terms)
-        builder.store(VST, lane, XR, node, vreg)
+        stored = builder.store(VST, lane, XR, node, vreg)
+        if node in diode_nodes:
+            stored.boost = DIODE_BOOST
 
     # listed branch currents
     branch_slot, _ = output_slots(circuit)
@@ -1237,7 +1249,45 @@ def build_solve(analysis, measured=None, chain_limit=CHAIN_LIMIT, prescale=False
             builder.vector_op(VADD, lane, W, node, vreg, negate=negative)
         builder.vector_op(VMUL, lane, BG, slot, vreg)
         builder.store(VST, lane, BR, slot, vreg)
+
+    # The last write of the voltage that an open diode reads, at every
+    # possible representative of its ends
+    tested = set()
+    for device in circuit.devices:
+        if device.has_diode:
+            for node in (device.a, device.b):
+                if node != GROUND:
+                    tested |= analysis.candidates[node] | {node}
+    writers = {}
+    for operation in builder.operations[builder.barrier:]:
+        for element in vector_writes(operation):
+            writers[element] = operation
+    for node in tested:
+        if (W, node) in writers:
+            writers[(W, node)].boost = DIODE_BOOST
     return builder
+
+
+# Nodes joined to a diode's end through devices, not through ground. The
+# current of a diode can read the residual of any of them.
+def diode_groups(circuit):
+    neighbours = defaultdict(set)
+    for device in circuit.devices:
+        if device.a != GROUND and device.b != GROUND:
+            neighbours[device.a].add(device.b)
+            neighbours[device.b].add(device.a)
+    stack = [node for device in circuit.devices if device.has_diode for node in (device.a, device.b)
+             if node != GROUND]
+    found = set(stack)
+    while stack:
+        for other in neighbours[stack.pop()]:
+            if other not in found:
+                found.add(other)
+                stack.append(other)
+    return found
+
+
+DIODE_BOOST = 40
 
 
 # The right-hand side of a pre-scaled row is divided by the pivot first,
@@ -1358,7 +1408,7 @@ def link(operations, timing, hardened=frozenset()):
 def prioritise(operations, tail):
     floor = {}
     for operation in reversed(operations):
-        best = max(tail, floor.get(operation.seq, 0))
+        best = max(tail + operation.boost, floor.get(operation.seq, 0))
         for successor, latency in operation.successors:
             best = max(best, latency + successor.priority)
         operation.priority = best
@@ -1731,15 +1781,44 @@ def slot_value(operation, physical):
     return (a & 0x3F) << 4 | (b & 0xF)
 
 
-def encode(words, physical, lanes, start_cycle=0):
+# Vector elements that an operation writes, scratch writes included
+def vector_writes(operation):
+    for resource, _ in operation.writes + operation.scratch:
+        if resource[0] == "V" and resource[1] in (W, XR, BR):
+            yield (BR, None) if resource[1] == BR else (resource[1], resource[2])
+
+
+# Issue cycle of the last write of every element
+def last_writes(words):
+    last = {}
+    for issue, operations in words:
+        for operation in operations:
+            for element in vector_writes(operation):
+                last[element] = max(last.get(element, -1), issue)
+    return last
+
+
+# The first NOP word of each gap becomes a MARK of the same wait, naming
+# every needed element that no later word writes. The backward part of a
+# solve section (from resume on) marks again what the forward part marked,
+# because the solve after an elimination starts there.
+def encode(words, physical, lanes, start_cycle=0, marks=(), resume=None):
     encoded = []
     cycle = start_cycle
+    last = last_writes(words) if marks else {}
+    marked = set()
     for issue, operations in words:
         gap = issue - cycle
+        named = [element for element in marks
+                 if element not in marked and last.get(element, -MARK_DISTANCE) <= cycle - MARK_DISTANCE - 1]
         while gap > 0:
             wait = min(gap - 1, NOP_WAIT_MAX)
-            encoded.append(nop_word(wait))
+            encoded.append(mark_word(wait, named) if named else nop_word(wait))
+            marked.update(named)
+            named = []
             gap -= wait + 1
+        if issue == resume:
+            marked = set()
         cls, mod, aux, _ = word_header(operations)
         slots = {op.lane: slot_value(op, physical) for op in operations}
         encoded.append(encode_word(cls, mod or 0, aux, slots, lanes))
@@ -1760,6 +1839,37 @@ def nop_word(wait):
     for lane in range(5):
         word |= IDLE_SLOT << (10 * lane)
     return word
+
+
+# A MARK word waits as a NOP and names the elements that the lanes no longer
+# write in the section: W[n] in bit n, XR[n] in bit 24 + n, BR as a whole in
+# bit 48.
+MARK_XR = 24
+MARK_BR = 48
+
+# A MARK sets its flags as it issues, so the writes that it covers must have
+# issued at least this many cycles before it, plus one.
+MARK_DISTANCE = 10
+
+
+def mark_word(wait, elements):
+    word = MARK << 59 | (wait & 0x1F) << 54 | ((wait >> 5) & 0xF) << 50
+    for region, index in elements:
+        if region == W:
+            word |= 1 << index
+        elif region == XR:
+            word |= 1 << (MARK_XR + index)
+        elif region == BR:
+            word |= 1 << MARK_BR
+    return word
+
+
+def mark_elements(word):
+    elements = [(W, n) for n in range(NODE_LIMIT) if word >> n & 1]
+    elements += [(XR, n) for n in range(NODE_LIMIT) if word >> (MARK_XR + n) & 1]
+    if word >> MARK_BR & 1:
+        elements.append((BR, None))
+    return elements
 
 
 def decode(word):
@@ -1826,11 +1936,14 @@ def schedule_section(builder, timing, packing=False):
         hardened |= straddled
     else:
         raise ScheduleError("timed pairs around injection reads do not settle")
-    encoded = encode(words, physical, timing.lanes)
+    resume = None
+    if builder.use_barrier and builder.barrier is not None and builder.barrier < len(builder.operations):
+        resume = min(op.issue for op in builder.operations[builder.barrier:])
+    encoded = encode(words, physical, timing.lanes, marks=builder.marks, resume=resume)
     section = Section(encoded, last + timing.lane_latency, len(builder.operations), words)
     section.resume_word, section.resume_cycle = len(encoded), section.cycles
-    if builder.use_barrier and builder.barrier is not None and builder.barrier < len(builder.operations):
-        first = min(op.issue for op in builder.operations[builder.barrier:])
+    if resume is not None:
+        first = resume
         head = [word for word in words if word[0] < first]
         if any(op.issue < first for op in builder.operations[builder.barrier:]) or \
                 any(op.issue >= first for op in builder.operations[:builder.barrier]):

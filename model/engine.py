@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from compiler import (LANES, Timing, decode, NOP, RESTORE, CLEAR, PUBROW, PUBCOL, FOLDROW, FOLDCOL, PIVOT,
                       SETR, SCALE, UPDATE, PROD, PUPD, MACF, MACS, FIN, VLD, VLDREP, VADD, VADDR,
-                      VMUL, VST, VSTC, PADD, ELIM, PUBSCALE, UPDPUB, ELIM_OPERATIONS, W, INJ, BR, XR, XC, BG,
+                      VMUL, VST, VSTC, PADD, ELIM, MARK, mark_elements, PUBSCALE, UPDPUB, ELIM_OPERATIONS, W, INJ, BR, XR, XC, BG,
                       NEGATE, WRITE_W, FIN_RECIPROCAL, PARTIAL_COUNT)
 from fp32 import fma, recip, ONE, QUIET_NAN, NEGATIVE_ZERO, is_nan, is_zero, sign_of
 
@@ -27,6 +27,7 @@ CONTROL = {
     "map_update_base": 5,
     "map_update_empty": 4,
     "map_update_width": 2,
+    "map_update_join": 0,
     "section_start": 1,
     "solve_fetch": 4,
     "injection_arrival": 4,
@@ -37,6 +38,7 @@ CONTROL = {
     "test_drain": 5,
     "pass_end": 2,
     "output_start": 2,
+    "mark_distance": 10,
 }
 
 
@@ -124,6 +126,7 @@ class Engine:
         self.cleared = [False] * NODE_SLOTS
         self.tree = []
         self.peel = []
+        self.marked = {}
         self.arrival = [0] * NODE_SLOTS
         self.reset()
 
@@ -466,6 +469,8 @@ class Engine:
             self.reciprocals[target[1]] = value
             return
         _, region, index, bank = target
+        if region == BR:
+            self.lane_branches.add(index)
         if region in WRITABLE and index < REGION_SIZE[region]:
             if region in (XR, XC):
                 self.exchange[bank][region][index] = value
@@ -582,6 +587,41 @@ class Engine:
             for target in self.accesses(lane, operation, aux, a, b)[1]:
                 history.setdefault(target, []).append(nominal)
 
+    # No lane may write an element after a MARK that names it, in the same
+    # section. Conditional writes count.
+    def check_marks(self, address, aux, operations):
+        for lane, operation, a, b in operations:
+            for target in self.accesses(lane, operation, aux, a, b)[1]:
+                if target[0] != "V":
+                    continue
+                region, index = target[1], target[2]
+                element = (BR, None) if region == BR else (region, index)
+                if element in self.marked:
+                    raise ScheduleFault(f"word {address}: writes region {region} element {index} after the "
+                                        f"MARK of word {self.marked[element][1]}")
+
+    # A MARK sets its flags as it issues, so every write that it covers must
+    # have issued mark_distance cycles before it. The check runs on the issue
+    # cycles without injection waits, since a wait only adds to the distance.
+    def mark(self, address, cycle, nominal, history):
+        named = mark_elements(self.schedule[address])
+        limit = nominal - self.control["mark_distance"] - 1
+        for target, issues in history.items():
+            if target[0] != "V" or not issues or issues[-1] <= limit:
+                continue
+            if (BR, None) in named and target[1] == BR or (target[1], target[2]) in named:
+                raise ScheduleFault(f"word {address}: MARK within {self.control['mark_distance']} cycles of a "
+                                    f"write of region {target[1]} element {target[2]}")
+        for element in named:
+            self.marked.setdefault(element, (cycle, address))
+
+    # First generation cycle of an event unit read that sees the element
+    # final: the cycle of its first MARK, or the section end. An output read
+    # sees it one cycle later.
+    def ready(self, region, index, end, output=False):
+        mark = self.marked.get((BR, None) if region == BR else (region, index))
+        return (end if mark is None else min(mark[0], end)) + int(output)
+
     def run_section(self, start, end, begin, elimination=False):
         pending = []
         order = 0
@@ -592,6 +632,8 @@ class Engine:
         injection = None
         history = {}
         self.section_singular = False
+        self.marked = {}
+        self.lane_branches = set()
         self.bank_writes = {}
         self.partial_writes = {}
         if elimination:
@@ -599,12 +641,16 @@ class Engine:
         for address in range(start, end):
             cls, mod, aux, slots = decode(self.schedule[address])
             if cls == NOP or cls > ELIM:
-                wait = (aux << 5 | mod) if cls == NOP else 0
+                wait = (aux << 5 | mod) if cls in (NOP, MARK) else 0
+                if cls == MARK:
+                    self.mark(address, cycle, nominal, history)
                 last_issue = cycle
                 cycle += 1 + wait
                 nominal += 1 + wait
                 continue
             active = self.slot_operations(cls, slots)
+            if self.marked:
+                self.check_marks(address, aux, active)
             if active and cls in INJECTION_CLASSES and aux & 7 == INJ:
                 injection = (nominal, address)
             self.check_injection_rule(address, aux, active, injection, nominal, history)
@@ -661,6 +707,18 @@ class Engine:
                     self.vectors[BR][slot] = currents[index]
         return currents
 
+    # An open diode reads the voltage of each end at its representative,
+    # which holds it before the lanes copy it into the merged node, and a
+    # node merged into ground reads +0.
+    def representative(self, node):
+        return GROUND_REP if node == GROUND_REP else self.rep[node]
+
+    # An open diode with both ends at ground reads +0 - +0, which never
+    # changes its state, so the scan leaves it out.
+    def grounded(self, index):
+        device = self.device(index)
+        return self.representative(device["a"]) == GROUND_REP and self.representative(device["b"]) == GROUND_REP
+
     def diode_test(self, closed, currents):
         voltages = self.vectors[W]
         for index in range(self.device_count):
@@ -671,45 +729,54 @@ class Engine:
             if closed[index]:
                 forward = currents[index] if not device["anode_b"] else negate(currents[index])
             else:
-                high = 0 if anode == GROUND_REP else defined(voltages[anode], f"W[{anode}] of a diode")
-                low = 0 if cathode == GROUND_REP else defined(voltages[cathode], f"W[{cathode}] of a diode")
+                high, low = self.representative(anode), self.representative(cathode)
+                high = 0 if high == GROUND_REP else defined(voltages[high], f"W[{high}] of a diode")
+                low = 0 if low == GROUND_REP else defined(voltages[low], f"W[{low}] of a diode")
                 forward = subtract(high, low)
             if self.diode_on[index] and is_negative(forward):
                 self.diode_on[index] = False
             elif not self.diode_on[index] and is_positive(forward):
                 self.diode_on[index] = True
 
-    # Cycle at which the device pass hands back to the sequencer. A read of
-    # a Q whose addition is still in the adder holds every read behind it.
-    def device_pass(self, begin, closed):
+    # Cycles of the device pass that runs alongside a solve section: start
+    # is its first cycle, end the section end. Each read waits for the
+    # elements that it needs to be final, and the reads keep their order. A
+    # read of a Q whose addition is still in the adder holds every read
+    # behind it.
+    def device_pass(self, start, closed, end):
         control = self.control
         delay = control["read_use"]
 
+        def final(region, node):
+            if region == W:
+                node = self.representative(node)
+            return 0 if node == GROUND_REP else self.ready(region, node, end)
+
         # Scan of the open diodes, both voltages in one read. The +0 outputs
-        # of the devices outside the tree take no scan cycle.
-        slot = 0
+        # of the devices outside the tree are written in the first cycle.
+        generated = start - 1
         last_use = last_test = None
         for index in range(self.device_count):
-            if self.device(index)["diode"] and not closed[index]:
-                last_use = last_test = begin + slot + delay
-                slot += 1
+            device = self.device(index)
+            if device["diode"] and not closed[index] and not self.grounded(index):
+                generated = max(generated + 1, final(W, device["a"]), final(W, device["b"]))
+                last_use = last_test = max(generated + delay, last_use + 1 if last_use is not None else 0)
 
-        # Peel reads, Q[n] and then Q[m]
-        peel_start = begin + slot + 1
+        # Peel reads, Q[n] and then Q[m]. Each waits for XR of its node to be
+        # final, except a read of the root.
+        peel_start = generated + 2 if last_test is not None else start + 1
+        generated = peel_start - 1
         launched = {}
-        position = 0
         for _, node, other in self.peel:
             reads = [(node, False)] + ([(other, True)] if other != GROUND_REP else [])
             for target, adds in reads:
-                use = peel_start + position + delay
-                if last_use is not None:
-                    use = max(use, last_use + 1)
+                generated = max(generated + 1, final(XR, target) if self.merged[target] else 0)
+                use = max(generated + delay, last_use + 1 if last_use is not None else 0)
                 if target in launched:
                     use = max(use, launched[target] + control["event_add_latency"])
                 if adds:
                     launched[target] = use
                 last_use = use
-                position += 1
 
         # Drain
         drained = peel_start + 1
@@ -717,7 +784,8 @@ class Engine:
             drained = max(drained, last_use + control["read_drain"])
         if last_test is not None:
             drained = max(drained, last_test + control["test_drain"])
-        return drained + control["pass_end"]
+        currents = start + 1 if not self.peel else max(start + 1, last_use + control["read_drain"])
+        return {"start": start, "drained": drained, "end": drained + control["pass_end"], "currents": currents}
 
     # ---- Step --------------------------------------------------------------
 
@@ -765,7 +833,7 @@ class Engine:
             if self.table_stale or not self.factors_valid or closed != self.factored:
                 eliminated = True
                 groups = -(-self.device_count // control["map_update_width"])
-                length = control["map_update_base"] + groups if self.device_count \
+                length = control["map_update_base"] + groups + control["map_update_join"] if self.device_count \
                     else control["map_update_empty"]
                 cycle = spend("map_update", cycle, cycle + length)
                 self.map_update(closed)
@@ -790,27 +858,72 @@ class Engine:
             start = self.config[5]
             if eliminated and self.config[5] <= self.config[7] <= self.config[6]:
                 start = self.config[7]
-            cycle = spend("solve", cycle, self.run_section(start, self.config[6], begin))
+            end = self.run_section(start, self.config[6], begin)
+            cycle = spend("solve", cycle, end)
             solves += 1
+            self.check_outputs()
             currents = self.device_currents()
             self.diode_test(self.factored, currents)
-            cycle = spend("device_pass", cycle, self.device_pass(max(cycle, peel_ready), self.factored))
+
+            # The pass runs alongside the solve section and costs cycles only
+            # where it ends after it
+            passed = self.device_pass(max(begin, peel_ready), self.factored, end)
+            phases.setdefault("pass_over", []).append(passed["end"] - end)
             updated = self.closed_vector(gate)
             if updated != self.factored:
                 if solves == 1:
                     closed = updated
+                    cycle = spend("device_pass", cycle, max(end, passed["end"]))
                     continue
                 overrun = True
             break
 
         beats = self.solution_beats(overrun)
-        cycle = spend("output", cycle, cycle + control["output_start"] + len(beats))
+        accepted = self.output_cycles(begin, end, passed, second=solves > 1)
+        cycle = spend("output", cycle, accepted[-1])
         kind = 3 if overrun else eliminations
         self.step_count += 1
         count = self.nodes
-        return StepResult(beats, kind, cycle, eliminations, overrun, self.singular_mark,
-                          list(self.factored), list(self.diode_on[:self.device_count]), currents,
-                          list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases)
+        result = StepResult(beats, kind, cycle, eliminations, overrun, self.singular_mark,
+                            list(self.factored), list(self.diode_on[:self.device_count]), currents,
+                            list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases)
+        result.accepted = accepted
+        return result
+
+    # The lanes must not write the BR element of a device current, since the
+    # pass writes it while the section runs.
+    def check_outputs(self):
+        slots = {self.device(k)["slot"] for k in range(self.device_count) if self.device(k)["output"]}
+        written = slots & self.lane_branches
+        if written:
+            raise ScheduleFault(f"the lanes write BR[{min(written)}], which a device current also writes")
+
+    # Cycles in which the output beats are accepted. Beat j is read in x_j,
+    # one a cycle, once its elements are final, and is accepted 2 cycles
+    # later. After a first pass every beat waits for its decision, after the
+    # re-solve only the last beat does.
+    def output_cycles(self, begin, end, passed, second):
+        nodes, branches = self.nodes, self.branch_count
+        decided = passed["drained"] + 1
+        ready = []
+        for index in range(0, nodes + (nodes % 2), 2):
+            ready.append(max(self.ready(W, n, end, output=True) for n in (index, index + 1) if n < nodes))
+        branch_ready = max(self.ready(BR, None, end, output=True), passed["currents"])
+        ready += [branch_ready] * ((branches + 1) // 2)
+        if not ready:
+            ready = [begin]
+        gate = begin if second else decided
+        ready = [max(value, gate) for value in ready]
+
+        # The last beat also waits for the section end, so that the step
+        # never ends while the lanes still run
+        ready[-1] = max(ready[-1], decided, end - 1)
+        accepted = []
+        read = None
+        for value in ready:
+            read = value if read is None else max(read + 1, value)
+            accepted.append(read + self.control["output_start"])
+        return accepted
 
     def solution_beats(self, overrun):
         values = list(self.vectors[W][:self.nodes])
@@ -822,11 +935,12 @@ class Engine:
         values += currents
         for value in values:
             defined(value, "an output element")
-        tuser = (2 if overrun else 0) | (1 if self.singular_mark else 0)
+        tuser = 1 if self.singular_mark else 0
         beats = []
         for index in range(0, len(values), 2):
             beats.append([tuser, 0, values[index] | values[index + 1] << 32])
         if not beats:
             beats.append([tuser, 0, 0])
+        beats[-1][0] |= 2 if overrun else 0
         beats[-1][1] = 1
         return [tuple(beat) for beat in beats]

@@ -18,7 +18,8 @@ QUIET_BUDGET = 240
 EVENT_BUDGET = 960
 FIELDS = ["case", "lanes", "entries", "depth", "steps", "quiet_steps", "event_steps", "overrun_steps",
           "quiet_cycles", "event_cycles", "elimination_words", "solve_words", "total_words",
-          "quiet_within_budget", "event_within_budget", "loadable", "physics_failures"]
+          "quiet_within_budget", "event_within_budget", "quiet_margin", "event_margin", "loadable",
+          "physics_failures", "quiet_phases", "event_phases"]
 
 
 # ---- Cycle summary ------------------------------------------------------------
@@ -55,6 +56,8 @@ def summary(name, lanes, steps, program):
         "total_words": program.words,
         "quiet_within_budget": "" if quiet is None else ("yes" if quiet <= QUIET_BUDGET else "no"),
         "event_within_budget": "" if event is None else ("yes" if event <= EVENT_BUDGET else "no"),
+        "quiet_margin": "" if quiet is None else QUIET_BUDGET - quiet,
+        "event_margin": "" if event is None else EVENT_BUDGET - event,
         "loadable": "yes" if program.words <= compiler.PROGRAM_WORDS else "no",
         "quiet_phases": worst_phases(steps, {0}),
         "event_phases": worst_phases(steps, {1, 2}),
@@ -140,8 +143,17 @@ def candidate_table(workers, changes=None):
 
 # ---- Output -------------------------------------------------------------------
 
+# The pass that runs alongside a solve is listed by how far it ends after
+# the section (pass_over), which is part of the next phase and not added.
 def phase_text(phases):
     return " ".join(f"{key}={'+'.join(str(v) for v in values)}" for key, values in phases.items())
+
+
+def csv_row(row):
+    row = dict(row)
+    for key in ("quiet_phases", "event_phases"):
+        row[key] = phase_text(row.get(key) or {})
+    return row
 
 
 def print_table(rows):
@@ -163,10 +175,25 @@ def print_table(rows):
               f"{row['solve_words']:7d} {row['total_words']:7d}  {', '.join(status) or 'ok'}")
     print()
     for row in rows:
-        if row["quiet_within_budget"] == "no":
-            print(f"{row['case']} quiet step: {phase_text(row['quiet_phases'])}")
-        if row["event_within_budget"] == "no":
-            print(f"{row['case']} event step: {phase_text(row['event_phases'])}")
+        if row["quiet_phases"]:
+            print(f"{row['case']} quiet step ({row['quiet_margin']:+d}): {phase_text(row['quiet_phases'])}")
+        if row["event_phases"]:
+            print(f"{row['case']} event step ({row['event_margin']:+d}): {phase_text(row['event_phases'])}")
+
+
+# A map update of four devices a cycle takes one more cycle for its
+# two-stage join.
+def case_row(job):
+    name, width = job
+    import engine
+    engine.CONTROL["map_update_width"] = width
+    engine.CONTROL["map_update_join"] = int(width > 2)
+    if name == "sep7_full":
+        return full_pattern_run("sep7", circuits.sep7, 4)
+    if name == "sep8_full":
+        return full_pattern_run("sep8", circuits.sep8, 4)
+    run = cases.CASES[name]()
+    return summary(name, run.lanes, run.steps, run.programs[0])
 
 
 def main():
@@ -176,6 +203,9 @@ def main():
     parser.add_argument("--candidates", metavar="CSV", help="evaluate the candidate hardware changes instead")
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--changes", nargs="*", help="candidate changes to evaluate, all when omitted")
+    parser.add_argument("--only", nargs="*", help="cases of the table, all when omitted")
+    parser.add_argument("--map-width", type=int, default=2,
+                        help="devices a map update cycle; above 2 the join takes a second stage")
     arguments = parser.parse_args()
     if arguments.candidates:
         rows = candidate_table(arguments.workers, arguments.changes)
@@ -186,25 +216,24 @@ def main():
             writer.writeheader()
             writer.writerows(rows)
         return 1 if any(row["physics_failures"] for row in rows) else 0
-    rows = []
     # The budgets hold for source beats without gaps, so the cases with gaps
     # stay out of the table.
-    for name, make in cases.CASES.items():
-        if name.endswith("_gaps"):
-            continue
-        run = make()
-        rows.append(summary(name, run.lanes, run.steps, run.programs[0]))
+    names = [name for name in cases.CASES if not name.endswith("_gaps")
+             and (not arguments.only or name in arguments.only)]
+    jobs = [(name, arguments.map_width) for name in names]
     # The 256-entry separator patterns need four lanes and are run for
     # reference only.
-    if not arguments.no_full:
-        rows.append(full_pattern_run("sep7", circuits.sep7, 4))
-        rows.append(full_pattern_run("sep8", circuits.sep8, 4))
+    if not arguments.no_full and not arguments.only:
+        jobs += [("sep7_full", arguments.map_width), ("sep8_full", arguments.map_width)]
+    from multiprocessing import Pool
+    with Pool(arguments.workers) as pool:
+        rows = pool.map(case_row, jobs, chunksize=1)
     print_table(rows)
     os.makedirs(os.path.dirname(arguments.csv) or ".", exist_ok=True)
     with open(arguments.csv, "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS, extrasaction="ignore")
         writer.writeheader()
-        writer.writerows(rows)
+        writer.writerows(csv_row(row) for row in rows)
     return 1 if any(row.get("physics_failures") for row in rows) else 0
 
 
