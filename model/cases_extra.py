@@ -7,7 +7,7 @@ import circuits
 from circuits import Circuit, GROUND, buck
 from compiler import (LANES, PARTIAL_COUNT, VLD, VMUL, VADD, VST, W, INJ, BR, XR, XC, NEGATE, encode_word,
                       nop_word, packet, load_packets)
-from fp32 import from_float
+from fp32 import from_float, to_float
 
 
 # ---- Wide node map ------------------------------------------------------------
@@ -88,7 +88,27 @@ def full_devices(circuit):
     base = circuit.gates
     extra = ((1 << EXTRA_SWITCHES) - 1) << 2
     circuit.gates = lambda step: base(step) | 1 | extra
+    if circuit.name == "sep7_devices":
+        circuit.order = device_order(circuit)
     return circuit
+
+
+# The separators next to the device leaves go last among the separators, so
+# that the residuals of the device leaves, and with them the device pass,
+# finish two levels before the backward substitution does. sep7 has two
+# separators away from the device leaves. sep8 has only the excluded one and
+# one more, which gains nothing and lengthens the elimination, so sep8 keeps
+# its order.
+def device_order(circuit):
+    order = list(circuit.order)
+    last_leaf = order.index(2)
+    leaves, separators = order[:last_leaf + 1], order[last_leaf + 1:]
+    near = set()
+    for branch in circuit.branches:
+        for node, other in ((branch.a, branch.b), (branch.b, branch.a)):
+            if node in (0, 1, 2) and other in separators:
+                near.add(other)
+    return leaves + [n for n in separators if n not in near] + [n for n in separators if n in near]
 
 
 def case_devices(runner_class, compiled, pattern, corrupt=False):
@@ -259,7 +279,145 @@ def extra_cases(runner_class, compiled, writing=False):
              "event_solve": lambda corrupt=False: case_event_solve(runner_class, compiled, corrupt),
              "sep7_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep7", corrupt),
              "sep8_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep8", corrupt)}
+    cases.update(overlap_cases(runner_class, compiled))
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
     return cases
+
+
+# ---- Control-phase overlap ----------------------------------------------------
+
+# The separator pattern of sep8 with lighter leaves, so that the copies of
+# three merged leaf pairs still fit three lanes. Diodes from leaves 2, 4
+# and 6 into leaves 3, 5 and 7 conduct on every step, so every quiet step
+# reads residuals of merged nodes, which wait for the copy of the
+# representative's voltage. With leaf_short, 15 switches in parallel with
+# it and 13 diodes across it there are 32 devices and 32 outputs.
+CONDUCTING_PAIRS = [(2, 3), (4, 5), (6, 7)]
+
+
+def conducting(steps=24):
+    circuit = circuits.separator("conducting", 16, 8, circuits.spread_degrees(16, 43), excluded=1, seed=8,
+                                 steps=steps)
+    circuit.devices = []
+    circuit.switch(0, GROUND, 0, name="leaf_short")
+    for anode, cathode in CONDUCTING_PAIRS:
+        circuit.diode(anode, cathode, name=f"pair{anode}")
+        circuit.current_source(anode, GROUND, lambda step: 6.0)
+    for index in range(EXTRA_SWITCHES):
+        circuit.switch(0, GROUND, 1 + index, name=f"parallel{index}")
+    for index in range(32 - 4 - EXTRA_SWITCHES):
+        if index % 2:
+            circuit.diode(0, GROUND, name=f"blocking{index}")
+        else:
+            circuit.diode(GROUND, 0, name=f"blocking{index}")
+    circuit.gates = lambda step: (1 << (EXTRA_SWITCHES + 1)) - 1
+    paired = [node for pair in CONDUCTING_PAIRS for node in pair]
+    circuit.order = [n for n in range(16) if n not in paired and n != 0] + [0] + paired + list(range(16, 24))
+    return circuit
+
+
+# sep8 with the 14 extra diodes in parallel with the clamp, so that on the
+# first step after the reset, with every diode blocking, 15 open diodes
+# wait for the voltage of node 2.
+def sep8_open(steps=24):
+    circuit = circuits.sep8(steps=steps)
+    circuit.name = "sep8_open"
+    for index in range(EXTRA_SWITCHES):
+        circuit.switch(0, GROUND, 2 + index, name=f"parallel{index}")
+    for index in range(EXTRA_DIODES):
+        circuit.diode(GROUND, 2, name=f"clamp{index}")
+    base = circuit.gates
+    extra = ((1 << EXTRA_SWITCHES) - 1) << 2
+    circuit.gates = lambda step: base(step) | 1 | extra
+    return circuit
+
+
+# Switch k0 joins node 1 to node 3 and diode k1 grounds node 3, so the peel
+# order is (k0, 1, 3) and then (k1, 3, ground). The injections give XR[1]
+# and XR[3] opposite signs, and the diode's current, XR[1] + XR[3], has the
+# sign of XR[1], so a peel that read XR[3] before the addition into Q[3]
+# would turn the diode off.
+def peel_pair(steps=24):
+    circuit = Circuit("peel_pair", 5)
+    circuit.resistor(0, GROUND, 2.0)
+    circuit.resistor(0, 1, 4.0)
+    circuit.resistor(1, 2, 3.0)
+    circuit.resistor(2, GROUND, 1.5, output=True)
+    circuit.resistor(3, 4, 2.5)
+    circuit.resistor(4, GROUND, 1.0)
+    circuit.current_source(0, GROUND, lambda step: 1.0 + 0.5 * math.sin(step / 3.0))
+    circuit.current_source(1, GROUND, lambda step: 3.0 + math.sin(step / 2.0))
+    circuit.current_source(3, GROUND, lambda step: -1.0 - 0.3 * math.cos(step / 4.0))
+    circuit.switch(1, 3, 0, name="k0")
+    circuit.diode(3, GROUND, name="k1")
+    circuit.gates = lambda step: 1
+    circuit.steps = steps
+    return circuit
+
+
+def case_peel_pair(runner_class, compiled, corrupt=False):
+    circuit = peel_pair()
+    runner = runner_class("peel_pair", LANES, corrupt)
+    program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    opposite = 0
+    transient = circuits.Transient(circuit)
+    for step in range(circuit.steps):
+        injections = [from_float(value) for value in transient.injections(step)]
+        result = runner.step(circuit, program, step, circuit.gate_bits(step), injections)
+        transient.advance([to_float(value) for value in result.voltages])
+        first, third = (to_float(runner.engine.vectors[XR][n]) for n in (1, 3))
+        opposite += all(result.closed) and first * third < 0
+    if not corrupt and opposite == 0:
+        raise RuntimeError("peel_pair: no step with both devices closed and XR[1], XR[3] of opposite signs")
+    return runner.finish()
+
+
+# The diode chain of the overrun case on 24 nodes. Nodes 5 to 23 hang on
+# node 4 and are held positive, with 14 diodes from ground that stay
+# blocking, so
+# the second pass of an overrun step scans 14 open diodes after the beats
+# of the re-solve could have gone. Without outputs (B = 0) only the voltage
+# beats remain, and the last one waits for that pass.
+def overrun24(outputs, steps=40):
+    circuit = Circuit(f"overrun24_b{32 if outputs else 0}", 24)
+    source, middle, output, clamp = range(4)
+    circuit.voltage_source(source, GROUND, lambda step: 50.0 * math.sin(2 * math.pi * step / 16), 2.0)
+    circuit.diode(source, middle, name="first")
+    circuit.diode(middle, output, name="second")
+    circuit.capacitor(output, GROUND, 2e-6)
+    circuit.resistor(output, GROUND, 20.0, output=outputs)
+    circuit.diode(GROUND, clamp, name="clamp")
+    circuit.resistor(clamp, output, 3.0)
+    for node in range(4, 24):
+        circuit.resistor(node, GROUND, 3.0 + node % 5, output=outputs and node < 18)
+        if node > 4:
+            circuit.resistor(4, node, 1.0 + 0.5 * (node % 3))
+        circuit.current_source(node, GROUND, lambda step, node=node: 2.0 + 0.5 * math.sin(step / 5.0 + node))
+    for node in range(5, 19):
+        circuit.diode(GROUND, node, name=f"blocking{node}")
+    for device in circuit.devices:
+        device.output = outputs
+    circuit.order = list(range(4)) + list(range(5, 24)) + [4]
+    circuit.steps = steps
+    return circuit
+
+
+def overlap_cases(runner_class, compiled):
+    def simple(make):
+        def run(corrupt=False):
+            circuit = make()
+            runner = runner_class(circuit.name, LANES, corrupt)
+            program = compiled(circuit, LANES)
+            runner.load(load_packets(program), program)
+            runner.transient(circuit, program, circuit.steps)
+            return runner.finish()
+        return run
+
+    return {"conducting": simple(conducting),
+            "sep8_open": simple(sep8_open),
+            "peel_pair": lambda corrupt=False: case_peel_pair(runner_class, compiled, corrupt),
+            "overrun24_b0": simple(lambda: overrun24(False)),
+            "overrun24_b32": simple(lambda: overrun24(True))}
