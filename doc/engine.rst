@@ -134,6 +134,23 @@ beyond ``LANES`` ignore their slots.
 A slot with ``b`` of 12 to 14 is idle too. Classes that use no partial-sum
 register still need a ``b`` below 12 to be active.
 
+A MARK word (class 25) has no slots. Its bits 48:0 name the vector elements
+that the lanes no longer write in the running section, as given below.
+
+.. table:: MARK word
+
+   =======  =====  =================================================
+   Bits     Field  Meaning
+   =======  =====  =================================================
+   63:59    class  25
+   58:54    mod    Wait, low 5 bits
+   53:50    aux    Wait, high 4 bits
+   49       -      Zero
+   48       br     Every element of BR
+   47:24    xr     XR[n] in bit 24 + n
+   23:0     w      W[n] in bit n
+   =======  =====  =================================================
+
 5. Operation classes
 ====================
 
@@ -173,7 +190,9 @@ writes nothing.
    22     VSTC     V(a) := +0 when CLEARED[a], else Pb (aux[3] ignored)        vector
    23     PADD     Pb := Pb + P[a(3:0)], negated when aux[3] is set            partial sum
    24     ELIM     One elimination operation a slot, chosen by b (below)       by operation
-   25-31  -        Reserved, executed as NOP with no wait                      none
+   25     MARK     Marks elements final (section 6); the sequencer then        none
+                   idles {aux, mod} cycles
+   26-31  -        Reserved, executed as NOP with no wait                      none
    =====  =======  ==========================================================  ============
 
 In an ELIM word each slot names its own operation in ``b``, so that the
@@ -323,8 +342,33 @@ conditional writes count as writes.
 
 A section of the schedule, ``[start, end)``, ends once every lane has written
 the result of its last word, 11 cycles after the issue of the section's last
-word of any class. A final NOP word ends the section after its wait + 2
-cycles when that is longer (section 8.4).
+word of any class. A final NOP or MARK word ends the section after its wait
++ 2 cycles when that is longer (section 8.4).
+
+6.1 Final elements
+------------------
+
+The event unit and the output read W, XR and BR while the solve section
+still runs (section 8.4). They cannot tell by themselves when an element holds
+its final value, so the schedule tells them with MARK words. The event unit
+keeps one flag for each element of W and XR and one for BR as a whole. All
+flags are cleared in the first cycle of every solve section, the cycle in
+which its first word can issue, and a MARK sets the flags that it names in
+the cycle in which it issues. A flag that is set, and every flag once the
+section has ended, makes the element final for the reads of section 8.4.
+MARK words in an elimination section have no effect beyond their wait.
+
+The ports of the event unit and of the output see a lane write only 13
+cycles after its producer issued, since they take no forwarded value. A
+MARK therefore covers only the writes issued at least 11 cycles before it,
+and a schedule must keep the following rule. No operation of the section
+issued in the cycle of the MARK minus 10 or later may write an element that
+the MARK names, where the br bit names every element of BR and conditional
+writes count as writes. The rule survives every injection wait, because a
+wait only moves the MARK further from the writes that it covers. The
+reference model checks it on the issue cycles without waits and rejects a
+schedule that breaks it. A schedule without MARK words is correct and only
+slower, because every element is final once the section has ended.
 
 7. Node map
 ===========
@@ -453,22 +497,29 @@ when no tree device remains.
    ``BR[output_slot]``.
 6. Diode test, devices 0 to D-1 in order: for a closed device t is its
    current in the diode's forward direction, and for an open one t is
-   ``W[anode] - W[cathode]`` (ground reads +0), formed as one FMA. A
-   conducting diode turns off when t is negative and non-zero. A blocking
-   diode turns on when t is positive and non-zero. A NaN leaves the state
-   unchanged.
+   ``W[rep[anode]] - W[rep[cathode]]``, formed as one FMA, where ground and
+   a node whose representative is ground read +0. The representative holds
+   the voltage before the solve copies it into its merged nodes, and the
+   copy is exact. A conducting diode turns off when t is negative and
+   non-zero. A blocking diode turns on when t is positive and non-zero. A
+   NaN leaves the state unchanged. An open diode whose two ends both read
+   +0 cannot change and is not tested.
 7. When the new diode states change the closed vector against the factored
    state, a map update, elimination and solve follow (steps 3 to 6) once. A
    change after that second solve sets the step's overrun mark, and the new
    states take effect in the next step.
 8. The output beats are sent: W[0] to W[N-1] two to a beat (the lower node in
    bits 31:0), then BR[0] to BR[B-1] likewise, with the high half +0 when a
-   count is odd. ``solution_tuser`` is {overrun, singular} on every beat, and
-   ``solution_tlast`` marks the last. With N and B both zero one beat of
-   zeros is sent. The beats are also written to the solution store.
+   count is odd. ``solution_tuser[0]`` is the singular mark on every beat,
+   and ``solution_tuser[1]`` the overrun mark on the last beat only, which
+   ``solution_tlast`` marks. With N and B both zero one beat of zeros is
+   sent. The beats are also written to the solution store.
 
-The step ends when the last solution beat is accepted. Only then is the next
-gate beat accepted.
+Steps 5 and 6 form the device pass, which runs alongside the solve section
+of step 4, and the output of step 8 can start before that section ends
+(section 8.4). The step ends when the last solution beat is accepted, which
+is never before the last device pass has written the diode states. Only
+then is the next gate beat accepted.
 
 8.2 factors_valid and the singular mark
 ---------------------------------------
@@ -516,28 +567,70 @@ and take the cycles below, D being the device count.
    Section          Issue cycles, NOP waits and injection waits included, then
                     11 after the last word of any class. A final NOP word takes
                     its wait + 2 when that is longer. An empty section takes 1
-   Device pass      Scan, peel reads and drain (described below), then 2
-   Output           2 + the number of beats
+   Device pass      The cycles by which a pass that calls a re-solve ends after
+                    its solve section (described below), else none
+   Output           From the end of the last solve section to the acceptance of
+                    the last beat (described below)
    ===============  ==============================================================
 
 The first word of a quiet step can therefore issue in cycle 3.
 
 The device pass forms the device currents and the diode test of section 8.1
-in one pass. It starts when the solve section ends, or once the peeling order
-is complete if that is later. The event unit records that order from the
-first cycle of the elimination section, at 4 cycles an entry. As the pass
-starts, +0 is written into the BR slot of every device outside the tree
-that has ``output_enable``, all in one cycle. The scan comes first. It takes
-1 cycle for each open diode, whose anode and cathode voltages are read
-together, and 1 cycle more. The peel entries then start one read a
-cycle, Q[n] of each entry followed by Q[m] when m is not ground. A read is
-used 2 cycles after it starts, and the use of the Q[m] read launches the
-addition into Q[m]. A read of a Q whose addition was launched fewer than 4
-cycles before waits until the sum is out, and the reads behind it wait as
-well, so repeated additions into one Q are at least 4 cycles apart. The drain
-ends 2 cycles after the last read is used, but not before 1 cycle after the
-scan or 5 cycles after the read of the last open diode is used. The
-next phase starts 2 cycles after the drain.
+in one pass, alongside its solve section. It starts in cycle P, the first
+cycle in which the first word of the solve section can issue (before any
+injection wait), or once the peeling order is complete if that is later. The
+event unit records that order from the first cycle of the elimination section,
+at 4 cycles an entry. In cycle P, +0 is written into the BR slot of every
+device outside the tree that has ``output_enable``, all in one cycle.
+
+The pass makes one read a cycle, in this order: one scan read for each open
+diode that is tested, in device order, with both of its ends in one read,
+then the peel reads, Q[n] of each entry followed by Q[m] when m is not
+ground. No read overtakes another. Each read starts in a cycle g given by
+the rules below, and a read that waits holds every read behind it.
+
+- The first scan read starts no earlier than P. Every read starts at least 1
+  cycle after the read before it. The first peel read starts at least 2
+  cycles after the last scan read, or at least 1 cycle after P when no diode
+  is scanned.
+- A scan read waits for W[rep[anode]] and W[rep[cathode]] to be final (an end
+  that reads +0 needs nothing). A read of Q[n] waits for XR[n], and a read of
+  Q[m] waits for XR[m] when m is merged.
+- An element is final for a read that starts in the cycle in which a MARK
+  that names it issues or later, and for every read that starts at the end
+  of the section or later (section 6.1).
+
+A read is used 2 cycles after it starts, and at least 1 cycle after the use
+of the read before it. The use of the Q[m] read launches the addition into
+Q[m]. A read of a Q whose addition was launched fewer than 4 cycles before is
+used once the sum is out, 4 cycles after the launch, and the reads behind it
+wait as well, so repeated additions into one Q are at least 4 cycles apart.
+The current of a device is written into BR 2 cycles after its Q[n] read is
+used. The drain ends 2 cycles after the last read is used, but not before 1
+cycle after the bound of the first peel read, or 5 cycles after the last
+scan read is used. The diode states are written when the drain ends, and the
+pass ends 2 cycles later. When the pass calls for a re-solve, the map update
+starts when the solve section has ended or when the pass has ended,
+whichever is later.
+
+The output fetches one beat a cycle, in order, and a beat is accepted 2
+cycles after its fetch when ``solution_tready`` is high. A beat is fetched
+no earlier than the rules below allow.
+
+- After a pass that could still call a re-solve (the only pass of a step, or
+  a first pass that found no change), no beat is fetched before the cycle
+  after that pass's drain ends. After the re-solve, no beat is fetched before
+  the first cycle of its solve section, and the last beat is not fetched
+  before the cycle after the drain of its pass ends.
+- A voltage beat waits for both of its elements, and a current beat for BR
+  and for the device currents, which are written by the cycle after P and 2
+  cycles after the use of the last peel read. For the output an element is
+  final 1 cycle after its MARK issues, or 1 cycle after the section end.
+- The last beat is not fetched before the cycle before the section end.
+
+Without MARK words every read of the pass and every beat waits for the end
+of the section. The last beat waits for the last pass in every case, so the
+diode states are written at least 3 cycles before the step ends.
 
 A write to the node table makes the event unit copy it again once the load
 beats stop, and a core reset starts the same copy. The event check ends no

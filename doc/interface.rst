@@ -62,11 +62,30 @@ stitched. ``scan_en`` must be low in functional mode.
 
 A step starts when a gate beat is accepted and ends when the last solution
 beat is accepted. While a step is in flight the gate and load ports hold
-``tready`` low. The source port accepts beats from the cycle after the gate
-beat until ``source_tlast``. The engine presents the solution beats of the
-step in order and holds each one until it is accepted. The engine takes the
-order of operations in a step from the engine programming model (Logone-NSV
-Solver Engine: Programming Model, section 8).
+``tready`` low and the idle bit of STATUS is low. The idle bit,
+STEP_COUNT and OVERRUN_COUNT change when the step ends, and the gate and
+load ports follow the arbitration of section 2.2 from then on. The source
+port accepts beats from the cycle after the gate beat until
+``source_tlast``. The engine presents the solution beats of the step in
+order and holds each one until it is accepted. The engine takes the order of operations in a step from the
+engine programming model (Logone-NSV Solver Engine: Programming Model,
+section 8).
+
+The first solution beats can be presented while the engine still solves,
+as soon as their values are final. The sideband of the beats is given in the
+table below. The last beat, with ``solution_tlast``,
+is held until the event unit has decided the step and written its diode
+states, so a gate beat accepted after it always sees the new states.
+
+.. table:: Solution sideband
+
+   ==================  ==========  ============================================
+   Signal              Beats       Meaning
+   ==================  ==========  ============================================
+   solution_tuser[0]   Every beat  Singular mark (a singular pivot is in force)
+   solution_tuser[1]   Last beat   Overrun mark, 0 on every other beat
+   solution_tlast      Last beat   Last beat of the step
+   ==================  ==========  ============================================
 
 2.2 Arbitration when idle
 -------------------------
