@@ -288,8 +288,9 @@ def extra_cases(runner_class, compiled, writing=False):
 
 # ---- Control-phase overlap ----------------------------------------------------
 
-# The separator pattern of sep8 with lighter leaves, so that the copies of
-# three merged leaf pairs still fit three lanes. Diodes from leaves 2, 4
+# The separator pattern of sep7 with lighter leaves, so that the copies of
+# three merged leaf pairs still fit three lanes and the host's order stays
+# eight levels deep. Diodes from leaves 2, 4
 # and 6 into leaves 3, 5 and 7 conduct on every step, so every quiet step
 # reads residuals of merged nodes, which wait for the copy of the
 # representative's voltage. With leaf_short, 15 switches in parallel with
@@ -298,7 +299,7 @@ CONDUCTING_PAIRS = [(2, 3), (4, 5), (6, 7)]
 
 
 def conducting(steps=24):
-    circuit = circuits.separator("conducting", 16, 8, circuits.spread_degrees(16, 43), excluded=1, seed=8,
+    circuit = circuits.separator("conducting", 17, 7, circuits.spread_degrees(17, 40), excluded=1, seed=8,
                                  steps=steps)
     circuit.devices = []
     circuit.switch(0, GROUND, 0, name="leaf_short")
@@ -314,7 +315,7 @@ def conducting(steps=24):
             circuit.diode(GROUND, 0, name=f"blocking{index}")
     circuit.gates = lambda step: (1 << (EXTRA_SWITCHES + 1)) - 1
     paired = [node for pair in CONDUCTING_PAIRS for node in pair]
-    circuit.order = [n for n in range(16) if n not in paired and n != 0] + [0] + paired + list(range(16, 24))
+    circuit.order = [n for n in range(17) if n not in paired and n != 0] + [0] + paired + list(range(17, 24))
     return circuit
 
 

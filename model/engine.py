@@ -32,6 +32,7 @@ CONTROL = {
     "solve_fetch": 4,
     "injection_arrival": 4,
     "peel_entry": 4,
+    "ground_sweep_width": 2,
     "read_use": 2,
     "event_add_latency": 4,
     "read_drain": 2,
@@ -841,8 +842,11 @@ class Engine:
                 self.table_stale = False
                 elimination_begin = cycle + control["section_start"]
 
-                # The peeling order is recorded while the elimination runs
-                peel_ready = elimination_begin + control["peel_entry"] * len(self.peel)
+                # The peeling order is recorded while the elimination runs,
+                # and the devices with both ends at ground are found by a
+                # sweep of the map, two devices a cycle, after the update
+                sweep = -(-self.device_count // control["ground_sweep_width"])
+                peel_ready = elimination_begin + max(control["peel_entry"] * len(self.peel), sweep)
                 end = self.run_section(self.config[3], self.config[4], elimination_begin, elimination=True)
                 cycle = spend("elimination", cycle, end)
                 eliminations += 1
