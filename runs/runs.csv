@@ -21,3 +21,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 021_review_cases_signoff,whole sign-off (OPEN: three goals),38.0,0.0,8.5,0,0,15578
 022_release,"release sign-off (FAIL: goals open, one fault not planted)",38.0,0.0,8.5,0,0,15578
 023_lane_placement,clock tree (global route FAIL: congestion; regions not kept),18.3,0.0,9.9,,,18708
+024_map_join4,"unit synthesis (event unit alone at SS; not taken)",11,,,,,
