@@ -576,12 +576,18 @@ and take the cycles below, D being the device count.
 The first word of a quiet step can therefore issue in cycle 3.
 
 The device pass forms the device currents and the diode test of section 8.1
-in one pass, alongside its solve section. It starts in cycle P, the first
-cycle in which the first word of the solve section can issue (before any
-injection wait), or once the peeling order is complete if that is later. The
-event unit records that order from the first cycle of the elimination section,
-at 4 cycles an entry. In cycle P, +0 is written into the BR slot of every
-device outside the tree that has ``output_enable``, all in one cycle.
+in one pass, alongside its solve section. It starts in cycle
+
+   P = max(B, M + 4 x K, M + ceil(D/2))
+
+where B is the first cycle in which the first word of the solve section can
+issue (before any injection wait), M the first cycle of the elimination
+section that preceded it in the step, and K the number of tree devices.
+From cycle M the event unit records the peeling order at 4 cycles an entry
+and, in a sweep of two devices a cycle, finds the open diodes whose ends
+both read +0 (section 8.1, step 6). In a quiet step P is B. In cycle P, +0
+is written into the BR slot of every device outside the tree that has
+``output_enable``, all in one cycle.
 
 The pass makes one read a cycle, in this order: one scan read for each open
 diode that is tested, in device order, with both of its ends in one read,
