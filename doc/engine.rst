@@ -366,9 +366,22 @@ issued in the cycle of the MARK minus 10 or later may write an element that
 the MARK names, where the br bit names every element of BR and conditional
 writes count as writes. The rule survives every injection wait, because a
 wait only moves the MARK further from the writes that it covers. The
-reference model checks it on the issue cycles without waits and rejects a
-schedule that breaks it. A schedule without MARK words is correct and only
-slower, because every element is final once the section has ended.
+engine's behavior is undefined for a schedule that breaks the rule, since
+the pass and the output may then read an element before its last write.
+The reference model checks the rule on the issue cycles without waits and
+rejects such a schedule on the first step that runs the section. A schedule
+without MARK words is correct and only slower, because every element is
+final once the section has ended.
+
+6.2 Device outputs
+------------------
+
+The device pass writes ``BR[output_slot]`` of every device with
+``output_enable`` while the solve section runs (section 8.4), so the lanes
+must not write such an element in any cycle of a solve section. The
+reference model rejects a program whose lanes write one. Two devices with
+``output_enable`` must not name the same ``output_slot``. When they do, the
+element holds the current of one of them, and which one is not specified.
 
 7. Node map
 ===========
