@@ -354,9 +354,11 @@ its final value, so the schedule tells them with MARK words. The event unit
 keeps one flag for each element of W and XR and one for BR as a whole. All
 flags are cleared in the first cycle of every solve section, the cycle in
 which its first word can issue, and a MARK sets the flags that it names in
-the cycle in which it issues. A flag that is set, and every flag once the
-section has ended, makes the element final for the reads of section 8.4.
-MARK words in an elimination section have no effect beyond their wait.
+the cycle in which it issues. A MARK that issues in that first cycle sets
+its flags after the clear, so they count. A flag that is set, and every
+flag once the section has ended, makes the element final for the reads of
+section 8.4. MARK words in an elimination section have no effect beyond
+their wait.
 
 The ports of the event unit and of the output see a lane write only 13
 cycles after its producer issued, since they take no forwarded value. A
@@ -564,8 +566,10 @@ and ignored.
 
 The cycles of a step are counted from the gate beat (cycle 0) to the cycle
 in which the last solution beat is accepted, with the source beats following
-without gaps and ``solution_tready`` high. The phases follow one another
-and take the cycles below, D being the device count.
+without gaps and ``solution_tready`` high. The control phases take the
+cycles below, D being the device count. The event check, the map updates
+and the sections run one after another, and the device pass and the output
+overlap the solve section as described after the table.
 
 .. table:: Control phases of a step
 
@@ -609,9 +613,9 @@ ground. No read overtakes another. Each read starts in a cycle g given by
 the rules below, and a read that waits holds every read behind it.
 
 - The first scan read starts no earlier than P. Every read starts at least 1
-  cycle after the read before it. The first peel read starts at least 2
-  cycles after the last scan read, or at least 1 cycle after P when no diode
-  is scanned.
+  cycle after the read before it. The first peel read starts no earlier
+  than Ps, which is 2 cycles after the start of the last scan read, or
+  P + 1 when no diode is scanned.
 - A scan read waits for W[rep[anode]] and W[rep[cathode]] to be final (an end
   that reads +0 needs nothing). A read of Q[n] waits for XR[n], and a read of
   Q[m] waits for XR[m] when m is merged.
@@ -625,12 +629,13 @@ Q[m]. A read of a Q whose addition was launched fewer than 4 cycles before is
 used once the sum is out, 4 cycles after the launch, and the reads behind it
 wait as well, so repeated additions into one Q are at least 4 cycles apart.
 The current of a device is written into BR 2 cycles after its Q[n] read is
-used. The drain ends 2 cycles after the last read is used, but not before 1
-cycle after the bound of the first peel read, or 5 cycles after the last
-scan read is used. The diode states are written when the drain ends, and the
-pass ends 2 cycles later. When the pass calls for a re-solve, the map update
-starts when the solve section has ended or when the pass has ended,
-whichever is later.
+used. The drain ends in cycle max(Ps + 1, U + 2, Us + 5), where U is the use
+of the last read of the pass and Us that of the last scan read. A term whose
+read does not exist is left out, so a pass without reads drains in P + 2.
+The diode states are written when the drain ends, and the pass ends 2
+cycles later. When the pass calls for a re-solve, the map update starts
+when the solve section has ended or when the pass has ended, whichever is
+later.
 
 The output fetches one beat a cycle, in order, and a beat is accepted 2
 cycles after its fetch when ``solution_tready`` is high. A beat is fetched
@@ -641,15 +646,17 @@ no earlier than the rules below allow.
   after that pass's drain ends. After the re-solve, no beat is fetched before
   the first cycle of its solve section, and the last beat is not fetched
   before the cycle after the drain of its pass ends.
-- A voltage beat waits for both of its elements, and a current beat for BR
-  and for the device currents, which are written by the cycle after P and 2
-  cycles after the use of the last peel read. For the output an element is
-  final 1 cycle after its MARK issues, or 1 cycle after the section end.
+- A voltage beat waits for those of its two elements that lie below N, so
+  with N odd the last voltage beat waits for W[N-1] alone. A current beat
+  waits for BR and for the device currents, which are written by the cycle
+  after P and 2 cycles after the use of the last peel read. For the output
+  an element is final 1 cycle after its MARK issues, or 1 cycle after the
+  section end.
 - The last beat is not fetched before the cycle before the section end.
 
 Without MARK words every read of the pass and every beat waits for the end
 of the section. The last beat waits for the last pass in every case, so the
-diode states are written at least 3 cycles before the step ends.
+diode states are written at least 3 cycles before it is accepted.
 
 A write to the node table makes the event unit copy it again once the load
 beats stop, and a core reset starts the same copy. The event check ends no
@@ -666,8 +673,10 @@ The state after a core reset and after a load beat is given in the table
 below. A program must write an element of W, BR, XR or XC, a partial-sum register
 or R before it reads that element, counting from the last core reset or
 accepted load beat, whichever came later. The reads that count are those of
-the lanes, the device pass (XR of every merged node, W of both ends of an
-open diode) and the output (W[0] to W[N-1] and BR[0] to BR[B-1]). The
+the lanes, the device pass (XR of every merged node, and W[rep[anode]] and
+W[rep[cathode]] of every open diode that is scanned, an end whose
+representative is ground reading nothing) and the output (W[0] to W[N-1]
+and BR[0] to BR[B-1]). The
 reference model gives these elements an undefined value at a core reset and
 at every load, and rejects a program that reads one before writing it.
 
