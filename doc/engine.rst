@@ -525,16 +525,16 @@ when no tree device remains.
    states take effect in the next step.
 8. The output beats are sent: W[0] to W[N-1] two to a beat (the lower node in
    bits 31:0), then BR[0] to BR[B-1] likewise, with the high half +0 when a
-   count is odd. ``solution_tuser[0]`` is the singular mark on every beat,
-   and ``solution_tuser[1]`` the overrun mark on the last beat only, which
-   ``solution_tlast`` marks. With N and B both zero one beat of zeros is
-   sent. The beats are also written to the solution store.
+   count is odd. With N and B both zero one beat of zeros is sent. The
+   beats are also written to the solution store. Their sideband is given in
+   Logone-NSV Solver Engine: Interface, section 2.1.
 
 Steps 5 and 6 form the device pass, which runs alongside the solve section
 of step 4, and the output of step 8 can start before that section ends
-(section 8.4). The step ends when the last solution beat is accepted, which
-is never before the last device pass has written the diode states. Only
-then is the next gate beat accepted.
+(section 8.4). The last solution beat is never accepted before the last
+device pass has written the diode states, and the step does not end before
+it. The step end, and the first cycle in which the next gate beat can be
+accepted, are given in the Interface, sections 2.1 and 2.3.
 
 8.2 factors_valid and the singular mark
 ---------------------------------------

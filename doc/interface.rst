@@ -60,22 +60,19 @@ stitched. ``scan_en`` must be low in functional mode.
 2.1 Normal operation
 --------------------
 
-A step starts when a gate beat is accepted and ends when the last solution
-beat is accepted. While a step is in flight the gate and load ports hold
-``tready`` low and the idle bit of STATUS is low. The idle bit,
-STEP_COUNT and OVERRUN_COUNT change when the step ends, and the gate and
-load ports follow the arbitration of section 2.2 from then on. The source
-port accepts beats from the cycle after the gate beat until
-``source_tlast``. The engine presents the solution beats of the step in
-order and holds each one until it is accepted. The engine takes the order of operations in a step from the
-engine programming model (Logone-NSV Solver Engine: Programming Model,
-section 8).
-
-The first solution beats can be presented while the engine still solves,
-as soon as their values are final. The sideband of the beats is given in the
-table below. The last beat, with ``solution_tlast``,
-is held until the event unit has decided the step and written its diode
-states, so a gate beat accepted after it always sees the new states.
+A step starts when a gate beat is accepted. It ends in cycle F, the later of
+the cycle in which the last solution beat (with ``solution_tlast``) is
+accepted, called T below, and the cycle in which the source beat with
+``source_tlast`` is accepted. Every step therefore takes one source packet,
+also when N is 0. While a step is in flight the gate and load ports hold
+``tready`` low. The source port accepts beats from the cycle after the gate
+beat until ``source_tlast``. The engine presents the solution beats of
+the step in order and holds each one until it is accepted. The engine takes
+the order of operations in a step from the engine programming model
+(Logone-NSV Solver Engine: Programming Model, section 8), which also gives
+the cycle from which each beat can be presented, the first ones while the
+engine still solves (section 8.4). The sideband of the beats is given in the
+table below.
 
 .. table:: Solution sideband
 
@@ -90,6 +87,8 @@ states, so a gate beat accepted after it always sees the new states.
 2.2 Arbitration when idle
 -------------------------
 
+The engine is idle when no step is in flight, no load packet is granted and
+no gate grant waits for its beat. The idle bit of STATUS shows this state.
 When the engine is idle, both ``gate_tready`` and ``load_tready`` are low
 until a request is seen. The engine grants one port at a time, the load port
 first: in a cycle in which ``load_tvalid`` is high, the load port is granted
@@ -104,25 +103,41 @@ load.
 ------------------------
 
 The table below lists the requests that can meet on one resource, and the
-outcome.
+outcome. T and F are the cycles of section 2.1.
 
 .. table:: Concurrent requests
 
-   ======================================  ================================================
-   Requests                                Outcome
-   ======================================  ================================================
-   load_tvalid and gate_tvalid when idle   Load granted first; the gate beat waits
-   Load request during a step              Waits until the step ends
-   Source beats before the gate beat       Wait; ``source_tready`` is low when idle
-   Gate beat while solution beats wait     Waits until the last solution beat is accepted
-   ``solution_tready`` low                 The step holds; no input beat is lost
-   Ring write to configuration in a step   Refused; ``write_dropped`` is set
-   Ring access during a core reset         Answered at once with status IN_RESET
-   Ring access while a handshake is open   Answered at once with status BUSY
-   Core reset in mid-packet                The packet ends (section 5)
-   Gate beat soon after a node table beat  Accepted; the step waits for the table copy
-                                           (section 2.4)
-   ======================================  ================================================
+   ==========================================  ==================================================
+   Requests                                    Outcome
+   ==========================================  ==================================================
+   load_tvalid and gate_tvalid when idle       Load granted first; the gate beat waits
+   Gate or load request up to the step end     The engine is idle from cycle F + 4. A request
+                                               seen then or held from earlier is granted in
+                                               F + 4, so ``gate_tready`` or ``load_tready`` is
+                                               high in F + 5 at the earliest
+   Source packet still open at T               The step ends with its ``source_tlast`` beat
+   Ring read of the step counts near T         STEP_COUNT and OVERRUN_COUNT hold the new counts
+                                               from cycle T + 2, whether or not the source
+                                               packet has ended
+   Source beats before the gate beat           Wait; ``source_tready`` is low when idle
+   ``solution_tready`` low                     The step holds; no input beat is lost
+   Ring configuration write while not idle     Refused (section 4): in a step, while a load
+                                               packet is granted, and while a gate grant waits
+                                               for its beat. A write in the cycle in which the
+                                               request is seen still takes effect, before the
+                                               packet or step
+   Ring CLEAR of the overrun bit as it is set  The set wins. The bit is set in the later of two
+                                               cycles: the end of the pass after the re-solve,
+                                               when that pass finds a change, and the end of its
+                                               solve section (Programming Model, section 8.4).
+                                               It is read as set from the next cycle, no later
+                                               than T
+   Ring access during a core reset             Answered at once with status IN_RESET
+   Ring access while a handshake is open       Answered at once with status BUSY
+   Core reset in mid-packet                    The packet ends (section 6)
+   Gate beat soon after a node table beat      Accepted; the step waits for the table copy
+                                               (section 2.4)
+   ==========================================  ==================================================
 
 2.4 Gap after a node table load
 -------------------------------
