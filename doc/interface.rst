@@ -280,7 +280,7 @@ for a completed read, the data flit.
    ====  ========  ==================================================
    0     NONE      Not answered (no node had that address)
    1     DONE      Read data in the data flit
-   2     ACCEPTED  Write handed to the core
+   2     ACCEPTED  Write taken, done once its data flit arrives
    3     PENDING   Read handed to the core; read again for the data
    4     BUSY      A handshake is open; nothing was done
    5     IN_RESET  The core is in reset; nothing was done
@@ -342,9 +342,15 @@ A ring reset alone leaves the core running. The node becomes unaddressed,
 ``ring_out_valid`` is low during the reset, and any open handshake is
 closed on the core side when it sees the request fall. Flits that reach the
 node during the reset are lost, so a packet that was in the ring then must
-be sent again. An unaddressed node answers no read or write, so the host
-must send one enumerate packet with ``node`` = 0 after a ring reset alone,
-before its next access to the node. The packet gives the node its position
-in ring order again, changes no other address, and returns with the number
-of nodes. An access to the node can follow in the first ``ring_clk`` cycle
-after the enumerate packet has passed the node.
+be sent again. A packet can also lose only its data flit there, after its
+header has passed. A write packet cut that way may already carry ACCEPTED
+from a node further on, which hands a write to the core only with its data
+flit, so that write is never executed. The host must therefore read back,
+or send again, every write that was in the ring across a ring reset, and it
+treats a packet that returns without its data flit as lost. An unaddressed
+node answers no read or write, so the host must send one enumerate packet
+with ``node`` = 0 after a ring reset alone, before its next access to the
+node. The packet gives the node its position in ring order again, changes
+no other address, and returns with the number of nodes. An access to the
+node can follow in the first ``ring_clk`` cycle after the enumerate packet
+has passed the node.
