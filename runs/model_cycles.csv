@@ -14,10 +14,11 @@ load,3,9,3,44,36,7,1,160,329,39,36,75,yes,yes,80,631,yes,,event_check=2 solve=14
 sep8_table,3,192,8,9,7,2,0,231,995,334,175,509,yes,no,9,-35,yes,,event_check=2 solve=206 pass_over=9 output=23,event_check=59 map_update=7+7 elimination=366+366 solve=84+84 pass_over=6+9 device_pass=6 output=16
 classes,3,9,3,40,35,4,1,160,573,52,36,88,yes,yes,80,387,yes,,event_check=2 solve=145 pass_over=8 output=13,event_check=2 map_update=7+7 elimination=183+183 solve=87+87 pass_over=7+8 device_pass=7 output=10
 wide,3,60,18,24,0,24,0,,655,202,150,352,,yes,,305,yes,,,event_check=2 map_update=15 elimination=414 solve=186 pass_over=17 output=38
+islands,3,48,2,24,0,24,0,,447,192,85,277,,yes,,513,yes,,,event_check=2 map_update=11 elimination=365 solve=38 pass_over=13 output=31
 event_solve,3,9,3,16,14,2,0,118,395,39,36,75,yes,yes,122,565,yes,,event_check=2 solve=105 pass_over=7 output=11,event_check=2 map_update=6+6 elimination=83+83 solve=104+104 pass_over=-19+6 device_pass=0 output=7
 sep7_devices,3,192,8,24,19,5,0,225,927,313,159,472,yes,yes,15,33,yes,,event_check=2 solve=194 pass_over=-10 output=29,event_check=2 map_update=21+21 elimination=347+347 solve=80+80 pass_over=-12+-10 device_pass=0 output=29
 sep8_devices,3,192,8,24,17,7,0,245,983,334,175,509,no,no,-5,-23,yes,,event_check=2 solve=206 pass_over=9 output=37,event_check=2 map_update=21+21 elimination=366+366 solve=84+84 pass_over=9+6 device_pass=9 output=30
-conducting,3,192,9,24,15,9,0,285,1329,327,170,497,no,no,-45,-369,yes,,event_check=2 solve=243 pass_over=12 output=40,event_check=2 map_update=21+21 elimination=384+384 solve=242+242 pass_over=6+12 device_pass=6 output=27
+conducting,3,168,8,24,19,5,0,263,1046,341,153,494,no,no,-23,-86,yes,,event_check=2 solve=221 pass_over=12 output=40,event_check=2 map_update=21+21 elimination=372+372 solve=109+109 pass_over=11+11 device_pass=11 output=29
 sep8_open,3,192,8,24,12,5,7,259,997,334,175,509,no,no,-19,-37,yes,,event_check=2 solve=206 pass_over=23 output=51,event_check=2 map_update=21+21 elimination=366+366 solve=84+84 pass_over=23+6 device_pass=23 output=30
 peel_pair,3,19,5,24,23,1,0,145,525,77,52,129,yes,yes,95,435,yes,,event_check=2 solve=127 pass_over=11 output=16,event_check=2 map_update=6+6 elimination=169+169 solve=77+77 pass_over=7+11 device_pass=7 output=12
 overrun24_b0,3,74,4,40,30,6,4,206,626,226,145,371,yes,yes,34,334,yes,,event_check=2 solve=165 pass_over=27 output=39,event_check=2 solve=165+71 pass_over=22+27 device_pass=22 map_update=14 elimination=324 output=28
