@@ -60,17 +60,35 @@ stitched. ``scan_en`` must be low in functional mode.
 2.1 Normal operation
 --------------------
 
-A step starts when a gate beat is accepted and ends when the last solution
-beat is accepted. While a step is in flight the gate and load ports hold
+A step starts when a gate beat is accepted. It ends in cycle F, the later of
+the cycle in which the last solution beat (with ``solution_tlast``) is
+accepted, called T below, and the cycle in which the source beat with
+``source_tlast`` is accepted. Every step therefore takes one source packet,
+also when N is 0. While a step is in flight the gate and load ports hold
 ``tready`` low. The source port accepts beats from the cycle after the gate
-beat until ``source_tlast``. The engine presents the solution beats of the
-step in order and holds each one until it is accepted. The engine takes the
-order of operations in a step from the engine programming model (Logone-NSV
-Solver Engine: Programming Model, section 8).
+beat until ``source_tlast``. The engine presents the solution beats of
+the step in order and holds each one until it is accepted. The engine takes
+the order of operations in a step from the engine programming model
+(Logone-NSV Solver Engine: Programming Model, section 8), which also gives
+the cycle from which each beat can be presented, the first ones while the
+engine still solves (section 8.4). The sideband of the beats is given in the
+table below.
+
+.. table:: Solution sideband
+
+   ==================  ==========  ============================================
+   Signal              Beats       Meaning
+   ==================  ==========  ============================================
+   solution_tuser[0]   Every beat  Singular mark (a singular pivot is in force)
+   solution_tuser[1]   Last beat   Overrun mark, 0 on every other beat
+   solution_tlast      Last beat   Last beat of the step
+   ==================  ==========  ============================================
 
 2.2 Arbitration when idle
 -------------------------
 
+The engine is idle when no step is in flight, no load packet is granted and
+no gate grant waits for its beat. The idle bit of STATUS shows this state.
 When the engine is idle, both ``gate_tready`` and ``load_tready`` are low
 until a request is seen. The engine grants one port at a time, the load port
 first: in a cycle in which ``load_tvalid`` is high, the load port is granted
@@ -85,25 +103,41 @@ load.
 ------------------------
 
 The table below lists the requests that can meet on one resource, and the
-outcome.
+outcome. T and F are the cycles of section 2.1.
 
 .. table:: Concurrent requests
 
-   ======================================  ================================================
-   Requests                                Outcome
-   ======================================  ================================================
-   load_tvalid and gate_tvalid when idle   Load granted first; the gate beat waits
-   Load request during a step              Waits until the step ends
-   Source beats before the gate beat       Wait; ``source_tready`` is low when idle
-   Gate beat while solution beats wait     Waits until the last solution beat is accepted
-   ``solution_tready`` low                 The step holds; no input beat is lost
-   Ring write to configuration in a step   Refused; ``write_dropped`` is set
-   Ring access during a core reset         Answered at once with status IN_RESET
-   Ring access while a handshake is open   Answered at once with status BUSY
-   Core reset in mid-packet                The packet ends (section 5)
-   Gate beat soon after a node table beat  Accepted; the step waits for the table copy
-                                           (section 2.4)
-   ======================================  ================================================
+   ==========================================  ==================================================
+   Requests                                    Outcome
+   ==========================================  ==================================================
+   load_tvalid and gate_tvalid when idle       Load granted first; the gate beat waits
+   Gate or load request up to the step end     The engine is idle from cycle F + 4. A request
+                                               seen then or held from earlier is granted in
+                                               F + 4, so ``gate_tready`` or ``load_tready`` is
+                                               high in F + 5 at the earliest
+   Source packet still open at T               The step ends with its ``source_tlast`` beat
+   Ring read of the step counts near T         STEP_COUNT and OVERRUN_COUNT hold the new counts
+                                               from cycle T + 2, whether or not the source
+                                               packet has ended
+   Source beats before the gate beat           Wait; ``source_tready`` is low when idle
+   ``solution_tready`` low                     The step holds; no input beat is lost
+   Ring configuration write while not idle     Refused (section 4): in a step, while a load
+                                               packet is granted, and while a gate grant waits
+                                               for its beat. A write in the cycle in which the
+                                               request is seen still takes effect, before the
+                                               packet or step
+   Ring CLEAR of the overrun bit as it is set  The set wins. The bit is set in the later of two
+                                               cycles: the end of the pass after the re-solve,
+                                               when that pass finds a change, and the end of its
+                                               solve section (Programming Model, section 8.4).
+                                               It is read as set from the next cycle, no later
+                                               than T
+   Ring access during a core reset             Answered at once with status IN_RESET
+   Ring access while a handshake is open       Answered at once with status BUSY
+   Core reset in mid-packet                    The packet ends (section 6)
+   Gate beat soon after a node table beat      Accepted; the step waits for the table copy
+                                               (section 2.4)
+   ==========================================  ==================================================
 
 2.4 Gap after a node table load
 -------------------------------
@@ -246,7 +280,7 @@ for a completed read, the data flit.
    ====  ========  ==================================================
    0     NONE      Not answered (no node had that address)
    1     DONE      Read data in the data flit
-   2     ACCEPTED  Write handed to the core
+   2     ACCEPTED  Write taken, done once its data flit arrives
    3     PENDING   Read handed to the core; read again for the data
    4     BUSY      A handshake is open; nothing was done
    5     IN_RESET  The core is in reset; nothing was done
@@ -308,9 +342,15 @@ A ring reset alone leaves the core running. The node becomes unaddressed,
 ``ring_out_valid`` is low during the reset, and any open handshake is
 closed on the core side when it sees the request fall. Flits that reach the
 node during the reset are lost, so a packet that was in the ring then must
-be sent again. An unaddressed node answers no read or write, so the host
-must send one enumerate packet with ``node`` = 0 after a ring reset alone,
-before its next access to the node. The packet gives the node its position
-in ring order again, changes no other address, and returns with the number
-of nodes. An access to the node can follow in the first ``ring_clk`` cycle
-after the enumerate packet has passed the node.
+be sent again. A packet can also lose only its data flit there, after its
+header has passed. A write packet cut that way may already carry ACCEPTED
+from a node further on, which hands a write to the core only with its data
+flit, so that write is never executed. The host must therefore read back,
+or send again, every write that was in the ring across a ring reset, and it
+treats a packet that returns without its data flit as lost. An unaddressed
+node answers no read or write, so the host must send one enumerate packet
+with ``node`` = 0 after a ring reset alone, before its next access to the
+node. The packet gives the node its position in ring order again, changes
+no other address, and returns with the number of nodes. An access to the
+node can follow in the first ``ring_clk`` cycle after the enumerate packet
+has passed the node.

@@ -26,6 +26,11 @@ module nsv_event
   input  logic          device_start,
   output logic          device_done,
   output logic          device_changed,
+  output logic          currents_done,
+
+  // Final elements of the solve section
+  input  logic [23:0]   final_w,
+  input  logic [23:0]   final_xr,
 
   // Node map
   output logic [119:0]  node_rep,
@@ -259,15 +264,25 @@ module nsv_event
   logic [4:0]             f_a [MAP_WIDTH];
   logic [4:0]             f_b [MAP_WIDTH];
 
+  // Once the map is final the devices pass stages F and L once more, with no
+  // join, to find the open diodes whose ends both read +0
+  logic sweep_active;
+  logic f_sweep;
+  logic sweep_busy;
+
   always_ff @(posedge event_clk) begin
     if (rst) begin
-      map_active <= 1'b0;
-      f_valid    <= '0;
+      map_active   <= 1'b0;
+      sweep_active <= 1'b0;
+      f_valid      <= '0;
+      f_sweep      <= 1'b0;
     end else begin
       f_valid <= '0;
+      f_sweep <= 1'b0;
       if (map_start) begin
-        map_active <= 1'b1;
-        map_index  <= 6'd0;
+        map_active   <= 1'b1;
+        sweep_active <= 1'b0;
+        map_index    <= 6'd0;
       end else if (map_active) begin
         if (map_index < device_count) begin
           for (int j = 0; j < MAP_WIDTH; j++) begin
@@ -277,6 +292,31 @@ module nsv_event
         end else begin
           map_active <= 1'b0;
         end
+      end else if (map_final) begin
+        sweep_active <= 1'b1;
+        map_index    <= 6'd0;
+      end else if (sweep_active) begin
+        if (map_index < device_count) begin
+          f_sweep   <= 1'b1;
+          map_index <= map_index + 6'(MAP_WIDTH);
+        end else begin
+          sweep_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign sweep_busy = sweep_active | f_sweep;
+
+  logic [DEVICES-1:0] ends_at_ground;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      ends_at_ground <= '0;
+    end else if (f_sweep) begin
+      for (int j = 0; j < MAP_WIDTH; j++) begin
+        ends_at_ground[{f_group, MAP_SHIFT'(j)}] <= (f_a_ground[j] | (rep_view[f_a[j]] == GROUND))
+                                                  & (f_b_ground[j] | (rep_view[f_b[j]] == GROUND));
       end
     end
   end
@@ -684,7 +724,7 @@ module nsv_event
   always_comb begin
     zero_next = '0;
     for (int k = 0; k < DEVICES; k++) begin
-      work_next[k] = (6'(k) < device_count) & diode[k] & ~factored_closed[k];
+      work_next[k] = (6'(k) < device_count) & diode[k] & ~factored_closed[k] & ~ends_at_ground[k];
       if ((6'(k) < device_count) & output_enable[k] & ~(factored_closed[k] & tree[k])) begin
         zero_next[output_slot[k]] = 1'b1;
       end
@@ -778,7 +818,7 @@ module nsv_event
   assign use_node      = reply_valid & ((reply_kind == READ_NODE) | (reply_kind == READ_OTHER));
   assign use_sum       = sum_ready & tag_to_q[ADD_LATENCY-1] & (tag_index[ADD_LATENCY-1] == reply_index);
   assign use_done      = reply_valid & ~(use_node & q_pending_view[reply_index] & ~use_sum);
-  assign read_advance  = request_valid & (~reply_valid | use_done);
+  assign read_advance  = request_valid & request_final & (~reply_valid | use_done);
   assign generate_read = ~request_valid | read_advance;
   assign generate_peel = (device_state == DEVICE_PEEL) & generate_read
                        & (second_pending | (entry != peel_count));
@@ -852,7 +892,7 @@ module nsv_event
   logic pass_begin;
 
   assign pass_begin = ((device_state == DEVICE_IDLE) | (device_state == DEVICE_WAIT))
-                    & (device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE);
+                    & (device_start | (device_state == DEVICE_WAIT)) & (peel_state == PEEL_IDLE) & ~sweep_busy;
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
@@ -861,7 +901,8 @@ module nsv_event
     end else begin
       device_done <= 1'b0;
       case (device_state)
-        // The peeling order of the last map update must be complete
+        // The peeling order and the sweep of the last map update must be
+        // complete
         DEVICE_IDLE,
         DEVICE_WAIT: begin
           if (pass_begin) begin
@@ -896,12 +937,68 @@ module nsv_event
     end
   end
 
-  // Read stage and the second read
-  logic anode_ground;
-  logic cathode_ground;
+  // Pass result, taken with the last diode state written
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      device_changed <= 1'b0;
+    end else if ((device_state == DEVICE_DRAIN) & ~tests_busy & ~test_valid) begin
+      device_changed <= (closed_next != factored_closed);
+    end
+  end
 
-  assign anode_ground     = selected_anode_b ? selected_b_ground : selected_a_ground;
-  assign cathode_ground   = selected_anode_b ? selected_a_ground : selected_b_ground;
+  // Branch currents are all in BR two cycles after the zero writes, or once
+  // the last peel read has been used
+  logic pass_started;
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      pass_started  <= 1'b0;
+      currents_done <= 1'b0;
+    end else begin
+      pass_started <= pass_begin;
+      if (device_start) begin
+        currents_done <= 1'b0;
+      end else if ((pass_started & (peel_count == 5'd0))
+                 | ((device_state == DEVICE_PEEL) & (entry == peel_count) & pipe_empty)) begin
+        currents_done <= 1'b1;
+      end
+    end
+  end
+
+  // A read waits in the read stage until what it reads is final: both ends
+  // of an open diode, XR[n] of a peel entry, and XR[m] while m is merged.
+  // The element of a representative m is not used, so it needs no flag.
+  logic [INDEXES-1:0] final_w_view;
+  logic [INDEXES-1:0] final_xr_view;
+  logic [INDEXES-1:0] merged_view;
+  logic               request_final;
+
+  assign final_w_view  = {{(INDEXES - NODE_COUNT){1'b1}}, final_w};
+  assign final_xr_view = {{(INDEXES - NODE_COUNT){1'b1}}, final_xr};
+  assign merged_view   = {{(INDEXES - NODE_COUNT){1'b0}}, node_merged};
+
+  always_comb begin
+    case (request_kind)
+      READ_DIODE: request_final = ((request_region == REGION_NONE) | final_w_view[request_index])
+                                & ((request_cathode_region == REGION_NONE) | final_w_view[request_cathode_index]);
+      READ_NODE:  request_final = final_xr_view[request_index];
+      default:    request_final = ~merged_view[request_index] | final_xr_view[request_index];
+    endcase
+  end
+
+  // Read stage and the second read
+  // An open diode reads each end at its representative, which holds the same
+  // voltage once the solve has copied it, so it need not wait for the copy.
+  // An end merged into ground reads +0.
+  logic       anode_ground;
+  logic       cathode_ground;
+  logic [4:0] anode_rep;
+  logic [4:0] cathode_rep;
+
+  assign anode_rep      = rep_view[selected_anode_b ? selected_b : selected_a];
+  assign cathode_rep    = rep_view[selected_anode_b ? selected_a : selected_b];
+  assign anode_ground   = (selected_anode_b ? selected_b_ground : selected_a_ground) | (anode_rep == GROUND);
+  assign cathode_ground = (selected_anode_b ? selected_a_ground : selected_b_ground) | (cathode_rep == GROUND);
 
   always_ff @(posedge event_clk) begin
     if (rst) begin
@@ -951,10 +1048,10 @@ module nsv_event
       work_left[work_lowest] <= 1'b0;
       request_kind           <= READ_DIODE;
       request_region         <= anode_ground ? REGION_NONE : REGION_W;
-      request_index          <= selected_anode_b ? selected_b : selected_a;
+      request_index          <= anode_rep;
       request_device         <= work_lowest;
       request_cathode_region <= cathode_ground ? REGION_NONE : REGION_W;
-      request_cathode_index  <= selected_anode_b ? selected_a : selected_b;
+      request_cathode_index  <= cathode_rep;
     end
   end
 
@@ -1056,7 +1153,6 @@ module nsv_event
     end
   end
 
-  assign device_changed = (closed_next != factored_closed);
 
   // ==========================================================================
   // Device word read port
@@ -1084,7 +1180,7 @@ module nsv_event
   // Activity
   // ==========================================================================
 
-  assign active = stale | copy_active | copy_read_valid | map_busy | map_done
+  assign active = stale | copy_active | copy_read_valid | map_busy | map_done | sweep_busy
                 | (peel_state != PEEL_IDLE) | (device_state != DEVICE_IDLE) | device_done
                 | write_enable | zero_enable | test_valid | tags_busy;
 

@@ -208,6 +208,7 @@ module nsv_tb;
   bit long_holds        = 1'b0;
   bit alternate_loads   = 1'b0;
   bit case_directed     = 1'b0;
+  bit case_unstalled    = 1'b0;
 
   logic [31:0] random_state [5];
 
@@ -577,6 +578,22 @@ module nsv_tb;
   int         hold_left       = 0;
   int         hold_step       = -1;
   longint     table_beat_cycle = -1000000;
+  longint     step_end_cycle   = -1000000;
+  bit         step_end_waits   = 1'b0;
+  longint     load_last_cycle  = -1000000;
+  longint     idle_cycle       = -1000000;
+  int         idle_request     = 0;
+
+  // sideband of the step in flight
+  int         sideband_beats    = 0;
+  logic       sideband_singular = 1'b0;
+  int         stream_overruns   = 0;
+
+  // directed offers at a step end
+  int         release_step     = -1;
+  longint     release_cycle    = -1;
+  int         hold_last_step   = -1;
+  longint     load_first_cycle = -1;
 
   function automatic void check_ports_quiet(input string when);
     if ((gate_tready !== 1'b0) || (source_tready !== 1'b0) || (load_tready !== 1'b0) || (solution_tvalid !== 1'b0))
@@ -602,6 +619,7 @@ module nsv_tb;
     kind   = step_kind(step);
     step_done[step] = 1'b1;
     steps_checked++;
+    if (step == release_step) release_cycle = cycle;
 
     // The model gives the count of a step played with its case file's gaps
     if (step_directed[step] && !step_excluded[step]) begin
@@ -693,6 +711,21 @@ module nsv_tb;
     else if (!load_fault && load_open && load_target == 4'd3) table_beat_cycle = cycle;
   endfunction
 
+  // The overrun mark stands only on the tlast beat, and the singular mark is
+  // the same on every beat of a step. Both are checked on the beats as taken,
+  // whatever the case file expects.
+  function automatic void check_sideband();
+    if (solution_tuser[1] === 1'b1 && solution_tlast !== 1'b1)
+      fail($sformatf("case %s step %0d beat %0d: overrun mark on a beat without tlast",
+                     case_name, open_step, sideband_beats));
+    if (sideband_beats == 0) sideband_singular = solution_tuser[0];
+    else if (solution_tuser[0] !== sideband_singular)
+      fail($sformatf("case %s step %0d beat %0d: singular mark %b, beat 0 of the step had %b",
+                     case_name, open_step, sideband_beats, solution_tuser[0], sideband_singular));
+    if (solution_tlast && solution_tuser[1] === 1'b1) stream_overruns++;
+    sideband_beats = solution_tlast ? 0 : sideband_beats + 1;
+  endfunction
+
   function automatic void check_solution_beat();
     beat_t expected;
     if (expect_queue.size() == 0) begin
@@ -732,6 +765,12 @@ module nsv_tb;
                      case_name, step, gap));
   endfunction
 
+  // A directed part holds the gate and load masters until release_step has
+  // ended, so that they offer their beats in the first cycle after it.
+  function automatic bit held_for_step_end();
+    return release_step >= 0 && !step_done[release_step];
+  endfunction
+
   always @(posedge clk) begin
     bit    gate_taken;
     bit    source_taken;
@@ -761,6 +800,13 @@ module nsv_tb;
       source_idle = 0;
       load_idle   = 0;
       hold_left   = 0;
+      sideband_beats  = 0;
+      stream_overruns = 0;
+      step_end_cycle  = -1000000;
+      step_end_waits  = 1'b0;
+      load_last_cycle = -1000000;
+      idle_cycle      = -1000000;
+      idle_request    = 0;
       table_beat_cycle = cycle;
       gate_tvalid   <= 1'b0;
       source_tvalid <= 1'b0;
@@ -783,6 +829,20 @@ module nsv_tb;
       if (gate_taken && was_load) fail("gate beat accepted inside an open load packet");
       if (gate_taken && load_queue.size() != 0) fail("gate beat accepted ahead of an offered load");
       if (load_taken && was_step) fail($sformatf("load beat accepted while step %0d is in flight", open_step));
+
+      // grants after a step end F, which is idle from F + 4, and after a load
+      // packet, idle from the cycle after its last beat
+      if ((gate_taken || (load_taken && !was_load)) && (step_end_waits || cycle < step_end_cycle + 5))
+        fail($sformatf("%s beat accepted %0d cycles after the end of step %0d, 5 at the earliest",
+                       gate_taken ? "gate" : "load", cycle - step_end_cycle, open_step));
+      if (gate_taken && cycle < load_last_cycle + 2)
+        fail($sformatf("gate beat accepted %0d cycles after the last beat of a load packet, 2 at the earliest",
+                       cycle - load_last_cycle));
+      if (cycle == idle_cycle + 1 && idle_request == 2 && !load_taken)
+        fail("load beat offered in the first idle cycle not accepted in the next");
+      if (cycle == idle_cycle + 1 && idle_request == 1 && !gate_taken)
+        fail("gate beat offered in the first idle cycle not accepted in the next");
+      if (cycle == idle_cycle) idle_request = load_tvalid ? 2 : (gate_tvalid ? 1 : 0);
       if (source_taken && !was_source) fail("source beat accepted outside a source packet");
       if (solution_taken && !was_step) fail("solution beat sent outside a step");
 
@@ -797,17 +857,36 @@ module nsv_tb;
         source_beats_taken++;
         source_idle = 0;
         if (source_tlast) source_open = 1'b0;
+        if (source_tlast && step_end_waits) begin
+          step_end_waits = 1'b0;
+          step_end_cycle = cycle;
+          idle_cycle     = cycle + 4;
+        end
       end
 
       // solution
       if (solution_taken) begin
+        check_sideband();
         check_solution_beat();
-        if (solution_tlast) step_open = 1'b0;
+        // the step ends with the later of its tlast beat and source_tlast
+        if (solution_tlast) begin
+          step_open      = 1'b0;
+          step_end_waits = source_open;
+          if (!source_open) begin
+            step_end_cycle = cycle;
+            idle_cycle     = cycle + 4;
+          end
+        end
       end
 
       // load
       if (load_taken) begin
         if (load_queue.size() != 0) void'(load_queue.pop_front());
+        if (load_tlast) begin
+          load_last_cycle = cycle;
+          idle_cycle      = cycle + 1;
+        end
+        if (!was_load) load_first_cycle = cycle;
         take_load_beat();
         load_open = !load_tlast;
         load_idle = 0;
@@ -829,7 +908,8 @@ module nsv_tb;
 
       // gate master
       if (!(gate_tvalid && !gate_taken)) begin
-        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap) && gate_may_start(int'(gate_queue[0].step))) begin
+        if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap) && gate_may_start(int'(gate_queue[0].step)) &&
+            !held_for_step_end()) begin
           gate_tvalid <= 1'b1;
           gate_tdata  <= gate_queue[0].data;
         end else begin
@@ -852,7 +932,7 @@ module nsv_tb;
 
       // load master
       if (!(load_tvalid && !load_taken)) begin
-        if (load_queue.size() != 0 && load_idle >= int'(load_queue[0].gap)) begin
+        if (load_queue.size() != 0 && load_idle >= int'(load_queue[0].gap) && !held_for_step_end()) begin
           load_tvalid <= 1'b1;
           load_tdata  <= load_queue[0].data;
           load_tuser  <= load_queue[0].user;
@@ -874,7 +954,7 @@ module nsv_tb;
     end
 
     // solution slave
-    if (ready_hold)
+    if (ready_hold || (expect_queue.size() != 0 && expect_queue[0].last && int'(expect_queue[0].step) == hold_last_step))
       solution_tready <= 1'b0;
     else if (expect_queue.size() != 0 && !step_stall[int'(expect_queue[0].step)])
       solution_tready <= 1'b1;
@@ -967,7 +1047,7 @@ module nsv_tb;
     if (replay_abort) return;
     stall = (stall_share == 1) ? (stall_events || step_kind(step) == 0)
                                : (step_kind(step) == 0 && draw(RANDOM_TEST, stall_share) == 0);
-    if (case_directed) stall = 1'b0;
+    if (case_directed || case_unstalled) stall = 1'b0;
     step_stall[step]      = stall;
     step_directed[step]   = case_directed;
     step_disturbed[step]  = 1'b0;
@@ -1520,10 +1600,10 @@ module nsv_tb;
   function automatic string default_cases(input string name);
     case (name)
       "workload":     return "workload";
-      "rectifier":    return "rectifier buck event_solve";
+      "rectifier":    return "rectifier buck event_solve peel_pair";
       "folds":        return "folds wide islands";
-      "overrun":      return "overrun";
-      "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices";
+      "overrun":      return "overrun overrun24_b0 overrun24_b32";
+      "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
       "load":         return "load";
       "arith":        return "arith latency specials";
@@ -1557,13 +1637,39 @@ module nsv_tb;
     ring_closing_check();
   endtask
 
+  // In peel_pair the entry (k0, 1, 3) adds into Q[3] before (k1, 3, ground)
+  // reads it, with XR[1] and XR[3] of opposite signs. No step is stalled, so
+  // every count is compared. Diode k1 (device 1) conducts from the re-solve
+  // of step 0 on.
+  task automatic peel_pair_part(input string name);
+    read_case(name);
+    case_errors = 0;
+    case_unstalled = 1'b1;
+    replay(0, step_total, LOAD_PLAIN);
+    case_unstalled = 1'b0;
+    finish_case();
+    for (int step = 0; step < step_total; step++)
+      if (step_disturbed[step] || step_excluded[step] || !step_done[step])
+        fail($sformatf("case %s step %0d was not compared with the model", case_name, step));
+    if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    ring_check(REGISTER_DIODE_STATE, 32'h2, '1, {"DIODE_STATE at the end of ", case_name});
+  endtask
+
+  task automatic test_rectifier();
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      if (case_list[i] == "peel_pair") peel_pair_part(case_list[i]);
+      else run_case(case_list[i], LOAD_PLAIN);
+    end
+    ring_closing_check();
+  endtask
+
   // The sticky overrun bit and OVERRUN_COUNT are read after every overrun
   // step, and the bit is cleared before the next steps.
-  task automatic test_overrun();
+  task automatic overrun_sticky_part(input string name);
     int first;
-    read_case(case_list[0]);
+    read_case(name);
     case_errors = 0;
-    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
     first = 0;
     for (int step = 0; step < step_total; step++) begin
       string where;
@@ -1580,6 +1686,129 @@ module nsv_tb;
     if (first == 0) fail($sformatf("case %s has no overrun step", case_name));
     replay(first, step_total, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
     finish_case();
+  endtask
+
+  task automatic check_overrun_count(input string where);
+    if (stream_overruns != model_overrun_count)
+      fail($sformatf("%s: %0d overrun marks on the stream, the case file gives %0d", where, stream_overruns,
+                     model_overrun_count));
+    ring_check(REGISTER_OVERRUN_COUNT, 32'(stream_overruns), '1, {"OVERRUN_COUNT against the stream ", where});
+  endtask
+
+  // Step s is an overrun step, played with solution_tready high. The gate
+  // beat of step s + 1, and with with_load a configuration packet that
+  // rewrites EVENT_SOLVE, are offered in the first cycle after step s ends,
+  // and the port checks hold them to the earliest cycles that the
+  // arbitration allows.
+  task automatic offer_at_step_end(input int step, input bit with_load);
+    string where;
+    beat_t beat;
+    where = $sformatf("after overrun step %0d of %s", step, case_name);
+    release_cycle = -1;
+    queue_step(step, 1'b0);
+    wait_inputs(step);
+    release_step = step;
+    if (with_load) begin
+      beat = '0;
+      beat.data = {4'd4, 51'd0, 9'd7};
+      beat.user = 2'b01;
+      load_queue.push_back(beat);
+      beat.data = 64'(model_config[7]);
+      beat.user = 2'b00;
+      beat.last = 1'b1;
+      load_queue.push_back(beat);
+      spend(500);
+    end
+    queue_step(step + 1, 1'b1);
+    wait_inputs(step + 1);
+    wait_drained();
+    release_step = -1;
+    if (replay_abort) return;
+
+    if (step_disturbed[step] || step_excluded[step] || step_disturbed[step + 1])
+      fail($sformatf("%s: a step was not compared with the model", where));
+    if (with_load) begin
+      $display("NOTE %s: load packet taken from %0d cycles after the step end, gate beat %0d cycles after the packet",
+               where, load_first_cycle - release_cycle, step_gate_cycle[step + 1] - load_last_cycle);
+      if (load_first_cycle != release_cycle + 5 || step_gate_cycle[step + 1] != load_last_cycle + 2)
+        fail($sformatf("%s: load packet offered from the step end not taken from 5 cycles after it, or the gate beat not 2 cycles after the packet",
+                       where));
+    end else begin
+      $display("NOTE %s: gate beat taken %0d cycles after the step end", where, step_gate_cycle[step + 1] - release_cycle);
+      if (step_gate_cycle[step + 1] != release_cycle + 5)
+        fail($sformatf("%s: gate beat offered from the step end not taken 5 cycles after it", where));
+    end
+    check_overrun_count(where);
+  endtask
+
+  // The tlast beat of overrun step s is held. Until it is taken the step has
+  // not ended, so STATUS reads not idle and both counts keep their values,
+  // while the sticky overrun bit, cleared before the step, is already set.
+  task automatic hold_step_end(input int step);
+    string where;
+    where = $sformatf("with the last beat of overrun step %0d of %s held", step, case_name);
+    ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit");
+    model_overrun = 1'b0;
+    hold_last_step = step;
+    fork
+      replay(step, step + 1, LOAD_EARLY);
+      begin
+        activity = $sformatf("waiting for the last beat of %s step %0d", case_name, step);
+        while (!(solution_tvalid === 1'b1 && solution_tlast === 1'b1 && step_open && open_step == step) &&
+               !replay_abort)
+          @(negedge clk);
+        ring_check(REGISTER_STATUS, 32'h08, 32'h09, {"STATUS ", where});
+        ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, {"STEP_COUNT ", where});
+        ring_check(REGISTER_OVERRUN_COUNT, 32'(stream_overruns), '1, {"OVERRUN_COUNT ", where});
+        if (!step_open || solution_tvalid !== 1'b1) fail($sformatf("%s: the step ended", where));
+        hold_last_step = -1;
+      end
+    join
+    check_overrun_count($sformatf("after overrun step %0d of %s", step, case_name));
+  endtask
+
+  // After an overrun step the next event check must read the diode states
+  // of the second pass. The first three overrun steps that have a step after
+  // them get, in turn, the gate beat alone at the step end, a load packet and
+  // the gate beat at the step end, and a held tlast beat.
+  task automatic step_end_part(input string name);
+    int overruns [$];
+    int first;
+    read_case(name);
+    case_errors = 0;
+    for (int step = 1; step + 1 < step_total; step++)
+      if (step_kind(step) == 3 && step_load_end[step] == step_load_begin[step] &&
+          step_load_end[step + 1] == step_load_begin[step + 1] && (overruns.size() == 0 || step > overruns[$] + 1))
+        overruns.push_back(step);
+    if (overruns.size() < 3) begin
+      fail($sformatf("case %s has %0d overrun steps with a step after them, 3 are needed", case_name, overruns.size()));
+      return;
+    end
+    first = 0;
+    for (int part = 0; part < 3; part++) begin
+      replay(first, overruns[part], first == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      if (part < 2) begin
+        offer_at_step_end(overruns[part], part == 1);
+        first = overruns[part] + 2;
+      end else begin
+        hold_step_end(overruns[part]);
+        first = overruns[part] + 1;
+      end
+    end
+    replay(first, step_total, LOAD_EARLY);
+    finish_case();
+    check_overrun_count({"at the end of ", case_name});
+  endtask
+
+  // The first case gets the sticky bit checks, every later one the step end
+  // checks.
+  task automatic test_overrun();
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      if (i == 0) overrun_sticky_part(case_list[i]);
+      else step_end_part(case_list[i]);
+    end
     ring_closing_check();
   endtask
 
@@ -2316,7 +2545,8 @@ module nsv_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
-      "workload", "rectifier", "folds", "patterns", "backpressure", "arith": test_cases();
+      "rectifier":  test_rectifier();
+      "workload", "folds", "patterns", "backpressure", "arith": test_cases();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
