@@ -137,3 +137,57 @@ of each at run 021.
    TR-8   Scan chains crossed clock-gate branches and took       Low       Fixed. The chains follow the clock gates                        Runs 020 and 021; make scan-shift
           1,536 of 2,456 hold buffers
    =====  =====================================================  ========  ==============================================================  ===========================================
+
+4. Findings of the review of the control-phase overlap
+======================================================
+
+Running the device pass and the output alongside the numeric sections
+(Logone-NSV Solver Engine: Plan, section 12) changes the order of a step,
+so the plan was read against the requirements before the model was
+changed (CR-1 to CR-4), and the changed specification was read again once
+the model and its figures stood (FR-1 to FR-8). The table gives each case,
+its severity, its resolution and the test or run that covers it.
+
+.. table:: Review of the control-phase overlap
+
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   ID     Case                                                   Severity  Resolution                                                      Covered by
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   CR-1   Event step with a re-solve and a second diode change,  High      Fixed. The ``tlast`` beat waits for the last pass's decision    Bench run overrun (overrun24_b0 and
+          N = 24, B = 0: with beats sent as soon as their                  and carries the overrun mark alone, and the step, with the      overrun24_b32, a gate beat and a load
+          values are final, the last beat is accepted before               ports, the idle state and the counts, ends only after the       offered in the first cycle allowed); every
+          the second pass ends, so the next event check reads              pass has written the diode states (Programming Model, 8.1 and   beat and step count against the model
+          the old diode states                                             8.4; Interface, 2.1)
+   CR-2   A diode conducting between two non-ground nodes in a   High      Fixed for the values: the current waits for the residual's      Model report (runs/model_cycles.csv);
+          quiet step reads a residual that the solve writes                mark, and the compiler issues the residuals that diode          bench run patterns (conducting)
+          last, so the pass decides after the section                      currents read first. The budget stays missed on the conducting
+                                                                           case (263 cycles), whose solve section alone takes 221
+   CR-3   Switch from node 1 to node 3, diode from node 3 to     High      Fixed. A read of Q[m] waits for the mark of XR[m] when m is     Bench run patterns (peel_pair, XR[1] and
+          ground: a peel entry started on XR[1] alone reads                merged, and the entries keep their peel order                   XR[3] of opposite signs, against the
+          XR[3] before its residual is written, and the                                                                                    model)
+          diode's current can take the wrong sign
+   CR-4   The area left within the floorplan check's point is    Medium    At most 55.0% starting utilization in the fixed outline. The    make check-floorplan (54.4%); run 024
+          smaller than the last widening of the map join took              marks take no storage in flight and the ground sweep reuses
+                                                                           the map stages. The four-device join (+855 um2) is not built
+   FR-1   Both budgets still missed at 32 devices and 32         High      Open. sep7_devices meets both (225 and 927). sep8_devices       Model report; bench run patterns; the
+          outputs on eight-level patterns, and the first                   takes 245 and 983, sep8_open 259 and 997, conducting 263 and    sign-off's pending list
+          conducting case had nine levels                                  1,046. The conducting case was rebuilt at eight levels. The
+                                                                           misses stand in the pending list (Plan, section 12)
+   FR-2   The RTL holds the pass for the sweep of the devices    Medium    Fixed. The pass start includes the sweep, elimination begin +   Model check on every case file (no case
+          with both ends at ground, which the specification                ceil(D/2) (Programming Model, 8.4), in the model and the RTL    binds the term); not run on a short
+          and the model did not give                                                                                                       elimination section
+   FR-3   A lane write and a device current into one BR slot     Medium    Fixed in the specification. The lanes must not write a BR slot  ``model/check.py`` (the model refuses such
+          in the same solve section have no stated outcome                 that a device with an output owns (Programming Model, 6), and   a program)
+                                                                           the model refuses such a program
+   FR-4   The step end, the first cycle of the port grants, the  Medium    Fixed in the specification (Interface, 2.1 and 2.3)             Bench run overrun (first allowed cycle);
+          count updates and the sticky overrun bit were not                                                                                the rest by text only
+          given to the cycle
+   FR-5   A MARK placed too early has no stated outcome          Low       Fixed in the specification: the engine's behavior is undefined  ``model/check.py --bad-mark``
+                                                                           and the model refuses the schedule
+   FR-6   Stale or repeated text on the diode reads, the flag    Low       Fixed in the specification                                      Text
+          clear, odd N and the drain
+   FR-7   The changed specification still held the old           Low       Fixed by the merge. The counting rule stands (Interface, 5.1)   Bench run reset_ring
+          enumeration rule
+   FR-8   A write whose data flit is lost in another node's      Low       Fixed in the specification (Interface, 6). The host treats a    None
+          ring reset is answered ACCEPTED and never done                   packet that comes back without its data flit as lost
+   =====  =====================================================  ========  ==============================================================  ===========================================

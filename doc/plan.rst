@@ -223,12 +223,10 @@ quiet step of sep7, 232 cycles with its three devices as outputs, would
 take at least 246 with 32 outputs and no device added. Each open diode adds
 one cycle to every pass. Four devices a cycle in the map update were also
 synthesized, and the chain of four label joins missed the clock by 570 ps,
-so the map update stays at two. Closing
-both budgets at D = 32 and B = 32 needs the output to overlap the device
-pass of the last pass, which the final overrun mark on every beat allows
-only once every diode test of that pass has decided, or shorter sections
-from the compiler. Until then the budgets hold only for the device and
-output counts of the listed cases.
+so the map update stays at two. The device
+pass and the output therefore run alongside the sections (section 12),
+which brings sep7_devices within both budgets and sep8_devices to 245 and
+983 cycles.
 
 6. Clocks, resets and modes
 ===========================
@@ -426,3 +424,111 @@ mask and reads both voltages of an open diode through a second read port of
 the working vector (the event unit, the vector unit and the top, commit
 ``9cf88e2``). Their sign-off is run 021 on commit ``16710b4``, and the RTL
 is frozen again there, under the same rule.
+
+12. Control phases alongside the numeric sections
+=================================================
+
+At 32 devices and 32 outputs the numeric sections of the worst steps leave
+35 cycles of the quiet budget and 62 of the event budget to the control
+phases, which take 55 and 119 while each waits for the section before it
+(section 5). The lane keeps its 11 stages, so the control phases are
+overlapped with the sections.
+
+- The device pass runs alongside the solve section. The test of an open
+  diode starts once W at both of its ends is final, and a peel entry
+  (k, n, m) once XR[n] is final and, when m is merged, XR[m] as well. The
+  entries keep their peel order, because Q[m] accumulates along the tree.
+  The compiler issues the residuals that diode currents read ahead of the
+  switch-only residuals and the listed branch currents, so the pass ends a
+  few cycles after the last value that it reads.
+- The output starts once the step's solution is decided. In a quiet step
+  and after a first pass the beats wait for the pass's decision, since a
+  diode change calls for an elimination. After the re-solve the solution
+  stands whatever the second pass finds, and each beat goes out once its
+  values are final. The singular mark is final when the last elimination
+  ends and stands on every beat. The overrun mark stands on the ``tlast``
+  beat alone, which is held until the second pass has decided.
+- The step ends, and with it ``gate_tready``, ``load_tready``, the idle
+  state seen by the ring and the step counts, once the last pass has
+  drained and written the diode states. The next event check therefore
+  reads the new states.
+- The map update stays at two devices a cycle unless the model shows that
+  the two overlaps leave a budget missed. Four devices a cycle would then
+  take a two-stage join, since the one-cycle join missed the clock by
+  570 ps, and that join is synthesized alone before it is chosen.
+
+The serial part of the event step of sep8_devices is the event check, both
+map updates, both eliminations and both solves, 2 + 21 + 366 + 83 + 21 +
+366 + 83 = 942 cycles. The step meets 960 only if the first pass decides
+within a cycle or two of the first solve's end and the first beat goes out
+at least 12 cycles before the second solve ends. In the first step after a
+core reset every diode blocks, so the voltages at the diodes' ends must be
+final some 23 cycles before the first solve ends. The quiet step is hardest
+with a diode that conducts between two non-ground nodes, whose residual
+reads a propagated voltage and ends the longest chain. The worst patterns
+therefore include a 32-device case with such diodes and the first step
+after a core reset.
+
+Each figure is derived in the model before the RTL changes, on these
+patterns and on every existing case, and the injection-read rule of the
+programming model holds for the new relations. The change must fit the
+outline of release 1.0 (217.836 x 145.260 um), which the chip floorplan
+holds, at no more than 55.0% starting utilization.
+
+The engine learns that a value is final from the schedule. A MARK word
+(class 25) names the W and XR elements, and the BR vector, whose last
+write of the section issued at least 11 cycles before it. It waits like a
+NOP, so the compiler turns the first NOP word of a gap into a MARK at no
+cost in words or cycles, and an injection wait only moves the mark further
+from the writes that it covers. The section end counts as a mark of every
+element. The flags are set as the word issues, so no mark is held in
+flight. An open diode is tested on the voltages of its ends'
+representatives, and a diode with both ends at ground is left out of the
+scan, which a sweep of the map finds after each map update
+(Logone-NSV Solver Engine: Programming Model, sections 6.1, 8.1 and 8.4).
+
+The worst steps in the model are listed below. The cases with 32 devices
+and 32 outputs are sep7_devices and sep8_devices (section 5), conducting
+(the sep7 pattern with three leaf pairs joined by conducting diodes, 168
+entries, 8 levels), and sep8_open (the first step after a core reset, with
+14 diodes on node 2 that all block).
+
+.. table:: Worst steps with the phases alongside the sections, in cycles
+
+   ============  =====  ======  =====  ======  ==================================
+   Case          Quiet  Margin  Event  Margin  Limited by
+   ============  =====  ======  =====  ======  ==================================
+   sep7          230    +10     925    +35
+   sep8          231    +9      941    +19
+   sep7_devices  225    +15     927    +33
+   sep8_devices  245    -5      983    -23     Leaf residuals written last
+   sep8_open     259    -19     997    -37     15 open diodes wait for W[2]
+   conducting    263    -23     1,046  -86     Solve section, 221 and 109
+   ============  =====  ======  =====  ======  ==================================
+
+sep7_devices meets both budgets, because with its separators next to the
+device leaves last the leaves' residuals and voltages are marked before the
+section ends, and the pass ends 10 to 12 cycles before the section does.
+On sep8_devices and sep8_open the device leaves need the next-to-last
+separator level, so their residuals and the voltage of node 2 are written
+in the last 11 cycles of the solve and no mark can name them. The pass
+then decides 9 cycles after the section (23 with 15 open diodes on node
+2), and the 28 beats of a quiet step follow the decision. In the event step
+no voltage beat can leave before the re-solve ends, for the same reason.
+The conducting case misses on its solve section alone, since the copies of
+three merged leaf pairs lengthen every solve.
+
+One further change was taken from the breakdown and measured: four devices
+a map update cycle in a two-stage join (run 024). It meets the clock in the
+event unit alone at SS, but takes only 14 cycles from the event step
+(sep8_devices 969), none from a quiet step, and would take the starting
+utilization to about 57%, so it is not built. Both budgets therefore stay
+missed at 32 devices and 32 outputs on the patterns above, and the misses
+are listed in the sign-off's pending list with these figures.
+
+The ring enumeration was changed with it. After a ring reset of one engine
+alone its node is unaddressed while the other seven keep their addresses.
+Every node now adds one to the ``node`` field of an enumerate packet, and
+only an unaddressed node takes the field as its address, so the host's next
+enumeration gives the reset node its ring position again and changes no
+other address (Logone-NSV Solver Engine: Interface, section 5.1).
