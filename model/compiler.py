@@ -1691,9 +1691,13 @@ def compact(words, last_cycle):
         return any(writer.issue < reader.issue and straddles(injections, writer.issue, reader.issue)
                    for writer, reader in pairs)
 
+    # A boosted write (a residual or voltage that the device pass reads) only
+    # moves to an earlier word, because a later one would delay its mark.
     def window(op):
         low = max([op.release] + [p.issue + latency for p, latency in predecessors[id(op)]])
         high = min([last_cycle] + [s.issue - latency for s, latency in op.successors])
+        if op.boost:
+            high = min(high, op.issue)
         return low, high
 
     # A word removed between two others leaves a gap, which costs a NOP word,
