@@ -378,20 +378,32 @@ def sep8_open(steps=24):
 # and XR[3] opposite signs, and the diode's current, XR[1] + XR[3], has the
 # sign of XR[1], so a peel that read XR[3] before the addition into Q[3]
 # would turn the diode off.
+#
+# The chain 3 to 6 is eliminated first and the neighbours of node 1 last, so
+# the backward substitution gives W[0] and W[2] early and W[3] and W[4] late.
+# XR[1] is then marked long before XR[3] is final, and a peel that read Q[3]
+# without waiting for XR[3] would start early.
+PEEL_CHAIN = range(3, 7)
+PEEL_LEAD = 4
+
+
 def peel_pair(steps=24):
-    circuit = Circuit("peel_pair", 5)
+    circuit = Circuit("peel_pair", 7)
     circuit.resistor(0, GROUND, 2.0)
     circuit.resistor(0, 1, 4.0)
     circuit.resistor(1, 2, 3.0)
     circuit.resistor(2, GROUND, 1.5, output=True)
-    circuit.resistor(3, 4, 2.5)
-    circuit.resistor(4, GROUND, 1.0)
+    for node in PEEL_CHAIN[:-1]:
+        circuit.resistor(node, node + 1, 2.5)
+    circuit.resistor(PEEL_CHAIN[-1], GROUND, 1.0)
     circuit.current_source(0, GROUND, lambda step: 1.0 + 0.5 * math.sin(step / 3.0))
     circuit.current_source(1, GROUND, lambda step: 3.0 + math.sin(step / 2.0))
     circuit.current_source(3, GROUND, lambda step: -1.0 - 0.3 * math.cos(step / 4.0))
+    circuit.current_source(PEEL_CHAIN[-1], GROUND, lambda step: 0.4 + 0.2 * math.sin(step / 5.0))
     circuit.switch(1, 3, 0, name="k0")
     circuit.diode(3, GROUND, name="k1")
     circuit.gates = lambda step: 1
+    circuit.order = list(PEEL_CHAIN) + [2, 0, 1]
     circuit.steps = steps
     return circuit
 
@@ -401,16 +413,22 @@ def case_peel_pair(runner_class, compiled, corrupt=False):
     runner = runner_class("peel_pair", LANES, corrupt)
     program = compiled(circuit, LANES)
     runner.load(load_packets(program), program)
-    opposite = 0
+    opposite = ordered = 0
     transient = circuits.Transient(circuit)
     for step in range(circuit.steps):
         injections = [from_float(value) for value in transient.injections(step)]
         result = runner.step(circuit, program, step, circuit.gate_bits(step), injections)
         transient.advance([to_float(value) for value in result.voltages])
-        first, third = (to_float(runner.engine.vectors[XR][n]) for n in (1, 3))
+        engine = runner.engine
+        first, third = (to_float(engine.vectors[XR][n]) for n in (1, 3))
         opposite += all(result.closed) and first * third < 0
+        first, third = (engine.ready(XR, n, engine.section_end) for n in (1, 3))
+        ordered += result.kind == 0 and all(result.closed) and first + PEEL_LEAD <= third
     if not corrupt and opposite == 0:
         raise RuntimeError("peel_pair: no step with both devices closed and XR[1], XR[3] of opposite signs")
+    if not corrupt and ordered == 0:
+        raise RuntimeError(f"peel_pair: no quiet step with both devices closed and XR[1] final {PEEL_LEAD} "
+                           "cycles before XR[3]")
     return runner.finish()
 
 

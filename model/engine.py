@@ -128,6 +128,7 @@ class Engine:
         self.tree = []
         self.peel = []
         self.marked = {}
+        self.section_end = 0
         self.arrival = [0] * NODE_SLOTS
         self.reset()
 
@@ -684,8 +685,10 @@ class Engine:
         # The end check takes a cycle after the last NOP wait, and the whole
         # of an empty section
         if last_issue is None:
-            return cycle + 1
-        return max(last_issue + self.timing.lane_latency, cycle + 1)
+            self.section_end = cycle + 1
+        else:
+            self.section_end = max(last_issue + self.timing.lane_latency, cycle + 1)
+        return self.section_end
 
     # ---- Event unit --------------------------------------------------------
 
