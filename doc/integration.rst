@@ -274,6 +274,28 @@ source packet, and the engine returns the solution packet. The stream
 protocol and the load packets are specified in Logone-NSV Solver Engine:
 Interface, sections 2 and 3.
 
+Release 1.1 changes what the host reads from the solution packet and when
+the next step can start. The first beats can leave while the engine still
+solves, and the host reads the marks as given below.
+
+.. table:: Solution marks and step end for the host
+
+   ==========================  ====================================================
+   Item                        Where the host finds it
+   ==========================  ====================================================
+   Singular mark               ``solution_tuser[0]``, the same on every beat
+   Overrun mark                ``solution_tuser[1]`` of the ``tlast`` beat only; 0 on
+                               every other beat
+   Step end                    The later of the ``tlast`` beat's acceptance and the
+                               ``source_tlast`` beat's acceptance (cycle F)
+   Next gate or load beat      Granted in F + 4, accepted from F + 5
+   STEP_COUNT, OVERRUN_COUNT   New values from two cycles after the ``tlast`` beat
+   ==========================  ====================================================
+
+A host that took the overrun mark from the first beat of a packet, as
+release 1.0 allowed, must take it from the ``tlast`` beat. Every step needs
+one source packet, also when the circuit has no node.
+
 4.2 Host obligations
 --------------------
 
@@ -305,6 +327,10 @@ them.
    host's ordering                         up to this depth
    Schedule within 512 words, sections     The end registers hold 9 bits
    ending at word 511 at the latest
+   Name no element in a MARK word within   The pass and the output read a marked
+   10 cycles after its last write, and     element at once (Logone-NSV Solver Engine:
+   write no BR slot of a device output     Programming Model, sections 6.1 and 6.2)
+   from the lanes
    No write to configuration registers     Such a write is dropped and sets
    by the ring while a step runs           ``write_dropped``
    ======================================  ==============================================
