@@ -127,17 +127,22 @@ module nsv_stream_out
   // A beat is fetched once its elements are final: both voltages of a pair
   // (the +0 high half of an odd count needs nothing), or every current. The
   // tlast beat also waits for the decision of the last pass.
-  logic [11:0] pair_final;
+  logic [15:0] pair_final;
   logic        elements_final;
+
+  logic [15:0] low_final;
 
   for (genvar p = 0; p < 12; p++) begin : g_pair_final
     assign pair_final[p] = final_w[2*p] & final_w[2*p+1];
+    assign low_final[p]  = final_w[2*p];
   end
+  assign pair_final[15:12] = 4'd0;
+  assign low_final[15:12]  = 4'd0;
 
   always_comb begin
     case (fetch_state)
       FETCH_VOLTAGE: elements_final = pair_final[fetch_pair[3:0]]
-                                    | (fetch_mask_high & final_w[{fetch_pair[3:0], 1'b0}]);
+                                    | (fetch_mask_high & low_final[fetch_pair[3:0]]);
       FETCH_CURRENT: elements_final = final_br & currents_done;
       default:       elements_final = 1'b1;
     endcase
