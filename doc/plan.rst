@@ -425,7 +425,7 @@ the working vector (the event unit, the vector unit and the top, commit
 ``9cf88e2``). Their sign-off is run 021 on commit ``16710b4``, and the RTL
 is frozen again there, under the same rule.
 
-Release 1.1 changed the RTL for four reasons, each named in its commit. The
+Release 1.1 changed the RTL for three reasons, each named in its commit. The
 review of the control-phase overlap (Logone-NSV Solver Engine: Design
 Review, section 4) changed the event unit, the sequencer, the output port
 and the top (section 12), and its finding TR-7 the ring node's
