@@ -11,6 +11,23 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Timing repair removes buffers that it finds slow, and took the buffer of
+# load_tvalid once (sign-off port_buffers, run 025), so the port buffers
+# are kept as they are.
+set port_buffers {}
+foreach term [[block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} continue
+    set inst [[lindex $pins 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # One tie cell for each load
 set tie_pins {}
 foreach inst [[block] getInsts] {
