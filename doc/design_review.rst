@@ -161,7 +161,7 @@ its severity, its resolution and the test or run that covers it.
    CR-2   A diode conducting between two non-ground nodes in a   High      Fixed for the values: the current waits for the residual's      Model report (runs/model_cycles.csv);
           quiet step reads a residual that the solve writes                mark, and the compiler issues the residuals that diode          bench run patterns (conducting)
           last, so the pass decides after the section                      currents read first. The budget stays missed on the conducting
-                                                                           case (263 cycles), whose solve section alone takes 221
+                                                                           case (262 cycles), whose solve section alone takes 221
    CR-3   Switch from node 1 to node 3, diode from node 3 to     High      Fixed. A read of Q[m] waits for the mark of XR[m] when m is     Bench run patterns (peel_pair, XR[1] and
           ground: a peel entry started on XR[1] alone reads                merged, and the entries keep their peel order                   XR[3] of opposite signs, against the
           XR[3] before its residual is written, and the                                                                                    model)
@@ -170,8 +170,8 @@ its severity, its resolution and the test or run that covers it.
           smaller than the last widening of the map join took              marks take no storage in flight and the ground sweep reuses
                                                                            the map stages. The four-device join (+855 um2) is not built
    FR-1   Both budgets still missed at 32 devices and 32         High      Open. sep7_devices meets both (225 and 927). sep8_devices       Model report; bench run patterns; the
-          outputs on eight-level patterns, and the first                   takes 245 and 983, sep8_open 259 and 997, conducting 263 and    sign-off's pending list
-          conducting case had nine levels                                  1,046. The conducting case was rebuilt at eight levels. The
+          outputs on eight-level patterns, and the first                   takes 245 and 983, sep8_open 259 and 997, conducting 262 and    sign-off's pending list
+          conducting case had nine levels                                  1,032. The conducting case was rebuilt at eight levels. The
                                                                            misses stand in the pending list (Plan, section 12)
    FR-2   The RTL holds the pass for the sweep of the devices    Medium    Fixed. The pass start includes the sweep, elimination begin +   Model check on every case file (no case
           with both ends at ground, which the specification                ceil(D/2) (Programming Model, 8.4), in the model and the RTL    binds the term); not run on a short

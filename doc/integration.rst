@@ -335,11 +335,11 @@ them.
    by the ring while a step runs           ``write_dropped``
    ======================================  ==============================================
 
-The longest steps measured on the bench within these limits are 232
-cycles for a quiet step (sep7) and 947 for an event step (sep8), both in
-run 021. With 32 devices and 32 outputs the same patterns take 260 and
-1,017 cycles (sep7_devices and sep8_devices, run 021), above both budgets
-(section 9).
+Within these limits the step budgets hold for the device and output counts
+of the converter cases and of sep7 and sep8 (quiet 231, event 941 cycles on
+the bench). With 32 devices and 32 outputs they hold on sep7_devices (225
+and 927) but not on sep8_devices (245 and 983), sep8_open (259 and 997) or
+conducting (262 and 1,032), whose figures and causes are given in section 9.
 
 4.3 Register ring
 -----------------

@@ -512,7 +512,7 @@ entries, 8 levels), and sep8_open (the first step after a core reset, with
    sep7_devices  225    +15     927    +33
    sep8_devices  245    -5      983    -23     Leaf residuals written last
    sep8_open     259    -19     997    -37     15 open diodes wait for W[2]
-   conducting    263    -23     1,046  -86     Solve section, 221 and 109
+   conducting    262    -22     1,032  -72     Solve section, 221 and 109
    ============  =====  ======  =====  ======  ==================================
 
 sep7_devices meets both budgets, because with its separators next to the
