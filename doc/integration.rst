@@ -18,8 +18,8 @@ supplies ``VDD`` and ``VSS``. It contains no clock generation, no pads and no
 power switch.
 
 The main figures of one engine are listed below. Every figure of this
-document names the run that produced it. Run 021 is the whole sign-off of
-the final RTL on commit ``16710b4``, and "hand-off of run 021" is ``make
+document names the run that produced it. Run 026 is the whole sign-off of
+release 1.1 on commit ``069866c``, and "hand-off of run 026" is ``make
 handoff check-handoff`` on that same routed database (section 8).
 
 .. table:: Main figures
@@ -27,15 +27,15 @@ handoff check-handoff`` on that same routed database (section 8).
    ===============================  ===============================  ==================
    Figure                           Value                            Run
    ===============================  ===============================  ==================
-   Die (width x height)             217.836 x 145.26 um, 31,643 um2  021
-   Core                             213.516 x 140.94 um              021
-   Cells after synthesis            97,084                           021
-   Flops                            18,309                           021
-   SRAM macros                      7                                021
-   Core clock, setup slack          +38.0 ps at 960 MHz (func, SS)   021
-   Hold slack, every mode           +8.5 ps (FF)                     021
-   Power, workload at TT            59.4 mW (estimate)               021
-   Static IR drop, worst rail       2.23% (VSS, TT)                  021
+   Die (width x height)             217.836 x 145.26 um, 31,643 um2  026
+   Core                             213.516 x 140.94 um              026
+   Cells after synthesis            98,834                           026
+   Flops                            18,497                           026
+   SRAM macros                      7                                026
+   Core clock, setup slack          +34.5 ps at 960 MHz (func, SS)   026
+   Hold slack, every mode           +4.9 ps (FF)                     026
+   Power, workload at TT            65.5 mW (estimate)               026
+   Static IR drop, worst rail       2.27% (VSS, TT)                  026
    ===============================  ===============================  ==================
 
 Every figure on a path through an SRAM rests on the typical-only SRAM
@@ -66,31 +66,34 @@ no pins, and the east edge has none within 25 um of the northeast corner.
 The groups are listed below, with their span along the edge measured from
 the southwest corner (y on the west and east edges, x on the south edge).
 
-.. table:: Pin groups (LEF of the hand-off of run 021)
+.. table:: Pin groups (LEF of the hand-off of run 026)
 
-   =====================================  =====  =====  ============  ====
-   Group                                  Edge   Layer  Span (um)     Pins
-   =====================================  =====  =====  ============  ====
-   gate_tdata                             West   M4     5.6 to 11.7   64
-   gate_tready, gate_tvalid               West   M4     38.7 to 39.2  2
-   source_tvalid, tready, tlast           West   M4     50.1 to 51.9  3
-   source_tdata                           West   M4     89.2 to 95.3  64
-   solution_tuser                         East   M4     43.5 to 44.7  2
-   solution_tlast, tvalid, tready         East   M4     45.0 to 45.2  3
-   solution_tdata                         East   M4     89.2 to 95.3  64
-   load_tuser[1]                          South  M5     0.7           1
-   load_tuser[0]                          South  M5     63.7          1
-   load_tvalid, tready, tlast, tdata      South  M5     68.8 to 75.1  67
-   rst_n, scan_out, scan_in, scan_en      South  M5     101.9 to      66
-                                                        114.3
-   clk, ring_rst_n, ring_clk              South  M5     111.8 to      3
-                                                        115.8
-   ring_in_data, ring_out_data, valids    South  M5     142.7 to      66
-                                                        149.0
-   =====================================  =====  =====  ============  ====
+   =========================================  =====  =====  ============  ====
+   Group                                      Edge   Layer  Span (um)     Pins
+   =========================================  =====  =====  ============  ====
+   gate_tdata                                 West   M4     34.8 to 40.9  64
+   gate_tready, gate_tvalid                   West   M4     43.2 to 43.4  2
+   source_tdata                               West   M4     89.2 to 95.3  64
+   source_tvalid, tready, tlast               West   M4     95.4 to 95.6  3
+   solution_tuser                             East   M4     44.8 to 45.3  2
+   solution_tlast, tvalid, tready             East   M4     45.4 to 45.9  3
+   solution_tdata                             East   M4     89.2 to 95.3  64
+   load_tuser[1]                              South  M5     0.7           1
+   load_tvalid                                South  M5     66.7          1
+   load_tlast, tready, tuser[0], tdata        South  M5     68.8 to 75.1  67
+   clk, scan_in                               South  M5     101.9 to      32
+                                                            104.9
+   scan_out, scan_en                          South  M5     110.7 to      33
+                                                            114.6
+   scan_in[9], rst_n, ring_rst_n, ring_clk    South  M5     115.5 to      4
+                                                            115.8
+   ring_in_data, ring_out_data, valids        South  M5     142.8 to      66
+                                                            149.1
+   =========================================  =====  =====  ============  ====
 
-The pins ``scan_en``, ``clk`` and ``ring_rst_n`` lie within the span of
-``scan_in``, at x = 106.9, 111.8 and 113.7 um.
+The pin ``scan_en`` lies within the span of ``scan_out``, at x = 111.5 um.
+``scan_in[9]`` stands apart from the other scan inputs, next to ``rst_n``
+at x = 115.5 um.
 
 The reserved input ``load_tuser[1]`` is unread and stands apart at the
 southwest corner. The exact positions are those of the hand-off LEF, which
@@ -116,9 +119,9 @@ The 20 x 20 um corner at x = 197.836 to 217.836 um and y = 125.26 to
 block places no cell and no row there and has no signal or supply wire on
 M1 to M4 in it. Its M5 to M9 supply straps and some M5 to M7 signal wires
 cross the corner, as listed below. The table was taken on the routed
-database of run 018 and not again. On the final DEF of run 021 the
+database of run 018 and not again. On the placed DEF of run 026 the
 floorplan check finds no cell, row or supply wire in the corner and the
-placement and M1 to M4 blockages over it, and the abstract of run 021
+placement and M1 to M4 blockages over it, and the abstract of run 026
 opens the implants and M1 to M4 there.
 
 .. table:: Shapes of the block in the keep-out (routed database of run 018)
@@ -153,14 +156,14 @@ uncertainties that the block was closed with are listed below.
    Clock     Func mode  Shift mode  Uncertainty  Insertion, mean
                                     setup/hold   SS / TT / FF
    ========  =========  ==========  ===========  =================
-   clk       1041.6 ps  10 ns       31 / 8 ps    249 / 182 / 146 ps
-   ring_clk  10 ns      10 ns       300 / 8 ps   75 / 55 / 43 ps
+   clk       1041.6 ps  10 ns       31 / 8 ps    229 / 169 / 136 ps
+   ring_clk  10 ns      10 ns       300 / 8 ps   85 / 61 / 48 ps
    ========  =========  ==========  ===========  =================
 
 The insertion is the mean arrival of the clock at the block's registers,
-from its pin, measured by sign-off 021. At SS the clock skew of the block
-is 43.7 ps, and the port registers on ``clk`` lie within 28.9 ps of the
-mean arrival (run 021). Each engine's ``clk`` pin must be driven by the
+from its pin, measured by sign-off 026. At SS the clock skew of the block
+is 38.8 ps, and the port registers on ``clk`` lie within 10.6 ps of the
+mean arrival (run 026). Each engine's ``clk`` pin must be driven by the
 chip's tree so that the engine's registers and the chip registers that
 exchange data with it are clocked together. The port budgets of section 3.2 assume
 exactly that.
@@ -192,34 +195,38 @@ derives it.
 
 The Liberty views give the same interface from the block's pins. The table
 below sets the slow view against the functional SDC of the hand-off set. It
-is printed by ``scripts/port_table.py``, which ``make check-handoff`` runs,
-and was made with ``HANDOFF_ARRIVALS`` naming the report of sign-off 021,
-which gives the mean clock arrivals. The view's tables
-are read at a 20 ps transition and the SDC's 5 fF output load. An input's
-margin is the period less the setup uncertainty, the external delay, the
-insertion and the view's setup time. An output's margin is the period less
-the uncertainty, the external delay and the view's clock-to-output time,
-plus the insertion.
+is printed by ``scripts/port_table.py``, which ``make check-handoff`` runs.
+Run 026 ran the check without ``HANDOFF_ARRIVALS``, so the table takes the
+insertion from the midpoint of the view (243.0 ps on ``clk``, 69.4 ps on
+``ring_clk``) and not the mean arrivals of sign-off 026 (228.6 and 84.6 ps
+at SS). The view's tables are read at a 20 ps transition and the SDC's 5 fF
+output load. An input's margin is the period less the setup uncertainty,
+the external delay, the insertion and the view's setup time. An output's
+margin is the period less the uncertainty, the external delay and the
+view's clock-to-output time, plus the insertion. Against the sign-off mean,
+the input margins on ``clk`` would be 14.4 ps larger and its output margins
+14.4 ps smaller, and on ``ring_clk`` the input margins 15.2 ps smaller and
+the output margins 15.2 ps larger.
 
-.. table:: Liberty SS view against the port budgets (hand-off of run 021)
+.. table:: Liberty SS view against the port budgets (hand-off of run 026)
 
    =========  =========  =====  ========  ========  ===============  =====  ======
    Interface  Direction  Ports  Clock     External  View arc         Value  Margin
    =========  =========  =====  ========  ========  ===============  =====  ======
-   gate       input      65     clk       470.0     setup            200.0  91.4
-   gate       output     1      clk       470.0     clock-to-output  450.2  339.6
-   source     input      66     clk       470.0     setup            206.1  85.3
-   source     output     1      clk       470.0     clock-to-output  453.2  336.6
-   solution   input      1      clk       520.0     setup            207.2  34.1
-   solution   output     68     clk       520.0     clock-to-output  582.6  157.2
-   load       input      67     clk       570.0     setup            144.9  46.5
-   load       output     1      clk       570.0     clock-to-output  444.2  245.6
-   ring       input      33     ring_clk  4000.0    setup            709.1  4915.4
-   ring       output     33     ring_clk  4000.0    clock-to-output  240.6  5534.9
-   scan       input      31     clk       520.0     setup            96.5   144.8
-   scan       input      1      ring_clk  4000.0    setup            62.7   5561.8
-   scan       output     31     clk       520.0     clock-to-output  571.1  168.8
-   scan       output     1      ring_clk  4000.0    clock-to-output  302.9  5472.6
+   gate       input      65     clk       470.0     setup            197.4  100.2
+   gate       output     1      clk       470.0     clock-to-output  370.1  413.5
+   source     input      66     clk       470.0     setup            256.0  41.6
+   source     output     1      clk       470.0     clock-to-output  357.7  425.9
+   solution   input      1      clk       520.0     setup            160.2  87.4
+   solution   output     68     clk       520.0     clock-to-output  526.8  206.9
+   load       input      67     clk       570.0     setup            100.3  97.3
+   load       output     1      clk       570.0     clock-to-output  446.4  237.2
+   ring       input      33     ring_clk  4000.0    setup            649.6  4981.0
+   ring       output     33     ring_clk  4000.0    clock-to-output  208.6  5560.8
+   scan       input      31     clk       520.0     setup            90.6   157.0
+   scan       input      1      ring_clk  4000.0    setup            48.4   5582.2
+   scan       output     31     clk       520.0     clock-to-output  526.5  207.1
+   scan       output     1      ring_clk  4000.0    clock-to-output  280.1  5489.3
    =========  =========  =====  ========  ========  ===============  =====  ======
 
 Times are in ps. Note that the views hold neither the clock uncertainty nor
@@ -385,22 +392,25 @@ run at 100 MHz. Chain 0 holds the ring domain and is clocked by
 chain mixes clocks. ``scan_in[k]`` and ``scan_out[k]`` are the ends of
 chain k. The chains are listed below.
 
-.. table:: Scan chains (``make scan-shift`` on the layout of run 021)
+.. table:: Scan chains (``make scan-shift`` on the layout of run 026)
 
    ========  ========  ==============  ========================
    Chains    Clock     Length (flops)  scan_out against scan_in
    ========  ========  ==============  ========================
    0         ring_clk  143             Inverted
-   1 to 31   clk       586             True
+   1 to 15   clk       592             True
+   16        clk       593             Inverted
+   17 to 30  clk       592             True
+   31        clk       593             Inverted
    ========  ========  ==============  ========================
 
-The 32 chains hold 18,309 flops, and the longest takes 586 shift cycles.
+The 32 chains hold 18,497 flops, and the longest takes 593 shift cycles.
 
 The chip connects each pair to its test controller, or joins chains of the
 same clock in series. A chain must not join chain 0 to a core chain,
 because their clocks are asynchronous in functional mode. The scan shift
 check passes every chain of the placed netlist without delays, and the
-shift timing is signed off in the shift mode at SS and FF (run 021). The
+shift timing is signed off in the shift mode at SS and FF (run 026). The
 order of flops in each chain is kept in ``scan_chains.tsv`` of the layout
 build.
 
@@ -411,35 +421,35 @@ simulated, and no test patterns are delivered.
 ====================
 
 Power was measured at TT on the activity of the bench's workload run
-(``+test=workload``, 42.8 us). It is an estimate, because the SRAMs have
+(``+test=workload``, 41.7 us). It is an estimate, because the SRAMs have
 only a typical view and their power is what that view gives plus the
 specification's estimate added to each instance, and because the activity
 comes from a simulation without cell delays, which leaves glitch power out.
 The parts of the total are listed below.
 
-.. table:: Power of one engine (sign-off 021, TT, workload)
+.. table:: Power of one engine (sign-off 026, TT, workload)
 
    ========================  =========
    Part                      Power
    ========================  =========
-   Total                     59.4 mW
-   SRAM macros               34.9 mW
-   Sequential cells          15.7 mW
-   Clock network             6.3 mW
-   Combinational cells       2.5 mW
+   Total                     65.5 mW
+   SRAM macros               36.8 mW
+   Sequential cells          18.5 mW
+   Clock network             7.6 mW
+   Combinational cells       2.7 mW
    Leakage (in the total)    1.0 mW
    ========================  =========
 
 The static IR drop was computed on the routed grid with every M9 strap
-held at the supply along its whole length, at the power above. It is 1.77%
-(12.4 mV) on ``VDD`` and 2.23% (15.6 mV) on ``VSS`` at 0.7 V, both at lane
-0's bank at (66.0, 91.7) um (run 021). The limit is 2.5% a rail.
+held at the supply along its whole length, at the power above. It is 1.79%
+(12.5 mV) on ``VDD`` and 2.27% (15.9 mV) on ``VSS`` at 0.7 V, both at lane
+0's bank at (66.0, 91.7) um (run 026). The limit is 2.5% a rail.
 
 Because the drop of the chip's grid up to the M9 straps adds to the block's
 own, the chip's grid must keep the sum within the limit. With the figures
-above, the chip's share at each engine's straps is 0.73% (5.1 mV) on
-``VDD`` and 0.27% (1.9 mV) on ``VSS`` at the same workload, with eight
-engines drawing about 475 mW together. The ``VSS`` share is small, so the
+above, the chip's share at each engine's straps is 0.71% (5.0 mV) on
+``VDD`` and 0.23% (1.6 mV) on ``VSS`` at the same workload, with eight
+engines drawing about 524 mW together. The ``VSS`` share is small, so the
 chip's ground grid over the engines needs care. No power figure has been
 taken at the slow corner, where leakage is higher.
 
@@ -449,7 +459,7 @@ taken at the slow corner, where leakage is higher.
 The views below are written by ``make handoff`` from the final database of
 the layout, the one after the ECO stage, in one build, so they belong
 together. ``HANDOFF_DIR`` names the output folder (``build/handoff`` by
-default). The set described here is that of the layout of run 021.
+default). The set described here is that of the layout of run 026.
 
 .. table:: Hand-off views
 
@@ -486,19 +496,19 @@ The following caveats apply to the set as a whole.
   path exceptions given with ``-through`` or ``-to``, which can make them
   tighter than the block.
 - The parasitics and the timing models come from the layout tool's own
-  extraction, which gives 6.4 ps less setup slack at SS than sign-off's
-  (31.6 against 38.0 ps in the flat timing of section 8, run 021).
+  extraction, which gives 6.9 ps less setup slack at SS than sign-off's
+  (27.6 against 34.5 ps in the flat timing of section 8, run 026).
 - In the shift-mode SDC every clock gate is open through its test enable.
   An open-source timer then passes no clock edge through the kit's clock
   gate cell and leaves the registers behind the gates untimed (22,888
-  endpoints at SS on the hand-off of run 018, not counted again on run
-  021). Sign-off times them.
+  endpoints at SS on the hand-off of run 018, not counted again since).
+  Sign-off times them.
 - LVS traced the GDS's metal and vias to every cell pin, with the SRAMs as
   black boxes taken at their LEF pins. The kit has no LVS deck, and no
   device was extracted.
 - DRC ran the flow's deck on 66 of the die's 330 windows of 10 um, as the
   sign-off command samples them, and found no marker beyond those that
-  stock blocks show (run 021).
+  stock blocks show (run 026).
 
 8. Hand-off check
 =================
@@ -507,31 +517,33 @@ The following caveats apply to the set as a whole.
 as a chip team would. It sets the two Liberty views against each other,
 links each of them at a top level of one instance with the abstract, times
 the netlist flat with each corner's SPEF and each mode's SDC, and prints the
-port table of section 3.2. Its results on the database of run 021 are
+port table of section 3.2. Its results on the database of run 026 are
 listed below.
 
-.. table:: Hand-off check (hand-off of run 021)
+.. table:: Hand-off check (hand-off of run 026)
 
    =================================  =============================  ===================
-   Check                              Result                         Sign-off 021
+   Check                              Result                         Sign-off 026
    =================================  =============================  ===================
    Liberty views, SS against FF       406 pins and 810 arcs each,    -
-                                      fast at most 0.69 of slow
-   Top level, SS view                 Setup +640.2, hold +47.4 ps    -
-   Top level, FF view                 Setup +814.5, hold +22.3 ps    -
-   Flat, func SS                      Setup +31.6, hold +23.9 ps     +38.0, +23.8 ps
-   Flat, func FF                      Setup +238.6, hold +8.6 ps     +240.1, +8.5 ps
-   Flat, shift SS                     Setup +808.9, hold +31.8 ps    +810.7, +23.8 ps
-   Flat, shift FF                     Setup +931.0, hold +11.2 ps    +931.9, +8.5 ps
+                                      fast at most 0.68 of slow
+   Top level, SS view                 Setup +606.5, hold +41.2 ps    -
+   Top level, FF view                 Setup +817.2, hold +21.9 ps    -
+   Flat, func SS                      Setup +27.6, hold +22.2 ps     +34.5, +22.4 ps
+   Flat, func FF                      Setup +268.3, hold +8.6 ps     +268.7, +4.9 ps
+   Flat, shift SS                     Setup +777.6, hold +28.1 ps    +781.9, +22.4 ps
+   Flat, shift FF                     Setup +918.3, hold +10.1 ps    +919.8, +4.9 ps
    Port table                         Every margin positive          -
    =================================  =============================  ===================
 
 The top-level slacks come from ideal port delays at the clock edges and are
 recorded only, since the chip sets its own budgets. The shift-mode hold
 slacks lie above sign-off's because the registers behind the clock gates
-are untimed there. The port table of the check itself takes the insertion
-from the view (263.6 ps on ``clk``), 14 ps above the sign-off mean, so its
-margins on ``clk`` lie 14 ps below those of section 3.2.
+are untimed there. At FF the functional hold slack of the flat timing also
+lies 3.7 ps above sign-off's, whose worst hold path ends at a write data
+pin of lane 0's bank. Without a sign-off report the port table of the check
+takes the insertion from the view (243.0 ps on ``clk``, 14.4 ps above the
+sign-off mean), and in run 026 it is the table of section 3.2.
 
 To build the set from a copied database, put ``final.odb``, ``final.def``,
 ``final.v`` and ``final.gds`` into a layout folder and mark the database and
