@@ -24,3 +24,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024_map_join4,"unit synthesis (event unit alone at SS; not taken)",11,,,,,
 025_release11_signoff_fail,"whole sign-off (FAIL: port buffer of load_tvalid; goals open)",38.6,0.0,5.6,0,0,15878
 026_release11_signoff,"whole sign-off (OPEN: two step budgets)",34.5,0.0,4.9,0,0,15875
+027_release11_release,"release sign-off (FAIL: two step budgets; faults 9 of 9)",34.5,0.0,4.9,0,0,15875
