@@ -658,6 +658,11 @@ Without MARK words every read of the pass and every beat waits for the end
 of the section. The last beat waits for the last pass in every case, so the
 diode states are written at least 3 cycles before it is accepted.
 
+The engine records the length of every step from its gate beat to its step
+end, which is this count when the source beats come ahead of the last
+solution beat, and counts the steps longer than STEP_LIMIT (Logone-NSV
+Solver Engine: Interface, section 4.1, release 1.2).
+
 A write to the node table makes the event unit copy it again once the load
 beats stop, and a core reset starts the same copy. The event check ends no
 earlier than 62 cycles after the last node table beat was accepted, so a
@@ -685,7 +690,7 @@ at every load, and rejects a program that reads one before writing it.
    ====================================  ==========================  ==========================
    State                                 Core reset                  Load beat
    ====================================  ==========================  ==========================
-   Configuration and status registers    Zero                        Configuration by target 4
+   Configuration and status registers    Zero, STEP_LIMIT 960        Configuration by target 4
    ``factors_valid``                     Clear                       Clear
    Singular mark, step counts            Clear                       Kept
    Diode states                          Every diode blocking        Kept

@@ -119,13 +119,19 @@ outcome. T and F are the cycles of section 2.1.
    Ring read of the step counts near T         STEP_COUNT and OVERRUN_COUNT hold the new counts
                                                from cycle T + 2, whether or not the source
                                                packet has ended
+   Ring read of the step length near F         STEP_CYCLES, LATE_COUNT and the late bit hold
+                                               the figures of the step from cycle F + 3
+                                               (section 4.1, release 1.2)
    Source beats before the gate beat           Wait; ``source_tready`` is low when idle
    ``solution_tready`` low                     The step holds; no input beat is lost
-   Ring configuration write while not idle     Refused (section 4): in a step, while a load
-                                               packet is granted, and while a gate grant waits
+   Ring configuration write while not idle     Refused (section 4), STEP_LIMIT included: in a
+                                               step, while a load packet is granted, and while
+                                               a gate grant waits
                                                for its beat. A write in the cycle in which the
                                                request is seen still takes effect, before the
                                                packet or step
+   Ring CLEAR of the late bit as it is set     The set wins. The bit is set at the step end
+                                               and read as set from cycle F + 3 (release 1.2)
    Ring CLEAR of the overrun bit as it is set  The set wins. The bit is set in the later of two
                                                cycles: the end of the pass after the re-solve,
                                                when that pass finds a change, and the end of its
@@ -182,7 +188,7 @@ from the header's start address. Every accepted load beat clears
    1       Lane index table    0 to 63    Row (4:0) and column (9:5)
    2       Schedule space      0 to 511   Schedule word
    3       Node table RAM      0 to 127   Node table word
-   4       Configuration       0 to 7     Register value in bits 31:0
+   4       Configuration       0 to 8     Register value in bits 31:0
    5       Branch conductance  0 to 31    Conductance in bits 31:0
    ======  ==================  =========  ============================================
 
@@ -211,6 +217,8 @@ ring, and read by the ring. Ring addresses of the status registers start at
    5        SOLVE_START  9     First word of the solve section
    6        SOLVE_END    9     Word after the solve section
    7        EVENT_SOLVE  9     First word of the solve after an elimination
+   8        STEP_LIMIT   16    Step period in clk cycles, 960 after a core reset
+                               (release 1.2)
    =======  ===========  ====  ===================================================
 
 .. table:: Status registers (ring only)
@@ -218,14 +226,18 @@ ring, and read by the ring. Ring addresses of the status registers start at
    =======  ==============  ====  ================================================
    Address  Name            Bits  Meaning
    =======  ==============  ====  ================================================
-   16       STATUS          7     Bit 0 idle, 1 factors_valid, 2 singular mark,
+   16       STATUS          8     Bit 0 idle, 1 factors_valid, 2 singular mark,
                                   3 overrun (sticky), 4 load_error (sticky),
                                   5 source_short (sticky), 6 write_dropped
-                                  (sticky)
+                                  (sticky), 7 late (sticky, release 1.2)
    17       STEP_COUNT      32    Steps completed since the core reset
    18       OVERRUN_COUNT   32    Steps that ended with the overrun mark
    19       DIODE_STATE     32    Conducting diodes, bit k for device k
-   20       CLEAR           7     Write: ones clear the sticky STATUS bits 3 to 6
+   20       CLEAR           8     Write: ones clear the sticky STATUS bits 3 to 7
+   21       STEP_CYCLES     16    Length of the last completed step in clk cycles
+                                  (release 1.2)
+   22       LATE_COUNT      32    Steps since the core reset that were longer than
+                                  STEP_LIMIT (release 1.2)
    24       SOLUTION_ADDR   7     Word of the solution store to read
    25       SOLUTION_LOW    32    Bits 31:0 of that word
    26       SOLUTION_HIGH   32    Bits 63:32 of that word
@@ -234,9 +246,52 @@ ring, and read by the ring. Ring addresses of the status registers start at
 The end registers hold 9 bits, so a section ends at word 511 at the latest
 and a program uses at most 511 of the 512 words.
 
-A write to addresses 0 to 7 while the engine is not idle has no effect and
+A write to addresses 0 to 8 while the engine is not idle has no effect and
 sets ``write_dropped``. A write to a read-only register, or to an address
-not listed, has no effect.
+not listed, has no effect. A register shorter than 32 bits reads as zero in
+the bits above it. The ring writes a configuration register from bits 15:0
+of the data flit, and a load packet from bits 15:0 of its data beat, each
+register taking its own width from bit 0.
+
+4.1 Step length
+---------------
+
+Release 1.2 adds STEP_LIMIT, STEP_CYCLES, LATE_COUNT and the late bit, so
+that the host can see a step that ran past its period on the real pattern
+and sources. The length of a step is F - G, where G is the cycle in which
+its gate beat is accepted and F its step end (section 2.1). With the source
+beats ahead of the last solution beat this is the step count of the
+Programming Model (section 8.4). The length counts up to 65,535 and stays
+there, so STEP_CYCLES reads 65,535 for any longer step, which a long stall
+of ``solution_tready`` can cause.
+
+At the step end the length is written into STEP_CYCLES. A step whose length
+is greater than STEP_LIMIT is late: it adds one to LATE_COUNT, which counts
+modulo 2^32, and sets the late bit of STATUS. A step of exactly STEP_LIMIT
+cycles is on time. A saturated step is late unless STEP_LIMIT is 65,535,
+and with STEP_LIMIT at 65,535 no step is late. A ring read sees the
+figures of a step from cycle F + 3, and the figures of the step before it
+until then.
+
+STEP_LIMIT is written like the other configuration registers, only while
+the engine is idle. Unlike them, a ring write of STEP_LIMIT leaves
+``factors_valid`` as it is, because the limit changes no program state. A
+load packet that writes it clears ``factors_valid``, as every load beat
+does. The step that follows is judged by the new limit.
+
+.. table:: Step length registers at the resets
+
+   ===========  ==========  ===========================
+   Register     Core reset  Ring reset alone
+   ===========  ==========  ===========================
+   STEP_LIMIT   960         Kept
+   STEP_CYCLES  0           Kept
+   LATE_COUNT   0           Kept
+   late bit     0           Kept
+   ===========  ==========  ===========================
+
+4.2 Solution store
+------------------
 
 The solution store keeps the output beats of the last two steps. Step s
 writes its beats from word ``64 x (s mod 2)``, where s counts from 0 after
@@ -327,7 +382,7 @@ is open.
    ==========  ====================================  ====================================
 
 A core reset returns the core to idle with every configuration and status
-register at zero, ``factors_valid`` clear, every diode blocking and the
+register at zero but STEP_LIMIT, which is set to 960, ``factors_valid`` clear, every diode blocking and the
 node table copy marked stale. The state that it keeps, and which of it a
 program may read, is given in Logone-NSV Solver Engine: Programming Model,
 section 8.5. It ends every open packet on every stream
