@@ -403,3 +403,29 @@ picture-units:
 	    $(foreach lef,$(call SETTING,tech_lef cell_lefs macro_lefs),--lef $(lef)) \
 	    --out $(RECORD_DIR)/nsv_units_large.png --counts $(RECORD_DIR)/unit_cells.tsv
 	convert $(RECORD_DIR)/nsv_units_large.png +dither -colors 32 PNG8:doc/images/nsv_units.png
+
+# ============================================================================
+# Release 1.2: ECO on the routed release 1.1 database
+# ============================================================================
+# The patches in eco/ are applied to a copy of the sources under ECO_DIR,
+# never to the checkout, so that the targets above still build release 1.1.
+# The copy is synthesized with the project's synthesis script.
+ECO_DIR       ?= build/eco
+ECO_SOURCE     = $(ECO_DIR)/src
+ECO_DESIGN     = $(ECO_DIR)/design.json
+ECO_SYNTH_DIR  = $(ECO_DIR)/synth
+ECO_PATCHES    = eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_COPIED     = $(shell find rtl tb model tests -type f | sort) design.json
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DIR)/source.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) scripts/eco_source.py $(ECO_COPIED))
+
+$(ECO_DESIGN): $(ECO_DIR)/source.sha256
+	$(PYTHON) scripts/eco_source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
