@@ -6,6 +6,7 @@ SHELL       := /bin/bash
 DESIGN_JSON ?= design.json
 SYNTH_DIR   ?= build/synth
 FLOW_DIR    ?= build/flow
+ECO_DIR     ?= build/eco
 PYTHON      ?= python3
 export SYNTH_DIR FLOW_DIR
 
@@ -111,11 +112,15 @@ SETTING         = $(shell FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) tclsh scri
 
 final: $(FLOW_DIR)/final.gds
 
+# In the release 1.2 folder the final database comes from the ECO stage
+# (Release 1.2 section below).
+ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/15_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/15_eco.odb flow/scripts/final.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 	$(call run_stage,final)
+endif
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 
@@ -307,8 +312,8 @@ unit-tests:
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
 
-check-fanout: $(FLOW_DIR)/10_detail_place.def
-	$(PYTHON) scripts/check_fanout.py --def $(FLOW_DIR)/10_detail_place.def
+check-fanout: $(CHECK_DEF)
+	$(PYTHON) scripts/check_fanout.py --def $(CHECK_DEF)
 	bash tests/flow/check_fanout_fault.sh
 
 # ============================================================================
@@ -352,14 +357,15 @@ signoff:
 .PHONY: scan-shift
 SCAN_SIM ?= bash tools/scan_sim.sh
 SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/10_detail_place.v
 
-scan-shift: $(FLOW_DIR)/10_detail_place.v $(FLOW_DIR)/scan_chains.tsv
+scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/scan_chains.tsv
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_DIR)/10_detail_place.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.tsv \
 	    --simulator "$(SCAN_SIM)" --build $(SCAN_DIR) 2>&1 | tee $(SCAN_DIR)/scan_shift.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	SCAN_SIM="$(SCAN_SIM)" SCAN_DIR=$(SCAN_DIR) bash tests/scan/scan_shift_fault.sh \
-	    $(FLOW_DIR)/10_detail_place.v $(FLOW_DIR)/scan_chains.tsv
+	    $(SCAN_NETLIST) $(FLOW_DIR)/scan_chains.tsv
 
 # ============================================================================
 # Records of the routed block
@@ -410,7 +416,6 @@ picture-units:
 # The patches in eco/ are applied to a copy of the sources under ECO_DIR,
 # never to the checkout, so that the targets above still build release 1.1.
 # The copy is synthesized with the project's synthesis script.
-ECO_DIR       ?= build/eco
 ECO_SOURCE     = $(ECO_DIR)/src
 ECO_DESIGN     = $(ECO_DIR)/design.json
 ECO_SYNTH_DIR  = $(ECO_DIR)/synth
@@ -429,3 +434,53 @@ $(ECO_DESIGN): $(ECO_DIR)/source.sha256
 
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# The rules below that call make again are left out of that inner make,
+# whose own rules then serve the same files.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/nsv.v: $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+# The patched cones are found by comparing the two synthesized netlists and
+# copied into the routed release 1.1 database, which is read and never
+# written. ECO_UNITS are the instances of the modules that the patch edits.
+# The results go to ECO_FLOW_DIR, and the checks above take that folder as
+# FLOW_DIR, with the routed DEF and netlist as CHECK_DEF and SCAN_NETLIST.
+RELEASE_FLOW_DIR = build/flow
+ECO_FLOW_DIR     = $(ECO_DIR)/flow
+ECO_UNITS        = u_load,u_ring,u_sequencer
+ECO_EDITS        = $(ECO_FLOW_DIR)/eco_edits.tcl
+
+.PHONY: eco-edits eco-final eco-stage
+
+eco-edits: $(ECO_EDITS)
+eco-final: $(ECO_FLOW_DIR)/final.gds
+
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+$(ECO_FLOW_DIR)/edits.sha256: $(SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v FORCE
+	$(call stamp,$(SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v scripts/eco_cones.py flow/settings.tcl)
+
+$(ECO_EDITS): $(ECO_FLOW_DIR)/edits.sha256
+	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_DIR)/nsv.v --new $(ECO_SYNTH_DIR)/nsv.v \
+	    $(foreach lef,$(call SETTING,cell_lefs macro_lefs),--lef $(lef)) \
+	    $(foreach library,$(call SETTING,slow_libraries),--liberty $(library)) \
+	    --units $(ECO_UNITS) --tcl $@ --report $(ECO_FLOW_DIR)/eco_cones.rpt
+
+$(ECO_FLOW_DIR)/final.sha256: $(RELEASE_FLOW_DIR)/final.odb $(ECO_EDITS) FORCE
+	$(call stamp,$(RELEASE_FLOW_DIR)/final.odb $(RELEASE_FLOW_DIR)/scan_chains.tsv $(ECO_EDITS) \
+	    flow/scripts/eco_functional.tcl $(FLOW_COMMON))
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.sha256
+	$(MAKE) --no-print-directory eco-stage FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/scan_chains.tsv: $(ECO_FLOW_DIR)/final.odb
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb scripts/merge_gds.py flow/settings.tcl
+	$(MAKE) --no-print-directory $@ FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+eco-stage:
+	$(call run_script,eco_functional,eco_functional,ECO_START=$(RELEASE_FLOW_DIR)/final.odb \
+	    ECO_EDITS=$(ECO_EDITS) ECO_CHAINS=$(RELEASE_FLOW_DIR)/scan_chains.tsv)
+	@cat $(ECO_FLOW_DIR)/eco_figures.tsv
