@@ -452,10 +452,16 @@ ECO_FLOW_DIR     = $(ECO_DIR)/flow
 ECO_UNITS        = u_load,u_ring,u_sequencer
 ECO_EDITS        = $(ECO_FLOW_DIR)/eco_edits.tcl
 
-.PHONY: eco-edits eco-final eco-stage
+.PHONY: eco-edits eco-final eco-stage eco-frozen
 
 eco-edits: $(ECO_EDITS)
 eco-final: $(ECO_FLOW_DIR)/final.gds
+
+# The frozen table of the sign-off configuration names every removed cell,
+# so it is written from the routed DEFs after each ECO run.
+eco-frozen: $(ECO_FLOW_DIR)/final.def
+	$(PYTHON) scripts/eco_frozen.py --start $(RELEASE_FLOW_DIR)/final.def --final $(ECO_FLOW_DIR)/final.def \
+	    --out signoff/nsv-eco1.frozen.toml
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 $(ECO_FLOW_DIR)/edits.sha256: $(SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v FORCE

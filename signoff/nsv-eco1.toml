@@ -2,7 +2,7 @@
 # nsv-eco1.toml : sign-off configuration of the release 1.2 ECO
 # ============================================================================
 
-include = "signoff/nsv.limits.toml"
+include = ["signoff/nsv.limits.toml", "signoff/nsv-eco1.frozen.toml"]
 name    = "nsv-eco1"
 design  = "build/eco/design.json"
 
@@ -91,3 +91,30 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; functional mode holds scan_en low"
 
+
+
+# ============================================================================
+# ECO on the routed release 1.1 block
+# ============================================================================
+# The frozen table is generated from the two routed DEFs (make eco-frozen),
+# since it names every cell that the ECO removed.
+
+# The bounds below were set from the edit list before the first routed run.
+# The patch copies 1,234 gates and 95 registers (1,329 cells); timing repair
+# on placement estimates added about 150 buffers to them, so cells_added
+# allows about a quarter more. Every start cell is fixed while the ECO
+# places and repairs, so none may move. The nets whose pins change are the
+# 1,329 new nets, the 690 start nets that the copied cones read, the nets
+# left by the 183 replaced register inputs and the swept gates, and the
+# clock, scan and repair nets, about 2,900, so nets_rerouted allows 3,600.
+[[goal]]
+figure = "cells_added"
+max    = 1700
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3600

@@ -543,8 +543,7 @@ global_connect
 # Legal placement
 # ============================================================================
 # Only cells that are new or changed master may move, so every other cell
-# is fixed around the legalization. The legalizer still shifted 43 locked
-# start cells by a site or two, so they are made FIRM (FIXED in DEF).
+# is fixed (FIRM) around the legalization.
 proc legalize {} {
     set locked {}
     foreach inst [[block] getInsts] {
@@ -597,13 +596,10 @@ proc hold_start {state} {
 }
 set held_cells {}
 
-# Port buffers carry dont_touch from the repair stage and keep it.
-set port_buffers {}
-foreach inst [[block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-        lappend port_buffers $inst
-    }
-}
+# Port buffers and spare cells carry dont_touch from the release's repair
+# stage and keep it.
+set kept_cells [lmap inst [[block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+set kept_nets  [lmap net [[block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
 
 proc repair_round {setup_margin hold_margin} {
     hold_start 1
@@ -611,8 +607,8 @@ proc repair_round {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     hold_start 0
-    foreach inst $::port_buffers {
-        $inst setDoNotTouch 1
+    foreach object [concat $::kept_cells $::kept_nets] {
+        $object setDoNotTouch 1
     }
     legalize
 }
