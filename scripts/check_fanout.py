@@ -40,7 +40,10 @@ def read_def(path):
             if section == "components":
                 masters[fields[1]] = fields[2]
             else:
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(fields))
+                # Pins come before the first '+', and a routed net's wiring
+                # after it holds coordinate pairs of the same form.
+                connections = " ".join(fields).split(" + ")[0]
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                 nets.append((fields[1], pins))
     return masters, nets
 
