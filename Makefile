@@ -65,6 +65,9 @@ $(FLOW_DIR)/$(1).sha256: $(call stage_input,$(2)) FORCE
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	$$(call run_stage,$(basename $(notdir $(call stage_script,$(1)))))
 endef
+# The release 1.2 folder holds the ECO's results alone, so no stage of the
+# flow is built there (Release 1.2 section below).
+ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
 
 floorplan: $(FLOW_DIR)/6_pdn.odb
@@ -81,6 +84,7 @@ $(FLOW_DIR)/netlist.sha256: $(FLOW_DIR)/10_detail_place.odb FORCE
 
 $(FLOW_DIR)/10_detail_place.v: $(FLOW_DIR)/netlist.sha256
 	$(call run_stage,write_netlist)
+endif
 
 # ============================================================================
 # Pictures
@@ -112,8 +116,7 @@ SETTING         = $(shell FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) tclsh scri
 
 final: $(FLOW_DIR)/final.gds
 
-# In the release 1.2 folder the final database comes from the ECO stage
-# (Release 1.2 section below).
+# In the release 1.2 folder the final database comes from the ECO stage.
 ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/15_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/15_eco.odb flow/scripts/final.tcl $(FLOW_COMMON))
