@@ -448,7 +448,8 @@ while {[gets $record line] >= 0} {
 close $record
 
 # The pin that leads from a chain's last net to its scan output, through
-# buffers and inverters that feed nothing else. The segment takes it over.
+# buffers and inverters that feed nothing else, with the number of
+# inverters passed before it. The segment takes that pin over.
 proc is_repeater {inst} {
     return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
@@ -466,10 +467,10 @@ proc only_port {net port} {
     return [expr {$output ne "NULL" && [only_port $output $port]}]
 }
 
-proc scan_out_load {net port} {
+proc scan_out_load {net port {inverters 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} {
-            return $bterm
+            return [list $bterm $inverters]
         }
     }
     foreach iterm [$net getITerms] {
@@ -477,9 +478,10 @@ proc scan_out_load {net port} {
         set output [[[$iterm getInst] findITerm Y] getNet]
         if {$output eq "NULL"} continue
         if {[only_port $output $port]} {
-            return $iterm
+            return [list $iterm $inverters]
         }
-        set found [scan_out_load $output $port]
+        set passed [expr {$inverters + [string match INV* [[[$iterm getInst] getMaster] getName]]}]
+        set found [scan_out_load $output $port $passed]
         if {$found ne ""} {
             return $found
         }
@@ -506,10 +508,11 @@ dict for {clock cells} $segments {
     }
     set last [[block] findInst [lindex [dict get $chain_rows $shortest] end]]
     set last_net [[$last findITerm QN] getNet]
-    set port_load [scan_out_load $last_net "scan_out\[$shortest\]"]
-    if {$port_load eq ""} {
+    set found [scan_out_load $last_net "scan_out\[$shortest\]"]
+    if {$found eq ""} {
         flow_fail "eco: [$last getName] does not reach scan_out\[$shortest\]"
     }
+    lassign $found port_load inverters
 
     set previous $last_net
     foreach inst [snake_order $cells [to_dbu 10.0]] {
@@ -517,6 +520,19 @@ dict for {clock cells} $segments {
         set previous [[$inst findITerm QN] getNet]
         dict lappend chain_rows $shortest [$inst getName]
         incr appended
+    }
+    # The chain's own inverters before that pin stay behind, so an odd
+    # count of them is made up by an inverter of the segment. A chain that
+    # reached its port through an odd count would no longer be a chain of
+    # flops, buffers and inverter pairs.
+    if {$inverters % 2} {
+        set inverter [make_cell eco_scan_inverter_$shortest INVx1_ASAP7_75t_R]
+        set output [odb::dbNet_create [block] eco_scan_out_$shortest]
+        [$inverter findITerm A] connect $previous
+        [$inverter findITerm Y] connect $output
+        $inverter setLocation {*}[$inst getLocation]
+        $inverter setPlacementStatus PLACED
+        set previous $output
     }
     $port_load disconnect
     $port_load connect $previous
