@@ -269,7 +269,7 @@ equivalence: $(EQ_NETLIST)
 # Continuous integration
 # ============================================================================
 # Each check runs even when an earlier one failed; the last line counts them.
-CI_CHECKS = model-check unit-tests ci-flow signoff-function check-fanout scan-shift reset-xcheck equivalence
+CI_CHECKS = model-check unit-tests ci-flow signoff-function eco-function check-fanout scan-shift reset-xcheck equivalence
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -417,7 +417,7 @@ ECO_SYNTH_DIR  = $(ECO_DIR)/synth
 ECO_PATCHES    = eco/rtl.patch $(wildcard eco/tests.patch)
 ECO_COPIED     = $(shell find rtl tb model tests -type f | sort) design.json
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-function
 
 eco-source: $(ECO_DESIGN)
 
@@ -429,3 +429,7 @@ $(ECO_DESIGN): $(ECO_DIR)/source.sha256
 
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# The bench, coverage and mutants of the patched copy, in CI
+eco-function: $(ECO_DESIGN)
+	signoff run signoff/nsv-eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
