@@ -303,9 +303,10 @@ unit-tests:
 # Four-state simulation from all-X through both resets at their minimum
 # lengths, followed by the two faults that the check must find.
 .PHONY: reset-xcheck
+RESET_DIR ?= build/reset
 
 reset-xcheck:
-	bash scripts/reset_xcheck.sh
+	DESIGN_JSON=$(DESIGN_JSON) RESET_DIR=$(RESET_DIR) bash scripts/reset_xcheck.sh
 
 check-fanout: $(FLOW_DIR)/10_detail_place.def
 	$(PYTHON) scripts/check_fanout.py --def $(FLOW_DIR)/10_detail_place.def

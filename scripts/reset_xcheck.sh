@@ -4,7 +4,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/reset"
+build="$root/${RESET_DIR:-build/reset}"
+design="${DESIGN_JSON:-design.json}"
 simulate="$root/tools/reset_sim.sh"
 mkdir -p "$build"
 cd "$root"
@@ -13,25 +14,29 @@ cd "$root"
 
 # The second list takes nsv_load.sv from a copy whose tready has lost its
 # reset term, which must leave load_tready unknown after the reset.
-python3 - "$build" <<'PYTHON'
+python3 - "$build" "$design" <<'PYTHON'
 import glob, json, os, re, sys
 
 build = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = sorted(glob.glob("tb/macros/*.sv")) + sorted(glob.glob("tb/cells/*.sv")) + ["tests/reset/nsv_reset_tb.sv"]
 files = design["files"] + bench
 with open(os.path.join(build, "files.f"), "w") as handle:
     handle.write("\n".join(files) + "\n")
 
-text = open("rtl/nsv_load.sv").read()
+load = [name for name in design["files"] if name.endswith("rtl/nsv_load.sv")]
+if len(load) != 1:
+    sys.exit("reset_xcheck: the design does not name one nsv_load.sv")
+load = load[0]
+text = open(load).read()
 patched, count = re.subn(r"(if \(rst\) begin\n(?:\s+\w+\s+<= 1'b0;\n)*?)\s+tready\s+<= 1'b0;\n", r"\1", text, count=1)
 if count != 1:
-    sys.exit("reset_xcheck: the reset term of tready was not found in rtl/nsv_load.sv")
+    sys.exit(f"reset_xcheck: the reset term of tready was not found in {load}")
 os.makedirs(os.path.join(build, "patched"), exist_ok=True)
 copy = os.path.join(build, "patched", "nsv_load.sv")
 open(copy, "w").write(patched)
 with open(os.path.join(build, "files_patched.f"), "w") as handle:
-    handle.write("\n".join(copy if name == "rtl/nsv_load.sv" else name for name in files) + "\n")
+    handle.write("\n".join(copy if name == load else name for name in files) + "\n")
 PYTHON
 
 passed=0
