@@ -382,6 +382,40 @@ are listed below.
    NONE      0     No node has that address                    Enumerate the ring again
    ========  ====  ==========================================  ==========================
 
+4.4 Step length
+---------------
+
+Release 1.2 records how long every step took, so that the host sees a late
+step on the real pattern and sources. A step is late when it is longer than
+STEP_LIMIT, which is 960 cycles (1 us) after a core reset and can be set
+while the engine is idle. The registers are specified in Logone-NSV Solver
+Engine: Interface, section 4.1, and are listed below.
+
+.. table:: Step length registers, release 1.2
+
+   =======  ============  ====  ==================================================
+   Address  Register      Bits  Use by the host
+   =======  ============  ====  ==================================================
+   8        STEP_LIMIT    16    Step period in clk cycles; written by the ring or
+                                by a load packet (target 4) while idle
+   16       STATUS bit 7  1     ``late``: a step since the last clear was late;
+                                cleared by bit 7 of CLEAR
+   21       STEP_CYCLES   16    Length of the last step, from the gate beat to the
+                                step end, saturating at 65,535
+   22       LATE_COUNT    32    Late steps since the core reset
+   =======  ============  ====  ==================================================
+
+The figures of a step can be read from three cycles after its step end.
+LATE_COUNT gives the number of late steps however seldom the host reads
+it, and STEP_CYCLES the length of the last step only. On the worst patterns of release 1.1 at 32 devices and 32
+outputs an event step takes up to 1,032 cycles (section 9), so with the
+reset limit those steps count as late.
+
+Release 1.2 changes no port and no pin. Against release 1.1 the ring writes
+a configuration register from 16 bits of the data flit instead of 9, and a
+load packet of target 4 may write addresses 0 to 8. A write to address 8
+that release 1.1 refused with ``load_error`` is now taken.
+
 5. Scan
 =======
 

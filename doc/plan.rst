@@ -542,3 +542,47 @@ Every node now adds one to the ``node`` field of an enumerate packet, and
 only an unaddressed node takes the field as its address, so the host's next
 enumeration gives the reset node its ring position again and changes no
 other address (Logone-NSV Solver Engine: Interface, section 5.1).
+
+13. Release 1.2: step length as an ECO
+======================================
+
+Three different attempts have missed the step budgets at 32 devices and 32
+outputs. The table below gives the worst steps of each.
+
+.. table:: Attempts on the step budgets at 32 devices and 32 outputs, in cycles
+
+   ==================================================  =========  =====================  ==============
+   Attempt                                             Release    Worst quiet / event    Record
+   ==================================================  =========  =====================  ==============
+   Two devices a map update cycle                      1.0        260 / 1,017            Run 021
+   Device pass and output alongside the solve          1.1        262 / 1,032            Run 026
+                                                                  (conducting),
+                                                                  245 / 983
+                                                                  (sep8_devices)
+   Four devices a map update cycle, two-stage join     Not built  sep8_devices 969       Run 024
+                                                                  event, +855 um2
+   ==================================================  =========  =====================  ==============
+
+The elimination of the 192-entry patterns takes 366 to 372 cycles, and an
+event step runs it twice at three lanes, so no change to the control
+phases brings the worst event step under 960 cycles. No further attempt is
+made in release 1.2. Both misses stay in the sign-off's pending list with
+the figures of release 1.1 and the phase that limits each (section 12).
+
+Because a step can run past its period on these patterns, release 1.2 lets
+the host see it. The engine records the length of every step from its gate
+beat to its step end, counts the steps longer than a configured limit, and
+sets a sticky bit for them (Logone-NSV Solver Engine: Interface, section
+4.1). The host then judges a late step on the real pattern and sources,
+not on the compiler's count. No port changes.
+
+The chip already holds the release 1.1 layout, so the change is made as an
+ECO on its routed database. The release 1.1 RTL and scripts stay as they
+are, and make still rebuilds that database. The RTL change and the
+testbench change are patches in ``eco/``, which make applies to a copy of
+the sources. The copy is synthesized with the project's synthesis script,
+the fan-in cones of the new and changed registers are copied into the
+routed database, and the gates that they replace are removed. Only the new
+cells are placed, and only their nets are routed again. The ECO has its own
+sign-off configuration with the same limits, a frozen table against the
+routed release 1.1 database, and its own goals on the size of the change.
