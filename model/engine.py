@@ -107,6 +107,9 @@ class StepResult:
     voltages: list
     branches: list
     phases: dict = field(default_factory=dict)
+    # Start of each device pass with its terms: B (solve), and after an
+    # elimination also M + 4K (peel) and M + ceil(D/2) (sweep)
+    pass_terms: list = field(default_factory=list)
 
 
 class Engine:
@@ -832,6 +835,7 @@ class Engine:
         solves = 0
         overrun = False
         peel_ready = 0
+        pass_terms = []
         while True:
             eliminated = False
             if self.table_stale or not self.factors_valid or closed != self.factored:
@@ -848,8 +852,9 @@ class Engine:
                 # The peeling order is recorded while the elimination runs,
                 # and the devices with both ends at ground are found by a
                 # sweep of the map, two devices a cycle, after the update
-                sweep = -(-self.device_count // control["ground_sweep_width"])
-                peel_ready = elimination_begin + max(control["peel_entry"] * len(self.peel), sweep)
+                peel = elimination_begin + control["peel_entry"] * len(self.peel)
+                sweep = elimination_begin + -(-self.device_count // control["ground_sweep_width"])
+                peel_ready = max(peel, sweep)
                 end = self.run_section(self.config[3], self.config[4], elimination_begin, elimination=True)
                 cycle = spend("elimination", cycle, end)
                 eliminations += 1
@@ -874,7 +879,12 @@ class Engine:
 
             # The pass runs alongside the solve section and costs cycles only
             # where it ends after it
-            passed = self.device_pass(max(begin, peel_ready), self.factored, end)
+            pass_start = max(begin, peel_ready)
+            terms = {"start": pass_start, "solve": begin}
+            if eliminated:
+                terms.update(peel=peel, sweep=sweep)
+            pass_terms.append(terms)
+            passed = self.device_pass(pass_start, self.factored, end)
             phases.setdefault("pass_over", []).append(passed["end"] - end)
             updated = self.closed_vector(gate)
             if updated != self.factored:
@@ -893,7 +903,8 @@ class Engine:
         count = self.nodes
         result = StepResult(beats, kind, cycle, eliminations, overrun, self.singular_mark,
                             list(self.factored), list(self.diode_on[:self.device_count]), currents,
-                            list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases)
+                            list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases,
+                            pass_terms)
         result.accepted = accepted
         return result
 
