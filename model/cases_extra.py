@@ -1,12 +1,14 @@
 # ==== cases_extra.py: node map edges, special values, state fill ==========
 
+import dataclasses
 import math
 import random
 
 import circuits
 from circuits import Circuit, GROUND, buck
 from compiler import (LANES, PARTIAL_COUNT, VLD, VMUL, VADD, VST, W, INJ, BR, XR, XC, NEGATE, encode_word,
-                      nop_word, packet, load_packets)
+                      nop_word, packet, load_packets, decode, ELIM, PIVOT, FIN, FIN_RECIPROCAL, ELIM_CODES,
+                      Section, compile_circuit, build_program)
 from fp32 import from_float, to_float
 
 
@@ -318,6 +320,8 @@ def extra_cases(runner_class, compiled, writing=False):
              "sep7_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep7", corrupt),
              "sep8_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep8", corrupt)}
     cases.update(overlap_cases(runner_class, compiled))
+    cases["sweep"] = lambda corrupt=False: case_sweep(runner_class, "sweep", 2, corrupt)
+    cases["pivot_end"] = lambda corrupt=False: case_sweep(runner_class, "pivot_end", 0, corrupt)
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
@@ -478,3 +482,64 @@ def overlap_cases(runner_class, compiled):
             "peel_pair": lambda corrupt=False: case_peel_pair(runner_class, compiled, corrupt),
             "overrun24_b0": simple(lambda: overrun24(False)),
             "overrun24_b32": simple(lambda: overrun24(True))}
+
+
+# ---- Ground sweep -------------------------------------------------------------
+
+# One node with a load and a source, 31 switches that short it to ground,
+# each on a gate bit of its own, and a clamp diode to ground as device 31.
+# Steps 2, 9 and 14 open the switches with the source positive, so the
+# clamp, open and grounded in the update before, is tested again and turns
+# on. Steps 5 and 12 open them with the source negative, so the clamp turns
+# off.
+SWEEP_SWITCHES = 31
+SWEEP_SOURCE = [-1.0, 1.5, 2.0, 1.0, 0.5, -1.0, -0.5, 1.0, -2.0, 3.0, 2.0, -1.0, -1.5, 0.7, 0.4, 0.2]
+SWEEP_GATES = [0, 1 << 3, 0, 0, 1 << 20, 0, 0, 1 | 1 << 30, 1 | 1 << 30, 0, 0, 1 << 12, 0, 1 << 5, 0, 0]
+
+
+def sweep(name):
+    circuit = Circuit(name, 1)
+    circuit.resistor(0, GROUND, 2.0)
+    circuit.current_source(0, GROUND, lambda step: SWEEP_SOURCE[step])
+    for index in range(SWEEP_SWITCHES):
+        circuit.switch(0, GROUND, index, name=f"short{index}")
+    circuit.diode(0, GROUND, name="clamp")
+    circuit.gates = lambda step: SWEEP_GATES[step]
+    circuit.steps = len(SWEEP_SOURCE)
+    return circuit
+
+
+# The compiler writes CLEAR, PIVOT and SETR for the row of node 0, which end
+# 30 cycles after the elimination begins, while the sweep of 32 devices takes
+# 16. These cases keep the PIVOT alone, so that the solve starts before the
+# sweep ends. A merged row starts from +0, so W[0] stays +0 at any pivot and
+# the row needs no CLEAR. The FIN of the solve takes R (aux[0] set) in place
+# of the diagonal factor that SETR would write, and R holds 1/d from the one
+# PIVOT of the program on.
+#
+# The sequencer ends a section no earlier than 13 cycles after a PIVOT,
+# while the reciprocal is in flight, where the Programming Model gives 11
+# after the last word. The sweep case therefore follows the PIVOT with two
+# NOP words. pivot_end ends on the PIVOT and shows the difference.
+def sweep_program(circuit, settle):
+    program = compile_circuit(circuit, fuse=False)
+    lane = program.analysis.lane_of[(0, 0)]
+    address = program.analysis.address_of[(0, 0)]
+    pivot = encode_word(ELIM, 0, 0, {lane: address << 4 | ELIM_CODES[PIVOT]}, LANES)
+    words = [pivot] + [nop_word(0)] * settle
+    elimination = Section(words, len(words) - 1 + program.timing.lane_latency, 1, [])
+    words = [word | FIN_RECIPROCAL << 50 if decode(word)[0] == FIN else word for word in program.solve.words]
+    if words == program.solve.words:
+        raise RuntimeError(f"{circuit.name}: the solve holds no FIN")
+    solve = dataclasses.replace(program.solve, words=words)
+    return build_program(circuit, program.analysis, program.timing, program.lane_use, elimination, solve,
+                         program.assignment, True)
+
+
+def case_sweep(runner_class, name, settle, corrupt=False):
+    circuit = sweep(name)
+    program = sweep_program(circuit, settle)
+    runner = runner_class(name, LANES, corrupt)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()

@@ -198,6 +198,30 @@ def diode_states(circuit, result, voltages, currents, voltage_scale, limit):
 SKIPPED = {"arith": "arithmetic corner cases, checked bit by bit only",
            "latency": "hand-written elimination that folds the diagonal into a pivot of its own"}
 
+# Cases in which every device pass after an elimination must start at
+# M + ceil(D/2), later than both B and M + 4K
+SWEEP_BOUND = {"sweep", "pivot_end"}
+
+
+def sweep_failures(trace):
+    failures = []
+    for terms in trace.result.pass_terms:
+        if "sweep" not in terms:
+            continue
+        if terms["start"] != terms["sweep"] or terms["sweep"] <= max(terms["solve"], terms["peel"]):
+            failures.append(f"pass start {terms['start']} against B {terms['solve']}, M + 4K {terms['peel']} "
+                            f"and M + ceil(D/2) {terms['sweep']}")
+    return failures
+
+
+def sweep_summary(name, run):
+    steps = [trace.step for trace in run.steps if any("sweep" in terms for terms in trace.result.pass_terms)]
+    passes = sum("sweep" in terms for trace in run.steps for terms in trace.result.pass_terms)
+    if not passes:
+        return f"{name}: no device pass after an elimination", 1
+    return (f"{name}: pass start checked against M + ceil(D/2) in {passes} passes after an elimination "
+            f"(steps {', '.join(map(str, steps))})"), 0
+
 
 def check_case(job):
     name, corrupt = job
@@ -208,10 +232,16 @@ def check_case(job):
     case_failures = 0
     for trace in run.steps:
         failures = check_step(trace)
+        if name in SWEEP_BOUND:
+            failures += sweep_failures(trace)
         if failures:
             case_failures += 1
             if case_failures <= 3:
                 lines.append(f"{name} step {trace.step}: " + "; ".join(failures[:4]))
+    if name in SWEEP_BOUND:
+        line, missing = sweep_summary(name, run)
+        lines.append(line)
+        case_failures += missing
     status = "ok" if case_failures == 0 else f"{case_failures} steps FAILED"
     lines.append(f"{name:12s} {len(run.steps):4d} steps {status}")
     return lines, len(run.steps), case_failures
