@@ -173,9 +173,11 @@ its severity, its resolution and the test or run that covers it.
           outputs on eight-level patterns, and the first                   takes 245 and 983, sep8_open 259 and 997, conducting 262 and    sign-off's pending list
           conducting case had nine levels                                  1,032. The conducting case was rebuilt at eight levels. The
                                                                            misses stand in the pending list (Plan, section 12)
-   FR-2   The RTL holds the pass for the sweep of the devices    Medium    Fixed. The pass start includes the sweep, elimination begin +   Model check on every case file (no case
-          with both ends at ground, which the specification                ceil(D/2) (Programming Model, 8.4), in the model and the RTL    binds the term); not run on a short
-          and the model did not give                                                                                                       elimination section
+   FR-2   The RTL holds the pass for the sweep of the devices    Medium    Fixed. The pass start includes the sweep, elimination begin +   Bench run patterns (sweep case, in which
+          with both ends at ground, which the specification                ceil(D/2) (Programming Model, 8.4), in the model and the RTL.   the term sets every pass start after an
+          and the model did not give                                       Only an elimination written by hand ends early enough for the   elimination); ``model/check.py`` checks
+                                                                           term to bind, because a compiled one takes 19 cycles or more    the start on that case
+                                                                           and the sweep 16 at most
    FR-3   A lane write and a device current into one BR slot     Medium    Fixed in the specification. The lanes must not write a BR slot  ``model/check.py`` (the model refuses such
           in the same solve section have no stated outcome                 that a device with an output owns (Programming Model, 6), and   a program)
                                                                            the model refuses such a program

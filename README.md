@@ -105,8 +105,11 @@ Open:
 - The early set of the sticky overrun bit (mutant 0 of release 1.0) can be
   seen only by a ring read whose core sample falls in those cycles, and has
   no test.
-- The sweep term of the device pass's start is in the model and the RTL
-  but no case makes it bind.
+- The sequencer ends a section no earlier than 13 cycles after a PIVOT,
+  where the Programming Model gives 11 after the last word. No compiled
+  program ends a section so soon after its last PIVOT. The pivot_end case
+  shows the difference (2 cycles an elimination) and is played by no run
+  (`doc/testbench.rst`, section 7.3).
 - The cell count is about twice the planned 50,000 (`doc/plan.rst`,
   section 10).
 - The sep8 program fills 509 of the 511 schedule words.
