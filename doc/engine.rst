@@ -341,9 +341,18 @@ classes 16 to 20 with region 1, whatever its indexes and conditions, and
 conditional writes count as writes.
 
 A section of the schedule, ``[start, end)``, ends once every lane has written
-the result of its last word, 11 cycles after the issue of the section's last
-word of any class. A final NOP or MARK word ends the section after its wait
-+ 2 cycles when that is longer (section 8.4).
+the result of its last word and no reciprocal is in flight. The end is the
+latest of the cycles below, each counted from the issue of the word named.
+
+- The last word of any class, plus 11 (the lane latency).
+- A final NOP or MARK word, plus its wait + 2.
+- The last PIVOT of the section, plus 13 (R + 6).
+
+The third term holds in every section, because the sequencer waits for the
+reciprocal before it ends one. A compiled section places a SETR at least
+R + 1 cycles after its last PIVOT, so the term can set the end only of a
+section written by hand whose last word issues less than 2 cycles after its
+last PIVOT.
 
 6.1 Final elements
 ------------------
@@ -581,9 +590,8 @@ overlap the solve section as described after the table.
    Section start    1 after the event check or a map update. 0 for the solve
                     after an elimination, or 3 when the elimination section is
                     empty
-   Section          Issue cycles, NOP waits and injection waits included, then
-                    11 after the last word of any class. A final NOP word takes
-                    its wait + 2 when that is longer. An empty section takes 1
+   Section          Issue cycles, NOP waits and injection waits included, up to
+                    the section end of section 6. An empty section takes 1
    Device pass      The cycles by which a pass that calls a re-solve ends after
                     its solve section (described below), else none
    Output           From the end of the last solve section to the acceptance of
