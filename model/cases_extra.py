@@ -517,10 +517,10 @@ def sweep(name):
 # of the diagonal factor that SETR would write, and R holds 1/d from the one
 # PIVOT of the program on.
 #
-# The sequencer ends a section no earlier than 13 cycles after a PIVOT,
-# while the reciprocal is in flight, where the Programming Model gives 11
-# after the last word. The sweep case therefore follows the PIVOT with two
-# NOP words. pivot_end ends on the PIVOT and shows the difference.
+# A section ends no earlier than 13 cycles after its last PIVOT, since the
+# sequencer waits for the reciprocal. The two NOP words of the sweep case end
+# its elimination in that same cycle. pivot_end ends on the PIVOT, so the
+# reciprocal alone sets its end.
 def sweep_program(circuit, settle):
     program = compile_circuit(circuit, fuse=False)
     lane = program.analysis.lane_of[(0, 0)]

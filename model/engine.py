@@ -29,6 +29,7 @@ CONTROL = {
     "map_update_width": 2,
     "map_update_join": 0,
     "section_start": 1,
+    "reciprocal_end": 6,
     "solve_fetch": 4,
     "injection_arrival": 4,
     "peel_entry": 4,
@@ -633,6 +634,7 @@ class Engine:
         cycle = begin
         last_issue = None
         pivot_free = begin
+        last_pivot = None
         nominal = begin
         injection = None
         history = {}
@@ -667,6 +669,7 @@ class Engine:
                 if cycle < pivot_free:
                     raise ScheduleFault(f"word {address}: PIVOT while the reciprocal is busy")
                 pivot_free = cycle + self.timing.pivot_interval
+                last_pivot = cycle
             while pending and pending[0][0] <= cycle:
                 _, _, _, target, value = heapq.heappop(pending)
                 self.commit(target, value)
@@ -691,6 +694,12 @@ class Engine:
             self.section_end = cycle + 1
         else:
             self.section_end = max(last_issue + self.timing.lane_latency, cycle + 1)
+
+        # The sequencer holds the section end while a reciprocal is in flight,
+        # which lasts until R + 6 cycles after the last PIVOT issued
+        if last_pivot is not None:
+            reciprocal_end = last_pivot + self.timing.reciprocal_latency + self.control["reciprocal_end"]
+            self.section_end = max(self.section_end, reciprocal_end)
         return self.section_end
 
     # ---- Event unit --------------------------------------------------------
