@@ -1603,7 +1603,7 @@ module nsv_tb;
       "rectifier":    return "rectifier buck event_solve peel_pair";
       "folds":        return "folds wide islands";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
-      "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep";
+      "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
       "load":         return "load";
       "arith":        return "arith latency specials";
