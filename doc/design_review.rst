@@ -145,8 +145,10 @@ Running the device pass and the output alongside the numeric sections
 (Logone-NSV Solver Engine: Plan, section 12) changes the order of a step,
 so the plan was read against the requirements before the model was
 changed (CR-1 to CR-4), and the changed specification was read again once
-the model and its figures stood (FR-1 to FR-8). The table gives each case,
-its severity, its resolution and the test or run that covers it.
+the model and its figures stood (FR-1 to FR-8). FR-9 came from the first
+form of the sweep case on the bench (Logone-NSV Solver Engine: Testbench,
+section 7.3). The table gives each case, its severity, its resolution and
+the test or run that covers it.
 
 .. table:: Review of the control-phase overlap
 
@@ -192,4 +194,8 @@ its severity, its resolution and the test or run that covers it.
           enumeration rule
    FR-8   A write whose data flit is lost in another node's      Low       Fixed in the specification (Interface, 6). The host treats a    None
           ring reset is answered ACCEPTED and never done                   packet that comes back without its data flit as lost
+   FR-9   An elimination that ends on its PIVOT takes 2 cycles   Low       Fixed in the specification and the model to the RTL. A section  Bench run patterns (pivot_end case, every
+          more in the RTL than in the model (89 for 87 in step             ends no earlier than 13 cycles (R + 6) after its last PIVOT     compared step at the model's count);
+          0 of pivot_end), because the sequencer waits for the             (Programming Model, 6). No compiled program reaches the term,   ``model/cases.py --verify``
+          reciprocal                                                       since its SETR follows the PIVOT by R + 1 or more
    =====  =====================================================  ========  ==============================================================  ===========================================

@@ -85,8 +85,10 @@ fanout, scan shift, four-state reset, hand-off views, each also planted as
 a sign-off fault), the integration notes, and the cases of the fourth
 design review (`doc/design_review.rst`, section 4): the device pass and the
 output alongside the solve with MARK words (CR-1 to CR-3, FR-2 to FR-8),
-the ring enumeration after a ring reset alone (TR-7, a ring of eight on the
-bench), the area margin (CR-4, 54.5% at the floorplan) and the lane
+the section end 13 cycles after its last PIVOT, specified and modeled as
+the RTL takes it (FR-9, the pivot_end case in the patterns run), the ring
+enumeration after a ring reset alone (TR-7, a ring of eight on the bench),
+the area margin (CR-4, 54.5% at the floorplan) and the lane
 placement trial (run 023, regions not kept). Mutants 93 and 109 of release
 1.0 are killed, and the one survivor of the changed RTL is shown equivalent
 within the specified configuration (`doc/testbench.rst`, section 7).
@@ -105,11 +107,6 @@ Open:
 - The early set of the sticky overrun bit (mutant 0 of release 1.0) can be
   seen only by a ring read whose core sample falls in those cycles, and has
   no test.
-- The sequencer ends a section no earlier than 13 cycles after a PIVOT,
-  where the Programming Model gives 11 after the last word. No compiled
-  program ends a section so soon after its last PIVOT. The pivot_end case
-  shows the difference (2 cycles an elimination) and is played by no run
-  (`doc/testbench.rst`, section 7.3).
 - The cell count is about twice the planned 50,000 (`doc/plan.rst`,
   section 10).
 - The sep8 program fills 509 of the 511 schedule words.
