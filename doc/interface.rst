@@ -131,9 +131,9 @@ outcome. T and F are the cycles of section 2.1.
                                                request is seen still takes effect, before the
                                                packet or step
    Ring CLEAR of the late bit as it is set     The set wins. The bit is set in cycle F + 2
-                                               and read as set from F + 3, so a CLEAR that
-                                               takes effect in F + 2 leaves it set and one in
-                                               F + 1 or earlier is undone (release 1.2)
+                                               and read as set from F + 3, so it stands after
+                                               a CLEAR that takes effect in F + 2 or earlier
+                                               and falls with one in F + 3 (release 1.2)
    Ring CLEAR of the overrun bit as it is set  The set wins. The bit is set in the later of two
                                                cycles: the end of the pass after the re-solve,
                                                when that pass finds a change, and the end of its
