@@ -145,8 +145,10 @@ Running the device pass and the output alongside the numeric sections
 (Logone-NSV Solver Engine: Plan, section 12) changes the order of a step,
 so the plan was read against the requirements before the model was
 changed (CR-1 to CR-4), and the changed specification was read again once
-the model and its figures stood (FR-1 to FR-8). The table gives each case,
-its severity, its resolution and the test or run that covers it.
+the model and its figures stood (FR-1 to FR-8). FR-9 came from the first
+form of the sweep case on the bench (Logone-NSV Solver Engine: Testbench,
+section 7.3). The table gives each case, its severity, its resolution and
+the test or run that covers it.
 
 .. table:: Review of the control-phase overlap
 
@@ -173,9 +175,11 @@ its severity, its resolution and the test or run that covers it.
           outputs on eight-level patterns, and the first                   takes 245 and 983, sep8_open 259 and 997, conducting 262 and    sign-off's pending list
           conducting case had nine levels                                  1,032. The conducting case was rebuilt at eight levels. The
                                                                            misses stand in the pending list (Plan, section 12)
-   FR-2   The RTL holds the pass for the sweep of the devices    Medium    Fixed. The pass start includes the sweep, elimination begin +   Model check on every case file (no case
-          with both ends at ground, which the specification                ceil(D/2) (Programming Model, 8.4), in the model and the RTL    binds the term); not run on a short
-          and the model did not give                                                                                                       elimination section
+   FR-2   The RTL holds the pass for the sweep of the devices    Medium    Fixed. The pass start includes the sweep, elimination begin +   Bench run patterns (sweep case, in which
+          with both ends at ground, which the specification                ceil(D/2) (Programming Model, 8.4), in the model and the RTL.   the term sets every pass start after an
+          and the model did not give                                       Only an elimination written by hand ends early enough for the   elimination); ``model/check.py`` checks
+                                                                           term to bind, because a compiled one takes 19 cycles or more    the start on that case
+                                                                           and the sweep 16 at most
    FR-3   A lane write and a device current into one BR slot     Medium    Fixed in the specification. The lanes must not write a BR slot  ``model/check.py`` (the model refuses such
           in the same solve section have no stated outcome                 that a device with an output owns (Programming Model, 6), and   a program)
                                                                            the model refuses such a program
@@ -190,4 +194,8 @@ its severity, its resolution and the test or run that covers it.
           enumeration rule
    FR-8   A write whose data flit is lost in another node's      Low       Fixed in the specification (Interface, 6). The host treats a    None
           ring reset is answered ACCEPTED and never done                   packet that comes back without its data flit as lost
+   FR-9   An elimination that ends on its PIVOT takes 2 cycles   Low       Fixed in the specification and the model to the RTL. A section  Bench run patterns (pivot_end case, every
+          more in the RTL than in the model (89 for 87 in step             ends no earlier than 13 cycles (R + 6) after its last PIVOT     compared step at the model's count);
+          0 of pivot_end), because the sequencer waits for the             (Programming Model, 6). No compiled program reaches the term,   ``model/cases.py --verify``
+          reciprocal                                                       since its SETR follows the PIVOT by R + 1 or more
    =====  =====================================================  ========  ==============================================================  ===========================================
