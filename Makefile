@@ -455,6 +455,10 @@ endif
 # written. ECO_UNITS are the instances of the modules that the patch edits.
 # The results go to ECO_FLOW_DIR, and the checks above take that folder as
 # FLOW_DIR, with the routed DEF and netlist as CHECK_DEF and SCAN_NETLIST.
+# The release's files are stamped but are no prerequisites, because a make
+# run with SYNTH_DIR or FLOW_DIR set for the ECO would otherwise rebuild
+# release 1.1 from the patched netlist: 'make final' builds them first.
+RELEASE_SYNTH_DIR = build/synth
 RELEASE_FLOW_DIR = build/flow
 ECO_FLOW_DIR     = $(ECO_DIR)/flow
 ECO_UNITS        = u_load,u_ring,u_sequencer
@@ -472,16 +476,16 @@ eco-frozen: $(ECO_FLOW_DIR)/final.def
 	    --out signoff/nsv-eco1.frozen.toml
 
 ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
-$(ECO_FLOW_DIR)/edits.sha256: $(SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v FORCE
-	$(call stamp,$(SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v scripts/eco_cones.py flow/settings.tcl)
+$(ECO_FLOW_DIR)/edits.sha256: $(ECO_SYNTH_DIR)/nsv.v FORCE
+	$(call stamp,$(RELEASE_SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v scripts/eco_cones.py flow/settings.tcl)
 
 $(ECO_EDITS): $(ECO_FLOW_DIR)/edits.sha256
-	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_DIR)/nsv.v --new $(ECO_SYNTH_DIR)/nsv.v \
+	$(PYTHON) scripts/eco_cones.py --old $(RELEASE_SYNTH_DIR)/nsv.v --new $(ECO_SYNTH_DIR)/nsv.v \
 	    $(foreach lef,$(call SETTING,cell_lefs macro_lefs),--lef $(lef)) \
 	    $(foreach library,$(call SETTING,slow_libraries),--liberty $(library)) \
 	    --units $(ECO_UNITS) --tcl $@ --report $(ECO_FLOW_DIR)/eco_cones.rpt
 
-$(ECO_FLOW_DIR)/final.sha256: $(RELEASE_FLOW_DIR)/final.odb $(ECO_EDITS) FORCE
+$(ECO_FLOW_DIR)/final.sha256: $(ECO_EDITS) FORCE
 	$(call stamp,$(RELEASE_FLOW_DIR)/final.odb $(RELEASE_FLOW_DIR)/scan_chains.tsv $(ECO_EDITS) \
 	    flow/scripts/eco_functional.tcl $(FLOW_COMMON))
 
