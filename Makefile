@@ -324,20 +324,31 @@ check-fanout: $(CHECK_DEF)
 # Sign-off
 # ============================================================================
 # Synthesis and every layout stage from empty build folders, through the ECO
-# and the GDS, then the sign-off command and the project's own checks. The
-# checks all run, and the last line counts them. The sign-off reads the
-# files that signoff/nsv.toml names, so a build in another folder is judged
-# through a copy of it. It runs outside CI, alone on the machine.
-SIGNOFF_OUT    ?= build/signoff/full
-SIGNOFF_FLAGS  ?=
-SIGNOFF_CONFIG  = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
-OWN_CHECKS      = check-floorplan check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
+# and the GDS, then the ECO of release 1.2 on that routed database, then the
+# sign-off command and the project's own checks on each of the two builds.
+# The checks all run, and the last line counts them. The sign-off reads the
+# files that signoff/nsv.toml names, so a build of release 1.1 in another
+# folder is judged through a copy of it. The ECO is built and judged in
+# build/eco alone. It runs outside CI, alone on the machine.
+SIGNOFF_OUT     ?= build/signoff/full
+ECO_SIGNOFF_OUT ?= build/signoff/eco1
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIG   = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
+OWN_CHECKS       = check-floorplan check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
+
+# The own checks of release 1.2 read the ECO's routed DEF and netlist, its
+# chain record and hand-off views, and the patched copy of the sources.
+ECO_CHECK_VARS = FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth DESIGN_JSON=build/eco/design.json \
+                 CHECK_DEF=build/eco/flow/final.def SCAN_NETLIST=build/eco/flow/final.v \
+                 RESET_DIR=build/eco/reset SCAN_DIR=build/eco/scan \
+                 HANDOFF_DIR=build/eco/handoff HANDOFF_TOP_DIR=build/eco/handoff_top
 
 .PHONY: signoff
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/eco $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)
 	$(MAKE) final picture handoff
+	$(if $(filter build/flow,$(FLOW_DIR)),$(MAKE) eco-final && $(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS))
 	@mkdir -p $(FLOW_DIR)/signoff
 	sed -e 's#build/synth/#$(SYNTH_DIR)/#; s#build/flow/#$(FLOW_DIR)/#g' signoff/nsv.toml > $(FLOW_DIR)/signoff/nsv.toml
 	@passed=0; failed=0; missed=""; \
@@ -349,6 +360,16 @@ signoff:
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); missed="$$missed $$check"; fi; \
 	done; \
+	if [ "$(FLOW_DIR)" = build/flow ]; then \
+	  echo "==== signoff run signoff/nsv-eco1.toml"; \
+	  if nice signoff run -j 4 $(SIGNOFF_FLAGS) signoff/nsv-eco1.toml --out $(ECO_SIGNOFF_OUT); then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); missed="$$missed signoff-eco1"; fi; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "==== $$check (release 1.2)"; \
+	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); then passed=$$((passed+1)); \
+	    else failed=$$((failed+1)); missed="$$missed $$check-eco1"; fi; \
+	  done; \
+	fi; \
 	test -z "$$missed" || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

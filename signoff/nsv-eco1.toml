@@ -118,3 +118,89 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 3600
+
+# ============================================================================
+# Planted faults of the project's own checks on the release 1.2 build
+# ============================================================================
+# The same faults as for release 1.1, planted in the ECO's routed DEF and
+# netlist, its chain record, its hand-off views and the patched copy of the
+# sources. Each check runs on the ECO build as make signoff runs it, and
+# reads its inputs as they are.
+
+# Floorplan check
+[[fault]]
+name    = "floorplan_macro_in_keepout"
+build   = "python3 tests/faults/damage.py macro-in-keepout build/eco/flow/final.def build/eco/flow/final.def"
+command = "make check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
+says    = "lies in the northeast corner"
+needs   = ["build/eco/flow/final.def", "build/eco/flow/scan_chains.tsv", "build/eco/synth/nsv.v"]
+release = true
+
+[[fault]]
+name    = "floorplan_pin_on_south_edge"
+build   = "python3 tests/faults/damage.py pin-on-south build/eco/flow/final.def build/eco/flow/final.def"
+command = "make check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
+says    = "gate_tdata[0] is on the south edge"
+needs   = ["build/eco/flow/final.def", "build/eco/flow/scan_chains.tsv", "build/eco/synth/nsv.v"]
+release = true
+
+[[fault]]
+name    = "floorplan_area_grown"
+build   = "python3 tests/faults/damage.py grown-netlist build/eco/synth/nsv.v build/eco/synth/nsv.v"
+command = "make check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
+says    = "MISS outline: starting utilization"
+needs   = ["build/eco/flow/final.def", "build/eco/flow/scan_chains.tsv", "build/eco/synth/nsv.v"]
+release = true
+
+# Scan shift, through the chains with the ECO's segments
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/damage.py cut-chain build/eco/flow/final.v build/eco/flow/final.v --chains build/eco/flow/scan_chains.tsv"
+command = "make scan-shift FLOW_DIR=build/eco/flow SCAN_NETLIST=build/eco/flow/final.v SCAN_DIR=build/eco/scan"
+says    = "comes from"
+needs   = ["build/eco/flow/final.v", "build/eco/flow/scan_chains.tsv"]
+release = true
+
+[[fault]]
+name    = "scan_chain_reordered"
+build   = "python3 tests/faults/damage.py reordered-record build/eco/flow/scan_chains.tsv build/eco/flow/scan_chains.tsv"
+command = "make scan-shift FLOW_DIR=build/eco/flow SCAN_NETLIST=build/eco/flow/final.v SCAN_DIR=build/eco/scan"
+says    = "comes from"
+needs   = ["build/eco/flow/final.v", "build/eco/flow/scan_chains.tsv"]
+release = true
+
+# Four-state reset check of the patched copy. The copy under build/eco/src
+# is damaged in place, because make would apply the patches again to a
+# damaged checkout.
+[[fault]]
+name    = "reset_next_valid_unreset"
+build   = "perl -0pi -e 's/      next_valid <= 1.b0;\\n//' build/eco/src/rtl/nsv_stream_out.sv"
+command = "make reset-xcheck DESIGN_JSON=build/eco/design.json RESET_DIR=build/eco/reset"
+says    = "solution sideband unknown"
+needs   = ["build/eco/design.json", "build/eco/src/rtl/nsv_stream_out.sv"]
+
+[[fault]]
+name    = "reset_step_state_unreset"
+build   = "perl -0pi -e 's/      state         <= STEP_IDLE;\\n//' build/eco/src/rtl/nsv_sequencer.sv"
+command = "make reset-xcheck DESIGN_JSON=build/eco/design.json RESET_DIR=build/eco/reset"
+says    = "step sent 0 solution beats"
+needs   = ["build/eco/design.json", "build/eco/src/rtl/nsv_sequencer.sv"]
+
+# Register fanout
+[[fault]]
+name    = "fanout_merged_registers"
+build   = "python3 tests/faults/damage.py merged-registers build/eco/flow/final.def build/eco/flow/final.def"
+command = "make check-fanout FLOW_DIR=build/eco/flow CHECK_DEF=build/eco/flow/final.def"
+says    = "registers drive more than 24 loads"
+needs   = ["build/eco/flow/final.def"]
+release = true
+
+# Hand-off views of the ECO's database. The views have no rule in the ECO
+# folder but are marked old all the same.
+[[fault]]
+name    = "handoff_slow_as_fast"
+build   = "cp build/eco/handoff/nsv_ss.lib build/eco/handoff/nsv_ff.lib"
+command = "make -o build/eco/handoff/nsv.gds -o build/eco/handoff/nsv.lef -o build/eco/handoff/nsv.v -o build/eco/handoff/nsv_ss.lib -o build/eco/handoff/nsv_ss.spef -o build/eco/handoff/nsv_ff.lib -o build/eco/handoff/nsv_ff.spef -o build/eco/handoff/nsv_func_ss.sdc -o build/eco/handoff/nsv_func_ff.sdc -o build/eco/handoff/nsv_shift_ss.sdc -o build/eco/handoff/nsv_shift_ff.sdc check-handoff FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth HANDOFF_DIR=build/eco/handoff HANDOFF_TOP_DIR=build/eco/handoff_top"
+says    = "HANDOFF VIEWS FAIL"
+needs   = ["build/eco/handoff/nsv.gds", "build/eco/handoff/nsv.lef", "build/eco/handoff/nsv.v", "build/eco/handoff/nsv_ss.lib", "build/eco/handoff/nsv_ss.spef", "build/eco/handoff/nsv_ff.lib", "build/eco/handoff/nsv_ff.spef", "build/eco/handoff/nsv_func_ss.sdc", "build/eco/handoff/nsv_func_ff.sdc", "build/eco/handoff/nsv_shift_ss.sdc", "build/eco/handoff/nsv_shift_ff.sdc"]
+release = true
