@@ -523,3 +523,15 @@ eco-stage:
 	$(call run_script,eco_functional,eco_functional,ECO_START=$(RELEASE_FLOW_DIR)/final.odb \
 	    ECO_EDITS=$(ECO_EDITS) ECO_CHAINS=$(RELEASE_FLOW_DIR)/scan_chains.tsv)
 	@cat $(ECO_FLOW_DIR)/eco_figures.tsv
+
+# Routed ECO block with its added and removed cells marked, drawn by KLayout
+# at 800 pixels
+.PHONY: picture-eco
+
+picture-eco:
+	@for file in $(RELEASE_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def; do \
+	  test -s $$file || { echo "picture-eco: $$file is missing"; exit 1; }; done
+	@mkdir -p $(RECORD_DIR)
+	$(KLAYOUT_PYTHON) flow/scripts/picture_eco.py --start $(RELEASE_FLOW_DIR)/final.def --final $(ECO_FLOW_DIR)/final.def \
+	    $(foreach lef,$(call SETTING,tech_lef cell_lefs macro_lefs),--lef $(lef)) --out $(RECORD_DIR)/nsv_eco_large.png
+	convert $(RECORD_DIR)/nsv_eco_large.png +dither -colors 32 PNG8:doc/images/nsv_eco.png
