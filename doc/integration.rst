@@ -20,23 +20,28 @@ power switch.
 The main figures of one engine are listed below. Every figure of this
 document names the run that produced it. Run 026 is the whole sign-off of
 release 1.1 on commit ``069866c``, and "hand-off of run 026" is ``make
-handoff check-handoff`` on that same routed database (section 8).
+handoff check-handoff`` on that same routed database (section 8). Run 028
+is the whole sign-off of release 1.1 and of release 1.2, the ECO of
+section 4.4, on commit ``8a63b6a``. It repeats every figure of run 026 for
+release 1.1, and its hand-off views of release 1.2 come from the ECO's
+database. Sections that give no release hold for both.
 
 .. table:: Main figures
 
-   ===============================  ===============================  ==================
-   Figure                           Value                            Run
-   ===============================  ===============================  ==================
-   Die (width x height)             217.836 x 145.26 um, 31,643 um2  026
-   Core                             213.516 x 140.94 um              026
-   Cells after synthesis            98,834                           026
-   Flops                            18,497                           026
-   SRAM macros                      7                                026
-   Core clock, setup slack          +34.5 ps at 960 MHz (func, SS)   026
-   Hold slack, every mode           +4.9 ps (FF)                     026
-   Power, workload at TT            65.5 mW (estimate)               026
-   Static IR drop, worst rail       2.27% (VSS, TT)                  026
-   ===============================  ===============================  ==================
+   ===============================  ===============================  ===============================
+   Figure                           Release 1.1, run 026             Release 1.2, run 028
+   ===============================  ===============================  ===============================
+   Die (width x height)             217.836 x 145.26 um, 31,643 um2  Same
+   Core                             213.516 x 140.94 um              Same
+   Cells after synthesis            98,834                           99,220
+   Flops                            18,497                           18,592
+   SRAM macros                      7                                7
+   Core clock, setup slack          +34.5 ps at 960 MHz (func, SS)   +31.9 ps at 960 MHz (func, SS)
+   Hold slack, every mode           +4.9 ps (FF)                     +8.2 ps (FF)
+   Power, workload at TT            65.5 mW (estimate)               65.4 mW (estimate)
+   Static IR drop, worst rail       2.27% (VSS, TT)                  2.25% (TT)
+   Longest scan chain               593 flops                        680 flops
+   ===============================  ===============================  ===============================
 
 Every figure on a path through an SRAM rests on the typical-only SRAM
 views of the kit and is an estimate.

@@ -586,3 +586,23 @@ routed database, and the gates that they replace are removed. Only the new
 cells are placed, and only their nets are routed again. The ECO has its own
 sign-off configuration with the same limits, a frozen table against the
 routed release 1.1 database, and its own goals on the size of the change.
+
+The patched registers are found by comparing the patched synthesis with
+that of release 1.1, register by register, on the same random values at
+their leaves: 95 registers are new and 183 change their next state (in the
+load port, the ring node and the sequencer), and their cones hold 1,234
+gates. The gates of the replaced cones that drive nothing afterwards, 593
+of them, are removed. The goals of the ECO's configuration were set from
+that edit list before the first routed run. The patch copies 1,329 cells,
+and timing repair on placement estimates added some 150 buffers to them, so
+``cells_added`` may reach 1,700. Every start cell stays where it is, so
+``cells_moved`` is 0. The nets whose pins change are the 1,329 new nets,
+the 690 start nets that the copied cones read, the nets of the 183
+replaced register inputs and of the removed gates, and the clock, scan and
+repair nets, about 2,900 in all, so ``nets_rerouted`` may reach 3,600.
+
+The new registers are clocked from six clock leaf buffers of their own,
+each a copy of the nearest register's leaf buffer on that buffer's input
+net, because the leaves of ``clk`` near the sequencer already drive about
+24 flops each. They are scan flops, appended as segments to chains 0 and
+1, which grow to 150 and 680 flops (at most 1,000 a chain).

@@ -25,3 +25,5 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025_release11_signoff_fail,"whole sign-off (FAIL: port buffer of load_tvalid; goals open)",38.6,0.0,5.6,0,0,15878
 026_release11_signoff,"whole sign-off (OPEN: two step budgets)",34.5,0.0,4.9,0,0,15875
 027_release11_release,"release sign-off (FAIL: two step budgets; faults 9 of 9)",34.5,0.0,4.9,0,0,15875
+028_release12_signoff,"whole sign-off of release 1.1 (OPEN: two step budgets)",34.5,0.0,4.9,0,0,15875
+028_release12_signoff_eco1,"whole sign-off of the release 1.2 ECO (OPEN: two step budgets)",31.9,0.0,8.2,0,0,15973
