@@ -125,13 +125,14 @@ max    = 3600
 # The same faults as for release 1.1, planted in the ECO's routed DEF and
 # netlist, its chain record, its hand-off views and the patched copy of the
 # sources. Each check runs on the ECO build as make signoff runs it, and
-# reads its inputs as they are.
+# reads its inputs as they are (make -o), since a copy of the project holds
+# only the files listed under needs and not the ECO's database.
 
 # Floorplan check
 [[fault]]
 name    = "floorplan_macro_in_keepout"
 build   = "python3 tests/faults/damage.py macro-in-keepout build/eco/flow/final.def build/eco/flow/final.def"
-command = "make check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
+command = "make -o build/eco/flow/final.def -o build/eco/flow/final.v -o build/eco/flow/scan_chains.tsv check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
 says    = "lies in the northeast corner"
 needs   = ["build/eco/flow/final.def", "build/eco/flow/scan_chains.tsv", "build/eco/synth/nsv.v"]
 release = true
@@ -139,7 +140,7 @@ release = true
 [[fault]]
 name    = "floorplan_pin_on_south_edge"
 build   = "python3 tests/faults/damage.py pin-on-south build/eco/flow/final.def build/eco/flow/final.def"
-command = "make check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
+command = "make -o build/eco/flow/final.def -o build/eco/flow/final.v -o build/eco/flow/scan_chains.tsv check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
 says    = "gate_tdata[0] is on the south edge"
 needs   = ["build/eco/flow/final.def", "build/eco/flow/scan_chains.tsv", "build/eco/synth/nsv.v"]
 release = true
@@ -147,7 +148,7 @@ release = true
 [[fault]]
 name    = "floorplan_area_grown"
 build   = "python3 tests/faults/damage.py grown-netlist build/eco/synth/nsv.v build/eco/synth/nsv.v"
-command = "make check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
+command = "make -o build/eco/flow/final.def -o build/eco/flow/final.v -o build/eco/flow/scan_chains.tsv check-floorplan FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth CHECK_DEF=build/eco/flow/final.def"
 says    = "MISS outline: starting utilization"
 needs   = ["build/eco/flow/final.def", "build/eco/flow/scan_chains.tsv", "build/eco/synth/nsv.v"]
 release = true
@@ -156,7 +157,7 @@ release = true
 [[fault]]
 name    = "scan_chain_cut"
 build   = "python3 tests/faults/damage.py cut-chain build/eco/flow/final.v build/eco/flow/final.v --chains build/eco/flow/scan_chains.tsv"
-command = "make scan-shift FLOW_DIR=build/eco/flow SCAN_NETLIST=build/eco/flow/final.v SCAN_DIR=build/eco/scan"
+command = "make -o build/eco/flow/final.def -o build/eco/flow/final.v -o build/eco/flow/scan_chains.tsv scan-shift FLOW_DIR=build/eco/flow SCAN_NETLIST=build/eco/flow/final.v SCAN_DIR=build/eco/scan"
 says    = "comes from"
 needs   = ["build/eco/flow/final.v", "build/eco/flow/scan_chains.tsv"]
 release = true
@@ -164,7 +165,7 @@ release = true
 [[fault]]
 name    = "scan_chain_reordered"
 build   = "python3 tests/faults/damage.py reordered-record build/eco/flow/scan_chains.tsv build/eco/flow/scan_chains.tsv"
-command = "make scan-shift FLOW_DIR=build/eco/flow SCAN_NETLIST=build/eco/flow/final.v SCAN_DIR=build/eco/scan"
+command = "make -o build/eco/flow/final.def -o build/eco/flow/final.v -o build/eco/flow/scan_chains.tsv scan-shift FLOW_DIR=build/eco/flow SCAN_NETLIST=build/eco/flow/final.v SCAN_DIR=build/eco/scan"
 says    = "comes from"
 needs   = ["build/eco/flow/final.v", "build/eco/flow/scan_chains.tsv"]
 release = true
@@ -190,7 +191,7 @@ needs   = ["build/eco/design.json", "build/eco/src/rtl/nsv_sequencer.sv"]
 [[fault]]
 name    = "fanout_merged_registers"
 build   = "python3 tests/faults/damage.py merged-registers build/eco/flow/final.def build/eco/flow/final.def"
-command = "make check-fanout FLOW_DIR=build/eco/flow CHECK_DEF=build/eco/flow/final.def"
+command = "make -o build/eco/flow/final.def -o build/eco/flow/final.v -o build/eco/flow/scan_chains.tsv check-fanout FLOW_DIR=build/eco/flow CHECK_DEF=build/eco/flow/final.def"
 says    = "registers drive more than 24 loads"
 needs   = ["build/eco/flow/final.def"]
 release = true
