@@ -27,3 +27,5 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027_release11_release,"release sign-off (FAIL: two step budgets; faults 9 of 9)",34.5,0.0,4.9,0,0,15875
 028_release12_signoff,"whole sign-off of release 1.1 (OPEN: two step budgets)",34.5,0.0,4.9,0,0,15875
 028_release12_signoff_eco1,"whole sign-off of the release 1.2 ECO (OPEN: two step budgets)",31.9,0.0,8.2,0,0,15973
+029_release12_release,"release sign-off of release 1.2 (FAIL: two step budgets; 6 of 9 faults unjudged, mended, faults-only run)",31.9,0.0,8.2,0,0,15973
+029b_release12_release,"release sign-off of release 1.2 (FAIL: two step budgets; faults 9 of 9)",31.9,0.0,8.2,0,0,15973

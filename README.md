@@ -83,7 +83,12 @@ release 1.1 to GDS, then the ECO, and judges both:
   goals, with its frozen table and its own goals met, and the project's
   own checks on the ECO build pass, 5 of 5.
 - `signoff run signoff/nsv-eco1.toml --release` (run 029) gives
-  @RELEASE_VERDICT@
+  SIGNOFF FAIL on the two open goals alone (run 029b, on commit
+  `a6b26ce`): every other check passes, the frozen table and the ECO's
+  goals included, and the faults check catches all 9 planted faults. The
+  first release run (029) had left 6 of them unjudged, since their commands
+  needed the ECO's database in the project's copy, and was mended by
+  `make -o`.
 
 To rebuild release 1.1, run `make final handoff`. To rebuild release 1.2,
 run `make final eco-final`, then `make handoff FLOW_DIR=build/eco/flow
