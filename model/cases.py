@@ -85,7 +85,8 @@ class Runner:
             if expected.beats != result.beats or expected.kind != result.kind:
                 self.run.gap_faults.append(step)
         records = self.run.records
-        marker = expected.kind | (table_gap or 0) << 16 | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48
+        marker = expected.kind | (table_gap or 0) << 16 | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48 \
+            | int(result.late) << 56
         records.append(record(KIND_MARKER, marker))
         records.append(record(KIND_GATE, gate))
         beats = max(1, (circuit.node_count + 1) // 2)
@@ -431,8 +432,9 @@ def replay(path):
             problems.append(f"{path}: schedule refused at marker {marker:#x}: {fault}")
             sources, gaps, expected, marker, gate = [], [], [], None, None
             return
-        if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF):
-            problems.append(f"{path}: step marker {marker:#x} against kind {result.kind} cycles {result.cycles}")
+        if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF) or result.late != bool(marker >> 56 & 1):
+            problems.append(f"{path}: step marker {marker:#x} against kind {result.kind} cycles {result.cycles}"
+                            f" late {int(result.late)}")
         if [(t, l, d) for t, l, d in result.beats] != expected:
             problems.append(f"{path}: solution beats differ at marker {marker:#x}")
         sources, gaps, expected, marker, gate = [], [], [], None, None

@@ -11,6 +11,10 @@ from fp32 import fma, recip, ONE, QUIET_NAN, NEGATIVE_ZERO, is_nan, is_zero, sig
 
 NODE_SLOTS = 24
 BRANCH_SLOTS = 32
+CONFIG_WIDTHS = [5, 6, 6, 9, 9, 9, 9, 9, 16]
+STEP_LIMIT = 8
+STEP_LIMIT_RESET = 960
+LENGTH_MAX = 0xFFFF
 GROUND_REP = 31
 REGION_SIZE = {W: 24, INJ: 24, BR: 32, XR: 24, XC: 24, BG: 32}
 WRITABLE = {W, BR, XR, XC}
@@ -111,6 +115,8 @@ class StepResult:
     # Start of each device pass with its terms: B (solve), and after an
     # elimination also M + 4K (peel) and M + ceil(D/2) (sweep)
     pass_terms: list = field(default_factory=list)
+    length: int = 0
+    late: bool = False
 
 
 class Engine:
@@ -139,7 +145,11 @@ class Engine:
     # ---- Core reset --------------------------------------------------------
 
     def reset(self):
-        self.config = [0] * 8
+        self.config = [0] * len(CONFIG_WIDTHS)
+        self.config[STEP_LIMIT] = STEP_LIMIT_RESET
+        self.step_cycles = 0
+        self.late_count = 0
+        self.late = False
         self.diode_on = [False] * 32
         self.factored = None
         self.factors_valid = False
@@ -191,7 +201,7 @@ class Engine:
                 packet = None
 
     def write_memory(self, target, lane, address, data):
-        limits = {0: 64, 1: 64, 2: 512, 3: 128, 4: 8, 5: 32}
+        limits = {0: 64, 1: 64, 2: 512, 3: 128, 4: len(CONFIG_WIDTHS), 5: 32}
         if address >= limits[target]:
             return False
         if target == 0:
@@ -206,8 +216,7 @@ class Engine:
             self.table_stale = True
             self.table_copying = True
         elif target == 4:
-            widths = [5, 6, 6, 9, 9, 9, 9, 9]
-            self.config[address] = data & ((1 << widths[address]) - 1)
+            self.config[address] = data & ((1 << CONFIG_WIDTHS[address]) - 1)
         else:
             self.vectors[BG][address] = data & 0xFFFFFFFF
         return True
@@ -223,7 +232,7 @@ class Engine:
             self.indexes[lane] = list(program.indexes[lane])
         self.schedule = list(program.schedule) + [0] * max(0, 512 - len(program.schedule))
         self.node_table = list(program.node_table) + [0] * (128 - len(program.node_table))
-        self.config = list(program.config)
+        self.config[:len(program.config)] = program.config
         self.vectors[BG] = list(program.conductances)
         self.factors_valid = False
         self.table_stale = True
@@ -807,20 +816,24 @@ class Engine:
 
     # Beat k is accepted one cycle after beat k - 1 (the gate beat for beat
     # 0) plus the idle cycles before it, and its pair of injections can be
-    # read from injection_arrival - 1 cycles after that.
+    # read from injection_arrival - 1 cycles after that. The packet has one
+    # beat also when N is 0, and the cycle of its last beat is returned.
     def source(self, injections, gaps=None):
         count = self.nodes
         beats = (count + 1) // 2
         gaps = list(gaps or [])
         self.arrival = [None] * NODE_SLOTS
         accepted = 0
-        for beat in range(beats):
+        for beat in range(max(1, beats)):
             accepted += 1 + (gaps[beat] if beat < len(gaps) else 0)
+            if beat == beats:
+                break
             for node in (2 * beat, 2 * beat + 1):
                 value = injections[node] if node < len(injections) else 0
                 if node < NODE_SLOTS:
                     self.vectors[INJ][node] = value & 0xFFFFFFFF
                     self.arrival[node] = accepted + self.control["injection_arrival"] - 1
+        return accepted
 
     # table_gap is the number of cycles from the last node table beat to the
     # gate beat. Without it the host is taken to have kept the gap that the
@@ -833,7 +846,7 @@ class Engine:
             phases.setdefault(name, []).append(end - start)
             return end
 
-        self.source(injections, gaps)
+        source_end = self.source(injections, gaps)
         check_end = control["event_check"]
         if self.table_copying and table_gap is not None:
             check_end = max(check_end, control["table_copy"] - table_gap)
@@ -915,7 +928,20 @@ class Engine:
                             list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases,
                             pass_terms)
         result.accepted = accepted
+        result.length, result.late = self.step_length(max(cycle, source_end))
         return result
+
+    # The step ends with the later of its last solution beat and its last
+    # source beat. Its length saturates, and it is late when it is longer
+    # than STEP_LIMIT.
+    def step_length(self, end):
+        length = min(end, LENGTH_MAX)
+        late = length > self.config[STEP_LIMIT]
+        self.step_cycles = length
+        if late:
+            self.late_count = (self.late_count + 1) & 0xFFFFFFFF
+            self.late = True
+        return length, late
 
     # The lanes must not write the BR element of a device current, since the
     # pass writes it while the section runs.

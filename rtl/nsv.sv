@@ -186,7 +186,7 @@ module nsv
   // Register access from the ring
   logic        register_write;
   logic [7:0]  register_address;
-  logic [8:0]  register_write_data;
+  logic [15:0] register_write_data;
   logic [31:0] register_read_data;
   logic        store_read_request;
   logic [6:0]  store_read_address;

@@ -152,7 +152,7 @@ module nsv_load #(
       TARGET_INDEX:       last_address = 10'd63;
       TARGET_SCHEDULE:    last_address = 10'd511;
       TARGET_TABLE:       last_address = 10'd127;
-      TARGET_CONFIG:      last_address = 10'd7;
+      TARGET_CONFIG:      last_address = 10'd8;
       default:            last_address = 10'd31;
     endcase
   end

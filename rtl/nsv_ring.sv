@@ -18,7 +18,7 @@ module nsv_ring (
   // Register access in the core
   output logic        register_write,
   output logic [7:0]  register_address,
-  output logic [8:0]  register_write_data,
+  output logic [15:0] register_write_data,
   input  logic [31:0] register_read_data,
 
   // Solution store
@@ -103,7 +103,7 @@ module nsv_ring (
   logic        handshake_open;
   logic        held_write;
   logic [7:0]  held_register;
-  logic [8:0]  held_data;
+  logic [15:0] held_data;
 
   logic        hold_valid;
   logic [7:0]  hold_register;
@@ -221,7 +221,7 @@ module nsv_ring (
       if (write_waiting) begin
         write_waiting <= 1'b0;
         request       <= data_flit;
-        held_data     <= ring_in_data[8:0];
+        held_data     <= ring_in_data[15:0];
       end
 
       if (answer_done) begin

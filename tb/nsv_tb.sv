@@ -25,6 +25,10 @@ module nsv_tb;
   localparam int     ERROR_PRINTS     = 40;
   localparam int     ERROR_STOP       = 400;
   localparam longint CYCLE_CAP        = 4000000;
+  localparam int     CONFIG_REGISTERS = 9;
+  localparam int     LIMIT_RESET      = 960;
+  localparam int     LENGTH_MAX       = 65535;
+  localparam int     SATURATING_HOLD  = LENGTH_MAX + 64;
 
   // record kinds
   localparam logic [3:0] RECORD_IGNORED = 4'd0;
@@ -51,11 +55,14 @@ module nsv_tb;
   localparam logic [7:0] REGISTER_NODES         = 8'd0;
   localparam logic [7:0] REGISTER_BRANCHES      = 8'd1;
   localparam logic [7:0] REGISTER_DEVICES       = 8'd2;
+  localparam logic [7:0] REGISTER_STEP_LIMIT    = 8'd8;
   localparam logic [7:0] REGISTER_STATUS        = 8'd16;
   localparam logic [7:0] REGISTER_STEP_COUNT    = 8'd17;
   localparam logic [7:0] REGISTER_OVERRUN_COUNT = 8'd18;
   localparam logic [7:0] REGISTER_DIODE_STATE   = 8'd19;
   localparam logic [7:0] REGISTER_CLEAR         = 8'd20;
+  localparam logic [7:0] REGISTER_STEP_CYCLES   = 8'd21;
+  localparam logic [7:0] REGISTER_LATE_COUNT    = 8'd22;
   localparam logic [7:0] REGISTER_SOLUTION_ADDR = 8'd24;
   localparam logic [7:0] REGISTER_SOLUTION_LOW  = 8'd25;
   localparam logic [7:0] REGISTER_SOLUTION_HIGH = 8'd26;
@@ -353,6 +360,10 @@ module nsv_tb;
     return int'(records[step_marker[step]][31:16]);
   endfunction
 
+  function automatic bit step_model_late(input int step);
+    return records[step_marker[step]][56];
+  endfunction
+
   function automatic void case_fault(input int index, input string message);
     fail($sformatf("case %s record %0d: %s", case_name, index, message));
   endfunction
@@ -464,7 +475,7 @@ module nsv_tb;
   // Engine register model
   // ===========================================================================
 
-  logic [31:0] model_config [8];
+  logic [31:0] model_config [CONFIG_REGISTERS];
   logic [63:0] model_store  [128];
   bit          model_factors_valid;
   bit          model_singular;
@@ -475,17 +486,27 @@ module nsv_tb;
   int          model_step_count;
   int          model_overrun_count;
   logic [6:0]  model_solution_address;
+  logic [31:0] model_step_cycles  = '0;
+  logic [31:0] model_late_count   = '0;
+  bit          model_late         = 1'b0;
+  bit          limit_directed     = 1'b0;
 
   function automatic logic [31:0] config_mask(input int address);
     case (address)
       0:       return 32'h1f;
       1, 2:    return 32'h3f;
+      8:       return 32'hffff;
       default: return 32'h1ff;
     endcase
   endfunction
 
   function automatic void model_reset();
-    for (int i = 0; i < 8; i++) model_config[i] = '0;
+    for (int i = 0; i < CONFIG_REGISTERS; i++) model_config[i] = '0;
+    model_config[8]        = 32'(LIMIT_RESET);
+    model_step_cycles      = '0;
+    model_late_count       = '0;
+    model_late             = 1'b0;
+    limit_directed         = 1'b0;
     model_factors_valid    = 1'b0;
     model_singular         = 1'b0;
     model_overrun          = 1'b0;
@@ -498,7 +519,7 @@ module nsv_tb;
   endfunction
 
   function automatic logic [31:0] model_status(input bit idle);
-    return {25'b0, model_write_dropped, model_source_short, model_load_error, model_overrun,
+    return {24'b0, model_late, model_write_dropped, model_source_short, model_load_error, model_overrun,
             model_singular, model_factors_valid, idle};
   endfunction
 
@@ -517,6 +538,9 @@ module nsv_tb;
   flit_t       ring_queue [$];
   int          ring_results     = 0;
   longint      ring_cycle       = 0;
+  longint      probe_header     = -10;
+  longint      probe_label      = -1;
+  longint      reference_phase  = -1;
   int          ring_low_edges   = 0;
   int          ring_high_edges  = 0;
   bit          presented_exempt = 1'b0;
@@ -557,6 +581,8 @@ module nsv_tb;
   int    directed_counted  = 0;
   int    directed_longest  = 0;
   string directed_where    = "none";
+  int    late_steps        = 0;
+  int    length_reads      = 0;
 
   // ===========================================================================
   // Port accounting
@@ -594,6 +620,14 @@ module nsv_tb;
   longint     release_cycle    = -1;
   int         hold_last_step   = -1;
   longint     load_first_cycle = -1;
+
+  // the last beat of stall_step is held until the step has run stall_length
+  // cycles, and that of timed_step until it is taken at timed_release
+  int         stall_step       = -1;
+  longint     stall_length     = 0;
+  int         timed_step       = -1;
+  longint     timed_release    = 0;
+  longint     gate_not_before  = 0;
 
   function automatic void check_ports_quiet(input string when);
     if ((gate_tready !== 1'b0) || (source_tready !== 1'b0) || (load_tready !== 1'b0) || (solution_tvalid !== 1'b0))
@@ -680,6 +714,29 @@ module nsv_tb;
     model_step_count++;
   endfunction
 
+  // The register model takes the length of a step at its end F. A step that
+  // is compared with the model takes the model's count, any other the length
+  // measured here. While STEP_LIMIT is the case file's own, the model's late
+  // mark of a compared step must agree.
+  function automatic void take_step_length(input int step, input longint measured);
+    longint length;
+    bit     compared;
+    bit     late;
+    compared = !step_disturbed[step] && !step_excluded[step];
+    length   = compared ? longint'(step_model_cycles(step)) : measured;
+    if (length > LENGTH_MAX) length = LENGTH_MAX;
+    late = length > longint'(model_config[8]);
+    model_step_cycles = 32'(length);
+    if (late) begin
+      model_late_count++;
+      model_late = 1'b1;
+      late_steps++;
+    end
+    if (compared && !limit_directed && late != step_model_late(step))
+      fail($sformatf("case %s step %0d of %0d cycles: the model marks it %s at STEP_LIMIT %0d", case_name, step,
+                     length, step_model_late(step) ? "late" : "on time", model_config[8]));
+  endfunction
+
   // load_error is set by the beat at the point of the fault, and by no beat
   // of the packet after it.
   function automatic void take_load_beat();
@@ -700,7 +757,7 @@ module nsv_tb;
         4'd0, 4'd1: limit = 63;
         4'd2:       limit = 511;
         4'd3:       limit = 127;
-        4'd4:       limit = 7;
+        4'd4:       limit = CONFIG_REGISTERS - 1;
         default:    limit = 31;
       endcase
       if (load_tuser[0] || address > limit) load_fault = 1'b1;
@@ -763,6 +820,16 @@ module nsv_tb;
     if (step_table_gap(step) == 0 && gap < longint'(TABLE_GAP))
       fail($sformatf("case %s step %0d: gate beat taken %0d cycles after the last node table beat",
                      case_name, step, gap));
+  endfunction
+
+  function automatic bit timed_hold();
+    return expect_queue.size() != 0 && expect_queue[0].last && int'(expect_queue[0].step) == timed_step &&
+           cycle + 1 < timed_release;
+  endfunction
+
+  function automatic bit long_stall();
+    return expect_queue.size() != 0 && expect_queue[0].last && int'(expect_queue[0].step) == stall_step &&
+           step_gate_cycle[stall_step] >= 0 && cycle - step_gate_cycle[stall_step] < stall_length;
   endfunction
 
   // A directed part holds the gate and load masters until release_step has
@@ -861,6 +928,7 @@ module nsv_tb;
           step_end_waits = 1'b0;
           step_end_cycle = cycle;
           idle_cycle     = cycle + 4;
+          take_step_length(open_step, cycle - step_gate_cycle[open_step]);
         end
       end
 
@@ -875,6 +943,7 @@ module nsv_tb;
           if (!source_open) begin
             step_end_cycle = cycle;
             idle_cycle     = cycle + 4;
+            take_step_length(open_step, cycle - step_gate_cycle[open_step]);
           end
         end
       end
@@ -909,7 +978,7 @@ module nsv_tb;
       // gate master
       if (!(gate_tvalid && !gate_taken)) begin
         if (gate_queue.size() != 0 && gate_idle >= int'(gate_queue[0].gap) && gate_may_start(int'(gate_queue[0].step)) &&
-            !held_for_step_end()) begin
+            !held_for_step_end() && cycle + 1 >= gate_not_before) begin
           gate_tvalid <= 1'b1;
           gate_tdata  <= gate_queue[0].data;
         end else begin
@@ -944,7 +1013,8 @@ module nsv_tb;
       end
 
       // progress
-      if (gate_taken || source_taken || load_taken || solution_taken || ready_hold ||
+      if (gate_taken || source_taken || load_taken || solution_taken || ready_hold || long_stall() || timed_hold() ||
+          cycle + 1 < gate_not_before ||
           (gate_queue.size() == 0 && source_queue.size() == 0 && load_queue.size() == 0 &&
            expect_queue.size() == 0 && !step_open))
         silence = 0;
@@ -954,7 +1024,8 @@ module nsv_tb;
     end
 
     // solution slave
-    if (ready_hold || (expect_queue.size() != 0 && expect_queue[0].last && int'(expect_queue[0].step) == hold_last_step))
+    if (ready_hold || (expect_queue.size() != 0 && expect_queue[0].last && int'(expect_queue[0].step) == hold_last_step) ||
+        long_stall() || timed_hold())
       solution_tready <= 1'b0;
     else if (expect_queue.size() != 0 && !step_stall[int'(expect_queue[0].step)])
       solution_tready <= 1'b1;
@@ -1364,6 +1435,7 @@ module nsv_tb;
       ring_in_valid <= 1'b0;
       ring_in_data  <= '0;
     end
+    if (ring_cycle == probe_header + 1) probe_label = cycle;
     ring_cycle++;
   end
 
@@ -1490,6 +1562,33 @@ module nsv_tb;
       fail($sformatf("%s: register %0d reads %h, expected %h (mask %h)", what, register, value, expected, mask));
   endtask
 
+  // Edge times in ps from the clock processes. Ring edge k, the one at which
+  // ring_cycle reads k, comes half a ring period after the ring phase plus k
+  // periods. The clk edge at which the clk process reads cycle j comes at
+  // (2j + 1) half periods. Ring edges never meet clk edges.
+  function automatic longint ring_edge_ps(input longint number);
+    return longint'(ring_phase * 1000.0) + (2 * number + 1) * longint'(ring_period * 500.0);
+  endfunction
+
+  function automatic longint clk_label_after(input longint time_ps);
+    return (time_ps - longint'(clk_half * 1000.0)) / longint'(clk_half * 2000.0) + 1;
+  endfunction
+
+  function automatic longint clk_phase(input longint time_ps);
+    return (time_ps - longint'(clk_half * 1000.0)) % longint'(clk_half * 2000.0);
+  endfunction
+
+  // First header cycle from earliest whose data flit the node samples at the
+  // reference phase against clk, so that every timed access crosses into the
+  // core in the same number of clk cycles
+  function automatic longint aligned_header(input longint earliest);
+    if (reference_phase < 0) reference_phase = clk_phase(ring_edge_ps(earliest + 1));
+    for (longint header = earliest; header < earliest + 4000; header++)
+      if (clk_phase(ring_edge_ps(header + 1)) == reference_phase) return header;
+    fail("no ring cycle at the reference phase within 4000 ring cycles");
+    return earliest;
+  endfunction
+
   task automatic ring_write_now(input logic [7:0] register, input logic [31:0] value, input string what);
     logic [3:0] answer;
     ring_single_now(RING_WRITE, ring_address, register, value, what, answer);
@@ -1564,6 +1663,21 @@ module nsv_tb;
     ring_do(OP_ENUMERATE);
   endtask
 
+  // A ring write whose header the node samples at ring edge header. The clk
+  // label of the data flit's sample is checked against the clk process.
+  task automatic ring_write_at(input longint header, input logic [7:0] register, input logic [31:0] value,
+                               input string what);
+    spend(10 * (header - ring_cycle) + 200);
+    probe_header   = header;
+    ring_next_free = header;
+    ring_write(register, value, what);
+    if (burst_cycle[0] != header)
+      fail($sformatf("%s: testbench sent the header in ring cycle %0d, not %0d", what, burst_cycle[0], header));
+    if (probe_label != clk_label_after(ring_edge_ps(header + 1)))
+      fail($sformatf("%s: testbench labels the data flit's clk cycle %0d, the clk process %0d", what,
+                     clk_label_after(ring_edge_ps(header + 1)), probe_label));
+  endtask
+
   initial begin
     forever begin
       while (ring_op == 0) @(negedge ring_clk);
@@ -1585,12 +1699,38 @@ module nsv_tb;
     spend(longint'(cycles) * 10);
   endtask
 
+  task automatic check_length_registers(input string where);
+    ring_check(REGISTER_STEP_CYCLES, model_step_cycles, '1, {"STEP_CYCLES ", where});
+    ring_check(REGISTER_LATE_COUNT, model_late_count, '1, {"LATE_COUNT ", where});
+    length_reads += 2;
+  endtask
+
+  task automatic check_step_limit(input string where);
+    ring_check(REGISTER_STEP_LIMIT, model_config[8], '1, {"STEP_LIMIT ", where});
+    length_reads++;
+  endtask
+
+  // Only while the engine is idle, so the write takes effect
+  task automatic write_step_limit(input logic [31:0] value, input string what);
+    ring_write(REGISTER_STEP_LIMIT, value, what);
+    model_config[8] = value & config_mask(8);
+    limit_directed  = 1'b1;
+  endtask
+
+  task automatic clear_late(input string where);
+    ring_write(REGISTER_CLEAR, 32'h80, {"CLEAR of the late bit ", where});
+    model_late = 1'b0;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status after CLEAR of the late bit ", where});
+  endtask
+
   // Registers that every run reads at its end.
   task automatic ring_closing_check();
     if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status at the end of the run");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status at the end of the run");
     ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, "STEP_COUNT at the end of the run");
     ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, "OVERRUN_COUNT at the end of the run");
+    check_step_limit("at the end of the run");
+    check_length_registers("at the end of the run");
   endtask
 
   // ===========================================================================
@@ -1637,6 +1777,80 @@ module nsv_tb;
     ring_closing_check();
   endtask
 
+  // The patterns run reads the step length registers after the first step
+  // of every case, and after every step that is not quiet in conducting and
+  // sep8_open, at the reset STEP_LIMIT of 960. A late bit that reads set is
+  // cleared, so that every late step must set it again.
+  function automatic bit length_pause(input int step);
+    if (step == 0) return 1'b1;
+    return (case_name == "conducting" || case_name == "sep8_open") && step_kind(step) != 0;
+  endfunction
+
+  task automatic length_part(input string name);
+    int first;
+    read_case(name);
+    case_errors = 0;
+    first = 0;
+    for (int step = 0; step < step_total; step++) begin
+      string where;
+      if (!length_pause(step)) continue;
+      where = $sformatf("after %s step %0d", case_name, step);
+      replay(first, step + 1, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      check_length_registers(where);
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status ", where});
+      if (model_late) clear_late(where);
+      first = step + 1;
+    end
+    replay(first, step_total, LOAD_EARLY);
+    finish_case();
+    check_length_registers({"at the end of ", case_name});
+  endtask
+
+  task automatic test_patterns();
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      length_part(case_list[i]);
+    end
+    ring_closing_check();
+  endtask
+
+  // The last beat of the step is held until the step has run past 65,535
+  // cycles, where STEP_CYCLES stays. The step is late unless STEP_LIMIT is
+  // 65,535.
+  task automatic saturating_step(input int step, input logic [15:0] limit);
+    string where;
+    where = $sformatf("after %s step %0d held past 65,535 cycles at STEP_LIMIT %0d", case_name, step, limit);
+    write_step_limit(32'(limit), "STEP_LIMIT before a saturating step");
+    stall_step   = step;
+    stall_length = longint'(SATURATING_HOLD);
+    spend(longint'(SATURATING_HOLD));
+    replay(step, step + 1, LOAD_EARLY);
+    stall_step = -1;
+    if (model_step_cycles != 32'(LENGTH_MAX)) fail($sformatf("%s: testbench model has %0d cycles", where, model_step_cycles));
+    check_length_registers(where);
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status ", where});
+  endtask
+
+  // Step 2 of the first case is held past 65,535 cycles at a STEP_LIMIT of
+  // 65,535, and the other cases run at the reset limit.
+  task automatic test_backpressure();
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      if (i == 0) begin
+        read_case(case_list[i]);
+        case_errors = 0;
+        replay(0, 2, LOAD_PLAIN);
+        saturating_step(2, 16'(LENGTH_MAX));
+        replay(3, step_total, LOAD_EARLY);
+        finish_case();
+      end else
+        run_case(case_list[i], LOAD_PLAIN);
+    end
+    ring_closing_check();
+  endtask
+
   // In peel_pair the entry (k0, 1, 3) adds into Q[3] before (k1, 3, ground)
   // reads it, with XR[1] and XR[3] of opposite signs. No step is stalled, so
   // every count is compared. Diode k1 (device 1) conducts from the re-solve
@@ -1676,11 +1890,11 @@ module nsv_tb;
       if (step_kind(step) != 3) continue;
       where = $sformatf("after %s step %0d", case_name, step);
       replay(first, step + 1, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
-      ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, {"status ", where});
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status ", where});
       ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, {"OVERRUN_COUNT ", where});
       ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit");
       model_overrun = 1'b0;
-      ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, {"status after CLEAR ", where});
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status after CLEAR ", where});
       first = step + 1;
     end
     if (first == 0) fail($sformatf("case %s has no overrun step", case_name));
@@ -1744,11 +1958,16 @@ module nsv_tb;
   // The tlast beat of overrun step s is held. Until it is taken the step has
   // not ended, so STATUS reads not idle and both counts keep their values,
   // while the sticky overrun bit, cleared before the step, is already set.
+  // With STEP_LIMIT at 1 the step will be late, but the late bit, cleared
+  // before it, and the step length registers keep the figures of the step
+  // before.
   task automatic hold_step_end(input int step);
     string where;
     where = $sformatf("with the last beat of overrun step %0d of %s held", step, case_name);
-    ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit");
+    write_step_limit(32'd1, "STEP_LIMIT before a held step");
+    ring_write(REGISTER_CLEAR, 32'h88, "CLEAR of the overrun and late bits");
     model_overrun = 1'b0;
+    model_late    = 1'b0;
     hold_last_step = step;
     fork
       replay(step, step + 1, LOAD_EARLY);
@@ -1757,14 +1976,19 @@ module nsv_tb;
         while (!(solution_tvalid === 1'b1 && solution_tlast === 1'b1 && step_open && open_step == step) &&
                !replay_abort)
           @(negedge clk);
-        ring_check(REGISTER_STATUS, 32'h08, 32'h09, {"STATUS ", where});
+        ring_check(REGISTER_STATUS, 32'h08, 32'h89, {"STATUS ", where});
         ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, {"STEP_COUNT ", where});
         ring_check(REGISTER_OVERRUN_COUNT, 32'(stream_overruns), '1, {"OVERRUN_COUNT ", where});
+        check_length_registers(where);
         if (!step_open || solution_tvalid !== 1'b1) fail($sformatf("%s: the step ended", where));
         hold_last_step = -1;
       end
     join
     check_overrun_count($sformatf("after overrun step %0d of %s", step, case_name));
+    if (!model_late) fail($sformatf("testbench model did not take step %0d of %s as late", step, case_name));
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, $sformatf("status after the held step %0d of %s", step, case_name));
+    check_length_registers($sformatf("after the held step %0d of %s", step, case_name));
+    write_step_limit(32'(LIMIT_RESET), "STEP_LIMIT after a held step");
   endtask
 
   // After an overrun step the next event check must read the diode states
@@ -1815,8 +2039,10 @@ module nsv_tb;
   // Loads between steps, alone and together with a gate beat, and a faulty
   // packet whose only effect is load_error.
   task automatic test_load();
-    int split;
-    beat_t beat;
+    int          split;
+    beat_t       beat;
+    logic [15:0] limit;
+    int          counts [$];
     read_case(case_list[0]);
     case_errors = 0;
     ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
@@ -1837,14 +2063,15 @@ module nsv_tb;
       load_queue.push_back(beat);
     end
     wait_load_done();
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after a faulty load packet");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a faulty load packet");
     if (!model_load_error) fail("testbench model missed the faulty packet");
     ring_write(REGISTER_CLEAR, 32'h10, "CLEAR of load_error");
     model_load_error = 1'b0;
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after CLEAR");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after CLEAR");
 
-    // data past the last configuration register, with load_error cleared
-    // while the packet is held open after the fault
+    // data past the last configuration register, STEP_LIMIT, with
+    // load_error cleared while the packet is held open after the fault
+    limit = 16'(1000 + draw(RANDOM_LOAD, 60000));
     beat.data = {4'd4, 51'd0, 9'd7};
     beat.user = 2'b01;
     beat.last = 1'b0;
@@ -1853,17 +2080,28 @@ module nsv_tb;
     beat.user = 2'b00;
     beat.data = 64'(model_config[7]);
     load_queue.push_back(beat);
+    beat.data = {32'(draw(RANDOM_LOAD, 1 << 30)), 16'(draw(RANDOM_LOAD, 1 << 16)), limit};
+    load_queue.push_back(beat);
     beat.data = 64'(draw(RANDOM_LOAD, 1 << 30));
     load_queue.push_back(beat);
+    limit_directed = 1'b1;
     activity = "waiting for the faulty data beat";
     while (load_queue.size() != 0) @(negedge clk);
     if (!load_open) fail("faulty configuration packet closed early");
     // idle is not specified inside a load packet
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7e, "status after a data beat past the last address");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hfe, "status after a data beat past the last address");
     if (!model_load_error) fail("testbench model missed the data beat past the last address");
-    ring_write(REGISTER_CLEAR, 32'h10, "CLEAR of load_error inside a faulty packet");
-    model_load_error = 1'b0;
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7e, "status after CLEAR inside a faulty packet");
+    if (model_config[8] != 32'(limit)) fail("testbench model missed the STEP_LIMIT beat");
+
+    // a granted load packet refuses a ring write of STEP_LIMIT
+    ring_write(REGISTER_STEP_LIMIT, 32'(limit ^ 16'h1), "STEP_LIMIT write inside a load packet");
+    model_write_dropped = 1'b1;
+    check_step_limit("after a ring write inside a load packet");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hfe, "status after a ring write inside a load packet");
+    ring_write(REGISTER_CLEAR, 32'h50, "CLEAR of load_error and write_dropped inside a faulty packet");
+    model_load_error    = 1'b0;
+    model_write_dropped = 1'b0;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hfe, "status after CLEAR inside a faulty packet");
     for (int i = 0; i < 3; i++) begin
       beat.data = 64'(draw(RANDOM_LOAD, 1 << 30));
       beat.user = (i == 1) ? 2'b01 : 2'b00;
@@ -1872,8 +2110,26 @@ module nsv_tb;
       load_queue.push_back(beat);
     end
     wait_load_done();
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status at the end of a faulty packet");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status at the end of a faulty packet");
     ring_check(8'd7, model_config[7], '1, "EVENT_SOLVE after a faulty packet");
+    check_step_limit("after a faulty packet");
+
+    // STEP_LIMIT alone from bits 15:0 of the beat, at the median count of
+    // the steps left, so that some of them are late and some take it exactly
+    for (int s = split; s < step_total; s++) counts.push_back(step_model_cycles(s));
+    counts.sort();
+    limit = 16'(counts[counts.size() / 2]);
+    beat.data = {4'd4, 51'd0, 9'd8};
+    beat.user = 2'b01;
+    beat.last = 1'b0;
+    load_queue.push_back(beat);
+    beat.data = {32'(draw(RANDOM_LOAD, 1 << 30)), 16'(draw(RANDOM_LOAD, 1 << 16)), limit};
+    beat.user = 2'b00;
+    beat.last = 1'b1;
+    load_queue.push_back(beat);
+    wait_load_done();
+    check_step_limit("after a load packet");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a load packet of STEP_LIMIT");
     force_event_next = 1'b1;
 
     replay(split, step_total, mid_load_mode());
@@ -1882,12 +2138,117 @@ module nsv_tb;
     ring_closing_check();
   endtask
 
+  // The gate beat of step is seen in the clk cycle offset cycles after the
+  // data flit of a STEP_LIMIT write is sampled, all at the reference phase.
+  // The write takes effect when it reaches the core no later than that
+  // cycle, and is otherwise refused with write_dropped, never both.
+  int write_trials = 0;
+
+  task automatic write_against_gate(input int step, input int offset, output bit took);
+    longint      header;
+    longint      seen;
+    logic [31:0] value;
+    logic [31:0] limit;
+    logic [31:0] status;
+    string       what;
+    what   = $sformatf("STEP_LIMIT write with the gate request %0d clk cycles after its data flit", offset);
+    value  = 32'(20000 + 100 * write_trials + offset);
+    header = aligned_header(ring_cycle + 4);
+    seen   = clk_label_after(ring_edge_ps(header + 1)) + longint'(offset);
+    write_trials++;
+    gate_not_before = seen;
+    queue_step(step, 1'b1);
+    ring_write_at(header, REGISTER_STEP_LIMIT, value, what);
+    wait_inputs(step);
+    wait_drained();
+    gate_not_before = 0;
+    if (step_gate_cycle[step] != seen + 1)
+      fail($sformatf("%s: gate request seen in cycle %0d while idle, beat taken in %0d", what, seen,
+                     step_gate_cycle[step]));
+    ring_read(REGISTER_STEP_LIMIT, limit);
+    ring_read(REGISTER_STATUS, status);
+    length_reads++;
+    took = (limit == value);
+    if (!took && limit != model_config[8])
+      fail($sformatf("%s: STEP_LIMIT reads %0d, expected %0d or %0d", what, limit, value, model_config[8]));
+    if (took == status[6])
+      fail($sformatf("%s: STEP_LIMIT %s, and write_dropped reads %b", what, took ? "written" : "kept", status[6]));
+    if (took) model_config[8] = value;
+    else begin
+      ring_write(REGISTER_CLEAR, 32'h40, "CLEAR of write_dropped");
+      model_write_dropped = 1'b0;
+    end
+  endtask
+
+  // A late step, its last beat held until it is taken delay + shift clk
+  // cycles after the data flit of a CLEAR of the late bit is sampled, delay
+  // being the crossing found by write_against_gate. The CLEAR reaches the
+  // core in cycle F - shift of the step end F. The late bit is set in F + 2,
+  // so it stands after a CLEAR in F + 2 or earlier and falls with one in F + 3.
+  task automatic clear_against_set(input int step, input int delay, input int shift, input bit set_wins);
+    longint header;
+    longint earliest;
+    string  where;
+    if (shift > 0) where = $sformatf("with a CLEAR of the late bit %0d clk cycles before the step end", shift);
+    else if (shift == 0) where = "with a CLEAR of the late bit in the cycle of the step end";
+    else where = $sformatf("with a CLEAR of the late bit %0d clk cycles after the step end", -shift);
+    clear_late({"before a step ", where});
+    timed_step    = step;
+    timed_release = CYCLE_CAP;
+    queue_step(step, 1'b0);
+    activity = $sformatf("waiting for the gate beat of %s step %0d", case_name, step);
+    while (step_gate_cycle[step] < 0) @(negedge clk);
+    earliest = step_gate_cycle[step] + longint'(step_model_cycles(step)) + 40;
+    header   = aligned_header(ring_cycle + 4);
+    while (clk_label_after(ring_edge_ps(header + 1)) + longint'(delay + shift) < earliest)
+      header = aligned_header(header + 1);
+    timed_release = clk_label_after(ring_edge_ps(header + 1)) + longint'(delay + shift);
+    ring_write_at(header, REGISTER_CLEAR, 32'h80, where);
+    wait_inputs(step);
+    wait_drained();
+    timed_step = -1;
+    if (step_end_cycle != timed_release)
+      fail($sformatf("step %0d %s ended in cycle %0d, not in %0d", step, where, step_end_cycle, timed_release));
+    if (!model_late) fail($sformatf("testbench model did not take step %0d %s as late", step, where));
+    model_late = set_wins;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status after a step ", where});
+    check_length_registers({"after a step ", where});
+  endtask
+
+  // The crossing of a ring write into the core is the first gate request
+  // offset at which a STEP_LIMIT write takes effect. The two-stage
+  // synchronizer rules out 1 cycle. A CLEAR of the late bit then reaches the
+  // core one cycle before the step end F, in F and in F + 2, where the set
+  // wins, and in F + 3, when the bit can be read as set. This assumes that
+  // CLEAR and STEP_LIMIT writes cross in the same number of cycles.
+  task automatic clear_timing_part(inout int step);
+    int written;
+    bit took;
+    written = 0;
+    for (int offset = 1; offset <= 32 && written == 0; offset++) begin
+      write_against_gate(step++, offset, took);
+      if (took) written = offset;
+    end
+    if (written <= 1) begin
+      fail($sformatf("a STEP_LIMIT write against a gate request took effect at offset %0d, expected 2 to 32", written));
+      return;
+    end
+    $display("NOTE a ring write takes effect with a gate request seen %0d clk cycles after its data flit is sampled",
+             written);
+    write_step_limit(32'd1, "STEP_LIMIT below every step");
+    clear_against_set(step++, written, 1, 1'b1);
+    clear_against_set(step++, written, 0, 1'b1);
+    clear_against_set(step++, written, -2, 1'b1);
+    clear_against_set(step++, written, -3, 1'b0);
+  endtask
+
   task automatic test_ring();
     logic [3:0]  answer;
     logic [31:0] value;
     logic [31:0] saved;
     logic [5:0]  node;
     int          step;
+    int          next;
     int          word;
 
     read_case(case_list[0]);
@@ -1965,9 +2326,9 @@ module nsv_tb;
     // load and step, then the status registers
     step = (step_total > 6) ? 5 : step_total - 1;
     replay(0, step, LOAD_PLAIN);
-    for (int address = 0; address < 8; address++)
+    for (int address = 0; address < CONFIG_REGISTERS; address++)
       ring_check(8'(address), model_config[address], '1, "configuration after the load");
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after steps");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after steps");
     ring_check(REGISTER_STEP_COUNT, 32'(model_step_count), '1, "STEP_COUNT after steps");
     ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, "OVERRUN_COUNT after steps");
     ring_read(REGISTER_DIODE_STATE, value);
@@ -1984,7 +2345,13 @@ module nsv_tb;
       ring_check(REGISTER_SOLUTION_HIGH, model_store[word][63:32], '1, "SOLUTION_HIGH");
     end
 
-    // configuration write refused during a step
+    // configuration writes refused during a step, NODES and then STEP_LIMIT.
+    // Until the held step ends, the step length registers and the late bit
+    // keep the figures of the step before.
+    if (step + 40 > step_total) begin
+      fail($sformatf("case %s has too few steps for the ring run", case_name));
+      finish_run();
+    end
     saved = model_config[0];
     ready_hold = 1'b1;
     queue_step(step, 1'b0);
@@ -1994,20 +2361,65 @@ module nsv_tb;
     ring_read(REGISTER_STATUS, value);
     if (value[0] !== 1'b0 || value[6] !== 1'b1)
       fail($sformatf("status during a step with a refused write reads %h, expected idle 0 and write_dropped 1", value));
+    if (value[7] !== model_late)
+      fail($sformatf("status during a held step reads %h, expected the late bit of the step before", value));
+    check_length_registers("during a held step");
+    ring_write(REGISTER_CLEAR, 32'h40, "CLEAR of write_dropped during a step");
+    ring_write(REGISTER_STEP_LIMIT, 32'(LIMIT_RESET + 1 + draw(RANDOM_TEST, 1000)), "STEP_LIMIT write during a step");
+    ring_read(REGISTER_STATUS, value);
+    if (value[0] !== 1'b0 || value[6] !== 1'b1)
+      fail($sformatf("status during a step with a refused STEP_LIMIT write reads %h, expected idle 0 and write_dropped 1",
+                     value));
+    check_step_limit("after a write during a step");
     ready_hold = 1'b0;
     model_write_dropped = 1'b1;
     wait_inputs(step);
     wait_drained();
     ring_check(REGISTER_NODES, saved, '1, "NODES after the refused write");
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after the refused write");
+    check_step_limit("after the refused write");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after the refused write");
+    check_length_registers("after the held step");
 
-    // CLEAR of every sticky bit
+    // CLEAR of every sticky bit, the late bit last
     ring_write(REGISTER_CLEAR, 32'h78, "CLEAR");
     model_overrun       = 1'b0;
     model_load_error    = 1'b0;
     model_source_short  = 1'b0;
     model_write_dropped = 1'b0;
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after CLEAR");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after CLEAR");
+    clear_late("after the held step");
+
+    // A step of exactly STEP_LIMIT cycles is on time and one of a cycle more
+    // is late. A ring write of STEP_LIMIT leaves factors_valid set, so these
+    // steps follow the model. The late bit then stays set through a step on
+    // time and through a CLEAR of the other bits.
+    case_unstalled = 1'b1;
+    write_step_limit(32'(step_model_cycles(step + 1)), "STEP_LIMIT at the count of the next step");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a ring write of STEP_LIMIT");
+    replay(step + 1, step + 2, LOAD_EARLY);
+    check_length_registers("after a step of exactly STEP_LIMIT cycles");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a step of exactly STEP_LIMIT cycles");
+    write_step_limit(32'(step_model_cycles(step + 2) - 1), "STEP_LIMIT one below the count of the next step");
+    replay(step + 2, step + 3, LOAD_EARLY);
+    check_length_registers("after a step one cycle longer than STEP_LIMIT");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a step one cycle longer than STEP_LIMIT");
+    write_step_limit({16'(draw(RANDOM_TEST, 1 << 16)), 16'(LENGTH_MAX - draw(RANDOM_TEST, 1000))},
+                     "STEP_LIMIT with bits above its width");
+    check_step_limit("after a write with bits above its width");
+    replay(step + 3, step + 4, LOAD_EARLY);
+    check_length_registers("after a step on time");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a step on time");
+    for (int s = step + 1; s < step + 4; s++)
+      if (step_disturbed[s] || step_excluded[s] || !step_done[s])
+        fail($sformatf("case %s step %0d was not compared with the model", case_name, s));
+    if (!model_late) fail("testbench model has no late step before the CLEAR checks");
+    ring_write(REGISTER_CLEAR, 32'h78, "CLEAR of the sticky bits but late");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a CLEAR of the sticky bits but late");
+    clear_late("after a step on time");
+    next = step + 4;
+    clear_timing_part(next);
+    case_unstalled = 1'b0;
+    write_step_limit(32'(200 + draw(RANDOM_TEST, 100)), "STEP_LIMIT for the rest of the case");
 
     // configuration write while idle clears factors_valid
     saved = model_config[2];
@@ -2017,10 +2429,10 @@ module nsv_tb;
     ring_check(REGISTER_DEVICES, model_config[2], '1, "DEVICES after a write");
     ring_write(REGISTER_DEVICES, saved, "DEVICES restored");
     model_config[2] = saved;
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after configuration writes");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after configuration writes");
     force_event_next = 1'b1;
 
-    replay(step + 1, step_total, LOAD_EARLY);
+    replay(next, step_total, LOAD_EARLY);
     finish_case();
     ring_closing_check();
   endtask
@@ -2054,14 +2466,14 @@ module nsv_tb;
       ring_next_free = burst_cycle[0] + longint'(HANDSHAKE_CYCLES);
       ring_single(RING_READ, ring_address, REGISTER_STATUS, '0, what, answer);
       expect_answer(answer, ANSWER_DONE, {what, ", second read"});
-      if ((burst_back[1] & 32'h7e) !== 32'h0)
+      if ((burst_back[1] & 32'hfe) !== 32'h0)
         fail($sformatf("%s: status reads %h, expected the reset state", what, burst_back[1]));
       ring_held = -1;
     end else begin
       expect_answer(answer, ANSWER_IN_RESET, what);
       ring_wait(20);
       ring_read(REGISTER_STATUS, value);
-      if ((value & 32'h7e) !== 32'h0)
+      if ((value & 32'hfe) !== 32'h0)
         fail($sformatf("%s: status reads %h, expected the reset state", what, value));
     end
   endtask
@@ -2099,10 +2511,17 @@ module nsv_tb;
     ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset");
     replay(0, 2, LOAD_QUEUED);
     ring_check(REGISTER_STEP_COUNT, 32'd2, '1, "STEP_COUNT after the reload");
-    ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, "status after the reload");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after the reload");
+
+    // late steps, so that the next core reset has step length registers to
+    // clear and a STEP_LIMIT to set back to 960
+    write_step_limit(32'(1 + draw(RANDOM_TEST, 100)), "STEP_LIMIT below every step");
+    replay(2, 4, LOAD_EARLY);
+    check_length_registers("after late steps");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after late steps");
 
     // reset in mid-packet on the source port
-    step = 2 % step_total;
+    step = 4 % step_total;
     if (step_source_end[step] - step_source_begin[step] < 2)
       $display("NOTE %s step %0d has one source beat, no mid-packet source reset", case_name, step);
     else begin
@@ -2118,10 +2537,11 @@ module nsv_tb;
         end
       join
       ring_after_core_reset("access after a core reset in mid-packet");
-      for (int address = 0; address < 8; address++)
-        ring_check(8'(address), 32'd0, '1, "configuration after a core reset");
-      ring_check(REGISTER_STATUS, 32'h1, 32'h7f, "status after a core reset");
+      for (int address = 0; address < CONFIG_REGISTERS; address++)
+        ring_check(8'(address), model_config[address], '1, "configuration after a core reset");
+      ring_check(REGISTER_STATUS, 32'h1, 32'hff, "status after a core reset");
       ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset");
+      check_length_registers("after a core reset");
     end
 
     // reset in mid-packet on the load port, reloaded in the first cycle
@@ -2415,8 +2835,14 @@ module nsv_tb;
     dut_position = 1 + draw(RANDOM_TEST, RING_NODES - 1);
     ring_of_eight_first();
     replay(0, 1, LOAD_PLAIN);
+
+    // A saturated step is late below a STEP_LIMIT of 65,535. The registers
+    // that it leaves, and a STEP_LIMIT above every later step, must stay
+    // through every ring reset alone.
+    saturating_step(1, 16'(LENGTH_MAX - 1));
+    write_step_limit(32'(2000 + draw(RANDOM_TEST, 30000)), "STEP_LIMIT before the ring resets");
     fork
-      replay(1, step_total, LOAD_EARLY);
+      replay(2, step_total, LOAD_EARLY);
       begin
         ring_of_eight_resets();
         ring_read(REGISTER_STEP_COUNT, value);
@@ -2442,6 +2868,7 @@ module nsv_tb;
     join
     if (!step_done[step_total - 1]) fail("the core stopped stepping during the ring resets");
     finish_case();
+    ring_reset_cycle(RING_RESET_MIN, "ring reset alone after the last step");
     ring_closing_check();
   endtask
 
@@ -2494,7 +2921,7 @@ module nsv_tb;
         end
       join
       replay(0, steps, LOAD_QUEUED);
-      ring_check(REGISTER_STATUS, model_status(1'b1), 32'h7f, $sformatf("status after both resets, offset %0d", offset));
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, $sformatf("status after both resets, offset %0d", offset));
       ring_check(REGISTER_STEP_COUNT, 32'(steps), '1, $sformatf("STEP_COUNT after both resets, offset %0d", offset));
     end
     ring_closing_check();
@@ -2515,6 +2942,7 @@ module nsv_tb;
                directed_counted, directed_longest, directed_where);
     $display("RESULT %0d steps compared with the model's cycle count, %0d of them after a node table load",
              steps_compared, table_gap_steps);
+    $display("RESULT %0d reads of the step length registers compared, late steps %0d", length_reads, late_steps);
     $display("FIGURE quiet_step_cycles %0d", quiet_longest);
     $display("FIGURE event_step_cycles %0d", event_longest);
     if (latency_ran) $display("FIGURE lane_latency_cycles %0d", latency_figure);
@@ -2539,14 +2967,16 @@ module nsv_tb;
     split_cases(case_override.len() != 0 ? case_override : default_cases(test_name));
     bring_up();
     case (test_name)
-      "load":       test_load();
-      "overrun":    test_overrun();
-      "ring":       test_ring();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "rectifier":  test_rectifier();
-      "workload", "folds", "patterns", "backpressure", "arith": test_cases();
+      "load":         test_load();
+      "overrun":      test_overrun();
+      "ring":         test_ring();
+      "reset_core":   test_reset_core();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "rectifier":    test_rectifier();
+      "patterns":     test_patterns();
+      "backpressure": test_backpressure();
+      "workload", "folds", "arith": test_cases();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
