@@ -95,6 +95,54 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; functional mode holds scan_en low"
 
 # ============================================================================
+# Goals of release 1.3
+# ============================================================================
+# The project's own targets for the new layout of the release 1.2 function,
+# derived in the plan's section on floorplan, power and hold of release 1.3
+# from release 1.2's figures (sign-off run 028). The lane-to-bank distances,
+# the hold-buffer count and the pin table are the project's own checks.
+
+# Workload power at TT (estimate), 65.4 mW in release 1.2
+[[goal]]
+figure = "power_mw"
+max    = 59.0
+
+# Routed wire length, 931,796 um in release 1.2
+[[goal]]
+figure = "wire_length_um"
+max    = 850000
+
+# Hold at FF in both modes, +8.2 ps in release 1.2
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
+
+# Setup at SS in both modes, +31.9 ps in release 1.2
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.030
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.030
+
+# Cells after synthesis, 99,220 in release 1.2; the outline's ceiling is
+# 100,000
+[[goal]]
+figure = "synth_cells"
+max    = 99500
+
+# Worst static IR drop of the two rails, 2.246% in release 1.2 (VSS). The
+# drop of each rail against release 1.2's is in the release record.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.246
+
+# ============================================================================
 # Planted faults of the project's own checks
 # ============================================================================
 # Each own check reads its built inputs as they are (make -o), so that a
