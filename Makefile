@@ -6,7 +6,6 @@ SHELL       := /bin/bash
 DESIGN_JSON ?= design.json
 SYNTH_DIR   ?= build/synth
 FLOW_DIR    ?= build/flow
-ECO_DIR     ?= build/eco
 PYTHON      ?= python3
 export SYNTH_DIR FLOW_DIR
 
@@ -65,9 +64,6 @@ $(FLOW_DIR)/$(1).sha256: $(call stage_input,$(2)) FORCE
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	$$(call run_stage,$(basename $(notdir $(call stage_script,$(1)))))
 endef
-# The release 1.2 folder holds the ECO's results alone, so no stage of the
-# flow is built there (Release 1.2 section below).
-ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
 
 floorplan: $(FLOW_DIR)/6_pdn.odb
@@ -84,7 +80,6 @@ $(FLOW_DIR)/netlist.sha256: $(FLOW_DIR)/10_detail_place.odb FORCE
 
 $(FLOW_DIR)/10_detail_place.v: $(FLOW_DIR)/netlist.sha256
 	$(call run_stage,write_netlist)
-endif
 
 # ============================================================================
 # Pictures
@@ -116,14 +111,11 @@ SETTING         = $(shell FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) tclsh scri
 
 final: $(FLOW_DIR)/final.gds
 
-# In the release 1.2 folder the final database comes from the ECO stage.
-ifneq ($(FLOW_DIR),$(ECO_DIR)/flow)
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/15_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/15_eco.odb flow/scripts/final.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 	$(call run_stage,final)
-endif
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 
@@ -277,7 +269,7 @@ equivalence: $(EQ_NETLIST)
 # Continuous integration
 # ============================================================================
 # Each check runs even when an earlier one failed; the last line counts them.
-CI_CHECKS = model-check unit-tests ci-flow signoff-function eco-function check-fanout scan-shift reset-xcheck equivalence
+CI_CHECKS = model-check unit-tests ci-flow signoff-function check-fanout scan-shift reset-xcheck equivalence
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -323,32 +315,21 @@ check-fanout: $(CHECK_DEF)
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Synthesis and every layout stage from empty build folders, through the ECO
-# and the GDS, then the ECO of release 1.2 on that routed database, then the
-# sign-off command and the project's own checks on each of the two builds.
+# Synthesis and every layout stage from empty build folders to the GDS and
+# the hand-off views, then the sign-off command and the project's own checks.
 # The checks all run, and the last line counts them. The sign-off reads the
-# files that signoff/nsv.toml names, so a build of release 1.1 in another
-# folder is judged through a copy of it. The ECO is built and judged in
-# build/eco alone. It runs outside CI, alone on the machine.
+# files that signoff/nsv.toml names, so a build in another folder is judged
+# through a copy of it. It runs outside CI, alone on the machine.
 SIGNOFF_OUT     ?= build/signoff/full
-ECO_SIGNOFF_OUT ?= build/signoff/eco1
 SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIG   = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
 OWN_CHECKS       = check-floorplan check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
 
-# The own checks of release 1.2 read the ECO's routed DEF and netlist, its
-# chain record and hand-off views, and the patched copy of the sources.
-ECO_CHECK_VARS = FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth DESIGN_JSON=build/eco/design.json \
-                 CHECK_DEF=build/eco/flow/final.def SCAN_NETLIST=build/eco/flow/final.v \
-                 RESET_DIR=build/eco/reset SCAN_DIR=build/eco/scan \
-                 HANDOFF_DIR=build/eco/handoff HANDOFF_TOP_DIR=build/eco/handoff_top
-
 .PHONY: signoff
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) build/eco $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(HANDOFF_TOP_DIR)
 	$(MAKE) final picture handoff
-	$(if $(filter build/flow,$(FLOW_DIR)),$(MAKE) eco-final && $(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS))
 	@mkdir -p $(FLOW_DIR)/signoff
 	sed -e 's#build/synth/#$(SYNTH_DIR)/#; s#build/flow/#$(FLOW_DIR)/#g' signoff/nsv.toml > $(FLOW_DIR)/signoff/nsv.toml
 	@passed=0; failed=0; missed=""; \
@@ -360,16 +341,6 @@ signoff:
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); missed="$$missed $$check"; fi; \
 	done; \
-	if [ "$(FLOW_DIR)" = build/flow ]; then \
-	  echo "==== signoff run signoff/nsv-eco1.toml"; \
-	  if nice signoff run -j 4 $(SIGNOFF_FLAGS) signoff/nsv-eco1.toml --out $(ECO_SIGNOFF_OUT); then passed=$$((passed+1)); \
-	  else failed=$$((failed+1)); missed="$$missed signoff-eco1"; fi; \
-	  for check in $(OWN_CHECKS); do \
-	    echo "==== $$check (release 1.2)"; \
-	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS); then passed=$$((passed+1)); \
-	    else failed=$$((failed+1)); missed="$$missed $$check-eco1"; fi; \
-	  done; \
-	fi; \
 	test -z "$$missed" || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -434,104 +405,3 @@ picture-units:
 	    $(foreach lef,$(call SETTING,tech_lef cell_lefs macro_lefs),--lef $(lef)) \
 	    --out $(RECORD_DIR)/nsv_units_large.png --counts $(RECORD_DIR)/unit_cells.tsv
 	convert $(RECORD_DIR)/nsv_units_large.png +dither -colors 32 PNG8:doc/images/nsv_units.png
-
-# ============================================================================
-# Release 1.2: ECO on the routed release 1.1 database
-# ============================================================================
-# The patches in eco/ are applied to a copy of the sources under ECO_DIR,
-# never to the checkout, so that the targets above still build release 1.1.
-# The copy is synthesized with the project's synthesis script.
-ECO_SOURCE     = $(ECO_DIR)/src
-ECO_DESIGN     = $(ECO_DIR)/design.json
-ECO_SYNTH_DIR  = $(ECO_DIR)/synth
-ECO_PATCHES    = eco/rtl.patch $(wildcard eco/tests.patch)
-ECO_COPIED     = $(shell find rtl tb model tests -type f | sort) design.json
-
-.PHONY: eco-source eco-synth eco-function
-
-eco-source: $(ECO_DESIGN)
-
-$(ECO_DIR)/source.sha256: FORCE
-	$(call stamp,$(ECO_PATCHES) scripts/eco_source.py $(ECO_COPIED))
-
-$(ECO_DESIGN): $(ECO_DIR)/source.sha256
-	$(PYTHON) scripts/eco_source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
-
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-# The bench, coverage and mutants of the patched copy, in CI
-eco-function: $(ECO_DESIGN)
-	signoff run signoff/nsv-eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
-
-# The rules below that call make again are left out of that inner make,
-# whose own rules then serve the same files.
-ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
-$(ECO_SYNTH_DIR)/nsv.v: $(ECO_DESIGN) FORCE
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
-endif
-
-# The patched cones are found by comparing the two synthesized netlists and
-# copied into the routed release 1.1 database, which is read and never
-# written. ECO_UNITS are the instances of the modules that the patch edits.
-# The results go to ECO_FLOW_DIR, and the checks above take that folder as
-# FLOW_DIR, with the routed DEF and netlist as CHECK_DEF and SCAN_NETLIST.
-# The release's files are stamped but are no prerequisites, because a make
-# run with SYNTH_DIR or FLOW_DIR set for the ECO would otherwise rebuild
-# release 1.1 from the patched netlist: 'make final' builds them first.
-RELEASE_SYNTH_DIR = build/synth
-RELEASE_FLOW_DIR = build/flow
-ECO_FLOW_DIR     = $(ECO_DIR)/flow
-ECO_UNITS        = u_load,u_ring,u_sequencer
-ECO_EDITS        = $(ECO_FLOW_DIR)/eco_edits.tcl
-
-.PHONY: eco-edits eco-final eco-stage eco-frozen
-
-eco-edits: $(ECO_EDITS)
-eco-final: $(ECO_FLOW_DIR)/final.gds
-
-# The frozen table of the sign-off configuration names every removed cell,
-# so it is written from the routed DEFs after each ECO run.
-eco-frozen: $(ECO_FLOW_DIR)/final.def
-	$(PYTHON) scripts/eco_frozen.py --start $(RELEASE_FLOW_DIR)/final.def --final $(ECO_FLOW_DIR)/final.def \
-	    --out signoff/nsv-eco1.frozen.toml
-
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
-$(ECO_FLOW_DIR)/edits.sha256: $(ECO_SYNTH_DIR)/nsv.v FORCE
-	$(call stamp,$(RELEASE_SYNTH_DIR)/nsv.v $(ECO_SYNTH_DIR)/nsv.v scripts/eco_cones.py flow/settings.tcl)
-
-$(ECO_EDITS): $(ECO_FLOW_DIR)/edits.sha256
-	$(PYTHON) scripts/eco_cones.py --old $(RELEASE_SYNTH_DIR)/nsv.v --new $(ECO_SYNTH_DIR)/nsv.v \
-	    $(foreach lef,$(call SETTING,cell_lefs macro_lefs),--lef $(lef)) \
-	    $(foreach library,$(call SETTING,slow_libraries),--liberty $(library)) \
-	    --units $(ECO_UNITS) --tcl $@ --report $(ECO_FLOW_DIR)/eco_cones.rpt
-
-$(ECO_FLOW_DIR)/final.sha256: $(ECO_EDITS) FORCE
-	$(call stamp,$(RELEASE_FLOW_DIR)/final.odb $(RELEASE_FLOW_DIR)/scan_chains.tsv $(ECO_EDITS) \
-	    flow/scripts/eco_functional.tcl $(FLOW_COMMON))
-
-$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.sha256
-	$(MAKE) --no-print-directory eco-stage FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/scan_chains.tsv: $(ECO_FLOW_DIR)/final.odb
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb scripts/merge_gds.py flow/settings.tcl
-	$(MAKE) --no-print-directory $@ FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR)
-endif
-
-eco-stage:
-	$(call run_script,eco_functional,eco_functional,ECO_START=$(RELEASE_FLOW_DIR)/final.odb \
-	    ECO_EDITS=$(ECO_EDITS) ECO_CHAINS=$(RELEASE_FLOW_DIR)/scan_chains.tsv)
-	@cat $(ECO_FLOW_DIR)/eco_figures.tsv
-
-# Routed ECO block with its added and removed cells marked, drawn by KLayout
-# at 800 pixels
-.PHONY: picture-eco
-
-picture-eco:
-	@for file in $(RELEASE_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.def; do \
-	  test -s $$file || { echo "picture-eco: $$file is missing"; exit 1; }; done
-	@mkdir -p $(RECORD_DIR)
-	$(KLAYOUT_PYTHON) flow/scripts/picture_eco.py --start $(RELEASE_FLOW_DIR)/final.def --final $(ECO_FLOW_DIR)/final.def \
-	    $(foreach lef,$(call SETTING,tech_lef cell_lefs macro_lefs),--lef $(lef)) --out $(RECORD_DIR)/nsv_eco_large.png
-	convert $(RECORD_DIR)/nsv_eco_large.png +dither -colors 32 PNG8:doc/images/nsv_eco.png
