@@ -54,6 +54,7 @@ stage_input = $(if $(filter netlist,$(1)),$(SYNTH_DIR)/nsv.v,$(FLOW_DIR)/$(1).od
 stage_script = flow/scripts/$(shell echo $(1) | sed 's/^[0-9]*_//').tcl
 
 # Scripts that a stage sources beside its own
+stage_extra_4_pins   = flow/pin_table.tsv
 stage_extra_11_cts   = scripts/clock_report.tcl
 stage_extra_15_eco   = scripts/clock_report.tcl
 
@@ -254,6 +255,7 @@ early: $(EARLY_DEF)
 # inputs.
 ci-flow: $(FLOW_DIR)/10_detail_place.def
 	$(MAKE) check-floorplan
+	$(MAKE) check-pins
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" bash tests/flow/flow_gate_faults.sh
 	bash tests/flow/check_floorplan_faults.sh $(FLOW_DIR)/10_detail_place.def
 	$(MAKE) early
@@ -312,6 +314,14 @@ check-fanout: $(CHECK_DEF)
 	$(PYTHON) scripts/check_fanout.py --def $(CHECK_DEF)
 	bash tests/flow/check_fanout_fault.sh
 
+# Die, pins, pin order and layers against the pin table of release 1.2
+.PHONY: check-pins
+PIN_TABLE = flow/pin_table.tsv
+
+check-pins: $(CHECK_DEF)
+	$(PYTHON) scripts/pin_table.py check --def $(CHECK_DEF) --table $(PIN_TABLE)
+	bash tests/flow/check_pins_fault.sh $(CHECK_DEF) $(PIN_TABLE)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -323,7 +333,7 @@ check-fanout: $(CHECK_DEF)
 SIGNOFF_OUT     ?= build/signoff/full
 SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIG   = $(if $(filter build/flow,$(FLOW_DIR)),signoff/nsv.toml,$(FLOW_DIR)/signoff/nsv.toml)
-OWN_CHECKS       = check-floorplan check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
+OWN_CHECKS       = check-floorplan check-pins check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
 
 .PHONY: signoff
 

@@ -82,9 +82,8 @@ set bank_gap_y        5.0
 # ============================================================================
 # Pins
 # ============================================================================
-set pin_layer_edge_h  M4
-set pin_layer_edge_v  M5
-set pin_spacing       2
+# Every signal pin keeps the layer and place of release 1.2
+set pin_table         flow/pin_table.tsv
 
 # ============================================================================
 # Power grid

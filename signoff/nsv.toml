@@ -166,6 +166,15 @@ says    = "gate_tdata[0] is on the south edge"
 needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
 release = true
 
+# Pin table of release 1.2
+[[fault]]
+name    = "pins_moved_from_table"
+build   = "python3 tests/faults/damage.py pin-on-south build/flow/10_detail_place.def build/flow/10_detail_place.def"
+command = "make -o build/flow/10_detail_place.def check-pins"
+says    = "PIN TABLE FAIL"
+needs   = ["build/flow/10_detail_place.def", "flow/pin_table.tsv"]
+release = true
+
 # The synthesized area grows by about 12% against the fixed outline.
 [[fault]]
 name    = "floorplan_area_grown"

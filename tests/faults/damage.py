@@ -45,7 +45,7 @@ def macro_in_keepout(text):
 # A west input pin is moved to the south edge.
 def pin_on_south(text):
     x1, y1, x2, y2 = die_of(text)
-    pin = re.search(r"- gate_tdata\[0\] .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
+    pin = re.search(r"- gate_tdata\[0\] .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.S)
     if not pin:
         fail("no placed pin gate_tdata[0]")
     spot = f"{(x1 + x2) // 3} {y1}"

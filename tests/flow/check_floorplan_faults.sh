@@ -32,7 +32,7 @@ moved = text[:flop.start(2)] + f"{die[2] - 5000} {die[3] - 5000}" + text[flop.en
 open(f"{work}/keepout.def", "w").write(moved)
 
 # A west pin moved to the south edge
-pin = re.search(r"- gate_tdata\[0\] .*?\+ PLACED \( (\d+) (\d+) \)", text, re.S)
+pin = re.search(r"- gate_tdata\[0\] .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", text, re.S)
 moved = text[:pin.start(1)] + f"{die[2] // 3} 0" + text[pin.end(2):]
 open(f"{work}/pin_side.def", "w").write(moved)
 
