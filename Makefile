@@ -435,6 +435,31 @@ hold-record:
 	$(PYTHON) scripts/hold_record.py --endpoints $(RECORD_DIR)/hold_endpoints.tsv \
 	    --buffers $(RECORD_DIR)/hold_buffers.tsv --out $(RECORD_DIR)/hold_breakdown.rst
 
+# Power by unit and part, duties and clock gating, and wire length by unit
+# and net class, from a routed DEF and the sign-off output that judged it.
+# Each sum must meet the sign-off's own figure, and the fault tests show
+# that a damaged input fails.
+RECORD_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+RECORD_DEF     ?= $(FLOW_DIR)/final.def
+RECORD_LEFS     = $(foreach lef,$(call SETTING,cell_lefs macro_lefs),--lef $(lef))
+POWER_INPUTS    = --activity $(RECORD_SIGNOFF)/activity/activity.tcl --report $(RECORD_SIGNOFF)/report.json
+
+.PHONY: power-record wire-record
+
+power-record:
+	@mkdir -p $(RECORD_DIR)
+	$(PYTHON) scripts/power_breakdown.py --instances $(RECORD_SIGNOFF)/power/instances.tsv $(POWER_INPUTS) \
+	    --limits signoff/nsv.limits.toml --def $(RECORD_DEF) $(RECORD_LEFS) \
+	    --json $(RECORD_DIR)/power_breakdown.json | tee $(RECORD_DIR)/power_breakdown.txt; test $${PIPESTATUS[0]} -eq 0
+	bash tests/flow/power_breakdown_fault.sh $(RECORD_SIGNOFF) --limits signoff/nsv.limits.toml \
+	    --def $(RECORD_DEF) $(RECORD_LEFS)
+
+wire-record:
+	@mkdir -p $(RECORD_DIR)
+	$(PYTHON) scripts/wire_breakdown.py --def $(RECORD_DEF) $(RECORD_LEFS) --report $(RECORD_SIGNOFF)/report.json \
+	    --json $(RECORD_DIR)/wire_breakdown.json | tee $(RECORD_DIR)/wire_breakdown.txt; test $${PIPESTATUS[0]} -eq 0
+	bash tests/flow/wire_breakdown_fault.sh $(RECORD_LEFS)
+
 # Placed cells coloured by unit, drawn at 800 pixels. KLayout draws it, since the viewer colours
 # instances only in an interactive session.
 picture-units:

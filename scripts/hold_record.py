@@ -173,6 +173,34 @@ def main():
     lines += rst_table("Port registers by input port",
                        ["Port", "Registers", "Registers buffered", "Buffers on path", "Capture clock (ps)"], rows)
 
+    # Worst endpoints of each class, SRAM pins split by pin group
+    def worst_group(row):
+        if row["class"] != "SRAM pin":
+            return row["class"]
+        pin = row["endpoint"].rsplit("/", 1)[-1].split("[")[0]
+        return "bank write data" if pin == "wdata_in" and ".u_bank." in row["endpoint"] else f"SRAM {pin}"
+    groups_of_buffer = collections.defaultdict(set)
+    for row in endpoints:
+        for name in filter(None, row["buffer_names"].split(",")):
+            groups_of_buffer[name].add(worst_group(row))
+    per_group = collections.Counter()
+    for name, kind in buffer_class.items():
+        if kind == "SRAM pin":
+            found = sorted(group for group in groups_of_buffer.get(name, ()) if "SRAM" in group or "bank" in group)
+            per_group[found[0] if found else "off the worst paths"] += 1
+    rows = [[group, count] for group, count in per_group.most_common()]
+    lines += rst_table("Hold buffers on the worst paths into SRAM pins, by pin group", ["Pin group", "Buffers"], rows)
+
+    rows = []
+    grouped = collections.defaultdict(list)
+    for row in endpoints:
+        grouped[worst_group(row)].append(row)
+    for group in sorted(grouped, key=lambda group: min(number(row["slack_ps"]) for row in grouped[group])):
+        for row in sorted(grouped[group], key=lambda row: number(row["slack_ps"]))[:3]:
+            rows.append([group, row["endpoint"], row["start"], row["hold_buffers"], f"{float(row['slack_ps']):+.1f}"])
+    lines += rst_table("Worst hold endpoints of each class",
+                       ["Class", "Endpoint", "Start", "Buffers on path", "Slack (ps)"], rows)
+
     worst = min(endpoints, key=lambda row: number(row["slack_ps"]))
     lines += [f"Worst hold slack: {float(worst['slack_ps']):+.1f} ps at {worst['endpoint']}.", ""]
 
