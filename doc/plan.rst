@@ -606,3 +606,126 @@ each a copy of the nearest register's leaf buffer on that buffer's input
 net, because the leaves of ``clk`` near the sequencer already drive about
 24 flops each. They are scan flops, appended as segments to chains 0 and
 1, which grow to 150 and 680 flops (at most 1,000 a chain).
+
+14. Release 1.3: floorplan, power and hold
+==========================================
+
+Release 1.3 is a new layout of the release 1.2 function in the same
+outline with the same pins, so that the chip takes it as a drop-in. The
+RTL of release 1.2 is folded into the RTL of record, and the bench and case
+files that tested release 1.2 are locked unchanged for the job. No cycle
+count changes. The causes below come from the breakdown of release 1.2's
+routed block and its workload activity (run 030).
+
+Causes
+------
+
+- **Floorplan.** The working vector (5,154 flops, 30% of the wire) fills
+  the west half around banks 0 and 1, and the three lanes gather east of
+  it. Their register centres lie 118.1, 102.8 and 49.5 um from their banks'
+  read pins and 110, 85 and 110 um from the vector's register centre. Each
+  lane spends about a third of its cells on its ports into the vector, so
+  the placer puts the lanes where the vector's read multiplexers end and
+  not by their banks. The bank write data nets are the two longest of the
+  block (275 and 272 um), and the vector's read ports take 115,400 um.
+  Regions that held each lane at its bank (run 023) emptied the vector's
+  place and did not route.
+- **Power.** The SRAM macros take 36.6 of 65.4 mW: the fixed estimates of
+  the specification (14.1 mW), leakage (0.9 mW) and 21.6 mW of clock-edge
+  energy, which the kit's SRAM views charge on every clock edge whatever
+  the enable. The ten macro clock pins run on the free clock or behind the
+  lane and event gates (70 to 80% of cycles), while the enables are high
+  in 0 to 42% of them: schedule_high is never read on the workload, the
+  solution store works 4.5% of the cycles, the banks read 6 to 14% and
+  write 1.4 to 3.9%. Stopping each macro clock outside its own enable
+  gives up to 19.5 mW. The 6,426 free-running flops draw 7.4 mW, of which a
+  word-level gate of the working vector could take about 0.9 mW, since its
+  words are written in under 1% of the cycles. Idle time between steps is
+  about 1.5% of the workload, so no gate on whole-block idleness helps.
+- **Hold.** Release 1.2 has 1,428 hold buffers: 667 on port paths, 456 on
+  SRAM inputs (131 of them on bank write data), 266 on scan hops and 39 on
+  other paths. Its worst endpoint is a scan hop between near flops of the
+  event unit's adder (+8.2 ps), and 14 endpoints lie under +10 ps, none of
+  them with a buffer. Skew cannot separate flops that share a leaf buffer,
+  and the post-route repair works to a margin of 0.
+
+Targets
+-------
+
+The targets are the project's goals in the sign-off configuration, set
+before the first layout run of the release, and the project's own checks
+for the figures that the sign-off does not measure.
+
+.. table:: Targets of release 1.3
+
+   ===========================  ====================  =====================  ==============================================
+   Figure                       Release 1.2 (run 028) Release 1.3            Derivation
+   ===========================  ====================  =====================  ==============================================
+   Workload power at TT         65.4 mW               at most 59.0 mW        Bank write clocks (5.9 mW) and schedule_high
+   (estimate)                                                                (2.6 mW) alone give 8.5 mW; the rest covers the
+                                                                             gates' own power and a larger clock tree
+   Routed wire length           931,796 um            at most 850,000 um     Release 1.0 had 818,874 um; lanes by their
+                                                                             banks and the vector shorten the bank data and
+                                                                             vector port classes
+   Hold at FF, both modes       +8.2 ps               at least +10 ps        The 14 endpoints under +10 ps are scan hops and
+                                                                             port paths without a buffer
+   Hold buffers after the       1,428 (1.1: 1,380)    fewer than 1,380       Hop length and the port and SRAM classes, not
+   last repair                                                               more buffers
+   Setup at SS, both modes      +31.9 ps              at least +30 ps        The gates' enable paths may take 2 ps at most
+   Cells after synthesis        99,220                at most 99,500         About 20 gates and their enables; the outline's
+                                                                             ceiling is 100,000
+   Lane register centre to      118.1, 102.8,         at most 40 um each     Measured by ``make lane-distance`` on the
+   bank read pins               49.5 um               (routed DEF)           routed DEF
+   Static IR drop by rail       VDD 1.77%, VSS 2.25%  no higher on either    The chip's share of the 2.5% stays as the
+                                                      rail                   integration notes give it
+   Die, pins, order, layers     217.836 x 145.260 um  unchanged              ``make check-pins`` against the pin table of
+                                                                             release 1.2
+   ===========================  ====================  =====================  ==============================================
+
+A target that three different, well-founded attempts miss stays in the
+sign-off's pending list with its best figure and cause.
+
+Floorplan
+---------
+
+The banks move to the lanes, not the lanes to the banks. The vector, the
+reciprocal and the three lanes are one data flow: each lane reads the
+vector and its own bank, and sends its pivot to the reciprocal. The places
+are taken from a trial placement of the folded RTL, which shows where the
+placer gathers each lane once the banks no longer pull it. Each bank then
+stands on the side of its lane away from the vector, with its pins facing
+the lane. The schedule RAMs keep the south centre, where the sequencer's
+read path and the clock and reset pins meet. The node table and the
+solution store keep their edges beside the event unit's inputs and the
+output pins. Macros stay out of the pin ranges of the table, out of the
+keep-out, and on the pin tracks. The floorplan check's bank rule follows
+this plan: each bank beside its lane with its pins toward the lane's
+register centre, and its planted fault turns a bank away from its lane.
+
+Power
+-----
+
+Each macro clock gets a clock gate of its own, enabled by that macro's
+enable for the same edge, so that the macro sees the same accesses and its
+clock stops otherwise: both schedule RAMs, the solution store, the node
+table, and each bank's read and write clocks apart. The gates stand in the
+clock-gate wrapper with the scan enable as test enable, so shift mode
+clocks every macro as before. Each gate sits beside its macro's clock pin
+as a sink of the register tree, which keeps the macros' clock arrival with
+the flops'. Word-level gates on the working vector and other free-running
+groups follow only where the breakdown shows a saving above the gates' own
+power. The shorter wires of the floorplan lower the switching power. The
+lower power also lowers the IR drop, whose worst point release 1.2 has at
+lane 0's bank; the bank moves into dense lane logic, so the drop is read
+by rail against release 1.2's.
+
+Hold
+----
+
+Hold is fixed at its causes. The scan chains are ordered with a minimum
+hop length, so that no hop joins two flops on the same leaf buffer next to
+each other, and the ECO stage repairs the remaining scan inputs with a
+margin, within the buffer count above. Bank write data at FF and the
+macros' clock arrival are the other classes, which the floorplan and the
+macro clock gates change. The hold record counts buffers by path class
+after the last repair, release 1.2 against release 1.3.
