@@ -9,7 +9,7 @@ import csv
 import statistics
 import sys
 
-CLASSES = ["scan input", "SRAM pin", "port register", "output port", "functional data", "clock gate enable"]
+CLASSES = ["scan hop", "SRAM input", "port", "other functional"]
 
 
 def read_table(path, columns):
@@ -27,30 +27,30 @@ def number(text):
     return float(text) if text not in ("", "-") else None
 
 
-def endpoint_class(row):
+# Paths from or to a port form one class, scan_in to a chain's first flop
+# included.
+def path_class(row):
     master = row["endpoint_master"]
     pin = row["endpoint"].rsplit("/", 1)[-1]
-    if master == "port":
-        return "output port"
+    if master == "port" or row["start_master"] == "port":
+        return "port"
     if master.startswith("fake"):
-        return "SRAM pin"
-    if master.startswith("ICG"):
-        return "clock gate enable"
+        return "SRAM input"
     if pin == "SI":
-        return "scan input"
-    if row["start_master"] == "port":
-        return "port register"
-    return "functional data"
+        return "scan hop"
+    return "other functional"
 
 
 # A buffer off every worst path is classed by the pins that it drives
 def class_of_loads(loads):
     pins = {load.rsplit("/", 1)[-1] for load in loads.split()}
     if pins == {"SI"}:
-        return "scan input"
+        return "scan hop"
     if any(pin != pin.upper() for pin in pins):
-        return "SRAM pin"
-    return "functional data"
+        return "SRAM input"
+    if any("/" not in load for load in loads.split()):
+        return "port"
+    return "other functional"
 
 
 def hop_relation(row):
@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--endpoints", required=True)
     parser.add_argument("--buffers", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default="")
     arguments = parser.parse_args()
 
     endpoints = read_table(arguments.endpoints, ["endpoint", "endpoint_master", "start", "start_master",
@@ -99,7 +100,7 @@ def main():
     # Class of every hold buffer
     classes_of_buffer = collections.defaultdict(set)
     for row in endpoints:
-        row["class"] = endpoint_class(row)
+        row["class"] = path_class(row)
         for name in filter(None, row["buffer_names"].split(",")):
             classes_of_buffer[name].add(row["class"])
     buffer_class = {}
@@ -121,20 +122,31 @@ def main():
 
     lines = []
 
-    # By endpoint class
+    if arguments.source:
+        lines += [f"Hold paths at FF of {arguments.source}.", ""]
+
+    # By path class
     per_class = collections.Counter(buffer_class.values())
     ends = collections.Counter(row["class"] for row in endpoints)
     fixed = collections.Counter(row["class"] for row in endpoints if int(row["hold_buffers"]) > 0)
-    rows = [[name, per_class[name], f"{100.0 * per_class[name] / len(buffers):.1f}", fixed[name], ends[name]]
-            for name in CLASSES if ends[name] or per_class[name]]
-    rows.append(["all", len(buffers), "100.0", sum(fixed.values()), len(endpoints)])
-    lines += rst_table("Hold buffers by endpoint class",
-                       ["Endpoint class", "Buffers", "Share (%)", "Endpoints buffered", "Endpoints"], rows)
+    rows = []
+    for name in CLASSES:
+        chosen = [row for row in endpoints if row["class"] == name]
+        if not chosen and not per_class[name]:
+            continue
+        worst = min(chosen, key=lambda row: number(row["slack_ps"])) if chosen else None
+        rows.append([name, per_class[name], f"{100.0 * per_class[name] / max(len(buffers), 1):.1f}", fixed[name],
+                     ends[name], f"{float(worst['slack_ps']):+.1f}" if worst else "-",
+                     worst["endpoint"] if worst else "-"])
+    rows.append(["all", len(buffers), "100.0", sum(fixed.values()), len(endpoints), "", ""])
+    lines += rst_table("Hold buffers and worst hold slack by path class",
+                       ["Path class", "Buffers", "Share (%)", "Endpoints buffered", "Endpoints",
+                        "Worst slack (ps)", "Worst endpoint"], rows)
     lines += [f"Buffers on the worst hold paths of more than one class: {shared}, counted once in the first "
               f"class above. Buffers on no worst hold path, classed by their loads: {off_paths}.", ""]
 
     # Scan hops by clock branch
-    hops = [row for row in endpoints if row["class"] == "scan input" and row["start_master"] != "port"]
+    hops = [row for row in endpoints if row["class"] == "scan hop"]
     rows = []
     for relation in ["same leaf buffer", "same clock gate", "across clock gates"]:
         chosen = [row for row in hops if hop_relation(row) == relation]
@@ -147,7 +159,7 @@ def main():
     rows = []
     by_macro = collections.defaultdict(list)
     for row in endpoints:
-        if row["class"] == "SRAM pin":
+        if row["class"] == "SRAM input":
             by_macro[row["endpoint"].rsplit("/", 1)[0]].append(row)
     for macro in sorted(by_macro):
         chosen = by_macro[macro]
@@ -163,7 +175,7 @@ def main():
     rows = []
     by_port = collections.defaultdict(list)
     for row in endpoints:
-        if row["class"] == "port register":
+        if row["class"] == "port" and row["start_master"] == "port" and row["endpoint_master"] != "port":
             by_port[row["start"].split("[")[0]].append(row)
     for port in sorted(by_port):
         chosen = by_port[port]
