@@ -8,6 +8,11 @@ LAYOUT_TOOL := laypnr
 VIEW_TOOL   := openroad -threads 2
 EQUIVALENCE := bash tools/equivalence.sh
 
+# laypnr's hold repair also pads the ends that meet a margin above zero,
+# which at 12 ps on the routed block took 1,405 buffers against 36 with
+# -hold_missed_only. The ECO stage appends these words to its hold repair.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Synthesis: gatesyn runs tools/synth.tcl with the output folder, the include
 # folders and the RTL files as its words.
 define run_synth
