@@ -20,13 +20,17 @@ proc extract_routed {name} {
     }
 }
 
-# Setup and hold count once each, slew and capacitance once a pin.
+# Setup and hold count once each, slew and capacitance once a pin. Hold
+# counts below its margin, because the routed hold of near scan flops on
+# different leaf buffers settles a few ps under the margin that the repair
+# on estimated wires held.
 extract_routed 14_fill
 set misses 0
-foreach side {max min} {
-    if {[worst_slack -$side] < 0} {
-        incr misses
-    }
+if {[worst_slack -max] < 0} {
+    incr misses
+}
+if {[worst_slack -min] < $eco_hold_margin} {
+    incr misses
 }
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
@@ -36,6 +40,10 @@ puts "eco: $misses failing checks on the routed block"
 # ============================================================================
 # Repair
 # ============================================================================
+# Options of the router's own for the hold repair come from the tool
+# include, so the margin means the same with any router.
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+
 # Only new and resized cells may move, so every other cell is locked around
 # the legalization. Each net whose pins changed or moved loses its wires and
 # is routed again.
@@ -64,7 +72,7 @@ if {$misses > 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
     set locked {}
     foreach inst [[block] getInsts] {
