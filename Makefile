@@ -420,14 +420,11 @@ clone-record:
 	$(PYTHON) scripts/clone_record.py --timing $(RECORD_DIR)/clone_timing.tsv --flops $(RECORD_DIR)/flops.tsv \
 	    --synth $(SYNTH_DIR)/nsv.v --rtl $(RTL_FILES) --source "$(RECORD_SOURCE)" --out doc/clones.rst
 
-# HOLD_MODE names the constraints (func or shift) that time the hold record.
-HOLD_MODE ?= func
-
 hold-record:
-	$(call run_record,hold_buffers,$(FLOW_DIR)/final.def $(PARASITICS_DIR)/FF.spef,HOLD_SPEF=$(PARASITICS_DIR)/FF.spef FLOW_SDC=flow/constraints/nsv_$(HOLD_MODE).sdc)
+	$(call run_record,hold_buffers,$(FLOW_DIR)/final.def $(PARASITICS_DIR)/FF.spef,HOLD_SPEF=$(PARASITICS_DIR)/FF.spef)
 	$(PYTHON) scripts/hold_record.py --endpoints $(RECORD_DIR)/hold_endpoints.tsv \
 	    --buffers $(RECORD_DIR)/hold_buffers.tsv --out $(RECORD_DIR)/hold_breakdown.rst \
-	    --source "$(RECORD_SOURCE), $(HOLD_MODE) mode"
+	    --source "$(RECORD_SOURCE)"
 
 # Placed cells coloured by unit, drawn at 800 pixels. KLayout draws it, since the viewer colours
 # instances only in an interactive session.
