@@ -414,7 +414,8 @@ clone-record:
 hold-record:
 	$(call run_record,hold_buffers,$(FLOW_DIR)/final.def $(PARASITICS_DIR)/FF.spef,HOLD_SPEF=$(PARASITICS_DIR)/FF.spef)
 	$(PYTHON) scripts/hold_record.py --endpoints $(RECORD_DIR)/hold_endpoints.tsv \
-	    --buffers $(RECORD_DIR)/hold_buffers.tsv --out $(RECORD_DIR)/hold_breakdown.rst
+	    --buffers $(RECORD_DIR)/hold_buffers.tsv --out $(RECORD_DIR)/hold_breakdown.rst \
+	    --source "$(RECORD_SOURCE)"
 
 # Power by unit and part, duties and clock gating, and wire length by unit
 # and net class, from a routed DEF and the sign-off output that judged it.
