@@ -1,14 +1,14 @@
 .. ============================================================================
-.. 030_hold_recovery.rst : hold margin on the routed block, release 1.3
+.. 032_hold_recovery.rst : hold margin on the routed block, release 1.3
 .. ============================================================================
 
-Run 030: hold margin on the routed block
+Run 032: hold margin on the routed block
 ========================================
 
 1 Cause
 -------
 
-Release 1.2 closed hold at FF with +8.2 ps, and the main build of the
+Release 1.2 closed hold at FF with +8.2 ps, and the folded base build of the
 release 1.3 RTL (commit ``fdedaba``, sign-off run ``base``, slack and
 electrical groups) closes it with +9.0 ps, both on a scan hop of the event
 unit's adder::
@@ -35,7 +35,7 @@ build of run 028.
 .. table:: Hold buffers and worst hold slack at FF by path class
 
    ================  ===========  ===========  ===========  ===========  ===========  ===========
-   Path class        Release 1.2  Release 1.2  Main build   Main build   Run 030      Run 030
+   Path class        Release 1.2  Release 1.2  Folded base Folded base Run 032      Run 032
                      buffers      worst (ps)   buffers      worst (ps)   buffers      worst (ps)
    ================  ===========  ===========  ===========  ===========  ===========  ===========
    Scan hop          232          +8.2         270          +9.0         303          +11.2
@@ -45,7 +45,7 @@ build of run 028.
    All               1,428        +8.2         1,127        +9.0         1,163        +11.2
    ================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The worst endpoints of run 030 are ``u_lane2.u_fma.multiply1_sum[35]/SI``
+The worst endpoints of run 032 are ``u_lane2.u_fma.multiply1_sum[35]/SI``
 (scan hop), ``u_lane1.u_bank.u_macro/wdata_in[33]`` (SRAM input),
 ``u_ring_reset_sync.stage1/SI`` (port, from ``scan_in[0]``) and
 ``u_event.u_a[0][0]/D`` (other functional). Release 1.2 counts 1,428 hold
@@ -79,7 +79,7 @@ mode and corner are listed below.
 .. table:: Sign-off slack by mode and corner, runs base and eco12
 
    ===================  ==========  ==========
-   Figure               Base        Run 030
+   Figure               Base        Run 032
    ===================  ==========  ==========
    Hold, func FF        +9.0 ps     +11.2 ps
    Hold, shift FF       +9.0 ps     +11.2 ps
