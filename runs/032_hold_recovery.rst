@@ -35,7 +35,7 @@ build of run 028.
 .. table:: Hold buffers and worst hold slack at FF by path class
 
    ================  ===========  ===========  ===========  ===========  ===========  ===========
-   Path class        Release 1.2  Release 1.2  Folded base  Folded base  Run 032     Run 032
+   Path class        Release 1.2  Release 1.2  Folded base  Folded base  Run 032      Run 032
                      buffers      worst (ps)   buffers      worst (ps)   buffers      worst (ps)
    ================  ===========  ===========  ===========  ===========  ===========  ===========
    Scan hop          232          +8.2         270          +9.0         303          +11.2
