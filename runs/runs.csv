@@ -30,3 +30,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 029_release12_release,"release sign-off of release 1.2 (FAIL: two step budgets; 6 of 9 faults unjudged, mended, faults-only run)",31.9,0.0,8.2,0,0,15973
 029b_release12_release,"release sign-off of release 1.2 (FAIL: two step budgets; faults 9 of 9)",31.9,0.0,8.2,0,0,15973
 032_hold_recovery,"slack and electrical sign-off of the routed block, ECO hold margin 12 ps (PARTIAL: 36 of 36, 19 of 19)",36.0,0.0,11.2,0,0,
+031_folded_base,"folded RTL on the release 1.2 floorplan, slack, electrical, clocks, power and IR (PARTIAL: 5 of 5 passed)",36.0,0.0,9.0,0,0,
