@@ -26,7 +26,7 @@ patched copy of run 028. All five sign-off checks passed::
     PASS  slack        36 of 36 items passed, 983 s
     PASS  power        4 of 4 items passed, 1077 s
     PASS  ir           2 of 2 items passed, 1256 s
-    PASS  clocks
+    PASS  clocks       16 of 16 items passed, 1726 s
 
 .. table:: Run 031 against release 1.2 (run 028)
 
