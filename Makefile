@@ -320,6 +320,16 @@ check-fanout: $(CHECK_DEF)
 	$(PYTHON) scripts/check_fanout.py --def $(CHECK_DEF)
 	bash tests/flow/check_fanout_fault.sh
 
+# Each lane's registers against its bank's read pins, on the routed DEF
+# unless CHECK_DEF is given, then the faults that the check must find
+.PHONY: lane-distance
+LANE_LIMIT ?= 40
+LANE_DEF    = $(if $(filter command line environment,$(origin CHECK_DEF)),$(CHECK_DEF),$(FLOW_DIR)/final.def)
+
+lane-distance:
+	$(PYTHON) scripts/lane_distance.py $(LANE_DEF) --limit $(LANE_LIMIT)
+	bash tests/flow/lane_distance_fault.sh $(LANE_DEF)
+
 # ============================================================================
 # Sign-off
 # ============================================================================
