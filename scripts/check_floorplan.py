@@ -6,6 +6,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -40,6 +41,10 @@ PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
 # DEF orientation of a macro whose pins face east (MY) or west (R0)
 FACING_EAST = "FN"
 FACING_WEST = "N"
+
+# Lane banks in one column in the east half, north to south
+BANK_ORDER = (0, 2, 1)
+FLOP_MASTER = re.compile(r"^(DFF|SDF)")
 
 
 class Findings:
@@ -331,36 +336,75 @@ def rtl_lanes(path="rtl/nsv.sv"):
     return int(found.group(1))
 
 
+def register_centre(design, sizes, prefix):
+    units = design["units"]
+    points = []
+    for name, (master, location) in design["components"].items():
+        if location and name.startswith(prefix) and FLOP_MASTER.match(master) and master in sizes:
+            box = component_box(design, sizes, name)
+            points.append(((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units))
+    if not points:
+        return None
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def check_bank(design, sizes, name, lane, orientation, box, vector, findings):
+    """Pins toward the lane's registers, and the bank beyond them from the vector."""
+    units = design["units"]
+    registers = register_centre(design, sizes, f"u_lane{lane}.")
+    if registers is None:
+        findings.miss(f"macros: lane {lane} has no placed registers to hold bank {name} to")
+        return
+    if orientation == FACING_WEST:
+        pins = (box[0] / units, (box[1] + box[3]) / 2 / units)
+        toward = registers[0] < pins[0]
+    elif orientation == FACING_EAST:
+        pins = (box[2] / units, (box[1] + box[3]) / 2 / units)
+        toward = registers[0] > pins[0]
+    else:
+        findings.miss(f"macros: bank {name} is {orientation}, its pins must face west or east")
+        return
+    if not toward:
+        findings.miss(f"macros: bank {name} is {orientation}, its pins face away from lane {lane}'s "
+                      f"registers at x {registers[0]:.1f} um")
+    if vector is None:
+        findings.miss("macros: the working vector has no placed registers")
+    elif math.dist(pins, vector) <= math.dist(registers, vector):
+        findings.miss(f"macros: bank {name} stands between lane {lane} and the working vector")
+
+
 def check_macros(design, sizes, settings, findings):
     units = design["units"]
     margin = round(int(settings["core_margin_rows"]) * sizes["__site__"][1] * units)
     x1, y1, x2, y2 = design["die"]
     core = (x1 + margin, y1 + margin, x2 - margin, y2 - margin)
-    center_x, center_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    center_x = (core[0] + core[2]) / 2
     halo = round(float(settings["macro_halo"]) * units)
-    quadrants = {0: ("west", "north"), 1: ("west", "south"), 2: ("east", "north"), 3: ("east", "south")}
     macros = [name for name, (master, _) in design["components"].items() if master in settings["macro_masters"]]
     lanes = rtl_lanes()
     if len(macros) != lanes + 4:
         findings.miss(f"macros: found {len(macros)}, the plan has {lanes + 4} ({lanes} lanes)")
+    vector = register_centre(design, sizes, "u_vector.")
+    banks = []
     for name in macros:
         master, (x, y, orientation) = design["components"][name]
         box = component_box(design, sizes, name)
         middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         side = "west" if middle_x < center_x else "east"
+        lane = re.search(r"u_lane(\d+)[./\\]", name)
+        if master == "fakeregfile_64x64":
+            if not lane or int(lane.group(1)) not in BANK_ORDER:
+                findings.miss(f"macros: bank {name} has no place in the plan")
+                continue
+            if side != "east":
+                findings.miss(f"macros: bank {name} is in the west half, the banks stand east")
+            check_bank(design, sizes, name, int(lane.group(1)), orientation, box, vector, findings)
+            banks.append((-middle_y, int(lane.group(1))))
+            continue
         facing = FACING_EAST if side == "west" else FACING_WEST
         if orientation != facing:
             findings.miss(f"macros: {name} is {orientation}, its pins must face the center ({facing})")
-        lane = re.search(r"u_lane(\d+)[./\\]", name)
-        if master == "fakeregfile_64x64":
-            if not lane or int(lane.group(1)) not in quadrants:
-                findings.miss(f"macros: bank {name} has no planned quadrant")
-                continue
-            half = "north" if middle_y > center_y else "south"
-            if (side, half) != quadrants[int(lane.group(1))]:
-                findings.miss(f"macros: bank {name} is {half}{side}, lane {lane.group(1)} goes "
-                              f"{''.join(reversed(quadrants[int(lane.group(1))]))}")
-        elif re.search(r"u_sequencer[./]u_schedule_(low|high)", name):
+        if re.search(r"u_sequencer[./]u_schedule_(low|high)", name):
             third = (core[2] - core[0]) / 3
             if box[1] > core[1] + halo or not (core[0] + third <= middle_x <= core[2] - third):
                 findings.miss(f"macros: schedule RAM {name} is not at the south center")
@@ -372,6 +416,9 @@ def check_macros(design, sizes, settings, findings):
                 findings.miss(f"macros: solution store {name} is not on the east edge")
         else:
             findings.miss(f"macros: {name} has no region in the plan")
+    order = tuple(lane for _, lane in sorted(banks))
+    if len(order) == len(BANK_ORDER) and order != BANK_ORDER:
+        findings.miss(f"macros: banks of lanes {order} from north to south, the plan has {BANK_ORDER}")
 
 
 def check_layers(design, findings):

@@ -92,48 +92,52 @@ put_macro $schedule_low  $schedule_west_x $core_y1 MY
 put_macro $schedule_high $schedule_east_x $core_y1 R0
 
 # ============================================================================
-# Lane banks, inner corner of each quadrant
+# Lane banks, east of their lanes
 # ============================================================================
-# Lane 0 northwest, 1 southwest, 2 northeast, 3 southeast. The banks stand
-# clear of the schedule RAMs by two halos and face the center, west banks
-# mirrored. The keep-out covers the outer corner of lane 2, so every bank
-# sits at the inner corner of its quadrant, as far from it as the quadrant
-# allows.
-set bank_offset_x [expr {$schedule_channel / 2.0 + $schedule_width + 2.0 * $macro_halo}]
-set quadrants {0 {west north} 1 {west south} 2 {east north} 3 {east south}}
-set banks 0
+# The data flows from the stream inputs and the event unit in the west
+# through the working vector in the middle to the lanes in the east half, and
+# out through the solution store on the east edge. A lane's nets to the vector
+# outweigh those to its bank, so each bank stands on the east side of its
+# lane, away from the vector, pins facing west (R0).
+#
+# The banks share one column, bank_edge_gap from the core's east edge, which
+# leaves a strip behind them for the reciprocal, the solution store's read
+# logic and the lanes' multiply-adds. Nearer the edge the multiply-adds move
+# in front of the banks and the register centres fall behind, farther in the
+# lanes slip east of the banks.
+#
+# The column takes the lower bank_span of the core height, one band a lane,
+# in bank_order from the north. The lanes' index tables gather by the load
+# port in the southwest, so a bank placed lower stays nearer its lane's
+# register centre. The order is the one the placer chose with the banks free.
+set bank_count 0
 foreach inst [macro_instances] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
-    if {![regexp {u_lane([0-9]+)[./]} [$inst getName] -> lane]} {
-        flow_fail "macros: bank [$inst getName] belongs to no lane"
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        incr bank_count
     }
-    if {![dict exists $quadrants $lane]} {
-        flow_fail "macros: the floorplan has no quadrant for lane $lane"
-    }
-    lassign [dict get $quadrants $lane] side half
-    if {$side eq "west"} {
-        set x [expr {$center_x - $bank_offset_x - $bank_width}]
-        set orientation MY
-    } else {
-        set x [expr {$center_x + $bank_offset_x}]
-        set orientation R0
-    }
-    if {$half eq "north"} {
-        set y [expr {$center_y + $bank_gap_y}]
-    } else {
-        set y [expr {$center_y - $bank_gap_y - $bank_height}]
-    }
-    put_macro $inst $x $y $orientation
-    incr banks
 }
-if {$banks < 3} {
-    flow_fail "macros: found $banks lane banks, the plan needs 3 to 5"
+if {$bank_count != [llength $bank_order]} {
+    flow_fail "macros: found $bank_count lane banks, bank_order places [llength $bank_order]"
+}
+
+set bank_x [expr {$core_x2 - $bank_edge_gap - $bank_width}]
+set bank_top [expr {$core_y1 + $bank_span * ($core_y2 - $core_y1)}]
+set band [expr {($bank_top - $core_y1) / $bank_count}]
+set row 0
+foreach lane $bank_order {
+    set bank [find_macro fakeregfile_64x64 "u_lane$lane\[./\]u_bank\[./\]u_macro\$"]
+    set y [expr {$bank_top - ($row + 0.5) * $band - $bank_height / 2.0}]
+    put_macro $bank $bank_x $y R0
+    incr row
 }
 
 # ============================================================================
 # Node table west, solution store east
 # ============================================================================
 # Both stand on the core's edge at mid height, pins facing the logic inside.
+# They stay, as do the schedule RAMs: the node table feeds the event unit
+# beside the stream inputs, the store feeds the solution pins, and the pin
+# placement keeps the edge in front of each of them clear.
 set node_table [find_macro fakeram7_128x64 {u_event[./]u_node_table[./]u_macro$}]
 set solution_store [find_macro fakeram7_128x64 {u_solution_out[./]u_solution_store[./]u_macro$}]
 set table_y [expr {$center_y - $table_height / 2.0}]

@@ -40,10 +40,18 @@ open(f"{work}/pin_side.def", "w").write(moved)
 narrow = re.sub(r"(DIEAREA \( \d+ \d+ \) \( )(\d+)", lambda found: found.group(1) + str(die[2] - 10), text, count=1)
 open(f"{work}/die_narrow.def", "w").write(narrow)
 
-# A west bank turned to face the die edge
-bank = re.search(r"(- \S*u_lane0\S*u_bank\S*u_macro fakeregfile_64x64 \+ \w+ \( \d+ \d+ \) )FN", text)
-turned = text[:bank.start()] + bank.group(1) + "N" + text[bank.end():]
+# Bank of lane 0 turned so that its pins face east, away from its lane
+bank = re.search(r"(- \S*u_lane0\S*u_bank\S*u_macro fakeregfile_64x64 \+ \w+ \( \d+ \d+ \) )N ", text)
+turned = text[:bank.start()] + bank.group(1) + "FN " + text[bank.end():]
 open(f"{work}/orientation.def", "w").write(turned)
+
+# Banks of lanes 1 and 2 swapped
+place = r"(- \S*u_lane{}\S*u_bank\S*u_macro fakeregfile_64x64 \+ \w+ )(\( \d+ \d+ \))"
+first = re.search(place.format(1), text)
+second = re.search(place.format(2), text)
+swapped = text.replace(first.group(0), first.group(1) + "@SECOND@").replace(second.group(0), second.group(1) + first.group(2))
+swapped = swapped.replace("@SECOND@", second.group(2))
+open(f"{work}/bank_order.def", "w").write(swapped)
 
 # Two flops of a chain in the wrong order
 lines = [line.split("\t") for line in open(chains).read().splitlines()]
@@ -73,7 +81,8 @@ expect() {
 expect clean       pass "$def_file"               "$flow_dir/scan_chains.tsv" ""
 expect keepout     fail "$work/keepout.def"       "$flow_dir/scan_chains.tsv" "MISS keep-out"
 expect pin_side    fail "$work/pin_side.def"      "$flow_dir/scan_chains.tsv" "MISS pins: gate_tdata"
-expect orientation fail "$work/orientation.def"   "$flow_dir/scan_chains.tsv" "MISS macros"
+expect orientation fail "$work/orientation.def"   "$flow_dir/scan_chains.tsv" "MISS macros: bank .*away from lane 0"
+expect bank_order  fail "$work/bank_order.def"    "$flow_dir/scan_chains.tsv" "MISS macros: banks of lanes"
 expect chain_order fail "$def_file"               "$work/chain_order.tsv"     "MISS scan"
 expect die_narrow  fail "$work/die_narrow.def"    "$flow_dir/scan_chains.tsv" "MISS outline: die"
 expect area_grown  fail "$def_file"               "$flow_dir/scan_chains.tsv" "MISS outline: starting utilization" \
