@@ -29,3 +29,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 028_release12_signoff_eco1,"whole sign-off of the release 1.2 ECO (OPEN: two step budgets)",31.9,0.0,8.2,0,0,15973
 029_release12_release,"release sign-off of release 1.2 (FAIL: two step budgets; 6 of 9 faults unjudged, mended, faults-only run)",31.9,0.0,8.2,0,0,15973
 029b_release12_release,"release sign-off of release 1.2 (FAIL: two step budgets; faults 9 of 9)",31.9,0.0,8.2,0,0,15973
+030_floorplan_data_flow,"routed; sign-off slack and electrical only (hold short of goal)",36.3,0.0,4.3,0,0,18760
