@@ -94,22 +94,18 @@ put_macro $schedule_high $schedule_east_x $core_y1 R0
 # ============================================================================
 # Lane banks, east of their lanes
 # ============================================================================
-# The data flows from the stream inputs and the event unit in the west
-# through the working vector in the middle to the lanes in the east half, and
-# out through the solution store on the east edge. A lane's nets to the vector
-# outweigh those to its bank, so each bank stands on the east side of its
-# lane, away from the vector, pins facing west (R0).
+# Each lane's nets to the working vector outweigh those to its bank, so the
+# placer keeps the lanes beside the vector, east of it, and each bank stands
+# on the far side of its lane with its pins facing west (R0).
 #
-# The banks share one column, bank_edge_gap from the core's east edge, which
-# leaves a strip behind them for the reciprocal, the solution store's read
-# logic and the lanes' multiply-adds. Nearer the edge the multiply-adds move
-# in front of the banks and the register centres fall behind, farther in the
-# lanes slip east of the banks.
+# One column, bank_edge_gap in from the core's east edge, leaves a strip
+# behind the banks for the reciprocal, the solution store's read logic and
+# the multiply-adds. Nearer the edge the lanes' register centres fall behind
+# their banks, farther in the lanes slip east of them.
 #
-# The column takes the lower bank_span of the core height, one band a lane,
-# in bank_order from the north. The lanes' index tables gather by the load
-# port in the southwest, so a bank placed lower stays nearer its lane's
-# register centre. The order is the one the placer chose with the banks free.
+# The column takes the lower bank_span of the core height, since the lanes'
+# index tables gather by the load port in the southwest. Lanes follow
+# bank_order from the north, the order the placer chose with the banks free.
 set bank_count 0
 foreach inst [macro_instances] {
     if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
