@@ -111,20 +111,33 @@ block of t6 passed both groups (electrical 19 of 19)::
 
     figures: period_ns=1.0416 setup_slack_ns=0.036315 hold_slack_ns=0.004266
 
-Setup is +36.3 ps at SS (``u_reciprocal.divisor_held[18]`` to
-``u_reciprocal.pending_digit[0]``). Hold is +4.3 ps at FF, from
-``scan_in[27]`` to the scan input of ``u_lane2.index_table[50][1]``, short
-of the +10 ps goal. Paths through the SRAM macros are estimates, since
-their timing views are typical only. The slack at legal placement could
-not be judged by the sign-off command with ``-D layout=10_detail_place``
-(its extraction found no routed net), so the layout tool's figures stand
-in the table above.
+The old floorplan, built the same way from the same RTL, was judged with
+``--only slack``::
+
+    figures: period_ns=1.0416 setup_slack_ns=0.036027 hold_slack_ns=0.009021
+
+.. table:: Sign-off slack, old and new floorplan (ps)
+
+   ============  =============  =============  =====================================================
+   Floorplan     Setup at SS    Hold at FF     Worst hold path
+   ============  =============  =============  =====================================================
+   Old           +36.0          +9.0           ``u_event.u_fadd.first[28]`` to ``first[4]``, scan in
+   New (t6)      +36.3          +4.3           ``scan_in[27]`` to ``u_lane2.index_table[50][1]``, SI
+   ============  =============  =============  =====================================================
+
+The worst setup path stays in the reciprocal. The new floorplan moves the
+worst hold path to a scan input port whose first flop, in lane 2's index
+table, stands by the load port in the southwest. Both floorplans fall
+short of the +10 ps hold goal, and hold repair is left to its own stages.
+Paths through the SRAM macros are estimates, since their timing views are
+typical only. The slack at legal placement could not be judged by the
+sign-off command with ``-D layout=10_detail_place`` (its extraction found
+no routed net), so the layout tool's figures stand in the table above.
 
 5 Not checked
 -------------
 
-The hold goal is open, and the hold slack of the old floorplan on this RTL
-was not judged by the sign-off command. Power and IR drop of the new
+The hold goal is open. Power and IR drop of the new
 floorplan were not run. The pins keep their edges, order and layers, but
 their places along each edge follow the macros, as they did between
 releases.
