@@ -269,6 +269,7 @@ module nsv
   ) u_sequencer (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .gate_valid          (gate_valid),
     .engine_idle         (engine_idle),
     .step_done           (step_done),
@@ -638,6 +639,7 @@ module nsv
   nsv_stream_out u_solution_out (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .tdata              (solution_tdata),
     .tvalid             (solution_tvalid),
     .tlast              (solution_tlast),

@@ -2,6 +2,7 @@
 
 module nsv_bank_ram (
   input  logic        clk,
+  input  logic        test_enable,
 
   input  logic        read_enable,
   input  logic [5:0]  read_address,
@@ -13,12 +14,30 @@ module nsv_bank_ram (
   input  logic [63:0] write_mask
 );
 
+  // Read and write clocks stopped apart while their ports idle
+  logic read_clk;
+  logic write_clk;
+
+  nsv_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  nsv_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -95,12 +95,13 @@ module nsv_event
   assign ready      = ~stale & ~copy_active & ~copy_read_valid;
 
   nsv_table_ram u_node_table (
-    .clk        (event_clk),
-    .enable     (table_write | copy_issue),
-    .write      (table_write),
-    .address    (table_write ? table_address : {1'b0, copy_address}),
-    .write_data (table_data),
-    .read_data  (table_read_data)
+    .clk         (event_clk),
+    .test_enable (scan_en),
+    .enable      (table_write | copy_issue),
+    .write       (table_write),
+    .address     (table_write ? table_address : {1'b0, copy_address}),
+    .write_data  (table_data),
+    .read_data   (table_read_data)
   );
 
   // A write during the copy starts it again once the writes stop

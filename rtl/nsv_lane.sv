@@ -531,6 +531,7 @@ module nsv_lane
 
   nsv_bank_ram u_bank (
     .clk           (lane_clk),
+    .test_enable   (scan_en),
     .read_enable   (entry_active & decode_bank_read),
     .read_address  (entry_a),
     .read_data     (bank_read_data),

@@ -4,6 +4,7 @@
 
 module nsv_schedule_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,19 @@ module nsv_schedule_ram (
   output logic [63:0] read_data
 );
 
+  // Clock stopped while the RAM idles. The macro keeps its output then, as
+  // with ce_in low, and its clock pin draws no power.
+  logic macro_clk;
+
+  nsv_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

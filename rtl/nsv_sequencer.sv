@@ -9,6 +9,7 @@ module nsv_sequencer
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // Step start and end
   input  logic             gate_valid,
@@ -309,21 +310,23 @@ module nsv_sequencer
   assign schedule_address = schedule_write ? load_address[7:0] : fetch_address[7:0];
 
   nsv_schedule_ram u_schedule_low (
-    .clk        (clk),
-    .enable     ((read_issue & ~fetch_address[8]) | (schedule_write & ~load_address[8])),
-    .write      (schedule_write),
-    .address    (schedule_address),
-    .write_data (load_data),
-    .read_data  (low_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      ((read_issue & ~fetch_address[8]) | (schedule_write & ~load_address[8])),
+    .write       (schedule_write),
+    .address     (schedule_address),
+    .write_data  (load_data),
+    .read_data   (low_data)
   );
 
   nsv_schedule_ram u_schedule_high (
-    .clk        (clk),
-    .enable     ((read_issue & fetch_address[8]) | (schedule_write & load_address[8])),
-    .write      (schedule_write),
-    .address    (schedule_address),
-    .write_data (load_data),
-    .read_data  (high_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      ((read_issue & fetch_address[8]) | (schedule_write & load_address[8])),
+    .write       (schedule_write),
+    .address     (schedule_address),
+    .write_data  (load_data),
+    .read_data   (high_data)
   );
 
   // Fetch queue, holding the header and the slots of the lanes present.

@@ -7,6 +7,7 @@ module nsv_stream_out
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Pins
   output logic [63:0] tdata,
@@ -275,12 +276,13 @@ module nsv_stream_out
   end
 
   nsv_table_ram u_solution_store (
-    .clk        (clk),
-    .enable     (store_write | store_read_issue),
-    .write      (store_write),
-    .address    (store_write ? {step_parity, store_beat} : store_read_address),
-    .write_data (tdata),
-    .read_data  (store_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (store_write | store_read_issue),
+    .write       (store_write),
+    .address     (store_write ? {step_parity, store_beat} : store_read_address),
+    .write_data  (tdata),
+    .read_data   (store_read_data)
   );
 
 endmodule

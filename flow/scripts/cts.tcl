@@ -10,19 +10,50 @@ load_stage 10_detail_place {slow fast}
 # ============================================================================
 # The tree builder would put every SRAM on a macro tree of its own, clocked
 # well ahead of the registers that it talks to. Their clock pins are taken
-# off before the tree and joined to the register tree after it.
+# off before the tree and joined to the register tree after it. An SRAM pin
+# behind a clock gate of its own stays on the gate's output, and the gate's
+# clock pin is taken off in its place.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc sram_gate {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        return ""
+    }
+    return $gate
+}
+
 set sram_clock_pins {}
+set sram_clock_gates {}
 foreach inst [macro_instances] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {$pin eq "" || ![sta::is_clock $pin]} continue
+        set gate [sram_gate $net]
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend sram_clock_gates [list $gate $iterm [[$gate_clock getNet] getName]]
+            $gate_clock disconnect
+            continue
+        }
         lappend sram_clock_pins [list $iterm [$net getName]]
         $iterm disconnect
     }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clock_pins] SRAM clock pins and [llength $sram_clock_gates] SRAM clock gates taken off the tree"
 
 # ============================================================================
 # Trees
@@ -67,16 +98,8 @@ puts "cts: clock_trunk rule on $trunk_nets nets"
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # net above the leaf that lies nearest to it, below the net that the pins
 # left and that can take one more load. The SRAM then sits at the level of
-# the leaves. The walk passes buffers only, so the polarity stays.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
+# the leaves. The walk passes buffers only, so the polarity stays. An SRAM
+# clock gate takes the place of that buffer and moves beside its pin.
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -104,6 +127,38 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# Returns the net above the nearest leaf buffer, the buffer and its distance
+proc nearest_leaf {root x y} {
+    global clock_max_fanout
+    set nearest {}
+    set nearest_distance -1
+    foreach net [leaf_nets $root] {
+        set leaf_buffer [[driver_of $net] getInst]
+        set parent [[$leaf_buffer findITerm A] getNet]
+        if {[llength [$parent getITerms]] > $clock_max_fanout} continue
+        lassign [$leaf_buffer getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest [list $parent $leaf_buffer $distance]
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_root {net_name owner} {
+    set root [[block] findNet $net_name]
+    if {$root eq "NULL"} {
+        flow_fail "cts: the clock net $net_name of $owner is gone"
+    }
+    return $root
+}
+
 set pins_by_macro [dict create]
 foreach entry $sram_clock_pins {
     lassign $entry iterm net_name
@@ -113,27 +168,10 @@ foreach entry $sram_clock_pins {
 set sram_buffers 0
 dict for {key iterms} $pins_by_macro {
     lassign $key macro_name net_name
-    set root [[block] findNet $net_name]
-    if {$root eq "NULL"} {
-        flow_fail "cts: the clock net $net_name of $macro_name is gone"
-    }
-    set box [[lindex $iterms 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set root [clock_root $net_name $macro_name]
+    lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
 
-    set nearest ""
-    set nearest_distance -1
-    foreach net [leaf_nets $root] {
-        set leaf_buffer [[driver_of $net] getInst]
-        set parent [[$leaf_buffer findITerm A] getNet]
-        if {[llength [$parent getITerms]] > $clock_max_fanout} continue
-        lassign [$leaf_buffer getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest_distance < 0 || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-    }
+    set nearest [nearest_leaf $root $pin_x $pin_y]
     if {$nearest eq ""} {
         foreach iterm $iterms {
             $iterm connect $root
@@ -141,9 +179,8 @@ dict for {key iterms} $pins_by_macro {
         puts "cts: $macro_name back on $net_name, which has no leaves"
         continue
     }
+    lassign $nearest parent leaf_buffer distance
 
-    set leaf_buffer [[driver_of $nearest] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
     set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] clkbuf_sram_$sram_buffers]
     set output [odb::dbNet_create [block] clknet_sram_$sram_buffers]
     $output setSigType CLOCK
@@ -155,8 +192,32 @@ dict for {key iterms} $pins_by_macro {
         $iterm connect $output
     }
     puts [format "cts: %-44s on %-26s beside leaf %s, %.1f um away" $macro_name [$parent getName] \
-              [$leaf_buffer getName] [to_microns $nearest_distance]]
+              [$leaf_buffer getName] [to_microns $distance]]
     incr sram_buffers
+}
+
+# The RTL's gate is the smallest, whose output slew on an SRAM clock pin is
+# near 400 ps. The gate takes the drive of a leaf buffer instead.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach entry $sram_clock_gates {
+    lassign $entry gate iterm net_name
+    set gate_name [$gate getName]
+    set root [clock_root $net_name $gate_name]
+    lassign [iterm_centre $iterm] pin_x pin_y
+    $gate swapMaster $sram_gate_master
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+
+    set nearest [nearest_leaf $root $pin_x $pin_y]
+    if {$nearest eq ""} {
+        [$gate findITerm CLK] connect $root
+        puts "cts: $gate_name back on $net_name, which has no leaves"
+        continue
+    }
+    lassign $nearest parent leaf_buffer distance
+    [$gate findITerm CLK] connect $parent
+    puts [format "cts: %-44s on %-26s beside leaf %s, %.1f um away" $gate_name [$parent getName] \
+              [$leaf_buffer getName] [to_microns $distance]]
 }
 
 # ============================================================================
