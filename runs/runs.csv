@@ -32,3 +32,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 031_folded_base,"folded RTL on the release 1.2 floorplan, slack, electrical, clocks, power and IR (PARTIAL: 5 of 5 passed)",36.0,0.0,9.0,0,0,
 032_hold_recovery,"slack and electrical sign-off of the routed block, ECO hold margin 12 ps (PARTIAL: 36 of 36, 19 of 19)",36.0,0.0,11.2,0,0,
 033_floorplan_data_flow,"routed; sign-off slack and electrical only (hold short of goal)",36.3,0.0,4.3,0,0,18760
+034_macro_clock_gates,"clock gates on the SRAM clocks (kept) and the working vector (not kept), slack, electrical, clocks, power, bench (PARTIAL: all passed)",38.2,0.0,2.1,0,0,
