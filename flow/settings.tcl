@@ -81,7 +81,7 @@ set schedule_channel  24.0
 # height from the south, lanes from the north
 set bank_edge_gap     46.0
 set bank_span         0.85
-set bank_order        {0 2 1}
+set bank_order        {0 1 2}
 
 # ============================================================================
 # Pins

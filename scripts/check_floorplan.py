@@ -43,7 +43,7 @@ FACING_EAST = "FN"
 FACING_WEST = "N"
 
 # Lane banks in one column in the east half, north to south
-BANK_ORDER = (0, 2, 1)
+BANK_ORDER = (0, 1, 2)
 FLOP_MASTER = re.compile(r"^(DFF|SDF)")
 
 

@@ -105,7 +105,8 @@ put_macro $schedule_high $schedule_east_x $core_y1 R0
 #
 # The column takes the lower bank_span of the core height, since the lanes'
 # index tables gather by the load port in the southwest. Lanes follow
-# bank_order from the north, the order the placer chose with the banks free.
+# bank_order from the north, the order the placer takes with the pins of the
+# pin table; before the pins were fixed it chose 0, 2, 1.
 set bank_count 0
 foreach inst [macro_instances] {
     if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
