@@ -199,3 +199,83 @@ the test or run that covers it.
           0 of pivot_end), because the sequencer waits for the             (Programming Model, 6). No compiled program reaches the term,   ``model/cases.py --verify``
           reciprocal                                                       since its SETR follows the PIVOT by R + 1 or more
    =====  =====================================================  ========  ==============================================================  ===========================================
+
+5. Findings of the review of the release 1.3 recovery
+=====================================================
+
+The recovery plan and its targets were read against the requirements, the
+landed plan, the power breakdown and the kit's SRAM views before the job
+began. Each finding's fix is part of the job, and the table gives the
+check or run that covers it.
+
+.. table:: Review of the release 1.3 recovery
+
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   ID     Case                                                   Severity  Resolution                                                      Covered by
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   RR-1   Banks moved beside lanes that the placer puts east of  Serious   Fixed. The check's bank rule follows the new plan: banks in     ``make check-floorplan`` on the release 1.3
+          the centre break the check's quadrant table, and its             one column in the east half, pins toward the lane's register    floorplan; its planted faults (a bank
+          planted fault finds bank 0 only when mirrored                    centre, read pins farther from the vector than the lane, and    turned away from its lane, two banks
+                                                                           the plan's order from north to south; changed with its faults   swapped) fail
+                                                                           and the macro script in one commit (Plan, section 14)
+   RR-2   The SRAM enables are already qualified and the views   Serious   Fixed. The breakdown gives the SRAM power by part (fixed        Run 030 (power by part and duties); the
+          charge every clock edge, so enables save nothing, and            estimate, leakage, clock-edge energy) and the duties; the       release 1.3 power figure of the whole sign-
+          idle time is 1.5% of the workload                                means are clock gates on every macro clock (Plan, section 14)   off on the locked workload
+   RR-3   The lane-to-bank baseline quoted was release 1.0's     Serious   Fixed. ``scripts/lane_distance.py`` measures the baseline on    ``make lane-distance`` on run 028's DEF
+                                                                           release 1.2's routed DEF: 118.1, 102.8 and 49.5 um              (run 030) and on the release 1.3 DEF
+   RR-4   A drop of 2.0% and 2.35% passes 2.5% alone but not     Serious   Fixed. Each rail's drop is read against release 1.2's (VDD      Sign-off IR figures by rail, release 1.2
+          with the chip's share, and the worst drop sits at a              1.77%, VSS 2.25%); the goal bounds the worst rail, since the    against 1.3, in the release record
+          bank that moves into dense logic                                 sign-off gives no figure by rail
+   RR-5   The worst hold paths are scan hops between near flops  Serious   Fixed. The hold record classes each buffer and worst endpoint   ``make hold-record``, release 1.2 against
+          that no skew separates, and the repair works to a                (scan hop, SRAM input, port, other); the ECO stage repairs      1.3 (runs 030, 032 and the release record)
+          margin of 0                                                      every missed end to a margin of 12 ps; buffers are counted
+                                                                           after the last repair
+   =====  =====================================================  ========  ==============================================================  ===========================================
+
+6. Findings of the review of the release 1.3 plan
+=================================================
+
+Plan section 14 was read once more against the requirements, with the
+kit's timing views, by a reader who had no part in it, before its changes
+were merged.
+
+.. table:: Review of the release 1.3 plan
+
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   ID     Case                                                   Severity  Resolution                                                      Covered by
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   PR-1   A macro gate of the wrapper's ICGx1 at leaf level      Serious   Fixed. The tree stage moves each macro gate beside its clock    Sign-off electrical and clocks checks; hold
+          gives 357 ps of slew at SS and clocks the macro one              pin, hangs it on the net above the nearest leaf and sizes it    record's SRAM class (run 034, release
+          gate delay late, which costs setup out of the macros             to ICGx4 (run 034: ICGx1 took 2,252 hold buffers)               record)
+          and hold into them
+   PR-2   The gate's enable setup (67 ps at SS) takes more than  Medium    Open as a figure: the setup goal of +30 ps at SS holds over     Sign-off setup at SS, both modes
+          the 2 ps allowed, on enables that share a launch                 every path, the gate enables included
+          register with the bank read address
+   PR-3   A minimum scan hop moves same-leaf hops into a         Serious   Fixed. The minimum hop was tried and dropped (run 032: wire     Run 032; hold record by class
+          costlier class and adds scan wire                                +37,000 um, worst hold worse); the ECO stage repairs to a 12
+                                                                           ps margin instead
+   PR-4   Repair of scan inputs alone leaves a functional and a  Medium    Fixed. The margin applies to every missed end in both modes     Sign-off hold at FF, func and shift
+          port endpoint under +10 ps
+   PR-5   The buffer target has no mechanism class by class      Medium    Fixed by measure: the count after the last repair is read       Hold record, release 1.2 against 1.3
+                                                                           class by class against release 1.2 (1,428)
+   PR-6   "Bank on the far side of its lane" has no legal place  Medium    Fixed. The trial placement with free banks puts the lanes east  Run 033; ``make check-floorplan``; ``make
+          beside the solution store and the keep-out                       of the vector; the banks stand in one column 46 um in from the  lane-distance``
+                                                                           east edge over the lower 85% of the core, clear of the store's
+                                                                           halo
+   PR-7   One goal on the worst rail lets VDD rise               Medium    Open as a check: the sign-off gives no figure by rail, so the   Release record's IR table by rail
+                                                                           goal bounds the worst rail and the record reads each rail
+                                                                           against release 1.2
+   PR-8   The wire target's derivation names classes too small   Medium    Fixed in the plan: a new layout of the folded RTL on the old    Runs 031 and 033; sign-off wire length
+          to make the cut                                                  floorplan already gives 818,084 um (run 031), from the
+                                                                           vector's and the unnamed nets' wire
+   PR-9   The power target rests on a light workload and a       Medium    Accepted and stated: the figure is an estimate on the locked    Sign-off power on the workload
+          placeholder energy per edge                                      workload; a full-size case was not measured
+   PR-10  Word gates of the vector add scan hops across gates    Low       Not built: the vector's gates (one a region) were tried and     Run 034
+                                                                           not kept, since the port registers' hold buffers rose
+   PR-11  Plan section 6 keeps every gate open in reset, the     Low       Fixed in the plan: a macro gate follows its macro's enable      ``make reset-xcheck``
+          macro gates follow their enables                                 alone, which the models treat as no access in reset
+   =====  =====================================================  ========  ==============================================================  ===========================================
+
+Minor: the power derivation's 8.5 mW is 8.42 mW, the 14 endpoints under
++10 ps are 12 scan hops, one functional and one port endpoint, and the
+70 to 80% duty applies to the six gated macro clock pins only.

@@ -659,10 +659,10 @@ for the figures that the sign-off does not measure.
 .. table:: Targets of release 1.3
 
    ===========================  ====================  =====================  ==============================================
-   Figure                       Release 1.2 (run 028) Release 1.3            Derivation
+   Figure                       Run 028 (1.2)         Release 1.3            Derivation
    ===========================  ====================  =====================  ==============================================
    Workload power at TT         65.4 mW               at most 59.0 mW        Bank write clocks (5.9 mW) and schedule_high
-   (estimate)                                                                (2.6 mW) alone give 8.5 mW; the rest covers the
+   (estimate)                                                                (2.6 mW) alone give 8.4 mW; the rest covers the
                                                                              gates' own power and a larger clock tree
    Routed wire length           931,796 um            at most 850,000 um     Release 1.0 had 818,874 um; lanes by their
                                                                              banks and the vector shorten the bank data and
@@ -688,19 +688,40 @@ sign-off's pending list with its best figure and cause.
 Floorplan
 ---------
 
-The banks move to the lanes, not the lanes to the banks. The vector, the
-reciprocal and the three lanes are one data flow: each lane reads the
-vector and its own bank, and sends its pivot to the reciprocal. The places
-are taken from a trial placement of the folded RTL, which shows where the
-placer gathers each lane once the banks no longer pull it. Each bank then
-stands on the side of its lane away from the vector, with its pins facing
-the lane. The schedule RAMs keep the south centre, where the sequencer's
-read path and the clock and reset pins meet. The node table and the
-solution store keep their edges beside the event unit's inputs and the
-output pins. Macros stay out of the pin ranges of the table, out of the
-keep-out, and on the pin tracks. The floorplan check's bank rule follows
-this plan: each bank beside its lane with its pins toward the lane's
-register centre, and its planted fault turns a bank away from its lane.
+The banks move to the lanes, not the lanes to the banks. With the banks
+left free, a trial placement of the folded RTL puts the event unit west by
+the node table, the working vector in the middle, the three lanes east of
+the vector and the reciprocal by the solution store (run 033). The data
+thus flows from the west inputs through the event unit and the vector to
+the lanes and out through the solution store. Each bank stands on the side
+of its lane away from the vector, with its pins facing west toward the
+lane (R0):
+
+- The three banks stand in one column 46 um in from the core's east edge,
+  which leaves a strip behind them for the reciprocal, the solution
+  store's read logic and the lanes' multiply-adds. At 57 um in, the lanes
+  slipped east of the banks.
+- The column spans the lower 85% of the core height, since each lane's 640
+  index-table flops gather by the load port in the southwest and pull the
+  lane's centre south. The column stays clear of the keep-out and of the
+  solution store's halo.
+- The banks of lanes 0, 1 and 2 stand from north to south, the order in
+  which the placer puts the lanes once the pins stand where the pin table
+  has them.
+
+The schedule RAMs keep the south centre, where the sequencer's read path
+and the clock and reset pins meet, and the node table and the solution
+store keep their edges beside the event unit's inputs and the output pins.
+Every signal pin stands where release 1.2 has it, from the pin table. The
+floorplan check's bank rule follows this plan: banks in the east half, pins
+toward the lane's register centre, read pins farther from the vector than
+the lane's, and the order from north to south. Its planted faults turn a
+bank's pins away from its lane and swap two banks.
+
+A new layout of the folded RTL on the release 1.2 floorplan already gives
+818,084 um of routed wire (run 031), since the placer then puts the vector
+east of the centre; the wire target rests on that layout and not on the
+bank data classes, which hold only 30,600 um.
 
 Power
 -----
@@ -710,9 +731,9 @@ enable for the same edge, so that the macro sees the same accesses and its
 clock stops otherwise: both schedule RAMs, the solution store, the node
 table, and each bank's read and write clocks apart. The gates stand in the
 clock-gate wrapper with the scan enable as test enable, so shift mode
-clocks every macro as before. Each gate sits beside its macro's clock pin
-as a sink of the register tree, which keeps the macros' clock arrival with
-the flops'. Word-level gates on the working vector and other free-running
+clocks every macro as before. Each gate is moved beside its macro's clock pin
+after the tree is built, hangs on the net above the nearest leaf and is
+sized to ICGx4, which keeps the macros' clock arrival with the flops'. Word-level gates on the working vector and other free-running
 groups follow only where the breakdown shows a saving above the gates' own
 power. The shorter wires of the floorplan lower the switching power. The
 lower power also lowers the IR drop, whose worst point release 1.2 has at
@@ -722,10 +743,16 @@ by rail against release 1.2's.
 Hold
 ----
 
-Hold is fixed at its causes. The scan chains are ordered with a minimum
-hop length, so that no hop joins two flops on the same leaf buffer next to
-each other, and the ECO stage repairs the remaining scan inputs with a
-margin, within the buffer count above. Bank write data at FF and the
-macros' clock arrival are the other classes, which the floorplan and the
-macro clock gates change. The hold record counts buffers by path class
-after the last repair, release 1.2 against release 1.3.
+Hold is fixed at its causes. A minimum scan hop was tried and dropped: it
+moves hops between flops on one leaf into the costlier class across leaves
+and adds scan wire (run 032). The ECO stage instead repairs every missed
+end in both modes to a margin of 12 ps on the extracted routed block,
+buffering only the ends below the margin. The macro gates sit at the
+leaves' level (ICGx4 beside the macro's clock pin), so the SRAM inputs'
+class does not grow. The hold record counts buffers by path class after the
+last repair, release 1.2 against release 1.3.
+
+A macro's clock gate follows that macro's enable alone, also in reset;
+the macro models take a low or unknown enable as no access, so the rule of
+section 6 that every clock gate is open in reset holds for the register
+gates only.
