@@ -411,6 +411,13 @@ clone-record:
 	$(PYTHON) scripts/clone_record.py --timing $(RECORD_DIR)/clone_timing.tsv --flops $(RECORD_DIR)/flops.tsv \
 	    --synth $(SYNTH_DIR)/nsv.v --rtl $(RTL_FILES) --source "$(RECORD_SOURCE)" --out doc/clones.rst
 
+# Leakage at the slow corner, which needs no activity
+.PHONY: leakage-record
+
+leakage-record:
+	$(call run_record,leakage,$(FLOW_DIR)/final.def)
+	@cat $(RECORD_DIR)/leakage_ss.tsv
+
 hold-record:
 	$(call run_record,hold_buffers,$(FLOW_DIR)/final.def $(PARASITICS_DIR)/FF.spef,HOLD_SPEF=$(PARASITICS_DIR)/FF.spef)
 	$(PYTHON) scripts/hold_record.py --endpoints $(RECORD_DIR)/hold_endpoints.tsv \
