@@ -286,9 +286,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The goals include the die area, which the placed DEF of the CI flow gives.
+# The goals of release 1.3 need the routed block's figures, so CI leaves
+# them to the whole sign-off; the floorplan check of the CI flow holds the
+# die.
 signoff-function: build/flow/10_detail_place.def
-	signoff run signoff/nsv.toml -D layout=10_detail_place --only lock,design,bench,coverage,mutants,placement,goals \
+	signoff run signoff/nsv.toml -D layout=10_detail_place --only lock,design,bench,coverage,mutants,placement \
 	    --out build/signoff/function
 
 model-check:
