@@ -2,19 +2,19 @@ name,figure,value
 nsv,bench_event_step_cycles,479
 nsv,bench_lane_latency_cycles,11
 nsv,bench_quiet_step_cycles,147
-nsv,cell_area_um2,15874.8
+nsv,cell_area_um2,15746.4
 nsv,core_area_um2,30092.9
 nsv,die_area_um2,31642.9
-nsv,excepted_endpoints,220
+nsv,excepted_endpoints,248
 nsv,exceptions,30
-nsv,hold_slack_ns,0.00489
+nsv,hold_slack_ns,0.010998
 nsv,max_delays_ns,1.0416
 nsv,period_ns,1.0416
-nsv,power_mw,65.5255
-nsv,setup_slack_ns,0.034535
-nsv,synth_cells,98834
-nsv,timed_endpoints,75514
-nsv,wire_length_um,905113
+nsv,power_mw,45.293
+nsv,setup_slack_ns,0.033446
+nsv,synth_cells,99081
+nsv,timed_endpoints,75914
+nsv,wire_length_um,790834
 nsv-eco1,bench_event_step_cycles,479
 nsv-eco1,bench_lane_latency_cycles,11
 nsv-eco1,bench_quiet_step_cycles,147
