@@ -28,20 +28,24 @@ database. Sections that give no release hold for both.
 
 .. table:: Main figures
 
-   ===============================  ===============================  ===============================
-   Figure                           Release 1.1, run 026             Release 1.2, run 028
-   ===============================  ===============================  ===============================
-   Die (width x height)             217.836 x 145.26 um, 31,643 um2  Same
-   Core                             213.516 x 140.94 um              Same
-   Cells after synthesis            98,834                           99,220
-   Flops                            18,497                           18,592
-   SRAM macros                      7                                7
-   Core clock, setup slack          +34.5 ps at 960 MHz (func, SS)   +31.9 ps at 960 MHz (func, SS)
-   Hold slack, every mode           +4.9 ps (FF)                     +8.2 ps (FF)
-   Power, workload at TT            65.5 mW (estimate)               65.4 mW (estimate)
-   Static IR drop, worst rail       2.27% (VSS, TT)                  2.25% (TT)
-   Longest scan chain               593 flops                        680 flops
-   ===============================  ===============================  ===============================
+   ===============================  ===============================  ===============================  ===============================
+   Figure                           Release 1.1, run 026             Release 1.2, run 028             Release 1.3, run 036
+   ===============================  ===============================  ===============================  ===============================
+   Die (width x height)             217.836 x 145.26 um, 31,643 um2  Same                             Same
+   Core                             213.516 x 140.94 um              Same                             Same
+   Cells after synthesis            98,834                           99,220                           99,081
+   Flops                            18,497                           18,592                           18,592
+   SRAM macros                      7                                7                                7
+   Core clock, setup slack          +34.5 ps at 960 MHz (func, SS)   +31.9 ps at 960 MHz (func, SS)   +33.4 ps at 960 MHz (func, SS)
+   Hold slack, every mode           +4.9 ps (FF)                     +8.2 ps (FF)                     +11.0 ps (FF)
+   Power, workload at TT            65.5 mW (estimate)               65.4 mW (estimate)               45.3 mW (estimate)
+   Static IR drop, worst rail       2.27% (VSS, TT)                  2.25% (TT)                       0.88% (VDD, TT)
+   Longest scan chain               593 flops                        680 flops                        595 flops
+   ===============================  ===============================  ===============================  ===============================
+
+Run 036 is the whole sign-off of release 1.3 on commit ``51990d8``, and
+its hand-off views come from that routed database. Section 4.5 gives what
+changed for the chip against release 1.2.
 
 Every figure on a path through an SRAM rests on the typical-only SRAM
 views of the kit and is an estimate.
@@ -421,6 +425,23 @@ a configuration register from 16 bits of the data flit instead of 9, and a
 load packet of target 4 may write addresses 0 to 8. A write to address 8
 that release 1.1 refused with ``load_error`` is now taken.
 
+4.5 Release 1.3 against release 1.2
+-----------------------------------
+
+Release 1.3 is a new layout of the release 1.2 function and a drop-in for
+it. The die, core, every pin's name, layer, shape and place, the pin order
+along each edge, the keep-out, the supply grid's pins and the port budgets
+are those of release 1.2: the pin stage places every signal pin from a
+table generated from release 1.2's routed DEF, and ``make check-pins``
+compares the routed DEF with it (run 036). The registers and the
+programming model are unchanged. Inside the block:
+
+- Each of the ten SRAM clock pins has a clock gate of its own, open only in
+  the cycles of its macro's access and always in shift mode. The gates
+  are inside the block and change no port timing.
+- The lane banks stand in one column east of their lanes.
+- Power, IR drop and hold are new (section 6 and the main figures).
+
 5. Scan
 =======
 
@@ -466,31 +487,48 @@ specification's estimate added to each instance, and because the activity
 comes from a simulation without cell delays, which leaves glitch power out.
 The parts of the total are listed below.
 
-.. table:: Power of one engine (sign-off 026, TT, workload)
+.. table:: Power of one engine (TT, workload, estimate)
 
-   ========================  =========
-   Part                      Power
-   ========================  =========
-   Total                     65.5 mW
-   SRAM macros               36.8 mW
-   Sequential cells          18.5 mW
-   Clock network             7.6 mW
-   Combinational cells       2.7 mW
-   Leakage (in the total)    1.0 mW
-   ========================  =========
+   ========================  =====================  =====================
+   Part                      Release 1.1, run 026   Release 1.3, run 036
+   ========================  =====================  =====================
+   Total                     65.5 mW                45.3 mW
+   SRAM macros               36.8 mW                17.1 mW
+   Sequential cells          18.5 mW                18.4 mW
+   Clock network             7.6 mW                 7.2 mW
+   Combinational cells       2.7 mW                 2.6 mW
+   Leakage (in the total)    1.0 mW                 1.0 mW
+   ========================  =====================  =====================
+
+Release 1.2 drew 65.4 mW (run 028). The SRAM figure of release 1.3 holds
+the specification's fixed estimate of 14.1 mW for the seven macros. At
+the slow corner (SS, 0.63 V, 100 C) the leakage of release 1.3 is 1.68 mW,
+0.78 mW of it in the cells and 0.90 mW in the macros' typical views
+(``make leakage-record`` on the routed DEF of run 036, estimate); the
+power at SS was not otherwise taken.
 
 The static IR drop was computed on the routed grid with every M9 strap
-held at the supply along its whole length, at the power above. It is 1.79%
-(12.5 mV) on ``VDD`` and 2.27% (15.9 mV) on ``VSS`` at 0.7 V, both at lane
-0's bank at (66.0, 91.7) um (run 026). The limit is 2.5% a rail.
+held at the supply along its whole length, at the power above.
+
+.. table:: Static IR drop at TT on the workload (limit 2.5% a rail)
+
+   ======  ==========================  ==========================  ==========================
+   Rail    Release 1.1, run 026        Release 1.2, run 028        Release 1.3, run 036
+   ======  ==========================  ==========================  ==========================
+   VDD     1.79% (12.5 mV)             1.77% (12.4 mV)             0.88% (6.2 mV)
+   VSS     2.27% (15.9 mV)             2.25% (15.7 mV)             0.84% (5.9 mV)
+   ======  ==========================  ==========================  ==========================
+
+The worst points of releases 1.1 and 1.2 lie at lane 0's bank at (66.0,
+91.7) um, and that of release 1.3 at lane 0's bank at (165.5, 102.5) um.
 
 Because the drop of the chip's grid up to the M9 straps adds to the block's
-own, the chip's grid must keep the sum within the limit. With the figures
-above, the chip's share at each engine's straps is 0.71% (5.0 mV) on
-``VDD`` and 0.23% (1.6 mV) on ``VSS`` at the same workload, with eight
-engines drawing about 524 mW together. The ``VSS`` share is small, so the
-chip's ground grid over the engines needs care. No power figure has been
-taken at the slow corner, where leakage is higher.
+own, the chip's grid must keep the sum within the limit. With release 1.3
+the chip's share at each engine's straps is 1.62% (11.3 mV) on ``VDD``
+and 1.66% (11.6 mV) on ``VSS`` at the same workload, with eight engines
+drawing about 362 mW together; with release 1.1 it was 0.71% and 0.23% at
+about 524 mW. A chip grid that met release 1.1's or 1.2's shares meets
+release 1.3's.
 
 7. Views
 ========
@@ -625,8 +663,9 @@ They are listed first, followed by the other limits.
   lengthens the step (section 4.2).
 - The cell count is about twice the planned 50,000 (98,834 after synthesis,
   run 026).
-- The static IR drop on ``VSS`` is 2.27%, which leaves the chip 0.23% of
-  the limit at each engine (section 6).
+- The static IR drop of release 1.3 is 0.88% on ``VDD`` and 0.84% on
+  ``VSS``, which leaves the chip 1.62% and 1.66% of the limit at each
+  engine (section 6); release 1.1 left 0.23% on ``VSS``.
 - Power, IR drop and every SRAM-path figure are estimates on the
   typical-only SRAM views.
 - The GDS holds the SRAMs as empty cells, and DRC and LVS treat them as

@@ -4,60 +4,113 @@
 processor: one flat ASAP7 hard macro at 960 MHz (SS, 0.63 V, 100 C) that
 refactors and solves a sparse nodal matrix of up to 24 nodes every 1 us step,
 with ideal switches and diodes, three FP32 fused multiply-add lanes and a host
-schedule. Release 1.2 adds step-length registers to release 1.1 as an ECO on
-its routed database. The whole sign-off run 028 on commit `8a63b6a` gives
-**SIGNOFF OPEN** for both releases: every check passes but the two step
-budgets at 32 devices and 32 outputs, which stand open in `signoff/pending`,
-so the block is **not signed off**.
+schedule. Release 1.3 is a new layout of the release 1.2 function in the same
+outline with the same pins: the banks stand beside their lanes, every SRAM
+clock has a clock gate of its own, and hold is repaired to a margin on the
+routed block. The whole sign-off run 036 on commit `51990d8` passes every
+check and goal but the two step budgets at 32 devices and 32 outputs, which
+stand open in `signoff/pending`; its faults check could not copy the
+project on a full disk and passed when run again alone on the same build.
+The block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
 ## Targets and results
 
-The figures are those of release 1.2 in the whole sign-off run 028 (`make
-signoff` from a clean checkout of commit `8a63b6a`, record in `runs/`),
-the testbench figures from the same run on the patched copy. Release 1.1
-gives the same figures as in run 026 (`runs/026_release11_signoff.rst`).
+The figures are those of release 1.3 in the whole sign-off run 036 (`make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `51990d8`,
+record in `runs/036_release13_signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 960 MHz, slack >= 0 | +31.9 ps (func, SS) | sign-off 028 |
-| Hold, every mode and corner | slack >= 0 | +8.2 ps (func, FF) | sign-off 028 |
+| Core clock, setup, every mode and corner | 960 MHz, slack >= 0; goal +30 ps at SS | +33.4 ps (func, SS) | sign-off 036 |
+| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +11.0 ps (func and shift, FF) | sign-off 036 |
+| Hold buffers after the last repair | goal fewer than 1,380 | 1,264 | routed DEF of run 036 |
 | Quiet step, worst case | at most 240 cycles | **262, open** (conducting); 231 on sep8, 225 on sep7_devices | bench `+test=patterns` |
 | Event step, worst case | at most 960 cycles | **1,032, open** (conducting); 941 on sep8, 927 on sep7_devices | bench `+test=patterns` |
 | Lane latency | at most 11 cycles | 11 | bench `+test=arith` |
-| Cells | about 50,000; ceiling 100,000 | 99,220 after synthesis (LANES = 3) | sign-off 028 |
-| Outline | 1.5:1, at most 55% at the floorplan, at most 31,650 um2 | 217.84 x 145.26 um, 54.7%, 31,643 um2 | sign-off 028 |
-| ECO: cells added, moved, nets rerouted | at most 1,700, 0, 3,600 | 1,503, 0, 3,315 | sign-off 028 |
-| ECO: frozen ports, pins, outline, placement, clock tree | unchanged but the listed cells | 7 of 7 | sign-off 028 |
-| Static IR drop | at most 2.5% a rail | 2.25% | sign-off 028 |
-| Power, workload | estimate | 65.4 mW | sign-off 028 |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | sign-off 028 |
-| Clock skew, insertion delay (clk, SS) | bounded | 38.6 ps, 230 ps mean | sign-off 028 |
-| SLVT share | at most 28% | 7.1% of routed cells | `make check-fanout` (run 028) |
-| Register fanout | at most 24 | 23 | `make check-fanout` (run 028) |
-| Coverage of the RTL | 90% lines and branches | 97.6% lines, 96.6% branches | sign-off 028 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off 028 |
-| Scan chains | at most 1,000 flops | 32 chains, longest 680, all shift | `make scan-shift` (run 028) |
-| Equivalence, netlists to RTL | proved | proved | sign-off 028 |
-| Hand-off views, SS against FF | fast below slow | clock-to-output ratio at most 0.68 | `make check-handoff` (run 028) |
+| Cells | about 50,000; ceiling 100,000; goal 99,500 | 99,081 after synthesis (LANES = 3) | sign-off 036 |
+| Outline | 1.5:1, at most 55% at the floorplan, at most 31,650 um2 | 217.84 x 145.26 um, 54.7%, 31,643 um2 | sign-off 036 |
+| Pins, pin order and layers | those of release 1.2 | equal to the pin table | `make check-pins` (run 036) |
+| Lane registers to bank read pins | goal at most 40 um | 39.9, 24.0, 17.8 um | `make lane-distance` (run 036) |
+| Static IR drop | at most 2.5% a rail; goal no higher than release 1.2 | VDD 0.88%, VSS 0.84% | sign-off 036 |
+| Power, workload at TT | estimate; goal at most 59.0 mW | 45.3 mW | sign-off 036 |
+| Routed wire length | goal at most 850,000 um | 790,834 um | sign-off 036 |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | sign-off 036 |
+| Clock skew, insertion delay (clk, SS) | bounded | 24.2 ps, 241 ps mean | sign-off 036 |
+| Coverage of the RTL | 90% lines and branches | 97.6% lines, 96.6% branches | sign-off 036 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off 036 |
+| Scan chains | at most 1,000 flops | 32 chains, longest 595, all shift | `make scan-shift` (run 036) |
+| Equivalence, netlists to RTL | proved | proved | sign-off 036 |
+| Hand-off views, SS against FF | fast below slow | clock-to-output ratio at most 0.69 | `make check-handoff` (run 036) |
 
-Figures on SRAM paths, and the power, rest on typical-only SRAM views and
-are estimates.
+Figures on SRAM paths, and the power and IR drop, rest on typical-only
+SRAM views and are estimates.
+
+## Release 1.3
+
+Release 1.3 is a drop-in for the chip: the same outline, pins, pin order
+and layers as release 1.2 (`flow/pin_table.tsv`, generated from release
+1.2's routed DEF, places every signal pin), the same function and cycle
+counts, with the testbench of release 1.2 locked unchanged. The RTL of
+release 1.2 is folded into `rtl/`, `model/`, `tb/` and `tests/cases/`
+(commit `fdedaba`). What changed (`doc/plan.rst`, section 14; the analysis
+of release 1.2 in `runs/030_release12_analysis.rst`):
+
+- **Floorplan.** The three lane banks stand in one column east of their
+  lanes, pins facing west toward them, in lane order from north to south
+  (runs 033 and 035). The floorplan check's bank rule follows.
+- **Power.** A clock gate in front of each of the ten SRAM clock pins,
+  enabled by that macro's own enable (run 034), takes the SRAM power from
+  36.6 to 17.1 mW.
+- **Hold.** The ECO stage repairs every routed end below 12 ps at FF
+  (run 032).
+
+| Figure | Release 1.2 (run 028) | Release 1.3 (run 036) |
+|---|---|---|
+| Power, workload at TT (estimate) | 65.4 mW | 45.3 mW |
+| SRAM macros, sequential, clock, combinational | 36.6, 18.4, 7.6, 2.7 mW | 17.1, 18.4, 7.2, 2.6 mW |
+| Routed wire length | 931,796 um | 790,834 um |
+| Setup at SS / hold at FF | +31.9 / +8.2 ps | +33.4 / +11.0 ps |
+| Hold buffers | 1,428 | 1,264 |
+| Cells after synthesis | 99,220 | 99,081 |
+| Lanes to banks | 118.1, 102.8, 49.5 um | 39.9, 24.0, 17.8 um |
+| IR drop VDD, VSS | 1.77%, 2.25% | 0.88%, 0.84% |
+
+Verdicts:
+
+- `make signoff` from a clean checkout of `51990d8` (run 036, 62 minutes):
+  every check passes and the goals are open on the two step budgets alone,
+  but the faults check could not copy the project to a full disk and ended
+  in error, so the verdict printed was SIGNOFF FAIL. `signoff run --only
+  faults` on the same build then passed 2 of 2. The project's own checks
+  passed (see the run record).
+- `signoff run signoff/nsv.toml --release` (run 037, on commit `14d715f`,
+  which adds the recorded figures and pictures): see
+  `runs/037_release13_release.rst`.
+
+To rebuild a release, make a worktree at its commit and run its `make
+signoff` (or `make final handoff` for the layout and views alone):
+
+| Release | Commit | What `make signoff` builds |
+|---|---|---|
+| 1.1 | `21bc3ec` | release 1.1 |
+| 1.2 | `02dc499` | release 1.1, then the ECO of release 1.2 on it |
+| 1.3 | this commit | release 1.3 |
 
 ## Release 1.2
 
-Release 1.2 is release 1.1 with four step-length features that let the host
+Release 1.2 (commit `02dc499`) is release 1.1 with four step-length features that let the host
 see a step that ran past its period: STEP_LIMIT (address 8, 960 cycles
 after a core reset), STEP_CYCLES (21), LATE_COUNT (22) and the sticky
 `late` bit 7 of STATUS (`doc/interface.rst`, section 4.1). No port or pin
 changes. The chip already holds the release 1.1 layout, so the change is an
 ECO on its routed database (`doc/plan.rst`, section 13):
 
-- The RTL change and the testbench, model and case change are patches,
-  `eco/rtl.patch` and `eco/tests.patch`, which make applies to a copy of
-  the sources under `build/eco` (`make eco-source`). The RTL in `rtl/`
-  stays that of release 1.1.
+- The RTL change and the testbench, model and case change were patches,
+  `eco/rtl.patch` and `eco/tests.patch`, which make applied to a copy of
+  the sources under `build/eco` (`make eco-source`). Release 1.3 folds
+  them into the checkout.
 - `make eco-final` synthesizes the copy with the project's synthesis
   script, compares it register by register with the release 1.1 synthesis
   (`scripts/eco_cones.py`), copies the cones of the 95 new and 183 changed
@@ -90,13 +143,10 @@ release 1.1 to GDS, then the ECO, and judges both:
   needed the ECO's database in the project's copy, and was mended by
   `make -o`.
 
-To rebuild release 1.1, run `make final handoff`. To rebuild release 1.2,
-run `make final eco-final`, then `make handoff FLOW_DIR=build/eco/flow
-SYNTH_DIR=build/eco/synth HANDOFF_DIR=build/eco/handoff`. The hand-off
-views of release 1.2 come from the ECO's database, and the integration
-notes give the new registers and what changed against release 1.1
-(`doc/integration.rst`, section 4.4). `doc/images/nsv_eco.png` marks the
-cells that the ECO added and removed.
+At commit `02dc499`, `make final eco-final` rebuilds release 1.2, and
+`make handoff FLOW_DIR=build/eco/flow SYNTH_DIR=build/eco/synth
+HANDOFF_DIR=build/eco/handoff` writes its views. The integration notes give
+its registers (`doc/integration.rst`, section 4.4).
 
 ## Release 1.1
 
@@ -159,7 +209,26 @@ a faulty copy of the RTL patch), and the ECO stage, its sign-off
 configuration, its frozen table and goals, and the project's own checks on
 the ECO build.
 
+Closed for release 1.3: the fold of release 1.2 into the RTL of record,
+the analysis of release 1.2's power, wire and hold (run 030), the
+floorplan with the banks beside their lanes, the SRAM clock gates, the
+hold margin on the routed block, the pin table, every goal of the release
+(`doc/plan.rst`, section 14) and the review findings RR-1 to RR-5 and
+PR-1 to PR-11 as `doc/design_review.rst`, sections 5 and 6, resolve them.
+
 Open:
+- Release 1.3: the mutant draw of run 036 leaves one survivor in the new
+  gate logic, the test enable of the node table's clock gate stuck at 1
+  (mutant 4), which changes only power, so no bench run can see it. Lane
+  0's registers lie 39.9 um from its bank, at the edge of the 40 um goal,
+  and the lanes' places follow the placer's solution (run 031). The
+  clock gates of the working vector's regions (run 034, 8.2 mW more) were
+  not kept, since they pushed the hold buffers to 1,445. The power figure
+  is an estimate on the locked workload, which never reads the upper
+  schedule RAM; no full-size case was measured (PR-9). The sign-off gives
+  no IR figure by rail, so the goal bounds the worst rail and the record
+  compares each rail by hand (PR-7). Run 036's faults check ended in
+  error on a full disk and passed when run alone on the same build.
 - Both step budgets are missed at 32 devices and 32 outputs on some
   eight-level patterns, in the model and on the bench alike
   (`doc/plan.rst`, section 12). sep7_devices meets both (225 and 927
@@ -198,24 +267,28 @@ command is
     make ci
 
 which runs the model's physics check and case replay, the unit benches,
-the flow through detailed placement with the floorplan checks and
-`signoff --early`, the function sign-off on the placed DEF (`signoff run
+the flow through detailed placement with the floorplan and pin-table checks
+and `signoff --early`, the function sign-off on the placed DEF (`signoff run
 signoff/nsv.toml -D layout=10_detail_place --only
-lock,design,bench,coverage,mutants,placement,goals`), the same for the
-patched copy of release 1.2 (`signoff run signoff/nsv-eco1.toml --only
-lock,design,bench,coverage,mutants`), the fanout check, the
+lock,design,bench,coverage,mutants,placement`), the fanout check, the
 scan shift through every chain, the four-state reset check and the
-equivalence check, and ends with a line `N passed, N failed`. With the
-two open goals, the function sign-off ends OPEN, which passes. `make
-signoff` rebuilds every stage to GDS from empty build folders, then the ECO
-of release 1.2, and runs the whole sign-off and the project's checks on
-both builds (about 115 minutes, with 4 cores for the sign-off command); `make handoff` writes the GDS, LEF, Liberty at SS
+equivalence check, and ends with a line `N passed, N failed` (17 minutes on
+a clean clone of `a69afd7`: 8 passed, 0 failed). The goals need the routed
+block's figures and are judged by the whole sign-off. `make signoff`
+rebuilds every stage to GDS and the hand-off views from empty build
+folders, and runs the whole sign-off and the project's own checks (about
+65 minutes, with 4 cores for the sign-off command); `make handoff` writes the GDS, LEF, Liberty at SS
 and FF, netlist, SPEF and SDC by mode and corner, and `make check-handoff`
 holds the two Liberty views against each other, reads each back at a top
 level, times the netlist flat with each corner's SPEF and each mode's SDC
 and prints the port table. `make clone-record`, `make picture-units` and
 `make hold-record` renew the clone record, the placement picture by unit
-and the hold-buffer breakdown from a routed build.
+and the hold-buffer breakdown by path class from a routed build;
+`make power-record`, `make wire-record` and `make leakage-record` give the
+power by unit and part with the enable duties, the wire by unit and net
+class, and the leakage at the slow corner; `make lane-distance` and `make
+check-pins` hold the lanes' register centres against their banks and the
+die and pins against the pin table of release 1.2.
 
 ## Documents
 
