@@ -280,9 +280,11 @@ the pivot loop in the middle.
    Region                  Placed there
    ======================  ==================================================
    Center                  Reciprocal, working vector, sequencer
-   Inner quadrant corners  Lane banks: lane 0 northwest, 1 southwest, 2
-                           northeast; west banks mirrored (MY), east banks R0,
-                           pins toward the center, 5 um halo
+   East column             Lane banks from release 1.3: one column 46 um in
+                           from the east edge, lanes 0, 1, 2 from north to
+                           south, R0 with pins west toward the lanes, 5 um
+                           halo (section 14); releases 1.0 to 1.2 had them
+                           at the inner quadrant corners
    South center            Both schedule RAMs, pins facing each other
    West                    Gate and source inputs, event unit, node table
    East                    Solution store and output
@@ -299,7 +301,9 @@ resets and scan ports on the south.
 Placement by unit
 -----------------
 
-The placement of run 021 is shown below with each unit in its own colour
+The text below describes the placement of releases 1.0 to 1.2; section 14
+gives that of release 1.3, whose picture replaces the one below. The
+placement of run 021 is shown below with each unit in its own colour
 and the macros outlined (``make picture-units``). Cells that synthesis left
 without a unit name are given the unit of the nearest named cell that they
 drive.
