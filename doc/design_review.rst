@@ -244,10 +244,12 @@ were merged.
    =====  =====================================================  ========  ==============================================================  ===========================================
    ID     Case                                                   Severity  Resolution                                                      Covered by
    =====  =====================================================  ========  ==============================================================  ===========================================
-   PR-1   A macro gate of the wrapper's ICGx1 at leaf level      Serious   Fixed. The tree stage moves each macro gate beside its clock    Sign-off electrical and clocks checks; hold
-          gives 357 ps of slew at SS and clocks the macro one              pin, hangs it on the net above the nearest leaf and sizes it    record's SRAM class (run 034, release
-          gate delay late, which costs setup out of the macros             to ICGx4 (run 034: ICGx1 took 2,252 hold buffers)               record)
-          and hold into them
+   PR-1   A macro gate of the wrapper's ICGx1 at leaf level      Serious   Slew fixed, delay left: the tree stage moves each gate beside   Sign-off electrical and clocks checks (run
+          gives 357 ps of slew at SS and clocks the macro one              its clock pin, hangs it on the net above the nearest leaf and   036); hold record's SRAM class (run 036)
+          gate delay late, which costs setup out of the macros             sizes it to ICGx4 (ICGx1 took 2,252 hold buffers, run 034).
+          and hold into them                                               The macros are still clocked 23 to 37 ps after the launching
+                                                                           registers at FF; the SRAM class fell from 456 to 254 buffers
+                                                                           and setup holds +33.4 ps
    PR-2   The gate's enable setup (67 ps at SS) takes more than  Medium    Open as a figure: the setup goal of +30 ps at SS holds over     Sign-off setup at SS, both modes
           the 2 ps allowed, on enables that share a launch                 every path, the gate enables included
           register with the bank read address

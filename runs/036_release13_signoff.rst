@@ -98,5 +98,30 @@ the cells of the hold repair's name in the routed DEF.
 - **Faults** ended in error on a full disk, and passed alone on the same
   build.
 
+5 Hold by path class
+--------------------
+
+``make hold-record`` with run 036's FF parasitics, against release 1.2's
+record of run 030 (buffers, worst slack at FF):
+
+.. table:: Hold buffers by path class, release 1.2 against release 1.3
+
+   ================  ===================  ===================
+   Path class        Release 1.2 (030)    Release 1.3 (036)
+   ================  ===================  ===================
+   Scan hop          232, +8.2 ps         355, +11.4 ps
+   SRAM input        456, +14.8 ps        254, +14.0 ps
+   Port              701, +9.9 ps         622, +11.0 ps
+   Other functional  39, +9.3 ps          33, +14.1 ps
+   All               1,428                1,264
+   ================  ===================  ===================
+
+The macro clocks arrive 23 to 37 ps after the registers that launch into
+them (capture 154.7 to 167.9 ps against launch 131 ps at FF), one gate
+delay behind the leaves: the gates stand at the leaves' level but add
+their own delay (PR-1). The SRAM class still fell by 202 buffers. Scan
+hops within one clock gate's branch took 331 of the 355 scan buffers, and
+hops on one leaf buffer 24.
+
 The routed and placed pictures, the unit picture and the hold record were
 taken from this build.
