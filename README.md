@@ -10,8 +10,9 @@ clock has a clock gate of its own, and hold is repaired to a margin on the
 routed block. The whole sign-off run 036 on commit `51990d8` passes every
 check and goal but the two step budgets at 32 devices and 32 outputs, which
 stand open in `signoff/pending`; its faults check could not copy the
-project on a full disk and passed when run again alone on the same build.
-The block is **not signed off**.
+project on a full disk, and passed alone and in the release run 037 (FAIL
+on the two step budgets alone, faults 10 of 10) on the same build. The
+block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
@@ -86,8 +87,10 @@ Verdicts:
   faults` on the same build then passed 2 of 2. The project's own checks
   passed (see the run record).
 - `signoff run signoff/nsv.toml --release` (run 037, on commit `14d715f`,
-  which adds the recorded figures and pictures): see
-  `runs/037_release13_release.rst`.
+  which adds the recorded figures and pictures, same build) gives SIGNOFF
+  FAIL on the two open goals alone: 29 checks pass, the faults check
+  catches all 10 planted faults and the record check finds all 18 figures
+  as run 036 recorded them.
 
 To rebuild a release, make a worktree at its commit and run its `make
 signoff` (or `make final handoff` for the layout and views alone):
