@@ -231,7 +231,7 @@ Open:
   schedule RAM; no full-size case was measured (PR-9). The sign-off gives
   no IR figure by rail, so the goal bounds the worst rail and the record
   compares each rail by hand (PR-7). Run 036's faults check ended in
-  error on a full disk and passed when run alone on the same build.
+  error on a full disk; it passed alone and in the release run 037 on the same build.
 - Both step budgets are missed at 32 devices and 32 outputs on some
   eight-level patterns, in the model and on the bench alike
   (`doc/plan.rst`, section 12). sep7_devices meets both (225 and 927
