@@ -33,3 +33,8 @@ The two goals stand in the pending list with release 1.2's figures, which
 release 1.3 repeats exactly (262 and 1,032 cycles on conducting). The
 faults check of run 036, which had ended in error on a full disk, thus
 passed in full on the same build.
+
+The sign-off refuses ``--record`` together with ``--release`` ("CI and
+releases compare figures with the record; write it in a run of your
+own"), so the figures of release 1.3 are those that run 036 wrote, and the
+release run compares with them.
