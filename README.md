@@ -85,7 +85,7 @@ Verdicts:
   but the faults check could not copy the project to a full disk and ended
   in error, so the verdict printed was SIGNOFF FAIL. `signoff run --only
   faults` on the same build then passed 2 of 2. The project's own checks
-  passed (see the run record).
+  passed, 7 of 7.
 - `signoff run signoff/nsv.toml --release` (run 037, on commit `14d715f`,
   which adds the recorded figures and pictures, same build) gives SIGNOFF
   FAIL on the two open goals alone: 29 checks pass, the faults check
@@ -99,7 +99,7 @@ signoff` (or `make final handoff` for the layout and views alone):
 |---|---|---|
 | 1.1 | `21bc3ec` | release 1.1 |
 | 1.2 | `02dc499` | release 1.1, then the ECO of release 1.2 on it |
-| 1.3 | this commit | release 1.3 |
+| 1.3 | `51990d8` (figures), this commit | release 1.3 |
 
 ## Release 1.2
 
