@@ -311,8 +311,19 @@ ci:
 # them to the whole sign-off; the floorplan check of the CI flow holds the
 # die.
 signoff-function: build/flow/10_detail_place.def
+	$(PYTHON) scripts/grade_design.py --period-ns $(NSV1050_PERIOD_NS) --out $(NSV1050_DESIGN) --check
 	signoff run signoff/nsv.toml -D layout=10_detail_place --only lock,design,bench,coverage,mutants,placement \
 	    --out build/signoff/function
+	signoff run signoff/nsv1050.toml --only design,bench --out build/signoff/function_nsv1050
+
+# The 1.05 GHz grade's copy of design.json, which differs in the period of
+# clk alone
+NSV1050_PERIOD_NS = 0.9523
+NSV1050_DESIGN    = signoff/nsv1050.design.json
+
+.PHONY: grade-design
+grade-design:
+	$(PYTHON) scripts/grade_design.py --period-ns $(NSV1050_PERIOD_NS) --out $(NSV1050_DESIGN)
 
 model-check:
 	$(PYTHON) model/check.py --workers 8

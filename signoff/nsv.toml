@@ -4,6 +4,8 @@
 
 include = ["signoff/nsv.limits.toml", "signoff/nsv_block.toml"]
 
+design = "design.json"
+
 # Modes at the grade's core clock period
 [[mode]]
 name = "func"

@@ -4,6 +4,11 @@
 
 include = ["signoff/nsv1050.limits.toml", "signoff/nsv_block.toml"]
 
+# The bench and the gate-level runs take the grade's core clock period from
+# a copy of design.json that scripts/grade_design.py writes (make
+# grade-design), and CI checks that the copy is current.
+design = "signoff/nsv1050.design.json"
+
 # Modes at the grade's core clock period
 [[mode]]
 name = "func"
@@ -14,11 +19,6 @@ vars = { CLK_PERIOD_PS = "952.3" }
 name = "shift"
 sdc  = ["flow/constraints/nsv_shift.sdc"]
 vars = { CLK_PERIOD_PS = "952.3" }
-
-# The workload runs the core clock at the grade's period. The testbench
-# rounds it to whole picoseconds of a half period (952 ps).
-[power]
-workload = "test=workload +period_ns=0.9523"
 
 # ============================================================================
 # Goals of release 1.4 at 1.05 GHz

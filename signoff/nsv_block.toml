@@ -4,8 +4,6 @@
 # Each grade's configuration includes this file with its own limits, modes
 # and goals, and judges the same build.
 
-design  = "design.json"
-
 # CI judges the placed DEF with -D layout=10_detail_place
 [vars]
 layout = "final"
