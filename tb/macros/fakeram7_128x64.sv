@@ -36,17 +36,22 @@ module fakeram7_128x64 (
   // from the first rise of the pin and the run's period (+period_ns, in
   // whole picoseconds a half period as the testbench rounds it). Errors
   // count from the eighth period, once the power-up reset has cleared the
-  // enables of a gate-level run from a random state.
+  // enables of a gate-level run from a random state. Benches that give no
+  // period, such as the unit and scan shift benches, skip the check.
   localparam int CHECK_START = 8;
 
-  longint period_ps  = 1042;
+  bit     pin_check  = 1'b0;
+  longint period_ps  = 0;
   longint grid_ps    = -1;
   longint high_ps    = -1;
   int     pin_errors = 0;
 
   initial begin
     real period;
-    if ($value$plusargs("period_ns=%f", period)) period_ps = 2 * longint'($floor(period * 500.0 + 0.5));
+    if ($value$plusargs("period_ns=%f", period)) begin
+      pin_check = 1'b1;
+      period_ps = 2 * longint'($floor(period * 500.0 + 0.5));
+    end
   end
 
   function automatic longint now_ps();
@@ -67,7 +72,7 @@ module fakeram7_128x64 (
     longint now;
     now = now_ps();
     if (grid_ps < 0 && now > 0) grid_ps = now;
-    if (now >= CHECK_START * period_ps) begin
+    if (pin_check && now >= CHECK_START * period_ps) begin
       if (ce_in !== 1'b1) pin_error("rose with ce_in low");
       if ((now - grid_ps) % period_ps != 0) pin_error("rose off the clk edges");
       else if (high_ps >= 0 && edge_due(high_ps, now - 1)) pin_error("missed a clk edge with ce_in high");
@@ -79,7 +84,7 @@ module fakeram7_128x64 (
     if (ce_in === 1'b1) begin
       if (high_ps < 0) high_ps = now_ps();
     end else begin
-      if (now_ps() >= CHECK_START * period_ps && high_ps >= 0 && edge_due(high_ps, now_ps()))
+      if (pin_check && now_ps() >= CHECK_START * period_ps && high_ps >= 0 && edge_due(high_ps, now_ps()))
         pin_error("stayed low at a clk edge with ce_in high");
       high_ps = -1;
     end

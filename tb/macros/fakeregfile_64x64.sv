@@ -42,17 +42,23 @@ module fakeregfile_64x64 (
   // taken from the first rise of either pin and the run's period
   // (+period_ns, in whole picoseconds a half period as the testbench rounds
   // it). Errors count from the eighth period, once the power-up reset has
-  // cleared the enables of a gate-level run from a random state.
+  // cleared the enables of a gate-level run from a random state. Benches
+  // that give no period, such as the unit and scan shift benches, skip
+  // the check.
   localparam int CHECK_START = 8;
 
-  longint period_ps  = 1042;
+  bit     pin_check  = 1'b0;
+  longint period_ps  = 0;
   longint grid_ps    = -1;
   longint high_ps    [2] = '{-1, -1};
   int     pin_errors = 0;
 
   initial begin
     real period;
-    if ($value$plusargs("period_ns=%f", period)) period_ps = 2 * longint'($floor(period * 500.0 + 0.5));
+    if ($value$plusargs("period_ns=%f", period)) begin
+      pin_check = 1'b1;
+      period_ps = 2 * longint'($floor(period * 500.0 + 0.5));
+    end
   end
 
   function automatic longint now_ps();
@@ -73,7 +79,7 @@ module fakeregfile_64x64 (
     longint now;
     now = now_ps();
     if (grid_ps < 0 && now > 0) grid_ps = now;
-    if (now >= CHECK_START * period_ps) begin
+    if (pin_check && now >= CHECK_START * period_ps) begin
       if (enable !== 1'b1) pin_error(pin, "rose with its enable low");
       if ((now - grid_ps) % period_ps != 0) pin_error(pin, "rose off the clk edges");
       else if (high_ps[port] >= 0 && edge_due(high_ps[port], now - 1)) pin_error(pin, "missed a clk edge with its enable high");
@@ -85,7 +91,7 @@ module fakeregfile_64x64 (
     if (enable === 1'b1) begin
       if (high_ps[port] < 0) high_ps[port] = now_ps();
     end else begin
-      if (now_ps() >= CHECK_START * period_ps && high_ps[port] >= 0 && edge_due(high_ps[port], now_ps()))
+      if (pin_check && now_ps() >= CHECK_START * period_ps && high_ps[port] >= 0 && edge_due(high_ps[port], now_ps()))
         pin_error(pin, "stayed low at a clk edge with its enable high");
       high_ps[port] = -1;
     end
