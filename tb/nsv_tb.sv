@@ -2478,6 +2478,123 @@ module nsv_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Resets at minimum length across the core side of a handshake
+  // ===========================================================================
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  // Both resets from power-up at exactly their minimum lengths, so that the
+  // random and all-ones starts of gate-level runs are cleared by these alone.
+  // The ring clock first rises half a ring period after the ring phase, and
+  // a packet and the load of the first case wait for the first cycle after
+  // each reset.
+  task automatic bring_up_minimum();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    model_reset();
+    read_case(case_list[0]);
+    queue_first_packet(6'd0);
+    fork
+      begin
+        #(ring_phase + real'(RING_RESET_MIN) * ring_period);
+        ring_reset_release();
+      end
+      begin
+        #(real'(CORE_RESET_MIN) * 2.0 * clk_half);
+        core_reset_release(1'b1);
+      end
+    join
+
+    // as check_first_packet, with the node left unaddressed
+    while (ring_results < 2) @(negedge ring_clk);
+    if (burst_seen[0] !== burst_seen[1])
+      fail($sformatf("packet sent in the first ring cycle after power-up came back in part, header %b data %b",
+                     burst_seen[0], burst_seen[1]));
+    expect_unchanged(0, "packet in the first ring cycle after power-up");
+    wait_load_done();
+    wait_cycles(4);
+  endtask
+
+  function automatic longint clk_edge_ps(input longint label);
+    return (2 * label + 1) * longint'(clk_half * 1000.0);
+  endfunction
+
+  // A read of STEP_COUNT opens a handshake, and a reset of the given kind at
+  // its minimum length falls at a random point of clk cycle first + offset.
+  // first is the first clk edge after the node samples the header. The
+  // synchronized request is seen at first + 2, and the acknowledge falls two
+  // clk edges after the request falls, which the core first samples at the
+  // first clk edge after ring edge header + 3.
+  task automatic reset_in_clk_cycle(input int kind, input int offset, inout longint covered [2]);
+    logic [3:0]  answer;
+    logic [31:0] value;
+    logic [5:0]  old_address;
+    longint      first;
+    longint      last;
+    longint      target_ps;
+    string       what;
+    what = $sformatf("%s %0d clk cycles after the first clk edge of a handshake",
+                     kind == RESET_CORE ? "core reset" : kind == RESET_RING ? "ring reset" : "both resets", offset);
+    old_address    = ring_address;
+    burst_cycle[0] = -1;
+    fork
+      ring_single(RING_READ, ring_address, REGISTER_STEP_COUNT, '0, {"read before a ", what}, answer);
+      begin
+        while (burst_cycle[0] < 0) @(negedge ring_clk);
+        first     = clk_label_after(ring_edge_ps(burst_cycle[0]));
+        last      = clk_label_after(ring_edge_ps(burst_cycle[0] + 3)) + 2;
+        target_ps = clk_edge_ps(first + offset) + 30 + draw(RANDOM_TEST, int'(clk_half * 2000.0) - 60);
+        if (offset - 2 < covered[0]) covered[0] = offset - 2;
+        if (first + offset - last > covered[1]) covered[1] = first + offset - last;
+        #(real'(target_ps) / 1000.0 - $realtime);
+        clear_of_edges();
+        if (kind != RESET_RING) core_reset_assert();
+        if (kind != RESET_CORE) ring_reset_assert();
+        if (kind == RESET_CORE) #(real'(CORE_RESET_MIN) * 2.0 * clk_half);
+        else #(real'(RING_RESET_MIN) * ring_period);
+        if (kind != RESET_CORE) begin
+          queue_first_packet(old_address);
+          ring_reset_release();
+        end
+        if (kind == RESET_BOTH) #(real'(CORE_RESET_MIN) * 2.0 * clk_half - real'(RING_RESET_MIN) * ring_period);
+        if (kind != RESET_RING) core_reset_release(kind == RESET_BOTH);
+        spend(longint'(CORE_RESET_MIN));
+      end
+    join
+    expect_answer(answer, ANSWER_PENDING, {"read before a ", what});
+
+    // first-cycle accesses and the checks of the runs
+    case (kind)
+      RESET_CORE: ring_after_core_reset({"access after a ", what});
+      RESET_RING: begin
+        check_first_packet(old_address, what);
+        ring_read(REGISTER_STEP_COUNT, value);
+      end
+      default: begin
+        check_first_packet(old_address, what);
+        replay(0, 1, LOAD_QUEUED);
+        ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status after ", what});
+        ring_check(REGISTER_STEP_COUNT, 32'd1, '1, {"STEP_COUNT after ", what});
+      end
+    endcase
+  endtask
+
+  // Offsets from 0 to the longest core side of a handshake at this clk
+  // period and one cycle more, so that every reset edge from two cycles
+  // before the request is seen to one after the acknowledge falls is met.
+  task automatic resets_in_clk_cycles(input int kind);
+    longint covered [2];
+    int     offsets;
+    covered = '{0, -100};
+    offsets = int'($ceil(3.0 * ring_period / (2.0 * clk_half))) + 4;
+    for (int offset = 0; offset < offsets; offset++) reset_in_clk_cycle(kind, offset, covered);
+    $display("NOTE %0d resets of kind %0d in clk cycles from %0d before the request is seen to %0d after the acknowledge falls",
+             offsets, kind, -covered[0], covered[1]);
+  endtask
+
   task automatic test_reset_core();
     int step;
     int beats;
@@ -2569,6 +2686,7 @@ module nsv_tb;
       core_reset_now(CORE_RESET_MIN, 1'b0);
       ring_after_core_reset($sformatf("access after a core reset %0d ring cycles into a handshake", offset));
     end
+    resets_in_clk_cycles(RESET_CORE);
 
     // recovery
     core_reset(CORE_RESET_MIN, 1'b1);
@@ -2864,6 +2982,7 @@ module nsv_tb;
           ring_reset_cycle(RING_RESET_MIN, $sformatf("ring reset %0d ring cycles into a handshake", offset));
           ring_read(REGISTER_STEP_COUNT, value);
         end
+        resets_in_clk_cycles(RESET_RING);
       end
     join
     if (!step_done[step_total - 1]) fail("the core stopped stepping during the ring resets");
@@ -2924,6 +3043,7 @@ module nsv_tb;
       ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, $sformatf("status after both resets, offset %0d", offset));
       ring_check(REGISTER_STEP_COUNT, 32'(steps), '1, $sformatf("STEP_COUNT after both resets, offset %0d", offset));
     end
+    resets_in_clk_cycles(RESET_BOTH);
     ring_closing_check();
   endtask
 
@@ -2965,7 +3085,8 @@ module nsv_tb;
     join_none
 
     split_cases(case_override.len() != 0 ? case_override : default_cases(test_name));
-    bring_up();
+    if (test_name.substr(0, 4) == "reset") bring_up_minimum();
+    else bring_up();
     case (test_name)
       "load":         test_load();
       "overrun":      test_overrun();
