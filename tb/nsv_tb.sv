@@ -2589,6 +2589,7 @@ module nsv_tb;
     longint covered [2];
     int     offsets;
     covered = '{0, -100};
+    $display("NOTE resets of kind %0d in clk cycles of a handshake from cycle %0d", kind, cycle);
     offsets = int'($ceil(3.0 * ring_period / (2.0 * clk_half))) + 4;
     for (int offset = 0; offset < offsets; offset++) reset_in_clk_cycle(kind, offset, covered);
     $display("NOTE %0d resets of kind %0d in clk cycles from %0d before the request is seen to %0d after the acknowledge falls",
