@@ -2536,8 +2536,12 @@ module nsv_tb;
     longint      last;
     longint      target_ps;
     string       what;
-    what = $sformatf("%s %0d clk cycles after the first clk edge of a handshake",
-                     kind == RESET_CORE ? "core reset" : kind == RESET_RING ? "ring reset" : "both resets", offset);
+    case (kind)
+      RESET_CORE: what = "core reset";
+      RESET_RING: what = "ring reset";
+      default:    what = "both resets";
+    endcase
+    what = $sformatf("%s %0d clk cycles after the first clk edge of a handshake", what, offset);
     old_address    = ring_address;
     burst_cycle[0] = -1;
     fork
