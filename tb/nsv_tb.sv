@@ -3081,6 +3081,7 @@ module nsv_tb;
 
   initial begin
     read_settings();
+    if (!$test$plusargs("period_ns=")) $display("NOTE no +period_ns, so the clock checks of the macro and clock gate models are off");
     fork
       forever #(clk_half) clk = ~clk;
       begin
