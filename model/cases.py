@@ -43,6 +43,17 @@ class CaseRun:
     gap_faults: list = field(default_factory=list)
 
 
+# Cycles from the set of the sticky overrun bit to the last solution beat,
+# 1 to 127 in an overrun step and 0 in any other
+def overrun_lead(result):
+    if not result.overrun:
+        return 0
+    lead = result.cycles - result.overrun_set
+    if not 1 <= lead <= 127:
+        raise ValueError(f"overrun bit set {lead} cycles before the last beat, outside 1 to 127")
+    return lead
+
+
 def record(kind, data, tuser=0, tlast=0, gap=0):
     return kind << 76 | (tuser & 3) << 74 | (tlast & 1) << 73 | (gap & 0x1FF) << 64 | (data & 0xFFFFFFFFFFFFFFFF)
 
@@ -86,7 +97,7 @@ class Runner:
                 self.run.gap_faults.append(step)
         records = self.run.records
         marker = expected.kind | (table_gap or 0) << 16 | (result.cycles & 0xFFFF) << 32 | (self.run.latency & 0xFF) << 48 \
-            | int(result.late) << 56
+            | int(result.late) << 56 | overrun_lead(result) << 57
         records.append(record(KIND_MARKER, marker))
         records.append(record(KIND_GATE, gate))
         beats = max(1, (circuit.node_count + 1) // 2)
@@ -432,9 +443,10 @@ def replay(path):
             problems.append(f"{path}: schedule refused at marker {marker:#x}: {fault}")
             sources, gaps, expected, marker, gate = [], [], [], None, None
             return
-        if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF) or result.late != bool(marker >> 56 & 1):
+        if result.kind != marker & 3 or result.cycles != (marker >> 32 & 0xFFFF) or result.late != bool(marker >> 56 & 1) \
+                or overrun_lead(result) != marker >> 57:
             problems.append(f"{path}: step marker {marker:#x} against kind {result.kind} cycles {result.cycles}"
-                            f" late {int(result.late)}")
+                            f" late {int(result.late)} overrun lead {overrun_lead(result)}")
         if [(t, l, d) for t, l, d in result.beats] != expected:
             problems.append(f"{path}: solution beats differ at marker {marker:#x}")
         sources, gaps, expected, marker, gate = [], [], [], None, None

@@ -117,6 +117,9 @@ class StepResult:
     pass_terms: list = field(default_factory=list)
     length: int = 0
     late: bool = False
+    # Cycle in which an overrun step sets the sticky overrun bit, the later
+    # of its last pass end and its last solve section end, else 0
+    overrun_set: int = 0
 
 
 class Engine:
@@ -928,6 +931,8 @@ class Engine:
                             list(self.vectors[W][:count]), list(self.vectors[BR][:self.branch_count]), phases,
                             pass_terms)
         result.accepted = accepted
+        if overrun:
+            result.overrun_set = max(passed["end"], end)
         result.length, result.late = self.step_length(max(cycle, source_end))
         return result
 
