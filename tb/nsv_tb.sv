@@ -1889,7 +1889,7 @@ module nsv_tb;
       string where;
       if (step_kind(step) != 3) continue;
       where = $sformatf("after %s step %0d", case_name, step);
-      replay(first, step + 1, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      timed_read_replay(first, step + 1, first == 0 ? LOAD_PLAIN : LOAD_EARLY);
       ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status ", where});
       ring_check(REGISTER_OVERRUN_COUNT, 32'(model_overrun_count), '1, {"OVERRUN_COUNT ", where});
       ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit");
@@ -2019,7 +2019,7 @@ module nsv_tb;
         first = overruns[part] + 1;
       end
     end
-    replay(first, step_total, LOAD_EARLY);
+    timed_read_replay(first, step_total, LOAD_EARLY);
     finish_case();
     check_overrun_count({"at the end of ", case_name});
   endtask
@@ -2218,8 +2218,8 @@ module nsv_tb;
   // The crossing of a ring write into the core is the first gate request
   // offset at which a STEP_LIMIT write takes effect. The two-stage
   // synchronizer rules out 1 cycle. A CLEAR of the late bit then reaches the
-  // core one cycle before the step end F, in F and in F + 2, where the set
-  // wins, and in F + 3, when the bit can be read as set. This assumes that
+  // core one cycle before the step end F, in F, in F + 2, where the set wins,
+  // in F + 3, when the bit can be read as set, and in F + 1. This assumes that
   // CLEAR and STEP_LIMIT writes cross in the same number of cycles.
   task automatic clear_timing_part(inout int step);
     int written;
@@ -2238,8 +2238,237 @@ module nsv_tb;
     write_step_limit(32'd1, "STEP_LIMIT below every step");
     clear_against_set(step++, written, 1, 1'b1);
     clear_against_set(step++, written, 0, 1'b1);
+    clear_against_set(step++, written, -1, 1'b1);
     clear_against_set(step++, written, -2, 1'b1);
     clear_against_set(step++, written, -3, 1'b0);
+  endtask
+
+  // ===========================================================================
+  // Timed ring reads
+  // ===========================================================================
+
+  // A ring read hands its register to the core a fixed number of clk cycles
+  // after the node samples its header at the reference phase. That crossing
+  // is found in the overrun run from the late bit, which reads as set from
+  // F + 3, by reads placed 3 cycles after a held step end for a crossing of
+  // 2, 3 and more cycles. The first read that finds the bit clear is one
+  // past the crossing.
+  int read_crossing = 0;
+  int read_guess    = 2;
+  int end_reads     = 0;
+  int overrun_reads = 0;
+
+  function automatic int step_overrun_lead(input int step);
+    return int'(records[step_marker[step]][63:57]);
+  endfunction
+
+  function automatic longint read_header(input longint earliest);
+    return aligned_header(earliest - 1) + 1;
+  endfunction
+
+  function automatic longint read_label(input longint header);
+    return clk_label_after(ring_edge_ps(header));
+  endfunction
+
+  function automatic longint later(input longint first, input longint second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // A read whose header the node samples at ring edge header, answered
+  // PENDING and then DONE one handshake later
+  task automatic ring_read_at(input longint header, input logic [7:0] register, input string what,
+                              output logic [31:0] value);
+    logic [3:0] answer;
+    spend(10 * (header - ring_cycle) + 400);
+    probe_header   = header - 1;
+    ring_next_free = header;
+    ring_single(RING_READ, ring_address, register, 32'(draw(RANDOM_TEST, 1 << 30)), what, answer);
+    expect_answer(answer, ANSWER_PENDING, what);
+    if (burst_cycle[0] != header)
+      fail($sformatf("%s: testbench sent the header in ring cycle %0d, not %0d", what, burst_cycle[0], header));
+    if (probe_label != read_label(header))
+      fail($sformatf("%s: testbench labels the header's clk cycle %0d, the clk process %0d", what,
+                     read_label(header), probe_label));
+    ring_held      = int'(register);
+    ring_next_free = header + longint'(HANDSHAKE_CYCLES);
+    ring_read(register, value);
+  endtask
+
+  // The last beat of step is held so that the step end F falls after cycles
+  // before the read of register reaches the core, crossing cycles after its
+  // header is sampled.
+  task automatic read_near_end(input int step, input int crossing, input int after, input logic [7:0] register,
+                               input string what, output logic [31:0] value);
+    longint header;
+    longint earliest;
+    timed_step    = step;
+    timed_release = CYCLE_CAP;
+    queue_step(step, 1'b0);
+    activity = $sformatf("waiting for the gate beat of %s step %0d", case_name, step);
+    while (step_gate_cycle[step] < 0 && !replay_abort) @(negedge clk);
+    earliest = step_gate_cycle[step] + longint'(step_model_cycles(step)) + 40;
+    header   = read_header(later(ring_cycle + 4, ring_next_free));
+    while (read_label(header) + longint'(crossing - after) < earliest) header = read_header(header + 1);
+    timed_release = read_label(header) + longint'(crossing - after);
+    ring_read_at(header, register, what, value);
+    wait_inputs(step);
+    wait_drained();
+    timed_step = -1;
+    if (step_end_cycle != timed_release)
+      fail($sformatf("%s: step ended in cycle %0d, not in %0d", what, step_end_cycle, timed_release));
+  endtask
+
+  // Until the crossing is known, each step finds one guess out at a
+  // STEP_LIMIT of 1. The step counts are then read in T + 1 and T + 2,
+  // STEP_CYCLES and LATE_COUNT in F + 2 and F + 3 (Interface, section 2.3).
+  task automatic end_read_step(input int step);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] expected;
+    logic [7:0]  register;
+    int          after;
+    string       what;
+    if (model_config[8] != 32'd1) write_step_limit(32'd1, "STEP_LIMIT below every step");
+    if (read_crossing == 0) begin
+      if (model_late) clear_late("before a timed read");
+      what = $sformatf("read of STATUS 3 cycles after the end of %s step %0d for a read crossing of %0d", case_name,
+                       step, read_guess);
+      read_near_end(step, read_guess, 3, REGISTER_STATUS, what, value);
+      if (!model_late) fail($sformatf("%s: testbench model did not take the step as late", what));
+      if (value[7] === 1'b1 && read_guess < 16)
+        read_guess++;
+      else if (value[7] === 1'b1 || read_guess == 2) begin
+        fail($sformatf("%s: the late bit reads %b", what, value[7]));
+        read_crossing = -1;
+      end else begin
+        read_crossing = read_guess - 1;
+        $display("NOTE a ring read reaches the core %0d clk cycles after its header is sampled", read_crossing);
+      end
+      return;
+    end
+    case (end_reads)
+      0, 1:    register = REGISTER_STEP_COUNT;
+      2, 3:    register = REGISTER_STEP_CYCLES;
+      default: register = REGISTER_LATE_COUNT;
+    endcase
+    after = (end_reads < 2) ? 1 + end_reads : 2 + end_reads % 2;
+    case (register)
+      REGISTER_STEP_COUNT:  old_value = 32'(model_step_count);
+      REGISTER_STEP_CYCLES: old_value = model_step_cycles;
+      default:              old_value = model_late_count;
+    endcase
+    what = $sformatf("read of register %0d %0d cycles after the end of %s step %0d", register, after, case_name, step);
+    read_near_end(step, read_crossing, after, register, what, value);
+    case (register)
+      REGISTER_STEP_COUNT:  expected = 32'(model_step_count);
+      REGISTER_STEP_CYCLES: expected = model_step_cycles;
+      default:              expected = model_late_count;
+    endcase
+    if (after < ((register == REGISTER_STEP_COUNT) ? 2 : 3)) expected = old_value;
+    if (value !== expected) fail($sformatf("%s: reads %0d, expected %0d", what, value, expected));
+    length_reads++;
+    end_reads++;
+    if (end_reads == 6) write_step_limit(32'(LIMIT_RESET), "STEP_LIMIT after the timed reads");
+  endtask
+
+  // The gate beat of overrun step is placed so that the read of STATUS
+  // reaches the core after cycles from the set of the overrun bit, which
+  // lies lead cycles before the model's last beat. The bit reads as set
+  // from the cycle after its set. The first two steps also hold their last
+  // beat, so that OVERRUN_COUNT is read in T + 1 and in T + 2.
+  task automatic overrun_read_step(input int step);
+    longint      header;
+    longint      count_header;
+    longint      gate;
+    longint      presented;
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [31:0] old_count;
+    int          after;
+    int          count_after;
+    int          lead;
+    string       what;
+    after       = overrun_reads % 2;
+    count_after = (overrun_reads < 2) ? 1 + overrun_reads : 0;
+    lead        = step_overrun_lead(step);
+    what = $sformatf("read of STATUS %0d cycles after the overrun bit of %s step %0d is set", after, case_name, step);
+    overrun_reads++;
+    if (lead == 0) begin
+      fail($sformatf("%s: the case file gives no set cycle", what));
+      return;
+    end
+    if (model_overrun) begin
+      ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit before a timed read");
+      model_overrun = 1'b0;
+    end
+    header = read_header(later(ring_cycle + 4, ring_next_free));
+    while (read_label(header) + longint'(read_crossing - after - step_model_cycles(step) + lead) < cycle + 40)
+      header = read_header(header + 1);
+    gate = read_label(header) + longint'(read_crossing - after - step_model_cycles(step) + lead);
+    count_header = read_header(header + longint'(HANDSHAKE_CYCLES) + 4);
+    if (count_after > 0) begin
+      timed_step    = step;
+      timed_release = read_label(count_header) + longint'(read_crossing - count_after);
+    end
+    gate_not_before = gate - 1;
+    presented       = -1;
+    old_count       = 32'(model_overrun_count);
+    queue_step(step, 1'b1);
+    fork
+      begin
+        ring_read_at(header, REGISTER_STATUS, what, value);
+        if (value[3] !== (after > 0)) fail($sformatf("%s: the overrun bit reads %b", what, value[3]));
+        if (count_after > 0) begin
+          ring_read_at(count_header, REGISTER_OVERRUN_COUNT, "timed read of OVERRUN_COUNT", count);
+          if (count !== ((count_after > 1) ? old_count + 1 : old_count))
+            fail($sformatf("read of OVERRUN_COUNT %0d cycles after the last beat of %s step %0d: reads %0d, was %0d",
+                           count_after, case_name, step, count, old_count));
+        end
+      end
+      begin
+        while (presented < 0 && !replay_abort) begin
+          @(negedge clk);
+          if (solution_tvalid === 1'b1 && solution_tlast === 1'b1 && step_open && open_step == step) presented = cycle;
+        end
+      end
+    join
+    wait_inputs(step);
+    wait_drained();
+    timed_step      = -1;
+    gate_not_before = 0;
+    if (step_gate_cycle[step] != gate)
+      fail($sformatf("%s: gate beat taken in cycle %0d, not %0d", what, step_gate_cycle[step], gate));
+    if (presented != step_gate_cycle[step] + longint'(step_model_cycles(step)))
+      fail($sformatf("%s: last beat presented %0d cycles after the gate beat, the model %0d", what,
+                     presented - step_gate_cycle[step], step_model_cycles(step)));
+    if (count_after > 0 && step_end_cycle != timed_release)
+      fail($sformatf("%s: step ended in cycle %0d, not in %0d", what, step_end_cycle, timed_release));
+    if (!model_overrun) fail($sformatf("%s: testbench model did not take the step as an overrun", what));
+  endtask
+
+  // Replays steps [first, last) like replay, with the timed reads on the
+  // steps without loads: overrun steps once the crossing is known, the
+  // others while end reads are left.
+  task automatic timed_read_replay(input int first, input int last, input int first_mode);
+    int from;
+    bit unstalled;
+    from      = first;
+    unstalled = case_unstalled;
+    for (int step = first; step < last && !replay_abort; step++) begin
+      bit overrun;
+      bit ending;
+      if (step == 0 || step_load_end[step] != step_load_begin[step]) continue;
+      overrun = step_kind(step) == 3 && read_crossing > 0;
+      ending  = step_kind(step) != 3 && (read_crossing == 0 || (read_crossing > 0 && end_reads < 6));
+      if (!overrun && !ending) continue;
+      replay(from, step, from == first ? first_mode : LOAD_EARLY);
+      case_unstalled = 1'b1;
+      if (overrun) overrun_read_step(step);
+      else end_read_step(step);
+      case_unstalled = unstalled;
+      from = step + 1;
+    end
+    replay(from, last, from == first ? first_mode : LOAD_EARLY);
   endtask
 
   task automatic test_ring();
