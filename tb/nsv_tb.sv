@@ -2241,6 +2241,7 @@ module nsv_tb;
     clear_against_set(step++, written, -1, 1'b1);
     clear_against_set(step++, written, -2, 1'b1);
     clear_against_set(step++, written, -3, 1'b0);
+    for (int after = 3; after <= 4; after++) limit_against_end(step++, written, after);
   endtask
 
   // ===========================================================================
@@ -2471,6 +2472,67 @@ module nsv_tb;
     replay(from, last, from == first ? first_mode : LOAD_EARLY);
   endtask
 
+  // A STEP_LIMIT write that reaches the core after cycles after the end F
+  // of a held step, delay being the write crossing. The engine is idle from
+  // F + 4, so the write is refused with write_dropped up to F + 3 and taken
+  // from F + 4.
+  task automatic limit_against_end(input int step, input int delay, input int after);
+    longint      header;
+    longint      earliest;
+    logic [31:0] value;
+    logic [31:0] limit;
+    logic [31:0] status;
+    string       what;
+    bit          taken;
+    what  = $sformatf("STEP_LIMIT write %0d clk cycles after the end of %s step %0d", after, case_name, step);
+    value = 32'(30000 + after);
+    taken = after >= 4;
+    timed_step    = step;
+    timed_release = CYCLE_CAP;
+    queue_step(step, 1'b0);
+    activity = $sformatf("waiting for the gate beat of %s step %0d", case_name, step);
+    while (step_gate_cycle[step] < 0 && !replay_abort) @(negedge clk);
+    earliest = step_gate_cycle[step] + longint'(step_model_cycles(step)) + 40;
+    header   = aligned_header(later(ring_cycle + 4, ring_next_free));
+    while (clk_label_after(ring_edge_ps(header + 1)) + longint'(delay - after) < earliest)
+      header = aligned_header(header + 1);
+    timed_release = clk_label_after(ring_edge_ps(header + 1)) + longint'(delay - after);
+    ring_write_at(header, REGISTER_STEP_LIMIT, value, what);
+    wait_inputs(step);
+    wait_drained();
+    timed_step = -1;
+    if (step_end_cycle != timed_release)
+      fail($sformatf("%s: step ended in cycle %0d, not in %0d", what, step_end_cycle, timed_release));
+    ring_read(REGISTER_STEP_LIMIT, limit);
+    ring_read(REGISTER_STATUS, status);
+    length_reads++;
+    if (limit != (taken ? value : model_config[8]) || status[6] !== !taken)
+      fail($sformatf("%s: STEP_LIMIT reads %0d and write_dropped %b, expected %0d and %b", what, limit, status[6],
+                     taken ? value : model_config[8], !taken));
+    if (taken) model_config[8] = value;
+    else begin
+      ring_write(REGISTER_CLEAR, 32'h40, "CLEAR of write_dropped");
+      model_write_dropped = 1'b0;
+    end
+  endtask
+
+  // While a step holds its beats, SOLUTION_ADDR is written and a word of
+  // the step before is read. The step writes only the other half of the
+  // store.
+  task automatic store_read_during_step(input int step);
+    int beats;
+    int word;
+    beats = step_expect_end[step - 1] - step_expect_begin[step - 1];
+    word  = 64 * ((model_step_count - 1) % 2) + draw(RANDOM_TEST, beats);
+    ring_write(REGISTER_SOLUTION_ADDR, 32'(word), "write of SOLUTION_ADDR during a step");
+    model_solution_address = 7'(word);
+    ring_check(REGISTER_SOLUTION_ADDR, 32'(word), '1, "SOLUTION_ADDR during a step");
+    ring_check(REGISTER_SOLUTION_LOW, model_store[word][31:0], '1, "SOLUTION_LOW of the step before during a step");
+    ring_check(REGISTER_SOLUTION_HIGH, model_store[word][63:32], '1, "SOLUTION_HIGH of the step before during a step");
+    if (!step_open || solution_tvalid !== 1'b1)
+      fail($sformatf("case %s step %0d ended before the store reads", case_name, step));
+  endtask
+
   task automatic test_ring();
     logic [3:0]  answer;
     logic [31:0] value;
@@ -2600,6 +2662,7 @@ module nsv_tb;
       fail($sformatf("status during a step with a refused STEP_LIMIT write reads %h, expected idle 0 and write_dropped 1",
                      value));
     check_step_limit("after a write during a step");
+    store_read_during_step(step);
     ready_hold = 1'b0;
     model_write_dropped = 1'b1;
     wait_inputs(step);
