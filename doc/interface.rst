@@ -145,6 +145,40 @@ outcome. T and F are the cycles of section 2.1.
    Core reset in mid-packet                    The packet ends (section 6)
    Gate beat soon after a node table beat      Accepted; the step waits for the table copy
                                                (section 2.4)
+   Ring configuration write near the step end  Refused with ``write_dropped`` up to F + 3, taken
+                                               from F + 4, when the engine is idle. The late
+                                               decision of a step therefore always uses the
+                                               STEP_LIMIT in force at its gate beat
+   Ring read of STATUS as a sticky bit is set  A sticky bit reads as set from the cycle after its
+                                               set (the late and overrun bits above).
+                                               ``load_error`` and ``source_short`` have no stated
+                                               cycle: a read that reaches the core while the
+                                               setting beat is taken may find the bit either way,
+                                               and a read sent after the end of that packet finds
+                                               it set
+   Ring CLEAR of any sticky bit as it is set   The set wins, as for the late and overrun bits.
+                                               ``write_dropped`` is set only by a ring write, so
+                                               its set and a CLEAR never meet
+   Ring CLEAR during a load packet or a step   Taken at once. CLEAR is not a configuration write
+                                               and is never refused. A bit that it clears is set
+                                               again only by a later event
+   Ring read of a configuration register       Returns the value of the last beat taken that
+   inside a load packet                        wrote it
+   Ring write of SOLUTION_ADDR while not idle  Taken. SOLUTION_ADDR is not a configuration
+                                               register
+   Ring read of the solution store during a    Served. The half of the step before holds its
+   step                                        beats until the step ends. A word of the half that
+                                               the step writes reads its old or its new value
+                                               until the step end, so the order is free there
+   Ring read of DIODE_STATE during a step      Order free: the states before the step or those
+                                               written by any device pass of the step so far.
+                                               From the step end it holds the states of the last
+                                               pass
+   Ring reset in mid-handshake                 The access is lost and the handshake closes on the
+                                               core side. The host enumerates and sends it again
+                                               (section 6)
+   Both resets together in mid-handshake       As a core reset. The node is unaddressed and every
+                                               register takes its core reset value
    ==========================================  ==================================================
 
 2.4 Gap after a node table load
