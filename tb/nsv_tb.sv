@@ -2033,6 +2033,7 @@ module nsv_tb;
       if (i == 0) overrun_sticky_part(case_list[i]);
       else step_end_part(case_list[i]);
     end
+    overrun_clear_part(case_list[0]);
     ring_closing_check();
   endtask
 
@@ -2531,6 +2532,90 @@ module nsv_tb;
     ring_check(REGISTER_SOLUTION_HIGH, model_store[word][63:32], '1, "SOLUTION_HIGH of the step before during a step");
     if (!step_open || solution_tvalid !== 1'b1)
       fail($sformatf("case %s step %0d ended before the store reads", case_name, step));
+  endtask
+
+  // A CLEAR of the overrun bit that reaches the core shift cycles after the
+  // set of the bit, delay being the write crossing. The gate beat is placed
+  // so that the set falls there. The set wins in its own cycle, so the bit
+  // stands after a CLEAR up to the set and falls with one in the next cycle.
+  task automatic clear_against_overrun(input int step, input int delay, input int shift);
+    longint header;
+    longint gate;
+    int     lead;
+    string  what;
+    what = $sformatf("CLEAR of the overrun bit %0d cycles after its set in %s step %0d", shift, case_name, step);
+    lead = step_overrun_lead(step);
+    if (lead == 0) begin
+      fail($sformatf("%s: the case file gives no set cycle", what));
+      return;
+    end
+    if (model_overrun) begin
+      ring_write(REGISTER_CLEAR, 32'h08, "CLEAR of the overrun bit before a timed CLEAR");
+      model_overrun = 1'b0;
+    end
+    header = aligned_header(later(ring_cycle + 4, ring_next_free));
+    while (clk_label_after(ring_edge_ps(header + 1)) + longint'(delay - shift - step_model_cycles(step) + lead) <
+           cycle + 40)
+      header = aligned_header(header + 1);
+    gate = clk_label_after(ring_edge_ps(header + 1)) + longint'(delay - shift - step_model_cycles(step) + lead);
+    gate_not_before = gate - 1;
+    queue_step(step, 1'b1);
+    ring_write_at(header, REGISTER_CLEAR, 32'h08, what);
+    wait_inputs(step);
+    wait_drained();
+    gate_not_before = 0;
+    if (step_gate_cycle[step] != gate)
+      fail($sformatf("%s: gate beat taken in cycle %0d, not %0d", what, step_gate_cycle[step], gate));
+    if (step_disturbed[step] || step_excluded[step] || !step_done[step])
+      fail($sformatf("%s: the step was not compared with the model", what));
+    if (!model_overrun) fail($sformatf("%s: testbench model did not take the step as an overrun", what));
+    model_overrun = shift <= 0;
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status after a ", what});
+  endtask
+
+  // A second pass over the overrun case finds the write crossing from a
+  // STEP_LIMIT write against a gate request, as the ring run does, and
+  // places a CLEAR of the overrun bit one cycle before its set, in the
+  // cycle of the set and one cycle after it.
+  task automatic overrun_clear_part(input string name);
+    int overruns [$];
+    int written;
+    int step;
+    bit took;
+    core_reset(CORE_RESET_MIN + 36, 1'b0);
+    read_case(name);
+    case_errors = 0;
+    for (int s = 2; s < step_total; s++)
+      if (step_kind(s) == 3 && step_load_end[s] == step_load_begin[s]) overruns.push_back(s);
+    if (overruns.size() < 3 || overruns[0] < 6) begin
+      fail($sformatf("case %s has no three overrun steps after step 5", case_name));
+      return;
+    end
+    replay(0, 2, LOAD_PLAIN);
+    case_unstalled = 1'b1;
+    written = 0;
+    step    = 2;
+    while (written == 0 && step < overruns[0]) begin
+      write_against_gate(step, step - 1, took);
+      if (took) written = step - 1;
+      step++;
+    end
+    if (written <= 1) begin
+      fail($sformatf("a STEP_LIMIT write against a gate request took effect at offset %0d, expected 2 to %0d", written,
+                     overruns[0] - 3));
+      case_unstalled = 1'b0;
+      return;
+    end
+    $display("NOTE in the second pass over %s a ring write takes effect with a gate request seen %0d clk cycles after its data flit is sampled",
+             case_name, written);
+    for (int part = 0; part < 3; part++) begin
+      replay(step, overruns[part], LOAD_EARLY);
+      clear_against_overrun(overruns[part], written, part - 1);
+      step = overruns[part] + 1;
+    end
+    case_unstalled = 1'b0;
+    replay(step, step_total, LOAD_EARLY);
+    finish_case();
   endtask
 
   task automatic test_ring();
