@@ -2034,6 +2034,7 @@ module nsv_tb;
       else step_end_part(case_list[i]);
     end
     overrun_clear_part(case_list[0]);
+    if (case_list.size() > 1) overrun_term_part(case_list[1]);
     ring_closing_check();
   endtask
 
@@ -2615,6 +2616,16 @@ module nsv_tb;
     end
     case_unstalled = 1'b0;
     replay(step, step_total, LOAD_EARLY);
+    finish_case();
+  endtask
+
+  // The overrun steps of the second case set the bit at their pass end, so
+  // a pass over it reads STATUS in S and S + 1 of that term as well.
+  task automatic overrun_term_part(input string name);
+    core_reset(CORE_RESET_MIN + 36, 1'b0);
+    read_case(name);
+    case_errors = 0;
+    timed_read_replay(0, step_total, LOAD_PLAIN);
     finish_case();
   endtask
 
