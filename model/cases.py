@@ -77,11 +77,11 @@ class Runner:
             self.engine.banks[lane][address] = [stamp + (1 << 23), factor + (1 << 23)]
             self.corrupted = True
 
-    def step(self, circuit, program, step, gate, injections, table_gap=None):
-        result = self.engine.step(gate, injections, self.gaps, table_gap)
+    def step(self, circuit, program, step, gate, injections, table_gap=None, packet_beats=None):
+        result = self.engine.step(gate, injections, self.gaps, table_gap, packet_beats)
         expected = result
         if self.plain:
-            expected = self.plain.step(gate, injections, table_gap=table_gap)
+            expected = self.plain.step(gate, injections, table_gap=table_gap, packet_beats=packet_beats)
             if expected.beats != result.beats or expected.kind != result.kind:
                 self.run.gap_faults.append(step)
         records = self.run.records
@@ -89,7 +89,7 @@ class Runner:
             | int(result.late) << 56
         records.append(record(KIND_MARKER, marker))
         records.append(record(KIND_GATE, gate))
-        beats = max(1, (circuit.node_count + 1) // 2)
+        beats = max(1, (circuit.node_count + 1) // 2) if packet_beats is None else packet_beats
         gaps = self.gaps or []
         for index in range(beats):
             low = injections[2 * index] if 2 * index < len(injections) else 0
@@ -427,7 +427,7 @@ def replay(path):
         for data in sources:
             values += [data & 0xFFFFFFFF, data >> 32]
         try:
-            result = engine.step(gate, values, gaps, marker >> 16 & 0xFFFF or None)
+            result = engine.step(gate, values, gaps, marker >> 16 & 0xFFFF or None, len(sources))
         except ScheduleFault as fault:
             problems.append(f"{path}: schedule refused at marker {marker:#x}: {fault}")
             sources, gaps, expected, marker, gate = [], [], [], None, None

@@ -818,27 +818,35 @@ class Engine:
     # 0) plus the idle cycles before it, and its pair of injections can be
     # read from injection_arrival - 1 cycles after that. The packet has one
     # beat also when N is 0, and the cycle of its last beat is returned.
-    def source(self, injections, gaps=None):
+    # packet_beats gives a packet of another length: beats past ceil(N/2)
+    # are accepted and ignored, and a short packet sets every injection
+    # after its last pair to +0, readable one cycle after that pair.
+    def source(self, injections, gaps=None, packet_beats=None):
         count = self.nodes
         beats = (count + 1) // 2
+        sent = max(1, beats) if packet_beats is None else packet_beats
         gaps = list(gaps or [])
         self.arrival = [None] * NODE_SLOTS
         accepted = 0
-        for beat in range(max(1, beats)):
+        for beat in range(sent):
             accepted += 1 + (gaps[beat] if beat < len(gaps) else 0)
-            if beat == beats:
-                break
+            if beat >= beats:
+                continue
             for node in (2 * beat, 2 * beat + 1):
                 value = injections[node] if node < len(injections) else 0
                 if node < NODE_SLOTS:
                     self.vectors[INJ][node] = value & 0xFFFFFFFF
                     self.arrival[node] = accepted + self.control["injection_arrival"] - 1
+        if sent < beats:
+            for node in range(2 * sent, NODE_SLOTS):
+                self.vectors[INJ][node] = 0
+                self.arrival[node] = accepted + self.control["injection_arrival"]
         return accepted
 
     # table_gap is the number of cycles from the last node table beat to the
     # gate beat. Without it the host is taken to have kept the gap that the
     # copy of the node table needs.
-    def step(self, gate, injections, gaps=None, table_gap=None):
+    def step(self, gate, injections, gaps=None, table_gap=None, packet_beats=None):
         control = self.control
         phases = {}
 
@@ -846,7 +854,7 @@ class Engine:
             phases.setdefault(name, []).append(end - start)
             return end
 
-        source_end = self.source(injections, gaps)
+        source_end = self.source(injections, gaps, packet_beats)
         check_end = control["event_check"]
         if self.table_copying and table_gap is not None:
             check_end = max(check_end, control["table_copy"] - table_gap)
