@@ -6,8 +6,8 @@ import random
 
 import circuits
 from circuits import Circuit, GROUND, buck
-from compiler import (LANES, PARTIAL_COUNT, VLD, VMUL, VADD, VST, W, INJ, BR, XR, XC, NEGATE, encode_word,
-                      nop_word, packet, load_packets, decode, ELIM, PIVOT, FIN, FIN_RECIPROCAL, ELIM_CODES,
+from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, W, INJ, BR, XR, XC, BG, NEGATE, encode_word,
+                      nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN, FIN_RECIPROCAL, ELIM_CODES,
                       Section, compile_circuit, build_program)
 from fp32 import from_float, to_float
 
@@ -325,6 +325,10 @@ def extra_cases(runner_class, compiled, writing=False):
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
+        cases["peel_specials"] = lambda corrupt=False: case_peel_specials(runner_class, compiled)
+        cases["pivot_specials"] = lambda corrupt=False: case_pivot_specials(runner_class)
+        cases["port_edges"] = lambda corrupt=False: case_port_edges(runner_class)
+        cases["restore_elim"] = lambda corrupt=False: case_restore_elim(runner_class, compiled)
     return cases
 
 
@@ -542,4 +546,168 @@ def case_sweep(runner_class, name, settle, corrupt=False):
     runner = runner_class(name, LANES, corrupt)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+# ---- Special currents, special pivots, port edges ------------------------------
+
+# Switches k0 (node 0 to node 1) and k1 (node 1 to ground) stay closed, so
+# both nodes are merged with ground and XR[n] is -INJ[n]. The peel takes
+# (k0, 0, 1) and then (k1, 1, ground), so the current of k1 is the adder's
+# sum XR[0] + XR[1]. Node 0 is the a end of k0, so its current is -XR[0].
+SPECIAL_CURRENTS = [
+    (0x7FC00000, 0x3F800000),  # NaN: the negated current stays 0x7fc00000
+    (0xFF800000, 0x3F800000),  # +inf plus -1: the sum takes the sign of +inf
+    (0xFF61B1E6, 0xFF61B1E6),  # 3e38 plus 3e38 overflows
+    (0x80E00000, 0x00800000),  # 1.75 x 2^-126 minus 2^-126 flushes to +0
+    (0xBFFFFFFF, 0xB3C00000),  # 2 - 2^-23 plus 1.5 x 2^-24 rounds up to 2.0
+    (0x7F800000, 0xFF800000),  # -inf plus +inf
+    (0x3F800000, 0x40000000),
+    (0x3F800000, 0xFF800000),  # -1 plus +inf, the other order
+]
+
+
+def peel_specials():
+    circuit = Circuit("peel_specials", 3)
+    circuit.resistor(0, GROUND, 1.0)
+    circuit.resistor(1, GROUND, 1.0)
+    circuit.resistor(2, GROUND, 1.0, output=True)
+    circuit.switch(0, 1, 0, name="k0")
+    circuit.switch(1, GROUND, 1, name="k1")
+    circuit.gates = lambda step: 3
+    circuit.steps = len(SPECIAL_CURRENTS)
+    return circuit
+
+
+def case_peel_specials(runner_class, compiled):
+    circuit = peel_specials()
+    runner = runner_class("peel_specials", LANES)
+    program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    for step, (first, second) in enumerate(SPECIAL_CURRENTS):
+        runner.step(circuit, program, step, circuit.gate_bits(step), [first, second, from_float(1.0)])
+    return runner.finish()
+
+
+# One node whose stamp is loaded again before each step: NaN, -inf, +inf,
+# +0, -0, a subnormal, then 2.0, which ends the singular mark.
+SPECIAL_PIVOTS = [0x7F800001, 0xFF800000, 0x7F800000, 0x00000000, 0x80000000, 0x807FFFFF, 0x40000000]
+
+
+def case_pivot_specials(runner_class):
+    runner = runner_class("pivot_specials", LANES)
+    for step, stamp in enumerate(SPECIAL_PIVOTS):
+        circuit = circuits.single_node(2.0, steps=1)
+        circuit.stamps = {(0, 0): stamp}
+        program = compile_circuit(circuit, lanes=LANES)
+        lane = program.analysis.lane_of[(0, 0)]
+        address = program.analysis.address_of[(0, 0)]
+        stamp, factor = program.banks[lane][address]
+        beats = load_packets(program) if step == 0 else packet(0, [stamp << 32 | factor], lane, address)
+        runner.load(beats, program)
+        runner.step(circuit, program, step, 0, [from_float(3.0 + step)])
+    return runner.finish()
+
+
+# Hand-written programs on the port edges. Part 1 has N = 0 and B = 0, so
+# the step sends one beat of zeros, and the only source beat of step 1
+# comes 300 cycles late, after that beat. Part 2 has N = 0 and B = 3: BR
+# takes BG[0] to BG[2], added to or multiplied by the element 40 or 33 of
+# BG, which read +0. Its first word reads INJ[rep[24]], which waits for no
+# injection, as none arrives. Part 3 has N = 6 and source packets of 3, 1,
+# 2, 3 and 1 beats, so the injections after a short packet read +0.
+EDGE_CONDUCTANCES = [0x80000000, from_float(2.5), from_float(-1.25)] + [from_float(7.0 + k) for k in range(29)]
+
+
+def edge_schedule(words_of):
+    words, cycle = [], 0
+
+    def issue(at, word):
+        nonlocal cycle
+        if at > cycle:
+            words.append(nop_word(at - cycle - 1))
+        words.append(word)
+        cycle = at + 1
+
+    for delay, word in words_of:
+        issue(cycle + delay, word)
+    return words
+
+
+def edge_branches():
+    return edge_schedule([
+        (0, encode_word(VLDREP, 0, INJ, {0: 24 << 4 | 3}, LANES)),
+        (0, encode_word(VLD, 0, BG, {lane: lane << 4 for lane in range(LANES)}, LANES)),
+        (9, encode_word(VADD, 0, BG, {0: 40 << 4}, LANES)),
+        (0, encode_word(VMUL, 0, BG, {1: 40 << 4, 2: 33 << 4}, LANES)),
+        (9, encode_word(VST, 0, BR, {lane: lane << 4 for lane in range(LANES)}, LANES)),
+    ])
+
+
+def edge_injections():
+    load = [(0, encode_word(VLD, 0, INJ, {lane: (2 * lane + j) << 4 | j for lane in range(LANES)}, LANES))
+             for j in range(2)]
+    store = [(9 if j == 0 else 0, encode_word(VST, 0, W, {lane: (2 * lane + j) << 4 | j for lane in range(LANES)},
+                                               LANES))
+             for j in range(2)]
+    return edge_schedule(load + store)
+
+
+def case_port_edges(runner_class):
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("port_edges", LANES)
+    circuit = Circuit("port_edges", 0)
+    schedule = [nop_word(0)]
+    runner.load(packet(4, [0, 0, 0, 0, 0, 0, 1]) + packet(3, node_table) + packet(2, schedule), None)
+    for step, gap in enumerate((0, 300, 0)):
+        runner.gaps = [gap]
+        runner.step(circuit, None, step, 0, [])
+    runner.gaps = None
+    schedule = edge_branches()
+    runner.load(packet(4, [0, 3, 0, 0, 0, 0, len(schedule)]) + packet(5, EDGE_CONDUCTANCES) + packet(2, schedule),
+                None)
+    runner.step(circuit, None, 3, 0, [])
+    circuit = Circuit("port_edges", 6)
+    schedule = edge_injections()
+    runner.load(packet(4, [6, 0, 0, 0, 0, 0, len(schedule)]) + packet(2, schedule), None)
+    for step, beats in enumerate((3, 1, 2, 3, 1)):
+        injections = [from_float(1.0 + 6 * step + k) for k in range(6)]
+        runner.step(circuit, None, 4 + step, 0, injections, packet_beats=beats)
+    return runner.finish()
+
+
+# One node of stamp 2.0, whose elimination in ELIM words pivots, writes R
+# into the factor, restores the stamp and pivots again. The factor after
+# the section is 1/2 only when the RESTORE takes effect, since its restored
+# bit is set by then and the second PIVOT reads the factor, not the stamp.
+def restore_elimination(program, lanes):
+    lane = program.analysis.lane_of[(0, 0)]
+    address = program.analysis.address_of[(0, 0)]
+    chain = [(0, PIVOT), (8, SETR), (20, RESTORE), (31, PIVOT), (39, SETR)]
+    words, cycle = [], 0
+    for issue, operation in chain:
+        if issue > cycle:
+            words.append(nop_word(issue - cycle - 1))
+        words.append(encode_word(ELIM, 0, 0, {lane: address << 4 | ELIM_CODES[operation]}, lanes))
+        cycle = issue + 1
+    return words
+
+
+def case_restore_elim(runner_class, compiled):
+    circuit = circuits.single_node(2.0, steps=4)
+    program = compiled(circuit, LANES, fuse=False)
+    elimination = restore_elimination(program, LANES)
+    schedule = elimination + program.solve.words
+    config = list(program.config)
+    config[3:8] = [0, len(elimination), len(elimination), len(schedule), len(elimination)]
+    runner = runner_class("restore_elim", LANES)
+    beats = packet(4, config) + packet(3, program.node_table)
+    for lane, bank in enumerate(program.banks):
+        beats += packet(0, [stamp << 32 | factor for stamp, factor in bank], lane)
+    for lane, index in enumerate(program.indexes):
+        beats += packet(1, index, lane)
+    beats += packet(5, program.conductances) + packet(2, schedule)
+    runner.load(beats, program)
+    for step in range(circuit.steps):
+        runner.step(circuit, program, step, 0, [from_float(12.0 + step)])
     return runner.finish()
