@@ -1744,9 +1744,9 @@ module nsv_tb;
       "folds":        return "folds wide islands";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
-      "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
+      "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8 port_edges";
       "load":         return "load";
-      "arith":        return "arith latency specials";
+      "arith":        return "arith latency specials peel_specials pivot_specials classes restore_elim";
       "reset_core":   return "buck fill rectifier folds wide sep8";
       default:        return "buck";
     endcase
@@ -1806,6 +1806,32 @@ module nsv_tb;
     check_length_registers({"at the end of ", case_name});
   endtask
 
+  // ===========================================================================
+  // Port edges
+  // ===========================================================================
+
+  // port_edges is replayed one step at a time, with STATUS and the step
+  // length registers read after every step. The only source beat of step 1
+  // follows 300 idle cycles, long after its solution beat, and the step must
+  // last until that beat. Every short source packet must set source_short,
+  // which is cleared again after the read.
+  task automatic port_edges_part(input string name);
+    read_case(name);
+    case_errors = 0;
+    for (int step = 0; step < step_total; step++) begin
+      string where;
+      where = $sformatf("after %s step %0d", case_name, step);
+      replay(step, step + 1, step == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      check_length_registers(where);
+      ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status ", where});
+      if (model_source_short) begin
+        ring_write(REGISTER_CLEAR, 32'h20, {"CLEAR of source_short ", where});
+        model_source_short = 1'b0;
+      end
+    end
+    finish_case();
+  endtask
+
   task automatic test_patterns();
     ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
     foreach (case_list[i]) begin
@@ -1845,7 +1871,9 @@ module nsv_tb;
         saturating_step(2, 16'(LENGTH_MAX));
         replay(3, step_total, LOAD_EARLY);
         finish_case();
-      end else
+      end else if (case_list[i] == "port_edges")
+        port_edges_part(case_list[i]);
+      else
         run_case(case_list[i], LOAD_PLAIN);
     end
     ring_closing_check();
