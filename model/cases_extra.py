@@ -6,9 +6,9 @@ import random
 
 import circuits
 from circuits import Circuit, GROUND, buck
-from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, W, INJ, BR, XR, XC, BG, NEGATE, encode_word,
-                      nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN, FIN_RECIPROCAL, ELIM_CODES,
-                      Section, compile_circuit, build_program)
+from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, W, INJ, BR, XR, XC, BG, NEGATE,
+                      encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN,
+                      FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program)
 from fp32 import from_float, to_float
 
 
@@ -596,9 +596,9 @@ SPECIAL_PIVOTS = [0x7F800001, 0xFF800000, 0x7F800000, 0x00000000, 0x80000000, 0x
 
 def case_pivot_specials(runner_class):
     runner = runner_class("pivot_specials", LANES)
-    for step, stamp in enumerate(SPECIAL_PIVOTS):
+    for step, pivot in enumerate(SPECIAL_PIVOTS):
         circuit = circuits.single_node(2.0, steps=1)
-        circuit.stamps = {(0, 0): stamp}
+        circuit.stamps = {(0, 0): pivot}
         program = compile_circuit(circuit, lanes=LANES)
         lane = program.analysis.lane_of[(0, 0)]
         address = program.analysis.address_of[(0, 0)]
