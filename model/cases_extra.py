@@ -322,6 +322,9 @@ def extra_cases(runner_class, compiled, writing=False):
     cases.update(overlap_cases(runner_class, compiled))
     cases["sweep"] = lambda corrupt=False: case_sweep(runner_class, "sweep", 2, corrupt)
     cases["pivot_end"] = lambda corrupt=False: case_sweep(runner_class, "pivot_end", 0, corrupt)
+    cases["wide_closed"] = lambda corrupt=False: case_simple(runner_class, compiled, wide_closed(), corrupt)
+    cases["islands_order"] = lambda corrupt=False: case_simple(runner_class, compiled, islands_order(), corrupt)
+    cases["listed24"] = lambda corrupt=False: case_simple(runner_class, compiled, listed24(), corrupt)
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
@@ -540,6 +543,57 @@ def case_sweep(runner_class, name, settle, corrupt=False):
     circuit = sweep(name)
     program = sweep_program(circuit, settle)
     runner = runner_class(name, LANES, corrupt)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+# ---- Long peeling order and a swapped home lane -------------------------------
+
+# The wide node map with at most two of the 17 ladder shorts open, so that
+# every update peels 15 to 20 tree devices and the entries past the twelfth
+# carry device currents of their own.
+def wide_closed(steps=12, seed=7):
+    circuit = wide(steps)
+    circuit.name = "wide_closed"
+    rng = random.Random(seed)
+    full = (1 << 17) - 1
+    ladder = [full & ~(1 << rng.randrange(17)) & ~(1 << rng.randrange(17)) for _ in range(steps)]
+    islands = [0b011, 0b100, 0b111, 0b000]
+    circuit.gates = lambda step: ladder[step] | islands[step % len(islands)] << 17
+    return circuit
+
+
+# The islands circuit with nodes 19 and 20 swapped in the order, which moves
+# the floating leader 20 and its partner 21 to lane 1. Node 20 is cleared
+# while its pair floats and node 21 while it is grounded.
+def islands_order(steps=12):
+    circuit = islands(steps)
+    circuit.name = "islands_order"
+    order = list(range(circuit.node_count))
+    order[19], order[20] = 20, 19
+    circuit.order = order
+    return circuit
+
+
+# Every node has a listed resistor to ground, so that the branch currents
+# fill output slots 0 to 23 and read the branch conductances of all of them.
+def listed24(steps=8):
+    circuit = Circuit("listed24", 24)
+    for node in range(24):
+        circuit.resistor(node, GROUND, 1.0 + 0.25 * (node % 7), output=True)
+        if node:
+            circuit.resistor(node - 1, node, 2.0 + 0.5 * (node % 3))
+        circuit.current_source(node, GROUND, lambda step, node=node: math.sin(step / 2.0 + node) + 0.2)
+    circuit.switch(0, 1, 0, name="link")
+    circuit.gates = lambda step: step & 1
+    circuit.steps = steps
+    return circuit
+
+
+def case_simple(runner_class, compiled, circuit, corrupt=False):
+    runner = runner_class(circuit.name, LANES, corrupt)
+    program = compiled(circuit, LANES)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
     return runner.finish()

@@ -1741,7 +1741,7 @@ module nsv_tb;
     case (name)
       "workload":     return "workload";
       "rectifier":    return "rectifier buck event_solve peel_pair";
-      "folds":        return "folds wide islands";
+      "folds":        return "folds wide islands wide_closed islands_order listed24";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
@@ -2034,6 +2034,79 @@ module nsv_tb;
       else step_end_part(case_list[i]);
     end
     ring_closing_check();
+  endtask
+
+  // ===========================================================================
+  // Register isolation and the gate grant at a core reset
+  // ===========================================================================
+
+  // Source port against the gate port, seen only at the pins. source_tready
+  // may be high only from the cycle after an accepted gate beat up to the
+  // source_tlast beat, and a gate grant that a core reset withdraws before
+  // its beat starts no step. The flag falls once the reset has acted.
+  bit source_allowed = 1'b0;
+  bit reset_acted    = 1'b0;
+  bit grant_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_acted && (rst_n || core_low_edges < CORE_GRACE) && source_tready === 1'b1 && !source_allowed)
+      fail("source_tready high with no gate beat accepted since the last source_tlast");
+    if (!rst_n && gate_tready === 1'b1) grant_in_reset = 1'b1;
+    if (gate_tvalid && gate_tready === 1'b1) source_allowed = 1'b1;
+    else if (source_tvalid && source_tready === 1'b1 && source_tlast) source_allowed = 1'b0;
+    if (!rst_n && core_low_edges >= CORE_GRACE) begin
+      source_allowed = 1'b0;
+      reset_acted    = 1'b1;
+    end
+  end
+
+  // A configuration write while idle changes its own register alone. Each
+  // of addresses 0 to 7 is written with a new value in turn, every
+  // configuration register is read after each write, and the old values are
+  // then written back. The writes clear factors_valid.
+  task automatic config_write_alone_part();
+    logic [31:0] saved [CONFIG_REGISTERS];
+    for (int address = 0; address < CONFIG_REGISTERS; address++) saved[address] = model_config[address];
+    for (int address = 0; address < CONFIG_REGISTERS - 1; address++) begin
+      logic [31:0] value;
+      value = (model_config[address] ^ (32'h0a5 >> (address % 3))) & config_mask(address);
+      ring_write(8'(address), value, $sformatf("write of configuration register %0d alone", address));
+      model_config[address] = value;
+      model_factors_valid   = 1'b0;
+      for (int other = 0; other < CONFIG_REGISTERS; other++)
+        ring_check(8'(other), model_config[other], '1,
+                   $sformatf("register %0d after a write of register %0d alone", other, address));
+    end
+    for (int address = 0; address < CONFIG_REGISTERS - 1; address++) begin
+      ring_write(8'(address), saved[address], "configuration restored");
+      model_config[address] = saved[address];
+    end
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after the writes of one register each");
+  endtask
+
+  // Core reset that falls in the clk cycle in which the gate beat of step is
+  // first offered, so that the grant comes while the reset is synchronized.
+  // The gate master drops its beat with the reset, so no gate beat
+  // transfers and the source port stays closed. The case is then loaded
+  // again from the first cycle after the reset.
+  task automatic reset_at_gate_grant(input int step);
+    step_gate_cycle[step] = -1;
+    grant_in_reset        = 1'b0;
+    fork
+      replay(step, step + 1, LOAD_EARLY);
+      begin
+        activity = "waiting for the gate beat of a reset at its grant";
+        @(negedge clk);
+        while (gate_tvalid !== 1'b1) @(negedge clk);
+        if (step_gate_cycle[step] >= 0)
+          fail($sformatf("step %0d of %s started before the reset at its grant", step, case_name));
+        core_reset_now(CORE_RESET_MIN, 1'b1);
+      end
+    join
+    if (!grant_in_reset) fail("gate_tready did not rise while the core reset was synchronized");
+    if (step_gate_cycle[step] >= 0) fail($sformatf("gate beat of step %0d accepted across a core reset", step));
+    ring_after_core_reset("access after a core reset at a gate grant");
+    ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset at a gate grant");
   endtask
 
   // Loads between steps, alone and together with a gate beat, and a faulty
@@ -2430,6 +2503,7 @@ module nsv_tb;
     ring_write(REGISTER_DEVICES, saved, "DEVICES restored");
     model_config[2] = saved;
     ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after configuration writes");
+    config_write_alone_part();
     force_event_next = 1'b1;
 
     replay(next, step_total, LOAD_EARLY);
@@ -2569,6 +2643,8 @@ module nsv_tb;
       core_reset_now(CORE_RESET_MIN, 1'b0);
       ring_after_core_reset($sformatf("access after a core reset %0d ring cycles into a handshake", offset));
     end
+
+    reset_at_gate_grant(0);
 
     // recovery
     core_reset(CORE_RESET_MIN, 1'b1);
