@@ -3,26 +3,23 @@
 # run_proof.sh : equivalence proof of a faulty copy of the RTL
 # ============================================================================
 # Usage: tests/proofs/run_proof.sh PATCH SCRIPT
-# Places the RTL under build/proofs/NAME/gold, the copy with PATCH under
-# build/proofs/NAME/gate and the cell and macro models beside them, then runs the Yosys script SCRIPT (.ys, or .tcl in
-# Tcl mode) in that folder. The script ends with an assertion of the proof,
-# so the exit code is 0 only when the proof is decided and holds.
+# Places the RTL under build/proofs/NAME/gold and the copy with PATCH under
+# build/proofs/NAME/gate, then runs the Yosys script SCRIPT in that folder.
+# The script ends with an assertion of the proof, so the exit code is 0 only
+# when the proof is decided and holds.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 
 patch_file=${1:?usage: run_proof.sh PATCH SCRIPT}
 script=${2:?usage: run_proof.sh PATCH SCRIPT}
-name=$(basename "${script%.*}")
-mode=-s
-[ "${script##*.}" = tcl ] && mode=-c
+name=$(basename "$script" .ys)
 work=build/proofs/$name
 
 rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 cp -r rtl "$work/gold/rtl"
 cp -r rtl "$work/gate/rtl"
-cp -r tb/cells tb/macros "$work/"
 if ! patch -s -p1 --no-backup-if-mismatch -F0 -d "$work/gate" < "$patch_file"; then
   echo "run_proof: $patch_file does not apply to rtl/"
   exit 2
@@ -33,7 +30,7 @@ if diff -rq "$work/gold/rtl" "$work/gate/rtl" > /dev/null; then
 fi
 
 cd "$work"
-if timeout 1800 yosys -q -l proof.log $mode "$root/$script" > /dev/null 2>&1; then
+if timeout 1800 yosys -q -l proof.log -s "$root/$script" > /dev/null 2>&1; then
   grep -E "^(Proved|Found|Induction|SAT|Trying|   Found and proved)" proof.log | tail -5
   echo "run_proof: PROVED $name ($work/proof.log)"
   exit 0
