@@ -322,6 +322,7 @@ def extra_cases(runner_class, compiled, writing=False):
     cases.update(overlap_cases(runner_class, compiled))
     cases["sweep"] = lambda corrupt=False: case_sweep(runner_class, "sweep", 2, corrupt)
     cases["pivot_end"] = lambda corrupt=False: case_sweep(runner_class, "pivot_end", 0, corrupt)
+    cases["ground_ends"] = lambda corrupt=False: case_ground_ends(runner_class, compiled, corrupt)
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
@@ -540,6 +541,64 @@ def case_sweep(runner_class, name, settle, corrupt=False):
     circuit = sweep(name)
     program = sweep_program(circuit, settle)
     runner = runner_class(name, LANES, corrupt)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+# ---- Ground ends ----------------------------------------------------------------
+
+# Node 2 leads a group of two through its one tree device to node 5, while
+# node 3 stays apart, so node 2 is a representative of degree one and never
+# a leaf. Device 0 grounds node 8 from its a side, in the even place of its
+# map pair, beside device 1 that grounds node 0 alone. Device 24 ends at
+# ground on its b side and device 25 on its a side, with 26 devices in
+# the table. Node 23 has no conductance, so it is a floating group of its
+# own, and its lowest node, while its switch is open.
+GROUND_ENDS_NODES = 24
+GROUND_ENDS_DEVICES = 26
+
+
+def ground_ends(steps=24, seed=34):
+    circuit = Circuit("ground_ends", GROUND_ENDS_NODES)
+    for node in range(GROUND_ENDS_NODES - 1):
+        circuit.resistor(node, GROUND, 2.0 + 0.75 * (node % 3))
+        if node and node != 3:
+            circuit.resistor(node - 1, node, 1.5 + 0.5 * (node % 4))
+        circuit.current_source(node, GROUND, lambda step, node=node: 1.5 * math.sin(step / 2.0 + node) + 0.1 * node)
+    circuit.current_source(23, GROUND, lambda step: 0.6 + 0.2 * math.cos(step))
+
+    circuit.switch(GROUND, 8, 0, name="ground_a_even")
+    circuit.switch(0, GROUND, 1, name="ground_zero")
+    circuit.switch(2, 5, 2, name="root_pair")
+    circuit.switch(23, GROUND, 3, name="ground_lone")
+    circuit.switch(3, 4, 4, name="apart")
+    for index in range(5, GROUND_ENDS_DEVICES - 2):
+        node = 9 + (index - 5) % 14
+        if index % 2:
+            circuit.switch(node, node + 1, index, name=f"link{index}")
+        else:
+            circuit.diode(node, GROUND, name=f"clamp{index}")
+    circuit.switch(6, GROUND, 24, name="ground_b_last")
+    circuit.switch(GROUND, 7, 25, name="ground_a_last")
+
+    rng = random.Random(seed)
+    pattern = []
+    for step in range(steps):
+        bits = rng.getrandbits(GROUND_ENDS_DEVICES) & ~0b11111
+        bits |= (0b00011 if step % 3 != 1 else 0) | (0b00100 if step % 4 != 3 else 0)
+        bits |= (0b01000 if step % 2 else 0) | (0b10000 if step % 5 == 4 else 0)
+        bits |= 1 << 25 if step % 3 != 2 else 0
+        pattern.append(bits)
+    circuit.gates = lambda step: pattern[step]
+    circuit.steps = steps
+    return circuit
+
+
+def case_ground_ends(runner_class, compiled, corrupt=False):
+    circuit = ground_ends()
+    runner = runner_class("ground_ends", LANES, corrupt)
+    program = compiled(circuit, LANES)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
     return runner.finish()

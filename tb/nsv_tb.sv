@@ -1150,6 +1150,7 @@ module nsv_tb;
       source_queue.push_back(beat);
     end
     force_source_gap = 0;
+    pad_source(step, sources);
 
     for (int i = step_expect_begin[step]; i < step_expect_end[step]; i++) begin
       logic [79:0] record;
@@ -1741,7 +1742,7 @@ module nsv_tb;
     case (name)
       "workload":     return "workload";
       "rectifier":    return "rectifier buck event_solve peel_pair";
-      "folds":        return "folds wide islands";
+      "folds":        return "folds wide islands ground_ends";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8";
@@ -1812,6 +1813,7 @@ module nsv_tb;
       if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
       length_part(case_list[i]);
     end
+    long_source_part("buck");
     ring_closing_check();
   endtask
 
@@ -1834,6 +1836,53 @@ module nsv_tb;
 
   // Step 2 of the first case is held past 65,535 cycles at a STEP_LIMIT of
   // 65,535, and the other cases run at the reset limit.
+  // ===========================================================================
+  // Long source packets
+  // ===========================================================================
+
+  // A source packet may run past its ceil(N/2) beats, up to source_tlast.
+  // The extra beats carry random data that the engine must ignore, and the
+  // packet sets no source_short. From beat 16 on the beat counter of the
+  // port stays at its last value, so packets of 16 beats and more are sent.
+  int source_pad_to = 0;
+
+  function automatic void pad_source(input int step, input int sources);
+    beat_t beat;
+    if (source_pad_to <= sources || source_queue.size() == 0) begin
+      source_pad_to = 0;
+      return;
+    end
+    source_queue[source_queue.size() - 1].last = 1'b0;
+    beat = source_queue[source_queue.size() - 1];
+    for (int i = sources; i < source_pad_to; i++) begin
+      beat.data = {32'(draw(RANDOM_SOURCE, 32'h7fffffff)), 32'(draw(RANDOM_SOURCE, 32'h7fffffff))};
+      beat.last = (i == source_pad_to - 1);
+      beat.gap  = '0;
+      beat.beat = 16'(i);
+      source_queue.push_back(beat);
+    end
+    source_pad_to = 0;
+  endfunction
+
+  // Every step of the first steps of the case gets a packet of 16 to 23
+  // beats. STATUS is read after the first step and after the last.
+  localparam int LONG_SOURCE_STEPS = 12;
+
+  task automatic long_source_part(input string name);
+    int last;
+    core_reset(CORE_RESET_MIN + 36, 1'b0);
+    read_case(name);
+    case_errors = 0;
+    last = (step_total < LONG_SOURCE_STEPS) ? step_total : LONG_SOURCE_STEPS;
+    for (int step = 0; step < last; step++) begin
+      source_pad_to = 16 + ((step == 0) ? 0 : draw(RANDOM_TEST, 8));
+      replay(step, step + 1, step == 0 ? LOAD_PLAIN : LOAD_EARLY);
+      if (step == 0 || step == last - 1)
+        ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff,
+                   $sformatf("status after %s step %0d with a source packet past its last injection", name, step));
+    end
+  endtask
+
   task automatic test_backpressure();
     ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
     foreach (case_list[i]) begin
