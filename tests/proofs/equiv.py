@@ -1,0 +1,109 @@
+# ==== equiv.py: equivalence of a true and a mutated RTL cone =================
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+CELL_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.sv"
+
+
+def mutated_copy(name, patch):
+    folder = os.path.join(ROOT, "build", "proofs", name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
+    result = subprocess.run(["patch", "-s", "-p1", "--no-backup-if-mismatch", "-F0", "-d", folder,
+                             "-i", os.path.join(ROOT, patch)])
+    if result.returncode != 0:
+        sys.exit(f"{name}: {patch} does not apply to rtl/")
+    return folder
+
+
+# Cuts blocks of lines out of an RTL file, each from the line holding its
+# begin text to the line holding its end text plus a count of lines after
+# it, and wraps them in one module, so that a cone inside a larger module is
+# proved on its own text.
+def cut_cone(source, blocks, header, target):
+    lines = open(source).read().splitlines()
+    bodies = []
+    for begin, end, after in blocks:
+        first = next(i for i, line in enumerate(lines) if begin in line)
+        last = next(i for i in range(first, len(lines)) if end in lines[i])
+        bodies.append("\n".join(lines[first:last + 1 + after]))
+    with open(target, "w") as handle:
+        handle.write(header + "\n\n" + "\n\n".join(bodies) + "\n\nendmodule\n")
+    return target
+
+
+def design_script(files, top, alias):
+    listed = " ".join(files)
+    return (f"read_slang {listed} --top {top}\n"
+            f"hierarchy -top {top}\n"
+            "proc\n"
+            "flatten\n"
+            "opt_clean\n"
+            f"rename {top} {alias}\n"
+            f"design -stash {alias}\n")
+
+
+# The miter instantiates gold and gate on shared inputs, makes the clock on
+# the formal global clock, and drives its one output bad high when the
+# outputs differ while every assumption has held so far. Flip-flops and the
+# clock gate latches become logic of the global clock, every state starts
+# at zero, and the sequential equivalence check of ABC (dprove) must prove
+# bad constant low. Anything else is no proof.
+def prove(name, gold_files, gate_files, top, miter, seconds=150):
+    folder = os.path.join(ROOT, "build", "proofs", name)
+    os.makedirs(folder, exist_ok=True)
+    miter_path = os.path.join(folder, "miter.sv")
+    aiger_path = os.path.join(folder, "miter.aig")
+    with open(miter_path, "w") as handle:
+        handle.write(miter)
+    script = design_script(gold_files, top, "gold") + design_script(gate_files, top, "gate") + (
+        f"read_verilog -formal -sv {miter_path}\n"
+        "design -copy-from gold -as gold gold\n"
+        "design -copy-from gate -as gate gate\n"
+        "hierarchy -top proof_miter\n"
+        "proc\n"
+        "flatten\n"
+        "opt_clean\n"
+        "clk2fflogic\n"
+        "opt -fast\n"
+        "setundef -zero -undriven\n"
+        "memory_map\n"
+        "techmap\n"
+        "opt -fast\n"
+        "dffunmap\n"
+        "aigmap\n"
+        "setundef -zero -init\n"
+        "opt_clean\n"
+        f"write_aiger -zinit {aiger_path}\n")
+    script_path = os.path.join(folder, "miter.ys")
+    with open(script_path, "w") as handle:
+        handle.write(script)
+    log_path = os.path.join(folder, "proof.log")
+    with open(log_path, "w") as log:
+        built = subprocess.run(["yosys", "-q", "-s", script_path], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        if built.returncode != 0:
+            print(f"{name}: NOT PROVED, the miter did not build, see {os.path.relpath(log_path, ROOT)}")
+            return 1
+        log.flush()
+        try:
+            checked = subprocess.run(["yosys-abc", "-c", f"read_aiger {aiger_path}; print_stats; strash; dprove"],
+                                     cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=seconds)
+            code = checked.returncode
+        except subprocess.TimeoutExpired:
+            log.write(f"\nno decision within {seconds} s\n")
+            code = 1
+    text = open(log_path).read()
+    proved = re.search(r"Networks are equivalent", text) is not None
+    if code == 0 and proved:
+        print(f"{name}: PROVED, bad is constant low (log {os.path.relpath(log_path, ROOT)})")
+        return 0
+    print(f"{name}: NOT PROVED, see {os.path.relpath(log_path, ROOT)}")
+    for line in text.splitlines()[-6:]:
+        print("  " + line.strip())
+    return 1
