@@ -5,6 +5,8 @@
 # The cone is the busy register, the clock gate and the reciprocal unit of
 # the top level, cut out of the true and the mutated top-level text. Every
 # input (reset, start, divisor, scan enable) is free, from a start of zeros.
+# The check ends undecided after about 100 s on this cone, so it is no
+# proof yet.
 
 import os
 import sys
