@@ -911,3 +911,47 @@ The means follow the classes of run 038, cheapest first:
 
 A target that three different, well-founded attempts miss is listed in the
 sign-off's pending list with its best figure and cause.
+
+16. Release 1.5: verification of release 1.4
+============================================
+
+Release 1.5 is the design and layout of release 1.4, with the RTL, the
+netlist, the DEF and the GDS unchanged, and with its verification
+completed. The testbench, the case files and the reference model are the
+project's to extend again, and the lock holds the limits of the two levels
+alone. Every run, check and case file of release 1.4 stays and keeps what
+it checks, and the checks that release 1.5 adds stand inside the twelve
+runs (Logone-NSV Solver Engine: Testbench, section 9).
+
+The work follows from what release 1.4 left unreached:
+
+- **Both grades.** The 1.05 GHz level runs every bench and gate-level run at
+  its own period, from a copy of the design description that differs in
+  the period of ``clk`` alone, so the ring and reset runs see the clock
+  ratio of each grade.
+- **Macro clocks.** The macro models check each SRAM clock pin against its
+  enables, and the clock gate model checks that the test enable stays low
+  in functional runs. Mutant 4 of the sign-off's draw, which changed only
+  when a clock ran, is then caught.
+- **Timing of the sticky bits.** The step markers give the cycle in which
+  the overrun bit is set, and timed ring reads and CLEARs fall on each side
+  of that cycle and of the late bit's set, with faulty copies of the RTL
+  that set either bit a cycle early or late.
+- **Collisions.** Every place where two requests meet on one register,
+  address or resource has a row in the interface specification (section
+  2.3) that gives the outcome or says that the order is free, and a run
+  that covers it.
+- **Coverage.** Each line and branch that release 1.4 left unreached is
+  reached by a run or listed with the reason that no input within the
+  specified configuration reaches it.
+- **Resets.** Each reset runs at its minimum length from power-up and in
+  every clk cycle of the core side of a ring handshake, alone and together,
+  at both clock ratios.
+- **Mutants.** Every survivor of the sign-off's draw and of the draws with
+  seeds 2, 3 and 4 gets a test of specified behaviour that catches it, or
+  an equivalence proof of the mutated and the true RTL under the
+  configuration's constraints.
+
+A new test that fails on the RTL has found a design fault. It stays in as
+a listed miss, and the fix is a functional ECO on the routed release 1.4
+database, planned and reviewed before its patch is written (section 13).
