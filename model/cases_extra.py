@@ -8,7 +8,7 @@ import circuits
 from circuits import Circuit, GROUND, buck
 from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, W, INJ, BR, XR, XC, BG, NEGATE,
                       encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN,
-                      FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program)
+                      FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program, NOP, mark_word)
 from fp32 import from_float, to_float
 
 
@@ -325,6 +325,7 @@ def extra_cases(runner_class, compiled, writing=False):
     cases["wide_closed"] = lambda corrupt=False: case_simple(runner_class, compiled, wide_closed(), corrupt)
     cases["islands_order"] = lambda corrupt=False: case_simple(runner_class, compiled, islands_order(), corrupt)
     cases["listed24"] = lambda corrupt=False: case_simple(runner_class, compiled, listed24(), corrupt)
+    cases["elim_marks"] = lambda corrupt=False: case_elim_marks(runner_class, compiled, corrupt=corrupt)
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
@@ -762,6 +763,35 @@ def listed24(steps=8):
 def case_simple(runner_class, compiled, circuit, corrupt=False):
     runner = runner_class(circuit.name, LANES, corrupt)
     program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    runner.transient(circuit, program, circuit.steps)
+    return runner.finish()
+
+
+# ---- MARK words in the elimination section ------------------------------------
+
+# The buck program without forward substitution in its elimination, whose
+# NOP words all become MARK words of the same wait naming W of every node
+# and BR. The elimination writes neither, so the schedule keeps the MARK
+# rule, and the marks must have no effect beyond their wait, since the flags
+# are cleared as the solve section begins.
+def case_elim_marks(runner_class, compiled, steps=16, corrupt=False):
+    circuit = buck(steps=steps)
+    circuit.name = "elim_marks"
+    program = dataclasses.replace(compiled(circuit, LANES, fuse=False))
+    start, end = program.config[3], program.config[4]
+    named = [(W, node) for node in range(circuit.node_count)] + [(BR, None)]
+    schedule = list(program.schedule)
+    marks = 0
+    for address in range(start, end):
+        cls, mod, aux, _ = decode(schedule[address])
+        if cls == NOP:
+            schedule[address] = mark_word(aux << 5 | mod, named)
+            marks += 1
+    if marks == 0:
+        raise RuntimeError("elim_marks: the buck elimination holds no NOP word")
+    program.schedule = schedule
+    runner = runner_class(circuit.name, LANES, corrupt)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
     return runner.finish()

@@ -1740,7 +1740,7 @@ module nsv_tb;
   function automatic string default_cases(input string name);
     case (name)
       "workload":     return "workload";
-      "rectifier":    return "rectifier buck event_solve peel_pair";
+      "rectifier":    return "rectifier buck event_solve peel_pair elim_marks";
       "folds":        return "folds wide islands wide_closed islands_order listed24";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
