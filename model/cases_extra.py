@@ -326,6 +326,7 @@ def extra_cases(runner_class, compiled, writing=False):
     cases["islands_order"] = lambda corrupt=False: case_simple(runner_class, compiled, islands_order(), corrupt)
     cases["listed24"] = lambda corrupt=False: case_simple(runner_class, compiled, listed24(), corrupt)
     cases["ground_ends"] = lambda corrupt=False: case_ground_ends(runner_class, compiled, corrupt)
+    cases["floating_chain"] = lambda corrupt=False: case_simple(runner_class, compiled, floating_chain(), corrupt)
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
@@ -824,3 +825,36 @@ def case_ground_ends(runner_class, compiled, corrupt=False):
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
     return runner.finish()
+
+
+# ---- Floating chain -------------------------------------------------------------
+
+# Nodes 3 and 4 form a floating island joined by a conductance, so node 3
+# alone gets the identity row. Device 1, always open, joins that island to
+# ground in the odd place of the first map pair, so its labels are compared
+# with no join made. Devices 2 and 3 chain nodes 13, 14 and 15, which gives
+# node 14 two tree devices; the device to node 13 has the lower index. The
+# lower leaf node 2 of the pair 1 and 2 is peeled first, towards node 1.
+FLOATING_CHAIN_NODES = 16
+
+
+def floating_chain(steps=8):
+    circuit = Circuit("floating_chain", FLOATING_CHAIN_NODES)
+    for node in range(FLOATING_CHAIN_NODES):
+        if node in (3, 4):
+            continue
+        circuit.resistor(node, GROUND, 1.5 + 0.5 * (node % 4))
+        if node and node - 1 not in (3, 4):
+            circuit.resistor(node - 1, node, 2.0 + 0.25 * (node % 5))
+        circuit.current_source(GROUND, node, lambda step, node=node: math.cos(step / 3.0 + node) + 0.05 * node)
+    circuit.resistor(3, 4, 2.5)
+    circuit.current_source(3, 4, lambda step: 0.75 + 0.25 * math.sin(step))
+
+    circuit.switch(1, 2, 0, name="pair")
+    circuit.switch(3, GROUND, 1, name="float_open")
+    circuit.switch(13, 14, 2, name="chain_low")
+    circuit.switch(14, 15, 3, name="chain_high")
+    circuit.switch(6, 7, 4, name="toggle")
+    circuit.gates = lambda step: 0b01101 | (0b10000 if step % 2 else 0)
+    circuit.steps = steps
+    return circuit

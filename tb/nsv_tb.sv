@@ -1742,7 +1742,7 @@ module nsv_tb;
     case (name)
       "workload":     return "workload";
       "rectifier":    return "rectifier buck event_solve peel_pair";
-      "folds":        return "folds wide islands wide_closed islands_order listed24 ground_ends";
+      "folds":        return "folds wide islands wide_closed islands_order listed24 ground_ends floating_chain";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8 port_edges";
