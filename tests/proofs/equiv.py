@@ -38,6 +38,40 @@ def cut_cone(source, blocks, header, target):
     return target
 
 
+# Cuts blocks out of several RTL files, each block given as (file, begin
+# text, end text, lines after the end, lines before the begin), and wraps
+# them between a header and a footer.
+def cut_blocks(folder, blocks, header, target, footer=""):
+    bodies = []
+    for source, begin, end, after, before in blocks:
+        lines = open(os.path.join(folder, source)).read().splitlines()
+        first = next(i for i, line in enumerate(lines) if begin in line)
+        last = next(i for i in range(first, len(lines)) if end in lines[i])
+        bodies.append("\n".join(lines[first - before:last + 1 + after]))
+    with open(target, "w") as handle:
+        handle.write(header + "\n\n" + "\n\n".join(bodies) + "\n\n" + footer + "\nendmodule\n")
+    return target
+
+
+# A simulation model of a macro or cell up to the end of its function,
+# without the run checks that follow, which the synthesis front end cannot
+# read and which hold no function
+def function_model(source, module, end, after, target):
+    lines = open(os.path.join(ROOT, source)).read().splitlines()
+    first = next(i for i, line in enumerate(lines) if line.startswith(f"module {module}"))
+    last = next(i for i in range(first, len(lines)) if end in lines[i])
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines[first:last + 1 + after]) + "\n\nendmodule\n")
+    return target
+
+
+def table_ram_models(folder):
+    return [function_model(CELL_MODEL, "ICGx1_ASAP7_75t_R", "assign GCLK = CLK & enable_latched;", 0,
+                           os.path.join(folder, "ICGx1_ASAP7_75t_R.sv")),
+            function_model("tb/macros/fakeram7_128x64.sv", "fakeram7_128x64", "memory[addr_in] <= wd_in;", 3,
+                           os.path.join(folder, "fakeram7_128x64.sv"))]
+
+
 def design_script(files, top, alias):
     listed = " ".join(files)
     return (f"read_slang {listed} --top {top}\n"
@@ -55,7 +89,7 @@ def design_script(files, top, alias):
 # clock gate latches become logic of the global clock, every state starts
 # at zero, and the sequential equivalence check of ABC (dprove) must prove
 # bad constant low. Anything else is no proof.
-def prove(name, gold_files, gate_files, top, miter, seconds=150):
+def prove(name, gold_files, gate_files, top, miter, seconds=150, memory_map="memory_map", engine="dprove"):
     folder = os.path.join(ROOT, "build", "proofs", name)
     os.makedirs(folder, exist_ok=True)
     miter_path = os.path.join(folder, "miter.sv")
@@ -73,7 +107,7 @@ def prove(name, gold_files, gate_files, top, miter, seconds=150):
         "clk2fflogic\n"
         "opt -fast\n"
         "setundef -zero -undriven\n"
-        "memory_map\n"
+        f"{memory_map}\n"
         "techmap\n"
         "opt -fast\n"
         "dffunmap\n"
@@ -92,7 +126,7 @@ def prove(name, gold_files, gate_files, top, miter, seconds=150):
             return 1
         log.flush()
         try:
-            checked = subprocess.run(["yosys-abc", "-c", f"read_aiger {aiger_path}; print_stats; strash; dprove"],
+            checked = subprocess.run(["yosys-abc", "-c", f"read_aiger {aiger_path}; print_stats; strash; {engine}"],
                                      cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=seconds)
             code = checked.returncode
         except subprocess.TimeoutExpired:
