@@ -92,6 +92,11 @@ def design_script(files, top, alias):
 def prove(name, gold_files, gate_files, top, miter, seconds=150, memory_map="memory_map", engine="dprove"):
     folder = os.path.join(ROOT, "build", "proofs", name)
     os.makedirs(folder, exist_ok=True)
+    # The clock gate cell model carries a run check after its function
+    cell = function_model(CELL_MODEL, "ICGx1_ASAP7_75t_R", "assign GCLK = CLK & enable_latched;", 0,
+                          os.path.join(folder, "ICGx1_ASAP7_75t_R.sv"))
+    gold_files = [cell if path == CELL_MODEL else path for path in gold_files]
+    gate_files = [cell if path == CELL_MODEL else path for path in gate_files]
     miter_path = os.path.join(folder, "miter.sv")
     aiger_path = os.path.join(folder, "miter.aig")
     with open(miter_path, "w") as handle:
