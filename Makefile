@@ -424,6 +424,16 @@ signoff: disk-space
 	test $$failed -eq 0
 
 # ============================================================================
+# Proofs of mutant survivors
+# ============================================================================
+# The equivalence proofs of the mutants that change no output within the
+# specified configuration, each with its deliberately harmful variant where
+# it has one. They run outside CI, in about ten minutes.
+.PHONY: proofs
+proofs:
+	bash tests/proofs/all.sh
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 # Every chain of the placed netlist in shift mode, then the faults that the
