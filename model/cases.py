@@ -122,7 +122,8 @@ class Runner:
 
     def finish(self):
         self.run.records.append(record(KIND_END, 0))
-        info = self.run.lanes | len(self.run.steps) << 16
+        depth = max((program.analysis.depth for program in self.run.programs if program is not None), default=0)
+        info = self.run.lanes | len(self.run.steps) << 16 | min(depth, 0xFF) << 32
         self.run.records.insert(0, record(KIND_INFO, info))
         return self.run
 

@@ -27,6 +27,7 @@ module nsv_tb;
   localparam longint CYCLE_CAP        = 4000000;
   localparam int     CONFIG_REGISTERS = 9;
   localparam int     LIMIT_RESET      = 960;
+  localparam int     BUDGET_LEVELS    = 8;
   localparam int     LENGTH_MAX       = 65535;
   localparam int     SATURATING_HOLD  = LENGTH_MAX + 64;
 
@@ -340,6 +341,7 @@ module nsv_tb;
   int          step_load_begin   [STEP_LIMIT + 1];
   int          step_load_end     [STEP_LIMIT + 1];
   string       case_name         = "";
+  int          case_depth        = 0;
   int          step_total        = 0;
   int          case_errors       = 0;
   int          case_longest      = 0;
@@ -386,6 +388,12 @@ module nsv_tb;
     $fclose(handle);
     for (int i = 0; i < RECORD_LIMIT; i++) records[i] = '0;
     $readmemh(path, records);
+
+    // The step budgets hold for programs of at most eight elimination levels
+    case_depth = (records[0][79:76] == RECORD_IGNORED) ? int'(records[0][39:32]) : 0;
+    if (case_depth > BUDGET_LEVELS)
+      $display("RESULT case %s is %0d elimination levels deep, so its steps are compared but not counted",
+               name, case_depth);
 
     // split into load groups and steps (phase 1 marker, 2 gate, 3 source, 4 solution)
     case_name       = name;
@@ -572,6 +580,7 @@ module nsv_tb;
   int    event_longest     = 0;
   int    event_model       = 0;
   int    event_counted     = 0;
+  int    deep_steps        = 0;
   string event_where       = "none";
   int    latency_figure    = 0;
   int    steps_compared    = 0;
@@ -680,6 +689,8 @@ module nsv_tb;
         table_gap_steps++;
         $display("RESULT %s step %0d, gate beat %0d cycles after the last node table beat: %0d cycles (model %0d)",
                  case_name, step, step_table_gap(step), cycles, step_model_cycles(step));
+      end else if (case_depth > BUDGET_LEVELS) begin
+        deep_steps++;
       end else if (kind == 0) begin
         quiet_counted++;
         if (cycles > quiet_longest) begin
@@ -3603,6 +3614,9 @@ module nsv_tb;
              quiet_counted, quiet_longest, quiet_where, quiet_model);
     $display("RESULT event steps counted %0d, longest %0d cycles at %s (model %0d)",
              event_counted, event_longest, event_where, event_model);
+    if (deep_steps != 0)
+      $display("RESULT steps of cases deeper than %0d elimination levels, compared and not counted: %0d",
+               BUDGET_LEVELS, deep_steps);
     if (directed_counted != 0)
       $display("RESULT steps with the case file's source gaps counted %0d, longest %0d cycles at %s",
                directed_counted, directed_longest, directed_where);
