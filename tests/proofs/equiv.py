@@ -38,12 +38,28 @@ def cut_cone(source, blocks, header, target):
     return target
 
 
-def design_script(files, top, alias):
+# Internal wires named in expose become outputs of the cone, so that the
+# miter can state invariants of the surrounding logic on them.
+# The clock gate cell model ends with a check of its test enable for the
+# testbench runs, which synthesis does not read. The proofs take its logic
+# alone, the lines before that check.
+def cell_logic(folder):
+    lines = open(os.path.join(ROOT, CELL_MODEL)).read().splitlines()
+    last = next(i for i, line in enumerate(lines) if "Test enable in functional runs" in line)
+    target = os.path.join(folder, os.path.basename(CELL_MODEL))
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines[:last]) + "\nendmodule\n")
+    return target
+
+
+def design_script(files, top, alias, expose=()):
     listed = " ".join(files)
+    exposed = "".join(f"expose w:{wire}\n" for wire in expose)
     return (f"read_slang {listed} --top {top}\n"
             f"hierarchy -top {top}\n"
             "proc\n"
             "flatten\n"
+            f"{exposed}"
             "opt_clean\n"
             f"rename {top} {alias}\n"
             f"design -stash {alias}\n")
@@ -55,14 +71,17 @@ def design_script(files, top, alias):
 # clock gate latches become logic of the global clock, every state starts
 # at zero, and the sequential equivalence check of ABC (dprove) must prove
 # bad constant low. Anything else is no proof.
-def prove(name, gold_files, gate_files, top, miter, seconds=150):
+def prove(name, gold_files, gate_files, top, miter, seconds=150, engine="dprove", expose=()):
     folder = os.path.join(ROOT, "build", "proofs", name)
     os.makedirs(folder, exist_ok=True)
     miter_path = os.path.join(folder, "miter.sv")
     aiger_path = os.path.join(folder, "miter.aig")
     with open(miter_path, "w") as handle:
         handle.write(miter)
-    script = design_script(gold_files, top, "gold") + design_script(gate_files, top, "gate") + (
+    cell = cell_logic(folder)
+    gold_files = [cell if path == CELL_MODEL else path for path in gold_files]
+    gate_files = [cell if path == CELL_MODEL else path for path in gate_files]
+    script = design_script(gold_files, top, "gold", expose) + design_script(gate_files, top, "gate", expose) + (
         f"read_verilog -formal -sv {miter_path}\n"
         "design -copy-from gold -as gold gold\n"
         "design -copy-from gate -as gate gate\n"
@@ -92,14 +111,14 @@ def prove(name, gold_files, gate_files, top, miter, seconds=150):
             return 1
         log.flush()
         try:
-            checked = subprocess.run(["yosys-abc", "-c", f"read_aiger {aiger_path}; print_stats; strash; dprove"],
+            checked = subprocess.run(["yosys-abc", "-c", f"read_aiger {aiger_path}; print_stats; strash; {engine}"],
                                      cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=seconds)
             code = checked.returncode
         except subprocess.TimeoutExpired:
             log.write(f"\nno decision within {seconds} s\n")
             code = 1
     text = open(log_path).read()
-    proved = re.search(r"Networks are equivalent", text) is not None
+    proved = re.search(r"Networks are equivalent|Property proved", text) is not None
     if code == 0 and proved:
         print(f"{name}: PROVED, bad is constant low (log {os.path.relpath(log_path, ROOT)})")
         return 0
