@@ -333,6 +333,7 @@ def extra_cases(runner_class, compiled, writing=False):
         cases["pivot_specials"] = lambda corrupt=False: case_pivot_specials(runner_class)
         cases["port_edges"] = lambda corrupt=False: case_port_edges(runner_class)
         cases["restore_elim"] = lambda corrupt=False: case_restore_elim(runner_class, compiled)
+        cases["ignored_writes"] = lambda corrupt=False: case_ignored_writes(runner_class)
     return cases
 
 
@@ -677,6 +678,41 @@ def case_port_edges(runner_class):
     for step, beats in enumerate((3, 1, 2, 3, 1)):
         injections = [from_float(1.0 + 6 * step + k) for k in range(6)]
         runner.step(circuit, None, 4 + step, 0, injections, packet_beats=beats)
+    return runner.finish()
+
+
+# Lane writes into BG and INJ, which the vector unit ignores, each read back
+# by a word issued 9 cycles later, so that the read falls in the write
+# cycle, where a lane write to W, BR, XR or XC would be forwarded. The reads
+# must return the loaded conductances and the injections. A wait of 200
+# cycles first lets the source packet arrive, so that the INJ read does not
+# wait and keeps its distance to the write.
+IGNORED_CONDUCTANCES = [from_float(-2.0 - k) for k in range(32)]
+
+
+def ignored_writes_schedule():
+    lanes = range(LANES)
+    return edge_schedule([
+        (200, encode_word(VLD, 0, BG, {lane: (8 + lane) << 4 for lane in lanes}, LANES)),
+        (8, encode_word(VST, 0, BG, {lane: lane << 4 for lane in lanes}, LANES)),
+        (8, encode_word(VLD, 0, BG, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
+        (0, encode_word(VST, 0, INJ, {lane: lane << 4 for lane in lanes}, LANES)),
+        (8, encode_word(VLD, 0, INJ, {lane: lane << 4 | 2 for lane in lanes}, LANES)),
+        (8, encode_word(VST, 0, W, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
+        (0, encode_word(VST, 0, W, {lane: (LANES + lane) << 4 | 2 for lane in lanes}, LANES)),
+    ])
+
+
+def case_ignored_writes(runner_class, steps=4):
+    nodes = 2 * LANES
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("ignored_writes", LANES)
+    circuit = Circuit("ignored_writes", nodes)
+    schedule = ignored_writes_schedule()
+    runner.load(packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(3, node_table)
+                + packet(5, IGNORED_CONDUCTANCES) + packet(2, schedule), None)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, [from_float(0.5 + 8 * step + k) for k in range(nodes)])
     return runner.finish()
 
 
