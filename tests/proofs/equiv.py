@@ -7,9 +7,6 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-CELL_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.sv"
-
-
 def mutated_copy(name, patch):
     folder = os.path.join(ROOT, "build", "proofs", name)
     shutil.rmtree(folder, ignore_errors=True)
@@ -40,13 +37,20 @@ def cut_cone(source, blocks, header, target):
 
 # Internal wires named in expose become outputs of the cone, so that the
 # miter can state invariants of the surrounding logic on them.
-# The clock gate cell model ends with a check of its test enable for the
-# testbench runs, which synthesis does not read. The proofs take its logic
-# alone, the lines before that check.
-def cell_logic(folder):
-    lines = open(os.path.join(ROOT, CELL_MODEL)).read().splitlines()
-    last = next(i for i, line in enumerate(lines) if "Test enable in functional runs" in line)
-    target = os.path.join(folder, os.path.basename(CELL_MODEL))
+# The clock gate cell model and the RAM models end with checks for the
+# testbench runs, which synthesis does not read. The proofs take their
+# logic alone, the lines before those checks.
+CELL_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.sv"
+TABLE_RAM_MODEL = "tb/macros/fakeram7_128x64.sv"
+MODEL_CHECKS = {CELL_MODEL: "Test enable in functional runs", TABLE_RAM_MODEL: "Clock pin against the enable"}
+
+
+def model_logic(folder, model):
+    lines = open(os.path.join(ROOT, model)).read().splitlines()
+    last = next(i for i, line in enumerate(lines) if MODEL_CHECKS[model] in line)
+    while last > 0 and lines[last - 1].strip().startswith("// ="):
+        last -= 1
+    target = os.path.join(folder, os.path.basename(model))
     with open(target, "w") as handle:
         handle.write("\n".join(lines[:last]) + "\nendmodule\n")
     return target
@@ -55,7 +59,7 @@ def cell_logic(folder):
 def design_script(files, top, alias, expose=()):
     listed = " ".join(files)
     exposed = "".join(f"expose w:{wire}\n" for wire in expose)
-    return (f"read_slang {listed} --top {top}\n"
+    return (f"read_slang --allow-use-before-declare {listed} --top {top}\n"
             f"hierarchy -top {top}\n"
             "proc\n"
             "flatten\n"
@@ -78,9 +82,8 @@ def prove(name, gold_files, gate_files, top, miter, seconds=150, engine="dprove"
     aiger_path = os.path.join(folder, "miter.aig")
     with open(miter_path, "w") as handle:
         handle.write(miter)
-    cell = cell_logic(folder)
-    gold_files = [cell if path == CELL_MODEL else path for path in gold_files]
-    gate_files = [cell if path == CELL_MODEL else path for path in gate_files]
+    gold_files = [model_logic(folder, path) if path in MODEL_CHECKS else path for path in gold_files]
+    gate_files = [model_logic(folder, path) if path in MODEL_CHECKS else path for path in gate_files]
     script = design_script(gold_files, top, "gold", expose) + design_script(gate_files, top, "gate", expose) + (
         f"read_verilog -formal -sv {miter_path}\n"
         "design -copy-from gold -as gold gold\n"
@@ -89,6 +92,8 @@ def prove(name, gold_files, gate_files, top, miter, seconds=150, engine="dprove"
         "proc\n"
         "flatten\n"
         "opt_clean\n"
+        "memory -nomap\n"
+        "memory_map\n"
         "clk2fflogic\n"
         "opt -fast\n"
         "setundef -zero -undriven\n"
@@ -121,6 +126,57 @@ def prove(name, gold_files, gate_files, top, miter, seconds=150, engine="dprove"
     proved = re.search(r"Networks are equivalent|Property proved", text) is not None
     if code == 0 and proved:
         print(f"{name}: PROVED, bad is constant low (log {os.path.relpath(log_path, ROOT)})")
+        return 0
+    print(f"{name}: NOT PROVED, see {os.path.relpath(log_path, ROOT)}")
+    for line in text.splitlines()[-6:]:
+        print("  " + line.strip())
+    return 1
+
+
+# Equivalence of two single-clock cones by k-induction. The miter reads
+# gold and gate on one clock, states its assumptions with assume and its
+# property, with any strengthening invariants, with assert. No state is
+# initialized unless the miter gives it a value, so the cones start from any
+# states that the miter's assumptions allow. The solver must prove every
+# assertion by induction; a counterexample, an induction that fails at the
+# depth given or a time-out is no proof.
+def prove_induction(name, gold_files, gate_files, top, miter, depth=4, seconds=600):
+    folder = os.path.join(ROOT, "build", "proofs", name)
+    os.makedirs(folder, exist_ok=True)
+    miter_path = os.path.join(folder, "miter.sv")
+    with open(miter_path, "w") as handle:
+        handle.write(miter)
+    gold = design_script([os.path.join(ROOT, path) for path in gold_files], top, "gold")
+    gate = design_script([os.path.join(ROOT, path) for path in gate_files], top, "gate")
+    job = ("[options]\n"
+           "mode prove\n"
+           f"depth {depth}\n"
+           "\n[engines]\n"
+           "smtbmc yices\n"
+           "\n[script]\n"
+           f"{gold}{gate}"
+           f"read_verilog -formal -sv {miter_path}\n"
+           "design -copy-from gold -as gold gold\n"
+           "design -copy-from gate -as gate gate\n"
+           "hierarchy -top proof_miter\n"
+           "proc\n"
+           "flatten\n"
+           "prep -top proof_miter\n")
+    job_path = os.path.join(folder, "proof.sby")
+    with open(job_path, "w") as handle:
+        handle.write(job)
+    log_path = os.path.join(folder, "proof.log")
+    with open(log_path, "w") as log:
+        try:
+            checked = subprocess.run(["sby", "-f", job_path], cwd=folder, stdout=log, stderr=subprocess.STDOUT,
+                                     timeout=seconds)
+            code = checked.returncode
+        except subprocess.TimeoutExpired:
+            log.write(f"\nno decision within {seconds} s\n")
+            code = 1
+    text = open(log_path).read()
+    if code == 0 and re.search(r"DONE \(PASS", text):
+        print(f"{name}: PROVED, every assertion holds by induction (log {os.path.relpath(log_path, ROOT)})")
         return 0
     print(f"{name}: NOT PROVED, see {os.path.relpath(log_path, ROOT)}")
     for line in text.splitlines()[-6:]:
