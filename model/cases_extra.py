@@ -334,6 +334,7 @@ def extra_cases(runner_class, compiled, writing=False):
         cases["port_edges"] = lambda corrupt=False: case_port_edges(runner_class)
         cases["restore_elim"] = lambda corrupt=False: case_restore_elim(runner_class, compiled)
         cases["ignored_writes"] = lambda corrupt=False: case_ignored_writes(runner_class)
+        cases["elim_branches"] = lambda corrupt=False: case_elim_branches(runner_class, compiled)
     return cases
 
 
@@ -713,6 +714,60 @@ def case_ignored_writes(runner_class, steps=4):
                 + packet(5, IGNORED_CONDUCTANCES) + packet(2, schedule), None)
     for step in range(steps):
         runner.step(circuit, None, step, 0, [from_float(0.5 + 8 * step + k) for k in range(nodes)])
+    return runner.finish()
+
+
+# Lane writes into the BR slot of an open device in the elimination
+# section, which the device pass of the solve section overwrites with +0.
+# Switch 0 toggles on every step, so every step runs a map update and an
+# elimination, and switch 1 never closes, so its slot gets +0 from every
+# pass. After the elimination of the compiled program, lane 0 loads BG[31],
+# stores it into the open switch's slot, reads the slot back 12 cycles
+# later and stores it into an extra BR element after the outputs, which the
+# output stream sends. Between the passes the slot must hold the lane's
+# value.
+def elim_branches(steps=6):
+    circuit = Circuit("elim_branches", 2)
+    circuit.conductance(0, GROUND, 2.0)
+    circuit.conductance(1, GROUND, 1.0)
+    circuit.current_source(0, GROUND, lambda step: 3.0 + step)
+    circuit.switch(0, 1, 0, name="toggle")
+    circuit.switch(1, GROUND, 1, name="open")
+    circuit.gates = lambda step: step & 1
+    circuit.steps = steps
+    return circuit
+
+
+def case_elim_branches(runner_class, compiled):
+    circuit = elim_branches()
+    program = compiled(circuit, LANES, fuse=False)
+    slot = program.device_slot[1]
+    spare = max(list(program.device_slot.values()) + list(program.branch_slot.values())) + 1
+    conductances = list(program.conductances)
+    if conductances[31] != 0 or spare >= 31:
+        raise RuntimeError("elim_branches: BG[31] or the spare BR element is in use")
+    conductances[31] = from_float(3.5)
+    extra = edge_schedule([
+        (0, encode_word(VLD, 0, BG, {0: 31 << 4}, LANES)),
+        (8, encode_word(VST, 0, BR, {0: slot << 4}, LANES)),
+        (11, encode_word(VLD, 0, BR, {0: slot << 4 | 1}, LANES)),
+        (8, encode_word(VST, 0, BR, {0: spare << 4 | 1}, LANES)),
+    ])
+    elimination = program.elimination.words + extra
+    schedule = elimination + program.solve.words
+    config = list(program.config)
+    config[1] = spare + 1
+    config[3:8] = [0, len(elimination), len(elimination), len(schedule), len(elimination)]
+    runner = runner_class("elim_branches", LANES)
+    beats = packet(4, config) + packet(3, program.node_table)
+    for lane, bank in enumerate(program.banks):
+        beats += packet(0, [stamp << 32 | factor for stamp, factor in bank], lane)
+    for lane, index in enumerate(program.indexes):
+        beats += packet(1, index, lane)
+    beats += packet(5, conductances) + packet(2, schedule)
+    runner.load(beats, program)
+    for step in range(circuit.steps):
+        runner.step(circuit, program, step, circuit.gate_bits(step), [from_float(3.0 + step), 0])
     return runner.finish()
 
 
