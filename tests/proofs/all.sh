@@ -16,6 +16,10 @@ proofs=(
   "pass s2_m18      bash tests/proofs/run_proof.sh tests/faults/bench/s2_m18.patch tests/proofs/s2_m18_fma.ys"
   "pass s2_m97      bash tests/proofs/run_proof.sh tests/faults/bench/s2_m97.patch tests/proofs/s2_m97_ring.sby"
   "pass s3_m8       python3 tests/proofs/s3_m8.py"
+  "pass s3_m10      python3 tests/proofs/s3_m10.py"
+  "fail s3_m10_open python3 tests/proofs/s3_m10.py --spacing 7"
+  "pass s3_c94      python3 tests/proofs/s3_c94.py"
+  "fail s3_c94_open python3 tests/proofs/s3_c94.py --no-reset"
   "pass s4_m5       python3 tests/proofs/s4_m5.py"
   "pass s4_m24      python3 tests/proofs/s4_m24.py"
   "fail s4_m24_open python3 tests/proofs/s4_m24.py --free-ground-field"
@@ -34,7 +38,7 @@ for entry in "${proofs[@]}"; do
   status=$?
   seconds=$(( $(date +%s) - start ))
   if { [ "$expected" = pass ] && [ $status -eq 0 ]; } ||
-     { [ "$expected" = fail ] && [ $status -ne 0 ] && grep -q "Networks are not equivalent" "build/proofs/all/$name.log"; }; then
+     { [ "$expected" = fail ] && [ $status -ne 0 ] && grep -qE "Networks are not equivalent|was asserted in frame|failed assertion" "build/proofs/all/$name.log"; }; then
     echo "ok    $name ($expected as expected, ${seconds} s)"
     passed=$((passed + 1))
   else
