@@ -41,3 +41,5 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 040_speed_closure,"closure at 952.3 ps in 14 steps: synthesis effort and buffer trees, threshold swap, bank column, two dropped reciprocal rewrites, plain digit flops tried and taken out, hold margin (layout timer; step 14 is the candidate)",21.4,0.0,13.5,,,
 041_release14_signoff,"whole sign-off of release 1.4 at both grades (nsv OPEN, nsv1050 OPEN: two step budgets alone; own checks 7 of 7); setup +116.9 ps at 960 MHz, +27.6 ps at 1.05 GHz",27.6,0.0,12.7,0,0,15813
 042_release14_release,"release sign-off of the 1.05 GHz grade (FAIL: two step budgets alone; faults 10 of 10; record 18 of 18)",27.6,0.0,12.7,0,0,15813
+043_release15_verification,"mutant draws of release 1.4's and release 1.5's testbench (sign-off 29 to 30 of 30; seeds 2, 3, 4 from 23, 23, 25 to 27, 26, 27 of 30); coverage 97.6%/96.6% to 99.7%/99.6%; no layout",,,,,,
+044_release15_signoff,"whole sign-off of release 1.5 at both grades (nsv OPEN, nsv1050 OPEN: two step budgets alone; own checks 7 of 7); layout equal to run 041",27.6,0.0,12.7,0,0,15813
