@@ -341,8 +341,9 @@ were landing.
           layout against the sign-off                                      the hold record by class                                        by class
    R4-5   SLVT, SRAM and port figures stated loosely or without  Minor     Fixed in the plan: run 038's exact figures, the SRAM paths as   Plan section 15
           their run                                                        estimates, and each means figure with its run
-   R4-6   Only the workload runs at the grade's period; the      Minor     Open: the locked testbench runs its other tests at 1.0416 ns,   Not run
-          ring and reset runs keep the 960 MHz clock ratio                 and no run at ``+period_ns=0.9523`` was made for them
+   R4-6   Only the workload runs at the grade's period; the      Minor     Fixed in release 1.5: the 1.05 GHz level reads a design         Bench and gate-level runs of ``nsv1050``
+          ring and reset runs keep the 960 MHz clock ratio                 description with clk at 0.9523 ns, so every run of that level   at 952 ps (run 044)
+                                                                           runs at its period
    R4-7   The scan ports' comment calls 520 ps half a core       Minor     Fixed (commit ``911a9e3``)                                      Sign-off sdc check at both grades (run 041)
           period
    =====  =====================================================  ========  ==============================================================  ===========================================
