@@ -90,4 +90,4 @@ machine. The limit is 40 s.
 
 The draws of seeds 2 to 4 were not repeated on the final testbench, so the
 later catches rest on their faulty copies (``tests/faults/bench/``). The
-gate-level runs of the merged testbench are those of runs 044 to 046.
+gate-level runs of the merged testbench are those of runs 044 and 045.

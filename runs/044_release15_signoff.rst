@@ -16,8 +16,8 @@ that build, and then the project's own checks. It took 120 minutes, with
 the mutant draws of run 043 and a CI run on the same machine for part of
 that time. The testbench holds every check of release 1.5 but the cases
 elim_marks, ignored_writes, elim_branches and floating_chain and the depth
-rule of the step figures, which later commits add and the release runs 045
-and 046 judge. The 1.05 GHz level runs every bench and gate-level run at
+rule of the step figures, which later commits add and the release run 045
+judges. The 1.05 GHz level runs every bench and gate-level run at
 952 ps.
 
 2 Result
