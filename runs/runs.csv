@@ -43,3 +43,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 042_release14_release,"release sign-off of the 1.05 GHz grade (FAIL: two step budgets alone; faults 10 of 10; record 18 of 18)",27.6,0.0,12.7,0,0,15813
 043_release15_verification,"mutant draws of release 1.4's and release 1.5's testbench (sign-off 29 to 30 of 30; seeds 2, 3, 4 from 23, 23, 25 to 27, 26, 27 of 30); coverage 97.6%/96.6% to 99.7%/99.6%; no layout",,,,,,
 044_release15_signoff,"whole sign-off of release 1.5 at both grades (nsv OPEN, nsv1050 OPEN: two step budgets alone; own checks 7 of 7); layout equal to run 041",27.6,0.0,12.7,0,0,15813
+045_release15_release,"release sign-off of release 1.5 at both grades (nsv FAIL, nsv1050 FAIL: two step budgets alone; faults 10 of 10; record 18 of 18 each)",27.6,0.0,12.7,0,0,15813

@@ -4,47 +4,132 @@
 processor: one flat ASAP7 hard macro (SS, 0.63 V, 100 C) that refactors and
 solves a sparse nodal matrix of up to 24 nodes every 1 us step, with ideal
 switches and diodes, three FP32 fused multiply-add lanes and a host
-schedule. Release 1.4 is one layout of the release 1.3 function, outline
-and pins that signs off at two core clocks, 960 MHz (level `nsv`) and
-1.05 GHz (level `nsv1050`). The whole sign-off run 041 on commit `849464d`
-gives SIGNOFF OPEN at both grades, open on the two step budgets at 32
-devices and 32 outputs alone, which stand in `signoff/pending` and are in
-cycles at 960 MHz. At 1.05 GHz those worst steps take 249.5 and 987.6 ns,
-inside the 250 ns and 1 us of a step. The block is **not signed off**.
+schedule. One layout signs off at two core clocks, 960 MHz (level `nsv`)
+and 1.05 GHz (level `nsv1050`). Release 1.5 keeps release 1.4's design and
+layout and completes its verification. The whole sign-off run 044 on
+commit `1b601a1` gives SIGNOFF OPEN at both grades, open on the two step
+budgets at 32 devices and 32 outputs alone, which stand in
+`signoff/pending` and are in cycles at 960 MHz. At 1.05 GHz those worst
+steps take 249.5 and 987.6 ns, inside the 250 ns and 1 us of a step. The
+block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
 ## Targets and results
 
-The figures are those of release 1.4 in the whole sign-off run 041 (`make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `849464d`,
-record in `runs/041_release14_signoff.rst`), at each grade.
+The figures are those of release 1.5 in the whole sign-off run 044 (`make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `1b601a1`,
+record in `runs/044_release15_signoff.rst`), at each grade. The layout is
+release 1.4's, so the layout figures equal those of run 041, and the
+records made on that layout in run 041 (hold buffers, leakage, lane
+distance, SLVT share) stand for it.
 
 | Target | Limit | `nsv` (960 MHz) | `nsv1050` (1.05 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | +116.9 ps (func, SS) | +27.6 ps (func, SS) | sign-off 041 |
-| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +12.7 ps (FF) | +12.7 ps (FF) | sign-off 041 |
+| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | +116.9 ps (func, SS) | +27.6 ps (func, SS) | sign-off 044 |
+| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +12.7 ps (FF) | +12.7 ps (FF) | sign-off 044 |
 | Hold buffers after the last repair | goal fewer than 1,380 | **1,496, missed** | same layout | hold record (run 041) |
 | Quiet step, worst case | at most 240 cycles | **262, open** (conducting) | 262 cycles, 249.5 ns | bench `+test=patterns` |
 | Event step, worst case | at most 960 cycles | **1,032, open** (conducting) | 1,032 cycles, 987.6 ns with the next gate beat | bench `+test=patterns` |
 | Lane latency | at most 11 cycles | 11 | 11 | bench `+test=arith` |
-| Cells | about 50,000; ceiling 100,000; goal 99,500 | 96,516 after synthesis | same netlist | sign-off 041 |
-| Outline, pins, pin order, layers | those of release 1.3 | equal to the pin table | same layout | `make check-pins` (run 041) |
-| Lane registers to bank read pins | goal at most 40 um | 27.4, 20.3, 11.6 um | same layout | `make lane-distance` (run 041) |
-| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | VDD 0.555%, VSS 0.590% | VDD 0.571%, VSS 0.598% | sign-off 041 |
-| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.5 mW | 48.3 mW | sign-off 041 |
+| Cells | about 50,000; ceiling 100,000; goal 99,500 | 96,516 after synthesis | same netlist | sign-off 044 |
+| Outline, pins, pin order, layers | those of release 1.3 | equal to the pin table | same layout | `make check-pins` (run 044) |
+| Lane registers to bank read pins | goal at most 40 um | 27.4, 20.3, 11.6 um | same layout | `make lane-distance` (run 044) |
+| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | VDD 0.555%, VSS 0.590% | VDD 0.571%, VSS 0.598% | sign-off 044, rails from the power record of run 041 |
+| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.5 mW | 48.3 mW | sign-off 044 |
 | Leakage at SS (estimate) | goal at most 3.4 mW | 1.88 mW | same layout | `make leakage-record` (run 041) |
-| SLVT share, register fanout | at most 28%, 24 | 8.0%, 21 | same layout | `make check-fanout` (run 041) |
-| Routed wire length | goal at most 850,000 um | 787,006 um | same layout | sign-off 041 |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | sign-off 041 |
-| Clock skew, insertion delay (clk, SS) | bounded | 25.9 ps, 230 ps mean | same | sign-off 041 |
-| Coverage of the RTL | 90% lines and branches | 97.6% lines, 96.6% branches | same | sign-off 041 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off 041 |
-| Scan chains | at most 1,000 flops, every flop | 32 chains, longest 595, all shift | same | `make scan-shift` (run 041) |
-| Equivalence, netlists to RTL | proved | proved | proved | sign-off 041 |
+| SLVT share, register fanout | at most 28%, 24 | 8.0%, 21 | same layout | `make check-fanout` (run 044) |
+| Routed wire length | goal at most 850,000 um | 787,006 um | same layout | sign-off 044 |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | sign-off 044 |
+| Clock skew, insertion delay (clk, SS) | bounded | 25.9 ps, 230 ps mean | same | sign-off 044 |
+| Coverage of the RTL | 90% lines and branches | 99.7% lines, 99.6% branches | same | sign-off 044 |
+| Mutants, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off 044 |
+| Mutants, draws with seeds 2, 3, 4 | 26 of 30, 14 of 20 | 27, 26, 27 of 30; 17, 17, 18 of 20 | same RTL | run 043 |
+| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | 12 of 12 at 0.9523 ns, 24 of 24 | sign-off 044 |
+| Scan chains | at most 1,000 flops, every flop | 32 chains, longest 595, all shift | same | `make scan-shift` (run 044) |
+| Equivalence, netlists to RTL | proved | proved | proved | sign-off 044 |
 
 Figures on SRAM paths, and the power, leakage and IR drop, rest on
 typical-only SRAM views and are estimates.
+
+## Release 1.5
+
+Release 1.5 is the design and layout of release 1.4, with the RTL, the
+netlists, the DEF and the hand-off views unchanged, and with its
+verification completed (`doc/plan.rst`, section 16; `doc/testbench.rst`,
+section 9). The testbench, the case files and the reference model are the
+project's to extend again, and only the limits of the two levels are
+locked. Every run and check of release 1.4 stays, and what was added stands
+inside the twelve runs:
+
+- **Both grades on the bench.** The 1.05 GHz level reads its own copy of
+  the design description (`signoff/nsv1050.design.json`, written by `make
+  grade-design` and checked in CI), so every bench and gate-level run of
+  that level runs at 952 ps, and the ring and reset runs see both clock
+  ratios.
+- **Macro clocks.** The macro models check each SRAM clock pin against its
+  enables, and the clock gate model checks that the test enable stays low
+  in functional runs.
+- **Resets** at their minimum lengths from power-up, and in every clk
+  cycle of the core side of a ring handshake, alone and together.
+- **Sticky bits.** Timed reads and CLEARs on each side of the set of the
+  overrun bit and of the late bit, with faulty copies that set either bit a
+  cycle early or late.
+- **Collisions.** Ten rows added to the table of concurrent requests
+  (`doc/interface.rst`, section 2.3), each covered by a run.
+- **Coverage** of 40 of the 46 lines and 24 of the 27 branches that release
+  1.4 left, with the reason for each of the rest.
+- **Mutants.** Every survivor of the sign-off's draw and of the draws with
+  seeds 2, 3 and 4 was written as a faulty copy (`tests/faults/bench/`).
+  New checks catch 16 of the 31, equivalence proofs (`make proofs`) show
+  that 11 change no output within the specified configuration, and 4 stay
+  open: mutants 28 and control 108 of seed 2, mutant 11 and control 111 of
+  seed 3, each a clock gate held open.
+- **Budget figures** count only cases of at most eight elimination levels,
+  the programs for which the specification gives the budgets.
+
+No new test found a fault of the design, so no ECO was needed.
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Bench runs passing, each level | 12 of 12 (1.05 GHz level at 960 MHz but the workload) | 12 of 12 at the level's own period |
+| Case files | 31 | 43 |
+| Lines, branches reached | 97.6%, 96.6% | 99.7%, 99.6% |
+| Sign-off draw | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Seed 2, 3, 4 draws | 23, 23, 25 of 30 (all three fail) | 27, 26, 27 of 30; 17, 17, 18 of 20 (commit `1b601a1`) |
+| RTL simulation, 12 runs at 960 MHz | 5.2 s | 12.4 s (run 044, loaded machine; limit 40 s) |
+
+Verdicts:
+
+- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `1b601a1`
+  (run 044, 120 minutes): `nsv` SIGNOFF OPEN, 28 checks passed and the
+  goals open on the two step budgets alone; `nsv1050` SIGNOFF OPEN, 28
+  checks passed and the goals open on the same two budgets alone. The
+  project's own checks passed 7 of 7.
+- `signoff run signoff/nsv.toml --release` (run 045, on commit `556df88`,
+  which adds the later cases, the depth rule of the step figures, the
+  proofs and the records, same build, 64 minutes): SIGNOFF FAIL on the two
+  open goals alone, 29 checks passed, the faults check catches all 10
+  planted faults and the record check finds all 18 figures as recorded.
+- `signoff run signoff/nsv1050.toml --release` (run 045, same commit and
+  build, 54 minutes): SIGNOFF FAIL on the same two goals alone, 29 checks
+  passed, faults 10 of 10 and record 18 of 18.
+
+The GDS of run 044 holds the same records as that of release 1.4 (run 041)
+but for the dates of the library and of its 297 cells, and KLayout finds
+the two layouts identical. The synthesized and routed netlists and the
+DEF files are equal byte for byte.
+
+To rebuild a release, make a worktree at its commit and run its `make
+signoff` (or `make final handoff` for the layout and views alone):
+
+| Release | Commit | What `make signoff` builds |
+|---|---|---|
+| 1.1 | `21bc3ec` | release 1.1 |
+| 1.2 | `02dc499` | release 1.1, then the ECO of release 1.2 on it |
+| 1.3 | `51990d8` | release 1.3 |
+| 1.4 | `849464d` | release 1.4, signed off at both grades |
+| 1.5 | `1b601a1` (figures), this commit | release 1.4's layout, with release 1.5's testbench |
 
 ## Release 1.4
 
@@ -97,17 +182,7 @@ Verdicts:
   SIGNOFF FAIL on the two open goals alone, 29 checks passed, the faults
   check catches all 10 planted faults and the record check finds all 18
   figures as run 041 recorded them. The release run of `signoff/nsv.toml`
-  was not run for release 1.4.
-
-To rebuild a release, make a worktree at its commit and run its `make
-signoff` (or `make final handoff` for the layout and views alone):
-
-| Release | Commit | What `make signoff` builds |
-|---|---|---|
-| 1.1 | `21bc3ec` | release 1.1 |
-| 1.2 | `02dc499` | release 1.1, then the ECO of release 1.2 on it |
-| 1.3 | `51990d8` | release 1.3 |
-| 1.4 | `849464d` (figures), this commit | release 1.4, signed off at both grades |
+  was not run for release 1.4; release 1.5 runs both on the same layout.
 
 ## Release 1.3
 
@@ -280,22 +355,42 @@ routed block, every goal of both grades but the hold-buffer count, and the
 review findings SG-1 to SG-4 and R4-1 to R4-7 as `doc/design_review.rst`,
 sections 7 and 8, resolve them.
 
+Closed for release 1.5: the bench and gate-level runs of the 1.05 GHz
+level at its own period (R4-6), the macro clock and test enable checks,
+which catch mutant 4, the resets at their minimum lengths in every clk
+cycle of a ring handshake at both clock ratios, the early set of the
+sticky overrun bit, the CLEAR of the late bit in F + 1 and the late and
+overrun bits set a cycle early or late (each a faulty copy that fails),
+the collision table of the interface specification with its cover, the
+coverage of every line and branch that release 1.4 left or its reason, and
+27 of the 31 survivors of four mutant draws, caught or proved
+(`doc/testbench.rst`, section 9; run 043).
+
 Open:
+- Release 1.5: four survivors of the mutant draws are neither caught nor
+  proved, mutants 28 and control 108 of seed 2 (one change), mutant 11 and
+  control 111 of seed 3. Each holds a clock gate open over registers that
+  load without an enable of their own, and a proof needs invariants over
+  the unit's reachable states; the attempt on control 111 was undecided
+  after 1,200 s. A synchronizer of one stage is not caught, since RTL
+  simulation has no metastability. Three collisions are covered but not
+  timed (a CLEAR of `load_error` or `source_short` in the cycle of its set,
+  a configuration write as a load request is seen, a count read with the
+  source packet open at T). The skid buffers of the stream inputs and one
+  arm of the peel cannot be reached (`doc/testbench.rst`, section 9.6).
+  The faulty copies of the mutant answers ran at 960 MHz, most of the
+  others at both grades.
 - Release 1.4: the hold-buffer count is 1,496 against the goal of fewer
   than 1,380 (run 041). Repair margins of 12, 13.5 and 15 ps on the routed
   block were tried (run 040); 12 ps left +9.6 ps at sign-off, under the
   hold goal, and the larger margins pad the scan hops between leaves of
-  one clock gate. The release run of `signoff/nsv.toml` was not run for
-  release 1.4 (that of `nsv1050` is run 042). The testbench runs other than the
-  workload run at the 960 MHz clock only, at both levels (R4-6). The IR
-  goals were set for about 48 mW an engine; the record derives each rail's
-  bound from the measured power instead (R4-2). The reciprocal's loop is
-  the only class below +30 ps at 1.05 GHz (+27.6 ps).
-- Release 1.3: the mutant draw of run 036 leaves one survivor in the new
-  gate logic, the test enable of the node table's clock gate stuck at 1
-  (mutant 4), which changes only power, so no bench run can see it; run
-  041 again catches 29 of 30. The
-  clock gates of the working vector's regions (run 034, 8.2 mW more) were
+  one clock gate, so the three attempts are margins of one repair. Each
+  lane's index-table flops stand in the southwest by the load port, 100 um
+  and more from their lanes. The IR goals were set for about 48 mW an
+  engine; the record derives each rail's bound from the measured power
+  instead (R4-2). The reciprocal's loop is the only class below +30 ps at
+  1.05 GHz (+27.6 ps).
+- Release 1.3: the clock gates of the working vector's regions (run 034, 8.2 mW more) were
   not kept, since they pushed the hold buffers to 1,445. The power figure
   is an estimate on the locked workload, which never reads the upper
   schedule RAM; no full-size case was measured (PR-9). The sign-off gives
@@ -311,9 +406,6 @@ Open:
   section alone 221 cycles. Four devices a map update cycle (run 024) would
   take sep8_devices to 969 at 855 um2 more area and were not built. Every
   case with its own device and output counts meets both budgets.
-- The early set of the sticky overrun bit (mutant 0 of release 1.0) can be
-  seen only by a ring read whose core sample falls in those cycles, and has
-  no test.
 - The cell count is about twice the planned 50,000 (`doc/plan.rst`,
   section 10).
 - The sep8 program fills 509 of the 511 schedule words.
@@ -324,10 +416,6 @@ Open:
   retry of a detailed route that stops on a pin without access has never
   run. The sign-off's DRC deck reads a sample of 66 of the die's 330
   windows in every run, so the ECO's cells are not all under the deck.
-  No CLEAR of the late bit is placed in F + 1, and no RTL whose late bit
-  is set a cycle early or late was run. A second mutant draw (seed 2)
-  caught 23 of 30 and 16 of 20, with every survivor in release 1.1 logic,
-  and those survivors have no better test yet.
 
 ## Using it
 
@@ -344,13 +432,19 @@ and `signoff --early` of both levels side by side, the function sign-off on
 the placed DEF (`signoff run signoff/nsv.toml -D layout=10_detail_place
 --only lock,design,bench,coverage,mutants,placement`), the fanout check,
 the scan shift through every chain, the four-state reset check and the
-equivalence check, and ends with a line `N passed, N failed` (17 minutes on
-a clean clone of `849464d` with an empty HOME: 8 passed, 0 failed). The
+equivalence check, and ends with a line `N passed, N failed` (19 minutes on
+a clean clone of `aace6e7` with an empty HOME: 8 passed, 0 failed). The
+function sign-off also checks that `signoff/nsv1050.design.json` is the
+copy that `make grade-design` writes, and runs the bench of the 1.05 GHz
+level. The
 goals need the routed block's figures and are judged by the whole
 sign-off. `make signoff` checks the free disk space, rebuilds every stage
 to GDS and the hand-off views from empty build folders, and runs the whole
-sign-off of both levels and the project's own checks (114 minutes in run
-041, with 4 cores for the sign-off command); `make handoff` writes the GDS,
+sign-off of both levels and the project's own checks (120 minutes in run
+044, with 4 cores for the sign-off command); `make proofs` runs the
+equivalence proofs of the mutant survivors and their harmful variants
+(about 10 minutes); `tests/faults/bench/run_fault.sh PATCH RUN` runs the
+bench on a copy of the RTL with one fault patched in; `make handoff` writes the GDS,
 LEF, Liberty at SS and FF, netlist, SPEF and an SDC for each grade, mode
 and corner, and `make check-handoff`
 holds the two Liberty views against each other, reads each back at a top
@@ -373,8 +467,8 @@ die and pins against the pin table of release 1.2.
   operation classes, timing, node map, step order).
 - [doc/interface.rst](doc/interface.rst): ports, load packets, registers,
   ring protocol and resets.
-- [doc/testbench.rst](doc/testbench.rst): case files, runs and coverage of
-  the review findings.
+- [doc/testbench.rst](doc/testbench.rst): case files, runs, checks, the
+  collision table, coverage and the answers to the mutant survivors.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their
   cover.
 - [doc/integration.rst](doc/integration.rst): integration notes (outline,
