@@ -162,6 +162,9 @@ module nsv
   logic [3*LANES-1:0]  vector_write_region;
   logic [5*LANES-1:0]  vector_write_index;
   logic [32*LANES-1:0] vector_write_data;
+  logic [LANES-1:0]    forward_valid;
+  logic [3*LANES-1:0]  forward_region;
+  logic [5*LANES-1:0]  forward_index;
 
   // Reciprocal
   logic [31:0] recip_value;
@@ -364,7 +367,8 @@ module nsv
   // ==========================================================================
 
   nsv_lane #(
-    .INDEX (0)
+    .INDEX (0),
+    .LANES (LANES)
   ) u_lane0 (
     .clk                 (clk),
     .rst                 (rst),
@@ -389,6 +393,13 @@ module nsv
     .vector_write_region (vector_write_region[2:0]),
     .vector_write_index  (vector_write_index[4:0]),
     .vector_write_data   (vector_write_data[31:0]),
+    .forward_valid       (forward_valid[0]),
+    .forward_region      (forward_region[2:0]),
+    .forward_index       (forward_index[4:0]),
+    .lane_forward_valid  (forward_valid),
+    .lane_forward_region (forward_region),
+    .lane_forward_index  (forward_index),
+    .lane_forward_data   (vector_write_data),
     .pivot_valid         (pivot_valid[0]),
     .pivot_value         (pivot_value[31:0]),
     .load_bank_write     (bank_write[0]),
@@ -399,7 +410,8 @@ module nsv
   );
 
   nsv_lane #(
-    .INDEX (1)
+    .INDEX (1),
+    .LANES (LANES)
   ) u_lane1 (
     .clk                 (clk),
     .rst                 (rst),
@@ -424,6 +436,13 @@ module nsv
     .vector_write_region (vector_write_region[5:3]),
     .vector_write_index  (vector_write_index[9:5]),
     .vector_write_data   (vector_write_data[63:32]),
+    .forward_valid       (forward_valid[1]),
+    .forward_region      (forward_region[5:3]),
+    .forward_index       (forward_index[9:5]),
+    .lane_forward_valid  (forward_valid),
+    .lane_forward_region (forward_region),
+    .lane_forward_index  (forward_index),
+    .lane_forward_data   (vector_write_data),
     .pivot_valid         (pivot_valid[1]),
     .pivot_value         (pivot_value[63:32]),
     .load_bank_write     (bank_write[1]),
@@ -434,7 +453,8 @@ module nsv
   );
 
   nsv_lane #(
-    .INDEX (2)
+    .INDEX (2),
+    .LANES (LANES)
   ) u_lane2 (
     .clk                 (clk),
     .rst                 (rst),
@@ -459,6 +479,13 @@ module nsv
     .vector_write_region (vector_write_region[8:6]),
     .vector_write_index  (vector_write_index[14:10]),
     .vector_write_data   (vector_write_data[95:64]),
+    .forward_valid       (forward_valid[2]),
+    .forward_region      (forward_region[8:6]),
+    .forward_index       (forward_index[14:10]),
+    .lane_forward_valid  (forward_valid),
+    .lane_forward_region (forward_region),
+    .lane_forward_index  (forward_index),
+    .lane_forward_data   (vector_write_data),
     .pivot_valid         (pivot_valid[2]),
     .pivot_value         (pivot_value[95:64]),
     .load_bank_write     (bank_write[2]),
@@ -470,7 +497,8 @@ module nsv
 
   if (LANES > 3) begin : g_lane3
     nsv_lane #(
-      .INDEX (3)
+      .INDEX (3),
+      .LANES (LANES)
     ) u_lane3 (
       .clk                 (clk),
       .rst                 (rst),
@@ -495,6 +523,13 @@ module nsv
       .vector_write_region (vector_write_region[11:9]),
       .vector_write_index  (vector_write_index[19:15]),
       .vector_write_data   (vector_write_data[127:96]),
+      .forward_valid       (forward_valid[3]),
+      .forward_region      (forward_region[11:9]),
+      .forward_index       (forward_index[19:15]),
+      .lane_forward_valid  (forward_valid),
+      .lane_forward_region (forward_region),
+      .lane_forward_index  (forward_index),
+      .lane_forward_data   (vector_write_data),
       .pivot_valid         (pivot_valid[3]),
       .pivot_value         (pivot_value[127:96]),
       .load_bank_write     (bank_write[3]),
@@ -507,7 +542,8 @@ module nsv
 
   if (LANES > 4) begin : g_lane4
     nsv_lane #(
-      .INDEX (4)
+      .INDEX (4),
+      .LANES (LANES)
     ) u_lane4 (
       .clk                 (clk),
       .rst                 (rst),
@@ -532,6 +568,13 @@ module nsv
       .vector_write_region (vector_write_region[14:12]),
       .vector_write_index  (vector_write_index[24:20]),
       .vector_write_data   (vector_write_data[159:128]),
+      .forward_valid       (forward_valid[4]),
+      .forward_region      (forward_region[14:12]),
+      .forward_index       (forward_index[24:20]),
+      .lane_forward_valid  (forward_valid),
+      .lane_forward_region (forward_region),
+      .lane_forward_index  (forward_index),
+      .lane_forward_data   (vector_write_data),
       .pivot_valid         (pivot_valid[4]),
       .pivot_value         (pivot_value[159:128]),
       .load_bank_write     (bank_write[4]),

@@ -1,13 +1,21 @@
 // ==== nsv_fma.sv: pipelined FP32 fused multiply-add ========================
 
-module nsv_fma (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic [31:0] operand_a,
-  input  logic [31:0] operand_b,
-  input  logic [31:0] operand_c,
-  input  logic        negate,
-  output logic [31:0] result
+module nsv_fma #(
+  parameter int LANES = 3
+) (
+  input  logic                clk,
+  input  logic                enable,
+  input  logic [31:0]         operand_a,
+  input  logic [31:0]         operand_b,
+  input  logic [31:0]         operand_c,
+  input  logic                negate,
+  input  logic [LANES-1:0]    forward_select_a,
+  input  logic [LANES-1:0]    forward_select_b,
+  input  logic [32*LANES-1:0] forward_data,
+  input  logic                raw_write,
+  input  logic [31:0]         raw_value,
+  output logic [31:0]         result,
+  output logic [31:0]         write_data
 );
 
   // The Booth rows are summed as unsigned numbers, so the carry-save pair
@@ -76,6 +84,65 @@ module nsv_fma (
     end
   end
 
+  // ---- Forward selects ----------------------------------------------------
+
+  // A lane's vector write of the cycle after this edge replaces an operand
+  // read before that write reached the vector. The top bit of each select
+  // takes the operand register, and each copy drives one operand field.
+  (* keep *) logic [LANES:0] forward_low_rows;
+  (* keep *) logic [LANES:0] forward_high_rows;
+  (* keep *) logic [LANES:0] forward_exponent;
+  (* keep *) logic [LANES:0] forward_multiplier_low;
+  (* keep *) logic [LANES:0] forward_multiplier_high;
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      forward_low_rows <= {~(|forward_select_a), forward_select_a};
+      forward_high_rows <= {~(|forward_select_a), forward_select_a};
+      forward_exponent <= {~(|forward_select_a), forward_select_a};
+      forward_multiplier_low <= {~(|forward_select_b), forward_select_b};
+      forward_multiplier_high <= {~(|forward_select_b), forward_select_b};
+    end
+  end
+
+  function automatic logic [31:0] forward_word(
+    input logic [LANES:0]      select,
+    input logic [31:0]         own,
+    input logic [32*LANES-1:0] data
+  );
+    logic [31:0] value;
+    value = {32{select[LANES]}} & own;
+    for (int lane = 0; lane < LANES; lane++) begin
+      value = value | ({32{select[lane]}} & data[32*lane +: 32]);
+    end
+    return value;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] low_rows_word;
+  logic [31:0] high_rows_word;
+  logic [31:0] exponent_word;
+  logic [31:0] multiplier_low_word;
+  logic [31:0] multiplier_high_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [22:0] fraction_low_rows;
+  logic [22:0] fraction_high_rows;
+  logic [7:0]  a_exponent;
+  logic        a_sign;
+  logic [31:0] b_word;
+
+  assign low_rows_word        = forward_word(forward_low_rows, {9'd0, multiplicand_low_rows}, forward_data);
+  assign high_rows_word       = forward_word(forward_high_rows, {9'd0, multiplicand_high_rows}, forward_data);
+  assign exponent_word        = forward_word(forward_exponent, {multiplicand_sign, multiplicand_exponent, 23'd0}, forward_data);
+  assign multiplier_low_word  = forward_word(forward_multiplier_low, {16'd0, multiplier[15:0]}, forward_data);
+  assign multiplier_high_word = forward_word(forward_multiplier_high, {multiplier[31:16], 16'd0}, forward_data);
+
+  assign fraction_low_rows  = low_rows_word[22:0];
+  assign fraction_high_rows = high_rows_word[22:0];
+  assign a_exponent         = exponent_word[30:23];
+  assign a_sign             = exponent_word[31];
+  assign b_word             = {multiplier_high_word[31:16], multiplier_low_word[15:0]};
+
   // ---- Multiply 1: product class and exponent -----------------------------
 
   logic a_exponent_zero;
@@ -93,21 +160,21 @@ module nsv_fma (
   logic product_sign;
   logic [9:0] exponent_sum;
 
-  assign a_exponent_zero = multiplicand_exponent == 8'd0;
-  assign a_exponent_full = multiplicand_exponent == 8'd255;
-  assign a_fraction_zero = multiplicand_low_rows == 23'd0;
-  assign b_exponent_zero = multiplier[30:23] == 8'd0;
-  assign b_exponent_full = multiplier[30:23] == 8'd255;
+  assign a_exponent_zero = a_exponent == 8'd0;
+  assign a_exponent_full = a_exponent == 8'd255;
+  assign a_fraction_zero = fraction_low_rows == 23'd0;
+  assign b_exponent_zero = b_word[30:23] == 8'd0;
+  assign b_exponent_full = b_word[30:23] == 8'd255;
 
   assign a_nan = a_exponent_full & ~a_fraction_zero;
-  assign b_nan = b_exponent_full & (multiplier[22:0] != 23'd0);
+  assign b_nan = b_exponent_full & (b_word[22:0] != 23'd0);
   assign a_infinite = a_exponent_full & a_fraction_zero;
-  assign b_infinite = b_exponent_full & (multiplier[22:0] == 23'd0);
+  assign b_infinite = b_exponent_full & (b_word[22:0] == 23'd0);
   assign product_infinite = a_infinite | b_infinite;
   assign product_zero = a_exponent_zero | b_exponent_zero;
   assign product_invalid = a_nan | b_nan | (product_infinite & product_zero);
-  assign product_sign = multiplicand_sign ^ multiplier[31] ^ negate_product;
-  assign exponent_sum = {2'b00, multiplicand_exponent} + {2'b00, multiplier[30:23]};
+  assign product_sign = a_sign ^ b_word[31] ^ negate_product;
+  assign exponent_sum = {2'b00, a_exponent} + {2'b00, b_word[30:23]};
 
   // ---- Multiply 1: Booth rows ---------------------------------------------
 
@@ -117,7 +184,7 @@ module nsv_fma (
   logic [PRODUCT_WIDTH-1:0] partial_product [ROWS];
 
   // Multiplier with its hidden one, a zero below and two above
-  assign booth_bits = {2'b00, 1'b1, multiplier[22:0], 1'b0};
+  assign booth_bits = {2'b00, 1'b1, b_word[22:0], 1'b0};
 
   for (genvar row = 0; row < ROWS; row++) begin : booth
     logic [2:0]  triplet;
@@ -131,9 +198,9 @@ module nsv_fma (
     assign row_negative[row] = triplet[2] & ~(triplet[1] & triplet[0]);
 
     if (row < 7) begin : low_copy
-      assign multiplicand = {1'b1, multiplicand_low_rows};
+      assign multiplicand = {1'b1, fraction_low_rows};
     end else begin : high_copy
-      assign multiplicand = {1'b1, multiplicand_high_rows};
+      assign multiplicand = {1'b1, fraction_high_rows};
     end
 
     assign row_selected[row] = (({25{select_one}} & {1'b0, multiplicand})
@@ -157,10 +224,6 @@ module nsv_fma (
   logic [PRODUCT_WIDTH-1:0] level2 [6];
   logic [PRODUCT_WIDTH-1:0] level3 [4];
   logic [PRODUCT_WIDTH-1:0] level4 [2];
-  logic [PRODUCT_WIDTH-1:0] tree_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [PRODUCT_WIDTH-1:0] tree_carry;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar group = 0; group < 4; group++) begin : tree_level1
     assign level1[2*group] = carry_save_sum(partial_product[3*group], partial_product[3*group+1], partial_product[3*group+2]);
@@ -182,15 +245,13 @@ module nsv_fma (
   assign level4[0] = carry_save_sum(level3[0], level3[1], level3[2]);
   assign level4[1] = carry_save_carry(level3[0], level3[1], level3[2]);
 
-  assign tree_sum = carry_save_sum(level4[0], level4[1], level3[3]);
-  assign tree_carry = carry_save_carry(level4[0], level4[1], level3[3]);
-
   // ---- Multiply 1 registers -----------------------------------------------
 
-  // Bit 6 of the carry is always zero, so a half adder on column 5 moves the
-  // lone carry bit up and leaves the carry vector without gaps.
+  // The tree's last level is left to multiply 2, so that the forwarded
+  // operands fit this stage. Three rows are registered.
   logic [PRODUCT_WIDTH-1:0] multiply1_sum;
-  logic [PRODUCT_WIDTH-1:6] multiply1_carry;
+  logic [PRODUCT_WIDTH-1:0] multiply1_carry;
+  logic [PRODUCT_WIDTH-1:0] multiply1_rest;
   logic [9:0]  multiply1_exponent_sum;
   logic        multiply1_product_zero;
   logic        multiply1_product_infinite;
@@ -199,8 +260,9 @@ module nsv_fma (
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      multiply1_sum <= {tree_sum[PRODUCT_WIDTH-1:6], tree_sum[5] ^ tree_carry[5], tree_sum[4:0]};
-      multiply1_carry <= {tree_carry[PRODUCT_WIDTH-1:7], tree_sum[5] & tree_carry[5]};
+      multiply1_sum <= level4[0];
+      multiply1_carry <= level4[1];
+      multiply1_rest <= level3[3];
       multiply1_exponent_sum <= exponent_sum;
       multiply1_product_zero <= product_zero;
       multiply1_product_infinite <= product_infinite;
@@ -209,7 +271,22 @@ module nsv_fma (
     end
   end
 
-  // ---- Multiply 2: product offset removed ---------------------------------
+  // ---- Multiply 2: last tree level and product offset ---------------------
+
+  logic [PRODUCT_WIDTH-1:0] tree_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PRODUCT_WIDTH-1:0] tree_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PRODUCT_WIDTH-1:0] tree_merged_sum;
+  logic [PRODUCT_WIDTH-1:6] tree_merged_carry;
+
+  assign tree_sum = carry_save_sum(multiply1_sum, multiply1_carry, multiply1_rest);
+  assign tree_carry = carry_save_carry(multiply1_sum, multiply1_carry, multiply1_rest);
+
+  // Bit 6 of the carry is always zero, so a half adder on column 5 moves the
+  // lone carry bit up and leaves the carry vector without gaps.
+  assign tree_merged_sum = {tree_sum[PRODUCT_WIDTH-1:6], tree_sum[5] ^ tree_carry[5], tree_sum[4:0]};
+  assign tree_merged_carry = {tree_carry[PRODUCT_WIDTH-1:7], tree_sum[5] & tree_carry[5]};
 
   // Above bit 48 the merged sum is all ones and the merged carry is zero.
   logic [PRODUCT_WIDTH-1:0] offset_sum;
@@ -217,37 +294,13 @@ module nsv_fma (
   logic [PRODUCT_WIDTH-1:0] offset_carry;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign offset_sum = multiply1_sum ^ {multiply1_carry, 6'd0} ^ PRODUCT_OFFSET_NEGATED;
-  assign offset_carry = (multiply1_sum & {multiply1_carry, 6'd0})
-                      | (multiply1_sum & PRODUCT_OFFSET_NEGATED)
-                      | ({multiply1_carry, 6'd0} & PRODUCT_OFFSET_NEGATED);
+  assign offset_sum = tree_merged_sum ^ {tree_merged_carry, 6'd0} ^ PRODUCT_OFFSET_NEGATED;
+  assign offset_carry = (tree_merged_sum & {tree_merged_carry, 6'd0})
+                      | (tree_merged_sum & PRODUCT_OFFSET_NEGATED)
+                      | ({tree_merged_carry, 6'd0} & PRODUCT_OFFSET_NEGATED);
 
-  logic [PRODUCT_WIDTH-1:0] multiply2_sum;
-  logic [PRODUCT_WIDTH:7]   multiply2_carry;
-  logic [9:0]  multiply2_exponent_sum;
-  logic        multiply2_product_zero;
-  logic        multiply2_product_infinite;
-  logic        multiply2_product_invalid;
-  logic        multiply2_product_sign;
-
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      multiply2_sum <= offset_sum;
-      multiply2_carry <= offset_carry[PRODUCT_WIDTH-1:6];
-      multiply2_exponent_sum <= multiply1_exponent_sum;
-      multiply2_product_zero <= multiply1_product_zero;
-      multiply2_product_infinite <= multiply1_product_infinite;
-      multiply2_product_invalid <= multiply1_product_invalid;
-      multiply2_product_sign <= multiply1_product_sign;
-    end
-  end
-
-  // ---- Multiply 3: addend sampled -----------------------------------------
-
-  // The addend is sampled three edges after the multiplicands, so that the
-  // lane can forward a result into it. The exponent offsets of the
-  // alignment are prepared here, off the alignment path.
-  logic [31:0] addend;
+  // The exponent offsets of the alignment are prepared here, off the
+  // alignment path.
   logic [PRODUCT_WIDTH-1:0] multiply3_sum;
   logic [PRODUCT_WIDTH:7]   multiply3_carry;
   logic [9:0]  multiply3_distance_base;
@@ -259,17 +312,25 @@ module nsv_fma (
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      addend <= operand_c;
-      multiply3_sum <= multiply2_sum;
-      multiply3_carry <= multiply2_carry;
-      multiply3_distance_base <= multiply2_exponent_sum - 10'd101;
-      multiply3_exponent_base <= multiply2_exponent_sum - 10'd100;
-      multiply3_product_zero <= multiply2_product_zero;
-      multiply3_product_infinite <= multiply2_product_infinite;
-      multiply3_product_invalid <= multiply2_product_invalid;
-      multiply3_product_sign <= multiply2_product_sign;
+      multiply3_sum <= offset_sum;
+      multiply3_carry <= offset_carry[PRODUCT_WIDTH-1:6];
+      multiply3_distance_base <= multiply1_exponent_sum - 10'd101;
+      multiply3_exponent_base <= multiply1_exponent_sum - 10'd100;
+      multiply3_product_zero <= multiply1_product_zero;
+      multiply3_product_infinite <= multiply1_product_infinite;
+      multiply3_product_invalid <= multiply1_product_invalid;
+      multiply3_product_sign <= multiply1_product_sign;
     end
   end
+
+  // ---- Align: addend taken ------------------------------------------------
+
+  // The addend arrives in this cycle, three edges after the multiplicands,
+  // from registers of the lane, so that the lane can forward a result into
+  // it. It is not registered here.
+  logic [31:0] addend;
+
+  assign addend = operand_c;
 
   // ---- Align: addend class and special results ----------------------------
 
@@ -543,9 +604,13 @@ module nsv_fma (
     end
   end
 
+  // The vector write data is selected here and registered once, so that
+  // the forward to the other lanes starts at a register. Under a raw write
+  // the vector takes the lane's value and the bank the rounded product.
   always_ff @(posedge clk) begin
     if (enable) begin
       result <= rounded_result;
+      write_data <= raw_write ? raw_value : rounded_result;
     end
   end
 

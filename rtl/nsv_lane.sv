@@ -4,8 +4,9 @@ module nsv_lane
   import nsv_pkg::*;
 #(
   /* verilator lint_off UNUSEDPARAM */
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
   /* verilator lint_on UNUSEDPARAM */
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -42,6 +43,15 @@ module nsv_lane
   output logic [2:0]  vector_write_region,
   output logic [4:0]  vector_write_index,
   output logic [31:0] vector_write_data,
+
+  // Vector forward, this lane's write of the next cycle and every lane's
+  output logic                forward_valid,
+  output logic [2:0]          forward_region,
+  output logic [4:0]          forward_index,
+  input  logic [LANES-1:0]    lane_forward_valid,
+  input  logic [3*LANES-1:0]  lane_forward_region,
+  input  logic [5*LANES-1:0]  lane_forward_index,
+  input  logic [32*LANES-1:0] lane_forward_data,
 
   // Pivot
   output logic        pivot_valid,
@@ -573,14 +583,14 @@ module nsv_lane
   // Tag pipeline
   logic [11:2] stage_bank_write;
   logic [11:2] stage_partial_write;
-  logic [11:2] stage_vector_write;
-  logic [11:2] stage_raw_write;
+  logic [10:2] stage_vector_write;
+  logic [9:2]  stage_raw_write;
   logic [4:2]  stage_addend_factor;
   logic [4:2]  stage_addend_partial;
   logic [5:0]  stage_entry          [2:11];
   logic [3:0]  stage_partial_index  [2:11];
-  logic [2:0]  stage_vector_region  [2:11];
-  logic [4:0]  stage_vector_index   [2:11];
+  logic [2:0]  stage_vector_region  [2:10];
+  logic [4:0]  stage_vector_index   [2:10];
 
   // The result register of the op now in stage 10 is written to P at the end
   // of the next cycle, so a stage-2 read in that cycle takes it directly.
@@ -682,6 +692,45 @@ module nsv_lane
     vector_read_index   <= decode_read_index;
     exchange_read_index <= entry_row;
   end
+
+  // Vector forward
+  // A write that reaches the vector in the next cycle is too late for this
+  // read, so the FMA takes the writer's data in its first multiply stage
+  // instead. The lowest lane wins, as in the vector.
+  logic [LANES-1:0] vector_hit;
+  logic [LANES-1:0] exchange_hit;
+  logic [LANES-1:0] vector_forward;
+  logic [LANES-1:0] exchange_forward;
+  logic [LANES-1:0] forward_select_a;
+  logic [LANES-1:0] forward_select_b;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_forward_hit
+    assign vector_hit[lane]   = lane_forward_valid[lane]
+                              & (lane_forward_region[3*lane +: 3] == vector_read_region)
+                              & (lane_forward_index[5*lane +: 5] == vector_read_index);
+    assign exchange_hit[lane] = lane_forward_valid[lane]
+                              & (lane_forward_region[3*lane +: 3] == REGION_XC)
+                              & (lane_forward_index[5*lane +: 5] == exchange_read_index);
+  end
+
+  always_comb begin
+    vector_forward   = '0;
+    exchange_forward = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (vector_hit[lane]) begin
+        vector_forward = '0;
+        vector_forward[lane] = 1'b1;
+      end
+      if (exchange_hit[lane]) begin
+        exchange_forward = '0;
+        exchange_forward[lane] = 1'b1;
+      end
+    end
+  end
+
+  assign forward_select_a = ({LANES{read_select_a_low[A_VECTOR]}} & vector_forward)
+                          | ({LANES{read_select_a_low[A_EXCHANGE]}} & exchange_forward);
+  assign forward_select_b = {LANES{read_select_b_low[B_VECTOR]}} & vector_forward;
 
   // Partial sums
   logic [31:0] partial_sum [PARTIAL_COUNT];
@@ -791,7 +840,7 @@ module nsv_lane
   end
 
   // PUBSCALE writes the factor as read to XR as a move, while the FMA forms
-  // F x R, so the line cleans it up at its end.
+  // F x R, so the line cleans it up as the FMA rounds.
   function automatic logic [31:0] moved(input logic [31:0] value);
     logic [31:0] result;
     result = value;
@@ -806,7 +855,7 @@ module nsv_lane
 
   // The own factor as read, or a result that the bank read missed, enters
   // the line in stage 2
-  logic [31:0] factor_line [3:11];
+  logic [31:0] factor_line [3:9];
 
   always_ff @(posedge lane_clk) begin
     factor_line[3][15:0]  <= ({16{read_line_low[LINE_FACTOR]}} & bank_factor[15:0])
@@ -821,10 +870,9 @@ module nsv_lane
       factor_line[stage][15:0]  <= line_forward_low[stage-1] ? fma_result[15:0] : factor_line[stage-1][15:0];
       factor_line[stage][31:16] <= line_forward_high[stage-1] ? fma_result[31:16] : factor_line[stage-1][31:16];
     end
-    for (int stage = 6; stage <= 10; stage++) begin
+    for (int stage = 6; stage <= 9; stage++) begin
       factor_line[stage] <= factor_line[stage-1];
     end
-    factor_line[11] <= moved(factor_line[10]);
   end
 
   // The addend is read in stage 5, a partial sum from P or from the result
@@ -861,17 +909,33 @@ module nsv_lane
                              | ({16{addend_select_high[ADDEND_FACTOR]}} & factor_line[5][31:16])
                              | ({16{addend_negative_zero}} & FLOAT_NEGATIVE_ZERO[31:16]);
 
-  // ---- Stages 3 to 10: FMA and tag pipeline -------------------------------
+  // ---- Stages 3 to 9: FMA and tag pipeline --------------------------------
 
-  nsv_fma u_fma (
-    .clk       (lane_clk),
-    .enable    (1'b1),
-    .operand_a (operand_a),
-    .operand_b (operand_b),
-    .operand_c (addend_value),
-    .negate    (read_negate),
-    .result    (fma_result)
+  logic [31:0] fma_round;
+
+  nsv_fma #(
+    .LANES (LANES)
+  ) u_fma (
+    .clk              (lane_clk),
+    .enable           (1'b1),
+    .operand_a        (operand_a),
+    .operand_b        (operand_b),
+    .operand_c        (addend_value),
+    .negate           (read_negate),
+    .forward_select_a (forward_select_a),
+    .forward_select_b (forward_select_b),
+    .forward_data     (lane_forward_data),
+    .raw_write        (stage_raw_write[9]),
+    .raw_value        (moved(factor_line[9])),
+    .result           (fma_round),
+    .write_data       (vector_write_data)
   );
+
+  // The bank and partial-sum writes keep the lane latency, so the rounded
+  // result waits one register before them.
+  always_ff @(posedge lane_clk) begin
+    fma_result <= fma_round;
+  end
 
   // The fold and clear predicates need the looked-up row and column, so they
   // are applied here rather than in the address stage.
@@ -903,7 +967,7 @@ module nsv_lane
       stage_bank_write[3]       <= stage_bank_write[2] & write_allowed;
       stage_bank_write[11:4]    <= stage_bank_write[10:3];
       stage_partial_write[11:3] <= stage_partial_write[10:2];
-      stage_vector_write[11:3]  <= stage_vector_write[10:2];
+      stage_vector_write[10:3]  <= stage_vector_write[9:2];
     end
   end
 
@@ -918,15 +982,19 @@ module nsv_lane
     for (int stage = 3; stage <= 11; stage++) begin
       stage_entry[stage]         <= stage_entry[stage-1];
       stage_partial_index[stage] <= stage_partial_index[stage-1];
+    end
+    for (int stage = 3; stage <= 10; stage++) begin
       stage_vector_region[stage] <= stage_vector_region[stage-1];
       stage_vector_index[stage]  <= stage_vector_index[stage-1];
-      stage_raw_write[stage]     <= stage_raw_write[stage-1];
+    end
+    for (int stage = 3; stage <= 9; stage++) begin
+      stage_raw_write[stage] <= stage_raw_write[stage-1];
     end
     stage_addend_factor[4:3]  <= stage_addend_factor[3:2];
     stage_addend_partial[4:3] <= stage_addend_partial[3:2];
   end
 
-  // ---- Stage 11: write ----------------------------------------------------
+  // ---- Stage 11: bank and partial-sum writes ------------------------------
 
   // Partial-sum write
   always_ff @(posedge lane_clk) begin
@@ -942,11 +1010,25 @@ module nsv_lane
   assign bank_write_data[31:0]  = load_bank_write ? load_data[31:0] : fma_result;
   assign bank_write_mask        = {{32{load_bank_write}}, 32'hffffffff};
 
-  // Vector write
-  assign vector_write_enable = stage_vector_write[11];
-  assign vector_write_region = stage_vector_region[11];
-  assign vector_write_index  = stage_vector_index[11];
-  assign vector_write_data   = stage_raw_write[11] ? factor_line[11] : fma_result;
+  // ---- Stage 10: vector write ---------------------------------------------
+
+  assign vector_write_enable = stage_vector_write[10];
+  assign vector_write_region = stage_vector_region[10];
+  assign vector_write_index  = stage_vector_index[10];
+
+  // The vector ignores writes to INJ and BG and beyond a region's size, and
+  // the forward of the cycle before must ignore the same writes.
+  logic [2:0] next_region;
+  logic [4:0] next_index;
+
+  assign next_region    = stage_vector_region[9];
+  assign next_index     = stage_vector_index[9];
+  assign forward_valid  = stage_vector_write[9]
+                        & ((next_region == REGION_BR)
+                        | (((next_region == REGION_W) | (next_region == REGION_XR) | (next_region == REGION_XC))
+                        & (next_index < 5'(NODE_COUNT))));
+  assign forward_region = next_region;
+  assign forward_index  = next_index;
 
   // Restored bits, cleared as an elimination section starts
   always_ff @(posedge lane_clk) begin

@@ -60,6 +60,13 @@ package nsv_pkg;
   // Partial-sum registers of a lane
   localparam int PARTIAL_COUNT = 12;
 
+  // Dependency distances of the Programming Model, which the host reads
+  // from DISTANCES before a load
+  localparam logic [3:0] VECTOR_DISTANCE     = 4'd7;
+  localparam logic [3:0] REGISTER_DISTANCE   = 4'd9;
+  localparam logic [3:0] ACCUMULATE_DISTANCE = 4'd6;
+  localparam logic [3:0] RECIPROCAL_LATENCY  = 4'd7;
+
   // Pipeline depth from the address stage to the write stage
   localparam int LANE_LATENCY = 11;
 

@@ -90,6 +90,7 @@ module nsv_sequencer
   localparam logic [7:0] ADDRESS_STEP_LIMIT    = 8'd8;
   localparam logic [7:0] ADDRESS_STEP_CYCLES   = 8'd21;
   localparam logic [7:0] ADDRESS_LATE_COUNT    = 8'd22;
+  localparam logic [7:0] ADDRESS_DISTANCES     = 8'd23;
 
   // 1 us at 960 MHz
   localparam logic [15:0] STEP_LIMIT_RESET = 16'd960;
@@ -200,6 +201,8 @@ module nsv_sequencer
       ADDRESS_DIODE_STATE:   register_read_data = diode_state;
       ADDRESS_STEP_CYCLES:   register_read_data = {16'd0, step_cycles};
       ADDRESS_LATE_COUNT:    register_read_data = late_count;
+      ADDRESS_DISTANCES:     register_read_data = {12'd0, RECIPROCAL_LATENCY, 4'(LANE_LATENCY), ACCUMULATE_DISTANCE,
+                                                   REGISTER_DISTANCE, VECTOR_DISTANCE};
       default:               register_read_data = 32'd0;
     endcase
   end

@@ -21,7 +21,7 @@ GROUND = 31
 BANK_DISTANCE = 11
 PARTIAL_DISTANCE = 9
 ADDEND_DISTANCE = 6
-VECTOR_DISTANCE = 9
+VECTOR_DISTANCE = 7
 RECIPROCAL_DISTANCE = 8
 
 # Operation classes
@@ -51,9 +51,10 @@ WRITE_THROUGH = 1
 # FIN multiplies by R instead of the factor when aux bit 0 is set
 FIN_RECIPROCAL = 1
 
-# Write trace: kind codes and the cycle of the write stage after issue
-WRITE_STAGE = 10
+# Write trace: kind codes and the cycle of each kind's write stage after
+# issue. The vector is written one cycle before the bank.
 WRITE_KINDS = {"factor": 0, "partial": 1, "vector": 2}
+WRITE_STAGE = {"factor": 10, "partial": 10, "vector": 9}
 
 
 def move(x):
@@ -94,13 +95,13 @@ class Lane:
     # are seen by every use at one distance.
     def record(self, history, target, kind, value):
         history.setdefault(target, []).append((self.issued, value))
-        self.writes.append((self.issued + WRITE_STAGE, WRITE_KINDS[kind], target, value))
+        self.writes.append((self.issued + WRITE_STAGE[kind], WRITE_KINDS[kind], target, value))
 
     def schedule(self, cycle, kind, target, value):
         self.pending.append((cycle, self.sequence, kind, target, value))
         self.sequence += 1
         if kind in WRITE_KINDS:
-            self.writes.append((self.issued + WRITE_STAGE, WRITE_KINDS[kind], target, value))
+            self.writes.append((self.issued + WRITE_STAGE[kind], WRITE_KINDS[kind], target, value))
 
     def settle(self, cycle):
         ready = sorted(entry for entry in self.pending if entry[0] <= cycle)

@@ -77,8 +77,14 @@ module lane_tb;
   logic [4:0]   bg_index = '0;
   logic [31:0]  bg_data = '0;
 
+  // One lane, whose forward serves its own reads
+  logic        forward_valid;
+  logic [2:0]  forward_region;
+  logic [4:0]  forward_index;
+
   nsv_lane #(
-    .INDEX (0)
+    .INDEX (0),
+    .LANES (1)
   ) u_lane (
     .clk                 (clk),
     .rst                 (rst),
@@ -103,6 +109,13 @@ module lane_tb;
     .vector_write_region (lane_write_region),
     .vector_write_index  (lane_write_index),
     .vector_write_data   (lane_write_data),
+    .forward_valid       (forward_valid),
+    .forward_region      (forward_region),
+    .forward_index       (forward_index),
+    .lane_forward_valid  (forward_valid),
+    .lane_forward_region (forward_region),
+    .lane_forward_index  (forward_index),
+    .lane_forward_data   (lane_write_data),
     .pivot_valid         (pivot_valid),
     .pivot_value         (pivot_value),
     .load_bank_write     (load_bank_write),
@@ -536,7 +549,7 @@ module lane_tb;
 
     // Lowest lane wins: the bench port (0) and the lane (1) write BR[5]
     issue_word(CLASS_VST, {1'b0, REGION_BR}, 6'd5, 4'd0);
-    repeat (10) @(negedge clk);
+    repeat (9) @(negedge clk);
     bench_write_enable = 1'b1;
     bench_write_region = REGION_BR;
     bench_write_index = 5'd5;
@@ -549,7 +562,7 @@ module lane_tb;
 
     // A lane write and an event write meet on BR[6]; the lane wins
     issue_word(CLASS_VST, {1'b0, REGION_BR}, 6'd6, 4'd0);
-    repeat (10) @(negedge clk);
+    repeat (9) @(negedge clk);
     event_write = 1'b1;
     event_write_index = 5'd6;
     event_write_data = 32'haaaa5555;
@@ -561,7 +574,7 @@ module lane_tb;
 
     // Different elements in one cycle both land
     issue_word(CLASS_VST, {1'b0, REGION_XR}, 6'd7, 4'd0);
-    repeat (10) @(negedge clk);
+    repeat (9) @(negedge clk);
     bench_write_enable = 1'b1;
     bench_write_region = REGION_XR;
     bench_write_index = 5'd8;
@@ -584,7 +597,7 @@ module lane_tb;
     // In its write cycle a lane write reaches the bench's read and exchange
     // ports, and a bench write with the lane's on XC[10] wins there
     issue_word(CLASS_VST, {1'b0, REGION_BR}, 6'd9, 4'd0);
-    repeat (10) @(negedge clk);
+    repeat (9) @(negedge clk);
     bench_read_region = REGION_BR;
     bench_read_index = 5'd9;
     #1;
@@ -594,7 +607,7 @@ module lane_tb;
     bench_read_region = REGION_NONE;
     expect_vector[2][9] = stored;
     issue_word(CLASS_VST, {1'b0, REGION_XC}, 6'd10, 4'd0);
-    repeat (10) @(negedge clk);
+    repeat (9) @(negedge clk);
     bench_exchange_index = 5'd10;
     #1;
     check("forward to the exchange port", {32'h0, exchange_read_data[31:0]}, {32'h0, stored});
@@ -611,7 +624,7 @@ module lane_tb;
     // The lane reads XR[12] in the cycle in which the bench and the lane
     // itself write it, and takes the bench's value
     issue_word(CLASS_VST, {1'b0, REGION_XR}, 6'd12, 4'd0);
-    repeat (8) @(negedge clk);
+    repeat (7) @(negedge clk);
     issue_word(CLASS_VLD, {1'b0, REGION_XR}, 6'd12, 4'd1);
     @(negedge clk);
     check("lane write with the forwarded read", {63'h0, lane_write_enable}, 64'h1);

@@ -2,7 +2,8 @@
 
 module tb_nsv_fma;
 
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 7;
+  localparam int LANES = 3;
 
   logic        clk;
   logic        enable;
@@ -11,15 +12,29 @@ module tb_nsv_fma;
   logic [31:0] operand_c;
   logic        negate;
   logic [31:0] result;
+  logic [31:0] write_data;
+  logic        raw_write;
+  logic [31:0] raw_value;
+  logic        expected_raw;
+  logic [31:0] expected_raw_value;
 
-  nsv_fma dut (
-    .clk       (clk),
-    .enable    (enable),
-    .operand_a (operand_a),
-    .operand_b (operand_b),
-    .operand_c (operand_c),
-    .negate    (negate),
-    .result    (result)
+  // No forward here: the lane testbench and the block's bench cover it
+  nsv_fma #(
+    .LANES (LANES)
+  ) dut (
+    .clk              (clk),
+    .enable           (enable),
+    .operand_a        (operand_a),
+    .operand_b        (operand_b),
+    .operand_c        (operand_c),
+    .negate           (negate),
+    .forward_select_a ('0),
+    .forward_select_b ('0),
+    .forward_data     ('0),
+    .raw_write        (raw_write),
+    .raw_value        (raw_value),
+    .result           (result),
+    .write_data       (write_data)
   );
 
   initial clk = 1'b0;
@@ -74,9 +89,17 @@ module tb_nsv_fma;
   int          checked;
   int          mismatches;
   logic [31:0] held_result;
+  logic [31:0] held_write_data;
 
   task automatic check_index(input int index);
     checked++;
+    if (write_data !== (expected_raw ? expected_raw_value : result)) begin
+      mismatches++;
+      if (mismatches <= 10) begin
+        $display("MISMATCH fma write data %08x with raw %0d %08x and result %08x",
+                 write_data, expected_raw, expected_raw_value, result);
+      end
+    end
     if (result !== vector_result[index]) begin
       mismatches++;
       if (mismatches <= 10) begin
@@ -106,10 +129,15 @@ module tb_nsv_fma;
     operand_b = '0;
     operand_c = '0;
     negate = 1'b0;
+    raw_write = 1'b0;
+    raw_value = '0;
+    expected_raw = 1'b0;
+    expected_raw_value = '0;
 
     while (issued < vector_a.size() || pending > 0) begin
       @(negedge clk);
       held_result = result;
+      held_write_data = write_data;
       enable = ($urandom_range(99) < 85);
 
       // Addend of the entry three enabled edges back
@@ -118,6 +146,14 @@ module tb_nsv_fma;
         index = expected_index[expected_index.size() - ADDEND_DELAY];
       end
       operand_c = (index >= 0) ? vector_c[index] : $urandom();
+
+      // Raw write of the entry now in the round stage
+      raw_write = 1'($urandom_range(1));
+      raw_value = $urandom();
+      if (enable) begin
+        expected_raw = raw_write;
+        expected_raw_value = raw_value;
+      end
 
       // Multiplicands of the next entry
       if (enable && issued < vector_a.size()) begin
@@ -149,6 +185,9 @@ module tb_nsv_fma;
       end else if (result !== held_result) begin
         mismatches++;
         $display("MISMATCH fma result changed with enable low");
+      end else if (write_data !== held_write_data) begin
+        mismatches++;
+        $display("MISMATCH fma write data changed with enable low");
       end
     end
 
