@@ -275,11 +275,14 @@ all of it.
    =======  =========  ==================================================
    1        t          Bank read address and index table lookup
    2        t+1        Bank data, vector, partial-sum and R operands read
-   3 to 5   t+2..t+4   Multiply
+   3, 4     t+2, t+3   Multiply (stage 3 takes a forwarded vector write)
+   5        t+4        Addend read and alignment
    6, 7     t+5, t+6   Add
-   8, 9     t+7, t+8   Normalize
-   10       t+9        Round
-   11       t+10       Bank factor written (write mask on bits 31:0)
+   8        t+7        Normalize
+   9        t+8        Round
+   10       t+9        Vector element written
+   11       t+10       Bank factor and partial sum written (write mask
+                       on bits 31:0 of the bank)
    =======  =========  ==================================================
 
 The host compiler schedules against the visibility rules below. A value is
@@ -295,7 +298,7 @@ given. An earlier operation reads the old value.
    Bank factor as the addend           t+6                            6
    Partial sum P                       t+9                            9
    Partial sum as the addend           t+6                            6
-   Vector element (W, XR, XC, BR)      t+9                            9
+   Vector element (W, XR, XC, BR)      t+7                            7
    R after a PIVOT                     t+8                            R+1
    ==================================  =============================  ========
 
@@ -307,15 +310,27 @@ earlier operation of the same lane issued 6 or more cycles before. A chain of
 dependent additions into one partial sum or one entry therefore runs at one
 operation every 6 cycles. A multiplicand keeps the distances of its source.
 
-A vector write is seen by every lane 9 cycles after its producer issued: the
-vector unit forwards a write in its write cycle to a read of the same
-element in that cycle.
+A vector write is seen by every lane 7 cycles after its producer issued.
+An operation issued 7 cycles after the producer reads the old value in
+stage 2 and takes the write data in stage 3 instead. One issued 8 cycles
+after it reads in the write cycle, and the vector unit forwards the write to
+that read. Both forwards carry what the element will hold (the raw factor
+of a PUBSCALE, not F x R) and only writes that the vector takes. A lane
+write to INJ, BG, region codes 6 and 7, or a node region at index 24 or
+more, is never forwarded. When lanes write one element in the same cycle the
+lowest lane wins, in the element and in both forwards.
+
+Release 1.5 and earlier engines have a vector distance of 9, and a program
+compiled for one distance gives wrong results on the other without any
+status. The host reads the distances from the DISTANCES register (Solver
+Engine: Interface, section 4) before it loads a program.
 
 The lane latency, from the bank read address to the factor write, is 11
 cycles, and the reciprocal latency R is 7 cycles from the edge that samples
 the pivot to the edge that writes R. These distances are parameters of the
 reference model (``LANE_LATENCY``, ``REGISTER_DISTANCE``, ``VECTOR_DISTANCE``,
-``ACCUMULATE_DISTANCE`` and ``RECIPROCAL_LATENCY``) and fixed in the RTL.
+``ACCUMULATE_DISTANCE`` and ``RECIPROCAL_LATENCY``) and fixed in the RTL,
+which gives them in the DISTANCES register.
 
 The sequencer issues one word a cycle. A NOP word holds the issue for
 ``{aux, mod}`` further cycles. A word whose active slots read INJ (classes
@@ -369,10 +384,11 @@ flag once the section has ended, makes the element final for the reads of
 section 8.4. MARK words in an elimination section have no effect beyond
 their wait.
 
-The ports of the event unit and of the output see a lane write only 13
+The ports of the event unit and of the output see a lane write only 12
 cycles after its producer issued, since they take no forwarded value. A
-MARK therefore covers only the writes issued at least 11 cycles before it,
-and a schedule must keep the following rule. No operation of the section
+MARK therefore covers only the writes issued at least 10 cycles before it.
+The rule below keeps release 1.5's margin of one cycle more, so that its
+schedules stay valid, and a schedule must keep it. No operation of the section
 issued in the cycle of the MARK minus 10 or later may write an element that
 the MARK names, where the br bit names every element of BR and conditional
 writes count as writes. The rule survives every injection wait, because a

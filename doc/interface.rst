@@ -274,6 +274,8 @@ ring, and read by the ring. Ring addresses of the status registers start at
                                   (release 1.2)
    22       LATE_COUNT      32    Steps since the core reset that were longer than
                                   STEP_LIMIT (release 1.2)
+   23       DISTANCES       20    Dependency distances of the engine, 0x7B697
+                                  (section 4.3, release 1.6)
    24       SOLUTION_ADDR   7     Word of the solution store to read
    25       SOLUTION_LOW    32    Bits 31:0 of that word
    26       SOLUTION_HIGH   32    Bits 63:32 of that word
@@ -332,6 +334,28 @@ does. The step that follows is judged by the new limit.
 The solution store keeps the output beats of the last two steps. Step s
 writes its beats from word ``64 x (s mod 2)``, where s counts from 0 after
 the core reset.
+
+4.3 Dependency distances
+------------------------
+
+DISTANCES gives the lane timing that a program is compiled against (Solver
+Engine: Programming Model, section 6). The host reads it before a load and
+loads only a program compiled for the same distances. It is a constant of
+the RTL, not changed by either reset, and a write to it has no effect and
+sets no status bit. Release 1.5 and earlier engines read 0 at address 23.
+
+.. table:: DISTANCES fields
+
+   =======  ====================  =====
+   Bits     Field                 Value
+   =======  ====================  =====
+   3:0      Vector distance       7
+   7:4      Register distance     9
+   11:8     Accumulate distance   6
+   15:12    Lane latency          11
+   19:16    Reciprocal latency R  7
+   31:20    Zero                  0
+   =======  ====================  =====
 
 5. Register ring
 ================
