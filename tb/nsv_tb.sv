@@ -31,6 +31,17 @@ module nsv_tb;
   localparam int     LENGTH_MAX       = 65535;
   localparam int     SATURATING_HOLD  = LENGTH_MAX + 64;
 
+  // lane timing of release 1.6, as DISTANCES gives it; release 1.5 case
+  // files were built for a vector distance of 9
+  localparam int     VECTOR_DISTANCE     = 7;
+  localparam int     REGISTER_DISTANCE   = 9;
+  localparam int     ACCUMULATE_DISTANCE = 6;
+  localparam int     LANE_LATENCY        = 11;
+  localparam int     RECIPROCAL_LATENCY  = 7;
+  localparam logic [31:0] DISTANCES_VALUE = {12'd0, 4'(RECIPROCAL_LATENCY), 4'(LANE_LATENCY),
+                                             4'(ACCUMULATE_DISTANCE), 4'(REGISTER_DISTANCE),
+                                             4'(VECTOR_DISTANCE)};
+
   // record kinds
   localparam logic [3:0] RECORD_IGNORED = 4'd0;
   localparam logic [3:0] RECORD_LOAD    = 4'd1;
@@ -64,6 +75,7 @@ module nsv_tb;
   localparam logic [7:0] REGISTER_CLEAR         = 8'd20;
   localparam logic [7:0] REGISTER_STEP_CYCLES   = 8'd21;
   localparam logic [7:0] REGISTER_LATE_COUNT    = 8'd22;
+  localparam logic [7:0] REGISTER_DISTANCES     = 8'd23;
   localparam logic [7:0] REGISTER_SOLUTION_ADDR = 8'd24;
   localparam logic [7:0] REGISTER_SOLUTION_LOW  = 8'd25;
   localparam logic [7:0] REGISTER_SOLUTION_HIGH = 8'd26;
@@ -1735,6 +1747,45 @@ module nsv_tb;
     ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, {"status after CLEAR of the late bit ", where});
   endtask
 
+  // DISTANCES is read-only and kept through both resets
+  task automatic check_distances(input string where);
+    ring_check(REGISTER_DISTANCES, DISTANCES_VALUE, '1, {"DISTANCES ", where});
+  endtask
+
+  // A write to DISTANCES changes nothing and, unlike a configuration write
+  // during a step, leaves write_dropped as it was.
+  task automatic write_distances_idle();
+    ring_write(REGISTER_DISTANCES, ~DISTANCES_VALUE, "write to DISTANCES while idle");
+    check_distances("after a write while idle");
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a write to DISTANCES while idle");
+  endtask
+
+  // The last beat of step is held while DISTANCES is written, so that the
+  // write reaches the core with the engine not idle.
+  task automatic write_distances_in_step(input int step);
+    logic [31:0] value;
+    if (step_load_end[step] > step_load_begin[step]) begin
+      queue_load(step_load_begin[step], step_load_end[step], 1'b0);
+      wait_load_done();
+    end
+    ready_hold = 1'b1;
+    queue_step(step, 1'b0);
+    activity = "waiting for the gate beat of the step held for a write to DISTANCES";
+    while (step_gate_cycle[step] < 0 && !replay_abort) @(negedge clk);
+    ring_write(REGISTER_DISTANCES, ~DISTANCES_VALUE, "write to DISTANCES during a step");
+    ring_read(REGISTER_STATUS, value);
+    if (value[0] !== 1'b0 || value[6] !== model_write_dropped)
+      fail($sformatf("status during a step after a write to DISTANCES reads %h, expected idle 0 and write_dropped %b",
+                     value, model_write_dropped));
+    check_distances("after a write during a step");
+    if (!step_open || solution_tvalid !== 1'b1)
+      fail($sformatf("case %s step %0d ended before the write to DISTANCES was read back", case_name, step));
+    ready_hold = 1'b0;
+    wait_inputs(step);
+    wait_drained();
+    ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after a step with a write to DISTANCES");
+  endtask
+
   // Registers that every run reads at its end.
   task automatic ring_closing_check();
     if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
@@ -3181,6 +3232,7 @@ module nsv_tb;
     join
     ring_after_core_reset("access in the first ring cycle after a core reset");
     ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a core reset");
+    check_distances("after a core reset in mid-elimination");
     replay(0, 2, LOAD_QUEUED);
     ring_check(REGISTER_STEP_COUNT, 32'd2, '1, "STEP_COUNT after the reload");
     ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, "status after the reload");
@@ -3245,9 +3297,13 @@ module nsv_tb;
 
     reset_at_gate_grant(0);
 
-    // recovery
+    // recovery, then writes to DISTANCES while idle and during a step
     core_reset(CORE_RESET_MIN, 1'b1);
     replay(0, step_total < 6 ? step_total : 6, LOAD_QUEUED);
+    check_distances("after a core reset at minimum length");
+    write_distances_idle();
+    if (step_total > 6) write_distances_in_step(6);
+    else fail($sformatf("case %s has too few steps for a write to DISTANCES during a step", case_name));
     finish_case();
 
     // other cases after the fill case
@@ -3527,6 +3583,7 @@ module nsv_tb;
         ring_wait(3);
         ring_reset_cycle(10, "ring reset in mid-traffic");
         ring_read(REGISTER_STEP_COUNT, value);
+        check_distances("after a ring reset alone in mid-traffic");
 
         // minimum length in each ring cycle of a handshake
         for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
@@ -3545,6 +3602,7 @@ module nsv_tb;
     if (!step_done[step_total - 1]) fail("the core stopped stepping during the ring resets");
     finish_case();
     ring_reset_cycle(RING_RESET_MIN, "ring reset alone after the last step");
+    check_distances("after a ring reset alone after the last step");
     ring_closing_check();
   endtask
 
@@ -3599,6 +3657,7 @@ module nsv_tb;
       replay(0, steps, LOAD_QUEUED);
       ring_check(REGISTER_STATUS, model_status(1'b1), 32'hff, $sformatf("status after both resets, offset %0d", offset));
       ring_check(REGISTER_STEP_COUNT, 32'(steps), '1, $sformatf("STEP_COUNT after both resets, offset %0d", offset));
+      check_distances($sformatf("after both resets, offset %0d", offset));
     end
     resets_in_clk_cycles(RESET_BOTH);
     ring_closing_check();
