@@ -325,6 +325,13 @@ NSV1050_DESIGN    = signoff/nsv1050.design.json
 grade-design:
 	$(PYTHON) scripts/grade_design.py --period-ns $(NSV1050_PERIOD_NS) --out $(NSV1050_DESIGN)
 
+# Every case of tests/cases/release15/compatible.txt played by the
+# compatibility run at both levels. The sign-off's bench takes twelve runs
+# at most, so this run stands outside it.
+.PHONY: bench-compatible
+bench-compatible:
+	bash scripts/bench_compatible.sh
+
 model-check:
 	$(PYTHON) model/check.py --workers 8
 	$(PYTHON) model/cases.py --verify tests/cases --workers 8

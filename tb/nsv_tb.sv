@@ -257,6 +257,7 @@ module nsv_tb;
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("cases=%s", text)) case_folder = text;
+    else if (test_name == "compatible") case_folder = "tests/cases/release15";
     if ($value$plusargs("case=%s", text)) case_override = text;
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
     if (!$value$plusargs("seed=%d", seed)) seed = name_seed(test_name) % 100000;
@@ -1811,6 +1812,7 @@ module nsv_tb;
       "load":         return "load";
       "arith":        return "arith latency specials peel_specials pivot_specials classes restore_elim ignored_writes elim_branches";
       "reset_core":   return "buck fill rectifier folds wide sep8";
+      "compatible":   return "";
       default:        return "buck";
     endcase
   endfunction
@@ -3664,6 +3666,98 @@ module nsv_tb;
   endtask
 
   // ===========================================================================
+  // Compatibility with release 1.5 case files
+  // ===========================================================================
+
+  // One case name a line, with everything from # on ignored
+  task automatic read_case_list(input string path);
+    int    handle;
+    int    number;
+    int    names;
+    string line;
+    string word;
+    case_list.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case list %s cannot be read", path));
+      finish_run();
+    end
+    number = 0;
+    while ($fgets(line, handle) > 0) begin
+      number++;
+      names = 0;
+      word  = "";
+      for (int i = 0; i <= line.len(); i++) begin
+        if (i == line.len() || line[i] == "#" || line[i] == " " || line[i] == "\t" || line[i] == "\n" ||
+            line[i] == "\r") begin
+          if (word.len() != 0) begin
+            case_list.push_back(word);
+            names++;
+          end
+          word = "";
+          if (i < line.len() && line[i] == "#") break;
+        end else
+          word = {word, line.substr(i, i)};
+      end
+      if (names > 1) fail($sformatf("case list %s line %0d holds %0d names, one is allowed", path, number, names));
+    end
+    $fclose(handle);
+  endtask
+
+  function automatic bit in_run(input string run, input string name);
+    string text;
+    string word;
+    text = default_cases(run);
+    word = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        if (word == name) return 1'b1;
+        word = "";
+      end else
+        word = {word, text.substr(i, i)};
+    end
+    return 1'b0;
+  endfunction
+
+  // Every case of the list is played as in its own run, with no stalled
+  // step, so that every step must also take exactly the model's count.
+  task automatic test_compatible();
+    string path;
+    int    compared;
+    path = {case_folder, "/compatible.txt"};
+    if (case_override.len() == 0) read_case_list(path);
+    if (case_list.size() == 0) fail($sformatf("case list %s names no case", path));
+    foreach (case_list[i]) begin
+      int handle;
+      handle = $fopen({case_folder, "/", case_list[i], ".hex"}, "r");
+      if (handle == 0) fail($sformatf("case %s of the list %s has no file in %s", case_list[i], path, case_folder));
+      else $fclose(handle);
+    end
+    if (error_count != 0) finish_run();
+    $display("NOTE %0d cases from %s", case_list.size(), path);
+
+    ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    compared = 0;
+    foreach (case_list[i]) begin
+      if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
+      case_unstalled = 1'b1;
+      if (case_list[i] == "peel_pair") peel_pair_part(case_list[i]);
+      else if (case_list[i] == "port_edges") port_edges_part(case_list[i]);
+      else if (in_run("patterns", case_list[i])) length_part(case_list[i]);
+      else run_case(case_list[i], LOAD_PLAIN);
+      case_unstalled = 1'b0;
+      for (int step = 0; step < step_total; step++)
+        if (!step_done[step] || step_excluded[step] || (step_disturbed[step] && !step_directed[step]))
+          fail($sformatf("case %s step %0d was not compared with the model", case_name, step));
+        else
+          compared++;
+    end
+    $display("RESULT %0d cases of the compatibility list played, %0d steps compared with the model", case_list.size(),
+             compared);
+    ring_closing_check();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -3714,6 +3808,7 @@ module nsv_tb;
       "reset_core":   test_reset_core();
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
+      "compatible":   test_compatible();
       "rectifier":    test_rectifier();
       "patterns":     test_patterns();
       "backpressure": test_backpressure();
