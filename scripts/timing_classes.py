@@ -239,6 +239,13 @@ INDEX_FED = {"read_row", "read_column", "exchange_read_index", "vector_read_inde
 VECTOR_PORT = {"vector_read_region", "vector_read_index", "exchange_read_index", "stage_vector_write",
                "stage_vector_region", "stage_vector_index", "stage_raw_write"}
 
+# Forward of a lane's vector write data into the first multiply stage of
+# any lane, its own included. The start pattern follows the RTL's name of
+# the write data register.
+FORWARD_CLASS = "lane forward to multiply 1"
+FORWARD_START = r"u_lane\d+\.u_fma\.write_data"
+FORWARD_END = r"u_lane\d+\.u_fma\.multiply1_\w+"
+
 # FMA registers by the stage that they close
 FMA_STAGES = [
     ("operands", r"multiplicand_\w+|multiplier|negate_product"),
@@ -295,6 +302,8 @@ def path_class(path):
         return "reciprocal digit loop"
     if start == "u_reciprocal.result" or end == "u_reciprocal.divisor_held":
         return "pivot broadcast"
+    if re.fullmatch(FORWARD_START, start) and re.fullmatch(FORWARD_END, end):
+        return FORWARD_CLASS
     if lane_start and lane_end and lane_start.group(1) == lane_end.group(1):
         field = end.split(".", 1)[1]
         if start.endswith(".index_table") or (start.endswith(".entry_a") and field in INDEX_FED):
@@ -381,6 +390,13 @@ def main():
             problems.append(f"endpoint {name} has no path in the report")
     if not cells:
         problems.append(f"{arguments.cells} holds no cell")
+
+    # A class named by its registers must find them, or its paths would
+    # pass unseen into another class after a change of the RTL.
+    registers = {register_name(row["instance"]) for row in cells if re.match(r"(SDF|DFF)", row["master"])}
+    for pattern in (FORWARD_START, FORWARD_END):
+        if not any(re.fullmatch(pattern, name) for name in registers):
+            problems.append(f"class {FORWARD_CLASS}: no placed register matches {pattern}")
     if problems:
         sys.exit("timing_classes: " + "; ".join(problems[:5]))
 

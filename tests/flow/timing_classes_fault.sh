@@ -39,6 +39,18 @@ awk '!done && /^ *-?[0-9]+\.[0-9]+ +-?[0-9]+\.[0-9]+ [\^v] / { print; print "  1
 head -1 "${table[endpoints]}" > "$work/endpoints.tsv"
 grep '^\[' "${table[paths]}" > "$work/empty.rpt"
 
+# Cells table without the registers where the lane forward class starts
+python3 - "${table[cells]}" "$work/unmatched.tsv" <<'PYTHON'
+import re, sys
+sys.path.insert(0, "scripts")
+from timing_classes import FORWARD_START, register_name
+rows = open(sys.argv[1]).read().splitlines(keepends=True)
+kept = [row for row in rows if not re.fullmatch(FORWARD_START, register_name(row.split("\t", 1)[0]))]
+if len(kept) == len(rows):
+    sys.exit("timing_classes_fault: no register of the lane forward class in the cells table")
+open(sys.argv[2], "w").writelines(kept)
+PYTHON
+
 clean=(--summary "${table[summary]}" --endpoints "${table[endpoints]}" --paths "${table[paths]}" --cells "${table[cells]}")
 expect clean     pass ""                     "${clean[@]}"
 expect unparsed  fail "unparsed line"        --summary "${table[summary]}" --endpoints "${table[endpoints]}" \
@@ -47,6 +59,9 @@ expect no_paths  fail "endpoints below its threshold" --summary "${table[summary
                                              --paths "$work/empty.rpt" --cells "${table[cells]}"
 expect no_report fail "No such file"         --summary "${table[summary]}" --endpoints "${table[endpoints]}" \
                                              --paths "$work/none.rpt" --cells "${table[cells]}"
+
+expect unmatched fail "no placed register matches" --summary "${table[summary]}" --endpoints "${table[endpoints]}" \
+                                             --paths "${table[paths]}" --cells "$work/unmatched.tsv"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
