@@ -59,7 +59,7 @@ stage_script = flow/scripts/$(shell echo $(1) | sed 's/^[0-9]*_//').tcl
 
 # Scripts that a stage sources beside its own
 stage_extra_4_pins   = flow/pin_table.tsv
-stage_extra_11_cts   = scripts/clock_report.tcl
+stage_extra_11_cts   = scripts/clock_report.tcl flow/scripts/scan_order.tcl
 stage_extra_15_eco   = scripts/clock_report.tcl
 
 define stage_rules
@@ -77,14 +77,23 @@ cts: $(FLOW_DIR)/11_cts.odb
 route: $(FLOW_DIR)/14_fill.odb
 eco: $(FLOW_DIR)/15_eco.odb
 
-$(FLOW_DIR)/8_scan_stitch.def $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/8_scan_stitch.odb
+# The clock tree stage orders the scan chains again and writes the chain
+# record, which describes every later stage.
+$(FLOW_DIR)/8_scan_stitch.def: $(FLOW_DIR)/8_scan_stitch.odb
 $(FLOW_DIR)/10_detail_place.def: $(FLOW_DIR)/10_detail_place.odb
+$(FLOW_DIR)/11_cts.def $(FLOW_DIR)/scan_chains.tsv: $(FLOW_DIR)/11_cts.odb
 
 $(FLOW_DIR)/netlist.sha256: $(FLOW_DIR)/10_detail_place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/10_detail_place.odb flow/scripts/write_netlist.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/10_detail_place.v: $(FLOW_DIR)/netlist.sha256
 	$(call run_stage,write_netlist)
+
+$(FLOW_DIR)/cts_netlist.sha256: $(FLOW_DIR)/11_cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/11_cts.odb flow/scripts/write_netlist.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/11_cts.v: $(FLOW_DIR)/cts_netlist.sha256
+	$(call run_script,write_netlist,write_netlist_cts,NETLIST_STAGE=11_cts)
 
 # ============================================================================
 # Pictures
@@ -251,8 +260,13 @@ EARLY_DEF ?= $(FLOW_DIR)/10_detail_place.def
 EQ_NETLIST ?= $(FLOW_DIR)/10_detail_place.v
 EQ_DIR     ?= build/eq
 
-check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan_chains.tsv
-	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(FLOW_DIR)/scan_chains.tsv \
+# The floorplan check holds the chain record against the clock tree
+# stage's DEF, the first with the final chain order, unless CHECK_DEF is
+# given.
+FLOORPLAN_DEF = $(if $(filter command line environment,$(origin CHECK_DEF)),$(CHECK_DEF),$(FLOW_DIR)/11_cts.def)
+
+check-floorplan: $(FLOORPLAN_DEF) $(FLOW_DIR)/scan_chains.tsv
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(FLOW_DIR)/scan_chains.tsv \
 	    --netlist $(SYNTH_DIR)/nsv.v --settings flow/settings.tcl
 
 # The early checks of the two grades run side by side, each into its own
@@ -271,14 +285,14 @@ early: $(EARLY_DEF)
 
 # Through global placement and the scan chains, and on to a legal placement,
 # since global placement may leave a few cells in the keep-out until they are
-# legalized. Then the floorplan targets and the early sign-off. The fault
-# tests show that the stage gates and the floorplan check stop on damaged
-# inputs.
-ci-flow: $(FLOW_DIR)/10_detail_place.def
+# legalized, and the clock tree, after which the chains take their final
+# order. Then the floorplan targets and the early sign-off. The fault tests
+# show that the stage gates and the floorplan check stop on damaged inputs.
+ci-flow: $(FLOW_DIR)/10_detail_place.def $(FLOW_DIR)/11_cts.def
 	$(MAKE) check-floorplan
 	$(MAKE) check-pins
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" bash tests/flow/flow_gate_faults.sh
-	bash tests/flow/check_floorplan_faults.sh $(FLOW_DIR)/10_detail_place.def
+	bash tests/flow/check_floorplan_faults.sh $(FLOW_DIR)/11_cts.def
 	$(MAKE) early
 
 # The last netlist that CI lays out against the RTL, then a damaged copy of
@@ -436,12 +450,12 @@ proofs:
 # ============================================================================
 # Scan shift
 # ============================================================================
-# Every chain of the placed netlist in shift mode, then the faults that the
-# check must find
+# Every chain of the netlist after the clock tree, which has the final
+# chain order, in shift mode, then the faults that the check must find
 .PHONY: scan-shift
 SCAN_SIM ?= bash tools/scan_sim.sh
 SCAN_DIR ?= build/scan
-SCAN_NETLIST ?= $(FLOW_DIR)/10_detail_place.v
+SCAN_NETLIST ?= $(FLOW_DIR)/11_cts.v
 
 scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/scan_chains.tsv
 	@mkdir -p $(SCAN_DIR)

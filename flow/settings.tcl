@@ -143,6 +143,15 @@ set tap_distance      25
 set scan_chain_limit  1000
 set scan_clock_order  {ring_clk clk}
 set sync_first_stage  {*_sync.stage1*}
+# After the clock tree a chain may end up to so many flops off an even
+# share, where the order changes leaf or clock gate.
+set scan_cut_window   16
+# A new hop longer than this in um, or from a flop output with less setup
+# slack in ps before the clock tree's repair, starts with a buffer of its
+# own.
+set scan_hop_reach    10.0
+set scan_hop_slack    40.0
+set scan_hop_buffer   BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Placement and repair

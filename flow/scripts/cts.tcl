@@ -221,6 +221,11 @@ foreach entry $sram_clock_gates {
 }
 
 # ============================================================================
+# Scan chains along the tree
+# ============================================================================
+source flow/scripts/scan_order.tcl
+
+# ============================================================================
 # Constraints on the built tree
 # ============================================================================
 # Port delays count from the mean clock arrival, which exists only now.
@@ -243,6 +248,7 @@ check_macros cts
 check_supplies cts
 
 save_stage 11_cts
+save_def 11_cts
 
 # ============================================================================
 # Reports

@@ -213,8 +213,9 @@ proc output_net {inst} {
     return $net
 }
 
-file mkdir $flow_dir
-set record [open $flow_dir/scan_chains.tsv w]
+# The order of this stitch stands until the clock tree stage orders the
+# chains again and writes the chain record, so it is only reported here.
+set record [open $flow_dir/reports/scan_stitch_chains.tsv w]
 puts $record "chain\tclock\tposition\tinstance"
 set chain 0
 set removed_ties 0
