@@ -53,6 +53,9 @@ def class_of_loads(loads):
     return "other functional"
 
 
+HOP_RELATIONS = ["same leaf buffer", "same clock gate", "across clock gates"]
+
+
 def hop_relation(row):
     if row["launch_leaf"] == row["capture_leaf"]:
         return "same leaf buffer"
@@ -148,12 +151,29 @@ def main():
     # Scan hops by clock branch
     hops = [row for row in endpoints if row["class"] == "scan hop"]
     rows = []
-    for relation in ["same leaf buffer", "same clock gate", "across clock gates"]:
+    for relation in HOP_RELATIONS:
         chosen = [row for row in hops if hop_relation(row) == relation]
         rows.append([relation, len(chosen), sum(int(row["hold_buffers"]) > 0 for row in chosen),
                      sum(int(row["hold_buffers"]) for row in chosen), median(hold_window(row) for row in chosen)])
     lines += rst_table("Scan hops by clock branch",
                        ["Launch and capture", "Hops", "Hops buffered", "Buffers on path", "Hold window (ps)"], rows)
+
+    # Every hold buffer once, the scan hop buffers by the clock branch of
+    # the hop whose worst path passes them
+    relations_of_buffer = collections.defaultdict(set)
+    for row in hops:
+        for name in filter(None, row["buffer_names"].split(",")):
+            relations_of_buffer[name].add(HOP_RELATIONS.index(hop_relation(row)))
+    per_branch = collections.Counter()
+    for name, kind in buffer_class.items():
+        if kind == "scan hop":
+            found = relations_of_buffer.get(name)
+            per_branch[HOP_RELATIONS[min(found)] if found else "off the worst paths"] += 1
+    rows = [[f"scan hop, {relation}", per_branch[relation]]
+            for relation in HOP_RELATIONS + ["off the worst paths"] if relation in HOP_RELATIONS or per_branch[relation]]
+    rows += [[name, per_class[name]] for name in CLASSES if name != "scan hop"]
+    rows.append(["all", len(buffers)])
+    lines += rst_table("Hold buffers by class and clock branch", ["Class", "Buffers"], rows)
 
     # SRAM pins by macro
     rows = []
