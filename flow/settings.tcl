@@ -146,11 +146,9 @@ set sync_first_stage  {*_sync.stage1*}
 # After the clock tree a chain may end up to so many flops off an even
 # share, where the order changes leaf or clock gate.
 set scan_cut_window   16
-# A new hop longer than this in um, or from a flop output with less setup
-# slack in ps before the clock tree's repair, starts with a buffer of its
-# own.
+# A new hop longer than this in um starts with a buffer of its own, and a
+# repeater of an old hop within it of its source may serve a new hop.
 set scan_hop_reach    10.0
-set scan_hop_slack    40.0
 set scan_hop_buffer   BUFx2_ASAP7_75t_R
 
 # ============================================================================

@@ -117,12 +117,9 @@ proc distance {first second} {
 # ============================================================================
 # Scan flops by clock branch
 # ============================================================================
-# The setup slack of each flop's output is taken before any hop changes,
-# with the placement's estimated wires and the clocks still ideal.
 set scan_flops {}
 set branch_of [dict create]
 set leaf_of [dict create]
-set output_slack [dict create]
 foreach inst [[block] getInsts] {
     if {![is_scan_flop $inst]} continue
     set clock_pin [$inst findITerm CLK]
@@ -133,8 +130,6 @@ foreach inst [[block] getInsts] {
     lappend scan_flops $inst
     dict set branch_of $inst $branch
     dict set leaf_of $inst [[$clock_pin getNet] getName]
-    set slack [get_property [sta::find_pin "[$inst getName]/QN"] slack_max]
-    dict set output_slack $inst [expr {[string is double -strict $slack] ? $slack : 1e9}]
 }
 
 # Same leaf net, other leaf of the same clock gate, or another gate
@@ -238,9 +233,11 @@ foreach chain [lsort -integer [dict keys $head_flop]] {
 # Old hops off
 # ============================================================================
 # Buffers and inverters that repair put on the old hops drive nothing once
-# the scan inputs and chain ends are taken off, and are removed. The port
-# buffers are dont_touch, which also locks their pins, so the mark is
-# lifted while the input of a scan output's buffer moves.
+# the scan inputs and chain ends are taken off. Those beside the driver of
+# their input kept a scan load off an output that setup needed, and stay
+# for the new hops; the others are removed. The port buffers are
+# dont_touch, which also locks their pins, so the mark is lifted while the
+# input of a scan output's buffer moves.
 proc reconnect_tail {tail net} {
     set owner [expr {[string match *dbITerm* $tail] ? [$tail getInst] : ""}]
     set locked [expr {$owner ne "" && [$owner isDoNotTouch]}]
@@ -282,22 +279,36 @@ dict for {chain ends} $chain_ends {
     reconnect_tail $tail ""
 }
 
-set removed_repeaters 0
-while {[llength $emptied] > 0} {
-    set net [lindex $emptied end]
-    set emptied [lrange $emptied 0 end-1]
-    if {$net eq "NULL" || [net_has_loads $net]} continue
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[$inst isDoNotTouch] || ![is_repeater $inst]} continue
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    lappend emptied $input
-    incr removed_repeaters
+# Removes the repeaters that drive nothing, from the given nets upwards,
+# and keeps those beside their input's driver when asked to. Returns the
+# count removed and the output nets of the repeaters kept.
+proc remove_unloaded {nets keep_beside} {
+    set removed 0
+    set kept {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [net_has_loads $net]} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch] || ![is_repeater $inst]} continue
+        set input [[$inst findITerm A] getNet]
+        set source [net_driver $input]
+        if {$keep_beside && $source ne ""
+            && [distance [location $inst] [location [$source getInst]]] <= [to_dbu $::scan_hop_reach]} {
+            lappend kept $net
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend nets $input
+        incr removed
+    }
+    return [list $removed $kept]
 }
-puts "scan_order: $removed_repeaters buffers and inverters of the old hops removed"
+
+lassign [remove_unloaded $emptied 1] removed_repeaters kept_nets
 
 # ============================================================================
 # Order along the tree
@@ -396,12 +407,12 @@ proc pair_synchronizers {ordered} {
 # ============================================================================
 # Hop nets
 # ============================================================================
-# A scan input joins the net that carries the previous flop's value,
-# directly or through buffers and pairs of inverters, whose driver lies
-# nearest. Where that driver is still far, or the flop's output has little
-# setup slack, the hop would load a functional output, which setup repair
-# after the tree recovered only in part, so a buffer of its own beside the
-# driver takes the hop.
+# A scan input joins a net that carries the previous flop's value, directly
+# or through buffers and pairs of inverters: a kept repeater of an old hop
+# within reach, else the net whose driver lies nearest. Where that driver
+# is still far, the wire would load a functional output, which setup
+# repair after the tree recovered only in part, so a buffer of its own
+# beside the driver takes the hop.
 proc value_nets {inst} {
     set found {}
     set pending [list [list [[$inst findITerm QN] getNet] 0]]
@@ -424,18 +435,21 @@ proc value_nets {inst} {
 
 set hop_buffers 0
 proc hop_net {source sink} {
-    global scan_hop_buffer scan_hop_reach scan_hop_slack output_slack hop_buffers
+    global scan_hop_buffer scan_hop_reach hop_buffers
     set target [term_location $sink]
+    set reach [to_dbu $scan_hop_reach]
     set best ""
-    set best_distance -1
+    set best_score {}
     foreach net [value_nets $source] {
         set here [distance [location [[net_driver $net] getInst]] $target]
-        if {$best_distance < 0 || $here < $best_distance} {
+        set score [list [expr {$here <= $reach && ![net_has_loads $net] ? 0 : 1}] $here]
+        if {$best eq "" || [lindex $score 0] < [lindex $best_score 0] ||
+            ([lindex $score 0] == [lindex $best_score 0] && $here < [lindex $best_score 1])} {
             set best $net
-            set best_distance $here
+            set best_score $score
         }
     }
-    if {$best_distance <= [to_dbu $scan_hop_reach] && [dict get $output_slack $source] >= $scan_hop_slack} {
+    if {[lindex $best_score 1] <= $reach} {
         return $best
     }
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_hop_buffer] scan_hop_buffer_$hop_buffers]
@@ -541,5 +555,8 @@ close $record
 if {$ordered_flops != [llength $scan_flops]} {
     flow_fail "scan_order: [llength $scan_flops] scan flops, of which $ordered_flops lie on a chained clock"
 }
+set unused [lindex [remove_unloaded $kept_nets 0] 0]
 puts "scan_order: after  [hop_summary $hops_after]"
-puts "scan_order: $hop_buffers hops longer than $scan_hop_reach um or from an output below $scan_hop_slack ps buffered"
+puts "scan_order: of the old hops' repeaters $removed_repeaters removed, [expr {[llength $kept_nets] - $unused}] taken\
+      by new hops and $unused more removed unused"
+puts "scan_order: $hop_buffers hops longer than $scan_hop_reach um buffered beside their driver"

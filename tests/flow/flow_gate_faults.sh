@@ -47,5 +47,12 @@ expect macro "FLOW ERROR: global_place: macro .* off the site grid" \
 expect supply "FLOW ERROR: global_place: .*supply" \
     env FLOW_DIR="$work/supply" $tool -exit flow/scripts/global_place.tcl
 
+# A chain broken before the clock tree stage orders the chains again
+mkdir -p "$work/chain"
+cp "$flow_dir/10_detail_place.odb" "$work/chain/"
+env FLOW_DIR="$work/chain" $tool -exit tests/flow/damage_chain.tcl > "$work/damage_chain.log" 2>&1
+expect chain "FLOW ERROR: scan_order: the scan input of .* is fed by no flop" \
+    env FLOW_DIR="$work/chain" $tool -exit flow/scripts/cts.tcl
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
