@@ -94,18 +94,18 @@ reason = "scan flops are swapped in and stitched after the floorplan; functional
 # Floorplan check
 [[fault]]
 name    = "floorplan_macro_in_keepout"
-build   = "python3 tests/faults/damage.py macro-in-keepout build/flow/10_detail_place.def build/flow/10_detail_place.def"
-command = "make -o build/flow/10_detail_place.def -o build/flow/scan_chains.tsv check-floorplan"
+build   = "python3 tests/faults/damage.py macro-in-keepout build/flow/11_cts.def build/flow/11_cts.def"
+command = "make -o build/flow/11_cts.def -o build/flow/scan_chains.tsv check-floorplan"
 says    = "lies in the northeast corner"
-needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
+needs   = ["build/flow/11_cts.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
 release = true
 
 [[fault]]
 name    = "floorplan_pin_on_south_edge"
-build   = "python3 tests/faults/damage.py pin-on-south build/flow/10_detail_place.def build/flow/10_detail_place.def"
-command = "make -o build/flow/10_detail_place.def -o build/flow/scan_chains.tsv check-floorplan"
+build   = "python3 tests/faults/damage.py pin-on-south build/flow/11_cts.def build/flow/11_cts.def"
+command = "make -o build/flow/11_cts.def -o build/flow/scan_chains.tsv check-floorplan"
 says    = "gate_tdata[0] is on the south edge"
-needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
+needs   = ["build/flow/11_cts.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
 release = true
 
 # Pin table of release 1.2
@@ -121,26 +121,26 @@ release = true
 [[fault]]
 name    = "floorplan_area_grown"
 build   = "python3 tests/faults/damage.py grown-netlist build/synth/nsv.v build/synth/nsv.v"
-command = "make -o build/flow/10_detail_place.def -o build/flow/scan_chains.tsv check-floorplan"
+command = "make -o build/flow/11_cts.def -o build/flow/scan_chains.tsv check-floorplan"
 says    = "MISS outline: starting utilization"
-needs   = ["build/flow/10_detail_place.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
+needs   = ["build/flow/11_cts.def", "build/flow/scan_chains.tsv", "build/synth/nsv.v"]
 release = true
 
 # Scan shift
 [[fault]]
 name    = "scan_chain_cut"
-build   = "python3 tests/faults/damage.py cut-chain build/flow/10_detail_place.v build/flow/10_detail_place.v --chains build/flow/scan_chains.tsv"
-command = "make -o build/flow/10_detail_place.v -o build/flow/scan_chains.tsv scan-shift"
+build   = "python3 tests/faults/damage.py cut-chain build/flow/11_cts.v build/flow/11_cts.v --chains build/flow/scan_chains.tsv"
+command = "make -o build/flow/11_cts.v -o build/flow/scan_chains.tsv scan-shift"
 says    = "comes from"
-needs   = ["build/flow/10_detail_place.v", "build/flow/scan_chains.tsv"]
+needs   = ["build/flow/11_cts.v", "build/flow/scan_chains.tsv"]
 release = true
 
 [[fault]]
 name    = "scan_chain_reordered"
 build   = "python3 tests/faults/damage.py reordered-record build/flow/scan_chains.tsv build/flow/scan_chains.tsv"
-command = "make -o build/flow/10_detail_place.v -o build/flow/scan_chains.tsv scan-shift"
+command = "make -o build/flow/11_cts.v -o build/flow/scan_chains.tsv scan-shift"
 says    = "comes from"
-needs   = ["build/flow/10_detail_place.v", "build/flow/scan_chains.tsv"]
+needs   = ["build/flow/11_cts.v", "build/flow/scan_chains.tsv"]
 release = true
 
 # Four-state reset check
