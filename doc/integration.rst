@@ -557,10 +557,11 @@ The 32 chains hold 18,497 flops, and the longest takes 593 shift cycles.
 The chip connects each pair to its test controller, or joins chains of the
 same clock in series. A chain must not join chain 0 to a core chain,
 because their clocks are asynchronous in functional mode. The scan shift
-check passes every chain of the placed netlist without delays, and the
-shift timing is signed off in the shift mode at SS and FF (run 026). The
-order of flops in each chain is kept in ``scan_chains.tsv`` of the layout
-build.
+check passes every chain of the clock tree stage's netlist without delays,
+and the shift timing is signed off in the shift mode at SS and FF (run 026).
+Since release 1.6 the chains are ordered again after the clock tree, with
+the flops of one clock leaf kept together (run 050). The order of flops in
+each chain is kept in ``scan_chains.tsv`` of the layout build.
 
 ``scan_en`` must be low in functional mode. Capture cycles have not been
 simulated, and no test patterns are delivered.
