@@ -403,7 +403,8 @@ SIGNOFF_FILES    = nsv.toml nsv1050.toml nsv_block.toml
 signoff_out_nsv     = $(SIGNOFF_OUT)
 signoff_out_nsv1050 = $(SIGNOFF_OUT)_nsv1050
 signoff_config   = $(if $(filter build/flow,$(FLOW_DIR)),signoff/$(1).toml,$(FLOW_DIR)/signoff/$(1).toml)
-OWN_CHECKS       = check-floorplan check-pins lane-distance check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift)
+OWN_CHECKS       = check-floorplan check-pins lane-distance check-fanout reset-xcheck check-handoff $(if $(wildcard scripts/scan_shift*),scan-shift) \
+                   bench-compatible
 
 # A whole run writes about 10 GB into the build and the sign-off's copies
 # of the project, and the faults check failed on a full disk once.
