@@ -18,6 +18,17 @@ from fp32 import from_float, to_float, QUIET_NAN
 KIND_INFO, KIND_LOAD, KIND_GATE, KIND_SOURCE, KIND_EXPECTED, KIND_MARKER, KIND_END = range(7)
 
 
+# Lane timing of the generated files: release 1.6 unless --timing names
+# another release
+RELEASE = "release16"
+# Candidate changes of the lane timing, set only by the candidate report
+CHANGES = {}
+
+
+def lane_timing(lanes=LANES):
+    return compiler.release_timing(RELEASE, lanes, **CHANGES)
+
+
 # ---- Trace records ------------------------------------------------------------
 
 @dataclass
@@ -67,9 +78,9 @@ def record(kind, data, tuser=0, tlast=0, gap=0):
 class Runner:
     def __init__(self, name, lanes=LANES, corrupt=False, gaps=None):
         self.run = CaseRun(name, lanes)
-        self.engine = Engine(lanes=lanes)
+        self.engine = Engine(lanes=lanes, timing=lane_timing(lanes))
         self.gaps = gaps
-        self.plain = Engine(lanes=lanes) if gaps else None
+        self.plain = Engine(lanes=lanes, timing=lane_timing(lanes)) if gaps else None
         self.corrupt = corrupt
         self.corrupted = False
 
@@ -132,9 +143,9 @@ _programs = {}
 
 
 def compiled(circuit, lanes=LANES, fuse=None):
-    key = (circuit.name, lanes, id(circuit), fuse)
+    key = (circuit.name, lanes, id(circuit), fuse, RELEASE, tuple(sorted(CHANGES.items())))
     if key not in _programs:
-        _programs[key] = compiler.compile_circuit(circuit, lanes=lanes, fuse=fuse)
+        _programs[key] = compiler.compile_circuit(circuit, lanes=lanes, timing=lane_timing(lanes), fuse=fuse)
     return _programs[key]
 
 
@@ -225,17 +236,28 @@ def case_arith(corrupt=False):
 # ---- Lane latency -------------------------------------------------------------
 
 # The elimination below is written by hand around the diagonal (stamp 2.0),
-# with every dependency at its distance or one cycle short of it. FOLDROW and
-# FOLDCOL take the factor as the addend 6 cycles after its write, PUBROW,
-# PUBCOL and PIVOT read it from the bank 11 cycles after, and the exchange
-# writes are seen 9 cycles after their issue. The pivot must read 20. A lane
-# that sees a write one cycle early or late gives another pivot, and so
-# another voltage.
+# with every dependency at its distance or one cycle short of it, each
+# taken from the lane timing. FOLDROW and FOLDCOL take the factor as the
+# addend at the accumulate distance, PUBROW, PUBCOL and PIVOT read it from
+# the bank at the lane latency, and the exchange writes are seen at the
+# vector distance. The pivot must read 20. A lane that sees a write one
+# cycle early or late gives another pivot, and so another voltage.
+def latency_chain(timing):
+    vector, addend, bank = timing.vector_distance, timing.accumulate_distance, timing.lane_latency
+    steps = [(0, PUBROW), (vector, FOLDROW), (addend, FOLDROW), (bank - addend, PUBCOL), (vector, FOLDCOL),
+             (addend - 1, FOLDROW), (bank - 1, PUBROW), (vector - 1, FOLDROW), (addend, FOLDROW), (bank, PIVOT),
+             (timing.reciprocal_distance, SETR)]
+    chain, issue = [], 0
+    for delay, cls in steps:
+        issue += delay
+        chain.append((issue, cls))
+    return chain
+
+
 def latency_elimination(program, lanes):
     lane = program.analysis.lane_of[(0, 0)]
     address = program.analysis.address_of[(0, 0)]
-    chain = [(0, PUBROW), (9, FOLDROW), (15, FOLDROW), (20, PUBCOL), (29, FOLDCOL), (34, FOLDROW),
-             (44, PUBROW), (52, FOLDROW), (58, FOLDROW), (69, PIVOT), (77, SETR)]
+    chain = latency_chain(program.timing)
     words, cycle = [], 0
     for issue, cls in chain:
         if issue > cycle:
@@ -335,11 +357,11 @@ def case_sep8_table(corrupt=False, gap=TABLE_LOAD_GAP):
 def case_classes(corrupt=False):
     runner = Runner("classes", corrupt=corrupt)
     first = circuits.buck(steps=16)
-    program = compiler.compile_circuit(first, standalone=True, restoring=True)
+    program = compiler.compile_circuit(first, timing=lane_timing(), standalone=True, restoring=True)
     runner.load(load_packets(program), program)
     runner.transient(first, program, 16)
     second = circuits.rectifier(steps=24)
-    program = compiler.compile_circuit(second, restoring=True)
+    program = compiler.compile_circuit(second, timing=lane_timing(), restoring=True)
     runner.load(load_packets(program), program)
     runner.transient(second, program, 24)
     return runner.finish()
@@ -364,7 +386,15 @@ CASES = {
     "sep8_table": case_sep8_table,
     "classes": case_classes,
 }
-CASES.update(__import__("cases_extra").extra_cases(Runner, compiled, writing=__name__ == "__main__"))
+CASES.update(__import__("cases_extra").extra_cases(Runner, compiled, lane_timing, writing=__name__ == "__main__"))
+
+
+# Cases added in release 1.6, which the release 1.5 set does not hold
+RELEASE16_CASES = []
+
+
+def release_cases(release):
+    return [name for name in CASES if release != "release15" or name not in RELEASE16_CASES]
 
 
 # ---- Files --------------------------------------------------------------------
@@ -386,6 +416,34 @@ in Logone-NSV Solver Engine: Testbench, section 1.
 
 {table}
 """
+
+# The release 1.5 files stay in a folder of their own, so that the bench can
+# run the programs of that release on the current engine.
+README_RELEASE15 = """\
+.. ===========================================================================
+.. README.rst : generated release 1.5 case files
+.. ===========================================================================
+
+Release 1.5 case files
+======================
+
+The ``.hex`` files in this folder are the case files of release 1.5, whose
+lane sees a vector write 9 cycles after its producer issued (7 in release
+1.6). They are generated by ``model/cases.py`` from the reference model for
+three lanes with the lane timing of release 1.5 and must not be edited by
+hand. Rebuild them with
+``python3 model/cases.py --timing release15 --out tests/cases/release15``.
+``python3 model/cases.py --verify tests/cases`` replays them with that timing.
+``compatible.txt`` lists the cases whose programs keep their results on a
+release 1.6 engine. It is generated by
+``python3 model/report.py --compatibility tests/cases/release15``.
+
+.. table:: Cases
+
+{table}
+"""
+
+READMES = {"release16": README, "release15": README_RELEASE15}
 
 
 def write_case(run, folder):
@@ -419,12 +477,14 @@ def fields(value):
 
 # Replays a case file on a fresh engine and compares every expected beat and
 # step marker, so that the file alone reproduces the model's results.
-def replay(path):
+def replay(job):
+    path, release = job
     with open(path) as handle:
         records = [fields(int(line, 16)) for line in handle if line.strip()]
     if not records or records[0][0] != KIND_INFO:
         return [f"{path}: first record is not kind 0"]
-    engine = Engine(lanes=records[0][3] & 0xF)
+    lanes = records[0][3] & 0xF
+    engine = Engine(lanes=lanes, timing=compiler.release_timing(release, lanes))
     problems = []
     load, sources, gaps, expected, marker, gate = [], [], [], [], None, None
 
@@ -475,17 +535,34 @@ def replay(path):
     return problems
 
 
-def verify(folder, workers=1):
-    failed = 0
+# A folder named after a release replays with that release's timing, and
+# every such subfolder is replayed with the folder. Any other folder takes
+# the timing given.
+def folder_jobs(folder, release):
+    release = os.path.basename(os.path.normpath(folder)) if os.path.basename(os.path.normpath(folder)) \
+        in compiler.RELEASES else release
     names = sorted(name for name in os.listdir(folder) if name.endswith(".hex"))
-    paths = [os.path.join(folder, name) for name in names]
+    jobs = [(os.path.join(folder, name), release) for name in names]
+    for sub in sorted(os.listdir(folder)):
+        if sub in compiler.RELEASES and os.path.isdir(os.path.join(folder, sub)):
+            subjobs = folder_jobs(os.path.join(folder, sub), sub)
+            if not subjobs:
+                raise SystemExit(f"{os.path.join(folder, sub)}: no case files")
+            jobs += subjobs
+    return jobs
+
+
+def verify(folder, workers=1, release=RELEASE):
+    failed = 0
+    jobs = folder_jobs(folder, release)
     with multiprocessing.Pool(workers) as pool:
-        results = pool.map(replay, paths, chunksize=1)
-    for name, problems in zip(names, results):
+        results = pool.map(replay, jobs, chunksize=1)
+    for (path, timing), problems in zip(jobs, results):
         failed += bool(problems)
-        print(f"{name:18s} " + ("ok" if not problems else "; ".join(problems[:3])))
-    print(f"{len(names) - failed} passed, {failed} failed")
-    return 1 if failed or not names else 0
+        name = os.path.relpath(path, folder)
+        print(f"{name:28s} {timing:10s} " + ("ok" if not problems else "; ".join(problems[:3])))
+    print(f"{len(jobs) - failed} passed, {failed} failed")
+    return 1 if failed or not jobs else 0
 
 
 # Runs one case in a worker and writes its file. The runs hold circuits
@@ -500,7 +577,8 @@ class Written:
 
 
 def make_case(job):
-    name, folder = job
+    global RELEASE
+    name, folder, RELEASE = job
     run = CASES[name]()
     write_case(run, folder)
     return Written(run.name, run.lanes, [step.step for step in run.steps], [0] * len(run.records), run.gap_faults)
@@ -512,18 +590,20 @@ def main():
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--verify", metavar="FOLDER")
     parser.add_argument("--workers", type=int, default=1)
+    parser.add_argument("--timing", choices=sorted(compiler.RELEASES), default=RELEASE,
+                        help="lane timing of the release whose case files are written or replayed")
     arguments = parser.parse_args()
     if arguments.verify:
-        return verify(arguments.verify, arguments.workers)
+        return verify(arguments.verify, arguments.workers, arguments.timing)
     os.makedirs(arguments.out, exist_ok=True)
-    names = [name for name in CASES if not arguments.only or name in arguments.only]
+    names = [name for name in release_cases(arguments.timing) if not arguments.only or name in arguments.only]
     with multiprocessing.Pool(arguments.workers) as pool:
-        runs = pool.map(make_case, [(name, arguments.out) for name in names], chunksize=1)
+        runs = pool.map(make_case, [(name, arguments.out, arguments.timing) for name in names], chunksize=1)
     for run in runs:
         print(f"{run.name:12s} {len(run.steps):4d} steps {len(run.records):6d} records")
     if not arguments.only:
         with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
-            handle.write(README.format(table=case_table(runs)))
+            handle.write(READMES[arguments.timing].format(table=case_table(runs)))
     faults = [(run.name, run.gap_faults) for run in runs if run.gap_faults]
     for name, steps in faults:
         print(f"{name}: the source gaps change the results of steps {', '.join(map(str, steps))}")

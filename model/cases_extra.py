@@ -313,15 +313,15 @@ def case_fill(runner_class, steps=8, seed=41):
 
 # The specials and the fill have no circuit for the float64 physics check, so
 # they are offered only when cases.py itself runs to write the case files.
-def extra_cases(runner_class, compiled, writing=False):
+def extra_cases(runner_class, compiled, lane_timing, writing=False):
     cases = {"wide": lambda corrupt=False: case_wide(runner_class, compiled, corrupt),
              "islands": lambda corrupt=False: case_islands(runner_class, compiled, corrupt),
              "event_solve": lambda corrupt=False: case_event_solve(runner_class, compiled, corrupt),
              "sep7_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep7", corrupt),
              "sep8_devices": lambda corrupt=False: case_devices(runner_class, compiled, "sep8", corrupt)}
     cases.update(overlap_cases(runner_class, compiled))
-    cases["sweep"] = lambda corrupt=False: case_sweep(runner_class, "sweep", 2, corrupt)
-    cases["pivot_end"] = lambda corrupt=False: case_sweep(runner_class, "pivot_end", 0, corrupt)
+    cases["sweep"] = lambda corrupt=False: case_sweep(runner_class, lane_timing(), "sweep", 2, corrupt)
+    cases["pivot_end"] = lambda corrupt=False: case_sweep(runner_class, lane_timing(), "pivot_end", 0, corrupt)
     cases["wide_closed"] = lambda corrupt=False: case_simple(runner_class, compiled, wide_closed(), corrupt)
     cases["islands_order"] = lambda corrupt=False: case_simple(runner_class, compiled, islands_order(), corrupt)
     cases["listed24"] = lambda corrupt=False: case_simple(runner_class, compiled, listed24(), corrupt)
@@ -332,10 +332,10 @@ def extra_cases(runner_class, compiled, writing=False):
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
         cases["peel_specials"] = lambda corrupt=False: case_peel_specials(runner_class, compiled)
-        cases["pivot_specials"] = lambda corrupt=False: case_pivot_specials(runner_class)
+        cases["pivot_specials"] = lambda corrupt=False: case_pivot_specials(runner_class, lane_timing())
         cases["port_edges"] = lambda corrupt=False: case_port_edges(runner_class)
         cases["restore_elim"] = lambda corrupt=False: case_restore_elim(runner_class, compiled)
-        cases["ignored_writes"] = lambda corrupt=False: case_ignored_writes(runner_class)
+        cases["ignored_writes"] = lambda corrupt=False: case_ignored_writes(runner_class, lane_timing())
         cases["elim_branches"] = lambda corrupt=False: case_elim_branches(runner_class, compiled)
     return cases
 
@@ -533,8 +533,8 @@ def sweep(name):
 # sequencer waits for the reciprocal. The two NOP words of the sweep case end
 # its elimination in that same cycle. pivot_end ends on the PIVOT, so the
 # reciprocal alone sets its end.
-def sweep_program(circuit, settle):
-    program = compile_circuit(circuit, fuse=False)
+def sweep_program(circuit, timing, settle):
+    program = compile_circuit(circuit, timing=timing, fuse=False)
     lane = program.analysis.lane_of[(0, 0)]
     address = program.analysis.address_of[(0, 0)]
     pivot = encode_word(ELIM, 0, 0, {lane: address << 4 | ELIM_CODES[PIVOT]}, LANES)
@@ -548,9 +548,9 @@ def sweep_program(circuit, settle):
                          program.assignment, True)
 
 
-def case_sweep(runner_class, name, settle, corrupt=False):
+def case_sweep(runner_class, timing, name, settle, corrupt=False):
     circuit = sweep(name)
-    program = sweep_program(circuit, settle)
+    program = sweep_program(circuit, timing, settle)
     runner = runner_class(name, LANES, corrupt)
     runner.load(load_packets(program), program)
     runner.transient(circuit, program, circuit.steps)
@@ -602,12 +602,12 @@ def case_peel_specials(runner_class, compiled):
 SPECIAL_PIVOTS = [0x7F800001, 0xFF800000, 0x7F800000, 0x00000000, 0x80000000, 0x807FFFFF, 0x40000000]
 
 
-def case_pivot_specials(runner_class):
+def case_pivot_specials(runner_class, timing):
     runner = runner_class("pivot_specials", LANES)
     for step, pivot in enumerate(SPECIAL_PIVOTS):
         circuit = circuits.single_node(2.0, steps=1)
         circuit.stamps = {(0, 0): pivot}
-        program = compile_circuit(circuit, lanes=LANES)
+        program = compile_circuit(circuit, lanes=LANES, timing=timing)
         lane = program.analysis.lane_of[(0, 0)]
         address = program.analysis.address_of[(0, 0)]
         stamp, factor = program.banks[lane][address]
@@ -685,33 +685,34 @@ def case_port_edges(runner_class):
 
 
 # Lane writes into BG and INJ, which the vector unit ignores, each read back
-# by a word issued 9 cycles later, so that the read falls in the write
-# cycle, where a lane write to W, BR, XR or XC would be forwarded. The reads
-# must return the loaded conductances and the injections. A wait of 200
-# cycles first lets the source packet arrive, so that the INJ read does not
-# wait and keeps its distance to the write.
+# by a word issued at the vector distance, so that the read falls where a
+# lane write to W, BR, XR or XC would be seen. The reads must return the
+# loaded conductances and the injections. A wait of 200 cycles first lets
+# the source packet arrive, so that the INJ read does not wait and keeps
+# its distance to the write.
 IGNORED_CONDUCTANCES = [from_float(-2.0 - k) for k in range(32)]
 
 
-def ignored_writes_schedule():
+def ignored_writes_schedule(timing):
     lanes = range(LANES)
+    vector, register = timing.vector_distance - 1, timing.register_distance - 1
     return edge_schedule([
         (200, encode_word(VLD, 0, BG, {lane: (8 + lane) << 4 for lane in lanes}, LANES)),
-        (8, encode_word(VST, 0, BG, {lane: lane << 4 for lane in lanes}, LANES)),
-        (8, encode_word(VLD, 0, BG, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
+        (register, encode_word(VST, 0, BG, {lane: lane << 4 for lane in lanes}, LANES)),
+        (vector, encode_word(VLD, 0, BG, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
         (0, encode_word(VST, 0, INJ, {lane: lane << 4 for lane in lanes}, LANES)),
-        (8, encode_word(VLD, 0, INJ, {lane: lane << 4 | 2 for lane in lanes}, LANES)),
-        (8, encode_word(VST, 0, W, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
+        (vector, encode_word(VLD, 0, INJ, {lane: lane << 4 | 2 for lane in lanes}, LANES)),
+        (register, encode_word(VST, 0, W, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
         (0, encode_word(VST, 0, W, {lane: (LANES + lane) << 4 | 2 for lane in lanes}, LANES)),
     ])
 
 
-def case_ignored_writes(runner_class, steps=4):
+def case_ignored_writes(runner_class, timing, steps=4):
     nodes = 2 * LANES
     node_table = [0] * 32 + [31] * 24
     runner = runner_class("ignored_writes", LANES)
     circuit = Circuit("ignored_writes", nodes)
-    schedule = ignored_writes_schedule()
+    schedule = ignored_writes_schedule(timing)
     runner.load(packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(3, node_table)
                 + packet(5, IGNORED_CONDUCTANCES) + packet(2, schedule), None)
     for step in range(steps):

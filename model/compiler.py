@@ -63,7 +63,10 @@ class Timing:
     lanes: int = LANES
     lane_latency: int = 11
     register_distance: int = 9
-    vector_distance: int = 9
+    vector_distance: int = 7
+    # Distance of the vector unit's write-through to a lane read, one cycle
+    # after the forward into the first multiply stage
+    vector_write_through: int = 8
     reciprocal_latency: int = 7
     exchange_banks: int = 1
     reciprocal_registers: int = 1
@@ -95,6 +98,19 @@ class Timing:
         if self.factor_forward and self.accumulate_distance:
             return self.accumulate_distance
         return self.lane_latency
+
+
+# Lane timing of each release by name. Release 1.5 had no forward, so a
+# vector write reached a lane read only through the write-through, 9 cycles
+# after its producer issued.
+RELEASES = {
+    "release16": {},
+    "release15": {"vector_distance": 9, "vector_write_through": 9},
+}
+
+
+def release_timing(name, lanes=LANES, **changes):
+    return Timing(lanes=lanes, **dict(RELEASES[name], **changes))
 
 
 # ---- Circuit analysis ---------------------------------------------------------
