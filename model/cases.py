@@ -390,7 +390,7 @@ CASES.update(__import__("cases_extra").extra_cases(Runner, compiled, lane_timing
 
 
 # Cases added in release 1.6, which the release 1.5 set does not hold
-RELEASE16_CASES = []
+RELEASE16_CASES = ["vector_forward", "ignored_forward"]
 
 
 def release_cases(release):
@@ -477,7 +477,7 @@ def fields(value):
 
 # Replays a case file on a fresh engine and compares every expected beat and
 # step marker, so that the file alone reproduces the model's results.
-def replay(job):
+def replay(job, hook=None):
     path, release = job
     with open(path) as handle:
         records = [fields(int(line, 16)) for line in handle if line.strip()]
@@ -485,6 +485,7 @@ def replay(job):
         return [f"{path}: first record is not kind 0"]
     lanes = records[0][3] & 0xF
     engine = Engine(lanes=lanes, timing=compiler.release_timing(release, lanes))
+    engine.access_hook = hook
     problems = []
     load, sources, gaps, expected, marker, gate = [], [], [], [], None, None
 

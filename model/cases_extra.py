@@ -6,9 +6,10 @@ import random
 
 import circuits
 from circuits import Circuit, GROUND, buck
-from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, W, INJ, BR, XR, XC, BG, NEGATE,
+from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, PADD, W, INJ, BR, XR, XC, BG, NEGATE,
                       encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN,
-                      FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program, NOP, mark_word)
+                      FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program, NOP, mark_word,
+                      NOP_WAIT_MAX, NODE_LIMIT, BRANCH_LIMIT, PUBSCALE, UPDATE, PUBROW)
 from fp32 import from_float, to_float
 
 
@@ -337,6 +338,8 @@ def extra_cases(runner_class, compiled, lane_timing, writing=False):
         cases["restore_elim"] = lambda corrupt=False: case_restore_elim(runner_class, compiled)
         cases["ignored_writes"] = lambda corrupt=False: case_ignored_writes(runner_class, lane_timing())
         cases["elim_branches"] = lambda corrupt=False: case_elim_branches(runner_class, compiled)
+        cases["vector_forward"] = lambda corrupt=False: case_vector_forward(runner_class, lane_timing())
+        cases["ignored_forward"] = lambda corrupt=False: case_ignored_forward(runner_class, lane_timing())
     return cases
 
 
@@ -980,3 +983,197 @@ def floating_chain(steps=8):
     circuit.gates = lambda step: 0b01101 | (0b10000 if step % 2 else 0)
     circuit.steps = steps
     return circuit
+
+
+# ---- Vector forward -------------------------------------------------------------
+
+# Hand-written sections are laid out by issue cycle, with NOP words in the
+# gaps.
+class Timeline:
+    def __init__(self):
+        self.words = {}
+
+    def put(self, cycle, word):
+        if cycle in self.words:
+            raise RuntimeError(f"two words in cycle {cycle}")
+        self.words[cycle] = word
+
+    def schedule(self):
+        words, cycle = [], 0
+        for at in sorted(self.words):
+            gap = at - cycle
+            while gap > 0:
+                wait = min(gap - 1, NOP_WAIT_MAX)
+                words.append(nop_word(wait))
+                gap -= wait + 1
+            words.append(self.words[at])
+            cycle = at + 1
+        return words
+
+
+# Every output element is written once, W first and then BR, three
+# elements a word, one for each lane.
+class Outputs:
+    def __init__(self):
+        self.count = 0
+
+    def store(self, timeline, cycle, registers):
+        first = self.count
+        self.count += LANES
+        region, base = (W, first) if first < NODE_LIMIT else (BR, first - NODE_LIMIT)
+        slots = {lane: (base + lane) << 4 | register for lane, register in registers.items()
+                 if base + lane < (NODE_LIMIT if region == W else BRANCH_LIMIT)}
+        timeline.put(cycle, encode_word(VST, 0, region, slots, LANES))
+
+
+# Read distances around the forward and around the write-through of a
+# vector write: 6 to 9 with the forward at 7 and the write-through at 8.
+def vector_probes(timing):
+    centres = (timing.vector_distance, timing.vector_write_through)
+    return sorted({centre + offset for centre in centres for offset in (-1, 0, 1)})
+
+
+def elim_word(lane, address, operation):
+    return encode_word(ELIM, 0, 0, {lane: address << 4 | ELIM_CODES[operation]}, LANES)
+
+
+def hand_program(runner, config, node_table, schedule, conductances, banks=None, indexes=None):
+    beats = packet(4, config) + packet(3, node_table)
+    for lane, bank in (banks or {}).items():
+        beats += packet(0, [stamp << 32 | stamp for stamp in bank], lane)
+    for lane, index in (indexes or {}).items():
+        beats += packet(1, index, lane)
+    runner.load(beats + packet(5, conductances) + packet(2, schedule), None)
+
+
+# The elimination section publishes a raw factor F = 3 by PUBSCALE in lane 0
+# while R holds 1/2, and lane 1 issues an UPDATE at the vector distance
+# after it, which reads that XR element through the forward. The forward
+# must carry F and not F x R, which the bank of lane 0 receives. XR[9] held
+# another value before, so a forward that misses gives a third result. The
+# updated entry goes to XR by PUBROW and from there to an output.
+FORWARD_CONDUCTANCES = [from_float(1.0 + 0.25 * k) for k in range(32)]
+FORWARD_BANKS = {0: [from_float(2.0), from_float(3.0)], 1: [from_float(5.0)]}
+FORWARD_INDEXES = {0: [0, 9 << 5], 1: [8 | 9 << 5]}
+
+
+def forward_elimination(timing, outputs):
+    line = Timeline()
+    register = timing.register_distance
+    line.put(0, encode_word(VLD, 0, BG, {lane: (20 + lane) << 4 for lane in range(LANES)}, LANES))
+    line.put(1, elim_word(0, 0, PIVOT))
+    line.put(register, encode_word(VST, 0, XR, {0: 9 << 4}, LANES))
+    line.put(register + 1, encode_word(VST, 0, XC, {1: 8 << 4}, LANES))
+    publish = max(1 + timing.reciprocal_distance, register + 1 + timing.vector_write_through + 1)
+    line.put(publish, elim_word(0, 1, PUBSCALE))
+    update = publish + timing.vector_distance
+    line.put(update, elim_word(1, 0, UPDATE))
+    read_back = update + timing.lane_latency
+    line.put(read_back, elim_word(1, 0, PUBROW))
+    load = read_back + timing.vector_write_through + 1
+    line.put(load, encode_word(VLD, 0, XR, {1: 9 << 4 | 1}, LANES))
+    outputs.store(line, load + register, {0: 0, 1: 1, 2: 0})
+    return line.schedule()
+
+
+# The solve section writes XC[0] to XC[2], one element a lane, three times,
+# and after each write every lane reads the element of lane l + k at each
+# distance of vector_probes, so that every lane reads the write of every
+# lane one cycle before the forward, through the forward, through the
+# write-through and from the vector. Lanes 0 and 2 then write XC[5] in one
+# cycle, where lane 0 must win in the forward and in the write-through. A
+# partial sum is last read one cycle before, at and one cycle after its
+# register distance.
+def forward_solve(timing, outputs):
+    line = Timeline()
+    register = timing.register_distance
+    probes = vector_probes(timing)
+    for value in range(4):
+        line.put(value, encode_word(VLD, 0, BG, {lane: (3 * value + lane) << 4 | value for lane in range(LANES)}, LANES))
+    line.put(4, encode_word(VLD, 0, BG, {lane: (15 + lane) << 4 | 8 for lane in range(LANES)}, LANES))
+    line.put(3 + register, encode_word(VST, 0, XC, {lane: lane << 4 for lane in range(LANES)}, LANES))
+    line.put(4 + register, encode_word(VST, 0, XC, {0: 5 << 4}, LANES))
+    block = 3 + register + 10
+    span = probes[-1] + register + 2
+    for rotation in range(LANES):
+        line.put(block, encode_word(VST, 0, XC, {lane: lane << 4 | 1 + rotation for lane in range(LANES)}, LANES))
+        for slot, distance in enumerate(probes):
+            slots = {lane: (lane + rotation) % LANES << 4 | 4 + slot for lane in range(LANES)}
+            line.put(block + distance, encode_word(VLD, 0, XC, slots, LANES))
+            outputs.store(line, block + distance + register, {lane: 4 + slot for lane in range(LANES)})
+        block += span
+    line.put(block, encode_word(VST, 0, XC, {0: 5 << 4 | 1, 1: 6 << 4 | 2, 2: 5 << 4 | 3}, LANES))
+    for slot, distance in enumerate((timing.vector_distance, timing.vector_write_through)):
+        line.put(block + distance, encode_word(VLD, 0, XC, {lane: 5 << 4 | 4 + slot for lane in range(LANES)}, LANES))
+        outputs.store(line, block + distance + register, {lane: 4 + slot for lane in range(LANES)})
+    block += span
+    line.put(block, encode_word(VLD, 0, BG, {lane: (12 + lane) << 4 | 8 for lane in range(LANES)}, LANES))
+    for distance in (register - 1, register, register + 1):
+        outputs.store(line, block + distance, {lane: 8 for lane in range(LANES)})
+    while outputs.count < NODE_LIMIT + BRANCH_LIMIT:
+        outputs.store(line, max(line.words) + 1, {lane: 0 for lane in range(LANES)})
+    return line.schedule()
+
+
+def case_vector_forward(runner_class, timing, steps=4):
+    outputs = Outputs()
+    elimination = forward_elimination(timing, outputs)
+    solve = forward_solve(timing, outputs)
+    schedule = elimination + solve
+    nodes, branches = NODE_LIMIT, BRANCH_LIMIT
+    config = [nodes, branches, 0, 0, len(elimination), len(elimination), len(schedule), len(elimination)]
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("vector_forward", LANES)
+    hand_program(runner, config, node_table, schedule, FORWARD_CONDUCTANCES, FORWARD_BANKS, FORWARD_INDEXES)
+    circuit = Circuit("vector_forward", nodes)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, [from_float(0.5 + step + k) for k in range(nodes)])
+    return runner.finish()
+
+
+# Lane writes that the vector unit ignores, to BG, to W, XR and XC at
+# index 24 or more and to INJ, each read back at every distance of
+# vector_probes, every lane reading the element of lane l + k. The reads
+# must return the loaded conductances, +0 and the injections. The four
+# reads of an index past 23 are summed in pairs, which is +0 unless the
+# write was forwarded. The INJ block comes last, after the source packet has
+# arrived, so that its reads do not wait.
+IGNORED_TARGETS = [(BG, 0), (W, NODE_LIMIT), (XR, NODE_LIMIT), (XC, NODE_LIMIT), (INJ, 0)]
+
+
+def ignored_forward_schedule(timing, outputs):
+    line = Timeline()
+    register = timing.register_distance
+    probes = vector_probes(timing)
+    line.put(0, encode_word(VLD, 0, BG, {lane: (24 + lane) << 4 for lane in range(LANES)}, LANES))
+    block = register + 1
+    for region, base in IGNORED_TARGETS:
+        line.put(block, encode_word(VST, 0, region, {lane: (base + lane) << 4 for lane in range(LANES)}, LANES))
+        for slot, distance in enumerate(probes):
+            slots = {lane: (base + (lane + slot) % LANES) << 4 | 1 + slot for lane in range(LANES)}
+            line.put(block + distance, encode_word(VLD, 0, region, slots, LANES))
+        last = block + probes[-1]
+        if base < NODE_LIMIT:
+            for slot, distance in enumerate(probes):
+                outputs.store(line, block + distance + register, {lane: 1 + slot for lane in range(LANES)})
+        else:
+            for pair in range(len(probes) // 2):
+                slots = {lane: (1 + 2 * pair) << 4 | 2 + 2 * pair for lane in range(LANES)}
+                line.put(last + register + pair, encode_word(PADD, 0, 0, slots, LANES))
+                outputs.store(line, last + 2 * register + pair, {lane: 2 + 2 * pair for lane in range(LANES)})
+        block = max(line.words) + 2
+    return line.schedule()
+
+
+def case_ignored_forward(runner_class, timing, steps=4):
+    outputs = Outputs()
+    schedule = ignored_forward_schedule(timing, outputs)
+    nodes, branches = NODE_LIMIT, outputs.count - NODE_LIMIT
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("ignored_forward", LANES)
+    hand_program(runner, [nodes, branches, 0, 0, 0, 0, len(schedule), 0], node_table, schedule,
+                 IGNORED_CONDUCTANCES)
+    circuit = Circuit("ignored_forward", nodes)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, [from_float(0.5 + 8 * step + k) for k in range(nodes)])
+    return runner.finish()
