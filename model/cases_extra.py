@@ -1103,7 +1103,7 @@ def forward_solve(timing, outputs):
             outputs.store(line, block + distance + register, {lane: 4 + slot for lane in range(LANES)})
         block += span
     line.put(block, encode_word(VST, 0, XC, {0: 5 << 4 | 1, 1: 6 << 4 | 2, 2: 5 << 4 | 3}, LANES))
-    for slot, distance in enumerate((timing.vector_distance, timing.vector_write_through)):
+    for slot, distance in enumerate(sorted({timing.vector_distance, timing.vector_write_through})):
         line.put(block + distance, encode_word(VLD, 0, XC, {lane: 5 << 4 | 4 + slot for lane in range(LANES)}, LANES))
         outputs.store(line, block + distance + register, {lane: 4 + slot for lane in range(LANES)})
     block += span

@@ -143,6 +143,9 @@ class Engine:
         self.marked = {}
         self.section_end = 0
         self.arrival = [0] * NODE_SLOTS
+        # Called with every section and every word, on the issue cycles
+        # without injection waits, for the compatibility report
+        self.access_hook = None
         self.reset()
 
     # ---- Core reset --------------------------------------------------------
@@ -657,6 +660,8 @@ class Engine:
         self.partial_writes = {}
         if elimination:
             self.restored = [[False] * 64 for _ in range(self.lanes)]
+        if self.access_hook:
+            self.access_hook("section", (start, end, elimination))
         for address in range(start, end):
             cls, mod, aux, slots = decode(self.schedule[address])
             if cls == NOP or cls > ELIM:
@@ -673,6 +678,11 @@ class Engine:
             if active and cls in INJECTION_CLASSES and aux & 7 == INJ:
                 injection = (nominal, address)
             self.check_injection_rule(address, aux, active, injection, nominal, history)
+            if self.access_hook:
+                reads_injection = bool(active) and cls in INJECTION_CLASSES and aux & 7 == INJ
+                self.access_hook("word", (address, nominal - begin, reads_injection,
+                                          [(lane, self.accesses(lane, operation, aux, a, b))
+                                           for lane, operation, a, b in active]))
             cycle = max(cycle, self.injection_ready(cls, aux, [(a, b) for _, _, a, b in active]))
             pivots = [operation for operation in active if operation[1] == PIVOT]
             if len(pivots) > 1:

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cases
+import cases_extra
 import circuits
 import compiler
 from engine import Engine
@@ -141,6 +142,190 @@ def candidate_table(workers, changes=None):
     return rows
 
 
+# ---- Distance candidates ------------------------------------------------------
+
+# Vector distance, accumulate distance and reciprocal latency R of each
+# candidate, with the release that has it. Every committed case is run with
+# the candidate's timing, and the worst steps are taken over the cases that
+# the testbench counts against the budgets.
+DISTANCE_CANDIDATES = [
+    ((9, 6, 7), "release 1.5"), ((8, 6, 7), ""), ((8, 5, 7), ""), ((8, 5, 5), ""), ((8, 6, 4), ""),
+    ((7, 6, 7), "release 1.6"), ((7, 6, 5), ""), ((7, 5, 7), ""), ((7, 5, 5), ""),
+]
+CANDIDATE_LISTED = ["workload", "folds", "hub", "sep7", "sep8", "lanes3_192", "conducting", "sep8_open",
+                    "sep8_devices", "sep8_table", "sep7_devices"]
+BUDGET_LEVELS = 8
+CANDIDATE_FIELDS = ["candidate", "vector_distance", "accumulate_distance", "reciprocal_latency", "release", "case",
+                    "compiled", "depth", "counted_steps", "quiet_cycles", "event_cycles", "total_words", "physics_failures",
+                    "quiet_case", "event_case"]
+
+
+def committed_cases():
+    table = dict(cases.CASES)
+    table.update(cases_extra.extra_cases(cases.Runner, cases.compiled, cases.lane_timing, writing=True))
+    return table
+
+
+def candidate_name(distances):
+    return "v{}_a{}_r{}".format(*distances)
+
+
+# Steps as the testbench counts them: the cases with source gaps hold back
+# beats and so count no step, a step whose gate beat follows a node table
+# load closely is left out, and overrun steps are neither quiet nor event.
+def counted_steps(name, run):
+    if name.endswith("_gaps"):
+        return []
+    markers = [value & 0xFFFFFFFFFFFFFFFF for value in run.records if value >> 76 & 0xF == cases.KIND_MARKER]
+    return [trace for trace, marker in zip(run.steps, markers) if not marker >> 16 & 0xFFFF]
+
+
+def distance_run(job):
+    import check
+    distances, release, name = job
+    cases.RELEASE = "release16"
+    cases.CHANGES = dict(zip(("vector_distance", "accumulate_distance", "reciprocal_latency"), distances))
+    # The write-through follows the vector distance, which only the case
+    # generators read
+    cases.CHANGES["vector_write_through"] = distances[0] + 1 if distances[0] < 9 else distances[0]
+    run = committed_cases()[name]()
+    depth = max((program.analysis.depth for program in run.programs if program is not None), default=0)
+    steps = counted_steps(name, run)
+    physics = 0
+    if name in cases.CASES and name not in check.SKIPPED:
+        physics = sum(1 for trace in run.steps if check.check_step(trace))
+    words = max((program.words for program in run.programs if program is not None), default=0)
+    return {"candidate": candidate_name(distances), "vector_distance": distances[0],
+            "accumulate_distance": distances[1], "reciprocal_latency": distances[2], "release": release,
+            "case": name, "compiled": "yes" if run.programs and None not in run.programs else "no",
+            "depth": depth, "counted_steps": len(steps),
+            "quiet_cycles": longest(steps, {0}) or "", "event_cycles": longest(steps, {1, 2}) or "",
+            "total_words": words, "physics_failures": physics}
+
+
+def worst(rows, key, compiled=False):
+    chosen = [row for row in rows if row["depth"] <= BUDGET_LEVELS and row[key] != ""
+              and (row["compiled"] == "yes" or not compiled)]
+    best = max(chosen, key=lambda row: row[key])
+    return best[key], best["case"]
+
+
+def distance_table(workers):
+    from multiprocessing import Pool
+    names = list(committed_cases())
+    jobs = [(distances, release, name) for distances, release in DISTANCE_CANDIDATES for name in names]
+    with Pool(workers) as pool:
+        rows = pool.map(distance_run, jobs, chunksize=1)
+    summary_rows = []
+    # The worst steps over every case that the testbench counts, and over
+    # the compiled programs alone, which leaves out the hand-written cases
+    for compiled, label in ((False, "worst"), (True, "worst_compiled")):
+        print(f"{label}: {'V':>2s} {'A':>2s} {'R':>2s}  {'quiet':>5s}  {'case':14s} {'event':>5s}  {'case':14s} "
+              f"{'words':>5s}  {'physics':7s} release")
+        for distances, release in DISTANCE_CANDIDATES:
+            chosen = [row for row in rows if row["candidate"] == candidate_name(distances)]
+            quiet, quiet_case = worst(chosen, "quiet_cycles", compiled)
+            event, event_case = worst(chosen, "event_cycles", compiled)
+            words = max(row["total_words"] for row in chosen)
+            physics = sum(row["physics_failures"] for row in chosen)
+            failing = " ".join(row["case"] for row in chosen if row["physics_failures"])
+            summary_rows.append(dict(chosen[0], case=label, compiled="yes" if compiled else "",
+                                     depth="", counted_steps=sum(r["counted_steps"] for r in chosen),
+                                     quiet_cycles=quiet, event_cycles=event, total_words=words,
+                                     physics_failures=physics, quiet_case=quiet_case, event_case=event_case))
+            print(f"{' ' * len(label)}  {distances[0]:2d} {distances[1]:2d} {distances[2]:2d}  {quiet:5d}  "
+                  f"{quiet_case:14s} {event:5d}  {event_case:14s} {words:5d}  "
+                  f"{'ok' if not physics else 'FAILED ' + failing:7s} {release}")
+    listed = [row for row in rows if row["case"] in CANDIDATE_LISTED]
+    return summary_rows + listed
+
+
+# ---- Release 1.5 programs on release 1.6 ------------------------------------
+
+REGION_NAMES = {compiler.W: "W", compiler.BR: "BR", compiler.XR: "XR", compiler.XC: "XC"}
+
+
+# Collects the lane vector reads issued at a distance that release 1.6 sees
+# and release 1.5 does not, after a write to the same element by an earlier
+# word of the same section, and whether an injection read lies between them.
+class EarlyReads:
+    def __init__(self, distances):
+        self.distances = distances
+        self.found = {}
+        self.section = None
+
+    def __call__(self, kind, data):
+        if kind == "section":
+            start, end, elimination = data
+            self.section = (("elimination" if elimination else "solve"), start, end)
+            self.writes = {}
+            self.injections = []
+            return
+        address, cycle, injection, operations = data
+        for lane, (reads, _) in operations:
+            for target, _ in reads:
+                if target[0] != "V":
+                    continue
+                for issue, written in self.writes.get(target, ()):
+                    if cycle - issue in self.distances:
+                        waited = any(issue < wait <= cycle for wait in self.injections)
+                        key = (self.section, issue, cycle, target[1], target[2], written, address)
+                        self.found[key] = self.found.get(key, False) or waited
+        if injection:
+            self.injections.append(cycle)
+        for lane, (_, writes) in operations:
+            for target in writes:
+                if target[0] == "V":
+                    self.writes.setdefault(target, []).append((cycle, address))
+
+
+def compatibility_case(path):
+    old, new = compiler.release_timing("release15"), compiler.release_timing("release16")
+    collector = EarlyReads(range(new.vector_distance, old.vector_distance))
+    problems = cases.replay((path, "release15"), hook=collector)
+    replayed = cases.replay((path, "release16"))
+    return os.path.basename(path)[:-4], collector.found, problems, replayed
+
+
+def compatibility(folder, workers, listing):
+    from multiprocessing import Pool
+    paths = sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".hex"))
+    with Pool(workers) as pool:
+        results = pool.map(compatibility_case, paths, chunksize=1)
+    compatible, failed, waited = [], 0, 0
+    for name, found, problems, replayed in results:
+        if problems:
+            print(f"{name}: the release 1.5 replay fails: {problems[0]}")
+            failed += 1
+            continue
+        if not found:
+            compatible.append(name)
+            if replayed:
+                print(f"{name}: no early read, but the replay on release 1.6 differs: {replayed[0]}")
+                failed += 1
+            continue
+        print(f"{name}: {len(found)} reads issued 7 or 8 cycles after a write to their element"
+              f"{'' if replayed else ' (the replay on release 1.6 still matches the file)'}")
+        print(f"   {'case':16s} {'section':20s} {'write':>5s} {'read':>5s}  {'element':8s} distance  words")
+        for key in sorted(found, key=lambda key: (key[0][1], key[1], key[2], key[3], key[4])):
+            (section, start, end), write, read, region, index, write_word, read_word = key
+            element = f"{REGION_NAMES[region]}[{index}]"
+            note = " after an injection read" if found[key] else ""
+            print(f"   {name:16s} {section + f' {start}-{end}':20s} {write:5d} {read:5d}  {element:8s} "
+                  f"{read - write:8d}  {write_word}, {read_word}{note}")
+            waited += found[key]
+    print()
+    print(f"Release 1.5 cases without a read 7 or 8 cycles after a write to its element ({len(compatible)} of "
+          f"{len(results)}), which run unchanged on release 1.6:")
+    print("   " + " ".join(compatible))
+    if waited:
+        print(f"{waited} of those reads follow an injection read issued after their write")
+    if listing:
+        with open(listing, "w") as handle:
+            handle.write("".join(name + "\n" for name in compatible))
+    return 1 if failed else 0
+
+
 # ---- Output -------------------------------------------------------------------
 
 # The pass that runs alongside a solve is listed by how far it ends after
@@ -200,15 +385,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--csv", default=os.path.join("runs", "model_cycles.csv"))
     parser.add_argument("--no-full", action="store_true")
-    parser.add_argument("--candidates", metavar="CSV", help="evaluate the candidate hardware changes instead")
+    parser.add_argument("--candidates", metavar="CSV",
+                        help="evaluate the vector distance candidates on every committed case instead")
     parser.add_argument("--workers", type=int, default=4)
-    parser.add_argument("--changes", nargs="*", help="candidate changes to evaluate, all when omitted")
+    parser.add_argument("--changes", nargs="*", help="with --candidates, evaluate these earlier changes on the "
+                        "circuits of CANDIDATE_CASES instead (all when none is named)")
     parser.add_argument("--only", nargs="*", help="cases of the table, all when omitted")
     parser.add_argument("--map-width", type=int, default=2,
                         help="devices a map update cycle; above 2 the join takes a second stage")
+    parser.add_argument("--compatibility", metavar="FOLDER",
+                        help="list the reads of the release 1.5 case files that release 1.6 times differently")
+    parser.add_argument("--list", metavar="FILE", help="with --compatibility, write the compatible cases there")
     arguments = parser.parse_args()
+    if arguments.compatibility:
+        return compatibility(arguments.compatibility, arguments.workers, arguments.list)
+    if arguments.candidates and arguments.changes is None:
+        rows = distance_table(arguments.workers)
+        with open(arguments.candidates, "w", newline="") as handle:
+            writer = csv.DictWriter(handle, fieldnames=CANDIDATE_FIELDS, extrasaction="ignore")
+            writer.writeheader()
+            writer.writerows(rows)
+        return 1 if any(row["physics_failures"] for row in rows) else 0
     if arguments.candidates:
-        rows = candidate_table(arguments.workers, arguments.changes)
+        rows = candidate_table(arguments.workers, arguments.changes or None)
         with open(arguments.candidates, "w", newline="") as handle:
             fields = ["change", "case", "lanes", "quiet_cycles", "event_cycles", "elimination_words", "solve_words",
                       "total_words", "physics_failures"]
