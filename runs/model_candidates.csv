@@ -1,67 +1,118 @@
-change,case,lanes,quiet_cycles,event_cycles,elimination_words,solve_words,total_words,physics_failures
-specified,workload,3,156,502,99,56,155,0
-specified,folds,3,223,384,169,98,267,0
-specified,hub,3,194,667,174,121,295,0
-specified,sep7,3,235,939,326,159,485,0
-specified,sep8,3,235,955,330,163,493,0
-specified,lanes3_192,3,226,681,325,139,464,0
-previous,workload,3,174,682,83,62,145,0
-previous,folds,3,249,468,112,96,208,0
-previous,hub,3,219,951,159,147,306,0
-previous,sep7,3,263,1271,274,158,432,0
-previous,sep8,3,270,1285,275,169,444,0
-previous,lanes3_192,3,251,853,286,173,459,0
-run_015,workload,3,156,622,81,56,137,0
-run_015,folds,3,224,432,111,98,209,0
-run_015,hub,3,193,819,128,125,253,0
-run_015,sep7,3,237,1191,265,155,420,0
-run_015,sep8,3,238,1175,258,166,424,0
-run_015,lanes3_192,3,224,788,266,159,425,0
-without_event_solve,workload,3,156,604,79,56,135,0
-without_event_solve,folds,3,224,417,121,98,219,0
-without_event_solve,hub,3,193,819,128,125,253,0
-without_event_solve,sep7,3,237,1153,277,155,432,0
-without_event_solve,sep8,3,238,1151,271,166,437,0
-without_event_solve,lanes3_192,3,226,782,271,140,411,0
-without_updpub,workload,3,156,520,101,56,157,0
-without_updpub,folds,3,223,397,161,98,259,0
-without_updpub,hub,3,194,667,174,121,295,0
-without_updpub,sep7,3,238,953,327,160,487,0
-without_updpub,sep8,3,240,947,318,167,485,0
-without_updpub,lanes3_192,3,226,685,328,139,467,0
-without_fin_by_r,workload,3,156,522,101,56,157,0
-without_fin_by_r,folds,3,223,384,169,98,267,0
-without_fin_by_r,hub,3,194,683,176,121,297,0
-without_fin_by_r,sep7,3,238,955,331,160,491,0
-without_fin_by_r,sep8,3,240,959,324,167,491,0
-without_fin_by_r,lanes3_192,3,226,683,324,139,463,0
-b_two_exchange_banks,workload,3,156,520,102,56,158,0
-b_two_exchange_banks,folds,3,223,396,161,98,259,0
-b_two_exchange_banks,hub,3,194,661,175,121,296,0
-b_two_exchange_banks,sep7,3,239,981,347,153,500,0
-b_two_exchange_banks,sep8,3,235,963,331,163,494,0
-b_two_exchange_banks,lanes3_192,3,226,692,335,139,474,0
-c1_pivot_spacing_1,workload,3,156,504,99,56,155,0
-c1_pivot_spacing_1,folds,3,223,388,172,104,276,0
-c1_pivot_spacing_1,hub,3,191,761,202,117,319,0
-c1_pivot_spacing_1,sep7,3,238,953,331,160,491,0
-c1_pivot_spacing_1,sep8,3,241,969,337,160,497,0
-c1_pivot_spacing_1,lanes3_192,3,226,686,329,139,468,0
-c2_pivot_spacing_1_four_r,workload,3,156,490,96,56,152,0
-c2_pivot_spacing_1_four_r,folds,3,223,381,165,98,263,0
-c2_pivot_spacing_1_four_r,hub,3,191,729,200,117,317,0
-c2_pivot_spacing_1_four_r,sep7,3,235,941,327,159,486,0
-c2_pivot_spacing_1_four_r,sep8,3,235,955,332,163,495,0
-c2_pivot_spacing_1_four_r,lanes3_192,3,224,674,326,159,485,0
-b_c2,workload,3,156,482,98,56,154,0
-b_c2,folds,3,223,390,163,104,267,0
-b_c2,hub,3,191,729,199,117,316,0
-b_c2,sep7,3,235,937,327,159,486,0
-b_c2,sep8,3,235,925,323,163,486,0
-b_c2,lanes3_192,3,226,668,318,139,457,0
-four_lanes,workload,4,156,500,93,51,144,0
-four_lanes,folds,4,225,382,164,94,258,0
-four_lanes,hub,4,191,671,172,117,289,0
-four_lanes,sep7,4,233,881,293,160,453,0
-four_lanes,sep8,4,234,903,306,147,453,0
-four_lanes,lanes3_192,4,218,618,276,140,416,0
+candidate,vector_distance,accumulate_distance,reciprocal_latency,release,case,compiled,depth,counted_steps,quiet_cycles,event_cycles,total_words,physics_failures,quiet_case,event_case
+v9_a6_r7,9,6,7,release 1.5,worst,,,1134,262,1032,509,0,conducting,conducting
+v8_a6_r7,8,6,7,,worst,,,1134,255,992,492,0,ignored_writes,conducting
+v8_a5_r7,8,5,7,,worst,,,1134,255,986,491,0,ignored_writes,conducting
+v8_a5_r5,8,5,5,,worst,,,1134,255,948,485,0,ignored_writes,conducting
+v8_a6_r4,8,6,4,,worst,,,1134,255,971,494,8,ignored_writes,sep8_open
+v7_a6_r7,7,6,7,release 1.6,worst,,,1134,253,952,492,0,ignored_writes,conducting
+v7_a6_r5,7,6,5,,worst,,,1134,253,934,486,0,ignored_writes,conducting
+v7_a5_r7,7,5,7,,worst,,,1134,253,950,492,0,ignored_writes,conducting
+v7_a5_r5,7,5,5,,worst,,,1134,253,932,486,0,ignored_writes,conducting
+v9_a6_r7,9,6,7,release 1.5,worst_compiled,yes,,1134,262,1032,509,0,conducting,conducting
+v8_a6_r7,8,6,7,,worst_compiled,yes,,1134,249,992,492,0,conducting,conducting
+v8_a5_r7,8,5,7,,worst_compiled,yes,,1134,243,986,491,0,conducting,conducting
+v8_a5_r5,8,5,5,,worst_compiled,yes,,1134,243,948,485,0,conducting,conducting
+v8_a6_r4,8,6,4,,worst_compiled,yes,,1134,249,971,494,8,conducting,sep8_open
+v7_a6_r7,7,6,7,release 1.6,worst_compiled,yes,,1134,238,952,492,0,conducting,conducting
+v7_a6_r5,7,6,5,,worst_compiled,yes,,1134,238,934,486,0,conducting,conducting
+v7_a5_r7,7,5,7,,worst_compiled,yes,,1134,231,950,492,0,conducting,conducting
+v7_a5_r5,7,5,5,,worst_compiled,yes,,1134,232,932,486,0,conducting,conducting
+v9_a6_r7,9,6,7,release 1.5,workload,yes,3,200,147,479,158,0,,
+v9_a6_r7,9,6,7,release 1.5,folds,yes,5,64,215,372,267,0,,
+v9_a6_r7,9,6,7,release 1.5,hub,yes,2,24,189,650,293,0,,
+v9_a6_r7,9,6,7,release 1.5,sep7,yes,8,24,230,925,484,0,,
+v9_a6_r7,9,6,7,release 1.5,sep8,yes,8,24,231,941,509,0,,
+v9_a6_r7,9,6,7,release 1.5,lanes3_192,yes,7,24,221,663,468,0,,
+v9_a6_r7,9,6,7,release 1.5,sep8_table,yes,8,8,231,941,509,0,,
+v9_a6_r7,9,6,7,release 1.5,sep7_devices,yes,8,24,225,927,472,0,,
+v9_a6_r7,9,6,7,release 1.5,sep8_devices,yes,8,24,245,983,509,0,,
+v9_a6_r7,9,6,7,release 1.5,conducting,yes,8,24,262,1032,495,0,,
+v9_a6_r7,9,6,7,release 1.5,sep8_open,yes,8,24,259,997,509,0,,
+v8_a6_r7,8,6,7,,workload,yes,3,200,143,465,159,0,,
+v8_a6_r7,8,6,7,,folds,yes,5,64,210,310,234,0,,
+v8_a6_r7,8,6,7,,hub,yes,2,24,186,644,288,0,,
+v8_a6_r7,8,6,7,,sep7,yes,8,24,218,913,488,0,,
+v8_a6_r7,8,6,7,,sep8,yes,8,24,223,917,477,0,,
+v8_a6_r7,8,6,7,,lanes3_192,yes,7,24,214,646,464,0,,
+v8_a6_r7,8,6,7,,sep8_table,yes,8,8,222,911,477,0,,
+v8_a6_r7,8,6,7,,sep7_devices,yes,8,24,218,901,461,0,,
+v8_a6_r7,8,6,7,,sep8_devices,yes,8,24,237,953,477,0,,
+v8_a6_r7,8,6,7,,conducting,yes,8,24,249,992,492,0,,
+v8_a6_r7,8,6,7,,sep8_open,yes,8,24,237,960,477,0,,
+v8_a5_r7,8,5,7,,workload,yes,3,200,141,461,158,0,,
+v8_a5_r7,8,5,7,,folds,yes,5,64,203,309,248,0,,
+v8_a5_r7,8,5,7,,hub,yes,2,24,177,632,290,0,,
+v8_a5_r7,8,5,7,,sep7,yes,8,24,216,909,480,0,,
+v8_a5_r7,8,5,7,,sep8,yes,8,24,214,917,477,0,,
+v8_a5_r7,8,5,7,,lanes3_192,yes,7,24,207,634,463,0,,
+v8_a5_r7,8,5,7,,sep8_table,yes,8,8,213,911,477,0,,
+v8_a5_r7,8,5,7,,sep7_devices,yes,8,24,211,899,459,0,,
+v8_a5_r7,8,5,7,,sep8_devices,yes,8,24,228,953,477,0,,
+v8_a5_r7,8,5,7,,conducting,yes,8,24,243,986,490,0,,
+v8_a5_r7,8,5,7,,sep8_open,yes,8,24,229,961,477,0,,
+v8_a5_r5,8,5,5,,workload,yes,3,200,141,449,161,0,,
+v8_a5_r5,8,5,5,,folds,yes,5,64,203,305,241,0,,
+v8_a5_r5,8,5,5,,hub,yes,2,24,177,546,281,0,,
+v8_a5_r5,8,5,5,,sep7,yes,8,24,216,891,472,0,,
+v8_a5_r5,8,5,5,,sep8,yes,8,24,214,883,467,0,,
+v8_a5_r5,8,5,5,,lanes3_192,yes,7,24,207,639,464,0,,
+v8_a5_r5,8,5,5,,sep8_table,yes,8,8,213,877,467,0,,
+v8_a5_r5,8,5,5,,sep7_devices,yes,8,24,211,887,455,0,,
+v8_a5_r5,8,5,5,,sep8_devices,yes,8,24,228,919,467,0,,
+v8_a5_r5,8,5,5,,conducting,yes,8,24,243,948,473,0,,
+v8_a5_r5,8,5,5,,sep8_open,yes,8,24,229,927,467,0,,
+v8_a6_r4,8,6,4,,workload,yes,3,200,143,449,157,0,,
+v8_a6_r4,8,6,4,,folds,yes,5,64,210,304,234,0,,
+v8_a6_r4,8,6,4,,hub,yes,2,24,180,700,241,0,,
+v8_a6_r4,8,6,4,,sep7,yes,8,24,218,905,486,0,,
+v8_a6_r4,8,6,4,,sep8,yes,8,24,219,915,494,0,,
+v8_a6_r4,8,6,4,,lanes3_192,yes,7,24,214,645,469,0,,
+v8_a6_r4,8,6,4,,sep8_table,yes,8,8,219,915,494,0,,
+v8_a6_r4,8,6,4,,sep7_devices,yes,8,24,213,891,456,0,,
+v8_a6_r4,8,6,4,,sep8_devices,yes,8,24,233,957,494,0,,
+v8_a6_r4,8,6,4,,conducting,yes,8,24,249,938,471,0,,
+v8_a6_r4,8,6,4,,sep8_open,yes,8,24,247,971,494,0,,
+v7_a6_r7,7,6,7,release 1.6,workload,yes,3,200,139,451,158,0,,
+v7_a6_r7,7,6,7,release 1.6,folds,yes,5,64,200,300,242,0,,
+v7_a6_r7,7,6,7,release 1.6,hub,yes,2,24,183,638,286,0,,
+v7_a6_r7,7,6,7,release 1.6,sep7,yes,8,24,207,881,465,0,,
+v7_a6_r7,7,6,7,release 1.6,sep8,yes,8,24,217,895,476,0,,
+v7_a6_r7,7,6,7,release 1.6,lanes3_192,yes,7,24,200,629,463,0,,
+v7_a6_r7,7,6,7,release 1.6,sep8_table,yes,8,8,215,888,476,0,,
+v7_a6_r7,7,6,7,release 1.6,sep7_devices,yes,8,24,210,894,458,0,,
+v7_a6_r7,7,6,7,release 1.6,sep8_devices,yes,8,24,230,929,474,0,,
+v7_a6_r7,7,6,7,release 1.6,conducting,yes,8,24,238,952,482,0,,
+v7_a6_r7,7,6,7,release 1.6,sep8_open,yes,8,24,231,938,476,0,,
+v7_a6_r5,7,6,5,,workload,yes,3,200,139,437,154,0,,
+v7_a6_r5,7,6,5,,folds,yes,5,64,200,295,234,0,,
+v7_a6_r5,7,6,5,,hub,yes,2,24,178,704,248,0,,
+v7_a6_r5,7,6,5,,sep7,yes,8,24,209,865,465,0,,
+v7_a6_r5,7,6,5,,sep8,yes,8,24,213,867,464,0,,
+v7_a6_r5,7,6,5,,lanes3_192,yes,7,24,200,624,462,0,,
+v7_a6_r5,7,6,5,,sep8_table,yes,8,8,211,860,464,0,,
+v7_a6_r5,7,6,5,,sep7_devices,yes,8,24,210,878,454,0,,
+v7_a6_r5,7,6,5,,sep8_devices,yes,8,24,226,901,462,0,,
+v7_a6_r5,7,6,5,,conducting,yes,8,24,238,934,478,0,,
+v7_a6_r5,7,6,5,,sep8_open,yes,8,24,227,910,464,0,,
+v7_a5_r7,7,5,7,,workload,yes,3,200,136,447,157,0,,
+v7_a5_r7,7,5,7,,folds,yes,5,64,194,299,245,0,,
+v7_a5_r7,7,5,7,,hub,yes,2,24,175,628,285,0,,
+v7_a5_r7,7,5,7,,sep7,yes,8,24,201,881,468,0,,
+v7_a5_r7,7,5,7,,sep8,yes,8,24,205,889,464,0,,
+v7_a5_r7,7,5,7,,lanes3_192,yes,7,24,204,629,466,0,,
+v7_a5_r7,7,5,7,,sep8_table,yes,8,8,203,882,464,0,,
+v7_a5_r7,7,5,7,,sep7_devices,yes,8,24,209,898,457,0,,
+v7_a5_r7,7,5,7,,sep8_devices,yes,8,24,218,923,464,0,,
+v7_a5_r7,7,5,7,,conducting,yes,8,24,231,950,475,0,,
+v7_a5_r7,7,5,7,,sep8_open,yes,8,24,219,932,464,0,,
+v7_a5_r5,7,5,5,,workload,yes,3,200,136,437,153,0,,
+v7_a5_r5,7,5,5,,folds,yes,5,64,194,297,244,0,,
+v7_a5_r5,7,5,5,,hub,yes,2,24,175,542,277,0,,
+v7_a5_r5,7,5,5,,sep7,yes,8,24,201,863,464,0,,
+v7_a5_r5,7,5,5,,sep8,yes,8,24,205,861,462,0,,
+v7_a5_r5,7,5,5,,lanes3_192,yes,7,24,204,626,462,0,,
+v7_a5_r5,7,5,5,,sep8_table,yes,8,8,203,854,462,0,,
+v7_a5_r5,7,5,5,,sep7_devices,yes,8,24,209,874,446,0,,
+v7_a5_r5,7,5,5,,sep8_devices,yes,8,24,218,895,462,0,,
+v7_a5_r5,7,5,5,,conducting,yes,8,24,232,932,461,0,,
+v7_a5_r5,7,5,5,,sep8_open,yes,8,24,219,904,462,0,,
