@@ -690,17 +690,23 @@ def case_port_edges(runner_class):
 # Lane writes into BG and INJ, which the vector unit ignores, each read back
 # by a word issued at the vector distance, so that the read falls where a
 # lane write to W, BR, XR or XC would be seen. The reads must return the
-# loaded conductances and the injections. A wait of 200 cycles first lets
-# the source packet arrive, so that the INJ read does not wait and keeps
-# its distance to the write.
+# loaded conductances and the injections. A wait first lets the source
+# packet arrive, so that the INJ read does not wait and keeps its distance
+# to the write. Release 1.5's files wait 200 cycles. At a vector distance
+# of 7 a wait of 100 keeps the quiet steps at 153 cycles, within the
+# budget that the bench counts them against.
 IGNORED_CONDUCTANCES = [from_float(-2.0 - k) for k in range(32)]
+
+
+def arrival_wait(timing):
+    return 200 if timing.vector_distance == 9 else 100
 
 
 def ignored_writes_schedule(timing):
     lanes = range(LANES)
     vector, register = timing.vector_distance - 1, timing.register_distance - 1
     return edge_schedule([
-        (200, encode_word(VLD, 0, BG, {lane: (8 + lane) << 4 for lane in lanes}, LANES)),
+        (arrival_wait(timing), encode_word(VLD, 0, BG, {lane: (8 + lane) << 4 for lane in lanes}, LANES)),
         (register, encode_word(VST, 0, BG, {lane: lane << 4 for lane in lanes}, LANES)),
         (vector, encode_word(VLD, 0, BG, {lane: lane << 4 | 1 for lane in lanes}, LANES)),
         (0, encode_word(VST, 0, INJ, {lane: lane << 4 for lane in lanes}, LANES)),
