@@ -89,14 +89,23 @@ write. The stage split is shown below.
    =========  ======  ==================================================
    Address    1       Bank read address, index table lookup
    Read       1       Bank data and register operands into the FMA
-   Multiply   3       Booth recoding and partial product tree, offset
-                      removal, then the addend taken and aligned
+   Multiply   2       Booth recoding and partial product tree to three
+                      rows, with a forwarded vector write taken in the
+                      first cycle, then the tree's last level and the
+                      offset removal
+   Align      1       Addend taken from the lane and aligned
    Add        2       3:2 merge, carry-propagate add, leading-zero
-                      anticipation
-   Normalize  3       Normalization shift and sticky, rounding, exponent
-                      adjust, flush and specials
-   Write      1       Factor half of the bank word, partial sum or vector
+                      anticipation, magnitude
+   Normalize  2       Normalization shift, then sticky, rounding,
+                      exponent adjust, flush and specials, with the
+                      vector write data registered
+   Write      2       Vector element, then the factor half of the bank
+                      word or the partial sum
    =========  ======  ==================================================
+
+Release 1.6 took one register stage out of the FMA and moved the vector
+write one cycle ahead of the bank write, so that the vector distance is 7
+(section 17).
 
 The reciprocal is a radix-4 digit recurrence, three digits a cycle, whose
 final remainder sign gives the rounding. Its latency R is 7 cycles.
@@ -955,3 +964,98 @@ The work follows from what release 1.4 left unreached:
 A new test that fails on the RTL has found a design fault. It stays in as
 a listed miss, and the fix is a functional ECO on the routed release 1.4
 database, planned and reviewed before its patch is written (section 13).
+
+17. Release 1.6: vector distance 7
+==================================
+
+Release 1.6 changes one rule of the lane timing so that the block meets
+both step budgets at 32 devices and 32 outputs. A write to the working
+vector is seen by an operation issued 7 cycles after its producer, instead
+of 9. The rest of the function, the lane latency of 11 cycles, the outline,
+the pins, their order and the layers stay those of release 1.5.
+
+The quiet step of conducting spends 221 of its 262 cycles in the solve
+section, whose 16 substitution levels each end on a vector write that the
+next level reads, so the vector distance sets it. The reference model gives
+238 and 952 cycles at a vector distance of 7, and no candidate at 8 meets
+the quiet budget (run 046). Shorter accumulate distances and reciprocal
+latencies add a few cycles of margin, but FMA add 1 and the reciprocal loop
+have no room for them, so both stay (6 and 7).
+
+Pipeline
+--------
+
+In release 1.5 the multiplicands are registered at the end of t+1, the
+rounded result at the end of t+9, and the vector is written in t+10 with a
+write-through to a read of the same cycle. Two changes give the two cycles:
+
+- **One FMA stage fewer.** The partial product tree stops one level short
+  in multiply 1 and registers three rows. Multiply 2 takes the last level,
+  the half adder on column 5 and the offset removal, which release 1.5 gave
+  a stage of their own. The addend is taken from the lane's registers in
+  the align stage, in the cycle in which release 1.5 registered it, so the
+  accumulate distance stays 6. The rounded result is registered at the end
+  of t+8, and one more register before the bank and partial-sum writes
+  keeps their timing and the lane latency of 11.
+- **Vector forward.** The write data is selected in the round cycle (the
+  rounded result, or under PUBSCALE the raw factor that the vector must
+  hold) and registered once, so that every path between lanes starts at a
+  register. The lane writes the vector from it in t+9, where the vector's
+  write-through serves a read issued at t+8. In stage 2 each lane compares
+  the addresses of its vector and exchange reads with every lane's write
+  of the next cycle, through the vector's write filter and with the lowest
+  lane first, and registers a one-hot select. Multiply 1 then takes the
+  writer's data in place of its operand register, which serves a read
+  issued at t+7.
+
+The event unit and the output port read the vector storage alone, so they
+see a lane write at 12 cycles instead of 13. The MARK rule keeps its
+release 1.5 margin. The read-only ring register DISTANCES gives the
+distances, so that the host loads only a program compiled for the engine
+(Solver Engine: Interface, section 4.3).
+
+Stage slack
+-----------
+
+Multiply 1 is the lane's slowest stage in release 1.5 (+41.0 ps at
+952.3 ps in run 041), and the forward adds a select level and up to 91 um
+of wire between lanes 0 and 2. Moving the tree's last level out of it pays
+for both. The table gives the worst setup slack at SS by stage on the trial
+layout of run 047 at both periods.
+
+.. table:: Stage slack before and after
+
+   ===============================  ==========  ==========  ==========
+   Stage                            1.5 at      1.6 at      1.6 at
+                                    952.3 ps    952.3 ps    1041.6 ps
+   ===============================  ==========  ==========  ==========
+   Forward into multiply 1          none        +58.4 ps    +147.7 ps
+   Multiply 1                       +41.0 ps    +81.9 ps    +171.2 ps
+   Multiply 2                       not listed  +380.9 ps   +470.2 ps
+   Align                            +51.1 ps    +55.5 ps    +144.8 ps
+   Add 1                            +36.1 ps    +36.5 ps    +125.8 ps
+   ===============================  ==========  ==========  ==========
+
+Every stage keeps more than the goal of +30 ps at 952.3 ps, so the 1.05 GHz
+level is judged on the same layout. The forward is its own class in the
+setup class record (``make timing-classes``).
+
+Compatibility
+-------------
+
+A program compiled for one distance gives wrong results on the other
+engine, with no status bit set. A release 1.5 program that issues no vector
+read 7 or 8 cycles after a write to the same element runs unchanged. The
+model lists such reads for every release 1.5 case (run 048), and the 19
+cases without one are played on the release 1.6 RTL by the compatibility
+run (Logone-NSV Solver Engine: Testbench, section 4.1).
+
+Hold buffers
+------------
+
+In run 041, 449 of the 547 hold buffers on scan hops lay on hops between
+leaves of one clock gate, because the chains are stitched by location
+before the clock tree exists. Release 1.6 orders the chains again after the
+tree and before any repair, keeping each leaf's flops in one run, with the
+chain count, clocks, ports and length limit unchanged (run 050). The repair
+margins stay those of release 1.5.
