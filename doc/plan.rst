@@ -1018,7 +1018,7 @@ Stage slack
 -----------
 
 Multiply 1 is the lane's slowest stage in release 1.5 (+41.0 ps at
-952.3 ps in run 041), and the forward adds a select level and up to 91 um
+952.3 ps in run 041), and the forward adds a select level and up to about 91 ps
 of wire between lanes 0 and 2. Moving the tree's last level out of it pays
 for both. The table gives the worst setup slack at SS by stage on the trial
 layout of run 047 at both periods.
