@@ -22,6 +22,12 @@ proc extract_routed {name} {
 
 extract_routed 14_fill
 
+# The port budgets follow the mean clock arrival, which the constraints
+# measure as they are read. Read again on the extracted block, they measure
+# the routed tree as the sign-off does. With the arrivals of the database's
+# own estimate, input port hold at FF read 5.5 ps above the sign-off's.
+read_constraints
+
 # ============================================================================
 # Threshold swap
 # ============================================================================
@@ -221,6 +227,7 @@ save_stage 15_eco
 # ============================================================================
 if {$misses > 0} {
     extract_routed 15_eco
+    read_constraints
 }
 set report [stage_report eco]
 set output [open $report w]
