@@ -23,6 +23,9 @@ REASONS = {
     "read_source": "Partial-sum source select, one copy for each half word",
     "line_forward": "Factor forward select, one copy for each half word",
     "addend_select": "Stage-5 addend select, one copy for each half word",
+    "u_fma.forward_rows": "Vector forward select of multiplicand A, one copy for rows 0 to 6 and one for 7 to 12",
+    "u_fma.forward_exponent": "Vector forward select of multiplicand A, a third copy for its exponent and sign",
+    "u_fma.forward_multiplier": "Vector forward select of multiplier B, one copy for each half word",
 }
 
 # Module of a kept register and its path below each lane
