@@ -106,5 +106,31 @@ beat and step marker equal. The command writes them, one name a line, to
 tests/cases/release15/compatible.txt for the testbench, and it exits 1 when
 a case without such a read does not replay on release 1.6. The command
 finds the deliberate early read of the latency case, which shows that the
-search sees a read one cycle short of the distance. The run of the bench on
-the release 1.6 RTL with these files has not been made.
+search sees a read one cycle short of the distance.
+
+3 The release 1.6 RTL
+---------------------
+
+The compatibility run of the testbench (Logone-NSV Solver Engine:
+Testbench, section 4.1) played the 19 listed cases on the release 1.6 RTL
+of commit ``11ae868`` at both levels, and every step matched::
+
+    make bench-compatible
+    pass run/test=compatible,cases=release15: BENCH PASS
+    bench_compatible: nsv PASS, RTL simulation 1.339 s
+    bench_compatible: nsv1050 PASS, RTL simulation 1.828 s
+
+Each of the other 24 cases was then played alone by the same run, from a
+folder holding only its file and a list naming it (``COMPATIBLE_CASES=``
+that folder, at 960 MHz). The 23 cases that the model's replay gives as
+different fail on the RTL, and peel_pair, which the model replays
+unchanged, passes. The first failure of the buck case shows the kind::
+
+    ERROR cycle 4139 compatible: case buck step 0 beat 0: expected data 421fab0d421fab0d
+        user 00 last 0, got data 4220045d4220045d user 00 last 0
+
+The RTL and the reference model therefore agree on all 43 release 1.5
+programs. A release 1.5 program is not checked by the engine, so the host
+must read DISTANCES before a load (Solver Engine: Interface, section 4.3).
+The whole sign-off runs the compatibility run at both levels among the
+project's own checks (run 051).
