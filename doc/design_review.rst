@@ -352,3 +352,53 @@ The reader found the gap of 89.3 ps, the step times, the class sums of run
 038, the power and IR derivations at 48 mW, the limits files and the
 period's variable sound, and SG-2's premise wrong by measurement: release
 1.3 keeps +33.5 ps on the source inputs at 952.3 ps.
+
+9. Findings of the review of release 1.5
+========================================
+
+Release 1.5 was read from its landed state, with no flow run, before the
+release 1.6 work began.
+
+.. table:: Review of release 1.5
+
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   ID     Case                                                   Severity  Resolution                                                      Covered by
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   R5-1   The tool table has no row for ``make proofs``, which   Minor     Fixed. The row names Yosys, SymbiYosys and yosys-abc and        Tool notes, step table (commit
+          runs Yosys, SymbiYosys and yosys-abc                             gives the reason: six of the eleven proofs assume rules on      ``afa0d9f``)
+                                                                           inputs or state that the equivalence checker's job file does
+                                                                           not take. The checker was tried once on a proof that needs a
+                                                                           start state alone (seed 3, mutant 8) and gave EQUIVALENT, and
+                                                                           NOT-EQUIVALENT on a copy whose clock gate never opens
+   R5-2   The draws with seeds 2 to 4 were not repeated on the   Medium    Fixed. All four draws ran again on the release 1.6 testbench    Run 049
+          final testbench
+   R5-3   Most faulty copies of the mutant answers ran at        Medium    Fixed. Every faulty copy in the fault folder ran at both        Run 049, fault table
+          960 MHz only                                                     levels' periods
+   =====  =====================================================  ========  ==============================================================  ===========================================
+
+10. Findings of the review of the release 1.6 plan
+==================================================
+
+Plan section 17 was checked before its RTL was written, against the lane
+pipeline of release 1.5, the Programming Model and the timing of run 041.
+
+.. table:: Review of the release 1.6 plan
+
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   ID     Case                                                   Severity  Resolution                                                      Covered by
+   =====  =====================================================  ========  ==============================================================  ===========================================
+   VD-1   PUBSCALE in lane 0 at t writes the raw factor into     Serious   Fixed. The forward carries the vector's write data, the raw     Case ``vector_forward`` (PUBSCALE in lane 0
+          XR[c] and F x R into the bank, so a forward of the               factor under PUBSCALE, selected in the round cycle and          with R = 0.5, UPDATE in lane 1 at t+7);
+          FMA result gives an UPDATE in lane 1 at t+7 the                  registered once (commit ``11ae868``)                            every compiled event step at distance 7
+          wrong operand (0.25 instead of 0.5)                                                                                              against the model (bench, run 051)
+   VD-2   Multiply 1 keeps +41.0 ps at 952.3 ps, and a forward   Serious   Fixed. The tree's last carry-save level and the offset removal  Stage slack by class at both periods on the
+          past its operand register adds a select level and                share multiply 2, which keeps +380.9 ps; multiply 1 keeps       trial layout (run 047) and the forward's
+          up to 91 ps of wire between lanes 0 and 2                        +81.9 ps and the forward +58.4 ps at 952.3 ps                   own class in ``make timing-classes`` (run
+                                                                                                                                           051)
+   VD-3   The lane latency and ignored-writes cases time their   Medium    Fixed. Those generators take their offsets from the model's     Faulty copies ``forward_no_write_filter``
+          reads by fixed offsets, so a forward without the                 timing, and ``vector_forward`` and ``ignored_forward`` read at  and ``forward_early`` fail the arith run
+          vector's write filter passes every run                           d - 1, d and d + 1 of each distance                             (commit ``c7bfb85``)
+   VD-4   With the 1.05 GHz grade at release 1.5, two engines    Medium    Fixed. The read-only ring register DISTANCES (address 23)       Ring reads and writes of DISTANCES in the
+          of one pin-out run different distances with no                   gives the engine's distances, and the host reads it before a    three reset runs at both levels; the
+          status bit set                                                   load (Interface, section 4.3)                                   release 1.5 RTL fails them
+   =====  =====================================================  ========  ==============================================================  ===========================================
