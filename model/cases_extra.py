@@ -7,10 +7,10 @@ import random
 import circuits
 from circuits import Circuit, GROUND, buck
 from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, PADD, W, INJ, BR, XR, XC, BG, NEGATE,
-                      encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN,
+                      encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN, MACF,
                       FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program, NOP, mark_word,
                       NOP_WAIT_MAX, NODE_LIMIT, BRANCH_LIMIT, PUBSCALE, UPDATE, PUBROW)
-from fp32 import from_float, to_float
+from fp32 import from_float, to_float, fma, NEGATIVE_ZERO
 
 
 # ---- Wide node map ------------------------------------------------------------
@@ -340,6 +340,7 @@ def extra_cases(runner_class, compiled, lane_timing, writing=False):
         cases["elim_branches"] = lambda corrupt=False: case_elim_branches(runner_class, compiled)
         cases["vector_forward"] = lambda corrupt=False: case_vector_forward(runner_class, lane_timing())
         cases["ignored_forward"] = lambda corrupt=False: case_ignored_forward(runner_class, lane_timing())
+        cases["product_bits"] = lambda corrupt=False: case_product_bits(runner_class, lane_timing())
     return cases
 
 
@@ -1182,4 +1183,49 @@ def case_ignored_forward(runner_class, timing, steps=4):
     circuit = Circuit("ignored_forward", nodes)
     for step in range(steps):
         runner.step(circuit, None, step, 0, [from_float(0.5 + 8 * step + k) for k in range(nodes)])
+    return runner.finish()
+
+
+# ---- Low product bits ---------------------------------------------------------
+
+# Each lane forms P - F x W with P the rounded product of F and W, so that
+# the result is the exact rounding error of the product and holds its
+# lowest bits, which a rounded product alone never shows. Lane l loads W[l]
+# and P from INJ[l] and INJ[3 + l], takes F from its bank entry 0 and
+# writes the result to W[3 + l]. Odd steps move P by one unit in the last
+# place, so that the error is also seen with a carry into the kept bits.
+PRODUCT_FACTORS = [0x3FB504F3, 0x3FC90FDB, 0x3FAAAAAB]
+
+
+def product_bits_schedule(timing):
+    lanes = range(LANES)
+    register = timing.register_distance
+    return edge_schedule([
+        (0, encode_word(VLD, 0, INJ, {lane: lane << 4 for lane in lanes}, LANES)),
+        (0, encode_word(VLD, 0, INJ, {lane: (LANES + lane) << 4 | 1 for lane in lanes}, LANES)),
+        (register, encode_word(VST, 0, W, {lane: lane << 4 for lane in lanes}, LANES)),
+        (register, encode_word(MACF, 0, 0, {lane: 1 for lane in lanes}, LANES)),
+        (register, encode_word(VST, 0, W, {lane: (LANES + lane) << 4 | 1 for lane in lanes}, LANES)),
+    ])
+
+
+def product_bits_injections(rng, step):
+    values = [from_float(rng.uniform(0.5, 4.0)) | 1 for _ in range(LANES)]
+    products = [fma(factor, value, NEGATIVE_ZERO) + (step & 1) for factor, value in zip(PRODUCT_FACTORS, values)]
+    return values + products
+
+
+def case_product_bits(runner_class, timing, steps=16, seed=53):
+    nodes = 2 * LANES
+    rng = random.Random(seed)
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("product_bits", LANES)
+    circuit = Circuit("product_bits", nodes)
+    schedule = product_bits_schedule(timing)
+    banks = {lane: [PRODUCT_FACTORS[lane]] for lane in range(LANES)}
+    indexes = {lane: [lane | lane << 5] for lane in range(LANES)}
+    hand_program(runner, [nodes, 0, 0, 0, 0, 0, len(schedule)], node_table, schedule, IGNORED_CONDUCTANCES,
+                 banks, indexes)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, product_bits_injections(rng, step))
     return runner.finish()
