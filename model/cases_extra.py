@@ -341,6 +341,7 @@ def extra_cases(runner_class, compiled, lane_timing, writing=False):
         cases["vector_forward"] = lambda corrupt=False: case_vector_forward(runner_class, lane_timing())
         cases["ignored_forward"] = lambda corrupt=False: case_ignored_forward(runner_class, lane_timing())
         cases["product_bits"] = lambda corrupt=False: case_product_bits(runner_class, lane_timing())
+        cases["injection_waits"] = lambda corrupt=False: case_injection_waits(runner_class, lane_timing())
     return cases
 
 
@@ -1228,4 +1229,50 @@ def case_product_bits(runner_class, timing, steps=16, seed=53):
                  banks, indexes)
     for step in range(steps):
         runner.step(circuit, None, step, 0, product_bits_injections(rng, step))
+    return runner.finish()
+
+
+# ---- Reads of injections that have not arrived --------------------------------
+
+# Each word reads one injection in one lane, in the order of the source
+# beats, and the source packet comes with a gap before every beat but the
+# first, so that the first word of each later beat's pair must wait for that
+# beat. The pair of the first beat, which arrives before any word can issue,
+# is read last. The words then store every element into W. A reload before
+# each step moves the first read of a beat to another lane and, from step 3
+# on, to the odd element of the pair, so that over six steps every lane
+# waits alone for every element from 2 on. The testbench sends the first
+# beat of a step without the gap that the file gives it, so it has none.
+WAIT_GAPS = [0] + [10] * 11
+
+
+def injection_waits_schedule(timing, step):
+    reads, stores = [], {lane: [] for lane in range(LANES)}
+    for pair in list(range(1, NODE_LIMIT // 2)) + [0]:
+        elements = (2 * pair, 2 * pair + 1) if step < 3 else (2 * pair + 1, 2 * pair)
+        for order, element in enumerate(elements):
+            lane = (pair + step + order) % LANES
+            register = len(stores[lane])
+            stores[lane].append(element << 4 | register)
+            reads.append((0, encode_word(VLD, 0, INJ, {lane: element << 4 | register}, LANES)))
+    count = max(len(slots) for slots in stores.values())
+    writes = [(timing.register_distance if index == 0 else 0,
+               encode_word(VST, 0, W, {lane: slots[index] for lane, slots in stores.items() if index < len(slots)},
+                           LANES))
+              for index in range(count)]
+    return edge_schedule(reads + writes)
+
+
+def case_injection_waits(runner_class, timing, steps=6):
+    nodes = NODE_LIMIT
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("injection_waits", LANES, gaps=WAIT_GAPS)
+    circuit = Circuit("injection_waits", nodes)
+    for step in range(steps):
+        schedule = injection_waits_schedule(timing, step)
+        beats = packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(2, schedule)
+        if step == 0:
+            beats = packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(3, node_table) + packet(2, schedule)
+        runner.load(beats, None)
+        runner.step(circuit, None, step, 0, [from_float(100.0 * step + k + 1) for k in range(nodes)])
     return runner.finish()

@@ -1810,7 +1810,7 @@ module nsv_tb;
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
       "backpressure": return "rectifier workload_gaps sep7_gaps sep8_gaps sep7 sep8 port_edges";
       "load":         return "load";
-      "arith":        return "arith latency specials peel_specials pivot_specials classes restore_elim ignored_writes elim_branches vector_forward ignored_forward product_bits";
+      "arith":        return "arith latency specials peel_specials pivot_specials classes restore_elim ignored_writes elim_branches vector_forward ignored_forward product_bits injection_waits";
       "reset_core":   return "buck fill rectifier folds wide sep8";
       "compatible":   return "";
       default:        return "buck";
