@@ -250,6 +250,12 @@ those of release 1.5 (the skid buffers of ``nsv_stream_in.sv`` at lines 88
 and 96, and the else arm of ``nsv_event.sv:659``), for the reasons of
 Logone-NSV Solver Engine: Testbench, section 9.6. There is no new hole.
 
+The bench with both new cases passes its twelve runs at both levels on
+commit ``f894a89`` (``signoff run -j 3 signoff/nsv.toml --only
+design,bench`` and the same with ``signoff/nsv1050.toml``), with
+``rtl_simulation_s`` 10.9 s at each level and the worst quiet and event
+steps unchanged at 238 and 952 cycles.
+
 7 Not checked
 -------------
 
