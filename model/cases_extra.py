@@ -7,10 +7,10 @@ import random
 import circuits
 from circuits import Circuit, GROUND, buck
 from compiler import (LANES, PARTIAL_COUNT, VLD, VLDREP, VMUL, VADD, VST, PADD, W, INJ, BR, XR, XC, BG, NEGATE,
-                      encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN,
+                      encode_word, nop_word, packet, load_packets, decode, ELIM, PIVOT, SETR, RESTORE, FIN, MACF,
                       FIN_RECIPROCAL, ELIM_CODES, Section, compile_circuit, build_program, NOP, mark_word,
                       NOP_WAIT_MAX, NODE_LIMIT, BRANCH_LIMIT, PUBSCALE, UPDATE, PUBROW)
-from fp32 import from_float, to_float
+from fp32 import from_float, to_float, fma, NEGATIVE_ZERO
 
 
 # ---- Wide node map ------------------------------------------------------------
@@ -340,6 +340,8 @@ def extra_cases(runner_class, compiled, lane_timing, writing=False):
         cases["elim_branches"] = lambda corrupt=False: case_elim_branches(runner_class, compiled)
         cases["vector_forward"] = lambda corrupt=False: case_vector_forward(runner_class, lane_timing())
         cases["ignored_forward"] = lambda corrupt=False: case_ignored_forward(runner_class, lane_timing())
+        cases["product_bits"] = lambda corrupt=False: case_product_bits(runner_class, lane_timing())
+        cases["injection_waits"] = lambda corrupt=False: case_injection_waits(runner_class, lane_timing())
     return cases
 
 
@@ -1182,4 +1184,95 @@ def case_ignored_forward(runner_class, timing, steps=4):
     circuit = Circuit("ignored_forward", nodes)
     for step in range(steps):
         runner.step(circuit, None, step, 0, [from_float(0.5 + 8 * step + k) for k in range(nodes)])
+    return runner.finish()
+
+
+# ---- Low product bits ---------------------------------------------------------
+
+# Each lane forms P - F x W with P the rounded product of F and W, so that
+# the result is the exact rounding error of the product and holds its
+# lowest bits, which a rounded product alone never shows. Lane l loads W[l]
+# and P from INJ[l] and INJ[3 + l], takes F from its bank entry 0 and
+# writes the result to W[3 + l]. Odd steps move P by one unit in the last
+# place, so that the error is also seen with a carry into the kept bits.
+PRODUCT_FACTORS = [0x3FB504F3, 0x3FC90FDB, 0x3FAAAAAB]
+
+
+def product_bits_schedule(timing):
+    lanes = range(LANES)
+    register = timing.register_distance
+    return edge_schedule([
+        (0, encode_word(VLD, 0, INJ, {lane: lane << 4 for lane in lanes}, LANES)),
+        (0, encode_word(VLD, 0, INJ, {lane: (LANES + lane) << 4 | 1 for lane in lanes}, LANES)),
+        (register, encode_word(VST, 0, W, {lane: lane << 4 for lane in lanes}, LANES)),
+        (register, encode_word(MACF, 0, 0, {lane: 1 for lane in lanes}, LANES)),
+        (register, encode_word(VST, 0, W, {lane: (LANES + lane) << 4 | 1 for lane in lanes}, LANES)),
+    ])
+
+
+def product_bits_injections(rng, step):
+    values = [from_float(rng.uniform(0.5, 4.0)) | 1 for _ in range(LANES)]
+    products = [fma(factor, value, NEGATIVE_ZERO) + (step & 1) for factor, value in zip(PRODUCT_FACTORS, values)]
+    return values + products
+
+
+def case_product_bits(runner_class, timing, steps=16, seed=53):
+    nodes = 2 * LANES
+    rng = random.Random(seed)
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("product_bits", LANES)
+    circuit = Circuit("product_bits", nodes)
+    schedule = product_bits_schedule(timing)
+    banks = {lane: [PRODUCT_FACTORS[lane]] for lane in range(LANES)}
+    indexes = {lane: [lane | lane << 5] for lane in range(LANES)}
+    hand_program(runner, [nodes, 0, 0, 0, 0, 0, len(schedule)], node_table, schedule, IGNORED_CONDUCTANCES,
+                 banks, indexes)
+    for step in range(steps):
+        runner.step(circuit, None, step, 0, product_bits_injections(rng, step))
+    return runner.finish()
+
+
+# ---- Reads of injections that have not arrived --------------------------------
+
+# Each word reads one injection in one lane, in the order of the source
+# beats, and the source packet comes with a gap before every beat but the
+# first, so that the first word of each later beat's pair must wait for that
+# beat. The pair of the first beat, which arrives before any word can issue,
+# is read last. The words then store every element into W. A reload before
+# each step moves the first read of a beat to another lane and, from step 3
+# on, to the odd element of the pair, so that over six steps every lane
+# waits alone for every element from 2 on. The testbench sends the first
+# beat of a step without the gap that the file gives it, so it has none.
+WAIT_GAPS = [0] + [10] * 11
+
+
+def injection_waits_schedule(timing, step):
+    reads, stores = [], {lane: [] for lane in range(LANES)}
+    for pair in list(range(1, NODE_LIMIT // 2)) + [0]:
+        elements = (2 * pair, 2 * pair + 1) if step < 3 else (2 * pair + 1, 2 * pair)
+        for order, element in enumerate(elements):
+            lane = (pair + step + order) % LANES
+            register = len(stores[lane])
+            stores[lane].append(element << 4 | register)
+            reads.append((0, encode_word(VLD, 0, INJ, {lane: element << 4 | register}, LANES)))
+    count = max(len(slots) for slots in stores.values())
+    writes = [(timing.register_distance if index == 0 else 0,
+               encode_word(VST, 0, W, {lane: slots[index] for lane, slots in stores.items() if index < len(slots)},
+                           LANES))
+              for index in range(count)]
+    return edge_schedule(reads + writes)
+
+
+def case_injection_waits(runner_class, timing, steps=6):
+    nodes = NODE_LIMIT
+    node_table = [0] * 32 + [31] * 24
+    runner = runner_class("injection_waits", LANES, gaps=WAIT_GAPS)
+    circuit = Circuit("injection_waits", nodes)
+    for step in range(steps):
+        schedule = injection_waits_schedule(timing, step)
+        beats = packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(2, schedule)
+        if step == 0:
+            beats = packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(3, node_table) + packet(2, schedule)
+        runner.load(beats, None)
+        runner.step(circuit, None, step, 0, [from_float(100.0 * step + k + 1) for k in range(nodes)])
     return runner.finish()
