@@ -1,13 +1,13 @@
 candidate,vector_distance,accumulate_distance,reciprocal_latency,release,case,compiled,depth,counted_steps,quiet_cycles,event_cycles,total_words,physics_failures,quiet_case,event_case
 v9_a6_r7,9,6,7,release 1.5,worst,,,1134,262,1032,509,0,conducting,conducting
-v8_a6_r7,8,6,7,,worst,,,1134,255,992,492,0,ignored_writes,conducting
-v8_a5_r7,8,5,7,,worst,,,1134,255,986,491,0,ignored_writes,conducting
-v8_a5_r5,8,5,5,,worst,,,1134,255,948,485,0,ignored_writes,conducting
-v8_a6_r4,8,6,4,,worst,,,1134,255,971,494,8,ignored_writes,sep8_open
-v7_a6_r7,7,6,7,release 1.6,worst,,,1134,253,952,492,0,ignored_writes,conducting
-v7_a6_r5,7,6,5,,worst,,,1134,253,934,486,0,ignored_writes,conducting
-v7_a5_r7,7,5,7,,worst,,,1134,253,950,492,0,ignored_writes,conducting
-v7_a5_r5,7,5,5,,worst,,,1134,253,932,486,0,ignored_writes,conducting
+v8_a6_r7,8,6,7,,worst,,,1134,249,992,492,0,conducting,conducting
+v8_a5_r7,8,5,7,,worst,,,1134,243,986,491,0,conducting,conducting
+v8_a5_r5,8,5,5,,worst,,,1134,243,948,485,0,conducting,conducting
+v8_a6_r4,8,6,4,,worst,,,1134,249,971,494,8,conducting,sep8_open
+v7_a6_r7,7,6,7,release 1.6,worst,,,1134,238,952,492,0,conducting,conducting
+v7_a6_r5,7,6,5,,worst,,,1134,238,934,486,0,conducting,conducting
+v7_a5_r7,7,5,7,,worst,,,1134,231,950,492,0,conducting,conducting
+v7_a5_r5,7,5,5,,worst,,,1134,232,932,486,0,conducting,conducting
 v9_a6_r7,9,6,7,release 1.5,worst_compiled,yes,,1134,262,1032,509,0,conducting,conducting
 v8_a6_r7,8,6,7,,worst_compiled,yes,,1134,249,992,492,0,conducting,conducting
 v8_a5_r7,8,5,7,,worst_compiled,yes,,1134,243,986,491,0,conducting,conducting
