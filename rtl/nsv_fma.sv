@@ -248,10 +248,13 @@ module nsv_fma #(
   // ---- Multiply 1 registers -----------------------------------------------
 
   // The tree's last level is left to multiply 2, so that the forwarded
-  // operands fit this stage. Three rows are registered.
+  // operands fit this stage. Three rows are registered, without the bits of
+  // the two carry rows that the row placement holds at zero.
   logic [PRODUCT_WIDTH-1:0] multiply1_sum;
-  logic [PRODUCT_WIDTH-1:0] multiply1_carry;
-  logic [PRODUCT_WIDTH-1:0] multiply1_rest;
+  logic [42:6]  multiply1_carry_middle;
+  logic         multiply1_carry_bit4;
+  logic [48:19] multiply1_rest_upper;
+  logic         multiply1_rest_bit17;
   logic [9:0]  multiply1_exponent_sum;
   logic        multiply1_product_zero;
   logic        multiply1_product_infinite;
@@ -261,8 +264,10 @@ module nsv_fma #(
   always_ff @(posedge clk) begin
     if (enable) begin
       multiply1_sum <= level4[0];
-      multiply1_carry <= level4[1];
-      multiply1_rest <= level3[3];
+      multiply1_carry_middle <= level4[1][42:6];
+      multiply1_carry_bit4 <= level4[1][4];
+      multiply1_rest_upper <= level3[3][48:19];
+      multiply1_rest_bit17 <= level3[3][17];
       multiply1_exponent_sum <= exponent_sum;
       multiply1_product_zero <= product_zero;
       multiply1_product_infinite <= product_infinite;
@@ -279,6 +284,12 @@ module nsv_fma #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PRODUCT_WIDTH-1:0] tree_merged_sum;
   logic [PRODUCT_WIDTH-1:6] tree_merged_carry;
+
+  logic [PRODUCT_WIDTH-1:0] multiply1_carry;
+  logic [PRODUCT_WIDTH-1:0] multiply1_rest;
+
+  assign multiply1_carry = {6'd0, multiply1_carry_middle, 1'b0, multiply1_carry_bit4, 4'd0};
+  assign multiply1_rest = {multiply1_rest_upper, 1'b0, multiply1_rest_bit17, 17'd0};
 
   assign tree_sum = carry_save_sum(multiply1_sum, multiply1_carry, multiply1_rest);
   assign tree_carry = carry_save_carry(multiply1_sum, multiply1_carry, multiply1_rest);
