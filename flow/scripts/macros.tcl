@@ -107,7 +107,10 @@ put_macro $schedule_high $schedule_east_x $core_y1 R0
 # closed at 952.3 ps gathers each lane 30 to 40 um further north than that
 # of release 1.3 did, so the column reaches higher. Lanes follow
 # bank_order from the north, the order the placer takes with the pins of the
-# pin table; before the pins were fixed it chose 0, 2, 1.
+# pin table; before the pins were fixed it chose 0, 2, 1. The netlist of
+# release 1.6, whose lanes forward their vector writes to each other, takes
+# 1, 0, 2, and with banks in the order 0, 1, 2 it left lane 0 61.7 um from
+# its bank.
 set bank_count 0
 foreach inst [macro_instances] {
     if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
