@@ -361,6 +361,12 @@ them.
    latency and the other distances of      would break every compiled program
    Logone-NSV Solver Engine: Programming
    Model, section 6
+   Read DISTANCES (ring address 23)        Release 1.6 shows a vector write at 7
+   before a load, and load only a program  cycles, release 1.5 and earlier at 9 (read
+   compiled for the distances it gives     as 0 there). A program of the other distance
+   (0x7B697 on release 1.6)                gives wrong results with no status bit set,
+                                           unless it issues no vector read 7 or 8
+                                           cycles after a write to the same element
    At most 24 nodes and 192 matrix         64 bank entries in each of the three lanes
    entries
    At most 8 elimination levels in the     The step budgets of 240 and 960 cycles hold
@@ -375,11 +381,12 @@ them.
    by the ring while a step runs           ``write_dropped``
    ======================================  ==============================================
 
-Within these limits the step budgets hold for the device and output counts
-of the converter cases and of sep7 and sep8 (quiet 231, event 941 cycles on
-the bench). With 32 devices and 32 outputs they hold on sep7_devices (225
-and 927) but not on sep8_devices (245 and 983), sep8_open (259 and 997) or
-conducting (262 and 1,032), whose figures and causes are given in section 9.
+Within these limits the step budgets hold on release 1.6 for every case of
+the bench, 32 devices and 32 outputs included: the worst quiet step is 238
+cycles and the worst event step 952, both on conducting, with sep8_open at
+231 and 938, sep8_devices at 230 and 929 and sep7_devices at 210 and 894
+(run 046, and the bench of run 051). Release 1.5, with a vector distance of
+9, missed both on conducting (262 and 1,032 cycles).
 
 4.3 Register ring
 -----------------
@@ -529,6 +536,39 @@ derating, as in section 3.2.
 The ring ports and scan chain 0 run on ``ring_clk`` and keep the margins
 of section 3.2 at both grades.
 
+
+4.7 Release 1.6 against release 1.5
+-----------------------------------
+
+Release 1.6 is a new layout with one change of the programming model. A
+lane write to the working vector is seen by an operation issued 7 cycles
+after its producer, instead of 9, and the read-only ring register
+DISTANCES (address 23, 0x7B697) gives the engine's distances (Logone-NSV
+Solver Engine: Programming Model, section 6, and Interface, section 4.3).
+The event unit and the output port see a lane write at 12 cycles instead
+of 13. The lane latency, the other distances, the die, core, every pin's
+name, layer, shape and place, the pin order, the keep-out, the M9 supply
+pins and the port budgets are those of release 1.5 (``make check-pins``,
+run 051).
+
+A program compiled for release 1.5 runs unchanged on release 1.6 only if
+it issues no vector read 7 or 8 cycles after a write to the same element.
+Of the 43 release 1.5 case files, 19 do so and run unchanged, and the
+other 24 give other results (run 048), so the host recompiles its programs
+and checks DISTANCES before a load (section 4.2).
+
+.. table:: Worst steps of release 1.6 at both grades
+
+   =========  ============  ====================  =======================  ==========
+   Level      ``clk``       Worst quiet step      Worst event step         STEP_LIMIT
+   =========  ============  ====================  =======================  ==========
+   nsv        960 MHz       238 cycles, 247.9 ns  957 cycles, 996.8 ns     960
+   nsv1050    1.05 GHz      238 cycles, 226.6 ns  957 cycles, 911.4 ns     1,050
+   =========  ============  ====================  =======================  ==========
+
+The figures are the bench's worst cases (conducting), the event step with
+the 5 cycles to the next gate beat, so at 960 MHz the worst event step is
+on time against the reset limit of 960 cycles.
 
 5. Scan
 =======
@@ -741,9 +781,13 @@ the GDS as up to date, so that make does not rebuild the layout::
 9. Known limits and open items
 ==============================
 
-Sign-off 026 passes every check that applies except the goals. Two goals
-of the specification remain open, the quiet and the event step budgets.
-They are listed first, followed by the other limits.
+Release 1.6 meets both step budgets of the specification (238 and 952
+cycles on conducting, run 051). Its open items are the routed wire length,
+which misses the project's goal of 850,000 um (about 877,000 um, run 051),
+and the points that the README lists as open. The items below are those of
+the earlier releases, which stand for them. Sign-off 026 passes every check
+that applies except the goals, and two goals of the specification remain
+open for releases 1.1 to 1.5, the quiet and the event step budgets.
 
 - The quiet step of conducting (the sep7 pattern with three leaf pairs
   joined by conducting diodes, 32 devices, 32 outputs, 168 entries and 8
