@@ -44,3 +44,8 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 043_release15_verification,"mutant draws of release 1.4's and release 1.5's testbench (sign-off 29 to 30 of 30; seeds 2, 3, 4 from 23, 23, 25 to 27, 26, 27 of 30); coverage 97.6%/96.6% to 99.7%/99.6%; no layout",,,,,,
 044_release15_signoff,"whole sign-off of release 1.5 at both grades (nsv OPEN, nsv1050 OPEN: two step budgets alone; own checks 7 of 7); layout equal to run 041",27.6,0.0,12.7,0,0,15813
 045_release15_release,"release sign-off of release 1.5 at both grades (nsv FAIL, nsv1050 FAIL: two step budgets alone; faults 10 of 10; record 18 of 18 each)",27.6,0.0,12.7,0,0,15813
+046_vector_distance_candidates,"model: nine sets of lane distances on every committed case; vector distance 7 gives quiet 238 and event 952 cycles (release 1.5: 262 and 1,032); no layout",,,,,,
+047_vector_forward_trial,"trial layout of the FMA split and the vector forward (commit 11ae868), sign-off timing at both periods; forward +58.4 ps and multiply 1 +81.9 ps at 952.3 ps; setup +125.4 ps at 960 MHz; hold +7.5 ps on a scan input",36.1,0.0,7.5,,,
+048_release15_compatibility,"release 1.5 programs on release 1.6: 19 of 43 without a vector read 7 or 8 cycles after a write run unchanged in the model and on the RTL at both levels; the RTL agrees with the model on the other 24; no layout",,,,,,
+049_release16_draws,"mutant draws on the release 1.6 bench (sign-off 29 of 30 and 19 of 20; seeds 2, 3, 4: 27 of 30 each, 18, 18, 19 of 20); coverage 99.7% lines, 99.6% branches; 70 faulty copies at both periods; no layout",,,,,,
+050_hold_scan_order,"scan chains ordered again after the clock tree: hold buffers of release 1.5's layout from 1,496 to 1,106 (scan hops between leaves of one gate 449 to 18), of the release 1.6 RTL from 1,480 to 942",,,,,,
