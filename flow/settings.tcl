@@ -91,7 +91,7 @@ set schedule_channel  24.0
 # height from the south, lanes from the north
 set bank_edge_gap     52.0
 set bank_span         0.92
-set bank_order        {1 0 2}
+set bank_order        {0 1 2}
 
 # ============================================================================
 # Pins

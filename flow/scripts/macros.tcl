@@ -106,11 +106,10 @@ put_macro $schedule_high $schedule_east_x $core_y1 R0
 # The column takes the lower bank_span of the core height. The netlist
 # closed at 952.3 ps gathers each lane 30 to 40 um further north than that
 # of release 1.3 did, so the column reaches higher. Lanes follow
-# bank_order from the north, the order the placer takes with the pins of the
-# pin table; before the pins were fixed it chose 0, 2, 1. The netlist of
-# release 1.6, whose lanes forward their vector writes to each other, takes
-# 1, 0, 2, and with banks in the order 0, 1, 2 it left lane 0 61.7 um from
-# its bank.
+# bank_order from the north, the order the placer took with the pins of the
+# pin table; before the pins were fixed it chose 0, 2, 1. The netlists of
+# release 1.6 took 1, 0, 2 and 0, 1, 2 on two RTL commits a few flops apart,
+# so global placement moves the banks into the order that it finds.
 set bank_count 0
 foreach inst [macro_instances] {
     if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
