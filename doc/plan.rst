@@ -1059,3 +1059,22 @@ before the clock tree exists. Release 1.6 orders the chains again after the
 tree and before any repair, keeping each leaf's flops in one run, with the
 chain count, clocks, ports and length limit unchanged (run 050). The repair
 margins stay those of release 1.5.
+
+Layout
+------
+
+The lanes pull alike on the working vector and on each other, so the order
+in which global placement stacks them beside the bank column follows small
+changes of the netlist (1, 0, 2 and 0, 1, 2 on two commits of release 1.6
+that differ by a few constant flops). Global placement therefore moves the
+banks into the order that a first placement gives the lanes, by the mean
+height of each lane's registers, and places the cells again. The ECO stage
+reads the constraints again once the block is extracted, because the port
+budgets follow the mean clock arrival that they measure as they are read,
+and input port hold read 5.5 ps better on the database's estimate than at
+sign-off.
+
+The whole run 051 keeps every goal of release 1.5 but the routed wire
+length, 872,812 um against 850,000 um. The vector and event units' nets
+grew as much as the lanes', although only the lanes changed, and a denser
+placement target made the wire longer.

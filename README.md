@@ -4,53 +4,123 @@
 processor: one flat ASAP7 hard macro (SS, 0.63 V, 100 C) that refactors and
 solves a sparse nodal matrix of up to 24 nodes every 1 us step, with ideal
 switches and diodes, three FP32 fused multiply-add lanes and a host
-schedule. One layout signs off at two core clocks, 960 MHz (level `nsv`)
-and 1.05 GHz (level `nsv1050`). Release 1.5 keeps release 1.4's design and
-layout and completes its verification. The whole sign-off run 044 on
-commit `1b601a1` gives SIGNOFF OPEN at both grades, open on the two step
-budgets at 32 devices and 32 outputs alone, which stand in
-`signoff/pending` and are in cycles at 960 MHz. At 1.05 GHz those worst
-steps take 249.5 and 987.6 ns, inside the 250 ns and 1 us of a step. The
+schedule. One layout is judged at two core clocks, 960 MHz (level `nsv`)
+and 1.05 GHz (level `nsv1050`). Release 1.6 shows a lane's write to the
+working vector to an operation issued 7 cycles after it, instead of 9, and
+meets both step budgets at 32 devices and 32 outputs (238 and 952 cycles).
+The whole sign-off run 051 on commit `@FIGCOMMIT@` gives @VERDICTS@. The
 block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
 ## Targets and results
 
-The figures are those of release 1.5 in the whole sign-off run 044 (`make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `1b601a1`,
-record in `runs/044_release15_signoff.rst`), at each grade. The layout is
-release 1.4's, so the layout figures equal those of run 041, and the
-records made on that layout in run 041 (hold buffers, leakage, lane
-distance, SLVT share) stand for it.
+The figures are those of release 1.6 in the whole sign-off run 051 (`make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`@FIGCOMMIT@`, record in `runs/051_release16_signoff.rst`), at each grade,
+with the records made on the same build.
 
 | Target | Limit | `nsv` (960 MHz) | `nsv1050` (1.05 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | +116.9 ps (func, SS) | +27.6 ps (func, SS) | sign-off 044 |
-| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +12.7 ps (FF) | +12.7 ps (FF) | sign-off 044 |
-| Hold buffers after the last repair | goal fewer than 1,380 | **1,496, missed** | same layout | hold record (run 041) |
-| Quiet step, worst case | at most 240 cycles | **262, open** (conducting) | 262 cycles, 249.5 ns | bench `+test=patterns` |
-| Event step, worst case | at most 960 cycles | **1,032, open** (conducting) | 1,032 cycles, 987.6 ns with the next gate beat | bench `+test=patterns` |
+| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | @SETUP_NSV@ (func, SS) | @SETUP_1050@ (func, SS) | sign-off 051 |
+| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | @HOLD_NSV@ (FF) | @HOLD_1050@ (FF) | sign-off 051 |
+| Hold buffers after the last repair | goal fewer than 1,380 | 1,111 | same layout | hold record (run 051) |
+| Quiet step, worst case | at most 240 cycles | 238 (conducting) | 238 cycles, 226.6 ns | bench `+test=patterns` |
+| Event step, worst case | at most 960 cycles | 952 (conducting) | 952 cycles, 911.4 ns with the next gate beat | bench `+test=patterns` |
 | Lane latency | at most 11 cycles | 11 | 11 | bench `+test=arith` |
-| Cells | about 50,000; ceiling 100,000; goal 99,500 | 96,516 after synthesis | same netlist | sign-off 044 |
-| Outline, pins, pin order, layers | those of release 1.3 | equal to the pin table | same layout | `make check-pins` (run 044) |
-| Lane registers to bank read pins | goal at most 40 um | 27.4, 20.3, 11.6 um | same layout | `make lane-distance` (run 044) |
-| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | VDD 0.555%, VSS 0.590% | VDD 0.571%, VSS 0.598% | sign-off 044, rails from the power record of run 041 |
-| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.5 mW | 48.3 mW | sign-off 044 |
-| Leakage at SS (estimate) | goal at most 3.4 mW | 1.88 mW | same layout | `make leakage-record` (run 041) |
-| SLVT share, register fanout | at most 28%, 24 | 8.0%, 21 | same layout | `make check-fanout` (run 044) |
-| Routed wire length | goal at most 850,000 um | 787,006 um | same layout | sign-off 044 |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | sign-off 044 |
-| Clock skew, insertion delay (clk, SS) | bounded | 25.9 ps, 230 ps mean | same | sign-off 044 |
-| Coverage of the RTL | 90% lines and branches | 99.7% lines, 99.6% branches | same | sign-off 044 |
-| Mutants, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off 044 |
-| Mutants, draws with seeds 2, 3, 4 | 26 of 30, 14 of 20 | 27, 26, 27 of 30; 17, 17, 18 of 20 | same RTL | run 043 |
-| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | 12 of 12 at 0.9523 ns, 24 of 24 | sign-off 044 |
-| Scan chains | at most 1,000 flops, every flop | 32 chains, longest 595, all shift | same | `make scan-shift` (run 044) |
-| Equivalence, netlists to RTL | proved | proved | proved | sign-off 044 |
+| Cells | about 50,000; ceiling 100,000; goal 99,500 | @CELLS@ after synthesis | same netlist | sign-off 051 |
+| Outline, pins, pin order, layers | those of release 1.3 | @PINS@ | same layout | `make check-pins` (run 051) |
+| Lane registers to bank read pins | goal at most 40 um | 18.4, 21.7, 32.9 um | same layout | `make lane-distance` (run 051) |
+| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | @IR_NSV@ | @IR_1050@ | sign-off 051 |
+| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | @POWER_NSV@ | @POWER_1050@ | sign-off 051 |
+| Leakage at SS (estimate) | goal at most 3.4 mW | 2.13 mW | same layout | `make leakage-record` (run 051) |
+| SLVT share, register fanout | at most 28%, 24 | @SLVT@ | same layout | `make check-fanout` (run 051) |
+| Routed wire length | goal at most 850,000 um | **@WIRE@, missed** | same layout | sign-off 051 |
+| Router violations, DRC beyond stock, LVS | none | @DRC_NSV@ | @DRC_1050@ | sign-off 051 |
+| Coverage of the RTL | 90% lines and branches | 99.7% lines, 99.6% branches | same | sign-off 051 |
+| Mutants, sign-off draw | 26 of 30, 14 of 20 | @MUT_NSV@ | same RTL | sign-off 051 |
+| Mutants, draws with seeds 2, 3, 4 | 26 of 30, 14 of 20 | 27, 27, 27 of 30; 18, 18, 19 of 20 | same RTL | run 049 |
+| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | @GATE_1050@ | sign-off 051 |
+| Compatibility run, release 1.5 programs | the 19 without a read at 7 or 8 | pass | pass | `make bench-compatible` (run 051) |
+| Scan chains | at most 1,000 flops, every flop | @SCAN@ | same | `make scan-shift` (run 051) |
+| Equivalence, netlists to RTL | proved | proved | proved | sign-off 051 |
 
 Figures on SRAM paths, and the power, leakage and IR drop, rest on
 typical-only SRAM views and are estimates.
+
+## Release 1.6
+
+Release 1.6 changes one rule of the lane timing, so that the block meets
+both step budgets (`doc/plan.rst`, section 17; `doc/engine.rst`, section
+6). A write to the working vector is seen by an operation issued 7 cycles
+after its producer, instead of 9. The lane latency of 11 cycles, the other
+distances, the outline, the pins, their order and the layers stay those of
+release 1.5. What changed:
+
+- **FMA.** The partial product tree's last level and the offset removal
+  share one stage, so the rounded result is registered at the end of t+8,
+  and the bank and partial-sum writes wait one register so that the lane
+  latency stays 11. The addend is taken in the align stage, so the
+  accumulate distance stays 6.
+- **Vector forward.** The write data (the result, or the raw factor under
+  PUBSCALE) is registered once, written into the vector in t+9, and
+  forwarded into the first multiply stage of every lane for an operand read
+  in t+8 (review findings VD-1 and VD-2, `doc/design_review.rst`, section
+  10). The forward passes only writes that the vector takes.
+- **DISTANCES**, a read-only ring register at address 23 (0x7B697), gives
+  the engine's distances, so that the host loads only programs compiled
+  for them (`doc/interface.rst`, section 4.3).
+- **Model and cases.** The reference model and compiler run at the new
+  distance, the case files were generated again, and release 1.5's case
+  files stay in `tests/cases/release15/` (generated by `python3
+  model/cases.py --timing release15`). The 19 of the 43 that issue no
+  vector read 7 or 8 cycles after a write run unchanged on the new RTL
+  (`make bench-compatible`, run 048); the RTL and the model agree on the
+  other 24.
+- **Testbench.** The three reset runs read and write DISTANCES at both
+  levels; cases `vector_forward`, `ignored_forward`, `product_bits` and
+  `injection_waits` join the arith run; the hand-timed generators take
+  their offsets from the model's timing (VD-3). Faulty copies of the
+  forward without the write filter and a cycle early fail the arith run.
+- **Layout.** The scan chains are ordered again after the clock tree, with
+  each clock leaf's flops together (run 050), which takes the hold buffers
+  from 1,496 to 1,111 at unchanged margins. The ECO stage reads the
+  constraints again on the extracted block, so that port hold is repaired
+  as the sign-off measures it. Global placement moves the lane banks into
+  the order in which it stacks the lanes.
+
+| Figure | Release 1.5 (run 044) | Release 1.6 (run 051) |
+|---|---|---|
+| Worst quiet step, worst event step | 262, 1,032 cycles | 238, 952 cycles |
+| Setup at SS, 960 MHz / 1.05 GHz | +116.9 / +27.6 ps | @SETUP_NSV@ / @SETUP_1050@ |
+| Hold at FF | +12.7 ps | @HOLD_NSV@ |
+| Hold buffers | 1,496 | 1,111 |
+| Cells after synthesis | 96,516 | @CELLS@ |
+| Routed wire length | 787,006 um | @WIRE@ |
+| Power at 960 MHz / 1.05 GHz (estimate) | 45.5 / 48.3 mW | @POWER_NSV@ / @POWER_1050@ |
+| Leakage at SS (estimate) | 1.88 mW | 2.13 mW |
+| Lanes to banks | 27.4, 20.3, 11.6 um | 18.4, 21.7, 32.9 um |
+| Sign-off draw, seeds 2, 3, 4 | 30, 27, 26, 27 of 30 | 29, 27, 27, 27 of 30 (run 049) |
+| Lines, branches reached | 99.7%, 99.6% | 99.7%, 99.6% |
+
+Verdicts:
+
+@VERDICT_LIST@
+
+The release runs (`signoff run --release`) of release 1.6 were not run:
+the whole run ended too late in the session for either of them.
+
+To rebuild a release, make a worktree at its commit and run its `make
+signoff` (or `make final handoff` for the layout and views alone):
+
+| Release | Commit | What `make signoff` builds |
+|---|---|---|
+| 1.1 | `21bc3ec` | release 1.1 |
+| 1.2 | `02dc499` | release 1.1, then the ECO of release 1.2 on it |
+| 1.3 | `51990d8` | release 1.3 |
+| 1.4 | `849464d` | release 1.4, signed off at both grades |
+| 1.5 | `1b601a1` | release 1.4's layout, with release 1.5's testbench |
+| 1.6 | `@FIGCOMMIT@` (figures), this commit | release 1.6 at both grades |
 
 ## Release 1.5
 
@@ -119,17 +189,6 @@ The GDS of run 044 holds the same records as that of release 1.4 (run 041)
 but for the dates of the library and of its 297 cells, and KLayout finds
 the two layouts identical. The synthesized and routed netlists and the
 DEF files are equal byte for byte.
-
-To rebuild a release, make a worktree at its commit and run its `make
-signoff` (or `make final handoff` for the layout and views alone):
-
-| Release | Commit | What `make signoff` builds |
-|---|---|---|
-| 1.1 | `21bc3ec` | release 1.1 |
-| 1.2 | `02dc499` | release 1.1, then the ECO of release 1.2 on it |
-| 1.3 | `51990d8` | release 1.3 |
-| 1.4 | `849464d` | release 1.4, signed off at both grades |
-| 1.5 | `1b601a1` (figures), this commit | release 1.4's layout, with release 1.5's testbench |
 
 ## Release 1.4
 
@@ -366,8 +425,29 @@ coverage of every line and branch that release 1.4 left or its reason, and
 27 of the 31 survivors of four mutant draws, caught or proved
 (`doc/testbench.rst`, section 9; run 043).
 
+Closed for release 1.6: the vector distance of 7 and both step budgets
+(238 and 952 cycles at both levels), the FMA split and the vector forward
+with their stage slack at both periods (run 047), the DISTANCES register,
+the compatibility list and run of release 1.5's programs (run 048), the
+four mutant draws on the new testbench and every faulty copy at both
+periods (run 049, R5-2 and R5-3), the tool table's row for `make proofs`
+(R5-1), the hold-buffer goal by the chain order after the clock tree (run
+050), and the review findings VD-1 to VD-4 (`doc/design_review.rst`,
+sections 9 and 10).
+
 Open:
+- Release 1.6: the routed wire length of @WIRE@ misses the goal of
+  850,000 um (`signoff/pending`). The nets of the repair's buffers and the
+  vector and event units' nets grew, though those units' RTL did not
+  change, and a denser placement target made it worse (898,305 um). The
+  release runs (`--release`) were not run. Mutant 33 of the seed-4 draw (a
+  word that does not wait for injection 0 or 1 in one lane) is neither
+  caught nor proved, since the testbench sends the first source beat
+  without a gap. The sign-off draw and the seed 2 to 4 draws were not
+  repeated after the cases that answer their survivors were added.
+@OWN_OPEN@
 - Release 1.5: four survivors of the mutant draws are neither caught nor
+ of the mutant draws are neither caught nor
   proved, mutants 28 and control 108 of seed 2 (one change), mutant 11 and
   control 111 of seed 3. Each holds a clock gate open over registers that
   load without an enable of their own, and a proof needs invariants over
@@ -378,37 +458,22 @@ Open:
   a configuration write as a load request is seen, a count read with the
   source packet open at T). The skid buffers of the stream inputs and one
   arm of the peel cannot be reached (`doc/testbench.rst`, section 9.6).
-  The faulty copies of the mutant answers ran at 960 MHz, most of the
-  others at both grades.
-- Release 1.4: the hold-buffer count is 1,496 against the goal of fewer
-  than 1,380 (run 041). Repair margins of 12, 13.5 and 15 ps on the routed
-  block were tried (run 040); 12 ps left +9.6 ps at sign-off, under the
-  hold goal, and the larger margins pad the scan hops between leaves of
-  one clock gate, so the three attempts are margins of one repair. Each
-  lane's index-table flops stand in the southwest by the load port, 100 um
-  and more from their lanes. The IR goals were set for about 48 mW an
-  engine; the record derives each rail's bound from the measured power
-  instead (R4-2). The reciprocal's loop is the only class below +30 ps at
-  1.05 GHz (+27.6 ps).
+- Release 1.4: each lane's index-table flops stand in the southwest by
+  the load port, 59, 78 and 91 um from their lanes' entry registers in run
+  051. The IR goals were set for about 48 mW an engine; the
+  record derives each rail's bound from the measured power instead (R4-2).
+  The reciprocal's loop is the only class below +30 ps at 1.05 GHz (+28.8
+  ps in run 051, +27.6 ps in release 1.5).
 - Release 1.3: the clock gates of the working vector's regions (run 034, 8.2 mW more) were
   not kept, since they pushed the hold buffers to 1,445. The power figure
   is an estimate on the locked workload, which never reads the upper
   schedule RAM; no full-size case was measured (PR-9). The sign-off gives
   no IR figure by rail, so the goal bounds the worst rail and the record
   compares each rail by hand (PR-7).
-- Both step budgets are missed at 32 devices and 32 outputs on some
-  eight-level patterns, in the model and on the bench alike
-  (`doc/plan.rst`, section 12). sep7_devices meets both (225 and 927
-  cycles). sep8_devices takes 245 and 983, because its device leaves are
-  solved last and no mark can name them before the section ends; sep8_open
-  (every diode blocking after a reset) takes 259 and 997; conducting (three
-  leaf pairs joined by conducting diodes) takes 262 and 1,032, its solve
-  section alone 221 cycles. Four devices a map update cycle (run 024) would
-  take sep8_devices to 969 at 855 um2 more area and were not built. Every
-  case with its own device and output counts meets both budgets.
 - The cell count is about twice the planned 50,000 (`doc/plan.rst`,
   section 10).
-- The sep8 program fills 509 of the 511 schedule words.
+- The longest program (ground_ends, 23 levels) fills 492 of the 511
+  schedule words, conducting 482.
 - The clock report (`scripts/clock_report.tcl`) is a report of skew and
   insertion delay with no limit of its own, and is not a check.
 - Release 1.2: the list of units that the ECO's netlist comparison treats
