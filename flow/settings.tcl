@@ -90,7 +90,7 @@ set schedule_channel  24.0
 # Lane banks: column distance from the core's east edge, share of the core
 # height from the south, lanes from the north
 set bank_edge_gap     52.0
-set bank_span         0.92
+set bank_span         0.60
 set bank_order        {0 1 2}
 
 # ============================================================================

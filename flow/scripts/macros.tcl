@@ -105,7 +105,10 @@ put_macro $schedule_high $schedule_east_x $core_y1 R0
 #
 # The column takes the lower bank_span of the core height. The netlist
 # closed at 952.3 ps gathers each lane 30 to 40 um further north than that
-# of release 1.3 did, so the column reaches higher. Lanes follow
+# of release 1.3 did, so the column reached higher in release 1.4. That of
+# release 1.6 gathers the lanes between 25 and 90 um from the south, and
+# over 92% of the height bank 1 stood north of lane 1 and nearer the
+# vector than the lane's registers, so the column takes the lower 60%. Lanes follow
 # bank_order from the north, the order the placer took with the pins of the
 # pin table; before the pins were fixed it chose 0, 2, 1. The netlists of
 # release 1.6 took 1, 0, 2 and 0, 1, 2 on two RTL commits a few flops apart,
