@@ -38,7 +38,7 @@ no bank.
    Run                  Verdict
    ===================  ================================================================
    ``nsv`` (960 MHz)    SIGNOFF OPEN: 28 passed, goals open on the routed wire length alone
-   ``nsv1050``          @VERDICT_1050@
+   ``nsv1050``          SIGNOFF OPEN: 28 passed, goals open on the routed wire length alone
    Own checks           @OWN@
    ===================  ================================================================
 
@@ -63,7 +63,7 @@ goals check fails only the routed wire length, which stands in
    Worst quiet step, bench             262 cycles      238 cycles
    Worst event step, bench             1,032 cycles    952 cycles
    Setup at SS, 960 MHz                +116.9 ps       +118.1 ps
-   Setup at SS, 1.05 GHz               +27.6 ps        @SETUP_1050@
+   Setup at SS, 1.05 GHz               +27.6 ps        +28.8 ps
    Hold at FF                          +12.7 ps        +13.1 ps
    Hold buffers                        1,496           1,111
    Cells after synthesis               96,516          96,511
@@ -156,7 +156,39 @@ against 241,303 um in run 044. The cause was not found. A denser target of
 0.70 for global placement gave 898,305 um on a trial build, so it was not
 kept.
 
-7 Not checked
+7 Bank column after the run
+---------------------------
+
+The project's floorplan check of this run found bank 1 nearer the working
+vector than lane 1's registers (its pin edge at 67.4 um from the vector's
+register centre, the registers at 74.4 um), and CI's flow check on commit
+``ed34bcc`` failed on the same miss. The lanes of the release 1.6 netlist
+gather between 25 and 90 um from the south, so the column of banks was
+brought down from the lower 92% of the core to the lower 60% (commit
+``3c3c1c8``). That layout was built through the flow and the sign-off's
+timing group in a folder of its own::
+
+    make final
+    signoff run -j 4 signoff/nsv.toml --only timing --out build/signoff/final_nsv
+    signoff run -j 3 signoff/nsv1050.toml --only timing --out build/signoff/final_nsv1050
+
+.. table:: Final bank column against run 051
+
+   ===============================  ====================  ====================
+   Figure                           Run 051 (92%)         Final column (60%)
+   ===============================  ====================  ====================
+   Floorplan check                  1 miss (bank 1)       pass
+   Lanes to banks                   18.4, 21.7, 32.9 um   22.7, 15.9, 38.1 um
+   Setup at SS, 960 MHz             +118.1 ps             +113.7 ps
+   Setup at SS, 1.05 GHz            +28.8 ps             +24.4 ps
+   Hold at FF                       +13.1 ps              +11.5 ps
+   Routed wire length               872,812 um            880,536 um
+   ===============================  ====================  ====================
+
+Every slack item of the timing group passed at both levels. The other
+checks of the sign-off were not run on that layout.
+
+8 Not checked
 -------------
 
 The release runs (``--release``) of both levels were not run, for lack of

@@ -1,20 +1,20 @@
 name,figure,value
-nsv,bench_event_step_cycles,479
+nsv,bench_event_step_cycles,451
 nsv,bench_lane_latency_cycles,11
-nsv,bench_quiet_step_cycles,147
-nsv,cell_area_um2,15812.6
+nsv,bench_quiet_step_cycles,139
+nsv,cell_area_um2,15947.1
 nsv,core_area_um2,30092.9
 nsv,die_area_um2,31642.9
 nsv,excepted_endpoints,248
 nsv,exceptions,30
-nsv,hold_slack_ns,0.01267
+nsv,hold_slack_ns,0.013065
 nsv,max_delays_ns,1.0416
 nsv,period_ns,1.0416
-nsv,power_mw,45.4993
-nsv,setup_slack_ns,0.116859
-nsv,synth_cells,96516
-nsv,timed_endpoints,75914
-nsv,wire_length_um,787006
+nsv,power_mw,45.2901
+nsv,setup_slack_ns,0.118124
+nsv,synth_cells,96511
+nsv,timed_endpoints,74678
+nsv,wire_length_um,872812
 nsv-eco1,bench_event_step_cycles,479
 nsv-eco1,bench_lane_latency_cycles,11
 nsv-eco1,bench_quiet_step_cycles,147
@@ -31,19 +31,19 @@ nsv-eco1,setup_slack_ns,0.031854
 nsv-eco1,synth_cells,99220
 nsv-eco1,timed_endpoints,75894
 nsv-eco1,wire_length_um,931796
-nsv1050,bench_event_step_cycles,479
+nsv1050,bench_event_step_cycles,451
 nsv1050,bench_lane_latency_cycles,11
-nsv1050,bench_quiet_step_cycles,147
-nsv1050,cell_area_um2,15812.6
+nsv1050,bench_quiet_step_cycles,139
+nsv1050,cell_area_um2,15947.1
 nsv1050,core_area_um2,30092.9
 nsv1050,die_area_um2,31642.9
 nsv1050,excepted_endpoints,248
 nsv1050,exceptions,30
-nsv1050,hold_slack_ns,0.01267
+nsv1050,hold_slack_ns,0.013065
 nsv1050,max_delays_ns,0.9523
 nsv1050,period_ns,0.9523
-nsv1050,power_mw,48.3119
-nsv1050,setup_slack_ns,0.027559
-nsv1050,synth_cells,96516
-nsv1050,timed_endpoints,75914
-nsv1050,wire_length_um,787006
+nsv1050,power_mw,48.0554
+nsv1050,setup_slack_ns,0.028824
+nsv1050,synth_cells,96511
+nsv1050,timed_endpoints,74678
+nsv1050,wire_length_um,872812

@@ -8,7 +8,7 @@ schedule. One layout is judged at two core clocks, 960 MHz (level `nsv`)
 and 1.05 GHz (level `nsv1050`). Release 1.6 shows a lane's write to the
 working vector to an operation issued 7 cycles after it, instead of 9, and
 meets both step budgets at 32 devices and 32 outputs (238 and 952 cycles).
-The whole sign-off run 051 on commit `@FIGCOMMIT@` gives @VERDICTS@. The
+The whole sign-off run 051 on commit `ed34bcc` gives SIGNOFF OPEN at both grades, open on the project's routed wire length goal alone; both step budgets of the specification are met. The
 block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
@@ -17,32 +17,32 @@ block is **not signed off**.
 
 The figures are those of release 1.6 in the whole sign-off run 051 (`make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`@FIGCOMMIT@`, record in `runs/051_release16_signoff.rst`), at each grade,
+`ed34bcc`, record in `runs/051_release16_signoff.rst`), at each grade,
 with the records made on the same build.
 
 | Target | Limit | `nsv` (960 MHz) | `nsv1050` (1.05 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | @SETUP_NSV@ (func, SS) | @SETUP_1050@ (func, SS) | sign-off 051 |
-| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | @HOLD_NSV@ (FF) | @HOLD_1050@ (FF) | sign-off 051 |
+| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | +118.1 ps (func, SS) | +28.8 ps (func, SS) | sign-off 051 |
+| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +13.1 ps (FF) | +13.1 ps (FF) | sign-off 051 |
 | Hold buffers after the last repair | goal fewer than 1,380 | 1,111 | same layout | hold record (run 051) |
 | Quiet step, worst case | at most 240 cycles | 238 (conducting) | 238 cycles, 226.6 ns | bench `+test=patterns` |
 | Event step, worst case | at most 960 cycles | 952 (conducting) | 952 cycles, 911.4 ns with the next gate beat | bench `+test=patterns` |
 | Lane latency | at most 11 cycles | 11 | 11 | bench `+test=arith` |
-| Cells | about 50,000; ceiling 100,000; goal 99,500 | @CELLS@ after synthesis | same netlist | sign-off 051 |
-| Outline, pins, pin order, layers | those of release 1.3 | @PINS@ | same layout | `make check-pins` (run 051) |
+| Cells | about 50,000; ceiling 100,000; goal 99,500 | 96,511 after synthesis | same netlist | sign-off 051 |
+| Outline, pins, pin order, layers | those of release 1.3 | equal to the pin table | same layout | `make check-pins` (run 051) |
 | Lane registers to bank read pins | goal at most 40 um | 18.4, 21.7, 32.9 um | same layout | `make lane-distance` (run 051) |
-| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | @IR_NSV@ | @IR_1050@ | sign-off 051 |
-| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | @POWER_NSV@ | @POWER_1050@ | sign-off 051 |
+| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | VDD 0.557%, VSS 0.589% | VDD 0.574%, VSS 0.596% | sign-off 051 |
+| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.3 mW | 48.1 mW | sign-off 051 |
 | Leakage at SS (estimate) | goal at most 3.4 mW | 2.13 mW | same layout | `make leakage-record` (run 051) |
-| SLVT share, register fanout | at most 28%, 24 | @SLVT@ | same layout | `make check-fanout` (run 051) |
-| Routed wire length | goal at most 850,000 um | **@WIRE@, missed** | same layout | sign-off 051 |
-| Router violations, DRC beyond stock, LVS | none | @DRC_NSV@ | @DRC_1050@ | sign-off 051 |
+| SLVT share, register fanout | at most 28%, 24 | 7.1%, 19 | same layout | `make check-fanout` (run 051) |
+| Routed wire length | goal at most 850,000 um | **872,812 um, missed** | same layout | sign-off 051 |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | sign-off 051 |
 | Coverage of the RTL | 90% lines and branches | 99.7% lines, 99.6% branches | same | sign-off 051 |
-| Mutants, sign-off draw | 26 of 30, 14 of 20 | @MUT_NSV@ | same RTL | sign-off 051 |
+| Mutants, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same RTL | sign-off 051 |
 | Mutants, draws with seeds 2, 3, 4 | 26 of 30, 14 of 20 | 27, 27, 27 of 30; 18, 18, 19 of 20 | same RTL | run 049 |
-| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | @GATE_1050@ | sign-off 051 |
+| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | 12 of 12 at 0.9523 ns, 24 of 24 | sign-off 051 |
 | Compatibility run, release 1.5 programs | the 19 without a read at 7 or 8 | pass | pass | `make bench-compatible` (run 051) |
-| Scan chains | at most 1,000 flops, every flop | @SCAN@ | same | `make scan-shift` (run 051) |
+| Scan chains | at most 1,000 flops, every flop | 32 chains, longest 605 | same | `make scan-shift` (run 051) |
 | Equivalence, netlists to RTL | proved | proved | proved | sign-off 051 |
 
 Figures on SRAM paths, and the power, leakage and IR drop, rest on
@@ -92,12 +92,12 @@ release 1.5. What changed:
 | Figure | Release 1.5 (run 044) | Release 1.6 (run 051) |
 |---|---|---|
 | Worst quiet step, worst event step | 262, 1,032 cycles | 238, 952 cycles |
-| Setup at SS, 960 MHz / 1.05 GHz | +116.9 / +27.6 ps | @SETUP_NSV@ / @SETUP_1050@ |
-| Hold at FF | +12.7 ps | @HOLD_NSV@ |
+| Setup at SS, 960 MHz / 1.05 GHz | +116.9 / +27.6 ps | +118.1 ps / +28.8 ps |
+| Hold at FF | +12.7 ps | +13.1 ps |
 | Hold buffers | 1,496 | 1,111 |
-| Cells after synthesis | 96,516 | @CELLS@ |
-| Routed wire length | 787,006 um | @WIRE@ |
-| Power at 960 MHz / 1.05 GHz (estimate) | 45.5 / 48.3 mW | @POWER_NSV@ / @POWER_1050@ |
+| Cells after synthesis | 96,516 | 96,511 |
+| Routed wire length | 787,006 um | 872,812 um |
+| Power at 960 MHz / 1.05 GHz (estimate) | 45.5 / 48.3 mW | 45.3 mW / 48.1 mW |
 | Leakage at SS (estimate) | 1.88 mW | 2.13 mW |
 | Lanes to banks | 27.4, 20.3, 11.6 um | 18.4, 21.7, 32.9 um |
 | Sign-off draw, seeds 2, 3, 4 | 30, 27, 26, 27 of 30 | 29, 27, 27, 27 of 30 (run 049) |
@@ -105,10 +105,21 @@ release 1.5. What changed:
 
 Verdicts:
 
-@VERDICT_LIST@
+- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `ed34bcc`
+  (run 051, @MINUTES@ minutes): `nsv` SIGNOFF OPEN, 28 checks passed and the
+  goals open on the routed wire length alone (872,812 um against 850,000);
+  `nsv1050` SIGNOFF OPEN, 28 checks passed and the goals open on the same
+  goal alone. @OWN_VERDICT@
 
-The release runs (`signoff run --release`) of release 1.6 were not run:
-the whole run ended too late in the session for either of them.
+The final commit differs from the figures commit in one floorplan setting.
+Run 051's own floorplan check found bank 1 nearer the working vector than
+lane 1's registers, which CI holds too, so the bank column now takes the
+lower 60% of the core height instead of 92% (commit `3c3c1c8`). That layout
+was built through the flow and judged by the floorplan check (pass), the
+lane distance (22.7, 15.9 and 38.1 um) and the sign-off's timing group at
+both levels (setup at SS +113.7 ps at 960 MHz and +24.4 ps at 1.05 GHz, hold at FF +11.5 ps, every slack item passing); its routed wire is 880,536 um. Its whole
+sign-off was not run, and neither were the release runs (`signoff run
+--release`) of release 1.6, for lack of time.
 
 To rebuild a release, make a worktree at its commit and run its `make
 signoff` (or `make final handoff` for the layout and views alone):
@@ -120,7 +131,7 @@ signoff` (or `make final handoff` for the layout and views alone):
 | 1.3 | `51990d8` | release 1.3 |
 | 1.4 | `849464d` | release 1.4, signed off at both grades |
 | 1.5 | `1b601a1` | release 1.4's layout, with release 1.5's testbench |
-| 1.6 | `@FIGCOMMIT@` (figures), this commit | release 1.6 at both grades |
+| 1.6 | `ed34bcc` (figures), this commit | release 1.6 at both grades |
 
 ## Release 1.5
 
@@ -436,11 +447,15 @@ periods (run 049, R5-2 and R5-3), the tool table's row for `make proofs`
 sections 9 and 10).
 
 Open:
-- Release 1.6: the routed wire length of @WIRE@ misses the goal of
-  850,000 um (`signoff/pending`). The nets of the repair's buffers and the
+- Release 1.6: the routed wire length of 872,812 um (run 051; 880,536 um
+  on the flow's build of the final commit) misses the goal of 850,000 um
+  (`signoff/pending`). The nets of the repair's buffers and the
   vector and event units' nets grew, though those units' RTL did not
   change, and a denser placement target made it worse (898,305 um). The
-  release runs (`--release`) were not run. Mutant 33 of the seed-4 draw (a
+  release runs (`--release`) were not run, and the final commit's bank
+  column (60% of the core height) has had the flow, the floorplan check,
+  the lane distance and the sign-off's timing group but no whole sign-off.
+  Mutant 33 of the seed-4 draw (a
   word that does not wait for injection 0 or 1 in one lane) is neither
   caught nor proved, since the testbench sends the first source beat
   without a gap. The sign-off draw and the seed 2 to 4 draws were not
@@ -492,21 +507,21 @@ command is
     make ci
 
 which runs the model's physics check and case replay, the unit benches,
-the flow through detailed placement with the floorplan and pin-table checks
+the flow through the clock tree with the floorplan and pin-table checks
 and `signoff --early` of both levels side by side, the function sign-off on
 the placed DEF (`signoff run signoff/nsv.toml -D layout=10_detail_place
 --only lock,design,bench,coverage,mutants,placement`), the fanout check,
 the scan shift through every chain, the four-state reset check and the
-equivalence check, and ends with a line `N passed, N failed` (19 minutes on
-a clean clone of `aace6e7` with an empty HOME: 8 passed, 0 failed). The
+equivalence check, and ends with a line `N passed, N failed` (21 minutes on a clean clone of `3c3c1c8` with an empty HOME: 8 passed, 0 failed). The
 function sign-off also checks that `signoff/nsv1050.design.json` is the
 copy that `make grade-design` writes, and runs the bench of the 1.05 GHz
 level. The
 goals need the routed block's figures and are judged by the whole
 sign-off. `make signoff` checks the free disk space, rebuilds every stage
 to GDS and the hand-off views from empty build folders, and runs the whole
-sign-off of both levels and the project's own checks (120 minutes in run
-044, with 4 cores for the sign-off command); `make proofs` runs the
+sign-off of both levels and the project's own checks, the compatibility
+run of release 1.5's case files among them (@MINUTES@ minutes in run 051,
+with 4 cores for the sign-off command); `make proofs` runs the
 equivalence proofs of the mutant survivors and their harmful variants
 (about 10 minutes); `tests/faults/bench/run_fault.sh PATCH RUN` runs the
 bench on a copy of the RTL with one fault patched in; `make handoff` writes the GDS,
