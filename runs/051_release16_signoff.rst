@@ -13,7 +13,7 @@ commit ``ed34bcc`` into empty build folders. It built release 1.6 once,
 from synthesis to the GDS and the hand-off views, ran the whole sign-off of
 ``signoff/nsv.toml`` (960 MHz) and of ``signoff/nsv1050.toml`` (1.05 GHz)
 on that one build, and then the project's own checks. It started at 09:03
-and ended at @END@ (@MINUTES@ minutes). The records below were made from the
+and ended at 11:05 (122 minutes). The records below were made from the
 same build with ``make hold-record``, ``make leakage-record``, ``make
 clone-record``, ``make power-record``, ``make wire-record``, ``make
 picture-units`` and ``make timing-classes`` (endpoints below +150 ps, at
@@ -39,7 +39,7 @@ no bank.
    ===================  ================================================================
    ``nsv`` (960 MHz)    SIGNOFF OPEN: 28 passed, goals open on the routed wire length alone
    ``nsv1050``          SIGNOFF OPEN: 28 passed, goals open on the routed wire length alone
-   Own checks           @OWN@
+   Own checks           7 of 8 passed: pins, lane distance, fanout, reset, hand-off, scan shift and the compatibility run; the floorplan check missed
    ===================  ================================================================
 
 Both step budgets are met, so their pending rows were removed, and the
@@ -50,7 +50,17 @@ goals check fails only the routed wire length, which stands in
             fail wire_length_um: 8.7281e+05 (at most 8.5e+05)
     SIGNOFF OPEN nsv (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
 
-@OWN_TEXT@
+The project's own checks passed 7 of 8. The floorplan check missed one
+rule on the clock tree stage's DEF, which section 7 answers::
+
+    MISS macros: bank u_lane1.u_bank.u_macro stands between lane 1 and the working vector
+    check_floorplan: FAIL, 1 misses
+    failed: check-floorplan
+    9 passed, 1 failed
+
+The scan shift simulation passed every chain (32 chains, 18,283 flops, 669
+cycles), and the compatibility run passed at both levels (1.19 s and 1.41 s
+of RTL simulation).
 
 3 Release 1.6 against release 1.5
 ---------------------------------

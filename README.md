@@ -106,10 +106,10 @@ release 1.5. What changed:
 Verdicts:
 
 - `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `ed34bcc`
-  (run 051, @MINUTES@ minutes): `nsv` SIGNOFF OPEN, 28 checks passed and the
+  (run 051, 122 minutes): `nsv` SIGNOFF OPEN, 28 checks passed and the
   goals open on the routed wire length alone (872,812 um against 850,000);
   `nsv1050` SIGNOFF OPEN, 28 checks passed and the goals open on the same
-  goal alone. @OWN_VERDICT@
+  goal alone. The project's own checks passed 7 of 8; the floorplan check found bank 1 nearer the working vector than lane 1's registers, which the final commit's bank column answers (below).
 
 The final commit differs from the figures commit in one floorplan setting.
 Run 051's own floorplan check found bank 1 nearer the working vector than
@@ -460,7 +460,6 @@ Open:
   caught nor proved, since the testbench sends the first source beat
   without a gap. The sign-off draw and the seed 2 to 4 draws were not
   repeated after the cases that answer their survivors were added.
-@OWN_OPEN@
 - Release 1.5: four survivors of the mutant draws are neither caught nor
  of the mutant draws are neither caught nor
   proved, mutants 28 and control 108 of seed 2 (one change), mutant 11 and
@@ -520,7 +519,7 @@ goals need the routed block's figures and are judged by the whole
 sign-off. `make signoff` checks the free disk space, rebuilds every stage
 to GDS and the hand-off views from empty build folders, and runs the whole
 sign-off of both levels and the project's own checks, the compatibility
-run of release 1.5's case files among them (@MINUTES@ minutes in run 051,
+run of release 1.5's case files among them (122 minutes in run 051,
 with 4 cores for the sign-off command); `make proofs` runs the
 equivalence proofs of the mutant survivors and their harmful variants
 (about 10 minutes); `tests/faults/bench/run_fault.sh PATCH RUN` runs the
