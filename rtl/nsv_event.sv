@@ -218,8 +218,6 @@ module nsv_event
 
   assign changed = (closed_next != factored_closed) | table_changed;
 
-  assign diode_state = diode_on;
-
   // ==========================================================================
   // Map update, two devices a cycle
   // ==========================================================================
@@ -938,12 +936,20 @@ module nsv_event
     end
   end
 
-  // Pass result, taken with the last diode state written
+  // Pass result, taken with the last diode state written. The register view
+  // of the diode states changes only here, so a ring read never sees a
+  // pass half done.
+  logic drain_end;
+
+  assign drain_end = (device_state == DEVICE_DRAIN) & ~tests_busy & ~test_valid;
+
   always_ff @(posedge event_clk) begin
     if (rst) begin
       device_changed <= 1'b0;
-    end else if ((device_state == DEVICE_DRAIN) & ~tests_busy & ~test_valid) begin
+      diode_state    <= '0;
+    end else if (drain_end) begin
       device_changed <= (closed_next != factored_closed);
+      diode_state    <= diode_on;
     end
   end
 

@@ -110,7 +110,9 @@ module nsv_ring (
   logic [31:0] hold_data;
   logic [31:0] read_value;
 
-  assign handshake_open = request | acknowledge_ring | write_waiting;
+  // The closing cycle is still part of the handshake, since the hold is
+  // loaded at its edge
+  assign handshake_open = request | acknowledge_ring | write_waiting | read_waiting;
 
   // Answer to an access for this node
   logic       read_access;

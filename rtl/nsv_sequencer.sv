@@ -737,7 +737,10 @@ module nsv_sequencer
       end else if (section_begin) begin
         solve_first <= 1'b0;
       end
-      if (section_begin | map_start_next) begin
+      // An empty section ends in the cycle in which it begins
+      if ((state == STEP_SOLVE) & section_begin & issue_done) begin
+        solve_ended <= 1'b1;
+      end else if (section_begin | map_start_next) begin
         solve_ended <= 1'b0;
       end else if ((state == STEP_SOLVE) & issue_done & ~solve_first) begin
         solve_ended <= 1'b1;
