@@ -290,10 +290,11 @@ the pivot loop in the middle.
    ======================  ==================================================
    Center                  Reciprocal, working vector, sequencer
    East column             Lane banks from release 1.3: one column 46 um in
-                           from the east edge, lanes 0, 1, 2 from north to
-                           south, R0 with pins west toward the lanes, 5 um
-                           halo (section 14); releases 1.0 to 1.2 had them
-                           at the inner quadrant corners
+                           from the east edge, in the order in which
+                           placement stacks the lanes (section 17), R0 with
+                           pins west toward the lanes, 5 um halo (section
+                           14); releases 1.0 to 1.2 had them at the inner
+                           quadrant corners
    South center            Both schedule RAMs, pins facing each other
    West                    Gate and source inputs, event unit, node table
    East                    Solution store and output
@@ -714,13 +715,13 @@ lane (R0):
   which leaves a strip behind them for the reciprocal, the solution
   store's read logic and the lanes' multiply-adds. At 57 um in, the lanes
   slipped east of the banks.
-- The column spans the lower 85% of the core height, since each lane's 640
+- The column spans the lower 60% of the core height, since each lane's 640
   index-table flops gather by the load port in the southwest and pull the
   lane's centre south. The column stays clear of the keep-out and of the
   solution store's halo.
-- The banks of lanes 0, 1 and 2 stand from north to south, the order in
-  which the placer puts the lanes once the pins stand where the pin table
-  has them.
+- The banks of lanes 0, 1 and 2 start from north to south. Global
+  placement then moves them into the order in which it stacks the lanes
+  (section 17).
 
 The schedule RAMs keep the south centre, where the sequencer's read path
 and the clock and reset pins meet, and the node table and the solution
@@ -728,8 +729,9 @@ store keep their edges beside the event unit's inputs and the output pins.
 Every signal pin stands where release 1.2 has it, from the pin table. The
 floorplan check's bank rule follows this plan: banks in the east half, pins
 toward the lane's register centre, read pins farther from the vector than
-the lane's, and the order from north to south. Its planted faults turn a
-bank's pins away from its lane and swap two banks.
+the lane's, and the order of the lanes' registers from north to south.
+Its planted faults turn a bank's pins away from its lane and swap two
+banks.
 
 A new layout of the folded RTL on the release 1.2 floorplan already gives
 818,084 um of routed wire (run 031), since the placer then puts the vector

@@ -88,7 +88,7 @@ set clock_layers      M4-M7
 set macro_halo        5.0
 set schedule_channel  24.0
 # Lane banks: column distance from the core's east edge, share of the core
-# height from the south, lanes from the north
+# height from the south, lanes from the north before placement
 set bank_edge_gap     52.0
 set bank_span         0.60
 set bank_order        {0 1 2}

@@ -42,8 +42,8 @@ PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
 FACING_EAST = "FN"
 FACING_WEST = "N"
 
-# Lane banks in one column in the east half, north to south
-BANK_ORDER = (0, 1, 2)
+# Lanes with a bank in the east column
+BANK_LANES = (0, 1, 2)
 FLOP_MASTER = re.compile(r"^(DFF|SDF)")
 
 
@@ -393,7 +393,7 @@ def check_macros(design, sizes, settings, findings):
         side = "west" if middle_x < center_x else "east"
         lane = re.search(r"u_lane(\d+)[./\\]", name)
         if master == "fakeregfile_64x64":
-            if not lane or int(lane.group(1)) not in BANK_ORDER:
+            if not lane or int(lane.group(1)) not in BANK_LANES:
                 findings.miss(f"macros: bank {name} has no place in the plan")
                 continue
             if side != "east":
@@ -416,9 +416,13 @@ def check_macros(design, sizes, settings, findings):
                 findings.miss(f"macros: solution store {name} is not on the east edge")
         else:
             findings.miss(f"macros: {name} has no region in the plan")
+    # The banks follow the order in which placement stacks the lanes
     order = tuple(lane for _, lane in sorted(banks))
-    if len(order) == len(BANK_ORDER) and order != BANK_ORDER:
-        findings.miss(f"macros: banks of lanes {order} from north to south, the plan has {BANK_ORDER}")
+    heights = {lane: register_centre(design, sizes, f"u_lane{lane}.") for lane in order}
+    if None not in heights.values():
+        lane_order = tuple(sorted(order, key=lambda lane: -heights[lane][1]))
+        if order != lane_order:
+            findings.miss(f"macros: banks of lanes {order} from north to south, their lanes' registers stand {lane_order}")
 
 
 def check_layers(design, findings):
