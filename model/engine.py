@@ -906,13 +906,17 @@ class Engine:
             # After an elimination the solve starts at EVENT_SOLVE, since the
             # elimination section may hold the forward substitution, or at
             # SOLVE_START when EVENT_SOLVE lies outside the solve section.
-            if eliminated:
-                begin = max(cycle, elimination_begin + control["solve_fetch"])
-            else:
-                begin = cycle + control["section_start"]
             start = self.config[5]
             if eliminated and self.config[5] <= self.config[7] <= self.config[6]:
                 start = self.config[7]
+
+            # Only a solve section with a first word waits for its fetch
+            if eliminated and start < self.config[6]:
+                begin = max(cycle, elimination_begin + control["solve_fetch"])
+            elif eliminated:
+                begin = cycle
+            else:
+                begin = cycle + control["section_start"]
             end = self.run_section(start, self.config[6], begin)
             cycle = spend("solve", cycle, end)
             solves += 1
