@@ -188,7 +188,7 @@ writes nothing.
    20     VMUL     Pb := Pb x V(a)                                             partial sum
    21     VST      V(a) := Pb (aux[3] ignored)                                 vector
    22     VSTC     V(a) := +0 when CLEARED[a], else Pb (aux[3] ignored)        vector
-   23     PADD     Pb := Pb + P[a(3:0)], negated when aux[3] is set            partial sum
+   23     PADD     Pb := Pb + P[a(3:0)], or Pb - P[a(3:0)] when aux[3] is set  partial sum
    24     ELIM     One elimination operation a slot, chosen by b (below)       by operation
    25     MARK     Marks elements final (section 6); the sequencer then        none
                    idles {aux, mod} cycles
@@ -257,9 +257,12 @@ word or as one slot of an ELIM word whose other slots hold other elimination
 operations. A PIVOT issues at least 8 cycles (R + 1) after the previous PIVOT,
 so that no reciprocal is in flight when it issues. Words that read INJ follow
 the rule of section 6. The engine's behavior is undefined for a schedule that
-breaks any of these rules, and the reference model rejects it. In a FOLDROW or FOLDCOL word ``mod`` is the node being folded, and
-in a VADDR word it is the node that receives. FIN, SCALE and the exchange
-writes use the entry's own row or column as the vector index.
+breaks any of these rules, and the reference model rejects it. A schedule
+must not look up rep[] or CLEARED[] at an index of 24 or more, nor fold an
+entry whose row or column is 24 or more. In a FOLDROW or FOLDCOL word
+``mod`` is the node being folded, and in a VADDR word it is the node that
+receives. FIN, SCALE and the exchange writes use the entry's own row or
+column as the vector index.
 
 6. Timing
 =========
@@ -335,11 +338,11 @@ which gives them in the DISTANCES register.
 The sequencer issues one word a cycle. A NOP word holds the issue for
 ``{aux, mod}`` further cycles. A word whose active slots read INJ (classes
 16 to 20 with region 1) waits until every injection it reads has arrived
-(section 8.3). The wait covers INJ[a] of every active slot, a VADDR slot
-whatever its condition, and INJ[rep[a]] of a VLDREP slot unless rep[a] is
-ground. An index of 24 or more never waits. A read of an injection that the
-source packet does not write would wait for ever, so a schedule must not
-contain one.
+(section 8.3). The wait covers INJ[a] of every active slot of the lanes
+present, a VADDR slot whatever its condition, and INJ[rep[a]] of a VLDREP
+slot unless rep[a] is ground. An index of 24 or more never waits. A read
+of an injection that the source packet does not write would wait for ever,
+so a schedule must not contain one.
 
 The wait holds the issue alone. Operations already issued, the reciprocal
 and the vector writes in flight run on, so a wait moves every later read
@@ -405,10 +408,11 @@ final once the section has ended.
 
 The device pass writes ``BR[output_slot]`` of every device with
 ``output_enable`` while the solve section runs (section 8.4), so the lanes
-must not write such an element in any cycle of a solve section. The
-reference model rejects a program whose lanes write one. Two devices with
-``output_enable`` must not name the same ``output_slot``. When they do, the
-element holds the current of one of them, and which one is not specified.
+must not write such an element in any cycle of a solve section, nor read it
+there. The reference model rejects a program whose lanes write one. Two
+devices with ``output_enable`` must not name the same ``output_slot``. When
+they do, the element holds the current of one of them, and which one is not
+specified.
 
 7. Node map
 ===========
@@ -565,10 +569,12 @@ accepted, are given in the Interface, sections 2.1 and 2.3.
 ---------------------------------------
 
 ``factors_valid`` is cleared by a core reset, by every accepted load beat, by
-a ring write to a configuration register and by a singular pivot. It is set
-when an elimination section ends with no singular pivot. The singular mark
-of the solution stream is set by a singular pivot and stays set on every
-step until an elimination section ends with none.
+a ring write to a configuration register and by a singular pivot of an
+elimination section. It is set when an elimination section ends with no
+singular pivot. The singular mark of the solution stream is set by a
+singular pivot of an elimination section and stays set on every step until
+an elimination section ends with none. A PIVOT in a solve section writes R
+and changes neither.
 
 8.3 Arrival flags
 -----------------
@@ -582,7 +588,8 @@ can issue from the cycle after that. Without gaps beat k is accepted in
 cycle 1 + k, and its injections can be read from cycle 4 + k. With 10 idle
 cycles before each of beats 1 to 4, beat 4 is accepted in cycle 45 and
 INJ[8] can be read from cycle 48. A packet shorter than ``ceil(N/2)`` beats sets the missing
-injections to +0, sets their flags and sets the ``source_short`` status bit.
+injections to +0, sets their flags 3 cycles after the ``source_tlast`` beat
+is accepted and sets the ``source_short`` status bit.
 Beats after the first ``ceil(N/2)`` and before ``source_tlast`` are accepted
 and ignored.
 
@@ -605,7 +612,7 @@ overlap the solve section as described after the table.
    Map update       5 + ceil(D/2), two devices a cycle, or 4 when D is 0
    Section start    1 after the event check or a map update. 0 for the solve
                     after an elimination, or 3 when the elimination section is
-                    empty
+                    empty and the solve section is not
    Section          Issue cycles, NOP waits and injection waits included, up to
                     the section end of section 6. An empty section takes 1
    Device pass      The cycles by which a pass that calls a re-solve ends after
@@ -662,8 +669,10 @@ when the solve section has ended or when the pass has ended, whichever is
 later.
 
 The output fetches one beat a cycle, in order, and a beat is accepted 2
-cycles after its fetch when ``solution_tready`` is high. A beat is fetched
-no earlier than the rules below allow.
+cycles after its fetch when ``solution_tready`` is high. While
+``solution_tready`` is low the output holds the presented beat and fetches
+at most one beat behind it, and each later fetch waits for a cycle in which
+a beat is accepted. A beat is fetched no earlier than the rules below allow.
 
 - After a pass that could still call a re-solve (the only pass of a step, or
   a first pass that found no change), no beat is fetched before the cycle

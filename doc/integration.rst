@@ -276,18 +276,22 @@ by two stages and uses it as a synchronous reset, so a reset input may
 change at any time against either clock. The block bounds the wire from
 each reset pin to its first synchronizer stage to one core period. Both
 clocks must run while a reset is held, for the minimum lengths listed
-below.
+below. The table also gives the first input that the host can send after
+each reset.
 
 .. table:: Resets
 
-   ==========  ===============================  ===========================
-   Reset       Minimum length                   Synchronized to
-   ==========  ===============================  ===========================
-   rst_n       64 clk cycles and 4 ring_clk     clk
-               cycles
-   ring_rst_n  4 ring_clk cycles and 8 clk      ring_clk
-               cycles
-   ==========  ===============================  ===========================
+   ==========  ===============================  ===============  ========================================
+   Reset       Minimum length                   Synchronized to  First input after the reset
+   ==========  ===============================  ===============  ========================================
+   rst_n       64 clk cycles and 4 ring_clk     clk              A beat from the first clk cycle after
+               cycles                                            ``rst_n`` rises, accepted once the
+                                                                 synchronized reset has ended
+   ring_rst_n  4 ring_clk cycles and 8 clk      ring_clk         A flit from the fourth ``ring_clk`` edge
+               cycles                                            after ``ring_rst_n`` rises. Earlier
+                                                                 flits are lost, whatever node they
+                                                                 are for
+   ==========  ===============================  ===============  ========================================
 
 The two resets are independent, and either can be asserted alone. At power
 up both are asserted together, with both clocks running, for the longer of
@@ -297,9 +301,7 @@ core to idle with every register at zero, ends every open stream packet and
 makes the ring node answer IN_RESET, but leaves the memories as they are,
 so the host reloads them before the next step. A ring reset alone leaves
 the core running and makes the node unaddressed. While a domain is in
-reset, every port of that domain holds ``tvalid`` and ``tready`` low. The
-first beat can be offered in the cycle after ``rst_n`` rises and is
-accepted once the synchronized reset has ended.
+reset, every port of that domain holds ``tvalid`` and ``tready`` low.
 
 4. Operation
 ============

@@ -228,10 +228,12 @@ from the header's start address. Every accepted load beat clears
    5       Branch conductance  0 to 31    Conductance in bits 31:0
    ======  ==================  =========  ============================================
 
-A packet with another target, a lane of ``LANES`` or more, a data beat past
-the last address, or a data beat with ``load_tuser[0]`` high is accepted to
-its end without effect beyond the point of the fault, and sets
-``load_error``. ``load_tuser[1]`` is reserved and ignored.
+A packet with another target, a lane of ``LANES`` or more for target 0 or 1,
+a data beat past the last address, or a data beat with ``load_tuser[0]``
+high is accepted to its end without effect beyond the point of the fault,
+and sets ``load_error``. A header with ``load_tlast`` writes nothing and is
+a fault only for its target or lane. ``load_tuser[1]`` is reserved and
+ignored.
 
 4. Registers
 ============
@@ -286,10 +288,11 @@ and a program uses at most 511 of the 512 words.
 
 A write to addresses 0 to 8 while the engine is not idle has no effect and
 sets ``write_dropped``. A write to a read-only register, or to an address
-not listed, has no effect. A register shorter than 32 bits reads as zero in
-the bits above it. The ring writes a configuration register from bits 15:0
-of the data flit, and a load packet from bits 15:0 of its data beat, each
-register taking its own width from bit 0.
+not listed, has no effect. A read of CLEAR or of an address not listed
+returns 0. A register shorter than 32 bits reads as zero in the bits above
+it. The ring writes a configuration register from bits 15:0 of the data
+flit, and a load packet from bits 15:0 of its data beat, each register
+taking its own width from bit 0.
 
 4.1 Step length
 ---------------
@@ -414,11 +417,12 @@ The core's reset state is synchronized into the ring domain.
 - A read of register x that finds no open handshake starts one and is
   answered PENDING. The core's value is held in the node when the handshake
   closes. The next read of x is answered DONE with that value and empties
-  the hold, so a later read starts again. A read of another register while
-  a value is held discards it and starts a new handshake.
-- A handshake takes at most 12 ``ring_clk`` cycles. An access inside that
-  window is answered BUSY, so the host spaces accesses to one node at least
-  12 ring cycles apart or polls.
+  the hold, so a later read starts again. A write, or a read of another
+  register, while a value is held discards it and starts a new handshake.
+- A handshake takes at most 12 ``ring_clk`` cycles, counted from the header
+  flit of the access that starts it. An access inside that window is
+  answered BUSY, so the host spaces accesses to one node at least 12 ring
+  cycles apart or polls.
 - A core reset aborts an open handshake; accesses are answered IN_RESET
   until the ring domain sees the core out of reset.
 
@@ -456,16 +460,17 @@ the synchronized reset has ended.
 A ring reset alone leaves the core running. The node becomes unaddressed,
 ``ring_out_valid`` is low during the reset, and any open handshake is
 closed on the core side when it sees the request fall. Flits that reach the
-node during the reset are lost, so a packet that was in the ring then must
-be sent again. A packet can also lose only its data flit there, after its
-header has passed. A write packet cut that way may already carry ACCEPTED
-from a node further on, which hands a write to the core only with its data
-flit, so that write is never executed. The host must therefore read back,
-or send again, every write that was in the ring across a ring reset, and it
-treats a packet that returns without its data flit as lost. An unaddressed
-node answers no read or write, so the host must send one enumerate packet
-with ``node`` = 0 after a ring reset alone, before its next access to the
-node. The packet gives the node its position in ring order again, changes
-no other address, and returns with the number of nodes. An access to the
-node can follow in the first ``ring_clk`` cycle after the enumerate packet
-has passed the node.
+node before the fourth ``ring_clk`` edge after ``ring_rst_n`` rises are
+lost, whatever node they are for, so the host sends its first flit no
+earlier. A packet that was in the ring during the reset must be sent again.
+A packet can also lose only its data flit there, after its header has
+passed. A write packet cut that way may already carry ACCEPTED from a node
+further on, which hands a write to the core only with its data flit, so that
+write is never executed. The host must therefore read back, or send again,
+every write that was in the ring across a ring reset, and it treats a packet
+that returns without its data flit as lost. An unaddressed node answers no
+read or write, so the host must send one enumerate packet with ``node`` = 0
+after a ring reset alone, before its next access to the node. The packet
+gives the node its position in ring order again, changes no other address,
+and returns with the number of nodes. An access to the node can follow in
+the first ``ring_clk`` cycle after the enumerate packet has passed the node.
