@@ -671,8 +671,8 @@ macros' views (``make leakage-record``, run 041, estimate).
    ======  ==================  ==================  ===================  ===================
    Rail    960 MHz             1.05 GHz            Chip's share, 960    Chip's share, 1050
    ======  ==================  ==================  ===================  ===================
-   VDD     0.555% (3.88 mV)    0.571% (4.00 mV)    1.63%              1.73%
-   VSS     0.590% (4.13 mV)    0.598% (4.18 mV)    1.67%              1.77%
+   VDD     0.555% (3.88 mV)    0.571% (4.00 mV)    1.63%                1.73%
+   VSS     0.590% (4.13 mV)    0.598% (4.18 mV)    1.67%                1.77%
    ======  ==================  ==================  ===================  ===================
 
 The worst point of ``VDD`` lies at lane 0's bank and that of ``VSS`` at the

@@ -53,9 +53,9 @@ sign-off run 036 and release 1.4 from this run.
    =========================  ====================  ====================  ====================  ===================
    Setup at SS, func          +33.4 ps              +116.9 ps             +27.6 ps              +30 / +5 ps
    Setup at SS, shift         +780.4 ps             +768.9 ps             +679.6 ps             +30 / +5 ps
-   Hold at FF, func and shift +11.0 ps              +12.7 ps              +12.7 ps              +10 ps
+   Hold at FF, func, shift    +11.0 ps              +12.7 ps              +12.7 ps              +10 ps
    Hold buffers               1,264                 1,496                 (same layout)         under 1,380, missed
-   Power, workload at TT      45.3 mW               45.5 mW               48.3 mW             48.0 / 53.0 mW
+   Power, workload at TT      45.3 mW               45.5 mW               48.3 mW               48.0 / 53.0 mW
    Leakage at SS              1.68 mW               1.88 mW               (same layout)         3.4 mW
    IR drop VDD / VSS          0.88% / 0.84%         0.555% / 0.590%       0.571% / 0.598%       0.84% / 0.73%
    SLVT share, fanout         5.8%, 24              8.0%, 21              (same layout)         28%, 24
@@ -106,16 +106,16 @@ than 150 ps at the grade (estimates).
 
 .. table:: SLVT share of the placed cells by unit (run 041)
 
-   ====================  ======  ====  ====  ====  =====
-   Unit                  Cells   R     L     SL    SL %
-   ====================  ======  ====  ====  ====  =====
-   u_event               24765   19742 2898  2125  8.6
-   u_vector              22264   21203 542   519   2.3
-   u_lane0 to u_lane2    43870   37492 4334  2044  4.7
-   u_reciprocal          2243    1147  312   784   35.0
-   Scan enable and hops  3411    308   702   2401  70.4
-   All placed cells      107102                8576  8.0
-   ====================  ======  ====  ====  ====  =====
+   ====================  ======  =====  ====  ====  ====
+   Unit                  Cells   R      L     SL    SL %
+   ====================  ======  =====  ====  ====  ====
+   u_event               24765   19742  2898  2125  8.6
+   u_vector              22264   21203  542   519   2.3
+   u_lane0 to u_lane2    43870   37492  4334  2044  4.7
+   u_reciprocal          2243    1147   312   784   35.0
+   Scan enable and hops  3411    308    702   2401  70.4
+   All placed cells      107102               8576  8.0
+   ====================  ======  =====  ====  ====  ====
 
 5 Hold by path class
 --------------------

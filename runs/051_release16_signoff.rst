@@ -190,7 +190,7 @@ timing group in a folder of its own::
    Floorplan check                  1 miss (bank 1)       pass
    Lanes to banks                   18.4, 21.7, 32.9 um   22.7, 15.9, 38.1 um
    Setup at SS, 960 MHz             +118.1 ps             +113.7 ps
-   Setup at SS, 1.05 GHz            +28.8 ps             +24.4 ps
+   Setup at SS, 1.05 GHz            +28.8 ps              +24.4 ps
    Hold at FF                       +13.1 ps              +11.5 ps
    Routed wire length               872,812 um            880,536 um
    ===============================  ====================  ====================
