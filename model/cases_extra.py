@@ -329,6 +329,9 @@ def extra_cases(runner_class, compiled, lane_timing, writing=False):
     cases["ground_ends"] = lambda corrupt=False: case_ground_ends(runner_class, compiled, corrupt)
     cases["elim_marks"] = lambda corrupt=False: case_elim_marks(runner_class, compiled, corrupt=corrupt)
     cases["floating_chain"] = lambda corrupt=False: case_simple(runner_class, compiled, floating_chain(), corrupt)
+    cases["diode_state"] = lambda corrupt=False: case_diode_state(runner_class, compiled, corrupt)
+    cases["empty_solve"] = lambda corrupt=False: case_empty_solve(runner_class, compiled, "empty_solve", False, corrupt)
+    cases["solve_end"] = lambda corrupt=False: case_empty_solve(runner_class, compiled, "solve_end", True, corrupt)
     if writing:
         cases["specials"] = lambda corrupt=False: case_specials(runner_class)
         cases["fill"] = lambda corrupt=False: case_fill(runner_class)
@@ -1275,4 +1278,106 @@ def case_injection_waits(runner_class, timing, steps=6):
             beats = packet(4, [nodes, 0, 0, 0, 0, 0, len(schedule)]) + packet(3, node_table) + packet(2, schedule)
         runner.load(beats, None)
         runner.step(circuit, None, step, 0, [from_float(100.0 * step + k + 1) for k in range(nodes)])
+    return runner.finish()
+
+
+# ---- Diode state view ---------------------------------------------------------
+
+# Sixteen diodes from node 1 to node 0, all blocking after the core reset.
+# The first pass of the step turns every one of them on, one test a cycle,
+# and the re-solve keeps them, so DIODE_STATE must read 0 until that pass
+# drains and 0xFFFF from then on. The testbench plays the step after a
+# core reset once for every cycle of the step in which a ring read can
+# sample the register.
+DIODE_STATE_DEVICES = 16
+
+
+def diode_state():
+    circuit = Circuit("diode_state", 2)
+    circuit.resistor(0, GROUND, 2.0)
+    circuit.resistor(1, GROUND, 1.0)
+    circuit.current_source(1, GROUND, lambda step: 3.0)
+    for index in range(DIODE_STATE_DEVICES):
+        circuit.diode(1, 0, name=f"parallel{index}")
+    circuit.steps = 1
+    return circuit
+
+
+def case_diode_state(runner_class, compiled, corrupt=False):
+    circuit = diode_state()
+    runner = runner_class("diode_state", LANES, corrupt)
+    program = compiled(circuit, LANES)
+    runner.load(load_packets(program), program)
+    injections = [from_float(value) for value in circuits.Transient(circuit).injections(0)]
+    result = runner.step(circuit, program, 0, circuit.gate_bits(0), injections)
+    if not corrupt and (result.kind != 2 or not all(result.diode_on)):
+        raise RuntimeError(f"diode_state: the step is of kind {result.kind} with diode states {result.diode_on}, "
+                           "not a re-solve after a pass that turns every diode on")
+    return runner.finish()
+
+
+# ---- Empty solve section --------------------------------------------------------
+
+# The whole solve is moved into the elimination section, behind NOP words
+# that cover the elimination's own length. Diode d0 has its anode at node 0
+# and W[1] stays above W[0], so it blocks and is scanned on every pass. The
+# switch changes every third step, and the source at node 2 changes sign
+# with it, so diode d1 changes in the first pass of those steps and a
+# re-solve follows.
+#
+# empty_solve has SOLVE_START = SOLVE_END, so every solve section is empty.
+# solve_end keeps the solve section for the quiet steps and points
+# EVENT_SOLVE at SOLVE_END, so the solve after an elimination is empty.
+def empty_solve(name, steps=24):
+    circuit = Circuit(name, 4)
+    circuit.resistor(0, GROUND, 2.0)
+    circuit.resistor(0, 1, 1.0, output=True)
+    circuit.resistor(1, GROUND, 1.5)
+    circuit.resistor(2, GROUND, 1.0, output=True)
+    circuit.resistor(2, 3, 2.0)
+    circuit.resistor(3, GROUND, 3.0)
+    circuit.current_source(1, GROUND, lambda step: 4.0 + 0.5 * math.sin(step / 2.0))
+    circuit.current_source(0, GROUND, lambda step: 0.5 + 0.2 * math.cos(step / 3.0))
+    circuit.current_source(2, GROUND, lambda step: 1.0 + 0.1 * step if step // 3 % 2 == 0 else -1.0 - 0.1 * step)
+    circuit.diode(0, 1, name="d0")
+    circuit.diode(2, GROUND, name="d1")
+    circuit.switch(3, GROUND, 0, name="k0")
+    circuit.gates = lambda step: step // 3 % 2
+    circuit.steps = steps
+    return circuit
+
+
+def empty_solve_program(circuit, compiled, keep_solve):
+    program = compiled(circuit, LANES)
+    elimination = program.elimination.words
+    pad = program.elimination.cycles - len(elimination) + 2
+    nops = []
+    while pad > 0:
+        wait = min(pad - 1, NOP_WAIT_MAX)
+        nops.append(nop_word(wait))
+        pad -= wait + 1
+    elimination = elimination + nops + program.solve.words
+    schedule = elimination + (program.solve.words if keep_solve else [])
+    config = list(program.config)
+    config[3:8] = [0, len(elimination), len(elimination), len(schedule), len(schedule)]
+    return dataclasses.replace(program, schedule=schedule, config=config)
+
+
+def case_empty_solve(runner_class, compiled, name, keep_solve, corrupt=False):
+    circuit = empty_solve(name)
+    program = empty_solve_program(circuit, compiled, keep_solve)
+    runner = runner_class(name, LANES, corrupt)
+    runner.load(load_packets(program), program)
+    transient = circuits.Transient(circuit)
+    kinds = set()
+    for step in range(circuit.steps):
+        injections = [from_float(value) for value in transient.injections(step)]
+        result = runner.step(circuit, program, step, circuit.gate_bits(step), injections)
+        transient.advance([to_float(value) for value in result.voltages])
+        kinds.add(result.kind)
+        voltages = [to_float(value) for value in result.voltages]
+        if not corrupt and (result.diode_on[0] or not voltages[1] > voltages[0]):
+            raise RuntimeError(f"{name}: step {step} leaves diode d0 conducting or W[1] not above W[0]")
+    if not corrupt and not {0, 2} <= kinds:
+        raise RuntimeError(f"{name}: the steps hold no quiet step or no re-solve ({sorted(kinds)})")
     return runner.finish()
