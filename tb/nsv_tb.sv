@@ -574,6 +574,7 @@ module nsv_tb;
   logic [31:0] burst_back  [2 * BURST_PACKETS];
   logic        burst_seen  [2 * BURST_PACKETS];
   longint      burst_cycle [BURST_PACKETS];
+  longint      burst_at    [BURST_PACKETS] = '{default: 0};
 
   // flits presented in the last RING_NODES ring cycles, newest first
   logic        sent_valid  [RING_NODES] = '{default: 1'b0};
@@ -1490,7 +1491,7 @@ module nsv_tb;
       flit.data       = burst_flit[i];
       flit.header     = (i % 2 == 0);
       flit.exempt     = 1'b0;
-      flit.not_before = (i == 0) ? ring_next_free : 0;
+      flit.not_before = (i == 0) ? ring_next_free : ((i % 2 == 0) ? burst_at[i / 2] : 0);
       flit.slot       = 8'(i);
       burst_seen[i]   = 1'b0;
       ring_queue.push_back(flit);
@@ -1804,7 +1805,7 @@ module nsv_tb;
   function automatic string default_cases(input string name);
     case (name)
       "workload":     return "workload";
-      "rectifier":    return "rectifier buck event_solve peel_pair elim_marks";
+      "rectifier":    return "rectifier buck event_solve peel_pair elim_marks empty_solve solve_end diode_state";
       "folds":        return "folds wide islands wide_closed islands_order listed24 ground_ends floating_chain";
       "overrun":      return "overrun overrun24_b0 overrun24_b32";
       "patterns":     return "hub sep7 sep8 sep8_table sep7_devices sep8_devices conducting sep8_open sweep pivot_end";
@@ -1992,11 +1993,8 @@ module nsv_tb;
     ring_closing_check();
   endtask
 
-  // In peel_pair the entry (k0, 1, 3) adds into Q[3] before (k1, 3, ground)
-  // reads it, with XR[1] and XR[3] of opposite signs. No step is stalled, so
-  // every count is compared. Diode k1 (device 1) conducts from the re-solve
-  // of step 0 on.
-  task automatic peel_pair_part(input string name);
+  // Cases whose every step is compared with the model in beats and cycles
+  task automatic unstalled_part(input string name);
     read_case(name);
     case_errors = 0;
     case_unstalled = 1'b1;
@@ -2006,15 +2004,102 @@ module nsv_tb;
     for (int step = 0; step < step_total; step++)
       if (step_disturbed[step] || step_excluded[step] || !step_done[step])
         fail($sformatf("case %s step %0d was not compared with the model", case_name, step));
+  endtask
+
+  // In peel_pair the entry (k0, 1, 3) adds into Q[3] before (k1, 3, ground)
+  // reads it, with XR[1] and XR[3] of opposite signs. Diode k1 (device 1)
+  // conducts from the re-solve of step 0 on.
+  task automatic peel_pair_part(input string name);
+    unstalled_part(name);
     if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
     ring_check(REGISTER_DIODE_STATE, 32'h2, '1, {"DIODE_STATE at the end of ", case_name});
+  endtask
+
+  // ===========================================================================
+  // DIODE_STATE during a device pass
+  // ===========================================================================
+
+  localparam logic [31:0] DIODES_BLOCKING  = 32'h0000_0000;
+  localparam logic [31:0] DIODES_CONDUCTING = 32'h0000_ffff;
+  localparam int          DIODE_COARSE     = 16;
+  localparam int          DIODE_FINE       = 32;
+
+  // The one step of diode_state follows a core reset and a reload, with a
+  // read of DIODE_STATE whose header is sampled at the clk edge offset
+  // cycles after the gate beat. Every diode blocks before the step, and its
+  // first pass turns all 16 on.
+  task automatic diode_state_read(input int offset, output bit changed);
+    longint      header;
+    longint      gate;
+    logic [31:0] value;
+    string       what;
+    what = $sformatf("read of DIODE_STATE whose header is sampled %0d clk cycles after the gate beat of %s", offset, case_name);
+    core_reset(CORE_RESET_MIN + 36, 1'b0);
+    queue_load(step_load_begin[0], step_load_end[0], 1'b1);
+    wait_load_done();
+    header = later(ring_cycle + 4, ring_next_free);
+    while (read_label(header) - longint'(offset) < cycle + 8) header++;
+    gate = read_label(header) - longint'(offset);
+    gate_not_before = gate - 1;
+    queue_step(0, 1'b1);
+    ring_read_at(header, REGISTER_DIODE_STATE, what, value);
+    wait_inputs(0);
+    wait_drained();
+    gate_not_before = 0;
+    if (step_gate_cycle[0] != gate)
+      fail($sformatf("%s: gate beat taken in cycle %0d, not %0d", what, step_gate_cycle[0], gate));
+    if (!step_done[0] || step_disturbed[0] || step_excluded[0])
+      fail($sformatf("%s: the step was not compared with the model", what));
+    if (value !== DIODES_BLOCKING && value !== DIODES_CONDUCTING)
+      fail($sformatf("%s: reads %h, expected %h (before the step) or %h (after a pass)", what, value,
+                     DIODES_BLOCKING, DIODES_CONDUCTING));
+    changed = (value !== DIODES_BLOCKING);
+  endtask
+
+  // Reads every DIODE_COARSE cycles up to the first read that finds the
+  // states changed, then in each of the DIODE_FINE cycles before that read
+  // and the 3 after it. The diode tests of the first pass, which change one
+  // state a cycle, lie in that span. DIODE_STATE must read the states before
+  // the step or those of a pass, never a pass half done.
+  task automatic diode_state_part(input string name);
+    int change;
+    int earliest;
+    bit changed;
+    read_case(name);
+    case_errors = 0;
+    case_unstalled = 1'b1;
+    if (!ring_addressed) ring_enumerate(6'(1 + draw(RANDOM_TEST, 40)));
+    change = -1;
+    for (int offset = 0; offset <= step_model_cycles(0) && change < 0 && !replay_abort; offset += DIODE_COARSE) begin
+      diode_state_read(offset, changed);
+      if (changed) change = offset;
+    end
+    if (change < 0) fail($sformatf("DIODE_STATE of %s reads no change up to the end of the step", case_name));
+    earliest = change;
+    for (int offset = change - DIODE_FINE; change >= 0 && offset <= change + 3 && !replay_abort; offset++) begin
+      if (offset < 0 || (offset <= change && offset % DIODE_COARSE == 0)) continue;
+      diode_state_read(offset, changed);
+      if (changed && offset < earliest) earliest = offset;
+      if (offset > change && !changed)
+        fail($sformatf("DIODE_STATE of %s reads the states before the step %0d cycles after a read that found them changed",
+                       case_name, offset - change));
+    end
+    if (change >= 0)
+      $display("NOTE DIODE_STATE of %s reads changed from a header %0d clk cycles after the gate beat", case_name,
+               earliest);
+    case_unstalled = 1'b0;
+    ring_check(REGISTER_DIODE_STATE, DIODES_CONDUCTING, '1, {"DIODE_STATE at the end of ", case_name});
   endtask
 
   task automatic test_rectifier();
     foreach (case_list[i]) begin
       if (i > 0) core_reset(CORE_RESET_MIN + 36, 1'b0);
-      if (case_list[i] == "peel_pair") peel_pair_part(case_list[i]);
-      else run_case(case_list[i], LOAD_PLAIN);
+      case (case_list[i])
+        "peel_pair":               peel_pair_part(case_list[i]);
+        "empty_solve", "solve_end": unstalled_part(case_list[i]);
+        "diode_state":             diode_state_part(case_list[i]);
+        default:                   run_case(case_list[i], LOAD_PLAIN);
+      endcase
     end
     ring_closing_check();
   endtask
@@ -2843,6 +2928,143 @@ module nsv_tb;
     finish_case();
   endtask
 
+  // ===========================================================================
+  // Accesses around the close of a read handshake
+  // ===========================================================================
+
+  function automatic logic [31:0] close_value(input logic [7:0] register);
+    return (register == REGISTER_DISTANCES) ? DISTANCES_VALUE : model_config[8];
+  endfunction
+
+  function automatic void expect_done_value(input int packet, input logic [7:0] register, input string what);
+    if (burst_back[2 * packet + 1] !== close_value(register))
+      fail($sformatf("%s: answered DONE with %h, the value of register %0d is %h", what, burst_back[2 * packet + 1],
+                     register, close_value(register)));
+  endfunction
+
+  // A read of register at ring edge header, which must not find the node
+  // busy. It must be DONE with the register's value when the register is
+  // held, may be DONE when it might be held, and is read again one window
+  // later when it was PENDING.
+  task automatic read_after_close(input longint header, input logic [7:0] register, input bit held, input bit may_hold,
+                                  input string what);
+    logic [3:0] answer;
+    header         = later(header, ring_cycle + 3);
+    ring_next_free = header;
+    ring_single(RING_READ, ring_address, register, 32'(draw(RANDOM_TEST, 1 << 30)), what, answer);
+    if (burst_cycle[0] != header)
+      fail($sformatf("%s: testbench sent the header in ring cycle %0d, not %0d", what, burst_cycle[0], header));
+    if (answer === ANSWER_DONE && (held || may_hold)) begin
+      expect_done_value(0, register, what);
+      ring_next_free = header + 2;
+      return;
+    end
+    expect_answer(answer, held ? ANSWER_DONE : ANSWER_PENDING, what);
+    if (answer !== ANSWER_PENDING) return;
+    ring_next_free = header + longint'(HANDSHAKE_CYCLES);
+    ring_single(RING_READ, ring_address, register, 32'(draw(RANDOM_TEST, 1 << 30)), what, answer);
+    expect_answer(answer, ANSWER_DONE, {what, ", one window later"});
+    if (answer === ANSWER_DONE) expect_done_value(0, register, {what, ", one window later"});
+  endtask
+
+  // A read of STEP_LIMIT opens a handshake in ring cycle h. A second access
+  // follows in h + gap, for every gap from 2 to the window, so that one of
+  // them meets the cycle in which the handshake closes at this clock ratio:
+  // a read of STEP_LIMIT, a read of DISTANCES, or a write of STEP_LIMIT with
+  // its own value. A read of STEP_LIMIT follows in h + gap + 2, and the
+  // register left held is read once every window has ended. Every DONE must
+  // carry the value of the register that it names, and an access 2 ring
+  // cycles after one that started a handshake must be BUSY.
+  task automatic close_part();
+    string names [3] = '{"read of STEP_LIMIT", "read of DISTANCES", "write of STEP_LIMIT"};
+    int    closed = -1;
+    write_step_limit(32'(LIMIT_RESET + 1 + draw(RANDOM_TEST, 30000)), "STEP_LIMIT before the close accesses");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int gap = 2; gap <= HANDSHAKE_CYCLES; gap++) begin
+        logic [3:0] first;
+        logic [3:0] second;
+        logic [3:0] third;
+        logic [7:0] register;
+        longint     start;
+        longint     last_start;
+        bit         held;
+        bit         may_hold;
+        string      what;
+        what     = $sformatf("%s %0d ring cycles after a read of STEP_LIMIT", names[kind], gap);
+        register = (kind == 1) ? REGISTER_DISTANCES : REGISTER_STEP_LIMIT;
+        start    = later(ring_cycle + 4, ring_next_free);
+        burst_flit[0] = ring_header(RING_READ, ring_address, REGISTER_STEP_LIMIT);
+        burst_flit[1] = 32'(draw(RANDOM_TEST, 1 << 30));
+        burst_flit[2] = ring_header((kind == 2) ? RING_WRITE : RING_READ, ring_address, register);
+        burst_flit[3] = (kind == 2) ? model_config[8] : 32'(draw(RANDOM_TEST, 1 << 30));
+        burst_flit[4] = ring_header(RING_READ, ring_address, REGISTER_STEP_LIMIT);
+        burst_flit[5] = 32'(draw(RANDOM_TEST, 1 << 30));
+        ring_next_free = start;
+        burst_at[1]    = start + longint'(gap);
+        burst_at[2]    = start + longint'(gap + 2);
+        ring_burst(3);
+        burst_at[1] = 0;
+        burst_at[2] = 0;
+        for (int packet = 0; packet < 3; packet++)
+          if (burst_cycle[packet] != start + ((packet == 0) ? 0 : longint'(gap + 2 * packet - 2)))
+            fail($sformatf("%s: testbench sent header %0d in ring cycle %0d, %0d after the first", what, packet,
+                           burst_cycle[packet], burst_cycle[packet] - start));
+        first  = burst_answer(0, "read of STEP_LIMIT that opens the handshake");
+        second = burst_answer(1, what);
+        third  = burst_answer(2, {"read of STEP_LIMIT 2 ring cycles after the ", what});
+        expect_answer(first, ANSWER_PENDING, "read of STEP_LIMIT that opens the handshake");
+
+        // the access at the gap: the closing cycle is still busy, and after
+        // it the held STEP_LIMIT is DONE
+        case (kind)
+          0: if (second !== ANSWER_BUSY && second !== ANSWER_DONE)
+               fail($sformatf("%s: ring answer %s, expected BUSY or DONE", what, answer_name(second)));
+          1: if (second !== ANSWER_BUSY && second !== ANSWER_PENDING)
+               fail($sformatf("%s: ring answer %s, expected BUSY or PENDING", what, answer_name(second)));
+          default: if (second !== ANSWER_BUSY && second !== ANSWER_ACCEPTED)
+               fail($sformatf("%s: ring answer %s, expected BUSY or ACCEPTED", what, answer_name(second)));
+        endcase
+        if (second === ANSWER_DONE) expect_done_value(1, REGISTER_STEP_LIMIT, what);
+        if (second === ANSWER_BUSY) expect_unchanged_data(1, what);
+        if (kind == 0 && second === ANSWER_DONE && closed < 0) closed = gap;
+
+        // the read 2 cycles later
+        last_start = start;
+        held       = 1'b0;
+        may_hold   = 1'b0;
+        what       = {"read of STEP_LIMIT 2 ring cycles after the ", what};
+        if (second === ANSWER_PENDING || second === ANSWER_ACCEPTED) begin
+          expect_answer(third, ANSWER_BUSY, what);
+          last_start = start + longint'(gap);
+          held       = (second === ANSWER_PENDING);
+          may_hold   = (second === ANSWER_ACCEPTED);
+        end else if (second === ANSWER_DONE) begin
+          expect_answer(third, ANSWER_PENDING, what);
+          last_start = start + longint'(gap + 2);
+          held       = 1'b1;
+          register   = REGISTER_STEP_LIMIT;
+        end else begin
+          if (third !== ANSWER_BUSY && third !== ANSWER_DONE)
+            fail($sformatf("%s: ring answer %s, expected BUSY or DONE", what, answer_name(third)));
+          held     = (third === ANSWER_BUSY);
+          register = REGISTER_STEP_LIMIT;
+        end
+        if (third === ANSWER_DONE) expect_done_value(2, REGISTER_STEP_LIMIT, what);
+
+        // one window after the last start, the held register is DONE
+        read_after_close(last_start + longint'(HANDSHAKE_CYCLES), register, held, may_hold,
+                         $sformatf("read of register %0d one window after the %s", register, what));
+        if (register != REGISTER_STEP_LIMIT)
+          read_after_close(ring_next_free, REGISTER_STEP_LIMIT, 1'b0, 1'b0, "read of STEP_LIMIT after the close accesses");
+        ring_held = -1;
+      end
+    end
+    if (closed < 0) fail("no read of the held STEP_LIMIT within the window was answered DONE");
+    else $display("NOTE a read of the held register is DONE from %0d ring cycles after the read that opened the handshake",
+                  closed);
+    write_step_limit(32'(LIMIT_RESET), "STEP_LIMIT after the close accesses");
+  endtask
+
   task automatic test_ring();
     logic [3:0]  answer;
     logic [31:0] value;
@@ -2923,6 +3145,9 @@ module nsv_tb;
     // read-only registers ignore writes
     ring_write(REGISTER_STEP_COUNT, 32'd55, "write to STEP_COUNT");
     ring_check(REGISTER_STEP_COUNT, 32'd0, '1, "STEP_COUNT after a write");
+
+    // accesses in every ring cycle around the close of a read handshake
+    close_part();
 
     // load and step, then the status registers
     step = (step_total > 6) ? 5 : step_total - 1;
