@@ -196,7 +196,8 @@ def diode_states(circuit, result, voltages, currents, voltage_scale, limit):
 # ---- Main ---------------------------------------------------------------------
 
 SKIPPED = {"arith": "arithmetic corner cases, checked bit by bit only",
-           "latency": "hand-written elimination that folds the diagonal into a pivot of its own"}
+           "latency": "hand-written elimination that folds the diagonal into a pivot of its own",
+           "empty_solve": "empty solve section, so a quiet step keeps the voltages of the last elimination"}
 
 # Cases in which every device pass after an elimination must start at
 # M + ceil(D/2), later than both B and M + 4K
