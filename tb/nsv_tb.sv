@@ -2974,11 +2974,16 @@ module nsv_tb;
   // its own value. A read of STEP_LIMIT follows in h + gap + 2, and the
   // register left held is read once every window has ended. Every DONE must
   // carry the value of the register that it names, and an access 2 ring
-  // cycles after one that started a handshake must be BUSY.
+  // cycles after one that started a handshake must be BUSY. No step runs
+  // here, so STEP_LIMIT is written back afterwards and the steps of the run
+  // keep their late marks.
   task automatic close_part();
-    string names [3] = '{"read of STEP_LIMIT", "read of DISTANCES", "write of STEP_LIMIT"};
-    int    closed = -1;
-    write_step_limit(32'(LIMIT_RESET + 1 + draw(RANDOM_TEST, 30000)), "STEP_LIMIT before the close accesses");
+    string       names [3] = '{"read of STEP_LIMIT", "read of DISTANCES", "write of STEP_LIMIT"};
+    int          closed = -1;
+    logic [31:0] saved;
+    saved = model_config[8];
+    model_config[8] = 32'(LIMIT_RESET + 1 + draw(RANDOM_TEST, 30000));
+    ring_write(REGISTER_STEP_LIMIT, model_config[8], "STEP_LIMIT before the close accesses");
     for (int kind = 0; kind < 3; kind++) begin
       for (int gap = 2; gap <= HANDSHAKE_CYCLES; gap++) begin
         logic [3:0] first;
@@ -3062,7 +3067,9 @@ module nsv_tb;
     if (closed < 0) fail("no read of the held STEP_LIMIT within the window was answered DONE");
     else $display("NOTE a read of the held register is DONE from %0d ring cycles after the read that opened the handshake",
                   closed);
-    write_step_limit(32'(LIMIT_RESET), "STEP_LIMIT after the close accesses");
+    model_config[8] = saved;
+    ring_write(REGISTER_STEP_LIMIT, saved, "STEP_LIMIT after the close accesses");
+    check_step_limit("after the close accesses");
   endtask
 
   task automatic test_ring();
