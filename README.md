@@ -8,45 +8,103 @@ schedule. One layout is judged at two core clocks, 960 MHz (level `nsv`)
 and 1.05 GHz (level `nsv1050`). Release 1.6 shows a lane's write to the
 working vector to an operation issued 7 cycles after it, instead of 9, and
 meets both step budgets at 32 devices and 32 outputs (238 and 952 cycles).
-The whole sign-off run 051 on commit `ed34bcc` gives SIGNOFF OPEN at both grades, open on the project's routed wire length goal alone; both step budgets of the specification are met. The
-block is **not signed off**.
+Release 1.6.1 mends three defects of release 1.6 at the ring and stream
+ports in a new layout. The whole sign-off run 052 on commit `77be33e`
+gives SIGNOFF OPEN at both grades, open on the project's routed wire length goal alone; both
+step budgets of the specification are met. The block is **not signed
+off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
 ## Targets and results
 
-The figures are those of release 1.6 in the whole sign-off run 051 (`make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`ed34bcc`, record in `runs/051_release16_signoff.rst`), at each grade,
+The figures are those of release 1.6.1 in the whole sign-off run 052
+(`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+`77be33e`, record in `runs/052_release161_signoff.rst`), at each grade,
 with the records made on the same build.
 
 | Target | Limit | `nsv` (960 MHz) | `nsv1050` (1.05 GHz) | Run |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | +118.1 ps (func, SS) | +28.8 ps (func, SS) | sign-off 051 |
-| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +13.1 ps (FF) | +13.1 ps (FF) | sign-off 051 |
-| Hold buffers after the last repair | goal fewer than 1,380 | 1,111 | same layout | hold record (run 051) |
+| Core clock, setup, every mode and corner | slack >= 0; goal +30 ps (960 MHz), +5 ps (1.05 GHz) at SS | +94.8 ps (func, SS) | +5.5 ps (func, SS) | sign-off 052 |
+| Hold, every mode and corner | slack >= 0; goal +10 ps at FF | +11.1 ps (FF) | +11.1 ps (FF) | sign-off 052 |
+| Hold buffers after the last repair | goal fewer than 1,380 | 1,003 | same layout | hold record (run 052) |
 | Quiet step, worst case | at most 240 cycles | 238 (conducting) | 238 cycles, 226.6 ns | bench `+test=patterns` |
 | Event step, worst case | at most 960 cycles | 952 (conducting) | 952 cycles, 911.4 ns with the next gate beat | bench `+test=patterns` |
 | Lane latency | at most 11 cycles | 11 | 11 | bench `+test=arith` |
-| Cells | about 50,000; ceiling 100,000; goal 99,500 | 96,511 after synthesis | same netlist | sign-off 051 |
-| Outline, pins, pin order, layers | those of release 1.3 | equal to the pin table | same layout | `make check-pins` (run 051) |
-| Lane registers to bank read pins | goal at most 40 um | 18.4, 21.7, 32.9 um | same layout | `make lane-distance` (run 051) |
-| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | VDD 0.557%, VSS 0.589% | VDD 0.574%, VSS 0.596% | sign-off 051 |
-| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.3 mW | 48.1 mW | sign-off 051 |
-| Leakage at SS (estimate) | goal at most 3.4 mW | 2.13 mW | same layout | `make leakage-record` (run 051) |
-| SLVT share, register fanout | at most 28%, 24 | 7.1%, 19 | same layout | `make check-fanout` (run 051) |
-| Routed wire length | goal at most 850,000 um | **872,812 um, missed** | same layout | sign-off 051 |
-| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | sign-off 051 |
-| Coverage of the RTL | 90% lines and branches | 99.7% lines, 99.6% branches | same | sign-off 051 |
-| Mutants, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same RTL | sign-off 051 |
-| Mutants, draws with seeds 2, 3, 4 | 26 of 30, 14 of 20 | 27, 27, 27 of 30; 18, 18, 19 of 20 | same RTL | run 049 |
-| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | 12 of 12 at 0.9523 ns, 24 of 24 | sign-off 051 |
-| Compatibility run, release 1.5 programs | the 19 without a read at 7 or 8 | pass | pass | `make bench-compatible` (run 051) |
-| Scan chains | at most 1,000 flops, every flop | 32 chains, longest 605 | same | `make scan-shift` (run 051) |
-| Equivalence, netlists to RTL | proved | proved | proved | sign-off 051 |
+| Cells | about 50,000; ceiling 100,000; goal 99,500 | 96,974 after synthesis | same netlist | sign-off 052 |
+| Outline, pins, pin order, layers | those of release 1.3 | equal to the pin table | same layout | `make check-pins` (run 052) |
+| Lane registers to bank read pins | goal at most 40 um | 27.3, 20.2, 27.9 um | same layout | `make lane-distance` (run 052) |
+| Static IR drop, each rail | 2.5%; goal 0.84% (960 MHz), 0.73% (1.05 GHz) | VDD 0.599%, VSS 0.601% | VDD 0.617%, VSS 0.609% | sign-off 052 |
+| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.5 mW | 48.3 mW | sign-off 052 |
+| Leakage at SS (estimate) | goal at most 3.4 mW | 2.11 mW | same layout | `make leakage-record` (run 052) |
+| SLVT share, register fanout | at most 28%, 24 | 9.5% (placed), 23 | same layout | `make check-fanout` (run 052) |
+| Routed wire length | goal at most 850,000 um | **869,128 um, missed** | same layout | sign-off 052 |
+| Router violations, DRC beyond stock, LVS | none | 0, 0, pass | 0, 0, pass | sign-off 052 |
+| Coverage of the RTL | 90% lines and branches | 99.7% lines, 99.6% branches | same | sign-off 052 |
+| Mutants, sign-off draw | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same RTL | sign-off 052 |
+| Mutants, draws with seeds 2, 3, 4 | 26 of 30, 14 of 20 | 27, 27, 27 of 30; 18, 18, 19 of 20 on the release 1.6 RTL, not repeated | same | run 049 |
+| Bench and gate-level runs | every run passes | 12 of 12 at 1.0416 ns, 24 of 24 | 12 of 12 at 0.9523 ns, 24 of 24 | sign-off 052 |
+| Compatibility run, release 1.5 programs | the 19 without a read at 7 or 8 | pass | pass | `make bench-compatible` (run 052) |
+| Scan chains | at most 1,000 flops, every flop | 32 chains, longest 603 | same | `make scan-shift` (run 052) |
+| Equivalence, netlists to RTL | proved | proved | proved | sign-off 052 |
 
 Figures on SRAM paths, and the power, leakage and IR drop, rest on
 typical-only SRAM views and are estimates.
+
+## Release 1.6.1
+
+Release 1.6.1 is release 1.6 with three defects of the RTL mended, in a
+new layout from synthesis with the same floorplan, outline and pins. Each
+defect shows at the ports with inputs that the specification allows:
+
+- **Ring read hold** (`doc/interface.rst`, section 5.2). An access in the
+  ring cycle that closes a read handshake started a new handshake while
+  the same edge loaded the hold with the old register, so a later read
+  could be answered DONE with another register's value. The closing cycle
+  now counts as part of the handshake, and such an access is answered
+  BUSY.
+- **DIODE_STATE** (`doc/interface.rst`, section 2.3). The register showed
+  the diode states as each test of a device pass finished. It is now a
+  register loaded when the drain of a pass ends.
+- **Empty solve section** (`doc/engine.rst`, section 8.4). Its end was
+  registered a cycle late, and with it the final flags, the drain of a
+  pass with reads and the output. It now ends in the cycle in which it
+  begins.
+
+The bench checks each rule, and each check fails on a faulty copy that
+puts its defect back (`doc/testbench.rst`, section 10). The same release
+corrects two statements of the programming model, closes twelve gaps of
+the interface, programming model and integration notes, and has the
+reference model start a solve section with no words in the cycle in which
+an empty elimination ends, as the RTL does.
+
+| Figure | Release 1.6 (run 051) | Release 1.6.1 (run 052) |
+|---|---|---|
+| Worst quiet step, worst event step | 238, 952 cycles | 238, 952 cycles |
+| Setup at SS, 960 MHz / 1.05 GHz | +118.1 / +28.8 ps | +94.8 / +5.5 ps |
+| Hold at FF | +13.1 ps | +11.1 ps |
+| Hold buffers | 1,111 | 1,003 |
+| Cells after synthesis | 96,511 | 96,974 |
+| Routed wire length | 872,812 um | 869,128 um |
+| Power at 960 MHz / 1.05 GHz (estimate) | 45.3 / 48.1 mW | 45.5 / 48.3 mW |
+| Lanes to banks | 18.4, 21.7, 32.9 um | 27.3, 20.2, 27.9 um |
+
+The first placement of the new netlist stacks the lanes 0, 2, 1 from the
+north, and the banks follow them, as the floorplan check now requires. The
+reciprocal's registers lie in the southeast, and its digit loop keeps
++5.5 ps at 1.05 GHz, against +28.8 ps in run 051
+(`runs/052_release161_signoff.rst`, section 5).
+
+Verdicts:
+
+- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `77be33e`
+  (run 052, 137 minutes): `nsv` SIGNOFF OPEN, 28 checks passed and the
+  goals open on the routed wire length alone (869,128 um against 850,000);
+  `nsv1050` SIGNOFF OPEN, 28 checks passed and the goals open on the same
+  goal alone. The project's own checks passed 8 of 8.
+- `.ci/run` on a clean clone of `77be33e` with an empty HOME: 8 passed, 0
+  failed, in 20 minutes.
+- The release runs (`signoff run --release`) were not run.
 
 ## Release 1.6
 
@@ -96,9 +154,9 @@ release 1.5. What changed:
 | Hold at FF | +12.7 ps | +13.1 ps |
 | Hold buffers | 1,496 | 1,111 |
 | Cells after synthesis | 96,516 | 96,511 |
-| Routed wire length | 787,006 um | 872,812 um |
+| Routed wire length | goal at most 850,000 um | **869,128 um, missed** | same layout | sign-off 052 |
 | Power at 960 MHz / 1.05 GHz (estimate) | 45.5 / 48.3 mW | 45.3 mW / 48.1 mW |
-| Leakage at SS (estimate) | 1.88 mW | 2.13 mW |
+| Leakage at SS (estimate) | goal at most 3.4 mW | 2.11 mW | same layout | `make leakage-record` (run 052) |
 | Lanes to banks | 27.4, 20.3, 11.6 um | 18.4, 21.7, 32.9 um |
 | Sign-off draw, seeds 2, 3, 4 | 30, 27, 26, 27 of 30 | 29, 27, 27, 27 of 30 (run 049) |
 | Lines, branches reached | 99.7%, 99.6% | 99.7%, 99.6% |
@@ -109,9 +167,12 @@ Verdicts:
   (run 051, 122 minutes): `nsv` SIGNOFF OPEN, 28 checks passed and the
   goals open on the routed wire length alone (872,812 um against 850,000);
   `nsv1050` SIGNOFF OPEN, 28 checks passed and the goals open on the same
-  goal alone. The project's own checks passed 7 of 8; the floorplan check found bank 1 nearer the working vector than lane 1's registers, which the final commit's bank column answers (below).
+  goal alone. The project's own checks passed 7 of 8; the floorplan check
+  found bank 1 nearer the working vector than lane 1's registers, which the
+  final commit's bank column answers (below).
 
-The final commit differs from the figures commit in one floorplan setting.
+Release 1.6's final commit (`037564b`) differs from its figures commit in
+one floorplan setting.
 Run 051's own floorplan check found bank 1 nearer the working vector than
 lane 1's registers, which CI holds too, so the bank column now takes the
 lower 60% of the core height instead of 92% (commit `3c3c1c8`). That layout
@@ -131,7 +192,8 @@ signoff` (or `make final handoff` for the layout and views alone):
 | 1.3 | `51990d8` | release 1.3 |
 | 1.4 | `849464d` | release 1.4, signed off at both grades |
 | 1.5 | `1b601a1` | release 1.4's layout, with release 1.5's testbench |
-| 1.6 | `ed34bcc` (figures), this commit | release 1.6 at both grades |
+| 1.6 | `ed34bcc` (figures), `037564b` | release 1.6 at both grades |
+| 1.6.1 | `77be33e` (figures), this commit | release 1.6.1 at both grades |
 
 ## Release 1.5
 
@@ -232,11 +294,11 @@ host sets STEP_LIMIT to 1,050 after every core reset. What changed
 | Setup at SS, func / shift | +33.4 / +780.4 ps | +116.9 / +768.9 ps | +27.6 / +679.6 ps |
 | Hold at FF, func / shift | +11.0 / +11.0 ps | +12.7 / +12.7 ps | +12.7 / +12.7 ps |
 | Hold buffers | 1,264 | 1,496 | same layout |
-| Power, workload at TT (estimate) | 45.3 mW | 45.5 mW | 48.3 mW |
-| Leakage at SS (estimate) | 1.68 mW | 1.88 mW | same layout |
+| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.5 mW | 48.3 mW | sign-off 052 |
+| Leakage at SS (estimate) | goal at most 3.4 mW | 2.11 mW | same layout | `make leakage-record` (run 052) |
 | IR drop VDD / VSS | 0.88% / 0.84% | 0.555% / 0.590% | 0.571% / 0.598% |
 | SLVT share | 5.8% | 8.0% | same layout |
-| Routed wire length | 790,834 um | 787,006 um | same layout |
+| Routed wire length | goal at most 850,000 um | **869,128 um, missed** | same layout | sign-off 052 |
 | Cells after synthesis | 99,081 | 96,516 | same netlist |
 | Lanes to banks | 39.9, 24.0, 17.8 um | 27.4, 20.3, 11.6 um | same layout |
 
@@ -275,9 +337,9 @@ of release 1.2 in `runs/030_release12_analysis.rst`):
 
 | Figure | Release 1.2 (run 028) | Release 1.3 (run 036) |
 |---|---|---|
-| Power, workload at TT (estimate) | 65.4 mW | 45.3 mW |
+| Power, workload at TT (estimate) | goal at most 48.0 / 53.0 mW | 45.5 mW | 48.3 mW | sign-off 052 |
 | SRAM macros, sequential, clock, combinational | 36.6, 18.4, 7.6, 2.7 mW | 17.1, 18.4, 7.2, 2.6 mW |
-| Routed wire length | 931,796 um | 790,834 um |
+| Routed wire length | goal at most 850,000 um | **869,128 um, missed** | same layout | sign-off 052 |
 | Setup at SS / hold at FF | +31.9 / +8.2 ps | +33.4 / +11.0 ps |
 | Hold buffers | 1,428 | 1,264 |
 | Cells after synthesis | 99,220 | 99,081 |
@@ -436,6 +498,14 @@ coverage of every line and branch that release 1.4 left or its reason, and
 27 of the 31 survivors of four mutant draws, caught or proved
 (`doc/testbench.rst`, section 9; run 043).
 
+Closed for release 1.6.1: the three defects of the ring read hold, the
+DIODE_STATE view and the end of an empty solve section, each with a bench
+check seen failing on its faulty copy (`doc/testbench.rst`, section 10),
+the two corrections and twelve additions to the interface, programming
+model and integration notes, the reference model's start of an empty solve
+section after an empty elimination, and the whole sign-off of a new layout
+at both grades (run 052).
+
 Closed for release 1.6: the vector distance of 7 and both step budgets
 (238 and 952 cycles at both levels), the FMA split and the vector forward
 with their stage slack at both periods (run 047), the DISTANCES register,
@@ -447,21 +517,24 @@ periods (run 049, R5-2 and R5-3), the tool table's row for `make proofs`
 sections 9 and 10).
 
 Open:
-- Release 1.6: the routed wire length of 872,812 um (run 051; 880,536 um
-  on the flow's build of the final commit) misses the goal of 850,000 um
-  (`signoff/pending`). The nets of the repair's buffers and the
-  vector and event units' nets grew, though those units' RTL did not
-  change, and a denser placement target made it worse (898,305 um). The
-  release runs (`--release`) were not run, and the final commit's bank
-  column (60% of the core height) has had the flow, the floorplan check,
-  the lane distance and the sign-off's timing group but no whole sign-off.
-  Mutant 33 of the seed-4 draw (a
-  word that does not wait for injection 0 or 1 in one lane) is neither
-  caught nor proved, since the testbench sends the first source beat
-  without a gap. The sign-off draw and the seed 2 to 4 draws were not
-  repeated after the cases that answer their survivors were added.
+- Release 1.6.1: the routed wire length of 869,128 um (run 052) misses
+  the goal of 850,000 um (`signoff/pending`). In release 1.6 the nets of
+  the repair's buffers and the vector and event units' nets grew, though
+  those units' RTL did not change, and a denser placement target made it
+  worse (898,305 um); the cause was not found. The reciprocal's digit loop
+  keeps +5.5 ps at 1.05 GHz against a goal of +5 ps. The release runs
+  (`--release`) were not run. Mutant 33 of the seed-4 draw (a word that
+  does not wait for injection 0 or 1 in one lane) is neither caught nor
+  proved, since the testbench sends the first source beat without a gap.
+  The seed 2 to 4 draws were not repeated on the release 1.6 or 1.6.1
+  testbench. The lint script of the control units
+  (`tests/unit/nsv_lint.sh`, outside CI) fails with Verilator 5.046 on
+  release 1.6's RTL and on this release's alike (TIMESCALEMOD on every
+  control unit, SYNCASYNCNET on the schedule RAM wrapper's enable); the
+  mends add no warning, and the warnings were not followed up.
+  The case port_edges looks up rep[24], which the programming model now
+  leaves to the design (`doc/testbench.rst`, section 9.6).
 - Release 1.5: four survivors of the mutant draws are neither caught nor
- of the mutant draws are neither caught nor
   proved, mutants 28 and control 108 of seed 2 (one change), mutant 11 and
   control 111 of seed 3. Each holds a clock gate open over registers that
   load without an enable of their own, and a proof needs invariants over
@@ -474,10 +547,10 @@ Open:
   arm of the peel cannot be reached (`doc/testbench.rst`, section 9.6).
 - Release 1.4: each lane's index-table flops stand in the southwest by
   the load port, 59, 78 and 91 um from their lanes' entry registers in run
-  051. The IR goals were set for about 48 mW an engine; the
+  051 (not measured in run 052). The IR goals were set for about 48 mW an engine; the
   record derives each rail's bound from the measured power instead (R4-2).
-  The reciprocal's loop is the only class below +30 ps at 1.05 GHz (+28.8
-  ps in run 051, +27.6 ps in release 1.5).
+  The reciprocal's loop is the only class below +30 ps at 1.05 GHz
+  (+5.5 ps in run 052, +28.8 ps in run 051, +27.6 ps in release 1.5).
 - Release 1.3: the clock gates of the working vector's regions (run 034, 8.2 mW more) were
   not kept, since they pushed the hold buffers to 1,445. The power figure
   is an estimate on the locked workload, which never reads the upper
@@ -511,7 +584,7 @@ and `signoff --early` of both levels side by side, the function sign-off on
 the placed DEF (`signoff run signoff/nsv.toml -D layout=10_detail_place
 --only lock,design,bench,coverage,mutants,placement`), the fanout check,
 the scan shift through every chain, the four-state reset check and the
-equivalence check, and ends with a line `N passed, N failed` (21 minutes on a clean clone of `3c3c1c8` with an empty HOME: 8 passed, 0 failed). The
+equivalence check, and ends with a line `N passed, N failed` (20 minutes on a clean clone of `77be33e` with an empty HOME: 8 passed, 0 failed). The
 function sign-off also checks that `signoff/nsv1050.design.json` is the
 copy that `make grade-design` writes, and runs the bench of the 1.05 GHz
 level. The
@@ -519,7 +592,7 @@ goals need the routed block's figures and are judged by the whole
 sign-off. `make signoff` checks the free disk space, rebuilds every stage
 to GDS and the hand-off views from empty build folders, and runs the whole
 sign-off of both levels and the project's own checks, the compatibility
-run of release 1.5's case files among them (122 minutes in run 051,
+run of release 1.5's case files among them (137 minutes in run 052,
 with 4 cores for the sign-off command); `make proofs` runs the
 equivalence proofs of the mutant survivors and their harmful variants
 (about 10 minutes); `tests/faults/bench/run_fault.sh PATCH RUN` runs the
