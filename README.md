@@ -10,9 +10,9 @@ working vector to an operation issued 7 cycles after it, instead of 9, and
 meets both step budgets at 32 devices and 32 outputs (238 and 952 cycles).
 Release 1.6.1 mends three defects of release 1.6 at the ring and stream
 ports in a new layout. The whole sign-off run 052 on commit `77be33e`
-gives SIGNOFF OPEN at both grades, open on the project's routed wire length goal alone; both
-step budgets of the specification are met. The block is **not signed
-off**.
+gives SIGNOFF OPEN at both grades, open on the project's routed wire
+length goal alone; both step budgets of the specification are met. The
+block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
