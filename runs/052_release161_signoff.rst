@@ -183,10 +183,32 @@ in run 051 was not followed further in this release.
 The workload power at TT is 45.5 mW at 960 MHz (estimate), 17.2 mW of it
 in the macros' fixed and clock-edge energy (``make power-record``).
 
-7 Not checked
+7 Release runs
+--------------
+
+After the run, ``signoff run -j 4 signoff/nsv.toml --release --out
+build/signoff/release_nsv`` was run on the same build, with the checkout
+at commit ``c518dd5``, which adds only this record, the README, the
+pending row and the files generated from the build (22:53 to 23:52, 59
+minutes)::
+
+    FAIL  goals        11 of 12 items passed, 0 s
+            fail wire_length_um: 8.6913e+05 (at most 8.5e+05)
+    PASS  faults       10 of 10 items passed, 611 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL nsv (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+A release run fails an open goal, so the verdict rests on the wire length
+alone. The faults check caught all 10 planted faults, and the record check
+found all 18 figures within 2% of ``runs/signoff.csv``. The same run of
+``signoff/nsv1050.toml`` (23:53 to 00:56, 63 minutes) gave SIGNOFF FAIL
+nsv1050 on the same goal alone, 29 passed, faults 10 of 10 and record 18
+of 18.
+
+8 Not checked
 -------------
 
-The release runs (``--release``) of both levels were not run. The draws
+The draws
 with seeds 2 to 4 are those of run 049 and were not repeated. No fault
 coverage of the scan chains was computed. The DRC deck reads 66 of the
 die's 330 windows. Power, leakage, IR drop and every SRAM-path figure rest

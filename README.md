@@ -104,7 +104,11 @@ Verdicts:
   goal alone. The project's own checks passed 8 of 8.
 - `.ci/run` on a clean clone of `77be33e` with an empty HOME: 8 passed, 0
   failed, in 20 minutes.
-- The release runs (`signoff run --release`) were not run.
+- `signoff run signoff/nsv.toml --release` and the same of
+  `signoff/nsv1050.toml`, one after the other on the same build with the
+  checkout at `c518dd5` (59 and 63 minutes): SIGNOFF FAIL at each level on
+  the open wire goal alone, 29 checks passed, the faults check catches all
+  10 planted faults and the record check finds all 18 figures as recorded.
 
 ## Release 1.6
 
@@ -522,8 +526,7 @@ Open:
   the repair's buffers and the vector and event units' nets grew, though
   those units' RTL did not change, and a denser placement target made it
   worse (898,305 um); the cause was not found. The reciprocal's digit loop
-  keeps +5.5 ps at 1.05 GHz against a goal of +5 ps. The release runs
-  (`--release`) were not run. Mutant 33 of the seed-4 draw (a word that
+  keeps +5.5 ps at 1.05 GHz against a goal of +5 ps. Mutant 33 of the seed-4 draw (a word that
   does not wait for injection 0 or 1 in one lane) is neither caught nor
   proved, since the testbench sends the first source beat without a gap.
   The seed 2 to 4 draws were not repeated on the release 1.6 or 1.6.1
