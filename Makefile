@@ -407,13 +407,17 @@ OWN_CHECKS       = check-floorplan check-pins lane-distance check-fanout reset-x
                    bench-compatible
 
 # A whole run writes about 10 GB into the build and the sign-off's copies
-# of the project, and the faults check failed on a full disk once.
+# of the project, and the faults check failed on a full disk once. The
+# build folder is made first, since a clean checkout has none, and the free
+# space is measured on the file system that will hold the build.
 SIGNOFF_DISK_GB ?= 30
+SIGNOFF_BUILD_ROOT = $(dir $(abspath $(FLOW_DIR)))
 
 .PHONY: signoff disk-space
 
 disk-space:
-	@for folder in $(dir $(abspath $(FLOW_DIR))) /var/tmp; do \
+	@mkdir -p $(SIGNOFF_BUILD_ROOT) || { echo "disk-space: cannot make $(SIGNOFF_BUILD_ROOT)"; exit 1; }
+	@for folder in $(SIGNOFF_BUILD_ROOT) /var/tmp; do \
 	  free=$$(df -P -BG $$folder | awk 'NR == 2 {sub("G", "", $$4); print $$4}'); \
 	  if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_DISK_GB) ]; then \
 	    echo "disk-space: $${free:-no figure} GB free under $$folder, $(SIGNOFF_DISK_GB) GB needed"; exit 1; fi; \

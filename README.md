@@ -592,7 +592,8 @@ function sign-off also checks that `signoff/nsv1050.design.json` is the
 copy that `make grade-design` writes, and runs the bench of the 1.05 GHz
 level. The
 goals need the routed block's figures and are judged by the whole
-sign-off. `make signoff` checks the free disk space, rebuilds every stage
+sign-off. `make signoff` makes the build folder if the checkout has none,
+checks the free disk space under it and under `/var/tmp`, rebuilds every stage
 to GDS and the hand-off views from empty build folders, and runs the whole
 sign-off of both levels and the project's own checks, the compatibility
 run of release 1.5's case files among them (137 minutes in run 052,
