@@ -15,22 +15,6 @@ nsv,setup_slack_ns,0.094775
 nsv,synth_cells,96974
 nsv,timed_endpoints,74806
 nsv,wire_length_um,869128
-nsv-eco1,bench_event_step_cycles,479
-nsv-eco1,bench_lane_latency_cycles,11
-nsv-eco1,bench_quiet_step_cycles,147
-nsv-eco1,cell_area_um2,15972.7
-nsv-eco1,core_area_um2,30092.9
-nsv-eco1,die_area_um2,31642.9
-nsv-eco1,excepted_endpoints,248
-nsv-eco1,exceptions,30
-nsv-eco1,hold_slack_ns,0.008221
-nsv-eco1,max_delays_ns,1.0416
-nsv-eco1,period_ns,1.0416
-nsv-eco1,power_mw,65.3511
-nsv-eco1,setup_slack_ns,0.031854
-nsv-eco1,synth_cells,99220
-nsv-eco1,timed_endpoints,75894
-nsv-eco1,wire_length_um,931796
 nsv1050,bench_event_step_cycles,451
 nsv1050,bench_lane_latency_cycles,11
 nsv1050,bench_quiet_step_cycles,139
