@@ -51,3 +51,4 @@ run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050_hold_scan_order,"scan chains ordered again after the clock tree: hold buffers of release 1.5's layout from 1,496 to 1,106 (scan hops between leaves of one gate 449 to 18), of the release 1.6 RTL from 1,480 to 942",,,,,,
 051_release16_signoff,"whole sign-off of release 1.6 at both grades (nsv OPEN, nsv1050 OPEN: wire length goal alone; both step budgets met, 238 and 952 cycles); setup +118.1 ps at 960 MHz, +28.8 ps at 1.05 GHz; 1,111 hold buffers; own floorplan check missed bank 1, fixed after the run by the bank column of commit 3c3c1c8",28.8,0.0,13.1,0,0,15947
 052_release161_signoff,"whole sign-off of release 1.6.1, three RTL defects mended in a new layout, at both grades (nsv OPEN, nsv1050 OPEN: wire length goal alone, 869,128 um; both step budgets met, 238 and 952 cycles); setup +94.8 ps at 960 MHz, +5.5 ps at 1.05 GHz (reciprocal digit loop); 1,003 hold buffers; own checks 8 of 8; release runs of both levels FAIL on the wire goal alone, faults 10 of 10, record 18 of 18",5.5,0.0,11.1,0,0,16034
+053_clean_checkout_signoff,"whole sign-off by make signoff from a clean checkout with no build folder (commit 26a951a, 105 minutes): nsv OPEN, nsv1050 OPEN on the wire length goal alone (869,128 um), 29 passed each, record 18 of 18, own checks 8 of 8; every recorded figure equal to run 052; flat hand-off timing at 1.05 GHz, SS reads -0.6 ps on the reciprocal digit loop",5.5,0.0,11.1,0,0,16034
