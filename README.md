@@ -11,8 +11,10 @@ meets both step budgets at 32 devices and 32 outputs (238 and 952 cycles).
 Release 1.6.1 mends three defects of release 1.6 at the ring and stream
 ports in a new layout. The whole sign-off run 052 on commit `77be33e`
 gives SIGNOFF OPEN at both grades, open on the project's routed wire
-length goal alone; both step budgets of the specification are met. The
-block is **not signed off**.
+length goal alone; both step budgets of the specification are met. Run
+053, `make signoff` from a clean checkout of `26a951a` with no build
+folder, gives the same verdicts and every recorded figure of run 052
+again. The block is **not signed off**.
 
 <img src="doc/images/nsv_routed.png" width="400" alt="routed nsv, three lanes">
 
@@ -21,7 +23,10 @@ block is **not signed off**.
 The figures are those of release 1.6.1 in the whole sign-off run 052
 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 `77be33e`, record in `runs/052_release161_signoff.rst`), at each grade,
-with the records made on the same build.
+with the records made on the same build. Run 053 (`make signoff` from a
+clean checkout of `26a951a`, record in `runs/053_clean_checkout_signoff.rst`)
+gave each of the figures recorded in `runs/signoff.csv` again, digit for
+digit, and the own checks' figures with them.
 
 | Target | Limit | `nsv` (960 MHz) | `nsv1050` (1.05 GHz) | Run |
 |---|---|---|---|---|
@@ -104,6 +109,13 @@ Verdicts:
   goal alone. The project's own checks passed 8 of 8.
 - `.ci/run` on a clean clone of `77be33e` with an empty HOME: 8 passed, 0
   failed, in 20 minutes.
+- `make signoff` from a clean checkout of `26a951a` with no build folder
+  (run 053, 105 minutes): the build folder is made, and the run ends with
+  `10 passed, 0 failed` and exit 0. `nsv` and `nsv1050` each give SIGNOFF
+  OPEN, 29 checks passed (the record check finds all 18 figures as
+  recorded) and the goals open on the routed wire length alone; the own
+  checks pass 8 of 8. `.ci/run` on a clean clone of `26a951a`: 8 passed, 0
+  failed, in 17 minutes.
 - `signoff run signoff/nsv.toml --release` and the same of
   `signoff/nsv1050.toml`, one after the other on the same build with the
   checkout at `c518dd5` (59 and 63 minutes): SIGNOFF FAIL at each level on
@@ -187,7 +199,10 @@ sign-off was not run, and neither were the release runs (`signoff run
 --release`) of release 1.6, for lack of time.
 
 To rebuild a release, make a worktree at its commit and run its `make
-signoff` (or `make final handoff` for the layout and views alone):
+signoff` (or `make final handoff` for the layout and views alone). At the
+commits of releases 1.4 to 1.6.1 before `f089742`, make the build folder
+first (`mkdir build`): their `disk-space` rule measures it before anything
+makes it, and stops `make signoff` on a checkout that has none.
 
 | Release | Commit | What `make signoff` builds |
 |---|---|---|
@@ -508,7 +523,8 @@ check seen failing on its faulty copy (`doc/testbench.rst`, section 10),
 the two corrections and twelve additions to the interface, programming
 model and integration notes, the reference model's start of an empty solve
 section after an empty elimination, and the whole sign-off of a new layout
-at both grades (run 052).
+at both grades (run 052), and `make signoff` from a checkout with no
+build folder (run 053).
 
 Closed for release 1.6: the vector distance of 7 and both step budgets
 (238 and 952 cycles at both levels), the FMA split and the vector forward
@@ -526,7 +542,10 @@ Open:
   the repair's buffers and the vector and event units' nets grew, though
   those units' RTL did not change, and a denser placement target made it
   worse (898,305 um); the cause was not found. The reciprocal's digit loop
-  keeps +5.5 ps at 1.05 GHz against a goal of +5 ps. Mutant 33 of the seed-4 draw (a word that
+  keeps +5.5 ps at 1.05 GHz against a goal of +5 ps, and the flat timing
+  of the hand-off netlist in OpenROAD's timer (`make check-handoff`, which
+  prints that slack and does not judge it) reads -0.6 ps on the same loop
+  at 1.05 GHz, SS (run 053; the build equals run 052's). Mutant 33 of the seed-4 draw (a word that
   does not wait for injection 0 or 1 in one lane) is neither caught nor
   proved, since the testbench sends the first source beat without a gap.
   The seed 2 to 4 draws were not repeated on the release 1.6 or 1.6.1
